@@ -1,0 +1,1594 @@
+// Chaining scheduler and micro-op sequencer
+//
+// Instructions are decoded in order, vset* takes effect at decode, and loads are posted to
+// the load unit as soon as no earlier store touches their lines. Each operation is then
+// examined against the scoreboard and started in the one cycle that books its bank phases,
+// which fixes the lane cycle of every one of its rows. Started operations wait in a slot of
+// their channel until their first row, and rows leave through the sequencer output register
+// and the issue register, with freeze predicted two cycles ahead from the return FIFO and
+// the store credits.
+module vpu_chain_sched (
+  input  logic        clk,
+  // The assertions sample rst_n in their disable condition
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Dispatch queue
+  input  logic        q_valid,
+  output logic        q_ready,
+  input  logic [95:0] q_data,
+
+  // Lane issue, broadcast to the four lanes
+  output logic        freeze,
+  output logic        iss_ex_valid,
+  output logic [4:0]  iss_ex_op,
+  output logic [1:0]  iss_ex_sew,
+  output logic [1:0]  iss_ex_bank,
+  output logic [5:0]  iss_ex_vs2_word,
+  output logic [5:0]  iss_ex_vs1_word,
+  output logic [5:0]  iss_ex_vd_word,
+  output logic [1:0]  iss_ex_vs2_sel,
+  output logic [2:0]  iss_ex_vs1_sel,
+  output logic [1:0]  iss_ex_vd_sel,
+  output logic [31:0] iss_ex_scalar,
+  output logic [5:0]  iss_ex_row_bytes,
+  output logic        iss_ex_wr_late,
+  output logic        iss_ld_valid,
+  output logic [1:0]  iss_ld_bank,
+  output logic [5:0]  iss_ld_word,
+  output logic [5:0]  iss_ld_row_bytes,
+  output logic        iss_st_valid,
+  output logic [1:0]  iss_st_bank,
+  output logic [5:0]  iss_st_word,
+  output logic        iss_st_sel,
+  output logic [5:0]  iss_st_row_bytes,
+
+  // Store unit
+  output logic        st_desc_valid,
+  input  logic        st_desc_ready,
+  output logic [31:0] st_desc_addr,
+  output logic [31:0] st_desc_stride,
+  output logic        st_desc_strided,
+  output logic [1:0]  st_desc_sew,
+  output logic [11:0] st_desc_bytes,
+  input  logic        st_credit_return,
+  input  logic        st_op_done,
+
+  // Status
+  output logic        busy,
+  output logic        illegal,
+  output logic        misaligned,
+  output logic [11:0] vl,
+  output logic [7:0]  vtype,
+  output logic [31:0] retired,
+  input  logic        clear_illegal,
+  input  logic        clear_misaligned,
+
+  // Load unit
+  output logic        ldu_desc_valid,
+  input  logic        ldu_desc_ready,
+  output logic [31:0] ldu_desc_addr,
+  output logic [31:0] ldu_desc_stride,
+  output logic        ldu_desc_strided,
+  output logic [1:0]  ldu_desc_sew,
+  output logic [11:0] ldu_desc_bytes,
+  input  logic        ldu_req_done,
+  input  logic [3:0]  ldu_fifo_count,
+  input  logic        ldu_beat_arrive,
+  output logic        ldu_pop,
+  output logic        ldu_row_load,
+  output logic [4:0]  ldu_offset,
+  input  logic        ldu_srow_valid,
+  input  logic [5:0]  ldu_srow_index,
+  input  logic        ldu_srow_last,
+  output logic        ldu_srow_take
+);
+
+  // Operation kinds
+  localparam logic [1:0] KIND_EXE = 2'd1;
+  localparam logic [1:0] KIND_LOAD = 2'd2;
+  localparam logic [1:0] KIND_STORE = 2'd3;
+
+  // Execute operation codes
+  localparam logic [4:0] OP_ADD = 5'd0;
+  localparam logic [4:0] OP_SUB = 5'd1;
+  localparam logic [4:0] OP_RSUB = 5'd2;
+  localparam logic [4:0] OP_MINU = 5'd3;
+  localparam logic [4:0] OP_MIN = 5'd4;
+  localparam logic [4:0] OP_MAXU = 5'd5;
+  localparam logic [4:0] OP_MAX = 5'd6;
+  localparam logic [4:0] OP_AND = 5'd7;
+  localparam logic [4:0] OP_OR = 5'd8;
+  localparam logic [4:0] OP_XOR = 5'd9;
+  localparam logic [4:0] OP_SLL = 5'd10;
+  localparam logic [4:0] OP_SRL = 5'd11;
+  localparam logic [4:0] OP_SRA = 5'd12;
+  localparam logic [4:0] OP_MV = 5'd13;
+  localparam logic [4:0] OP_MUL = 5'd14;
+  localparam logic [4:0] OP_MULH = 5'd15;
+  localparam logic [4:0] OP_MULHU = 5'd16;
+  localparam logic [4:0] OP_MULHSU = 5'd17;
+  localparam logic [4:0] OP_MACC = 5'd18;
+  localparam logic [4:0] OP_NMSAC = 5'd19;
+  localparam logic [4:0] OP_MADD = 5'd20;
+  localparam logic [4:0] OP_NMSUB = 5'd21;
+
+  // Operand sources
+  localparam logic [1:0] SRC_NONE = 2'd0;
+  localparam logic [1:0] SRC_BANK = 2'd1;
+  localparam logic [1:0] SRC_LOAD_BYPASS = 2'd2;
+  localparam logic [1:0] SRC_RESULT_BYPASS = 2'd3;
+  localparam logic [2:0] SRC_SCALAR = 3'd4;
+
+  // Channels
+  localparam int CH_LD = 0;
+  localparam int CH_EX = 1;
+  localparam int CH_ST = 2;
+
+  // Earliest lane cycle of row 0, counted from the start cycle. A started operation takes
+  // five cycles to reach the lanes. Loads start eight cycles later than that, because the
+  // consumer behind a load reaches its own start four cycles after it and must still meet
+  // the load bypass four cycles ahead of the load row.
+  localparam logic [6:0] EARLIEST_EXE = 7'd5;
+  localparam logic [6:0] EARLIEST_STORE = 7'd5;
+  localparam logic [6:0] EARLIEST_LOAD = 7'd13;
+
+  // A strided row is booked from the cycle that puts it into the sequencer, so it reaches
+  // the lanes four cycles later and writes the bank one cycle after that.
+  localparam logic [6:0] STRIDED_WRITE = 7'd5;
+
+  // Calendar length plus one: a stream of n rows from lane cycle x ends at x + n - 1
+  localparam logic [7:0] HORIZON_END = 8'd97;
+
+  localparam logic signed [7:0] COUNT_FLOOR = -8'sd64;
+  localparam logic [3:0] STORE_CREDITS = 4'd14;
+  localparam logic [4:0] DRAIN_CYCLES = 5'd16;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        strided;
+    logic [1:0]  sew;
+    logic [1:0]  lmul;
+    logic [11:0] vl;
+    logic [11:0] bytes;
+    logic [6:0]  rows;
+    logic [5:0]  last_bytes;
+    logic [4:0]  op;
+    logic [4:0]  vd;
+    logic [4:0]  vs2;
+    logic [4:0]  vs1;
+    logic        use_vs2;
+    logic        use_vs1;
+    logic        use_scalar;
+    logic        use_vd;
+    logic [31:0] scalar;
+    logic [31:0] addr;
+    logic [31:0] stride;
+    logic [26:0] line_low;
+    logic [26:0] line_high;
+    logic        prime;
+    logic        last_pop;
+  } op_t;
+
+  typedef struct packed {
+    logic [4:0]  op;
+    logic [1:0]  sew;
+    logic [4:0]  vd;
+    logic [4:0]  vs2;
+    logic [4:0]  vs1;
+    logic [1:0]  vs2_sel;
+    logic [2:0]  vs1_sel;
+    logic [1:0]  vd_sel;
+    logic        wr_late;
+    logic [31:0] scalar;
+    logic [6:0]  rows;
+    logic [5:0]  last_bytes;
+    logic        prime;
+    logic        last_pop;
+    logic [4:0]  offset;
+    logic        st_sel;
+  } chan_op_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [6:0] delay;
+    logic [6:0] slot;
+    chan_op_t   op;
+  } chan_slot_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  op;
+    logic [1:0]  sew;
+    logic [1:0]  bank;
+    logic [5:0]  vs2_word;
+    logic [5:0]  vs1_word;
+    logic [5:0]  vd_word;
+    logic [1:0]  vs2_sel;
+    logic [2:0]  vs1_sel;
+    logic [1:0]  vd_sel;
+    logic [31:0] scalar;
+    logic [5:0]  row_bytes;
+    logic        wr_late;
+  } ex_uop_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       pop;
+    logic       strided;
+    logic [1:0] bank;
+    logic [5:0] word;
+    logic [5:0] row_bytes;
+    logic [4:0] offset;
+  } ld_uop_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] bank;
+    logic [5:0] word;
+    logic       sel;
+    logic [5:0] row_bytes;
+  } st_uop_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] bank;
+    logic [5:0] word;
+    logic [5:0] row_bytes;
+  } ld_issue_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  base;
+    logic [1:0]  sew;
+    logic [11:0] vl;
+    logic [31:0] regs;
+    logic [6:0]  time_left;
+  } producer_t;
+
+  function automatic logic signed [7:0] larger(input logic signed [7:0] a, input logic signed [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic logic [31:0] group_mask(input logic [4:0] base, input logic [1:0] lmul);
+    logic [31:0] size_mask;
+    size_mask = (32'd1 << (32'd1 << lmul)) - 32'd1;
+    return size_mask << base;
+  endfunction
+
+  // Largest counter of a register group, as two halves of four registers, with each
+  // register taken relative to the start of its aligned block of eight
+  function automatic logic [15:0] group_halves(input logic [31:0][7:0] counter, input logic [4:0] base,
+                                               input logic [1:0] lmul);
+    logic signed [7:0] masked [8];
+    logic [3:0] first;
+    logic [3:0] last;
+    first = {1'b0, base[2:0]};
+    last = first + (4'd1 << lmul);
+    for (int m = 0; m < 8; m++) begin
+      if ((4'(m) >= first) && (4'(m) < last)) begin
+        masked[m] = $signed(counter[{base[4:3], 3'(m)}]);
+      end else begin
+        masked[m] = COUNT_FLOOR;
+      end
+    end
+    return {larger(larger(masked[4], masked[5]), larger(masked[6], masked[7])),
+            larger(larger(masked[0], masked[1]), larger(masked[2], masked[3]))};
+  endfunction
+
+  // Lane cycle that row 0 must not precede, from the two halves of a group
+  function automatic logic signed [9:0] group_need(input logic [15:0] halves, input logic [2:0] place,
+                                                  input logic [3:0] offset);
+    logic signed [7:0] top;
+    top = larger($signed(halves[15:8]), $signed(halves[7:0]));
+    return 10'(top) + $signed({4'd0, place, 3'd0}) + 10'sd1 - $signed({6'd0, offset});
+  endfunction
+
+  function automatic logic [5:0] row_word(input logic [4:0] base, input logic [3:0] quad);
+    return {base, 1'b0} + {2'd0, quad};
+  endfunction
+
+  function automatic logic signed [9:0] lane_time(input logic [6:0] cycles);
+    return $signed({3'd0, cycles});
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Freeze register pair
+
+  logic freeze_stage1;
+  logic freeze_stage2;
+  logic advance;
+  logic freeze_next;
+
+  assign freeze = freeze_stage1;
+  assign advance = !freeze_stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freeze_stage1 <= 1'b0;
+      freeze_stage2 <= 1'b0;
+    end else begin
+      freeze_stage1 <= freeze_next;
+      freeze_stage2 <= freeze_stage1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Decode
+
+  logic [31:0] inst;
+  logic [31:0] rs1_value;
+  logic [31:0] rs2_value;
+  logic [6:0]  opcode;
+  logic [2:0]  funct3;
+  logic [5:0]  funct6;
+  logic [4:0]  field_vd;
+  logic [4:0]  field_rs1;
+  logic [4:0]  field_vs2;
+  logic        field_vm;
+
+  assign inst = q_data[31:0];
+  assign rs1_value = q_data[63:32];
+  assign rs2_value = q_data[95:64];
+  assign opcode = inst[6:0];
+  assign funct3 = inst[14:12];
+  assign funct6 = inst[31:26];
+  assign field_vd = inst[11:7];
+  assign field_rs1 = inst[19:15];
+  assign field_vs2 = inst[24:20];
+  assign field_vm = inst[25];
+
+  logic [1:0]  cur_sew;
+  logic [1:0]  cur_lmul;
+  logic [11:0] cur_vl;
+  logic [7:0]  cur_vtype;
+
+  // vsetvli, vsetivli and vsetvl
+  logic        is_opv;
+  logic        is_vset;
+  logic        vset_ok;
+  logic [31:0] vset_type;
+  logic        vset_type_ok;
+  logic [11:0] vset_vlmax;
+  logic [11:0] vset_vl;
+
+  assign is_opv = opcode == 7'b1010111;
+  assign is_vset = is_opv && (funct3 == 3'b111);
+
+  always_comb begin
+    vset_ok = 1'b1;
+    if (!inst[31]) begin
+      vset_type = {21'd0, inst[30:20]};
+    end else if (inst[30]) begin
+      vset_type = {22'd0, inst[29:20]};
+    end else begin
+      vset_type = rs2_value;
+      vset_ok = inst[29:25] == 5'd0;
+    end
+    vset_type_ok = (vset_type[31:8] == 24'd0) && !vset_type[2] && (vset_type[5:3] <= 3'd2);
+    vset_vlmax = (12'd256 << vset_type[1:0]) >> vset_type[4:3];
+    if (inst[31:30] == 2'b11) begin
+      vset_vl = ({7'd0, field_rs1} < vset_vlmax) ? {7'd0, field_rs1} : vset_vlmax;
+    end else if (field_rs1 != 5'd0) begin
+      vset_vl = (rs1_value < {20'd0, vset_vlmax}) ? rs1_value[11:0] : vset_vlmax;
+    end else if (field_vd != 5'd0) begin
+      vset_vl = vset_vlmax;
+    end else begin
+      // vl is kept, but never above the new VLMAX, which the ISA leaves reserved
+      vset_vl = (cur_vl < vset_vlmax) ? cur_vl : vset_vlmax;
+    end
+  end
+
+  // Arithmetic
+  logic       arith_form_vv;
+  logic       arith_form_vx;
+  logic       arith_form_vi;
+  logic       arith_mul_group;
+  logic       arith_known;
+  logic [4:0] arith_op;
+  logic       arith_allow_vv;
+  logic       arith_allow_vx;
+  logic       arith_allow_vi;
+  logic       arith_unsigned_imm;
+
+  assign arith_form_vv = (funct3 == 3'b000) || (funct3 == 3'b010);
+  assign arith_form_vx = (funct3 == 3'b100) || (funct3 == 3'b110);
+  assign arith_form_vi = funct3 == 3'b011;
+  assign arith_mul_group = (funct3 == 3'b010) || (funct3 == 3'b110);
+
+  always_comb begin
+    arith_known = 1'b1;
+    arith_op = OP_ADD;
+    arith_allow_vv = 1'b1;
+    arith_allow_vx = 1'b1;
+    arith_allow_vi = 1'b0;
+    arith_unsigned_imm = 1'b0;
+    if (arith_mul_group) begin
+      case (funct6)
+        6'b100101: arith_op = OP_MUL;
+        6'b100111: arith_op = OP_MULH;
+        6'b100100: arith_op = OP_MULHU;
+        6'b100110: arith_op = OP_MULHSU;
+        6'b101101: arith_op = OP_MACC;
+        6'b101111: arith_op = OP_NMSAC;
+        6'b101001: arith_op = OP_MADD;
+        6'b101011: arith_op = OP_NMSUB;
+        default: arith_known = 1'b0;
+      endcase
+    end else begin
+      case (funct6)
+        6'b000000: begin
+          arith_op = OP_ADD;
+          arith_allow_vi = 1'b1;
+        end
+        6'b000010: arith_op = OP_SUB;
+        6'b000011: begin
+          arith_op = OP_RSUB;
+          arith_allow_vv = 1'b0;
+          arith_allow_vi = 1'b1;
+        end
+        6'b000100: arith_op = OP_MINU;
+        6'b000101: arith_op = OP_MIN;
+        6'b000110: arith_op = OP_MAXU;
+        6'b000111: arith_op = OP_MAX;
+        6'b001001: begin
+          arith_op = OP_AND;
+          arith_allow_vi = 1'b1;
+        end
+        6'b001010: begin
+          arith_op = OP_OR;
+          arith_allow_vi = 1'b1;
+        end
+        6'b001011: begin
+          arith_op = OP_XOR;
+          arith_allow_vi = 1'b1;
+        end
+        6'b100101: begin
+          arith_op = OP_SLL;
+          arith_allow_vi = 1'b1;
+          arith_unsigned_imm = 1'b1;
+        end
+        6'b101000: begin
+          arith_op = OP_SRL;
+          arith_allow_vi = 1'b1;
+          arith_unsigned_imm = 1'b1;
+        end
+        6'b101001: begin
+          arith_op = OP_SRA;
+          arith_allow_vi = 1'b1;
+          arith_unsigned_imm = 1'b1;
+        end
+        6'b010111: begin
+          arith_op = OP_MV;
+          arith_allow_vi = 1'b1;
+        end
+        default: arith_known = 1'b0;
+      endcase
+    end
+  end
+
+  logic        arith_is_mv;
+  logic        arith_uses_vd;
+  logic        arith_ok;
+
+  assign arith_is_mv = !arith_mul_group && (funct6 == 6'b010111);
+  assign arith_uses_vd = (arith_op == OP_MACC) || (arith_op == OP_NMSAC) || (arith_op == OP_MADD) ||
+                         (arith_op == OP_NMSUB);
+  assign arith_ok = arith_known &&
+                    ((arith_form_vv && arith_allow_vv) || (arith_form_vx && arith_allow_vx) ||
+                     (arith_form_vi && arith_allow_vi)) &&
+                    (!arith_is_mv || (field_vs2 == 5'd0));
+
+  // Register numbers must be multiples of LMUL
+  logic [4:0] lmul_low;
+  logic       vd_aligned;
+  logic       vs2_aligned;
+  logic       vs1_aligned;
+
+  assign lmul_low = 5'((5'd1 << cur_lmul) - 5'd1);
+  assign vd_aligned = (field_vd & lmul_low) == 5'd0;
+  assign vs2_aligned = arith_is_mv || ((field_vs2 & lmul_low) == 5'd0);
+  assign vs1_aligned = !arith_form_vv || ((field_rs1 & lmul_low) == 5'd0);
+
+  // Loads and stores
+  logic       is_load;
+  logic       is_store;
+  logic       mem_width_ok;
+  logic [1:0] mem_sew;
+  logic       mem_unit;
+  logic       mem_strided;
+  logic       mem_ok;
+  logic       mem_misaligned;
+  logic [1:0] mem_elem_low;
+
+  assign is_load = opcode == 7'b0000111;
+  assign is_store = opcode == 7'b0100111;
+
+  always_comb begin
+    mem_width_ok = 1'b1;
+    mem_sew = 2'd0;
+    case (funct3)
+      3'b000: mem_sew = 2'd0;
+      3'b101: mem_sew = 2'd1;
+      3'b110: mem_sew = 2'd2;
+      default: mem_width_ok = 1'b0;
+    endcase
+  end
+
+  assign mem_unit = (inst[27:26] == 2'b00) && (field_vs2 == 5'd0);
+  assign mem_strided = inst[27:26] == 2'b10;
+  assign mem_ok = mem_width_ok && (mem_sew == cur_sew) && (inst[31:28] == 4'd0) && (mem_unit || mem_strided);
+  assign mem_elem_low = 2'((3'd1 << cur_sew) - 3'd1);
+  assign mem_misaligned = mem_strided && (((rs1_value[1:0] | rs2_value[1:0]) & mem_elem_low) != 2'd0);
+
+  // Sizes
+  logic [11:0] op_bytes;
+  logic [11:0] op_bytes_less;
+  logic [6:0]  op_rows;
+  logic [5:0]  op_last_bytes;
+  logic [26:0] op_end_line;
+  logic [7:0]  op_beats_less;
+  logic        op_prime;
+  logic        op_last_pop;
+
+  assign op_bytes = cur_vl << cur_sew;
+  assign op_bytes_less = op_bytes - 12'd1;
+  assign op_rows = op_bytes_less[11:5] + 7'd1;
+  assign op_last_bytes = {1'b0, op_bytes_less[4:0]} + 6'd1;
+  assign op_end_line = 27'((rs1_value + {20'd0, op_bytes_less}) >> 5);
+  assign op_beats_less = 8'(({8'd0, rs1_value[4:0]} + {1'b0, op_bytes_less}) >> 5);
+  assign op_prime = rs1_value[4:0] != 5'd0;
+  assign op_last_pop = !op_prime || (op_beats_less == {1'b0, op_rows});
+
+  // Instruction classification
+  logic       take;
+  logic       dec_illegal;
+  logic       dec_misaligned;
+  logic       dec_vector;
+  op_t        dec_op;
+  logic [31:0] arith_imm;
+
+  assign take = q_valid && q_ready;
+  assign arith_imm = arith_unsigned_imm ? {27'd0, field_rs1} : {{27{field_rs1[4]}}, field_rs1};
+
+  always_comb begin
+    dec_illegal = 1'b0;
+    dec_misaligned = 1'b0;
+    dec_vector = 1'b0;
+    dec_op = '0;
+    dec_op.sew = cur_sew;
+    dec_op.lmul = cur_lmul;
+    dec_op.vl = cur_vl;
+    dec_op.bytes = op_bytes;
+    dec_op.rows = op_rows;
+    dec_op.last_bytes = op_last_bytes;
+    dec_op.vd = field_vd;
+    dec_op.vs2 = field_vs2;
+    dec_op.vs1 = field_rs1;
+    dec_op.addr = rs1_value;
+    dec_op.stride = rs2_value;
+    if (is_vset) begin
+      dec_illegal = !(vset_ok && vset_type_ok);
+    end else if (is_opv) begin
+      dec_op.kind = KIND_EXE;
+      dec_op.op = arith_op;
+      dec_op.use_vs2 = !arith_is_mv;
+      dec_op.use_vs1 = arith_form_vv;
+      dec_op.use_scalar = !arith_form_vv;
+      dec_op.use_vd = arith_uses_vd;
+      dec_op.scalar = arith_form_vi ? arith_imm : rs1_value;
+      dec_illegal = !(arith_ok && field_vm && vd_aligned && vs2_aligned && vs1_aligned);
+      dec_vector = !dec_illegal;
+    end else if (is_load || is_store) begin
+      dec_op.kind = is_load ? KIND_LOAD : KIND_STORE;
+      dec_op.strided = mem_strided;
+      dec_op.prime = is_load && !mem_strided && op_prime;
+      dec_op.last_pop = op_last_pop;
+      if (mem_strided) begin
+        // Strided accesses are ordered against every line
+        dec_op.line_low = '0;
+        dec_op.line_high = '1;
+      end else begin
+        dec_op.line_low = rs1_value[31:5];
+        dec_op.line_high = op_end_line;
+      end
+      dec_illegal = !(mem_ok && field_vm && vd_aligned);
+      dec_misaligned = !dec_illegal && mem_misaligned;
+      dec_vector = !dec_illegal && !mem_misaligned;
+    end else begin
+      dec_illegal = 1'b1;
+    end
+    if (cur_vl == 12'd0) begin
+      dec_vector = 1'b0;
+    end
+  end
+
+  // Architectural state and status
+  logic        illegal_q;
+  logic        misaligned_q;
+  logic [31:0] retired_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_sew <= 2'd0;
+      cur_lmul <= 2'd0;
+      cur_vl <= 12'd0;
+      cur_vtype <= 8'd0;
+      illegal_q <= 1'b0;
+      misaligned_q <= 1'b0;
+      retired_q <= 32'd0;
+    end else begin
+      if (take) begin
+        retired_q <= retired_q + 32'd1;
+      end
+      if (take && is_vset && vset_ok && vset_type_ok) begin
+        cur_sew <= vset_type[4:3];
+        cur_lmul <= vset_type[1:0];
+        cur_vtype <= vset_type[7:0];
+        cur_vl <= vset_vl;
+      end
+      if (take && dec_illegal) begin
+        illegal_q <= 1'b1;
+      end else if (clear_illegal) begin
+        illegal_q <= 1'b0;
+      end
+      if (take && dec_misaligned) begin
+        misaligned_q <= 1'b1;
+      end else if (clear_misaligned) begin
+        misaligned_q <= 1'b0;
+      end
+    end
+  end
+
+  assign illegal = illegal_q;
+  assign misaligned = misaligned_q;
+  assign retired = retired_q;
+  assign vl = cur_vl;
+  assign vtype = cur_vtype;
+
+  //--------------------------------------------------------------------------
+  // Decoded operation and memory order
+
+  logic d_valid;
+  op_t  d_op;
+  logic d_posted;
+  logic d_move;
+  logic start_free;
+
+  // Stores not yet fully accepted at the store port
+  logic [26:0] store_low [4];
+  logic [26:0] store_high [4];
+  logic [1:0]  store_head;
+  logic [1:0]  store_tail;
+  logic [2:0]  store_count;
+  logic        store_overlap;
+  logic        store_alloc;
+
+  // Loads posted and not yet fully requested
+  logic [26:0] load_low [4];
+  logic [26:0] load_high [4];
+  logic [1:0]  load_head;
+  logic [1:0]  load_tail;
+  logic [2:0]  load_count;
+  logic        load_post;
+  logic [2:0]  load_wait;
+
+  always_comb begin
+    store_overlap = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if ((3'(e) < store_count) &&
+          !((d_op.line_high < store_low[2'(store_head + 2'(e))]) ||
+            (store_high[2'(store_head + 2'(e))] < d_op.line_low))) begin
+        store_overlap = 1'b1;
+      end
+    end
+  end
+
+  // Position of the youngest earlier load that shares a line with this store
+  always_comb begin
+    load_wait = 3'd0;
+    for (int e = 0; e < 4; e++) begin
+      if ((3'(e) < load_count) &&
+          !((d_op.line_high < load_low[2'(load_head + 2'(e))]) ||
+            (load_high[2'(load_head + 2'(e))] < d_op.line_low))) begin
+        load_wait = 3'(e + 1);
+      end
+    end
+    if (ldu_req_done && (load_wait != 3'd0)) begin
+      load_wait = load_wait - 3'd1;
+    end
+  end
+
+  assign ldu_desc_valid = d_valid && (d_op.kind == KIND_LOAD) && !d_posted && !store_overlap &&
+                          (load_count != 3'd4);
+  assign ldu_desc_addr = d_op.addr;
+  assign ldu_desc_stride = d_op.stride;
+  assign ldu_desc_strided = d_op.strided;
+  assign ldu_desc_sew = d_op.sew;
+  assign ldu_desc_bytes = d_op.bytes;
+  assign load_post = ldu_desc_valid && ldu_desc_ready;
+
+  assign d_move = d_valid && advance && start_free &&
+                  ((d_op.kind != KIND_LOAD) || d_posted) &&
+                  ((d_op.kind != KIND_STORE) || (store_count != 3'd4));
+  assign store_alloc = d_move && (d_op.kind == KIND_STORE);
+  assign q_ready = !d_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_posted <= 1'b0;
+      store_head <= 2'd0;
+      store_tail <= 2'd0;
+      store_count <= 3'd0;
+      load_head <= 2'd0;
+      load_tail <= 2'd0;
+      load_count <= 3'd0;
+    end else begin
+      if (take) begin
+        d_valid <= dec_vector;
+        d_posted <= 1'b0;
+      end else if (d_move) begin
+        d_valid <= 1'b0;
+      end else if (load_post) begin
+        d_posted <= 1'b1;
+      end
+      if (store_alloc) begin
+        store_tail <= store_tail + 2'd1;
+      end
+      if (st_op_done) begin
+        store_head <= store_head + 2'd1;
+      end
+      if (store_alloc && !st_op_done) begin
+        store_count <= store_count + 3'd1;
+      end else if (st_op_done && !store_alloc) begin
+        store_count <= store_count - 3'd1;
+      end
+      if (load_post) begin
+        load_tail <= load_tail + 2'd1;
+      end
+      if (ldu_req_done) begin
+        load_head <= load_head + 2'd1;
+      end
+      if (load_post && !ldu_req_done) begin
+        load_count <= load_count + 3'd1;
+      end else if (ldu_req_done && !load_post) begin
+        load_count <= load_count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      d_op <= dec_op;
+    end
+    if (store_alloc) begin
+      store_low[store_tail] <= d_op.line_low;
+      store_high[store_tail] <= d_op.line_high;
+    end
+    if (load_post) begin
+      load_low[load_tail] <= d_op.line_low;
+      load_high[load_tail] <= d_op.line_high;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Scoreboard
+  //
+  // Each counter is the lane cycle, from now, of row 0 of the register's last pending write
+  // (land) or bank read (read), less eight times the register's place in its aligned block of
+  // eight. With that offset a whole group written by one operation holds one value.
+
+  logic [31:0][7:0] land_count;
+  logic [31:0][7:0] read_count;
+  logic [31:0]      strided_busy;
+  logic             strided_active;
+  chan_slot_t       chan_cur [3];
+  chan_slot_t       chan_pend [3];
+  logic [2:0]       chan_emit;
+
+  //--------------------------------------------------------------------------
+  // Start unit: examine, plan and start one operation at a time
+
+  localparam logic [2:0] STEP_IDLE = 3'd0;
+  localparam logic [2:0] STEP_GATHER = 3'd1;
+  localparam logic [2:0] STEP_NEED = 3'd2;
+  localparam logic [2:0] STEP_PLAN = 3'd3;
+  localparam logic [2:0] STEP_START = 3'd4;
+
+  logic [2:0] step;
+  // The line range is used only before the start unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t        r_op;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] r_load_wait;
+  logic       r_desc_sent;
+  logic       start_fire;
+
+  logic [4:0] group_a_base;
+  logic       group_a_used;
+  logic [3:0] write_offset;
+  logic       r_is_exe;
+  logic       r_is_load;
+  logic       r_is_store;
+  logic       r_is_strided_load;
+
+  assign r_is_exe = r_op.kind == KIND_EXE;
+  assign r_is_load = (r_op.kind == KIND_LOAD) && !r_op.strided;
+  assign r_is_strided_load = (r_op.kind == KIND_LOAD) && r_op.strided;
+  assign r_is_store = r_op.kind == KIND_STORE;
+  assign group_a_base = r_is_store ? r_op.vd : r_op.vs2;
+  assign group_a_used = r_is_store || (r_is_exe && r_op.use_vs2);
+  assign write_offset = r_is_exe ? (r_op.use_vs1 ? 4'd12 : 4'd10) : 4'd1;
+
+  // Gather: group maxima in halves
+  logic [15:0] halves_a;
+  logic [15:0] halves_b;
+  logic [15:0] halves_land;
+  logic [15:0] halves_read;
+  logic [31:0] r_touch_mask;
+  logic [31:0] r_dest_mask;
+
+  // Need: lane cycles that row 0 must not precede, for the next cycle
+  logic signed [9:0] need_a;
+  logic signed [9:0] need_b;
+  logic signed [9:0] need_c;
+  logic signed [9:0] need_land;
+  logic signed [9:0] need_read;
+
+  // Bypass
+  producer_t  load_producer;
+  producer_t  exe_producer;
+  logic       bypass_possible;
+  logic [6:0] bypass_time;
+  logic [1:0] bypass_src;
+  logic       bypass_a;
+  logic       bypass_b;
+  logic       bypass_c;
+  logic [7:0] plan_limit;
+
+  logic       match_load_a;
+  logic       match_load_b;
+  logic       match_load_c;
+  logic       match_exe_a;
+  logic       match_exe_b;
+  logic       match_exe_c;
+  logic signed [9:0] load_bypass_time;
+  logic signed [9:0] exe_bypass_time;
+
+  logic load_fits;
+  logic exe_fits;
+
+  // Same SEW and no more elements than the producer wrote
+  assign load_fits = load_producer.valid && (load_producer.sew == r_op.sew) && (r_op.vl <= load_producer.vl);
+  assign exe_fits = exe_producer.valid && (exe_producer.sew == r_op.sew) && (r_op.vl <= exe_producer.vl);
+  assign match_load_a = r_is_exe && load_fits && r_op.use_vs2 && (r_op.vs2 == load_producer.base);
+  assign match_load_b = r_is_exe && load_fits && r_op.use_vs1 && (r_op.vs1 == load_producer.base);
+  assign match_load_c = r_is_exe && load_fits && r_op.use_vd && (r_op.vd == load_producer.base);
+  assign match_exe_a = exe_fits && group_a_used && (group_a_base == exe_producer.base);
+  assign match_exe_b = r_is_exe && exe_fits && r_op.use_vs1 && (r_op.vs1 == exe_producer.base);
+  assign match_exe_c = r_is_exe && exe_fits && r_op.use_vd && (r_op.vd == exe_producer.base);
+
+  // Load bypass register is offered four cycles after the consumer's lane cycle, the result
+  // register five cycles after the producer's (seven for a store)
+  assign load_bypass_time = lane_time(load_producer.time_left) - 10'sd4;
+  assign exe_bypass_time = lane_time(exe_producer.time_left) + (r_is_store ? 10'sd7 : 10'sd5);
+
+  // Plan: the candidate lane cycle of row 0 for the next cycle
+  logic [6:0] plan_time;
+  logic       plan_try;
+  logic       plan_keep;
+  logic       plan_raw_ok;
+  logic       plan_write_ok;
+  logic [1:0] plan_sel_a;
+  logic [1:0] plan_sel_b;
+  logic [1:0] plan_sel_c;
+
+  logic [6:0] chan_free [3];
+  logic [6:0] chan_floor;
+  logic [6:0] chan_free_next;
+  logic [6:0] earliest;
+  logic [6:0] next_bypass_time;
+  logic       next_bypass;
+  logic [6:0] next_time;
+  logic       next_keep;
+  logic       next_try;
+  logic       next_raw_ok;
+  logic       next_write_ok;
+  logic [4:0] next_streams;
+  logic [1:0] next_phase;
+  logic [1:0] tick;
+  logic       cal_collide;
+  logic       cal_insert;
+  logic [1:0] cal_insert_phase;
+  logic       cal_insert_free;
+  logic       start_live_ok;
+  logic       start_other_ok;
+  logic [6:0] start_end;
+
+  always_comb begin
+    earliest = EARLIEST_EXE;
+    chan_free_next = 7'd0;
+    if (r_is_load) begin
+      earliest = EARLIEST_LOAD;
+      chan_free_next = (chan_free[CH_LD] == 7'd0) ? 7'd0 : chan_free[CH_LD] - 7'd1;
+    end else if (r_is_store) begin
+      earliest = EARLIEST_STORE;
+      chan_free_next = (chan_free[CH_ST] == 7'd0) ? 7'd0 : chan_free[CH_ST] - 7'd1;
+    end else if (r_is_exe) begin
+      chan_free_next = (chan_free[CH_EX] == 7'd0) ? 7'd0 : chan_free[CH_EX] - 7'd1;
+    end
+    chan_floor = chan_free_next + {6'd0, r_op.prime};
+    if (chan_floor < earliest) begin
+      chan_floor = earliest;
+    end
+  end
+
+  // Next candidate: the exact bypass cycle while it can still be met, else the earliest cycle
+  // that the channel allows. Only a calendar collision keeps the candidate, so that the retry
+  // is one cycle later. Any other wait keeps the earliest cycle, to avoid a gap behind the
+  // previous operation of the channel, which would shift the bank phases of the chain.
+  always_comb begin
+    next_bypass_time = bypass_time - 7'd1;
+    next_bypass = bypass_possible && (bypass_time != 7'd0) && (next_bypass_time >= chan_floor);
+    if (next_bypass) begin
+      next_time = next_bypass_time;
+      next_keep = 1'b0;
+    end else if ((step == STEP_START) && plan_keep && start_other_ok) begin
+      next_time = plan_time;
+      next_keep = 1'b1;
+    end else begin
+      next_time = chan_floor;
+      next_keep = 1'b1;
+    end
+    if (r_is_strided_load) begin
+      next_time = 7'd4;
+      next_keep = 1'b1;
+    end
+    next_try = {1'b0, next_time} <= plan_limit;
+    next_raw_ok = (!group_a_used || (next_bypass && bypass_a) || (lane_time(next_time) >= need_a - 10'sd1)) &&
+                  (!(r_is_exe && r_op.use_vs1) || (next_bypass && bypass_b) ||
+                   (lane_time(next_time) >= need_b - 10'sd1)) &&
+                  (!(r_is_exe && r_op.use_vd) || (next_bypass && bypass_c) ||
+                   (lane_time(next_time) >= need_c - 10'sd1));
+    next_write_ok = r_is_store ||
+                    ((lane_time(next_time) >= need_land - 10'sd1) && (lane_time(next_time) >= need_read - 10'sd1));
+    next_streams = 5'd0;
+    if (r_is_exe) begin
+      next_streams[0] = r_op.use_vs2 && !(next_bypass && bypass_a);
+      next_streams[1] = r_op.use_vs1 && !(next_bypass && bypass_b);
+      next_streams[2] = r_op.use_vd && !(next_bypass && bypass_c);
+      next_streams[3] = !r_op.use_vs1;
+      next_streams[4] = r_op.use_vs1;
+    end else if (r_is_load) begin
+      next_streams[0] = 1'b1;
+    end else if (r_is_store) begin
+      next_streams[0] = !(next_bypass && bypass_a);
+    end
+    next_phase = tick + 2'd1 + next_time[1:0];
+  end
+
+
+  always_comb begin
+    start_live_ok = !(|(strided_busy & r_touch_mask));
+    if (r_is_load) begin
+      start_live_ok = start_live_ok && !chan_pend[CH_LD].valid;
+    end else if (r_is_exe) begin
+      start_live_ok = start_live_ok && !chan_pend[CH_EX].valid;
+    end else if (r_is_store) begin
+      start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent;
+    end
+    if (r_op.kind == KIND_LOAD) begin
+      start_live_ok = start_live_ok && !strided_active;
+    end
+  end
+
+  assign start_other_ok = plan_try && plan_raw_ok && plan_write_ok && start_live_ok;
+  assign start_fire = (step == STEP_START) && advance && start_other_ok && !cal_collide;
+  assign start_free = (step == STEP_IDLE) || start_fire;
+  assign start_end = plan_time + r_op.rows;
+
+  assign st_desc_valid = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (r_load_wait == 3'd0);
+  assign st_desc_addr = r_op.addr;
+  assign st_desc_stride = r_op.stride;
+  assign st_desc_strided = r_op.strided;
+  assign st_desc_sew = r_op.sew;
+  assign st_desc_bytes = r_op.bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+      r_desc_sent <= 1'b0;
+      r_load_wait <= 3'd0;
+      tick <= 2'd0;
+    end else begin
+      if (st_desc_valid && st_desc_ready) begin
+        r_desc_sent <= 1'b1;
+      end
+      if (ldu_req_done && (r_load_wait != 3'd0)) begin
+        r_load_wait <= r_load_wait - 3'd1;
+      end
+      if (advance) begin
+        tick <= tick + 2'd1;
+        case (step)
+          STEP_GATHER: step <= STEP_NEED;
+          STEP_NEED: step <= STEP_PLAN;
+          STEP_PLAN: step <= STEP_START;
+          default: begin
+            if (start_fire) begin
+              step <= STEP_IDLE;
+            end
+          end
+        endcase
+        if (d_move) begin
+          step <= STEP_GATHER;
+          r_desc_sent <= 1'b0;
+          r_load_wait <= (d_op.kind == KIND_STORE) ? load_wait : 3'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_move) begin
+      r_op <= d_op;
+    end
+    if (advance) begin
+      if (step == STEP_GATHER) begin
+        halves_a <= group_halves(land_count, group_a_base, r_op.lmul);
+        halves_b <= group_halves(land_count, r_op.vs1, r_op.lmul);
+        halves_land <= group_halves(land_count, r_op.vd, r_op.lmul);
+        halves_read <= group_halves(read_count, r_op.vd, r_op.lmul);
+        r_dest_mask <= group_mask(r_op.vd, r_op.lmul);
+        r_touch_mask <= group_mask(r_op.vd, r_op.lmul) |
+                        (group_a_used ? group_mask(group_a_base, r_op.lmul) : 32'd0) |
+                        ((r_is_exe && r_op.use_vs1) ? group_mask(r_op.vs1, r_op.lmul) : 32'd0);
+      end
+      if (step == STEP_NEED) begin
+        need_a <= group_need(halves_a, group_a_base[2:0], 4'd1) - 10'sd1;
+        need_b <= group_need(halves_b, r_op.vs1[2:0], 4'd2) - 10'sd1;
+        need_c <= group_need(halves_land, r_op.vd[2:0], 4'd3) - 10'sd1;
+        need_land <= group_need(halves_land, r_op.vd[2:0], write_offset) - 10'sd1;
+        need_read <= group_need(halves_read, r_op.vd[2:0], write_offset) - 10'sd1;
+        plan_limit <= HORIZON_END - {4'd0, write_offset} - {1'b0, r_op.rows};
+        bypass_possible <= 1'b0;
+        bypass_time <= 7'd0;
+        bypass_src <= SRC_NONE;
+        bypass_a <= 1'b0;
+        bypass_b <= 1'b0;
+        bypass_c <= 1'b0;
+        if ((match_load_a || match_load_b || match_load_c) && (load_bypass_time > 10'sd1)) begin
+          bypass_possible <= 1'b1;
+          bypass_time <= 7'(load_bypass_time - 10'sd1);
+          bypass_src <= SRC_LOAD_BYPASS;
+          bypass_a <= match_load_a;
+          bypass_b <= match_load_b;
+          bypass_c <= match_load_c;
+        end else if ((match_exe_a || match_exe_b || match_exe_c) && (exe_bypass_time > 10'sd1)) begin
+          bypass_possible <= 1'b1;
+          bypass_time <= 7'(exe_bypass_time - 10'sd1);
+          bypass_src <= SRC_RESULT_BYPASS;
+          bypass_a <= match_exe_a;
+          bypass_b <= match_exe_b;
+          bypass_c <= match_exe_c;
+        end
+      end
+      if ((step == STEP_PLAN) || (step == STEP_START)) begin
+        need_a <= need_a - 10'sd1;
+        need_b <= need_b - 10'sd1;
+        need_c <= need_c - 10'sd1;
+        need_land <= need_land - 10'sd1;
+        need_read <= need_read - 10'sd1;
+        bypass_time <= next_bypass_time;
+        bypass_possible <= next_bypass;
+        plan_time <= next_time;
+        plan_keep <= next_keep;
+        plan_try <= next_try;
+        plan_raw_ok <= next_raw_ok;
+        plan_write_ok <= next_write_ok;
+        plan_sel_a <= (next_bypass && bypass_a) ? bypass_src : SRC_BANK;
+        plan_sel_b <= (next_bypass && bypass_b) ? bypass_src : SRC_BANK;
+        plan_sel_c <= (next_bypass && bypass_c) ? bypass_src : SRC_BANK;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Calendar
+
+  logic strided_insert;
+
+  vpu_bank_calendar u_calendar (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (advance),
+    .plan_load    ((step == STEP_PLAN) || (step == STEP_START)),
+    .plan_first   (next_time),
+    .plan_rows    (r_op.rows),
+    .plan_streams (next_streams),
+    .plan_phase   (next_phase),
+    .collide      (cal_collide),
+    .reserve      (start_fire),
+    .insert       (cal_insert),
+    .insert_phase (cal_insert_phase),
+    .insert_free  (cal_insert_free)
+  );
+
+  //--------------------------------------------------------------------------
+  // Scoreboard and producer updates
+
+  logic [7:0] start_land_value;
+  logic [7:0] start_read_a;
+  logic [7:0] start_read_b;
+  logic [7:0] start_read_c;
+  logic [31:0] read_mask_a;
+  logic [31:0] read_mask_b;
+  logic [31:0] read_mask_c;
+  logic [31:0] strided_done_mask;
+  logic        strided_done;
+  logic [4:0]  strided_base;
+  logic [1:0]  strided_lmul;
+  logic [5:0]  strided_last_bytes;
+
+  function automatic logic [7:0] start_count(input logic [6:0] first, input logic [3:0] offset,
+                                             input logic [2:0] place);
+    return 8'({1'b0, first} + {4'd0, offset} - {2'd0, place, 3'd0} - 8'd1);
+  endfunction
+
+  assign start_land_value = start_count(plan_time, write_offset, r_op.vd[2:0]);
+  assign start_read_a = start_count(plan_time, 4'd1, group_a_base[2:0]);
+  assign start_read_b = start_count(plan_time, 4'd2, r_op.vs1[2:0]);
+  assign start_read_c = start_count(plan_time, 4'd3, r_op.vd[2:0]);
+  assign read_mask_a = (group_a_used && (plan_sel_a == SRC_BANK)) ? group_mask(group_a_base, r_op.lmul) : 32'd0;
+  assign read_mask_b = (r_is_exe && r_op.use_vs1 && (plan_sel_b == SRC_BANK)) ?
+                       group_mask(r_op.vs1, r_op.lmul) : 32'd0;
+  assign read_mask_c = (r_is_exe && r_op.use_vd && (plan_sel_c == SRC_BANK)) ?
+                       group_mask(r_op.vd, r_op.lmul) : 32'd0;
+  assign strided_done_mask = strided_done ? group_mask(strided_base, strided_lmul) : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 32; r++) begin
+        land_count[r] <= COUNT_FLOOR;
+        read_count[r] <= COUNT_FLOOR;
+      end
+      strided_busy <= 32'd0;
+    end else if (advance) begin
+      for (int r = 0; r < 32; r++) begin
+        logic signed [7:0] land_less;
+        logic signed [7:0] read_less;
+        logic signed [7:0] read_new;
+        land_less = ($signed(land_count[r]) > COUNT_FLOOR) ? $signed(land_count[r]) - 8'sd1 : COUNT_FLOOR;
+        read_less = ($signed(read_count[r]) > COUNT_FLOOR) ? $signed(read_count[r]) - 8'sd1 : COUNT_FLOOR;
+        land_count[r] <= land_less;
+        read_count[r] <= read_less;
+        if (start_fire && (r_is_exe || r_is_load) && r_dest_mask[r]) begin
+          land_count[r] <= start_land_value;
+        end
+        if (strided_done_mask[r]) begin
+          land_count[r] <= 8'({1'b0, STRIDED_WRITE} - {2'd0, 3'(r % 8), 3'd0} - 8'd1);
+        end
+        read_new = COUNT_FLOOR;
+        if (start_fire && read_mask_a[r]) begin
+          read_new = $signed(start_read_a);
+        end
+        if (start_fire && read_mask_b[r]) begin
+          read_new = $signed(start_read_b);
+        end
+        if (start_fire && read_mask_c[r]) begin
+          read_new = $signed(start_read_c);
+        end
+        if (read_new > read_less) begin
+          read_count[r] <= read_new;
+        end
+      end
+      if (start_fire && r_is_strided_load) begin
+        strided_busy <= strided_busy | r_dest_mask;
+      end else if (strided_done) begin
+        strided_busy <= strided_busy & ~strided_done_mask;
+      end
+    end
+  end
+
+  // Producers that a later operation can bypass from
+  function automatic producer_t producer_step(input producer_t producer);
+    producer_t stepped;
+    stepped = producer;
+    if (producer.time_left == 7'd0) begin
+      stepped.valid = 1'b0;
+    end else begin
+      stepped.time_left = producer.time_left - 7'd1;
+    end
+    return stepped;
+  endfunction
+
+  logic writes_over_load;
+  logic writes_over_exe;
+
+  assign writes_over_load = start_fire && (r_op.kind != KIND_STORE) && (|(r_dest_mask & load_producer.regs));
+  assign writes_over_exe = start_fire && (r_op.kind != KIND_STORE) && (|(r_dest_mask & exe_producer.regs));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_producer <= '0;
+      exe_producer <= '0;
+    end else if (advance) begin
+      load_producer <= producer_step(load_producer);
+      exe_producer <= producer_step(exe_producer);
+      if (writes_over_load) begin
+        load_producer.valid <= 1'b0;
+      end
+      if (writes_over_exe) begin
+        exe_producer.valid <= 1'b0;
+      end
+      if (start_fire && r_is_load) begin
+        load_producer.valid <= 1'b1;
+        load_producer.base <= r_op.vd;
+        load_producer.sew <= r_op.sew;
+        load_producer.vl <= r_op.vl;
+        load_producer.regs <= r_dest_mask;
+        load_producer.time_left <= plan_time - 7'd1;
+      end
+      if (start_fire && r_is_exe) begin
+        exe_producer.valid <= 1'b1;
+        exe_producer.base <= r_op.vd;
+        exe_producer.sew <= r_op.sew;
+        exe_producer.vl <= r_op.vl;
+        exe_producer.regs <= r_dest_mask;
+        exe_producer.time_left <= plan_time - 7'd1;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Channel slots: the operation running on each channel and the one started behind it
+
+  chan_slot_t start_slot;
+  logic [2:0] chan_start;
+  logic [2:0] chan_last;
+  logic [6:0] chan_row [3];
+  logic [2:0] chan_prime_slot;
+
+  always_comb begin
+    start_slot = '0;
+    start_slot.valid = 1'b1;
+    start_slot.delay = plan_time - 7'd5 - {6'd0, r_op.prime};
+    start_slot.op.op = r_op.op;
+    start_slot.op.sew = r_op.sew;
+    start_slot.op.vd = r_op.vd;
+    start_slot.op.vs2 = r_op.vs2;
+    start_slot.op.vs1 = r_op.vs1;
+    start_slot.op.vs2_sel = r_op.use_vs2 ? plan_sel_a : SRC_NONE;
+    start_slot.op.vs1_sel = r_op.use_vs1 ? {1'b0, plan_sel_b} : (r_op.use_scalar ? SRC_SCALAR : 3'd0);
+    start_slot.op.vd_sel = r_op.use_vd ? plan_sel_c : SRC_NONE;
+    start_slot.op.wr_late = r_op.use_vs1;
+    start_slot.op.scalar = r_op.scalar;
+    start_slot.op.rows = r_op.rows;
+    start_slot.op.last_bytes = r_op.last_bytes;
+    start_slot.op.prime = r_op.prime;
+    start_slot.op.last_pop = r_op.last_pop;
+    start_slot.op.offset = r_op.addr[4:0];
+    start_slot.op.st_sel = plan_sel_a == SRC_RESULT_BYPASS;
+  end
+
+  assign chan_start[CH_LD] = start_fire && r_is_load;
+  assign chan_start[CH_EX] = start_fire && r_is_exe;
+  assign chan_start[CH_ST] = start_fire && r_is_store;
+
+  always_comb begin
+    for (int ch = 0; ch < 3; ch++) begin
+      chan_emit[ch] = chan_cur[ch].valid && (chan_cur[ch].delay == 7'd0);
+      chan_prime_slot[ch] = chan_cur[ch].op.prime && (chan_cur[ch].slot == 7'd0);
+      chan_row[ch] = chan_cur[ch].slot - {6'd0, chan_cur[ch].op.prime};
+      chan_last[ch] = chan_emit[ch] && !chan_prime_slot[ch] && (chan_row[ch] == chan_cur[ch].op.rows - 7'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int ch = 0; ch < 3; ch++) begin
+        chan_cur[ch] <= '0;
+        chan_pend[ch] <= '0;
+        chan_free[ch] <= 7'd0;
+      end
+    end else if (advance) begin
+      for (int ch = 0; ch < 3; ch++) begin
+        chan_slot_t cur_next;
+        chan_slot_t pend_next;
+        cur_next = chan_cur[ch];
+        pend_next = chan_pend[ch];
+        if (chan_cur[ch].valid && (chan_cur[ch].delay != 7'd0)) begin
+          cur_next.delay = chan_cur[ch].delay - 7'd1;
+        end
+        if (chan_pend[ch].valid && (chan_pend[ch].delay != 7'd0)) begin
+          pend_next.delay = chan_pend[ch].delay - 7'd1;
+        end
+        if (chan_emit[ch]) begin
+          cur_next.slot = chan_cur[ch].slot + 7'd1;
+        end
+        if (chan_last[ch] || !chan_cur[ch].valid) begin
+          cur_next = pend_next;
+          pend_next.valid = 1'b0;
+        end
+        if (chan_start[ch]) begin
+          if (cur_next.valid) begin
+            pend_next = start_slot;
+          end else begin
+            cur_next = start_slot;
+          end
+        end
+        chan_cur[ch] <= cur_next;
+        chan_pend[ch] <= pend_next;
+        if (chan_start[ch]) begin
+          chan_free[ch] <= start_end - 7'd1;
+        end else if (chan_free[ch] != 7'd0) begin
+          chan_free[ch] <= chan_free[ch] - 7'd1;
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Strided load rows
+
+  logic       srow_inflight;
+  logic       srow_ready;
+
+  assign srow_ready = strided_active && ldu_srow_valid && !srow_inflight && !chan_emit[CH_LD];
+  assign cal_insert_phase = tick + STRIDED_WRITE[1:0] - ldu_srow_index[1:0];
+  assign strided_insert = advance && srow_ready && cal_insert_free;
+  assign cal_insert = strided_insert;
+  assign strided_done = strided_insert && ldu_srow_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strided_active <= 1'b0;
+      srow_inflight <= 1'b0;
+      strided_base <= 5'd0;
+      strided_lmul <= 2'd0;
+      strided_last_bytes <= 6'd0;
+    end else begin
+      if (ldu_srow_take) begin
+        srow_inflight <= 1'b0;
+      end
+      if (strided_insert) begin
+        srow_inflight <= 1'b1;
+      end
+      if (start_fire && r_is_strided_load) begin
+        strided_active <= 1'b1;
+        strided_base <= r_op.vd;
+        strided_lmul <= r_op.lmul;
+        strided_last_bytes <= r_op.last_bytes;
+      end else if (strided_done) begin
+        strided_active <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Row formatting, sequencer output register and issue register
+
+  ex_uop_t ex_gen;
+  ld_uop_t ld_gen;
+  st_uop_t st_gen;
+  ex_uop_t ex_ahead;
+  ld_uop_t ld_ahead;
+  st_uop_t st_ahead;
+  ex_uop_t ex_out;
+  ld_uop_t ld_out;
+  st_uop_t st_out;
+  ex_uop_t ex_issue;
+  ld_issue_t ld_issue;
+  st_uop_t st_issue;
+
+  always_comb begin
+    ex_gen = '0;
+    ex_gen.valid = chan_emit[CH_EX];
+    ex_gen.op = chan_cur[CH_EX].op.op;
+    ex_gen.sew = chan_cur[CH_EX].op.sew;
+    ex_gen.bank = chan_row[CH_EX][1:0];
+    ex_gen.vs2_word = row_word(chan_cur[CH_EX].op.vs2, chan_row[CH_EX][5:2]);
+    ex_gen.vs1_word = row_word(chan_cur[CH_EX].op.vs1, chan_row[CH_EX][5:2]);
+    ex_gen.vd_word = row_word(chan_cur[CH_EX].op.vd, chan_row[CH_EX][5:2]);
+    ex_gen.vs2_sel = chan_cur[CH_EX].op.vs2_sel;
+    ex_gen.vs1_sel = chan_cur[CH_EX].op.vs1_sel;
+    ex_gen.vd_sel = chan_cur[CH_EX].op.vd_sel;
+    ex_gen.scalar = chan_cur[CH_EX].op.scalar;
+    ex_gen.row_bytes = chan_last[CH_EX] ? chan_cur[CH_EX].op.last_bytes : 6'd32;
+    ex_gen.wr_late = chan_cur[CH_EX].op.wr_late;
+  end
+
+  always_comb begin
+    ld_gen = '0;
+    if (chan_emit[CH_LD]) begin
+      ld_gen.valid = !chan_prime_slot[CH_LD];
+      ld_gen.pop = chan_prime_slot[CH_LD] || !chan_last[CH_LD] || chan_cur[CH_LD].op.last_pop;
+      ld_gen.bank = chan_row[CH_LD][1:0];
+      ld_gen.word = row_word(chan_cur[CH_LD].op.vd, chan_row[CH_LD][5:2]);
+      ld_gen.row_bytes = chan_last[CH_LD] ? chan_cur[CH_LD].op.last_bytes : 6'd32;
+      ld_gen.offset = chan_cur[CH_LD].op.offset;
+    end else if (strided_insert) begin
+      ld_gen.valid = 1'b1;
+      ld_gen.strided = 1'b1;
+      ld_gen.bank = ldu_srow_index[1:0];
+      ld_gen.word = row_word(strided_base, ldu_srow_index[5:2]);
+      ld_gen.row_bytes = ldu_srow_last ? strided_last_bytes : 6'd32;
+    end
+  end
+
+  always_comb begin
+    st_gen = '0;
+    st_gen.valid = chan_emit[CH_ST];
+    st_gen.bank = chan_row[CH_ST][1:0];
+    st_gen.word = row_word(chan_cur[CH_ST].op.vd, chan_row[CH_ST][5:2]);
+    st_gen.sel = chan_cur[CH_ST].op.st_sel;
+    st_gen.row_bytes = chan_last[CH_ST] ? chan_cur[CH_ST].op.last_bytes : 6'd32;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_ahead <= '0;
+      ld_ahead <= '0;
+      st_ahead <= '0;
+      ex_out <= '0;
+      ld_out <= '0;
+      st_out <= '0;
+      ex_issue <= '0;
+      ld_issue <= '0;
+      st_issue <= '0;
+    end else if (advance) begin
+      ex_ahead <= ex_gen;
+      ld_ahead <= ld_gen;
+      st_ahead <= st_gen;
+      ex_out <= ex_ahead;
+      ld_out <= ld_ahead;
+      st_out <= st_ahead;
+      ex_issue <= ex_out;
+      ld_issue.valid <= ld_out.valid;
+      ld_issue.bank <= ld_out.bank;
+      ld_issue.word <= ld_out.word;
+      ld_issue.row_bytes <= ld_out.row_bytes;
+      st_issue <= st_out;
+    end
+  end
+
+  assign iss_ex_valid = ex_issue.valid;
+  assign iss_ex_op = ex_issue.op;
+  assign iss_ex_sew = ex_issue.sew;
+  assign iss_ex_bank = ex_issue.bank;
+  assign iss_ex_vs2_word = ex_issue.vs2_word;
+  assign iss_ex_vs1_word = ex_issue.vs1_word;
+  assign iss_ex_vd_word = ex_issue.vd_word;
+  assign iss_ex_vs2_sel = ex_issue.vs2_sel;
+  assign iss_ex_vs1_sel = ex_issue.vs1_sel;
+  assign iss_ex_vd_sel = ex_issue.vd_sel;
+  assign iss_ex_scalar = ex_issue.scalar;
+  assign iss_ex_row_bytes = ex_issue.row_bytes;
+  assign iss_ex_wr_late = ex_issue.wr_late;
+  assign iss_ld_valid = ld_issue.valid;
+  assign iss_ld_bank = ld_issue.bank;
+  assign iss_ld_word = ld_issue.word;
+  assign iss_ld_row_bytes = ld_issue.row_bytes;
+  assign iss_st_valid = st_issue.valid;
+  assign iss_st_bank = st_issue.bank;
+  assign iss_st_word = st_issue.word;
+  assign iss_st_sel = st_issue.sel;
+  assign iss_st_row_bytes = st_issue.row_bytes;
+
+  // Aligner controls, for the row in the sequencer output register
+  assign ldu_pop = advance && ld_out.pop;
+  assign ldu_row_load = advance && ld_out.valid && !ld_out.strided;
+  assign ldu_srow_take = advance && ld_out.valid && ld_out.strided;
+  assign ldu_offset = ld_out.offset;
+
+  //--------------------------------------------------------------------------
+  // Freeze prediction
+  //
+  // The row in the output register two cycles from now is the one now in the output
+  // register, in the register ahead of it, or the one the channel slot emits this cycle,
+  // depending on how many of this cycle and the next are frozen. It needs every beat popped
+  // before it, and its own, to be in the FIFO already or arriving now. Store rows need a
+  // free credit in the same way.
+
+  logic [1:0] cycles_moving;
+  logic       ahead_pop;
+  logic       ahead_store;
+  logic [1:0] pops_needed;
+  logic [1:0] stores_needed;
+  logic       target_pop;
+  logic       target_store;
+  logic [4:0] beats_there;
+  logic [4:0] credits_there;
+  logic [3:0] credits;
+  logic       credit_take;
+
+  assign cycles_moving = {1'b0, !freeze_stage2} + {1'b0, !freeze_stage1};
+  assign ahead_pop = chan_emit[CH_LD] && ld_gen.pop;
+  assign ahead_store = chan_emit[CH_ST];
+
+  always_comb begin
+    case (cycles_moving)
+      2'd0: begin
+        target_pop = ld_out.pop;
+        target_store = st_out.valid;
+        pops_needed = {1'b0, ld_out.pop};
+        stores_needed = {1'b0, st_out.valid};
+      end
+      2'd1: begin
+        target_pop = ld_ahead.pop;
+        target_store = st_ahead.valid;
+        pops_needed = {1'b0, ld_out.pop} + {1'b0, ld_ahead.pop};
+        stores_needed = {1'b0, st_out.valid} + {1'b0, st_ahead.valid};
+      end
+      default: begin
+        target_pop = ahead_pop;
+        target_store = ahead_store;
+        pops_needed = {1'b0, ld_out.pop} + {1'b0, ld_ahead.pop} + {1'b0, ahead_pop};
+        stores_needed = {1'b0, st_out.valid} + {1'b0, st_ahead.valid} + {1'b0, ahead_store};
+      end
+    endcase
+    beats_there = {1'b0, ldu_fifo_count} + {4'd0, ldu_beat_arrive};
+    credits_there = {1'b0, credits} + {4'd0, st_credit_return};
+    freeze_next = (target_pop && (beats_there < {3'd0, pops_needed})) ||
+                  (target_store && (credits_there < {3'd0, stores_needed}));
+  end
+
+  assign credit_take = advance && st_out.valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= STORE_CREDITS;
+    end else if (credit_take && !st_credit_return) begin
+      credits <= credits - 4'd1;
+    end else if (st_credit_return && !credit_take) begin
+      credits <= credits + 4'd1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Busy
+
+  logic [4:0] drain;
+  logic       issuing;
+  logic       chan_busy;
+
+  assign issuing = iss_ex_valid || iss_ld_valid || iss_st_valid;
+  assign chan_busy = chan_cur[CH_LD].valid || chan_cur[CH_EX].valid || chan_cur[CH_ST].valid ||
+                     ex_ahead.valid || ld_ahead.valid || ld_ahead.pop || st_ahead.valid ||
+                     ex_out.valid || ld_out.valid || ld_out.pop || st_out.valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 5'd0;
+    end else if (issuing) begin
+      drain <= DRAIN_CYCLES;
+    end else if (drain != 5'd0) begin
+      drain <= drain - 5'd1;
+    end
+  end
+
+  assign busy = q_valid || d_valid || (step != STEP_IDLE) || chan_busy || issuing || (drain != 5'd0) ||
+                (store_count != 3'd0) || (load_count != 3'd0) || strided_active ||
+                (credits != STORE_CREDITS);
+
+  //--------------------------------------------------------------------------
+  // Checks
+
+  // A channel slot never reaches its first row while the operation ahead of it still runs
+  for (genvar ch = 0; ch < 3; ch++) begin : g_slot_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     chan_cur[ch].valid && chan_pend[ch].valid |-> chan_pend[ch].delay != 7'd0)
+      else $error("sequencer: channel %0d has two operations on one row slot", ch);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> plan_time >= 7'd4)
+    else $error("scheduler: start earlier than the pipeline allows");
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= STORE_CREDITS)
+    else $error("scheduler: more store credits than queue entries");
+  assert property (@(posedge clk) disable iff (!rst_n) ldu_pop |-> (ldu_fifo_count != 4'd0))
+    else $error("scheduler: load row popped an empty return FIFO");
+  assert property (@(posedge clk) disable iff (!rst_n) credit_take |-> (credits != 4'd0) || st_credit_return)
+    else $error("scheduler: store row issued without a credit");
+
+endmodule
