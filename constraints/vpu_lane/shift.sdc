@@ -1,0 +1,5 @@
+# Scan shift mode
+
+# Every flop takes its scan input on the group's scan clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,249 @@
+# Placed layout and flow settings against the floorplan and scan targets of the specification
+
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+if {$level eq "esker_vpu"} {
+    read_lef $::env(LANE_LEF)
+}
+read_def $::env(DEF)
+source $::env(SETTINGS)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set passed 0
+set failed 0
+proc result {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts "check_floorplan: PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "check_floorplan: FAIL $name: $detail"
+    }
+}
+
+# Targets
+set utilization_target [dict get {vpu_lane 0.62 esker_vpu 0.68} $level]
+set max_channel 30.0
+set max_chain 400
+set max_imbalance 0.10
+set top_signal_layer Metal5
+
+# Settings
+result utilization_setting [expr {abs($::env(CORE_UTILIZATION) - $utilization_target) < 1e-6}] \
+    "CORE_UTILIZATION $::env(CORE_UTILIZATION), target $utilization_target"
+set layers [split $::env(SIGNAL_LAYERS) -]
+set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+result layer_setting [expr {[lsearch $order [lindex $layers end]] <= [lsearch $order $top_signal_layer]}] \
+    "signals on $::env(SIGNAL_LAYERS), at most up to $top_signal_layer"
+result chain_setting [expr {$::env(SCAN_MAX_LENGTH) <= $max_chain}] "SCAN_MAX_LENGTH $::env(SCAN_MAX_LENGTH), at most $max_chain"
+if {$level eq "esker_vpu"} {
+    result channel_setting [expr {$::env(LANE_CHANNEL) <= $max_channel}] "LANE_CHANNEL $::env(LANE_CHANNEL) um, at most $max_channel"
+}
+
+# Cells and macros
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+proc area {box} { expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu} }
+proc overlaps {box xmin ymin xmax ymax} {
+    expr {[$box xMin] < $xmax && [$box xMax] > $xmin && [$box yMin] < $ymax && [$box yMax] > $ymin}
+}
+
+# Keep-outs: no cell on a macro
+set covered 0
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set outline [$macro getBBox]
+        if {[overlaps $box [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]} { incr covered }
+    }
+}
+result macro_keepout [expr {$covered == 0}] "$covered cells overlap a macro"
+
+if {$level eq "vpu_lane"} {
+    # Utilization over the core, SRAMs included
+    # Scan twins are counted when the core is sized, while placement repair adds some buffers, so
+    # up to 5 points over the target are accepted.
+    set used [tcl::mathop::+ {*}[lmap inst [concat $cells $macros] { area [$inst getBBox] }]]
+    set utilization [expr {$used / [area $core]}]
+    result utilization [expr {$utilization >= $utilization_target - 0.02 && $utilization <= $utilization_target + 0.05}] \
+        [format "%.1f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+
+    # SRAM rows: R0 in the north row, MX in the south row
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set wrong {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set expected [expr {[$box yMin] > $middle ? "R0" : "MX"}]
+        if {[$macro getOrient] ne $expected} { lappend wrong "[$macro getName] [$macro getOrient]" }
+    }
+    result orientation [expr {[llength $macros] == 4 && ![llength $wrong]}] \
+        "[llength $macros] SRAMs, wrong: [expr {[llength $wrong] ? [join $wrong {, }] : {none}}]"
+
+    set sides {st_* east * west}
+} else {
+    # Regions: the west region and the east strip up to the lanes' edges
+    set column_west [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] xMin }]]
+    set column_east [tcl::mathfunc::max {*}[lmap macro $macros { [$macro getBBox] xMax }]]
+    set height [expr {([$core yMax] - [$core yMin]) / $dbu}]
+    set west_area [expr {($column_west - [$core xMin]) / $dbu * $height}]
+    set east_area [expr {([$core xMax] - $column_east) / $dbu * $height}]
+    set west_used 0.0
+    set east_used 0.0
+    set column_logic {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {[$box xMax] <= $column_west} {
+            set west_used [expr {$west_used + [area $box]}]
+        } elseif {[$box xMin] >= $column_east} {
+            set east_used [expr {$east_used + [area $box]}]
+        } elseif {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend column_logic [$inst getName]
+        }
+    }
+
+    # Utilization counts the west region and the east strip, never the channels. Scan twins are
+    # counted when the regions are sized, while placement repair adds some buffers, so up to 5 points
+    # over the target are accepted.
+    set utilization [expr {($west_used + $east_used) / ($west_area + $east_area)}]
+    result utilization [expr {$utilization >= $utilization_target - 0.02 && $utilization <= $utilization_target + 0.05}] \
+        [format "%.1f%% over the west region and east strip, target %.0f%% (west %.1f%%, east %.1f%%)" \
+            [expr {100 * $utilization}] [expr {100 * $utilization_target}] \
+            [expr {100 * $west_used / $west_area}] [expr {100 * $east_used / $east_area}]]
+
+    # Only repeaters in the channels between the lanes
+    result channel_keepout [expr {![llength $column_logic]}] \
+        "[llength $column_logic] cells other than buffers and inverters in the channels [lrange $column_logic 0 4]"
+
+    # Lanes: R0, stacked from u_lane0 at the south, channels at most 30 um
+    set wrong {}
+    set gaps {}
+    set previous ""
+    foreach macro $macros {
+        if {[$macro getOrient] ne "R0"} { lappend wrong "[$macro getName] [$macro getOrient]" }
+        set box [$macro getBBox]
+        if {$previous ne ""} {
+            lappend gaps [expr {([$box yMin] - [$previous yMax]) / $dbu}]
+            if {[$box xMin] != [$previous xMin]} { lappend wrong "[$macro getName] not above the lane before it" }
+        }
+        set previous $box
+    }
+    result orientation [expr {[llength $macros] == 4 && ![llength $wrong]}] \
+        "[llength $macros] lanes, wrong: [expr {[llength $wrong] ? [join $wrong {, }] : {none}}]"
+    set widest [tcl::mathfunc::max 0 {*}$gaps]
+    set narrowest [tcl::mathfunc::min 1e9 {*}$gaps]
+    result channels [expr {[llength $gaps] == 3 && $widest <= $max_channel && $narrowest > 0}] \
+        "channels of $gaps um, at most $max_channel"
+
+    set sides {disp_* west ldq_* west ldr_* west core_clk west core_rst_n west st_* east * north}
+}
+
+# Pin sides
+set wrong {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set gaps [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} break
+    }
+    if {$edge ne $side} { lappend wrong "$name on $edge" }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[lsearch $order [[$shape getTechLayer] getName]] > [lsearch $order $top_signal_layer]} {
+                lappend wrong "$name on [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+result pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 4]"
+
+# The flop output or port that drives a net, through the buffers and inverters that repair added
+proc chain_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Scan chains
+# Each chain is read from the list of its level. Balance counts the chains of every list given.
+set lengths {}
+set broken {}
+set foreign {}
+foreach list $::env(CHAINS) {
+    set file [open $list]
+    set text [read $file]
+    close $file
+    set own [expr {$list eq [lindex $::env(CHAINS) 0]}]
+    set chains {}
+    foreach line [split $text \n] {
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)} $line -> index head tail length]} {
+            lappend chains [list $head $tail]
+            lappend lengths $length
+            set flops($index) {}
+            set current $index
+        } elseif {[string trim $line] ne ""} {
+            lappend flops($current) [string trim $line]
+        }
+    }
+    if {!$own} { array unset flops; continue }
+
+    # The chain of the level under check, traced through the database from port to port
+    foreach index [array names flops] {
+        lassign [lindex $chains $index] head tail
+        set previous $head
+        foreach name $flops($index) {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend foreign $name
+                break
+            }
+            if {[chain_source [[$inst findITerm SCD] getNet]] ne $previous} {
+                lappend broken "chain $index at $name"
+                break
+            }
+            set previous $name
+        }
+        set port [$block findBTerm $tail]
+        if {$port eq "NULL" || [chain_source [$port getNet]] ne $previous} { lappend broken "chain $index at $tail" }
+    }
+    array unset flops
+}
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min 1000000 {*}$lengths]
+result chain_length [expr {[llength $lengths] && $longest <= $max_chain}] "[llength $lengths] chains of $shortest to $longest flops, at most $max_chain"
+result chain_balance [expr {$longest > 0 && ($longest - $shortest) <= $max_imbalance * $longest}] \
+    "chains of $shortest to $longest flops, within [expr {int(100 * $max_imbalance)}]%"
+result chain_group [expr {![llength $foreign]}] "[llength $foreign] chained flops outside this level [lrange $foreign 0 4]"
+result chain_order [expr {![llength $broken]}] "[llength $broken] chains not stitched as listed [lrange $broken 0 4]"
+
+puts "check_floorplan $level: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,92 @@
+# Top with its four lane partitions
+include = "signoff/esker_vpu.limits.toml"
+design = "designs/esker_vpu.json"
+
+[files]
+synth = "build/esker_vpu/synth/synth.v"
+def = "build/esker_vpu/6_final.def"
+gds = "build/esker_vpu/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/esker_vpu/mission_clocks.sdc", "constraints/esker_vpu/func.sdc", "constraints/esker_vpu/mission_ports.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/esker_vpu/mission_clocks.sdc", "constraints/esker_vpu/bist.sdc", "constraints/esker_vpu/mission_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esker_vpu/test_clocks.sdc", "constraints/esker_vpu/shift.sdc", "constraints/esker_vpu/test_ports.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/esker_vpu/test_clocks.sdc", "constraints/esker_vpu/capture.sdc", "constraints/esker_vpu/test_ports.sdc"]
+
+# Scan ports outside the test modes, at half the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# Register banks inside the lanes
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Lane partition
+[[macro]]
+name = "vpu_lane"
+lef = "build/vpu_lane/abstract/vpu_lane.lef"
+gds = "build/vpu_lane/6_final.gds"
+lib = { slow = "build/vpu_lane/abstract/vpu_lane_slow.lib", typical = "build/vpu_lane/abstract/vpu_lane_typ.lib", fast = "build/vpu_lane/abstract/vpu_lane_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the netlist of synthesis has none"
+
+# Supply taps from the chip grid on TopMetal2, three along the north edge and two along the south
+# edge for each rail, at the points that the power grid script writes to supply_taps.txt
+[power]
+sources.VDD = [["TopMetal2", 757.56, 2261.54], ["TopMetal2", 1505.04, 2261.54], ["TopMetal2", 2252.52, 2261.54],
+    ["TopMetal2", 996.75, 69.14], ["TopMetal2", 2013.33, 69.14]]
+sources.VSS = [["TopMetal2", 757.56, 2223.74], ["TopMetal2", 1505.04, 2223.74], ["TopMetal2", 2252.52, 2223.74],
+    ["TopMetal2", 996.75, 31.34], ["TopMetal2", 2013.33, 31.34]]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and are released through two-stage synchronizers on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset pins drive every flop through the bypass muxes of the synchronizers, and the tester holds them"
+
+# AHB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/request_toggle"]
+reason = "fabric side request toggle, synchronized on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/request_word", "u_regs/request_write", "u_regs/request_data"]
+reason = "request payload, held by the fabric side from before the toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/ack_toggle"]
+reason = "core side acknowledge toggle, synchronized on fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/response_data", "u_regs/response_error"]
+reason = "response payload, written with the acknowledge toggle and held until the next request"
