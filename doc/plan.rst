@@ -5,15 +5,17 @@ Esker-VPU is a four-lane RISC-V vector unit with a VLEN of 2048 bits for
 IHP SG13G2 at a core clock of 155 MHz. The chip's RV32 core dispatches
 vector instructions to it, and it reads and writes the tightly coupled data
 memory (TCM) over 256-bit ports. The top, ``esker_vpu``, holds the dispatch
-queue, the chaining scheduler with its sequencer, the bank-port calendar, the
-load and store halves of the aligner, the AHB-Lite registers and the test
-control. It holds four copies of one hardened lane partition, ``vpu_lane``.
-Each lane holds four register banks, an ALU, a multiply-accumulate (MAC) pipe,
-a store queue and its own memory BIST controller.
+queue, the chaining scheduler with its start unit and sequencer, the
+bank-port calendar, the load and store halves of the aligner, the AHB-Lite
+registers and the test control. It holds four copies of one hardened lane
+partition, ``vpu_lane``. Each lane holds four register banks, an ALU, a
+multiply-accumulate (MAC) pipe, a store queue and its own memory BIST
+controller.
 
-This document is the specification. The ports, registers and transfers are in
-the interface specification, and the review of the plan is in the design
-review.
+This document is the specification. The ports, registers and transfers are
+in "Esker-VPU interface", what the chip needs around the block is in
+"Esker-VPU integration notes", and the review of the plan is in "Esker-VPU
+design review".
 
 Architectural state
 -------------------
@@ -31,18 +33,23 @@ The unit implements these parts of the RISC-V "V" vector extension:
   vmul, vmulh, vmulhu, vmulhsu, vmacc, vnmsac, vmadd, vnmsub and vmv.v.
 
 Every other encoding, any masked form (vm = 0), an EEW other than SEW, a
-register number that is not a multiple of LMUL, and a ``vtype`` that is not
-supported set the sticky ``illegal`` flag in ``STATUS`` and are dropped
-without any other effect. A strided access whose base address or stride is
-not a multiple of the element size sets the sticky ``misaligned`` flag and is
-dropped. Unit-stride accesses may start at any byte address.
+register number that is not a multiple of LMUL, a ``vmv.v`` whose vs2 field
+is not 0, and a ``vtype`` that is not supported set the sticky ``illegal``
+flag in ``STATUS`` and are dropped without any other effect. A strided access
+whose base address or stride is not a multiple of the element size sets the
+sticky ``misaligned`` flag and is dropped. Unit-stride accesses may start at
+any byte address.
 
-``vsetvl*`` follows RVV: with rs1 = x0 and rd not x0, vl becomes VLMAX
-(LMUL x 2048 / SEW). With rs1 = x0 and rd = x0, vl is kept. Otherwise vl
-becomes min(AVL, VLMAX). The unit has no port to return vl to the core, so
-the core computes it itself; ``VL`` and ``VTYPE`` can be read over AHB.
-After reset vl is 0 and ``vtype`` is SEW 8, LMUL 1. vstart is always 0. An
-operation with vl = 0 has no effect.
+``vsetvl*`` follows RVV. With rs1 = x0 and rd not x0, vl becomes VLMAX
+(LMUL x 2048 / SEW). With any other rs1, or the immediate of ``vsetivli``, vl
+becomes min(AVL, VLMAX). With rs1 = x0 and rd = x0 the unit keeps vl but
+clamps it to the new VLMAX. The ISA leaves that case reserved when VLMAX
+changes, and the clamp keeps vl legal. The unit has no port to return vl to
+the core, so the core computes it itself. ``VL`` and ``VTYPE`` can be read
+over AHB. The ``vta`` and ``vma`` bits of ``vtype`` are kept and read back,
+but change nothing. After reset vl is 0 and ``vtype`` is SEW 8, LMUL 1.
+vstart is always 0. An operation with vl = 0 is not executed, but an illegal
+or misaligned encoding still sets its flag.
 
 Tails are undisturbed: bytes of a destination register group beyond vl x
 SEW/8 keep their values. Element-group rows past the last active row are not
@@ -71,10 +78,12 @@ Pipeline
 
 Every operation is sequenced as one row per cycle, contiguous from its first
 row to its last. The sequencer emits the micro-op of each row on one of three
-channels: load write, execute and store. A micro-op is held for a cycle in
-the top's issue register and then in the lane input register, at the lane's
-west pin. We count all timing in the *lane cycle* ``U`` in which a micro-op
-sits in the lane input register.
+channels: load write, execute and store. We count all timing in the *lane
+cycle* ``U`` in which a micro-op sits in the lane input register, the pin
+register at the lane's west edge. A row leaves its channel in ``U - 4``,
+passes the sequencer's two output registers in ``U - 3`` and ``U - 2`` and
+the top's issue register in ``U - 1``, and fans out from there to the four
+lanes.
 
 Execute micro-op, lane input register at ``U``:
 
@@ -87,18 +96,23 @@ U + 3    bank read of vd (slot 3), for vmacc, vnmsac, vmadd and vnmsub
 U + 5    bypass point: load bypass register and result register of the
          execute micro-op at ``U - 5`` are offered to the operand select
 U + 6    operand register
-U + 7    MAC stage 1 (partial products), ALU result
-U + 8    MAC stage 2 (compression)
-U + 9    MAC stage 3 (accumulate)
+U + 7    MAC stage 1 (Booth rows and first carry-save reduction), ALU result
+U + 8    MAC stage 2 (second reduction)
+U + 9    MAC stage 3 (final adder and half select), ALU result delayed
 U + 10   result register, bank write of vd unless ``wr_late``, bypass point
-U + 12   bank write of vd when ``wr_late`` (every .vv form, which uses slot 2)
+U + 12   bank write of vd when ``wr_late``
 ======== =====================================================================
 
 A read requested in cycle ``t`` is sampled by the SRAM at the end of ``t``
 and captured by the flop at the bank's DOUT pins at the end of ``t + 1``. It
-is used from that flop in cycle ``t + 2``. Every read is so captured with no
-logic in front of the capture flop, because the SRAM's clock-to-output is
-5.3 ns at the slow corner.
+is used from that flop in cycle ``t + 2``. DOUT reaches the capture flop
+through a single mux (for freeze and test mode) and no other logic, because
+the SRAM's clock-to-output is 5.3 ns at the slow corner.
+
+Every .vv form writes vd late, at ``U + 12``. Its vs1 read at ``U + 2`` has
+the phase of a write at ``U + 10``, so an operation of more than 8 rows would
+collide with itself. The late write is kept even when vs1 comes from a
+bypass, which leaves ``wr_late`` a property of the form alone.
 
 Load write micro-op, lane input register at ``V`` with its 64 bits of load
 data: bank write at ``V + 1``, and the load bypass register holds the data in
@@ -132,7 +146,7 @@ cycle stage
 6     operand register of the vmacc micro-op (its U is 0: vd read at 3)
 7-9   MAC stages
 10    result register, bank write of vd, result bypass
-11    lane store queue output (store micro-op W = 3)
+11    lane store queue output (store micro-op W = 7)
 12    store port register, ``st_valid`` high
 ===== ==========================================================================
 
@@ -140,14 +154,51 @@ That is 12 cycles against the bound of 15. In the steady state each lane makes
 three bank accesses a cycle, at phases 3 (vd read), 1 (load write) and 2
 (vd write), and the fourth bank is free.
 
-Chaining and the scoreboard
----------------------------
+Starting operations
+-------------------
 
-The sequencer starts an operation on the cycle on which its first row can be
-issued without a hazard. Because every operation runs at one row a cycle and
-every stage is frozen together, the start decides the cycle of every row. The
-scoreboard keeps, for each physical register, the number of cycles until row
-0 of its last pending write lands in the bank, and until row 0 of its last
+Instructions leave the 4-entry dispatch queue in order and are decoded one at
+a time. A ``vset*`` takes effect at decode. A decoded operation waits in one
+register, where a load is posted to the load unit once the memory order
+allows (see Memory order), and then moves into the start unit.
+
+The start unit handles one operation at a time and takes four steps for it:
+
+======== ====================================================================
+step     work
+======== ====================================================================
+gather   largest scoreboard counter of each register group, in two halves
+need     earliest lane cycle that each source and the destination allow,
+         and the bypass candidate
+plan     candidate lane cycle of row 0, turned into calendar masks
+start    check the calendar and every other condition, book the streams
+         and start, again each cycle until the operation starts
+======== ====================================================================
+
+The next operation enters gather in the cycle after the start, so the unit
+takes about 4 cycles per operation. Starting fixes ``U0``, the lane cycle of
+row 0, and with it the cycle of every row. ``U0`` is at least 5 cycles after
+the start cycle for execute and store operations and at least 13 for loads.
+The consumer behind a load starts at least 4 cycles after it, and the extra
+cycles let it still meet the load bypass 4 cycles ahead of the load row.
+``U0`` is also never earlier than the cycle after the last row of the
+operation ahead on the same channel, plus one for the priming slot of an
+unaligned unit-stride load.
+
+The candidate for ``U0`` is the exact bypass cycle while that can still be
+met, and otherwise the earliest cycle that the channel allows. After a
+calendar collision the candidate is kept, so the retry is one cycle later.
+Any other wait (a source that has not landed, a busy channel) keeps the
+earliest cycle instead, to avoid a gap behind the previous operation of the
+channel, which would shift the bank phases of the chain.
+
+Because of the 4 cycles per operation, a chain of load, vmacc.vx and store
+at LMUL 1 (at most 8 rows an operation) runs at about two thirds of a row
+per cycle. At LMUL 2 and above every full-length operation has 16 rows or
+more, and the chain runs at one row a cycle.
+
+The scoreboard keeps, for each physical register, the number of cycles until
+row 0 of its last pending write lands in the bank, and until row 0 of its last
 pending read has been made. Row ``8k + m`` of a group lands ``8k + m`` cycles
 after row 0 of the group.
 
@@ -157,26 +208,38 @@ bypass point, but only when the consumer's active source bytes are the
 producer's, that is when both name the same base register, have the same SEW,
 and the consumer's vl is not larger. Otherwise the consumer waits until the
 data has landed, so that tail bytes that the producer left undisturbed are
-never replaced by bypass data.
+never replaced by bypass data. The load bypass serves the last started load,
+and the result bypass the last started execute operation. A later operation
+that writes one of their registers ends the bypass. A store can take its data
+from the result bypass.
 
 A later write to a register lands after every earlier write and every earlier
 read of it. A strided load marks its destination registers busy until its last
-row is written, and any operation that reads or writes one of them waits.
+row has been written, and any operation that reads or writes one of them waits.
 
-The three channels carry one row a cycle each, so an operation also waits
-until its channel is free for its row count.
+Each channel carries one row a cycle. It holds the operation that is running
+on it and at most one more that has started and waits for its first row. An
+operation starts only when its channel has no such waiting operation. A store
+also starts only after its descriptor has been handed to the store unit, and
+no load starts while a strided load is running.
 
 Bank-port calendar
 ------------------
 
-The calendar holds four phase rows of 96 cycles each, one bit a cycle, which
-shift by one each cycle that is not frozen. An operation's streams each need
-their phase free over the cycles of their rows. The sequencer checks and
-reserves all streams of an operation in the cycle that starts it. If a stream
-collides, the operation tries again one cycle later. 96 cycles covers the
-longest operation at 64-bit lanes: 64 rows of an LMUL 8 group plus a start
-delay of up to 16 and the 12 cycles of the execute pipeline. A strided load's
-row write reserves a single cycle of phase 1 when the row is assembled.
+The calendar holds four phase rows of 96 lane cycles each, one bit a cycle,
+which shift by one each cycle that is not frozen. The streams of an operation
+sit at offsets 1 (vs2 read, store data read or load write), 2 (vs1 read),
+3 (vd read), 10 (vd write) and 12 (late vd write) from the lane cycle of each
+row, and each needs its phase free over the cycles of its rows. In the plan
+step the start unit turns its candidate into one mask a phase, so the start
+step only checks the masks against the calendar and books them. An operation
+whose streams would run past the horizon waits. 96 cycles covers the longest
+operation at 64-bit lanes: 64 rows of an LMUL 8 group plus a start delay of
+up to 16 and the 12 cycles of the execute pipeline.
+
+A strided load books no streams when it starts. Each of its rows is booked
+when it enters the sequencer, as the single bank cycle of its write five
+cycles later. If that cycle is taken, the row waits.
 
 Freeze
 ------
@@ -185,16 +248,16 @@ Load return stalls and store back-pressure stop the machine as a whole. Two
 cycles ahead the sequencer predicts whether the return FIFO will hold the beat
 that a load row needs, and whether the lane store queues will have room for a
 store row (store credits). If not, a freeze cycle passes through two flop
-stages (the top's freeze register and the lane input freeze register), so
+stages (the top's freeze register and the lane's freeze pin register), so
 that the sequencer, the calendar, the aligner and every sequenced stage of the
 four lanes stop in the same cycle. During a freeze no SRAM is enabled and
 every capture flop holds, so every chained operation slips together and the
 reserved bank slots stay valid.
 
 Store credits equal the lane store queue depth of 14 entries. A credit is
-taken when a store row is issued and returned when the store port register
-takes that row from the four lanes. The credit loop, from the decision through
-the lane pipeline, the port register and back through the channel, is 13
+taken when a store row is issued and returned two cycles after the store unit
+takes that row from the four lane queues. The credit loop, from the decision
+through the lane pipeline, the store unit and back through the channel, is 13
 cycles, so 14 entries keep the store side at one row a cycle.
 
 Load and store paths
@@ -204,33 +267,62 @@ A unit-stride load of ``n`` bytes from address ``a`` requests the 32-byte
 lines from ``a div 32`` to ``(a + n - 1) div 32`` in order. With ``a mod 32
 = o`` not zero, the first beat is read into the aligner's merge register by
 a priming slot, and row ``i`` is bytes ``o`` to 31 of beat ``i`` followed by
-bytes 0 to ``o - 1`` of beat ``i + 1``. The load request unit keeps at most
+bytes 0 to ``o - 1`` of beat ``i + 1``. The load unit keeps at most
 ``LOAD_LEAD`` (a register, 5 after reset) beats requested and not yet read
 from the FIFO, so that beats wait for about two cycles in the FIFO and the
-chain latency stays near 12 cycles. The TCM is taken to serve requests in
-order. ``ldr_ready`` is high whenever the FIFO has room.
+chain latency stays near 12 cycles. Since ``LOAD_LEAD`` is at most the FIFO
+depth of 8, the FIFO always has room for every beat still owed.
+``ldr_ready`` is therefore low only in reset, in the first cycle after it,
+and when no beat is owed. The TCM is taken to serve requests in order. At
+most 4 loads are posted and not yet fully requested, and the next one takes
+over the request port in the cycle of the last request of the one before, so
+back-to-back loads leave no gap.
+
+A strided load requests the line of each element, one request an element,
+and the load unit takes each element from its beat and assembles the rows.
+A row is handed to the sequencer when it is complete or holds the last
+element, and is written once its bank cycle is booked. Only one strided load
+runs at a time, and unit-stride loads wait until it has finished, because the
+return FIFO is in order and the strided beats are taken from its head.
+
+The store unit in the east strip takes store descriptors into a FIFO of 2
+entries and decodes the next one ahead of use. The scheduler keeps at most 4
+stores open, which the FIFO, the decoded descriptor and the active one cover.
+The descriptor is handed over once the memory-order wait has cleared, which
+can be a few cycles before the store starts. Store rows still issue only
+after the start.
 
 A unit-stride store of ``n`` bytes to address ``a`` takes rows from the four
 lane store queues in order and writes the lines from ``a div 32`` to
 ``(a + n - 1) div 32``. Each beat holds the row bytes that fall in its line,
-rotated by ``a mod 32``, with ``st_strb`` set for exactly those bytes.
+rotated by ``a mod 32``, with ``st_strb`` set for exactly those bytes. When
+the last byte falls past the line of the last row, the last beat takes only
+the bytes kept from the row before. For example, 40 bytes at offset 30 are
+two rows and three beats. A strided store writes one beat for each element,
+with ``st_strb`` set for its bytes, and holds its row at the queue heads until
+the last element of the row has gone. Strided accesses are not chained.
 
-Strided accesses move one element a beat. A strided load requests the line of
-each element, assembles rows in the aligner and writes each row when it is
-complete or holds the last element. A strided store writes one beat for each
-element, with ``st_strb`` set for its bytes. Strided accesses are not chained.
+Beats go to the store port register through a skid register, so that
+``st_ready``, which arrives 3.2 ns into the cycle, reaches only the port and
+skid enables and never the pop of the lane queues. The chained path still
+adds only the port register: a row at the lane queue output in ``W + 4`` is
+on ``st_valid`` in ``W + 5``. A store operation is done (``st_op_done``) one
+cycle after its last beat is accepted.
 
 Memory order
 ------------
 
 Loads and stores are issued in program order, but a load's requests may be
-made ahead of an earlier store's beats. A load operation is posted to the load
-request unit only when no earlier store that is not yet fully accepted at the
-store port touches one of its lines. A store operation is started only when
-every earlier load that touches one of its lines has made all its requests.
-The line ranges of strided accesses are the lines from their lowest to their
-highest element. This is enough to avoid both deadlocks of the design review,
-because no operation ever waits for a later one.
+made ahead of an earlier store's beats. A store is *open* from the cycle it
+enters the start unit until it is done. A load is posted to the load unit
+only when no open store touches one of its lines. A store's descriptor is
+handed to the store unit, and so the store can start, only when every earlier
+load that touches one of its lines has made all its requests. A unit-stride
+access touches the lines from its first byte to its last. A strided access is
+taken to touch every line. That is stricter than its element range but still
+correct, and it removes any overlap of loads and stores around a strided
+access. These rules avoid both deadlocks of the design review, because no
+operation ever waits for a later one.
 
 Memory BIST
 -----------
@@ -263,68 +355,230 @@ bits   field
 14     address order: 0 ascending, 1 descending
 13:12  number of operations minus one (1 to 4)
 11:0   operation ``k`` in bits ``3k+2`` to ``3k``: bits 2 and 1 are the
-       kind (00 read and compare, 01 write, 10 no operation), bit 0 selects
-       the background (0) or its inverse (1)
+       kind (00 read and compare, 01 write, 10 and 11 no operation),
+       bit 0 selects the background (0) or its inverse (1)
 ====== ==================================================================
 
 For each background enabled in ``BIST_CTRL``, in index order, the controller
-runs every element from 0 to the last, and each element runs its operations
-at every address in its order. A read compares all four banks' words with the
-expected value, and the first mismatch is recorded in the lane's
-``BIST_FAIL`` register. March C- is, for example, 0x0002, 0x1008, 0x100E,
-0x5008, 0x500E, 0x8000 (the last element reads 0).
+runs every element from 0 to the last (element 15 at most), and each element
+runs its operations at every address in its order. A read compares all four
+banks' words with the expected value, and the first mismatch is recorded in
+the lane's ``BIST_FAIL`` register. March C- is, for example, 0x0002, 0x1018,
+0x1011, 0x5018, 0x5011, 0x8000: w0, then (r0, w1) and (r1, w0) ascending and
+descending, and a final r0.
 
 The controller keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and
 after ``A_BIST_EN`` changes. A BIST is started only when the unit is idle, and
-``disp_ready`` is low while one runs.
+``disp_ready`` is low while one runs. Each lane's table has no reset, while the
+table's read-back copy in the AHB registers resets to 0 with the core domain.
+After a core reset the table must therefore be written again before the next
+start.
 
 Clocks, resets and modes
 ------------------------
 
-====================== ================= ========= ===================
-clock                  source            period    modes
-====================== ================= ========= ===================
-``core_clk``           port              6.45 ns   func, bist
-``fabric_clk``         port, asynchronous 13.33 ns func, bist
-``scan_clk``           port (pad)        20 ns     shift, capture
-``scan_clk_top``,      group clock muxes 20 ns     shift, capture
+====================== ================== ========= ===================
+clock                  source             period    modes
+====================== ================== ========= ===================
+``core_clk``           port               6.45 ns   func, bist
+``fabric_clk``         port, asynchronous 13.33 ns  func, bist
+``scan_clk``           port (pad)         20 ns     shift, capture
+``scan_clk_top``,      group clock muxes  20 ns     shift, capture
 ``scan_clk_lane0..3``
-====================== ================= ========= ===================
+====================== ================== ========= ===================
 
-Setup uncertainty is 200 ps and hold uncertainty 50 ps on every clock.
+Setup uncertainty is 200 ps and hold uncertainty 50 ps on every clock, with
+5% on-chip variation. ``core_clk`` and ``fabric_clk`` meet only in the AHB
+registers, at two-flop synchronizers and at handshake registers that are read
+once a synchronized toggle has been seen. ``scan_clk`` is held low in func and
+bist.
 
-``core_rst_n`` asserts asynchronously and is released through a two-stage
-synchronizer on ``core_clk``. It resets the core domain and the four lanes.
-``fabric_rst_n`` likewise resets only the AHB side. Each end of every AHB to
-core handshake is reset when either domain is in reset. While the core domain
-is in reset, an AHB access to a core-domain register gets an ERROR response,
-and the dispatch, load and store ports accept no transfer. Each reset must be
-held low for at least 16 cycles of ``fabric_clk`` (214 ns), long enough for
-the other domain to see it through its synchronizer, and for every clock and
-handshake to settle.
+Both reset pins are asynchronous and active low. ``vpu_test_ctrl`` holds the
+reset synchronizers next to the reset bypass: ``core_rst_n`` and
+``fabric_rst_n`` are each synchronized on their own clock with two stages, and
+each is also synchronized onto the other clock. A reset asserts at once and is
+released on the second edge of its clock. Each end of the AHB handshake is
+reset by the AND of its own domain's reset and the other reset as seen on its
+clock. What each reset does on its own:
+
+================= ======================================= ==================================
+                  ``core_rst_n`` alone                    ``fabric_rst_n`` alone
+================= ======================================= ==================================
+minimum length    16 ``fabric_clk`` cycles (214 ns)       16 ``fabric_clk`` cycles (214 ns)
+clears            dispatch queue, scheduler, calendar,    AHB bus state machine,
+                  load and store units, core-domain       ``SCRATCH``, both ends of the
+                  registers, the four lanes' pipelines,   AHB handshake
+                  store queues and BIST state, both ends
+                  of the AHB handshake
+keeps             ``SCRATCH``, the lanes' march tables,   the whole core domain: operations
+                  the register bank contents              in flight go on, registers keep
+                                                          their values
+during reset      ``disp_ready`` and ``ldr_ready`` low,   the slave takes no transfer
+                  ``ldq_valid`` and ``st_valid`` low,
+                  core-domain AHB accesses answer ERROR
+after release     core domain runs from the second        slave runs from the second
+                  ``core_clk`` edge, ``disp_ready`` and   ``fabric_clk`` edge, core-domain
+                  ``ldr_ready`` stay low one cycle        accesses answer ERROR up to the
+                  more, core-domain accesses answer       fourth
+                  ERROR until about the fourth
+                  ``fabric_clk`` edge
+================= ======================================= ==================================
+
+Both resets together do what each does alone. The register banks are not
+cleared, and after a core reset in mid-traffic their contents are undefined.
+An AHB access to a core-domain register that is in flight when either reset
+asserts either takes effect completely or not at all. The core-domain ERROR
+after release lasts one synchronizer stage longer than the reset itself,
+because the bus state machine sees the core domain's state through one more
+synchronizer.
+
+The resets assert asynchronously, so no clock has to run and nothing has to
+drain while one is low. The length only has to let the other clock's
+synchronizer see the reset, which takes two of its cycles. We specify 16
+``fabric_clk`` cycles (214 ns) for either reset, alone or together, which
+leaves a wide margin.
 
 Modes:
 
-========= ============== ========== ===========================================
-mode      ``test_mode``  ``scan_en`` clocks
-========= ============== ========== ===========================================
-func      0              0          ``core_clk``, ``fabric_clk``; BIST idle
-bist      0              0          as func, with the march controllers running
-shift     1              1          five staggered group clocks from ``scan_clk``
-capture   1              0          ``scan_clk`` to all five groups, aligned
-========= ============== ========== ===========================================
+========= ============== ============ ===========================================
+mode      ``test_mode``  ``scan_en``  clocks
+========= ============== ============ ===========================================
+func      0              0            ``core_clk``, ``fabric_clk``, BIST idle
+bist      0              0            as func, with the march controllers running
+shift     1              1            five staggered group clocks from ``scan_clk``
+capture   1              0            ``scan_clk`` to all five groups, aligned
+========= ============== ============ ===========================================
 
 In ``test_mode`` the SRAM wrapper holds ``A_MEN``, ``A_BIST_MEN`` and
 ``A_BIST_EN`` low, and the DOUT capture flops take a bypass of the write data.
-The synchronized resets are bypassed by the reset ports.
+The synchronized resets are bypassed by the reset pins, which the tester
+holds. The group clock muxes are plain muxes, so ``test_mode`` may change only
+while ``core_clk``, ``fabric_clk`` and ``scan_clk`` are low.
 
-Shift stagger. The five scan groups (the top and each lane) shift in two slots
-on alternate ``scan_clk`` pulses. Slot A (the top, lane 0 and lane 1) shifts
-on even pulses and slot B (lane 2 and lane 3) on odd pulses, through clock
-gates in ``vpu_test_ctrl`` enabled by a slot flop that is cleared while
-``scan_en`` is low. Within a slot the groups take taps of one delay line,
-2.4 ns apart at the fast corner. A shift bit takes two ``scan_clk`` pulses.
+Scan test
+---------
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement. Each of the five groups (the top and each lane) has its own
+chains. Chains hold at most 400 flops, lie within one group, and are balanced
+within 10%. The top has ``SCAN_CHAINS_TOP`` chains and each lane
+``SCAN_CHAINS_LANE``, on the slices of ``scan_in`` and ``scan_out`` given in
+the interface. The slot flop below runs on the pad clock and is on no chain.
+
+Shift stagger. The five groups shift in two slots on alternate ``scan_clk``
+pulses. Slot A (the top, lane 0 and lane 1) shifts on even pulses and slot B
+(lane 2 and lane 3) on odd pulses, through clock gates in ``vpu_test_ctrl``
+enabled by a slot flop that is cleared while ``scan_en`` is low. The first
+pulse after ``scan_en`` rises therefore goes to slot A. A shift bit takes two
+``scan_clk`` pulses. Within a slot the groups take taps of one delay line.
+Each tap is a chain of 10 ``sg13g2_dlygate4sd3_1`` cells, about 0.25 ns each
+at the fast corner, so 2.4 ns a tap. Estimated without wires, the group clocks
+arrive at these times after the pad edge:
+
+======== ===== ====== ================
+group    slot  tap    fast corner
+======== ===== ====== ================
+top      A     0      0.2 ns
+lane 0   A     1      2.6 ns
+lane 1   A     2      5.1 ns
+lane 2   B     0      0.2 ns
+lane 3   B     1      2.6 ns
+======== ===== ====== ================
+
+At the slow corner the taps are about 5.6 ns apart, which leaves about 8.8 ns
+before the next pulse. These figures are estimates, to be replaced by the
+stagger check on the layout, which measures every group at every corner from
+the extracted clock arrivals with the 5% derate and counts the gap to the
+next pulse.
+
 In capture the delay lines and slot gates are bypassed and all groups take the
 same pulse. The tester changes ``scan_en`` only after ``scan_clk`` has been
-low for a full period, and leaves one idle period on each side of the capture
-pulse.
+low for a full period, so that every delayed copy has fallen, and leaves one
+idle period on each side of the capture pulse.
+
+Floorplan
+---------
+
+The data flow runs west to east, so the four lanes are horizontal slabs
+stacked north to south, ``u_lane0`` at the south, all in R0 with their west
+pins facing the top's west region. The west region holds dispatch, the
+scheduler, the calendar and the load half of the aligner, with the AHB
+registers and test control at its north end. The east strip holds the store
+half of the aligner and the store port register. The channels between the
+lanes are at most 30 um wide. They carry the store descriptors and credits
+between the west region and the east strip, and the scan routing. Utilization is 62% in the lanes, and 68% for the top,
+counted over its west region and east strip only, never over the channels.
+
+Lane slab. A lane of about 26,000 cells and four SRAMs fills about 1.1 mm2 at
+62%. Each SRAM is 784.48 x 64.36 um with all its signal pins on one long edge,
+so two side by side take 1.57 mm. A slab of 2.20 x 0.50 mm leaves about
+0.3 mm at each end, for the lane input stage and decode at the west end and
+the store queue at the east end. The four SRAMs sit in two rows centred along
+the slab, two on its north edge in R0 and two on its south edge in MX, so that
+their pins face the datapath band of about 0.37 mm between them.
+
+East strip. The store rotator runs 256 wires along the strip. The vertical
+routing layers (Metal2 and Metal4) have a pitch of 0.48 um, so a 55 um strip
+has only about 229 vertical tracks. With half of the tracks left to the
+strip's own cells, the wires need 123 um, and we plan the strip at about
+0.15 mm.
+
+West region. The top's own logic, about 28,000 cells or 0.56 mm2, needs
+0.82 mm2 at 68%. Over the height of the lane stack that is about 0.39 mm of
+width for the west region and east strip together. We plan the west region
+at about 0.35 mm, which with the wider strip leaves margin over the estimate.
+
+Die. The stack is 4 x 0.50 + 3 x 0.03 = 2.09 mm high, and the die
+0.35 + 2.20 + 0.15 = 2.70 mm wide, so about 2.70 x 2.09 mm (1.3:1).
+
+The floorplan scripts compute the real sizes from the synthesized areas by
+the same rules. The lane holds its cells and SRAMs at 62% with an aspect of
+4.4. At the top the height comes from the four lanes and three channels, the
+east strip is the wider of its cells' need at 68% and its wires' need, and the
+west region takes the rest of the top's cells, so that the two regions
+together are at 68%.
+
+Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
+on the west edge, the store port on the east edge, and the AHB-Lite slave,
+``fabric_clk``, ``fabric_rst_n`` and the test pins on the north edge above the
+west region. In each lane, the store queue pins (``st_valid``, ``st_data``,
+``st_strb`` and ``st_pop``) are on the east edge and every other pin on the
+west edge.
+
+Power grid
+----------
+
+Each lane has Metal1 rails, Metal5 straps and TopMetal1 stripes, with its
+supply pins on TopMetal1. The SRAMs bring their supplies up on Metal4 pins,
+which the cell grid does not reach, so Metal5 straps over each SRAM join them
+to the TopMetal1 stripes. The top has Metal1 rails in its regions and
+TopMetal1 and TopMetal2 stripes, and joins the lanes from TopMetal2 across
+their TopMetal1 stripes. The chip grid feeds the block through five taps per
+rail on TopMetal2, three along the north edge and two along the south edge.
+
+The static IR drop limit is 2% of the supply at 1.25 times the power of the
+chained load, vmacc.vx and store workload, the unit's heaviest draw. The
+drops of the two levels add, so each level is held to 0.8% at the workload's
+power (0.8 + 0.8 = 1.6 = 2 / 1.25). In scan shift the limit is 2% over both
+levels together, at the activity of the shift simulation.
+
+Clock tree and routing
+----------------------
+
+The 16 SRAM clock pins get a tree target about 0.6 ns early at the slow
+corner. The SRAM inputs need up to 1 ns of hold there, more than a flop next
+to the pin gives, and the early clock covers it without delay cells and adds
+the same margin to DOUT capture. Signals use Metal1 to Metal5 at both levels.
+TopMetal1 and TopMetal2 carry only the supply grids.
+
+Open items
+----------
+
+``LANE_WIDTH`` is the sizing parameter, and the requirement accepts 32 to 64
+bits. Only 64 is implemented: elaboration of ``vpu_lane`` fails for any other
+value. A 32-bit lane would need two cycles an element group, and with it a
+new pipeline and calendar horizon.
+
+The stagger figures above are estimates until the stagger check runs on the
+layout, and the tester's drive and strobe window for each group comes from
+that check.

@@ -1,0 +1,252 @@
+Esker-VPU integration notes
+===========================
+
+Esker-VPU comes to the chip as one hard block, ``esker_vpu``, with four
+placed copies of the lane partition ``vpu_lane`` inside. It sits with the RV32
+core and the TCM's read port on its west side, the TCM's write side on its
+east side and the fabric on its north side. The planned outline is about
+2.70 x 2.09 mm. The floorplan script derives the real outline from each
+synthesis, so it is not final before the design is frozen. The behaviour at
+the ports is specified in "Esker-VPU interface", and the timing, resets and
+test modes in "Esker-VPU specification".
+
+Pins
+----
+
+Every pin of a group sits on one edge of the block. The pins on the west and
+east edges are on Metal3, and those on the north edge on Metal2, above the
+west region.
+
+====== ============================================== =========== ===========
+edge   pins                                           clock       outside
+====== ============================================== =========== ===========
+west   ``core_clk``, ``core_rst_n``, ``disp_*``,      core_clk    2.6 ns
+       ``ldq_*``, ``ldr_*``
+east   ``st_valid``, ``st_ready``, ``st_addr``,       core_clk    3.2 ns
+       ``st_data``, ``st_strb``
+north  ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``    fabric_clk  6.0 ns
+north  ``scan_clk``, ``scan_en``, ``test_mode``,      scan groups 10 ns
+       ``scan_in``, ``scan_out``
+====== ============================================== =========== ===========
+
+The last column is the time that the block's constraints leave to the chip
+outside it, as input and output delay, with 0 ns as the minimum. An input must
+arrive at its pin within that time after the clock edge, and an output leaves
+that much of the period to the logic outside. The constraints drive every input from a ``sg13g2_buf_4`` and
+load the outputs with 20 fF, and the store outputs with 40 fF because they
+cross a channel to the write side. In the test modes every pin is timed at
+10 ns against the scan clock of the group it belongs to.
+
+Clocks
+------
+
+====================== ========= ==================================================
+clock                  period    relation
+====================== ========= ==================================================
+``core_clk``           6.45 ns   the clock of the core's dispatch port and the TCM
+``fabric_clk``         13.33 ns  asynchronous to ``core_clk``, no phase relation
+``scan_clk``           20 ns     from a pad, only with ``test_mode`` high
+====================== ========= ==================================================
+
+Dispatch, load and store are synchronous to ``core_clk``, so the core and the
+TCM must run on the same clock as the block, with no crossing at these ports.
+The block handles the crossing between ``fabric_clk`` and ``core_clk`` itself.
+``scan_clk`` must be held low whenever ``test_mode`` is low. The group clock
+muxes inside are plain muxes, so ``test_mode`` may change only while
+``core_clk``, ``fabric_clk`` and ``scan_clk`` are all stopped low.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
+time, alone or together, with no relation to the clocks. The block
+synchronizes their release itself. Each must be held low for at least 16
+``fabric_clk`` cycles (214 ns), the minimum in the specification's reset
+table. The block needs no order between them.
+
+The TCM's port logic must be reset by the same ``core_rst_n``. After a core
+reset the block owes no store beats and expects no load returns, and it opens
+``ldr_ready`` again one cycle after it leaves reset. A return still pending in
+the TCM at that point would be taken as the beat of a new request.
+
+After ``core_rst_n`` rises, ``disp_ready`` and ``ldr_ready`` first go high at
+the third ``core_clk`` edge. A core reset clears vl, ``vtype``, the status
+flags, ``RETIRED`` and ``LOAD_LEAD`` (back to 5). The vector registers are
+undefined after a core reset in mid-traffic, and the march table in the lanes
+keeps its old contents while its read-back copy shows 0. Software must
+therefore set ``LOAD_LEAD`` and rewrite the march table after a core reset.
+
+After ``fabric_rst_n`` rises, the fabric must leave the block unaddressed for
+two ``fabric_clk`` cycles, in which the slave still takes no transfer but
+answers OKAY. Core-domain registers answer ERROR until about the fourth
+``fabric_clk`` edge after either reset rises, so a driver can poll ``STATUS``
+until it answers OKAY.
+
+The flops hold scan data after a test, and the reset synchronizers are
+bypassed in test mode. To leave test mode, hold both resets low, stop the
+clocks low, set ``test_mode`` to 0, start the functional clocks and then
+release the resets.
+
+TCM ports
+---------
+
+The block assumes a TCM that:
+
+* returns one beat for each accepted load request, in request order, with
+  the whole 32-byte line at ``ldq_addr``
+* keeps a beat on ``ldr_valid`` until ``ldr_ready`` takes it
+* writes the bytes of each accepted store beat that ``st_strb`` marks, in the
+  order in which the beats are accepted
+* gives each read request the memory as it stands when the request is
+  accepted, with every store beat accepted in an earlier cycle and none
+  accepted later
+
+Both addresses are line addresses, with bits 4:0 zero. ``ldq_ready`` and
+``st_ready`` may be low at any time. A load return that comes late freezes the
+whole unit until it arrives, and a held store port fills the lane store queues
+and freezes it in the same way, so back-pressure costs throughput but never
+data.
+
+``LOAD_LEAD`` sets how many beats the block may have requested and not yet
+taken from its return FIFO. Let L be the TCM's latency, the number of
+``core_clk`` cycles from the cycle in which a request is accepted to the cycle
+in which its beat is accepted (L = 2 when the beat arrives two cycles after
+its request). A request then holds its place for L + 3 cycles, so a load runs
+at one beat a cycle when ``LOAD_LEAD`` is at least L + 3. Each beat then waits
+``LOAD_LEAD - L - 1`` cycles in the FIFO. Set ``LOAD_LEAD`` to L + 3, which
+gives the two cycles of FIFO wait that the 12-cycle chain of the
+specification counts on:
+
+========= ===========
+L         LOAD_LEAD
+========= ===========
+1         4
+2         5 (reset)
+3         6
+4         7
+5         8
+========= ===========
+
+Each step above L + 3 adds a cycle to the chain latency, and the bound of 15
+cycles leaves three such steps. A larger value can absorb a TCM latency that
+varies. Each step below L + 3 costs throughput, and a load then runs at
+``LOAD_LEAD / (L + 3)`` beats a cycle. A TCM with L above 5 can't sustain one
+beat a cycle, because ``LOAD_LEAD`` stops at 8.
+
+AHB-Lite
+--------
+
+The slave decodes ``haddr[7:0]`` only, so the fabric selects its 256-byte
+window with ``ahb_hsel``. Accesses are single 32-bit transfers. Fabric-domain
+registers answer with no wait states and core-domain registers with 5 to 7,
+as the interface specification gives.
+
+A memory BIST runs over AHB while the unit is idle: write the march table at
+``MARCH0..15``, write ``BIST_CTRL`` with bit 0 and the backgrounds, wait for
+``STATUS[4]``, then read ``STATUS[11:8]`` and, for a failing lane, its
+``BIST_FAILn``. Dispatch stays closed while the BIST runs.
+
+Test
+----
+
+The block has five scan groups, the top and the four lanes, each with its own
+group clock. ``scan_in`` and ``scan_out`` carry the top's ``SCAN_CHAINS_TOP``
+chains on their low bits and then ``SCAN_CHAINS_LANE`` chains for each lane,
+lane 0 first. The scan-in and scan-out bits of one chain need not have the same
+index. The chain lists give each chain's ports, its length and its flops in
+order from scan-in. The lane's list holds for all four lanes, with its ports
+offset as above. With ``test_mode`` high the reset pins drive the flops
+directly, and the tester holds them.
+
+The tester must follow this protocol:
+
+* ``test_mode`` stays high through shift and capture.
+* ``scan_en`` changes only after ``scan_clk`` has been low for a full period.
+* A shift bit takes two ``scan_clk`` pulses. The first pulse after
+  ``scan_en`` rises shifts slot A (the top, lane 0 and lane 1), and the second
+  shifts slot B (lane 2 and lane 3). A chain of n flops takes 2n pulses to
+  load.
+* Capture is one pulse with ``scan_en`` low, with one idle period on each side.
+
+Within a slot the groups take their pulse at staggered times, each on its own
+delay line tap, so each group samples ``scan_in`` and changes ``scan_out`` at
+its own time after the pad edge. The drive and strobe window of each group
+comes from the stagger check after layout. Until then the windows are not
+known, and the estimates in the specification, section Scan test, are the
+only figures.
+
+In test mode the SRAMs are disabled and their capture flops take the write
+data, so shift and capture never touch the arrays. The arrays are tested by
+the memory BIST.
+
+Supply
+------
+
+The chip grid feeds the block through five taps per rail on TopMetal2, three
+along the north edge and two along the south edge. The north taps are at a
+quarter, a half and three quarters of the length of the northmost TopMetal2
+stripe of the rail, and the south taps at a third and two thirds of the
+southmost one. The block's static IR analysis takes the taps as ideal
+sources and holds the block's own drop to the specification's 2%, so the drop
+in the chip grid up to the taps is outside that budget.
+
+Hand-off views
+--------------
+
+``make`` builds the views into ``build/``, one folder a level
+(``build/vpu_lane`` and ``build/esker_vpu``). Nothing in ``build/`` is kept
+under version control.
+
+============== ============ ============================ ==========================================
+view           level        target                       file
+============== ============ ============================ ==========================================
+netlist        both         ``synth``                    ``build/LEVEL/synth/synth.v``, synthesized
+netlist        both         ``place``                    ``build/LEVEL/3_place.v``, placed, with
+                                                         scan chains
+DEF            both         ``place``                    ``build/LEVEL/3_place.def``
+scan chains    both         ``place``                    ``build/LEVEL/scan_chains.txt``
+supply taps    esker_vpu    ``floorplan``                ``build/esker_vpu/supply_taps.txt``
+LEF            vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane.lef``
+Liberty        vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane_CORNER.lib``
+                                                         (slow, typ, fast)
+SDC            both         none, kept as sources        ``constraints/LEVEL/``, per mode (below)
+GDS            both         ``gds-LEVEL``                ``build/LEVEL/6_final.gds``, not yet built
+============== ============ ============================ ==========================================
+
+The supply tap file has one line a tap: net, layer, and x and y in um. The
+lane's LEF and Liberty are abstracts of the placed lane, with parasitics
+estimated from placement, and serve the top's own flow.
+
+The constraints of a mode are three files read in order: the clocks of the
+mode's group, the mode's own file, and the ports of the group.
+
+======== ========================== ================ =========================
+mode     clocks                     mode             ports
+======== ========================== ================ =========================
+func     ``mission_clocks.sdc``     ``func.sdc``     ``mission_ports.sdc``
+bist     ``mission_clocks.sdc``     ``bist.sdc``     ``mission_ports.sdc``
+shift    ``test_clocks.sdc``        ``shift.sdc``    ``test_ports.sdc``
+capture  ``test_clocks.sdc``        ``capture.sdc``  ``test_ports.sdc``
+======== ========================== ================ =========================
+
+The port files take the clock arrival for their port delays from a helper of
+the sign-off installation, so the chip's timing needs that helper or a copy of
+these files with the arrivals written in.
+
+Not yet available
+-----------------
+
+The design has been placed but not routed. These are missing for now:
+
+* the clock tree, routing, fill and GDS at both levels, whose stage scripts
+  are not written yet, and with them the routed netlists and SPEF
+* a LEF and Liberty of ``esker_vpu`` itself
+* the final outline, pin positions and supply tap coordinates, which follow
+  each synthesis until the design is frozen
+* the final scan chain counts, which will be set so that no chain holds more
+  than 400 flops, and with them the number of scan pins
+* each scan group's drive and strobe window, from the stagger check on the
+  layout
+* timing, IR drop and power figures from the layout, and the IR maps of the
+  workload and of scan shift
+* a lane width other than 64 bits
