@@ -1,0 +1,215 @@
+Esker-VPU design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it by hand and
+recomputed its budgets from the PDK's Liberty and LEF data, and nothing was
+simulated. A second review, also by reading only, went over the revised
+specification and found five more faults (S1 to S5). Every fix below is in
+the specification, and no requirement was eased.
+
+Rows marked ``make model`` are also covered by the Murphi models of the
+memory ports and of the sequencer. For S1, S2, S4 and S5 the models also run
+the earlier rule and must find its counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - 1
+     - With bank ``(g + r) mod 4``, the load write and the vd write of
+       ``vle8 v8`` chained into ``vmacc.vx v16, x5, v8`` meet in 4 of 15
+       cycles at LMUL 1 and in 60 of 71 at LMUL 8. From LMUL 2 up the vmacc
+       collides with itself, so its retries never succeed and dispatch hangs.
+     - serious
+     - EG ``g`` goes to bank ``g mod 4`` of its physical register. The
+       chain's streams then hold three different phases whatever the
+       registers, and the second vector source is read one cycle after the
+       first.
+     - ``+test=review`` (chains at LMUL 1, 2, 4 and 8 over all register
+       residues, bank assertion), ``+test=workload`` (LMUL 8 throughput),
+       ``make model``
+     - written
+   * - 2
+     - Under the old mapping, with ``g`` past 7, ``vle8 v0`` at m2 writes
+       bytes 0 to 7 of v1 into bank 0 word 2, and ``vse8 v1`` at m1 reads
+       bytes 32 to 39 from the same place.
+     - serious
+     - The mapping is per physical register, with ``g`` from 0 to 7.
+     - ``+test=review`` (written at m2 and m8, read back at m1)
+     - written
+   * - 3
+     - A store that waits for every earlier load request holds ``vse8 v0``
+       of an m8 chain until load request 63. The 28 beats in flight use up
+       the store credits, the freeze stops the load, and the unit
+       deadlocks. At m4 the first store misses the 15-cycle bound.
+     - serious
+     - The wait became a test by 32-byte line, which S1 replaced in turn.
+     - ``+test=workload`` (m8, disjoint buffers), ``+test=review``
+       (overlapping lines), ``make model``
+     - written
+   * - 4
+     - Five groups 2 ns apart on one ``scan_clk`` edge need at least 8.4 ns
+       of spread at the fast corner with 5% OCV. The delay lines grow about
+       2.2 times to the slow corner, which leaves 0.6 ns before the first
+       edge of the next period.
+     - serious
+     - Two slots on alternate pulses (the top with lanes 0 and 1, then lanes
+       2 and 3), with taps 2.4 ns apart at fast. A shift bit takes two
+       pulses.
+     - stagger check at slow, typical and fast with OCV, including the gap
+       to the next pulse
+     - not yet run
+   * - 5
+     - At slow, with lane clocks 4.2 to 16.8 ns late, ``scan_en`` falling at
+       12 ns removes the last shift edge of two lanes, and rising at 15 ns
+       gives three lanes an extra shift.
+     - serious
+     - The tester changes ``scan_en`` only after ``scan_clk`` has been low
+       for a full period and leaves an idle period on each side of capture.
+       The slot flop is cleared while ``scan_en`` is low.
+     - stagger check (every delayed clock has fallen before the earliest
+       ``scan_en`` change), shift simulation through shift, capture and
+       shift
+     - not yet run
+   * - 6
+     - With ``scan_in`` driven 10 ns after the pad edge, a group 16.8 ns late
+       at slow takes the new bit one edge early, and at fast its
+       ``scan_out`` shows another bit at the strobe. Timing against each
+       group's own clock reports both clean.
+     - serious
+     - Each group samples every second pulse, which widens the windows. The
+       stagger check derives every group's drive and strobe window from the
+       pad edge at each corner, and the integration notes give them.
+     - stagger check window report, which fails when a group has no common
+       window at all three corners
+     - not yet run
+   * - 7
+     - The top's 68% utilization was counted over 0.82 mm² that include
+       0.21 mm² of channels. The placeable area is then 92% full, and 99% in
+       the west region.
+     - serious
+     - The 68% counts the west region and the east strip only. The west
+       region is about 0.35 mm wide, the east strip 0.15 mm, and the die
+       about 2.70 x 2.09 mm.
+     - floorplan check with utilization by region
+     - not yet run
+   * - 8
+     - At slow the SRAM inputs need 0.7 to 1.0 ns of hold, about 0.6 ns more
+       than a flop at the pin gives. A delay cell on each of the 1,072 SRAM
+       inputs of a lane takes 17,500 µm², against about 11,200 µm² for 2% of
+       the lane.
+     - moderate
+     - The 16 SRAM clock pins get a clock tree target about 0.6 ns early at
+       slow, which also adds margin to the DOUT capture.
+     - hold-buffer area at each level, hold slack at slow and fast in
+       sign-off
+     - not yet run
+   * - 9
+     - A load with vl 100 leaves bytes 100 to 103 of EG 12 undisturbed. A
+       vmacc with vl 104 takes the aligner's bytes there from the bypass and
+       stores wrong values.
+     - moderate
+     - The bypass serves only a consumer whose active bytes are the
+       producer's (tightened by S2).
+     - ``+test=review`` (vl and SEW change between a load and its consumer),
+       ``make model``
+     - written
+   * - 10
+     - The credit loop is 13 cycles and the store queue had 12 entries, so
+       the store side ran at 12/13 of a row a cycle even with ``st_ready``
+       high.
+     - moderate
+     - The lane store queue has 14 entries.
+     - ``+test=workload`` (throughput with ``st_ready`` high),
+       ``+test=random`` (random back-pressure)
+     - written
+   * - 11
+     - An m8 vmacc spans 135 cycles at 32-bit lanes and a strided m8 load
+       about 2,048, both past the planned calendar horizon.
+     - moderate
+     - The horizon (96 cycles) covers the longest chained operation at
+       64-bit lanes. Strided loads are not chained and book each row's write
+       on its own.
+     - ``+test=review`` (strided m8 loads and m8 chains, assertion that no
+       booking falls past the horizon)
+     - written
+   * - 12
+     - Scanned flops drive ``A_MEN``, ``A_WEN`` and ``A_BIST_EN``, so every
+       shift edge reads or writes the array, and ``A_BIST_EN`` changes while
+       an enable is high.
+     - moderate
+     - In ``test_mode`` the SRAM wrapper holds ``A_MEN``, ``A_BIST_MEN`` and
+       ``A_BIST_EN`` low, and the DOUT capture flops take a bypass of the
+       write data.
+     - shift simulation on the final netlist, with an assertion that the
+       SRAM enables stay low, and the shift IR drop
+     - not yet run
+   * - 13
+     - A 55 µm east strip has about 229 vertical tracks for 256 rotator
+       wires. Two SRAMs in a row take 1.57 mm, which is more than the middle
+       third of the lane.
+     - moderate
+     - The east strip is about 0.15 mm wide. The SRAM rows are centred with
+       about 0.3 mm free at each end of the lane.
+     - global route overflow of the top, floorplan check (macro positions,
+       keep-outs and pin sides)
+     - not yet run
+   * - S1
+     - With the line test of finding 3, ``vle8`` of 64 beats from 0x1000,
+       ``vmacc.vx`` and ``vse8`` to 0x1500 deadlock: the first store beat
+       waits for a load request that the frozen unit never makes. A
+       ``vse8`` of 64 beats to 0x1000 followed by ``vle8`` from 0x1700
+       deadlocks the same way from the other side.
+     - serious
+     - A load is posted only when no open store touches its lines, and a
+       store starts only when every earlier load that touches its lines has
+       made all its requests. No operation then waits for a later one.
+     - ``+test=review`` (both programs), ``make model``
+     - written
+   * - S2
+     - The bypass test compared vl only, so a consumer that names the second
+       register of a group passed it. After ``vle8 v8`` at m2 with vl 300,
+       ``vadd.vi v4, v9, 1`` at m1 with vl 256 takes rows of v9 that the load
+       never wrote from the bypass.
+     - serious
+     - The bypass needs the same base register, the same SEW and a vl no
+       larger than the producer's.
+     - ``+test=review`` (vl and SEW change between a load and its consumer),
+       ``make model``
+     - written
+   * - S3
+     - The power plan placed five supply taps per rail on each of the north
+       and south edges, ten in all, where the requirement gives five per
+       rail. Both IR analyses would have been optimistic.
+     - serious
+     - Five taps per rail in total, three on the north edge and two on the
+       south, or as the power grid script splits them. Both IR analyses use
+       the same taps.
+     - IR drop of the workload and of scan shift
+     - not yet run
+   * - S4
+     - ``vmacc.vv`` at LMUL 2 and above reads vs1 at ``U + 2``, the phase of
+       its own vd write at ``U + 10``. Row ``i`` is read in the cycle in which
+       row ``i - 8`` is written to the same bank, so the operation can never
+       be booked.
+     - serious
+     - Every .vv form writes vd late, at ``U + 12`` (phase 0).
+     - ``+test=review`` (vmacc.vv at m2 and m8), ``make model``
+     - written
+   * - S5
+     - No rule held a later write behind a strided load. After ``vlse8 v8``,
+       a ``vmv.v.i v8, 0`` can land its rows first, and a strided row
+       assembled late then overwrites them.
+     - serious
+     - The destinations of a pending strided load are busy for readers and
+       writers until its last row has been written.
+     - ``+test=review`` (strided load, then overwritten in part),
+       ``make model``
+     - written
