@@ -5,8 +5,8 @@
 // pins.
 
 module esker_vpu #(
-  parameter int SCAN_CHAINS_TOP = 16,
-  parameter int SCAN_CHAINS_LANE = 10,
+  parameter int SCAN_CHAINS_TOP = 25,
+  parameter int SCAN_CHAINS_LANE = 12,
   parameter int LANE_WIDTH = 64
 ) (
   input  logic         core_clk,
@@ -127,7 +127,6 @@ module esker_vpu #(
 
   // Store descriptors, credits and status
   logic st_desc_valid;
-  logic st_desc_ready;
   logic [31:0] st_desc_addr;
   logic [31:0] st_desc_stride;
   logic st_desc_strided;
@@ -193,7 +192,6 @@ module esker_vpu #(
     .iss_st_sel       (iss_st_sel),
     .iss_st_row_bytes (iss_st_row_bytes),
     .st_desc_valid    (st_desc_valid),
-    .st_desc_ready    (st_desc_ready),
     .st_desc_addr     (st_desc_addr),
     .st_desc_stride   (st_desc_stride),
     .st_desc_strided  (st_desc_strided),
@@ -271,8 +269,8 @@ module esker_vpu #(
   vpu_lsu_store u_store (
     .clk              (top_core_clk),
     .rst_n            (core_rst_sync_n),
+    .test_mode        (test_mode),
     .st_desc_valid    (st_desc_valid),
-    .st_desc_ready    (st_desc_ready),
     .st_desc_addr     (st_desc_addr),
     .st_desc_stride   (st_desc_stride),
     .st_desc_strided  (st_desc_strided),
@@ -343,10 +341,7 @@ module esker_vpu #(
   );
 
   // Lane 0
-  vpu_lane #(
-    .LANE_WIDTH  (LANE_WIDTH),
-    .SCAN_CHAINS (SCAN_CHAINS_LANE)
-  ) u_lane0 (
+  vpu_lane u_lane0 (
     .clk                  (lane_clk[0]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd0),
@@ -368,15 +363,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[0 +: 64]),
+    .ld_data              (ld_data[0 * LANE_WIDTH +: LANE_WIDTH]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[0]),
-    .st_data              (lane_st_data[0 +: 64]),
-    .st_strb              (lane_st_strb[0 +: 8]),
+    .st_data              (lane_st_data[0 * LANE_WIDTH +: LANE_WIDTH]),
+    .st_strb              (lane_st_strb[0 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -394,10 +389,7 @@ module esker_vpu #(
   );
 
   // Lane 1
-  vpu_lane #(
-    .LANE_WIDTH  (LANE_WIDTH),
-    .SCAN_CHAINS (SCAN_CHAINS_LANE)
-  ) u_lane1 (
+  vpu_lane u_lane1 (
     .clk                  (lane_clk[1]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd1),
@@ -419,15 +411,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[64 +: 64]),
+    .ld_data              (ld_data[1 * LANE_WIDTH +: LANE_WIDTH]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[1]),
-    .st_data              (lane_st_data[64 +: 64]),
-    .st_strb              (lane_st_strb[8 +: 8]),
+    .st_data              (lane_st_data[1 * LANE_WIDTH +: LANE_WIDTH]),
+    .st_strb              (lane_st_strb[1 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -445,10 +437,7 @@ module esker_vpu #(
   );
 
   // Lane 2
-  vpu_lane #(
-    .LANE_WIDTH  (LANE_WIDTH),
-    .SCAN_CHAINS (SCAN_CHAINS_LANE)
-  ) u_lane2 (
+  vpu_lane u_lane2 (
     .clk                  (lane_clk[2]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd2),
@@ -470,15 +459,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[128 +: 64]),
+    .ld_data              (ld_data[2 * LANE_WIDTH +: LANE_WIDTH]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[2]),
-    .st_data              (lane_st_data[128 +: 64]),
-    .st_strb              (lane_st_strb[16 +: 8]),
+    .st_data              (lane_st_data[2 * LANE_WIDTH +: LANE_WIDTH]),
+    .st_strb              (lane_st_strb[2 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -496,10 +485,7 @@ module esker_vpu #(
   );
 
   // Lane 3
-  vpu_lane #(
-    .LANE_WIDTH  (LANE_WIDTH),
-    .SCAN_CHAINS (SCAN_CHAINS_LANE)
-  ) u_lane3 (
+  vpu_lane u_lane3 (
     .clk                  (lane_clk[3]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd3),
@@ -521,15 +507,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[192 +: 64]),
+    .ld_data              (ld_data[3 * LANE_WIDTH +: LANE_WIDTH]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[3]),
-    .st_data              (lane_st_data[192 +: 64]),
-    .st_strb              (lane_st_strb[24 +: 8]),
+    .st_data              (lane_st_data[3 * LANE_WIDTH +: LANE_WIDTH]),
+    .st_strb              (lane_st_strb[3 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),

@@ -2,10 +2,12 @@
 //
 // Bit j of phase row p stands for the lane cycle 1 + j cycles from now, and is set when a
 // bank access of phase p is reserved there (a stream of phase p uses bank (t - p) mod 4 in
-// cycle t). The scheduler hands in a plan one cycle ahead: the lane cycle of row 0, the row
-// count, the stream offsets and the phase of row 0. The plan is turned into phase masks in
-// that cycle, so the check and the reservation in the start cycle are only an AND, an OR
-// and the shift of the calendar.
+// cycle t). The scheduler hands in a plan one cycle ahead of its check, and the plan is turned
+// into phase masks in that cycle. The check is an AND and an OR over the registered masks, and
+// its result is registered in the scheduler, so a plan that passes is reserved one cycle after
+// its check from a copy of its masks that has shifted along with the calendar. A retry keeps
+// the lane cycle of the plan held, one cycle later, which is the same run of bits on the next
+// phase, so its masks are the held ones rotated by one phase row.
 module vpu_bank_calendar (
   input  logic       clk,
   // The assertions sample rst_n in their disable condition
@@ -14,6 +16,7 @@ module vpu_bank_calendar (
   /* verilator lint_on SYNCASYNCNET */
   input  logic       advance,
   input  logic       plan_load,
+  input  logic       plan_retry,
   input  logic [6:0] plan_first,
   input  logic [6:0] plan_rows,
   input  logic [4:0] plan_streams,
@@ -38,6 +41,8 @@ module vpu_bank_calendar (
 
   logic [HORIZON-1:0] phase_row [4];
   logic [HORIZON-1:0] plan_mask [4];
+  logic [HORIZON-1:0] fire_mask [4];
+  logic               fire_beyond;
   logic [SPAN-1:0]    run;
   logic [SPAN-1:0]    relative [4];
   logic [HORIZON-1:0] mask_next [4];
@@ -93,35 +98,59 @@ module vpu_bank_calendar (
       for (int p = 0; p < 4; p++) begin
         phase_row[p] <= '0;
         plan_mask[p] <= '0;
+        fire_mask[p] <= '0;
       end
       plan_beyond_q <= 1'b0;
+      fire_beyond <= 1'b0;
     end else if (advance) begin
       for (int p = 0; p < 4; p++) begin
         logic [HORIZON-1:0] booked;
+        logic [1:0]         previous;
+        previous = 2'(p) - 2'd1;
         booked = phase_row[p];
         if (reserve) begin
-          booked = booked | plan_mask[p];
+          booked = booked | fire_mask[p];
         end
         if (insert && (insert_phase == 2'(p))) begin
           booked[INSERT_SLOT] = 1'b1;
         end
         phase_row[p] <= booked >> 1;
-        plan_mask[p] <= plan_load ? mask_next[p] : '0;
+        if (!plan_load) begin
+          plan_mask[p] <= '0;
+        end else if (plan_retry) begin
+          plan_mask[p] <= plan_mask[previous];
+        end else begin
+          plan_mask[p] <= mask_next[p];
+        end
+        fire_mask[p] <= plan_mask[p] >> 1;
       end
-      plan_beyond_q <= plan_load && plan_beyond;
+      plan_beyond_q <= plan_load && (plan_retry ? plan_beyond_q : plan_beyond);
+      fire_beyond <= plan_beyond_q;
     end
   end
 
   // Reservations never overlap and never run past the horizon
-  assert property (@(posedge clk) disable iff (!rst_n) reserve |-> !collide)
+  logic [HORIZON-1:0] fire_hit;
+
+  always_comb begin
+    fire_hit = '0;
+    for (int p = 0; p < 4; p++) begin
+      fire_hit = fire_hit | (phase_row[p] & fire_mask[p]);
+      if (insert && (insert_phase == 2'(p))) begin
+        fire_hit[INSERT_SLOT] = fire_hit[INSERT_SLOT] | fire_mask[p][INSERT_SLOT];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) reserve |-> fire_hit == '0)
     else $error("calendar: two streams booked on one bank phase in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) reserve |-> !plan_beyond_q)
+  assert property (@(posedge clk) disable iff (!rst_n) reserve |-> !fire_beyond)
     else $error("calendar: reservation beyond the horizon");
   assert property (@(posedge clk) disable iff (!rst_n) insert |-> insert_free)
     else $error("calendar: strided row write on a booked slot");
   assert property (@(posedge clk) disable iff (!rst_n) (reserve || insert) |-> advance)
     else $error("calendar: booking in a frozen cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) (advance && plan_load) |-> !plan_self_overlap)
+  assert property (@(posedge clk) disable iff (!rst_n) (advance && plan_load && !plan_retry) |-> !plan_self_overlap)
     else $error("calendar: operation collides with itself");
 
 endmodule

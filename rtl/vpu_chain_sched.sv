@@ -2,11 +2,11 @@
 //
 // Instructions are decoded in order, vset* takes effect at decode, and loads are posted to
 // the load unit as soon as no earlier store touches their lines. Each operation is then
-// examined against the scoreboard and started in the one cycle that books its bank phases,
-// which fixes the lane cycle of every one of its rows. Started operations wait in a slot of
-// their channel until their first row, and rows leave through the sequencer output register
-// and the issue register, with freeze predicted two cycles ahead from the return FIFO and
-// the store credits.
+// examined against the scoreboard, checked against the calendar, and started in the next
+// cycle, which books its bank phases and fixes the lane cycle of every one of its rows.
+// Started operations wait in a slot of their channel until their first row, and rows leave
+// through the sequencer output register and the issue register, with freeze predicted two
+// cycles ahead from the return FIFO and the store credits.
 module vpu_chain_sched (
   input  logic        clk,
   // The assertions sample rst_n in their disable condition
@@ -46,7 +46,6 @@ module vpu_chain_sched (
 
   // Store unit
   output logic        st_desc_valid,
-  input  logic        st_desc_ready,
   output logic [31:0] st_desc_addr,
   output logic [31:0] st_desc_stride,
   output logic        st_desc_strided,
@@ -126,13 +125,15 @@ module vpu_chain_sched (
   localparam int CH_EX = 1;
   localparam int CH_ST = 2;
 
-  // Earliest lane cycle of row 0, counted from the start cycle. A started operation takes
-  // five cycles to reach the lanes. Loads start eight cycles later than that, because the
-  // consumer behind a load reaches its own start four cycles after it and must still meet
-  // the load bypass four cycles ahead of the load row.
-  localparam logic [6:0] EARLIEST_EXE = 7'd5;
-  localparam logic [6:0] EARLIEST_STORE = 7'd5;
-  localparam logic [6:0] EARLIEST_LOAD = 7'd13;
+  // Earliest lane cycle of row 0, counted from the cycle that checks the plan, which is one
+  // cycle ahead of the start. A started operation takes five cycles to reach the lanes. Loads
+  // start nine cycles later than that, because the consumer behind a load reaches its own
+  // start five cycles after it and must still meet the load bypass four cycles ahead of the
+  // load row.
+  localparam logic [6:0] EARLIEST_EXE = 7'd6;
+  localparam logic [6:0] EARLIEST_STORE = 7'd6;
+  localparam logic [6:0] EARLIEST_LOAD = 7'd15;
+  localparam logic [6:0] EARLIEST_STRIDED = 7'd5;
 
   // A strided row is booked from the cycle that puts it into the sequencer, so it reaches
   // the lanes four cycles later and writes the bank one cycle after that.
@@ -648,6 +649,26 @@ module vpu_chain_sched (
   assign vtype = cur_vtype;
 
   //--------------------------------------------------------------------------
+  // Returns from the store unit
+  //
+  // Both are registered on entry, because they cross the lane column. The credit has its
+  // first stage in the store unit, so its loop is unchanged. Completion is seen one cycle
+  // later, which only holds back a load behind the store for that cycle.
+
+  logic store_done;
+  logic credit_arrive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_done <= 1'b0;
+      credit_arrive <= 1'b0;
+    end else begin
+      store_done <= st_op_done;
+      credit_arrive <= st_credit_return;
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // Decoded operation and memory order
 
   logic d_valid;
@@ -700,7 +721,23 @@ module vpu_chain_sched (
     end
   end
 
-  assign ldu_desc_valid = d_valid && (d_op.kind == KIND_LOAD) && !d_posted && !store_overlap &&
+  // The overlap is registered, and a load is posted no earlier than the cycle after it was
+  // decoded. No store can be added meanwhile, because the load holds the decode register,
+  // and a store that completes only clears the overlap one cycle late.
+  logic store_overlap_q;
+  logic d_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_overlap_q <= 1'b0;
+      d_checked <= 1'b0;
+    end else begin
+      store_overlap_q <= store_overlap;
+      d_checked <= !take;
+    end
+  end
+
+  assign ldu_desc_valid = d_valid && (d_op.kind == KIND_LOAD) && !d_posted && d_checked && !store_overlap_q &&
                           (load_count != 3'd4);
   assign ldu_desc_addr = d_op.addr;
   assign ldu_desc_stride = d_op.stride;
@@ -737,12 +774,12 @@ module vpu_chain_sched (
       if (store_alloc) begin
         store_tail <= store_tail + 2'd1;
       end
-      if (st_op_done) begin
+      if (store_done) begin
         store_head <= store_head + 2'd1;
       end
-      if (store_alloc && !st_op_done) begin
+      if (store_alloc && !store_done) begin
         store_count <= store_count + 3'd1;
-      end else if (st_op_done && !store_alloc) begin
+      end else if (store_done && !store_alloc) begin
         store_count <= store_count - 3'd1;
       end
       if (load_post) begin
@@ -814,10 +851,6 @@ module vpu_chain_sched (
   logic       r_is_store;
   logic       r_is_strided_load;
 
-  assign r_is_exe = r_op.kind == KIND_EXE;
-  assign r_is_load = (r_op.kind == KIND_LOAD) && !r_op.strided;
-  assign r_is_strided_load = (r_op.kind == KIND_LOAD) && r_op.strided;
-  assign r_is_store = r_op.kind == KIND_STORE;
   assign group_a_base = r_is_store ? r_op.vd : r_op.vs2;
   assign group_a_used = r_is_store || (r_is_exe && r_op.use_vs2);
   assign write_offset = r_is_exe ? (r_op.use_vs1 ? 4'd12 : 4'd10) : 4'd1;
@@ -892,6 +925,8 @@ module vpu_chain_sched (
   logic [6:0] next_bypass_time;
   logic       next_bypass;
   logic [6:0] next_time;
+  logic [6:0] next_fresh_time;
+  logic       next_retry;
   logic       next_keep;
   logic       next_try;
   logic       next_raw_ok;
@@ -907,45 +942,56 @@ module vpu_chain_sched (
   logic       start_other_ok;
   logic [6:0] start_end;
 
+  // Channel floor
+  // The floor of each cycle is registered in the cycle before. No operation starts while
+  // this one plans, so its channel's count only steps down in cycles that are not frozen.
+  logic [6:0] chan_free_own;
+  logic [6:0] chan_free_ahead;
+  logic [6:0] chan_floor_ahead;
+
   always_comb begin
     earliest = EARLIEST_EXE;
-    chan_free_next = 7'd0;
+    chan_free_own = 7'd0;
     if (r_is_load) begin
       earliest = EARLIEST_LOAD;
-      chan_free_next = (chan_free[CH_LD] == 7'd0) ? 7'd0 : chan_free[CH_LD] - 7'd1;
+      chan_free_own = chan_free[CH_LD];
     end else if (r_is_store) begin
       earliest = EARLIEST_STORE;
-      chan_free_next = (chan_free[CH_ST] == 7'd0) ? 7'd0 : chan_free[CH_ST] - 7'd1;
+      chan_free_own = chan_free[CH_ST];
     end else if (r_is_exe) begin
-      chan_free_next = (chan_free[CH_EX] == 7'd0) ? 7'd0 : chan_free[CH_EX] - 7'd1;
+      chan_free_own = chan_free[CH_EX];
     end
-    chan_floor = chan_free_next + {6'd0, r_op.prime};
-    if (chan_floor < earliest) begin
-      chan_floor = earliest;
+    chan_free_ahead = (advance && (chan_free_own != 7'd0)) ? chan_free_own - 7'd1 : chan_free_own;
+    chan_free_next = (chan_free_ahead == 7'd0) ? 7'd0 : chan_free_ahead - 7'd1;
+    chan_floor_ahead = chan_free_next + {6'd0, r_op.prime};
+    if (chan_floor_ahead < earliest) begin
+      chan_floor_ahead = earliest;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    chan_floor <= chan_floor_ahead;
   end
 
   // Next candidate: the exact bypass cycle while it can still be met, else the earliest cycle
   // that the channel allows. Only a calendar collision keeps the candidate, so that the retry
   // is one cycle later. Any other wait keeps the earliest cycle, to avoid a gap behind the
   // previous operation of the channel, which would shift the bank phases of the chain.
+  // The calendar makes the masks of a fresh candidate from next_fresh_time, and takes those
+  // of a retry from the plan it holds, so the checks of the candidate stay off the mask path.
   always_comb begin
     next_bypass_time = bypass_time - 7'd1;
     next_bypass = bypass_possible && (bypass_time != 7'd0) && (next_bypass_time >= chan_floor);
-    if (next_bypass) begin
-      next_time = next_bypass_time;
-      next_keep = 1'b0;
-    end else if ((step == STEP_START) && plan_keep && start_other_ok) begin
-      next_time = plan_time;
-      next_keep = 1'b1;
-    end else begin
-      next_time = chan_floor;
-      next_keep = 1'b1;
-    end
+    next_retry = (step == STEP_START) && plan_keep && start_other_ok && !next_bypass && !r_is_strided_load;
+    next_keep = !next_bypass || r_is_strided_load;
     if (r_is_strided_load) begin
-      next_time = 7'd4;
-      next_keep = 1'b1;
+      next_fresh_time = EARLIEST_STRIDED;
+    end else if (next_bypass) begin
+      next_fresh_time = next_bypass_time;
+    end else begin
+      next_fresh_time = chan_floor;
     end
+    next_time = next_retry ? plan_time : next_fresh_time;
     next_try = {1'b0, next_time} <= plan_limit;
     next_raw_ok = (!group_a_used || (next_bypass && bypass_a) || (lane_time(next_time) >= need_a - 10'sd1)) &&
                   (!(r_is_exe && r_op.use_vs1) || (next_bypass && bypass_b) ||
@@ -966,7 +1012,7 @@ module vpu_chain_sched (
     end else if (r_is_store) begin
       next_streams[0] = !(next_bypass && bypass_a);
     end
-    next_phase = tick + 2'd1 + next_time[1:0];
+    next_phase = tick + 2'd1 + next_fresh_time[1:0];
   end
 
 
@@ -979,22 +1025,67 @@ module vpu_chain_sched (
     end else if (r_is_store) begin
       start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent;
     end
-    if (r_op.kind == KIND_LOAD) begin
+    if (r_is_load || r_is_strided_load) begin
       start_live_ok = start_live_ok && !strided_active;
     end
   end
 
-  assign start_other_ok = plan_try && plan_raw_ok && plan_write_ok && start_live_ok;
-  assign start_fire = (step == STEP_START) && advance && start_other_ok && !cal_collide;
-  assign start_free = (step == STEP_IDLE) || start_fire;
-  assign start_end = plan_time + r_op.rows;
+  // Start
+  // A plan that passes its check is started in the next cycle, from copies of its lane cycle
+  // and sources taken one cycle on. The next plan, made in the cycle of the check, is then
+  // dropped.
+  logic       fire_pending;
+  logic [6:0] fire_time;
+  logic [1:0] fire_sel_a;
+  logic [1:0] fire_sel_b;
+  logic [1:0] fire_sel_c;
 
-  assign st_desc_valid = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (r_load_wait == 3'd0);
-  assign st_desc_addr = r_op.addr;
-  assign st_desc_stride = r_op.stride;
-  assign st_desc_strided = r_op.strided;
-  assign st_desc_sew = r_op.sew;
-  assign st_desc_bytes = r_op.bytes;
+  assign start_other_ok = plan_try && plan_raw_ok && plan_write_ok && start_live_ok;
+  assign start_fire = fire_pending && advance;
+  assign start_free = (step == STEP_IDLE) || start_fire;
+  assign start_end = fire_time + r_op.rows;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fire_pending <= 1'b0;
+    end else if (advance) begin
+      fire_pending <= (step == STEP_START) && !fire_pending && start_other_ok && !cal_collide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      fire_time <= plan_time - 7'd1;
+      fire_sel_a <= plan_sel_a;
+      fire_sel_b <= plan_sel_b;
+      fire_sel_c <= plan_sel_c;
+    end
+  end
+
+  // Store descriptor
+  // The descriptor leaves from a register, because it crosses the lane column to the store
+  // unit. The store unit has room for every store counted in store_count, so it needs no ready.
+  logic st_desc_send;
+
+  assign st_desc_send = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (r_load_wait == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_desc_valid <= 1'b0;
+    end else begin
+      st_desc_valid <= st_desc_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_desc_send) begin
+      st_desc_addr <= r_op.addr;
+      st_desc_stride <= r_op.stride;
+      st_desc_strided <= r_op.strided;
+      st_desc_sew <= r_op.sew;
+      st_desc_bytes <= r_op.bytes;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1003,7 +1094,7 @@ module vpu_chain_sched (
       r_load_wait <= 3'd0;
       tick <= 2'd0;
     end else begin
-      if (st_desc_valid && st_desc_ready) begin
+      if (st_desc_send) begin
         r_desc_sent <= 1'b1;
       end
       if (ldu_req_done && (r_load_wait != 3'd0)) begin
@@ -1030,9 +1121,14 @@ module vpu_chain_sched (
     end
   end
 
+  // The kind is decoded on entry, because it selects most of the plan logic
   always_ff @(posedge clk) begin
     if (d_move) begin
       r_op <= d_op;
+      r_is_exe <= d_op.kind == KIND_EXE;
+      r_is_load <= (d_op.kind == KIND_LOAD) && !d_op.strided;
+      r_is_strided_load <= (d_op.kind == KIND_LOAD) && d_op.strided;
+      r_is_store <= d_op.kind == KIND_STORE;
     end
     if (advance) begin
       if (step == STEP_GATHER) begin
@@ -1104,7 +1200,8 @@ module vpu_chain_sched (
     .rst_n        (rst_n),
     .advance      (advance),
     .plan_load    ((step == STEP_PLAN) || (step == STEP_START)),
-    .plan_first   (next_time),
+    .plan_retry   (next_retry),
+    .plan_first   (next_fresh_time),
     .plan_rows    (r_op.rows),
     .plan_streams (next_streams),
     .plan_phase   (next_phase),
@@ -1127,6 +1224,7 @@ module vpu_chain_sched (
   logic [31:0] read_mask_c;
   logic [31:0] strided_done_mask;
   logic        strided_done;
+  logic        strided_finish;
   logic [4:0]  strided_base;
   logic [1:0]  strided_lmul;
   logic [5:0]  strided_last_bytes;
@@ -1136,16 +1234,19 @@ module vpu_chain_sched (
     return 8'({1'b0, first} + {4'd0, offset} - {2'd0, place, 3'd0} - 8'd1);
   endfunction
 
-  assign start_land_value = start_count(plan_time, write_offset, r_op.vd[2:0]);
-  assign start_read_a = start_count(plan_time, 4'd1, group_a_base[2:0]);
-  assign start_read_b = start_count(plan_time, 4'd2, r_op.vs1[2:0]);
-  assign start_read_c = start_count(plan_time, 4'd3, r_op.vd[2:0]);
-  assign read_mask_a = (group_a_used && (plan_sel_a == SRC_BANK)) ? group_mask(group_a_base, r_op.lmul) : 32'd0;
-  assign read_mask_b = (r_is_exe && r_op.use_vs1 && (plan_sel_b == SRC_BANK)) ?
+  assign start_land_value = start_count(fire_time, write_offset, r_op.vd[2:0]);
+  assign start_read_a = start_count(fire_time, 4'd1, group_a_base[2:0]);
+  assign start_read_b = start_count(fire_time, 4'd2, r_op.vs1[2:0]);
+  assign start_read_c = start_count(fire_time, 4'd3, r_op.vd[2:0]);
+  assign read_mask_a = (group_a_used && (fire_sel_a == SRC_BANK)) ? group_mask(group_a_base, r_op.lmul) : 32'd0;
+  assign read_mask_b = (r_is_exe && r_op.use_vs1 && (fire_sel_b == SRC_BANK)) ?
                        group_mask(r_op.vs1, r_op.lmul) : 32'd0;
-  assign read_mask_c = (r_is_exe && r_op.use_vd && (plan_sel_c == SRC_BANK)) ?
+  assign read_mask_c = (r_is_exe && r_op.use_vd && (fire_sel_c == SRC_BANK)) ?
                        group_mask(r_op.vd, r_op.lmul) : 32'd0;
-  assign strided_done_mask = strided_done ? group_mask(strided_base, strided_lmul) : 32'd0;
+  // The last strided row is retired from the scoreboard one cycle after its booking, which
+  // keeps the scoreboard off the path of the booking. The landing cycle is counted one lower
+  // for that cycle.
+  assign strided_done_mask = strided_finish ? group_mask(strided_base, strided_lmul) : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1167,7 +1268,7 @@ module vpu_chain_sched (
           land_count[r] <= start_land_value;
         end
         if (strided_done_mask[r]) begin
-          land_count[r] <= 8'({1'b0, STRIDED_WRITE} - {2'd0, 3'(r % 8), 3'd0} - 8'd1);
+          land_count[r] <= 8'({1'b0, STRIDED_WRITE} - {2'd0, 3'(r % 8), 3'd0} - 8'd2);
         end
         read_new = COUNT_FLOOR;
         if (start_fire && read_mask_a[r]) begin
@@ -1183,11 +1284,7 @@ module vpu_chain_sched (
           read_count[r] <= read_new;
         end
       end
-      if (start_fire && r_is_strided_load) begin
-        strided_busy <= strided_busy | r_dest_mask;
-      end else if (strided_done) begin
-        strided_busy <= strided_busy & ~strided_done_mask;
-      end
+      strided_busy <= (strided_busy & ~strided_done_mask) | ((start_fire && r_is_strided_load) ? r_dest_mask : 32'd0);
     end
   end
 
@@ -1206,8 +1303,8 @@ module vpu_chain_sched (
   logic writes_over_load;
   logic writes_over_exe;
 
-  assign writes_over_load = start_fire && (r_op.kind != KIND_STORE) && (|(r_dest_mask & load_producer.regs));
-  assign writes_over_exe = start_fire && (r_op.kind != KIND_STORE) && (|(r_dest_mask & exe_producer.regs));
+  assign writes_over_load = start_fire && !r_is_store && (|(r_dest_mask & load_producer.regs));
+  assign writes_over_exe = start_fire && !r_is_store && (|(r_dest_mask & exe_producer.regs));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1228,7 +1325,7 @@ module vpu_chain_sched (
         load_producer.sew <= r_op.sew;
         load_producer.vl <= r_op.vl;
         load_producer.regs <= r_dest_mask;
-        load_producer.time_left <= plan_time - 7'd1;
+        load_producer.time_left <= fire_time - 7'd1;
       end
       if (start_fire && r_is_exe) begin
         exe_producer.valid <= 1'b1;
@@ -1236,7 +1333,7 @@ module vpu_chain_sched (
         exe_producer.sew <= r_op.sew;
         exe_producer.vl <= r_op.vl;
         exe_producer.regs <= r_dest_mask;
-        exe_producer.time_left <= plan_time - 7'd1;
+        exe_producer.time_left <= fire_time - 7'd1;
       end
     end
   end
@@ -1253,15 +1350,15 @@ module vpu_chain_sched (
   always_comb begin
     start_slot = '0;
     start_slot.valid = 1'b1;
-    start_slot.delay = plan_time - 7'd5 - {6'd0, r_op.prime};
+    start_slot.delay = fire_time - 7'd5 - {6'd0, r_op.prime};
     start_slot.op.op = r_op.op;
     start_slot.op.sew = r_op.sew;
     start_slot.op.vd = r_op.vd;
     start_slot.op.vs2 = r_op.vs2;
     start_slot.op.vs1 = r_op.vs1;
-    start_slot.op.vs2_sel = r_op.use_vs2 ? plan_sel_a : SRC_NONE;
-    start_slot.op.vs1_sel = r_op.use_vs1 ? {1'b0, plan_sel_b} : (r_op.use_scalar ? SRC_SCALAR : 3'd0);
-    start_slot.op.vd_sel = r_op.use_vd ? plan_sel_c : SRC_NONE;
+    start_slot.op.vs2_sel = r_op.use_vs2 ? fire_sel_a : SRC_NONE;
+    start_slot.op.vs1_sel = r_op.use_vs1 ? {1'b0, fire_sel_b} : (r_op.use_scalar ? SRC_SCALAR : 3'd0);
+    start_slot.op.vd_sel = r_op.use_vd ? fire_sel_c : SRC_NONE;
     start_slot.op.wr_late = r_op.use_vs1;
     start_slot.op.scalar = r_op.scalar;
     start_slot.op.rows = r_op.rows;
@@ -1269,7 +1366,7 @@ module vpu_chain_sched (
     start_slot.op.prime = r_op.prime;
     start_slot.op.last_pop = r_op.last_pop;
     start_slot.op.offset = r_op.addr[4:0];
-    start_slot.op.st_sel = plan_sel_a == SRC_RESULT_BYPASS;
+    start_slot.op.st_sel = fire_sel_a == SRC_RESULT_BYPASS;
   end
 
   assign chan_start[CH_LD] = start_fire && r_is_load;
@@ -1340,6 +1437,14 @@ module vpu_chain_sched (
   assign strided_insert = advance && srow_ready && cal_insert_free;
   assign cal_insert = strided_insert;
   assign strided_done = strided_insert && ldu_srow_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strided_finish <= 1'b0;
+    end else if (advance) begin
+      strided_finish <= strided_done;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1477,9 +1582,28 @@ module vpu_chain_sched (
   assign iss_st_row_bytes = st_issue.row_bytes;
 
   // Aligner controls, for the row in the sequencer output register
-  assign ldu_pop = advance && ld_out.pop;
-  assign ldu_row_load = advance && ld_out.valid && !ld_out.strided;
-  assign ldu_srow_take = advance && ld_out.valid && ld_out.strided;
+  // They are registered from the row that the output register will hold and from the freeze
+  // that will stand in that cycle, so that the load unit gets them straight from flops.
+  logic next_pop;
+  logic next_valid;
+  logic next_strided;
+
+  assign next_pop = advance ? ld_ahead.pop : ld_out.pop;
+  assign next_valid = advance ? ld_ahead.valid : ld_out.valid;
+  assign next_strided = advance ? ld_ahead.strided : ld_out.strided;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ldu_pop <= 1'b0;
+      ldu_row_load <= 1'b0;
+      ldu_srow_take <= 1'b0;
+    end else begin
+      ldu_pop <= !freeze_stage1 && next_pop;
+      ldu_row_load <= !freeze_stage1 && next_valid && !next_strided;
+      ldu_srow_take <= !freeze_stage1 && next_valid && next_strided;
+    end
+  end
+
   assign ldu_offset = ld_out.offset;
 
   //--------------------------------------------------------------------------
@@ -1529,7 +1653,7 @@ module vpu_chain_sched (
       end
     endcase
     beats_there = {1'b0, ldu_fifo_count} + {4'd0, ldu_beat_arrive};
-    credits_there = {1'b0, credits} + {4'd0, st_credit_return};
+    credits_there = {1'b0, credits} + {4'd0, credit_arrive};
     freeze_next = (target_pop && (beats_there < {3'd0, pops_needed})) ||
                   (target_store && (credits_there < {3'd0, stores_needed}));
   end
@@ -1539,9 +1663,9 @@ module vpu_chain_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= STORE_CREDITS;
-    end else if (credit_take && !st_credit_return) begin
+    end else if (credit_take && !credit_arrive) begin
       credits <= credits - 4'd1;
-    end else if (st_credit_return && !credit_take) begin
+    end else if (credit_arrive && !credit_take) begin
       credits <= credits + 4'd1;
     end
   end
@@ -1582,13 +1706,13 @@ module vpu_chain_sched (
       else $error("sequencer: channel %0d has two operations on one row slot", ch);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> plan_time >= 7'd4)
+  assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> fire_time >= 7'd4)
     else $error("scheduler: start earlier than the pipeline allows");
   assert property (@(posedge clk) disable iff (!rst_n) credits <= STORE_CREDITS)
     else $error("scheduler: more store credits than queue entries");
   assert property (@(posedge clk) disable iff (!rst_n) ldu_pop |-> (ldu_fifo_count != 4'd0))
     else $error("scheduler: load row popped an empty return FIFO");
-  assert property (@(posedge clk) disable iff (!rst_n) credit_take |-> (credits != 4'd0) || st_credit_return)
+  assert property (@(posedge clk) disable iff (!rst_n) credit_take |-> (credits != 4'd0) || credit_arrive)
     else $error("scheduler: store row issued without a credit");
 
 endmodule

@@ -1,15 +1,16 @@
 // Store half of the aligner, in the east strip. Store descriptors from the
-// scheduler wait in a small FIFO and are decoded one ahead of use. Rows are
-// taken from the four lane store queues and rotated to their memory offset,
-// and a unit-stride store keeps the bytes that spill into the next line in a
-// merge register. A strided store writes one beat per element and holds the
-// row at the queue heads until its last element has gone.
+// scheduler are registered on entry, wait in a small FIFO and are decoded one
+// ahead of use. Rows are taken from the four lane store queues and rotated to
+// their memory offset, and a unit-stride store keeps the bytes that spill into
+// the next line in a merge register. A strided store writes one beat per
+// element and holds the row at the queue heads until its last element has
+// gone.
 
 module vpu_lsu_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         st_desc_valid,
-  output logic         st_desc_ready,
   input  logic [31:0]  st_desc_addr,
   input  logic [31:0]  st_desc_stride,
   input  logic         st_desc_strided,
@@ -28,9 +29,26 @@ module vpu_lsu_store (
   output logic         st_op_done
 );
 
-  // The scheduler keeps at most four stores open, which the FIFO, the
-  // decoded descriptor and the active one cover.
+  // The scheduler keeps at most four stores open and counts one as open
+  // until its st_op_done arrives, so the entry register, the FIFO, the
+  // decoded descriptor and the active one always have room. There is no
+  // ready, and the overflow check below holds that count to account.
   localparam int FIFO_DEPTH = 2;
+
+  // Local reset
+  // The core reset is retimed here so that its release reaches the strip's
+  // flops from two flops nearby instead of across the lane column.
+  // The assertions sample local_rst_n in their disable condition
+  /* verilator lint_off SYNCASYNCNET */
+  logic local_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  vpu_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (local_rst_n)
+  );
 
   // Descriptor FIFO
 
@@ -42,6 +60,8 @@ module vpu_lsu_store (
     logic [11:0] bytes;
   } descriptor_t;
 
+  descriptor_t entry;
+  logic        entry_valid;
   descriptor_t fifo [FIFO_DEPTH];
   logic        fifo_write_pointer;
   logic        fifo_read_pointer;
@@ -50,13 +70,18 @@ module vpu_lsu_store (
   logic        fifo_pop;
   descriptor_t fifo_head;
 
-  assign st_desc_ready = fifo_count != 2'(FIFO_DEPTH);
-  assign fifo_push = st_desc_valid & st_desc_ready;
-  assign fifo_head = fifo[fifo_read_pointer];
+  // Entry register
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= st_desc_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_write_pointer] <= '{
+    if (st_desc_valid) begin
+      entry <= '{
         addr:    st_desc_addr,
         stride:  st_desc_stride,
         strided: st_desc_strided,
@@ -66,8 +91,17 @@ module vpu_lsu_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign fifo_push = entry_valid;
+  assign fifo_head = fifo[fifo_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo[fifo_write_pointer] <= entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
       fifo_count <= '0;
@@ -132,8 +166,8 @@ module vpu_lsu_store (
 
   assign fifo_pop = (fifo_count != 2'd0) & (!next_valid | next_take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       next_valid <= 1'b0;
     end else if (fifo_pop) begin
       next_valid <= 1'b1;
@@ -189,8 +223,8 @@ module vpu_lsu_store (
   assign st_pop = beat_fire & pop_row;
   assign next_take = next_valid & (!active | (beat_fire & last_beat));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       active <= 1'b0;
       beats_left <= '0;
       last_beat <= 1'b0;
@@ -205,8 +239,8 @@ module vpu_lsu_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       active_strided <= 1'b0;
       active_sew <= '0;
       active_spill <= 1'b0;
@@ -287,8 +321,8 @@ module vpu_lsu_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       merge_strb <= '0;
     end else if (next_take) begin
       merge_strb <= '0;
@@ -313,8 +347,8 @@ module vpu_lsu_store (
   assign beat_addr = {active_addr[31:5], 5'd0};
   assign port_take = !st_valid | st_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       st_valid <= 1'b0;
       skid_valid <= 1'b0;
       port_last <= 1'b0;
@@ -331,8 +365,8 @@ module vpu_lsu_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       st_addr <= '0;
       st_strb <= '0;
       skid_addr <= '0;
@@ -355,36 +389,32 @@ module vpu_lsu_store (
   end
 
   // Credits and completion
-
-  // Two stages carry the credit back west across the channel
-  logic credit_stage;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit_stage <= 1'b0;
+  // The credit takes its first stage here and its second on entry to the
+  // scheduler, so that both signals cross the lane column from flop to flop.
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       st_credit_return <= 1'b0;
       st_op_done <= 1'b0;
     end else begin
-      credit_stage <= st_pop;
-      st_credit_return <= credit_stage;
+      st_credit_return <= st_pop;
       st_op_done <= st_valid & st_ready & port_last;
     end
   end
 
   // Descriptor checks
-  // The scheduler sends no store of zero bytes, and a strided store has an
-  // element-aligned address and stride.
+  // The scheduler sends no store of zero bytes, a strided store has an
+  // element-aligned address and stride, and no descriptor arrives while the
+  // FIFO is full and keeps its head.
   logic [1:0] element_align;
 
-  assign element_align = 2'((1 << st_desc_sew) - 1);
+  assign element_align = 2'((1 << entry.sew) - 1);
 
-  always @(posedge clk) begin
-    if (fifo_push) begin
-      assert (st_desc_bytes != 12'd0)
-        else $error("store descriptor of zero bytes");
-      assert (!st_desc_strided || ((st_desc_addr[1:0] | st_desc_stride[1:0]) & element_align) == 2'd0)
-        else $error("strided store descriptor not element aligned");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!local_rst_n) fifo_push |-> entry.bytes != 12'd0)
+    else $error("store descriptor of zero bytes");
+  assert property (@(posedge clk) disable iff (!local_rst_n)
+                   fifo_push && entry.strided |-> ((entry.addr[1:0] | entry.stride[1:0]) & element_align) == 2'd0)
+    else $error("strided store descriptor not element aligned");
+  assert property (@(posedge clk) disable iff (!local_rst_n) fifo_push |-> (fifo_count != 2'(FIFO_DEPTH)) || fifo_pop)
+    else $error("store descriptor FIFO overflow, more than four stores open");
 
 endmodule
