@@ -1,15 +1,12 @@
 // SIMD integer ALU for SEW 8, 16 and 32 on one 64-bit element group.
-// The operation is decoded at U+5 into a small control register, so the
-// U+6 stage starts from the operands. One adder with a spacer bit after
-// every byte serves add, both subtracts and the compares of min and max.
-// Shifts use one right shifter, and SLL reverses its operand within each
-// element before and after it. The result is registered at U+7 and delayed
-// to U+9 to meet the MAC at the result mux.
+// The operation is decoded at U+5, so U+6 starts from the operands with one
+// adder, per-byte compares for min and max, the shifter and the logic ops.
+// Min and max settle their compare and pick the element in U+7, and the
+// result is delayed to U+9 to meet the MAC at the result mux.
 module lane_alu (
   input  logic        clk,
   input  logic        freeze,
   input  logic [4:0]  op_u5,
-  input  logic [1:0]  sew_u5,
   input  logic [1:0]  sew_u6,
   input  logic [1:0]  sew_u7,
   input  logic [63:0] operand_a,
@@ -54,14 +51,24 @@ module lane_alu (
     endcase
   endfunction
 
+  // Low byte of the element that holds byte b
+  function automatic logic [2:0] bottom_byte(input logic [2:0] b, input logic [1:0] sew);
+    case (sew)
+      2'd0:    return b;
+      2'd1:    return b & 3'd6;
+      default: return b & 3'd4;
+    endcase
+  endfunction
+
   // Control register, U+6
-  logic       invert_vs1;
-  logic       invert_vs2;
-  logic       carry_in;
-  logic [7:0] element_top;
+  // The controls at the head of the adder and the shifter are kept once per
+  // byte, so that none of them drives all 64 bits.
+  logic [7:0] invert_vs1;
+  logic [7:0] invert_vs2;
+  logic [7:0] carry_in;
   logic       compare_signed;
   logic       pick_larger;
-  logic       shift_left;
+  logic [7:0] shift_left;
   logic       shift_arithmetic;
   logic       shift_left_u7;
   logic       take_sum;
@@ -74,33 +81,27 @@ module lane_alu (
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      invert_vs2 <= op_u5 == OP_RSUB;
-      invert_vs1 <= op_u5 == OP_SUB
-                 || op_u5 == OP_MINU
-                 || op_u5 == OP_MIN
-                 || op_u5 == OP_MAXU
-                 || op_u5 == OP_MAX;
-      carry_in <= op_u5 == OP_SUB
-               || op_u5 == OP_RSUB
-               || op_u5 == OP_MINU
-               || op_u5 == OP_MIN
-               || op_u5 == OP_MAXU
-               || op_u5 == OP_MAX;
       for (int b = 0; b < 8; b++) begin
-        element_top[b] <= top_byte(3'(b), sew_u5) == 3'(b);
+        invert_vs2[b] <= op_u5 == OP_RSUB;
+        invert_vs1[b] <= op_u5 == OP_SUB;
+        carry_in[b] <= op_u5 == OP_SUB || op_u5 == OP_RSUB;
+        shift_left[b] <= op_u5 == OP_SLL;
       end
       compare_signed <= op_u5 == OP_MIN || op_u5 == OP_MAX;
       pick_larger <= op_u5 == OP_MAXU || op_u5 == OP_MAX;
-      shift_left <= op_u5 == OP_SLL;
       shift_arithmetic <= op_u5 == OP_SRA;
-      shift_left_u7 <= shift_left;
+      shift_left_u7 <= shift_left[0];
       take_sum <= op_u5 == OP_ADD || op_u5 == OP_SUB || op_u5 == OP_RSUB;
       take_min_max <= op_u5 == OP_MINU || op_u5 == OP_MIN || op_u5 == OP_MAXU || op_u5 == OP_MAX;
       take_and <= op_u5 == OP_AND;
       take_or <= op_u5 == OP_OR;
       take_xor <= op_u5 == OP_XOR;
       take_shift <= op_u5 == OP_SLL || op_u5 == OP_SRL || op_u5 == OP_SRA;
-      take_vs1 <= op_u5 == OP_MV;
+      take_vs1 <= op_u5 == OP_MV
+               || op_u5 == OP_MINU
+               || op_u5 == OP_MIN
+               || op_u5 == OP_MAXU
+               || op_u5 == OP_MAX;
     end
   end
 
@@ -110,48 +111,69 @@ module lane_alu (
   assign vs2 = operand_a;
   assign vs1 = operand_b;
 
-  // Adder with carry spacers
-  // A spacer at an element's top byte is (c, c), so it kills or starts the
-  // next element's carry, and its sum bit is the element's carry out. Inside
-  // an element the spacer is (1, 0) and passes the carry on.
-  logic [71:0] adder_x;
-  logic [71:0] adder_y;
-  logic [71:0] adder_sum;
-  logic [63:0] sum;
-  logic [7:0]  carry_out;
+  // Adder
+  // Each byte has a carry lookahead of its own, and the carry into a byte
+  // runs over at most three bytes from the start of its element. The chain is
+  // built for every SEW in parallel and picked by SEW.
+  logic [63:0]     adder_x;
+  logic [63:0]     adder_y;
+  logic [63:0]     bit_generate;
+  logic [63:0]     bit_propagate;
+  logic [7:0][7:0] group_generate;
+  logic [7:0][7:0] group_propagate;
+  logic [7:0]      byte_carry;
+  logic [63:0]     sum;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      adder_x[9 * b +: 8] = vs2[8 * b +: 8] ^ {8{invert_vs2}};
-      adder_y[9 * b +: 8] = vs1[8 * b +: 8] ^ {8{invert_vs1}};
-      adder_x[9 * b + 8] = element_top[b] ? carry_in : 1'b1;
-      adder_y[9 * b + 8] = element_top[b] & carry_in;
+      adder_x[8 * b +: 8] = vs2[8 * b +: 8] ^ {8{invert_vs2[b]}};
+      adder_y[8 * b +: 8] = vs1[8 * b +: 8] ^ {8{invert_vs1[b]}};
+    end
+    bit_generate = adder_x & adder_y;
+    bit_propagate = adder_x ^ adder_y;
+
+    for (int b = 0; b < 8; b++) begin
+      group_generate[b] = bit_generate[8 * b +: 8];
+      group_propagate[b] = bit_propagate[8 * b +: 8];
+      for (int step = 1; step < 8; step = 2 * step) begin
+        for (int i = 7; i >= step; i--) begin
+          group_generate[b][i] = group_generate[b][i] | (group_propagate[b][i] & group_generate[b][i - step]);
+          group_propagate[b][i] = group_propagate[b][i] & group_propagate[b][i - step];
+        end
+      end
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] chain;
+      for (int size = 0; size < 3; size++) begin
+        logic carry;
+        carry = carry_in[b];
+        for (int k = b & ~((1 << size) - 1); k < b; k++) begin
+          carry = group_generate[k][7] | (group_propagate[k][7] & carry);
+        end
+        chain[size] = carry;
+      end
+      case (sew_u6)
+        2'd0:    byte_carry[b] = chain[0];
+        2'd1:    byte_carry[b] = chain[1];
+        default: byte_carry[b] = chain[2];
+      endcase
+      sum[8 * b] = bit_propagate[8 * b] ^ byte_carry[b];
+      for (int i = 1; i < 8; i++) begin
+        sum[8 * b + i] = bit_propagate[8 * b + i]
+                       ^ (group_generate[b][i - 1] | (group_propagate[b][i - 1] & byte_carry[b]));
+      end
     end
   end
 
-  assign adder_sum = adder_x + adder_y + 72'(carry_in);
+  // Byte compares for minimum and maximum
+  logic [7:0] byte_less;
+  logic [7:0] byte_equal;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      sum[8 * b +: 8] = adder_sum[9 * b +: 8];
-      carry_out[b] = adder_sum[9 * b + 8];
-    end
-  end
-
-  // Minimum and maximum
-  logic [63:0] min_max;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [2:0] top;
-      logic       no_borrow;
-      logic       less;
-      logic       pick_vs2;
-      top = top_byte(3'(b), sew_u6);
-      no_borrow = carry_out[top];
-      less = compare_signed ? vs2[8 * top + 7] ^ vs1[8 * top + 7] ^ ~no_borrow : ~no_borrow;
-      pick_vs2 = less ^ pick_larger;
-      min_max[8 * b +: 8] = pick_vs2 ? vs2[8 * b +: 8] : vs1[8 * b +: 8];
+      byte_less[b] = vs2[8 * b +: 8] < vs1[8 * b +: 8];
+      byte_equal[b] = vs2[8 * b +: 8] == vs1[8 * b +: 8];
     end
   end
 
@@ -171,7 +193,12 @@ module lane_alu (
       fill[b] = shift_arithmetic & vs2[8 * top_byte(3'(b), sew_u6) + 7];
     end
 
-    shifted = shift_left ? reverse_elements(vs2, sew_u6) : vs2;
+    shifted = reverse_elements(vs2, sew_u6);
+    for (int i = 0; i < 64; i++) begin
+      if (!shift_left[i / 8]) begin
+        shifted[i] = vs2[i];
+      end
+    end
 
     for (int k = 0; k < 5; k++) begin
       logic [127:0] padded;
@@ -198,7 +225,6 @@ module lane_alu (
   logic [63:0] result_u6;
 
   assign result_u6 = ({64{take_sum}} & sum)
-                   | ({64{take_min_max}} & min_max)
                    | ({64{take_and}} & (vs2 & vs1))
                    | ({64{take_or}} & (vs2 | vs1))
                    | ({64{take_xor}} & (vs2 ^ vs1))
@@ -206,12 +232,60 @@ module lane_alu (
                    | ({64{take_vs1}} & vs1);
 
   logic [63:0] result_u7;
-  logic [63:0] result_u8;
+  logic [63:0] vs2_u7;
+  logic [7:0]  byte_less_u7;
+  logic [7:0]  byte_equal_u7;
+  logic        compare_signed_u7;
+  logic        pick_larger_u7;
+  logic        take_min_max_u7;
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
       result_u7 <= result_u6;
-      result_u8 <= shift_left_u7 ? reverse_elements(result_u7, sew_u7) : result_u7;
+      vs2_u7 <= vs2;
+      byte_less_u7 <= byte_less;
+      byte_equal_u7 <= byte_equal;
+      compare_signed_u7 <= compare_signed;
+      pick_larger_u7 <= pick_larger;
+      take_min_max_u7 <= take_min_max;
+    end
+  end
+
+  // Minimum and maximum, U+7
+  // result_u7 holds vs1 for these operations. The compare runs from the
+  // element's low byte up, and a higher byte that differs decides it. With
+  // signed operands whose signs differ, the negative one is the smaller.
+  logic [63:0] picked_u7;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] top;
+      logic [2:0] bottom;
+      logic       less;
+      logic       sign_vs2;
+      logic       sign_vs1;
+      top = top_byte(3'(b), sew_u7);
+      bottom = bottom_byte(3'(b), sew_u7);
+      less = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        if (3'(k) >= bottom && 3'(k) <= top) begin
+          less = byte_less_u7[k] | (byte_equal_u7[k] & less);
+        end
+      end
+      sign_vs2 = vs2_u7[8 * top + 7];
+      sign_vs1 = result_u7[8 * top + 7];
+      if (compare_signed_u7 && sign_vs2 != sign_vs1) begin
+        less = sign_vs2;
+      end
+      picked_u7[8 * b +: 8] = (take_min_max_u7 && (less ^ pick_larger_u7)) ? vs2_u7[8 * b +: 8] : result_u7[8 * b +: 8];
+    end
+  end
+
+  logic [63:0] result_u8;
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      result_u8 <= shift_left_u7 ? reverse_elements(result_u7, sew_u7) : picked_u7;
       alu_result <= result_u8;
     end
   end

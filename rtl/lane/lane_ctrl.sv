@@ -74,7 +74,6 @@ module lane_ctrl (
   output logic            operand_swap,
 
   output logic [4:0]      op_u5,
-  output logic [1:0]      sew_u5,
   output logic [4:0]      op_u6,
   output logic [1:0]      sew_u6,
   output logic [1:0]      sew_u7,
@@ -356,7 +355,6 @@ module lane_ctrl (
 
   // Execute stages
   assign op_u5 = ex[5].op;
-  assign sew_u5 = ex[5].sew;
   assign op_u6 = ex[6].op;
   assign sew_u6 = ex[6].sew;
   assign sew_u7 = ex[7].sew;

@@ -3,9 +3,9 @@
 // only selects multiplicand bits of its own element, so every product lands
 // in its own 2 x SEW field of a 128-bit row. Signedness comes from the
 // multiplicand's extension bit and an extra digit for an unsigned
-// multiplier. Carry-save adders reduce the rows to two over U+6 and U+7, and
-// the final adder in U+8 kills carries at field borders before the half is
-// picked.
+// multiplier. Carry-save adders reduce the rows to two over U+6 and U+7,
+// where the two rows are also added in 8-bit chunks. U+8 passes the carries
+// between chunks within each product field and picks the half.
 module lane_mac (
   input  logic        clk,
   input  logic        freeze,
@@ -274,9 +274,29 @@ module lane_mac (
     end
   end
 
+  // Chunk adders, U+7
+  // The two rows are added in 8-bit chunks without a carry in, so that only
+  // the carries between chunks are left to U+8. A chunk sums to all ones
+  // exactly when no bit has both inputs set, so the flag skips the adder.
+  logic [127:0] chunk_sum_u7;
+  logic [15:0]  chunk_carry_u7;
+  logic [15:0]  chunk_ones_u7;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      logic [7:0] x;
+      logic [7:0] y;
+      x = second_node[SECOND_OUT_BASE][8 * c +: 8];
+      y = second_node[SECOND_OUT_BASE + 1][8 * c +: 8];
+      {chunk_carry_u7[c], chunk_sum_u7[8 * c +: 8]} = 9'(x) + 9'(y);
+      chunk_ones_u7[c] = &(x ^ y);
+    end
+  end
+
   // Stage 2 register, U+8
-  logic [127:0] sum_row;
-  logic [127:0] carry_row;
+  logic [127:0] chunk_sum;
+  logic [15:0]  chunk_carry;
+  logic [15:0]  chunk_ones;
   logic         high_half;
   logic         negate_u8;
 
@@ -284,39 +304,37 @@ module lane_mac (
     if (!freeze) begin
       high_half <= high_half_u7;
       negate_u8 <= negate_u7;
-      sum_row <= second_node[SECOND_OUT_BASE];
-      carry_row <= second_node[SECOND_OUT_BASE + 1];
+      chunk_sum <= chunk_sum_u7;
+      chunk_carry <= chunk_carry_u7;
+      chunk_ones <= chunk_ones_u7;
     end
   end
 
-  // Final adder, U+8
-  // A spacer bit after every 16 bits is (0, 0) at a field border, which
-  // kills the carry, and (1, 0) elsewhere, which passes it on.
-  logic [135:0] final_x;
-  logic [135:0] final_y;
-  logic [135:0] final_sum;
+  // Carry select, U+8
+  // A chunk that starts a product field takes no carry, and any other chunk
+  // takes the carry out of the chunk below. A chunk that takes a carry is
+  // incremented.
+  logic [15:0]  chunk_carry_in;
   logic [127:0] product;
 
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      logic border;
+    logic carry;
+    carry = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      logic       field_start;
+      logic       increment;
       case (sew_u8)
-        2'd0:    border = 1'b1;
-        2'd1:    border = c % 2 == 1;
-        default: border = c % 4 == 3;
+        2'd0:    field_start = c % 2 == 0;
+        2'd1:    field_start = c % 4 == 0;
+        default: field_start = c % 8 == 0;
       endcase
-      final_x[17 * c +: 16] = sum_row[16 * c +: 16];
-      final_y[17 * c +: 16] = carry_row[16 * c +: 16];
-      final_x[17 * c + 16] = ~border;
-      final_y[17 * c + 16] = 1'b0;
-    end
-  end
-
-  assign final_sum = final_x + final_y;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      product[16 * c +: 16] = final_sum[17 * c +: 16];
+      chunk_carry_in[c] = !field_start && carry;
+      carry = chunk_carry[c] || (chunk_ones[c] && chunk_carry_in[c]);
+      increment = chunk_carry_in[c];
+      for (int i = 0; i < 8; i++) begin
+        product[8 * c + i] = chunk_sum[8 * c + i] ^ increment;
+        increment = increment & chunk_sum[8 * c + i];
+      end
     end
   end
 

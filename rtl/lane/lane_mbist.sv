@@ -1,10 +1,10 @@
 // Programmable march controller for the lane's four banks.
 // For each enabled background in index order it runs the table's elements
-// from 0 to the one marked last, and each element runs its one to four
-// operations at every address in the element's order, on all four banks at
-// once through the SRAM BIST ports. Reads are compared two cycles later at
-// the capture flops, and the first mismatch is kept. The functional and BIST
-// enables stay low for a cycle on each side of every change of A_BIST_EN.
+// from 0 to the one marked last, each at every address in its order, on all
+// four banks at once through registered SRAM BIST ports. Reads are compared
+// at the capture flops three cycles after they are decided, and the first
+// mismatch is kept. The functional and BIST enables stay low for a cycle on
+// each side of every change of A_BIST_EN.
 module lane_mbist (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,7 +36,8 @@ module lane_mbist (
     GUARD_ENABLED,
     RUN,
     GUARD_LAST,
-    GUARD_AFTER
+    GUARD_AFTER,
+    GUARD_RELEASE
   } state_t;
 
   // Data background k > 0 has bit i set when bit k-1 of i is clear
@@ -172,6 +173,9 @@ module lane_mbist (
           state <= GUARD_AFTER;
         end
         GUARD_AFTER: begin
+          state <= GUARD_RELEASE;
+        end
+        GUARD_RELEASE: begin
           state <= IDLE;
           bist_hold <= 1'b0;
           bist_busy <= 1'b0;
@@ -185,51 +189,70 @@ module lane_mbist (
   end
 
   // BIST port
-  // A_BIST_EN is high from GUARD_ENABLED to GUARD_LAST, and the enables are
-  // only raised in RUN, so each edge of A_BIST_EN has a quiet cycle on both
-  // sides. bist_hold keeps the functional enables low meanwhile.
-  logic active;
+  // The SRAMs see the port one cycle after the state that decides it, so at
+  // the pins A_BIST_EN is high from the first RUN cycle to GUARD_AFTER and
+  // the enables never in the cycle on either side of its edges. bist_hold
+  // keeps the functional enables low from GUARD_BEFORE to GUARD_RELEASE.
+  logic       port_active;
+  logic       port_write;
+  logic       port_read;
 
-  assign active = state == RUN && op_code[2:1] != 2'b10 && op_code[2:1] != 2'b11;
-  assign bist_en = state == GUARD_ENABLED || state == RUN || state == GUARD_LAST;
-  assign bist_men = active;
-  assign bist_wen = active && op_code[2:1] == KIND_WRITE;
-  assign bist_ren = active && op_code[2:1] == KIND_READ;
-  assign bist_addr = address;
-  assign bist_din = pattern(background, op_code[0]);
+  assign port_active = state == RUN && op_code[2:1] != 2'b10 && op_code[2:1] != 2'b11;
+  assign port_write = port_active && op_code[2:1] == KIND_WRITE;
+  assign port_read = port_active && op_code[2:1] == KIND_READ;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      bist_en <= state == GUARD_ENABLED || state == RUN || state == GUARD_LAST;
+      bist_men <= port_active;
+      bist_wen <= port_write;
+      bist_ren <= port_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr <= address;
+    bist_din <= pattern(background, op_code[0]);
+  end
 
   // Compare pipeline
-  // A read in t is captured at the end of t+1 and compared in t+2.
-  logic [1:0]       check_valid;
-  logic [1:0][5:0]  check_address;
-  logic [1:0][3:0]  check_element;
-  logic [1:0][2:0]  check_background;
+  // A read decided in t is at the pins in t+1, captured at the end of t+2
+  // and compared in t+3. The expected word is registered in t+2, so the
+  // compare starts from flops.
+  logic [2:0]       check_valid;
+  logic [2:0][5:0]  check_address;
+  logic [2:0][3:0]  check_element;
+  logic [2:0][2:0]  check_background;
   logic [1:0]       check_inverse;
+  logic [63:0]      expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= '0;
     end else begin
-      check_valid <= {check_valid[0], bist_ren};
+      check_valid <= {check_valid[1:0], port_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    check_address <= {check_address[0], address};
-    check_element <= {check_element[0], element};
-    check_background <= {check_background[0], background};
+    check_address <= {check_address[1:0], address};
+    check_element <= {check_element[1:0], element};
+    check_background <= {check_background[1:0], background};
     check_inverse <= {check_inverse[0], op_code[0]};
+    expected <= pattern(check_background[1], check_inverse[1]);
   end
 
-  logic [63:0] expected;
   logic [3:0]  mismatch;
   logic [1:0]  failing_bank;
 
-  assign expected = pattern(check_background[1], check_inverse[1]);
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      mismatch[k] = check_valid[1] && bank_data[k] != expected;
+      mismatch[k] = check_valid[2] && bank_data[k] != expected;
     end
     failing_bank = 2'd0;
     for (int k = 3; k >= 0; k--) begin
@@ -249,7 +272,7 @@ module lane_mbist (
       bist_fail_info <= '0;
     end else if (|mismatch && !bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_info <= {failing_bank, check_address[1], check_element[1], check_background[1], 9'd0};
+      bist_fail_info <= {failing_bank, check_address[2], check_element[2], check_background[2], 9'd0};
     end
   end
 

@@ -25,7 +25,9 @@ module lane_operand_xbar (
 
   output logic [63:0]      operand_a,
   output logic [63:0]      operand_b,
-  output logic [63:0]      operand_c
+  output logic [63:0]      operand_c,
+  output logic [63:0]      alu_operand_a,
+  output logic [63:0]      alu_operand_b
 );
 
   // Scalar splat at SEW
@@ -82,12 +84,16 @@ module lane_operand_xbar (
   end
 
   // Operand register
-  // MADD and NMSUB multiply vd and add vs2, so those two trade places.
+  // MADD and NMSUB multiply vd and add vs2, so those two trade places. The
+  // ALU takes its own copy of vs2 and vs1, because the Booth rows load
+  // operand_a and operand_b too heavily for the ALU's adder to start on time.
   always_ff @(posedge clk) begin
     if (!freeze) begin
       operand_a <= operand_swap ? vd_value : vs2_value;
       operand_b <= vs1_value;
       operand_c <= operand_swap ? vs2_value : vd_value;
+      alu_operand_a <= vs2_value;
+      alu_operand_b <= vs1_value;
     end
   end
 

@@ -80,15 +80,26 @@ module lane_store_queue (
     end
   end
 
+  // Every push is written at write_index, also one that goes straight to
+  // the head, because the slot is free whenever the ring is empty. This keeps
+  // st_pop, which arrives late, off the enables of the ring entries.
   always_ff @(posedge clk) begin
-    if (push_to_ring) begin
+    if (store_push) begin
       ring[write_index] <= push_entry;
     end
-    if (refill_from_ring) begin
-      {st_strb, st_data} <= ring_head;
-    end else if (refill_from_push) begin
-      {st_strb, st_data} <= push_entry;
-    end
+  end
+
+  // Head register
+  // The next head is formed for both values of st_pop, which arrives late
+  // and only picks one. A head loaded as st_valid falls is never read.
+  logic [71:0] head_refill;
+  logic [71:0] head_kept;
+
+  assign head_refill = ring_empty ? push_entry : ring_head;
+  assign head_kept = st_valid ? {st_strb, st_data} : head_refill;
+
+  always_ff @(posedge clk) begin
+    {st_strb, st_data} <= st_pop ? head_refill : head_kept;
   end
 
   // Credits keep the queue from overflowing

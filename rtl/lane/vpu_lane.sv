@@ -4,7 +4,7 @@
 // of the store-queue head, and the static test pins.
 module vpu_lane #(
   parameter int LANE_WIDTH = 64,
-  parameter int SCAN_CHAINS = 10
+  parameter int SCAN_CHAINS = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -65,6 +65,19 @@ module vpu_lane #(
   // connects scan_en and the chain ports.
   assign scan_out = '0;
 
+  // Reset retiming at the pin
+  // The synchronized reset arrives from the top across up to 2.4 mm, so it
+  // is released again on the lane's own clock, two cycles later. Every lane
+  // flop with a reset uses lane_rst_n.
+  logic             lane_rst_n;
+
+  vpu_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (lane_rst_n)
+  );
+
   logic             freeze_q;
   logic             bist_hold;
 
@@ -102,9 +115,10 @@ module vpu_lane #(
   logic [63:0]      operand_a;
   logic [63:0]      operand_b;
   logic [63:0]      operand_c;
+  logic [63:0]      alu_operand_a;
+  logic [63:0]      alu_operand_b;
 
   logic [4:0]       op_u5;
-  logic [1:0]       sew_u5;
   logic [4:0]       op_u6;
   logic [1:0]       sew_u6;
   logic [1:0]       sew_u7;
@@ -127,7 +141,7 @@ module vpu_lane #(
 
   lane_ctrl u_ctrl (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (lane_rst_n),
     .lane_id              (lane_id),
     .freeze               (freeze),
     .iss_ex_valid         (iss_ex_valid),
@@ -184,7 +198,6 @@ module vpu_lane #(
     .vd_sel               (vd_sel),
     .operand_swap         (operand_swap),
     .op_u5                (op_u5),
-    .sew_u5               (sew_u5),
     .op_u6                (op_u6),
     .sew_u6               (sew_u6),
     .sew_u7               (sew_u7),
@@ -291,18 +304,19 @@ module vpu_lane #(
     .result          (result),
     .operand_a       (operand_a),
     .operand_b       (operand_b),
-    .operand_c       (operand_c)
+    .operand_c       (operand_c),
+    .alu_operand_a   (alu_operand_a),
+    .alu_operand_b   (alu_operand_b)
   );
 
   lane_alu u_alu (
     .clk        (clk),
     .freeze     (freeze_q),
     .op_u5      (op_u5),
-    .sew_u5     (sew_u5),
     .sew_u6     (sew_u6),
     .sew_u7     (sew_u7),
-    .operand_a  (operand_a),
-    .operand_b  (operand_b),
+    .operand_a  (alu_operand_a),
+    .operand_b  (alu_operand_b),
     .alu_result (alu_result)
   );
 
@@ -337,7 +351,7 @@ module vpu_lane #(
 
   lane_store_queue u_store_queue (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (lane_rst_n),
     .bank_data         (bank_data),
     .result            (result),
     .store_push        (store_push),
@@ -352,7 +366,7 @@ module vpu_lane #(
 
   lane_mbist u_mbist (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lane_rst_n),
     .table_we       (table_we),
     .table_addr     (table_addr),
     .table_data     (table_data),
