@@ -9,8 +9,13 @@ specification and found five more faults (S1 to S5). Every fix below is in
 the specification, and no requirement was eased.
 
 Rows marked ``make model`` are also covered by the Murphi models of the
-memory ports and of the sequencer. For S1, S2, S4 and S5 the models also run
-the earlier rule and must find its counterexample.
+memory ports and of the sequencer, described with their last results in the
+specification, section Protocol models. For S1, S2, S4 and S5 the models also
+run the earlier rule and must find its counterexample. The model programs and
+counterexamples of these rows are replayed as testbench cases
+(``+test=models``). The state column gives the model run and the bench case
+separately. Bench results are entered once the bench has run on the current
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +39,8 @@ the earlier rule and must find its counterexample.
        first.
      - ``+test=review`` (chains at LMUL 1, 2, 4 and 8 over all register
        residues, bank assertion), ``+test=workload`` (LMUL 8 throughput),
-       ``make model``
-     - written
+       ``make model``, ``+test=models``
+     - model run, passing. Bench written
    * - 2
      - Under the old mapping, with ``g`` past 7, ``vle8 v0`` at m2 writes
        bytes 0 to 7 of v1 into bank 0 word 2, and ``vse8 v1`` at m1 reads
@@ -52,8 +57,8 @@ the earlier rule and must find its counterexample.
      - serious
      - The wait became a test by 32-byte line, which S1 replaced in turn.
      - ``+test=workload`` (m8, disjoint buffers), ``+test=review``
-       (overlapping lines), ``make model``
-     - written
+       (overlapping lines), ``make model``, ``+test=models``
+     - model run, passing. Bench written
    * - 4
      - Five groups 2 ns apart on one ``scan_clk`` edge need at least 8.4 ns
        of spread at the fast corner with 5% OCV. The delay lines grow about
@@ -120,7 +125,7 @@ the earlier rule and must find its counterexample.
        producer's (tightened by S2).
      - ``+test=review`` (vl and SEW change between a load and its consumer),
        ``make model``
-     - written
+     - model run, passing. Bench written
    * - 10
      - The credit loop is 13 cycles and the store queue had 12 entries, so
        the store side ran at 12/13 of a row a cycle even with ``st_ready``
@@ -138,8 +143,9 @@ the earlier rule and must find its counterexample.
        64-bit lanes. Strided loads are not chained and book each row's write
        on its own.
      - ``+test=review`` (strided m8 loads and m8 chains, assertion that no
-       booking falls past the horizon)
-     - written
+       booking falls past the horizon), ``make model`` (horizon scaled to
+       48 cycles), ``+test=models``
+     - model run, passing. Bench written
    * - 12
      - Scanned flops drive ``A_MEN``, ``A_WEN`` and ``A_BIST_EN``, so every
        shift edge reads or writes the array, and ``A_BIST_EN`` changes while
@@ -171,8 +177,8 @@ the earlier rule and must find its counterexample.
      - A load is posted only when no open store touches its lines, and a
        store starts only when every earlier load that touches its lines has
        made all its requests. No operation then waits for a later one.
-     - ``+test=review`` (both programs), ``make model``
-     - written
+     - ``+test=review`` (both programs), ``make model``, ``+test=models``
+     - model run, passing. Bench written
    * - S2
      - The bypass test compared vl only, so a consumer that names the second
        register of a group passed it. After ``vle8 v8`` at m2 with vl 300,
@@ -182,8 +188,8 @@ the earlier rule and must find its counterexample.
      - The bypass needs the same base register, the same SEW and a vl no
        larger than the producer's.
      - ``+test=review`` (vl and SEW change between a load and its consumer),
-       ``make model``
-     - written
+       ``make model``, ``+test=models``
+     - model run, passing. Bench written
    * - S3
      - The power plan placed five supply taps per rail on each of the north
        and south edges, ten in all, where the requirement gives five per
@@ -201,8 +207,9 @@ the earlier rule and must find its counterexample.
        be booked.
      - serious
      - Every .vv form writes vd late, at ``U + 12`` (phase 0).
-     - ``+test=review`` (vmacc.vv at m2 and m8), ``make model``
-     - written
+     - ``+test=review`` (vmacc.vv at m2 and m8), ``make model``,
+       ``+test=models``
+     - model run, passing. Bench written
    * - S5
      - No rule held a later write behind a strided load. After ``vlse8 v8``,
        a ``vmv.v.i v8, 0`` can land its rows first, and a strided row
@@ -211,5 +218,5 @@ the earlier rule and must find its counterexample.
      - The destinations of a pending strided load are busy for readers and
        writers until its last row has been written.
      - ``+test=review`` (strided load, then overwritten in part),
-       ``make model``
-     - written
+       ``make model``, ``+test=models``
+     - model run, passing. Bench written

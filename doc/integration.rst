@@ -82,10 +82,10 @@ answers OKAY. Core-domain registers answer ERROR until about the fourth
 ``fabric_clk`` edge after either reset rises, so a driver can poll ``STATUS``
 until it answers OKAY.
 
-The flops hold scan data after a test, and the reset synchronizers are
-bypassed in test mode. To leave test mode, hold both resets low, stop the
-clocks low, set ``test_mode`` to 0, start the functional clocks and then
-release the resets.
+The flops hold scan data after a test, and every reset synchronizer, those in
+the lanes and the store unit included, is bypassed in test mode. To leave test
+mode, hold both resets low, stop the clocks low, set ``test_mode`` to 0, start
+the functional clocks and then release the resets.
 
 TCM ports
 ---------
@@ -150,13 +150,13 @@ Test
 ----
 
 The block has five scan groups, the top and the four lanes, each with its own
-group clock. ``scan_in`` and ``scan_out`` carry the top's ``SCAN_CHAINS_TOP``
-chains on their low bits and then ``SCAN_CHAINS_LANE`` chains for each lane,
-lane 0 first. The scan-in and scan-out bits of one chain need not have the same
-index. The chain lists give each chain's ports, its length and its flops in
-order from scan-in. The lane's list holds for all four lanes, with its ports
-offset as above. With ``test_mode`` high the reset pins drive the flops
-directly, and the tester holds them.
+group clock. ``scan_in`` and ``scan_out`` are 73 bits wide. They carry the
+top's 25 chains (``SCAN_CHAINS_TOP``) on their low bits and then 12 chains
+(``SCAN_CHAINS_LANE``) for each lane, lane 0 first. The scan-in and scan-out
+bits of one chain need not have the same index. The chain lists give each
+chain's ports, its length and its flops in order from scan-in. The lane's list
+holds for all four lanes, with its ports offset as above. With ``test_mode``
+high the reset pins drive the flops directly, and the tester holds them.
 
 The tester must follow this protocol:
 
@@ -243,8 +243,8 @@ The design has been placed but not routed. These are missing for now:
 * a LEF and Liberty of ``esker_vpu`` itself
 * the final outline, pin positions and supply tap coordinates, which follow
   each synthesis until the design is frozen
-* the final scan chain counts, which will be set so that no chain holds more
-  than 400 flops, and with them the number of scan pins
+* the chain lists for 25 top and 12 lane chains, which the next placement
+  writes, and with them the check that no chain holds more than 400 flops
 * each scan group's drive and strobe window, from the stagger check on the
   layout
 * timing, IR drop and power figures from the layout, and the IR maps of the

@@ -51,11 +51,14 @@ The AHB-Lite slave has ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
 ================== ======= =============================================================
 parameter          default meaning
 ================== ======= =============================================================
-SCAN_CHAINS_TOP    16      scan chains of the top, on ``scan_in[SCAN_CHAINS_TOP-1:0]``
-SCAN_CHAINS_LANE   10      scan chains of each lane, lane ``k`` on the ``SCAN_CHAINS_LANE``
+SCAN_CHAINS_TOP    25      scan chains of the top, on ``scan_in[SCAN_CHAINS_TOP-1:0]``
+SCAN_CHAINS_LANE   12      scan chains of each lane, lane ``k`` on the ``SCAN_CHAINS_LANE``
                            bits from ``SCAN_CHAINS_TOP + k x SCAN_CHAINS_LANE``
 LANE_WIDTH         64      lane width in bits, only 64 is implemented
 ================== ======= =============================================================
+
+With the default parameters the block has N = 25 + 4 x 12 = 73 scan inputs and
+73 scan outputs.
 
 Dispatch
 --------
@@ -100,9 +103,10 @@ order at the ports. A load after a store to one of its lines is requested only
 after every beat of that store has been accepted. A store after a load from
 one of its lines sends its first beat only after every request of that load
 has been accepted. Strided accesses count as touching every line. The TCM
-must therefore give each read request the memory as it stands at the request's
-acceptance: it includes every store beat accepted in an earlier cycle and no
-beat accepted later.
+must therefore keep order across its two ports and give each read request the
+memory as it stands at the request's acceptance. A load request accepted after
+a store beat returns that beat's data, and a beat accepted after a load request
+does not change that request's data.
 
 AHB-Lite slave
 --------------
@@ -136,18 +140,28 @@ after ``fabric_rst_n`` rises, the slave takes no transfer and shows
 Lane ports
 ----------
 
-Every lane input is registered inside the lane next to its pin, except
-``st_pop``, which is the ready of the store queue head and acts in the same
-cycle, and the test pins. The store outputs come from the queue's head
-register and the BIST outputs from flops of ``lane_mbist``. Micro-ops are held
-for one cycle in the top's issue register before the lane input register
-(timing in the specification, section Pipeline).
+Every lane input is registered inside the lane next to its pin, with these
+exceptions:
+
+* ``st_pop`` is the ready of the store queue head and acts in the same cycle,
+  during a freeze as well. It only selects between two next heads that are
+  formed ahead of it.
+* ``rst_n`` goes through the lane's own reset synchronizer, which releases it
+  on the second lane clock edge and is bypassed in ``test_mode``.
+* ``test_mode`` is not registered, because it gates the SRAM enables and must
+  not pass through a scanned flop.
+* ``scan_en``, ``scan_in`` and ``scan_out`` are connected at scan insertion.
+
+The store outputs come from the queue's head register and the BIST outputs
+from flops of ``lane_mbist``. Micro-ops are held for one cycle in the top's
+issue register before the lane input register (timing in the specification,
+section Pipeline).
 
 ==================== ====== ===== ==========================================================
 port                 dir    width meaning
 ==================== ====== ===== ==========================================================
 clk                  in     1     core clock in func and bist, group scan clock in test
-rst_n                in     1     synchronized core reset, asynchronous assert
+rst_n                in     1     synchronized core reset, released again inside the lane
 lane_id              in     2     lane number, tied in the top
 freeze               in     1     freeze of every sequenced stage, from the top's register
 iss_ex_valid         in     1     execute micro-op
@@ -189,7 +203,7 @@ bist_fail            out    1     a mismatch was found
 bist_fail_info       out    24    {bank[1:0], address[5:0], element[3:0], background[2:0], 9'b0}
 scan_en              in     1     shift enable
 test_mode            in     1     test mode
-scan_in              in     L     chain inputs, L = SCAN_CHAINS_LANE
+scan_in              in     L     chain inputs, L = SCAN_CHAINS_LANE = 12
 scan_out             out    L     chain outputs
 ==================== ====== ===== ==========================================================
 

@@ -95,13 +95,23 @@ U + 2    bank read of vs1 (slot 2), when vs1 comes from the bank (.vv forms)
 U + 3    bank read of vd (slot 3), for vmacc, vnmsac, vmadd and vnmsub
 U + 5    bypass point: load bypass register and result register of the
          execute micro-op at ``U - 5`` are offered to the operand select
-U + 6    operand register
-U + 7    MAC stage 1 (Booth rows and first carry-save reduction), ALU result
-U + 8    MAC stage 2 (second reduction)
-U + 9    MAC stage 3 (final adder and half select), ALU result delayed
+U + 6    operand register, with a separate copy of vs2 and vs1 for the ALU
+U + 7    MAC stage 1 (Booth rows and first carry-save reduction), ALU stage
+         1 (sum, logic operations, shift, byte compares of MIN and MAX)
+U + 8    MAC stage 2 (second reduction, then the two rows added in 8-bit
+         chunks), ALU stage 2 (element decision and pick of MIN and MAX)
+U + 9    MAC stage 3 (carries between chunks, half select, negate), ALU
+         result
 U + 10   result register, bank write of vd unless ``wr_late``, bypass point
 U + 12   bank write of vd when ``wr_late``
 ======== =====================================================================
+
+From ``U + 6`` on, a cycle in this table names the register that holds a
+stage's result, and the logic of the stage works in the cycle before. The byte
+compares of MIN and MAX, for example, are made in ``U + 6`` from the operand
+register and held in ``U + 7``. The MAC's chunk sums are formed in ``U + 7``
+and held in ``U + 8``, and the carries between chunks, within each product
+field, are added in ``U + 8``.
 
 A read requested in cycle ``t`` is sampled by the SRAM at the end of ``t``
 and captured by the flop at the bank's DOUT pins at the end of ``t + 1``. It
@@ -152,7 +162,9 @@ cycle stage
 
 That is 12 cycles against the bound of 15. In the steady state each lane makes
 three bank accesses a cycle, at phases 3 (vd read), 1 (load write) and 2
-(vd write), and the fourth bank is free.
+(vd write), and the fourth bank is free. In the west-region unit bench the
+mean chain latency is 12.05 cycles. The worst is 23 cycles, for the first
+beats of each load, which are requested well before their rows are due.
 
 Starting operations
 -------------------
@@ -162,7 +174,7 @@ a time. A ``vset*`` takes effect at decode. A decoded operation waits in one
 register, where a load is posted to the load unit once the memory order
 allows (see Memory order), and then moves into the start unit.
 
-The start unit handles one operation at a time and takes four steps for it:
+The start unit handles one operation at a time and takes five steps for it:
 
 ======== ====================================================================
 step     work
@@ -171,36 +183,58 @@ gather   largest scoreboard counter of each register group, in two halves
 need     earliest lane cycle that each source and the destination allow,
          and the bypass candidate
 plan     candidate lane cycle of row 0, turned into calendar masks
-start    check the calendar and every other condition, book the streams
-         and start, again each cycle until the operation starts
+check    calendar and every other condition, with the result registered,
+         again each cycle until the plan passes
+start    booking of a copy of the masks that has shifted with the calendar,
+         update of the scoreboard, hand-over to the channel
 ======== ====================================================================
 
 The next operation enters gather in the cycle after the start, so the unit
-takes about 4 cycles per operation. Starting fixes ``U0``, the lane cycle of
-row 0, and with it the cycle of every row. ``U0`` is at least 5 cycles after
-the start cycle for execute and store operations and at least 13 for loads.
-The consumer behind a load starts at least 4 cycles after it, and the extra
-cycles let it still meet the load bypass 4 cycles ahead of the load row.
-``U0`` is also never earlier than the cycle after the last row of the
-operation ahead on the same channel, plus one for the priming slot of an
-unaligned unit-stride load.
+takes 5 cycles per operation. Starting fixes ``U0``, the lane cycle of row 0,
+and with it the cycle of every row. The earliest ``U0`` is counted from the
+check, one cycle ahead of the start:
+
+================== ===========================
+operation          earliest ``U0`` after check
+================== ===========================
+execute, store     6
+unit-stride load   15
+strided load       5
+================== ===========================
+
+A started operation needs 5 cycles to reach the lanes. A load starts 9
+cycles later than that, because the consumer behind it reaches its own check
+at least 5 cycles after it and must still meet the load bypass 4 cycles ahead
+of the load row. A strided load books no streams when it starts, and its 5 is
+only the lane cycle of row 0 that its order checks use. ``U0`` is also never
+earlier than the cycle after the last row of the operation ahead on the same
+channel, plus one for the priming slot of an unaligned unit-stride load.
 
 The candidate for ``U0`` is the exact bypass cycle while that can still be
 met, and otherwise the earliest cycle that the channel allows. After a
-calendar collision the candidate is kept, so the retry is one cycle later.
-Any other wait (a source that has not landed, a busy channel) keeps the
-earliest cycle instead, to avoid a gap behind the previous operation of the
+calendar collision the candidate is kept as an offset from the current cycle,
+so ``U0`` moves one cycle later with every retry. The same run of lane cycles
+one cycle later is the same run of calendar bits on the next phase, so the
+calendar reuses the masks it holds, rotated by one phase. Any other wait (a
+source that has not landed, a busy channel) drops the candidate and takes the
+earliest cycle again, to avoid a gap behind the previous operation of the
 channel, which would shift the bank phases of the chain.
 
-Because of the 4 cycles per operation, a chain of load, vmacc.vx and store
-at LMUL 1 (at most 8 rows an operation) runs at about two thirds of a row
-per cycle. At LMUL 2 and above every full-length operation has 16 rows or
-more, and the chain runs at one row a cycle.
+With 5 cycles per operation, each channel of a chain of load, vmacc.vx and
+store at LMUL 1 (at most 8 rows an operation) gets 8 rows every 15 cycles,
+about 53% of a row per cycle. At LMUL 2 and above every full-length operation
+has 16 rows or more, and the chain runs at one row a cycle.
 
 The scoreboard keeps, for each physical register, the number of cycles until
 row 0 of its last pending write lands in the bank, and until row 0 of its last
 pending read has been made. Row ``8k + m`` of a group lands ``8k + m`` cycles
-after row 0 of the group.
+after row 0 of the group. Two bypass records, for the last started load and
+the last started execute operation, hold the producer's base register, SEW,
+vl, the registers it writes and the cycles left to its bypass point. With the
+two counters, that gives for each register what the sequencer model keeps: the
+landing of row 0 of the last write, the last read, the bypass countdown and its
+kind (load or result), and the writer's base register, SEW and vl for the
+bypass test.
 
 A source row is read from the bank at least one cycle after its write lands.
 It may instead be taken from a bypass on the exact cycle of the producer's
@@ -213,9 +247,25 @@ and the result bypass the last started execute operation. A later operation
 that writes one of their registers ends the bypass. A store can take its data
 from the result bypass.
 
+The bypass is decided per operand for the whole register group. A source
+either takes every row of its group from the bypass or reads every row from
+the bank. When several sources could bypass on different cycles, only one
+candidate is aimed at, and the other sources read the bank or wait. The
+sequencer model takes the first of vs2, vs1 and vd. The design takes the load
+bypass ahead of the result bypass, and every source that names the chosen
+producer's base register takes it.
+
 A later write to a register lands after every earlier write and every earlier
-read of it. A strided load marks its destination registers busy until its last
-row has been written, and any operation that reads or writes one of them waits.
+read of it. A strided load marks its destination registers busy, and any
+operation that reads or writes one of them waits. For its own
+write-after-write and write-after-read checks, the strided load counts its row
+0 as landing 6 cycles after the start, which is no later than any strided row
+can reach the bank. The design counts it one cycle earlier, which only makes
+the check stricter. The busy mark clears when the last row is booked, and from
+then on the landing counters of the destination registers hold readers and
+writers back until that row has been written. This has the effect of clearing
+busy when the last row is written into the bank. A strided row enters the
+sequencer only after the rows of the previous load have left the load channel.
 
 Each channel carries one row a cycle. It holds the operation that is running
 on it and at most one more that has started and waits for its first row. An
@@ -231,8 +281,10 @@ which shift by one each cycle that is not frozen. The streams of an operation
 sit at offsets 1 (vs2 read, store data read or load write), 2 (vs1 read),
 3 (vd read), 10 (vd write) and 12 (late vd write) from the lane cycle of each
 row, and each needs its phase free over the cycles of its rows. In the plan
-step the start unit turns its candidate into one mask a phase, so the start
-step only checks the masks against the calendar and books them. An operation
+step the start unit turns its candidate into one mask a phase, so the check
+step is only an AND of the masks with the calendar. Its result is registered,
+and the start in the next cycle books a copy of the masks that has shifted
+along with the calendar. An operation
 whose streams would run past the horizon waits. 96 cycles covers the longest
 operation at 64-bit lanes: 64 rows of an LMUL 8 group plus a start delay of
 up to 16 and the 12 cycles of the execute pipeline.
@@ -240,6 +292,12 @@ up to 16 and the 12 cycles of the execute pipeline.
 A strided load books no streams when it starts. Each of its rows is booked
 when it enters the sequencer, as the single bank cycle of its write five
 cycles later. If that cycle is taken, the row waits.
+
+A strided row booked in the same cycle as a start is booked first, and the
+start must not take its bank cycle. The registered check cannot see a row
+booked in its own cycle or in the start cycle, but it does not need to. Such a
+row takes a bank cycle at most 5 cycles after the start, and every stream of
+a starting operation lies at least 6 cycles after it.
 
 Freeze
 ------
@@ -254,11 +312,23 @@ four lanes stop in the same cycle. During a freeze no SRAM is enabled and
 every capture flop holds, so every chained operation slips together and the
 reserved bank slots stay valid.
 
+These parts keep running during a freeze: the request side of the load unit,
+the write of the return FIFO, the outputs of the lane store queues (``st_pop``
+acts in a frozen cycle too) and the whole store unit. If they froze, a freeze
+that waits for a beat or a credit would never end.
+
 Store credits equal the lane store queue depth of 14 entries. A credit is
 taken when a store row is issued and returned two cycles after the store unit
-takes that row from the four lane queues. The credit loop, from the decision
-through the lane pipeline, the store unit and back through the channel, is 13
-cycles, so 14 entries keep the store side at one row a cycle.
+takes that row from the four lane queues, through one flop in the store unit
+and one on entry to the scheduler. The credit loop, from the decision through
+the lane pipeline, the store unit and back through the channel, is 13 cycles,
+so 14 entries keep the store side at one row a cycle.
+
+The credits must also exceed the store rows that can sit in frozen stages
+between the issue and the push into the lane store queue, about five in the
+design. With no more credits than that, a credit freeze can hold every row
+whose credit is out, the store unit finds nothing to take, no credit returns,
+and the unit deadlocks. 14 is well above 5.
 
 Load and store paths
 --------------------
@@ -285,12 +355,15 @@ element, and is written once its bank cycle is booked. Only one strided load
 runs at a time, and unit-stride loads wait until it has finished, because the
 return FIFO is in order and the strided beats are taken from its head.
 
-The store unit in the east strip takes store descriptors into a FIFO of 2
-entries and decodes the next one ahead of use. The scheduler keeps at most 4
-stores open, which the FIFO, the decoded descriptor and the active one cover.
-The descriptor is handed over once the memory-order wait has cleared, which
-can be a few cycles before the store starts. Store rows still issue only
-after the start.
+The store unit in the east strip decodes store descriptors one ahead of use.
+A descriptor leaves the scheduler from flops and is registered again on entry
+to the store unit, because it crosses the lane column, and then waits in a
+FIFO of 2 entries. There is no ready. The scheduler keeps at most 4 stores
+open, and the entry register, the FIFO, the decoded descriptor and the active
+one always have room for them. An assertion in the store unit catches a
+descriptor that arrives at a full FIFO. The descriptor is handed over once the
+memory-order wait has cleared, which can be a few cycles before the store
+starts. Store rows still issue only after the start.
 
 A unit-stride store of ``n`` bytes to address ``a`` takes rows from the four
 lane store queues in order and writes the lines from ``a div 32`` to
@@ -307,22 +380,37 @@ Beats go to the store port register through a skid register, so that
 skid enables and never the pop of the lane queues. The chained path still
 adds only the port register: a row at the lane queue output in ``W + 4`` is
 on ``st_valid`` in ``W + 5``. A store operation is done (``st_op_done``) one
-cycle after its last beat is accepted.
+cycle after its last beat is accepted. The scheduler registers ``st_op_done``
+on entry, so memory order sees the completion one cycle later.
+
+Each lane store queue holds 14 rows, 13 in a ring and one in the head
+register that drives the lane's store outputs. Every push is written into the
+ring, also one that goes straight on to the head, so the ring writes do not
+depend on ``st_pop``. The next head is formed ahead for both values of
+``st_pop``, which arrives late and only selects one of them. ``st_pop`` acts
+in the cycle in which it is high, during a freeze as well.
 
 Memory order
 ------------
 
 Loads and stores are issued in program order, but a load's requests may be
 made ahead of an earlier store's beats. A store is *open* from the cycle it
-enters the start unit until it is done. A load is posted to the load unit
-only when no open store touches one of its lines. A store's descriptor is
-handed to the store unit, and so the store can start, only when every earlier
-load that touches one of its lines has made all its requests. A unit-stride
-access touches the lines from its first byte to its last. A strided access is
-taken to touch every line. That is stricter than its element range but still
-correct, and it removes any overlap of loads and stores around a strided
-access. These rules avoid both deadlocks of the design review, because no
-operation ever waits for a later one.
+enters the start unit until the scheduler has seen it done. A load is posted
+to the load unit only when no open store touches one of its lines. That test
+is registered, so a load is posted one cycle after its decode at the earliest.
+A store's descriptor is handed to the store unit, and so the store can start,
+only when every earlier load that touches one of its lines has made all its
+requests. A load has made a request when the TCM has accepted it
+(``ldq_valid`` and ``ldq_ready`` both high), not when it is presented. A
+unit-stride access touches the lines from its first byte to its last. A
+strided access is taken to touch every line. That is stricter than its element
+range but still correct, and it removes any overlap of loads and stores around
+a strided access. These rules avoid both deadlocks of the design review,
+because no operation ever waits for a later one.
+
+The TCM keeps order across its two ports. A load request accepted after a
+store beat returns that beat's data, and a beat accepted after a load request
+does not change that request's data.
 
 Memory BIST
 -----------
@@ -367,8 +455,18 @@ the lane's ``BIST_FAIL`` register. March C- is, for example, 0x0002, 0x1018,
 0x1011, 0x5018, 0x5011, 0x8000: w0, then (r0, w1) and (r1, w0) ascending and
 descending, and a final r0.
 
-The controller keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and
-after ``A_BIST_EN`` changes. A BIST is started only when the unit is idle, and
+The BIST port to the SRAMs comes from registers, so the SRAMs see each step
+one cycle after the controller decides it. Exactly one quiet cycle, with
+``A_MEN`` and ``A_BIST_MEN`` low, lies on each side of every change of
+``A_BIST_EN``, and the functional enables stay low for the whole run. A
+``GUARD_RELEASE`` state at the end gives the quiet cycle after the fall. A
+read is compared from the bank capture flop, in the cycle after its data
+leaves the SRAM, against an expected word that is registered as well. March C-
+with all seven backgrounds takes 4486 cycles from the start at the lane to
+``bist_done``: 7 x 10 x 64 = 4480 cycles of march operations and 6 for the
+start and guard states.
+
+A BIST is started only when the unit is idle, and
 ``disp_ready`` is low while one runs. Each lane's table has no reset, while the
 table's read-back copy in the AHB registers resets to 0 with the core domain.
 After a core reset the table must therefore be written again before the next
@@ -399,7 +497,18 @@ reset synchronizers next to the reset bypass: ``core_rst_n`` and
 each is also synchronized onto the other clock. A reset asserts at once and is
 released on the second edge of its clock. Each end of the AHB handshake is
 reset by the AND of its own domain's reset and the other reset as seen on its
-clock. What each reset does on its own:
+clock.
+
+The synchronized core reset reaches the lanes and the store unit in the east
+strip across the lane column, so each of them releases it again on its own
+clock. A ``vpu_reset_sync`` at the lane's ``rst_n`` pin and one at the store
+unit's reset input release on the second clock edge and are bypassed in
+``test_mode``. The flops of the lanes and of the store unit therefore leave
+reset two cycles after the rest of the core domain. Dispatch opens one cycle
+before that, but no micro-op or store descriptor can reach them in time,
+because the start unit needs several cycles for the first operation.
+
+What each reset does on its own:
 
 ================= ======================================= ==================================
                   ``core_rst_n`` alone                    ``fabric_rst_n`` alone
@@ -461,9 +570,10 @@ Scan test
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Each of the five groups (the top and each lane) has its own
 chains. Chains hold at most 400 flops, lie within one group, and are balanced
-within 10%. The top has ``SCAN_CHAINS_TOP`` chains and each lane
-``SCAN_CHAINS_LANE``, on the slices of ``scan_in`` and ``scan_out`` given in
-the interface. The slot flop below runs on the pad clock and is on no chain.
+within 10%. The top has ``SCAN_CHAINS_TOP`` = 25 chains and each lane
+``SCAN_CHAINS_LANE`` = 12, which gives 25 + 4 x 12 = 73 scan-in and 73
+scan-out pins, on the slices of ``scan_in`` and ``scan_out`` given in the
+interface. The slot flop below runs on the pad clock and is on no chain.
 
 Shift stagger. The five groups shift in two slots on alternate ``scan_clk``
 pulses. Slot A (the top, lane 0 and lane 1) shifts on even pulses and slot B
@@ -570,6 +680,94 @@ corner. The SRAM inputs need up to 1 ns of hold there, more than a flop next
 to the pin gives, and the early clock covers it without delay cells and adds
 the same margin to DOUT capture. Signals use Metal1 to Metal5 at both levels.
 TopMetal1 and TopMetal2 carry only the supply grids.
+
+Protocol models
+---------------
+
+Two Murphi models check the rules of this specification cycle by cycle at a
+reduced size, and ``make model`` runs both. They model the rules, not the RTL.
+Each explores every order of events that its rules allow for every program of
+its menu. Writing them settled several rules that the text had left open,
+among them what keeps running during a freeze, what counts as a request made,
+and how a strided load is ordered against later writes.
+
+The memory ports model holds dispatch, the load unit and its return FIFO, the
+store path with its credits, frozen store stages and lane store queues, and
+the TCM behind both ports. It checks that every load returns the last earlier
+store to its line, that the memory ends with the last store to each line,
+that store beats leave in program order, that the requested beats always fit
+in the FIFO, and that every operation completes (no deadlock). It runs at
+these sizes:
+
+========================== ========= =======
+item                       design    model
+========================== ========= =======
+lines                      unlimited 9
+return FIFO                8         2
+store credits              14        2
+frozen store stages        about 5   1
+TCM request queue          unlimited 2
+dispatch queue             4         2
+``LOAD_LEAD``              1 to 8    1, 2
+========================== ========= =======
+
+The programs are the two deadlock programs of the design review and every
+program of 3 operations from a menu of 10 loads and stores on lines 0 to 2.
+
+The memory ports model leaves out:
+
+* strided accesses and their rule that they touch every line
+* unaligned accesses and the priming slot, since a row is one line
+* execute operations, except as a fixed delay in a chain
+* the skid register and the two-cycle credit return
+* resets, and changes of ``LOAD_LEAD`` while loads run
+* the limits of 4 open stores and 4 posted loads, which 3 operations never
+  reach
+
+The sequencer model holds the start unit, the three channels, the calendar,
+the scoreboard with both bypasses, the freeze pipeline and the lane's bank
+accesses, over 4 registers of 8 rows. It checks that every read sees the last
+earlier write, that a bypass takes only a row that its producer offers in that
+cycle and only bytes that it wrote, that writes land in order, that no bank
+gets two requests and no channel two rows in one cycle, that every bank access
+is booked and no booking runs past the horizon, and that every operation
+completes. Its programs are six programs from the design review and every
+program of 3 operations from a menu of 9.
+
+The sequencer model leaves out:
+
+* real data, since it only tracks which operation last wrote each 16-byte
+  half row
+* the SRAM output and capture flops, since a read counts at its request cycle
+* the start unit's counters being read a few cycles ahead, since the model
+  decides on the current state in the start step
+* the registered calendar check, since the model's start unit takes 4 cycles
+  per operation and puts row 0 at least 5 cycles after the start, or 13 for
+  loads
+* priming slots, strided stores, 32-bit lanes, LMUL above 2 and operations of
+  more than 12 rows
+* the full horizon of 96 cycles, since the model uses 48
+* freezes, except in the six review programs
+
+Each rule that the reviews replaced is kept in the models behind a switch,
+and so is a credit count equal to the frozen store stages. ``make model`` runs
+each of them too and requires its counterexample. The last run, on 4 threads:
+
+================================================= ========== ====== ======================================
+run                                               states     time   result
+================================================= ========== ====== ======================================
+memory ports                                      181,955    2 s    pass
+sequencer                                         1,557,524  69 s   pass
+memory ports, first-review line rule, load first  489        0 s    deadlock, as required
+memory ports, first-review line rule, store first 154        0 s    deadlock, as required
+memory ports, credits equal to frozen stages      143,755    4 s    deadlock, as required
+sequencer, .vv write at ``U + 10``                198        0 s    two requests to one bank in a cycle,
+                                                                    as required
+sequencer, bypass on any register of the group    938        0 s    bypass of a row that the producer
+                                                                    does not offer, as required
+sequencer, strided busy for readers only          9,227      0 s    write lands out of order, as
+                                                                    required
+================================================= ========== ====== ======================================
 
 Open items
 ----------
