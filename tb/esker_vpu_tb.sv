@@ -1,0 +1,1354 @@
+// Self-checking testbench of esker_vpu against the reference model
+`timescale 1ns/1ps
+
+module esker_vpu_tb;
+  import vpu_ref_model::*;
+  import vpu_tb_pkg::*;
+
+  // Memory map of the runs
+  localparam bit [31:0] DATA_BASE = 32'h0000;
+  localparam int DATA_BYTES = 32'h8000;
+  localparam bit [31:0] IMAGE_BASE = 32'h8000;
+  localparam bit [31:0] DUMP_BASE = 32'hA000;
+
+  localparam real FABRIC_PERIOD_NS = 13.33;
+  localparam real SCAN_PERIOD_NS = 20.0;
+  localparam real RESET_NS = 214.0;
+  localparam int AHB_WAIT_LIMIT = 400;
+
+  // Clocks
+  real core_period_ns = 6.45;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(core_period_ns / 4.0);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Resets
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // Ports
+  logic         disp_valid = 1'b0;
+  logic         disp_ready;
+  logic [95:0]  disp_data = '0;
+  logic         ldq_valid;
+  logic         ldq_ready;
+  logic [31:0]  ldq_addr;
+  logic         ldr_valid;
+  logic         ldr_ready;
+  logic [255:0] ldr_data;
+  logic         st_valid;
+  logic         st_ready;
+  logic [31:0]  st_addr;
+  logic [255:0] st_data;
+  logic [31:0]  st_strb;
+  logic         ahb_hsel = 1'b0;
+  logic [31:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = 3'd0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  esker_vpu dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .disp_valid    (disp_valid),
+    .disp_ready    (disp_ready),
+    .disp_data     (disp_data),
+    .ldq_valid     (ldq_valid),
+    .ldq_ready     (ldq_ready),
+    .ldq_addr      (ldq_addr),
+    .ldr_valid     (ldr_valid),
+    .ldr_ready     (ldr_ready),
+    .ldr_data      (ldr_data),
+    .st_valid      (st_valid),
+    .st_ready      (st_ready),
+    .st_addr       (st_addr),
+    .st_data       (st_data),
+    .st_strb       (st_strb),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_clk      (scan_clk),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      ()
+  );
+
+  // TCM
+  int tcm_latency = 2;
+  int request_stall_percent = 0;
+  int return_gap_percent = 0;
+  int store_stall_percent = 0;
+  int unsigned seed = 1;
+
+  tcm_model u_tcm (
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_n),
+    .ldq_valid             (ldq_valid),
+    .ldq_ready             (ldq_ready),
+    .ldq_addr              (ldq_addr),
+    .ldr_valid             (ldr_valid),
+    .ldr_ready             (ldr_ready),
+    .ldr_data              (ldr_data),
+    .st_valid              (st_valid),
+    .st_ready              (st_ready),
+    .st_addr               (st_addr),
+    .st_data               (st_data),
+    .st_strb               (st_strb),
+    .latency               (tcm_latency),
+    .request_stall_percent (request_stall_percent),
+    .return_gap_percent    (return_gap_percent),
+    .store_stall_percent   (store_stall_percent),
+    .seed                  (seed)
+  );
+
+  // Run state
+  vpu_model model;
+  random_source program_random;
+  random_source port_random;
+  string test_name;
+  int errors = 0;
+  longint cycle = 0;
+  int unsigned accepted = 0;
+  int dispatch_gap_percent = 0;
+  int unsigned instructions_taken = 0;
+  int unsigned lines_checked = 0;
+  int unsigned beats_checked = 0;
+  bit flush_dispatch = 0;
+  bit [95:0] dispatch_queue [$];
+
+  // Cycle records of the load and store beats, for the latency and throughput figures
+  longint load_beat_cycles [$];
+  longint store_first_valid_cycles [$];
+  longint store_accept_cycles [$];
+  longint store_waiting_since = -1;
+
+  function automatic void report_error(string text);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop_run(string text);
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endfunction
+
+  // Port monitor and dispatch driver
+  bit core_reset_held = 0;
+  bit previous_live = 0;
+  bit previous_ldq_wait = 0;
+  bit [31:0] previous_ldq_addr;
+  bit previous_st_wait = 0;
+  bit [31:0] previous_st_addr;
+  bit [255:0] previous_st_data;
+  bit [31:0] previous_st_strb;
+  int cycles_since_reset = 0;
+
+  function automatic void check_store_beat();
+    store_beat_t expected;
+    if (model.expected_beats.size() == 0) begin
+      report_error($sformatf("store beat to %h strb %h with none expected", st_addr, st_strb));
+      return;
+    end
+    expected = model.expected_beats.pop_front();
+    beats_checked++;
+    if (st_addr !== expected.addr || st_strb !== expected.strb) begin
+      report_error($sformatf("store beat to %h strb %h, expected %h strb %h", st_addr, st_strb, expected.addr, expected.strb));
+      return;
+    end
+    for (int b = 0; b < 32; b++)
+      if (expected.strb[b] && st_data[8*b +: 8] !== expected.data[8*b +: 8]) begin
+        report_error($sformatf("store beat to %h byte %0d is %h, expected %h", st_addr, b, st_data[8*b +: 8], expected.data[8*b +: 8]));
+        return;
+      end
+  endfunction
+
+  function automatic void check_load_request();
+    bit [31:0] expected;
+    if (ldq_addr[4:0] !== 5'd0)
+      report_error($sformatf("load request to %h is not a line address", ldq_addr));
+    if (model.expected_lines.size() == 0) begin
+      report_error($sformatf("load request to %h with none expected", ldq_addr));
+      return;
+    end
+    expected = model.expected_lines.pop_front();
+    lines_checked++;
+    if (ldq_addr !== expected)
+      report_error($sformatf("load request to %h, expected %h", ldq_addr, expected));
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    cycles_since_reset = core_rst_n ? cycles_since_reset + 1 : 0;
+
+    // No port takes a transfer while the core domain is in reset
+    if (!core_rst_n && core_reset_held) begin
+      if (disp_ready !== 1'b0)
+        report_error("disp_ready is not low during core reset");
+      if (ldr_ready !== 1'b0)
+        report_error("ldr_ready is not low during core reset");
+      if (ldq_valid !== 1'b0 || st_valid !== 1'b0)
+        report_error("ldq_valid or st_valid is not low during core reset");
+    end
+    core_reset_held = !core_rst_n;
+
+    if (core_rst_n && cycles_since_reset > 4 && $isunknown({disp_ready, ldq_valid, ldr_ready, st_valid}))
+      report_error("a handshake output is unknown after reset");
+
+    // Valid, once high, holds its payload until taken
+    if (core_rst_n && previous_live) begin
+      if (previous_ldq_wait && (ldq_valid !== 1'b1 || ldq_addr !== previous_ldq_addr))
+        report_error("ldq_valid or ldq_addr changed before the request was taken");
+      if (previous_st_wait && (st_valid !== 1'b1 || st_addr !== previous_st_addr || st_strb !== previous_st_strb
+                               || st_data !== previous_st_data))
+        report_error("a store beat changed before it was taken");
+    end
+    previous_live = core_rst_n;
+    previous_ldq_wait = ldq_valid === 1'b1 && ldq_ready !== 1'b1;
+    previous_ldq_addr = ldq_addr;
+    previous_st_wait = st_valid === 1'b1 && st_ready !== 1'b1;
+    previous_st_addr = st_addr;
+    previous_st_data = st_data;
+    previous_st_strb = st_strb;
+
+    if (core_rst_n) begin
+      if (ldq_valid === 1'b1 && ldq_ready)
+        check_load_request();
+      if (ldr_valid && ldr_ready === 1'b1)
+        load_beat_cycles.push_back(cycle);
+      if (st_valid === 1'b1 && store_waiting_since < 0)
+        store_waiting_since = cycle;
+      if (st_valid === 1'b1 && st_ready) begin
+        check_store_beat();
+        store_first_valid_cycles.push_back(store_waiting_since);
+        store_accept_cycles.push_back(cycle);
+        store_waiting_since = -1;
+      end
+    end else begin
+      store_waiting_since = -1;
+    end
+
+    // Dispatch
+    if (flush_dispatch) begin
+      disp_valid <= 1'b0;
+      flush_dispatch = 0;
+    end else begin
+      if (disp_valid && disp_ready === 1'b1) begin
+        void'(dispatch_queue.pop_front());
+        accepted++;
+        instructions_taken++;
+      end
+      if (!disp_valid || disp_ready === 1'b1) begin
+        if (dispatch_queue.size() != 0 && !port_random.chance(dispatch_gap_percent)) begin
+          disp_valid <= 1'b1;
+          disp_data <= dispatch_queue[0];
+        end else begin
+          disp_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The slave's outputs are sampled by an always block at each fabric edge, and the master's tasks wait on its
+  // event. A task that waits on the clock edge itself can resume after the design's flops have updated.
+  event ahb_edge;
+  logic ahb_sampled_ready;
+  logic ahb_sampled_resp;
+  logic [31:0] ahb_sampled_rdata;
+
+  always @(posedge fabric_clk) begin
+    ahb_sampled_ready = ahb_hreadyout;
+    ahb_sampled_resp = ahb_hresp;
+    ahb_sampled_rdata = ahb_hrdata;
+    -> ahb_edge;
+  end
+
+  // AHB-Lite master, one transfer at a time. A fabric reset ends the transfer, as it resets the master too.
+  bit [2:0] ahb_next_size = 3'd2;
+
+  task automatic ahb_access(input bit write, input bit [7:0] offset, input bit [31:0] write_data,
+                            output bit [31:0] read_data, output bit error_response, output bit aborted);
+    int waited;
+    bit error_first;
+    read_data = '0;
+    error_response = 0;
+    aborted = 0;
+    error_first = 0;
+    @(ahb_edge);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= {24'h0, offset};
+    ahb_hwrite <= write;
+    ahb_hsize <= ahb_next_size;
+    ahb_next_size = 3'd2;
+
+    // Address phase
+    waited = 0;
+    do begin
+      @(ahb_edge);
+      waited++;
+      if (!fabric_rst_n || waited > AHB_WAIT_LIMIT) begin
+        if (fabric_rst_n)
+          report_error($sformatf("AHB address phase at %h never taken", offset));
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        aborted = 1;
+        return;
+      end
+    end while (ahb_sampled_ready !== 1'b1);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write ? write_data : 32'h0;
+
+    // Data phase
+    waited = 0;
+    forever begin
+      @(ahb_edge);
+      if (!fabric_rst_n) begin
+        aborted = 1;
+        return;
+      end
+      if (ahb_sampled_ready === 1'b1)
+        break;
+      error_first = ahb_sampled_resp === 1'b1;
+      waited++;
+      if (waited > AHB_WAIT_LIMIT) begin
+        report_error($sformatf("AHB access at %h hangs", offset));
+        aborted = 1;
+        return;
+      end
+    end
+    if ($isunknown(ahb_sampled_resp) || (!write && $isunknown(ahb_sampled_rdata)))
+      report_error($sformatf("AHB response at %h is unknown", offset));
+    error_response = ahb_sampled_resp === 1'b1;
+    read_data = ahb_sampled_rdata;
+    if (error_response && !error_first)
+      report_error($sformatf("ERROR response at %h lacks its first cycle", offset));
+  endtask
+
+  task automatic ahb_read(input bit [7:0] offset, output bit [31:0] data);
+    bit error_response;
+    bit aborted;
+    ahb_access(0, offset, 0, data, error_response, aborted);
+    if (error_response || aborted)
+      report_error($sformatf("AHB read at %h answered ERROR", offset));
+  endtask
+
+  task automatic ahb_write(input bit [7:0] offset, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error_response;
+    bit aborted;
+    ahb_access(1, offset, data, unused, error_response, aborted);
+    if (error_response || aborted)
+      report_error($sformatf("AHB write at %h answered ERROR", offset));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input bit [7:0] offset, input bit [31:0] data, input string why);
+    bit [31:0] unused;
+    bit error_response;
+    bit aborted;
+    ahb_access(write, offset, data, unused, error_response, aborted);
+    if (!error_response)
+      report_error($sformatf("AHB %s at %h answered OKAY: %s", write ? "write" : "read", offset, why));
+  endtask
+
+  task automatic ahb_check(input bit [7:0] offset, input bit [31:0] expected, input bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    ahb_read(offset, data);
+    if ((data & mask) !== (expected & mask))
+      report_error($sformatf("register %h reads %h, expected %h", offset, data & mask, expected & mask));
+  endtask
+
+  // Program builder: the model executes each instruction as it is queued
+  task automatic push(input bit [31:0] instruction, input bit [31:0] rs1_value = 0, input bit [31:0] rs2_value = 0);
+    bit [95:0] word;
+    word = {rs2_value, rs1_value, instruction};
+    model.execute(word);
+    dispatch_queue.push_back(word);
+  endtask
+
+  task automatic set_vl(input int sew, input int lmul, input int avl);
+    push(enc_vsetvli(X_VL, X_AVL, vtype_of(sew, lmul)), avl);
+  endtask
+
+  task automatic load(input int vd, input bit [31:0] base);
+    push(enc_memory(0, model.sew_bits(), 2'b00, 5'(vd), 5'd0), base);
+  endtask
+
+  task automatic store(input int vs3, input bit [31:0] base);
+    push(enc_memory(1, model.sew_bits(), 2'b00, 5'(vs3), 5'd0), base);
+  endtask
+
+  task automatic load_strided(input int vd, input bit [31:0] base, input bit [31:0] stride);
+    push(enc_memory(0, model.sew_bits(), 2'b10, 5'(vd), X_STRIDE), base, stride);
+  endtask
+
+  task automatic store_strided(input int vs3, input bit [31:0] base, input bit [31:0] stride);
+    push(enc_memory(1, model.sew_bits(), 2'b10, 5'(vs3), X_STRIDE), base, stride);
+  endtask
+
+  task automatic arith(input bit [5:0] funct6, input bit [2:0] funct3, input int vd, input int vs2, input int source1,
+                       input bit [31:0] scalar = 0);
+    push(enc_arith(funct6, funct3, 5'(vd), 5'(vs2), 5'(source1)), scalar);
+  endtask
+
+  task automatic chain(input int load_register, input int accumulator, input bit [31:0] source, input bit [31:0] destination,
+                       input bit [31:0] scalar);
+    load(load_register, source);
+    arith(F_MACC, MVX, accumulator, load_register, X_SCALAR, scalar);
+    store(accumulator, destination);
+  endtask
+
+  // Every vector register from the image area
+  task automatic initialize_registers();
+    set_vl(SEW8, M8, 2048);
+    for (int group = 0; group < 32; group += 8)
+      load(group, IMAGE_BASE + group * VLEN_BYTES);
+  endtask
+
+  task automatic dump_registers();
+    set_vl(SEW8, M8, 2048);
+    for (int group = 0; group < 32; group += 8)
+      store(group, DUMP_BASE + group * VLEN_BYTES);
+  endtask
+
+  // Waits
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Waits until the traffic under way has had some store beats accepted
+  task automatic wait_stores(input int beats);
+    int target;
+    target = store_accept_cycles.size() + beats;
+    for (int waited = 0; store_accept_cycles.size() < target; waited++) begin
+      @(posedge core_clk);
+      if (waited > 20000)
+        stop_run($sformatf("%s: no store beats for 20000 cycles", test_name));
+    end
+  endtask
+
+  task automatic wait_traffic(input int limit);
+    longint start;
+    start = cycle;
+    while (dispatch_queue.size() != 0 || disp_valid || model.expected_beats.size() != 0 || model.expected_lines.size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        stop_run($sformatf("%s: no progress for %0d cycles with %0d instructions, %0d load lines and %0d store beats outstanding",
+                           test_name, limit, dispatch_queue.size(), model.expected_lines.size(), model.expected_beats.size()));
+    end
+  endtask
+
+  task automatic wait_idle(input int limit = 20000);
+    bit [31:0] status;
+    int polls;
+    wait_traffic(limit);
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200)
+        stop_run("STATUS stays busy with no traffic outstanding");
+    end while (status[STATUS_BUSY] !== 1'b0);
+  endtask
+
+  // Checks
+  task automatic check_state();
+    bit [31:0] status;
+    ahb_check(REG_VL, model.vl);
+    ahb_check(REG_VTYPE, model.vtype_value());
+    ahb_check(REG_RETIRED, accepted);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_ILLEGAL] !== model.illegal || status[STATUS_MISALIGNED] !== model.misaligned)
+      report_error($sformatf("STATUS reads %h, expected busy 0, illegal %0d, misaligned %0d", status, model.illegal, model.misaligned));
+  endtask
+
+  task automatic check_memory();
+    int mismatches;
+    mismatches = 0;
+    for (int addr = 0; addr < MEMORY_BYTES; addr++)
+      if (tcm_memory[addr] != model.memory[addr]) begin
+        mismatches++;
+        if (mismatches <= 8)
+          report_error($sformatf("memory at %h is %h, expected %h", addr, tcm_memory[addr], model.memory[addr]));
+      end
+    if (mismatches > 8)
+      report_error($sformatf("%0d memory bytes differ in all", mismatches));
+  endtask
+
+  task automatic finish_test();
+    dump_registers();
+    wait_idle();
+    check_memory();
+    check_state();
+  endtask
+
+  // Reset sequences
+  task automatic fill_memory();
+    for (int addr = 0; addr < MEMORY_BYTES; addr++) begin
+      tcm_memory[addr] = 8'(program_random.next());
+      model.memory[addr] = tcm_memory[addr];
+    end
+  endtask
+
+  // After a core reset the vector state is lost and the memory holds what was stored before it
+  task automatic forget_core_state();
+    dispatch_queue.delete();
+    flush_dispatch = 1;
+    model.reset();
+    accepted = 0;
+    for (int addr = 0; addr < MEMORY_BYTES; addr++)
+      model.memory[addr] = tcm_memory[addr];
+  endtask
+
+  // Core registers answer ERROR for a few fabric edges after either reset
+  task automatic settle_after_reset();
+    repeat (8) @(ahb_edge);
+  endtask
+
+  task automatic start_run();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(RESET_NS + 40.0);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    settle_after_reset();
+    ahb_check(REG_ID, ID_VALUE);
+    check_reset_values();
+  endtask
+
+  task automatic check_reset_values();
+    ahb_check(REG_VL, 0);
+    ahb_check(REG_VTYPE, 0);
+    ahb_check(REG_LOAD_LEAD, 5, 32'hF);
+    ahb_check(REG_RETIRED, 0);
+    ahb_check(REG_STATUS, 0, 32'h0000_0F1F);
+  endtask
+
+  // Random programs
+  function automatic int random_group(int lmul);
+    return program_random.range(0, 32 / lmul - 1) * lmul;
+  endfunction
+
+  task automatic random_configuration();
+    int sew;
+    int lmul;
+    int vlmax;
+    int choice;
+    int tail_policy;
+    sew = program_random.range(0, 2);
+    lmul = program_random.range(0, 3);
+    vlmax = (VLEN_BYTES << lmul) / (1 << sew);
+    choice = program_random.range(0, 99);
+
+    // One draw a statement, since simulators order the arguments of a call differently
+    if (choice < 10) begin
+      tail_policy = program_random.range(1, 3);
+      push(enc_vsetvli(X_VL, X_AVL, vtype_of(sew, lmul) | 11'(tail_policy << 6)), program_random.range(1, vlmax));
+    end else if (choice < 55)
+      set_vl(sew, lmul, program_random.chance(70) ? program_random.range(1, vlmax) : program_random.range(vlmax, vlmax + 64));
+    else if (choice < 70)
+      push(enc_vsetvli(X_VL, 5'd0, vtype_of(sew, lmul)));
+    else if (choice < 80)
+      push(enc_vsetivli(X_VL, 5'(program_random.range(1, 31)), 10'(vtype_of(sew, lmul))));
+    else if (choice < 90)
+      push(enc_vsetvl(X_VL, X_AVL, X_VTYPE), program_random.range(1, vlmax), 32'(vtype_of(sew, lmul)));
+    else
+      push(enc_vsetvli(5'd0, 5'd0, vtype_of(sew, lmul)));
+  endtask
+
+  task automatic random_unit_stride(input bit is_store, input int last_written);
+    int bytes;
+    int register;
+    bit [31:0] base;
+    bytes = model.vl * model.sew_bits() / 8;
+    base = DATA_BASE + program_random.range(0, DATA_BYTES - bytes);
+    register = (is_store && last_written % model.lmul() == 0 && program_random.chance(50)) ? last_written : random_group(model.lmul());
+    if (is_store)
+      store(register, base);
+    else
+      load(register, base);
+  endtask
+
+  task automatic random_strided(input bit is_store, input int last_written);
+    int bytes;
+    int stride;
+    int span;
+    int lowest;
+    int highest;
+    int register;
+    if (model.vl > 48)
+      set_vl(model.vsew, model.vlmul, program_random.range(1, 48));
+    bytes = model.sew_bits() / 8;
+    stride = bytes * program_random.range(-24, 24);
+    span = stride * (int'(model.vl) - 1);
+    lowest = (span < 0) ? -span : 0;
+    highest = DATA_BYTES - bytes - ((span > 0) ? span : 0);
+    register = (is_store && last_written % model.lmul() == 0 && program_random.chance(50)) ? last_written : random_group(model.lmul());
+    if (is_store)
+      store_strided(register, DATA_BASE + bytes * program_random.range((lowest + bytes - 1) / bytes, highest / bytes), stride);
+    else
+      load_strided(register, DATA_BASE + bytes * program_random.range((lowest + bytes - 1) / bytes, highest / bytes), stride);
+  endtask
+
+  // Every operation in every form that RVV defines for it
+  typedef struct {
+    bit [5:0] funct6;
+    bit multiply;
+    bit has_vv;
+    bit has_vx;
+    bit has_vi;
+  } operation_entry_t;
+
+  operation_entry_t operations [22] = '{
+    '{F_ADD, 0, 1, 1, 1}, '{F_SUB, 0, 1, 1, 0}, '{F_RSUB, 0, 0, 1, 1}, '{F_MINU, 0, 1, 1, 0}, '{F_MIN, 0, 1, 1, 0},
+    '{F_MAXU, 0, 1, 1, 0}, '{F_MAX, 0, 1, 1, 0}, '{F_AND, 0, 1, 1, 1}, '{F_OR, 0, 1, 1, 1}, '{F_XOR, 0, 1, 1, 1},
+    '{F_SLL, 0, 1, 1, 1}, '{F_SRL, 0, 1, 1, 1}, '{F_SRA, 0, 1, 1, 1}, '{F_MV, 0, 1, 1, 1},
+    '{F_MUL, 1, 1, 1, 0}, '{F_MULH, 1, 1, 1, 0}, '{F_MULHU, 1, 1, 1, 0}, '{F_MULHSU, 1, 1, 1, 0},
+    '{F_MACC, 1, 1, 1, 0}, '{F_NMSAC, 1, 1, 1, 0}, '{F_MADD, 1, 1, 1, 0}, '{F_NMSUB, 1, 1, 1, 0}
+  };
+
+  task automatic random_arithmetic(inout int last_written);
+    operation_entry_t entry;
+    int form;
+    int vd;
+    int vs2;
+    int source1;
+    bit [2:0] funct3;
+    entry = operations[program_random.range(0, 21)];
+    do
+      form = program_random.range(0, 2);
+    while (!(form == 0 && entry.has_vv || form == 1 && entry.has_vx || form == 2 && entry.has_vi));
+    vd = random_group(model.lmul());
+    vs2 = (last_written % model.lmul() == 0 && program_random.chance(50)) ? last_written : random_group(model.lmul());
+    if (entry.funct6 == F_MV && !entry.multiply)
+      vs2 = 0;
+    case (form)
+      0: begin
+        funct3 = entry.multiply ? MVV : IVV;
+        source1 = (last_written % model.lmul() == 0 && program_random.chance(30)) ? last_written : random_group(model.lmul());
+      end
+      1: begin
+        funct3 = entry.multiply ? MVX : IVX;
+        source1 = X_SCALAR;
+      end
+      default: begin
+        funct3 = IVI;
+        source1 = program_random.range(0, 31);
+      end
+    endcase
+    arith(entry.funct6, funct3, vd, vs2, source1, program_random.next());
+    last_written = vd;
+  endtask
+
+  task automatic random_program(input int count);
+    int last_written;
+    int choice;
+    last_written = 0;
+    for (int n = 0; n < count; n++) begin
+      choice = program_random.range(0, 99);
+      if (choice < 10)
+        random_configuration();
+      else if (choice < 24) begin
+        random_unit_stride(0, last_written);
+        last_written = int'(dispatch_queue[$][11:7]);
+      end else if (choice < 34)
+        random_unit_stride(1, last_written);
+      else if (choice < 38) begin
+        random_strided(0, last_written);
+        last_written = int'(dispatch_queue[$][11:7]);
+      end else if (choice < 41)
+        random_strided(1, last_written);
+      else
+        random_arithmetic(last_written);
+      if (program_random.chance(4))
+        wait_idle();
+      while (dispatch_queue.size() > 64)
+        @(posedge core_clk);
+    end
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    localparam int ITERATIONS = 16;
+    localparam bit [31:0] SOURCE = DATA_BASE;
+    localparam bit [31:0] DESTINATION = DATA_BASE + 32'h4000;
+    int first;
+    int window_beats;
+    longint window_cycles;
+    int latency;
+    int chain_latency;
+    int steady_worst;
+    real macs_per_cycle;
+
+    start_run();
+    initialize_registers();
+    wait_idle();
+
+    // Isolated chain at LMUL 1. A row's latency runs from the cycle its load beat is taken at ldr to the first
+    // cycle its store beat shows on st_valid, and the figure is the worst of the eight rows.
+    set_vl(SEW8, M1, 256);
+    wait_idle();
+    load_beat_cycles.delete();
+    store_first_valid_cycles.delete();
+    chain(1, 2, SOURCE + 32'h2000, DESTINATION + 32'h2000, 3);
+    wait_idle();
+    chain_latency = 0;
+    for (int row = 0; row < 8; row++) begin
+      latency = int'(store_first_valid_cycles[row] - load_beat_cycles[row]);
+      $display("# chain row %0d: load beat taken in cycle %0d, store beat valid in cycle %0d, %0d cycles", row,
+               load_beat_cycles[row], store_first_valid_cycles[row], latency);
+      if (latency > chain_latency)
+        chain_latency = latency;
+    end
+
+    // Sustained chain at LMUL 8 over two register sets, with disjoint source and destination buffers
+    set_vl(SEW8, M8, 2048);
+    wait_idle();
+    load_beat_cycles.delete();
+    store_first_valid_cycles.delete();
+    store_accept_cycles.delete();
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      if (iteration % 2 == 0)
+        chain(0, 8, SOURCE + (iteration % 4) * 2048, DESTINATION + (iteration % 4) * 2048, 3 + iteration);
+      else
+        chain(16, 24, SOURCE + (iteration % 4) * 2048, DESTINATION + (iteration % 4) * 2048, 3 + iteration);
+    end
+    wait_idle();
+
+    // Store beats accepted per cycle between the first beats of iterations 4 and 12, 32 int8 results a beat
+    first = 4 * 64;
+    window_beats = 8 * 64;
+    window_cycles = store_accept_cycles[first + window_beats] - store_accept_cycles[first];
+    macs_per_cycle = 32.0 * real'(window_beats) / real'(window_cycles);
+    steady_worst = 0;
+    for (int beat = first; beat < first + window_beats; beat++) begin
+      latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[beat]);
+      if (latency > steady_worst)
+        steady_worst = latency;
+    end
+    $display("# steady state: %0d store beats in %0d cycles", window_beats, window_cycles);
+    $display("# chain latency over the steady state: worst %0d cycles", steady_worst);
+
+    finish_test();
+    $display("FIGURE macs_per_cycle %0.3f", macs_per_cycle);
+    $display("FIGURE chain_latency_cycles %0d", chain_latency);
+    $display("FIGURE lane_width 64");
+  endtask
+
+  task automatic test_random();
+    tcm_latency = program_random.range(2, 6);
+    request_stall_percent = 20;
+    return_gap_percent = 25;
+    store_stall_percent = 25;
+    dispatch_gap_percent = 10;
+    start_run();
+    ahb_write(REG_LOAD_LEAD, program_random.range(1, 8));
+    initialize_registers();
+    random_program(900);
+    finish_test();
+  endtask
+
+  task automatic test_review();
+    start_run();
+    initialize_registers();
+
+    // Chains at LMUL 1 over all residues of the load and accumulator registers
+    set_vl(SEW8, M1, 256);
+    for (int load_residue = 0; load_residue < 4; load_residue++)
+      for (int accumulator_residue = 0; accumulator_residue < 4; accumulator_residue++)
+        chain(4 + load_residue, 8 + accumulator_residue, 32'h0100 * (load_residue + 1) + accumulator_residue,
+              32'h4000 + 32'h0100 * (4 * load_residue + accumulator_residue), 5 + accumulator_residue);
+    set_vl(SEW8, M2, 512);
+    chain(2, 10, 32'h0040, 32'h5000, 7);
+    chain(4, 14, 32'h0481, 32'h5200, 9);
+    chain(6, 8, 32'h0902, 32'h5400, 11);
+    chain(12, 18, 32'h0D83, 32'h5600, 13);
+    set_vl(SEW8, M4, 1024);
+    chain(4, 8, 32'h1000, 32'h5800, 3);
+    chain(12, 20, 32'h1407, 32'h5C00, 5);
+    chain(28, 0, 32'h1811, 32'h6000, 7);
+    chain(16, 24, 32'h1C00, 32'h6400, 9);
+    set_vl(SEW8, M8, 2048);
+    chain(8, 16, 32'h0000, 32'h4000, 3);
+    chain(24, 0, 32'h0803, 32'h4800, 5);
+    chain(0, 24, 32'h1000, 32'h5000, 7);
+    chain(16, 8, 32'h181F, 32'h5800, 9);
+    wait_idle();
+    check_state();
+
+    // Writes at m2 and m8 read back at m1
+    set_vl(SEW8, M2, 512);
+    load(2, 32'h0103);
+    set_vl(SEW8, M8, 2048);
+    load(16, 32'h2000);
+    set_vl(SEW32, M2, 128);
+    arith(F_ADD, IVI, 6, 2, 7);
+    set_vl(SEW8, M1, 256);
+    store(3, 32'h6000);
+    store(2, 32'h6100);
+    store(7, 32'h6200);
+    for (int register = 16; register < 24; register++)
+      store(register, 32'h6300 + (register - 16) * 256);
+
+    // Overlapping lines: the store after the load, and the load after the store
+    set_vl(SEW8, M8, 2048);
+    chain(0, 8, 32'h1000, 32'h1500, 3);
+    store(8, 32'h1000);
+    load(16, 32'h1700);
+    store(24, 32'h2003);
+    load(0, 32'h2401);
+    set_vl(SEW8, M1, 256);
+    store(8, 32'h3000);
+    load(9, 32'h3000);
+    store(9, 32'h3110);
+    load(9, 32'h3108);
+    wait_idle();
+    check_state();
+
+    // vl and SEW change between a load and its consumer
+    set_vl(SEW8, M2, 300);
+    load(8, 32'h0200);
+    set_vl(SEW8, M1, 256);
+    arith(F_ADD, IVI, 4, 9, 1);
+    store(4, 32'h7000);
+    set_vl(SEW8, M1, 100);
+    load(1, 32'h0345);
+    set_vl(SEW8, M1, 104);
+    arith(F_MACC, MVX, 2, 1, X_SCALAR, 3);
+    store(2, 32'h7100);
+    set_vl(SEW8, M1, 64);
+    load(3, 32'h0400);
+    set_vl(SEW16, M1, 64);
+    arith(F_ADD, IVV, 5, 3, 3);
+    store(5, 32'h7200);
+    set_vl(SEW32, M1, 64);
+    load(10, 32'h0500);
+    set_vl(SEW32, M1, 32);
+    arith(F_XOR, IVX, 11, 10, X_SCALAR, 32'h5A5A_A5A5);
+    store(11, 32'h7300);
+    set_vl(SEW8, M1, 100);
+    push(enc_vsetvli(5'd0, 5'd0, vtype_of(SEW16, M2)));
+    arith(F_SUB, IVV, 12, 14, 16);
+    store(12, 32'h7400);
+    set_vl(SEW8, M8, 2000);
+    push(enc_vsetvli(5'd0, 5'd0, vtype_of(SEW32, M1)));
+    arith(F_MUL, MVX, 13, 14, X_SCALAR, 32'h0001_0003);
+    store(13, 32'h7500);
+
+    // vl = 0 has no effect
+    push(enc_vsetivli(X_VL, 5'd0, 10'(vtype_of(SEW8, M1))));
+    load(1, 32'h0600);
+    arith(F_ADD, IVI, 1, 1, 3);
+    store(1, 32'h7600);
+    wait_idle();
+    check_state();
+
+    // Unchained vmacc.vv
+    set_vl(SEW16, M2, 256);
+    wait_idle();
+    arith(F_MACC, MVV, 4, 6, 8);
+    wait_idle();
+    set_vl(SEW8, M8, 2048);
+    wait_idle();
+    arith(F_MACC, MVV, 0, 8, 16);
+    wait_idle();
+
+    // Strided loads at m8 and m8 chains after them
+    set_vl(SEW32, M8, 512);
+    load_strided(16, 32'h0100, 8);
+    arith(F_MACC, MVX, 24, 16, X_SCALAR, 5);
+    store(24, 32'h4000);
+    set_vl(SEW8, M8, 300);
+    load_strided(8, 32'h2000, 3);
+    arith(F_MACC, MVX, 16, 8, X_SCALAR, 7);
+    store(16, 32'h4800);
+
+    // A strided load shortened by vl, then overwritten in part
+    set_vl(SEW8, M1, 256);
+    load_strided(8, 32'h0500, 5);
+    set_vl(SEW8, M1, 4);
+    arith(F_MV, IVI, 8, 0, 0);
+    set_vl(SEW8, M1, 256);
+    store(8, 32'h7700);
+    wait_idle();
+    check_state();
+
+    // Store back-pressure on a chain
+    store_stall_percent = 40;
+    set_vl(SEW8, M8, 2048);
+    chain(0, 8, 32'h0000, 32'h4000, 11);
+    chain(16, 24, 32'h0800, 32'h4800, 13);
+    set_vl(SEW16, M4, 1000);
+    chain(4, 12, 32'h1001, 32'h5000, 17);
+    wait_idle();
+    store_stall_percent = 0;
+    finish_test();
+  endtask
+
+  // Reset of the core alone, the fabric alone and both, in mid-traffic, with accesses right after each
+  task automatic start_traffic();
+    set_vl(SEW8, M8, 2048);
+    for (int iteration = 0; iteration < 4; iteration++)
+      chain(iteration % 2 == 0 ? 0 : 16, iteration % 2 == 0 ? 8 : 24, 32'h0800 * iteration, 32'h4000 + 32'h0800 * iteration, iteration);
+  endtask
+
+  // Resets held for 214 ns. The AHB access is driven before release, so that its address phase falls in the
+  // first fabric cycle after it, and a core reset leaves a vsetvli waiting at dispatch for the first core cycle.
+  task automatic pulse_resets(input bit core, input bit fabric, input bit write, input bit [7:0] offset, input bit [31:0] write_data,
+                              output bit [31:0] data, output bit error_response, output bit aborted);
+    @(ahb_edge);
+    #0.5;
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      fabric_rst_n = 1'b0;
+    if (core) begin
+      forget_core_state();
+      set_vl(SEW8, M1, 77);
+    end
+    fork
+      begin
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+        fabric_rst_n = 1'b1;
+      end
+      begin
+        repeat (15) @(ahb_edge);
+        ahb_access(write, offset, write_data, data, error_response, aborted);
+      end
+    join
+    settle_after_reset();
+  endtask
+
+  // The slave takes no transfer in the first two cycles after a fabric reset and shows OKAY
+  task automatic check_ignored_write(input bit error_response, input bit aborted, input string which);
+    if (aborted || error_response)
+      report_error($sformatf("the write right after %s was not answered OKAY", which));
+    ahb_check(REG_SCRATCH, 0);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit error_response;
+    bit aborted;
+    int stores_before;
+    tcm_latency = 3;
+    return_gap_percent = 10;
+    store_stall_percent = 10;
+    start_run();
+    ahb_write(REG_SCRATCH, 32'hA5A5_0001);
+    initialize_registers();
+
+    // Core reset alone: SCRATCH keeps its value and core registers answer ERROR
+    start_traffic();
+    wait_stores(70);
+    @(ahb_edge);
+    #2.3;
+    core_rst_n = 1'b0;
+    forget_core_state();
+    repeat (3) @(ahb_edge);
+    ahb_expect_error(0, REG_VL, 0, "VL during core reset");
+    ahb_expect_error(1, REG_LOAD_LEAD, 3, "LOAD_LEAD during core reset");
+    ahb_expect_error(0, REG_STATUS, 0, "STATUS during core reset");
+    ahb_check(REG_SCRATCH, 32'hA5A5_0001);
+    set_vl(SEW8, M1, 77);
+
+    // Dispatch waits from the reset on, and the AHB read of VL starts in the first cycle after release
+    fork
+      begin
+        @(ahb_edge);
+        #0.5;
+        core_rst_n = 1'b1;
+      end
+      ahb_access(0, REG_VL, 0, data, error_response, aborted);
+    join
+    if (!error_response && data != 0 && data != 77)
+      report_error($sformatf("VL read right after the core reset gives %0d", data));
+    settle_after_reset();
+    wait_idle();
+    ahb_check(REG_LOAD_LEAD, 5, 32'hF);
+    check_state();
+    initialize_registers();
+    wait_idle();
+
+    // Fabric reset alone at the shortest length: traffic goes on and the vector state is kept
+    start_traffic();
+    wait_stores(20);
+    stores_before = store_accept_cycles.size();
+    pulse_resets(0, 1, 1, REG_SCRATCH, 32'hDEAD_0001, data, error_response, aborted);
+    if (store_accept_cycles.size() == stores_before)
+      report_error("no store beat during the fabric reset");
+    check_ignored_write(error_response, aborted, "the fabric reset");
+    wait_idle();
+    check_state();
+
+    // Both resets together at the shortest length
+    ahb_write(REG_SCRATCH, 32'h0000_5A5A);
+    start_traffic();
+    wait_stores(100);
+    pulse_resets(1, 1, 1, REG_SCRATCH, 32'hDEAD_0002, data, error_response, aborted);
+    check_ignored_write(error_response, aborted, "both resets");
+    wait_idle();
+    check_state();
+
+    // Core reset alone at the shortest length
+    ahb_write(REG_SCRATCH, 32'h0000_5A5A);
+    initialize_registers();
+    start_traffic();
+    wait_stores(40);
+    pulse_resets(1, 0, 0, REG_VL, 0, data, error_response, aborted);
+    if (aborted || !error_response && data != 0 && data != 77)
+      report_error($sformatf("VL read right after the core reset gives %0d", data));
+    wait_idle();
+    check_state();
+    ahb_check(REG_SCRATCH, 32'h0000_5A5A);
+    initialize_registers();
+    start_traffic();
+    finish_test();
+  endtask
+
+  // A reset in every cycle of an AHB access to a core register
+  task automatic test_ahb_reset();
+    bit [31:0] data;
+    bit [31:0] lead;
+    bit error_response;
+    bit aborted;
+    longint start;
+    int length;
+    bit core_hit;
+    bit fabric_hit;
+    bit write;
+    start_run();
+    set_vl(SEW8, M1, 77);
+    wait_idle();
+
+    start = cycle;
+    ahb_read(REG_VL, data);
+    length = int'(cycle - start);
+    $display("# a VL read takes %0d core cycles", length);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < length + 6; offset++) begin
+        core_hit = kind != 1;
+        fabric_hit = kind != 0;
+        write = offset % 2 == 1;
+        @(ahb_edge);
+        fork
+          ahb_access(write, write ? REG_LOAD_LEAD : REG_VL, 3, data, error_response, aborted);
+          begin
+            @(ahb_edge);
+            #(offset * core_period_ns + 0.9);
+            if (core_hit)
+              core_rst_n = 1'b0;
+            if (fabric_hit)
+              fabric_rst_n = 1'b0;
+            if (core_hit)
+              forget_core_state();
+            #(RESET_NS);
+            core_rst_n = 1'b1;
+            fabric_rst_n = 1'b1;
+          end
+        join
+        // An access in flight takes effect completely or not at all
+        if (!aborted && !error_response && !write && data != 77)
+          report_error($sformatf("reset %0d at offset %0d: VL read answered OKAY with %0d", kind, offset, data));
+        if (aborted && !fabric_hit)
+          report_error($sformatf("reset %0d at offset %0d: the access was lost", kind, offset));
+        if (!core_hit && !aborted && error_response)
+          report_error($sformatf("reset %0d at offset %0d: ERROR with the core out of reset", kind, offset));
+        settle_after_reset();
+
+        // The next access completes, and LOAD_LEAD shows the write only where nothing undid it
+        ahb_read(REG_LOAD_LEAD, lead);
+        if ((!write || core_hit) && lead[3:0] != 5 || write && !core_hit && aborted && lead[3:0] != 3 && lead[3:0] != 5
+            || write && !core_hit && !aborted && lead[3:0] != 3)
+          report_error($sformatf("reset %0d at offset %0d: LOAD_LEAD reads %0d after a %s answered %s", kind, offset, lead[3:0],
+                                 write ? "write" : "read", aborted ? "nothing" : error_response ? "ERROR" : "OKAY"));
+        if (core_hit)
+          set_vl(SEW8, M1, 77);
+        wait_idle();
+        ahb_write(REG_LOAD_LEAD, 5);
+        ahb_check(REG_VL, 77);
+      end
+    initialize_registers();
+    chain(1, 2, 32'h0100, 32'h4000, 3);
+    finish_test();
+  endtask
+
+  // March C- from the element table of the specification, on all seven backgrounds
+  task automatic test_bist();
+    bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
+    bit [31:0] status;
+    bit [31:0] data;
+    int polls;
+    int accepted_before;
+    start_run();
+    for (int element = 0; element < 6; element++)
+      ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
+    for (int element = 0; element < 6; element++)
+      ahb_check(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]}, 32'hFFFF);
+
+    // Refused while the unit is busy: a load held back by the memory keeps it busy
+    set_vl(SEW8, M1, 256);
+    wait_idle();
+    request_stall_percent = 100;
+    load(1, 32'h0000);
+    wait_core(20);
+    ahb_expect_error(1, REG_BIST_CTRL, 32'hFF, "BIST start while the unit is busy");
+    request_stall_percent = 0;
+    wait_idle();
+
+    // Run it, and hold an instruction at dispatch meanwhile
+    ahb_write(REG_BIST_CTRL, 32'hFF);
+    accepted_before = accepted;
+    set_vl(SEW8, M1, 128);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1)
+      report_error($sformatf("STATUS reads %h just after the BIST start", status));
+    ahb_check(REG_BIST_CTRL, 32'hFE, 32'hFF);
+    ahb_expect_error(1, REG_BIST_CTRL, 32'hFF, "BIST_CTRL while the BIST runs");
+    ahb_expect_error(1, REG_MARCH0 + 8'd4, 32'h1234, "MARCH1 while the BIST runs");
+    polls = 0;
+    do begin
+      bit taken;
+      taken = accepted != accepted_before;
+      ahb_read(REG_STATUS, status);
+      if (taken && status[STATUS_BIST_BUSY])
+        report_error("an instruction was taken while the BIST runs");
+      polls++;
+      if (polls > 2000)
+        stop_run("the BIST never finishes");
+    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+    $display("# BIST finished after about %0d STATUS polls", polls);
+    if (status[11:8] !== 4'h0)
+      report_error($sformatf("STATUS reads %h, a lane reports a BIST failure", status));
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_read(REG_BIST_FAIL0 + 8'(4 * lane), data);
+      if (data[31] !== 1'b0)
+        report_error($sformatf("BIST_FAIL%0d reads %h", lane, data));
+    end
+    ahb_check(REG_MARCH0 + 8'd4, 32'h1018, 32'hFFFF);
+
+    // bist_done clears by writing 1
+    wait_idle();
+    ahb_write(REG_STATUS, 32'h10);
+    ahb_check(REG_STATUS, 32'h0, 32'h1F);
+
+    // The register file is the array under test, so it is written again
+    initialize_registers();
+    chain(3, 5, 32'h0200, 32'h4000, 9);
+    finish_test();
+  endtask
+
+  // Dropped instructions set a sticky flag and change nothing else
+  task automatic expect_dropped(input bit [31:0] instruction, input bit [31:0] rs1_value, input bit [31:0] rs2_value,
+                                input int flag, input string what);
+    bit [31:0] status;
+    push(instruction, rs1_value, rs2_value);
+    if (flag == STATUS_ILLEGAL && !model.illegal || flag == STATUS_MISALIGNED && !model.misaligned)
+      stop_run($sformatf("the model does not drop %s", what));
+    wait_idle();
+    ahb_read(REG_STATUS, status);
+    if (status[flag] !== 1'b1 || status[flag == STATUS_ILLEGAL ? STATUS_MISALIGNED : STATUS_ILLEGAL] !== 1'b0)
+      report_error($sformatf("%s: STATUS reads %h", what, status));
+    ahb_check(REG_VL, model.vl);
+    ahb_check(REG_VTYPE, model.vtype_value());
+    ahb_write(REG_STATUS, 32'(1 << flag));
+    model.illegal = 0;
+    model.misaligned = 0;
+    ahb_check(REG_STATUS, 0, 32'h7);
+  endtask
+
+  task automatic test_illegal();
+    start_run();
+    initialize_registers();
+    set_vl(SEW8, M2, 400);
+    wait_idle();
+
+    // Masked forms
+    expect_dropped(enc_arith(F_ADD, IVV, 4, 6, 8, 0), 0, 0, STATUS_ILLEGAL, "masked vadd.vv");
+    expect_dropped(enc_arith(F_MACC, MVX, 4, 6, X_SCALAR, 0), 7, 0, STATUS_ILLEGAL, "masked vmacc.vx");
+    expect_dropped(enc_arith(F_MV, IVI, 4, 0, 3, 0), 0, 0, STATUS_ILLEGAL, "vmerge.vim");
+    expect_dropped(enc_memory(0, 8, 2'b00, 4, 0, 0), 32'h0100, 0, STATUS_ILLEGAL, "masked vle8");
+    expect_dropped(enc_memory(1, 8, 2'b10, 4, X_STRIDE, 0), 32'h0100, 2, STATUS_ILLEGAL, "masked vsse8");
+
+    // Unsupported vtype
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, vtype_of(3, M1)), 10, 0, STATUS_ILLEGAL, "SEW 64");
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, vtype_of(SEW8, 5)), 10, 0, STATUS_ILLEGAL, "LMUL 1/8");
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, vtype_of(SEW16, 7)), 10, 0, STATUS_ILLEGAL, "LMUL 1/2");
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, vtype_of(SEW8, 4)), 10, 0, STATUS_ILLEGAL, "reserved LMUL");
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, vtype_of(5, M1)), 10, 0, STATUS_ILLEGAL, "reserved SEW");
+    expect_dropped(enc_vsetvli(X_VL, X_AVL, 11'h100 | vtype_of(SEW8, M1)), 10, 0, STATUS_ILLEGAL, "reserved vtype bit");
+    expect_dropped(enc_vsetivli(X_VL, 5'd9, 10'(vtype_of(3, M2))), 0, 0, STATUS_ILLEGAL, "vsetivli SEW 64");
+    expect_dropped(enc_vsetvl(X_VL, X_AVL, X_VTYPE), 10, 32'h8000_0000, STATUS_ILLEGAL, "vsetvl with vill");
+    expect_dropped(enc_vsetvl(X_VL, X_AVL, X_VTYPE), 10, 32'h0000_1000, STATUS_ILLEGAL, "vsetvl with a reserved bit");
+
+    // EEW other than SEW
+    expect_dropped(enc_memory(0, 16, 2'b00, 4, 0), 32'h0100, 0, STATUS_ILLEGAL, "vle16 at SEW 8");
+    expect_dropped(enc_memory(1, 32, 2'b00, 4, 0), 32'h0100, 0, STATUS_ILLEGAL, "vse32 at SEW 8");
+    expect_dropped(enc_memory(0, 16, 2'b10, 4, X_STRIDE), 32'h0100, 4, STATUS_ILLEGAL, "vlse16 at SEW 8");
+    expect_dropped(enc_memory(0, 64, 2'b00, 4, 0), 32'h0100, 0, STATUS_ILLEGAL, "vle64");
+
+    // Register groups not aligned to LMUL 2
+    expect_dropped(enc_arith(F_ADD, IVV, 5, 6, 8), 0, 0, STATUS_ILLEGAL, "vd v5 at m2");
+    expect_dropped(enc_arith(F_ADD, IVV, 4, 7, 8), 0, 0, STATUS_ILLEGAL, "vs2 v7 at m2");
+    expect_dropped(enc_arith(F_MACC, MVV, 4, 6, 9), 0, 0, STATUS_ILLEGAL, "vs1 v9 at m2");
+    expect_dropped(enc_memory(0, 8, 2'b00, 3, 0), 32'h0100, 0, STATUS_ILLEGAL, "vle8 v3 at m2");
+    expect_dropped(enc_memory(1, 8, 2'b10, 1, X_STRIDE), 32'h0100, 1, STATUS_ILLEGAL, "vsse8 v1 at m2");
+    set_vl(SEW16, M8, 100);
+    wait_idle();
+    expect_dropped(enc_arith(F_MACC, MVX, 8, 4, X_SCALAR), 3, 0, STATUS_ILLEGAL, "vs2 v4 at m8");
+    expect_dropped(enc_memory(0, 16, 2'b00, 12, 0), 32'h0100, 0, STATUS_ILLEGAL, "vle16 v12 at m8");
+
+    // Strided accesses off the element size
+    set_vl(SEW32, M1, 20);
+    wait_idle();
+    expect_dropped(enc_memory(0, 32, 2'b10, 4, X_STRIDE), 32'h0102, 8, STATUS_MISALIGNED, "vlse32 from 0x102");
+    expect_dropped(enc_memory(0, 32, 2'b10, 4, X_STRIDE), 32'h0100, 6, STATUS_MISALIGNED, "vlse32 with stride 6");
+    expect_dropped(enc_memory(1, 32, 2'b10, 4, X_STRIDE), 32'h0101, 4, STATUS_MISALIGNED, "vsse32 to 0x101");
+    set_vl(SEW16, M1, 20);
+    wait_idle();
+    expect_dropped(enc_memory(1, 16, 2'b10, 4, X_STRIDE), 32'h0100, 32'hFFFF_FFFD, STATUS_MISALIGNED, "vsse16 with stride -3");
+
+    // Encodings outside the supported set
+    expect_dropped(32'h0000_0013, 0, 0, STATUS_ILLEGAL, "a scalar addi");
+    expect_dropped(enc_arith(6'b100000, MVV, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vdivu.vv");
+    expect_dropped(enc_arith(6'b000000, MVV, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vredsum.vs");
+    expect_dropped(enc_arith(6'b110001, MVV, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vwadd.vv");
+    expect_dropped(enc_arith(6'b010000, IVV, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vadc.vvm");
+    expect_dropped(enc_arith(6'b000000, 3'b001, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vfadd.vv");
+    expect_dropped(enc_arith(F_SUB, IVI, 4, 6, 1), 0, 0, STATUS_ILLEGAL, "vsub.vi");
+    expect_dropped(enc_arith(F_MIN, IVI, 4, 6, 1), 0, 0, STATUS_ILLEGAL, "vmin.vi");
+    expect_dropped(enc_arith(F_RSUB, IVV, 4, 6, 8), 0, 0, STATUS_ILLEGAL, "vrsub.vv");
+    expect_dropped(enc_arith(F_MV, IVV, 4, 2, 8), 0, 0, STATUS_ILLEGAL, "vmv.v.v with vs2 set");
+    expect_dropped(enc_memory(0, 16, 2'b01, 4, 5'd6), 32'h0100, 0, STATUS_ILLEGAL, "vluxei16");
+    expect_dropped(enc_memory(1, 16, 2'b11, 4, 5'd6), 32'h0100, 0, STATUS_ILLEGAL, "vsoxei16");
+    expect_dropped(enc_memory(0, 16, 2'b00, 4, 5'b01000), 32'h0100, 0, STATUS_ILLEGAL, "vl1re16");
+    expect_dropped(enc_memory(0, 16, 2'b00, 4, 5'b10000), 32'h0100, 0, STATUS_ILLEGAL, "vle16ff");
+    expect_dropped(enc_memory(0, 16, 2'b00, 4, 0, 1, 4'b0010), 32'h0100, 0, STATUS_ILLEGAL, "vlseg2e16");
+    expect_dropped(enc_memory(0, 16, 2'b00, 4, 0, 1, 4'b0001), 32'h0100, 0, STATUS_ILLEGAL, "mew set");
+    expect_dropped({7'b1010000, 5'd12, X_AVL, 3'b111, X_VL, 7'h57}, 10, 0, STATUS_ILLEGAL, "reserved OPCFG");
+
+    // AHB accesses that answer ERROR and change nothing
+    ahb_expect_error(0, 8'h1C, 0, "unmapped 0x1C");
+    ahb_expect_error(0, 8'h84, 0, "unmapped 0x84");
+    ahb_expect_error(1, REG_ID, 32'h1, "write of ID");
+    ahb_expect_error(1, REG_VL, 32'h1, "write of VL");
+    ahb_expect_error(1, REG_RETIRED, 32'h1, "write of RETIRED");
+    ahb_expect_error(1, REG_LOAD_LEAD, 32'h0, "LOAD_LEAD of 0");
+    ahb_expect_error(1, REG_LOAD_LEAD, 32'h9, "LOAD_LEAD of 9");
+    ahb_expect_error(0, 8'h82, 0, "address off a word");
+    ahb_next_size = 3'd1;
+    ahb_expect_error(0, REG_SCRATCH, 0, "halfword read");
+    ahb_next_size = 3'd0;
+    ahb_expect_error(1, REG_SCRATCH, 32'hFF, "byte write");
+    ahb_check(REG_LOAD_LEAD, 5, 32'hF);
+    ahb_check(REG_SCRATCH, 0);
+    ahb_check(REG_VL, model.vl);
+
+    // Both flags at once, then a legal program
+    set_vl(SEW16, M1, 20);
+    push(enc_arith(F_ADD, IVV, 4, 6, 8, 0));
+    push(enc_memory(0, 16, 2'b10, 4, X_STRIDE), 32'h0101, 2);
+    wait_idle();
+    check_state();
+    ahb_write(REG_STATUS, 32'h6);
+    model.illegal = 0;
+    model.misaligned = 0;
+    chain(4, 6, 32'h0300, 32'h4000, 3);
+    finish_test();
+  endtask
+
+  // Watchdog
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  initial begin
+    wait (cycle > WATCHDOG_CYCLES);
+    stop_run($sformatf("watchdog: %s still running after %0d core cycles", test_name, WATCHDOG_CYCLES));
+  end
+
+  // Run selection
+  initial begin
+    model = new();
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    program_random = new(seed);
+    port_random = new(seed + 17);
+    fill_memory();
+    $display("# run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "random")
+      test_random();
+    else if (test_name == "review")
+      test_review();
+    else if (test_name == "resets")
+      test_resets();
+    else if (test_name == "ahb_reset")
+      test_ahb_reset();
+    else if (test_name == "bist")
+      test_bist();
+    else if (test_name == "illegal")
+      test_illegal();
+    else
+      stop_run($sformatf("no run named %s", test_name));
+
+    $display("# %0d instructions taken, %0d load requests and %0d store beats checked", instructions_taken, lines_checked,
+             beats_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s found %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
