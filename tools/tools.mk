@@ -4,4 +4,5 @@
 SYNTH = gatesyn tools/synth.tcl
 
 # Floorplan, power grid, placement and views
-PNR = laypnr -no_splash -threads $(THREADS) -exit
+PNR_HOOKS = tools/hooks.tcl
+PNR = env ROUTER_HOOKS=$(PNR_HOOKS) laypnr -no_splash -threads $(THREADS) -exit
