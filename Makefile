@@ -1,9 +1,10 @@
-# Esker-VPU synthesis, floorplan and placement of the lane and the top, and sign-off
+# Esker-VPU layout flow of the lane and the top, from synthesis to GDS, and sign-off
 
 THREADS ?= 8
+BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-export THREADS PDK_ROOT FLOW_HOME
+export THREADS BUILD PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 
@@ -20,7 +21,7 @@ SRAM_LIB_typ := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 SRAM_LIB_fast := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # Lane views for the top
-LANE_VIEWS := build/$(LANE)/abstract
+LANE_VIEWS := $(BUILD)/$(LANE)/abstract
 LANE_LEF := $(LANE_VIEWS)/$(LANE).lef
 lane_lib = $(LANE_VIEWS)/$(LANE)_$1.lib
 
@@ -40,26 +41,33 @@ sdc_files = constraints/$1/$(call mode_group,$2)_clocks.sdc constraints/$1/$2.sd
 # A stage runs when the hash of its input files' contents and of its command differs from the one
 # kept after its last good run, or with FORCE=1. Its log, time and peak memory go to build/LEVEL/logs.
 define stage
-	@mkdir -p build/$1/logs
+	@mkdir -p $(BUILD)/$1/logs
 	@key=$$(for file in $3; do cat $$file; done | sha256sum | cut -c1-16)-$$(printf '%s' '$4' | sha256sum | cut -c1-16); \
-	if [ -z "$(FORCE)" ] && [ -f build/$1/$2.key ] && [ "$$(cat build/$1/$2.key)" = "$$key" ]; then \
+	if [ -z "$(FORCE)" ] && [ -f $(BUILD)/$1/$2.key ] && [ "$$(cat $(BUILD)/$1/$2.key)" = "$$key" ]; then \
 	    echo "$1 $2: inputs unchanged"; \
 	else \
-	    rm -f build/$1/$2.key; \
-	    echo "$1 $2: running, log in build/$1/logs/$2.log"; \
-	    if /usr/bin/time -f "$1 $2: %e s, %M kB peak" -o build/$1/logs/$2.time $4 > build/$1/logs/$2.log 2>&1; then \
-	        cat build/$1/logs/$2.time; echo "$$key" > build/$1/$2.key; \
+	    rm -f $(BUILD)/$1/$2.key; \
+	    echo "$1 $2: running, log in $(BUILD)/$1/logs/$2.log"; \
+	    if /usr/bin/time -f "$1 $2: %e s, %M kB peak" -o $(BUILD)/$1/logs/$2.time $4 > $(BUILD)/$1/logs/$2.log 2>&1; then \
+	        cat $(BUILD)/$1/logs/$2.time; echo "$$key" > $(BUILD)/$1/$2.key; \
 	    else \
-	        tail -40 build/$1/logs/$2.log; cat build/$1/logs/$2.time; exit 1; \
+	        tail -40 $(BUILD)/$1/logs/$2.log; cat $(BUILD)/$1/logs/$2.time; exit 1; \
 	    fi; \
 	fi
 endef
 
 # Environment of a layout stage
-pnr_env = env LEVEL=$1 RESULTS=build/$1 LIB_FILES="$2" SDC_FILES="$(call sdc_files,$1,$(or $3,func))" LANE_LEF=$(LANE_LEF)
+# Views of a level at a corner, the lane's own among them at the top. Stages from the clock tree
+# on also read the fast corner, for hold.
+level_libs = $(CELL_LIB_$2) $(SRAM_LIB_$2) $(if $(filter $(TOP),$1),$(call lane_lib,$2))
+pnr_env = env LEVEL=$1 RESULTS=$(BUILD)/$1 LIB_FILES="$2" SDC_FILES="$(call sdc_files,$1,$(or $3,func))" LANE_LEF=$(LANE_LEF)
+tree_env = $(call pnr_env,$1,$(call level_libs,$1,slow),$2) FAST_LIB_FILES="$(call level_libs,$1,fast)"
+tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS) $(call sdc_files,$1,func) \
+    $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
-.PHONY: all synth floorplan place abstract reports pictures model signoff early check-floorplan check-floorplan-bad ci clean
-all: place
+.PHONY: all synth floorplan place abstract reports pictures model signoff early check-floorplan check-floorplan-bad \
+    flat-timing flat-timing-bad gds ci clean
+all: gds
 
 synth: synth-$(LANE) synth-$(TOP)
 floorplan: floorplan-$(LANE) floorplan-$(TOP)
@@ -69,65 +77,120 @@ reports: reports-$(LANE) reports-$(TOP)
 # Synthesis
 synth-$(LANE):
 	$(call stage,$(LANE),synth,$(call rtl_files,$(LANE)) $(call sdc_files,$(LANE),func) tools/synth.tcl,\
-	    env DESIGN_TOP=$(LANE) SYNTH_DIR=build/$(LANE)/synth RTL_FILES="$(call rtl_files,$(LANE))" \
+	    env DESIGN_TOP=$(LANE) SYNTH_DIR=$(BUILD)/$(LANE)/synth RTL_FILES="$(call rtl_files,$(LANE))" \
 	    SDC_FILES="$(call sdc_files,$(LANE),func)" BLACKBOXES= EXTRA_LIBS= $(SYNTH))
 
 synth-$(TOP): abstract-$(LANE)
 	$(call stage,$(TOP),synth,$(call rtl_files,$(TOP)) $(call sdc_files,$(TOP),func) tools/synth.tcl $(call lane_lib,slow),\
-	    env DESIGN_TOP=$(TOP) SYNTH_DIR=build/$(TOP)/synth RTL_FILES="$(call rtl_files,$(TOP))" \
+	    env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/$(TOP)/synth RTL_FILES="$(call rtl_files,$(TOP))" \
 	    SDC_FILES="$(call sdc_files,$(TOP),func)" BLACKBOXES=$(LANE) EXTRA_LIBS=$(call lane_lib,slow) $(SYNTH))
 
 # Floorplan and power grid
 floorplan-%: synth-%
-	$(call stage,$*,floorplan,build/$*/synth/synth.v flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/settings.tcl \
+	$(call stage,$*,floorplan,$(BUILD)/$*/synth/synth.v flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/settings.tcl \
 	    flow/scan.tcl flow/load.tcl flow/libraries.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(LANE_LEF) $(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/$*/floorplan.tcl)
-	$(call stage,$*,pdn,build/$*/1_floorplan.odb flow/$*/pdn.tcl flow/$*/settings.tcl,\
+	$(call stage,$*,pdn,$(BUILD)/$*/1_floorplan.odb flow/$*/pdn.tcl flow/$*/settings.tcl,\
 	    $(call pnr_env,$*,) $(PNR) flow/$*/pdn.tcl)
 
 # Placement
 place-%: floorplan-%
-	$(call stage,$*,place,build/$*/2_pdn.odb flow/place.tcl flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
+	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
 	    flow/$*/settings.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/place.tcl)
-	$(MAKE) --no-print-directory reports-$*
+	$(call stage_reports,$*,3_place)
 
-# Placed timing at the slow corner in func and bist
+# Timing of a stage in func and bist
+# Setup at the slow corner with its 5% derates and uncertainty; from the clock tree on, hold at
+# the slow and fast corners.
+stage_report = $(call stage,$1,report_$2_$3,$(BUILD)/$1/$2.odb $(BUILD)/$1/$2.spef flow/report.tcl $(call sdc_files,$1,$3),\
+    $(if $(filter 3_place,$2),$(call pnr_env,$1,$(call level_libs,$1,slow),$3),$(call tree_env,$1,$3)) STAGE=$2 MODE=$3 \
+    $(PNR) flow/report.tcl)
+define stage_reports
+	$(call stage_report,$1,$2,func)
+	$(call stage_report,$1,$2,bist)
+	@cat $(BUILD)/$1/reports/$2_func.summary.rpt $(BUILD)/$1/reports/$2_bist.summary.rpt
+endef
 reports-%:
-	$(call stage,$*,report_func,build/$*/3_place.odb flow/report.tcl $(call sdc_files,$*,func),\
-	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),func) MODE=func $(PNR) flow/report.tcl)
-	$(call stage,$*,report_bist,build/$*/3_place.odb flow/report.tcl $(call sdc_files,$*,bist),\
-	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),bist) MODE=bist $(PNR) flow/report.tcl)
-	@cat build/$*/reports/place_func.summary.rpt build/$*/reports/place_bist.summary.rpt
+	$(call stage_reports,$*,3_place)
 
 # Lane views, one corner a session
-abstract_stage = $(call stage,$(LANE),abstract_$1,build/$(LANE)/3_place.odb flow/$(LANE)/abstract.tcl $(call sdc_files,$(LANE),func),\
+# They come from the lane's clock tree, so that the top sees its clock latency.
+abstract_stage = $(call stage,$(LANE),abstract_$1,$(BUILD)/$(LANE)/4_cts.odb flow/$(LANE)/abstract.tcl $(call sdc_files,$(LANE),func),\
     $(call pnr_env,$(LANE),$(CELL_LIB_$1) $(SRAM_LIB_$1)) CORNER=$1 $(PNR) flow/$(LANE)/abstract.tcl)
 abstract: abstract-$(LANE)
-abstract-$(LANE): place-$(LANE)
+abstract-$(LANE): cts-$(LANE)
 	$(call abstract_stage,slow)
 	$(call abstract_stage,typ)
 	$(call abstract_stage,fast)
 
-# Later stages
-# Clock tree, routing, fill and GDS each run flow/STAGE.tcl on the database of the stage before.
+# Clock tree
 cts-%: place-%
-	@test -f flow/cts.tcl || { echo "flow/cts.tcl is not written yet"; exit 1; }
-	$(call stage,$*,cts,build/$*/3_place.odb flow/cts.tcl,$(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow)) $(PNR) flow/cts.tcl)
-route-%: cts-%
-	@test -f flow/route.tcl || { echo "flow/route.tcl is not written yet"; exit 1; }
-	$(call stage,$*,route,build/$*/4_cts.odb flow/route.tcl,$(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow)) $(PNR) flow/route.tcl)
-fill-%: route-%
-	@test -f flow/fill.tcl || { echo "flow/fill.tcl is not written yet"; exit 1; }
-	$(call stage,$*,fill,build/$*/5_route.odb flow/fill.tcl,$(call pnr_env,$*,) $(PNR) flow/fill.tcl)
-gds-%: fill-%
-	@test -f flow/gds.tcl || { echo "flow/gds.tcl is not written yet"; exit 1; }
-	$(call stage,$*,gds,build/$*/6_fill.odb flow/gds.tcl,$(call pnr_env,$*,) $(PNR) flow/gds.tcl)
+	$(call stage,$*,cts,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/repair.tcl $(call tree_inputs,$*),\
+	    $(call tree_env,$*) $(PNR) flow/cts.tcl)
+	$(call stage_reports,$*,4_cts)
 
-# Pictures of the placed levels
-pictures: $(foreach level,$(LANE) $(TOP),build/$(level)/place.png)
-build/%/place.png: build/%/3_place.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=build/$* LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
+# Global route, and the judgement before detailed routing
+grt-%: cts-%
+	$(call stage,$*,grt,$(BUILD)/$*/4_cts.odb flow/grt.tcl flow/repair.tcl $(call tree_inputs,$*),\
+	    $(call tree_env,$*) $(PNR) flow/grt.tcl)
+	$(call stage_reports,$*,5_1_grt)
+judge-%: grt-%
+	@cat $(BUILD)/$*/reports/grt_judge.rpt
+	@grep -q "^judge: pass" $(BUILD)/$*/reports/grt_judge.rpt || \
+	    { echo "$*: global route judged not ready for detailed routing"; exit 1; }
+
+# Detailed route
+route-%: judge-%
+	$(call stage,$*,route,$(BUILD)/$*/5_1_grt.odb flow/route.tcl $(call tree_inputs,$*),\
+	    $(call tree_env,$*) $(PNR) flow/route.tcl)
+	$(call stage_reports,$*,5_2_route)
+
+# Fillers and the final DEF
+fill-%: route-%
+	$(call stage,$*,fill,$(BUILD)/$*/5_2_route.odb flow/fill.tcl flow/$*/settings.tcl,\
+	    $(call pnr_env,$*,) $(PNR) flow/fill.tcl)
+
+# GDS, with the lane's own at the top
+LANE_GDS := $(BUILD)/$(LANE)/6_final.gds
+gds-$(TOP): gds-$(LANE)
+gds-%: fill-%
+	$(call stage,$*,gds,$(BUILD)/$*/6_final.def flow/gds.py $(if $(filter $(TOP),$*),$(LANE_GDS) $(LANE_LEF)),\
+	    env LEVEL=$* RESULTS=$(BUILD)/$* LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/gds.py)
+gds: gds-$(LANE) gds-$(TOP)
+
+# Flat timing across the hierarchy
+# Both levels' netlists and parasitics of one stage, by default the latest that both have reached, at
+# the slow corner in func and bist. A worst slack below minus SLACK_LIMIT (ns) fails.
+FLAT_STAGES := 3_place 4_cts 5_1_grt 5_2_route
+flat_reached = $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(BUILD)/$(LANE)/$(stage).spef),$(wildcard $(BUILD)/$(TOP)/$(stage).spef)),$(stage)))
+FLAT_STAGE ?= $(lastword $(flat_reached))
+SLACK_LIMIT ?= 0
+flat_timing = mkdir -p $(BUILD)/flat_timing; \
+    env BUILD=$(BUILD) STAGE=$1 MODE=$2 SLACK_LIMIT=$(SLACK_LIMIT) LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SDC_FILES="$3" \
+    $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$1_$2.log 2>&1 || status=1; \
+    grep -h -e "^flat_timing" -e "^Error" $(BUILD)/flat_timing/$1_$2.log
+flat-timing:
+	@test -n "$(FLAT_STAGE)" || { echo "flat-timing: no stage that both levels have reached"; exit 1; }
+	@status=0; \
+	$(call flat_timing,$(FLAT_STAGE),func,$(call sdc_files,$(TOP),func)); \
+	$(call flat_timing,$(FLAT_STAGE),bist,$(call sdc_files,$(TOP),bist)); \
+	exit $$status
+
+# The same on a core clock that no layout meets, which must fail
+TIGHT_SDC := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
+flat-timing-bad:
+	@test -n "$(FLAT_STAGE)" || { echo "flat-timing-bad: no stage that both levels have reached"; exit 1; }
+	@status=0; $(call flat_timing,$(FLAT_STAGE),tight,$(TIGHT_SDC)); \
+	if [ $$status -ne 0 ] && grep -q "^flat_timing .* FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_tight.log; then \
+	    echo "flat-timing-bad: the tight clock failed the check, as it must"; \
+	else echo "flat-timing-bad: the check did not fail the tight clock"; exit 1; fi
+
+# Pictures of the placed levels, small enough for the README
+pictures: runs/placed_$(LANE).png runs/placed_$(TOP).png
+runs/placed_%.png: $(BUILD)/%/3_place.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=$(BUILD)/$* LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/$*/place.png -colors 64 $@
 
 # Reference model
 model:
@@ -141,29 +204,29 @@ signoff:
 # Constraints and taps on the placed layouts
 early: early-$(LANE) early-$(TOP)
 early-%: place-%
-	signoff run signoff/$*.toml --early build/$*/3_place.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def
 
 # Floorplan and scan targets on the placed layouts, and a case that must fail them
 check_floorplan = env LEVEL=$(strip $1) DEF=$(strip $2) CHAINS="$(strip $3)" SETTINGS=$(strip $4) LANE_LEF=$(LANE_LEF) \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-$(LANE) check-floorplan-$(TOP)
 check-floorplan-$(LANE): place-$(LANE)
-	$(call check_floorplan,$(LANE),build/$(LANE)/3_place.def,build/$(LANE)/scan_chains.txt,flow/$(LANE)/settings.tcl)
+	$(call check_floorplan,$(LANE),$(BUILD)/$(LANE)/3_place.def,$(BUILD)/$(LANE)/scan_chains.txt,flow/$(LANE)/settings.tcl)
 check-floorplan-$(TOP): place-$(TOP)
-	$(call check_floorplan,$(TOP),build/$(TOP)/3_place.def,build/$(TOP)/scan_chains.txt build/$(LANE)/scan_chains.txt,\
+	$(call check_floorplan,$(TOP),$(BUILD)/$(TOP)/3_place.def,$(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt,\
 	    flow/$(TOP)/settings.tcl)
 check-floorplan-bad:
 	@$(call check_floorplan,$(LANE),tests/cases/bad_floorplan/lane.def,tests/cases/bad_floorplan/scan_chains.txt,\
-	    tests/cases/bad_floorplan/settings.tcl) > build/check_floorplan_bad.log 2>&1; status=$$?; \
-	grep "^check_floorplan" build/check_floorplan_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^check_floorplan vpu_lane: .* [1-9][0-9]* failed" build/check_floorplan_bad.log; then \
+	    tests/cases/bad_floorplan/settings.tcl) > $(BUILD)/check_floorplan_bad.log 2>&1; status=$$?; \
+	grep "^check_floorplan" $(BUILD)/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^check_floorplan vpu_lane: .* [1-9][0-9]* failed" $(BUILD)/check_floorplan_bad.log; then \
 	    echo "check-floorplan-bad: the bad floorplan failed the check, as it must"; \
 	else echo "check-floorplan-bad: the check did not fail the bad floorplan on its own items"; exit 1; fi
 
 # Continuous integration
 # Every step runs, and the last line counts them.
-CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) place early-$(LANE) early-$(TOP) \
-    check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad
+CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) gds-$(LANE) gds-$(TOP) early-$(LANE) early-$(TOP) \
+    check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad flat-timing flat-timing-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -177,4 +240,4 @@ signoff-quick-%:
 	signoff run signoff/$*.toml --only lock,design,bench
 
 clean:
-	rm -rf build/$(LANE) build/$(TOP)
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)

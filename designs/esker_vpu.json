@@ -81,6 +81,10 @@
   "model": "model/vpu_ref_model.sv",
   "macros": [
     {
+      "name": "vpu_lane",
+      "model": []
+    },
+    {
       "name": "RM_IHPSG13_1P_64x64_c2_bm_bist",
       "model": [
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",

@@ -8,4 +8,4 @@ if {$::env(LEVEL) eq "esker_vpu"} {
     read_lef $::env(LANE_LEF)
 }
 read_def $::env(RESULTS)/3_place.def
-save_image -width 1600 $::env(RESULTS)/place.png
+save_image -width 1000 $::env(RESULTS)/place.png

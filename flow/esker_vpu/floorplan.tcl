@@ -50,10 +50,8 @@ set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 
 # Core size
-# The lanes and their channels set the height. The east strip holds the store half's cells, and
-# is never narrower than the store rotator's vertical wires need on Metal2 and Metal4 (0.48 um
-# pitch) with a share of the tracks left to the cells. The west region takes the rest of the top's
-# cells, so that both regions together are at the planned utilization.
+# East strip = max(256 rotator wires x 0.48 um / 2 vertical layers / 0.5 track share, store cells / 0.68 / height).
+# West region = all top cells / 0.68 / height - east strip, so the west region runs above 68% when the wires set the strip.
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
 }
@@ -117,6 +115,19 @@ odb::dbBox_create $region [expr {round($column_east * $dbu)}] [expr {round($marg
 set group [odb::dbGroup_create $region east_strip]
 foreach inst [$block getInsts] {
     if {[string match $store/* [$inst getName]]} { $group addInst $inst }
+}
+
+# West region
+# Every other cell of the top belongs to it. Repair may move logic along a late path into a
+# channel, and legalization then takes it back. The region is inclusive, so that repair buffers
+# without a group may stand in it too.
+set region [odb::dbRegion_create $block west_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($margin_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round($column_west * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+set group [odb::dbGroup_create $region west_region]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} { $group addInst $inst }
 }
 
 # Pins

@@ -17,9 +17,23 @@ set ::env(SCAN_CLOCK_ROOTS) {*/u_mux_top_core/u_cell */u_mux_top_fabric/u_cell}
 set ::env(SCAN_MAX_LENGTH) 400
 
 # Placement
-# Timing-driven placement buffers nets on its own, and those buffers belong to no region, so
-# that buffers of the store half would be pushed out of the east strip.
-set ::env(GPL_TIMING_DRIVEN) 0
+# Timing-driven placement only weights nets here. Its own buffering added 16% of area, which
+# took the regions over 73%.
+set ::env(GPL_KEEP_RESIZE) 0
 set ::env(PLACE_DENSITY) 0.75
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
+set ::env(SETUP_MARGIN) 0.0
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# Clock tree
+set ::env(CTS_MAX_SKEW) 0.25
+set ::env(HOLD_MARGIN) 0.05
+
+# Global route
+set ::env(GRT_ADJUST_METAL2) 0.65
+set ::env(GRT_ADJUST_METAL3) 0.5
+set ::env(GRT_ADJUST_UPPER) 0.15
+set ::env(GRT_SLACK_LIMIT) 0.1
+
+# Fill
+set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}

@@ -26,6 +26,7 @@ foreach sdc $::env(SDC_FILES) {
     read_sdc $copy
 }
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_timing_model -library_name vpu_lane_$corner -cell_name vpu_lane $out/vpu_lane_$corner.lib
 if {$corner eq "slow"} {

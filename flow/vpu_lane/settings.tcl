@@ -13,10 +13,31 @@ set ::env(SCAN_CLOCK_ROOTS) {clk}
 set ::env(SCAN_MAX_LENGTH) 400
 
 # Placement
-set ::env(GPL_TIMING_DRIVEN) 1
+set ::env(GPL_KEEP_RESIZE) 1
 set ::env(PLACE_DENSITY) 0.70
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
+set ::env(SETUP_MARGIN) 0.0
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
+# Clock tree
+# The SRAM clocks come about 0.6 ns ahead of the registers, through a buffer of about 0.12 ns
+# and a side branch of the tree at about 1 ps a micron.
+set ::env(CTS_MAX_SKEW) 0.25
+set ::env(SRAM_CLOCK_EARLY) 0.6
+set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_4
+set ::env(SRAM_CLOCK_BUFFER_DELAY) 0.12
+set ::env(SRAM_CLOCK_WIRE_DELAY) 0.001
+set ::env(HOLD_MARGIN) 0.05
+
+# Global route
+set ::env(GRT_ADJUST_METAL2) 0.65
+set ::env(GRT_ADJUST_METAL3) 0.5
+set ::env(GRT_ADJUST_UPPER) 0.15
+set ::env(GRT_SLACK_LIMIT) 0.1
+
 # Abstract
-set ::env(ABSTRACT_SOURCE) 3_place
+# From the clock tree, so that the views carry the lane's clock latency
+set ::env(ABSTRACT_SOURCE) 4_cts
+
+# Fill
+set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,165 @@
+# Clock tree with the SRAM clocks early, then setup and hold repair on the tree
+
+source flow/$::env(LEVEL)/settings.tcl
+set results $::env(RESULTS)
+read_db $results/3_place.odb
+source flow/libraries.tcl
+source flow/load.tcl
+source flow/repair.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree would balance them with the registers. They are hung on an earlier point of the
+# tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        dict lappend sram_pins $inst [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# Tree
+# The fanout limit of 8 in the cell library binds the leaves too. The skew bound keeps the port
+# registers near their clock's mean arrival.
+clock_tree_synthesis -sink_clustering_size 8 {*}[tree_skew_options $::env(CTS_MAX_SKEW)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising clock arrival of a pin at the slow corner, midway between early and late
+proc rising_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
+    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM clocks, early
+# Each SRAM gets a buffer beside its clock pins, fed from the point of the tree that brings it
+# nearest to the target, about 0.6 ns ahead of the registers' mean. The early clock
+# covers the SRAM inputs' hold and adds the same margin to the DOUT capture flops.
+if {[dict size $sram_pins]} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    set ::clock_tree_built 1
+    set mean [mean_clock_arrival $clock slow]
+    set target [expr {$mean - $::env(SRAM_CLOCK_EARLY)}]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Points of the tree with a rising clock
+    # The root is left out, because a branch on the port's net slows the whole tree.
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+        set arrival [rising_arrival [$inst getName]/[[$input getMTerm] getName]]
+        if {$arrival ne ""} { lappend taps [list [$input getNet] $arrival {*}[pin_center $input]] }
+    }
+
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set index 0
+    dict for {sram pins} $sram_pins {
+        lassign [pin_center [lindex $pins 0 0]] x y
+
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        $buffer setLocation $x [expr {[$sram getOrient] eq "MX" ? $y : $y - [$master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $net
+        foreach pin $pins { [lindex $pin 0] connect $net }
+
+        # Tap nearest the target
+        # The estimate ranks the points, and the five best are tried and measured against the
+        # registers' mean, which the new branch moves too.
+        set ranked {}
+        foreach tap $taps {
+            lassign $tap tap_net arrival tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            set expected [expr {$arrival + $::env(SRAM_CLOCK_BUFFER_DELAY) + $distance * $::env(SRAM_CLOCK_WIRE_DELAY)}]
+            lappend ranked [list $tap_net [expr {abs($expected - $target)}]]
+        }
+        set best ""
+        set tried {}
+        foreach candidate [lsort -real -index 1 $ranked] {
+            set tap_net [lindex $candidate 0]
+            if {$tap_net in $tried} continue
+            if {[llength [lappend tried $tap_net]] > 5} break
+            if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
+            [$buffer findITerm A] connect $tap_net
+            estimate_parasitics -placement
+            set early [expr {[mean_clock_arrival $clock slow] - [rising_arrival [$sram getName]/A_CLK]}]
+            if {$best eq "" || abs($early - $::env(SRAM_CLOCK_EARLY)) < abs([lindex $best 1] - $::env(SRAM_CLOCK_EARLY))} {
+                set best [list $tap_net $early]
+            }
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $best 0]
+        set_dont_touch [get_cells sram_clock_buffer_$index]
+        incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    set mean [mean_clock_arrival $clock slow]
+    foreach sram [dict keys $sram_pins] {
+        set arrival [rising_arrival [$sram getName]/A_CLK]
+        puts [format "cts: %s clock at %.3f ns, %.3f ns ahead of the registers' mean of %.3f ns" \
+            [$sram getName] $arrival [expr {$mean - $arrival}] $mean]
+    }
+}
+
+# Port budgets on the tree
+# The port delays count from the registers' mean arrival once the tree stands.
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port registers against their clock's mean
+# Sign-off wants each within 300 ps of the mean (500 ps with blocks).
+set port_registers {}
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks [::clock_arrival::sinks $name]
+    if {![dict exists $sinks slow]} continue
+    set sinks [dict get $sinks slow]
+    set mean [::clock_arrival::mean $sinks]
+    set worst 0.0
+    dict for {pin arrival} $sinks {
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            set worst [expr {max($worst, abs($arrival - $mean))}]
+        }
+    }
+    puts [format "cts: %s mean arrival %.3f ns, port registers at most %.3f ns from it" $name $mean $worst]
+}
+
+# Repair on the tree
+repair_setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+write_db $results/4_cts.odb
+write_verilog $results/4_cts.v
+
+# Parasitics for flat timing
+# The estimate is the same at both corners, so the slow corner's file is kept under the stage's name.
+estimate_parasitics -placement -spef_file $results/4_cts.spef
+file rename -force $results/4_cts_slow.spef $results/4_cts.spef
+file delete $results/4_cts_fast.spef

@@ -1,0 +1,90 @@
+# Timing repair helpers shared by placement, clock tree and global route
+
+# Router hooks
+# The router's own trials and skew bound come from the hook file that ROUTER_HOOKS names. Without
+# one, a trial is always kept and the tree has no skew bound.
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+} else {
+    proc trial_begin {} {}
+    proc trial_end {keep} {}
+    proc tree_skew_options {skew} { return {} }
+}
+
+# Rebuffer chains
+# Setup repair can string long chains of rebuffer cells along a side path and then give up on
+# it. Where setup still fails, chains of eight buffers or more in series are removed in a trial
+# and the paths repaired again, and the trial is kept only if the worst slack improves. The
+# names are always listed, because remove_buffers with no names strips every buffer.
+proc rebuffer_is_buffer {inst} {
+    expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+proc rebuffer_next {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} { return "" }
+    set next {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [rebuffer_is_buffer [$load getInst]]} { lappend next [$load getInst] }
+    }
+    return [expr {[llength $next] == 1 ? [lindex $next 0] : ""}]
+}
+
+proc rebuffer_chains {length} {
+    set names {}
+    set tails {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![rebuffer_is_buffer $inst]} continue
+        set next [rebuffer_next $inst]
+        if {$next ne ""} { dict set tails [$next getName] 1 }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![rebuffer_is_buffer $inst] || [dict exists $tails [$inst getName]]} continue
+        set chain [list $inst]
+        while {[set next [rebuffer_next [lindex $chain end]]] ne "" && [llength $chain] < 1000} {
+            lappend chain $next
+        }
+        if {[llength $chain] >= $length} {
+            lappend names {*}[lmap member $chain { $member getName }]
+        }
+    }
+    return $names
+}
+
+proc repair_setup {} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    set before [sta::worst_slack_cmd max]
+    if {$before >= 0} return
+    set chained [rebuffer_chains 8]
+    puts "repair: [llength $chained] rebuffer cells in chains of eight or more"
+    if {![llength $chained]} return
+    trial_begin
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    set better [expr {[sta::worst_slack_cmd max] > $before}]
+    if {!$better} { puts "repair: removing the chains gained nothing, taken back" }
+    trial_end $better
+}
+
+# Region members
+# Repair buffers join no group. Those placed inside a region join its group, so that
+# legalization keeps them next to the logic they serve.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "repair: $joined cells joined [$region getName]"
+    }
+}

@@ -1,0 +1,49 @@
+Layout runs
+===========
+
+Each row is one run of the flow at full size (132,000 cells, 16 SRAMs). Timing is at the slow
+corner with the 5% derates and the 200 ps setup uncertainty, in func (bist gave the same figures
+in every run). Hold is taken at the slow corner with ideal clocks up to placement, and over the
+slow and fast corners from the clock tree on. Area is the design area that the router reports,
+with the SRAMs and, at the top, the four lanes.
+
+.. image:: placed_esker_vpu.png
+   :width: 60%
+
+.. image:: placed_vpu_lane.png
+   :width: 60%
+
+==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+run  level     change                         stage reached   WNS ns   TNS ns    hold ns  overflow          DRC    area um2
+==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+1    vpu_lane  setup repair once              placement       0.03     0.00      -0.54    not routed        --     not kept
+1    esker_vpu setup repair once              placement       -0.19    -0.48     0.20     not routed        --     6,384,578
+2    vpu_lane  second repair on legal places  placement       0.05     0.00      -0.64    not routed        --     808,979
+2    esker_vpu second repair on legal places  placement       0.54     0.00      0.20     not routed        --     not kept
+3    vpu_lane  clock tree to GDS              GDS             0.48     0.00      0.03     none              0      823,967
+3    esker_vpu lane views from its tree       global route    -0.31    -0.95     -0.11    7,998 places      --     6,387,472
+4    esker_vpu route adjustments 0.3/0.2/0.1  global route    -0.17    n/a       -0.11    about 8,000       --     n/a
+5    esker_vpu east strip at 245.76 um        global route    0.01     0.00      -0.03    4,162 places      --     6,361,379
+6    esker_vpu west region, no placer buffers global route    0.24     0.00      0.04     5,045 places      --     6,438,602
+==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+The flow as it stands is run 3 for the lane and run 6 for the top. The lane of run 3 reached
+placement at 0.05 ns, the clock tree at 0.46 ns, global route at 0.44 ns and detailed route at
+0.48 ns, with hold at 0.06, 0.05 and 0.03 ns. The top of run 6 reached placement at 0.31 ns and
+the clock tree at 0.20 ns (hold 0.03 ns), met timing at global route and was judged not ready
+for detailed routing because of the overflow. Runs 4 and 5 were made from the clock tree of
+run 3 (run 5 from its own floorplan) and are not part of the flow. The RTL of the top changed
+between runs, so the top's rows compare the flow more than the design.
+
+Flat timing (``make flat-timing``) of the top of run 6 with the lanes of run 3:
+
+=============== ============ ============
+stage           setup ns     hold ns
+=============== ============ ============
+placement       0.044        not checked
+clock tree      0.128        0.076
+global route    0.179        0.017
+=============== ============ ============
+
+Flat hold is read at the slow corner only. The records of the runs that decided something are
+``second_repair.rst``, ``sram_clock.rst`` and ``top_global_route.rst``.
