@@ -1,12 +1,13 @@
 // Chaining scheduler and micro-op sequencer
 //
-// Instructions are decoded in order, vset* takes effect at decode, and loads are posted to
-// the load unit as soon as no earlier store touches their lines. Each operation is then
-// examined against the scoreboard, checked against the calendar, and started in the next
-// cycle, which books its bank phases and fixes the lane cycle of every one of its rows.
-// Started operations wait in a slot of their channel until their first row, and rows leave
-// through the sequencer output register and the issue register, with freeze predicted two
-// cycles ahead from the return FIFO and the store credits.
+// Instructions are decoded in order, vset* takes effect at decode, and loads are posted as
+// soon as no earlier store touches their lines. Each operation is then examined against the
+// scoreboard, checked against the calendar, and started in the next cycle, which books its
+// bank phases and fixes the lane cycle of every one of its rows. A posted load is handed to
+// the load unit a fixed number of cycles before its first pop. Started operations wait in a
+// slot of their channel until their first row, and rows leave through the sequencer output
+// register and the issue register, with freeze predicted two cycles ahead from the return
+// FIFO and the store credits.
 module vpu_chain_sched (
   input  logic        clk,
   // The assertions sample rst_n in their disable condition
@@ -139,6 +140,12 @@ module vpu_chain_sched (
   // the lanes four cycles later and writes the bank one cycle after that.
   localparam logic [6:0] STRIDED_WRITE = 7'd5;
 
+  // A unit-stride load goes to the load unit ten non-frozen cycles before its first pop, in
+  // the cycle after its channel slot is nine cycles from its first row. The load unit holds
+  // its requests back until LOAD_LEAD cycles before that pop, so ten covers the largest
+  // LOAD_LEAD of 8 and the two cycles a new descriptor needs to reach the request port.
+  localparam logic [6:0] HANDOVER_DELAY = 7'd9;
+
   // Calendar length plus one: a stream of n rows from lane cycle x ends at x + n - 1
   localparam logic [7:0] HORIZON_END = 8'd97;
 
@@ -189,6 +196,7 @@ module vpu_chain_sched (
     logic        last_pop;
     logic [4:0]  offset;
     logic        st_sel;
+    logic [1:0]  entry;
   } chan_op_t;
 
   typedef struct packed {
@@ -686,14 +694,19 @@ module vpu_chain_sched (
   logic        store_overlap;
   logic        store_alloc;
 
-  // Loads posted and not yet fully requested
-  logic [26:0] load_low [4];
+  // Loads posted and not yet fully requested, with their descriptors until the hand-over
+  logic [31:0] load_addr [4];
   logic [26:0] load_high [4];
+  logic [31:0] load_stride [4];
+  logic        load_strided [4];
+  logic [1:0]  load_sew [4];
+  logic [11:0] load_bytes [4];
   logic [1:0]  load_head;
   logic [1:0]  load_tail;
   logic [2:0]  load_count;
   logic        load_post;
   logic [2:0]  load_wait;
+  logic [1:0]  d_entry;
 
   always_comb begin
     store_overlap = 1'b0;
@@ -706,13 +719,16 @@ module vpu_chain_sched (
     end
   end
 
-  // Position of the youngest earlier load that shares a line with this store
+  // Position of the youngest earlier load that shares a line with this store. A strided load
+  // touches every line.
   always_comb begin
     load_wait = 3'd0;
     for (int e = 0; e < 4; e++) begin
+      logic [1:0] place;
+      place = load_head + e[1:0];
       if ((3'(e) < load_count) &&
-          !((d_op.line_high < load_low[2'(load_head + 2'(e))]) ||
-            (load_high[2'(load_head + 2'(e))] < d_op.line_low))) begin
+          (load_strided[place] ||
+           !((d_op.line_high < load_addr[place][31:5]) || (load_high[place] < d_op.line_low)))) begin
         load_wait = 3'(e + 1);
       end
     end
@@ -737,14 +753,8 @@ module vpu_chain_sched (
     end
   end
 
-  assign ldu_desc_valid = d_valid && (d_op.kind == KIND_LOAD) && !d_posted && d_checked && !store_overlap_q &&
-                          (load_count != 3'd4);
-  assign ldu_desc_addr = d_op.addr;
-  assign ldu_desc_stride = d_op.stride;
-  assign ldu_desc_strided = d_op.strided;
-  assign ldu_desc_sew = d_op.sew;
-  assign ldu_desc_bytes = d_op.bytes;
-  assign load_post = ldu_desc_valid && ldu_desc_ready;
+  assign load_post = d_valid && (d_op.kind == KIND_LOAD) && !d_posted && d_checked && !store_overlap_q &&
+                     (load_count != 3'd4);
 
   assign d_move = d_valid && advance && start_free &&
                   ((d_op.kind != KIND_LOAD) || d_posted) &&
@@ -762,6 +772,7 @@ module vpu_chain_sched (
       load_head <= 2'd0;
       load_tail <= 2'd0;
       load_count <= 3'd0;
+      d_entry <= 2'd0;
     end else begin
       if (take) begin
         d_valid <= dec_vector;
@@ -784,6 +795,7 @@ module vpu_chain_sched (
       end
       if (load_post) begin
         load_tail <= load_tail + 2'd1;
+        d_entry <= load_tail;
       end
       if (ldu_req_done) begin
         load_head <= load_head + 2'd1;
@@ -805,8 +817,54 @@ module vpu_chain_sched (
       store_high[store_tail] <= d_op.line_high;
     end
     if (load_post) begin
-      load_low[load_tail] <= d_op.line_low;
+      load_addr[load_tail] <= d_op.addr;
       load_high[load_tail] <= d_op.line_high;
+      load_stride[load_tail] <= d_op.stride;
+      load_strided[load_tail] <= d_op.strided;
+      load_sew[load_tail] <= d_op.sew;
+      load_bytes[load_tail] <= d_op.bytes;
+    end
+  end
+
+  // Hand-over to the load unit
+  // Posted loads go to the load unit in program order, each once it is marked ready. A
+  // unit-stride load is marked from its channel slot, ten non-frozen cycles before its first
+  // pop (or priming pop). Handed over at decode, its first beats would wait in the return FIFO
+  // for the whole start of the operation and add about ten cycles to the chain. A strided load
+  // has no row slots and is marked when it enters the start unit. Behind another load, its
+  // requests follow that load's last request and are paced by LOAD_LEAD as usual.
+  logic [1:0] handover_ptr;
+  logic [2:0] handover_count;
+  logic [3:0] handover_mark;
+  logic [3:0] handover_ready;
+  logic       handover;
+
+  assign ldu_desc_valid = (handover_count != 3'd0) && handover_ready[handover_ptr];
+  assign ldu_desc_addr = load_addr[handover_ptr];
+  assign ldu_desc_stride = load_stride[handover_ptr];
+  assign ldu_desc_strided = load_strided[handover_ptr];
+  assign ldu_desc_sew = load_sew[handover_ptr];
+  assign ldu_desc_bytes = load_bytes[handover_ptr];
+  assign handover = ldu_desc_valid && ldu_desc_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handover_ptr <= 2'd0;
+      handover_count <= 3'd0;
+      handover_ready <= 4'd0;
+    end else begin
+      handover_ready <= handover_ready | handover_mark;
+      if (load_post) begin
+        handover_ready[load_tail] <= 1'b0;
+      end
+      if (handover) begin
+        handover_ptr <= handover_ptr + 2'd1;
+      end
+      if (load_post && !handover) begin
+        handover_count <= handover_count + 3'd1;
+      end else if (handover && !load_post) begin
+        handover_count <= handover_count - 3'd1;
+      end
     end
   end
 
@@ -840,6 +898,7 @@ module vpu_chain_sched (
   op_t        r_op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] r_load_wait;
+  logic [1:0] r_entry;
   logic       r_desc_sent;
   logic       start_fire;
 
@@ -1129,6 +1188,7 @@ module vpu_chain_sched (
       r_is_load <= (d_op.kind == KIND_LOAD) && !d_op.strided;
       r_is_strided_load <= (d_op.kind == KIND_LOAD) && d_op.strided;
       r_is_store <= d_op.kind == KIND_STORE;
+      r_entry <= d_entry;
     end
     if (advance) begin
       if (step == STEP_GATHER) begin
@@ -1367,6 +1427,7 @@ module vpu_chain_sched (
     start_slot.op.last_pop = r_op.last_pop;
     start_slot.op.offset = r_op.addr[4:0];
     start_slot.op.st_sel = fire_sel_a == SRC_RESULT_BYPASS;
+    start_slot.op.entry = r_entry;
   end
 
   assign chan_start[CH_LD] = start_fire && r_is_load;
@@ -1423,6 +1484,25 @@ module vpu_chain_sched (
           chan_free[ch] <= chan_free[ch] - 7'd1;
         end
       end
+    end
+  end
+
+  // Hand-over marks
+  // A slot marks its load in the advancing cycle that leaves it eight cycles from its first
+  // row. A load that starts nine cycles or less from its first row is marked at the start.
+  always_comb begin
+    handover_mark = 4'd0;
+    if (start_fire && r_is_load && (start_slot.delay < HANDOVER_DELAY)) begin
+      handover_mark[r_entry] = 1'b1;
+    end
+    if (advance && chan_cur[CH_LD].valid && (chan_cur[CH_LD].delay == HANDOVER_DELAY)) begin
+      handover_mark[chan_cur[CH_LD].op.entry] = 1'b1;
+    end
+    if (advance && chan_pend[CH_LD].valid && (chan_pend[CH_LD].delay == HANDOVER_DELAY)) begin
+      handover_mark[chan_pend[CH_LD].op.entry] = 1'b1;
+    end
+    if (d_move && (d_op.kind == KIND_LOAD) && d_op.strided) begin
+      handover_mark[d_entry] = 1'b1;
     end
   end
 
@@ -1708,6 +1788,11 @@ module vpu_chain_sched (
 
   assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> fire_time >= 7'd4)
     else $error("scheduler: start earlier than the pipeline allows");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   start_fire && r_is_load |-> start_slot.delay >= HANDOVER_DELAY - 7'd1)
+    else $error("scheduler: load started too close to its first pop for its hand-over");
+  assert property (@(posedge clk) disable iff (!rst_n) (handover_mark & handover_ready) == 4'd0)
+    else $error("scheduler: load marked twice for its hand-over");
   assert property (@(posedge clk) disable iff (!rst_n) credits <= STORE_CREDITS)
     else $error("scheduler: more store credits than queue entries");
   assert property (@(posedge clk) disable iff (!rst_n) ldu_pop |-> (ldu_fifo_count != 4'd0))

@@ -1,11 +1,12 @@
 // Load request unit, return FIFO and load half of the aligner
 //
-// Posted loads are requested line by line (unit stride) or element by element (strided),
-// in order, with at most LOAD_LEAD beats requested and not yet taken from the FIFO. The
-// scheduler pops unit-stride beats for its load rows, and the aligner register takes bytes
-// o to 31 of the merge register and bytes 0 to o - 1 of the popped beat. Strided beats are
-// popped here instead, one element each, and assembled into rows that the scheduler takes
-// when it has booked a bank slot for them.
+// Loads are requested line by line (unit stride) or element by element (strided), in the
+// order the scheduler hands them over, with at most LOAD_LEAD beats requested and not yet
+// taken from the FIFO. Each load is held for a while after its hand-over, so that its first
+// request goes out LOAD_LEAD cycles before its first pop. The scheduler pops unit-stride
+// beats for its load rows, and the aligner register takes bytes o to 31 of the merge register
+// and bytes 0 to o - 1 of the popped beat. Strided beats are popped here instead, one element
+// each, and assembled into rows that the scheduler takes when it has booked a bank slot.
 module vpu_lsu_load (
   input  logic         clk,
   // The assertions sample rst_n in their disable condition
@@ -47,6 +48,9 @@ module vpu_lsu_load (
 
   localparam int LOADS = 4;
   localparam int FIFO_DEPTH = 8;
+
+  // The scheduler hands a unit-stride load over ten cycles before its first pop
+  localparam logic [3:0] HANDOVER_LEAD = 4'd10;
 
   //--------------------------------------------------------------------------
   // Posted loads
@@ -93,6 +97,10 @@ module vpu_lsu_load (
   logic [3:0]  outstanding_after_pop;
   logic [11:0] first_beats;
   logic [11:0] first_elements;
+  logic [3:0]  load_age [LOADS];
+  logic [3:0]  hold;
+  logic [1:0]  req_entry;
+  logic        req_held;
 
   // LOAD_LEAD is kept within 1 and the FIFO depth, so the FIFO never overflows
   assign lead = (load_lead == 4'd0) ? 4'd1 : ((load_lead > 4'(FIFO_DEPTH)) ? 4'(FIFO_DEPTH) : load_lead);
@@ -100,7 +108,31 @@ module vpu_lsu_load (
   assign first_beats = 12'((({7'd0, load_addr[request_ptr][4:0]} + load_bytes[request_ptr] - 12'd1) >> 5) + 12'd1);
   assign first_elements = load_bytes[request_ptr] >> load_sew[request_ptr];
   assign outstanding_after_pop = outstanding - {3'd0, beat_pop};
-  assign req_issue = req_active && (!ldq_valid || ldq_ready) && (outstanding_after_pop < lead);
+  assign req_held = load_age[req_entry] < hold;
+  assign req_issue = req_active && !req_held && (!ldq_valid || ldq_ready) && (outstanding_after_pop < lead);
+
+  // Hold after the hand-over
+  // The age is 0 in the cycle after the hand-over, and a new load reaches the request port
+  // two cycles after its hand-over at the earliest. So a hold of HANDOVER_LEAD - 1 - LOAD_LEAD
+  // lets the first request out exactly LOAD_LEAD cycles before the first pop, when nothing
+  // freezes in between. The age stops at the longest hold, 8.
+  assign hold = HANDOVER_LEAD - 4'd1 - lead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < LOADS; p++) begin
+        load_age[p] <= 4'd0;
+      end
+    end else begin
+      for (int p = 0; p < LOADS; p++) begin
+        if (post && (post_ptr == p[1:0])) begin
+          load_age[p] <= 4'd0;
+        end else if (load_age[p] != 4'd8) begin
+          load_age[p] <= load_age[p] + 4'd1;
+        end
+      end
+    end
+  end
 
   // The next load takes over in the cycle of the last request, so that back-to-back loads
   // leave no gap in the requests
@@ -116,6 +148,7 @@ module vpu_lsu_load (
       ldq_addr <= 32'd0;
       req_last_q <= 1'b0;
       outstanding <= 4'd0;
+      req_entry <= 2'd0;
     end else begin
       if (ldq_valid && ldq_ready) begin
         ldq_valid <= 1'b0;
@@ -131,6 +164,7 @@ module vpu_lsu_load (
         end
       end
       if (req_begin) begin
+        req_entry <= request_ptr;
         req_active <= 1'b1;
         req_addr <= load_addr[request_ptr];
         req_step <= load_strided[request_ptr] ? load_stride[request_ptr] : 32'd32;
