@@ -163,16 +163,17 @@ cycle stage
 That is 12 cycles against the bound of 15. In the steady state each lane makes
 three bank accesses a cycle, at phases 3 (vd read), 1 (load write) and 2
 (vd write), and the fourth bank is free. In the west-region unit bench the
-mean chain latency is 12.05 cycles. The worst is 23 cycles, for the first
-beats of each load, which are requested well before their rows are due.
+chain latency is 12 cycles for every row, also for the first rows of an
+isolated load, because a load's first request goes out only ``LOAD_LEAD``
+cycles before its first pop (see Load and store paths).
 
 Starting operations
 -------------------
 
 Instructions leave the 4-entry dispatch queue in order and are decoded one at
 a time. A ``vset*`` takes effect at decode. A decoded operation waits in one
-register, where a load is posted to the load unit once the memory order
-allows (see Memory order), and then moves into the start unit.
+register, where a load is entered in the memory-order table once the
+memory order allows (see Memory order), and then moves into the start unit.
 
 The start unit handles one operation at a time and takes five steps for it:
 
@@ -340,7 +341,16 @@ a priming slot, and row ``i`` is bytes ``o`` to 31 of beat ``i`` followed by
 bytes 0 to ``o - 1`` of beat ``i + 1``. The load unit keeps at most
 ``LOAD_LEAD`` (a register, 5 after reset) beats requested and not yet read
 from the FIFO, so that beats wait for about two cycles in the FIFO and the
-chain latency stays near 12 cycles. Since ``LOAD_LEAD`` is at most the FIFO
+chain latency stays near 12 cycles. The first beats of a load are paced the
+same way: the scheduler hands a unit-stride load's descriptor to the load unit
+10 non-frozen cycles before its first pop (or its priming pop), and the load
+unit holds it for another ``9 - LOAD_LEAD`` cycles, so the first request goes
+out ``LOAD_LEAD`` cycles before the first pop. A freeze inside that last short
+window releases the requests a little early, which costs FIFO wait but never
+correctness. A strided load has no row slots to count from, so it is handed
+over when it enters the start unit, with the same hold. A TCM latency above
+``LOAD_LEAD - 3`` cycles, or request stalls, shows as freezes on the first
+pops. Since ``LOAD_LEAD`` is at most the FIFO
 depth of 8, the FIFO always has room for every beat still owed.
 ``ldr_ready`` is therefore low only in reset, in the first cycle after it,
 and when no beat is owed. The TCM is taken to serve requests in order. At
@@ -396,8 +406,10 @@ Memory order
 Loads and stores are issued in program order, but a load's requests may be
 made ahead of an earlier store's beats. A store is *open* from the cycle it
 enters the start unit until the scheduler has seen it done. A load is posted
-to the load unit only when no open store touches one of its lines. That test
-is registered, so a load is posted one cycle after its decode at the earliest.
+to the memory-order table only when no open store touches one of its lines.
+That test is registered, so a load is posted one cycle after its decode at the
+earliest. The table holds the load's descriptor until it is handed to the load
+unit, in program order.
 A store's descriptor is handed to the store unit, and so the store can start,
 only when every earlier load that touches one of its lines has made all its
 requests. A load has made a request when the TCM has accepted it
