@@ -6,7 +6,9 @@
 // groups take the same pulse.
 
 module vpu_test_ctrl #(
-  parameter int STAGGER_CELLS = 10
+  // Twelve cells a tap. With ten (2.4 ns at the fast corner) the east strip's
+  // late flops left lane 0 only 1.9 ns behind the top group after the tree.
+  parameter int STAGGER_CELLS = 12
 ) (
   input  logic       core_clk,
   input  logic       fabric_clk,

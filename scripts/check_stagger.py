@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+"""Shift stagger, clock fall, tester windows and capture alignment of the five scan groups."""
+
+import argparse
+import re
+import sys
+
+CORNERS = ("slow", "typ", "fast")
+GROUPS = ("top", "lane0", "lane1", "lane2", "lane3")
+SLOT = {"top": ("A", 0), "lane0": ("A", 1), "lane1": ("A", 2), "lane2": ("B", 0), "lane3": ("B", 1)}
+
+# Group clocks in shift, as pulse and group, over two pulses and the first group of the third
+SHIFT_ORDER = ((0, "top"), (0, "lane0"), (0, "lane1"), (1, "lane2"), (1, "lane3"), (2, "top"))
+
+MIN_GAP = 2.0
+
+# The capture limit is the sign-off bound on port registers around their clock's mean with blocks.
+# A group left on a tap of the delay line would be 2.4 ns or more away.
+ALIGN_LIMIT = 0.5
+
+
+class CannotRun(Exception):
+    pass
+
+
+NUMBER = r"-?[0-9.]+"
+LINE_FORMS = {
+    "arrival": re.compile(rf"arrival (\S+) (\S+) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+) (\S+)$"),
+    "unclocked": re.compile(r"unclocked (\S+) (\d+)$"),
+    "pin": re.compile(rf"pin (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "pads": re.compile(r"pads (\d+) (\d+)$"),
+    "to_lane": re.compile(rf"to_lane (\S+) (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER})$"),
+    "from_lane": re.compile(rf"from_lane (\S+) (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER})$"),
+    "input": re.compile(rf"input (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "output": re.compile(rf"output (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "period": re.compile(rf"period ({NUMBER})$"),
+    "level": re.compile(r"level (\S+) mode (\S+) database (\S+) parasitics (\S+)$"),
+}
+
+
+def read_figures(path, level, mode):
+    try:
+        with open(path) as file:
+            lines = [line.strip() for line in file if line.strip()]
+    except OSError as error:
+        raise CannotRun(f"{path}: {error.strerror}")
+    if not lines or lines[-1] != "end":
+        raise CannotRun(f"{path}: the measurement did not finish")
+    figures = {key: [] for key in LINE_FORMS}
+    for number, line in enumerate(lines[:-1], 1):
+        kind = line.split()[0]
+        match = LINE_FORMS[kind].match(line) if kind in LINE_FORMS else None
+        if not match:
+            raise CannotRun(f"{path}:{number}: cannot read '{line}'")
+        figures[kind].append(match.groups())
+    if not figures["level"] or figures["level"][0][:2] != (level, mode):
+        raise CannotRun(f"{path}: not the {mode} figures of {level}")
+    if len(figures["period"]) != 1:
+        raise CannotRun(f"{path}: no clock period")
+    figures["source"] = figures["level"][0][2:]
+    figures["period"] = float(figures["period"][0][0])
+    for corner, count in figures["unclocked"]:
+        if int(count):
+            raise CannotRun(f"{path}: {count} flops without a rising scan clock at the {corner} corner")
+    if sorted(corner for corner, _ in figures["unclocked"]) != sorted(CORNERS):
+        raise CannotRun(f"{path}: arrivals missing for some corners")
+    return figures
+
+
+def group_of_clock(clock):
+    if clock == "scan_clk_top":
+        return "top"
+    match = re.fullmatch(r"scan_clk_(lane[0-3])", clock)
+    return match.group(1) if match else None
+
+
+def group_arrivals(top, lane):
+    """Per corner and group: flop count, earliest early rise, latest late rise, mean rise, latest late fall."""
+    arrivals = {}
+    lane_flops = {corner: None for corner in CORNERS}
+    for corner, clock, count, early, late, mean, fall, _, _ in lane["arrival"]:
+        if clock != "clk":
+            raise CannotRun(f"lane flops on a clock other than clk ({clock})")
+        lane_flops[corner] = (int(count), float(early), float(late), float(mean), float(fall))
+    for corner, clock, count, early, late, mean, fall, _, _ in top["arrival"]:
+        group = group_of_clock(clock)
+        if group is None:
+            if clock == "scan_clk":
+                continue
+            raise CannotRun(f"top flops on clock {clock}, which belongs to no scan group")
+        arrivals[corner, group] = (int(count), float(early), float(late), float(mean), float(fall))
+    for corner, instance, clock, rise_early, rise_late, _, fall_late in top["pin"]:
+        group = group_of_clock(clock)
+        if group is None or instance != "u_" + group:
+            raise CannotRun(f"{instance}/clk is on clock {clock}")
+        if lane_flops[corner] is None:
+            raise CannotRun(f"no lane arrivals at the {corner} corner")
+        count, early, late, mean, fall = lane_flops[corner]
+        inside = (count, float(rise_early) + early, float(rise_late) + late,
+                  (float(rise_early) + float(rise_late)) / 2 + mean, float(fall_late) + fall)
+        if (corner, group) in arrivals:
+            own = arrivals[corner, group]
+            total = own[0] + inside[0]
+            inside = (total, min(own[1], inside[1]), max(own[2], inside[2]),
+                      (own[0] * own[3] + inside[0] * inside[3]) / total, max(own[4], inside[4]))
+        arrivals[corner, group] = inside
+    for corner in CORNERS:
+        for group in GROUPS:
+            if (corner, group) not in arrivals:
+                raise CannotRun(f"no clock arrivals of group {group} at the {corner} corner")
+    return arrivals
+
+
+def windows(top, lane, period):
+    """Per corner and group: drive window of scan_in against the sampling pulse, strobe window of scan_out
+    against the launching pulse, both in ns from the pad edge."""
+    twice = 2 * period
+    lane_inputs = {(corner, port): figures for corner, port, *figures in lane["input"]}
+    lane_outputs = {(corner, port): figures for corner, port, *figures in lane["output"]}
+    lane_pins = {(corner, instance): (float(early), float(late))
+                 for corner, instance, _, early, late, _, _ in top["pin"]}
+    drive = {}
+    strobe = {}
+
+    def narrow(table, key, low, high):
+        old_low, old_high = table.get(key, (low, high))
+        table[key] = (max(old_low, low), min(old_high, high))
+
+    for corner, port, group, setup, setup_edge, hold, hold_edge in top["input"]:
+        group = group_of_clock(group)
+        if group != "top":
+            raise CannotRun(f"{port} reaches clock of group {group} at the top")
+        narrow(drive, (corner, group), float(hold_edge) - float(hold) - twice, float(setup) - float(setup_edge))
+    for corner, port, group, setup, setup_edge, hold, hold_edge in top["output"]:
+        group = group_of_clock(group)
+        if group != "top":
+            raise CannotRun(f"{port} comes from clock of group {group} at the top")
+        narrow(strobe, (corner, group), float(setup_edge) - float(setup), twice + float(hold) + float(hold_edge))
+
+    for corner, instance, pad, pin, early, late in top["to_lane"]:
+        group = instance.removeprefix("u_")
+        port = pin.split("/", 1)[1]
+        if (corner, port) not in lane_inputs:
+            raise CannotRun(f"no lane timing of {port} at the {corner} corner")
+        clock_early, clock_late = lane_pins[corner, instance]
+        _, setup, setup_edge, hold, hold_edge = lane_inputs[corner, port]
+        narrow(drive, (corner, group),
+               clock_late - float(early) + float(hold_edge) - float(hold) - twice,
+               clock_early - float(late) + float(setup) - float(setup_edge))
+    for corner, instance, pin, pad, early, late in top["from_lane"]:
+        group = instance.removeprefix("u_")
+        port = pin.split("/", 1)[1]
+        if (corner, port) not in lane_outputs:
+            raise CannotRun(f"no lane timing of {port} at the {corner} corner")
+        clock_early, clock_late = lane_pins[corner, instance]
+        _, setup, setup_edge, hold, hold_edge = lane_outputs[corner, port]
+        narrow(strobe, (corner, group),
+               clock_late + float(setup_edge) - float(setup) + float(late),
+               twice + clock_early + float(hold) + float(hold_edge) + float(early))
+
+    if len(top["pads"]) != 1:
+        raise CannotRun("no count of the scan pads")
+    pads_in, pads_out = (int(count) for count in top["pads"][0])
+    for corner in CORNERS:
+        chains_in = {port for at, port, *_ in top["input"] if at == corner}
+        chains_in |= {pad for at, _, pad, *_ in top["to_lane"] if at == corner}
+        chains_out = {port for at, port, *_ in top["output"] if at == corner}
+        chains_out |= {pad for at, _, _, pad, *_ in top["from_lane"] if at == corner}
+        if len(chains_in) != pads_in or len(chains_out) != pads_out:
+            raise CannotRun(f"{len(chains_in)} of {pads_in} scan inputs and {len(chains_out)} of {pads_out} "
+                            f"scan outputs timed at the {corner} corner")
+    for corner in CORNERS:
+        for group in GROUPS:
+            if (corner, group) not in drive or (corner, group) not in strobe:
+                raise CannotRun(f"no scan chain of group {group} timed at the {corner} corner")
+    return drive, strobe
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+def span(low, high):
+    return f"{low:.2f} to {high:.2f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    for name in ("top-shift", "top-capture", "lane-shift", "lane-capture"):
+        parser.add_argument("--" + name, required=True, metavar="FILE")
+    parser.add_argument("--report", metavar="FILE")
+    options = parser.parse_args()
+
+    out = []
+    misses = []
+    try:
+        top_shift = read_figures(options.top_shift, "esker_vpu", "shift")
+        top_capture = read_figures(options.top_capture, "esker_vpu", "capture")
+        lane_shift = read_figures(options.lane_shift, "vpu_lane", "shift")
+        lane_capture = read_figures(options.lane_capture, "vpu_lane", "capture")
+        period = top_shift["period"]
+        shift = group_arrivals(top_shift, lane_shift)
+        capture = group_arrivals(top_capture, lane_capture)
+        drive, strobe = windows(top_shift, lane_shift, period)
+    except CannotRun as error:
+        print(f"check_stagger: cannot run: {error}")
+        return 2
+
+    out.append(f"Top {top_shift['source'][0]} ({top_shift['source'][1]}), lane {lane_shift['source'][0]} "
+               f"({lane_shift['source'][1]}), scan_clk period {period:g} ns, derates of the test constraints.")
+
+    # Rising edges in shift
+    rows = []
+    for group in GROUPS:
+        slot, tap = SLOT[group]
+        row = [group, slot, tap, shift["slow", group][0]]
+        row += [span(shift[corner, group][1], shift[corner, group][2]) for corner in CORNERS]
+        rows.append(row)
+    out += ["", "Shift: rising group clock at the flops, early to late, ns after the pad edge", "",
+            table(["group", "slot", "tap", "flops"] + list(CORNERS), rows)]
+
+    # Gaps between groups
+    rows = []
+    for (pulse, earlier), (next_pulse, later) in zip(SHIFT_ORDER, SHIFT_ORDER[1:]):
+        row = [f"{earlier} to {later}"]
+        for corner in CORNERS:
+            gap = (next_pulse * period + shift[corner, later][1]) - (pulse * period + shift[corner, earlier][2])
+            row.append(f"{gap:.2f}")
+            if gap < MIN_GAP:
+                misses.append(f"gap {earlier} to {later} at the {corner} corner is {gap:.2f} ns, below {MIN_GAP} ns")
+        rows.append(row)
+    out += ["", f"Shift: gap from the latest late edge to the next group's earliest early edge, ns "
+            f"(at least {MIN_GAP})", "", table(["groups"] + list(CORNERS), rows)]
+
+    # Clocks low before scan_en moves
+    rows = []
+    for group in GROUPS:
+        row = [group]
+        for corner in CORNERS:
+            fall = shift[corner, group][4]
+            row.append(f"{fall:.2f}")
+            if fall >= period:
+                misses.append(f"{group} clock falls {fall:.2f} ns after the pad at the {corner} corner, "
+                              f"not before scan_en may change at {period:g} ns")
+        rows.append(row)
+    out += ["", f"Shift: latest late fall of the group clock, ns after the pad's falling edge "
+            f"(below {period:g}, when scan_en may change)", "", table(["group"] + list(CORNERS), rows)]
+
+    # Tester windows
+    rows = []
+    for group in GROUPS:
+        row = [group]
+        for name, windows_of in (("drive", drive), ("strobe", strobe)):
+            for corner in CORNERS:
+                row.append(span(*windows_of[corner, group]))
+            low = max(windows_of[corner, group][0] for corner in CORNERS)
+            high = min(windows_of[corner, group][1] for corner in CORNERS)
+            row.append(span(low, high) if high > low else "none")
+            if high <= low:
+                misses.append(f"group {group} has no {name} window common to the three corners")
+        rows.append(row)
+    header = ["group"] + [f"drive {corner}" for corner in CORNERS] + ["drive, all"]
+    header += [f"strobe {corner}" for corner in CORNERS] + ["strobe, all"]
+    out += ["", "Shift: tester windows, ns from the pad edge. scan_in may change within the drive window "
+            "around the group's sampling pulse, and scan_out may be strobed within the strobe window after "
+            "its launching pulse. A group's pulses are 2 periods apart.", "", table(header, rows)]
+
+    # Capture alignment
+    rows = []
+    for corner in CORNERS:
+        means = {group: capture[corner, group][3] for group in GROUPS}
+        skew = max(means.values()) - min(means.values())
+        spread = (max(capture[corner, group][2] for group in GROUPS)
+                  - min(capture[corner, group][1] for group in GROUPS))
+        rows.append([corner] + [f"{means[group]:.2f}" for group in GROUPS] + [f"{skew:.2f}", f"{spread:.2f}"])
+        if skew > ALIGN_LIMIT:
+            misses.append(f"capture skew between group means is {skew:.2f} ns at the {corner} corner, "
+                          f"above {ALIGN_LIMIT} ns")
+    out += ["", f"Capture: mean rising arrival of each group, ns after the pad edge, the skew of the means "
+            f"(at most {ALIGN_LIMIT}) and the spread from earliest early to latest late flop", "",
+            table(["corner"] + list(GROUPS) + ["skew", "spread"], rows)]
+
+    out.append("")
+    out += [f"check_stagger: MISS {miss}" for miss in misses]
+    out.append(f"check_stagger: {'FAIL' if misses else 'pass'}, {len(misses)} misses")
+    text = "\n".join(out)
+    print(text)
+    if options.report:
+        with open(options.report, "w") as file:
+            file.write(text + "\n")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,65 @@
+# Layout checks of the scan stagger and the hold buffers, and the cases that must fail them
+
+CHECKS ?= build/checks
+
+.PHONY: stagger-arrivals check-stagger check-stagger-bad check-hold-buffers check-hold-buffers-bad
+
+# Latest layout of a level
+# Parasitics are extracted from detailed route on, and estimated from the global route or the
+# placement before that.
+latest_db = $(firstword $(wildcard $(addprefix $(BUILD)/$1/,6_1_fill.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)))
+latest_wires = $(if $(filter %/6_1_fill.odb %/5_2_route.odb,$1),$(dir $1)5_2_route.spef,$(if \
+    $(filter %/5_1_grt.odb,$1),global_routing,placement))
+
+# Clock arrivals of a level in a test mode
+# The lanes are copies of one hardened block, so one lane run serves all four.
+corner_libs = $(CELL_LIB_$2) $(SRAM_LIB_$2) $(if $(filter $(TOP),$1),$(call lane_lib,$2))
+stagger_clock_$(LANE) := clk
+stagger_clock_$(TOP) := scan_clk
+stagger_arrivals = mkdir -p $(CHECKS)/stagger; \
+    db=$(call latest_db,$1); test -n "$$db" || { echo "check-stagger: no clock tree of $1 under $(BUILD)"; exit 2; }; \
+    env LEVEL=$1 MODE=$2 CLOCK_PORT=$(stagger_clock_$1) DB=$$db PARASITICS=$(call latest_wires,$(call latest_db,$1)) \
+    LIBS_slow="$(call corner_libs,$1,slow)" LIBS_typ="$(call corner_libs,$1,typ)" LIBS_fast="$(call corner_libs,$1,fast)" \
+    SDC_FILES="$3" OUT=$(CHECKS)/stagger/$4.txt \
+    $(PNR) scripts/stagger_arrivals.tcl > $(CHECKS)/stagger/$4.log 2>&1 || \
+    { tail -5 $(CHECKS)/stagger/$4.log; exit 2; }
+stagger_check = python3 scripts/check_stagger.py --top-shift $(CHECKS)/stagger/$1.txt \
+    --top-capture $(CHECKS)/stagger/$(TOP)_capture.txt --lane-shift $(CHECKS)/stagger/$(LANE)_shift.txt \
+    --lane-capture $(CHECKS)/stagger/$(LANE)_capture.txt --report $(CHECKS)/stagger/$1.rpt
+
+stagger-arrivals:
+	@$(call stagger_arrivals,$(LANE),shift,$(call sdc_files,$(LANE),shift),$(LANE)_shift)
+	@$(call stagger_arrivals,$(LANE),capture,$(call sdc_files,$(LANE),capture),$(LANE)_capture)
+	@$(call stagger_arrivals,$(TOP),shift,$(call sdc_files,$(TOP),shift),$(TOP)_shift)
+	@$(call stagger_arrivals,$(TOP),capture,$(call sdc_files,$(TOP),capture),$(TOP)_capture)
+
+check-stagger: stagger-arrivals
+	@$(call stagger_check,$(TOP)_shift)
+
+# The top in shift with scan_en held low, which bypasses the delay lines, so the gaps must fail
+STAGGER_BAD_SDC := constraints/$(TOP)/test_clocks.sdc tests/cases/stagger_bypassed/shift.sdc constraints/$(TOP)/test_ports.sdc
+check-stagger-bad: stagger-arrivals
+	@$(call stagger_arrivals,$(TOP),shift,$(STAGGER_BAD_SDC),$(TOP)_bypassed)
+	@$(call stagger_check,$(TOP)_bypassed) > $(CHECKS)/stagger/bypassed.log; status=$$?; \
+	grep "^check_stagger" $(CHECKS)/stagger/bypassed.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_stagger: MISS gap .* at the slow corner" $(CHECKS)/stagger/bypassed.log; then \
+	    echo "check-stagger-bad: the bypassed delay lines failed the gaps, as they must"; \
+	else echo "check-stagger-bad: the check did not fail the bypassed delay lines on their gaps"; exit 1; fi
+
+# Hold buffers of each level's latest netlist, by the repair's name prefix
+latest_netlist = $(firstword $(wildcard $(addprefix $(BUILD)/$1/,6_final.v 5_2_route.v 5_1_grt.v 4_cts.v 3_place.v)))
+hold_buffers = python3 scripts/check_hold_buffers.py --level $1 --netlist $2 --before $(BUILD)/$1/synth/synth.v \
+    --cells $(CELL_LIB_slow) --macros $(SRAM_LIB_slow) $(if $(filter $(TOP),$1),$(call lane_lib,slow))
+check-hold-buffers:
+	@status=0; \
+	$(call hold_buffers,$(LANE),$(or $(call latest_netlist,$(LANE)),$(BUILD)/$(LANE)/6_final.v)) || status=1; \
+	$(call hold_buffers,$(TOP),$(or $(call latest_netlist,$(TOP)),$(BUILD)/$(TOP)/6_final.v)) || status=1; \
+	exit $$status
+
+# A small netlist whose hold buffer takes 3.3% of its cell area
+check-hold-buffers-bad:
+	@mkdir -p $(CHECKS); python3 scripts/check_hold_buffers.py --level hold_heavy --netlist tests/cases/hold_heavy/netlist.v \
+	    --cells $(CELL_LIB_slow) > $(CHECKS)/hold_heavy.log 2>&1; status=$$?; cat $(CHECKS)/hold_heavy.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_hold_buffers hold_heavy: .* FAIL" $(CHECKS)/hold_heavy.log; then \
+	    echo "check-hold-buffers-bad: the netlist failed the check, as it must"; \
+	else echo "check-hold-buffers-bad: the check did not fail the netlist on its hold buffers"; exit 1; fi
