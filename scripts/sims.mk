@@ -1,0 +1,125 @@
+# Scan, reset and BIST simulations of the netlists, and the cases that must fail them
+
+include tools/sims.mk
+
+SIMS ?= build/sims
+SEED ?= 1
+LANE ?= vpu_lane
+TOP ?= esker_vpu
+SCAN_CHAINS_TOP := 25
+SCAN_CHAINS_LANE := 12
+
+.PHONY: sims sim-cases sim-scan sim-scan-lane sim-scan-top sim-reset sim-reset-rtl sim-reset-synth sim-bist \
+    sim-case-scan-broken-chain sim-case-reset-unknown-valid sim-case-bist-stuck-cell
+
+# Models
+# FUNCTIONAL is the SRAM model's own switch for its behaviour without timing checks.
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(SIM_GATE) $(call sim_define,FUNCTIONAL) \
+    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Netlists
+# The lane's final netlist, and the top's latest by stage. Each chain list must belong to the
+# same placement as its netlist, or the bench generation stops.
+LANE_NETLIST ?= $(BUILD)/$(LANE)/6_final.v
+TOP_NETLIST ?= $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_2_route 6_final,$(BUILD)/$(TOP)/$(stage).v)))
+LANE_CHAINS ?= $(BUILD)/$(LANE)/scan_chains.txt
+TOP_CHAINS ?= $(BUILD)/$(TOP)/scan_chains.txt
+
+# Bench result
+# A run passes on a clean exit with the bench's PASS line, and a bad case only when the bench ran
+# to its end, failed, and shows the miss it was built for.
+define sim_pass
+	@status=0; $(call run_sim,$2,$3,$4) || status=$$?; \
+	grep -h "^$1:" $2 | tail -n 25; \
+	if [ $$status -eq 0 ] && grep -q "^$1: PASS" $2; then echo "$5: passed"; \
+	else echo "$5: FAILED, log in $2"; tail -n 5 $2; exit 1; fi
+endef
+define sim_fail
+	@status=0; $(call run_sim,$2,$3,$4) || status=$$?; \
+	grep -h "^$1:" $2 | tail -n 12; \
+	if [ $$status -ne 0 ] && grep -q "^$1: FAIL" $2 && grep -q "$6" $2; then \
+	    echo "$5: the bad input failed the bench, as it must"; \
+	else echo "$5: the bench did not fail the bad input on its miss, log in $2"; exit 1; fi
+endef
+
+sims: sim-scan sim-reset sim-bist
+sim-cases: sim-case-scan-broken-chain sim-case-reset-unknown-valid sim-case-bist-stuck-cell
+
+# Scan shift and capture
+# ACTIVITY=1 also dumps the unload shift to shift.vcd, for the IR drop of scan shift.
+shift_activity = $(if $(ACTIVITY),$(call sim_plusarg,shift_vcd=$(SIMS)/$1/shift.vcd))
+scan_lane_groups = $(foreach lane,0 1 2 3,--group dut.u_lane$(lane) $(LANE_NETLIST) $(LANE_CHAINS) \
+    $(shell echo $$(($(SCAN_CHAINS_TOP) + $(lane) * $(SCAN_CHAINS_LANE)))))
+
+sim-scan: sim-scan-lane sim-scan-top
+
+sim-scan-lane:
+	@mkdir -p $(SIMS)/scan_lane
+	python3 scripts/scan_bench.py --group dut $(LANE_NETLIST) $(LANE_CHAINS) 0 --ports $(SCAN_CHAINS_LANE) \
+	    --out $(SIMS)/scan_lane/scan_chains.svh
+	$(call sim_pass,scan_tb,$(SIMS)/scan_lane/sim.log,scan_tb,$(call sim_define,SCAN_LANE) \
+	    $(call sim_incdir,$(SIMS)/scan_lane) $(call shift_activity,scan_lane) tests/scan/scan_tb.sv $(LANE_NETLIST) \
+	    $(SIM_MODELS),sim-scan-lane)
+
+sim-scan-top:
+	@test -n "$(TOP_NETLIST)" || { echo "sim-scan-top: no netlist of $(TOP) under $(BUILD)"; exit 1; }
+	@mkdir -p $(SIMS)/scan_top
+	python3 scripts/scan_bench.py --group dut $(TOP_NETLIST) $(TOP_CHAINS) 0 $(scan_lane_groups) \
+	    --ports $$(($(SCAN_CHAINS_TOP) + 4 * $(SCAN_CHAINS_LANE))) --out $(SIMS)/scan_top/scan_chains.svh
+	$(call sim_pass,scan_tb,$(SIMS)/scan_top/sim.log,scan_tb,$(call sim_incdir,$(SIMS)/scan_top) \
+	    $(call shift_activity,scan_top) tests/scan/scan_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(SIM_MODELS),sim-scan-top)
+
+# The lane with the scan input of one flop tied low
+BROKEN_CHAIN := tests/cases/scan_broken_chain/break.txt
+sim-case-scan-broken-chain:
+	@mkdir -p $(SIMS)/case_broken_chain
+	python3 scripts/break_chain.py $(LANE_NETLIST) $(LANE_CHAINS) $(BROKEN_CHAIN) $(SIMS)/case_broken_chain/lane.v
+	python3 scripts/scan_bench.py --group dut $(SIMS)/case_broken_chain/lane.v $(LANE_CHAINS) 0 \
+	    --ports $(SCAN_CHAINS_LANE) --out $(SIMS)/case_broken_chain/scan_chains.svh
+	$(call sim_fail,scan_tb,$(SIMS)/case_broken_chain/sim.log,scan_tb,$(call sim_define,SCAN_LANE) \
+	    $(call sim_incdir,$(SIMS)/case_broken_chain) tests/scan/scan_tb.sv $(SIMS)/case_broken_chain/lane.v \
+	    $(SIM_MODELS),sim-case-scan-broken-chain,unload misses [1-9])
+
+# Four-state reset
+# The lane's synthesized netlist has modules of the same names as the top's, so it runs with
+# its modules renamed.
+sim-reset: sim-reset-rtl sim-reset-synth
+
+sim-reset-rtl:
+	@mkdir -p $(SIMS)/reset_rtl
+	$(call sim_pass,reset_tb,$(SIMS)/reset_rtl/sim.log,reset_tb,tests/reset/reset_tb.sv $(call rtl_files,$(TOP)) \
+	    $(SIM_MODELS),sim-reset-rtl)
+
+sim-reset-synth:
+	@mkdir -p $(SIMS)/reset_synth
+	python3 scripts/prefix_modules.py $(BUILD)/$(LANE)/synth/synth.v $(LANE) lane_ $(SIMS)/reset_synth/lane.v
+	$(call sim_pass,reset_tb,$(SIMS)/reset_synth/sim.log,reset_tb,tests/reset/reset_tb.sv \
+	    $(BUILD)/$(TOP)/synth/synth.v $(SIMS)/reset_synth/lane.v $(SIM_MODELS),sim-reset-synth)
+
+# The RTL with ldq_valid left out of its reset
+RESET_CASE_PATCH := tests/cases/reset_unknown_valid/no_valid_reset.patch
+RESET_CASE_FILE := rtl/vpu_lsu_load.sv
+sim-case-reset-unknown-valid:
+	@mkdir -p $(SIMS)/case_unknown_valid
+	patch -s -p1 -o - $(RESET_CASE_FILE) < $(RESET_CASE_PATCH) > $(SIMS)/case_unknown_valid/$(notdir $(RESET_CASE_FILE))
+	$(call sim_fail,reset_tb,$(SIMS)/case_unknown_valid/sim.log,reset_tb,tests/reset/reset_tb.sv \
+	    $(patsubst $(RESET_CASE_FILE),$(SIMS)/case_unknown_valid/$(notdir $(RESET_CASE_FILE)),$(call rtl_files,$(TOP))) \
+	    $(SIM_MODELS),sim-case-reset-unknown-valid,ldq_valid is x)
+
+# March C- BIST
+BIST_BENCH := tests/bist/bist_tb.sv tests/bist/bist_macro_monitor.sv
+sim-bist:
+	@test -n "$(TOP_NETLIST)" || { echo "sim-bist: no netlist of $(TOP) under $(BUILD)"; exit 1; }
+	@mkdir -p $(SIMS)/bist
+	$(call sim_pass,bist_tb,$(SIMS)/bist/sim.log,bist_tb,$(BIST_BENCH) $(TOP_NETLIST) $(LANE_NETLIST) $(SIM_MODELS),sim-bist)
+
+# A stuck-at-1 bit in one SRAM model of lane 2
+STUCK_CELL := tests/cases/bist_stuck_cell/stuck_cell.sv
+sim-case-bist-stuck-cell:
+	@test -n "$(TOP_NETLIST)" || { echo "sim-case-bist-stuck-cell: no netlist of $(TOP) under $(BUILD)"; exit 1; }
+	@mkdir -p $(SIMS)/case_stuck_cell
+	$(call sim_fail,bist_tb,$(SIMS)/case_stuck_cell/sim.log,bist_tb stuck_cell,$(BIST_BENCH) $(STUCK_CELL) \
+	    $(TOP_NETLIST) $(LANE_NETLIST) $(SIM_MODELS),sim-case-bist-stuck-cell,BIST_FAIL2 8)
