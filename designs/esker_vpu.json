@@ -74,7 +74,10 @@
       "+test=resets",
       "+test=ahb_reset",
       "+test=bist",
-      "+test=illegal"
+      "+test=illegal",
+      "+test=models",
+      "+test=hazards",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,25 +22,42 @@ module esker_vpu_tb;
   logic fabric_clk = 1'b0;
   logic scan_clk = 1'b0;
 
+  // The scan run holds core_clk and fabric_clk low, and stops scan_clk low between shift and capture
+  bit mission_clocks = 1;
+  bit scan_clock_run = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #(core_period_ns / 4.0);
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever #(core_period_ns / 2.0) core_clk = mission_clocks && !core_clk;
   end
+
+  real fabric_period_ns = FABRIC_PERIOD_NS;
 
   initial begin
     #1.7;
-    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+    forever #(fabric_period_ns / 2.0) fabric_clk = mission_clocks && !fabric_clk;
   end
 
   initial begin
     #3.1;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = scan_clock_run && !scan_clk;
   end
 
-  // Resets
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  // Test pins
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
+  // The bench's own port and bus logic follows the clock that the top group runs on
+  logic port_clk;
+  logic bus_clk;
+
+  assign port_clk = test_mode ? scan_clk : core_clk;
+  assign bus_clk = test_mode ? scan_clk : fabric_clk;
+
+  // Resets. Each run pulls them low at time 0, so that the asynchronous resets see an edge before the first clock.
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
 
   // Ports
   logic         disp_valid = 1'b0;
@@ -105,8 +122,8 @@ module esker_vpu_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_clk      (scan_clk),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       ('0),
     .scan_out      ()
   );
@@ -119,7 +136,7 @@ module esker_vpu_tb;
   int unsigned seed = 1;
 
   tcm_model u_tcm (
-    .clk                   (core_clk),
+    .clk                   (port_clk),
     .rst_n                 (core_rst_n),
     .ldq_valid             (ldq_valid),
     .ldq_ready             (ldq_ready),
@@ -143,6 +160,7 @@ module esker_vpu_tb;
   vpu_model model;
   random_source program_random;
   random_source port_random;
+  random_source bus_random;
   string test_name;
   int errors = 0;
   longint cycle = 0;
@@ -159,6 +177,14 @@ module esker_vpu_tb;
   longint store_first_valid_cycles [$];
   longint store_accept_cycles [$];
   longint store_waiting_since = -1;
+  longint request_cycles [bit [31:0]];  // first request of each line
+  longint beat_cycles [bit [31:0]];     // last beat of each line
+
+  // Requests taken and not yet returned can only be fewer than those not yet read from the return FIFO, which
+  // LOAD_LEAD bounds. The bench writes LOAD_LEAD only while the unit is idle.
+  int load_lead_limit = 5;
+  int unsigned requests_taken = 0;
+  int unsigned returns_taken = 0;
 
   function automatic void report_error(string text);
     errors++;
@@ -219,7 +245,7 @@ module esker_vpu_tb;
       report_error($sformatf("load request to %h, expected %h", ldq_addr, expected));
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge port_clk) begin
     cycle++;
     cycles_since_reset = core_rst_n ? cycles_since_reset + 1 : 0;
 
@@ -254,20 +280,30 @@ module esker_vpu_tb;
     previous_st_strb = st_strb;
 
     if (core_rst_n) begin
-      if (ldq_valid === 1'b1 && ldq_ready)
+      if (ldq_valid === 1'b1 && ldq_ready) begin
         check_load_request();
+        if (!request_cycles.exists(ldq_addr))
+          request_cycles[ldq_addr] = cycle;
+      end
       if (ldr_valid && ldr_ready === 1'b1)
         load_beat_cycles.push_back(cycle);
+      requests_taken += (ldq_valid === 1'b1 && ldq_ready) ? 1 : 0;
+      returns_taken += (ldr_valid && ldr_ready === 1'b1) ? 1 : 0;
+      if (requests_taken - returns_taken > load_lead_limit)
+        report_error($sformatf("%0d load requests owed a return, LOAD_LEAD is %0d", requests_taken - returns_taken, load_lead_limit));
       if (st_valid === 1'b1 && store_waiting_since < 0)
         store_waiting_since = cycle;
       if (st_valid === 1'b1 && st_ready) begin
         check_store_beat();
         store_first_valid_cycles.push_back(store_waiting_since);
         store_accept_cycles.push_back(cycle);
+        beat_cycles[st_addr] = cycle;
         store_waiting_since = -1;
       end
     end else begin
       store_waiting_since = -1;
+      requests_taken = 0;
+      returns_taken = 0;
     end
 
     // Dispatch
@@ -298,7 +334,7 @@ module esker_vpu_tb;
   logic ahb_sampled_resp;
   logic [31:0] ahb_sampled_rdata;
 
-  always @(posedge fabric_clk) begin
+  always @(posedge bus_clk) begin
     ahb_sampled_ready = ahb_hreadyout;
     ahb_sampled_resp = ahb_hresp;
     ahb_sampled_rdata = ahb_hrdata;
@@ -341,7 +377,8 @@ module esker_vpu_tb;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
-    ahb_hwdata <= write ? write_data : 32'h0;
+    // HWDATA of a read carries junk, so that a read taken as a write would show
+    ahb_hwdata <= write ? write_data : bus_random.next();
 
     // Data phase
     waited = 0;
@@ -384,6 +421,8 @@ module esker_vpu_tb;
     ahb_access(1, offset, data, unused, error_response, aborted);
     if (error_response || aborted)
       report_error($sformatf("AHB write at %h answered ERROR", offset));
+    else if (offset == REG_LOAD_LEAD)
+      load_lead_limit = int'(data[3:0]);
   endtask
 
   task automatic ahb_expect_error(input bit write, input bit [7:0] offset, input bit [31:0] data, input string why);
@@ -457,7 +496,7 @@ module esker_vpu_tb;
 
   // Waits
   task automatic wait_core(input int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge port_clk);
   endtask
 
   // Waits until the traffic under way has had some store beats accepted
@@ -465,7 +504,7 @@ module esker_vpu_tb;
     int target;
     target = store_accept_cycles.size() + beats;
     for (int waited = 0; store_accept_cycles.size() < target; waited++) begin
-      @(posedge core_clk);
+      @(posedge port_clk);
       if (waited > 20000)
         stop_run($sformatf("%s: no store beats for 20000 cycles", test_name));
     end
@@ -475,7 +514,7 @@ module esker_vpu_tb;
     longint start;
     start = cycle;
     while (dispatch_queue.size() != 0 || disp_valid || model.expected_beats.size() != 0 || model.expected_lines.size() != 0) begin
-      @(posedge core_clk);
+      @(posedge port_clk);
       if (cycle - start > limit)
         stop_run($sformatf("%s: no progress for %0d cycles with %0d instructions, %0d load lines and %0d store beats outstanding",
                            test_name, limit, dispatch_queue.size(), model.expected_lines.size(), model.expected_beats.size()));
@@ -538,6 +577,7 @@ module esker_vpu_tb;
   task automatic forget_core_state();
     dispatch_queue.delete();
     flush_dispatch = 1;
+    load_lead_limit = 5;
     model.reset();
     accepted = 0;
     for (int addr = 0; addr < MEMORY_BYTES; addr++)
@@ -553,9 +593,9 @@ module esker_vpu_tb;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     #(RESET_NS + 40.0);
-    @(negedge fabric_clk);
+    @(negedge bus_clk);
     fabric_rst_n = 1'b1;
-    @(negedge core_clk);
+    @(negedge port_clk);
     core_rst_n = 1'b1;
     settle_after_reset();
     ahb_check(REG_ID, ID_VALUE);
@@ -709,7 +749,7 @@ module esker_vpu_tb;
       if (program_random.chance(4))
         wait_idle();
       while (dispatch_queue.size() > 64)
-        @(posedge core_clk);
+        @(posedge port_clk);
     end
   endtask
 
@@ -1121,14 +1161,83 @@ module esker_vpu_tb;
     finish_test();
   endtask
 
+  // Read after write of every writable core register, with each value read twice. The handshake must not depend
+  // on the ratio of the two clocks, so the later rounds run the bus at other periods.
+  task automatic check_register_access();
+    real bus_periods [4] = '{FABRIC_PERIOD_NS, 9.7, 24.3, 11.5};
+    bit [31:0] value;
+    bit [31:0] status;
+    for (int round = 0; round < 4; round++) begin
+      fabric_period_ns = bus_periods[round];
+      for (int element = 0; element < 16; element++) begin
+        value = bus_random.next();
+        ahb_write(REG_MARCH0 + 8'(4 * element), value);
+        ahb_check(REG_MARCH0 + 8'(4 * element), value & 32'hFFFF);
+        ahb_check(REG_MARCH0 + 8'(4 * element), value & 32'hFFFF);
+      end
+      for (int element = 0; element < 16; element++)
+        ahb_check(REG_MARCH0 + 8'(4 * element), 0, 32'hFFFF_0000);
+      for (int lead = 1; lead <= 8; lead++) begin
+        value = 32'(lead) | (bus_random.next() & 32'hFFFF_FFF0);
+        ahb_write(REG_LOAD_LEAD, value);
+        ahb_check(REG_LOAD_LEAD, 32'(lead));
+        ahb_check(REG_LOAD_LEAD, 32'(lead));
+      end
+      for (int backgrounds = 0; backgrounds < 128; backgrounds += 37) begin
+        ahb_write(REG_BIST_CTRL, 32'(backgrounds << 1));
+        ahb_check(REG_BIST_CTRL, 32'(backgrounds << 1));
+        ahb_check(REG_BIST_CTRL, 32'(backgrounds << 1));
+      end
+
+      // STATUS: reads leave the sticky flag, a write of 0 keeps it and a write of 1 clears it
+      push(enc_arith(F_ADD, IVV, 4, 6, 8, 0));
+      wait_idle();
+      ahb_check(REG_STATUS, 32'h2, 32'h1F);
+      ahb_write(REG_STATUS, 32'h0);
+      ahb_check(REG_STATUS, 32'h2, 32'h1F);
+      ahb_write(REG_STATUS, 32'h2);
+      ahb_read(REG_STATUS, status);
+      if (status[4:0] !== 5'h0)
+        report_error($sformatf("STATUS reads %h after the illegal flag was cleared", status));
+      model.illegal = 0;
+    end
+    fabric_period_ns = FABRIC_PERIOD_NS;
+    ahb_write(REG_LOAD_LEAD, 5);
+    ahb_check(REG_LOAD_LEAD, 5);
+  endtask
+
+  // The march takes BIST_CYCLES from the start at the lanes to done. The window allows for the start's way to the
+  // lanes and for one STATUS poll with its handshake.
+  localparam int BIST_CYCLES = 4486;
+
+  task automatic check_bist_length(input longint elapsed, input int expected);
+    $display("# BIST done seen %0d cycles after the start was written, %0d expected", elapsed, expected);
+    if (elapsed < expected - 4 || elapsed > expected + 40)
+      report_error($sformatf("the BIST took %0d cycles from the start to done, expected %0d", elapsed, expected));
+  endtask
+
+  task automatic check_bist_pass();
+    bit [31:0] status;
+    bit [31:0] data;
+    ahb_read(REG_STATUS, status);
+    if (status[11:8] !== 4'h0)
+      report_error($sformatf("STATUS reads %h, a lane reports a BIST failure", status));
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_read(REG_BIST_FAIL0 + 8'(4 * lane), data);
+      if (data[31] !== 1'b0)
+        report_error($sformatf("BIST_FAIL%0d reads %h", lane, data));
+    end
+  endtask
+
   // March C- from the element table of the specification, on all seven backgrounds
   task automatic test_bist();
     bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
     bit [31:0] status;
-    bit [31:0] data;
     int polls;
     int accepted_before;
+    longint started;
     start_run();
+    check_register_access();
     for (int element = 0; element < 6; element++)
       ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
     for (int element = 0; element < 6; element++)
@@ -1146,6 +1255,7 @@ module esker_vpu_tb;
 
     // Run it, and hold an instruction at dispatch meanwhile
     ahb_write(REG_BIST_CTRL, 32'hFF);
+    started = cycle;
     accepted_before = accepted;
     set_vl(SEW8, M1, 128);
     ahb_read(REG_STATUS, status);
@@ -1166,13 +1276,8 @@ module esker_vpu_tb;
         stop_run("the BIST never finishes");
     end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
     $display("# BIST finished after about %0d STATUS polls", polls);
-    if (status[11:8] !== 4'h0)
-      report_error($sformatf("STATUS reads %h, a lane reports a BIST failure", status));
-    for (int lane = 0; lane < 4; lane++) begin
-      ahb_read(REG_BIST_FAIL0 + 8'(4 * lane), data);
-      if (data[31] !== 1'b0)
-        report_error($sformatf("BIST_FAIL%0d reads %h", lane, data));
-    end
+    check_bist_length(cycle - started, BIST_CYCLES);
+    check_bist_pass();
     ahb_check(REG_MARCH0 + 8'd4, 32'h1018, 32'hFFFF);
 
     // bist_done clears by writing 1
@@ -1180,7 +1285,47 @@ module esker_vpu_tb;
     ahb_write(REG_STATUS, 32'h10);
     ahb_check(REG_STATUS, 32'h0, 32'h1F);
 
-    // The register file is the array under test, so it is written again
+    // A short march whose last write is the inverse of background 0 leaves every register byte at 0xFF, which
+    // shows a lane that ends its algorithm early
+    ahb_write(REG_MARCH0, 32'h0002);
+    ahb_write(REG_MARCH0 + 8'd4, 32'h1018);
+    ahb_write(REG_MARCH0 + 8'd8, 32'h8001);
+    ahb_write(REG_BIST_CTRL, 32'h03);
+    started = cycle;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200)
+        stop_run("the short march never finishes");
+    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+    check_bist_length(cycle - started, 4 * 64 + 6);
+    check_bist_pass();
+    for (int register = 0; register < 32; register++)
+      for (int b = 0; b < VLEN_BYTES; b++)
+        model.vreg[register][b] = 8'hFF;
+    dump_registers();
+    wait_idle();
+    check_memory();
+
+    // The register file is the array under test, so it is written again. Functional reads of the banks must not
+    // reach the compare of the idle controllers, whose last element is a read.
+    initialize_registers();
+    chain(3, 5, 32'h0200, 32'h4000, 9);
+    finish_test();
+    check_bist_pass();
+
+    // A core reset in the middle of a march clears the controllers, so the banks take functional traffic at once
+    for (int element = 0; element < 6; element++)
+      ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
+    ahb_write(REG_BIST_CTRL, 32'hFF);
+    wait_core(1000);
+    core_rst_n = 1'b0;
+    forget_core_state();
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    settle_after_reset();
+    check_reset_values();
     initialize_registers();
     chain(3, 5, 32'h0200, 32'h4000, 9);
     finish_test();
@@ -1305,6 +1450,268 @@ module esker_vpu_tb;
     finish_test();
   endtask
 
+  // Counterexamples of the protocol models, as directed programs
+  task automatic test_models();
+    bit [7:0] scalar;
+    start_run();
+    initialize_registers();
+    wait_idle();
+
+    // A store behind a load of a common line, with one beat requested ahead (first-review line rule, load first)
+    ahb_write(REG_LOAD_LEAD, 1);
+    set_vl(SEW8, M1, 192);
+    load(8, 32'h1000);
+    arith(F_MACC, MVX, 16, 8, 5, 32'h0000_0007);
+    store(16, 32'h10A0);
+    wait_idle();
+    check_state();
+
+    // A load behind a store of a common line (store first), at the shortest and the default lead
+    for (int lead = 1; lead <= 5; lead += 4) begin
+      ahb_write(REG_LOAD_LEAD, 32'(lead));
+      set_vl(SEW8, M1, 64);
+      store(4 + lead, 32'h1000 + 32'h100 * lead);
+      load(8, 32'h1020 + 32'h100 * lead);
+      for (int b = 0; b < 32; b++)
+        if (model.vreg[8][b] != model.vreg[4 + lead][32 + b])
+          stop_run("the model does not load the stored bytes");
+      store(8, 32'h1400 + 32'h100 * lead);
+      wait_idle();
+    end
+    check_state();
+
+    // Store rows issued while st_ready is low, more of them than the frozen store stages hold
+    for (int vl = 96; vl <= 2048; vl *= 4) begin
+      set_vl(SEW8, vl > 256 ? M8 : M1, vl);
+      wait_idle();
+      store_stall_percent = 100;
+      chain(0, 8, 32'h4000, 32'h5000, 3);
+      wait_core(300);
+      store_stall_percent = 0;
+      wait_idle();
+    end
+    check_state();
+
+    // A .vv form of more than 8 rows writes late, clear of its own vs1 reads
+    set_vl(SEW8, M2, 320);
+    arith(F_MACC, MVV, 0, 2, 2);
+    store(0, 32'h2400);
+    wait_idle();
+
+    // A consumer at a smaller vl and another register of the load's group, which must wait for the landing
+    scalar = 8'h5B;
+    set_vl(SEW8, M2, 384);
+    load(0, 32'h3000);
+    set_vl(SEW8, M1, 256);
+    arith(F_ADD, IVX, 2, 1, 6, 32'(scalar));
+    store(2, 32'h3400);
+    for (int b = 0; b < 256; b++)
+      if (model.vreg[2][b] != 8'(model.vreg[1][b] + scalar))
+        stop_run("the model does not add the scalar to v1");
+    wait_idle();
+
+    // A write behind a strided load of the same register lands after it
+    set_vl(SEW8, M1, 64);
+    load_strided(1, 32'h0500, 3);
+    arith(F_ADD, IVX, 1, 2, 6, 32'(scalar));
+    store(1, 32'h7600);
+    for (int b = 0; b < 64; b++)
+      if (model.vreg[1][b] != 8'(model.vreg[2][b] + scalar))
+        stop_run("the model does not add the scalar to v2");
+    wait_idle();
+    check_state();
+    finish_test();
+  endtask
+
+  // Store k of the four open stores of a memory order case. Every case has memory of its own, so that a load of
+  // stale data differs from the stored data.
+  function automatic bit [31:0] store_base(input int open, input int target);
+    return 32'h0800 + 32'h0400 * target + 32'h0100 * open;
+  endfunction
+
+  task automatic check_order_timing(input bit [31:0] base);
+    longint last_beat;
+    bit [31:0] lines [2];
+    last_beat = beat_cycles[base + 32'h40];
+    lines = '{base - 32'h20, base + 32'h60};
+    foreach (lines[k])
+      if (request_cycles[lines[k]] > last_beat)
+        report_error($sformatf("line %h is requested in cycle %0d, after the last beat of an earlier store that does not touch it (%0d)",
+                               lines[k], request_cycles[lines[k]], last_beat));
+    lines = '{base, base + 32'h40};
+    foreach (lines[k])
+      if (request_cycles[lines[k]] < last_beat)
+        report_error($sformatf("line %h is requested in cycle %0d, before the last beat of an earlier store to it (%0d)",
+                               lines[k], request_cycles[lines[k]], last_beat));
+  endtask
+
+  // Memory order at the boundary lines, write after read across LMUL, and freezes inside chains
+  task automatic test_hazards();
+    start_run();
+    initialize_registers();
+    wait_idle();
+
+    // Memory order against each of four open stores, held open by st_ready low. Each store has 3 rows, so the
+    // four of them fit in the store credits and nothing freezes. Loads of the lines just below and just above the
+    // target store start about 25 cycles after the first store and are requested while the beats wait, where
+    // waiting for the store would put them after its last beat. Loads that share its first or last line are
+    // requested after its last beat and read its data.
+    for (int target = 0; target < 4; target++) begin
+      set_vl(SEW8, M1, 96);
+      wait_idle();
+      request_cycles.delete();
+      beat_cycles.delete();
+      store_stall_percent = 100;
+      for (int open = 0; open < 4; open++)
+        store(8 + open, store_base(open, target));
+      set_vl(SEW8, M1, 32);
+      load(4, store_base(target, target) - 32'h20);
+      load(4, store_base(target, target) + 32'h60);
+      load(5, store_base(target, target) + 32'h40);
+      set_vl(SEW8, M1, 64);
+      load(6, store_base(target, target) - 32'h20);
+      wait_core(150);
+      store_stall_percent = 0;
+      store(5, 32'h7000 + 32'h0100 * target);
+      store(6, 32'h7040 + 32'h0100 * target);
+      wait_idle();
+      check_order_timing(store_base(target, target));
+    end
+    check_state();
+
+    // Later writers of registers that earlier operations still read in their last rows
+    set_vl(SEW8, M8, 2048);
+    store(8, 32'h4800);
+    set_vl(SEW8, M1, 256);
+    arith(F_MV, IVI, 15, 0, 5);
+    set_vl(SEW8, M8, 2048);
+    arith(F_ADD, IVI, 16, 0, 1);
+    set_vl(SEW8, M1, 256);
+    load(7, 32'h0700);
+    set_vl(SEW16, M4, 1024);
+    arith(F_MACC, MVV, 24, 20, 4);
+    set_vl(SEW16, M1, 128);
+    load(7, 32'h0900);
+    arith(F_XOR, IVX, 23, 6, X_SCALAR, 32'h0000_A5A5);
+    store(7, 32'h5000);
+    wait_idle();
+    check_state();
+
+    // ALU operations of every kind and negating multiplies back to back while a slow load freezes the unit in
+    // most cycles. The
+    // operations depend on nothing in flight and leave the load's bank phase free, so that their rows follow
+    // each other alongside the load and their boundaries meet the freezes.
+    ahb_write(REG_LOAD_LEAD, 1);
+    tcm_latency = 4;
+    return_gap_percent = 30;
+    store_stall_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      set_vl(SEW8, M8, 2048);
+      load(24, 32'h0800 * round);
+      set_vl(round, M1, 256 >> round);
+      arith(F_SLL, IVI, 0, 16, 3);
+      arith(F_AND, IVX, 1, 17, X_SCALAR, 32'h0000_5A3C);
+      arith(F_SRL, IVI, 2, 18, 2);
+      arith(F_OR, IVV, 3, 19, 20);
+      arith(F_SLL, IVX, 4, 21, X_SCALAR, 32'(5 + round));
+      arith(F_XOR, IVI, 5, 22, 9);
+      arith(F_SRA, IVV, 6, 23, 16);
+      arith(F_ADD, IVX, 7, 17, X_SCALAR, 32'h0000_0177);
+      arith(F_MAX, IVV, 8, 18, 19);
+      arith(F_MV, IVX, 9, 0, X_SCALAR, 32'(round + 11));
+      set_vl(SEW8, M8, 2048);
+      load(24, 32'h0800 * round + 32'h0400);
+      set_vl(round, M1, 256 >> round);
+      arith(F_NMSAC, MVX, 10, 16, X_SCALAR, 32'h0000_0409);
+      arith(F_MACC, MVX, 11, 17, X_SCALAR, 32'h0000_0103);
+      arith(F_NMSUB, MVX, 12, 19, X_SCALAR, 32'h0000_0205);
+      arith(F_MUL, MVX, 13, 20, X_SCALAR, 32'h0000_0081);
+      arith(F_NMSAC, MVX, 14, 22, X_SCALAR, 32'h0000_0307);
+      arith(F_MADD, MVX, 15, 23, X_SCALAR, 32'h0000_0011);
+      for (int register = 0; register < 16; register++)
+        store(register, 32'h4000 + 32'h1000 * round + 32'h0100 * register);
+      wait_idle();
+    end
+    tcm_latency = 2;
+    return_gap_percent = 0;
+    store_stall_percent = 0;
+    ahb_write(REG_LOAD_LEAD, 5);
+    finish_test();
+  endtask
+
+  // Shift windows of one and of five pulses. In a long window slot A (the top, lanes 0 and 1) takes pulses 1, 3
+  // and 5 and slot B (lanes 2 and 3) pulses 2 and 4, and in a short one slot A takes the only pulse. The march
+  // ends with lanes 2 and 3, so done comes 2 capture cycles earlier for each long window. A group that misses
+  // its shift pulses ends it later, and a slot B gate that passes a pulse in a short window ends it earlier.
+  localparam int SHORT_WINDOWS = 40;
+  localparam int LONG_WINDOWS = 100;
+
+  // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it
+  task automatic shift_window(input int pulses);
+    @(negedge scan_clk);
+    scan_clock_run = 0;
+    #(SCAN_PERIOD_NS + 5.0);
+    scan_en = 1'b1;
+    #(SCAN_PERIOD_NS);
+    scan_clock_run = 1;
+    repeat (pulses) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_clock_run = 0;
+    #(SCAN_PERIOD_NS + 5.0);
+    scan_en = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_clock_run = 1;
+  endtask
+
+  // Every group on scan_clk with the resets at the pins. The register banks are held off in test mode, so the
+  // program passes its data through the load and result bypasses only.
+  task automatic test_scan();
+    bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
+    bit [31:0] status;
+    longint started;
+    int pulses;
+    int shift_pulses;
+    int polls;
+    test_mode = 1'b1;
+    mission_clocks = 0;
+    start_run();
+
+    // Capture
+    set_vl(SEW8, M1, 256);
+    load(1, 32'h0400);
+    arith(F_ADD, IVX, 2, 1, X_SCALAR, 32'h0000_0035);
+    store(2, 32'h4400);
+    set_vl(SEW16, M1, 128);
+    load(3, 32'h0523);
+    arith(F_ADD, IVX, 4, 3, X_SCALAR, 32'h0000_1234);
+    store(4, 32'h4601);
+    wait_idle();
+    check_memory();
+    check_state();
+
+    // March over shift windows: the lanes that miss shift pulses set the time to done
+    for (int element = 0; element < 6; element++)
+      ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
+    ahb_write(REG_BIST_CTRL, 32'hFF);
+    started = cycle;
+    wait_core(100);
+    shift_pulses = 0;
+    for (int window = 0; window < SHORT_WINDOWS + LONG_WINDOWS; window++) begin
+      pulses = window < SHORT_WINDOWS ? 1 : 5;
+      shift_window(pulses);
+      shift_pulses += pulses;
+    end
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 2000)
+        stop_run("the BIST never finishes in capture");
+    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+    check_bist_length(cycle - started - shift_pulses, BIST_CYCLES - 2 * LONG_WINDOWS);
+    check_state();
+  endtask
+
   // Watchdog
   localparam longint WATCHDOG_CYCLES = 400000;
 
@@ -1321,6 +1728,7 @@ module esker_vpu_tb;
     void'($value$plusargs("seed=%d", seed));
     program_random = new(seed);
     port_random = new(seed + 17);
+    bus_random = new(seed + 31);
     fill_memory();
     $display("# run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
 
@@ -1338,6 +1746,12 @@ module esker_vpu_tb;
       test_bist();
     else if (test_name == "illegal")
       test_illegal();
+    else if (test_name == "models")
+      test_models();
+    else if (test_name == "hazards")
+      test_hazards();
+    else if (test_name == "scan")
+      test_scan();
     else
       stop_run($sformatf("no run named %s", test_name));
 
