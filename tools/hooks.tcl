@@ -17,3 +17,15 @@ proc trial_end {keep} {
 proc tree_skew_options {skew} {
     list -max_skew $skew
 }
+
+# Opens, dead ends and loops in the routed wires, by metal alone
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Timing repair on extracted wires, routing and extracting again after each round and taking
+# back rounds that lose
+proc routed_repair {rules drc_report} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report -top_routing_layer Metal5]
+}
