@@ -1,6 +1,7 @@
 # Esker-VPU layout flow of the lane and the top, from synthesis to GDS, and sign-off
 
 THREADS ?= 8
+SIGNOFF_JOBS ?= 6
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -66,7 +67,7 @@ tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS)
     $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
 .PHONY: all synth floorplan place abstract reports pictures model signoff early check-floorplan check-floorplan-bad \
-    flat-timing flat-timing-bad gds ci clean
+    flat-timing flat-timing-bad gds equiv ci clean
 all: gds
 
 synth: synth-$(LANE) synth-$(TOP)
@@ -142,9 +143,15 @@ judge-%: grt-%
 
 # Detailed route
 route-%: judge-%
-	$(call stage,$*,route,$(BUILD)/$*/5_1_grt.odb flow/route.tcl $(call tree_inputs,$*),\
+	$(call stage,$*,route,$(BUILD)/$*/5_1_grt.odb flow/route.tcl flow/repair.tcl $(call tree_inputs,$*),\
 	    $(call tree_env,$*) $(PNR) flow/route.tcl)
 	$(call stage_reports,$*,5_2_route)
+
+# The routed layout must have no violation, no net left open and no negative slack.
+check-route-%: route-%
+	@cat $(BUILD)/$*/reports/route_judge.rpt
+	@grep -q "^judge: pass" $(BUILD)/$*/reports/route_judge.rpt || \
+	    { echo "$*: the routed layout has violations, open nets or negative slack"; exit 1; }
 
 # Fillers and the final DEF
 fill-%: route-%
@@ -186,25 +193,49 @@ flat-timing-bad:
 	    echo "flat-timing-bad: the tight clock failed the check, as it must"; \
 	else echo "flat-timing-bad: the check did not fail the tight clock"; exit 1; fi
 
-# Pictures of the placed levels, small enough for the README
-pictures: runs/placed_$(LANE).png runs/placed_$(TOP).png
-runs/placed_%.png: $(BUILD)/%/3_place.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=$(BUILD)/$* LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
-	convert $(BUILD)/$*/place.png -colors 64 $@
+# Pictures of the final layouts, small enough for the README
+pictures: runs/final_$(LANE).png runs/final_$(TOP).png
+runs/final_%.png: $(BUILD)/%/6_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=$(BUILD)/$* STAGE=6_final LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/$*/6_final.png -colors 64 $@
+
+# Map of the crowded places of a level's last global route, over its blocks
+congestion-%: $(BUILD)/%/reports/grt_congestion.rpt scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< $(BUILD)/$*/3_place.def \
+	    $(if $(filter $(TOP),$*),$(LANE_LEF),$(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef) -o $(BUILD)/$*/reports/grt_congestion.svg
+	convert $(BUILD)/$*/reports/grt_congestion.svg -colors 32 $(BUILD)/$*/reports/grt_congestion.png
 
 # Reference model
 model:
 	bash model/run.sh
 
 # Sign-off, every level in order
+# The configurations find the layouts and the lane's views under the build folder given to them.
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 signoff:
-	signoff run signoff/$(LANE).toml
-	signoff run signoff/$(TOP).toml
+	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml
 
 # Constraints and taps on the placed layouts
 early: early-$(LANE) early-$(TOP)
 early-%: place-%
-	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def
+	$(SIGNOFF) --out $(BUILD)/signoff/$*.early --early $(BUILD)/$*/3_place.def signoff/$*.toml
+
+# Equivalence of each level's last netlist with its RTL
+# The lanes are boxes at the top. The scan outputs are left out, as the RTL ties them.
+EQUIV_CLOCKS_$(LANE) := clk
+EQUIV_CLOCKS_$(TOP) := core_clk fabric_clk scan_clk
+LAYOUT_NETLISTS := 3_place 4_cts 5_1_grt 5_2_route 6_final
+last_netlist = $(lastword $(wildcard $(foreach stage,$(LAYOUT_NETLISTS),$(BUILD)/$1/$(stage).v)))
+equiv: equiv-$(LANE) equiv-$(TOP)
+equiv-%:
+	@test -n "$(call last_netlist,$*)" || { echo "$*: no netlist from the layout yet"; exit 1; }
+	$(call stage,$*,equiv,$(call last_netlist,$*) $(BUILD)/$*/synth/synth.v $(call rtl_files,$*) $(EQUIV_SCRIPT),\
+	    env LEVEL=$* NETLIST=$(call last_netlist,$*) SYNTH_DIR=$(BUILD)/$*/synth OUT=$(BUILD)/$*/equiv \
+	    RTL_FILES="$(call rtl_files,$*)" LIB_FILES="$(CELL_LIB_slow) $(if $(filter $(LANE),$*),$(SRAM_LIB_slow))" \
+	    BLACKBOXES="$(if $(filter $(TOP),$*),$(LANE))" CLOCKS="$(EQUIV_CLOCKS_$*)" CONSTANTS=scan_en REMOVED_PORTS=scan_out \
+	    $(EQUIV))
+	@tail -1 $(BUILD)/$*/logs/equiv.log
 
 # Floorplan and scan targets on the placed layouts, and a case that must fail them
 check_floorplan = env LEVEL=$(strip $1) DEF=$(strip $2) CHAINS="$(strip $3)" SETTINGS=$(strip $4) LANE_LEF=$(LANE_LEF) \
@@ -224,20 +255,28 @@ check-floorplan-bad:
 	else echo "check-floorplan-bad: the check did not fail the bad floorplan on its own items"; exit 1; fi
 
 # Continuous integration
-# Every step runs, and the last line counts them.
-CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) gds-$(LANE) gds-$(TOP) early-$(LANE) early-$(TOP) \
-    check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad flat-timing flat-timing-bad
+# Every step runs, and the last line counts them. A step that fails is open, not failed, where
+# signoff/pending has a row under its name, and such a row fails once its step passes.
+CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
+    gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
+    early-$(LANE) early-$(TOP) check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
+    flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP)
+PENDING := signoff/pending
 ci:
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    listed=0; grep -q "^$$step[[:space:]]" $(PENDING) 2> /dev/null && listed=1; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); echo "ci: $$step passed, but $(PENDING) still lists it"; \
+	        else passed=$$((passed + 1)); echo "ci: $$step passed"; fi; \
+	    elif [ $$listed -eq 1 ]; then open=$$((open + 1)); echo "ci: $$step open, as $(PENDING) lists"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants signoff/$*.toml
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)

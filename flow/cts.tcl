@@ -107,6 +107,9 @@ if {[dict size $sram_pins]} {
         set_dont_touch [get_cells sram_clock_buffer_$index]
         incr index
     }
+
+    # The new buffers take their supply pins from the grid's connection rules.
+    global_connect
     detailed_placement
     estimate_parasitics -placement
 

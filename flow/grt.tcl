@@ -39,6 +39,27 @@ check_placement -verbose
 set overflow [route $results/reports/grt_congestion.rpt]
 estimate_parasitics -global_routing
 
+# Second round where setup still fails
+# The new route moves wires that the first repair counted on, mostly long nets between the
+# regions. A second repair on the new routes is kept only if the worst slack improves.
+set before [sta::worst_slack_cmd max]
+if {$before < 0} {
+    trial_begin
+    repair_setup
+    detailed_placement
+    set again [route $results/reports/grt_congestion_second.rpt]
+    estimate_parasitics -global_routing
+    set better [expr {[sta::worst_slack_cmd max] > $before && $again <= $overflow}]
+    puts [format "grt: second round %.3f ns to %.3f ns, %s" [expr {$before * 1e9}] \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {$better ? "kept" : "taken back"}]]
+    trial_end $better
+    if {$better} {
+        set overflow $again
+        file rename -force $results/reports/grt_congestion_second.rpt $results/reports/grt_congestion.rpt
+    }
+    estimate_parasitics -global_routing
+}
+
 write_db $results/5_1_grt.odb
 write_verilog $results/5_1_grt.v
 

@@ -1,14 +1,18 @@
 # Timing repair helpers shared by placement, clock tree and global route
 
 # Router hooks
-# The router's own trials and skew bound come from the hook file that ROUTER_HOOKS names. Without
-# one, a trial is always kept and the tree has no skew bound.
+# The router's own trials, skew bound, repair on routed wires and wiring check come from the hook
+# file that ROUTER_HOOKS names. Without one, a trial is always kept, the tree has no skew bound,
+# routed timing is left as it is, and the wiring counts as unchecked, which fails the routed
+# layout's judgement.
 if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
     source $::env(ROUTER_HOOKS)
 } else {
     proc trial_begin {} {}
     proc trial_end {keep} {}
     proc tree_skew_options {skew} { return {} }
+    proc wiring_faults {} { return -1 }
+    proc routed_repair {rules drc_report} {}
 }
 
 # Rebuffer chains

@@ -6,6 +6,7 @@ read_db $results/5_1_grt.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/repair.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 file mkdir $results/reports
@@ -15,6 +16,15 @@ detailed_route -output_drc $results/reports/drt.rpt -top_routing_layer Metal5 -v
 # Extraction
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
+
+# Repair on the routed wires where timing fails
+# Detailed routing can lose a few tens of picoseconds against global route on long nets
+# between the regions.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    routed_repair $rules $results/reports/drt.rpt
+    extract_parasitics -ext_model_file $rules
+}
+
 write_spef $results/5_2_route.spef
 read_spef $results/5_2_route.spef
 
@@ -22,12 +32,41 @@ write_db $results/5_2_route.odb
 write_verilog $results/5_2_route.v
 write_def $results/5_2_route.def
 
-# Violations left
+# Judgement of the routed layout
+# It fails on a violation of the router's rules, an open or unrouted net, a cell whose supply pin
+# has no net, or negative slack at either corner.
 set violations 0
 if {[file exists $results/reports/drt.rpt]} {
     set file [open $results/reports/drt.rpt]
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-puts [format "route: %d violations, setup %.3f ns, hold %.3f ns" $violations \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+set faults [wiring_faults]
+
+set unrouted 0
+set unpowered 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unpowered }
+    }
+}
+
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set verdict [expr {$violations + $unrouted + $unpowered == 0 && $faults == 0 && $setup >= 0 && $hold >= 0 ? "pass" : "fail"}]
+set file [open $results/reports/route_judge.rpt w]
+puts $file "violations $violations"
+puts $file "wiring faults $faults"
+puts $file "unrouted nets $unrouted"
+puts $file "supply pins without a net $unpowered"
+puts $file [format "setup %.3f ns" $setup]
+puts $file [format "hold %.3f ns" $hold]
+puts $file "judge: $verdict"
+close $file
+puts [format "route: %d violations, %d wiring faults, %d unrouted, %d supply pins without a net, setup %.3f ns, hold %.3f ns, judged %s" \
+    $violations $faults $unrouted $unpowered $setup $hold $verdict]

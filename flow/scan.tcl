@@ -161,6 +161,52 @@ proc scan_q_net {inst} {
     return $net
 }
 
+# Chains by placement group
+# Flops of different groups (the top's west region and east strip) never share a chain, because a
+# hop between them crosses the lane column. Each group gets chains in proportion to its flops, and
+# the groups come in their order along the edge that holds the ports.
+proc scan_order_by_group {flops chains side} {
+    set members {}
+    foreach inst $flops {
+        set group [$inst getGroup]
+        dict lappend members [expr {$group eq "NULL" ? "" : [$group getName]}] $inst
+    }
+    set index [expr {$side in {west east} ? 1 : 0}]
+    set groups {}
+    dict for {name insts} $members {
+        set sum 0.0
+        foreach inst $insts { set sum [expr {$sum + [lindex [$inst getLocation] $index]}] }
+        lappend groups [list $name [expr {$sum / [llength $insts]}] [llength $insts]]
+    }
+    set groups [lsort -real -index 1 $groups]
+
+    # Each spare chain goes to the group with the longest chains, at least one chain a group
+    set total [llength $flops]
+    set shares {}
+    set given 0
+    foreach group $groups {
+        set share [expr {max(1, int($chains * [lindex $group 2] / double($total)))}]
+        lappend shares $share
+        incr given $share
+    }
+    while {$given < $chains} {
+        set best 0
+        set best_length 0.0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            set length [expr {[lindex $groups $i 2] / double([lindex $shares $i])}]
+            if {$length > $best_length} { set best $i; set best_length $length }
+        }
+        lset shares $best [expr {[lindex $shares $best] + 1}]
+        incr given
+    }
+
+    set result {}
+    foreach group $groups share $shares {
+        lappend result {*}[scan_order [dict get $members [lindex $group 0]] $share $side]
+    }
+    return $result
+}
+
 # Stitch the scan flops into as many chains as the netlist has free scan ports and write the
 # chain list. Chains over the length limit are stitched all the same and reported, and the
 # floorplan check fails on them.
@@ -190,7 +236,7 @@ proc scan_stitch {list_file max_length} {
     set file [open $list_file w]
     set chain 0
     set lengths {}
-    foreach ordered [scan_order $flops $chains $side] {
+    foreach ordered [scan_order_by_group $flops $chains $side] {
         set head [lindex $inputs $chain]
         set tail [lindex $outputs $chain]
         set previous [$head getNet]

@@ -7,10 +7,10 @@ in every run). Hold is taken at the slow corner with ideal clocks up to placemen
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
 with the SRAMs and, at the top, the four lanes.
 
-.. image:: placed_esker_vpu.png
+.. image:: final_esker_vpu.png
    :width: 60%
 
-.. image:: placed_vpu_lane.png
+.. image:: final_vpu_lane.png
    :width: 60%
 
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
@@ -25,15 +25,22 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 4    esker_vpu route adjustments 0.3/0.2/0.1  global route    -0.17    n/a       -0.11    about 8,000       --     n/a
 5    esker_vpu east strip at 245.76 um        global route    0.01     0.00      -0.03    4,162 places      --     6,361,379
 6    esker_vpu west region, no placer buffers global route    0.24     0.00      0.04     5,045 places      --     6,438,602
+7    esker_vpu load pacing RTL, as run 6      global route    -1.21    -65.63    0.05     none              --     6,398,139
+8    esker_vpu east strip at 175.68 um        GDS             -0.95    -1.68     0.04     none              2      6,392,126
+9    esker_vpu chains by region, row gap      GDS             -0.02    -0.04     0.03     none              0      6,404,219
+10   esker_vpu lane views from routed lane    global route    -0.21    -0.21     0.04     none              --     6,389,544
+11   esker_vpu second repair round at grt     GDS             0.06     0.00      -0.00    none              0      6,392,583
+12   esker_vpu hold margin 0.1 ns             global route    -0.42    -1.10     -0.18    none              --     6,396,985
+13   vpu_lane  SRAM clock buffers connected   GDS             0.48     0.00      0.03     none              0      823,967
+13   esker_vpu repair on routed wires         GDS             0.01     0.00      0.03     none              0      6,404,264
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 3 for the lane and run 6 for the top. The lane of run 3 reached
-placement at 0.05 ns, the clock tree at 0.46 ns, global route at 0.44 ns and detailed route at
-0.48 ns, with hold at 0.06, 0.05 and 0.03 ns. The top of run 6 reached placement at 0.31 ns and
-the clock tree at 0.20 ns (hold 0.03 ns), met timing at global route and was judged not ready
-for detailed routing because of the overflow. Runs 4 and 5 were made from the clock tree of
-run 3 (run 5 from its own floorplan) and are not part of the flow. The RTL of the top changed
-between runs, so the top's rows compare the flow more than the design.
+The flow as it stands is run 13 at both levels. From run 7 on the rows give the figures of the
+last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
+routing by 0.01 ns, with hold at 0.03 ns, no router violation and no open net. Runs 10 to 12
+tried the lane's views from its routed layout and are not part of the flow, and neither are
+runs 4 and 5, which were made from the clock tree of run 3 (run 5 from its own floorplan). The
+RTL of the top changed between runs, so the top's rows compare the flow more than the design.
 
 Flat timing (``make flat-timing``) of the top of run 6 with the lanes of run 3:
 
@@ -45,5 +52,8 @@ clock tree      0.128        0.076
 global route    0.179        0.017
 =============== ============ ============
 
+Flat timing of run 13 after detailed routing gives setup -0.059 ns (``scan_in[35]`` into lane 0)
+and hold 0.007 ns.
+
 Flat hold is read at the slow corner only. The records of the runs that decided something are
-``second_repair.rst``, ``sram_clock.rst`` and ``top_global_route.rst``.
+``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.

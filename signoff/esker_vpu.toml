@@ -2,10 +2,14 @@
 include = "signoff/esker_vpu.limits.toml"
 design = "designs/esker_vpu.json"
 
+# Build folder, which CI and each working copy may put elsewhere (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/esker_vpu/synth/synth.v"
-def = "build/esker_vpu/6_final.def"
-gds = "build/esker_vpu/6_final.gds"
+synth = "$build/esker_vpu/synth/synth.v"
+def = "$build/esker_vpu/6_final.def"
+gds = "$build/esker_vpu/6_final.gds"
 
 # Modes
 [[mode]]
@@ -38,9 +42,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Lane partition
 [[macro]]
 name = "vpu_lane"
-lef = "build/vpu_lane/abstract/vpu_lane.lef"
-gds = "build/vpu_lane/6_final.gds"
-lib = { slow = "build/vpu_lane/abstract/vpu_lane_slow.lib", typical = "build/vpu_lane/abstract/vpu_lane_typ.lib", fast = "build/vpu_lane/abstract/vpu_lane_fast.lib" }
+lef = "$build/vpu_lane/abstract/vpu_lane.lef"
+gds = "$build/vpu_lane/6_final.gds"
+lib = { slow = "$build/vpu_lane/abstract/vpu_lane_slow.lib", typical = "$build/vpu_lane/abstract/vpu_lane_typ.lib", fast = "$build/vpu_lane/abstract/vpu_lane_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -2,10 +2,14 @@
 include = "signoff/vpu_lane.limits.toml"
 design = "designs/vpu_lane.json"
 
+# Build folder, which CI and each working copy may put elsewhere (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/vpu_lane/synth/synth.v"
-def = "build/vpu_lane/6_final.def"
-gds = "build/vpu_lane/6_final.gds"
+synth = "$build/vpu_lane/synth/synth.v"
+def = "$build/vpu_lane/6_final.def"
+gds = "$build/vpu_lane/6_final.gds"
 
 # Modes
 [[mode]]

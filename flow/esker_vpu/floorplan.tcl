@@ -50,7 +50,7 @@ set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 
 # Core size
-# East strip = max(256 rotator wires x 0.48 um / 2 vertical layers / 0.5 track share, store cells / 0.68 / height).
+# East strip = max(256 rotator wires x 0.48 um / 2 vertical layers / track share, store cells / 0.68 / height).
 # West region = all top cells / 0.68 / height - east strip, so the west region runs above 68% when the wires set the strip.
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
@@ -98,7 +98,10 @@ foreach inst $lanes {
     puts [format "floorplan: %s at %.2f %.2f R0" [$inst getName] $lane_x $lane_y]
     set lane_y [expr {$lane_y + $lane_height + $channel}]
 }
-cut_rows -halo_width_x $halo -halo_width_y 0
+
+# Rows along the lanes' north and south edges are cut. Their Metal1 rails would else lie on the
+# lane edge and touch the lanes' own Metal1, which the router reports as shorts.
+cut_rows -halo_width_x $halo -halo_width_y $::env(LANE_ROW_GAP)
 
 # Keep-out over the lane column
 # Global placement puts no logic between the two regions. The blockage is soft and the channels

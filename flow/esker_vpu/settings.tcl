@@ -1,13 +1,15 @@
 # Top flow settings
 
 # Floorplan
-# The utilization counts the west region and the east strip only. The store rotator runs 256 wires
-# along the east strip, which may take half of its vertical tracks.
+# The utilization counts the west region and the east strip only. The store rotator's 256 wires
+# get 35% of the strip's vertical tracks. At half, the strip was 123 um wide and its wires asked
+# for about 350 vertical tracks where the layer adjustments leave 307.
 set ::env(CORE_UTILIZATION) 0.68
 set ::env(LANE_CHANNEL) 28.0
 set ::env(LANE_HALO) 9.6
+set ::env(LANE_ROW_GAP) 1.0
 set ::env(EAST_STRIP_WIRES) 256
-set ::env(EAST_STRIP_TRACK_SHARE) 0.5
+set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
 
 # Scan

@@ -9,7 +9,7 @@ and the test clock control, and four copies of one hardened lane partition, `vpu
 lane has four 64x64 SRAM register banks, an ALU, a three-stage multiply-accumulate pipe, a store
 queue and a march BIST controller.
 
-![The top after placement, lanes stacked north to south](runs/placed_esker_vpu.png)
+![The routed top, lanes stacked north to south](runs/final_esker_vpu.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
