@@ -1,12 +1,12 @@
 Esker-VPU design review
 =======================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it by hand and
-recomputed its budgets from the PDK's Liberty and LEF data, and nothing was
-simulated. A second review, also by reading only, went over the revised
-specification and found five more faults (S1 to S5). Every fix below is in
-the specification, and no requirement was eased.
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it by hand and its budgets
+recomputed from the PDK's Liberty and LEF data, and nothing was simulated. A
+second review, also by reading only, went over the revised specification and
+found five more faults (S1 to S5). Every fix below is in the specification,
+and no requirement was eased.
 
 Rows marked ``make model`` are also covered by the Murphi models of the
 memory ports and of the sequencer, described with their last results in the
@@ -14,12 +14,13 @@ specification, section Protocol models. For S1, S2, S4 and S5 the models also
 run the earlier rule and must find its counterexample. The model programs and
 counterexamples of these rows are replayed as testbench cases
 (``+test=models``). The state column gives the model run and the bench case
-separately. Bench results are entered once the bench has run on the current
-RTL.
+separately. The bench state is that of its 11 runs on the RTL of commit
+3a954c0, which all pass, and each layout result names its run in the run
+records. The checks are described in "Esker-VPU checks and benches".
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 18 8
+   :widths: 4 30 8 26 16 16
 
    * - #
      - failing case
@@ -40,7 +41,7 @@ RTL.
      - ``+test=review`` (chains at LMUL 1, 2, 4 and 8 over all register
        residues, bank assertion), ``+test=workload`` (LMUL 8 throughput),
        ``make model``, ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - 2
      - Under the old mapping, with ``g`` past 7, ``vle8 v0`` at m2 writes
        bytes 0 to 7 of v1 into bank 0 word 2, and ``vse8 v1`` at m1 reads
@@ -48,7 +49,7 @@ RTL.
      - serious
      - The mapping is per physical register, with ``g`` from 0 to 7.
      - ``+test=review`` (written at m2 and m8, read back at m1)
-     - written
+     - bench passing (3a954c0)
    * - 3
      - A store that waits for every earlier load request holds ``vse8 v0``
        of an m8 chain until load request 63. The 28 beats in flight use up
@@ -58,7 +59,7 @@ RTL.
      - The wait became a test by 32-byte line, which S1 replaced in turn.
      - ``+test=workload`` (m8, disjoint buffers), ``+test=review``
        (overlapping lines), ``make model``, ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - 4
      - Five groups 2 ns apart on one ``scan_clk`` edge need at least 8.4 ns
        of spread at the fast corner with 5% OCV. The delay lines grow about
@@ -70,7 +71,9 @@ RTL.
        pulses.
      - stagger check at slow, typical and fast with OCV, including the gap
        to the next pulse
-     - not yet run
+     - stagger check run with 10-cell taps (run 6): failed at fast, gaps
+       1.90 and 1.83 ns. Taps lengthened to 12 cells in the RTL, to be
+       measured again
    * - 5
      - At slow, with lane clocks 4.2 to 16.8 ns late, ``scan_en`` falling at
        12 ns removes the last shift edge of two lanes, and rising at 15 ns
@@ -82,7 +85,10 @@ RTL.
      - stagger check (every delayed clock has fallen before the earliest
        ``scan_en`` change), shift simulation through shift, capture and
        shift
-     - not yet run
+     - stagger check with 10-cell taps: the last group clock falls
+       15.84 ns after the pad's falling edge at slow, before 20 ns. Shift
+       simulation passing at both levels. Stagger to be measured again
+       with 12 cells
    * - 6
      - With ``scan_in`` driven 10 ns after the pad edge, a group 16.8 ns late
        at slow takes the new bit one edge early, and at fast its
@@ -94,7 +100,9 @@ RTL.
        pad edge at each corner, and the integration notes give them.
      - stagger check window report, which fails when a group has no common
        window at all three corners
-     - not yet run
+     - stagger check with 10-cell taps: every group has a window common to
+       the three corners (integration notes). To be measured again with
+       12 cells
    * - 7
      - The top's 68% utilization was counted over 0.82 mm² that include
        0.21 mm² of channels. The placeable area is then 92% full, and 99% in
@@ -104,7 +112,9 @@ RTL.
        region is about 0.35 mm wide, the east strip 0.15 mm, and the die
        about 2.70 x 2.09 mm.
      - floorplan check with utilization by region
-     - not yet run
+     - floorplan check passing (run 13): 71.5% over both regions, west
+       region 82.2%. West region 501.12 um, east strip 175.68 um, die
+       3095.52 x 2317.14 um
    * - 8
      - At slow the SRAM inputs need 0.7 to 1.0 ns of hold, about 0.6 ns more
        than a flop at the pin gives. A delay cell on each of the 1,072 SRAM
@@ -115,7 +125,9 @@ RTL.
        slow, which also adds margin to the DOUT capture.
      - hold-buffer area at each level, hold slack at slow and fast in
        sign-off
-     - not yet run
+     - hold-buffer area 0.22% lane, 0.42% top (run 6), 0.23% top (run 13).
+       Lane hold +0.016 ns at fast in its first sign-off. Top not signed
+       off
    * - 9
      - A load with vl 100 leaves bytes 100 to 103 of EG 12 undisturbed. A
        vmacc with vl 104 takes the aligner's bytes there from the bypass and
@@ -125,7 +137,7 @@ RTL.
        producer's (tightened by S2).
      - ``+test=review`` (vl and SEW change between a load and its consumer),
        ``make model``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - 10
      - The credit loop is 13 cycles and the store queue had 12 entries, so
        the store side ran at 12/13 of a row a cycle even with ``st_ready``
@@ -134,7 +146,7 @@ RTL.
      - The lane store queue has 14 entries.
      - ``+test=workload`` (throughput with ``st_ready`` high),
        ``+test=random`` (random back-pressure)
-     - written
+     - bench passing (3a954c0)
    * - 11
      - An m8 vmacc spans 135 cycles at 32-bit lanes and a strided m8 load
        about 2,048, both past the planned calendar horizon.
@@ -145,7 +157,7 @@ RTL.
      - ``+test=review`` (strided m8 loads and m8 chains, assertion that no
        booking falls past the horizon), ``make model`` (horizon scaled to
        48 cycles), ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - 12
      - Scanned flops drive ``A_MEN``, ``A_WEN`` and ``A_BIST_EN``, so every
        shift edge reads or writes the array, and ``A_BIST_EN`` changes while
@@ -156,7 +168,8 @@ RTL.
        write data.
      - shift simulation on the final netlist, with an assertion that the
        SRAM enables stay low, and the shift IR drop
-     - not yet run
+     - shift simulation passing on the routed lane and the top of run 6,
+       with the SRAM enables held low. Shift IR drop not yet run
    * - 13
      - A 55 µm east strip has about 229 vertical tracks for 256 rotator
        wires. Two SRAMs in a row take 1.57 mm, which is more than the middle
@@ -166,7 +179,9 @@ RTL.
        about 0.3 mm free at each end of the lane.
      - global route overflow of the top, floorplan check (macro positions,
        keep-outs and pin sides)
-     - not yet run
+     - floorplan check passing (run 13), east strip 175.68 um from its
+       track count, about 0.4 mm free at each end of the lane. Top of run 13
+       routed without overflow or router violations
    * - S1
      - With the line test of finding 3, ``vle8`` of 64 beats from 0x1000,
        ``vmacc.vx`` and ``vse8`` to 0x1500 deadlock: the first store beat
@@ -178,7 +193,7 @@ RTL.
        store starts only when every earlier load that touches its lines has
        made all its requests. No operation then waits for a later one.
      - ``+test=review`` (both programs), ``make model``, ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - S2
      - The bypass test compared vl only, so a consumer that names the second
        register of a group passed it. After ``vle8 v8`` at m2 with vl 300,
@@ -189,7 +204,7 @@ RTL.
        larger than the producer's.
      - ``+test=review`` (vl and SEW change between a load and its consumer),
        ``make model``, ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - S3
      - The power plan placed five supply taps per rail on each of the north
        and south edges, ten in all, where the requirement gives five per
@@ -199,7 +214,9 @@ RTL.
        south, or as the power grid script splits them. Both IR analyses use
        the same taps.
      - IR drop of the workload and of scan shift
-     - not yet run
+     - five taps per rail, three north and two south, in the layout of
+       run 13. IR drop of the top not yet run. Lane drop 0.10% at the
+       workload in its first sign-off
    * - S4
      - ``vmacc.vv`` at LMUL 2 and above reads vs1 at ``U + 2``, the phase of
        its own vd write at ``U + 10``. Row ``i`` is read in the cycle in which
@@ -209,7 +226,7 @@ RTL.
      - Every .vv form writes vd late, at ``U + 12`` (phase 0).
      - ``+test=review`` (vmacc.vv at m2 and m8), ``make model``,
        ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)
    * - S5
      - No rule held a later write behind a strided load. After ``vlse8 v8``,
        a ``vmv.v.i v8, 0`` can land its rows first, and a strided row
@@ -219,4 +236,4 @@ RTL.
        writers until its last row has been written.
      - ``+test=review`` (strided load, then overwritten in part),
        ``make model``, ``+test=models``
-     - model run, passing. Bench written
+     - model run, passing. Bench passing (3a954c0)

@@ -4,18 +4,20 @@ Esker-VPU integration notes
 Esker-VPU comes to the chip as one hard block, ``esker_vpu``, with four
 placed copies of the lane partition ``vpu_lane`` inside. It sits with the RV32
 core and the TCM's read port on its west side, the TCM's write side on its
-east side and the fabric on its north side. The planned outline is about
-2.70 x 2.09 mm. The floorplan script derives the real outline from each
-synthesis, so it is not final before the design is frozen. The behaviour at
-the ports is specified in "Esker-VPU interface", and the timing, resets and
-test modes in "Esker-VPU specification".
+east side and the fabric on its north side. Inside, the four lanes form a
+column between a west region of 501.12 um and an east strip of 175.68 um,
+and the outline is 3095.52 x 2317.14 um in the layout of run 13. The
+floorplan script derives these sizes from each synthesis, so they are not
+final before the design is frozen. The behaviour at the ports is specified in
+"Esker-VPU interface", and the timing, resets and test modes in "Esker-VPU
+specification".
 
 Pins
 ----
 
 Every pin of a group sits on one edge of the block. The pins on the west and
 east edges are on Metal3, and those on the north edge on Metal2, above the
-west region.
+west region (within 511 um of the north-west corner in run 13).
 
 ====== ============================================== =========== ===========
 edge   pins                                           clock       outside
@@ -170,10 +172,37 @@ The tester must follow this protocol:
 
 Within a slot the groups take their pulse at staggered times, each on its own
 delay line tap, so each group samples ``scan_in`` and changes ``scan_out`` at
-its own time after the pad edge. The drive and strobe window of each group
-comes from the stagger check after layout. Until then the windows are not
-known, and the estimates in the specification, section Scan test, are the
-only figures.
+its own time after the pad edge. The stagger check (``make check-stagger``)
+gives each group's windows at every corner, in ns from the pad edge of the
+group's own pulse. ``scan_in`` may change anywhere in the drive window, which
+runs from a little after the group's previous sampling pulse (two periods, or
+40 ns, earlier) to a little after the pad edge of the pulse that samples it,
+because the group clock arrives late.
+``scan_out`` may be strobed anywhere in the strobe window after the pulse
+that launches it. The windows common to the three corners, from the layout
+with 10 delay cells a tap (the top of run 6 at global route):
+
+======== ================= =================
+group    drive             strobe
+======== ================= =================
+top      -36.74 to 0.32    6.12 to 41.15
+lane 0   -32.12 to 2.62    11.48 to 44.30
+lane 1   -25.90 to 4.99    17.20 to 46.46
+lane 2   -38.11 to 0.21    4.53 to 41.46
+lane 3   -32.13 to 2.26    10.10 to 43.75
+======== ================= =================
+
+For example, the top's ``scan_in`` bits may change from 36.74 ns before to
+0.32 ns after the pad edge of the pulse that shifts the top, and its
+``scan_out`` bits are valid from 6.12 ns to 41.15 ns after that edge. The
+taps now have 12 cells, which moves the windows of lanes 0, 1 and 3 later, so
+these figures must be replaced by those of the check on the new layout before
+the tester program is written.
+
+The block's own checks of the test logic are the scan shift simulation of
+every chain of the netlists at both levels, the stagger check and the BIST
+simulation on the final netlists. They are described with their results in
+"Esker-VPU checks and benches".
 
 In test mode the SRAMs are disabled and their capture flops take the write
 data, so shift and capture never touch the arrays. The arrays are tested by
@@ -190,6 +219,24 @@ southmost one. The block's static IR analysis takes the taps as ideal
 sources and holds the block's own drop to the specification's 2%, so the drop
 in the chip grid up to the taps is outside that budget.
 
+The power grid script writes the tap positions to ``supply_taps.txt``. In
+the layout of run 13 they are, in um from the die's lower left corner:
+
+==== ============= =========== ==========
+rail edge          x           y
+==== ============= =========== ==========
+VDD  north         778.92      2261.54
+VDD  north         1547.76     2261.54
+VDD  north         2316.60     2261.54
+VDD  south         1024.95     69.14
+VDD  south         2070.57     69.14
+VSS  north         778.92      2299.34
+VSS  north         1547.76     2299.34
+VSS  north         2316.60     2299.34
+VSS  south         1024.95     31.34
+VSS  south         2070.57     31.34
+==== ============= =========== ==========
+
 Hand-off views
 --------------
 
@@ -201,21 +248,26 @@ under version control.
 view           level        target                       file
 ============== ============ ============================ ==========================================
 netlist        both         ``synth``                    ``build/LEVEL/synth/synth.v``, synthesized
-netlist        both         ``place``                    ``build/LEVEL/3_place.v``, placed, with
-                                                         scan chains
-DEF            both         ``place``                    ``build/LEVEL/3_place.def``
+netlist        both         ``gds-LEVEL``                ``build/LEVEL/6_final.v``, routed, with
+                                                         scan chains and fillers
+DEF            both         ``gds-LEVEL``                ``build/LEVEL/6_final.def``
+SPEF           both         ``gds-LEVEL``                ``build/LEVEL/5_2_route.spef``, extracted
+                                                         from detailed route, slow corner
+GDS            both         ``gds-LEVEL``                ``build/LEVEL/6_final.gds``, the top's with
+                                                         the lane's merged in
 scan chains    both         ``place``                    ``build/LEVEL/scan_chains.txt``
 supply taps    esker_vpu    ``floorplan``                ``build/esker_vpu/supply_taps.txt``
 LEF            vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane.lef``
 Liberty        vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane_CORNER.lib``
                                                          (slow, typ, fast)
 SDC            both         none, kept as sources        ``constraints/LEVEL/``, per mode (below)
-GDS            both         ``gds-LEVEL``                ``build/LEVEL/6_final.gds``, not yet built
 ============== ============ ============================ ==========================================
 
 The supply tap file has one line a tap: net, layer, and x and y in um. The
-lane's LEF and Liberty are abstracts of the placed lane, with parasitics
-estimated from placement, and serve the top's own flow.
+lane's LEF and Liberty are abstracts of the lane after its clock tree, with
+parasitics estimated from placement, and serve the top's own flow. The chain
+list has one header line a chain (index, scan input, scan output and length)
+followed by its flops in order from scan-in.
 
 The constraints of a mode are three files read in order: the clocks of the
 mode's group, the mode's own file, and the ports of the group.
@@ -236,17 +288,15 @@ these files with the arrivals written in.
 Not yet available
 -----------------
 
-The design has been placed but not routed. These are missing for now:
+Both levels are routed to GDS (run 13), but the block is not signed off.
+These are missing for now:
 
-* the clock tree, routing, fill and GDS at both levels, whose stage scripts
-  are not written yet, and with them the routed netlists and SPEF
 * a LEF and Liberty of ``esker_vpu`` itself
 * the final outline, pin positions and supply tap coordinates, which follow
   each synthesis until the design is frozen
-* the chain lists for 25 top and 12 lane chains, which the next placement
-  writes, and with them the check that no chain holds more than 400 flops
-* each scan group's drive and strobe window, from the stagger check on the
-  layout
-* timing, IR drop and power figures from the layout, and the IR maps of the
-  workload and of scan shift
+* each scan group's drive and strobe window on the layout with 12 delay
+  cells a tap
+* timing sign-off of the top (flat timing after detailed routing misses setup
+  by 0.059 ns on ``scan_in[35]`` into lane 0), and the power and IR drop
+  figures of the top, with the IR maps of the workload and of scan shift
 * a lane width other than 64 bits

@@ -14,8 +14,9 @@ controller.
 
 This document is the specification. The ports, registers and transfers are
 in "Esker-VPU interface", what the chip needs around the block is in
-"Esker-VPU integration notes", and the review of the plan is in "Esker-VPU
-design review".
+"Esker-VPU integration notes", the review of the plan is in "Esker-VPU
+design review", and the checks of the design are in "Esker-VPU checks and
+benches".
 
 Architectural state
 -------------------
@@ -162,9 +163,9 @@ cycle stage
 
 That is 12 cycles against the bound of 15. In the steady state each lane makes
 three bank accesses a cycle, at phases 3 (vd read), 1 (load write) and 2
-(vd write), and the fourth bank is free. In the west-region unit bench the
-chain latency is 12 cycles for every row, also for the first rows of an
-isolated load, because a load's first request goes out only ``LOAD_LEAD``
+(vd write), and the fourth bank is free. In the testbench the worst of the
+eight rows of an isolated chain takes 12 cycles, the first rows of the load
+included, because a load's first request goes out only ``LOAD_LEAD``
 cycles before its first pop (see Load and store paths).
 
 Starting operations
@@ -581,42 +582,69 @@ Scan test
 
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Each of the five groups (the top and each lane) has its own
-chains. Chains hold at most 400 flops, lie within one group, and are balanced
-within 10%. The top has ``SCAN_CHAINS_TOP`` = 25 chains and each lane
-``SCAN_CHAINS_LANE`` = 12, which gives 25 + 4 x 12 = 73 scan-in and 73
-scan-out pins, on the slices of ``scan_in`` and ``scan_out`` given in the
-interface. The slot flop below runs on the pad clock and is on no chain.
+chains, and at the top each chain also stays within one placement group, the
+west region or the east strip. A chain that joined the last flops of the west
+region to the first of the east strip crossed the lane column and missed
+setup by 0.95 ns (run 8 in "Layout runs"), so the top's chains are now shared
+out between the two groups in proportion to their flops. Chains hold at most 400 flops and are balanced within 10%. The top has
+``SCAN_CHAINS_TOP`` = 25 chains and each lane ``SCAN_CHAINS_LANE`` = 12,
+which gives 25 + 4 x 12 = 73 scan-in and 73 scan-out pins, on the slices of
+``scan_in`` and ``scan_out`` given in the interface. In the layout of run 13
+the top's chains hold 372 to 390 flops and the lane's 379 to 380. The slot
+flop below runs on the pad clock and is on no chain.
 
 Shift stagger. The five groups shift in two slots on alternate ``scan_clk``
 pulses. Slot A (the top, lane 0 and lane 1) shifts on even pulses and slot B
 (lane 2 and lane 3) on odd pulses, through clock gates in ``vpu_test_ctrl``
 enabled by a slot flop that is cleared while ``scan_en`` is low. The first
 pulse after ``scan_en`` rises therefore goes to slot A. A shift bit takes two
-``scan_clk`` pulses. Within a slot the groups take taps of one delay line.
-Each tap is a chain of 10 ``sg13g2_dlygate4sd3_1`` cells, about 0.25 ns each
-at the fast corner, so 2.4 ns a tap. Estimated without wires, the group clocks
-arrive at these times after the pad edge:
+``scan_clk`` pulses. Within a slot the groups take taps of one delay line,
+the top and lane 2 on tap 0, lanes 0 and 3 on tap 1 and lane 1 on tap 2.
 
-======== ===== ====== ================
-group    slot  tap    fast corner
-======== ===== ====== ================
-top      A     0      0.2 ns
-lane 0   A     1      2.6 ns
-lane 1   A     2      5.1 ns
-lane 2   B     0      0.2 ns
-lane 3   B     1      2.6 ns
-======== ===== ====== ================
+Each tap is a chain of 12 ``sg13g2_dlygate4sd3_1`` cells. The taps first had
+10 cells, about 2.4 ns at the fast corner, and the stagger check on that
+layout (the top of run 6 at global route with the routed lane) missed its
+2 ns gap at the fast corner. The top group includes the store unit in the east
+strip, far from the test control, and its late flops left lane 0 only 1.90 ns
+behind. The gaps that the check measured on that layout, from the latest flop
+of one group to the earliest flop of the next, in ns:
 
-At the slow corner the taps are about 5.6 ns apart, which leaves about 8.8 ns
-before the next pulse. These figures are estimates, to be replaced by the
-stagger check on the layout, which measures every group at every corner from
-the extracted clock arrivals with the 5% derate and counts the gap to the
-next pulse.
+================================== ====== ====== ======
+groups                             slow   typ    fast
+================================== ====== ====== ======
+top to lane 0                      4.29   2.72   1.90
+lane 0 to lane 1                   4.35   2.70   1.83
+lane 1 to lane 2, next pulse       7.19   11.87  14.40
+lane 2 to lane 3                   5.00   3.15   2.16
+lane 3 to top, next pulse          13.55  15.88  17.14
+================================== ====== ====== ======
+
+Two more cells add about 0.5 ns a tap at the fast corner and about 1.1 ns at
+the slow corner, so lane 1 comes about 2.2 ns later at slow. On the old
+layout its clock fell 15.84 ns after the pad's falling edge, so with 12 cells
+it falls at about 18 ns, still before ``scan_en`` may change at 20 ns. The
+check must be run again on the layout with 12 cells, and its figures replace
+these.
 
 In capture the delay lines and slot gates are bypassed and all groups take the
 same pulse. The tester changes ``scan_en`` only after ``scan_clk`` has been
 low for a full period, so that every delayed copy has fallen, and leaves one
-idle period on each side of the capture pulse.
+idle period on each side of the capture pulse. The clock tree is built for
+func only, so ``scan_clk`` reaches the stagger muxes of the five groups
+unbalanced. On the same layout the mean capture arrivals of the groups were
+1.37, 0.83 and 0.52 ns apart at slow, typical and fast, against the check's
+bound of 0.5 ns.
+
+The stagger check (``make check-stagger``) takes the clock arrivals of both
+levels at every corner, with the derates of the test constraints, and fails
+on a gap below 2.0 ns, a group clock that has not fallen 20 ns after the pad's
+falling edge, a group without a tester window common to the three corners, or
+a capture skew above 0.5 ns. The 0.5 ns is the check's own bound, taken from
+sign-off's 500 ps bound on port registers around their clock's mean with
+blocks. The scan shift simulation shifts a random pattern through every chain
+of the netlists, captures once and shifts out, with the SRAM enables held low.
+Both are described with their bad cases and last results in "Esker-VPU checks
+and benches".
 
 Floorplan
 ---------
@@ -628,37 +656,56 @@ scheduler, the calendar and the load half of the aligner, with the AHB
 registers and test control at its north end. The east strip holds the store
 half of the aligner and the store port register. The channels between the
 lanes are at most 30 um wide. They carry the store descriptors and credits
-between the west region and the east strip, and the scan routing. Utilization is 62% in the lanes, and 68% for the top,
-counted over its west region and east strip only, never over the channels.
+between the west region and the east strip, and the scan routing. Utilization
+is set to 62% in the lanes, and to 68% for the top, counted over its west
+region and east strip only, never over the channels.
 
-Lane slab. A lane of about 26,000 cells and four SRAMs fills about 1.1 mm2 at
-62%. Each SRAM is 784.48 x 64.36 um with all its signal pins on one long edge,
-so two side by side take 1.57 mm. A slab of 2.20 x 0.50 mm leaves about
-0.3 mm at each end, for the lane input stage and decode at the west end and
-the store queue at the east end. The four SRAMs sit in two rows centred along
-the slab, two on its north edge in R0 and two on its south edge in MX, so that
-their pins face the datapath band of about 0.37 mm between them.
+The floorplan scripts compute every size from the synthesized areas, with each
+flop counted as its scan twin. The figures below are those of run 13 in
+"Layout runs".
 
-East strip. The store rotator runs 256 wires along the strip. The vertical
-routing layers (Metal2 and Metal4) have a pitch of 0.48 um, so a 55 um strip
-has only about 229 vertical tracks. With half of the tracks left to the
-strip's own cells, the wires need 123 um, and we plan the strip at about
-0.15 mm.
+Lane slab. The lane's cells and SRAMs take 788,490 um2, which at 62% and an
+aspect of 4.4 gives a core of 2369.76 x 536.76 um and a slab of
+2379.36 x 551.88 um. Each SRAM is 784.48 x 64.36 um with all its signal pins
+on one long edge, so two side by side take 1.58 mm with their gap. The four
+SRAMs sit in two rows centred along the slab, two on its north edge in R0 and
+two on its south edge in MX, so that their pins face the datapath band of
+about 0.41 mm between them. That leaves about 0.4 mm at each end, for the
+lane input stage and decode at the west end and the store queue at the east
+end. After placement the lane is 63.6% full.
 
-West region. The top's own logic, about 28,000 cells or 0.56 mm2, needs
-0.82 mm2 at 68%. Over the height of the lane stack that is about 0.39 mm of
-width for the west region and east strip together. We plan the west region
-at about 0.35 mm, which with the wider strip leaves margin over the estimate.
+East strip. The store rotator runs 256 wires along the strip, on the vertical
+layers Metal2 and Metal4 at a pitch of 0.48 um. We first gave them half of the
+strip's tracks, which made the strip 122.88 um wide, and global route then
+crowded the strip's vertical edges up to 179% of their adjusted capacity.
+Summed over every net with a cell in the strip, the vertical extent is
+806,700 um over the 2,294 um of its height, or about 350 tracks on average.
+A 122.88 um strip has 256 tracks a layer, and after the router's layer
+adjustments (Metal2 0.65, Metal4 0.15) only 307. So the rotator's wires now
+get 35% of the tracks, and the strip is 256 x 0.48 / 2 / 0.35 = 175.54 um,
+or 175.68 um on the site grid. That leaves about 439 vertical tracks after the
+adjustments. The strip's own cells need far less, and fill 42.2% of it after
+placement. The track count is recorded in the run record "Top route".
 
-Die. The stack is 4 x 0.50 + 3 x 0.03 = 2.09 mm high, and the die
-0.35 + 2.20 + 0.15 = 2.70 mm wide, so about 2.70 x 2.09 mm (1.3:1).
+West region. The height comes from the four lanes and three channels of
+28 um, rounded up to whole rows: 4 x 551.88 + 3 x 28 = 2291.52 um, or
+2294.46 um. The top's cells take 1,055,574 um2, which at 68% and that height
+needs 676.55 um of width for the two regions together. The east strip takes
+175.68 um of it, and the west region the rest, 501.12 um. Because the wires
+set the strip, the west region starts at about 77% and the two regions
+together at 68%. Placement and its repair add cells, and the floorplan check
+finds the west region 82.2% full and both regions 71.5%.
 
-The floorplan scripts compute the real sizes from the synthesized areas by
-the same rules. The lane holds its cells and SRAMs at 62% with an aspect of
-4.4. At the top the height comes from the four lanes and three channels, the
-east strip is the wider of its cells' need at 68% and its wires' need, and the
-west region takes the rest of the top's cells, so that the two regions
-together are at 68%.
+Channels. The lanes stand on the row grid, so the three channels come out
+at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
+edge are cut (``LANE_ROW_GAP``). Their Metal1 rails would otherwise lie on
+the lane edge and touch the lane's own Metal1, which the router reported as
+two violations in run 8.
+
+Die. The lane column is the slab plus a 9.6 um halo on each side,
+2398.56 um. The core is 501.12 + 2398.56 + 175.68 = 3075.36 um wide and
+2294.46 um high, and with the margins the die is 3095.52 x 2317.14 um
+(1.34:1).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
@@ -682,7 +729,8 @@ The static IR drop limit is 2% of the supply at 1.25 times the power of the
 chained load, vmacc.vx and store workload, the unit's heaviest draw. The
 drops of the two levels add, so each level is held to 0.8% at the workload's
 power (0.8 + 0.8 = 1.6 = 2 / 1.25). In scan shift the limit is 2% over both
-levels together, at the activity of the shift simulation.
+levels together, at the activity of the shift simulation. In the lane's
+first whole sign-off its own drop at the workload was 0.10% (1.23 mV).
 
 Clock tree and routing
 ----------------------
@@ -690,8 +738,8 @@ Clock tree and routing
 The 16 SRAM clock pins get a tree target about 0.6 ns early at the slow
 corner. The SRAM inputs need up to 1 ns of hold there, more than a flop next
 to the pin gives, and the early clock covers it without delay cells and adds
-the same margin to DOUT capture. Signals use Metal1 to Metal5 at both levels.
-TopMetal1 and TopMetal2 carry only the supply grids.
+the same margin to DOUT capture. Signals are routed on Metal2 to Metal5 at
+both levels. TopMetal1 and TopMetal2 carry only the supply grids.
 
 Protocol models
 ---------------
@@ -781,6 +829,25 @@ sequencer, strided busy for readers only          9,227      0 s    write lands 
                                                                     required
 ================================================= ========== ====== ======================================
 
+Known weaknesses
+----------------
+
+Sign-off seeds faults into the RTL (mutants) and runs the testbench against
+each. On the RTL of commit 3a954c0 the bench catches all 30 mutants at each
+level, and 19 of the 20 in control logic at each level. The two survivors
+change logic that we judge redundant, and no test is written for them:
+
+* Top, mutant 96: ``start_fire`` inverted in ``start_fire && read_mask_c[r]``
+  in the scheduler's read counter. That term records the vd read of vmacc,
+  vnmsac, vmadd and vnmsub. The same operation writes vd later, and the
+  landing counter of vd already holds back every later writer, so the vd read
+  never holds a writer longer than the write does.
+* Lane, mutant 97: ``bist_hold`` stuck at 0 in the ``GUARD_RELEASE`` state of
+  ``lane_mbist``, where the hold ends. ``bist_hold`` keeps the bank enables
+  low and the march table closed. Dispatch is closed while a BIST runs and
+  writes of the march table are refused, so nothing can reach the lane while
+  the hold would matter.
+
 Open items
 ----------
 
@@ -789,6 +856,10 @@ bits. Only 64 is implemented: elaboration of ``vpu_lane`` fails for any other
 value. A 32-bit lane would need two cycles an element group, and with it a
 new pipeline and calendar horizon.
 
-The stagger figures above are estimates until the stagger check runs on the
-layout, and the tester's drive and strobe window for each group comes from
-that check.
+The stagger check must be run again on the layout with 12 delay cells a tap,
+and the tester's drive and strobe windows in the integration notes are to be
+replaced by its figures. On the layout with 10 cells the capture skew between
+the groups was above the check's bound at every corner.
+
+The static IR drop of the top, and of both levels in scan shift, has not been
+run.

@@ -57,3 +57,5 @@ and hold 0.007 ns.
 
 Flat hold is read at the slow corner only. The records of the runs that decided something are
 ``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.
+The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
+synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
