@@ -94,3 +94,10 @@ reason = "core side acknowledge toggle, synchronized on fabric_clk"
 scheme = "qualified"
 from = ["u_regs/response_data", "u_regs/response_error"]
 reason = "response payload, written with the acknowledge toggle and held until the next request"
+
+# AHB inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+    "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes only haddr[7:0] of its 256-byte window, serves every burst as single transfers, ignores the protection bits, and tells an active transfer by htrans[1] alone"
