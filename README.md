@@ -18,45 +18,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-The design is not signed off. The RTL, the testbench and the flow are at full size. The lane
-reaches GDS. The top is placed, its clock tree is built and it meets timing at global route,
-but global route still overflows at the edges of the lane column, so it is not yet routed.
-No whole `signoff run` has been made at either level, so no sign-off figure exists yet.
+The design is not signed off. The RTL, the testbench and the flow are at full size, and both
+levels reach GDS with no router violation. One whole `signoff run` has been made at each level.
+The lane failed only on port buffers, on gate simulation from the all-ones start state and on
+the missing record of its figures (runs/lane_signoff_1.rst). The top failed on ten checks,
+among them timing in func and shift, IR drop, crossings at the ends of its scan chains and port
+buffers (runs/top_signoff_1.rst). Every such miss is listed in `signoff/pending` with its cause.
 
-Closed: the specification, the protocol models (`make model`), the bench on the RTL with the
-throughput and latency targets met, the constraints of the four modes at both levels, the flow
-through GDS for the lane, the floorplan check and flat timing across the hierarchy.
+Closed: the specification and its review, the protocol models (`make model`), the bench on the
+RTL (11 runs, all passing, mutants and coverage above their bars at both levels), the
+throughput and latency targets, the constraints of the four modes at both levels, the flow
+through GDS at both levels, equivalence of both routed netlists with the RTL, the floorplan
+check, the hold-buffer check, and the scan, reset and BIST simulations on the netlists.
 
-Open: routing of the top; the whole sign-off at both levels (power, IR drop, DRC, LVS,
-equivalence, gate simulation, coverage); the project's own checks that need the final layout
-(stagger, shift simulation, BIST on the netlists, hold-buffer area, shift IR drop, clock slew);
-the cell count, which is 55% over the estimate (see below); `LANE_WIDTH` of 32, which is not
-implemented; the hand-off views of the top. Every miss that CI would fail on is listed in
-`signoff/pending`.
+Open: the top's sign-off misses above; the shift stagger, which missed 2 ns at the fast corner
+on the layout with ten delay cells a tap and has not been measured since the taps became
+twelve cells; IR drop in scan shift, which has not been run; the cell count, which is 55% over
+the estimate (runs/trial_synthesis.rst); `LANE_WIDTH` of 32, which is not implemented; the
+hand-off views of the top. The RTL is not frozen.
 
 ## Targets
 
-Figures are from commit bdc4db5 for the bench and ceb9d5c for the layout, as named in the last
-column. Timing is at the slow corner, 1.08 V and 125 C, with 5% OCV and 200 ps of setup
-uncertainty.
+The bench figures are from commit 3a954c0. The layout figures are from run 13 of the flow
+(commit e3fbd3c), from the top's whole sign-off run on it, and from the lane's earlier whole
+sign-off run on the same lane RTL, as the last column names. Timing is at the slow corner, 1.08 V
+and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the fast corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle at 64-bit lanes | 32.0 | bench `+test=workload` |
 | load element group to its stored vmacc.vx result | 15 cycles at most | 12 | bench `+test=workload` |
-| setup, func and bist, lane | 0 ns or better | +0.48 ns after detailed route | runs, run 3 |
-| hold, lane (slow and fast) | 0 ns or better | +0.03 ns after detailed route | runs, run 3 |
-| setup, func and bist, top | 0 ns or better | +0.24 ns at global route | runs, run 3 |
-| setup, flat across the hierarchy | 0 ns or better | +0.179 ns at global route | runs, run 3 |
-| router DRC, lane | none | 0 | runs, run 3 |
-| global route overflow, top | none | 5,045 places | runs, run 3 |
-| utilization | 62% in lanes, 68% over the top's own regions | 64% and 72.1% after placement | runs, run 3 |
-| channels between lanes | 30 um at most | 27.7 to 28.1 um | floorplan check, run 3 |
-| shift stagger | 2 ns between groups at every corner | not measured on the layout | |
-| hold buffers | under 2% of cell area | not measured | |
-| scan chains | 400 flops at most, one group each, within 10% | not measured on the final layout | |
-| static IR drop, workload | 0.8% a level | not run | |
+| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.404 ns, hold +0.016 ns | runs/lane_signoff_1.rst |
+| setup, top, func and bist | 0 ns or better | -0.547 ns (9 endpoints) | runs/top_signoff_1.rst |
+| hold, top, shift | 0 ns or better | -12.8 ns on paths between groups | runs/top_signoff_1.rst |
+| router DRC | none | 0 at both levels | runs/README.rst, run 13 |
+| sign-off DRC and LVS, lane | clean | clean | runs/lane_signoff_1.rst |
+| static IR drop, workload | 0.8% a level | lane 0.10%, top 1.87% | the two sign-off runs |
 | static IR drop, scan shift | 2% over both levels | not run | |
+| shift stagger | 2 ns between groups at every corner | 1.83 ns at fast with ten cells a tap; twelve not yet measured | `make check-stagger`, run 6 |
+| hold buffers | under 2% of cell area | lane 0.22%, top 0.23% | `make check-hold-buffers`, run 13 |
+| scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 13 |
+| utilization | 62% in lanes, 68% over the top's own regions | lane 64.8%, top 71.5% after placement and repair | floorplan check, run 13 |
+| channels between lanes | 30 um at most | 27.7 to 28.1 um | floorplan check, run 13 |
 | cells | about 132,000 | 204,782 at synthesis | runs/trial_synthesis.rst |
 
 ## Building
