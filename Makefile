@@ -126,9 +126,12 @@ abstract-$(LANE): cts-$(LANE)
 	$(call abstract_stage,fast)
 
 # Clock tree
+# At the top it also aligns the scan groups in capture, with the capture constraints.
+capture_inputs = $(if $(filter $(TOP),$1),flow/$1/capture_clock.tcl $(call sdc_files,$1,capture))
+capture_env = $(if $(filter $(TOP),$1),CAPTURE_SDC_FILES="$(call sdc_files,$1,capture)" )
 cts-%: place-%
-	$(call stage,$*,cts,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/repair.tcl $(call tree_inputs,$*),\
-	    $(call tree_env,$*) $(PNR) flow/cts.tcl)
+	$(call stage,$*,cts,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/repair.tcl $(call tree_inputs,$*) $(call capture_inputs,$*),\
+	    $(call tree_env,$*) $(call capture_env,$*)$(PNR) flow/cts.tcl)
 	$(call stage_reports,$*,4_cts)
 
 # Global route, and the judgement before detailed routing
@@ -280,3 +283,6 @@ signoff-quick-%:
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
+
+include scripts/checks.mk
+include scripts/sims.mk

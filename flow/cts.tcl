@@ -155,6 +155,13 @@ foreach clock [all_clocks] {
 # Repair on the tree
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Capture alignment, at the top
+# It leaves the session in capture, so it comes after every repair.
+if {[file exists flow/$::env(LEVEL)/capture_clock.tcl]} {
+    source flow/$::env(LEVEL)/capture_clock.tcl
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -18,6 +18,20 @@ global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_RESI
 # Scan chains by location
 scan_stitch $results/scan_chains.txt $::env(SCAN_MAX_LENGTH)
 
+# Port buffers
+# They go in after stitching, so that the scan ports get theirs. buffer_ports leaves out the
+# inputs under case analysis (test_mode, scan_en, the top's scan_clk), and those get a buffer
+# of their own at the pin.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+set clocks [clock_ports]
+foreach bterm [bare_ports] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks} continue
+    insert_buffer -net [$bterm getNet] -buffer_cell $::env(PORT_BUFFER) -location [bterm_center $bterm] \
+        -buffer_name port_buffer -net_name port_net
+}
+place_port_buffers
+report_bare_ports place
+
 # Electrical and setup repair
 # Hold waits for the clock tree.
 estimate_parasitics -placement

@@ -92,3 +92,90 @@ proc join_regions {} {
         puts "repair: $joined cells joined [$region getName]"
     }
 }
+
+# Port buffers
+# Sign-off wants a buffer or inverter, and nothing else, on the net of each port that switches.
+# A clock port may instead meet a single cell.
+proc port_buffer_master {master} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]
+}
+
+proc clock_ports {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            if {[$block findBTerm $name] ne "NULL"} { lappend names $name }
+        }
+    }
+    return $names
+}
+
+proc bare_ports {} {
+    set clocks [clock_ports]
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set cells 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            # Antenna diodes have no arcs, and a tied output never switches.
+            if {[string match sg13g2_antenna* [$master getName]]} continue
+            if {[string match sg13g2_tie* [$master getName]]} { set cells 0; break }
+            incr cells
+            if {[port_buffer_master $master]} { incr buffers }
+        }
+        if {$cells == 0 || $buffers == $cells} continue
+        if {[$bterm getName] in $clocks && ($cells == 1 || $buffers > 0)} continue
+        lappend bare $bterm
+    }
+    return $bare
+}
+
+proc bterm_center {bterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A port buffer that is alone on its port's net is moved onto the pin, pulled into the core, and
+# legalization then puts it in the nearest free site.
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} continue
+        lassign [bterm_center $bterm] x y
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![port_buffer_master $master] || [$inst isFixed]} continue
+            set x_dbu [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x * $dbu)))}]
+            set y_dbu [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y * $dbu)))}]
+            $inst setLocation $x_dbu $y_dbu
+            incr moved
+        }
+    }
+    puts "ports: $moved port buffers moved onto their pins"
+}
+
+# Clock ports are left out, because the tree builder puts their buffer in later.
+proc report_bare_ports {stage} {
+    set clocks [clock_ports]
+    set names [lmap bterm [bare_ports] {
+        if {[$bterm getName] in $clocks} continue
+        $bterm getName
+    }]
+    puts "ports: [llength $names] ports other than clocks meet logic with no buffer at $stage"
+    if {[llength $names]} {
+        puts "ports: [lrange $names 0 9]"
+    }
+}

@@ -34,7 +34,7 @@ write_def $results/5_2_route.def
 
 # Judgement of the routed layout
 # It fails on a violation of the router's rules, an open or unrouted net, a cell whose supply pin
-# has no net, or negative slack at either corner.
+# has no net, a port without its buffer, or negative slack at either corner.
 set violations 0
 if {[file exists $results/reports/drt.rpt]} {
     set file [open $results/reports/drt.rpt]
@@ -56,17 +56,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+set bare [llength [bare_ports]]
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set verdict [expr {$violations + $unrouted + $unpowered == 0 && $faults == 0 && $setup >= 0 && $hold >= 0 ? "pass" : "fail"}]
+set verdict [expr {$violations + $unrouted + $unpowered + $bare == 0 && $faults == 0 && $setup >= 0 && $hold >= 0 ? "pass" : "fail"}]
 set file [open $results/reports/route_judge.rpt w]
 puts $file "violations $violations"
 puts $file "wiring faults $faults"
 puts $file "unrouted nets $unrouted"
 puts $file "supply pins without a net $unpowered"
+puts $file "ports without a buffer $bare"
 puts $file [format "setup %.3f ns" $setup]
 puts $file [format "hold %.3f ns" $hold]
 puts $file "judge: $verdict"
 close $file
-puts [format "route: %d violations, %d wiring faults, %d unrouted, %d supply pins without a net, setup %.3f ns, hold %.3f ns, judged %s" \
-    $violations $faults $unrouted $unpowered $setup $hold $verdict]
+puts [format "route: %d violations, %d wiring faults, %d unrouted, %d supply pins without a net, %d ports without a buffer, setup %.3f ns, hold %.3f ns, judged %s" \
+    $violations $faults $unrouted $unpowered $bare $setup $hold $verdict]

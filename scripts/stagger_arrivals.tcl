@@ -155,7 +155,9 @@ if {$mode eq "shift"} {
             }
         }
         foreach pin [get_pins $name/scan_out*] {
-            set pad [get_full_name [get_fanout -from $pin -endpoints_only]]
+            # The antenna diode beside the top's port buffer ends a path too.
+            set ends [lmap end [get_fanout -from $pin -endpoints_only] { get_full_name $end }]
+            set pad [lsearch -inline -glob $ends scan_out*]
             dict set lane_pads $pad 1
             foreach corner $corners {
                 puts $out "from_lane $corner $name [get_full_name $pin] $pad [join [data_times [get_ports $pad] $corner $clock_port]]"

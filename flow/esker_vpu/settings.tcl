@@ -25,17 +25,30 @@ set ::env(GPL_KEEP_RESIZE) 0
 set ::env(PLACE_DENSITY) 0.75
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
 set ::env(SETUP_MARGIN) 0.0
+set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # Clock tree
 set ::env(CTS_MAX_SKEW) 0.25
 set ::env(HOLD_MARGIN) 0.05
 
+# Scan clock trunk and capture alignment
+# At the slow corner the delay cell adds about 0.2 ns and the buffer about 0.1 ns.
+set ::env(SCAN_TRUNK_BUFFER) sg13g2_buf_4
+set ::env(SCAN_TRUNK_SPACING) 400
+set ::env(CAPTURE_DELAY_CELL) sg13g2_dlygate4sd1_1
+set ::env(CAPTURE_FINE_CELL) sg13g2_buf_1
+set ::env(CAPTURE_MAX_CELLS) 24
+
 # Global route
 set ::env(GRT_ADJUST_METAL2) 0.65
 set ::env(GRT_ADJUST_METAL3) 0.5
 set ::env(GRT_ADJUST_UPPER) 0.15
 set ::env(GRT_SLACK_LIMIT) 0.1
+# Load limits are kept with a quarter in hand on the global routes. Extraction read a long net of
+# the load unit 18% over its estimate, and sign-off adds 12% to the extracted wires at the slow
+# corner.
+set ::env(GRT_CAP_MARGIN) 25
 
 # Fill
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}

@@ -17,6 +17,7 @@ set ::env(GPL_KEEP_RESIZE) 1
 set ::env(PLACE_DENSITY) 0.70
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
 set ::env(SETUP_MARGIN) 0.0
+set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # Clock tree
@@ -34,6 +35,10 @@ set ::env(GRT_ADJUST_METAL2) 0.65
 set ::env(GRT_ADJUST_METAL3) 0.5
 set ::env(GRT_ADJUST_UPPER) 0.15
 set ::env(GRT_SLACK_LIMIT) 0.1
+# Load limits are kept with a quarter in hand on the global routes. Extraction read a long net of
+# the load unit 18% over its estimate, and sign-off adds 12% to the extracted wires at the slow
+# corner.
+set ::env(GRT_CAP_MARGIN) 25
 
 # Abstract
 # From the clock tree, so that the views carry the lane's clock latency
