@@ -71,9 +71,9 @@ records. The checks are described in "Esker-VPU checks and benches".
        pulses.
      - stagger check at slow, typical and fast with OCV, including the gap
        to the next pulse
-     - stagger check run with 10-cell taps (run 6): failed at fast, gaps
-       1.90 and 1.83 ns. Taps lengthened to 12 cells in the RTL, to be
-       measured again
+     - stagger check with 10-cell taps (run 6): failed at fast, gaps
+       1.90 and 1.83 ns. With 12-cell taps (run 14): passing, smallest gap
+       2.30 ns at fast
    * - 5
      - At slow, with lane clocks 4.2 to 16.8 ns late, ``scan_en`` falling at
        12 ns removes the last shift edge of two lanes, and rising at 15 ns
@@ -85,10 +85,9 @@ records. The checks are described in "Esker-VPU checks and benches".
      - stagger check (every delayed clock has fallen before the earliest
        ``scan_en`` change), shift simulation through shift, capture and
        shift
-     - stagger check with 10-cell taps: the last group clock falls
-       15.84 ns after the pad's falling edge at slow, before 20 ns. Shift
-       simulation passing at both levels. Stagger to be measured again
-       with 12 cells
+     - stagger check with 12-cell taps (run 14): the last group clock
+       falls 18.66 ns after the pad's edge at slow, before 20 ns. Shift
+       simulation passing at both levels
    * - 6
      - With ``scan_in`` driven 10 ns after the pad edge, a group 16.8 ns late
        at slow takes the new bit one edge early, and at fast its
@@ -100,9 +99,8 @@ records. The checks are described in "Esker-VPU checks and benches".
        pad edge at each corner, and the integration notes give them.
      - stagger check window report, which fails when a group has no common
        window at all three corners
-     - stagger check with 10-cell taps: every group has a window common to
-       the three corners (integration notes). To be measured again with
-       12 cells
+     - stagger check with 12-cell taps (run 14): every group has a drive
+       and a strobe window common to the three corners (integration notes)
    * - 7
      - The top's 68% utilization was counted over 0.82 mm² that include
        0.21 mm² of channels. The placeable area is then 92% full, and 99% in

@@ -180,24 +180,23 @@ runs from a little after the group's previous sampling pulse (two periods, or
 because the group clock arrives late.
 ``scan_out`` may be strobed anywhere in the strobe window after the pulse
 that launches it. The windows common to the three corners, from the layout
-with 10 delay cells a tap (the top of run 6 at global route):
+with 12 delay cells a tap (run 14):
 
 ======== ================= =================
 group    drive             strobe
 ======== ================= =================
-top      -36.74 to 0.32    6.12 to 41.15
-lane 0   -32.12 to 2.62    11.48 to 44.30
-lane 1   -25.90 to 4.99    17.20 to 46.46
-lane 2   -38.11 to 0.21    4.53 to 41.46
-lane 3   -32.13 to 2.26    10.10 to 43.75
+top      -36.64 to 0.42    6.20 to 41.41
+lane 0   -30.34 to 3.19    12.78 to 44.82
+lane 1   -23.14 to 5.82    19.92 to 47.56
+lane 2   -37.33 to 0.45    5.61 to 41.87
+lane 3   -30.62 to 3.03    13.00 to 44.55
 ======== ================= =================
 
-For example, the top's ``scan_in`` bits may change from 36.74 ns before to
-0.32 ns after the pad edge of the pulse that shifts the top, and its
-``scan_out`` bits are valid from 6.12 ns to 41.15 ns after that edge. The
-taps now have 12 cells, which moves the windows of lanes 0, 1 and 3 later, so
-these figures must be replaced by those of the check on the new layout before
-the tester program is written.
+For example, the top's ``scan_in`` bits may change from 36.64 ns before to
+0.42 ns after the pad edge of the pulse that shifts the top, and its
+``scan_out`` bits are valid from 6.20 ns to 41.41 ns after that edge. The
+windows follow the layout, so the tester program takes them from the check on
+the final layout.
 
 The block's own checks of the test logic are the scan shift simulation of
 every chain of the netlists at both levels, the stagger check and the BIST
@@ -294,9 +293,7 @@ These are missing for now:
 * a LEF and Liberty of ``esker_vpu`` itself
 * the final outline, pin positions and supply tap coordinates, which follow
   each synthesis until the design is frozen
-* each scan group's drive and strobe window on the layout with 12 delay
-  cells a tap
-* timing sign-off of the top (flat timing after detailed routing misses setup
-  by 0.059 ns on ``scan_in[35]`` into lane 0), and the power and IR drop
+* timing sign-off of the top (the misses are listed in the sign-off pending
+  list), and the power and IR drop
   figures of the top, with the IR maps of the workload and of scan shift
 * a lane width other than 64 bits

@@ -603,37 +603,36 @@ the top and lane 2 on tap 0, lanes 0 and 3 on tap 1 and lane 1 on tap 2.
 
 Each tap is a chain of 12 ``sg13g2_dlygate4sd3_1`` cells. The taps first had
 10 cells, about 2.4 ns at the fast corner, and the stagger check on that
-layout (the top of run 6 at global route with the routed lane) missed its
-2 ns gap at the fast corner. The top group includes the store unit in the east
-strip, far from the test control, and its late flops left lane 0 only 1.90 ns
-behind. The gaps that the check measured on that layout, from the latest flop
-of one group to the earliest flop of the next, in ns:
+layout (the top of run 6 at global route) missed its 2 ns gap at the fast
+corner, 1.90 ns from the top to lane 0 and 1.83 ns from lane 0 to lane 1. The
+top group includes the store unit in the east strip, far from the test
+control, and its late flops came too close to lane 0. With 12 cells, port
+buffers and the capture alignment (run 14), the check passes at every corner.
+The gaps, from the latest flop of one group to the earliest flop of the next,
+in ns:
 
 ================================== ====== ====== ======
 groups                             slow   typ    fast
 ================================== ====== ====== ======
-top to lane 0                      4.29   2.72   1.90
-lane 0 to lane 1                   4.35   2.70   1.83
-lane 1 to lane 2, next pulse       7.19   11.87  14.40
-lane 2 to lane 3                   5.00   3.15   2.16
-lane 3 to top, next pulse          13.55  15.88  17.14
+top to lane 0                      5.87   3.68   2.52
+lane 0 to lane 1                   5.35   3.36   2.30
+lane 1 to lane 2, next pulse       5.11   10.60  13.56
+lane 2 to lane 3                   6.12   3.87   2.65
+lane 3 to top, next pulse          11.91  14.85  16.44
 ================================== ====== ====== ======
 
-Two more cells add about 0.5 ns a tap at the fast corner and about 1.1 ns at
-the slow corner, so lane 1 comes about 2.2 ns later at slow. On the old
-layout its clock fell 15.84 ns after the pad's falling edge, so with 12 cells
-it falls at about 18 ns, still before ``scan_en`` may change at 20 ns. The
-check must be run again on the layout with 12 cells, and its figures replace
-these.
+The latest group clock, lane 1's, falls 18.66 ns after the pad's edge at the
+slow corner, before ``scan_en`` may change at 20 ns.
 
 In capture the delay lines and slot gates are bypassed and all groups take the
 same pulse. The tester changes ``scan_en`` only after ``scan_clk`` has been
 low for a full period, so that every delayed copy has fallen, and leaves one
-idle period on each side of the capture pulse. The clock tree is built for
-func only, so ``scan_clk`` reaches the stagger muxes of the five groups
-unbalanced. On the same layout the mean capture arrivals of the groups were
-1.37, 0.83 and 0.52 ns apart at slow, typical and fast, against the check's
-bound of 0.5 ns.
+idle period on each side of the capture pulse. The clock tree is built in
+func, so the flow carries ``scan_clk`` on a trunk of repeaters to the five
+group muxes and adds delay ahead of each mux's capture input until the group
+means line up. In run 14 the mean capture arrivals of the five groups are
+0.08, 0.04 and 0.05 ns apart at slow, typical and fast (1.37, 0.83 and
+0.52 ns on the layout of run 6, before the alignment).
 
 The stagger check (``make check-stagger``) takes the clock arrivals of both
 levels at every corner, with the derates of the test constraints, and fails

@@ -33,9 +33,11 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 12   esker_vpu hold margin 0.1 ns             global route    -0.42    -1.10     -0.18    none              --     6,396,985
 13   vpu_lane  SRAM clock buffers connected   GDS             0.48     0.00      0.03     none              0      823,967
 13   esker_vpu repair on routed wires         GDS             0.01     0.00      0.03     none              0      6,404,264
+14   vpu_lane  port buffers                   GDS             0.25     0.00      0.06     none              0      n/a
+14   esker_vpu port buffers, capture clock    GDS             0.03     0.00      0.06     none              0      n/a
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 13 at both levels. From run 7 on the rows give the figures of the
+The flow as it stands is run 14 at both levels (``port_buffers.rst``); the rest of this paragraph is about run 13. From run 7 on the rows give the figures of the
 last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
 routing by 0.01 ns, with hold at 0.03 ns, no router violation and no open net. Runs 10 to 12
 tried the lane's views from its routed layout and are not part of the flow, and neither are
