@@ -29,3 +29,23 @@ proc routed_repair {rules drc_report} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
         -route_args [list -output_drc $drc_report -top_routing_layer Metal5]
 }
+
+# Timing that foretells sign-off's reading of the same layout, for every repair and report of
+# the flow. The setting is saved with the database, so views and checks that must read plain
+# tables turn it off.
+proc signoff_aim {} {
+    if {[info exists ::env(SIGNOFF_AIM)] && !$::env(SIGNOFF_AIM)} return
+    # Sign-off wants a buffer on every port that switches, which the aim would otherwise drop
+    # where the port's outside is given.
+    set_opt_config -keep_port_buffers 1
+    set_signoff_aim
+}
+
+proc signoff_aim_off {} {
+    set_signoff_aim -off
+}
+
+# Part of a dump that read_vcd takes, in the dump's own time steps
+proc dump_window_options {begin end} {
+    list -begin_time $begin -end_time $end
+}
