@@ -268,7 +268,7 @@ module esker_vpu #(
 
   vpu_lsu_store u_store (
     .clk              (top_core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .st_desc_valid    (st_desc_valid),
     .st_desc_addr     (st_desc_addr),

@@ -36,8 +36,10 @@ module vpu_lsu_store (
   localparam int FIFO_DEPTH = 2;
 
   // Local reset
-  // The core reset is retimed here so that its release reaches the strip's
-  // flops from two flops nearby instead of across the lane column.
+  // The core reset pin is synchronized here on its own, so that its release
+  // reaches the strip's flops from two flops nearby. Taken from the test
+  // controller's synchronizer, the release crossed the die through 40
+  // repeaters and missed recovery at its first stage.
   // The assertions sample local_rst_n in their disable condition
   /* verilator lint_off SYNCASYNCNET */
   logic local_rst_n;
