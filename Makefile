@@ -21,8 +21,8 @@ SRAM_LIB_slow := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.
 SRAM_LIB_typ := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 SRAM_LIB_fast := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Lane views for the top
-LANE_VIEWS := $(BUILD)/$(LANE)/abstract
+# Lane views for the top, written from the routed lane one corner a session
+LANE_VIEWS := $(BUILD)/views/$(LANE)
 LANE_LEF := $(LANE_VIEWS)/$(LANE).lef
 lane_lib = $(LANE_VIEWS)/$(LANE)_$1.lib
 
@@ -66,7 +66,7 @@ tree_env = $(call pnr_env,$1,$(call level_libs,$1,slow),$2) FAST_LIB_FILES="$(ca
 tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS) $(call sdc_files,$1,func) \
     $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
-.PHONY: all synth floorplan place abstract reports pictures model signoff early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad \
     flat-timing flat-timing-bad gds equiv ci clean
 all: gds
 
@@ -81,7 +81,7 @@ synth-$(LANE):
 	    env DESIGN_TOP=$(LANE) SYNTH_DIR=$(BUILD)/$(LANE)/synth RTL_FILES="$(call rtl_files,$(LANE))" \
 	    SDC_FILES="$(call sdc_files,$(LANE),func)" BLACKBOXES= EXTRA_LIBS= $(SYNTH))
 
-synth-$(TOP): abstract-$(LANE)
+synth-$(TOP): views-$(LANE)
 	$(call stage,$(TOP),synth,$(call rtl_files,$(TOP)) $(call sdc_files,$(TOP),func) tools/synth.tcl $(call lane_lib,slow),\
 	    env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/$(TOP)/synth RTL_FILES="$(call rtl_files,$(TOP))" \
 	    SDC_FILES="$(call sdc_files,$(TOP),func)" BLACKBOXES=$(LANE) EXTRA_LIBS=$(call lane_lib,slow) $(SYNTH))
@@ -114,16 +114,6 @@ define stage_reports
 endef
 reports-%:
 	$(call stage_reports,$*,3_place)
-
-# Lane views, one corner a session
-# They come from the lane's clock tree, so that the top sees its clock latency.
-abstract_stage = $(call stage,$(LANE),abstract_$1,$(BUILD)/$(LANE)/4_cts.odb flow/$(LANE)/abstract.tcl $(call sdc_files,$(LANE),func),\
-    $(call pnr_env,$(LANE),$(CELL_LIB_$1) $(SRAM_LIB_$1)) CORNER=$1 $(PNR) flow/$(LANE)/abstract.tcl)
-abstract: abstract-$(LANE)
-abstract-$(LANE): cts-$(LANE)
-	$(call abstract_stage,slow)
-	$(call abstract_stage,typ)
-	$(call abstract_stage,fast)
 
 # Clock tree
 # At the top it also aligns the scan groups in capture, with the capture constraints.
@@ -214,10 +204,18 @@ model:
 
 # Sign-off, every level in order
 # The configurations find the layouts and the lane's views under the build folder given to them.
+# The project's own checks of the layouts and netlists follow, and every part runs before the
+# verdict, so that one miss does not hide the others.
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD)
-signoff:
-	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml
+PROJECT_CHECKS := check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml || status=1; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	exit $$status
 
 # Constraints and taps on the placed layouts
 early: early-$(LANE) early-$(TOP)
@@ -279,10 +277,12 @@ ci:
 	test $$failed -eq 0
 
 signoff-quick-%:
-	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants signoff/$*.toml
+	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants,coverage signoff/$*.toml
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
 
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/views.mk
+include scripts/ir_shift.mk

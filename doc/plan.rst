@@ -574,7 +574,8 @@ capture   1              0            ``scan_clk`` to all five groups, aligned
 In ``test_mode`` the SRAM wrapper holds ``A_MEN``, ``A_BIST_MEN`` and
 ``A_BIST_EN`` low, and the DOUT capture flops take a bypass of the write data.
 The synchronized resets are bypassed by the reset pins, which the tester
-holds. The group clock muxes are plain muxes, so ``test_mode`` may change only
+holds high through shift and capture and changes only while ``scan_clk`` is
+stopped, so the test constraints hold both reset pins high. The group clock muxes are plain muxes, so ``test_mode`` may change only
 while ``core_clk``, ``fabric_clk`` and ``scan_clk`` are low.
 
 Scan test
@@ -630,7 +631,15 @@ low for a full period, so that every delayed copy has fallen, and leaves one
 idle period on each side of the capture pulse. The clock tree is built in
 func, so the flow carries ``scan_clk`` on a trunk of repeaters to the five
 group muxes and adds delay ahead of each mux's capture input until the group
-means line up. In run 14 the mean capture arrivals of the five groups are
+means line up. In test mode the top's fabric tree also runs on the top group's
+clock, and it is about 1 ns shorter than the core tree, so the flow adds delay
+ahead of the fabric clock mux's test input until the two trees' means agree.
+
+Every chain stays within its group, and in shift every flop takes its scan
+input, so a path from one group's clock to another's ends on an input that is
+not sampled. The shift constraints declare these paths false. The chain lists
+of the floorplan check and the scan shift simulation of the final netlists
+show the two conditions that this rests on. In run 14 the mean capture arrivals of the five groups are
 0.08, 0.04 and 0.05 ns apart at slow, typical and fast (1.37, 0.83 and
 0.52 ns on the layout of run 6, before the alignment).
 

@@ -127,6 +127,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
+signoff_aim
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

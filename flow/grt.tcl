@@ -32,6 +32,7 @@ proc route {report} {
 route $results/reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 repair_design -cap_margin $::env(GRT_CAP_MARGIN)
+upsize_long_wire_drivers
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

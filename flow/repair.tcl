@@ -13,6 +13,8 @@ if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
     proc tree_skew_options {skew} { return {} }
     proc wiring_faults {} { return -1 }
     proc routed_repair {rules drc_report} {}
+    proc signoff_aim {} {}
+    proc signoff_aim_off {} {}
 }
 
 # Rebuffer chains
@@ -179,3 +181,38 @@ proc report_bare_ports {stage} {
         puts "ports: [lrange $names 0 9]"
     }
 }
+
+# Long wires
+# Sign-off takes the wires at their largest capacitance and with their neighbours switching, and
+# read a chain of buf_1 repeaters on 100 fF wires across the die 0.75 ns slower than the flow. The
+# small buffers that drive nets longer than LONG_WIRE_UM are sized up to LONG_WIRE_BUFFER.
+proc upsize_long_wire_drivers {} {
+    if {![info exists ::env(LONG_WIRE_UM)]} return
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stronger [[ord::get_db] findMaster $::env(LONG_WIRE_BUFFER)]
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$length > $::env(LONG_WIRE_UM)} {
+            $inst swapMaster $stronger
+            incr sized
+        }
+    }
+    puts "repair: $sized buffers on nets over $::env(LONG_WIRE_UM) um sized up to $::env(LONG_WIRE_BUFFER)"
+}
+

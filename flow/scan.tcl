@@ -92,10 +92,23 @@ proc scan_free_bits {prefix} {
     return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
 }
 
+# A chain must end on a flop of the clock that times the scan outputs, and never on a
+# synchronizer stage, or its output becomes a crossing to the port. The nearest such flop to the
+# chain's end is moved there.
+proc scan_good_end {ordered} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $ordered $index]
+        if {[regexp {_sync/} [$inst getName]]} continue
+        set root [scan_clock_root [$inst findITerm CLK]]
+        if {![llength [lmap pattern $::env(SCAN_END_ROOTS) { if {[string match $pattern $root]} { set pattern } else continue }]]} continue
+        return [concat [lreplace $ordered $index $index] [list $inst]]
+    }
+    error "scan: no flop of [join $::env(SCAN_END_ROOTS)] outside a synchronizer to end a chain of [llength $ordered]"
+}
+
 # Sort flops into chains by location. The flops are cut into bands that run away from the die
 # edge holding the scan ports (side), one band a chain, and each chain runs out along one half of
-# its band and back along the other, so that both ends lie near the ports. No chain ends on a
-# synchronizer's first stage.
+# its band and back along the other, so that both ends lie near the ports.
 proc scan_order {flops chains side} {
     set depth [expr {$side in {west east} ? 1 : 2}]
     set width [expr {3 - $depth}]
@@ -119,11 +132,7 @@ proc scan_order {flops chains side} {
         set back [lreverse [lsort -integer $away -index $depth [lrange $band $half end]]]
         set ordered [lmap point [concat $out $back] { lindex $point 0 }]
 
-        set last [lindex $ordered end]
-        if {[llength $ordered] > 1 && [string match *metastable* [$last getName]]} {
-            set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
-        }
-        lappend result $ordered
+        lappend result [scan_good_end $ordered]
     }
     return $result
 }

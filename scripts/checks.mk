@@ -1,6 +1,6 @@
 # Layout checks of the scan stagger and the hold buffers, and the cases that must fail them
 
-CHECKS ?= build/checks
+CHECKS ?= $(BUILD)/checks
 
 .PHONY: stagger-arrivals check-stagger check-stagger-bad check-hold-buffers check-hold-buffers-bad
 

@@ -20,6 +20,8 @@ set ::clock_tree_built $trees
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
+source flow/repair.tcl
+signoff_aim_off
 if {$trees} {
     set_propagated_clock [all_clocks]
 }

@@ -2,7 +2,7 @@
 
 include tools/sims.mk
 
-SIMS ?= build/sims
+SIMS ?= $(BUILD)/sims
 SEED ?= 1
 LANE ?= vpu_lane
 TOP ?= esker_vpu

@@ -29,6 +29,8 @@ set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
+source flow/repair.tcl
+signoff_aim_off
 set_propagated_clock [all_clocks]
 puts $out "period [get_property [get_clocks $clock_port] period]"
 

@@ -42,9 +42,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Lane partition
 [[macro]]
 name = "vpu_lane"
-lef = "$build/vpu_lane/abstract/vpu_lane.lef"
+lef = "$build/views/vpu_lane/vpu_lane.lef"
 gds = "$build/vpu_lane/6_final.gds"
-lib = { slow = "$build/vpu_lane/abstract/vpu_lane_slow.lib", typical = "$build/vpu_lane/abstract/vpu_lane_typ.lib", fast = "$build/vpu_lane/abstract/vpu_lane_fast.lib" }
+lib = { slow = "$build/views/vpu_lane/vpu_lane_slow.lib", typical = "$build/views/vpu_lane/vpu_lane_typ.lib", fast = "$build/views/vpu_lane/vpu_lane_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -67,12 +67,6 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func", "bist"]
 reason = "both resets assert asynchronously and are released through two-stage synchronizers on each clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset pins drive every flop through the bypass muxes of the synchronizers, and the tester holds them"
 
 # AHB to core handshake
 [[crossing]]

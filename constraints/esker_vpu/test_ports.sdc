@@ -9,12 +9,14 @@ source /opt/signoff/sdc.tcl
 
 # Scan chains of each lane
 # Each lane's chains take a contiguous slice of scan_in and scan_out after the top's own chains,
-# and are timed against that lane's group clock.
+# and are timed against that lane's group clock. The lane's registers lie inside its block, where
+# no mean arrival can be taken, so its ports count from the group clock at the block's clock pin
+# rather than at the group's stagger mux, 0.7 ns earlier.
 set lane_chains [llength [get_pins u_lane0/scan_in*]]
 set top_chains [expr {[llength [get_ports scan_in*]] - 4 * $lane_chains}]
 set lane_ports {}
 foreach lane {0 1 2 3} {
-    set outside [at_mean_arrival scan_clk_lane$lane]
+    set outside [list -clock scan_clk_lane$lane -reference_pin [get_pins u_lane$lane/clk]]
     set first [expr {$top_chains + $lane * $lane_chains}]
     set inputs {}
     set outputs {}

@@ -9,6 +9,7 @@ delete_clock -all
 foreach sdc $::env(CAPTURE_SDC_FILES) {
     read_sdc $sdc
 }
+signoff_aim
 set_propagated_clock [all_clocks]
 
 # Scan clock trunk
@@ -46,6 +47,79 @@ for {set index [expr {$repeaters - 1}]} {$index > 0} {incr index -1} {
 }
 puts [format "capture: scan_clk trunk of %.0f um with %d repeaters" $length $repeaters]
 estimate_parasitics -placement
+
+# Fabric tree against the core tree
+# In test mode both of the top's trees hang on scan_clk_top, each behind its own clock mux. The
+# fabric tree is far smaller and reached its registers about 0.7 ns ahead of the core tree, which
+# shows as port skew and as hold misses on every path between the two. Delay cells ahead of the
+# fabric mux's test input, which only the test modes select, bring its mean up to the core tree's.
+proc tree_clock_pins {mux} {
+    set block [ord::get_db_block]
+    set pins {}
+    set nets [list [[[$block findInst $mux] findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                dict set pins [string map {\\ {}} [$inst getName]]/CLK 1
+            }
+        }
+    }
+    return $pins
+}
+
+set fabric_mux u_test_ctrl/u_mux_top_fabric/u_cell
+set fabric_pins [tree_clock_pins $fabric_mux]
+set fabric_sum 0.0
+set fabric_count 0
+set core_sum 0.0
+set core_count 0
+dict for {pin arrival} [dict get [::clock_arrival::sinks scan_clk_top] slow] {
+    if {[dict exists $fabric_pins [string map {\\ {}} [get_full_name $pin]]]} {
+        set fabric_sum [expr {$fabric_sum + $arrival}]
+        incr fabric_count
+    } else {
+        set core_sum [expr {$core_sum + $arrival}]
+        incr core_count
+    }
+}
+if {$fabric_count != [dict size $fabric_pins]} {
+    error "capture: $fabric_count of the fabric tree's [dict size $fabric_pins] registers found among the clock's sinks"
+}
+set fabric_mean [expr {$fabric_sum / max(1, $fabric_count)}]
+set core_mean [expr {$core_sum / max(1, $core_count)}]
+puts [format "capture: fabric tree %.3f ns, core tree %.3f ns, %d and %d registers" \
+    $fabric_mean $core_mean $fabric_count $core_count]
+set fabric_output [rising_arrival $fabric_mux/X]
+set location [lmap value [pin_center [[$block findInst $fabric_mux] findITerm A1]] { expr {$value / double($dbu)} }]
+while {[llength $placed] < $::env(CAPTURE_MAX_CELLS)} {
+    set kept 0
+    foreach master [list $::env(CAPTURE_DELAY_CELL) $::env(CAPTURE_FINE_CELL)] {
+        trial_begin
+        set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $fabric_mux/A1] -location $location \
+            -buffer_name fabric_test_delay -net_name fabric_test_clock]
+        estimate_parasitics -placement
+        set output [rising_arrival $fabric_mux/X]
+        set trial [expr {$fabric_mean + $output - $fabric_output}]
+        set kept [expr {abs($core_mean - $trial) < abs($core_mean - $fabric_mean)}]
+        trial_end $kept
+        if {$kept} {
+            set fabric_mean $trial
+            set fabric_output $output
+            lappend placed $cell
+            puts [format "capture: fabric tree takes a %s, %.3f ns from the core tree" $master [expr {$core_mean - $fabric_mean}]]
+            break
+        }
+    }
+    if {!$kept} break
+}
 
 # Clock latency inside a lane
 # The lane's slow view gives it as max_clock_tree_path on clk, which read 0.05 ns above the
@@ -111,6 +185,26 @@ dict for {group mean} $means {
     puts [format "capture: %s mean arrival %.3f ns after alignment" $group $mean]
 }
 estimate_parasitics -placement
+
+# Hold in capture
+# The scan inputs reach the lanes' scan pins through their port buffers alone, and the lanes'
+# views ask up to 0.6 ns more hold there than the repairs in func give them. These paths are
+# timed against the group clocks only in the test modes, so they are repaired here, and the
+# buffers are kept like the delay cells. Paths that start at registers are left to the repairs
+# in func: in test mode they include the crossings between the fabric and core trees, whose
+# padding would break their bound in func.
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+set_false_path -hold -from [all_registers -clock_pins]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        lappend placed [$inst getName]
+        incr added
+    }
+}
+puts "capture: $added cells from the hold repair in capture"
 
 # The later repairs time func only, where these cells carry a constant, so they are kept as placed.
 foreach cell $placed {

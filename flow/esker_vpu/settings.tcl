@@ -16,6 +16,7 @@ set ::env(CORE_MARGIN) 10.0
 # The top's own flops are those behind its two group clock muxes. The slot flop runs on the pad
 # clock and stays off the chains.
 set ::env(SCAN_CLOCK_ROOTS) {*/u_mux_top_core/u_cell */u_mux_top_fabric/u_cell}
+set ::env(SCAN_END_ROOTS) {*/u_mux_top_core/u_cell}
 set ::env(SCAN_MAX_LENGTH) 400
 
 # Placement
@@ -25,6 +26,9 @@ set ::env(GPL_KEEP_RESIZE) 0
 set ::env(PLACE_DENSITY) 0.75
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
 set ::env(SETUP_MARGIN) 0.0
+# The flow's timing is the tables' own here. The router's foretelling of sign-off padded the
+# lanes' outputs into 0.6 pF wires and missed by 6 ns at global route.
+set ::env(SIGNOFF_AIM) 0
 set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
@@ -45,6 +49,8 @@ set ::env(GRT_ADJUST_METAL2) 0.65
 set ::env(GRT_ADJUST_METAL3) 0.5
 set ::env(GRT_ADJUST_UPPER) 0.15
 set ::env(GRT_SLACK_LIMIT) 0.1
+set ::env(LONG_WIRE_UM) 150
+set ::env(LONG_WIRE_BUFFER) sg13g2_buf_4
 # Load limits are kept with a quarter in hand on the global routes. Extraction read a long net of
 # the load unit 18% over its estimate, and sign-off adds 12% to the extracted wires at the slow
 # corner.

@@ -10,6 +10,7 @@ set ::env(MACRO_HALO) 4.8
 
 # Scan
 set ::env(SCAN_CLOCK_ROOTS) {clk}
+set ::env(SCAN_END_ROOTS) {clk}
 set ::env(SCAN_MAX_LENGTH) 400
 
 # Placement
