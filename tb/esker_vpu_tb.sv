@@ -48,11 +48,12 @@ module esker_vpu_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
 
-  // The bench's own port and bus logic follows the clock that the top group runs on
+  // The bench's own port and bus logic follows the clock that the top group runs on. The port logic and the
+  // memory skip shift pulses, in which the port registers of a netlist carry scan data.
   logic port_clk;
   logic bus_clk;
 
-  assign port_clk = test_mode ? scan_clk : core_clk;
+  assign port_clk = test_mode ? scan_clk && !scan_en : core_clk;
   assign bus_clk = test_mode ? scan_clk : fabric_clk;
 
   // Resets. Each run pulls them low at time 0, so that the asynchronous resets see an edge before the first clock.
@@ -1639,18 +1640,20 @@ module esker_vpu_tb;
     finish_test();
   endtask
 
-  // Shift windows of one and of five pulses. In a long window slot A (the top, lanes 0 and 1) takes pulses 1, 3
-  // and 5 and slot B (lanes 2 and 3) pulses 2 and 4, and in a short one slot A takes the only pulse. The march
-  // ends with lanes 2 and 3, so done comes 2 capture cycles earlier for each long window. A group that misses
-  // its shift pulses ends it later, and a slot B gate that passes a pulse in a short window ends it earlier.
-  localparam int SHORT_WINDOWS = 40;
-  localparam int LONG_WINDOWS = 100;
+  // Shift windows of one, two and 200 pulses. One pulse reaches slot A alone (the top, lanes 0 and 1), and two
+  // reach both slots. In a netlist the chains carry scan data through every flop, so each window is followed by a
+  // reset through the pins, which test mode takes straight to the flops.
+  localparam int SCAN_ROUNDS = 3;
+  localparam int SHIFT_PULSES [SCAN_ROUNDS] = '{1, 2, 200};
 
-  // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it
+  // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it. The
+  // resets go low before the next capture pulse, so that no flop captures from scan data. Mission-mode
+  // assertions are off from the first shift pulse until the resets are low.
   task automatic shift_window(input int pulses);
     @(negedge scan_clk);
     scan_clock_run = 0;
     #(SCAN_PERIOD_NS + 5.0);
+    $assertoff;
     scan_en = 1'b1;
     #(SCAN_PERIOD_NS);
     scan_clock_run = 1;
@@ -1660,47 +1663,68 @@ module esker_vpu_tb;
     #(SCAN_PERIOD_NS + 5.0);
     scan_en = 1'b0;
     #(SCAN_PERIOD_NS);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    $asserton;
+    forget_core_state();
     scan_clock_run = 1;
   endtask
 
-  // Every group on scan_clk with the resets at the pins. The register banks are held off in test mode, so the
-  // program passes its data through the load and result bypasses only.
+  // Load, add and store through the load and result bypasses, at SEW 8 from an aligned line and at SEW 16
+  // across lines. The register banks are held off in test mode, so the data never passes a bank.
+  task automatic scan_program(input int round);
+    bit [31:0] source;
+    bit [31:0] destination;
+    source = 32'h0400 + 32'h0200 * round;
+    destination = 32'h4400 + 32'h0400 * round;
+    set_vl(SEW8, M1, 256);
+    load(1, source);
+    arith(F_ADD, IVX, 2, 1, X_SCALAR, 32'h0000_0035 + 32'(round));
+    store(2, destination);
+    set_vl(SEW16, M1, 128);
+    load(3, source + 32'h0123);
+    arith(F_ADD, IVX, 4, 3, X_SCALAR, 32'h0000_1234 + 32'(round));
+    store(4, destination + 32'h0201);
+    wait_idle();
+    check_memory();
+    check_state();
+  endtask
+
+  // Every group on scan_clk with the resets at the pins. Before each shift window the unit is idle with
+  // registers away from their reset values, and the reset after the window must bring every one of them back.
+  // A march in capture then takes exactly as many cycles as in mission mode, because all five groups take every
+  // capture pulse.
   task automatic test_scan();
     bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
     bit [31:0] status;
     longint started;
-    int pulses;
-    int shift_pulses;
     int polls;
     test_mode = 1'b1;
     mission_clocks = 0;
     start_run();
+    scan_program(0);
 
-    // Capture
-    set_vl(SEW8, M1, 256);
-    load(1, 32'h0400);
-    arith(F_ADD, IVX, 2, 1, X_SCALAR, 32'h0000_0035);
-    store(2, 32'h4400);
-    set_vl(SEW16, M1, 128);
-    load(3, 32'h0523);
-    arith(F_ADD, IVX, 4, 3, X_SCALAR, 32'h0000_1234);
-    store(4, 32'h4601);
-    wait_idle();
-    check_memory();
-    check_state();
+    for (int round = 0; round < SCAN_ROUNDS; round++) begin
+      // Registers away from their reset values, the illegal flag from a masked vadd.vv
+      ahb_write(REG_LOAD_LEAD, 3);
+      ahb_write(REG_SCRATCH, 32'hC3A5_0000 + 32'(round));
+      push(enc_arith(F_ADD, IVV, 4, 6, 8, 0));
+      wait_idle();
+      ahb_check(REG_STATUS, 32'h2, 32'h1F);
+      ahb_check(REG_VL, model.vl);
 
-    // March over shift windows: the lanes that miss shift pulses set the time to done
+      // Shift, reset at the pins, capture again
+      shift_window(SHIFT_PULSES[round]);
+      start_run();
+      ahb_check(REG_SCRATCH, 0);
+      scan_program(round + 1);
+    end
+
+    // March in capture
     for (int element = 0; element < 6; element++)
       ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
     ahb_write(REG_BIST_CTRL, 32'hFF);
     started = cycle;
-    wait_core(100);
-    shift_pulses = 0;
-    for (int window = 0; window < SHORT_WINDOWS + LONG_WINDOWS; window++) begin
-      pulses = window < SHORT_WINDOWS ? 1 : 5;
-      shift_window(pulses);
-      shift_pulses += pulses;
-    end
     polls = 0;
     do begin
       ahb_read(REG_STATUS, status);
@@ -1708,7 +1732,7 @@ module esker_vpu_tb;
       if (polls > 2000)
         stop_run("the BIST never finishes in capture");
     end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
-    check_bist_length(cycle - started - shift_pulses, BIST_CYCLES - 2 * LONG_WINDOWS);
+    check_bist_length(cycle - started, BIST_CYCLES);
     check_state();
   endtask
 
