@@ -45,8 +45,12 @@ module esker_vpu_tb;
   end
 
   // Test pins
+  localparam int SCAN_CHAINS = 25 + 4 * 12;
+
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // The bench's own port and bus logic follows the clock that the top group runs on. The port logic and the
   // memory skip shift pulses, in which the port registers of a netlist carry scan data.
@@ -125,8 +129,8 @@ module esker_vpu_tb;
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       ('0),
-    .scan_out      ()
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
   );
 
   // TCM
@@ -1646,29 +1650,77 @@ module esker_vpu_tb;
   localparam int SCAN_ROUNDS = 3;
   localparam int SHIFT_PULSES [SCAN_ROUNDS] = '{1, 2, 200};
 
-  // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it. The
-  // resets go low before the next capture pulse, so that no flop captures from scan data. Mission-mode
-  // assertions are off from the first shift pulse until the resets are low.
-  task automatic shift_window(input int pulses);
+  // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it
+  task automatic enter_shift();
     @(negedge scan_clk);
     scan_clock_run = 0;
     #(SCAN_PERIOD_NS + 5.0);
-    $assertoff;
     scan_en = 1'b1;
     #(SCAN_PERIOD_NS);
     scan_clock_run = 1;
-    repeat (pulses) @(posedge scan_clk);
-    @(negedge scan_clk);
+  endtask
+
+  // Called at the falling edge of the last shift pulse
+  task automatic leave_shift();
     scan_clock_run = 0;
     #(SCAN_PERIOD_NS + 5.0);
     scan_en = 1'b0;
     #(SCAN_PERIOD_NS);
+  endtask
+
+  task automatic reset_after_shift();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     $asserton;
     forget_core_state();
     scan_clock_run = 1;
   endtask
+
+  // Window on the idle unit. The resets go low before the next capture pulse, so that no flop captures from
+  // scan data. Mission-mode assertions are off from the first shift pulse until the resets are low.
+  task automatic shift_window(input int pulses);
+    $assertoff;
+    enter_shift();
+    repeat (pulses) @(posedge scan_clk);
+    @(negedge scan_clk);
+    leave_shift();
+    reset_after_shift();
+  endtask
+
+  // A chain passes the ones on scan_in to its scan_out within two pulses a flop, because each group shifts
+  // on every second pulse, and no chain is longer than 400 flops. The RTL ties scan_out low.
+  localparam int CHAIN_PROBE_PULSES = 1000;
+
+  task automatic probe_chains(output bit chained);
+    int pulses;
+    $assertoff;
+    scan_in = '1;
+    enter_shift();
+    chained = 0;
+    pulses = 0;
+    while (!chained && pulses < CHAIN_PROBE_PULSES) begin
+      @(negedge scan_clk);
+      pulses++;
+      chained = (|scan_out) === 1'b1;
+    end
+    leave_shift();
+    scan_in = '0;
+    reset_after_shift();
+    if (chained)
+      $display("# scan_out rose at shift pulse %0d, so the unit has scan chains and the march over shift windows is left out",
+               pulses);
+    else
+      $display("# scan_out stayed low for %0d shift pulses, so the unit has no scan chains and the march over shift windows follows",
+               pulses);
+  endtask
+
+  // Shift windows of one and of five pulses in a running march, on a unit whose flops keep their state in
+  // shift. In a long window slot A (the top, lanes 0 and 1) takes pulses 1, 3 and 5 and slot B (lanes 2 and 3)
+  // pulses 2 and 4, and in a short one slot A takes the only pulse. The march ends with lanes 2 and 3, so done
+  // comes 2 capture cycles earlier for each long window. A group that misses its shift pulses ends it later,
+  // and a slot B gate that passes a pulse in a short window ends it earlier.
+  localparam int SHORT_WINDOWS = 40;
+  localparam int LONG_WINDOWS = 100;
 
   // Load, add and store through the load and result bypasses, at SEW 8 from an aligned line and at SEW 16
   // across lines. The register banks are held off in test mode, so the data never passes a bank.
@@ -1690,15 +1742,32 @@ module esker_vpu_tb;
     check_state();
   endtask
 
+  task automatic start_march();
+    bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
+    for (int element = 0; element < 6; element++)
+      ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
+    ahb_write(REG_BIST_CTRL, 32'hFF);
+  endtask
+
+  task automatic wait_march_done();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 2000)
+        stop_run("the BIST never finishes in capture");
+    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+  endtask
+
   // Every group on scan_clk with the resets at the pins. Before each shift window the unit is idle with
   // registers away from their reset values, and the reset after the window must bring every one of them back.
   // A march in capture then takes exactly as many cycles as in mission mode, because all five groups take every
   // capture pulse.
   task automatic test_scan();
-    bit [15:0] march [6] = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000};
-    bit [31:0] status;
     longint started;
-    int polls;
+    bit chained;
     test_mode = 1'b1;
     mission_clocks = 0;
     start_run();
@@ -1721,18 +1790,31 @@ module esker_vpu_tb;
     end
 
     // March in capture
-    for (int element = 0; element < 6; element++)
-      ahb_write(REG_MARCH0 + 8'(4 * element), {16'h0, march[element]});
-    ahb_write(REG_BIST_CTRL, 32'hFF);
+    start_march();
     started = cycle;
-    polls = 0;
-    do begin
-      ahb_read(REG_STATUS, status);
-      polls++;
-      if (polls > 2000)
-        stop_run("the BIST never finishes in capture");
-    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+    wait_march_done();
     check_bist_length(cycle - started, BIST_CYCLES);
+    check_state();
+
+    // Chains at the ports
+    probe_chains(chained);
+    start_run();
+    if (chained)
+      return;
+
+    // March over shift windows. The bench's cycle count skips shift pulses.
+    start_march();
+    started = cycle;
+    wait_core(100);
+    for (int window = 0; window < SHORT_WINDOWS + LONG_WINDOWS; window++) begin
+      enter_shift();
+      repeat (window < SHORT_WINDOWS ? 1 : 5) @(posedge scan_clk);
+      @(negedge scan_clk);
+      leave_shift();
+      scan_clock_run = 1;
+    end
+    wait_march_done();
+    check_bist_length(cycle - started, BIST_CYCLES - 2 * LONG_WINDOWS);
     check_state();
   endtask
 
