@@ -239,34 +239,32 @@ VSS  south         2070.57     31.34
 Hand-off views
 --------------
 
-``make`` builds the views into ``build/``, one folder a level
-(``build/vpu_lane`` and ``build/esker_vpu``). Nothing in ``build/`` is kept
-under version control.
+``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/`` from the
+routed layouts, and ``make check-views`` checks that each is there and that the LEF and Liberty
+of a level name the same pins. Nothing in ``build/`` is kept under version control.
 
-============== ============ ============================ ==========================================
-view           level        target                       file
-============== ============ ============================ ==========================================
-netlist        both         ``synth``                    ``build/LEVEL/synth/synth.v``, synthesized
-netlist        both         ``gds-LEVEL``                ``build/LEVEL/6_final.v``, routed, with
-                                                         scan chains and fillers
-DEF            both         ``gds-LEVEL``                ``build/LEVEL/6_final.def``
-SPEF           both         ``gds-LEVEL``                ``build/LEVEL/5_2_route.spef``, extracted
-                                                         from detailed route, slow corner
-GDS            both         ``gds-LEVEL``                ``build/LEVEL/6_final.gds``, the top's with
-                                                         the lane's merged in
-scan chains    both         ``place``                    ``build/LEVEL/scan_chains.txt``
-supply taps    esker_vpu    ``floorplan``                ``build/esker_vpu/supply_taps.txt``
-LEF            vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane.lef``
-Liberty        vpu_lane     ``abstract``                 ``build/vpu_lane/abstract/vpu_lane_CORNER.lib``
-                                                         (slow, typ, fast)
-SDC            both         none, kept as sources        ``constraints/LEVEL/``, per mode (below)
-============== ============ ============================ ==========================================
+============== ====================================== =============================================
+view           file                                   contents
+============== ====================================== =============================================
+GDS            ``LEVEL.gds``                          the final layout, the top's with the lane's
+                                                      merged in
+LEF            ``LEVEL.lef``                          abstract of the routed layout
+Liberty        ``LEVEL_slow.lib``, ``_typ``,          timing model in func, one corner a session,
+               ``_fast``                              from an SDC without port drivers
+netlist        ``LEVEL.v``                            routed netlist with the scan chains, without
+                                                      fillers
+SPEF           ``LEVEL_slow.spef``, ``_typ``,         extracted from the routed layout with the
+               ``_fast``                              kit's rules (one model, so the three files
+                                                      carry the same wires)
+SDC            ``LEVEL_func.sdc``, ``_bist``,         each mode's three constraint files in the
+               ``_shift``, ``_capture``               order below
+============== ====================================== =============================================
 
-The supply tap file has one line a tap: net, layer, and x and y in um. The
-lane's LEF and Liberty are abstracts of the lane after its clock tree, with
-parasitics estimated from placement, and serve the top's own flow. The chain
-list has one header line a chain (index, scan input, scan output and length)
-followed by its flops in order from scan-in.
+The top is built on the lane's views of this folder, so the lane that the top's timing and
+sign-off see is the routed lane. The flow also leaves the chain lists
+(``build/LEVEL/scan_chains.txt``, one header line a chain with its index, scan input, scan
+output and length, then its flops from scan-in) and the top's supply taps
+(``build/esker_vpu/supply_taps.txt``, net, layer, and x and y in um).
 
 The constraints of a mode are three files read in order: the clocks of the
 mode's group, the mode's own file, and the ports of the group.

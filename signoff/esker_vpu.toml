@@ -28,11 +28,15 @@ sdc = ["constraints/esker_vpu/test_clocks.sdc", "constraints/esker_vpu/shift.sdc
 name = "capture"
 sdc = ["constraints/esker_vpu/test_clocks.sdc", "constraints/esker_vpu/capture.sdc", "constraints/esker_vpu/test_ports.sdc"]
 
-# Scan ports outside the test modes, at half the core period
+# Scan ports outside the test modes: outputs at half the core period, inputs at a quarter
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
 output_ns = [0.0, 3.2]
 
 # Register banks inside the lanes
@@ -56,10 +60,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Supply taps from the chip grid on TopMetal2, three along the north edge and two along the south
 # edge for each rail, at the points that the power grid script writes to supply_taps.txt
 [power]
-sources.VDD = [["TopMetal2", 757.56, 2261.54], ["TopMetal2", 1505.04, 2261.54], ["TopMetal2", 2252.52, 2261.54],
-    ["TopMetal2", 996.75, 69.14], ["TopMetal2", 2013.33, 69.14]]
-sources.VSS = [["TopMetal2", 757.56, 2223.74], ["TopMetal2", 1505.04, 2223.74], ["TopMetal2", 2252.52, 2223.74],
-    ["TopMetal2", 996.75, 31.34], ["TopMetal2", 2013.33, 31.34]]
+sources.VDD = [["TopMetal2", 775.08, 2259.43], ["TopMetal2", 1545.08, 2259.43], ["TopMetal2", 2315.08, 2259.43],
+    ["TopMetal2", 1025.08, 93.91], ["TopMetal2", 2075.08, 93.91]]
+sources.VSS = [["TopMetal2", 775.08, 2298.10], ["TopMetal2", 1545.08, 2298.10], ["TopMetal2", 2315.08, 2298.10],
+    ["TopMetal2", 1025.08, 55.24], ["TopMetal2", 2075.08, 55.24]]
 
 # Resets
 [[crossing]]

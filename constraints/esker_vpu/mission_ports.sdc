@@ -32,9 +32,11 @@ set_output_delay {*}$fabric -max 6.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # North edge: scan chains
-# The chain ends carry no data in func and bist. They are timed on the core clock at half its
-# period so that no chain head or tail is left unconstrained.
-set_input_delay {*}$core -max 3.2 [get_ports scan_in*]
+# The chain ends carry no data in func and bist, and the chip holds scan_in still there. They
+# are timed on the core clock so that no chain head or tail is left unconstrained, the outputs at
+# half the period and the inputs at a quarter. The inputs into the lanes carry up to 1 ns of
+# delay cells for their hold in capture, which half a period left no room for.
+set_input_delay {*}$core -max 1.6 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 3.2 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -196,7 +196,7 @@ estimate_parasitics -placement
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 set_false_path -hold -from [all_registers -clock_pins]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CAPTURE_HOLD_MARGIN)
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {

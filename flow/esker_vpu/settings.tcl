@@ -25,7 +25,9 @@ set ::env(SCAN_MAX_LENGTH) 400
 set ::env(GPL_KEEP_RESIZE) 0
 set ::env(PLACE_DENSITY) 0.75
 set ::env(SIGNAL_LAYERS) Metal2-Metal5
-set ::env(SETUP_MARGIN) 0.0
+# Setup repair keeps 0.15 ns in hand, because the top's paths across the die and through the
+# store rotator moved by up to 0.4 ns at global route between builds of the same RTL.
+set ::env(SETUP_MARGIN) 0.15
 # The flow's timing is the tables' own here. The router's foretelling of sign-off padded the
 # lanes' outputs into 0.6 pF wires and missed by 6 ns at global route.
 set ::env(SIGNOFF_AIM) 0
@@ -43,12 +45,17 @@ set ::env(SCAN_TRUNK_SPACING) 400
 set ::env(CAPTURE_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(CAPTURE_FINE_CELL) sg13g2_buf_1
 set ::env(CAPTURE_MAX_CELLS) 24
+# Sign-off read the paths from scan_in into the lanes 0.05 ns worse than the repair at the fast
+# corner, where the repair had left them at its margin.
+set ::env(CAPTURE_HOLD_MARGIN) 0.1
 
 # Global route
 set ::env(GRT_ADJUST_METAL2) 0.65
 set ::env(GRT_ADJUST_METAL3) 0.5
 set ::env(GRT_ADJUST_UPPER) 0.15
-set ::env(GRT_SLACK_LIMIT) 0.1
+# Detailed routing with its repair on extracted wires gained 0.28, 0.20 and 0.36 ns of setup
+# over global route in runs 15, 16 and 18, so a route within 0.3 ns of meeting goes on.
+set ::env(GRT_SLACK_LIMIT) 0.3
 set ::env(LONG_WIRE_UM) 150
 set ::env(LONG_WIRE_BUFFER) sg13g2_buf_4
 # Load limits are kept with a quarter in hand on the global routes. Extraction read a long net of
