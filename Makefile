@@ -146,10 +146,21 @@ check-route-%: route-%
 	@grep -q "^judge: pass" $(BUILD)/$*/reports/route_judge.rpt || \
 	    { echo "$*: the routed layout has violations, open nets or negative slack"; exit 1; }
 
+# Hold in capture on the routed wires, at the top
+# Routing and the repairs in func took up to 0.17 ns from the hold that the clock-tree stage left
+# on the paths from the scan inputs into the lanes.
+routed_$(LANE) := 5_2_route
+routed_$(TOP) := 5_3_capture
+capture-$(LANE): route-$(LANE)
+capture-$(TOP): route-$(TOP)
+	$(call stage,$(TOP),capture,$(BUILD)/$(TOP)/5_2_route.odb $(BUILD)/$(TOP)/5_2_route.spef flow/$(TOP)/route_capture.tcl \
+	    flow/repair.tcl $(call tree_inputs,$(TOP)) $(call capture_inputs,$(TOP)),\
+	    $(call tree_env,$(TOP)) $(call capture_env,$(TOP))$(PNR) flow/$(TOP)/route_capture.tcl)
+
 # Fillers and the final DEF
-fill-%: route-%
-	$(call stage,$*,fill,$(BUILD)/$*/5_2_route.odb flow/fill.tcl flow/$*/settings.tcl,\
-	    $(call pnr_env,$*,) $(PNR) flow/fill.tcl)
+fill-%: capture-%
+	$(call stage,$*,fill,$(BUILD)/$*/$(routed_$*).odb flow/fill.tcl flow/$*/settings.tcl,\
+	    $(call pnr_env,$*,) ROUTED=$(routed_$*) $(PNR) flow/fill.tcl)
 
 # GDS, with the lane's own at the top
 LANE_GDS := $(BUILD)/$(LANE)/6_final.gds

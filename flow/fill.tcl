@@ -2,7 +2,7 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 set results $::env(RESULTS)
-read_db $results/5_2_route.odb
+read_db $results/$::env(ROUTED).odb
 
 # Fillers only
 # Decap cells break the Metal1 spacing rule of the kit (M1.b).

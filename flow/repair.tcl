@@ -12,7 +12,7 @@ if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
     proc trial_end {keep} {}
     proc tree_skew_options {skew} { return {} }
     proc wiring_faults {} { return -1 }
-    proc routed_repair {rules drc_report} {}
+    proc routed_repair {rules drc_report {options {}}} {}
     proc signoff_aim {} {}
     proc signoff_aim_off {} {}
 }

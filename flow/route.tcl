@@ -19,9 +19,16 @@ extract_parasitics -ext_model_file $rules
 
 # Repair on the routed wires where timing fails
 # Detailed routing can lose a few tens of picoseconds against global route on long nets
-# between the regions.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    routed_repair $rules $results/reports/drt.rpt
+# between the regions. Where the level keeps a setup margin on routed wires, the repair aims
+# for that.
+set margin 0.0
+set options {}
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+    set margin $::env(ROUTED_SETUP_MARGIN)
+    set options [list -setup_margin $margin]
+}
+if {[sta::worst_slack_cmd max] * 1e9 < $margin || [sta::worst_slack_cmd min] < 0} {
+    routed_repair $rules $results/reports/drt.rpt $options
     extract_parasitics -ext_model_file $rules
 }
 

@@ -8,7 +8,7 @@ CHECKS ?= $(BUILD)/checks
 # Parasitics are extracted from detailed route on, and estimated from the global route or the
 # placement before that.
 latest_db = $(firstword $(wildcard $(addprefix $(BUILD)/$1/,6_1_fill.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)))
-latest_wires = $(if $(filter %/6_1_fill.odb %/5_2_route.odb,$1),$(dir $1)5_2_route.spef,$(if \
+latest_wires = $(if $(filter %/6_1_fill.odb %/5_3_capture.odb %/5_2_route.odb,$1),$(lastword $(wildcard $(dir $1)5_2_route.spef $(dir $1)5_3_capture.spef)),$(if \
     $(filter %/5_1_grt.odb,$1),global_routing,placement))
 
 # Clock arrivals of a level in a test mode

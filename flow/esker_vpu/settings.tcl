@@ -63,5 +63,10 @@ set ::env(LONG_WIRE_BUFFER) sg13g2_buf_4
 # corner.
 set ::env(GRT_CAP_MARGIN) 25
 
+# Detailed route
+# Sign-off read the paths from the lanes' store data through the store rotator 0.25 ns worse
+# than the flow's extraction, so the repair on routed wires keeps 0.3 ns in hand.
+set ::env(ROUTED_SETUP_MARGIN) 0.3
+
 # Fill
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,52 @@
+# Hold repair in capture on the routed top
+
+source flow/$::env(LEVEL)/settings.tcl
+set results $::env(RESULTS)
+read_db $results/5_2_route.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+set ::env(SDC_FILES) $::env(CAPTURE_SDC_FILES)
+source flow/load.tcl
+source flow/repair.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+read_spef $results/5_2_route.spef
+
+# Scan inputs only
+# Paths that start at registers are left to the repairs in func, because in test mode they
+# include the crossings between the fabric and core trees. So are the other inputs: delay added
+# to them here, with no setup repair in func after it, took 0.9 ns from the load return path.
+set_false_path -hold -from [all_registers -clock_pins]
+set others {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_in* [get_full_name $port]]} { lappend others $port }
+}
+set_false_path -hold -from $others
+set before [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {$before < $::env(CAPTURE_HOLD_MARGIN)} {
+    routed_repair $rules $results/reports/drt_capture.rpt \
+        [list -skip_design -hold_margin $::env(CAPTURE_HOLD_MARGIN)]
+    extract_parasitics -ext_model_file $rules
+}
+write_spef $results/5_3_capture.spef
+read_spef $results/5_3_capture.spef
+set after [expr {[sta::worst_slack_cmd min] * 1e9}]
+
+write_db $results/5_3_capture.odb
+write_verilog $results/5_3_capture.v
+write_def $results/5_3_capture.def
+
+# Judgement
+# The stage fails on a violation of the router's rules or on hold that still misses in capture.
+set violations 0
+if {[file exists $results/reports/drt_capture.rpt]} {
+    set file [open $results/reports/drt_capture.rpt]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts [format "capture: hold on scan input paths %.3f ns before and %.3f ns after the repair, %d violations" \
+    $before $after $violations]
+if {$violations || $after < 0} {
+    error "capture: the routed top misses hold in capture or has router violations"
+}
