@@ -25,9 +25,9 @@ proc wiring_faults {} {
 
 # Timing repair on extracted wires, routing and extracting again after each round and taking
 # back rounds that lose
-proc routed_repair {rules drc_report} {
+proc routed_repair {rules drc_report {options {}}} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -route_args [list -output_drc $drc_report -top_routing_layer Metal5]
+        -route_args [list -output_drc $drc_report -top_routing_layer Metal5] {*}$options
 }
 
 # Timing that foretells sign-off's reading of the same layout, for every repair and report of
