@@ -215,25 +215,27 @@ along the north edge and two along the south edge. The north taps are at a
 quarter, a half and three quarters of the length of the northmost TopMetal2
 stripe of the rail, and the south taps at a third and two thirds of the
 southmost one. The block's static IR analysis takes the taps as ideal
-sources and holds the block's own drop to the specification's 2%, so the drop
-in the chip grid up to the taps is outside that budget.
+sources. Each level's own drop is held to 0.8% at the workload's power, which
+is the specification's 2% at 1.25 times that power shared by the two levels,
+and scan shift to 2% over both levels. The drop in the chip grid up to the
+taps is outside these budgets.
 
 The power grid script writes the tap positions to ``supply_taps.txt``. In
-the layout of run 13 they are, in um from the die's lower left corner:
+the layout of run 16 they are, in um from the die's lower left corner:
 
 ==== ============= =========== ==========
 rail edge          x           y
 ==== ============= =========== ==========
-VDD  north         778.92      2261.54
-VDD  north         1547.76     2261.54
-VDD  north         2316.60     2261.54
-VDD  south         1024.95     69.14
-VDD  south         2070.57     69.14
-VSS  north         778.92      2299.34
-VSS  north         1547.76     2299.34
-VSS  north         2316.60     2299.34
-VSS  south         1024.95     31.34
-VSS  south         2070.57     31.34
+VDD  north         775.08      2259.43
+VDD  north         1545.08     2259.43
+VDD  north         2315.08     2259.43
+VDD  south         1025.08     93.91
+VDD  south         2075.08     93.91
+VSS  north         775.08      2298.10
+VSS  north         1545.08     2298.10
+VSS  north         2315.08     2298.10
+VSS  south         1025.08     55.24
+VSS  south         2075.08     55.24
 ==== ============= =========== ==========
 
 Hand-off views
@@ -285,13 +287,8 @@ these files with the arrivals written in.
 Not yet available
 -----------------
 
-Both levels are routed to GDS (run 13), but the block is not signed off.
-These are missing for now:
-
-* a LEF and Liberty of ``esker_vpu`` itself
-* the final outline, pin positions and supply tap coordinates, which follow
-  each synthesis until the design is frozen
-* timing sign-off of the top (the misses are listed in the sign-off pending
-  list), and the power and IR drop
-  figures of the top, with the IR maps of the workload and of scan shift
-* a lane width other than 64 bits
+The RTL is frozen and both levels are routed to GDS with their hand-off views.
+The lane is signed off. The top is not, because its static IR drop at the
+workload misses the 0.8% budget (1.37% on VDD, 1.57% on VSS in run 16), so
+its grid and tap positions may still change. A lane width other than 64 bits
+is not implemented.

@@ -35,9 +35,15 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 13   esker_vpu repair on routed wires         GDS             0.01     0.00      0.03     none              0      6,404,264
 14   vpu_lane  port buffers                   GDS             0.25     0.00      0.06     none              0      n/a
 14   esker_vpu port buffers, capture clock    GDS             0.03     0.00      0.06     none              0      n/a
+15   vpu_lane  timing foretold for sign-off   GDS             0.20     0.00      0.03     none              0      857,722
+15   esker_vpu chain ends, test-mode clocks   GDS             0.50     0.00      0.08     none              0      6,453,505
+16   esker_vpu wide TopMetal straps, routed   GDS             0.31     0.00      0.08     none              0      6,404,362
+               capture hold, 0.3 ns margin
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 14 at both levels (``port_buffers.rst``); the rest of this paragraph is about run 13. From run 7 on the rows give the figures of the
+The flow as it stands is run 16 at the top and run 15 in the lane (``timing_closure.rst`` and
+``top_signoff_2.rst``). Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
+is about run 13. From run 7 on the rows give the figures of the
 last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
 routing by 0.01 ns, with hold at 0.03 ns, no router violation and no open net. Runs 10 to 12
 tried the lane's views from its routed layout and are not part of the flow, and neither are

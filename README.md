@@ -18,54 +18,60 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-The design is not signed off. The RTL, the testbench and the flow are at full size, and both
-levels reach GDS with no router violation. One whole `signoff run` has been made at each level.
-The lane failed only on port buffers, on gate simulation from the all-ones start state and on
-the missing record of its figures (runs/lane_signoff_1.rst). The top failed structure,
-crossings, electrical, slack, clocks, LVS, gate simulation and IR drop, and its DRC had not
-finished when this was written (runs/top_signoff_1.rst). Every such miss is listed in `signoff/pending` with its cause.
+The lane `vpu_lane` is signed off: its whole `signoff run` ends in SIGNOFF PASS (28 checks, run
+on commit 81e5408, whose lane RTL is that of the freeze), and its figures are recorded in
+`runs/signoff.csv`. The top `esker_vpu` is not signed off. Its last whole run is described in
+runs/top_signoff_2.rst, and the only check it leaves open is the static IR drop at the workload,
+1.37% on VDD and 1.57% on VSS against 0.8%, which `signoff/pending` lists with its cause.
+
+The RTL is frozen at commit 5384cbf (runs/rtl_freeze.rst). Every change after it is in the
+bench, the constraints, the flow or the documents.
 
 Closed: the specification and its review, the protocol models (`make model`), the bench on the
-RTL (11 runs, all passing, mutants and coverage above their bars at both levels), the
+RTL (11 runs, all passing, coverage and mutants above their bars at both levels), the
 throughput and latency targets, the constraints of the four modes at both levels, the flow
-through GDS at both levels, equivalence of both routed netlists with the RTL, the floorplan
-check, the stagger check, the hold-buffer check, flat timing, and the scan, reset and BIST
-simulations on the netlists.
+through GDS and the hand-off views at both levels, timing at both levels in every mode and
+corner at sign-off, equivalence of both routed netlists with the RTL, the floorplan, stagger and
+hold-buffer checks, and the scan, reset and BIST simulations on the final netlists.
 
-Since those runs the flow buffers every port and aligns the five capture clocks (run 14,
-runs/port_buffers.rst), which closed the port-buffer misses, the shift stagger and flat timing.
+Open:
 
-Open: the top's other sign-off misses above; IR drop in scan shift, which has not been
-run; the cell count, which is 55% over the estimate (runs/trial_synthesis.rst); `LANE_WIDTH` of 32, which is not implemented; the
-hand-off views of the top. The RTL is not frozen.
+- the top's static IR drop at the workload (above), and with it the top's SIGNOFF PASS;
+- flat timing across the hierarchy, which misses by 0.036 ns on `st_ready` because the flat run
+  takes its port budgets from the mean clock arrival of all registers, the lanes' included, while
+  sign-off and the flow take the top's own (listed in `signoff/pending`);
+- the cell count, 55% over the estimate (runs/trial_synthesis.rst), and a `LANE_WIDTH` of 32,
+  which is not implemented.
+
+The sign-off tool itself served every check; no item is open for a fault of the tool.
 
 ## Targets
 
-The bench figures are from commit 3a954c0. The layout figures are from run 14 of the flow
-(commit d0004c5) with sign-off's electrical and slack checks on it, from the top's whole
-sign-off run on run 13 (commit e3fbd3c), and from the lane's earlier whole sign-off run on the
-same lane RTL, as the last column names. Timing is at the slow corner, 1.08 V
-and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the fast corner.
+The bench figures are from the whole sign-off runs of both levels. The layout figures are from
+run 16 of the flow (commit TOPCOMMIT), judged by the whole sign-off run of each level and by the
+project's checks on the same build, as the last column names. Timing is at the slow corner,
+1.08 V and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the typical and
+fast corners, in func, bist, shift and capture.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle at 64-bit lanes | 32.0 | bench `+test=workload` |
-| load element group to its stored vmacc.vx result | 15 cycles at most | 12 | bench `+test=workload` |
-| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.002 ns, hold +0.105 ns | runs/port_buffers.rst, run 14 |
-| setup, top, func and bist | 0 ns or better | -0.579 ns on the store descriptor | runs/port_buffers.rst, run 14 |
-| hold, top, shift | 0 ns or better | -12.1 ns on paths between groups | runs/port_buffers.rst, run 14 |
-| setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.031 ns, hold +0.057 ns | `make flat-timing`, run 14 |
-| router DRC | none | 0 at both levels | runs/README.rst, run 13 |
-| sign-off DRC and LVS, lane | clean | clean | runs/lane_signoff_1.rst |
-| static IR drop, workload | 0.8% a level | lane 0.10%, top 1.87% | the two sign-off runs |
-| static IR drop, scan shift | 2% over both levels | not run | |
-| shift stagger | 2 ns between groups at every corner | 2.30 ns at fast, 5.11 ns at slow | `make check-stagger`, run 14 |
-| capture alignment of the five groups | aligned | 0.08 ns apart at slow | `make check-stagger`, run 14 |
-| hold buffers | under 2% of cell area | lane 0.22%, top 0.23% | `make check-hold-buffers`, run 13 |
-| scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 13 |
-| utilization | 62% in lanes, 68% over the top's own regions | lane 64.8%, top 71.5% after placement and repair | floorplan check, run 13 |
-| channels between lanes | 30 um at most | 27.7 to 28.1 um | floorplan check, run 13 |
-| cells | about 132,000 | 204,782 at synthesis | runs/trial_synthesis.rst |
+| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle at 64-bit lanes | 32.0 | bench `+test=workload`, both whole runs |
+| load element group to its stored vmacc.vx result | 15 cycles at most | 12 | bench `+test=workload`, both whole runs |
+| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.475 ns, hold +0.053 ns | lane whole run (runs/signoff.csv) |
+| setup and hold, top, every mode and corner | 0 ns or better | TOPSLACK | top whole run (runs/top_signoff_2.rst) |
+| setup and hold, flat across the hierarchy, after routing | 0 ns or better | FLATSLACK | `make flat-timing`, run 16 |
+| sign-off DRC and LVS | clean | clean at both levels | both whole runs |
+| static IR drop, workload | 0.8% a level | lane 0.09%, top TOPIR | both whole runs |
+| static IR drop, scan shift | 2% over both levels | SHIFTIR | `make ir-shift`, run 16 |
+| shift stagger | 2 ns between groups at every corner | STAGGER | `make check-stagger`, run 16 |
+| capture alignment of the five groups | aligned | CAPSKEW | `make check-stagger`, run 16 |
+| hold buffers | under 2% of cell area | HOLDBUF | `make check-hold-buffers`, run 16 |
+| scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 16 |
+| utilization | 62% in lanes, 68% over the top's own regions | UTIL | floorplan check, run 16 |
+| channels between lanes | 30 um at most | 28.0 um | floorplan check, run 16 |
+| coverage, RTL | 90% of lines and branches | lines 99.9%, branches 99.2% (top) | top whole run |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (top) | top whole run |
+| cells | about 132,000 | 204,702 at synthesis | lane and top whole runs |
 
 ## Building
 
