@@ -166,8 +166,9 @@ records. The checks are described in "Esker-VPU checks and benches".
        write data.
      - shift simulation on the final netlist, with an assertion that the
        SRAM enables stay low, and the shift IR drop
-     - shift simulation passing on the routed lane and the top of run 6,
-       with the SRAM enables held low. Shift IR drop not yet run
+     - shift simulation passing on the final netlists of run 16, with the
+       SRAM enables held low. Shift IR drop 0.73% on VDD and 0.71% on VSS
+       over both levels (``make ir-shift``, run 16)
    * - 13
      - A 55 µm east strip has about 229 vertical tracks for 256 rotator
        wires. Two SRAMs in a row take 1.57 mm, which is more than the middle
@@ -213,8 +214,9 @@ records. The checks are described in "Esker-VPU checks and benches".
        the same taps.
      - IR drop of the workload and of scan shift
      - five taps per rail, three north and two south, in the layout of
-       run 13. IR drop of the top not yet run. Lane drop 0.10% at the
-       workload in its first sign-off
+       run 16. Workload drop 0.09% in the lane (passing) and 1.37% on VDD
+       and 1.57% on VSS at the top (open). Shift drop 0.73% over both
+       levels (passing)
    * - S4
      - ``vmacc.vv`` at LMUL 2 and above reads vs1 at ``U + 2``, the phase of
        its own vd write at ``U + 10``. Row ``i`` is read in the cycle in which

@@ -67,3 +67,7 @@ Flat hold is read at the slow corner only. The records of the runs that decided 
 ``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.
 The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
+The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15), the whole
+sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, and the RTL freeze with the
+outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
+runs recorded, against which later runs are compared.

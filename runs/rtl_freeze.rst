@@ -30,7 +30,7 @@ read from the whole sign-off runs of both levels.
 level       die (width x height, um)     core (width x height, um)
 =========== ============================ ============================
 vpu_lane    2379.36 x 551.88             2369.76 x 536.76
-esker_vpu   TOPDIE                       TOPCORE
+esker_vpu   3096.00 x 2317.14            3075.84 x 2294.46
 =========== ============================ ============================
 
 The top's west region is 501.12 um wide and its east strip 175.68 um, with channels of 28.0 um

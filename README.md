@@ -20,9 +20,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The lane `vpu_lane` is signed off: its whole `signoff run` ends in SIGNOFF PASS (28 checks, run
 on commit 81e5408, whose lane RTL is that of the freeze), and its figures are recorded in
-`runs/signoff.csv`. The top `esker_vpu` is not signed off. Its last whole run is described in
-runs/top_signoff_2.rst, and the only check it leaves open is the static IR drop at the workload,
-1.37% on VDD and 1.57% on VSS against 0.8%, which `signoff/pending` lists with its cause.
+`runs/signoff.csv`. The top `esker_vpu` is not signed off. Its whole run on run 16 of the flow
+(commit 81034cc) ends in SIGNOFF OPEN with 29 checks passed, DRC, LVS and slack in every mode
+and corner among them, and one open: the static IR drop at the workload, 1.37% on VDD and 1.57%
+on VSS against 0.8%, which `signoff/pending` lists with its cause (runs/top_signoff_2.rst).
+Closing it needs wider TopMetal1 stripes in the lane and a new whole run at both levels.
 
 The RTL is frozen at commit 5384cbf (runs/rtl_freeze.rst). Every change after it is in the
 bench, the constraints, the flow or the documents.
@@ -31,24 +33,29 @@ Closed: the specification and its review, the protocol models (`make model`), th
 RTL (11 runs, all passing, coverage and mutants above their bars at both levels), the
 throughput and latency targets, the constraints of the four modes at both levels, the flow
 through GDS and the hand-off views at both levels, timing at both levels in every mode and
-corner at sign-off, equivalence of both routed netlists with the RTL, the floorplan, stagger and
-hold-buffer checks, and the scan, reset and BIST simulations on the final netlists.
+corner at sign-off and flat across the hierarchy, equivalence of both routed netlists with the
+RTL, the floorplan, stagger and hold-buffer checks, the static IR drop in scan shift, and the
+scan, reset and BIST simulations on the final netlists.
 
 Open:
 
 - the top's static IR drop at the workload (above), and with it the top's SIGNOFF PASS;
-- flat timing across the hierarchy, which misses by 0.036 ns on `st_ready` because the flat run
-  takes its port budgets from the mean clock arrival of all registers, the lanes' included, while
-  sign-off and the flow take the top's own (listed in `signoff/pending`);
 - the cell count, 55% over the estimate (runs/trial_synthesis.rst), and a `LANE_WIDTH` of 32,
   which is not implemented.
+
+Known weaknesses: the top's setup slack at sign-off is +0.009 ns, on the store rotator's paths
+from the lanes' store data; flat timing takes its port budgets from the mean clock arrival of
+all registers, the lanes' included, where sign-off takes the top's own, and once read -0.036 ns
+on `st_ready` where the top's own timing had +0.169 ns; two control mutants survive at the top
+(the scheduler's vd read counter, judged redundant, and the load unit's done flag, undecided);
+chains at LMUL 1 run at about 53% of a row a cycle.
 
 The sign-off tool itself served every check; no item is open for a fault of the tool.
 
 ## Targets
 
 The bench figures are from the whole sign-off runs of both levels. The layout figures are from
-run 16 of the flow (commit TOPCOMMIT), judged by the whole sign-off run of each level and by the
+run 16 of the flow (commit 81034cc), judged by the whole sign-off run of each level and by the
 project's checks on the same build, as the last column names. Timing is at the slow corner,
 1.08 V and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the typical and
 fast corners, in func, bist, shift and capture.
@@ -58,20 +65,20 @@ fast corners, in func, bist, shift and capture.
 | throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle at 64-bit lanes | 32.0 | bench `+test=workload`, both whole runs |
 | load element group to its stored vmacc.vx result | 15 cycles at most | 12 | bench `+test=workload`, both whole runs |
 | setup and hold, lane, every mode and corner | 0 ns or better | setup +0.475 ns, hold +0.053 ns | lane whole run (runs/signoff.csv) |
-| setup and hold, top, every mode and corner | 0 ns or better | TOPSLACK | top whole run (runs/top_signoff_2.rst) |
-| setup and hold, flat across the hierarchy, after routing | 0 ns or better | FLATSLACK | `make flat-timing`, run 16 |
+| setup and hold, top, every mode and corner | 0 ns or better | setup +0.009 ns (func, slow), hold +0.057 ns (shift and capture, fast) | top whole run (runs/top_signoff_2.rst) |
+| setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.112 ns, hold +0.092 ns | `make flat-timing`, run 16 |
 | sign-off DRC and LVS | clean | clean at both levels | both whole runs |
-| static IR drop, workload | 0.8% a level | lane 0.09%, top TOPIR | both whole runs |
-| static IR drop, scan shift | 2% over both levels | SHIFTIR | `make ir-shift`, run 16 |
-| shift stagger | 2 ns between groups at every corner | STAGGER | `make check-stagger`, run 16 |
-| capture alignment of the five groups | aligned | CAPSKEW | `make check-stagger`, run 16 |
-| hold buffers | under 2% of cell area | HOLDBUF | `make check-hold-buffers`, run 16 |
+| static IR drop, workload | 0.8% a level | lane 0.09%, top 1.37% on VDD and 1.57% on VSS (open) | both whole runs |
+| static IR drop, scan shift | 2% over both levels | VDD 0.73%, VSS 0.71% (lane 0.13% and 0.11%, top 0.60% and 0.60%) | `make ir-shift`, run 16 |
+| shift stagger | 2 ns between groups at every corner | 2.29 ns at fast, 5.30 ns at slow | `make check-stagger`, run 16 |
+| capture alignment of the five groups | aligned | 0.13 ns apart at slow | `make check-stagger`, run 16 |
+| hold buffers | under 2% of cell area | lane 1.56%, top 0.53% | `make check-hold-buffers`, run 16 |
 | scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 16 |
-| utilization | 62% in lanes, 68% over the top's own regions | UTIL | floorplan check, run 16 |
+| utilization | 62% in lanes, 68% over the top's own regions | lane 64.8%, top 72.8% over its regions after placement and repair (west 82.6%, east 45.6%); the check takes 2 points under and 5 over the target, for the repairs | floorplan check, run 16 |
 | channels between lanes | 30 um at most | 28.0 um | floorplan check, run 16 |
 | coverage, RTL | 90% of lines and branches | lines 99.9%, branches 99.2% (top) | top whole run |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (top) | top whole run |
-| cells | about 132,000 | 204,702 at synthesis | lane and top whole runs |
+| cells | about 132,000 | 205,018 at synthesis (4 x 36,336 in the lanes, 59,674 in the top), 189,243 logic cells as sign-off counts them | lane and top whole runs |
 
 ## Building
 
@@ -86,9 +93,10 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the flow at full size as far as it goes, the early sign-off runs, the floorplan check, flat timing and equivalence |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks with their bad cases, in about 45 minutes on 8 threads |
 | `make synth`, `make place`, `make gds` | the flow by stage, lane first; each stage reruns only when the contents of its inputs change |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | the whole sign-off at both levels (outside CI) |
+| `make signoff` | builds both levels to GDS and their views, runs the whole sign-off at both levels, then every project check (outside CI, about 90 minutes) |
+| `make views` | the hand-off views of both levels in `build/views/` |
 
 Run records and layout pictures are in [runs/](runs/README.rst).
