@@ -856,6 +856,12 @@ change logic that we judge redundant, and no test is written for them:
   writes of the march table are refused, so nothing can reach the lane while
   the hold would matter.
 
+In the top's whole sign-off run of run 16 the bench catches 30 of 30 mutants
+and 18 of the 20 in control logic. Besides mutant 96, mutant 102 survives: it
+changes ``unit_done`` in the load unit (``vpu_lsu_load.sv``, line 271).
+Sign-off had proved it equivalent in an earlier draw, and this time its proof
+ended undecided, so it counts as a survivor. No test is written for it yet.
+
 Open items
 ----------
 
