@@ -26,6 +26,10 @@ and corner among them, and one open: the static IR drop at the workload, 1.37% o
 on VSS against 0.8%, which `signoff/pending` lists with its cause (runs/top_signoff_2.rst).
 Closing it needs wider TopMetal1 stripes in the lane and a new whole run at both levels.
 
+CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 81034cc with an empty
+HOME in 30 minutes, 26 steps passed and none open, and the layouts it built are identical to the
+ones that the whole runs judged (the same final DEF at both levels).
+
 The RTL is frozen at commit 5384cbf (runs/rtl_freeze.rst). Every change after it is in the
 bench, the constraints, the flow or the documents.
 
@@ -93,7 +97,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks with their bad cases, in about 45 minutes on 8 threads |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks with their bad cases, in about 30 minutes on 8 threads |
 | `make synth`, `make place`, `make gds` | the flow by stage, lane first; each stage reruns only when the contents of its inputs change |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | builds both levels to GDS and their views, runs the whole sign-off at both levels, then every project check (outside CI, about 90 minutes) |
