@@ -94,3 +94,8 @@ min = 31.9
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 15
+
+# The block's place in the chip's die plan: 7 mm2 at most
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
