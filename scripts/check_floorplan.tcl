@@ -116,14 +116,22 @@ if {$level eq "vpu_lane"} {
         }
     }
 
-    # Utilization counts the west region and the east strip, never the channels. Scan twins are
-    # counted when the regions are sized, while placement repair adds some buffers, so up to 5 points
-    # over the target are accepted.
-    set utilization [expr {($west_used + $east_used) / ($west_area + $east_area)}]
-    result utilization [expr {$utilization >= $utilization_target - 0.02 && $utilization <= $utilization_target + 0.05}] \
-        [format "%.1f%% over the west region and east strip, target %.0f%% (west %.1f%%, east %.1f%%)" \
-            [expr {100 * $utilization}] [expr {100 * $utilization_target}] \
-            [expr {100 * $west_used / $west_area}] [expr {100 * $east_used / $east_area}]]
+    # Utilization counts the west region and the east strip, never the channels, and each region
+    # is judged on its own. Scan twins are counted when the regions are sized, while placement
+    # repair adds some buffers, so up to 5 points over the target are accepted. The east strip may
+    # stay below the target only where the store rotator's wires set its width.
+    set west_utilization [expr {$west_used / $west_area}]
+    set east_utilization [expr {$east_used / $east_area}]
+    set east_width [expr {([$core xMax] - $column_east) / $dbu}]
+    set wire_width [expr {$::env(EAST_STRIP_WIRES) * 0.48 / 2 / $::env(EAST_STRIP_TRACK_SHARE)}]
+    set wire_bound [expr {$east_width - $wire_width < 0.48 + 2 * $::env(LANE_HALO)}]
+    result west_utilization \
+        [expr {$west_utilization >= $utilization_target - 0.02 && $west_utilization <= $utilization_target + 0.05}] \
+        [format "%.1f%% of the west region, target %.0f%%" [expr {100 * $west_utilization}] [expr {100 * $utilization_target}]]
+    result east_utilization \
+        [expr {$east_utilization <= $utilization_target + 0.05 && ($east_utilization >= $utilization_target - 0.02 || $wire_bound)}] \
+        [format "%.1f%% of the east strip, target %.0f%%, strip %.2f um, rotator wires %.2f um" \
+            [expr {100 * $east_utilization}] [expr {100 * $utilization_target}] $east_width $wire_width]
 
     # Only repeaters in the channels between the lanes
     result channel_keepout [expr {![llength $column_logic]}] \
