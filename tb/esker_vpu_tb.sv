@@ -1,9 +1,14 @@
 // Self-checking testbench of esker_vpu against the reference model
 `timescale 1ns/1ps
 
-module esker_vpu_tb;
+module esker_vpu_tb #(
+  parameter int LANE_WIDTH = 64
+);
   import vpu_ref_model::*;
   import vpu_tb_pkg::*;
+
+  // Core cycles a lane takes for an element group, 1 at 64-bit and 2 at 32-bit lanes
+  localparam int GROUP_CYCLES = 64 / LANE_WIDTH;
 
   // Memory map of the runs
   localparam bit [31:0] DATA_BASE = 32'h0000;
@@ -95,6 +100,7 @@ module esker_vpu_tb;
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // The top takes its default width here, and another width from a configuration in lane_width.sv
   esker_vpu dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -758,9 +764,15 @@ module esker_vpu_tb;
     end
   endtask
 
+  // Bounds of the workload at every lane width: 31.9 int8 MACs a cycle for each 64 bits of lane width, and 15
+  // cycles from a load beat to the store beat of its result
+  localparam real MACS_PER_64_BITS_MIN = 31.9;
+  localparam int CHAIN_LATENCY_MAX = 15;
+
   // Runs
   task automatic test_workload();
     localparam int ITERATIONS = 16;
+    localparam int ITERATION_BEATS = 8 * VLEN_BYTES / 32;
     localparam bit [31:0] SOURCE = DATA_BASE;
     localparam bit [31:0] DESTINATION = DATA_BASE + 32'h4000;
     int first;
@@ -770,6 +782,7 @@ module esker_vpu_tb;
     int chain_latency;
     int steady_worst;
     real macs_per_cycle;
+    real macs_per_64_bits;
 
     start_run();
     initialize_registers();
@@ -807,10 +820,11 @@ module esker_vpu_tb;
     wait_idle();
 
     // Store beats accepted per cycle between the first beats of iterations 4 and 12, 32 int8 results a beat
-    first = 4 * 64;
-    window_beats = 8 * 64;
+    first = 4 * ITERATION_BEATS;
+    window_beats = 8 * ITERATION_BEATS;
     window_cycles = store_accept_cycles[first + window_beats] - store_accept_cycles[first];
     macs_per_cycle = 32.0 * real'(window_beats) / real'(window_cycles);
+    macs_per_64_bits = macs_per_cycle * 64.0 / real'(LANE_WIDTH);
     steady_worst = 0;
     for (int beat = first; beat < first + window_beats; beat++) begin
       latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[beat]);
@@ -820,10 +834,18 @@ module esker_vpu_tb;
     $display("# steady state: %0d store beats in %0d cycles", window_beats, window_cycles);
     $display("# chain latency over the steady state: worst %0d cycles", steady_worst);
 
+    if (macs_per_64_bits < MACS_PER_64_BITS_MIN)
+      report_error($sformatf("%0.3f MACs a cycle at %0d-bit lanes are %0.3f for each 64 bits, below %0.1f", macs_per_cycle,
+                             LANE_WIDTH, macs_per_64_bits, MACS_PER_64_BITS_MIN));
+    if (chain_latency > CHAIN_LATENCY_MAX || steady_worst > CHAIN_LATENCY_MAX)
+      report_error($sformatf("chain latency of %0d cycles isolated and %0d in the steady state, above %0d", chain_latency,
+                             steady_worst, CHAIN_LATENCY_MAX));
+
     finish_test();
+    $display("FIGURE lane_width %0d", LANE_WIDTH);
     $display("FIGURE macs_per_cycle %0.3f", macs_per_cycle);
+    $display("FIGURE macs_per_cycle_per_64_bits %0.3f", macs_per_64_bits);
     $display("FIGURE chain_latency_cycles %0d", chain_latency);
-    $display("FIGURE lane_width 64");
   endtask
 
   task automatic test_random();
@@ -1212,8 +1234,11 @@ module esker_vpu_tb;
   endtask
 
   // The march takes BIST_CYCLES from the start at the lanes to done. The window allows for the start's way to the
-  // lanes and for one STATUS poll with its handshake.
-  localparam int BIST_CYCLES = 4486;
+  // lanes and for one STATUS poll with its handshake. A bank word is one 64-bit element group at every lane width,
+  // so March C- makes 10 accesses a word on each of 7 backgrounds, and the controller adds 6 cycles.
+  localparam int BANK_WORDS = 64;
+  localparam int BACKGROUNDS = 7;
+  localparam int BIST_CYCLES = BACKGROUNDS * 10 * BANK_WORDS + 6;
 
   task automatic check_bist_length(input longint elapsed, input int expected);
     $display("# BIST done seen %0d cycles after the start was written, %0d expected", elapsed, expected);
@@ -1304,7 +1329,7 @@ module esker_vpu_tb;
       if (polls > 200)
         stop_run("the short march never finishes");
     end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
-    check_bist_length(cycle - started, 4 * 64 + 6);
+    check_bist_length(cycle - started, 4 * BANK_WORDS + 6);
     check_bist_pass();
     for (int register = 0; register < 32; register++)
       for (int b = 0; b < VLEN_BYTES; b++)
@@ -1491,7 +1516,7 @@ module esker_vpu_tb;
       wait_idle();
       store_stall_percent = 100;
       chain(0, 8, 32'h4000, 32'h5000, 3);
-      wait_core(300);
+      wait_core(300 * GROUP_CYCLES);
       store_stall_percent = 0;
       wait_idle();
     end
@@ -1575,7 +1600,7 @@ module esker_vpu_tb;
       load(5, store_base(target, target) + 32'h40);
       set_vl(SEW8, M1, 64);
       load(6, store_base(target, target) - 32'h20);
-      wait_core(150);
+      wait_core(150 * GROUP_CYCLES);
       store_stall_percent = 0;
       store(5, 32'h7000 + 32'h0100 * target);
       store(6, 32'h7040 + 32'h0100 * target);
@@ -1836,7 +1861,7 @@ module esker_vpu_tb;
     port_random = new(seed + 17);
     bus_random = new(seed + 31);
     fill_memory();
-    $display("# run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
+    $display("# run %s, seed %0d, core clock %0.3f ns, %0d-bit lanes", test_name, seed, core_period_ns, LANE_WIDTH);
 
     if (test_name == "workload")
       test_workload();
