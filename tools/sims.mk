@@ -1,4 +1,4 @@
-# Simulator commands of the scan, reset and BIST benches, included by scripts/sims.mk
+# Simulator commands of the benches, included by scripts/sims.mk and scripts/bench_width.mk
 
 SIM_THREADS ?= 4
 
