@@ -176,6 +176,7 @@ module esker_vpu_tb #(
   int errors = 0;
   longint cycle = 0;
   int unsigned accepted = 0;
+  longint accept_cycle = 0;
   int dispatch_gap_percent = 0;
   int unsigned instructions_taken = 0;
   int unsigned lines_checked = 0;
@@ -325,6 +326,7 @@ module esker_vpu_tb #(
       if (disp_valid && disp_ready === 1'b1) begin
         void'(dispatch_queue.pop_front());
         accepted++;
+        accept_cycle = cycle;
         instructions_taken++;
       end
       if (!disp_valid || disp_ready === 1'b1) begin
@@ -1575,6 +1577,47 @@ module esker_vpu_tb #(
                                lines[k], request_cycles[lines[k]], last_beat));
   endtask
 
+  // Cycles from the dispatch of a load on the idle unit to its first request
+  task automatic idle_load_latency(input int vd, input bit [31:0] base, output int latency);
+    wait_idle();
+    request_cycles.delete();
+    load(vd, base);
+    wait_idle();
+    if (!request_cycles.exists(base))
+      stop_run($sformatf("the load of v%0d from %h made no request", vd, base));
+    latency = int'(request_cycles[base] - accept_cycle);
+  endtask
+
+  // A load that reaches the idle unit starts at the earliest cycle of its kind, whatever ran before it, so its
+  // first request follows its dispatch by the same number of cycles. Each history ends with an operation that
+  // reads or writes the load's destination, the last one with a vmacc whose start waits behind 64 rows on the
+  // execute channel, so that its vd read lies far from its start.
+  task automatic check_idle_starts();
+    int reference;
+    int latency;
+    set_vl(SEW8, M1, 256);
+    idle_load_latency(3, 32'h0200, reference);
+    for (int history = 0; history < 4; history++) begin
+      case (history)
+        0: arith(F_ADD, IVI, 3, 4, 5);
+        1: arith(F_MACC, MVX, 3, 4, X_SCALAR, 32'h0000_0005);
+        2: arith(F_NMSAC, MVV, 3, 4, 5);
+        default: begin
+          set_vl(SEW8, M8, 2048);
+          arith(F_ADD, IVI, 16, 24, 7);
+          set_vl(SEW8, M1, 256);
+          arith(F_MACC, MVX, 3, 4, X_SCALAR, 32'h0000_0009);
+        end
+      endcase
+      idle_load_latency(3, 32'h0240 + 32'h0040 * history, latency);
+      $display("# load on the idle unit after history %0d: first request %0d cycles after dispatch, %0d on a fresh unit",
+               history, latency, reference);
+      if (latency != reference)
+        report_error($sformatf("after history %0d a load on the idle unit is requested %0d cycles after its dispatch, not %0d",
+                               history, latency, reference));
+    end
+  endtask
+
   // Memory order at the boundary lines, write after read across LMUL, and freezes inside chains
   task automatic test_hazards();
     start_run();
@@ -1607,6 +1650,9 @@ module esker_vpu_tb #(
       wait_idle();
       check_order_timing(store_base(target, target));
     end
+    check_state();
+
+    check_idle_starts();
     check_state();
 
     // Later writers of registers that earlier operations still read in their last rows
