@@ -63,3 +63,22 @@ check-hold-buffers-bad:
 	if [ $$status -eq 1 ] && grep -q "^check_hold_buffers hold_heavy: .* FAIL" $(CHECKS)/hold_heavy.log; then \
 	    echo "check-hold-buffers-bad: the netlist failed the check, as it must"; \
 	else echo "check-hold-buffers-bad: the check did not fail the netlist on its hold buffers"; exit 1; fi
+
+# Surviving mutants that no port can see
+# Each case holds a mutant of sign-off's draw as a patch, and the target proves the mutated module
+# equal to the RTL from reset, with every input of the module free.
+mutant_proof = mkdir -p $(CHECKS)/mutants; \
+    env MODULE=$1 RTL=$2 PATCH=$3 LIB_FILES=$(CELL_LIB_slow) CLOCKS=clk RESET=rst_n=0 OUT=$(CHECKS)/mutants/$4 \
+    $(MUTANT_EQUIV) > $(CHECKS)/mutants/$4.log 2>&1; status=$$?; grep "^mutant_equiv" $(CHECKS)/mutants/$4.log
+.PHONY: prove-mutants prove-mutants-bad
+prove-mutants:
+	@$(call mutant_proof,vpu_lsu_load,rtl/vpu_lsu_load.sv,tests/cases/mutant_load_done/cons_active_stuck.patch,load_done); \
+	if [ $$status -eq 0 ]; then echo "prove-mutants: load_done proved"; \
+	else echo "prove-mutants: load_done not proved, log in $(CHECKS)/mutants/load_done.log"; exit 1; fi
+
+# A mutant of the same term that ends a load without its last pop, which the proof must refute
+prove-mutants-bad:
+	@$(call mutant_proof,vpu_lsu_load,rtl/vpu_lsu_load.sv,tests/cases/mutant_load_no_pop/pop_stuck.patch,load_no_pop); \
+	if [ $$status -eq 1 ] && grep -q "^mutant_equiv .* changes an output" $(CHECKS)/mutants/load_no_pop.log; then \
+	    echo "prove-mutants-bad: the proof refuted the mutant, as it must"; \
+	else echo "prove-mutants-bad: the proof did not refute the mutant"; exit 1; fi
