@@ -1590,32 +1590,39 @@ module esker_vpu_tb #(
 
   // A load that reaches the idle unit starts at the earliest cycle of its kind, whatever ran before it, so its
   // first request follows its dispatch by the same number of cycles. Each history ends with an operation that
-  // reads or writes the load's destination, the last one with a vmacc whose start waits behind 64 rows on the
-  // execute channel, so that its vd read lies far from its start.
+  // reads or writes the load's destination. The last kind, a vmacc whose start waits behind 64 rows on the
+  // execute channel, so that its vd read lies far from its start, runs once for every register.
+  localparam int SHORT_HISTORIES = 3;
+
   task automatic check_idle_starts();
     int reference;
     int latency;
+    int register;
     set_vl(SEW8, M1, 256);
     idle_load_latency(3, 32'h0200, reference);
-    for (int history = 0; history < 4; history++) begin
+    for (int history = 0; history < SHORT_HISTORIES + 32; history++) begin
+      register = history < SHORT_HISTORIES ? 3 : history - SHORT_HISTORIES;
       case (history)
         0: arith(F_ADD, IVI, 3, 4, 5);
         1: arith(F_MACC, MVX, 3, 4, X_SCALAR, 32'h0000_0005);
         2: arith(F_NMSAC, MVV, 3, 4, 5);
         default: begin
           set_vl(SEW8, M8, 2048);
-          arith(F_ADD, IVI, 16, 24, 7);
+          if (register < 16)
+            arith(F_ADD, IVI, 16, 24, 7);
+          else
+            arith(F_ADD, IVI, 0, 8, 7);
           set_vl(SEW8, M1, 256);
-          arith(F_MACC, MVX, 3, 4, X_SCALAR, 32'h0000_0009);
+          arith(F_MACC, MVX, register, register ^ 1, X_SCALAR, 32'(history));
         end
       endcase
-      idle_load_latency(3, 32'h0240 + 32'h0040 * history, latency);
-      $display("# load on the idle unit after history %0d: first request %0d cycles after dispatch, %0d on a fresh unit",
-               history, latency, reference);
+      idle_load_latency(register, 32'h0240 + 32'h0040 * history, latency);
       if (latency != reference)
-        report_error($sformatf("after history %0d a load on the idle unit is requested %0d cycles after its dispatch, not %0d",
-                               history, latency, reference));
+        report_error($sformatf("after history %0d a load of v%0d on the idle unit is requested %0d cycles after its dispatch, not %0d",
+                               history, register, latency, reference));
     end
+    $display("# loads on the idle unit: first request %0d cycles after dispatch on a fresh unit and after %0d histories",
+             reference, SHORT_HISTORIES + 32);
   endtask
 
   // Memory order at the boundary lines, write after read across LMUL, and freezes inside chains
