@@ -299,3 +299,4 @@ include scripts/checks.mk
 include scripts/sims.mk
 include scripts/views.mk
 include scripts/ir_shift.mk
+include scripts/handoff.mk
