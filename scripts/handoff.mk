@@ -1,7 +1,8 @@
-# Hand-off to chip integration
+# Hand-off to chip integration: IR drop maps and the scan chain lists
 
-.PHONY: ir-maps
+.PHONY: ir-maps chain-lists check-chains check-chains-bad
 
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # IR drop maps
@@ -22,3 +23,34 @@ ir-maps:
 	$(foreach level,$(LANE) $(TOP),$(foreach workload,$(IR_MAP_WORKLOADS),\
 	    { $(call ir_map,$(level),$(workload)); } || status=1;)) \
 	exit $$status
+
+# Chain lists
+# The lists in chains/ are traced from the final DEF of each level. check-chains traces them again
+# into the build folder and fails where they differ, so a layout whose chains changed must come
+# with new lists (make chain-lists).
+CHAIN_DIR := chains
+CHAIN_BUILD ?= $(BUILD)/chains
+chain_list = python3 scripts/chain_lists.py --level $1 --def $(BUILD)/$1/6_final.def --source $1/6_final.def \
+    --lef $(CELL_LEF) $(SRAM_LEF) $(if $(filter $(TOP),$1),$(LANE_LEF) --block $(LANE)=$2/$(LANE).txt) -o $2/$1.txt $3
+
+chain-lists:
+	@mkdir -p $(CHAIN_DIR)
+	@$(call chain_list,$(LANE),$(CHAIN_DIR))
+	@$(call chain_list,$(TOP),$(CHAIN_DIR))
+
+check-chains:
+	@mkdir -p $(CHAIN_BUILD); status=0; \
+	$(call chain_list,$(LANE),$(CHAIN_BUILD),--check $(CHAIN_DIR)/$(LANE).txt) || status=1; \
+	$(call chain_list,$(TOP),$(CHAIN_BUILD),--check $(CHAIN_DIR)/$(TOP).txt) || status=1; \
+	exit $$status
+
+# A small lane whose second chain was restitched after its list was written
+CHAINS_STALE := tests/cases/chain_list_stale
+check-chains-bad:
+	@mkdir -p $(CHAIN_BUILD); python3 scripts/chain_lists.py --level $(LANE) --def $(CHAINS_STALE)/lane.def \
+	    --source $(LANE)/6_final.def --lef $(CELL_LEF) -o $(CHAIN_BUILD)/stale.txt --check $(CHAINS_STALE)/$(LANE).txt \
+	    > $(CHAIN_BUILD)/stale.log 2>&1; status=$$?; cat $(CHAIN_BUILD)/stale.log; \
+	if [ $$status -eq 1 ] && grep -q "^chain_lists $(LANE): scan_in\[1\]: flop 0 is flop_d in the list, flop_c in the layout" \
+	    $(CHAIN_BUILD)/stale.log; then \
+	    echo "check-chains-bad: the stale list failed the check, as it must"; \
+	else echo "check-chains-bad: the check did not fail the stale list on its restitched chain"; exit 1; fi
