@@ -71,3 +71,20 @@ The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15
 sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
 runs recorded, against which later runs are compared.
+
+The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
+for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
+workload, reports and layout, and the commit: ``COMMIT=`` on the command line or a ``commit`` file
+in the build folder gives it, and otherwise the picture names the commits whose design inputs the
+sign-off run read. ``IR_MAP_RUN`` names the run in the file names. The maps of run 16 are a trial
+and will be redrawn from the final runs:
+
+=================================== ============================================ ===========================
+picture                             run                                          worst drop, VDD and VSS
+=================================== ============================================ ===========================
+``ir_run16_esker_vpu_workload.png`` top whole sign-off, workload                 1.37%, 1.57%
+``ir_run16_esker_vpu_shift.png``    ``ir-shift`` of the top, unit's shift bench  0.599%, 0.597%
+``ir_run16_vpu_lane_workload.png``  lane whole sign-off, workload                0.088%, 0.094%
+``ir_run16_vpu_lane_shift.png``     ``ir-shift`` of the lane, lane's shift bench 0.132%, 0.112%
+=================================== ============================================ ===========================
+
