@@ -1,6 +1,6 @@
 # Hand-off to chip integration: IR drop maps and the scan chain lists
 
-.PHONY: ir-maps chain-lists check-chains check-chains-bad
+.PHONY: ir-maps tap-currents chain-lists check-chains check-chains-bad
 
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
@@ -23,6 +23,11 @@ ir-maps:
 	$(foreach level,$(LANE) $(TOP),$(foreach workload,$(IR_MAP_WORKLOADS),\
 	    { $(call ir_map,$(level),$(workload)); } || status=1;)) \
 	exit $$status
+
+# Current of each supply tap of the top, at the workload and in shift, as a table for the
+# integration notes
+tap-currents:
+	@python3 scripts/tap_currents.py --build $(BUILD) --level $(TOP) -o $(BUILD)/tap_currents.rst
 
 # Chain lists
 # The lists in chains/ are traced from the final DEF of each level. check-chains traces them again
