@@ -102,5 +102,7 @@ signed off.
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | builds both levels to GDS and their views, runs the whole sign-off at both levels, then every project check (outside CI, about 90 minutes) |
 | `make views` | the hand-off views of both levels in `build/views/` |
+| `make chain-lists`, `make check-chains` | the scan chain lists in `chains/` from the final DEF of both levels, and the check that they still match it |
+| `make ir-maps`, `make tap-currents` | maps of the static IR drop of both levels at the workload and in shift in `runs/`, and the current of each supply tap, for the integration notes |
 
 Run records and layout pictures are in [runs/](runs/README.rst).
