@@ -299,4 +299,5 @@ include scripts/checks.mk
 include scripts/sims.mk
 include scripts/views.mk
 include scripts/ir_shift.mk
+include scripts/handoff.mk
 include scripts/bench_width.mk
