@@ -104,7 +104,7 @@ place-%: floorplan-%
 # Timing of a stage in func and bist
 # Setup at the slow corner with its 5% derates and uncertainty; from the clock tree on, hold at
 # the slow and fast corners.
-stage_report = $(call stage,$1,report_$2_$3,$(BUILD)/$1/$2.odb $(BUILD)/$1/$2.spef flow/report.tcl $(call sdc_files,$1,$3),\
+stage_report = $(call stage,$1,report_$2_$3,$(BUILD)/$1/$2.odb $(BUILD)/$1/$2.spef flow/report.tcl flow/extraction.tcl $(call sdc_files,$1,$3),\
     $(if $(filter 3_place,$2),$(call pnr_env,$1,$(call level_libs,$1,slow),$3),$(call tree_env,$1,$3)) STAGE=$2 MODE=$3 \
     $(PNR) flow/report.tcl)
 define stage_reports
@@ -136,7 +136,7 @@ judge-%: grt-%
 
 # Detailed route
 route-%: judge-%
-	$(call stage,$*,route,$(BUILD)/$*/5_1_grt.odb flow/route.tcl flow/repair.tcl $(call tree_inputs,$*),\
+	$(call stage,$*,route,$(BUILD)/$*/5_1_grt.odb flow/route.tcl flow/extraction.tcl flow/repair.tcl $(call tree_inputs,$*),\
 	    $(call tree_env,$*) $(PNR) flow/route.tcl)
 	$(call stage_reports,$*,5_2_route)
 
@@ -154,7 +154,7 @@ routed_$(TOP) := 5_3_capture
 capture-$(LANE): route-$(LANE)
 capture-$(TOP): route-$(TOP)
 	$(call stage,$(TOP),capture,$(BUILD)/$(TOP)/5_2_route.odb $(BUILD)/$(TOP)/5_2_route.spef flow/$(TOP)/route_capture.tcl \
-	    flow/repair.tcl $(call tree_inputs,$(TOP)) $(call capture_inputs,$(TOP)),\
+	    flow/extraction.tcl flow/repair.tcl $(call tree_inputs,$(TOP)) $(call capture_inputs,$(TOP)),\
 	    $(call tree_env,$(TOP)) $(call capture_env,$(TOP))$(PNR) flow/$(TOP)/route_capture.tcl)
 
 # Fillers and the final DEF

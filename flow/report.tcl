@@ -12,8 +12,9 @@ source flow/load.tcl
 if {$trees} {
     set_propagated_clock [all_clocks]
 }
-if {$stage eq "5_2_route"} {
-    read_spef $results/$stage.spef
+if {$stage in {5_2_route 5_3_capture}} {
+    source flow/extraction.tcl
+    read_corner_wires $stage
 } elseif {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } else {

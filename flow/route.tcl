@@ -14,13 +14,13 @@ file mkdir $results/reports
 detailed_route -output_drc $results/reports/drt.rpt -top_routing_layer Metal5 -verbose 1
 
 # Extraction
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+source flow/extraction.tcl
+extract_corners 5_2_route
 
 # Repair on the routed wires where timing fails
-# Detailed routing can lose a few tens of picoseconds against global route on long nets
-# between the regions. Where the level keeps a setup margin on routed wires, the repair aims
-# for that.
+# The repair extracts again after each round, from the slow corner's rules, so that it reads setup
+# as sign-off does. Hold at the fast corner moved by about 1 ps between the slow and fast corners'
+# wires of run 16, so those serve the hold repair too. A level may still keep a setup margin.
 set margin 0.0
 set options {}
 if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
@@ -28,12 +28,9 @@ if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
     set options [list -setup_margin $margin]
 }
 if {[sta::worst_slack_cmd max] * 1e9 < $margin || [sta::worst_slack_cmd min] < 0} {
-    routed_repair $rules $results/reports/drt.rpt $options
-    extract_parasitics -ext_model_file $rules
+    routed_repair [corner_rules slow] $results/reports/drt.rpt $options
+    extract_corners 5_2_route
 }
-
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
 
 write_db $results/5_2_route.odb
 write_verilog $results/5_2_route.v

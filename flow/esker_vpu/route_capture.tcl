@@ -10,8 +10,8 @@ source flow/load.tcl
 source flow/repair.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-read_spef $results/5_2_route.spef
+source flow/extraction.tcl
+read_corner_wires 5_2_route
 
 # Scan inputs only
 # Paths that start at registers are left to the repairs in func, because in test mode they
@@ -24,13 +24,12 @@ foreach port [all_inputs -no_clocks] {
 }
 set_false_path -hold -from $others
 set before [expr {[sta::worst_slack_cmd min] * 1e9}]
+# The repair extracts from the fast corner's rules, where hold is closest.
 if {$before < $::env(CAPTURE_HOLD_MARGIN)} {
-    routed_repair $rules $results/reports/drt_capture.rpt \
+    routed_repair [corner_rules fast] $results/reports/drt_capture.rpt \
         [list -skip_design -hold_margin $::env(CAPTURE_HOLD_MARGIN)]
-    extract_parasitics -ext_model_file $rules
 }
-write_spef $results/5_3_capture.spef
-read_spef $results/5_3_capture.spef
+extract_corners 5_3_capture
 set after [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 write_db $results/5_3_capture.odb

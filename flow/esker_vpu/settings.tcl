@@ -54,7 +54,9 @@ set ::env(GRT_ADJUST_METAL2) 0.65
 set ::env(GRT_ADJUST_METAL3) 0.5
 set ::env(GRT_ADJUST_UPPER) 0.15
 # Detailed routing with its repair on extracted wires gained 0.28, 0.20 and 0.36 ns of setup
-# over global route in runs 15, 16 and 18, so a route within 0.3 ns of meeting goes on.
+# over global route in runs 15, 16 and 18, so a route within 0.3 ns of meeting goes on. Those
+# gains were read on the kit's capacitance, where the repair aimed at 0.3 ns, which is about what
+# meeting setup on the slow corner's wires now asks of it.
 set ::env(GRT_SLACK_LIMIT) 0.3
 set ::env(LONG_WIRE_UM) 150
 set ::env(LONG_WIRE_BUFFER) sg13g2_buf_4
@@ -64,9 +66,11 @@ set ::env(LONG_WIRE_BUFFER) sg13g2_buf_4
 set ::env(GRT_CAP_MARGIN) 25
 
 # Detailed route
-# Sign-off read the paths from the lanes' store data through the store rotator 0.25 ns worse
-# than the flow's extraction, so the repair on routed wires keeps 0.3 ns in hand.
-set ::env(ROUTED_SETUP_MARGIN) 0.3
+# Sign-off reads the extracted wires with their capacitance scaled by 1.12 at the slow corner and
+# by 0.88 at the fast one, and the routed top is extracted the same way. Read on the kit's values
+# alone, the store rotator's paths of run 16 came out 0.31 ns better than at sign-off.
+set ::env(EXTRACTION_SCALE_SLOW) 1.12
+set ::env(EXTRACTION_SCALE_FAST) 0.88
 
 # Fill
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}
