@@ -71,6 +71,11 @@ set ::env(GRT_CAP_MARGIN) 25
 # alone, the store rotator's paths of run 16 came out 0.31 ns better than at sign-off.
 set ::env(EXTRACTION_SCALE_SLOW) 1.12
 set ::env(EXTRACTION_SCALE_FAST) 0.88
+# The router's extraction gives the core clock tree a third to a half of the resistance that
+# sign-off's gives it, so deep registers are clocked up to 0.11 ns later at sign-off. Paths whose
+# port budget counts from such a register read up to 0.09 ns better in the flow, so the repair
+# on routed wires keeps 0.1 ns in hand.
+set ::env(ROUTED_SETUP_MARGIN) 0.1
 
 # Fill
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}
