@@ -14,21 +14,77 @@ read_verilog $build/esker_vpu/$stage.v
 link_design esker_vpu
 
 # Constraints
-# Behind a clock tree the clocks propagate, and the port budgets count from the mean arrival.
+# Port budgets count from the mean clock arrival of the level's own registers, where the lanes' are
+# inside their blocks. Here the lanes' registers are leaf cells of the top, and the helper that the
+# SDC calls would count them into the mean, so the SDC is read as before the tree, with plain clock
+# edges, and behind a tree every port delay is set again against the top's own mean.
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set trees [expr {$stage ne "3_place"}]
-set ::clock_tree_built $trees
+set ::clock_tree_built 0
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
 source flow/repair.tcl
 signoff_aim_off
 if {$trees} {
+    set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
+}
+
+# Reference registers
+# Each register's arrival is taken midway between early and late on the clock's rising edge, and
+# the top register nearest the mean of the top's own serves as the reference pin.
+proc rising_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && [string is double -strict $early]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc top_reference {clock lanes} {
+    set own {}
+    set all {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set time [rising_arrival $pin $clock]
+        if {$time eq ""} continue
+        lappend all $time
+        if {[lsearch -exact $lanes [lindex [split [get_full_name $pin] /] 0]] < 0} { lappend own [list $pin $time] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $own { lindex $item 1 }]] / [llength $own]}]
+    set ranked [lsort -real -index 1 [lmap item $own { list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}] }]]
+    set pin [lindex $ranked 0 0]
+    puts [format "flat_timing reference %s: %s, mean of %d top registers %.3f ns, of all %d registers %.3f ns" \
+        $clock [get_full_name $pin] [llength $own] $mean [llength $all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+    return $pin
+}
+
+# Port delays against the references
+# The delays as read carry no reference pin, so they can be removed and set again.
+if {$trees} {
+    set reports $build/flat_timing
+    file mkdir $reports
+    set written $reports/${stage}_${mode}.ports.sdc
+    write_sdc $written
+    set file [open $written]
+    set lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_(input|output)_delay }]
+    close $file
+    foreach line $lines {
+        regexp {^(set_\S+) .*-clock \[get_clocks \{(\S+)\}\].* (\[get_\S+ \{.*\}\])$} $line -> command clock target
+        if {![info exists reference($clock)]} { set reference($clock) [top_reference $clock $lanes] }
+        set fall [expr {[string match "* -clock_fall *" $line] ? "-clock_fall" : ""}]
+        set key $command,$clock,$fall,$target
+        if {![info exists removed($key)]} {
+            set removed($key) 1
+            eval [list un$command -clock $clock] $fall $target
+        }
+        eval [string map [list "$command " "$command -reference_pin \$reference($clock) "] $line]
+    }
 }
 
 # Parasitics of the top and of each lane copy
 read_spef $build/esker_vpu/$stage.spef
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+foreach lane $lanes {
     read_spef -path $lane $build/vpu_lane/$stage.spef
 }
 
