@@ -68,6 +68,7 @@ Flat hold is read at the slow corner only. The records of the runs that decided 
 The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
 The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15), the whole
-sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, and the RTL freeze with the
+sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, the correlation of the flow's
+routed timing with sign-off's in ``correlation.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
 runs recorded, against which later runs are compared.
