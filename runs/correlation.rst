@@ -136,8 +136,8 @@ Open
 * The core clock tree's resistance differs between the router's extraction and sign-off's. In the
   test modes the hold into the scan inputs (SCD) reads 0.09 ns better in the flow than at sign-off
   (+0.149 against +0.057 ns), and setup in shift and capture 0.1 to 0.2 ns worse. Extracting with
-  ``-lef_res`` doubled the flow's resistance but moved these by under 10 ps. The capture stage's 0.1 ns hold
-  margin covers the SCD paths today.
+  ``-lef_res`` doubled the flow's resistance but moved these by under 10 ps. The capture
+  stage's 0.1 ns hold margin covers the SCD paths today.
 * The flat check still reads each level's ``STAGE.spef`` as extracted, and the lane's views are
   written on the lane's wires as extracted, so both leave out the slow corner's 12%.
 * The stagger check and the shift IR check read ``STAGE.spef`` at every corner, as before.
