@@ -53,6 +53,13 @@ foreach sdc $::env(SDC_FILES) {
 # Wrapper cells stay as written, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical -quiet {u_cell*}]
 
+# Clock gates
+# Enables of eight bits or more go through the kit's gate with its test enable. IHP's fanout limit
+# of 8 binds the clock tree's leaves, so a gate of eight registers or more stands where a leaf
+# buffer would, and a smaller set would only add a sink to the tree above and keeps its
+# multiplexers. The count does not depend on the lane width.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+
 # Build
 synthesize -stages $out/stages
 
@@ -64,3 +71,4 @@ report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/timing.rpt
 write_register_record $out/registers.tsv
+write_hints $out/hints
