@@ -8,7 +8,10 @@ import sys
 
 level = os.environ["LEVEL"]
 netlist = os.environ["NETLIST"]
-stages = os.environ["SYNTH_DIR"] + "/stages"
+# Hints of the synthesis run, written by write_hints where clock gates were inferred
+hints = os.environ["SYNTH_DIR"] + "/hints"
+if not os.path.isdir(hints):
+    hints = os.environ["SYNTH_DIR"] + "/stages"
 libs = os.environ["LIB_FILES"].split()
 rtl = os.environ["RTL_FILES"].split()
 blackboxes = os.environ.get("BLACKBOXES", "").split()
@@ -45,7 +48,15 @@ for port in removed:
                   lambda match: "\n wire %s%s;" % (match.group(1) or "", port), body, count=1)
     body = re.sub(r"\n\s*assign\s+%s(\[\d+\])?\s*=[^;]*;" % re.escape(port), "", body)
 open(inputs + "/net.v", "w").write(header + body)
-shutil.copytree(stages, inputs + "/stages")
+shutil.copytree(hints, inputs + "/hints")
+
+# Keys that the hints ask of the job, such as how clock gates are read
+needed = []
+with open(inputs + "/hints/hints.lec") as file:
+    for line in file:
+        match = re.match(r"#\s*the job needs (\S+):\s*(.+)$", line.strip())
+        if match:
+            needed.append("%s: %s" % match.groups())
 
 # Job
 # Several clocks, and the test-mode bypass of the reset synchronizers, make eqcheck refuse pulses
@@ -66,12 +77,12 @@ job = [
     "clock: " + quoted(clocks),
     "control_rule: off",
     "constants: {%s}" % ", ".join("%s: 0" % name for name in constants),
-    "hints: ['in/stages']",
+    "hints: ['in/hints']",
     "budget_wall_s: " + budget,
     "threads: " + threads,
     "report_json: 'report.json'",
     "log_file: 'eqcheck.log'",
-]
+] + needed
 open(work + "/job.yaml", "w").write("\n".join(job) + "\n")
 
 # Only exit 0 is a proof
