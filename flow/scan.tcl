@@ -73,6 +73,47 @@ proc scan_swap {roots} {
     return $swapped
 }
 
+# Test enables of the clock gates that synthesis inferred
+# Each gate of a scan group takes the group's scan_en on SCE, so that every flop behind it shifts,
+# while capture keeps the functional enable on GATE. The slot gates of the test controller are
+# wrapper cells (u_cell) with their own test enable and stay as they are. Tie cells left without a
+# load are removed. Returns the number of gates connected.
+proc scan_gate_enables {roots} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set connected 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_cell [$inst getName]]} continue
+        set root [scan_clock_root [$inst findITerm CLK]]
+        if {![llength [lmap pattern $roots { if {[string match $pattern $root]} { set pattern } else continue }]]} continue
+        set iterm [$inst findITerm SCE]
+        set old [$iterm getNet]
+        if {$old eq $enable} continue
+        if {$old ne "NULL"} {
+            $iterm disconnect
+            dict set ties [$old getName] $old
+        }
+        $iterm connect $enable
+        incr connected
+    }
+    set removed 0
+    dict for {name net} $ties {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] || [llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "scan: $connected clock gates take scan_en on SCE, $removed tie cells removed"
+    return $connected
+}
+
 # Scan port bits that the netlist leaves free, sorted by index: inputs that drive nothing and
 # outputs that are driven by a tie cell or by nothing.
 proc scan_free_bits {prefix} {

@@ -136,7 +136,8 @@ foreach inst [$block getInsts] {
 # Pins
 source flow/esker_vpu/pins.tcl
 
-# Scan flops
+# Scan flops and clock gates
 scan_swap $::env(SCAN_CLOCK_ROOTS)
+scan_gate_enables $::env(SCAN_CLOCK_ROOTS)
 
 write_db $results/1_floorplan.odb

@@ -84,7 +84,8 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 # Pins
 source flow/vpu_lane/pins.tcl
 
-# Scan flops
+# Scan flops and clock gates
 scan_swap $::env(SCAN_CLOCK_ROOTS)
+scan_gate_enables $::env(SCAN_CLOCK_ROOTS)
 
 write_db $results/1_floorplan.odb
