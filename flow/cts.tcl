@@ -23,10 +23,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Tree
 # The fanout limit of 8 in the cell library binds the leaves too. The skew bound keeps the port
 # registers near their clock's mean arrival.
 clock_tree_synthesis -sink_clustering_size 8 {*}[tree_skew_options $::env(CTS_MAX_SKEW)]
+
+# Trees behind the clock gates
+# The tree builder may leave a gate of ten registers or fewer driving them straight, which
+# sign-off fails as a clock without a tree. Such a gate gets one buffer beside it. The slot gates
+# of the test controller (u_cell) drive the delay lines and are left alone.
+set bare_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_cell [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    set location [lmap value [pin_center [$inst findITerm GCLK]] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(GATE_TREE_BUFFER) -location $location \
+        -buffer_name gate_tree -net_name gate_tree
+    incr bare_gates
+}
+puts "cts: $bare_gates clock gates without a tree took a buffer"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -39,14 +65,9 @@ proc rising_arrival {pin} {
     return ""
 }
 
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # SRAM clocks, early
 # Each SRAM gets a buffer beside its clock pins, fed from the point of the tree that brings it
-# nearest to the target, about 0.6 ns ahead of the registers' mean. The early clock
+# nearest to the target, SRAM_CLOCK_EARLY ahead of the registers' mean. The early clock
 # covers the SRAM inputs' hold and adds the same margin to the DOUT capture flops.
 if {[dict size $sram_pins]} {
     set clock [get_name [lindex [all_clocks] 0]]

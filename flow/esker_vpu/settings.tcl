@@ -36,6 +36,7 @@ set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfr
 
 # Clock tree
 set ::env(CTS_MAX_SKEW) 0.25
+set ::env(GATE_TREE_BUFFER) sg13g2_buf_4
 set ::env(HOLD_MARGIN) 0.05
 
 # Scan clock trunk and capture alignment

@@ -22,10 +22,13 @@ set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # Clock tree
-# The SRAM clocks come about 0.6 ns ahead of the registers, through a buffer of about 0.12 ns
-# and a side branch of the tree at about 1 ps a micron.
+# The SRAM clocks come about 0.8 ns ahead of the registers' mean, through a buffer of about
+# 0.12 ns and a side branch of the tree at about 1 ps a micron. Behind the clock gates the DOUT
+# capture flops came about 0.08 ns ahead of the mean. With a target of 0.6 or 0.7 ns some SRAMs
+# were clocked only 0.5 ns ahead of them, and the DOUT paths missed by up to 0.14 ns.
 set ::env(CTS_MAX_SKEW) 0.25
-set ::env(SRAM_CLOCK_EARLY) 0.6
+set ::env(GATE_TREE_BUFFER) sg13g2_buf_4
+set ::env(SRAM_CLOCK_EARLY) 0.8
 set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_4
 set ::env(SRAM_CLOCK_BUFFER_DELAY) 0.12
 set ::env(SRAM_CLOCK_WIRE_DELAY) 0.001
