@@ -6,6 +6,8 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\S+) +\(", re.M)
+CONNECTIONS = re.compile(r"^ (\w+) (\\\S+|\S+) +\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
 
 
 def netlist_instances(path):
@@ -14,6 +16,32 @@ def netlist_instances(path):
         for cell, name in INSTANCE.findall(netlist.read()):
             instances[name.lstrip("\\")] = cell
     return instances
+
+
+def clock_gates(path):
+    """The clock gate in front of each flop's clock pin, through clock buffers, by flop name."""
+    drivers = {}
+    clocks = {}
+    with open(path) as netlist:
+        for cell, name, body in CONNECTIONS.findall(netlist.read()):
+            name = name.lstrip("\\")
+            pins = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(body)}
+            if re.match(r"sg13g2_(buf|dlygate)", cell) and "X" in pins:
+                drivers[pins["X"]] = ("buffer", pins.get("A"))
+            elif cell == "sg13g2_slgcp_1" and "GCLK" in pins:
+                drivers[pins["GCLK"]] = ("gate", name)
+            elif cell.startswith("sg13g2_sdf") and "CLK" in pins:
+                clocks[name] = pins["CLK"]
+    gates = {}
+    for flop, net in clocks.items():
+        for _ in range(64):
+            kind, source = drivers.get(net, (None, None))
+            if kind == "gate":
+                gates[flop] = source
+            if kind != "buffer":
+                break
+            net = source
+    return gates
 
 
 def read_chains(path):
@@ -54,8 +82,8 @@ def main():
     parsed = {}
     for scope, netlist, listing, offset in args.group:
         if netlist not in parsed:
-            parsed[netlist] = netlist_instances(netlist)
-        instances = parsed[netlist]
+            parsed[netlist] = (netlist_instances(netlist), clock_gates(netlist))
+        instances, gates = parsed[netlist]
 
         # Every listed flop must be a scan flop of this netlist
         for chain in read_chains(listing):
@@ -69,6 +97,7 @@ def main():
             chain["in"] += int(offset)
             chain["out"] += int(offset)
             chain["scope"] = scope
+            chain["gates"] = gates
             chains.append(chain)
         macros += [reference(scope, name) for name, cell in sorted(instances.items())
                    if cell.startswith("RM_IHPSG13")]
@@ -92,6 +121,7 @@ def main():
         "",
         "wire [LONGEST-1:0] flop_d [CHAINS];",
         "wire [LONGEST-1:0] flop_q [CHAINS];",
+        "wire [LONGEST-1:0] flop_open [CHAINS];",
         "wire [3*MACROS-1:0] macro_enables;",
         "",
     ]
@@ -102,9 +132,14 @@ def main():
             flop = reference(chain["scope"], name)
             lines.append(f"assign flop_d[{index}][{position}] = {flop}.D;")
             lines.append(f"assign flop_q[{index}][{position}] = {flop}.Q;")
+            # A flop behind a clock gate takes the pulse only where the gate is open
+            gate = chain["gates"].get(name)
+            opening = f"{reference(chain['scope'], gate)}.GATE | {reference(chain['scope'], gate)}.SCE" if gate else "1'b1"
+            lines.append(f"assign flop_open[{index}][{position}] = {opening};")
         for position in range(chain["length"], longest):
             lines.append(f"assign flop_d[{index}][{position}] = 1'b0;")
             lines.append(f"assign flop_q[{index}][{position}] = 1'b0;")
+            lines.append(f"assign flop_open[{index}][{position}] = 1'b0;")
     lines.append("")
 
     # SRAM enables
@@ -117,8 +152,9 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
+    gated = sum(1 for chain in chains for name in chain["flops"] if name in chain["gates"])
     print(f"scan_bench: {len(chains)} chains of up to {longest} flops, "
-          f"{sum(c['length'] for c in chains)} flops, {len(macros)} SRAMs")
+          f"{sum(c['length'] for c in chains)} flops ({gated} behind clock gates), {len(macros)} SRAMs")
     return 0
 
 

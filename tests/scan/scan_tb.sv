@@ -230,7 +230,14 @@ module scan_tb;
     scan_en = 1'b0;
     idle();
     for (int chain = 0; chain < CHAINS; chain++) begin
-      expected[chain] = flop_d[chain];
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        // A flop behind a closed clock gate keeps its bit
+        case (flop_open[chain][position])
+          1'b1: expected[chain][position] = flop_d[chain][position];
+          1'b0: expected[chain][position] = flop_q[chain][position];
+          default: expected[chain][position] = 1'bx;
+        endcase
+      end
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         captured_changes += int'(expected[chain][position] !== flop_q[chain][position]);
         if ($isunknown(expected[chain][position])) begin
