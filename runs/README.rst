@@ -39,6 +39,7 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 15   esker_vpu chain ends, test-mode clocks   GDS             0.50     0.00      0.08     none              0      6,453,505
 16   esker_vpu wide TopMetal straps, routed   GDS             0.31     0.00      0.08     none              0      6,404,362
                capture hold, 0.3 ns margin
+17   vpu_lane  clock gates                    GDS             0.05     0.00      0.06     none              0      790,842
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
 The flow as it stands is run 16 at the top and run 15 in the lane (``timing_closure.rst`` and
@@ -70,4 +71,5 @@ synthesis of the whole design, with the choice of the lane width, in ``trial_syn
 The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15), the whole
 sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
-runs recorded, against which later runs are compared.
+runs recorded, against which later runs are compared. The lane of run 17, with clock gates, is
+recorded in ``clock_gating.rst``, and the top has not been built on it yet.
