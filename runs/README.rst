@@ -39,6 +39,7 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 15   esker_vpu chain ends, test-mode clocks   GDS             0.50     0.00      0.08     none              0      6,453,505
 16   esker_vpu wide TopMetal straps, routed   GDS             0.31     0.00      0.08     none              0      6,404,362
                capture hold, 0.3 ns margin
+17   vpu_lane  clock gates                    GDS             0.05     0.00      0.06     none              0      790,842
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
 The flow as it stands is run 16 at the top and run 15 in the lane (``timing_closure.rst`` and
@@ -71,7 +72,8 @@ The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15
 sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, the correlation of the flow's
 routed timing with sign-off's in ``correlation.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
-runs recorded, against which later runs are compared.
+runs recorded, against which later runs are compared. The lane of run 17, with clock gates, is
+recorded in ``clock_gating.rst``, and the top has not been built on it yet.
 
 The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
 for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
@@ -80,12 +82,4 @@ in the build folder gives it, and otherwise the picture names the commits whose 
 sign-off run read. ``IR_MAP_RUN`` names the run in the file names. The maps of run 16 are a trial
 and will be redrawn from the final runs:
 
-=================================== ============================================ ===========================
-picture                             run                                          worst drop, VDD and VSS
-=================================== ============================================ ===========================
-``ir_run16_esker_vpu_workload.png`` top whole sign-off, workload                 1.37%, 1.57%
-``ir_run16_esker_vpu_shift.png``    ``ir-shift`` of the top, unit's shift bench  0.599%, 0.597%
-``ir_run16_vpu_lane_workload.png``  lane whole sign-off, workload                0.088%, 0.094%
-``ir_run16_vpu_lane_shift.png``     ``ir-shift`` of the lane, lane's shift bench 0.132%, 0.112%
-=================================== ============================================ ===========================
-
+=================================== ============================================ ====================
