@@ -162,7 +162,9 @@ module esker_vpu #(
   logic ldu_srow_last;
   logic ldu_srow_take;
 
-  vpu_chain_sched u_sched (
+  vpu_chain_sched #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_sched (
     .clk              (top_core_clk),
     .rst_n            (core_rst_sync_n),
     .q_valid          (q_valid),
@@ -230,7 +232,9 @@ module esker_vpu #(
   logic [3:0]   load_lead;
   logic [255:0] ld_data;
 
-  vpu_lsu_load u_load (
+  vpu_lsu_load #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_load (
     .clk              (top_core_clk),
     .rst_n            (core_rst_sync_n),
     .load_lead        (load_lead),
@@ -341,7 +345,9 @@ module esker_vpu #(
   );
 
   // Lane 0
-  vpu_lane u_lane0 (
+  vpu_lane #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_lane0 (
     .clk                  (lane_clk[0]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd0),
@@ -363,15 +369,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[0 * LANE_WIDTH +: LANE_WIDTH]),
+    .ld_data              (ld_data[0 * 64 +: 64]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[0]),
-    .st_data              (lane_st_data[0 * LANE_WIDTH +: LANE_WIDTH]),
-    .st_strb              (lane_st_strb[0 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
+    .st_data              (lane_st_data[0 * 64 +: 64]),
+    .st_strb              (lane_st_strb[0 * 8 +: 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -389,7 +395,9 @@ module esker_vpu #(
   );
 
   // Lane 1
-  vpu_lane u_lane1 (
+  vpu_lane #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_lane1 (
     .clk                  (lane_clk[1]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd1),
@@ -411,15 +419,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[1 * LANE_WIDTH +: LANE_WIDTH]),
+    .ld_data              (ld_data[1 * 64 +: 64]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[1]),
-    .st_data              (lane_st_data[1 * LANE_WIDTH +: LANE_WIDTH]),
-    .st_strb              (lane_st_strb[1 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
+    .st_data              (lane_st_data[1 * 64 +: 64]),
+    .st_strb              (lane_st_strb[1 * 8 +: 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -437,7 +445,9 @@ module esker_vpu #(
   );
 
   // Lane 2
-  vpu_lane u_lane2 (
+  vpu_lane #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_lane2 (
     .clk                  (lane_clk[2]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd2),
@@ -459,15 +469,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[2 * LANE_WIDTH +: LANE_WIDTH]),
+    .ld_data              (ld_data[2 * 64 +: 64]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[2]),
-    .st_data              (lane_st_data[2 * LANE_WIDTH +: LANE_WIDTH]),
-    .st_strb              (lane_st_strb[2 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
+    .st_data              (lane_st_data[2 * 64 +: 64]),
+    .st_strb              (lane_st_strb[2 * 8 +: 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
@@ -485,7 +495,9 @@ module esker_vpu #(
   );
 
   // Lane 3
-  vpu_lane u_lane3 (
+  vpu_lane #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_lane3 (
     .clk                  (lane_clk[3]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd3),
@@ -507,15 +519,15 @@ module esker_vpu #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[3 * LANE_WIDTH +: LANE_WIDTH]),
+    .ld_data              (ld_data[3 * 64 +: 64]),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
     .iss_st_sel           (iss_st_sel),
     .iss_st_row_bytes     (iss_st_row_bytes),
     .st_valid             (lane_st_valid[3]),
-    .st_data              (lane_st_data[3 * LANE_WIDTH +: LANE_WIDTH]),
-    .st_strb              (lane_st_strb[3 * LANE_WIDTH / 8 +: LANE_WIDTH / 8]),
+    .st_data              (lane_st_data[3 * 64 +: 64]),
+    .st_strb              (lane_st_strb[3 * 8 +: 8]),
     .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),

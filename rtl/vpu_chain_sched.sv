@@ -8,7 +8,9 @@
 // slot of their channel until their first row, and rows leave through the sequencer output
 // register and the issue register, with freeze predicted two cycles ahead from the return
 // FIFO and the store credits.
-module vpu_chain_sched (
+module vpu_chain_sched #(
+  parameter int LANE_WIDTH = 64
+) (
   input  logic        clk,
   // The assertions sample rst_n in their disable condition
   /* verilator lint_off SYNCASYNCNET */

@@ -7,7 +7,9 @@
 // beats for its load rows, and the aligner register takes bytes o to 31 of the merge register
 // and bytes 0 to o - 1 of the popped beat. Strided beats are popped here instead, one element
 // each, and assembled into rows that the scheduler takes when it has booked a bank slot.
-module vpu_lsu_load (
+module vpu_lsu_load #(
+  parameter int LANE_WIDTH = 64
+) (
   input  logic         clk,
   // The assertions sample rst_n in their disable condition
   /* verilator lint_off SYNCASYNCNET */

@@ -1,18 +1,22 @@
-// SIMD integer ALU for SEW 8, 16 and 32 on one 64-bit element group.
-// The operation is decoded at U+5, so U+6 starts from the operands with one
+// SIMD integer ALU for SEW 8, 16 and 32 on LANE_WIDTH bits, a whole 64-bit
+// element group or one half of it. The operation is decoded at U+5, so U+6 starts from the operands with one
 // adder, per-byte compares for min and max, the shifter and the logic ops.
 // Min and max settle their compare and pick the element in U+7, and the
 // result is delayed to U+9 to meet the MAC at the result mux.
-module lane_alu (
-  input  logic        clk,
-  input  logic        freeze,
-  input  logic [4:0]  op_u5,
-  input  logic [1:0]  sew_u6,
-  input  logic [1:0]  sew_u7,
-  input  logic [63:0] operand_a,
-  input  logic [63:0] operand_b,
-  output logic [63:0] alu_result
+module lane_alu #(
+  parameter int LANE_WIDTH = 64
+) (
+  input  logic                  clk,
+  input  logic                  freeze,
+  input  logic [4:0]            op_u5,
+  input  logic [1:0]            sew_u6,
+  input  logic [1:0]            sew_u7,
+  input  logic [LANE_WIDTH-1:0] operand_a,
+  input  logic [LANE_WIDTH-1:0] operand_b,
+  output logic [LANE_WIDTH-1:0] alu_result
 );
+
+  localparam int BYTES = LANE_WIDTH / 8;
 
   localparam logic [4:0] OP_ADD = 5'd0;
   localparam logic [4:0] OP_SUB = 5'd1;
@@ -30,9 +34,9 @@ module lane_alu (
   localparam logic [4:0] OP_MV = 5'd13;
 
   // Element reversal for SLL
-  function automatic logic [63:0] reverse_elements(input logic [63:0] value, input logic [1:0] sew);
-    logic [63:0] reversed;
-    for (int i = 0; i < 64; i++) begin
+  function automatic logic [LANE_WIDTH-1:0] reverse_elements(input logic [LANE_WIDTH-1:0] value, input logic [1:0] sew);
+    logic [LANE_WIDTH-1:0] reversed;
+    for (int i = 0; i < LANE_WIDTH; i++) begin
       case (sew)
         2'd0:    reversed[i] = value[i ^ 7];
         2'd1:    reversed[i] = value[i ^ 15];
@@ -62,13 +66,13 @@ module lane_alu (
 
   // Control register, U+6
   // The controls at the head of the adder and the shifter are kept once per
-  // byte, so that none of them drives all 64 bits.
-  logic [7:0] invert_vs1;
-  logic [7:0] invert_vs2;
-  logic [7:0] carry_in;
+  // byte, so that none of them drives the whole width.
+  logic [BYTES-1:0] invert_vs1;
+  logic [BYTES-1:0] invert_vs2;
+  logic [BYTES-1:0] carry_in;
   logic       compare_signed;
   logic       pick_larger;
-  logic [7:0] shift_left;
+  logic [BYTES-1:0] shift_left;
   logic       shift_arithmetic;
   logic       shift_left_u7;
   logic       take_sum;
@@ -81,7 +85,7 @@ module lane_alu (
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < BYTES; b++) begin
         invert_vs2[b] <= op_u5 == OP_RSUB;
         invert_vs1[b] <= op_u5 == OP_SUB;
         carry_in[b] <= op_u5 == OP_SUB || op_u5 == OP_RSUB;
@@ -105,8 +109,8 @@ module lane_alu (
     end
   end
 
-  logic [63:0] vs2;
-  logic [63:0] vs1;
+  logic [LANE_WIDTH-1:0] vs2;
+  logic [LANE_WIDTH-1:0] vs1;
 
   assign vs2 = operand_a;
   assign vs1 = operand_b;
@@ -115,24 +119,24 @@ module lane_alu (
   // Each byte has a carry lookahead of its own, and the carry into a byte
   // runs over at most three bytes from the start of its element. The chain is
   // built for every SEW in parallel and picked by SEW.
-  logic [63:0]     adder_x;
-  logic [63:0]     adder_y;
-  logic [63:0]     bit_generate;
-  logic [63:0]     bit_propagate;
-  logic [7:0][7:0] group_generate;
-  logic [7:0][7:0] group_propagate;
-  logic [7:0]      byte_carry;
-  logic [63:0]     sum;
+  logic [LANE_WIDTH-1:0]  adder_x;
+  logic [LANE_WIDTH-1:0]  adder_y;
+  logic [LANE_WIDTH-1:0]  bit_generate;
+  logic [LANE_WIDTH-1:0]  bit_propagate;
+  logic [BYTES-1:0][7:0]  group_generate;
+  logic [BYTES-1:0][7:0]  group_propagate;
+  logic [BYTES-1:0]       byte_carry;
+  logic [LANE_WIDTH-1:0]  sum;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       adder_x[8 * b +: 8] = vs2[8 * b +: 8] ^ {8{invert_vs2[b]}};
       adder_y[8 * b +: 8] = vs1[8 * b +: 8] ^ {8{invert_vs1[b]}};
     end
     bit_generate = adder_x & adder_y;
     bit_propagate = adder_x ^ adder_y;
 
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       group_generate[b] = bit_generate[8 * b +: 8];
       group_propagate[b] = bit_propagate[8 * b +: 8];
       for (int step = 1; step < 8; step = 2 * step) begin
@@ -143,7 +147,7 @@ module lane_alu (
       end
     end
 
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       logic [2:0] chain;
       for (int size = 0; size < 3; size++) begin
         logic carry;
@@ -167,11 +171,11 @@ module lane_alu (
   end
 
   // Byte compares for minimum and maximum
-  logic [7:0] byte_less;
-  logic [7:0] byte_equal;
+  logic [BYTES-1:0] byte_less;
+  logic [BYTES-1:0] byte_equal;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       byte_less[b] = vs2[8 * b +: 8] < vs1[8 * b +: 8];
       byte_equal[b] = vs2[8 * b +: 8] == vs1[8 * b +: 8];
     end
@@ -179,12 +183,12 @@ module lane_alu (
 
   // Right shifter
   // Each element uses the low log2(SEW) bits of its own vs1 element.
-  logic [7:0][4:0] amount;
-  logic [7:0]      fill;
-  logic [63:0]     shifted;
+  logic [BYTES-1:0][4:0] amount;
+  logic [BYTES-1:0]      fill;
+  logic [LANE_WIDTH-1:0] shifted;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       case (sew_u6)
         2'd0:    amount[b] = {2'b00, vs1[8 * b +: 3]};
         2'd1:    amount[b] = {1'b0, vs1[16 * (b / 2) +: 4]};
@@ -194,17 +198,17 @@ module lane_alu (
     end
 
     shifted = reverse_elements(vs2, sew_u6);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < LANE_WIDTH; i++) begin
       if (!shift_left[i / 8]) begin
         shifted[i] = vs2[i];
       end
     end
 
     for (int k = 0; k < 5; k++) begin
-      logic [127:0] padded;
-      logic [63:0]  stepped;
-      padded = {64'd0, shifted};
-      for (int i = 0; i < 64; i++) begin
+      logic [2*LANE_WIDTH-1:0] padded;
+      logic [LANE_WIDTH-1:0]   stepped;
+      padded = {{LANE_WIDTH{1'b0}}, shifted};
+      for (int i = 0; i < LANE_WIDTH; i++) begin
         logic in_element;
         case (sew_u6)
           2'd0:    in_element = (i % 8) + (1 << k) < 8;
@@ -222,19 +226,19 @@ module lane_alu (
   end
 
   // Result at U+7
-  logic [63:0] result_u6;
+  logic [LANE_WIDTH-1:0] result_u6;
 
-  assign result_u6 = ({64{take_sum}} & sum)
-                   | ({64{take_and}} & (vs2 & vs1))
-                   | ({64{take_or}} & (vs2 | vs1))
-                   | ({64{take_xor}} & (vs2 ^ vs1))
-                   | ({64{take_shift}} & shifted)
-                   | ({64{take_vs1}} & vs1);
+  assign result_u6 = ({LANE_WIDTH{take_sum}} & sum)
+                   | ({LANE_WIDTH{take_and}} & (vs2 & vs1))
+                   | ({LANE_WIDTH{take_or}} & (vs2 | vs1))
+                   | ({LANE_WIDTH{take_xor}} & (vs2 ^ vs1))
+                   | ({LANE_WIDTH{take_shift}} & shifted)
+                   | ({LANE_WIDTH{take_vs1}} & vs1);
 
-  logic [63:0] result_u7;
-  logic [63:0] vs2_u7;
-  logic [7:0]  byte_less_u7;
-  logic [7:0]  byte_equal_u7;
+  logic [LANE_WIDTH-1:0] result_u7;
+  logic [LANE_WIDTH-1:0] vs2_u7;
+  logic [BYTES-1:0]      byte_less_u7;
+  logic [BYTES-1:0]      byte_equal_u7;
   logic        compare_signed_u7;
   logic        pick_larger_u7;
   logic        take_min_max_u7;
@@ -255,10 +259,10 @@ module lane_alu (
   // result_u7 holds vs1 for these operations. The compare runs from the
   // element's low byte up, and a higher byte that differs decides it. With
   // signed operands whose signs differ, the negative one is the smaller.
-  logic [63:0] picked_u7;
+  logic [LANE_WIDTH-1:0] picked_u7;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       logic [2:0] top;
       logic [2:0] bottom;
       logic       less;
@@ -267,7 +271,7 @@ module lane_alu (
       top = top_byte(3'(b), sew_u7);
       bottom = bottom_byte(3'(b), sew_u7);
       less = 1'b0;
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < BYTES; k++) begin
         if (3'(k) >= bottom && 3'(k) <= top) begin
           less = byte_less_u7[k] | (byte_equal_u7[k] & less);
         end
@@ -281,7 +285,7 @@ module lane_alu (
     end
   end
 
-  logic [63:0] result_u8;
+  logic [LANE_WIDTH-1:0] result_u8;
 
   always_ff @(posedge clk) begin
     if (!freeze) begin

@@ -2,8 +2,11 @@
 // Every west-edge input is registered here, and the three micro-op channels
 // are carried down a shift register per channel that stops while the
 // registered freeze is high. Each cycle the stages that access a bank raise
-// their request, and one request per bank is driven to the SRAMs.
-module lane_ctrl (
+// their request, and one request per bank is driven to the SRAMs. At 32-bit
+// lanes an execute micro-op passes the execute stages twice, low half first.
+module lane_ctrl #(
+  parameter int LANE_WIDTH = 64
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -53,6 +56,7 @@ module lane_ctrl (
   output logic [6:0]      bist_backgrounds,
 
   output logic [63:0]     load_data,
+  output logic            load_take,
 
   output logic [3:0]      bank_men,
   output logic [3:0]      bank_wen,
@@ -67,11 +71,14 @@ module lane_ctrl (
   output logic            vs1_hold_scalar,
   output logic [31:0]     hold_scalar,
   output logic [1:0]      hold_sew,
+  output logic            first_load,
+  output logic            hold_load,
   output logic [1:0]      vd_bank,
   output logic [1:0]      vs2_sel,
   output logic [2:0]      vs1_sel,
   output logic [1:0]      vd_sel,
   output logic            operand_swap,
+  output logic            select_high,
 
   output logic [4:0]      op_u5,
   output logic [4:0]      op_u6,
@@ -85,6 +92,8 @@ module lane_ctrl (
   output logic            store_from_result,
   output logic [7:0]      store_strobe
 );
+
+  localparam int ROW_CYCLES = 64 / LANE_WIDTH;
 
   localparam logic [4:0] OP_MADD = 5'd20;
   localparam logic [4:0] OP_NMSUB = 5'd21;
@@ -216,6 +225,8 @@ module lane_ctrl (
   // Execute pipeline, U+1 to U+12
   ex_uop_t     ex [1:12];
   logic [12:1] ex_valid;
+  logic [12:1] ex_high;
+  logic        ex_repeat;
   ex_uop_t     ex0_uop;
 
   assign ex0_uop.op = ex0_op;
@@ -231,17 +242,26 @@ module lane_ctrl (
   assign ex0_uop.byte_en = lane_bytes(lane_id_q, ex0_row_bytes);
   assign ex0_uop.wr_late = ex0_wr_late;
 
+  // High half of an element group
+  // At 32-bit lanes a micro-op enters the pipeline again in the cycle after
+  // its low half, which the sequencer leaves free, and keeps its fields.
+  assign ex_repeat = ROW_CYCLES == 2 && ex_valid[1] && !ex_high[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ex_valid <= '0;
+      ex_high <= '0;
     end else if (advance) begin
-      ex_valid <= {ex_valid[11:1], ex0_valid};
+      ex_valid <= {ex_valid[11:1], ex0_valid || ex_repeat};
+      ex_high <= {ex_high[11:1], ex_repeat};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && !ex_repeat) begin
       ex[1] <= ex0_uop;
+    end
+    if (advance) begin
       for (int stage = 2; stage <= 12; stage++) begin
         ex[stage] <= ex[stage - 1];
       end
@@ -298,7 +318,8 @@ module lane_ctrl (
 
   // Bank requests of this cycle
   // Reads: vs2 at U+1, vs1 at U+2, vd at U+3, store data at W+1.
-  // Writes: vd at U+10 or U+12, load data at V+1.
+  // Writes: vd at U+10 or U+12, load data at V+1. At 32-bit lanes only the
+  // low half reads and writes, and vd is written at U+12 by every form.
   logic [3:0] read_vs2;
   logic [3:0] read_vs1;
   logic [3:0] read_vd;
@@ -312,12 +333,12 @@ module lane_ctrl (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      read_vs2[k] = ex_valid[1] && ex[1].vs2_sel == SEL_BANK && ex[1].bank == 2'(k);
-      read_vs1[k] = ex_valid[2] && ex[2].vs1_sel == 3'(SEL_BANK) && ex[2].bank == 2'(k);
-      read_vd[k] = ex_valid[3] && ex[3].vd_sel == SEL_BANK && ex[3].bank == 2'(k);
+      read_vs2[k] = ex_valid[1] && !ex_high[1] && ex[1].vs2_sel == SEL_BANK && ex[1].bank == 2'(k);
+      read_vs1[k] = ex_valid[2] && !ex_high[2] && ex[2].vs1_sel == 3'(SEL_BANK) && ex[2].bank == 2'(k);
+      read_vd[k] = ex_valid[3] && !ex_high[3] && ex[3].vd_sel == SEL_BANK && ex[3].bank == 2'(k);
       read_store[k] = st_valid[1] && !st[1].from_result && st[1].bank == 2'(k);
-      write_early[k] = ex_valid[10] && !ex[10].wr_late && ex[10].bank == 2'(k);
-      write_late[k] = ex_valid[12] && ex[12].wr_late && ex[12].bank == 2'(k);
+      write_early[k] = ROW_CYCLES == 1 && ex_valid[10] && !ex[10].wr_late && ex[10].bank == 2'(k);
+      write_late[k] = ex_valid[12] && !ex_high[12] && (ex[12].wr_late || ROW_CYCLES == 2) && ex[12].bank == 2'(k);
       write_load[k] = ld1_valid && ld1_bank == 2'(k);
 
       bank_ren[k] = read_vs2[k] | read_vs1[k] | read_vd[k] | read_store[k];
@@ -347,6 +368,9 @@ module lane_ctrl (
   assign vs1_hold_scalar = ex[4].vs1_sel == 3'd4;
   assign hold_scalar = ex[4].scalar;
   assign hold_sew = ex[4].sew;
+  assign first_load = !ex_high[3];
+  assign hold_load = !ex_high[4];
+  assign select_high = ex_high[5];
   assign vd_bank = ex[5].bank;
   assign vs2_sel = ex[5].vs2_sel;
   assign vs1_sel = ex[5].vs1_sel;
@@ -360,6 +384,9 @@ module lane_ctrl (
   assign sew_u7 = ex[7].sew;
   assign sew_u8 = ex[8].sew;
   assign op_u9 = ex[9].op;
+
+  // Load bypass register, V+1
+  assign load_take = ROW_CYCLES == 1 || ld0_valid;
 
   // Store queue push in W+3
   assign store_push = st_valid[3] & advance;
@@ -377,6 +404,12 @@ module lane_ctrl (
                 write_early[k], write_late[k], write_load[k]})
     );
   end
+
+  // The sequencer keeps execute rows two cycles apart at 32-bit lanes
+  execute_row_spacing : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(ex0_valid && ex_repeat)
+  );
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

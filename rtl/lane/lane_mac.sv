@@ -1,23 +1,29 @@
 // Three-stage SIMD multiply-accumulate for SEW 8, 16 and 32.
-// The 64-bit operands form two 32 x 32 radix-4 Booth arrays, and a digit
-// only selects multiplicand bits of its own element, so every product lands
-// in its own 2 x SEW field of a 128-bit row. Signedness comes from the
+// Every 32 bits of the operands form one 32 x 32 radix-4 Booth array, and a
+// digit only selects multiplicand bits of its own element, so every product
+// lands in its own 2 x SEW field of a row twice the lane width. Signedness comes from the
 // multiplicand's extension bit and an extra digit for an unsigned
 // multiplier. Carry-save adders reduce the rows to two over U+6 and U+7,
 // where the two rows are also added in 8-bit chunks. U+8 passes the carries
 // between chunks within each product field and picks the half.
-module lane_mac (
-  input  logic        clk,
-  input  logic        freeze,
-  input  logic [4:0]  op_u6,
-  input  logic [1:0]  sew_u6,
-  input  logic [1:0]  sew_u7,
-  input  logic [1:0]  sew_u8,
-  input  logic [63:0] operand_a,
-  input  logic [63:0] operand_b,
-  input  logic [63:0] operand_c,
-  output logic [63:0] mac_result
+module lane_mac #(
+  parameter int LANE_WIDTH = 64
+) (
+  input  logic                  clk,
+  input  logic                  freeze,
+  input  logic [4:0]            op_u6,
+  input  logic [1:0]            sew_u6,
+  input  logic [1:0]            sew_u7,
+  input  logic [1:0]            sew_u8,
+  input  logic [LANE_WIDTH-1:0] operand_a,
+  input  logic [LANE_WIDTH-1:0] operand_b,
+  input  logic [LANE_WIDTH-1:0] operand_c,
+  output logic [LANE_WIDTH-1:0] mac_result
 );
+
+  localparam int ROW = 2 * LANE_WIDTH;
+  localparam int ARRAYS = LANE_WIDTH / 32;
+  localparam int CHUNKS = ROW / 8;
 
   localparam logic [4:0] OP_MULH = 5'd15;
   localparam logic [4:0] OP_MULHU = 5'd16;
@@ -47,9 +53,9 @@ module lane_mac (
   endfunction
 
   // Carries never cross into the next product field
-  function automatic logic [127:0] carry_keep(input logic [1:0] sew);
-    logic [127:0] keep;
-    for (int p = 0; p < 128; p++) begin
+  function automatic logic [ROW-1:0] carry_keep(input logic [1:0] sew);
+    logic [ROW-1:0] keep;
+    for (int p = 0; p < ROW; p++) begin
       case (sew)
         2'd0:    keep[p] = p % 16 != 0;
         2'd1:    keep[p] = p % 32 != 0;
@@ -65,7 +71,7 @@ module lane_mac (
   logic        accumulate;
   logic        negate_u6;
   logic        high_half_u6;
-  logic [63:0] addend;
+  logic [LANE_WIDTH-1:0] addend;
 
   assign signed_a = op_u6 == OP_MULH || op_u6 == OP_MULHSU;
   assign signed_b = op_u6 == OP_MULH;
@@ -78,7 +84,7 @@ module lane_mac (
 
   // The negated forms compute vd - p as ~(p + ~vd), and the final
   // inversion is applied after the adder.
-  assign addend = accumulate ? operand_c ^ {64{negate_u6}} : '0;
+  assign addend = accumulate ? operand_c ^ {LANE_WIDTH{negate_u6}} : '0;
 
   // Sign-extension constant of one field
   // Each Booth row carries its inverted sign bit, which leaves
@@ -95,14 +101,14 @@ module lane_mac (
   // Booth rows
   // Digit k of a block sits at 2k and selects multiplicand bit i at i + 2k.
   // Bits past the element's top are its extension bit and inverted sign.
-  logic [2:0][15:0][127:0] booth_by_sew;
-  logic [2:0][127:0]       unsigned_by_sew;
-  logic [2:0][127:0]       constant_by_sew;
-  logic [2:0][127:0]       addend_by_sew;
-  logic [15:0][127:0]      booth_row;
-  logic [127:0]            unsigned_row;
-  logic [127:0]            constant_row;
-  logic [127:0]            addend_row;
+  logic [2:0][15:0][ROW-1:0] booth_by_sew;
+  logic [2:0][ROW-1:0]       unsigned_by_sew;
+  logic [2:0][ROW-1:0]       constant_by_sew;
+  logic [2:0][ROW-1:0]       addend_by_sew;
+  logic [15:0][ROW-1:0]      booth_row;
+  logic [ROW-1:0]            unsigned_row;
+  logic [ROW-1:0]            constant_row;
+  logic [ROW-1:0]            addend_row;
 
   always_comb begin
     booth_by_sew = '0;
@@ -110,7 +116,7 @@ module lane_mac (
     constant_by_sew = '0;
     addend_by_sew = '0;
     for (int sew = 0; sew < 3; sew++) begin
-      for (int half = 0; half < 2; half++) begin
+      for (int half = 0; half < ARRAYS; half++) begin
         for (int base = 0; base < 32; base += 8 << sew) begin
           logic        extension;
           logic        multiplier_top;
@@ -193,8 +199,8 @@ module lane_mac (
   localparam int FIRST_OUT = tree_rows(FIRST_ROWS, FIRST_LEVELS);
   localparam int FIRST_OUT_BASE = tree_base(FIRST_ROWS, FIRST_LEVELS);
 
-  logic [127:0] keep_u6;
-  wire  [127:0] first_node [FIRST_OUT_BASE + FIRST_OUT];
+  logic [ROW-1:0] keep_u6;
+  wire  [ROW-1:0] first_node [FIRST_OUT_BASE + FIRST_OUT];
 
   assign keep_u6 = carry_keep(sew_u6);
 
@@ -213,10 +219,10 @@ module lane_mac (
     localparam int GROUPS = IN_ROWS / 3;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      wire [127:0] x = first_node[IN_BASE + 3 * g];
-      wire [127:0] y = first_node[IN_BASE + 3 * g + 1];
-      wire [127:0] z = first_node[IN_BASE + 3 * g + 2];
-      wire [126:0] majority = (x[126:0] & y[126:0]) | (x[126:0] & z[126:0]) | (y[126:0] & z[126:0]);
+      wire [ROW-1:0] x = first_node[IN_BASE + 3 * g];
+      wire [ROW-1:0] y = first_node[IN_BASE + 3 * g + 1];
+      wire [ROW-1:0] z = first_node[IN_BASE + 3 * g + 2];
+      wire [ROW-2:0] majority = (x[ROW-2:0] & y[ROW-2:0]) | (x[ROW-2:0] & z[ROW-2:0]) | (y[ROW-2:0] & z[ROW-2:0]);
       assign first_node[OUT_BASE + 2 * g] = x ^ y ^ z;
       assign first_node[OUT_BASE + 2 * g + 1] = {majority, 1'b0} & keep_u6;
     end
@@ -227,7 +233,7 @@ module lane_mac (
   end
 
   // Stage 1 register, U+7
-  logic [127:0] stage1 [FIRST_OUT];
+  logic [ROW-1:0] stage1 [FIRST_OUT];
   logic         high_half_u7;
   logic         negate_u7;
 
@@ -245,8 +251,8 @@ module lane_mac (
   localparam int SECOND_LEVELS = 3;
   localparam int SECOND_OUT_BASE = tree_base(FIRST_OUT, SECOND_LEVELS);
 
-  logic [127:0] keep_u7;
-  wire  [127:0] second_node [SECOND_OUT_BASE + 2];
+  logic [ROW-1:0] keep_u7;
+  wire  [ROW-1:0] second_node [SECOND_OUT_BASE + 2];
 
   assign keep_u7 = carry_keep(sew_u7);
 
@@ -261,10 +267,10 @@ module lane_mac (
     localparam int GROUPS = IN_ROWS / 3;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      wire [127:0] x = second_node[IN_BASE + 3 * g];
-      wire [127:0] y = second_node[IN_BASE + 3 * g + 1];
-      wire [127:0] z = second_node[IN_BASE + 3 * g + 2];
-      wire [126:0] majority = (x[126:0] & y[126:0]) | (x[126:0] & z[126:0]) | (y[126:0] & z[126:0]);
+      wire [ROW-1:0] x = second_node[IN_BASE + 3 * g];
+      wire [ROW-1:0] y = second_node[IN_BASE + 3 * g + 1];
+      wire [ROW-1:0] z = second_node[IN_BASE + 3 * g + 2];
+      wire [ROW-2:0] majority = (x[ROW-2:0] & y[ROW-2:0]) | (x[ROW-2:0] & z[ROW-2:0]) | (y[ROW-2:0] & z[ROW-2:0]);
       assign second_node[OUT_BASE + 2 * g] = x ^ y ^ z;
       assign second_node[OUT_BASE + 2 * g + 1] = {majority, 1'b0} & keep_u7;
     end
@@ -278,12 +284,12 @@ module lane_mac (
   // The two rows are added in 8-bit chunks without a carry in, so that only
   // the carries between chunks are left to U+8. A chunk sums to all ones
   // exactly when no bit has both inputs set, so the flag skips the adder.
-  logic [127:0] chunk_sum_u7;
-  logic [15:0]  chunk_carry_u7;
-  logic [15:0]  chunk_ones_u7;
+  logic [ROW-1:0]    chunk_sum_u7;
+  logic [CHUNKS-1:0] chunk_carry_u7;
+  logic [CHUNKS-1:0] chunk_ones_u7;
 
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < CHUNKS; c++) begin
       logic [7:0] x;
       logic [7:0] y;
       x = second_node[SECOND_OUT_BASE][8 * c +: 8];
@@ -294,9 +300,9 @@ module lane_mac (
   end
 
   // Stage 2 register, U+8
-  logic [127:0] chunk_sum;
-  logic [15:0]  chunk_carry;
-  logic [15:0]  chunk_ones;
+  logic [ROW-1:0]    chunk_sum;
+  logic [CHUNKS-1:0] chunk_carry;
+  logic [CHUNKS-1:0] chunk_ones;
   logic         high_half;
   logic         negate_u8;
 
@@ -314,13 +320,13 @@ module lane_mac (
   // A chunk that starts a product field takes no carry, and any other chunk
   // takes the carry out of the chunk below. A chunk that takes a carry is
   // incremented.
-  logic [15:0]  chunk_carry_in;
-  logic [127:0] product;
+  logic [CHUNKS-1:0] chunk_carry_in;
+  logic [ROW-1:0]    product;
 
   always_comb begin
     logic carry;
     carry = 1'b0;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < CHUNKS; c++) begin
       logic       field_start;
       logic       increment;
       case (sew_u8)
@@ -339,13 +345,13 @@ module lane_mac (
   end
 
   // Half select
-  logic [63:0] picked;
+  logic [LANE_WIDTH-1:0] picked;
 
   always_comb begin
     picked = '0;
     for (int sew = 0; sew < 3; sew++) begin
       if (sew_u8 == 2'(sew)) begin
-        for (int e = 0; e < 8 >> sew; e++) begin
+        for (int e = 0; e < (LANE_WIDTH / 8) >> sew; e++) begin
           for (int t = 0; t < 8 << sew; t++) begin
             picked[(8 << sew) * e + t] = high_half ? product[(16 << sew) * e + (8 << sew) + t]
                                                    : product[(16 << sew) * e + t];
@@ -358,7 +364,7 @@ module lane_mac (
   // Stage 3 register, U+9
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      mac_result <= picked ^ {64{negate_u8}};
+      mac_result <= picked ^ {LANE_WIDTH{negate_u8}};
     end
   end
 

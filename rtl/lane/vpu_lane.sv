@@ -27,15 +27,15 @@ module vpu_lane #(
   input  logic [1:0]              iss_ld_bank,
   input  logic [5:0]              iss_ld_word,
   input  logic [5:0]              iss_ld_row_bytes,
-  input  logic [LANE_WIDTH-1:0]   ld_data,
+  input  logic [63:0]             ld_data,
   input  logic                    iss_st_valid,
   input  logic [1:0]              iss_st_bank,
   input  logic [5:0]              iss_st_word,
   input  logic                    iss_st_sel,
   input  logic [5:0]              iss_st_row_bytes,
   output logic                    st_valid,
-  output logic [LANE_WIDTH-1:0]   st_data,
-  output logic [LANE_WIDTH/8-1:0] st_strb,
+  output logic [63:0]             st_data,
+  output logic [7:0]              st_strb,
   input  logic                    st_pop,
   input  logic                    cfg_table_we,
   input  logic [3:0]              cfg_table_addr,
@@ -56,9 +56,9 @@ module vpu_lane #(
   output logic [SCAN_CHAINS-1:0]  scan_out
 );
 
-  // The datapath is written for 64-bit element groups only
-  if (LANE_WIDTH != 64) begin : g_lane_width_check
-    $fatal(1, "vpu_lane: LANE_WIDTH %0d is not supported, only 64", LANE_WIDTH);
+  // A 64-bit element group takes one lane cycle, or two at 32 bits
+  if (LANE_WIDTH != 64 && LANE_WIDTH != 32) begin : g_lane_width_check
+    $fatal(1, "vpu_lane: LANE_WIDTH %0d is not supported, only 32 and 64", LANE_WIDTH);
   end
 
   // Scan flops are swapped in and stitched after synthesis, which also
@@ -88,8 +88,10 @@ module vpu_lane #(
   logic [6:0]       bist_backgrounds;
 
   logic [63:0]      load_data;
+  logic             load_take;
   logic [63:0]      load_bypass;
-  logic [63:0]      result;
+  logic [LANE_WIDTH-1:0] result;
+  logic [63:0]      result_word;
 
   logic [3:0]       bank_men;
   logic [3:0]       bank_wen;
@@ -107,16 +109,19 @@ module vpu_lane #(
   logic             vs1_hold_scalar;
   logic [31:0]      hold_scalar;
   logic [1:0]       hold_sew;
+  logic             first_load;
+  logic             hold_load;
   logic [1:0]       vd_bank;
   logic [1:0]       vs2_sel;
   logic [2:0]       vs1_sel;
   logic [1:0]       vd_sel;
   logic             operand_swap;
-  logic [63:0]      operand_a;
-  logic [63:0]      operand_b;
-  logic [63:0]      operand_c;
-  logic [63:0]      alu_operand_a;
-  logic [63:0]      alu_operand_b;
+  logic             select_high;
+  logic [LANE_WIDTH-1:0] operand_a;
+  logic [LANE_WIDTH-1:0] operand_b;
+  logic [LANE_WIDTH-1:0] operand_c;
+  logic [LANE_WIDTH-1:0] alu_operand_a;
+  logic [LANE_WIDTH-1:0] alu_operand_b;
 
   logic [4:0]       op_u5;
   logic [4:0]       op_u6;
@@ -124,8 +129,8 @@ module vpu_lane #(
   logic [1:0]       sew_u7;
   logic [1:0]       sew_u8;
   logic [4:0]       op_u9;
-  logic [63:0]      alu_result;
-  logic [63:0]      mac_result;
+  logic [LANE_WIDTH-1:0] alu_result;
+  logic [LANE_WIDTH-1:0] mac_result;
 
   logic             store_push;
   logic [1:0]       store_bank;
@@ -139,7 +144,9 @@ module vpu_lane #(
   logic [5:0]       bist_addr;
   logic [63:0]      bist_din;
 
-  lane_ctrl u_ctrl (
+  lane_ctrl #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_ctrl (
     .clk                  (clk),
     .rst_n                (lane_rst_n),
     .lane_id              (lane_id),
@@ -161,7 +168,7 @@ module vpu_lane #(
     .iss_ld_bank          (iss_ld_bank),
     .iss_ld_word          (iss_ld_word),
     .iss_ld_row_bytes     (iss_ld_row_bytes),
-    .ld_data              (ld_data[63:0]),
+    .ld_data              (ld_data),
     .iss_st_valid         (iss_st_valid),
     .iss_st_bank          (iss_st_bank),
     .iss_st_word          (iss_st_word),
@@ -180,6 +187,7 @@ module vpu_lane #(
     .bist_start           (bist_start),
     .bist_backgrounds     (bist_backgrounds),
     .load_data            (load_data),
+    .load_take            (load_take),
     .bank_men             (bank_men),
     .bank_wen             (bank_wen),
     .bank_ren             (bank_ren),
@@ -192,11 +200,14 @@ module vpu_lane #(
     .vs1_hold_scalar      (vs1_hold_scalar),
     .hold_scalar          (hold_scalar),
     .hold_sew             (hold_sew),
+    .first_load           (first_load),
+    .hold_load            (hold_load),
     .vd_bank              (vd_bank),
     .vs2_sel              (vs2_sel),
     .vs1_sel              (vs1_sel),
     .vd_sel               (vd_sel),
     .operand_swap         (operand_swap),
+    .select_high          (select_high),
     .op_u5                (op_u5),
     .op_u6                (op_u6),
     .sew_u6               (sew_u6),
@@ -286,7 +297,9 @@ module vpu_lane #(
     .read_data (bank_data[3])
   );
 
-  lane_operand_xbar u_xbar (
+  lane_operand_xbar #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_xbar (
     .clk             (clk),
     .freeze          (freeze_q),
     .bank_data       (bank_data),
@@ -295,11 +308,14 @@ module vpu_lane #(
     .vs1_hold_scalar (vs1_hold_scalar),
     .hold_scalar     (hold_scalar),
     .hold_sew        (hold_sew),
+    .first_load      (first_load),
+    .hold_load       (hold_load),
     .vd_bank         (vd_bank),
     .vs2_sel         (vs2_sel),
     .vs1_sel         (vs1_sel),
     .vd_sel          (vd_sel),
     .operand_swap    (operand_swap),
+    .select_high     (select_high),
     .load_bypass     (load_bypass),
     .result          (result),
     .operand_a       (operand_a),
@@ -309,7 +325,9 @@ module vpu_lane #(
     .alu_operand_b   (alu_operand_b)
   );
 
-  lane_alu u_alu (
+  lane_alu #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_alu (
     .clk        (clk),
     .freeze     (freeze_q),
     .op_u5      (op_u5),
@@ -320,7 +338,9 @@ module vpu_lane #(
     .alu_result (alu_result)
   );
 
-  lane_mac u_mac (
+  lane_mac #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_mac (
     .clk        (clk),
     .freeze     (freeze_q),
     .op_u6      (op_u6),
@@ -333,17 +353,21 @@ module vpu_lane #(
     .mac_result (mac_result)
   );
 
-  lane_writeback u_writeback (
+  lane_writeback #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_writeback (
     .clk            (clk),
     .freeze         (freeze_q),
     .op_u9          (op_u9),
     .alu_result     (alu_result),
     .mac_result     (mac_result),
     .load_data      (load_data),
+    .load_take      (load_take),
     .bank_take_load (bank_take_load),
     .bank_take_late (bank_take_late),
     .bank_byte_en   (bank_byte_en),
     .result         (result),
+    .result_word    (result_word),
     .load_bypass    (load_bypass),
     .bank_din       (bank_din),
     .bank_bm        (bank_bm)
@@ -353,15 +377,15 @@ module vpu_lane #(
     .clk               (clk),
     .rst_n             (lane_rst_n),
     .bank_data         (bank_data),
-    .result            (result),
+    .result            (result_word),
     .store_push        (store_push),
     .store_bank        (store_bank),
     .store_from_result (store_from_result),
     .store_strobe      (store_strobe),
     .st_pop            (st_pop),
     .st_valid          (st_valid),
-    .st_data           (st_data[63:0]),
-    .st_strb           (st_strb[7:0])
+    .st_data           (st_data),
+    .st_strb           (st_strb)
   );
 
   lane_mbist u_mbist (
