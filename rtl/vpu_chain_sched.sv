@@ -128,30 +128,50 @@ module vpu_chain_sched #(
   localparam int CH_EX = 1;
   localparam int CH_ST = 2;
 
+  // Lane width
+  // At 32-bit lanes a row takes two lane cycles, so every channel issues a row every second
+  // cycle, rows of a register land two cycles apart and the calendar needs a longer horizon.
+  localparam int ROW_CYCLES = 64 / LANE_WIDTH;
+  localparam int PHASE_BITS = ROW_CYCLES + 1;
+  localparam int HORIZON = 64 * ROW_CYCLES + 32;
+  localparam int TIME_BITS = $clog2(HORIZON);
+  localparam int COUNT_BITS = TIME_BITS + 1;
+
+  typedef logic [TIME_BITS-1:0] time_t;
+  typedef logic signed [COUNT_BITS-1:0] count_t;
+
   // Earliest lane cycle of row 0, counted from the cycle that checks the plan, which is one
   // cycle ahead of the start. A started operation takes five cycles to reach the lanes. Loads
   // start nine cycles later than that, because the consumer behind a load reaches its own
   // start five cycles after it and must still meet the load bypass four cycles ahead of the
   // load row.
-  localparam logic [6:0] EARLIEST_EXE = 7'd6;
-  localparam logic [6:0] EARLIEST_STORE = 7'd6;
-  localparam logic [6:0] EARLIEST_LOAD = 7'd15;
-  localparam logic [6:0] EARLIEST_STRIDED = 7'd5;
+  localparam time_t EARLIEST_EXE = 6;
+  localparam time_t EARLIEST_STORE = 6;
+  localparam time_t EARLIEST_LOAD = 15;
+  localparam time_t EARLIEST_STRIDED = 5;
 
   // A strided row is booked from the cycle that puts it into the sequencer, so it reaches
   // the lanes four cycles later and writes the bank one cycle after that.
-  localparam logic [6:0] STRIDED_WRITE = 7'd5;
+  localparam time_t STRIDED_WRITE = 5;
 
   // A unit-stride load goes to the load unit ten non-frozen cycles before its first pop, in
   // the cycle after its channel slot is nine cycles from its first row. The load unit holds
   // its requests back until LOAD_LEAD cycles before that pop, so ten covers the largest
   // LOAD_LEAD of 8 and the two cycles a new descriptor needs to reach the request port.
-  localparam logic [6:0] HANDOVER_DELAY = 7'd9;
+  localparam time_t HANDOVER_DELAY = 9;
 
-  // Calendar length plus one: a stream of n rows from lane cycle x ends at x + n - 1
-  localparam logic [7:0] HORIZON_END = 8'd97;
+  // Calendar length plus one: a stream of n rows from lane cycle x ends at
+  // x + ROW_CYCLES x (n - 1)
+  localparam logic [COUNT_BITS-1:0] HORIZON_END = COUNT_BITS'(HORIZON + 1);
 
-  localparam logic signed [7:0] COUNT_FLOOR = -8'sd64;
+  // A store takes the result register two cycles after an execute consumer would, or three
+  // at 32-bit lanes, where the row's word is whole with its high half.
+  localparam logic signed [9:0] STORE_RESULT_LAG = 10'(6 + ROW_CYCLES);
+
+  // Lane cycles between row 0 of two registers of a group
+  localparam int REGISTER_CYCLES = 8 * ROW_CYCLES;
+
+  localparam count_t COUNT_FLOOR = -count_t'(REGISTER_CYCLES * 8);
   localparam logic [3:0] STORE_CREDITS = 4'd14;
   localparam logic [4:0] DRAIN_CYCLES = 5'd16;
 
@@ -203,7 +223,7 @@ module vpu_chain_sched #(
 
   typedef struct packed {
     logic       valid;
-    logic [6:0] delay;
+    time_t      delay;
     logic [6:0] slot;
     chan_op_t   op;
   } chan_slot_t;
@@ -255,10 +275,10 @@ module vpu_chain_sched #(
     logic [1:0]  sew;
     logic [11:0] vl;
     logic [31:0] regs;
-    logic [6:0]  time_left;
+    time_t       time_left;
   } producer_t;
 
-  function automatic logic signed [7:0] larger(input logic signed [7:0] a, input logic signed [7:0] b);
+  function automatic count_t larger(input count_t a, input count_t b);
     return (a > b) ? a : b;
   endfunction
 
@@ -270,9 +290,9 @@ module vpu_chain_sched #(
 
   // Largest counter of a register group, as two halves of four registers, with each
   // register taken relative to the start of its aligned block of eight
-  function automatic logic [15:0] group_halves(input logic [31:0][7:0] counter, input logic [4:0] base,
-                                               input logic [1:0] lmul);
-    logic signed [7:0] masked [8];
+  function automatic logic [2*COUNT_BITS-1:0] group_halves(input logic [31:0][COUNT_BITS-1:0] counter,
+                                                            input logic [4:0] base, input logic [1:0] lmul);
+    count_t masked [8];
     logic [3:0] first;
     logic [3:0] last;
     first = {1'b0, base[2:0]};
@@ -289,19 +309,19 @@ module vpu_chain_sched #(
   endfunction
 
   // Lane cycle that row 0 must not precede, from the two halves of a group
-  function automatic logic signed [9:0] group_need(input logic [15:0] halves, input logic [2:0] place,
+  function automatic logic signed [9:0] group_need(input logic [2*COUNT_BITS-1:0] halves, input logic [2:0] place,
                                                   input logic [3:0] offset);
-    logic signed [7:0] top;
-    top = larger($signed(halves[15:8]), $signed(halves[7:0]));
-    return 10'(top) + $signed({4'd0, place, 3'd0}) + 10'sd1 - $signed({6'd0, offset});
+    count_t top;
+    top = larger($signed(halves[2*COUNT_BITS-1:COUNT_BITS]), $signed(halves[COUNT_BITS-1:0]));
+    return 10'(top) + $signed(10'(REGISTER_CYCLES * place)) + 10'sd1 - $signed({6'd0, offset});
   endfunction
 
   function automatic logic [5:0] row_word(input logic [4:0] base, input logic [3:0] quad);
     return {base, 1'b0} + {2'd0, quad};
   endfunction
 
-  function automatic logic signed [9:0] lane_time(input logic [6:0] cycles);
-    return $signed({3'd0, cycles});
+  function automatic logic signed [9:0] lane_time(input time_t cycles);
+    return $signed(10'(cycles));
   endfunction
 
   //--------------------------------------------------------------------------
@@ -877,8 +897,8 @@ module vpu_chain_sched #(
   // (land) or bank read (read), less eight times the register's place in its aligned block of
   // eight. With that offset a whole group written by one operation holds one value.
 
-  logic [31:0][7:0] land_count;
-  logic [31:0][7:0] read_count;
+  logic [31:0][COUNT_BITS-1:0] land_count;
+  logic [31:0][COUNT_BITS-1:0] read_count;
   logic [31:0]      strided_busy;
   logic             strided_active;
   chan_slot_t       chan_cur [3];
@@ -914,13 +934,13 @@ module vpu_chain_sched #(
 
   assign group_a_base = r_is_store ? r_op.vd : r_op.vs2;
   assign group_a_used = r_is_store || (r_is_exe && r_op.use_vs2);
-  assign write_offset = r_is_exe ? (r_op.use_vs1 ? 4'd12 : 4'd10) : 4'd1;
+  assign write_offset = r_is_exe ? ((r_op.use_vs1 || ROW_CYCLES == 2) ? 4'd12 : 4'd10) : 4'd1;
 
   // Gather: group maxima in halves
-  logic [15:0] halves_a;
-  logic [15:0] halves_b;
-  logic [15:0] halves_land;
-  logic [15:0] halves_read;
+  logic [2*COUNT_BITS-1:0] halves_a;
+  logic [2*COUNT_BITS-1:0] halves_b;
+  logic [2*COUNT_BITS-1:0] halves_land;
+  logic [2*COUNT_BITS-1:0] halves_read;
   logic [31:0] r_touch_mask;
   logic [31:0] r_dest_mask;
 
@@ -935,12 +955,12 @@ module vpu_chain_sched #(
   producer_t  load_producer;
   producer_t  exe_producer;
   logic       bypass_possible;
-  logic [6:0] bypass_time;
+  time_t      bypass_time;
   logic [1:0] bypass_src;
   logic       bypass_a;
   logic       bypass_b;
   logic       bypass_c;
-  logic [7:0] plan_limit;
+  logic [COUNT_BITS-1:0] plan_limit;
 
   logic       match_load_a;
   logic       match_load_b;
@@ -967,10 +987,10 @@ module vpu_chain_sched #(
   // Load bypass register is offered four cycles after the consumer's lane cycle, the result
   // register five cycles after the producer's (seven for a store)
   assign load_bypass_time = lane_time(load_producer.time_left) - 10'sd4;
-  assign exe_bypass_time = lane_time(exe_producer.time_left) + (r_is_store ? 10'sd7 : 10'sd5);
+  assign exe_bypass_time = lane_time(exe_producer.time_left) + (r_is_store ? STORE_RESULT_LAG : 10'sd5);
 
   // Plan: the candidate lane cycle of row 0 for the next cycle
-  logic [6:0] plan_time;
+  time_t      plan_time;
   logic       plan_try;
   logic       plan_keep;
   logic       plan_raw_ok;
@@ -979,40 +999,40 @@ module vpu_chain_sched #(
   logic [1:0] plan_sel_b;
   logic [1:0] plan_sel_c;
 
-  logic [6:0] chan_free [3];
-  logic [6:0] chan_floor;
-  logic [6:0] chan_free_next;
-  logic [6:0] earliest;
-  logic [6:0] next_bypass_time;
+  time_t      chan_free [3];
+  time_t      chan_floor;
+  time_t      chan_free_next;
+  time_t      earliest;
+  time_t      next_bypass_time;
   logic       next_bypass;
-  logic [6:0] next_time;
-  logic [6:0] next_fresh_time;
+  time_t      next_time;
+  time_t      next_fresh_time;
   logic       next_retry;
   logic       next_keep;
   logic       next_try;
   logic       next_raw_ok;
   logic       next_write_ok;
   logic [4:0] next_streams;
-  logic [1:0] next_phase;
-  logic [1:0] tick;
+  logic [PHASE_BITS-1:0] next_phase;
+  logic [PHASE_BITS-1:0] tick;
   logic       cal_collide;
   logic       cal_insert;
-  logic [1:0] cal_insert_phase;
+  logic [PHASE_BITS-1:0] cal_insert_phase;
   logic       cal_insert_free;
   logic       start_live_ok;
   logic       start_other_ok;
-  logic [6:0] start_end;
+  time_t      start_end;
 
   // Channel floor
   // The floor of each cycle is registered in the cycle before. No operation starts while
   // this one plans, so its channel's count only steps down in cycles that are not frozen.
-  logic [6:0] chan_free_own;
-  logic [6:0] chan_free_ahead;
-  logic [6:0] chan_floor_ahead;
+  time_t      chan_free_own;
+  time_t      chan_free_ahead;
+  time_t      chan_floor_ahead;
 
   always_comb begin
     earliest = EARLIEST_EXE;
-    chan_free_own = 7'd0;
+    chan_free_own = '0;
     if (r_is_load) begin
       earliest = EARLIEST_LOAD;
       chan_free_own = chan_free[CH_LD];
@@ -1022,9 +1042,9 @@ module vpu_chain_sched #(
     end else if (r_is_exe) begin
       chan_free_own = chan_free[CH_EX];
     end
-    chan_free_ahead = (advance && (chan_free_own != 7'd0)) ? chan_free_own - 7'd1 : chan_free_own;
-    chan_free_next = (chan_free_ahead == 7'd0) ? 7'd0 : chan_free_ahead - 7'd1;
-    chan_floor_ahead = chan_free_next + {6'd0, r_op.prime};
+    chan_free_ahead = (advance && (chan_free_own != '0)) ? chan_free_own - 1'b1 : chan_free_own;
+    chan_free_next = (chan_free_ahead == '0) ? '0 : chan_free_ahead - 1'b1;
+    chan_floor_ahead = chan_free_next + (r_op.prime ? time_t'(ROW_CYCLES) : '0);
     if (chan_floor_ahead < earliest) begin
       chan_floor_ahead = earliest;
     end
@@ -1041,8 +1061,8 @@ module vpu_chain_sched #(
   // The calendar makes the masks of a fresh candidate from next_fresh_time, and takes those
   // of a retry from the plan it holds, so the checks of the candidate stay off the mask path.
   always_comb begin
-    next_bypass_time = bypass_time - 7'd1;
-    next_bypass = bypass_possible && (bypass_time != 7'd0) && (next_bypass_time >= chan_floor);
+    next_bypass_time = bypass_time - 1'b1;
+    next_bypass = bypass_possible && (bypass_time != '0) && (next_bypass_time >= chan_floor);
     next_retry = (step == STEP_START) && plan_keep && start_other_ok && !next_bypass && !r_is_strided_load;
     next_keep = !next_bypass || r_is_strided_load;
     if (r_is_strided_load) begin
@@ -1066,14 +1086,14 @@ module vpu_chain_sched #(
       next_streams[0] = r_op.use_vs2 && !(next_bypass && bypass_a);
       next_streams[1] = r_op.use_vs1 && !(next_bypass && bypass_b);
       next_streams[2] = r_op.use_vd && !(next_bypass && bypass_c);
-      next_streams[3] = !r_op.use_vs1;
-      next_streams[4] = r_op.use_vs1;
+      next_streams[3] = !r_op.use_vs1 && ROW_CYCLES == 1;
+      next_streams[4] = r_op.use_vs1 || ROW_CYCLES == 2;
     end else if (r_is_load) begin
       next_streams[0] = 1'b1;
     end else if (r_is_store) begin
       next_streams[0] = !(next_bypass && bypass_a);
     end
-    next_phase = tick + 2'd1 + next_fresh_time[1:0];
+    next_phase = tick + 1'b1 + next_fresh_time[PHASE_BITS-1:0];
   end
 
 
@@ -1096,7 +1116,7 @@ module vpu_chain_sched #(
   // and sources taken one cycle on. The next plan, made in the cycle of the check, is then
   // dropped.
   logic       fire_pending;
-  logic [6:0] fire_time;
+  time_t      fire_time;
   logic [1:0] fire_sel_a;
   logic [1:0] fire_sel_b;
   logic [1:0] fire_sel_c;
@@ -1104,7 +1124,7 @@ module vpu_chain_sched #(
   assign start_other_ok = plan_try && plan_raw_ok && plan_write_ok && start_live_ok;
   assign start_fire = fire_pending && advance;
   assign start_free = (step == STEP_IDLE) || start_fire;
-  assign start_end = fire_time + r_op.rows;
+  assign start_end = fire_time + time_t'(ROW_CYCLES * r_op.rows);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1116,7 +1136,7 @@ module vpu_chain_sched #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      fire_time <= plan_time - 7'd1;
+      fire_time <= plan_time - 1'b1;
       fire_sel_a <= plan_sel_a;
       fire_sel_b <= plan_sel_b;
       fire_sel_c <= plan_sel_c;
@@ -1153,7 +1173,7 @@ module vpu_chain_sched #(
       step <= STEP_IDLE;
       r_desc_sent <= 1'b0;
       r_load_wait <= 3'd0;
-      tick <= 2'd0;
+      tick <= '0;
     end else begin
       if (st_desc_send) begin
         r_desc_sent <= 1'b1;
@@ -1162,7 +1182,7 @@ module vpu_chain_sched #(
         r_load_wait <= r_load_wait - 3'd1;
       end
       if (advance) begin
-        tick <= tick + 2'd1;
+        tick <= tick + 1'b1;
         case (step)
           STEP_GATHER: step <= STEP_NEED;
           STEP_NEED: step <= STEP_PLAN;
@@ -1209,23 +1229,23 @@ module vpu_chain_sched #(
         need_c <= group_need(halves_land, r_op.vd[2:0], 4'd3) - 10'sd1;
         need_land <= group_need(halves_land, r_op.vd[2:0], write_offset) - 10'sd1;
         need_read <= group_need(halves_read, r_op.vd[2:0], write_offset) - 10'sd1;
-        plan_limit <= HORIZON_END - {4'd0, write_offset} - {1'b0, r_op.rows};
+        plan_limit <= HORIZON_END - COUNT_BITS'(write_offset) - COUNT_BITS'(ROW_CYCLES * r_op.rows - ROW_CYCLES + 1);
         bypass_possible <= 1'b0;
-        bypass_time <= 7'd0;
+        bypass_time <= '0;
         bypass_src <= SRC_NONE;
         bypass_a <= 1'b0;
         bypass_b <= 1'b0;
         bypass_c <= 1'b0;
         if ((match_load_a || match_load_b || match_load_c) && (load_bypass_time > 10'sd1)) begin
           bypass_possible <= 1'b1;
-          bypass_time <= 7'(load_bypass_time - 10'sd1);
+          bypass_time <= time_t'(load_bypass_time - 10'sd1);
           bypass_src <= SRC_LOAD_BYPASS;
           bypass_a <= match_load_a;
           bypass_b <= match_load_b;
           bypass_c <= match_load_c;
         end else if ((match_exe_a || match_exe_b || match_exe_c) && (exe_bypass_time > 10'sd1)) begin
           bypass_possible <= 1'b1;
-          bypass_time <= 7'(exe_bypass_time - 10'sd1);
+          bypass_time <= time_t'(exe_bypass_time - 10'sd1);
           bypass_src <= SRC_RESULT_BYPASS;
           bypass_a <= match_exe_a;
           bypass_b <= match_exe_b;
@@ -1257,10 +1277,13 @@ module vpu_chain_sched #(
 
   logic strided_insert;
 
-  vpu_bank_calendar u_calendar (
+  vpu_bank_calendar #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_calendar (
     .clk          (clk),
     .rst_n        (rst_n),
     .advance      (advance),
+    .cycle_odd    (tick[0]),
     .plan_load    ((step == STEP_PLAN) || (step == STEP_START)),
     .plan_retry   (next_retry),
     .plan_first   (next_fresh_time),
@@ -1277,10 +1300,10 @@ module vpu_chain_sched #(
   //--------------------------------------------------------------------------
   // Scoreboard and producer updates
 
-  logic [7:0] start_land_value;
-  logic [7:0] start_read_a;
-  logic [7:0] start_read_b;
-  logic [7:0] start_read_c;
+  count_t      start_land_value;
+  count_t      start_read_a;
+  count_t      start_read_b;
+  count_t      start_read_c;
   logic [31:0] read_mask_a;
   logic [31:0] read_mask_b;
   logic [31:0] read_mask_c;
@@ -1291,9 +1314,8 @@ module vpu_chain_sched #(
   logic [1:0]  strided_lmul;
   logic [5:0]  strided_last_bytes;
 
-  function automatic logic [7:0] start_count(input logic [6:0] first, input logic [3:0] offset,
-                                             input logic [2:0] place);
-    return 8'({1'b0, first} + {4'd0, offset} - {2'd0, place, 3'd0} - 8'd1);
+  function automatic count_t start_count(input time_t first, input logic [3:0] offset, input logic [2:0] place);
+    return count_t'(COUNT_BITS'(first) + COUNT_BITS'(offset) - COUNT_BITS'(REGISTER_CYCLES * place) - 1'b1);
   endfunction
 
   assign start_land_value = start_count(fire_time, write_offset, r_op.vd[2:0]);
@@ -1319,18 +1341,18 @@ module vpu_chain_sched #(
       strided_busy <= 32'd0;
     end else if (advance) begin
       for (int r = 0; r < 32; r++) begin
-        logic signed [7:0] land_less;
-        logic signed [7:0] read_less;
-        logic signed [7:0] read_new;
-        land_less = ($signed(land_count[r]) > COUNT_FLOOR) ? $signed(land_count[r]) - 8'sd1 : COUNT_FLOOR;
-        read_less = ($signed(read_count[r]) > COUNT_FLOOR) ? $signed(read_count[r]) - 8'sd1 : COUNT_FLOOR;
+        count_t land_less;
+        count_t read_less;
+        count_t read_new;
+        land_less = ($signed(land_count[r]) > COUNT_FLOOR) ? $signed(land_count[r]) - count_t'(1) : COUNT_FLOOR;
+        read_less = ($signed(read_count[r]) > COUNT_FLOOR) ? $signed(read_count[r]) - count_t'(1) : COUNT_FLOOR;
         land_count[r] <= land_less;
         read_count[r] <= read_less;
         if (start_fire && (r_is_exe || r_is_load) && r_dest_mask[r]) begin
           land_count[r] <= start_land_value;
         end
         if (strided_done_mask[r]) begin
-          land_count[r] <= 8'({1'b0, STRIDED_WRITE} - {2'd0, 3'(r % 8), 3'd0} - 8'd2);
+          land_count[r] <= COUNT_BITS'(COUNT_BITS'(STRIDED_WRITE) - COUNT_BITS'(REGISTER_CYCLES * (r % 8)) - 2'd2);
         end
         read_new = COUNT_FLOOR;
         if (start_fire && read_mask_a[r]) begin
@@ -1354,10 +1376,10 @@ module vpu_chain_sched #(
   function automatic producer_t producer_step(input producer_t producer);
     producer_t stepped;
     stepped = producer;
-    if (producer.time_left == 7'd0) begin
+    if (producer.time_left == '0) begin
       stepped.valid = 1'b0;
     end else begin
-      stepped.time_left = producer.time_left - 7'd1;
+      stepped.time_left = producer.time_left - 1'b1;
     end
     return stepped;
   endfunction
@@ -1387,7 +1409,7 @@ module vpu_chain_sched #(
         load_producer.sew <= r_op.sew;
         load_producer.vl <= r_op.vl;
         load_producer.regs <= r_dest_mask;
-        load_producer.time_left <= fire_time - 7'd1;
+        load_producer.time_left <= fire_time - 1'b1;
       end
       if (start_fire && r_is_exe) begin
         exe_producer.valid <= 1'b1;
@@ -1395,7 +1417,7 @@ module vpu_chain_sched #(
         exe_producer.sew <= r_op.sew;
         exe_producer.vl <= r_op.vl;
         exe_producer.regs <= r_dest_mask;
-        exe_producer.time_left <= fire_time - 7'd1;
+        exe_producer.time_left <= fire_time - 1'b1;
       end
     end
   end
@@ -1412,7 +1434,7 @@ module vpu_chain_sched #(
   always_comb begin
     start_slot = '0;
     start_slot.valid = 1'b1;
-    start_slot.delay = fire_time - 7'd5 - {6'd0, r_op.prime};
+    start_slot.delay = fire_time - time_t'(5) - (r_op.prime ? time_t'(ROW_CYCLES) : '0);
     start_slot.op.op = r_op.op;
     start_slot.op.sew = r_op.sew;
     start_slot.op.vd = r_op.vd;
@@ -1438,7 +1460,7 @@ module vpu_chain_sched #(
 
   always_comb begin
     for (int ch = 0; ch < 3; ch++) begin
-      chan_emit[ch] = chan_cur[ch].valid && (chan_cur[ch].delay == 7'd0);
+      chan_emit[ch] = chan_cur[ch].valid && (chan_cur[ch].delay == '0);
       chan_prime_slot[ch] = chan_cur[ch].op.prime && (chan_cur[ch].slot == 7'd0);
       chan_row[ch] = chan_cur[ch].slot - {6'd0, chan_cur[ch].op.prime};
       chan_last[ch] = chan_emit[ch] && !chan_prime_slot[ch] && (chan_row[ch] == chan_cur[ch].op.rows - 7'd1);
@@ -1450,7 +1472,7 @@ module vpu_chain_sched #(
       for (int ch = 0; ch < 3; ch++) begin
         chan_cur[ch] <= '0;
         chan_pend[ch] <= '0;
-        chan_free[ch] <= 7'd0;
+        chan_free[ch] <= '0;
       end
     end else if (advance) begin
       for (int ch = 0; ch < 3; ch++) begin
@@ -1458,14 +1480,16 @@ module vpu_chain_sched #(
         chan_slot_t pend_next;
         cur_next = chan_cur[ch];
         pend_next = chan_pend[ch];
-        if (chan_cur[ch].valid && (chan_cur[ch].delay != 7'd0)) begin
-          cur_next.delay = chan_cur[ch].delay - 7'd1;
+        if (chan_cur[ch].valid && (chan_cur[ch].delay != '0)) begin
+          cur_next.delay = chan_cur[ch].delay - 1'b1;
         end
-        if (chan_pend[ch].valid && (chan_pend[ch].delay != 7'd0)) begin
-          pend_next.delay = chan_pend[ch].delay - 7'd1;
+        if (chan_pend[ch].valid && (chan_pend[ch].delay != '0)) begin
+          pend_next.delay = chan_pend[ch].delay - 1'b1;
         end
+        // At 32-bit lanes the slot waits one cycle after each row
         if (chan_emit[ch]) begin
           cur_next.slot = chan_cur[ch].slot + 7'd1;
+          cur_next.delay = time_t'(ROW_CYCLES - 1);
         end
         if (chan_last[ch] || !chan_cur[ch].valid) begin
           cur_next = pend_next;
@@ -1481,9 +1505,9 @@ module vpu_chain_sched #(
         chan_cur[ch] <= cur_next;
         chan_pend[ch] <= pend_next;
         if (chan_start[ch]) begin
-          chan_free[ch] <= start_end - 7'd1;
-        end else if (chan_free[ch] != 7'd0) begin
-          chan_free[ch] <= chan_free[ch] - 7'd1;
+          chan_free[ch] <= start_end - 1'b1;
+        end else if (chan_free[ch] != '0) begin
+          chan_free[ch] <= chan_free[ch] - 1'b1;
         end
       end
     end
@@ -1515,7 +1539,7 @@ module vpu_chain_sched #(
   logic       srow_ready;
 
   assign srow_ready = strided_active && ldu_srow_valid && !srow_inflight && !chan_emit[CH_LD];
-  assign cal_insert_phase = tick + STRIDED_WRITE[1:0] - ldu_srow_index[1:0];
+  assign cal_insert_phase = tick + STRIDED_WRITE[PHASE_BITS-1:0] - PHASE_BITS'(ROW_CYCLES * ldu_srow_index[1:0]);
   assign strided_insert = advance && srow_ready && cal_insert_free;
   assign cal_insert = strided_insert;
   assign strided_done = strided_insert && ldu_srow_last;
@@ -1784,14 +1808,14 @@ module vpu_chain_sched #(
   // A channel slot never reaches its first row while the operation ahead of it still runs
   for (genvar ch = 0; ch < 3; ch++) begin : g_slot_check
     assert property (@(posedge clk) disable iff (!rst_n)
-                     chan_cur[ch].valid && chan_pend[ch].valid |-> chan_pend[ch].delay != 7'd0)
+                     chan_cur[ch].valid && chan_pend[ch].valid |-> chan_pend[ch].delay != '0)
       else $error("sequencer: channel %0d has two operations on one row slot", ch);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> fire_time >= 7'd4)
+  assert property (@(posedge clk) disable iff (!rst_n) start_fire |-> fire_time >= time_t'(4))
     else $error("scheduler: start earlier than the pipeline allows");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   start_fire && r_is_load |-> start_slot.delay >= HANDOVER_DELAY - 7'd1)
+                   start_fire && r_is_load |-> start_slot.delay >= HANDOVER_DELAY - 1'b1)
     else $error("scheduler: load started too close to its first pop for its hand-over");
   assert property (@(posedge clk) disable iff (!rst_n) (handover_mark & handover_ready) == 4'd0)
     else $error("scheduler: load marked twice for its hand-over");

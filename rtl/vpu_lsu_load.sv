@@ -111,7 +111,29 @@ module vpu_lsu_load #(
   assign first_elements = load_bytes[request_ptr] >> load_sew[request_ptr];
   assign outstanding_after_pop = outstanding - {3'd0, beat_pop};
   assign req_held = load_age[req_entry] < hold;
-  assign req_issue = req_active && !req_held && (!ldq_valid || ldq_ready) && (outstanding_after_pop < lead);
+
+  // Request spacing
+  // At 32-bit lanes the load rows, and with them the pops, come every second cycle, so the
+  // unit-stride requests are spaced the same way. A beat then waits in the FIFO for about as
+  // long as at 64-bit lanes, and the lead in cycles stays LOAD_LEAD. Strided requests are
+  // one an element and are not spaced.
+  localparam int ROW_CYCLES = 64 / LANE_WIDTH;
+
+  logic req_last_cycle;
+  logic req_spaced;
+
+  assign req_spaced = ROW_CYCLES == 2 && req_last_cycle && !load_strided[req_entry];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_last_cycle <= 1'b0;
+    end else begin
+      req_last_cycle <= req_issue;
+    end
+  end
+
+  assign req_issue = req_active && !req_held && !req_spaced && (!ldq_valid || ldq_ready) &&
+                     (outstanding_after_pop < lead);
 
   // Hold after the hand-over
   // The age is 0 in the cycle after the hand-over, and a new load reaches the request port
