@@ -1,7 +1,9 @@
 // Self-checking testbench of esker_vpu against the reference model
 `timescale 1ns/1ps
 
-module esker_vpu_tb;
+module esker_vpu_tb #(
+  parameter int LANE_WIDTH = 64
+);
   import vpu_ref_model::*;
   import vpu_tb_pkg::*;
 
@@ -95,7 +97,9 @@ module esker_vpu_tb;
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  esker_vpu dut (
+  esker_vpu #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .disp_valid    (disp_valid),
