@@ -54,7 +54,8 @@ parameter          default meaning
 SCAN_CHAINS_TOP    25      scan chains of the top, on ``scan_in[SCAN_CHAINS_TOP-1:0]``
 SCAN_CHAINS_LANE   12      scan chains of each lane, lane ``k`` on the ``SCAN_CHAINS_LANE``
                            bits from ``SCAN_CHAINS_TOP + k x SCAN_CHAINS_LANE``
-LANE_WIDTH         64      lane width in bits, only 64 is implemented
+LANE_WIDTH         64      datapath width of each lane in bits, 64 or 32, passed to every lane,
+                           the scheduler and the load unit
 ================== ======= =============================================================
 
 With the default parameters the block has N = 25 + 4 x 12 = 73 scan inputs and
@@ -177,7 +178,8 @@ iss_ex_vs1_sel       in     3     vs1 source: 0 none, 1 bank, 2 load bypass, 3 r
 iss_ex_vd_sel        in     2     vd source: 0 none, 1 bank, 2 load bypass, 3 result bypass
 iss_ex_scalar        in     32    rs1 value or immediate, splat at SEW
 iss_ex_row_bytes     in     6     active bytes of the row, 1 to 32
-iss_ex_wr_late       in     1     write vd at U + 12 instead of U + 10, set for every .vv form
+iss_ex_wr_late       in     1     write vd at U + 12 instead of U + 10, set for every .vv form (at
+                                  32-bit lanes every form writes at U + 12)
 iss_ld_valid         in     1     load write micro-op
 iss_ld_bank          in     2     bank of the row
 iss_ld_word          in     6     word of the destination
@@ -208,7 +210,10 @@ scan_out             out    L     chain outputs
 ==================== ====== ===== ==========================================================
 
 The store queue pins are on the lane's east edge and all others on its west
-edge.
+edge. ``ld_data``, ``st_data`` and ``st_strb`` carry the whole 64-bit bank word
+at either ``LANE_WIDTH``, and no port changes with it. At 32-bit lanes the
+execute, load and store micro-ops each come at most every second cycle on
+their own channel.
 
 Execute operations
 ------------------

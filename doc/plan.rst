@@ -77,8 +77,9 @@ in row ``i`` are given to the lanes as ``row_bytes`` (1 to 32), and lane
 Pipeline
 --------
 
-Every operation is sequenced as one row per cycle, contiguous from its first
-row to its last. The sequencer emits the micro-op of each row on one of three
+Every operation is sequenced as one row per cycle at 64-bit lanes, or one
+row every second cycle at 32-bit lanes (``ROW_CYCLES`` is 1 or 2),
+contiguous from its first row to its last. The sequencer emits the micro-op of each row on one of three
 channels: load write, execute and store. We count all timing in the *lane
 cycle* ``U`` in which a micro-op sits in the lane input register, the pin
 register at the lane's west edge. A row leaves its channel in ``U - 4``,
@@ -135,6 +136,38 @@ bank's capture flop or from the result register of the execute micro-op at
 ``U = W - 7``, and pushed into the lane store queue. The queue output shows
 it in ``W + 4``, and the top's store port register in ``W + 5``.
 
+32-bit lanes. ``LANE_WIDTH`` sets the width of the operand register, the
+ALU, the MAC and the result register. The banks, their 64-bit word, the
+element-group mapping, the load data and the store queue stay as they are,
+so every bank access still moves a whole word, once a row. An execute
+micro-op passes the execute stages twice: its low half in the cycles of the
+table above, and its high half one cycle behind it, in the cycle that the
+sequencer leaves free. The lane makes the high-half copy itself at its input
+register, and the copy travels down the execute pipeline with the micro-op,
+so a freeze between the two halves stops both. The holding registers load
+only for the low half, so they keep the row's word for both halves. The
+differences from the table:
+
+======== =====================================================================
+cycle    action at 32-bit lanes
+======== =====================================================================
+U + 5    operand select of the low half, with vd straight from the capture
+         flop, whose high half is held for the next cycle
+U + 6    operand select of the high half
+U + 10   result register with the low half
+U + 11   result register with the high half, whole result word for a store
+U + 12   bank write of vd, for every form
+======== =====================================================================
+
+The load data stays 64 bits at the lane pins. The bank takes whole words,
+so a 32-bit load path would only move the word's assembly register from the
+aligner into the lane, and add a cycle to the chain. The load bypass
+register loads only for a load micro-op, so that it holds the word through
+``V + 2`` for the consumer's high half. The store queue keeps whole words,
+and the store data comes from the bank's capture flop as before or from the
+result word in ``W + 3 = U + 11``, so a store takes the result bypass at
+``W = U + 8``.
+
 Bank phases. Row ``i`` of a stream whose request is at ``U + d`` uses bank
 ``i mod 4`` in cycle ``U0 + i + d``, where ``U0`` is the lane cycle of row 0.
 So in cycle ``t`` the stream uses bank ``(t - U0 - d) mod 4``: it holds one
@@ -142,6 +175,20 @@ So in cycle ``t`` the stream uses bank ``(t - U0 - d) mod 4``: it holds one
 different phases never meet in a bank. The streams of one operation have the
 phases 1, 2 and 3 (reads) and 2 or 0 (write, late for .vv forms), relative to
 ``U0``, so an operation never collides with itself at any LMUL.
+
+At 32-bit lanes row ``i`` of the stream uses bank ``i mod 4`` in cycle
+``U0 + 2i + d``. Two streams meet in a bank only if ``2i + d0 = 2j + d1``
+with ``i`` and ``j`` equal mod 4, that is only if ``d0`` and ``d1`` (counted
+from a common cycle) are equal mod 8. A stream therefore holds a phase
+``(U0 + d) mod 8``, uses bank ``(t - p) / 2 mod 4`` in the cycles ``t`` of
+its phase's parity and is idle in the others, and two streams of different
+phases never meet. One operation has the offsets 1, 2 and 3 (reads) and 12
+(write), which are different mod 8, so it never collides with itself. A
+write at ``U + 11``, as soon as the word is whole, would share phase 3 with
+the vd read of vmacc and its kin (the write of row ``i`` meets the read of
+row ``i + 4`` in its bank), so the
+word is held one more cycle. A load writes at phase ``V0 + 1`` and a store
+reads at ``W0 + 1``, as at 64-bit lanes.
 
 The chain of a unit-stride load, vmacc.vx and store (64-bit lanes), counted
 from the cycle in which a beat is accepted at the west port:
@@ -161,9 +208,16 @@ cycle stage
 12    store port register, ``st_valid`` high
 ===== ==========================================================================
 
-That is 12 cycles against the bound of 15. In the steady state each lane makes
-three bank accesses a cycle, at phases 3 (vd read), 1 (load write) and 2
-(vd write), and the fourth bank is free. In the testbench the worst of the
+That is 12 cycles against the bound of 15. At 32-bit lanes the same chain
+runs to cycle 10 unchanged, the result register holds the high half in 11,
+where the store micro-op (``W = 8``) pushes the word, and ``st_valid`` rises
+in 13. The streams of the steady state are then at phases 3 (vd read), 4 (vd
+write) and 5 (load write) relative to the vmacc's ``U0``, each busy every
+second cycle.
+
+In the 64-bit steady state each lane makes three bank accesses a cycle, at
+phases 3 (vd read), 1 (load write) and 2 (vd write), and the fourth bank is
+free. In the testbench the worst of the
 eight rows of an isolated chain takes 12 cycles, the first rows of the load
 included, because a load's first request goes out only ``LOAD_LEAD``
 cycles before its first pop (see Load and store paths).
@@ -209,8 +263,11 @@ cycles later than that, because the consumer behind it reaches its own check
 at least 5 cycles after it and must still meet the load bypass 4 cycles ahead
 of the load row. A strided load books no streams when it starts, and its 5 is
 only the lane cycle of row 0 that its order checks use. ``U0`` is also never
-earlier than the cycle after the last row of the operation ahead on the same
-channel, plus one for the priming slot of an unaligned unit-stride load.
+earlier than ``ROW_CYCLES`` after the last row of the operation ahead on the
+same channel, plus ``ROW_CYCLES`` for the priming slot of an unaligned
+unit-stride load. At 32-bit lanes a channel slot waits one cycle after each
+row it issues, which keeps the rows of a channel two cycles apart across
+operations too.
 
 The candidate for ``U0`` is the exact bypass cycle while that can still be
 met, and otherwise the earliest cycle that the channel allows. After a
@@ -230,7 +287,8 @@ has 16 rows or more, and the chain runs at one row a cycle.
 The scoreboard keeps, for each physical register, the number of cycles until
 row 0 of its last pending write lands in the bank, and until row 0 of its last
 pending read has been made. Row ``8k + m`` of a group lands ``8k + m`` cycles
-after row 0 of the group. Two bypass records, for the last started load and
+after row 0 of the group, or ``2 x (8k + m)`` at 32-bit lanes, where every
+count of the scoreboard that goes by rows counts two cycles a row. Two bypass records, for the last started load and
 the last started execute operation, hold the producer's base register, SEW,
 vl, the registers it writes and the cycles left to its bypass point. With the
 two counters, that gives for each register what the sequencer model keeps: the
@@ -278,22 +336,33 @@ no load starts while a strided load is running.
 Bank-port calendar
 ------------------
 
-The calendar holds four phase rows of 96 lane cycles each, one bit a cycle,
-which shift by one each cycle that is not frozen. The streams of an operation
+The calendar holds four phase rows over a horizon of 96 lane cycles (160 at
+32-bit lanes), one bit a cycle, which shift by one each cycle that is not
+frozen. At 32-bit lanes there are eight phases, and row ``c`` holds phases
+``2c`` and ``2c + 1``, whose streams use cycles of opposite parity and so
+never share a bit. A retry one cycle later moves a mask one phase on: at
+32-bit lanes a bit of an even cycle stays in its row and a bit of an odd
+cycle moves to the next row. The streams of an operation
 sit at offsets 1 (vs2 read, store data read or load write), 2 (vs1 read),
-3 (vd read), 10 (vd write) and 12 (late vd write) from the lane cycle of each
-row, and each needs its phase free over the cycles of its rows. In the plan
+3 (vd read), 10 (vd write) and 12 (late vd write, and every vd write at
+32-bit lanes) from the lane cycle of each row, and each needs its phase free over the cycles of its rows. In the plan
 step the start unit turns its candidate into one mask a phase, so the check
 step is only an AND of the masks with the calendar. Its result is registered,
 and the start in the next cycle books a copy of the masks that has shifted
 along with the calendar. An operation
-whose streams would run past the horizon waits. 96 cycles covers the longest
-operation at 64-bit lanes: 64 rows of an LMUL 8 group plus a start delay of
-up to 16 and the 12 cycles of the execute pipeline.
+whose streams would run past the horizon waits. The horizon covers the
+longest operation, 64 rows of an LMUL 8 group, plus a start delay of up to
+16 and the 12 cycles of the execute pipeline, rounded up to 16:
+``64 x ROW_CYCLES + 32``, which is 96 at 64-bit lanes and 160 at 32-bit
+lanes. At 32-bit lanes the rows alone take 128 cycles, and 144 would leave
+an LMUL 8 vmacc too little room behind its load to meet the load bypass,
+since its last write is at ``U0 + 138``. The times of the scheduler are 7
+bits wide at 64-bit lanes and 8 bits at 32-bit lanes for this horizon.
 
 A strided load books no streams when it starts. Each of its rows is booked
 when it enters the sequencer, as the single bank cycle of its write five
-cycles later. If that cycle is taken, the row waits.
+cycles later. If that cycle is taken, the row waits. At 32-bit lanes its phase
+is ``(t + 5 - 2b) mod 8`` for bank ``b``.
 
 A strided row booked in the same cycle as a start is booked first, and the
 start must not take its bank cycle. The registered check cannot see a row
@@ -312,7 +381,10 @@ stages (the top's freeze register and the lane's freeze pin register), so
 that the sequencer, the calendar, the aligner and every sequenced stage of the
 four lanes stop in the same cycle. During a freeze no SRAM is enabled and
 every capture flop holds, so every chained operation slips together and the
-reserved bank slots stay valid.
+reserved bank slots stay valid. At 32-bit lanes a freeze can fall between the
+two halves of a row. The half travels with the micro-op in the lane's execute
+pipeline, and the calendar's time base, the sequencer's row spacing and the
+aligner all stop with it, so the halves resume in step.
 
 These parts keep running during a freeze: the request side of the load unit,
 the write of the return FIFO, the outputs of the lane store queues (``st_pop``
@@ -323,12 +395,15 @@ Store credits equal the lane store queue depth of 14 entries. A credit is
 taken when a store row is issued and returned two cycles after the store unit
 takes that row from the four lane queues, through one flop in the store unit
 and one on entry to the scheduler. The credit loop, from the decision through
-the lane pipeline, the store unit and back through the channel, is 13 cycles,
-so 14 entries keep the store side at one row a cycle.
+the lane pipeline, the store unit and back through the channel, is 13 cycles
+at either width, because the store micro-op takes the same stages. At 64-bit
+lanes it holds 13 rows, so 14 entries keep the store side at one row a
+cycle. At 32-bit lanes it holds 7 rows, since a row comes every second
+cycle.
 
 The credits must also exceed the store rows that can sit in frozen stages
 between the issue and the push into the lane store queue, about five in the
-design. With no more credits than that, a credit freeze can hold every row
+design, or three at 32-bit lanes. With no more credits than that, a credit freeze can hold every row
 whose credit is out, the store unit finds nothing to take, no credit returns,
 and the unit deadlocks. 14 is well above 5.
 
@@ -358,6 +433,11 @@ and when no beat is owed. The TCM is taken to serve requests in order. At
 most 4 loads are posted and not yet fully requested, and the next one takes
 over the request port in the cycle of the last request of the one before, so
 back-to-back loads leave no gap.
+
+At 32-bit lanes the pops come every second cycle, and unit-stride requests are
+spaced the same way, so that a beat still waits about two cycles in the
+FIFO. Requested back to back, the later beats of a load would wait up to
+``LOAD_LEAD`` cycles more and put the chain past its bound.
 
 A strided load requests the line of each element, one request an element,
 and the load unit takes each element from its beat and assembles the rows.
@@ -792,7 +872,10 @@ The memory ports model leaves out:
 * the limits of 4 open stores and 4 posted loads, which 3 operations never
   reach
 
-The sequencer model holds the start unit, the three channels, the calendar,
+The sequencer model has a constant ``ROW_CYCLES`` for the lane width, and
+``make model`` runs it at both widths. At 2 its rows are two cycles apart,
+its calendar has eight phases, and it also checks that no execute row
+follows another in the next cycle. The sequencer model holds the start unit, the three channels, the calendar,
 the scoreboard with both bypasses, the freeze pipeline and the lane's bank
 accesses, over 4 registers of 8 rows. It checks that every read sees the last
 earlier write, that a bypass takes only a row that its producer offers in that
@@ -812,28 +895,33 @@ The sequencer model leaves out:
 * the registered calendar check, since the model's start unit takes 4 cycles
   per operation and puts row 0 at least 5 cycles after the start, or 13 for
   loads
-* priming slots, strided stores, 32-bit lanes, LMUL above 2 and operations of
-  more than 12 rows
-* the full horizon of 96 cycles, since the model uses 48
+* priming slots, strided stores, LMUL above 2 and operations of more than 12
+  rows
+* the full horizon of 96 or 160 cycles, since the model uses 48
 * freezes, except in the six review programs
 
 Each rule that the reviews replaced is kept in the models behind a switch,
-and so is a credit count equal to the frozen store stages. ``make model`` runs
-each of them too and requires its counterexample. The last run, on 4 threads:
+and so is a credit count equal to the frozen store stages, and at 32-bit
+lanes a vd write at ``U + 11``, where the result word is first whole. ``make
+model`` runs each of them too and requires its counterexample. The memory
+ports model counts store rows, not cycles, so its sizes cover both widths. The last run, on 4 threads:
 
 ================================================= ========== ====== ======================================
 run                                               states     time   result
 ================================================= ========== ====== ======================================
 memory ports                                      181,955    2 s    pass
-sequencer                                         1,557,524  69 s   pass
+sequencer                                         1,557,524  73 s   pass
+sequencer, 32-bit lanes                           4,408,656  240 s  pass
 memory ports, first-review line rule, load first  489        0 s    deadlock, as required
 memory ports, first-review line rule, store first 154        0 s    deadlock, as required
 memory ports, credits equal to frozen stages      143,755    4 s    deadlock, as required
-sequencer, .vv write at ``U + 10``                198        0 s    two requests to one bank in a cycle,
+sequencer, .vv write at ``U + 10``                209        0 s    two requests to one bank in a cycle,
                                                                     as required
-sequencer, bypass on any register of the group    938        0 s    bypass of a row that the producer
+sequencer, 32-bit lanes, vd write at ``U + 11``   311        0 s    two requests to one bank in a cycle,
+                                                                    as required
+sequencer, bypass on any register of the group    550        0 s    bypass of a row that the producer
                                                                     does not offer, as required
-sequencer, strided busy for readers only          9,227      0 s    write lands out of order, as
+sequencer, strided busy for readers only          7,782      0 s    write lands out of order, as
                                                                     required
 ================================================= ========== ====== ======================================
 
@@ -866,9 +954,11 @@ Open items
 ----------
 
 ``LANE_WIDTH`` is the sizing parameter, and the requirement accepts 32 to 64
-bits. Only 64 is implemented: elaboration of ``vpu_lane`` fails for any other
-value. A 32-bit lane would need two cycles an element group, and with it a
-new pipeline and calendar horizon.
+bits. Both 64 and 32 are implemented, and the default stays 64 until the
+synthesis counts at both widths are in. The top's synthesis writes the
+parameter onto each lane's box instance, and the router's netlist reader
+refuses a box with parameters, so the top's flow needs the lane instances
+without them before it can run again.
 
 The stagger check must be run again on the layout with 12 delay cells a tap,
 and the tester's drive and strobe windows in the integration notes are to be

@@ -71,6 +71,8 @@ printf '%-28s %-10s %7s  %s\n' model states time result
 # The rules of the specification
 check memory_ports "$model_dir/memory_ports.m" ""
 check sequencer "$model_dir/sequencer.m" ""
+check sequencer_32 "$model_dir/sequencer.m" "" \
+    's/^  ROW_CYCLES: 1;/  ROW_CYCLES: 2;/'
 
 # The earlier rules must still fail, so that we know the models can see each fault.
 check memory_line_order_load_store "$model_dir/memory_ports.m" "liveness property" \
@@ -84,6 +86,11 @@ check memory_few_credits "$model_dir/memory_ports.m" "liveness property" \
     's/^  STORE_STAGES: 1;/  STORE_STAGES: 2;/'
 check sequencer_early_vv_write "$model_dir/sequencer.m" "two requests to one bank in one cycle" \
     's/^  EARLY_VV_WRITE: false;/  EARLY_VV_WRITE: true;/' \
+    's/^  FIRST_PROGRAM: .*/  FIRST_PROGRAM: 1;/' \
+    's/^  LAST_PROGRAM: .*/  LAST_PROGRAM: 1;/'
+check sequencer_32_word_write "$model_dir/sequencer.m" "two requests to one bank in one cycle" \
+    's/^  ROW_CYCLES: 1;/  ROW_CYCLES: 2;/' \
+    's/^  WORD_WRITE_AT_RESULT: false;/  WORD_WRITE_AT_RESULT: true;/' \
     's/^  FIRST_PROGRAM: .*/  FIRST_PROGRAM: 1;/' \
     's/^  LAST_PROGRAM: .*/  LAST_PROGRAM: 1;/'
 check sequencer_group_bypass "$model_dir/sequencer.m" "bypass taken in a cycle in which the producer offers no such row" \

@@ -7,6 +7,12 @@ const
   MAX_ROWS: 12;
   HORIZON: 48;
 
+  -- lane cycles of a row: 1 at 64-bit lanes, 2 at 32-bit lanes, where a stream steps through
+  -- the banks every second cycle and a bank phase is taken mod 8
+  ROW_CYCLES: 1;
+  PHASES: 4 * ROW_CYCLES;
+  REGISTER_CYCLES: ROWS_PER_REG * ROW_CYCLES;
+
   -- stream offsets from the lane cycle of each row
   VS2_READ: 1;
   VS1_READ: 2;
@@ -17,6 +23,9 @@ const
   LOAD_WRITE: 1;
   STORE_READ: 1;
   STORE_DATA: 3;
+  -- A store takes the whole word of a result, which at 32-bit lanes is there one cycle after
+  -- the low half. This is the store's offset at the producer's low half.
+  STORE_CAPTURE: STORE_DATA - ROW_CYCLES + 1;
 
   -- start unit and channels, in cycles
   START_STEPS: 3;
@@ -35,6 +44,7 @@ const
 
   -- Earlier rules. Each must give a counterexample when set.
   EARLY_VV_WRITE: false;
+  WORD_WRITE_AT_RESULT: false;
   GROUP_BYPASS: false;
   STRIDED_BUSY_FOR_READERS: false;
 
@@ -47,6 +57,7 @@ type
   row_t: 0..ROWS_PER_REG - 1;
   half_t: 0..1;
   bank_t: 0..3;
+  phase_t: 0..PHASES - 1;
   offset_t: 0..HORIZON;
   halves_t: 1..2 * MAX_ROWS;
   row_count_t: 0..MAX_ROWS;
@@ -117,8 +128,9 @@ var
 
   -- scoreboard and calendar
   scoreboard: array [reg_t] of register_t;
-  calendar: array [bank_t] of calendar_row_t;
-  cycle_phase: bank_t;
+  calendar: array [phase_t] of calendar_row_t;
+  cycle_phase: phase_t;
+  execute_row_before: boolean;
 
   -- freeze pipeline
   freeze_allowed: boolean;
@@ -154,6 +166,13 @@ begin
   switch program[o].kind
     case LOAD: return LOAD_WRITE;
     case EXECUTE:
+      if ROW_CYCLES = 2 then
+        -- the word is whole with the high half in RESULT + 1
+        if WORD_WRITE_AT_RESULT then
+          return RESULT + 1;
+        end;
+        return LATE_WRITE;
+      end;
       if program[o].vv & !EARLY_VV_WRITE then
         return LATE_WRITE;
       end;
@@ -224,7 +243,7 @@ begin
     error "two requests to one bank in one cycle";
   end;
   bank_used[b] := true;
-  if calendar[(cycle_phase + 4 - b) % 4] % 2 = 0 then
+  if calendar[(cycle_phase + PHASES - ROW_CYCLES * b) % PHASES] % 2 = 0 then
     error "bank access without a booking";
   end;
 end;
@@ -235,6 +254,9 @@ begin
     error "two rows on one channel in one cycle";
   end;
   channel_used[c] := true;
+  if ROW_CYCLES = 2 & c = EXECUTE_CHANNEL & execute_row_before then
+    error "execute rows closer than two cycles";
+  end;
 end;
 
 procedure bank_read(o: op_t; base: reg_t; i: row_count_t);
@@ -263,9 +285,11 @@ begin
     error "bypass taken in a cycle in which the producer offers no such row";
   end;
   if program[p].kind = LOAD then
-    due := progress[p].delay + j + LOAD_WRITE;
+    due := progress[p].delay + ROW_CYCLES * j + LOAD_WRITE;
+  elsif program[o].kind = STORE then
+    due := progress[p].delay + ROW_CYCLES * j + RESULT + ROW_CYCLES - 1;
   else
-    due := progress[p].delay + j + RESULT;
+    due := progress[p].delay + ROW_CYCLES * j + RESULT;
   end;
   if progress[p].age != due | j >= rows(p) then
     error "bypass taken in a cycle in which the producer offers no such row";
@@ -300,32 +324,31 @@ begin
   end;
 end;
 
--- Row of operation o whose stream at this offset is active now, or MAX_ROWS
-function row_at(o: op_t; offset: offset_t): 0..MAX_ROWS;
-var first: offset_t;
+-- Row whose access is now, for a stream whose row 0 is at this age, or MAX_ROWS
+function row_from(o: op_t; first: offset_t): 0..MAX_ROWS;
 begin
-  first := progress[o].delay + offset;
   if progress[o].age < first then
     return MAX_ROWS;
   end;
-  if progress[o].age - first >= rows(o) then
+  if (progress[o].age - first) % ROW_CYCLES != 0 then
     return MAX_ROWS;
   end;
-  return progress[o].age - first;
+  if (progress[o].age - first) / ROW_CYCLES >= rows(o) then
+    return MAX_ROWS;
+  end;
+  return (progress[o].age - first) / ROW_CYCLES;
+end;
+
+-- Row of operation o whose stream at this offset is active now, or MAX_ROWS
+function row_at(o: op_t; offset: offset_t): 0..MAX_ROWS;
+begin
+  return row_from(o, progress[o].delay + offset);
 end;
 
 -- Channel row of operation o in this cycle, or MAX_ROWS
 function channel_row(o: op_t): 0..MAX_ROWS;
-var first: offset_t;
 begin
-  first := progress[o].delay - CHANNEL_LEAD;
-  if progress[o].age < first then
-    return MAX_ROWS;
-  end;
-  if progress[o].age - first >= rows(o) then
-    return MAX_ROWS;
-  end;
-  return progress[o].age - first;
+  return row_from(o, progress[o].delay - CHANNEL_LEAD);
 end;
 
 procedure operand_access(o: op_t; x: operand_t; base: reg_t; read_offset: offset_t; capture_offset: offset_t);
@@ -395,14 +418,22 @@ end;
 -- Calendar
 
 -- Bit k of a phase row is lane cycle k from now. Each row shifts right by one every unfrozen cycle.
+-- A stream of n rows takes one bit every ROW_CYCLES cycles.
 function bits_free(row: calendar_row_t; offset: offset_t; n: row_count_t): boolean;
 begin
-  return (row >> offset) % (1 << n) = 0;
+  for i := 0 to n - 1 do
+    if (row >> (offset + ROW_CYCLES * i)) % 2 = 1 then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure set_bits(var row: calendar_row_t; offset: offset_t; n: row_count_t);
+var k: 0..HORIZON;
 begin
-  for k := offset to offset + n - 1 do
+  for i := 0 to n - 1 do
+    k := offset + ROW_CYCLES * i;
     if (row >> k) % 2 = 0 then
       row := row + (1 << k);
     end;
@@ -411,15 +442,15 @@ end;
 
 function stream_free(offset: offset_t; n: row_count_t): boolean;
 begin
-  return bits_free(calendar[(cycle_phase + offset) % 4], offset, n);
+  return bits_free(calendar[(cycle_phase + offset) % PHASES], offset, n);
 end;
 
 procedure book(offset: offset_t; n: row_count_t);
 begin
-  if offset + n > HORIZON then
+  if offset + ROW_CYCLES * (n - 1) + 1 > HORIZON then
     error "booking past the calendar horizon";
   end;
-  set_bits(calendar[(cycle_phase + offset) % 4], offset, n);
+  set_bits(calendar[(cycle_phase + offset) % PHASES], offset, n);
 end;
 
 -- Scoreboard tests
@@ -458,7 +489,7 @@ end;
 function bypass_on_time(c: op_t; base: reg_t; delay: offset_t; capture_offset: offset_t): boolean;
 begin
   for k := 0 to group_regs(c) - 1 do
-    if scoreboard[base + k].bypass_count != delay + capture_offset + ROWS_PER_REG * k then
+    if scoreboard[base + k].bypass_count != delay + capture_offset + REGISTER_CYCLES * k then
       return false;
     end;
   end;
@@ -470,7 +501,7 @@ var r: reg_t;
 begin
   for k := 0 to group_regs(c) - 1 do
     r := base + k;
-    if scoreboard[r].busy | scoreboard[r].write_count + 1 > delay + read_offset + ROWS_PER_REG * k then
+    if scoreboard[r].busy | scoreboard[r].write_count + 1 > delay + read_offset + REGISTER_CYCLES * k then
       return false;
     end;
   end;
@@ -485,8 +516,8 @@ begin
     if scoreboard[r].busy & !STRIDED_BUSY_FOR_READERS then
       return false;
     end;
-    if scoreboard[r].write_count >= w + ROWS_PER_REG * k
-       | scoreboard[r].read_count >= w + ROWS_PER_REG * k then
+    if scoreboard[r].write_count >= w + REGISTER_CYCLES * k
+       | scoreboard[r].read_count >= w + REGISTER_CYCLES * k then
       return false;
     end;
   end;
@@ -523,7 +554,7 @@ var r: reg_t;
 begin
   for k := 0 to group_regs(c) - 1 do
     r := base + k;
-    scoreboard[r].read_count := max(scoreboard[r].read_count, offset + ROWS_PER_REG * k);
+    scoreboard[r].read_count := max(scoreboard[r].read_count, offset + REGISTER_CYCLES * k);
   end;
 end;
 
@@ -538,14 +569,14 @@ begin
       scoreboard[r].bypass_count := 0;
       undefine scoreboard[r].writer;
     else
-      scoreboard[r].write_count := delay + write_offset(c) + ROWS_PER_REG * k;
+      scoreboard[r].write_count := delay + write_offset(c) + REGISTER_CYCLES * k;
       scoreboard[r].writer := c;
       if program[c].kind = LOAD then
         scoreboard[r].bypass := LOAD_BYPASS;
-        scoreboard[r].bypass_count := delay + LOAD_WRITE + ROWS_PER_REG * k;
+        scoreboard[r].bypass_count := delay + LOAD_WRITE + REGISTER_CYCLES * k;
       else
         scoreboard[r].bypass := RESULT_BYPASS;
-        scoreboard[r].bypass_count := delay + RESULT + ROWS_PER_REG * k;
+        scoreboard[r].bypass_count := delay + RESULT + REGISTER_CYCLES * k;
       end;
     end;
   end;
@@ -626,7 +657,7 @@ begin
           bypass_candidate(c, op.vd, CAPTURE, true, earliest, delay, found);
         end;
       case STORE:
-        bypass_candidate(c, op.vd, STORE_DATA, false, earliest, delay, found);
+        bypass_candidate(c, op.vd, STORE_CAPTURE, false, earliest, delay, found);
     end;
   end;
   if !found then
@@ -645,7 +676,7 @@ begin
         choose_source(c, op.vd, delay, VD_READ, CAPTURE, true, vd, ok);
       end;
     case STORE:
-      choose_source(c, op.vd, delay, STORE_READ, STORE_DATA, false, vd, ok);
+      choose_source(c, op.vd, delay, STORE_READ, STORE_CAPTURE, false, vd, ok);
   end;
 
   -- destination
@@ -654,7 +685,7 @@ begin
   end;
 
   -- horizon
-  streams_end := delay + last_offset(c) + n;
+  streams_end := delay + last_offset(c) + ROW_CYCLES * (n - 1) + 1;
   if streams_end > HORIZON then
     ok := false;
   end;
@@ -705,13 +736,13 @@ begin
   progress[c].vd := vd;
   progress[c].age := 0;
   progress[c].delay := delay;
-  channel_free[channel(c)] := delay + n;
+  channel_free[channel(c)] := delay + ROW_CYCLES * n;
   started := started + 1;
 end;
 
 -- Strided rows enter the sequencer once assembled and once the bank cycle of their write is free.
 procedure strided_cycle(assemble: boolean; var entered: strided_row_t);
-var i: row_count_t; p: bank_t;
+var i: row_count_t; p: phase_t;
 begin
   for o: op_t do
     if o < started & program[o].kind = STRIDED_LOAD & !progress[o].done
@@ -719,7 +750,7 @@ begin
       alias x: progress[o] do
         if x.rows_entered < rows(o) then
           i := x.rows_entered;
-          p := (cycle_phase + STRIDED_WRITE + 4 * MAX_ROWS - i) % 4;
+          p := (cycle_phase + STRIDED_WRITE + PHASES * MAX_ROWS - ROW_CYCLES * i) % PHASES;
           if x.assembled & bits_free(calendar[p], STRIDED_WRITE, 1)
              & channel_free[LOAD_CHANNEL] <= CHANNEL_LEAD then
             set_bits(calendar[p], STRIDED_WRITE, 1);
@@ -744,7 +775,7 @@ var s: 0..STRIDED_WRITE;
 begin
   for o: op_t do
     if !isundefined(progress[o].age) then
-      if progress[o].age = progress[o].delay + last_offset(o) + rows(o) - 1 then
+      if progress[o].age = progress[o].delay + last_offset(o) + ROW_CYCLES * (rows(o) - 1) then
         undefine progress[o].age;
         undefine progress[o].delay;
         progress[o].done := true;
@@ -785,10 +816,10 @@ begin
   end;
 
   -- calendar
-  for p: bank_t do
+  for p: phase_t do
     calendar[p] := calendar[p] >> 1;
   end;
-  cycle_phase := (cycle_phase + 1) % 4;
+  cycle_phase := (cycle_phase + 1) % PHASES;
 end;
 
 function all_done(): boolean;
@@ -861,6 +892,9 @@ ruleset freeze_request: boolean; arrive: boolean; assemble: boolean do
     freeze_top := freeze_request;
     if arrive then
       arrived := arrived + 1;
+    end;
+    if ROW_CYCLES = 2 & !freeze_lane then
+      execute_row_before := channel_used[EXECUTE_CHANNEL];
     end;
     for b: bank_t do
       bank_used[b] := false;
@@ -984,11 +1018,14 @@ ruleset p: FIRST_PROGRAM..LAST_PROGRAM do
         end;
       end;
     end;
+    for p: phase_t do
+      calendar[p] := 0;
+    end;
     for b: bank_t do
-      calendar[b] := 0;
       bank_used[b] := false;
     end;
     cycle_phase := 0;
+    execute_row_before := false;
     freeze_allowed := p < REVIEW_PROGRAMS;
     freeze_top := false;
     freeze_lane := false;
