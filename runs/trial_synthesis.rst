@@ -36,3 +36,43 @@ although the top's own logic is just over the planned 56,000.
 Inferred clock gating was tried on the lane alone and gave 25,906 cells instead of 32,691 for
 the same RTL, mostly by removing the freeze hold multiplexers. It is not in the flow yet,
 because the scan stitching would then have to drive every inferred gate's test enable.
+
+Counts with clock gating at both widths
+---------------------------------------
+
+Synthesis now infers clock gates on the kit's integrated gate for every enable of eight bits or
+more (``clock_gating.rst``), and the lanes elaborate at 32 and 64 bits. We synthesized both
+widths with gating in, from the RTL of the lane-width branch at commit 90d4729 with the
+synthesis script of commit ffb5fdc (slow corner, 6.45 ns, scan flops not yet swapped in, the
+lane as a hardened block at the top). Cells include buffers, ties and clock gates.
+
+========================= ========== ========== ==========
+unit                      64-bit     32-bit     estimate
+========================= ========== ========== ==========
+``vpu_lane`` (one)        26,943     17,853     26,000
+``esker_vpu`` own logic   59,447     68,403     28,000
+whole design              167,219    139,815    132,000
+========================= ========== ========== ==========
+
+By unit at 32 bits, the lane is ``lane_mac`` 6,843 (13,688 at 64), ``lane_store_queue`` 2,497,
+``lane_operand_xbar`` 1,848, ``lane_mbist`` 1,641, ``lane_alu`` 1,457 (2,897), ``lane_ctrl``
+1,135 and ``lane_writeback`` 1,053, with about 155 for each bank's capture logic and 141 for
+each SRAM wrapper. The top is ``vpu_chain_sched`` 22,447 (21,584 at 64), ``vpu_lsu_load``
+17,779, ``vpu_bank_calendar`` 14,903 (7,070), ``vpu_lsu_store`` 9,398, ``vpu_ahb_regs`` 2,055
+and ``vpu_dispatch_queue`` 1,679.
+
+The 32-bit design is nearer the requirements' 132,000 cells, so ``LANE_WIDTH`` is set to 32. It
+is still 7,815 cells (6%) over, and all of it is in the top's own logic, which is 40,403 cells
+over its estimate of 28,000 while the four lanes together are 32,588 under theirs. The causes, by
+unit:
+
+- The top gets no clock gates. Every top register is clocked through the test controller's
+  clock multiplexers, and synthesis gates nothing behind a clock that leaves a cell. A trial with
+  the multiplexers bypassed and the test pins timed gave 41,822 cells for the top at 64 bits,
+  so about 17,800 cells of hold multiplexers remain in the top.
+- The load return FIFO is 2,048 flops of storage (eight 256-bit entries), which alone is more
+  than a third of ``vpu_lsu_load``.
+- The calendar's horizon doubles at 32 bits (160 cycles of reservations for four banks), which
+  doubles ``vpu_bank_calendar``.
+- The scheduler holds the per-register landing times, read counts and bypass windows of all 32
+  registers, which the estimate did not count.
