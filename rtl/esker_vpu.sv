@@ -7,6 +7,7 @@
 module esker_vpu #(
   parameter int SCAN_CHAINS_TOP = 25,
   parameter int SCAN_CHAINS_LANE = 12,
+  // The lanes are hardened at their own LANE_WIDTH, which must equal this one
   parameter int LANE_WIDTH = 64
 ) (
   input  logic         core_clk,
@@ -345,9 +346,7 @@ module esker_vpu #(
   );
 
   // Lane 0
-  vpu_lane #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_lane0 (
+  vpu_lane u_lane0 (
     .clk                  (lane_clk[0]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd0),
@@ -395,9 +394,7 @@ module esker_vpu #(
   );
 
   // Lane 1
-  vpu_lane #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_lane1 (
+  vpu_lane u_lane1 (
     .clk                  (lane_clk[1]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd1),
@@ -445,9 +442,7 @@ module esker_vpu #(
   );
 
   // Lane 2
-  vpu_lane #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_lane2 (
+  vpu_lane u_lane2 (
     .clk                  (lane_clk[2]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd2),
@@ -495,9 +490,7 @@ module esker_vpu #(
   );
 
   // Lane 3
-  vpu_lane #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_lane3 (
+  vpu_lane u_lane3 (
     .clk                  (lane_clk[3]),
     .rst_n                (core_rst_sync_n),
     .lane_id              (2'd3),
