@@ -237,3 +237,90 @@ records. The checks are described in "Esker-VPU checks and benches".
      - ``+test=review`` (strided load, then overwritten in part),
        ``make model``, ``+test=models``
      - model run, passing. Bench passing (3a954c0)
+
+Third review: lane width, clock gating and supply
+-------------------------------------------------
+
+The section of the specification that reopened the RTL freeze (32-bit lanes, inferred clock
+gating, the outline rule applied to each top region, and the top's supply grid) was reviewed
+before its RTL was written, again from the requirements and the plan alone, by hand and with
+figures from the PDK's Liberty and LEF data. Nothing was simulated. It found seven faults, T1 to
+T7. The state column gives what was run on the RTL and flow of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - At 32-bit lanes rows come two cycles apart, so two single-access streams of one
+       operation meet in a bank when their offsets are equal mod 8. A ``vle8`` into
+       ``vmacc.vx`` with the old vd read at ``2g + 3`` and the vd write at ``2g + 11`` puts the
+       write of row 0 and the read of row 4 into bank 0 in cycle 11, and 60 times at LMUL 8.
+       Both streams belong to one operation, so neither a later bypass nor a retry clears it.
+     - serious
+     - The 32-bit pipeline has its own offsets, distinct mod 8. Every form writes vd at
+       ``U + 12``, and the calendar takes bank phases mod 8.
+     - Sequencer model at both widths, with the write at ``U + 11`` kept as a counterexample
+       that it must find. Bench at 32 bits (``make bench-width``), with the one-request-a-bank
+       assertion
+     - model passing at both widths. At 32 bits 8 of 11 bench runs pass; ``random`` (both
+       seeds) and ``review`` stop on the scheduler's hand-over assertion, open
+   * - T2
+     - With both rails running north and south on TopMetal2 over the lanes, a tap spread
+       along its edge needs an east-west bus of one rail that crosses the other rail's
+       straps on the same layer. The die has no band of its own at the north and south
+       edges.
+     - serious
+     - See the power grid script and the section Power grid of the specification.
+     - Top's static IR drop at the workload, per rail
+     - see the run records
+   * - T3
+     - The south taps each carry about 1.5 times the current of a north tap over 1.5 times
+       the length, so the drop along the south edge is about 2.25 times the north's. A 30 um
+       bus at 0.5 A drops 0.85% along the south edge alone.
+     - moderate
+     - The strap widths and the tap spread are derived from the workload current in the
+       specification, section Power grid.
+     - Top's static IR drop at the workload, per rail
+     - see the run records
+   * - T4
+     - Sizing each top region at 68% of its own cells makes the east strip about 42 um wide,
+       which gives 175 vertical tracks for the store rotator's 256 wires.
+     - moderate
+     - The strip takes the larger of its cells at 68% and the rotator's wires, and the west
+       region is sized on its own cells. The floorplan check judges each region on its own
+       and lets the strip stay below 68% only where the wires set its width.
+     - ``check-floorplan``
+     - implemented (14dd111)
+   * - T5
+     - Slot A holds three groups. At the slow corner, with taps about 5.3 ns apart and a 50%
+       duty, the top's falling clock edge comes 0.56 ns before lane 1's rising edge, and no
+       duty cycle separates every edge of three groups at all three corners. The kit's flop
+       takes about twice the clock energy on the falling edge.
+     - moderate
+     - Three slots of at most two groups, on successive pulses, and a stagger check that
+       measures both edges.
+     - ``check-stagger`` at the slow, typical and fast corners
+     - see the run records
+   * - T6
+     - If ``scan_en`` were registered at the lane's pins like the other inputs, the capture
+       pulse would still see it high, and the lane would shift instead of capturing.
+     - minor
+     - None needed: ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode`` are not
+       registered (interface document, section Lane ports).
+     - Scan shift simulation of the lane and top netlists (``sims``)
+     - passing on the gated lane of run 17
+   * - T7
+     - The shift IR drop limit of 2% is not split between the levels, so 2% at each would
+       pass.
+     - minor
+     - None needed: the project's shift IR check adds the two levels' drops and holds the sum
+       to 2%.
+     - ``ir-shift`` and its bad case ``ir-shift-bad``
+     - check in place, see the run records
