@@ -1,14 +1,16 @@
 // Test clocking and reset control for the five scan groups (the top and the
 // four lanes). In functional modes every group runs on core_clk, and the top
-// also on fabric_clk. In shift the groups take scan_clk in two slots on
-// alternate pulses, and within a slot each group takes its own tap of a delay
+// also on fabric_clk. In shift the groups take scan_clk in three slots on
+// successive pulses, lanes 0 and 2 in slot A, lanes 1 and 3 in slot B and the
+// top alone in slot C, and the second lane of a slot takes it through a delay
 // line. In capture the slot gates and delay lines are bypassed so that all
 // groups take the same pulse.
 
 module vpu_test_ctrl #(
-  // Twelve cells a tap. With ten (2.4 ns at the fast corner) the east strip's
-  // late flops left lane 0 only 1.9 ns behind the top group after the tree.
-  parameter int STAGGER_CELLS = 12
+  // Eleven cells a tap. The second lane of a slot must rise 2 ns after the
+  // first at the fast corner (10 cells or more), and fall 2 ns before the next
+  // slot rises at the slow corner with a 10 ns high time (12 cells or fewer).
+  parameter int STAGGER_CELLS = 11
 ) (
   input  logic       core_clk,
   input  logic       fabric_clk,
@@ -26,50 +28,54 @@ module vpu_test_ctrl #(
   output logic       fabric_rst_core_n
 );
 
-  // Slot select
-  // The flop runs on the pad clock and is not on a scan chain. It is held
+  // Slot counter
+  // The counter runs on the pad clock and is not on a scan chain. It is held
   // clear while scan_en is low, so the first shift pulse goes to slot A.
-  logic slot;
+  logic [1:0] slot;
 
   always_ff @(posedge scan_clk or negedge scan_en) begin
     if (!scan_en) begin
-      slot <= 1'b0;
+      slot <= 2'd0;
+    end else if (slot == 2'd2) begin
+      slot <= 2'd0;
     end else begin
-      slot <= ~slot;
+      slot <= slot + 2'd1;
     end
   end
 
   // Slot gates
   logic slot_a_clk;
   logic slot_b_clk;
+  logic slot_c_clk;
 
   vpu_clock_gate u_gate_slot_a (
     .clk         (scan_clk),
-    .enable      (~slot),
+    .enable      (slot == 2'd0),
     .test_enable (1'b0),
     .gated_clk   (slot_a_clk)
   );
 
   vpu_clock_gate u_gate_slot_b (
     .clk         (scan_clk),
-    .enable      (slot),
+    .enable      (slot == 2'd1),
     .test_enable (1'b0),
     .gated_clk   (slot_b_clk)
   );
 
+  vpu_clock_gate u_gate_slot_c (
+    .clk         (scan_clk),
+    .enable      (slot == 2'd2),
+    .test_enable (1'b0),
+    .gated_clk   (slot_c_clk)
+  );
+
   // Delay line taps
   logic slot_a_tap1;
-  logic slot_a_tap2;
   logic slot_b_tap1;
 
   vpu_clock_delay #(.CELLS(STAGGER_CELLS)) u_delay_slot_a1 (
     .clk_in  (slot_a_clk),
     .clk_out (slot_a_tap1)
-  );
-
-  vpu_clock_delay #(.CELLS(STAGGER_CELLS)) u_delay_slot_a2 (
-    .clk_in  (slot_a_tap1),
-    .clk_out (slot_a_tap2)
   );
 
   vpu_clock_delay #(.CELLS(STAGGER_CELLS)) u_delay_slot_b1 (
@@ -89,28 +95,28 @@ module vpu_test_ctrl #(
 
   vpu_clock_mux u_stagger_top (
     .clk0    (scan_clk),
-    .clk1    (slot_a_clk),
+    .clk1    (slot_c_clk),
     .select  (scan_en),
     .clk_out (scan_clk_top)
   );
 
   vpu_clock_mux u_stagger_lane0 (
     .clk0    (scan_clk),
-    .clk1    (slot_a_tap1),
+    .clk1    (slot_a_clk),
     .select  (scan_en),
     .clk_out (scan_clk_lane0)
   );
 
   vpu_clock_mux u_stagger_lane1 (
     .clk0    (scan_clk),
-    .clk1    (slot_a_tap2),
+    .clk1    (slot_b_clk),
     .select  (scan_en),
     .clk_out (scan_clk_lane1)
   );
 
   vpu_clock_mux u_stagger_lane2 (
     .clk0    (scan_clk),
-    .clk1    (slot_b_clk),
+    .clk1    (slot_a_tap1),
     .select  (scan_en),
     .clk_out (scan_clk_lane2)
   );
