@@ -1644,11 +1644,11 @@ module esker_vpu_tb;
     finish_test();
   endtask
 
-  // Shift windows of one, two and 200 pulses. One pulse reaches slot A alone (the top, lanes 0 and 1), and two
-  // reach both slots. In a netlist the chains carry scan data through every flop, so each window is followed by a
+  // Shift windows of one, three and 200 pulses. One pulse reaches slot A alone (lanes 0 and 2), and three reach
+  // all three slots. In a netlist the chains carry scan data through every flop, so each window is followed by a
   // reset through the pins, which test mode takes straight to the flops.
   localparam int SCAN_ROUNDS = 3;
-  localparam int SHIFT_PULSES [SCAN_ROUNDS] = '{1, 2, 200};
+  localparam int SHIFT_PULSES [SCAN_ROUNDS] = '{1, 3, 200};
 
   // scan_en changes only after scan_clk has been low for a full period, and one idle period follows it
   task automatic enter_shift();
@@ -1687,9 +1687,9 @@ module esker_vpu_tb;
     reset_after_shift();
   endtask
 
-  // A chain passes the ones on scan_in to its scan_out within two pulses a flop, because each group shifts
-  // on every second pulse, and no chain is longer than 400 flops. The RTL ties scan_out low.
-  localparam int CHAIN_PROBE_PULSES = 1000;
+  // A chain passes the ones on scan_in to its scan_out within three pulses a flop, because each group shifts
+  // on every third pulse, and no chain is longer than 400 flops. The RTL ties scan_out low.
+  localparam int CHAIN_PROBE_PULSES = 1200;
 
   task automatic probe_chains(output bit chained);
     int pulses;
@@ -1715,10 +1715,10 @@ module esker_vpu_tb;
   endtask
 
   // Shift windows of one and of five pulses in a running march, on a unit whose flops keep their state in
-  // shift. In a long window slot A (the top, lanes 0 and 1) takes pulses 1, 3 and 5 and slot B (lanes 2 and 3)
-  // pulses 2 and 4, and in a short one slot A takes the only pulse. The march ends with lanes 2 and 3, so done
-  // comes 2 capture cycles earlier for each long window. A group that misses its shift pulses ends it later,
-  // and a slot B gate that passes a pulse in a short window ends it earlier.
+  // shift. In a long window slot A (lanes 0 and 2) takes pulses 1 and 4, slot B (lanes 1 and 3) pulses 2 and 5
+  // and slot C (the top) pulse 3, and in a short one slot A takes the only pulse. Every lane shifts twice in a
+  // long window, so done comes 2 capture cycles earlier for each. A lane that misses its shift pulses ends it
+  // later, and a slot B gate that passes a pulse in a short window ends it earlier.
   localparam int SHORT_WINDOWS = 40;
   localparam int LONG_WINDOWS = 100;
 
