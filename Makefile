@@ -273,7 +273,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
     early-$(LANE) early-$(TOP) check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
     flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
-    views check-views check-views-bad check-stagger check-stagger-bad check-hold-buffers check-hold-buffers-bad \
+    views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
     sims sim-cases ir-shift ir-shift-bad
 PENDING := signoff/pending
 ci:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift stagger, clock fall, tester windows and capture alignment of the five scan groups."""
+"""Shift stagger of rising and falling edges, clock fall, tester windows and capture alignment of the five scan groups."""
 
 import argparse
 import re
@@ -7,10 +7,6 @@ import sys
 
 CORNERS = ("slow", "typ", "fast")
 GROUPS = ("top", "lane0", "lane1", "lane2", "lane3")
-SLOT = {"top": ("A", 0), "lane0": ("A", 1), "lane1": ("A", 2), "lane2": ("B", 0), "lane3": ("B", 1)}
-
-# Group clocks in shift, as pulse and group, over two pulses and the first group of the third
-SHIFT_ORDER = ((0, "top"), (0, "lane0"), (0, "lane1"), (1, "lane2"), (1, "lane3"), (2, "top"))
 
 MIN_GAP = 2.0
 
@@ -25,7 +21,9 @@ class CannotRun(Exception):
 
 NUMBER = r"-?[0-9.]+"
 LINE_FORMS = {
-    "arrival": re.compile(rf"arrival (\S+) (\S+) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+) (\S+)$"),
+    "arrival": re.compile(rf"arrival (\S+) (\S+) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+) (\S+)$"),
+    "pad": re.compile(rf"pad (\S+) ({NUMBER}) ({NUMBER})$"),
+    "slot": re.compile(r"slot (\S+) (\S+) (\d+)$"),
     "unclocked": re.compile(r"unclocked (\S+) (\d+)$"),
     "pin": re.compile(rf"pin (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
     "pads": re.compile(r"pads (\d+) (\d+)$"),
@@ -75,34 +73,38 @@ def group_of_clock(clock):
 
 
 def group_arrivals(top, lane):
-    """Per corner and group: flop count, earliest early rise, latest late rise, mean rise, latest late fall."""
+    """Per corner and group: flop count, earliest early and latest late rise, mean rise, and earliest early and
+    latest late fall. Rises count from the pad's rising edge and falls from its falling edge."""
     arrivals = {}
     lane_flops = {corner: None for corner in CORNERS}
-    for corner, clock, count, early, late, mean, fall, _, _ in lane["arrival"]:
+    for corner, clock, count, early, late, mean, fall_early, fall_late, _, _ in lane["arrival"]:
         if clock != "clk":
             raise CannotRun(f"lane flops on a clock other than clk ({clock})")
-        lane_flops[corner] = (int(count), float(early), float(late), float(mean), float(fall))
-    for corner, clock, count, early, late, mean, fall, _, _ in top["arrival"]:
+        lane_flops[corner] = (int(count), float(early), float(late), float(mean), float(fall_early), float(fall_late))
+    for corner, clock, count, early, late, mean, fall_early, fall_late, _, _ in top["arrival"]:
         group = group_of_clock(clock)
         if group is None:
             if clock == "scan_clk":
                 continue
             raise CannotRun(f"top flops on clock {clock}, which belongs to no scan group")
-        arrivals[corner, group] = (int(count), float(early), float(late), float(mean), float(fall))
-    for corner, instance, clock, rise_early, rise_late, _, fall_late in top["pin"]:
+        arrivals[corner, group] = (int(count), float(early), float(late), float(mean), float(fall_early),
+                                   float(fall_late))
+    for corner, instance, clock, rise_early, rise_late, fall_early, fall_late in top["pin"]:
         group = group_of_clock(clock)
         if group is None or instance != "u_" + group:
             raise CannotRun(f"{instance}/clk is on clock {clock}")
         if lane_flops[corner] is None:
             raise CannotRun(f"no lane arrivals at the {corner} corner")
-        count, early, late, mean, fall = lane_flops[corner]
+        count, early, late, mean, inner_fall_early, inner_fall_late = lane_flops[corner]
         inside = (count, float(rise_early) + early, float(rise_late) + late,
-                  (float(rise_early) + float(rise_late)) / 2 + mean, float(fall_late) + fall)
+                  (float(rise_early) + float(rise_late)) / 2 + mean,
+                  float(fall_early) + inner_fall_early, float(fall_late) + inner_fall_late)
         if (corner, group) in arrivals:
             own = arrivals[corner, group]
             total = own[0] + inside[0]
             inside = (total, min(own[1], inside[1]), max(own[2], inside[2]),
-                      (own[0] * own[3] + inside[0] * inside[3]) / total, max(own[4], inside[4]))
+                      (own[0] * own[3] + inside[0] * inside[3]) / total, min(own[4], inside[4]),
+                      max(own[5], inside[5]))
         arrivals[corner, group] = inside
     for corner in CORNERS:
         for group in GROUPS:
@@ -111,10 +113,55 @@ def group_arrivals(top, lane):
     return arrivals
 
 
-def windows(top, lane, period):
+def read_slots(top):
+    """Slot letter and delay cells of each group, and the slots in pulse order. The slot counter starts at slot A
+    when scan_en rises and takes the slots in the order of their letters."""
+    slots = {}
+    for clock, gate, cells in top["slot"]:
+        group = group_of_clock(clock)
+        match = re.search(r"u_gate_slot_([a-z])/", gate)
+        if group is None or not match:
+            raise CannotRun(f"cannot tell the slot of {clock} from gate {gate}")
+        slots[group] = (match.group(1).upper(), int(cells))
+    missing = [group for group in GROUPS if group not in slots]
+    if missing:
+        raise CannotRun(f"no slot gate found for {', '.join(missing)}")
+    return slots, sorted({letter for letter, _ in slots.values()})
+
+
+def pad_high(top):
+    high = {}
+    for corner, rise, fall in top["pad"]:
+        high[corner] = float(fall) - float(rise)
+    if sorted(high) != sorted(CORNERS):
+        raise CannotRun("pad edges missing for some corners")
+    return high
+
+
+def shift_edges(shift, slots, order, high, period, corner):
+    """Edges of every group over one round of slots and the first slot of the next, as pulse, group, edge,
+    earliest and latest time in ns after the pad's rising edge of the first pulse."""
+    edges = []
+    for pulse in range(len(order) + 1):
+        letter = order[pulse % len(order)]
+        start = pulse * period
+        for group in GROUPS:
+            if slots[group][0] != letter:
+                continue
+            _, rise_early, rise_late, _, fall_early, fall_late = shift[corner, group]
+            edges.append((pulse, group, "rise", start + rise_early, start + rise_late))
+            edges.append((pulse, group, "fall", start + high[corner] + fall_early, start + high[corner] + fall_late))
+    return sorted(edges, key=lambda edge: (edge[3], edge[4]))
+
+
+def separation(first, second):
+    """Distance between two edges from the latest of one to the earliest of the other, negative where they overlap"""
+    return max(second[3] - first[4], first[3] - second[4])
+
+
+def windows(top, lane, spacing):
     """Per corner and group: drive window of scan_in against the sampling pulse, strobe window of scan_out
-    against the launching pulse, both in ns from the pad edge."""
-    twice = 2 * period
+    against the launching pulse, both in ns from the pad edge. A group's pulses are spacing ns apart."""
     lane_inputs = {(corner, port): figures for corner, port, *figures in lane["input"]}
     lane_outputs = {(corner, port): figures for corner, port, *figures in lane["output"]}
     lane_pins = {(corner, instance): (float(early), float(late))
@@ -130,12 +177,12 @@ def windows(top, lane, period):
         group = group_of_clock(group)
         if group != "top":
             raise CannotRun(f"{port} reaches clock of group {group} at the top")
-        narrow(drive, (corner, group), float(hold_edge) - float(hold) - twice, float(setup) - float(setup_edge))
+        narrow(drive, (corner, group), float(hold_edge) - float(hold) - spacing, float(setup) - float(setup_edge))
     for corner, port, group, setup, setup_edge, hold, hold_edge in top["output"]:
         group = group_of_clock(group)
         if group != "top":
             raise CannotRun(f"{port} comes from clock of group {group} at the top")
-        narrow(strobe, (corner, group), float(setup_edge) - float(setup), twice + float(hold) + float(hold_edge))
+        narrow(strobe, (corner, group), float(setup_edge) - float(setup), spacing + float(hold) + float(hold_edge))
 
     for corner, instance, pad, pin, early, late in top["to_lane"]:
         group = instance.removeprefix("u_")
@@ -145,7 +192,7 @@ def windows(top, lane, period):
         clock_early, clock_late = lane_pins[corner, instance]
         _, setup, setup_edge, hold, hold_edge = lane_inputs[corner, port]
         narrow(drive, (corner, group),
-               clock_late - float(early) + float(hold_edge) - float(hold) - twice,
+               clock_late - float(early) + float(hold_edge) - float(hold) - spacing,
                clock_early - float(late) + float(setup) - float(setup_edge))
     for corner, instance, pin, pad, early, late in top["from_lane"]:
         group = instance.removeprefix("u_")
@@ -156,7 +203,7 @@ def windows(top, lane, period):
         _, setup, setup_edge, hold, hold_edge = lane_outputs[corner, port]
         narrow(strobe, (corner, group),
                clock_late + float(setup_edge) - float(setup) + float(late),
-               twice + clock_early + float(hold) + float(hold_edge) + float(early))
+               spacing + clock_early + float(hold) + float(hold_edge) + float(early))
 
     if len(top["pads"]) != 1:
         raise CannotRun("no count of the scan pads")
@@ -205,43 +252,74 @@ def main():
         period = top_shift["period"]
         shift = group_arrivals(top_shift, lane_shift)
         capture = group_arrivals(top_capture, lane_capture)
-        drive, strobe = windows(top_shift, lane_shift, period)
+        slots, order = read_slots(top_shift)
+        high = pad_high(top_shift)
+        drive, strobe = windows(top_shift, lane_shift, len(order) * period)
     except CannotRun as error:
         print(f"check_stagger: cannot run: {error}")
         return 2
 
     out.append(f"Top {top_shift['source'][0]} ({top_shift['source'][1]}), lane {lane_shift['source'][0]} "
-               f"({lane_shift['source'][1]}), scan_clk period {period:g} ns, derates of the test constraints.")
+               f"({lane_shift['source'][1]}), scan_clk period {period:g} ns, high for "
+               f"{', '.join(f'{high[corner]:g}' for corner in CORNERS)} ns at {', '.join(CORNERS)}, "
+               f"{len(order)} slots ({', '.join(order)}), derates of the test constraints.")
 
-    # Rising edges in shift
+    # Group clocks in shift
     rows = []
     for group in GROUPS:
-        slot, tap = SLOT[group]
-        row = [group, slot, tap, shift["slow", group][0]]
+        letter, cells = slots[group]
+        row = [group, letter, cells, shift["slow", group][0]]
         row += [span(shift[corner, group][1], shift[corner, group][2]) for corner in CORNERS]
+        row += [span(shift[corner, group][4], shift[corner, group][5]) for corner in CORNERS]
         rows.append(row)
-    out += ["", "Shift: rising group clock at the flops, early to late, ns after the pad edge", "",
-            table(["group", "slot", "tap", "flops"] + list(CORNERS), rows)]
+    out += ["", "Shift: group clock at the flops, early to late, rise in ns after the pad's rising edge and fall "
+            "after its falling edge", "",
+            table(["group", "slot", "delay cells", "flops"] + [f"rise {corner}" for corner in CORNERS]
+                  + [f"fall {corner}" for corner in CORNERS], rows)]
 
-    # Gaps between groups
+    # Edges of different groups
+    # Every pair of edges of two groups is compared, within a pulse and into the next, so a falling edge that
+    # lands near another group's rising edge counts as well. The first slot of the next round is there only
+    # for its distance to the last slot.
+    timelines = {}
+    nearest = {}
+    for corner in CORNERS:
+        edges = shift_edges(shift, slots, order, high, period, corner)
+        timelines[corner] = edges
+        for index, edge in enumerate(edges):
+            others = [(separation(edge, other), other) for other in edges if other[1] != edge[1]]
+            gap, other = min(others)
+            nearest[corner, edge[:3]] = (gap, other)
+            for later in edges[index + 1:]:
+                if later[1] == edge[1] or edge[0] == later[0] == len(order):
+                    continue
+                gap = separation(edge, later)
+                if gap < MIN_GAP:
+                    misses.append(f"gap {edge[1]} {edge[2]} of pulse {edge[0]} to {later[1]} {later[2]} of pulse "
+                                  f"{later[0]} at the {corner} corner is {gap:.3f} ns, below {MIN_GAP} ns")
     rows = []
-    for (pulse, earlier), (next_pulse, later) in zip(SHIFT_ORDER, SHIFT_ORDER[1:]):
-        row = [f"{earlier} to {later}"]
+    for pulse, group, edge, _, _ in timelines["typ"]:
+        if pulse == len(order):
+            continue
+        row = [pulse, order[pulse % len(order)], group, edge]
         for corner in CORNERS:
-            gap = (next_pulse * period + shift[corner, later][1]) - (pulse * period + shift[corner, earlier][2])
-            row.append(f"{gap:.2f}")
-            if gap < MIN_GAP:
-                misses.append(f"gap {earlier} to {later} at the {corner} corner is {gap:.2f} ns, below {MIN_GAP} ns")
+            at = [item for item in timelines[corner] if item[:3] == (pulse, group, edge)][0]
+            gap, other = nearest[corner, (pulse, group, edge)]
+            row += [span(at[3], at[4]), f"{gap:.2f} {other[1]} {other[2]} {other[0]}"]
         rows.append(row)
-    out += ["", f"Shift: gap from the latest late edge to the next group's earliest early edge, ns "
-            f"(at least {MIN_GAP})", "", table(["groups"] + list(CORNERS), rows)]
+    header = ["pulse", "slot", "group", "edge"]
+    for corner in CORNERS:
+        header += [corner, f"nearest {corner}"]
+    out += ["", f"Shift: edges at the flops over one round of slots, ns after the first pad edge, and the nearest "
+            f"edge of another group in this round or the next, with its distance (at least {MIN_GAP})", "",
+            table(header, rows)]
 
     # Clocks low before scan_en moves
     rows = []
     for group in GROUPS:
         row = [group]
         for corner in CORNERS:
-            fall = shift[corner, group][4]
+            fall = shift[corner, group][5]
             row.append(f"{fall:.2f}")
             if fall >= period:
                 misses.append(f"{group} clock falls {fall:.2f} ns after the pad at the {corner} corner, "
@@ -258,16 +336,16 @@ def main():
             for corner in CORNERS:
                 row.append(span(*windows_of[corner, group]))
             low = max(windows_of[corner, group][0] for corner in CORNERS)
-            high = min(windows_of[corner, group][1] for corner in CORNERS)
-            row.append(span(low, high) if high > low else "none")
-            if high <= low:
+            high_end = min(windows_of[corner, group][1] for corner in CORNERS)
+            row.append(span(low, high_end) if high_end > low else "none")
+            if high_end <= low:
                 misses.append(f"group {group} has no {name} window common to the three corners")
         rows.append(row)
     header = ["group"] + [f"drive {corner}" for corner in CORNERS] + ["drive, all"]
     header += [f"strobe {corner}" for corner in CORNERS] + ["strobe, all"]
     out += ["", "Shift: tester windows, ns from the pad edge. scan_in may change within the drive window "
             "around the group's sampling pulse, and scan_out may be strobed within the strobe window after "
-            "its launching pulse. A group's pulses are 2 periods apart.", "", table(header, rows)]
+            f"its launching pulse. A group's pulses are {len(order)} periods apart.", "", table(header, rows)]
 
     # Capture alignment
     rows = []

@@ -2,7 +2,7 @@
 
 CHECKS ?= $(BUILD)/checks
 
-.PHONY: stagger-arrivals check-stagger check-stagger-bad check-hold-buffers check-hold-buffers-bad
+.PHONY: stagger-arrivals check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad
 
 # Latest layout of a level
 # Parasitics are extracted from detailed route on, and estimated from the global route or the
@@ -45,6 +45,19 @@ check-stagger-bad: stagger-arrivals
 	if [ $$status -eq 1 ] && grep -q "^check_stagger: MISS gap .* at the slow corner" $(CHECKS)/stagger/bypassed.log; then \
 	    echo "check-stagger-bad: the bypassed delay lines failed the gaps, as they must"; \
 	else echo "check-stagger-bad: the check did not fail the bypassed delay lines on their gaps"; exit 1; fi
+
+# The top in shift with scan_clk high for 15 ns of its period, which moves only the falling edges, so
+# the gaps must fail on a falling edge and on no pair of rising edges
+STAGGER_LONG_HIGH_SDC := constraints/$(TOP)/test_clocks.sdc tests/cases/stagger_long_high/duty.sdc \
+    constraints/$(TOP)/shift.sdc constraints/$(TOP)/test_ports.sdc
+check-stagger-long-high: stagger-arrivals
+	@$(call stagger_arrivals,$(TOP),shift,$(STAGGER_LONG_HIGH_SDC),$(TOP)_long_high)
+	@$(call stagger_check,$(TOP)_long_high) > $(CHECKS)/stagger/long_high.log; status=$$?; \
+	grep "^check_stagger" $(CHECKS)/stagger/long_high.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_stagger: MISS gap .* fall of pulse .* at the slow corner" $(CHECKS)/stagger/long_high.log \
+	    && ! grep -q "^check_stagger: MISS gap \S* rise of pulse \S* to \S* rise " $(CHECKS)/stagger/long_high.log; then \
+	    echo "check-stagger-long-high: the long high time failed the gaps on a falling edge, as it must"; \
+	else echo "check-stagger-long-high: the check did not fail the long high time on a falling edge alone"; exit 1; fi
 
 # Hold buffers of each level's latest netlist, by the repair's name prefix
 latest_netlist = $(firstword $(wildcard $(addprefix $(BUILD)/$1/,6_final.v 5_2_route.v 5_1_grt.v 4_cts.v 3_place.v)))

@@ -36,7 +36,7 @@ puts $out "period [get_property [get_clocks $clock_port] period]"
 
 # Clock times of a pin
 # Returns the clock, the early and late rise after its rising edge, and the early and late fall
-# after the pad's falling edge, or nothing when the pin has no rising clock.
+# after the pad's falling edge, or nothing when the pin has no rising or no falling clock.
 proc clock_times {pin corner pad_fall} {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
     if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock rise_early rise_late]} {
@@ -95,13 +95,17 @@ set lanes [get_cells -quiet -filter "ref_name == vpu_lane" *]
 
 foreach corner $corners {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_ports $clock_port] }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):} $text -> pad_rise]} {
+        error "stagger: no rising edge at $clock_port"
+    }
     if {![regexp {\(\S+ v\) r \S+ f (-?[0-9.]+):} $text -> pad_fall]} {
         error "stagger: no falling edge at $clock_port"
     }
+    puts $out "pad $corner $pad_rise $pad_fall"
 
     # Arrivals by clock
-    # Each line holds the earliest early rise, the latest late rise, the mean rise and the latest
-    # late fall of the clock's flops, and the earliest and latest flop.
+    # Each line holds the earliest early rise, the latest late rise, the mean rise, the earliest
+    # early fall and the latest late fall of the clock's flops, and the earliest and latest flop.
     set groups {}
     set missing 0
     foreach pin $register_pins {
@@ -113,18 +117,19 @@ foreach corner $corners {
         lassign $times clock rise_early rise_late fall_early fall_late
         set name [get_full_name $pin]
         if {![dict exists $groups $clock]} {
-            dict set groups $clock [list 0 $rise_early $name $rise_late $name 0.0 $fall_late]
+            dict set groups $clock [list 0 $rise_early $name $rise_late $name 0.0 $fall_early $fall_late]
         }
-        lassign [dict get $groups $clock] count early first late last sum fall
+        lassign [dict get $groups $clock] count early first late last sum fall_first fall_last
         if {$rise_early < $early} { lassign [list $rise_early $name] early first }
         if {$rise_late > $late} { lassign [list $rise_late $name] late last }
         dict set groups $clock [list [incr count] $early $first $late $last \
-            [expr {$sum + ($rise_early + $rise_late) / 2}] [expr {max($fall, $fall_late)}]]
+            [expr {$sum + ($rise_early + $rise_late) / 2}] [expr {min($fall_first, $fall_early)}] \
+            [expr {max($fall_last, $fall_late)}]]
     }
     dict for {clock figures} $groups {
-        lassign $figures count early first late last sum fall
-        puts $out [format "arrival %s %s %d %.4f %.4f %.4f %.4f %s %s" $corner $clock $count $early $late \
-            [expr {$sum / $count}] $fall $first $last]
+        lassign $figures count early first late last sum fall_first fall_last
+        puts $out [format "arrival %s %s %d %.4f %.4f %.4f %.4f %.4f %s %s" $corner $clock $count $early $late \
+            [expr {$sum / $count}] $fall_first $fall_last $first $last]
     }
     puts $out "unclocked $corner $missing"
 
@@ -134,6 +139,47 @@ foreach corner $corners {
         if {[llength $times]} {
             puts $out [format "pin %s %s %s %.4f %.4f %.4f %.4f" $corner [get_full_name $lane] {*}$times]
         }
+    }
+}
+
+# Slot of each group
+# The delay line and the slot gate ahead of each stagger mux's shift input, through any buffers
+# that the clock tree put between them.
+proc slot_gate {block mux} {
+    set net [[[$block findInst $mux] findITerm A1] getNet]
+    set cells 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return {} }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            return [list [$inst getName] $cells]
+        }
+        if {[string match sg13g2_dlygate* $master]} {
+            incr cells
+        } elseif {![string match sg13g2_buf* $master]} {
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+if {$mode eq "shift" && [llength $lanes]} {
+    foreach group {top lane0 lane1 lane2 lane3} {
+        set mux u_test_ctrl/u_stagger_$group/u_cell
+        if {[$block findInst $mux] eq "NULL"} {
+            error "stagger: no stagger mux $mux"
+        }
+        set gate [slot_gate $block $mux]
+        if {![llength $gate]} {
+            error "stagger: no slot gate ahead of $mux"
+        }
+        puts $out "slot scan_clk_$group [join $gate]"
     }
 }
 
