@@ -46,7 +46,7 @@ ir_shift_run = rm -f $(IR_SHIFT)/$1.rpt; $(call timed_step,$1,env LEVEL=$2 DB=$(
     REPORT=$(IR_SHIFT)/$1.rpt $(PNR) scripts/ir_shift.tcl)
 
 # The lane alone, fed at its TopMetal1 pins
-# Its bench shifts on every pulse of the scan clock, twice as often as a lane in the unit.
+# Its bench shifts on every pulse of the scan clock, three times as often as a lane in the unit.
 $(IR_SHIFT)/$(LANE).rpt: $(IR_LANE_VCD) $(call ir_shift_inputs,$(LANE))
 	@$(call ir_shift_run,$(LANE),$(LANE),$(IR_LANE_VCD),scan_tb/dut)
 

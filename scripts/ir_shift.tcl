@@ -28,8 +28,8 @@ set dbu [$design getDbUnitsPerMicron]
 # Shift constraints
 # The port budgets count from the tree's mean arrival, so the tree is marked as built. The clocks
 # are then removed, because the timer gives a clock pin two edges in every period of its clock,
-# whatever the dump says. In the unit each group shifts on every second scan_clk pulse, so a
-# lane's clock pins would count twice.
+# whatever the dump says. In the unit each group shifts on every third scan_clk pulse, so a
+# lane's clock pins would count three times over.
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
