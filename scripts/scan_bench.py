@@ -41,9 +41,10 @@ def reference(scope, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--group", nargs=4, action="append", required=True,
-                        metavar=("SCOPE", "NETLIST", "CHAINS", "OFFSET"),
-                        help="instance path, its netlist, its chain list, and the bench port of its scan_in[0]")
+    parser.add_argument("--group", nargs=5, action="append", required=True,
+                        metavar=("SCOPE", "NETLIST", "CHAINS", "OFFSET", "SLOT"),
+                        help="instance path, its netlist, its chain list, the bench port of its scan_in[0], and the "
+                             "pulse of a shift bit on which the group shifts, from 0")
     parser.add_argument("--ports", type=int, required=True, help="width of the bench's scan ports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -52,7 +53,7 @@ def main():
     macros = []
     problems = []
     parsed = {}
-    for scope, netlist, listing, offset in args.group:
+    for scope, netlist, listing, offset, slot in args.group:
         if netlist not in parsed:
             parsed[netlist] = netlist_instances(netlist)
         instances = parsed[netlist]
@@ -69,6 +70,7 @@ def main():
             chain["in"] += int(offset)
             chain["out"] += int(offset)
             chain["scope"] = scope
+            chain["slot"] = int(slot)
             chains.append(chain)
         macros += [reference(scope, name) for name, cell in sorted(instances.items())
                    if cell.startswith("RM_IHPSG13")]
@@ -89,6 +91,7 @@ def main():
         "localparam int CHAIN_IN [CHAINS] = '{" + ", ".join(str(c["in"]) for c in chains) + "};",
         "localparam int CHAIN_OUT [CHAINS] = '{" + ", ".join(str(c["out"]) for c in chains) + "};",
         "localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};",
+        "localparam int CHAIN_SLOT [CHAINS] = '{" + ", ".join(str(c["slot"]) for c in chains) + "};",
         "",
         "wire [LONGEST-1:0] flop_d [CHAINS];",
         "wire [LONGEST-1:0] flop_q [CHAINS];",

@@ -9,6 +9,11 @@ TOP ?= esker_vpu
 SCAN_CHAINS_TOP := 25
 SCAN_CHAINS_LANE := 12
 
+# Pulse of a shift bit on which each group shifts at the top: lanes 0 and 2 in slot A, lanes 1 and 3
+# in slot B, the top in slot C
+SCAN_SLOT_TOP := 2
+SCAN_SLOT_LANES := 0 1 0 1
+
 .PHONY: sims sim-cases sim-scan sim-scan-lane sim-scan-top sim-reset sim-reset-rtl sim-reset-synth sim-bist \
     sim-case-scan-broken-chain sim-case-reset-unknown-valid sim-case-bist-stuck-cell
 
@@ -52,13 +57,13 @@ sim-cases: sim-case-scan-broken-chain sim-case-reset-unknown-valid sim-case-bist
 # ACTIVITY=1 also dumps the unload shift to shift.vcd, for the IR drop of scan shift.
 shift_activity = $(if $(ACTIVITY),$(call sim_plusarg,shift_vcd=$(SIMS)/$1/shift.vcd))
 scan_lane_groups = $(foreach lane,0 1 2 3,--group dut.u_lane$(lane) $(LANE_NETLIST) $(LANE_CHAINS) \
-    $(shell echo $$(($(SCAN_CHAINS_TOP) + $(lane) * $(SCAN_CHAINS_LANE)))))
+    $(shell echo $$(($(SCAN_CHAINS_TOP) + $(lane) * $(SCAN_CHAINS_LANE)))) $(word $(shell echo $$(($(lane) + 1))),$(SCAN_SLOT_LANES)))
 
 sim-scan: sim-scan-lane sim-scan-top
 
 sim-scan-lane:
 	@mkdir -p $(SIMS)/scan_lane
-	python3 scripts/scan_bench.py --group dut $(LANE_NETLIST) $(LANE_CHAINS) 0 --ports $(SCAN_CHAINS_LANE) \
+	python3 scripts/scan_bench.py --group dut $(LANE_NETLIST) $(LANE_CHAINS) 0 0 --ports $(SCAN_CHAINS_LANE) \
 	    --out $(SIMS)/scan_lane/scan_chains.svh
 	$(call sim_pass,scan_tb,$(SIMS)/scan_lane/sim.log,scan_tb,$(call sim_define,SCAN_LANE) \
 	    $(call sim_incdir,$(SIMS)/scan_lane) $(call shift_activity,scan_lane) tests/scan/scan_tb.sv $(LANE_NETLIST) \
@@ -67,7 +72,7 @@ sim-scan-lane:
 sim-scan-top:
 	@test -n "$(TOP_NETLIST)" || { echo "sim-scan-top: no netlist of $(TOP) under $(BUILD)"; exit 1; }
 	@mkdir -p $(SIMS)/scan_top
-	python3 scripts/scan_bench.py --group dut $(TOP_NETLIST) $(TOP_CHAINS) 0 $(scan_lane_groups) \
+	python3 scripts/scan_bench.py --group dut $(TOP_NETLIST) $(TOP_CHAINS) 0 $(SCAN_SLOT_TOP) $(scan_lane_groups) \
 	    --ports $$(($(SCAN_CHAINS_TOP) + 4 * $(SCAN_CHAINS_LANE))) --out $(SIMS)/scan_top/scan_chains.svh
 	$(call sim_pass,scan_tb,$(SIMS)/scan_top/sim.log,scan_tb,$(call sim_incdir,$(SIMS)/scan_top) \
 	    $(call shift_activity,scan_top) tests/scan/scan_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(SIM_MODELS),sim-scan-top)
@@ -77,7 +82,7 @@ BROKEN_CHAIN := tests/cases/scan_broken_chain/break.txt
 sim-case-scan-broken-chain:
 	@mkdir -p $(SIMS)/case_broken_chain
 	python3 scripts/break_chain.py $(LANE_NETLIST) $(LANE_CHAINS) $(BROKEN_CHAIN) $(SIMS)/case_broken_chain/lane.v
-	python3 scripts/scan_bench.py --group dut $(SIMS)/case_broken_chain/lane.v $(LANE_CHAINS) 0 \
+	python3 scripts/scan_bench.py --group dut $(SIMS)/case_broken_chain/lane.v $(LANE_CHAINS) 0 0 \
 	    --ports $(SCAN_CHAINS_LANE) --out $(SIMS)/case_broken_chain/scan_chains.svh
 	$(call sim_fail,scan_tb,$(SIMS)/case_broken_chain/sim.log,scan_tb,$(call sim_define,SCAN_LANE) \
 	    $(call sim_incdir,$(SIMS)/case_broken_chain) tests/scan/scan_tb.sv $(SIMS)/case_broken_chain/lane.v \

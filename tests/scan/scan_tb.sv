@@ -5,6 +5,9 @@
 // out while a second pattern flushes through behind them. The chain tables
 // come from the flow's chain lists. SCAN_LANE selects the lane netlist alone,
 // otherwise the top runs with its four lane netlists and the shift stagger.
+// At the top each chain sees its bit only on its own group's pulse and the
+// inverse on the other two, so a group that shifts in the wrong slot loads
+// the inverse.
 module scan_tb;
 
   `include "scan_chains.svh"
@@ -12,7 +15,7 @@ module scan_tb;
 `ifdef SCAN_LANE
   localparam int PULSES_PER_BIT = 1;
 `else
-  localparam int PULSES_PER_BIT = 2;
+  localparam int PULSES_PER_BIT = 3;
 `endif
   localparam realtime PERIOD = 20ns;
 
@@ -165,8 +168,13 @@ module scan_tb;
   // One bit into every chain, with the outputs seen before it
   task automatic shift(input logic [PORTS-1:0] bits, output logic [PORTS-1:0] seen);
     seen = scan_out;
-    scan_in = bits;
-    repeat (PULSES_PER_BIT) pulse();
+    for (int slot = 0; slot < PULSES_PER_BIT; slot++) begin
+      scan_in = bits;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[CHAIN_IN[chain]] = bits[CHAIN_IN[chain]] ^ (CHAIN_SLOT[chain] != slot);
+      end
+      pulse();
+    end
   endtask
 
   logic load_bits [CHAINS][LONGEST];
