@@ -592,38 +592,73 @@ out between the two groups in proportion to their flops. Chains hold at most 400
 which gives 25 + 4 x 12 = 73 scan-in and 73 scan-out pins, on the slices of
 ``scan_in`` and ``scan_out`` given in the interface. In the layout of run 13
 the top's chains hold 372 to 390 flops and the lane's 379 to 380. The slot
-flop below runs on the pad clock and is on no chain.
+counter below runs on the pad clock and is on no chain.
 
-Shift stagger. The five groups shift in two slots on alternate ``scan_clk``
-pulses. Slot A (the top, lane 0 and lane 1) shifts on even pulses and slot B
-(lane 2 and lane 3) on odd pulses, through clock gates in ``vpu_test_ctrl``
-enabled by a slot flop that is cleared while ``scan_en`` is low. The first
-pulse after ``scan_en`` rises therefore goes to slot A. A shift bit takes two
-``scan_clk`` pulses. Within a slot the groups take taps of one delay line,
-the top and lane 2 on tap 0, lanes 0 and 3 on tap 1 and lane 1 on tap 2.
+Shift stagger. The five groups shift in three slots on successive
+``scan_clk`` pulses. Slot A (lane 0 and lane 2) shifts on the first pulse,
+slot B (lane 1 and lane 3) on the second and slot C (the top) on the third,
+through clock gates in ``vpu_test_ctrl`` enabled by a slot counter that is
+cleared while ``scan_en`` is low. The first pulse after ``scan_en`` rises
+therefore goes to slot A, and a shift bit takes three ``scan_clk`` pulses. In
+slots A and B the first lane takes the gate's output and the second lane takes
+it through a delay line.
 
-Each tap is a chain of 12 ``sg13g2_dlygate4sd3_1`` cells. The taps first had
-10 cells, about 2.4 ns at the fast corner, and the stagger check on that
-layout (the top of run 6 at global route) missed its 2 ns gap at the fast
-corner, 1.90 ns from the top to lane 0 and 1.83 ns from lane 0 to lane 1. The
-top group includes the store unit in the east strip, far from the test
-control, and its late flops came too close to lane 0. With 12 cells, port
-buffers and the capture alignment (run 14), the check passes at every corner.
-The gaps, from the latest flop of one group to the earliest flop of the next,
-in ns:
+Falling edges matter as well, because the kit's flop draws about twice as
+much clock energy on its falling edge as on its rising edge. Every edge of a group,
+rising or falling, must therefore lie at least 2 ns from every edge of every
+other group at every corner with 5% OCV, within a pulse and across to the next
+pulse, with the tester's 50% duty (10 ns high). With three groups in a slot no
+tap spacing works. For taps at 0, ``s`` and ``2s`` the rising edges need ``s``
+of at least 2 ns plus a group's spread, about 2.5 ns, and the third group must
+rise 2.5 ns before the first falls at 10 ns and fall 2.5 ns before the next
+pulse at 20 ns, which needs ``s`` of at most 3.75 ns. The delay cells are 2.3
+times slower at slow than at fast, so a spacing of 2.5 ns at fast is 5.8 ns at
+slow.
 
-================================== ====== ====== ======
-groups                             slow   typ    fast
-================================== ====== ====== ======
-top to lane 0                      5.87   3.68   2.52
-lane 0 to lane 1                   5.35   3.36   2.30
-lane 1 to lane 2, next pulse       5.11   10.60  13.56
-lane 2 to lane 3                   6.12   3.87   2.65
-lane 3 to top, next pulse          11.91  14.85  16.44
-================================== ====== ====== ======
+With two groups in a slot the spacing must meet three bounds. In the
+expressions below ``d`` is the kit's delay of one ``sg13g2_dlygate4sd3_1``
+driving the next (rise 0.576, 0.363 and 0.249 ns, fall 0.607, 0.379 and
+0.254 ns at slow, typical and fast), ``n`` the cells of the delay line, and
+``r`` and ``f`` the rise and fall of a group on the gate's output, early to
+late, after the pad's rising and falling edge:
 
-The latest group clock, lane 1's, falls 18.66 ns after the pad's edge at the
-slow corner, before ``scan_en`` may change at 20 ns.
+* The second lane rises 2 ns after the first: ``r_early + 0.95 n d_rise -
+  r_late >= 2``, tightest at fast.
+* The second lane rises 2 ns before the first falls: ``10 + f_early - r_late -
+  1.05 n d_rise >= 2``, tightest at slow.
+* The second lane falls 2 ns before the next slot rises: ``20 + r_early(next) -
+  10 - f_late - 1.05 n d_fall >= 2``, tightest at slow.
+
+A lane on the gate's output in run 16 rose 2.94 to 3.37 ns and fell 2.81 to
+3.20 ns at slow, and rose 1.31 to 1.50 ns at fast. From these figures and the
+kit's delays, the smallest distance between two groups' edges in ns comes out
+as:
+
+===== ============ ============ =====================
+cells fast         slow         result
+===== ============ ============ =====================
+9     1.94         3.98         misses at fast
+10    2.17         3.34
+11    2.41         2.70         chosen
+12    2.65         2.06
+13    2.88         1.43         misses at slow
+===== ============ ============ =====================
+
+Each delay line is therefore a chain of 11 cells (``STAGGER_CELLS``), which
+leaves about 0.4 ns over the 2 ns at fast and 0.7 ns at slow. The latest group
+clock, the second lane's, falls about 10.2 ns after the pad's falling edge at
+the slow corner, well before ``scan_en`` may change at 20 ns. These are
+estimates until the stagger check has run on a layout with three slots.
+
+The top shifts alone. It holds 9,659 flops against a lane's 4,558, its tree
+reaches from the test control at the north end of the west region across the
+lane column to the store unit in the east strip, and its late flops are what
+cut the first stagger to 1.90 ns (run 6). On its own pulse only the previous
+slot's last falling edge comes near it, 2.7 ns before its rise at slow. The
+two lanes of a slot are identical blocks whose clock pins arrive within
+0.02 ns of each other, so the delay line alone sets their distance. Each
+slot pairs a lane in the southern half of the column with one in the northern
+half, which spreads each pulse's current over the grid taps on both edges.
 
 In capture the delay lines and slot gates are bypassed and all groups take the
 same pulse. The tester changes ``scan_en`` only after ``scan_clk`` has been
@@ -643,11 +678,13 @@ show the two conditions that this rests on. In run 14 the mean capture arrivals 
 0.08, 0.04 and 0.05 ns apart at slow, typical and fast (1.37, 0.83 and
 0.52 ns on the layout of run 6, before the alignment).
 
-The stagger check (``make check-stagger``) takes the clock arrivals of both
-levels at every corner, with the derates of the test constraints, and fails
-on a gap below 2.0 ns, a group clock that has not fallen 20 ns after the pad's
-falling edge, a group without a tester window common to the three corners, or
-a capture skew above 0.5 ns. The 0.5 ns is the check's own bound, taken from
+The stagger check (``make check-stagger``) takes the rising and falling clock
+arrivals at the flops of both levels at every corner, with the derates of the
+test constraints, and reads each group's slot and delay cells from the
+layout. It fails on two edges of different groups less than 2.0 ns apart, in
+one pulse or across to the next, a group clock that has not fallen 20 ns
+after the pad's falling edge, a group without a tester window common to the
+three corners, or a capture skew above 0.5 ns. The 0.5 ns is the check's own bound, taken from
 sign-off's 500 ps bound on port registers around their clock's mean with
 blocks. The scan shift simulation shifts a random pattern through every chain
 of the netlists, captures once and shifts out, with the SRAM enables held low.
@@ -870,10 +907,11 @@ bits. Only 64 is implemented: elaboration of ``vpu_lane`` fails for any other
 value. A 32-bit lane would need two cycles an element group, and with it a
 new pipeline and calendar horizon.
 
-The stagger check must be run again on the layout with 12 delay cells a tap,
-and the tester's drive and strobe windows in the integration notes are to be
-replaced by its figures. On the layout with 10 cells the capture skew between
-the groups was above the check's bound at every corner.
+The three shift slots with 11 delay cells a tap have not been laid out. The
+stagger check must be run on the first layout of the top with them, and its
+drive and strobe windows go into the integration notes. On run 16, which
+still has two slots, the check measures the falling edges and fails there, a
+lane 1 fall 0.37 ns from a lane 2 rise at the typical corner.
 
 The static IR drop of the top, and of both levels in scan shift, has not been
 run.
