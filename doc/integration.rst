@@ -164,39 +164,30 @@ The tester must follow this protocol:
 
 * ``test_mode`` stays high through shift and capture.
 * ``scan_en`` changes only after ``scan_clk`` has been low for a full period.
-* A shift bit takes two ``scan_clk`` pulses. The first pulse after
-  ``scan_en`` rises shifts slot A (the top, lane 0 and lane 1), and the second
-  shifts slot B (lane 2 and lane 3). A chain of n flops takes 2n pulses to
-  load.
+* A shift bit takes three ``scan_clk`` pulses. The first pulse after
+  ``scan_en`` rises shifts slot A (lane 0 and lane 2), the second slot B
+  (lane 1 and lane 3) and the third slot C (the top). A chain of n flops takes
+  3n pulses to load.
+* ``scan_clk`` is high for half of its 20 ns period. A longer or shorter high
+  time moves the falling edges of the groups onto each other's rising edges.
 * Capture is one pulse with ``scan_en`` low, with one idle period on each side.
 
-Within a slot the groups take their pulse at staggered times, each on its own
-delay line tap, so each group samples ``scan_in`` and changes ``scan_out`` at
-its own time after the pad edge. The stagger check (``make check-stagger``)
-gives each group's windows at every corner, in ns from the pad edge of the
-group's own pulse. ``scan_in`` may change anywhere in the drive window, which
-runs from a little after the group's previous sampling pulse (two periods, or
-40 ns, earlier) to a little after the pad edge of the pulse that samples it,
-because the group clock arrives late.
-``scan_out`` may be strobed anywhere in the strobe window after the pulse
-that launches it. The windows common to the three corners, from the layout
-with 12 delay cells a tap (run 14):
+Each group samples ``scan_in`` and changes ``scan_out`` only on its own slot's
+pulse, at its own time after that pulse's pad edge, because the second lane
+of slots A and B takes its clock through a delay line. The chains of lane 1,
+for example, sample on the second pulse of each shift bit, so their
+``scan_in`` bits may move on to the next bit right after that pulse, while
+the top's chains still wait for the third.
 
-======== ================= =================
-group    drive             strobe
-======== ================= =================
-top      -36.64 to 0.42    6.20 to 41.41
-lane 0   -30.34 to 3.19    12.78 to 44.82
-lane 1   -23.14 to 5.82    19.92 to 47.56
-lane 2   -37.33 to 0.45    5.61 to 41.87
-lane 3   -30.62 to 3.03    13.00 to 44.55
-======== ================= =================
-
-For example, the top's ``scan_in`` bits may change from 36.64 ns before to
-0.42 ns after the pad edge of the pulse that shifts the top, and its
-``scan_out`` bits are valid from 6.20 ns to 41.41 ns after that edge. The
-windows follow the layout, so the tester program takes them from the check on
-the final layout.
+The stagger check (``make check-stagger``) gives each group's windows at
+every corner, in ns from the pad edge of the group's own pulse. ``scan_in``
+may change anywhere in the drive window, which runs from a little after the
+group's previous sampling pulse (three periods, or 60 ns, earlier) to a
+little after the pad edge of the pulse that samples it, because the group
+clock arrives late. ``scan_out`` may be strobed anywhere in the strobe window
+after the pulse that launches it, which ends a little after the group's next
+pulse. The windows follow the layout, so the tester program takes them from
+the check on the final layout.
 
 The block's own checks of the test logic are the scan shift simulation of
 every chain of the netlists at both levels, the stagger check and the BIST
@@ -292,3 +283,7 @@ The lane is signed off. The top is not, because its static IR drop at the
 workload misses the 0.8% budget (1.37% on VDD, 1.57% on VSS in run 16), so
 its grid and tap positions may still change. A lane width other than 64 bits
 is not implemented.
+
+The shift stagger in three slots came after run 16, and no layout with it has
+been built yet. The drive and strobe windows of each group are given here
+once the stagger check has run on that layout.
