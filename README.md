@@ -74,7 +74,7 @@ fast corners, in func, bist, shift and capture.
 | sign-off DRC and LVS | clean | clean at both levels | both whole runs |
 | static IR drop, workload | 0.8% a level | lane 0.09%, top 1.37% on VDD and 1.57% on VSS (open) | both whole runs |
 | static IR drop, scan shift | 2% over both levels | VDD 0.73%, VSS 0.71% (lane 0.13% and 0.11%, top 0.60% and 0.60%) | `make ir-shift`, run 16 |
-| shift stagger | 2 ns between groups at every corner | 2.29 ns at fast, 5.30 ns at slow | `make check-stagger`, run 16 |
+| shift stagger | 2 ns between any rising or falling edges of different groups at every corner | three slots of at most two groups with 11-cell taps, 2.41 ns at fast and 2.70 ns at slow estimated from run 16 (open until a layout with them is built); run 16 itself, with two slots, misses on falling edges (0.37 ns at typical) | `make check-stagger`, run 16 |
 | capture alignment of the five groups | aligned | 0.13 ns apart at slow | `make check-stagger`, run 16 |
 | hold buffers | under 2% of cell area | lane 1.56%, top 0.53% | `make check-hold-buffers`, run 16 |
 | scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 16 |
