@@ -5,7 +5,7 @@ create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 
 # Group clocks
 # Each group clock is created at the output of its stagger mux, and the group clock muxes pass it
-# on in test mode. As combinational clocks their latency leaves out the slot flop behind the gates.
+# on in test mode. As combinational clocks their latency leaves out the slot counter behind the gates.
 create_generated_clock -name scan_clk_top -source [get_ports scan_clk] -combinational [get_pins u_test_ctrl/u_stagger_top/u_cell/X]
 foreach lane {0 1 2 3} {
     # Lane group clock, created like the top's

@@ -13,7 +13,7 @@ set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
 
 # Scan
-# The top's own flops are those behind its two group clock muxes. The slot flop runs on the pad
+# The top's own flops are those behind its two group clock muxes. The slot counter runs on the pad
 # clock and stays off the chains.
 set ::env(SCAN_CLOCK_ROOTS) {*/u_mux_top_core/u_cell */u_mux_top_fabric/u_cell}
 set ::env(SCAN_END_ROOTS) {*/u_mux_top_core/u_cell}
