@@ -262,39 +262,32 @@ capture     1             0            one ``scan_clk`` pulse to all five groups
 
 The tester must follow this protocol:
 
-* ``test_mode`` may change only while ``core_clk``, ``fabric_clk`` and ``scan_clk`` are all
-  stopped low, because the group clock muxes are plain muxes. It stays high through shift and
-  capture.
-* Both reset pins are held high through shift and capture. In test mode they drive the flops
-  directly, and every reset synchronizer is bypassed.
-* ``scan_en`` changes only after ``scan_clk`` has been low for a full period (20 ns). The latest
-  group clock falls 18.34 ns after the pad's falling edge at the slow corner (lane 1, run 16).
-* In shift, the first pulse after ``scan_en`` rises goes to slot A (the top, lane 0 and lane 1)
-  and the second to slot B (lane 2 and lane 3), and so on alternately. A chain of n flops takes
-  2n pulses to load.
+* ``test_mode`` stays high through shift and capture.
+* ``scan_en`` changes only after ``scan_clk`` has been low for a full period.
+* A shift bit takes three ``scan_clk`` pulses. The first pulse after
+  ``scan_en`` rises shifts slot A (lane 0 and lane 2), the second slot B
+  (lane 1 and lane 3) and the third slot C (the top). A chain of n flops takes
+  3n pulses to load.
+* ``scan_clk`` is high for half of its 20 ns period. A longer or shorter high
+  time moves the falling edges of the groups onto each other's rising edges.
 * Capture is one pulse with ``scan_en`` low, with one idle period on each side.
 
-Within a slot the groups take their pulse from taps of one delay line, so each group samples
-``scan_in`` and changes ``scan_out`` at its own time after the pad edge of its pulse.
-``scan_in`` may change anywhere in the group's drive window, and ``scan_out`` may be strobed
-anywhere in its strobe window after the pulse that launches it. The windows common to the slow,
-typical and fast corners, in ns from the pad edge of the group's own pulse, from
-``make check-stagger`` on run 16:
+Each group samples ``scan_in`` and changes ``scan_out`` only on its own slot's
+pulse, at its own time after that pulse's pad edge, because the second lane
+of slots A and B takes its clock through a delay line. The chains of lane 1,
+for example, sample on the second pulse of each shift bit, so their
+``scan_in`` bits may move on to the next bit right after that pulse, while
+the top's chains still wait for the third.
 
-======== ====== ================= =================
-group    slot   drive             strobe
-======== ====== ================= =================
-top      A      -37.34 to -0.67   5.61 to 41.46
-lane 0   A      -31.39 to 2.79    12.76 to 44.79
-lane 1   A      -24.26 to 5.60    19.98 to 47.44
-lane 2   B      -38.53 to -0.55   5.47 to 41.73
-lane 3   B      -31.27 to 2.59    12.38 to 44.44
-======== ====== ================= =================
-
-For example, the top's ``scan_in`` bits may change from 37.34 ns to 0.67 ns before the pad edge
-of the pulse that shifts the top, and its ``scan_out`` bits are valid from 5.61 ns to 41.46 ns
-after that edge. A group's pulses are two periods (40 ns) apart. The windows follow the layout,
-so the tester program takes them from the check on the final layout.
+The stagger check (``make check-stagger``) gives each group's windows at
+every corner, in ns from the pad edge of the group's own pulse. ``scan_in``
+may change anywhere in the drive window, which runs from a little after the
+group's previous sampling pulse (three periods, or 60 ns, earlier) to a
+little after the pad edge of the pulse that samples it, because the group
+clock arrives late. ``scan_out`` may be strobed anywhere in the strobe window
+after the pulse that launches it, which ends a little after the group's next
+pulse. The windows follow the layout, so the tester program takes them from
+the check on the final layout.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
 groups lie within 0.13 ns of each other at the slow corner in run 16 (0.5 ns allowed). In test
@@ -349,3 +342,6 @@ Known weaknesses
   current file is explained.
 * Chains at LMUL 1 run at about 53% of a row a cycle, and a ``LANE_WIDTH`` other than 64 bits is
   not implemented.
+* The shift stagger in three slots came after run 16, and no layout with it has been built yet.
+  The drive and strobe windows of each group are given once the stagger check has run on that
+  layout.
