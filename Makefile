@@ -274,7 +274,8 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     early-$(LANE) early-$(TOP) check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
     flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
-    sims sim-cases ir-shift ir-shift-bad
+    sims sim-cases ir-shift ir-shift-bad check-chains check-chains-bad \
+    bench-width prove-mutants prove-mutants-bad
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
