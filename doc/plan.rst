@@ -262,12 +262,16 @@ A started operation needs 5 cycles to reach the lanes. A load starts 9
 cycles later than that, because the consumer behind it reaches its own check
 at least 5 cycles after it and must still meet the load bypass 4 cycles ahead
 of the load row. A strided load books no streams when it starts, and its 5 is
-only the lane cycle of row 0 that its order checks use. ``U0`` is also never
-earlier than ``ROW_CYCLES`` after the last row of the operation ahead on the
-same channel, plus ``ROW_CYCLES`` for the priming slot of an unaligned
-unit-stride load. At 32-bit lanes a channel slot waits one cycle after each
-row it issues, which keeps the rows of a channel two cycles apart across
-operations too.
+only the lane cycle of row 0 that its order checks use. At 32-bit lanes an
+unaligned unit-stride load starts at 16 at the earliest, because its priming
+slot takes two cycles and its hand-over must still come ten cycles ahead of
+the priming pop.
+
+``U0`` is also never earlier than ``ROW_CYCLES`` after the last row of the
+operation ahead on the same channel, plus ``ROW_CYCLES`` for the priming slot
+of an unaligned unit-stride load. At 32-bit lanes a channel slot waits one
+cycle after each row it issues, which keeps the rows of a channel two cycles
+apart across operations too.
 
 The candidate for ``U0`` is the exact bypass cycle while that can still be
 met, and otherwise the earliest cycle that the channel allows. After a

@@ -1036,6 +1036,11 @@ module vpu_chain_sched #(
     if (r_is_load) begin
       earliest = EARLIEST_LOAD;
       chan_free_own = chan_free[CH_LD];
+      // At 32-bit lanes the priming slot takes two cycles, so a primed load starts a cycle
+      // later, which keeps its hand-over ten cycles ahead of the priming pop.
+      if (r_op.prime && ROW_CYCLES == 2) begin
+        earliest = EARLIEST_LOAD + 1'b1;
+      end
     end else if (r_is_store) begin
       earliest = EARLIEST_STORE;
       chan_free_own = chan_free[CH_ST];
