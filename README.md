@@ -44,8 +44,9 @@ scan, reset and BIST simulations on the final netlists.
 Open:
 
 - the top's static IR drop at the workload (above), and with it the top's SIGNOFF PASS;
-- the cell count, 55% over the estimate (runs/trial_synthesis.rst), and a `LANE_WIDTH` of 32,
-  which is not implemented.
+- the cell count, 55% over the estimate (runs/trial_synthesis.rst). `LANE_WIDTH` 32 is
+  implemented and passes the testbench, but has not been synthesized yet, and the top's flow
+  needs the lane instances without their parameter first (specification, Open items).
 
 Known weaknesses: the top's setup slack at sign-off is +0.009 ns, on the store rotator's paths
 from the lanes' store data; flat timing takes its port budgets from the mean clock arrival of
