@@ -8,7 +8,7 @@ module esker_vpu #(
   parameter int SCAN_CHAINS_TOP = 25,
   parameter int SCAN_CHAINS_LANE = 12,
   // The lanes are hardened at their own LANE_WIDTH, which must equal this one
-  parameter int LANE_WIDTH = 64
+  parameter int LANE_WIDTH = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -6,7 +6,7 @@ endif
 
 TOP ?= esker_vpu
 SEED ?= 1
-BENCH_WIDTH ?= 32
+BENCH_WIDTH ?= 64
 BENCH_DESIGN := designs/$(TOP).json
 BENCH_OUT = $(BUILD)/bench_width/lane$(BENCH_WIDTH)
 

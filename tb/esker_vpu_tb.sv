@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module esker_vpu_tb #(
-  parameter int LANE_WIDTH = 64
+  parameter int LANE_WIDTH = 32
 );
   import vpu_ref_model::*;
   import vpu_tb_pkg::*;

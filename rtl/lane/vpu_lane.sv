@@ -3,7 +3,7 @@
 // Every port is registered next to its pin except st_pop, which is the ready
 // of the store-queue head, and the static test pins.
 module vpu_lane #(
-  parameter int LANE_WIDTH = 64,
+  parameter int LANE_WIDTH = 32,
   parameter int SCAN_CHAINS = 12
 ) (
   input  logic                    clk,
