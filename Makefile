@@ -218,7 +218,7 @@ model:
 # The project's own checks of the layouts and netlists follow, and every part runs before the
 # verdict, so that one miss does not hide the others.
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD)
-PROJECT_CHECKS := check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
+PROJECT_CHECKS := check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml || status=1; \
@@ -249,6 +249,13 @@ equiv-%:
 	    $(EQUIV))
 	@tail -1 $(BUILD)/$*/logs/equiv.log
 
+# Power sources of the top's sign-off configuration, from the supply taps that its grid writes
+.PHONY: power-sources check-power-sources
+power-sources: floorplan-$(TOP)
+	python3 scripts/power_sources.py $(BUILD)/$(TOP)/supply_taps.txt signoff/$(TOP).toml
+check-power-sources: floorplan-$(TOP)
+	@python3 scripts/power_sources.py --check $(BUILD)/$(TOP)/supply_taps.txt signoff/$(TOP).toml
+
 # Floorplan and scan targets on the placed layouts, and a case that must fail them
 check_floorplan = env LEVEL=$(strip $1) DEF=$(strip $2) CHAINS="$(strip $3)" SETTINGS=$(strip $4) LANE_LEF=$(LANE_LEF) \
     openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -271,7 +278,7 @@ check-floorplan-bad:
 # signoff/pending has a row under its name, and such a row fails once its step passes.
 CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
-    early-$(LANE) early-$(TOP) check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
+    early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
     flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-hold-buffers check-hold-buffers-bad \
     sims sim-cases ir-shift ir-shift-bad
