@@ -100,8 +100,10 @@ if {[dict size $sram_pins]} {
         foreach pin $pins { [lindex $pin 0] connect $net }
 
         # Tap nearest the target
-        # The estimate ranks the points, and the five best are tried and measured against the
-        # registers' mean, which the new branch moves too.
+        # The estimate ranks the points, and the twelve best are tried and measured against the
+        # registers' mean, which the new branch moves too. Behind clock gates the estimate misses
+        # by up to 0.3 ns, and with five tries one SRAM of the 32-bit lane came out only 0.46 ns
+        # early.
         set ranked {}
         foreach tap $taps {
             lassign $tap tap_net arrival tap_x tap_y
@@ -114,7 +116,7 @@ if {[dict size $sram_pins]} {
         foreach candidate [lsort -real -index 1 $ranked] {
             set tap_net [lindex $candidate 0]
             if {$tap_net in $tried} continue
-            if {[llength [lappend tried $tap_net]] > 5} break
+            if {[llength [lappend tried $tap_net]] > 12} break
             if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
             [$buffer findITerm A] connect $tap_net
             estimate_parasitics -placement
