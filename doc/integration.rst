@@ -104,26 +104,25 @@ cross a channel to the write side.
 Supply
 ------
 
-The chip grid feeds the block at five taps per rail on TopMetal2, three on the northmost
-TopMetal2 stripe of the rail and two on the southmost one. The power grid script places the north
-taps at a quarter, a half and three quarters of the stripe's length and the south taps at a third
-and two thirds, and writes them to ``build/esker_vpu/supply_taps.txt``. The current that each tap
-carries is summed from the IR solvers' current files by ``make tap-currents``. In run 16:
+The chip grid feeds the block through five taps per rail on TopMetal2, three along the north
+edge and two along the south edge. The block's TopMetal2 straps run from the north edge to the
+south edge, VDD and VSS alternating at the pitch of the lanes' TopMetal1 straps, each a quarter
+of that pitch wide and joined to the lane strap under it by a TopVia2 array along the lane. Each
+tap spans its share of its edge: the north taps each take a third of the north edge and the south
+taps each half of the south edge. A tap feeds the end of every strap of its rail within its
+share, so the chip grid must bring each tap's current along that whole width, for example on a
+TopMetal2 bus that abuts the strap ends. The block cannot spread current sideways, and a strap
+that is fed from one edge alone has four times the drop.
 
-==== ====== ========= ========= ============ ==========
-rail edge   x um      y um      workload mA  shift mA
-==== ====== ========= ========= ============ ==========
-VDD  north  775.08    2259.43   64.7         17.3
-VDD  north  1545.08   2259.43   36.7         9.6
-VDD  north  2315.08   2259.43   50.2         13.1
-VDD  south  1025.08   93.91     71.4         8.6
-VDD  south  2075.08   93.91     65.4         17.0
-VSS  north  775.08    2298.10   65.8         17.6
-VSS  north  1545.08   2298.10   35.8         9.7
-VSS  north  2315.08   2298.10   48.2         12.6
-VSS  south  1025.08   55.24     73.6         7.5
-VSS  south  2075.08   55.24     65.1         16.7
-==== ====== ========= ========= ============ ==========
+The power grid script writes the source points, with the tap that each belongs to, to
+``build/esker_vpu/supply_taps.txt``, and ``make power-sources`` copies them into the top's
+sign-off configuration, where ``make check-power-sources`` holds them. The current that each tap
+carries is summed from the IR solvers' current files by ``make tap-currents``. On the grid's
+evaluation layout (run 17, a top of the first synthesis on the new grid) the solver gave 53, 47
+and 44 mA for the north taps and 71 and 65 mA for the south taps of each rail at the workload.
+The taps of the resized layout have not yet been through a whole sign-off run, and the table of
+each tap's current at the workload and in shift is taken from that run when it is made. The
+figures of run 16 below are those of the earlier grid.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw, at 346.2 mW on the
 typical corner (288.5 mA a rail, of which the lanes take 248 mW). Shift is the scan unload of the

@@ -846,13 +846,27 @@ west edge.
 Power grid
 ----------
 
-Each lane has Metal1 rails, Metal5 straps and TopMetal1 stripes, with its
-supply pins on TopMetal1. The SRAMs bring their supplies up on Metal4 pins,
-which the cell grid does not reach, so Metal5 straps over each SRAM join them
-to the TopMetal1 stripes. The top has Metal1 rails in its regions and
-TopMetal1 and TopMetal2 stripes, and joins the lanes from TopMetal2 across
-their TopMetal1 stripes. The chip grid feeds the block through five taps per
-rail on TopMetal2, three along the north edge and two along the south edge.
+Each lane has Metal1 rails, Metal5 straps every tenth row and TopMetal1
+straps that run north to south, with its supply pins on the TopMetal1 straps.
+The SRAMs bring their supplies up on Metal4 pins, which the cell grid does not
+reach, so Metal5 straps over each SRAM join them to the TopMetal1 straps.
+
+At the top, TopMetal2 straps run north to south across the whole die, one a
+rail in each pitch of the lanes' TopMetal1 straps. Over the lanes each
+TopMetal2 strap lies on a lane strap of its rail and is joined to it by a
+TopVia2 array along the lane's whole height. The west region and the east
+strip have Metal1 rails and TopMetal1 straps of the lanes' width under the
+TopMetal2 straps. TopMetal2 runs against its routing direction here, which
+no signal uses. The via stacks from the rails up to TopMetal1 are held to two
+cuts across at both levels, so that a wide strap closes no more Metal2 and
+Metal4 tracks than a strap of the minimum width.
+
+The chip grid feeds the block through five taps per rail on TopMetal2, three
+along the north edge and two along the south edge. Each tap spans its share
+of the edge, a third of the north edge or half of the south edge, and feeds
+the end of every strap of its rail there. The grid scripts find the lanes by
+their master and take the pitch, the widths and the tap points from the
+outline, so they follow a change of outline without edits.
 
 The static IR drop limit is 2% of the supply at 1.25 times the power of the
 chained load, vmacc.vx and store workload, the unit's heaviest draw. The
@@ -860,6 +874,76 @@ drops of the two levels add, so each level is held to 0.8% at the workload's
 power (0.8 + 0.8 = 1.6 = 2 / 1.25). In scan shift the limit is 2% over both
 levels together, at the activity of the shift simulation. In the lane's
 first whole sign-off its own drop at the workload was 0.10% (1.23 mV).
+
+Grid sizing
+~~~~~~~~~~~
+
+The sizes below follow from the workload's power in the whole sign-off of
+run 16, 346.2 mW at 1.2 V, of which the four lanes draw 247.8 mW. The kit's
+technology LEF gives these values:
+
+============ ================== ===================
+layer        sheet resistance   current limit
+============ ================== ===================
+TopMetal1    21 mOhm/sq         15 mA/um
+TopVia2      2.2 Ohm a cut      10 mA a cut
+TopMetal2    14.5 mOhm/sq       16 mA/um
+============ ================== ===================
+
+Each rail carries 288.5 mA: 51.6 mA for each lane and 82.0 mA for the top's
+own cells. Seen from the north and south edges, the lanes draw 0.087 mA for
+each micron of the lane column's width, and the top's cells 0.110 mA for each
+micron of the west region and east strip, which we take as the design value
+J for the whole die.
+
+Each edge carries about half of each strap's current, so a north tap carries
+about 48 mA and a south tap about 72 mA. Nothing in the block carries current
+sideways at this level. The lanes' Metal5 straps (1.6 um every 37.8 um) make a
+sheet of 2.4 Ohm/sq from east to west, so a strap that no tap of an edge
+reached would be fed from the other edge alone. That is why a tap spans the
+whole of its share of the edge. The chip grid must bring each tap's current
+along that width, for example on a TopMetal2 bus at the block's edge.
+
+The strap pitch P is the lanes' TopMetal1 pitch. It is the lane's core width
+divided into a whole number of pitches near the kit's platform pitch of
+75.6 um (76.44 um for the lane core of 2369.76 um). A TopMetal2 strap of
+width w at pitch P over the die's height H takes the current J x P. Fed at
+both ends, its worst drop is in the middle:
+
+   dV = J x P x H x Rs / (8 w) = J x H x Rs / (8 f),   with f = w / P
+
+and fed from one end alone it is four times that, J x H x Rs / (2 f).
+
+The 0.8% at the top is 9.6 mV. We ask that a strap meets it even when fed
+from one edge alone, and leave the rest of the budget (the lanes' pins and
+vias, the TopMetal1 straps and rails of the west region and east strip, and
+load that is not even) to the case where both edges feed it. With
+J = 0.110 mA/um, H = 2317 um and Rs = 14.5 mOhm/sq, one end needs
+f >= 0.19. We take f = 1/4, which gives 19.10 um straps and a TopMetal2
+density of 50%, inside the kit's 25% to 70%, and well under the 35 um at
+which the kit asks for slits. Fed at both ends, such a strap drops 1.8 mV
+(0.15%), and fed from one end 7.4 mV (0.62%).
+
+The lanes' TopMetal1 straps share the TopMetal2 straps' current only over the
+via arrays. The lane takes 1.7 mA a strap (51.6 mA over 31 straps a rail),
+which even the minimum width of 1.64 um carries. They are made P/8 wide
+(9.56 um), which puts TopMetal1 at 24% of the lane, near the kit's minimum
+density of 25%, and gives four columns of TopVia2 under each TopMetal2 strap,
+about 1,100 cuts a strap in each lane, or 2 mOhm. The budget is thus split as
+follows: the top's 9.6 mV covers the TopMetal2 straps, the vias and the lanes'
+TopMetal1 straps as the top's analysis sees them, and the lane's own 9.6 mV
+covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
+sources.
+
+In run 17 ("Power grid with north-south TopMetal2 straps") the top drops
+0.39% on VDD and 0.34% on VSS at the workload with the lanes counted, the lane
+0.19%, and both levels together 0.56% in scan shift. The north taps carry 44
+to 53 mA and the south taps 65 to 71 mA.
+
+The lanes' outlines are being derived again after a resizing of the design.
+A lane of 2.0 x 0.45 mm in a die of at most 7 mm2 has a lower H and a
+somewhat higher J, and keeps dV near the values above, so the fraction f and
+the rule for the taps stand.
 
 Clock tree and routing
 ----------------------
@@ -1007,5 +1091,6 @@ drive and strobe windows go into the integration notes. On run 16, which
 still has two slots, the check measures the falling edges and fails there, a
 lane 1 fall 0.37 ns from a lane 2 rise at the typical corner.
 
-The static IR drop of the top, and of both levels in scan shift, has not been
-run.
+The top's flow does not yet route on a netlist synthesized against the lane
+views of run 17 (2,453 crowded places at global route near lane 3), and no
+whole sign-off has run on run 17 at either level.
