@@ -118,7 +118,7 @@ The power grid script writes the source points, with the tap that each belongs t
 ``build/esker_vpu/supply_taps.txt``, and ``make power-sources`` copies them into the top's
 sign-off configuration, where ``make check-power-sources`` holds them. The current that each tap
 carries is summed from the IR solvers' current files by ``make tap-currents``. On the grid's
-evaluation layout (run 17, a top of the first synthesis on the new grid) the solver gave 53, 47
+evaluation layout (run 18, a top of the first synthesis on the new grid) the solver gave 53, 47
 and 44 mA for the north taps and 71 and 65 mA for the south taps of each rail at the workload.
 The taps of the resized layout have not yet been through a whole sign-off run, and the table of
 each tap's current at the workload and in shift is taken from that run when it is made. The

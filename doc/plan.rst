@@ -935,7 +935,7 @@ TopMetal1 straps as the top's analysis sees them, and the lane's own 9.6 mV
 covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
 sources.
 
-In run 17 ("Power grid with north-south TopMetal2 straps") the top drops
+In run 18 ("Power grid with north-south TopMetal2 straps") the top drops
 0.39% on VDD and 0.34% on VSS at the workload with the lanes counted, the lane
 0.19%, and both levels together 0.56% in scan shift. The north taps carry 44
 to 53 mA and the south taps 65 to 71 mA.
@@ -1092,5 +1092,5 @@ still has two slots, the check measures the falling edges and fails there, a
 lane 1 fall 0.37 ns from a lane 2 rise at the typical corner.
 
 The top's flow does not yet route on a netlist synthesized against the lane
-views of run 17 (2,453 crowded places at global route near lane 3), and no
-whole sign-off has run on run 17 at either level.
+views of run 18 (2,453 crowded places at global route near lane 3), and no
+whole sign-off has run on run 18 at either level.

@@ -40,10 +40,15 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 16   esker_vpu wide TopMetal straps, routed   GDS             0.31     0.00      0.08     none              0      6,404,362
                capture hold, 0.3 ns margin
 17   vpu_lane  clock gates                    GDS             0.05     0.00      0.06     none              0      790,842
+18   vpu_lane  TopMetal1 straps 9.56 um       GDS             0.18     0.00      0.07     none              0      851,552
+18   esker_vpu north-south TopMetal2 straps,  GDS             0.47     0.00      0.06     none              0      6,436,709
+               run 16 netlist
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
 The flow as it stands is run 16 at the top and run 15 in the lane (``timing_closure.rst`` and
-``top_signoff_2.rst``). Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
+``top_signoff_2.rst``), with the power grids of run 18 (``top_grid.rst``). The top of run 18
+was built from the netlist of run 16, because the top synthesized against the new lane views
+overflowed at global route. Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
 is about run 13. From run 7 on the rows give the figures of the
 last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
 routing by 0.01 ns, with hold at 0.03 ns, no router violation and no open net. Runs 10 to 12
@@ -70,7 +75,8 @@ The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and 
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
 The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15), the whole
 sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, the correlation of the flow's
-routed timing with sign-off's in ``correlation.rst``, and the RTL freeze with the
+routed timing with sign-off's in ``correlation.rst``, the power grid of run 18 in
+``top_grid.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
 runs recorded, against which later runs are compared. The lane of run 17, with clock gates, is
 recorded in ``clock_gating.rst``, and the top has not been built on it yet.

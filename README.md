@@ -23,8 +23,10 @@ on commit 81e5408, whose lane RTL is that of the freeze), and its figures are re
 `runs/signoff.csv`. The top `esker_vpu` is not signed off. Its whole run on run 16 of the flow
 (commit 81034cc) ends in SIGNOFF OPEN with 29 checks passed, DRC, LVS and slack in every mode
 and corner among them, and one open: the static IR drop at the workload, 1.37% on VDD and 1.57%
-on VSS against 0.8%, which `signoff/pending` lists with its cause (runs/top_signoff_2.rst).
-Closing it needs wider TopMetal1 stripes in the lane and a new whole run at both levels.
+on VSS against 0.8% (runs/top_signoff_2.rst). The power grid of run 17 runs the top's
+TopMetal2 straps north to south over the lanes' TopMetal1 straps, and its checks of the grid
+read 0.39% and 0.34% at the top and 0.19% in the lane (runs/top_grid.rst). No whole run has
+been made on run 17, and its top routes only on the top netlist of run 16.
 
 CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 81034cc with an empty
 HOME in 30 minutes, 26 steps passed and none open, and the layouts it built are identical to the
@@ -73,8 +75,8 @@ fast corners, in func, bist, shift and capture.
 | setup and hold, top, every mode and corner | 0 ns or better | setup +0.009 ns (func, slow), hold +0.057 ns (shift and capture, fast) | top whole run (runs/top_signoff_2.rst) |
 | setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.112 ns, hold +0.092 ns | `make flat-timing`, run 16 |
 | sign-off DRC and LVS | clean | clean at both levels | both whole runs |
-| static IR drop, workload | 0.8% a level | lane 0.09%, top 1.37% on VDD and 1.57% on VSS (open) | both whole runs |
-| static IR drop, scan shift | 2% over both levels | VDD 0.73%, VSS 0.71% (lane 0.13% and 0.11%, top 0.60% and 0.60%) | `make ir-shift`, run 16 |
+| static IR drop, workload | 0.8% a level | lane 0.19%, top 0.39% on VDD and 0.34% on VSS | `signoff run --only power,ir`, run 18 (runs/top_grid.rst) |
+| static IR drop, scan shift | 2% over both levels | VDD 0.56%, VSS 0.53% (lane 0.16% and 0.18%, top 0.40% and 0.35%) | `make ir-shift`, run 18 |
 | shift stagger | 2 ns between any rising or falling edges of different groups at every corner | three slots of at most two groups with 11-cell taps, 2.41 ns at fast and 2.70 ns at slow estimated from run 16 (open until a layout with them is built); run 16 itself, with two slots, misses on falling edges (0.37 ns at typical) | `make check-stagger`, run 16 |
 | capture alignment of the five groups | aligned | 0.13 ns apart at slow | `make check-stagger`, run 16 |
 | hold buffers | under 2% of cell area | lane 1.56%, top 0.53% | `make check-hold-buffers`, run 16 |
