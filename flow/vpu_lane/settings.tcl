@@ -2,8 +2,10 @@
 
 # Floorplan
 set ::env(CORE_UTILIZATION) 0.62
-# Width over height of the slab, 2.20 mm by 0.50 mm in the plan
-set ::env(CORE_ASPECT) 4.4
+# Width over height of the slab. At 4.4, as planned for 64-bit lanes, the smaller 32-bit lane gave a
+# die of 1.48:1, because the top's west region keeps its width. At 3.8 the die comes to 1.30:1, and
+# the slab still holds two SRAMs side by side with about 0.16 mm at each end.
+set ::env(CORE_ASPECT) 3.8
 set ::env(CORE_MARGIN) 4.8
 set ::env(SRAM_GAP) 9.6
 set ::env(MACRO_HALO) 4.8
