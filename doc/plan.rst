@@ -136,8 +136,10 @@ bank's capture flop or from the result register of the execute micro-op at
 ``U = W - 7``, and pushed into the lane store queue. The queue output shows
 it in ``W + 4``, and the top's store port register in ``W + 5``.
 
-32-bit lanes. ``LANE_WIDTH`` sets the width of the operand register, the
-ALU, the MAC and the result register. The banks, their 64-bit word, the
+32-bit lanes. ``LANE_WIDTH`` is set to 32 at both levels, the width whose
+whole design comes nearest 132,000 cells ("Trial synthesis and the lane
+width"), and 64 still builds and passes the testbench. It sets the width of
+the operand register, the ALU, the MAC and the result register. The banks, their 64-bit word, the
 element-group mapping, the load data and the store queue stay as they are,
 so every bank access still moves a whole word, once a row. An execute
 micro-op passes the execute stages twice: its low half in the cycles of the
@@ -1070,27 +1072,28 @@ change logic that we judge redundant, and no test is written for them:
   the hold would matter.
 
 In the top's whole sign-off run of run 16 the bench catches 30 of 30 mutants
-and 18 of the 20 in control logic. Besides mutant 96, mutant 102 survives: it
-changes ``unit_done`` in the load unit (``vpu_lsu_load.sv``, line 271).
-Sign-off had proved it equivalent in an earlier draw, and this time its proof
-ended undecided, so it counts as a survivor. No test is written for it yet.
+and 18 of the 20 in control logic. Mutant 96 is now caught by a check of the
+hazards run, which holds that a load on the idle unit is requested as many
+cycles after its dispatch as on a fresh unit, after histories that end on its
+register. Mutant 102 changes ``unit_done`` in the load unit
+(``vpu_lsu_load.sv``), with ``cons_active`` stuck at 1. No port can see it,
+because ``cons_left`` is 0 whenever no load is consumed, and ``make
+prove-mutants`` proves the load unit with and without it equal from reset
+(its bad case, a mutant that ends a load without its last pop, is refuted).
+Both findings were made on the RTL before the lane width and must be checked
+again by sign-off's mutants step on the frozen RTL.
 
 Open items
 ----------
 
-``LANE_WIDTH`` is the sizing parameter, and the requirement accepts 32 to 64
-bits. Both 64 and 32 are implemented, and the default stays 64 until the
-synthesis counts at both widths are in. The top's synthesis writes the
-parameter onto each lane's box instance, and the router's netlist reader
-refuses a box with parameters, so the top's flow needs the lane instances
-without them before it can run again.
+No whole sign-off run has been made on the frozen RTL of commit 99671e1, with
+32-bit lanes, clock gating, three shift slots and the north-south TopMetal2
+grid. The flow builds both levels of it to GDS in ``make ci`` and the
+project's checks run on that build, as recorded in "Layout runs". The top's
+static IR drop at the workload with the lanes' power counted, its DRC, LVS and
+antenna checks, and the lane's whole run come from the next whole runs.
 
-The three shift slots with 11 delay cells a tap have not been laid out. The
-stagger check must be run on the first layout of the top with them, and its
-drive and strobe windows go into the integration notes. On run 16, which
-still has two slots, the check measures the falling edges and fails there, a
-lane 1 fall 0.37 ns from a lane 2 rise at the typical corner.
-
-The top's flow does not yet route on a netlist synthesized against the lane
-views of run 18 (2,453 crowded places at global route near lane 3), and no
-whole sign-off has run on run 18 at either level.
+The top gets no clock gates. Its registers are clocked through the test
+controller's clock multiplexers, and synthesis gates nothing behind a clock
+that leaves a cell, so about 17,800 cells of hold multiplexers stay in the top
+(``clock_gating.rst``).

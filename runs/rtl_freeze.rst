@@ -1,23 +1,40 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5384cbf. No file in ``rtl/`` or ``rtl/lane/`` has changed since, and
-the design descriptions (``designs/*.json``) list the same files. The last changes before the
-freeze, each with the report that called for it:
+The RTL was frozen first at commit 5384cbf, for the first full pass. The freeze was reopened for
+the sizing of the design, and the RTL is frozen again at commit 99671e1. No file in ``rtl/`` or
+``rtl/lane/`` has changed since, and the design descriptions (``designs/*.json``) list the same
+files. Every change between the two freezes, with the report that called for it:
 
 ============ ================================================ =========================================
 commit       change                                           reason
 ============ ================================================ =========================================
-ae72c0a      stagger taps of twelve delay cells               stagger check: smallest gap 1.83 ns at
-                                                              the fast corner with ten
-bdc4db5      load handed to the load unit ten cycles before   bench: the first beats wait two cycles
-             its first pop                                    in the FIFO, chain latency 12 cycles
-5384cbf      store unit synchronizes the core reset pin       sign-off: recovery -0.19 ns into its
-             itself                                           synchronizer across 40 repeaters
+6aac0fb      lane datapath at ``LANE_WIDTH``: at 32 bits the  first synthesis 55% over the cell
+             operand register, ALU, MAC and result register   estimate with 32-bit lanes not
+             take the low and the high half of a row on       implemented (``trial_synthesis.rst``)
+             consecutive cycles, banks stay 64 bits
+6b9cbbb      scheduler, calendar and load requests at 32      same, and the design review's T1 (bank
+             bits: a row every second cycle, bank phases mod  phases of one operation meet mod 8)
+             8, a 160-cycle horizon, vd written at U+12
+eb8b4f4      primed unit-stride loads start a cycle later at  bench at 32 bits: the load hand-over
+             32 bits                                          came too close to its first pop
+86418bf      three shift slots of at most two groups, 11      design review T5: falling edges within
+             delay cells a tap                                2 ns of rising edges with three groups
+                                                              in a slot
+0c7778b      lanes instantiated without a parameter override  a hardened block takes no override in
+                                                              sign-off, and the lane's mutant bench
+                                                              did not build
+99671e1      ``LANE_WIDTH`` set to 32                         counts with clock gating: 139,815 cells
+                                                              at 32 against 167,219 at 64, nearer
+                                                              132,000 (``trial_synthesis.rst``)
 ============ ================================================ =========================================
 
-The bench, the constraints, the flow and the documents went on changing after the freeze, and
-the lane's whole sign-off run (SIGNOFF PASS) and the top's were made on the frozen RTL.
+Clock gating came with no RTL change. Synthesis infers the gates from the registers' enables
+(``clock_gating.rst``), and the scan step ties their test enables to ``scan_en``.
+
+The changes before the first freeze were the stagger taps of twelve delay cells (ae72c0a), the
+load hand-over ten cycles before its first pop (bdc4db5), and the store unit's own reset
+synchronizer (5384cbf).
 
 Outlines
 --------
