@@ -63,175 +63,163 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1, 12 points
-    ["TopMetal2", 119.980, 2307.590],
-    ["TopMetal2", 196.420, 2307.590],
-    ["TopMetal2", 272.860, 2307.590],
-    ["TopMetal2", 349.300, 2307.590],
-    ["TopMetal2", 425.740, 2307.590],
-    ["TopMetal2", 502.180, 2307.590],
-    ["TopMetal2", 578.620, 2307.590],
-    ["TopMetal2", 655.060, 2307.590],
-    ["TopMetal2", 731.500, 2307.590],
-    ["TopMetal2", 807.940, 2307.590],
-    ["TopMetal2", 884.380, 2307.590],
-    ["TopMetal2", 960.820, 2307.590],
-    # north-2, 14 points
-    ["TopMetal2", 1037.260, 2307.590],
-    ["TopMetal2", 1113.700, 2307.590],
-    ["TopMetal2", 1190.140, 2307.590],
-    ["TopMetal2", 1266.580, 2307.590],
-    ["TopMetal2", 1343.020, 2307.590],
-    ["TopMetal2", 1419.460, 2307.590],
-    ["TopMetal2", 1495.900, 2307.590],
-    ["TopMetal2", 1572.340, 2307.590],
-    ["TopMetal2", 1648.780, 2307.590],
-    ["TopMetal2", 1725.220, 2307.590],
-    ["TopMetal2", 1801.660, 2307.590],
-    ["TopMetal2", 1878.100, 2307.590],
-    ["TopMetal2", 1954.540, 2307.590],
-    ["TopMetal2", 2030.980, 2307.590],
-    # north-3, 13 points
-    ["TopMetal2", 2107.420, 2307.590],
-    ["TopMetal2", 2183.860, 2307.590],
-    ["TopMetal2", 2260.300, 2307.590],
-    ["TopMetal2", 2336.740, 2307.590],
-    ["TopMetal2", 2413.180, 2307.590],
-    ["TopMetal2", 2489.620, 2307.590],
-    ["TopMetal2", 2566.060, 2307.590],
-    ["TopMetal2", 2642.500, 2307.590],
-    ["TopMetal2", 2718.940, 2307.590],
-    ["TopMetal2", 2795.380, 2307.590],
-    ["TopMetal2", 2871.820, 2307.590],
-    ["TopMetal2", 2948.260, 2307.590],
-    ["TopMetal2", 3024.700, 2307.590],
-    # south-1, 19 points
-    ["TopMetal2", 119.980, 9.550],
-    ["TopMetal2", 196.420, 9.550],
-    ["TopMetal2", 272.860, 9.550],
-    ["TopMetal2", 349.300, 9.550],
-    ["TopMetal2", 425.740, 9.550],
-    ["TopMetal2", 502.180, 9.550],
-    ["TopMetal2", 578.620, 9.550],
-    ["TopMetal2", 655.060, 9.550],
-    ["TopMetal2", 731.500, 9.550],
-    ["TopMetal2", 807.940, 9.550],
-    ["TopMetal2", 884.380, 9.550],
-    ["TopMetal2", 960.820, 9.550],
-    ["TopMetal2", 1037.260, 9.550],
-    ["TopMetal2", 1113.700, 9.550],
-    ["TopMetal2", 1190.140, 9.550],
-    ["TopMetal2", 1266.580, 9.550],
-    ["TopMetal2", 1343.020, 9.550],
-    ["TopMetal2", 1419.460, 9.550],
-    ["TopMetal2", 1495.900, 9.550],
-    # south-2, 20 points
-    ["TopMetal2", 1572.340, 9.550],
-    ["TopMetal2", 1648.780, 9.550],
-    ["TopMetal2", 1725.220, 9.550],
-    ["TopMetal2", 1801.660, 9.550],
-    ["TopMetal2", 1878.100, 9.550],
-    ["TopMetal2", 1954.540, 9.550],
-    ["TopMetal2", 2030.980, 9.550],
-    ["TopMetal2", 2107.420, 9.550],
-    ["TopMetal2", 2183.860, 9.550],
-    ["TopMetal2", 2260.300, 9.550],
-    ["TopMetal2", 2336.740, 9.550],
-    ["TopMetal2", 2413.180, 9.550],
-    ["TopMetal2", 2489.620, 9.550],
-    ["TopMetal2", 2566.060, 9.550],
-    ["TopMetal2", 2642.500, 9.550],
-    ["TopMetal2", 2718.940, 9.550],
-    ["TopMetal2", 2795.380, 9.550],
-    ["TopMetal2", 2871.820, 9.550],
-    ["TopMetal2", 2948.260, 9.550],
-    ["TopMetal2", 3024.700, 9.550],
+    ["TopMetal2", 88.830, 2156.480],
+    ["TopMetal2", 164.530, 2156.480],
+    ["TopMetal2", 240.230, 2156.480],
+    ["TopMetal2", 315.930, 2156.480],
+    ["TopMetal2", 391.630, 2156.480],
+    ["TopMetal2", 467.330, 2156.480],
+    ["TopMetal2", 543.030, 2156.480],
+    ["TopMetal2", 618.730, 2156.480],
+    ["TopMetal2", 694.430, 2156.480],
+    ["TopMetal2", 770.130, 2156.480],
+    ["TopMetal2", 845.830, 2156.480],
+    ["TopMetal2", 921.530, 2156.480],
+    # north-2, 12 points
+    ["TopMetal2", 997.230, 2156.480],
+    ["TopMetal2", 1072.930, 2156.480],
+    ["TopMetal2", 1148.630, 2156.480],
+    ["TopMetal2", 1224.330, 2156.480],
+    ["TopMetal2", 1300.030, 2156.480],
+    ["TopMetal2", 1375.730, 2156.480],
+    ["TopMetal2", 1451.430, 2156.480],
+    ["TopMetal2", 1527.130, 2156.480],
+    ["TopMetal2", 1602.830, 2156.480],
+    ["TopMetal2", 1678.530, 2156.480],
+    ["TopMetal2", 1754.230, 2156.480],
+    ["TopMetal2", 1829.930, 2156.480],
+    # north-3, 12 points
+    ["TopMetal2", 1905.630, 2156.480],
+    ["TopMetal2", 1981.330, 2156.480],
+    ["TopMetal2", 2057.030, 2156.480],
+    ["TopMetal2", 2132.730, 2156.480],
+    ["TopMetal2", 2208.430, 2156.480],
+    ["TopMetal2", 2284.130, 2156.480],
+    ["TopMetal2", 2359.830, 2156.480],
+    ["TopMetal2", 2435.530, 2156.480],
+    ["TopMetal2", 2511.230, 2156.480],
+    ["TopMetal2", 2586.930, 2156.480],
+    ["TopMetal2", 2662.630, 2156.480],
+    ["TopMetal2", 2738.330, 2156.480],
+    # south-1, 18 points
+    ["TopMetal2", 88.830, 9.460],
+    ["TopMetal2", 164.530, 9.460],
+    ["TopMetal2", 240.230, 9.460],
+    ["TopMetal2", 315.930, 9.460],
+    ["TopMetal2", 391.630, 9.460],
+    ["TopMetal2", 467.330, 9.460],
+    ["TopMetal2", 543.030, 9.460],
+    ["TopMetal2", 618.730, 9.460],
+    ["TopMetal2", 694.430, 9.460],
+    ["TopMetal2", 770.130, 9.460],
+    ["TopMetal2", 845.830, 9.460],
+    ["TopMetal2", 921.530, 9.460],
+    ["TopMetal2", 997.230, 9.460],
+    ["TopMetal2", 1072.930, 9.460],
+    ["TopMetal2", 1148.630, 9.460],
+    ["TopMetal2", 1224.330, 9.460],
+    ["TopMetal2", 1300.030, 9.460],
+    ["TopMetal2", 1375.730, 9.460],
+    # south-2, 18 points
+    ["TopMetal2", 1451.430, 9.460],
+    ["TopMetal2", 1527.130, 9.460],
+    ["TopMetal2", 1602.830, 9.460],
+    ["TopMetal2", 1678.530, 9.460],
+    ["TopMetal2", 1754.230, 9.460],
+    ["TopMetal2", 1829.930, 9.460],
+    ["TopMetal2", 1905.630, 9.460],
+    ["TopMetal2", 1981.330, 9.460],
+    ["TopMetal2", 2057.030, 9.460],
+    ["TopMetal2", 2132.730, 9.460],
+    ["TopMetal2", 2208.430, 9.460],
+    ["TopMetal2", 2284.130, 9.460],
+    ["TopMetal2", 2359.830, 9.460],
+    ["TopMetal2", 2435.530, 9.460],
+    ["TopMetal2", 2511.230, 9.460],
+    ["TopMetal2", 2586.930, 9.460],
+    ["TopMetal2", 2662.630, 9.460],
+    ["TopMetal2", 2738.330, 9.460],
 ]
 sources.VSS = [
-    # north-1, 13 points
-    ["TopMetal2", 81.760, 2307.590],
-    ["TopMetal2", 158.200, 2307.590],
-    ["TopMetal2", 234.640, 2307.590],
-    ["TopMetal2", 311.080, 2307.590],
-    ["TopMetal2", 387.520, 2307.590],
-    ["TopMetal2", 463.960, 2307.590],
-    ["TopMetal2", 540.400, 2307.590],
-    ["TopMetal2", 616.840, 2307.590],
-    ["TopMetal2", 693.280, 2307.590],
-    ["TopMetal2", 769.720, 2307.590],
-    ["TopMetal2", 846.160, 2307.590],
-    ["TopMetal2", 922.600, 2307.590],
-    ["TopMetal2", 999.040, 2307.590],
+    # north-1, 12 points
+    ["TopMetal2", 50.980, 2156.480],
+    ["TopMetal2", 126.680, 2156.480],
+    ["TopMetal2", 202.380, 2156.480],
+    ["TopMetal2", 278.080, 2156.480],
+    ["TopMetal2", 353.780, 2156.480],
+    ["TopMetal2", 429.480, 2156.480],
+    ["TopMetal2", 505.180, 2156.480],
+    ["TopMetal2", 580.880, 2156.480],
+    ["TopMetal2", 656.580, 2156.480],
+    ["TopMetal2", 732.280, 2156.480],
+    ["TopMetal2", 807.980, 2156.480],
+    ["TopMetal2", 883.680, 2156.480],
     # north-2, 13 points
-    ["TopMetal2", 1075.480, 2307.590],
-    ["TopMetal2", 1151.920, 2307.590],
-    ["TopMetal2", 1228.360, 2307.590],
-    ["TopMetal2", 1304.800, 2307.590],
-    ["TopMetal2", 1381.240, 2307.590],
-    ["TopMetal2", 1457.680, 2307.590],
-    ["TopMetal2", 1534.120, 2307.590],
-    ["TopMetal2", 1610.560, 2307.590],
-    ["TopMetal2", 1687.000, 2307.590],
-    ["TopMetal2", 1763.440, 2307.590],
-    ["TopMetal2", 1839.880, 2307.590],
-    ["TopMetal2", 1916.320, 2307.590],
-    ["TopMetal2", 1992.760, 2307.590],
-    # north-3, 14 points
-    ["TopMetal2", 2069.200, 2307.590],
-    ["TopMetal2", 2145.640, 2307.590],
-    ["TopMetal2", 2222.080, 2307.590],
-    ["TopMetal2", 2298.520, 2307.590],
-    ["TopMetal2", 2374.960, 2307.590],
-    ["TopMetal2", 2451.400, 2307.590],
-    ["TopMetal2", 2527.840, 2307.590],
-    ["TopMetal2", 2604.280, 2307.590],
-    ["TopMetal2", 2680.720, 2307.590],
-    ["TopMetal2", 2757.160, 2307.590],
-    ["TopMetal2", 2833.600, 2307.590],
-    ["TopMetal2", 2910.040, 2307.590],
-    ["TopMetal2", 2986.480, 2307.590],
-    ["TopMetal2", 3062.920, 2307.590],
-    # south-1, 20 points
-    ["TopMetal2", 81.760, 9.550],
-    ["TopMetal2", 158.200, 9.550],
-    ["TopMetal2", 234.640, 9.550],
-    ["TopMetal2", 311.080, 9.550],
-    ["TopMetal2", 387.520, 9.550],
-    ["TopMetal2", 463.960, 9.550],
-    ["TopMetal2", 540.400, 9.550],
-    ["TopMetal2", 616.840, 9.550],
-    ["TopMetal2", 693.280, 9.550],
-    ["TopMetal2", 769.720, 9.550],
-    ["TopMetal2", 846.160, 9.550],
-    ["TopMetal2", 922.600, 9.550],
-    ["TopMetal2", 999.040, 9.550],
-    ["TopMetal2", 1075.480, 9.550],
-    ["TopMetal2", 1151.920, 9.550],
-    ["TopMetal2", 1228.360, 9.550],
-    ["TopMetal2", 1304.800, 9.550],
-    ["TopMetal2", 1381.240, 9.550],
-    ["TopMetal2", 1457.680, 9.550],
-    ["TopMetal2", 1534.120, 9.550],
-    # south-2, 20 points
-    ["TopMetal2", 1610.560, 9.550],
-    ["TopMetal2", 1687.000, 9.550],
-    ["TopMetal2", 1763.440, 9.550],
-    ["TopMetal2", 1839.880, 9.550],
-    ["TopMetal2", 1916.320, 9.550],
-    ["TopMetal2", 1992.760, 9.550],
-    ["TopMetal2", 2069.200, 9.550],
-    ["TopMetal2", 2145.640, 9.550],
-    ["TopMetal2", 2222.080, 9.550],
-    ["TopMetal2", 2298.520, 9.550],
-    ["TopMetal2", 2374.960, 9.550],
-    ["TopMetal2", 2451.400, 9.550],
-    ["TopMetal2", 2527.840, 9.550],
-    ["TopMetal2", 2604.280, 9.550],
-    ["TopMetal2", 2680.720, 9.550],
-    ["TopMetal2", 2757.160, 9.550],
-    ["TopMetal2", 2833.600, 9.550],
-    ["TopMetal2", 2910.040, 9.550],
-    ["TopMetal2", 2986.480, 9.550],
-    ["TopMetal2", 3062.920, 9.550],
+    ["TopMetal2", 959.380, 2156.480],
+    ["TopMetal2", 1035.080, 2156.480],
+    ["TopMetal2", 1110.780, 2156.480],
+    ["TopMetal2", 1186.480, 2156.480],
+    ["TopMetal2", 1262.180, 2156.480],
+    ["TopMetal2", 1337.880, 2156.480],
+    ["TopMetal2", 1413.580, 2156.480],
+    ["TopMetal2", 1489.280, 2156.480],
+    ["TopMetal2", 1564.980, 2156.480],
+    ["TopMetal2", 1640.680, 2156.480],
+    ["TopMetal2", 1716.380, 2156.480],
+    ["TopMetal2", 1792.080, 2156.480],
+    ["TopMetal2", 1867.780, 2156.480],
+    # north-3, 12 points
+    ["TopMetal2", 1943.480, 2156.480],
+    ["TopMetal2", 2019.180, 2156.480],
+    ["TopMetal2", 2094.880, 2156.480],
+    ["TopMetal2", 2170.580, 2156.480],
+    ["TopMetal2", 2246.280, 2156.480],
+    ["TopMetal2", 2321.980, 2156.480],
+    ["TopMetal2", 2397.680, 2156.480],
+    ["TopMetal2", 2473.380, 2156.480],
+    ["TopMetal2", 2549.080, 2156.480],
+    ["TopMetal2", 2624.780, 2156.480],
+    ["TopMetal2", 2700.480, 2156.480],
+    ["TopMetal2", 2776.180, 2156.480],
+    # south-1, 18 points
+    ["TopMetal2", 50.980, 9.460],
+    ["TopMetal2", 126.680, 9.460],
+    ["TopMetal2", 202.380, 9.460],
+    ["TopMetal2", 278.080, 9.460],
+    ["TopMetal2", 353.780, 9.460],
+    ["TopMetal2", 429.480, 9.460],
+    ["TopMetal2", 505.180, 9.460],
+    ["TopMetal2", 580.880, 9.460],
+    ["TopMetal2", 656.580, 9.460],
+    ["TopMetal2", 732.280, 9.460],
+    ["TopMetal2", 807.980, 9.460],
+    ["TopMetal2", 883.680, 9.460],
+    ["TopMetal2", 959.380, 9.460],
+    ["TopMetal2", 1035.080, 9.460],
+    ["TopMetal2", 1110.780, 9.460],
+    ["TopMetal2", 1186.480, 9.460],
+    ["TopMetal2", 1262.180, 9.460],
+    ["TopMetal2", 1337.880, 9.460],
+    # south-2, 19 points
+    ["TopMetal2", 1413.580, 9.460],
+    ["TopMetal2", 1489.280, 9.460],
+    ["TopMetal2", 1564.980, 9.460],
+    ["TopMetal2", 1640.680, 9.460],
+    ["TopMetal2", 1716.380, 9.460],
+    ["TopMetal2", 1792.080, 9.460],
+    ["TopMetal2", 1867.780, 9.460],
+    ["TopMetal2", 1943.480, 9.460],
+    ["TopMetal2", 2019.180, 9.460],
+    ["TopMetal2", 2094.880, 9.460],
+    ["TopMetal2", 2170.580, 9.460],
+    ["TopMetal2", 2246.280, 9.460],
+    ["TopMetal2", 2321.980, 9.460],
+    ["TopMetal2", 2397.680, 9.460],
+    ["TopMetal2", 2473.380, 9.460],
+    ["TopMetal2", 2549.080, 9.460],
+    ["TopMetal2", 2624.780, 9.460],
+    ["TopMetal2", 2700.480, 9.460],
+    ["TopMetal2", 2776.180, 9.460],
 ]
 
 # Resets
