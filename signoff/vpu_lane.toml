@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the netlist of synthesis has none"
+
+# Micro-op input that only 64-bit lanes read
+[[allow]]
+what = "unread_input"
+names = ["iss_ex_wr_late"]
+reason = "at 32-bit lanes every execute form writes vd late, at U + 12, so the late-write flag of the micro-op is not read; 64-bit lanes read it"
