@@ -792,40 +792,37 @@ is set to 62% in the lanes, and to 68% for the top, counted over its west
 region and east strip only, never over the channels.
 
 The floorplan scripts compute every size from the synthesized areas, with each
-flop counted as its scan twin. The figures below are those of run 13 in
-"Layout runs".
+flop counted as its scan twin. The figures below are those of run 19 in
+"Layout runs", the first build of the RTL frozen with 32-bit lanes and clock
+gating.
 
-Lane slab. The lane's cells and SRAMs take 788,490 um2, which at 62% and an
-aspect of 4.4 gives a core of 2369.76 x 536.76 um and a slab of
-2379.36 x 551.88 um. Each SRAM is 784.48 x 64.36 um with all its signal pins
-on one long edge, so two side by side take 1.58 mm with their gap. The four
-SRAMs sit in two rows centred along the slab, two on its north edge in R0 and
-two on its south edge in MX, so that their pins face the datapath band of
-about 0.41 mm between them. That leaves about 0.4 mm at each end, for the
+Lane slab. The lane's cells and SRAMs take 585,350 um2, which at 62% and an
+aspect of 3.8 gives a core of 1892.64 x 498.96 um and a slab of
+1902.24 x 514.08 um. The aspect is chosen for the die's 1.3:1, because the
+top's west region keeps its width while the lanes shrink. At the 4.4 of the
+64-bit plan the die came out at 1.48:1. Each SRAM is 784.48 x 64.36 um with
+all its signal pins on one long edge, so two side by side take 1.58 mm with
+their gap. The four SRAMs sit in two rows centred along the slab, two on its
+north edge in R0 and two on its south edge in MX, so that their pins face the
+datapath band between them. That leaves about 0.16 mm at each end, for the
 lane input stage and decode at the west end and the store queue at the east
-end. After placement the lane is 63.6% full.
+end. After placement the lane is 65.4% full.
 
 East strip. The store rotator runs 256 wires along the strip, on the vertical
 layers Metal2 and Metal4 at a pitch of 0.48 um. We first gave them half of the
 strip's tracks, which made the strip 122.88 um wide, and global route then
-crowded the strip's vertical edges up to 179% of their adjusted capacity.
-Summed over every net with a cell in the strip, the vertical extent is
-806,700 um over the 2,294 um of its height, or about 350 tracks on average.
-A 122.88 um strip has 256 tracks a layer, and after the router's layer
-adjustments (Metal2 0.65, Metal4 0.15) only 307. So the rotator's wires now
-get 35% of the tracks, and the strip is 256 x 0.48 / 2 / 0.35 = 175.54 um,
-or 175.68 um on the site grid. That leaves about 439 vertical tracks after the
-adjustments. The strip's own cells need far less, and fill 42.2% of it after
-placement. The track count is recorded in the run record "Top route".
+crowded the strip's vertical edges up to 179% of their adjusted capacity
+(run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
+strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
+Its own cells (165,038 um2) would need only 113 um at 68%, so the wires set
+the strip, and it is 47.6% full after placement.
 
-West region. The height comes from the four lanes and three channels of
-28 um, rounded up to whole rows: 4 x 551.88 + 3 x 28 = 2291.52 um, or
-2294.46 um. The top's cells take 1,055,574 um2, which at 68% and that height
-needs 676.55 um of width for the two regions together. The east strip takes
-175.68 um of it, and the west region the rest, 501.12 um. Because the wires
-set the strip, the west region starts at about 77% and the two regions
-together at 68%. Placement and its repair add cells, and the floorplan check
-finds the west region 82.2% full and both regions 71.5%.
+West region. Each region is sized on its own cells. The height comes from the
+four lanes and three channels of 28 um, rounded up to whole rows:
+4 x 514.08 + 3 x 28 = 2140.32 um, or 2143.26 um. The west region's cells take
+1,010,824 um2, which at 68% and that height needs 693.60 um. Placement and its
+repair add cells, and the floorplan check finds the west region 74.8% full,
+above the 73% that the check accepts. That is open.
 
 Channels. The lanes stand on the row grid, so the three channels come out
 at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
@@ -833,10 +830,9 @@ edge are cut (``LANE_ROW_GAP``). Their Metal1 rails would otherwise lie on
 the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
-Die. The lane column is the slab plus a 9.6 um halo on each side,
-2398.56 um. The core is 501.12 + 2398.56 + 175.68 = 3075.36 um wide and
-2294.46 um high, and with the margins the die is 3095.52 x 2317.14 um
-(1.34:1).
+Die. The lane column is the slab plus a 9.6 um halo on each side. The core is
+2791.20 x 2143.26 um, and with the margins the die is 2811.36 x 2165.94 um
+(1.30:1, 6.09 mm2, within the die plan's 7 mm2).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,

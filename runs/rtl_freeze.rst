@@ -39,16 +39,17 @@ synchronizer (5384cbf).
 Outlines
 --------
 
-The outlines follow from the utilization targets (62% in the lanes, 68% over the top's west
-region and east strip) and the first synthesis, as in the specification's floorplan. They are
-read from the whole sign-off runs of both levels.
+The outlines follow from the utilization targets (62% in the lanes, 68% in each of the top's
+west region and east strip) and the synthesis of the frozen RTL, as in the specification's
+floorplan. They are read from the floorplan logs of run 19 (``make ci`` on commit 72eb774).
 
 =========== ============================ ============================
 level       die (width x height, um)     core (width x height, um)
 =========== ============================ ============================
-vpu_lane    2379.36 x 551.88             2369.76 x 536.76
-esker_vpu   3096.00 x 2317.14            3075.84 x 2294.46
+vpu_lane    1902.24 x 514.08             1892.64 x 498.96
+esker_vpu   2811.36 x 2165.94            2791.20 x 2143.26
 =========== ============================ ============================
 
-The top's west region is 501.12 um wide and its east strip 175.68 um, with channels of 28.0 um
-between the lanes.
+The top's west region is 693.60 um wide and its east strip 175.68 um, with channels of 28.0 um
+between the lanes. The die is 6.09 mm2 at 1.30:1, within the die plan's 7 mm2. The outlines of
+the first freeze were 2379.36 x 551.88 um for the lane and 3096.00 x 2317.14 um for the top.
