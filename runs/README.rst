@@ -1,7 +1,8 @@
 Layout runs
 ===========
 
-Each row is one run of the flow at full size (132,000 cells, 16 SRAMs). Timing is at the slow
+Each row is one run of the flow at full size, with all four lanes and 16 SRAMs. The cell count
+of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19). Timing is at the slow
 corner with the 5% derates and the 200 ps setup uncertainty, in func (bist gave the same figures
 in every run). Hold is taken at the slow corner with ideal clocks up to placement, and over the
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
@@ -43,12 +44,21 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 18   vpu_lane  TopMetal1 straps 9.56 um       GDS             0.18     0.00      0.07     none              0      851,552
 18   esker_vpu north-south TopMetal2 straps,  GDS             0.47     0.00      0.06     none              0      6,436,709
                run 16 netlist
+19   vpu_lane  32-bit lanes, clock gates,     GDS             0.06     0.00      0.04     none              0      635,845
+               aspect 3.8, all of the above
+19   esker_vpu 32-bit lanes, three slots,     GDS             0.13     0.00      0.08     none              0      5,211,735
+               resized die, north-south grid
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 16 at the top and run 15 in the lane (``timing_closure.rst`` and
-``top_signoff_2.rst``), with the power grids of run 18 (``top_grid.rst``). The top of run 18
-was built from the netlist of run 16, because the top synthesized against the new lane views
-overflowed at global route. Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
+The flow as it stands is run 19, the first build of the RTL frozen at commit 99671e1 (32-bit
+lanes, clock gates inferred by synthesis, three shift slots) with the north-south grid of run 18,
+each top region sized on its own cells, per-corner extraction at the top (``correlation.rst``)
+and a lane aspect of 3.8. It is the build of ``make ci`` on commit 72eb774. Of the project's
+checks on it, the stagger check misses on capture skew (0.52 ns at slow against 0.5 ns) and the
+floorplan check on the top's west region (74.8%) and chain lengths (310 to 431 flops); every
+other check passes (flat timing +0.341 ns setup and +0.182 ns hold, hold buffers 0.87% and 0.31%,
+shift IR drop 0.36% on VDD and 0.40% on VSS over both levels, smallest shift gap 2.37 ns).
+Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
 is about run 13. From run 7 on the rows give the figures of the
 last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
 routing by 0.01 ns, with hold at 0.03 ns, no router violation and no open net. Runs 10 to 12
