@@ -18,74 +18,88 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-The lane `vpu_lane` is signed off: its whole `signoff run` ends in SIGNOFF PASS (28 checks, run
-on commit 81e5408, whose lane RTL is that of the freeze), and its figures are recorded in
-`runs/signoff.csv`. The top `esker_vpu` is not signed off. Its whole run on run 16 of the flow
-(commit 81034cc) ends in SIGNOFF OPEN with 29 checks passed, DRC, LVS and slack in every mode
-and corner among them, and one open: the static IR drop at the workload, 1.37% on VDD and 1.57%
-on VSS against 0.8% (runs/top_signoff_2.rst). The power grid of run 17 runs the top's
-TopMetal2 straps north to south over the lanes' TopMetal1 straps, and its checks of the grid
-read 0.39% and 0.34% at the top and 0.19% in the lane (runs/top_grid.rst). No whole run has
-been made on run 17, and its top routes only on the top netlist of run 16.
+Version: the resized design (RTL frozen again at commit 99671e1), not signed off. The figures
+below are from run 19, the build of `make ci` on commit 72eb774, whose layouts equal those of
+the landing commit, and from the sign-off runs named in each row.
 
-CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 81034cc with an empty
-HOME in 30 minutes, 26 steps passed and none open, and the layouts it built are identical to the
-ones that the whole runs judged (the same final DEF at both levels).
+The design was resized after the first full pass. `LANE_WIDTH` is now 32, the width whose whole
+design comes nearest the requirements' 132,000 cells (139,815 at synthesis against 167,219 at
+64 bits, runs/trial_synthesis.rst), and both widths pass every testbench run. Synthesis infers
+clock gates on the kit's gate, with their test enable on `scan_en` (runs/clock_gating.rst). The
+shift stagger uses three slots of at most two groups, so that falling edges are also 2 ns apart.
+The top's grid carries the taps' current north and south on TopMetal2 over the lanes
+(runs/top_grid.rst), and each top region is sized on its own cells. The die is 2811.36 x
+2165.94 um (6.09 mm2, 1.30:1), within the die plan's 7 mm2 (runs/rtl_freeze.rst).
 
-The RTL is frozen at commit 5384cbf (runs/rtl_freeze.rst). Every change after it is in the
-bench, the constraints, the flow or the documents.
+Sign-off on the resized design:
 
-Closed: the specification and its review, the protocol models (`make model`), the bench on the
-RTL (11 runs, all passing, coverage and mutants above their bars at both levels), the
-throughput and latency targets, the constraints of the four modes at both levels, the flow
-through GDS and the hand-off views at both levels, timing at both levels in every mode and
-corner at sign-off and flat across the hierarchy, equivalence of both routed netlists with the
-RTL, the floorplan, stagger and hold-buffer checks, the static IR drop in scan shift, and the
-scan, reset and BIST simulations on the final netlists.
+- `vpu_lane`: one whole `signoff run` on the layout of run 19 passed every check but one,
+  slack 84 of 84, DRC and LVS among them (see the table). Structure failed on one unread input,
+  the late-write flag of the micro-op, which 32-bit lanes do not read. The configuration now
+  allows it with that reason, and the rerun that would give the verdict has not been made, so
+  the lane is not signed off on this RTL. Its earlier SIGNOFF PASS (commit 81e5408) was on the
+  64-bit RTL of the first freeze.
+- `esker_vpu`: no whole run yet. Sign-off's lock, design, bench, mutant and coverage checks pass
+  at both levels. The top's workload IR drop with the lanes counted read 0.39% on VDD and 0.34%
+  on VSS on the evaluation layout of run 18 (a partial run with the lanes' power written into a
+  copy of the configuration), not on run 19.
+
+CI (`bash .ci/run`, which runs `make ci`) ran on a fresh clone of commit 72eb774: the flow
+reached GDS at both levels with no router violation (lane +0.06 ns setup and +0.04 ns hold after
+routing, top +0.13 ns and +0.08 ns), and 28 steps passed. Of the five that failed, three were
+mended after the run without touching the build: the top's sign-off quick run (a process of an
+earlier, stopped run wrote into its folder; run again alone it passes), the power sources and
+the chain lists (written again from the resized layout). The other two are open and listed in
+`signoff/pending`: the stagger check misses on capture skew (0.52 ns at slow against 0.5 ns),
+and the floorplan check on the top's west region (74.8% after placement) and on chain lengths
+(310 to 431 flops, since the chain counts were sized on the first synthesis).
 
 Open:
 
-- the top's static IR drop at the workload (above), and with it the top's SIGNOFF PASS;
-- the cell count, 55% over the estimate (runs/trial_synthesis.rst). `LANE_WIDTH` 32 is
-  implemented and passes the testbench, but has not been synthesized yet, and the top's flow
-  needs the lane instances without their parameter first (specification, Open items).
+- the whole sign-off runs of both levels on the resized design, and with them SIGNOFF PASS;
+- the capture alignment of the top's group clock to the gated lanes, the chain counts (about 28
+  at the top and 10 a lane), and the west region's size;
+- the cell count, 6% over 132,000, all of it in the top's own logic, which gets no clock gates
+  behind the test controller's clock multiplexers (runs/trial_synthesis.rst);
+- surviving mutants without a test: at the top 10 (calendar `cycle_odd`), 20 (slot C gate
+  enable) and 93 (ALU `freeze`), in the lane 95 (ALU `freeze`) and 96 (BIST guard release).
+  Mutant 103 at the top (the load unit's `unit_done`) is proved invisible by `make
+  prove-mutants`, and the earlier survivor of the scheduler's vd read counter is killed by the
+  hazards run.
 
-Known weaknesses: the top's setup slack at sign-off is +0.009 ns, on the store rotator's paths
-from the lanes' store data; flat timing takes its port budgets from the mean clock arrival of
-all registers, the lanes' included, where sign-off takes the top's own, and once read -0.036 ns
-on `st_ready` where the top's own timing had +0.169 ns; two control mutants survive at the top
-(the scheduler's vd read counter, judged redundant, and the load unit's done flag, undecided);
+Known weaknesses: flat timing still runs in func and bist only, since the lanes' test-port
+reference is a module pin; the flow's test-mode hold reads about 0.09 ns better than sign-off's;
 chains at LMUL 1 run at about 53% of a row a cycle.
 
 The sign-off tool itself served every check; no item is open for a fault of the tool.
 
 ## Targets
 
-The bench figures are from the whole sign-off runs of both levels. The layout figures are from
-run 16 of the flow (commit 81034cc), judged by the whole sign-off run of each level and by the
-project's checks on the same build, as the last column names. Timing is at the slow corner,
-1.08 V and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the typical and
-fast corners, in func, bist, shift and capture.
+Bench figures are from sign-off's bench step on the frozen RTL at 32 bits, and from `make
+bench-width` at 64 bits. Layout figures are from run 19 (`make ci` on commit 72eb774) and from
+the lane's whole sign-off run on its layout, as the last column names. Timing is at the slow
+corner, 1.08 V and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold also at the
+typical and fast corners.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle at 64-bit lanes | 32.0 | bench `+test=workload`, both whole runs |
-| load element group to its stored vmacc.vx result | 15 cycles at most | 12 | bench `+test=workload`, both whole runs |
-| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.475 ns, hold +0.053 ns | lane whole run (runs/signoff.csv) |
-| setup and hold, top, every mode and corner | 0 ns or better | setup +0.009 ns (func, slow), hold +0.057 ns (shift and capture, fast) | top whole run (runs/top_signoff_2.rst) |
-| setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.112 ns, hold +0.092 ns | `make flat-timing`, run 16 |
-| sign-off DRC and LVS | clean | clean at both levels | both whole runs |
-| static IR drop, workload | 0.8% a level | lane 0.19%, top 0.39% on VDD and 0.34% on VSS | `signoff run --only power,ir`, run 18 (runs/top_grid.rst) |
-| static IR drop, scan shift | 2% over both levels | VDD 0.56%, VSS 0.53% (lane 0.16% and 0.18%, top 0.40% and 0.35%) | `make ir-shift`, run 18 |
-| shift stagger | 2 ns between any rising or falling edges of different groups at every corner | three slots of at most two groups with 11-cell taps, 2.41 ns at fast and 2.70 ns at slow estimated from run 16 (open until a layout with them is built); run 16 itself, with two slots, misses on falling edges (0.37 ns at typical) | `make check-stagger`, run 16 |
-| capture alignment of the five groups | aligned | 0.13 ns apart at slow | `make check-stagger`, run 16 |
-| hold buffers | under 2% of cell area | lane 1.56%, top 0.53% | `make check-hold-buffers`, run 16 |
-| scan chains | 400 flops at most, one group each, within 10% | top 25 of 372 to 390, lanes 12 of 379 to 380 | floorplan check, run 16 |
-| utilization | 62% in lanes, 68% over the top's own regions | lane 64.8%, top 72.8% over its regions after placement and repair (west 82.6%, east 45.6%); the check takes 2 points under and 5 over the target, for the repairs | floorplan check, run 16 |
-| channels between lanes | 30 um at most | 28.0 um | floorplan check, run 16 |
-| coverage, RTL | 90% of lines and branches | lines 99.9%, branches 99.2% (top) | top whole run |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (top) | top whole run |
-| cells | about 132,000 | 205,018 at synthesis (4 x 36,336 in the lanes, 59,674 in the top), 189,243 logic cells as sign-off counts them | lane and top whole runs |
+| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width | 32.0 (16.0 at 32-bit lanes; 32.0 at 64) | bench `+test=workload`, sign-off bench step and `make bench-width` |
+| load element group to its stored vmacc.vx result | 15 cycles at most | 13 at 32-bit lanes (12 at 64) | bench `+test=workload` |
+| setup and hold, lane, every mode and corner | 0 ns or better | slack 84 of 84 items | lane whole run on run 19 |
+| setup and hold, top, after routing | 0 ns or better | setup +0.13 ns, hold +0.08 ns (flow); no sign-off run | run 19 |
+| setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.341 ns, hold +0.182 ns (func and bist) | `make flat-timing`, run 19 |
+| sign-off DRC and LVS | clean | lane LVS clean; DRC see the lane's run; top not run | lane whole run on run 19 |
+| static IR drop, workload | 0.8% a level | lane passing; top 0.39% on VDD and 0.34% on VSS on run 18, not run on 19 | lane whole run; runs/top_grid.rst |
+| static IR drop, scan shift | 2% over both levels | VDD 0.36%, VSS 0.40% (lane 0.17% and 0.19%, top 0.19% and 0.21%) | `make ir-shift`, run 19 |
+| shift stagger | 2 ns between any rising or falling edges of different groups at every corner | 2.37 ns at fast, 2.62 ns at slow | `make check-stagger`, run 19 |
+| capture alignment of the five groups | within 0.5 ns | 0.52 ns at slow (open) | `make check-stagger`, run 19 |
+| hold buffers | under 2% of cell area | lane 0.87%, top 0.31% | `make check-hold-buffers`, run 19 |
+| scan chains | 400 flops at most, one group each, within 10% | top 25 of up to 431, lanes 12 of 310 to 311 (open) | floorplan check, run 19 |
+| utilization | 62% in lanes, 68% in each top region | lane 65.4%, west region 74.8% (open), east strip 47.6% (set by the rotator's wires) | floorplan check, run 19 |
+| channels between lanes | 30 um at most | 28.0 um | floorplan check, run 19 |
+| die | 7 mm2 at most, about 1.3:1 | 6.09 mm2, 1.30:1 | floorplan, run 19 |
+| coverage and mutants, RTL | 90% of lines and branches; 85% of 30, 70% of 20 in control | passing at both levels (survivors above) | sign-off's quick runs on commit 72eb774 |
+| cells | about 132,000 | 139,815 at synthesis (4 x 17,853 in the lanes, 68,403 in the top) | runs/trial_synthesis.rst |
 
 ## Building
 
