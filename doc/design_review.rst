@@ -269,26 +269,29 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - Sequencer model at both widths, with the write at ``U + 11`` kept as a counterexample
        that it must find. Bench at 32 bits (``make bench-width``), with the one-request-a-bank
        assertion
-     - model passing at both widths. At 32 bits 8 of 11 bench runs pass; ``random`` (both
-       seeds) and ``review`` stop on the scheduler's hand-over assertion, open
+     - model passing at both widths. Bench passing at 32 bits (sign-off's bench step) and at
+       64 bits (``make bench-width``), 11 of 11 runs each, on the RTL of 99671e1
    * - T2
      - With both rails running north and south on TopMetal2 over the lanes, a tap spread
        along its edge needs an east-west bus of one rail that crosses the other rail's
        straps on the same layer. The die has no band of its own at the north and south
        edges.
      - serious
-     - See the power grid script and the section Power grid of the specification.
+     - Both rails run north and south on TopMetal2 from edge to edge, and a tap feeds the
+       end of every strap of its rail in its share of the edge, so the block needs no edge
+       bus. The chip grid brings each tap's current along that share (integration notes).
      - Top's static IR drop at the workload, per rail
-     - see the run records
+     - 0.39% on VDD and 0.34% on VSS on the evaluation layout of run 18 with the lanes
+       counted; not yet run on the resized layout
    * - T3
      - The south taps each carry about 1.5 times the current of a north tap over 1.5 times
        the length, so the drop along the south edge is about 2.25 times the north's. A 30 um
        bus at 0.5 A drops 0.85% along the south edge alone.
      - moderate
      - The strap widths and the tap spread are derived from the workload current in the
-       specification, section Power grid.
+       specification, section Power grid. The south taps each take half of the south edge.
      - Top's static IR drop at the workload, per rail
-     - see the run records
+     - as T2
    * - T4
      - Sizing each top region at 68% of its own cells makes the east strip about 42 um wide,
        which gives 175 vertical tracks for the store rotator's 256 wires.
@@ -306,8 +309,10 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - moderate
      - Three slots of at most two groups, on successive pulses, and a stagger check that
        measures both edges.
-     - ``check-stagger`` at the slow, typical and fast corners
-     - see the run records
+     - ``check-stagger`` at the slow, typical and fast corners, and its bad case with a long
+       high time
+     - implemented (86418bf). Run 19: every rising and falling edge at least 2.37 ns (fast)
+       and 2.62 ns (slow) from any other group's
    * - T6
      - If ``scan_en`` were registered at the lane's pins like the other inputs, the capture
        pulse would still see it high, and the lane would shift instead of capturing.
@@ -315,7 +320,7 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode`` are not
        registered (interface document, section Lane ports).
      - Scan shift simulation of the lane and top netlists (``sims``)
-     - passing on the gated lane of run 17
+     - passing on run 19
    * - T7
      - The shift IR drop limit of 2% is not split between the levels, so 2% at each would
        pass.
@@ -323,4 +328,4 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: the project's shift IR check adds the two levels' drops and holds the sum
        to 2%.
      - ``ir-shift`` and its bad case ``ir-shift-bad``
-     - check in place, see the run records
+     - run 19: 0.36% on VDD and 0.40% on VSS over both levels
