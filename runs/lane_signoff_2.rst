@@ -40,3 +40,13 @@ control mutants caught          --                     90% (18 of 20)
 
 The two surviving control mutants are 95 (``u_alu.freeze`` stuck at 0 in ``lane_alu``) and 96
 (``bist_hold`` stuck at 0 in the BIST guard release). Neither has a test yet.
+
+A second whole run on the same layout (``-j 8 --record``, 23 minutes), with the unread input
+allowed, ended in SIGNOFF PASS with 28 checks passed and wrote the lane's figures of the
+resized design to ``signoff.csv``.
+
+::
+
+   PASS  slack        84 of 84 items passed, 433 s
+   PASS  drc          3 of 3 items passed, 1346 s
+   SIGNOFF PASS vpu_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -17,19 +17,20 @@ esker_vpu,setup_slack_ns,0.009348
 esker_vpu,synth_cells,59674
 esker_vpu,timed_endpoints,88691
 esker_vpu,wire_length_um,5.54401e+06
-vpu_lane,bench_chain_latency_cycles,12
-vpu_lane,bench_cycles,2024
-vpu_lane,bench_lane_width,64
-vpu_lane,bench_macs_per_cycle,32
-vpu_lane,cell_area_um2,650354
-vpu_lane,core_area_um2,1.27199e+06
-vpu_lane,die_area_um2,1.31312e+06
+vpu_lane,bench_chain_latency_cycles,13
+vpu_lane,bench_cycles,3564
+vpu_lane,bench_lane_width,32
+vpu_lane,bench_macs_per_cycle,16
+vpu_lane,bench_macs_per_cycle_per_64_bits,32
+vpu_lane,cell_area_um2,433888
+vpu_lane,core_area_um2,944352
+vpu_lane,die_area_um2,977904
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,8
-vpu_lane,hold_slack_ns,0.052818
+vpu_lane,hold_slack_ns,0.064331
 vpu_lane,period_ns,6.45
-vpu_lane,power_mw,61.95
-vpu_lane,setup_slack_ns,0.475271
-vpu_lane,synth_cells,36336
-vpu_lane,timed_endpoints,38984
-vpu_lane,wire_length_um,2.42379e+06
+vpu_lane,power_mw,39.5196
+vpu_lane,setup_slack_ns,0.481168
+vpu_lane,synth_cells,17849
+vpu_lane,timed_endpoints,33912
+vpu_lane,wire_length_um,1.5693e+06

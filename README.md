@@ -18,7 +18,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-Version: the resized design (RTL frozen again at commit 99671e1), not signed off. The figures
+Version: the resized design (RTL frozen again at commit 99671e1). The lane is signed off, the top
+is not. The figures
 below are from run 19, the build of `make ci` on commit 72eb774, whose layouts equal those of
 the landing commit, and from the sign-off runs named in each row.
 
@@ -33,12 +34,12 @@ The top's grid carries the taps' current north and south on TopMetal2 over the l
 
 Sign-off on the resized design:
 
-- `vpu_lane`: one whole `signoff run` on the layout of run 19 passed every check but one,
-  slack 84 of 84, DRC and LVS among them (see the table). Structure failed on one unread input,
-  the late-write flag of the micro-op, which 32-bit lanes do not read. The configuration now
-  allows it with that reason, and the rerun that would give the verdict has not been made, so
-  the lane is not signed off on this RTL. Its earlier SIGNOFF PASS (commit 81e5408) was on the
-  64-bit RTL of the first freeze.
+- `vpu_lane` is signed off on the resized design: its whole `signoff run` on the layout of run
+  19 ends in SIGNOFF PASS (28 checks, run on commit 7de6fd3 with `--record`, whose lane RTL is
+  that of the new freeze), with setup +0.481 ns, hold +0.064 ns and a workload IR drop of 0.18%
+  (runs/lane_signoff_2.rst, figures in `runs/signoff.csv`). A first whole run on the same layout
+  had failed structure, on the late-write flag that 32-bit lanes do not read, which the
+  configuration now allows with its reason.
 - `esker_vpu`: no whole run yet. Sign-off's lock, design, bench, mutant and coverage checks pass
   at both levels. The top's workload IR drop with the lanes counted read 0.39% on VDD and 0.34%
   on VSS on the evaluation layout of run 18 (a partial run with the lanes' power written into a
@@ -56,7 +57,7 @@ and the floorplan check on the top's west region (74.8% after placement) and on 
 
 Open:
 
-- the whole sign-off runs of both levels on the resized design, and with them SIGNOFF PASS;
+- the top's whole sign-off run on the resized design, and with it the top's SIGNOFF PASS;
 - the capture alignment of the top's group clock to the gated lanes, the chain counts (about 28
   at the top and 10 a lane), and the west region's size;
 - the cell count, 6% over 132,000, all of it in the top's own logic, which gets no clock gates
@@ -85,11 +86,11 @@ typical and fast corners.
 |---|---|---|---|
 | throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width | 32.0 (16.0 at 32-bit lanes; 32.0 at 64) | bench `+test=workload`, sign-off bench step and `make bench-width` |
 | load element group to its stored vmacc.vx result | 15 cycles at most | 13 at 32-bit lanes (12 at 64) | bench `+test=workload` |
-| setup and hold, lane, every mode and corner | 0 ns or better | slack 84 of 84 items | lane whole run on run 19 |
+| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.481 ns, hold +0.064 ns, 84 of 84 items | lane whole run on run 19 (runs/signoff.csv) |
 | setup and hold, top, after routing | 0 ns or better | setup +0.13 ns, hold +0.08 ns (flow); no sign-off run | run 19 |
 | setup and hold, flat across the hierarchy, after routing | 0 ns or better | setup +0.341 ns, hold +0.182 ns (func and bist) | `make flat-timing`, run 19 |
-| sign-off DRC and LVS | clean | lane LVS clean; DRC see the lane's run; top not run | lane whole run on run 19 |
-| static IR drop, workload | 0.8% a level | lane passing; top 0.39% on VDD and 0.34% on VSS on run 18, not run on 19 | lane whole run; runs/top_grid.rst |
+| sign-off DRC and LVS | clean | lane clean; top not run | lane whole run on run 19 |
+| static IR drop, workload | 0.8% a level | lane 0.18%; top 0.39% on VDD and 0.34% on VSS on run 18, not run on 19 | lane whole run on run 19; runs/top_grid.rst |
 | static IR drop, scan shift | 2% over both levels | VDD 0.36%, VSS 0.40% (lane 0.17% and 0.19%, top 0.19% and 0.21%) | `make ir-shift`, run 19 |
 | shift stagger | 2 ns between any rising or falling edges of different groups at every corner | 2.37 ns at fast, 2.62 ns at slow | `make check-stagger`, run 19 |
 | capture alignment of the five groups | within 0.5 ns | 0.52 ns at slow (open) | `make check-stagger`, run 19 |
