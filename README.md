@@ -35,8 +35,8 @@ The top's grid carries the taps' current north and south on TopMetal2 over the l
 Sign-off on the resized design:
 
 - `vpu_lane` is signed off on the resized design: its whole `signoff run` on the layout of run
-  19 ends in SIGNOFF PASS (28 checks, run on commit 7de6fd3 with `--record`, whose lane RTL is
-  that of the new freeze), with setup +0.481 ns, hold +0.064 ns and a workload IR drop of 0.18%
+  19 ends in SIGNOFF PASS (28 checks, run with `--record` on the layout of commit 72eb774 and the
+  lane's sign-off configuration of this commit, which differs only in the allowance below), with setup +0.481 ns, hold +0.064 ns and a workload IR drop of 0.18%
   (runs/lane_signoff_2.rst, figures in `runs/signoff.csv`). A first whole run on the same layout
   had failed structure, on the late-write flag that 32-bit lanes do not read, which the
   configuration now allows with its reason.
