@@ -45,15 +45,14 @@ Sign-off on the resized design:
   on VSS on the evaluation layout of run 18 (a partial run with the lanes' power written into a
   copy of the configuration), not on run 19.
 
-CI (`bash .ci/run`, which runs `make ci`) ran on a fresh clone of commit 72eb774: the flow
-reached GDS at both levels with no router violation (lane +0.06 ns setup and +0.04 ns hold after
-routing, top +0.13 ns and +0.08 ns), and 28 steps passed. Of the five that failed, three were
-mended after the run without touching the build: the top's sign-off quick run (a process of an
-earlier, stopped run wrote into its folder; run again alone it passes), the power sources and
-the chain lists (written again from the resized layout). The other two are open and listed in
-`signoff/pending`: the stagger check misses on capture skew (0.52 ns at slow against 0.5 ns),
-and the floorplan check on the top's west region (74.8% after placement) and on chain lengths
-(310 to 431 flops, since the chain counts were sized on the first synthesis).
+CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 5527bc9 with an
+empty HOME in 33 minutes: 31 steps passed, 2 open as `signoff/pending` lists, none failed. Its
+layouts are those of run 19 (the same final DEF at both levels), on which the lane's whole run
+signed off. The flow reaches GDS at both levels with no router violation (lane +0.06 ns setup
+and +0.04 ns hold after routing, top +0.13 ns and +0.08 ns). The two open steps: the stagger
+check misses on capture skew (0.52 ns at slow against 0.5 ns), and the floorplan check on the
+top's west region (74.8% after placement) and on chain lengths (310 to 431 flops, since the
+chain counts were sized on the first synthesis).
 
 Open:
 
