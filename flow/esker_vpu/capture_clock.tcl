@@ -133,6 +133,11 @@ if {![regexp {max_clock_tree_path.*?values\s*\(\s*"\s*([0-9.]+)} $text -> lane_l
 }
 
 # Group means at the slow corner
+# The wires are estimated again first. After the fabric tree's last trial, which is always
+# undone, the session timed the lanes' clock nets without their wires: in run 19 it read the
+# lanes' clock pins 0.34 to 0.47 ns early, aligned the lanes to the top on those figures, and the
+# stagger check then read the lanes 0.4 to 0.5 ns after the top.
+estimate_parasitics -placement
 set means {}
 set outputs {}
 foreach group {top lane0 lane1 lane2 lane3} {
@@ -185,6 +190,15 @@ dict for {group mean} $means {
     puts [format "capture: %s mean arrival %.3f ns after alignment" $group $mean]
 }
 estimate_parasitics -placement
+# The same means read again on the wires estimated afresh, for the log
+foreach group {top lane0 lane1 lane2 lane3} {
+    if {$group eq "top"} {
+        set mean [mean_clock_arrival scan_clk_top slow]
+    } else {
+        set mean [expr {[rising_arrival u_$group/clk] + $lane_latency}]
+    }
+    puts [format "capture: %s mean arrival %.3f ns read again" $group $mean]
+}
 
 # Hold in capture
 # The scan inputs reach the lanes' scan pins through their port buffers alone, and the lanes'

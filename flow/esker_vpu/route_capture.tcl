@@ -23,6 +23,25 @@ foreach port [all_inputs -no_clocks] {
     if {![string match scan_in* [get_full_name $port]]} { lappend others $port }
 }
 set_false_path -hold -from $others
+
+# Port buffers keep their size
+# The repair times the fast corner's wires, whose capacitance sign-off takes at 0.88 of the
+# extracted value, against 1.12 at the slow corner. In the run that sign-off read first, it
+# downsized the port buffer of scan_in[30] from sg13g2_buf_4 to sg13g2_buf_1 to add delay, and
+# that buffer's long wire then read 303.5 fF at the slow corner against its limit of 300. Hold
+# delay is added by cells of its own.
+set kept_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept_buffers
+        }
+    }
+}
+puts "capture: $kept_buffers port buffers keep their size"
 set before [expr {[sta::worst_slack_cmd min] * 1e9}]
 # The repair extracts from the fast corner's rules, where hold is closest.
 if {$before < $::env(CAPTURE_HOLD_MARGIN)} {
