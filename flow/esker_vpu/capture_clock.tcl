@@ -133,10 +133,10 @@ if {![regexp {max_clock_tree_path.*?values\s*\(\s*"\s*([0-9.]+)} $text -> lane_l
 }
 
 # Group means at the slow corner
-# The wires are estimated again first. After the fabric tree's last trial, which is always
-# undone, the session timed the lanes' clock nets without their wires: in run 19 it read the
-# lanes' clock pins 0.34 to 0.47 ns early, aligned the lanes to the top on those figures, and the
-# stagger check then read the lanes 0.4 to 0.5 ns after the top.
+# The wires are estimated again first. Without that, run 19 read the lanes' clock pins 0.34 to
+# 0.47 ns early here, aligned the lanes to the top on those figures, and the stagger check then
+# read the lanes 0.4 to 0.5 ns after the top. A session on its clock tree database gave the same
+# early figures until the wires were estimated again under the capture constraints.
 estimate_parasitics -placement
 set means {}
 set outputs {}
