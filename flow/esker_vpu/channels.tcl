@@ -86,7 +86,6 @@ set counts [lrepeat [llength $channels] 0]
 set mouth_west [expr {$column_west - 1.0}]
 set mouth_east [expr {$column_east + 1.0}]
 set position 0
-set mouths {}
 foreach crossing $crossings {
     lassign $crossing height net near far_side sinks
     set channel [expr {$position / $share}]
@@ -98,17 +97,7 @@ foreach crossing $crossings {
     set pins [lmap sink $sinks { get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName] }]
     set far_buffer [insert_buffer -buffer_cell $::env(LONG_WIRE_BUFFER) -load_pins $pins -location [list $far_x $y] \
         -buffer_name channel_far -net_name channel_far]
-    set near_buffer [insert_buffer -buffer_cell $::env(LONG_WIRE_BUFFER) -load_pins [get_pins [get_full_name $far_buffer]/A] \
-        -location [list $near_x $y] -buffer_name channel_near -net_name channel_cross]
-    lappend mouths $far_buffer $near_buffer
+    insert_buffer -buffer_cell $::env(LONG_WIRE_BUFFER) -load_pins [get_pins [get_full_name $far_buffer]/A] \
+        -location [list $near_x $y] -buffer_name channel_near -net_name channel_cross
 }
 puts "channels: [llength $crossings] nets across the lane column, [join $counts {, }] through the channels from the south"
-
-# The repairs would move or resize the mouth buffers back onto the straight line, so they are
-# legalized and then fixed.
-join_regions
-detailed_placement
-foreach buffer $mouths {
-    set_dont_touch $buffer
-    [[ord::get_db_block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
-}
