@@ -97,7 +97,7 @@ floorplan-%: synth-%
 # Placement
 place-%: floorplan-%
 	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
-	    flow/$*/settings.tcl $(wildcard flow/$*/channels.tcl) $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),\
+	    flow/$*/settings.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/place.tcl)
 	$(call stage_reports,$*,3_place)
 

@@ -32,11 +32,6 @@ foreach bterm [bare_ports] {
 place_port_buffers
 report_bare_ports place
 
-# Level's own steps before repair
-if {[file exists flow/$::env(LEVEL)/channels.tcl]} {
-    source flow/$::env(LEVEL)/channels.tcl
-}
-
 # Electrical and setup repair
 # Hold waits for the clock tree.
 estimate_parasitics -placement
