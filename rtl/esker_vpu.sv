@@ -5,7 +5,7 @@
 // pins.
 
 module esker_vpu #(
-  parameter int SCAN_CHAINS_TOP = 34,
+  parameter int SCAN_CHAINS_TOP = 25,
   parameter int SCAN_CHAINS_LANE = 12,
   // The lanes are hardened at their own LANE_WIDTH, which must equal this one
   parameter int LANE_WIDTH = 32
