@@ -53,8 +53,6 @@ set lane_height [expr {double([$lane getHeight]) / $dbu}]
 # Each region is sized on its own cells. East strip = max(256 rotator wires x 0.48 um / 2 vertical
 # layers / track share, store cells / 0.68 / height). West region = the other cells / 0.68 / height.
 # Sizing the west region from all cells less the strip had it at 82% in run 16.
-# The west region's cells grow by WEST_PLACE_GROWTH from synthesis to placement, which the
-# specification's rule judges.
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
 }
@@ -67,7 +65,7 @@ set core_height [expr {ceil((4 * $lane_height + 3 * $channel) / $row_height) * $
 set wire_width [expr {$::env(EAST_STRIP_WIRES) * 0.48 / 2 / $::env(EAST_STRIP_TRACK_SHARE)}]
 set east_width [expr {max($store_area / $utilization / $core_height, $wire_width)}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
-set west_width [expr {ceil(($cell_area - $store_area) * $::env(WEST_PLACE_GROWTH) / $utilization / $core_height / $site_width) * $site_width}]
+set west_width [expr {ceil(($cell_area - $store_area) / $utilization / $core_height / $site_width) * $site_width}]
 set column_width [expr {ceil(($lane_width + 2 * $halo) / $site_width) * $site_width}]
 set core_width [expr {$west_width + $column_width + $east_width}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

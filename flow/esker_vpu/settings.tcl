@@ -11,10 +11,6 @@ set ::env(LANE_ROW_GAP) 1.0
 set ::env(EAST_STRIP_WIRES) 256
 set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
-# The west region is judged on its cells as placed. Sized on its synthesized cells with their scan
-# twins at 68%, it came out 74.8% full after placement in run 19 (port and repair buffers, tie
-# cells), so its cells are counted 1.10 times when it is sized.
-set ::env(WEST_PLACE_GROWTH) 1.10
 
 # Scan
 # The top's own flops are those behind its two group clock muxes. The slot counter runs on the pad
