@@ -122,22 +122,20 @@ while {[llength $placed] < $::env(CAPTURE_MAX_CELLS)} {
 }
 
 # Clock latency inside a lane
-# The lane's slow view gives it as max_clock_tree_path on clk, which read 0.05 ns above the
-# routed lane's mean arrival (1.20 against 1.14 ns), the same for all four lanes.
+# The lane's slow view gives it as max_clock_tree_path on clk, 1.453 ns against the routed lane's
+# mean arrival of 1.419 ns in run 19.
 set lane_lib [lsearch -inline $::env(LIB_FILES) *vpu_lane_slow.lib]
 set file [open $lane_lib]
 set text [read $file]
 close $file
-if {![regexp {max_clock_tree_path.*?values\s*\(\s*"\s*([0-9.]+)} $text -> lane_latency]} {
+# A regular expression takes the greed of its first quantifier, so the number is closed by its
+# delimiter. Without it the lazy match read 1.45266 ns as 1 ns, and the lanes were aligned 0.45 ns
+# early in run 19.
+if {![regexp {max_clock_tree_path.*?values\s*\(\s*"\s*([0-9.]+)[,"]} $text -> lane_latency]} {
     error "capture: no clock insertion in $lane_lib"
 }
 
 # Group means at the slow corner
-# The wires are estimated again first. Without that, run 19 read the lanes' clock pins 0.34 to
-# 0.47 ns early here, aligned the lanes to the top on those figures, and the stagger check then
-# read the lanes 0.4 to 0.5 ns after the top. A session on its clock tree database gave the same
-# early figures until the wires were estimated again under the capture constraints.
-estimate_parasitics -placement
 set means {}
 set outputs {}
 foreach group {top lane0 lane1 lane2 lane3} {
@@ -190,15 +188,6 @@ dict for {group mean} $means {
     puts [format "capture: %s mean arrival %.3f ns after alignment" $group $mean]
 }
 estimate_parasitics -placement
-# The same means read again on the wires estimated afresh, for the log
-foreach group {top lane0 lane1 lane2 lane3} {
-    if {$group eq "top"} {
-        set mean [mean_clock_arrival scan_clk_top slow]
-    } else {
-        set mean [expr {[rising_arrival u_$group/clk] + $lane_latency}]
-    }
-    puts [format "capture: %s mean arrival %.3f ns read again" $group $mean]
-}
 
 # Hold in capture
 # The scan inputs reach the lanes' scan pins through their port buffers alone, and the lanes'
