@@ -217,7 +217,9 @@ model:
 # The configurations find the layouts and the lane's views under the build folder given to them.
 # The project's own checks of the layouts and netlists follow, and every part runs before the
 # verdict, so that one miss does not hide the others.
-SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD)
+# A release runs with SIGNOFF_FLAGS="--release --record", which applies the release bars and writes
+# the figures to runs/signoff.csv.
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 PROJECT_CHECKS := check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
 signoff: gds views
 	@status=0; \
