@@ -48,16 +48,25 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                aspect 3.8, all of the above
 19   esker_vpu 32-bit lanes, three slots,     GDS             0.13     0.00      0.08     none              0      5,211,735
                resized die, north-south grid
+20   esker_vpu 34 chains, wider west region   global route    --       --        --       1,404 to 9,681    --     --
+               (five builds, chains_34.rst)
+21   esker_vpu lane latency read whole in     GDS             0.18     0.00      0.06     none              0      5,212,042
+               capture alignment, port
+               buffers kept in capture repair
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 19, the first build of the RTL frozen at commit 99671e1 (32-bit
-lanes, clock gates inferred by synthesis, three shift slots) with the north-south grid of run 18,
-each top region sized on its own cells, per-corner extraction at the top (``correlation.rst``)
-and a lane aspect of 3.8. It is the build of ``make ci`` on commit 72eb774. Of the project's
-checks on it, the stagger check misses on capture skew (0.52 ns at slow against 0.5 ns) and the
-floorplan check on the top's west region (74.8%) and chain lengths (310 to 431 flops); every
-other check passes (flat timing +0.341 ns setup and +0.182 ns hold, hold buffers 0.87% and 0.31%,
-shift IR drop 0.36% on VDD and 0.40% on VSS over both levels, smallest shift gap 2.37 ns).
+The flow as it stands is run 21: run 19's RTL (frozen at commit 99671e1), floorplan and
+placement (the placed DEF is the same file), with two changes at the top. The capture alignment
+now reads the lane's clock latency from its view as the whole number (1.453 ns, where the lazy
+match of run 19 had read 1 ns and left the lanes 0.4 to 0.5 ns late), and the routed capture
+repair keeps the port buffers' sizes (in run 19 it had downsized the buffer of ``scan_in[30]``,
+whose wire then read 303.5 fF against 300 at sign-off). Run 21 is the build of the release
+(``runs/release_1.0.rst``). Its project checks: capture skew 0.10 ns at slow (0.52 ns in run 19),
+flat timing +0.454 ns setup and +0.182 ns hold, hold buffers 0.87% and 0.30%, chain lists equal to
+the committed ones. The floorplan check still misses on the top's west region (74.8%) and chain
+lengths (310 to 431 flops); run 20 (``chains_34.rst``) tried 34 top chains and a wider west
+region, and global route overflowed in every build.
+
 Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
 is about run 13. From run 7 on the rows give the figures of the
 last stage reached. The top of run 13 met setup at global route by 0.03 ns and after detailed
