@@ -8,7 +8,7 @@ import sys
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PASS_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
-SLOT_B = ("lane2", "lane3")
+SHIFT_SLOTS = {"lane0": "A", "lane2": "A", "lane1": "B", "lane3": "B", "top": "C"}
 
 
 class Fault(Exception):
@@ -217,13 +217,13 @@ def trace(netlist, level, block_lists):
         if block is not None:
             instance, chain = block
             lane = instance.removeprefix("u_")
-            fields = ["chain", str(port_index(port)), lane, "B" if lane in SLOT_B else "A", instance,
+            fields = ["chain", str(port_index(port)), lane, SHIFT_SLOTS[lane], instance,
                       chain["fields"][5], port, scan_out]
             chains.append((fields, [f"{instance}: {netlist.master(instance)} chain {chain['fields'][1]}"]))
         else:
             group = "top" if block_lists else level.removeprefix("vpu_")
             regions = sorted({netlist.groups.get(flop.lstrip("~"), "none") for flop in flops})
-            fields = ["chain", str(port_index(port)), group, "A" if group == "top" else "-",
+            fields = ["chain", str(port_index(port)), group, SHIFT_SLOTS.get(group, "-"),
                       "+".join(regions) if block_lists else "-", str(len(flops)), port, scan_out]
             chains.append((fields, flops))
             own += len(flops)
