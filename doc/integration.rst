@@ -2,61 +2,75 @@ Esker-VPU integration notes
 ===========================
 
 Esker-VPU comes to the chip as one hard block, ``esker_vpu``, with four placed copies of the lane
-partition ``vpu_lane`` inside. It sits with the RV32 core and the TCM's read port on its west
-side, the TCM's write side on its east side and the fabric on its north side. The behaviour at
-the ports is specified in "Esker-VPU interface", and the timing, resets and test modes in
-"Esker-VPU specification". The checks behind the figures here are described in "Esker-VPU checks
-and benches" (``tests/README.rst``).
+partition ``vpu_lane`` inside, each with a 32-bit datapath. It sits with the RV32 core and the
+TCM's read port on its west side, the TCM's write side on its east side and the fabric on its
+north side. The behaviour at the ports is specified in "Esker-VPU interface", and the timing,
+resets and test modes in "Esker-VPU specification". The checks behind the figures here are
+described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-The design is still being resized, so the outline, pin spans, taps, currents and tester windows
-below are those of run 16 of the flow (commit 81034cc, "Layout runs"). Each table names the
-target that regenerates it, and each is replaced from the final runs.
+The figures are those of the release 1.0 build, commit 8c5c058, made by ``make signoff`` in a
+fresh clone. Its final DEFs at both levels are the same files as those of run 21, the last build
+of ``make ci`` ("Layout runs"), so a figure that only run 21 has also holds for the release
+layout, and the text then names run 21. Each table names the target that regenerates it. Sign-off
+stopped both whole runs of the release build at the start, because a release run compares its
+figures with the record and may not write it. The top's figures that only its whole run gives
+(its IR drop and power at the workload and the current of each tap) are therefore not available,
+and the sections below say where each is missing.
 
 Outline
 -------
 
 The four lanes form a column between a west region and an east strip, ``u_lane0`` at the south,
-all in R0. The floorplan script derives every size from the synthesized areas, as the
-specification's section Floorplan explains.
+all in R0. The floorplan script derives the sizes from the synthesized areas, as the
+specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
-============================== ==================================== ===============================
-item                           run 16, um                           from
-============================== ==================================== ===============================
-die                            3096.00 x 2317.14 (7.17 mm2)         ``build/esker_vpu/6_final.def``
-core                           3075.84 x 2294.46, 10.08 in from the
-                               west and 11.34 from the south edge
-west region                    x 10.08 to 511.68                    ``REGIONS`` of the DEF
-east strip                     x 2910.24 to 3085.92                 ``REGIONS`` of the DEF
-lane slab                      2379.36 x 551.88                     ``vpu_lane.lef``
-lane origins                   x 521.28, y 11.34, 591.36, 1171.38,  ``COMPONENTS`` of the DEF
-                               1750.98
-channels between lanes         28.14, 28.14, 27.72
-============================== ==================================== ===============================
+====================== ========================================== ===============================
+item                   release 1.0, um                            from
+====================== ========================================== ===============================
+die                    2811.36 x 2165.94 (6.09 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
+core                   2791.20 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
+                       and east edges, 11.34 from the south and
+                       north edges
+west region            x 10.08 to 703.68 (693.60 wide)            ``REGIONS`` of the DEF
+east strip             x 2625.60 to 2801.28 (175.68 wide), fence  ``REGIONS`` of the DEF
+lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
+lane origins           x 713.28, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
+                       1637.58
+channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
+====================== ========================================== ===============================
+
+After placement the lanes are 65.4% full, the west region 74.8% and the east strip 47.6%, whose
+width is set by the store rotator's wires (``make check-floorplan``, release 1.0).
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
-supply grids. The LEF view obstructs the whole die on every layer from Metal1 to TopMetal2, so no
-chip wire crosses the block.
+supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no
+chip wire can cross the block.
 
 Pins
 ----
 
-Every pin of a group sits on one edge of the block. The spans below are the pin centres in run 16,
-along the edge, in um from the die's lower left corner.
+The pins of each group sit together on one edge of the block. The spans below are the pin centres
+along the edge, in um from the die's lower left corner, in the release 1.0 build. The west and
+east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um,
+with their centres 0.36 um inside the edge.
 
-====== ====== ============================================== ================= ============
-edge   layer  pins                                           span              clock
-====== ====== ============================================== ================= ============
-west   Metal3 ``disp_*``                                     y 732.48-1018.92  core_clk
-west   Metal3 ``core_clk``, ``ldq_*``, ``ldr_*``,            y 1192.80-2283.96 core_clk
+====== ====== ============================================== ==================== ============
+edge   layer  pins                                           span                 clock
+====== ====== ============================================== ==================== ============
+west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 456.96 to 1109.64  core_clk
+west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 1643.04 to 2121.84 core_clk
               ``core_rst_n``
-east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 463.68-1712.76  core_clk
+east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 430.08 to 1661.52  core_clk
               ``st_data``, ``st_strb``
-north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 25.92-466.56    fabric_clk
-north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92-510.72     scan groups
+north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 25.92 to 662.40    fabric_clk
+north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 702.72     scan groups
               ``scan_in``, ``scan_out``
-====== ====== ============================================== ================= ============
+====== ====== ============================================== ==================== ============
 
-The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 stripes, and the
+The clock pins are ``core_clk`` at y 1722.00 on the west edge, and ``fabric_clk`` at x 662.40
+and ``scan_clk`` at x 693.12 on the north edge. The AHB and test pins share the north edge above
+the west region and are interleaved. ``make check-floorplan`` finds no pin off its edge or layer.
+The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 straps, and the
 chip grid joins them only at the taps below.
 
 Clocks and port budgets
@@ -77,7 +91,7 @@ crossing between ``fabric_clk`` and ``core_clk`` itself. ``scan_clk`` must be he
 ``test_mode`` is low.
 
 The block's constraints leave this much of each period to the chip outside it, as input and
-output delay against the block's own mean clock arrival, with 0 ns as the minimum:
+output delay against the block's mean clock arrival, with 0 ns as the minimum:
 
 ============================== ========= =========== ==========
 pins                           modes     clock       outside
@@ -97,37 +111,76 @@ every pin                      shift,    its scan    10 ns
 ============================== ========= =========== ==========
 
 An input must arrive at its pin within that time after the clock edge, and an output leaves that
-much of the period to the logic outside. The constraints drive every input from a
-``sg13g2_buf_4`` and load every output with 20 fF, and the store outputs with 40 fF because they
+much of the period to the logic outside. The constraints drive the inputs from a
+``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
+
+The release layout meets these budgets with the following margins. Setup is read at the slow
+corner. Hold is read at the slow and fast corners after routing, at the slow corner in flat
+timing and at all three corners in sign-off.
+
+========================================== ============= ============= =============================
+timing                                     setup         hold          from
+========================================== ============= ============= =============================
+top after detailed routing, func and bist  +0.18 ns      +0.06 ns      ``make gds``, release 1.0
+top and lanes flattened, func and bist     +0.454 ns     +0.182 ns     ``make flat-timing``,
+                                                                       release 1.0
+lane, whole sign-off run, all modes        +0.481 ns     +0.064 ns     ``make signoff``, run 19,
+                                                                       whose lane is the release
+                                                                       lane
+top, whole sign-off run                    not available not available ``make signoff``
+========================================== ============= ============= =============================
+
+The router left no violation and no open net at either level (``make gds``, release 1.0).
 
 Supply
 ------
 
 The chip grid feeds the block through five taps per rail on TopMetal2, three along the north
 edge and two along the south edge. The block's TopMetal2 straps run from the north edge to the
-south edge, VDD and VSS alternating at the pitch of the lanes' TopMetal1 straps, each a quarter
-of that pitch wide and joined to the lane strap under it by a TopVia2 array along the lane. Each
-tap spans its share of its edge: the north taps each take a third of the north edge and the south
+south edge with VDD and VSS alternating. Each rail has one strap every 75.70 um, the pitch of the
+lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the 9.46 um lane strap
+under it by a TopVia2 array along the lane (power grid step of ``make gds``, release 1.0). Each
+tap spans its share of its edge. The north taps each take a third of the north edge and the south
 taps each half of the south edge. A tap feeds the end of every strap of its rail within its
 share, so the chip grid must bring each tap's current along that whole width, for example on a
 TopMetal2 bus that abuts the strap ends. The block cannot spread current sideways, and a strap
 that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
-``build/esker_vpu/supply_taps.txt``, and ``make power-sources`` copies them into the top's
-sign-off configuration, where ``make check-power-sources`` holds them. The current that each tap
-carries is summed from the IR solvers' current files by ``make tap-currents``. On the grid's
-evaluation layout (run 18, a top of the first synthesis on the new grid) the solver gave 53, 47
-and 44 mA for the north taps and 71 and 65 mA for the south taps of each rail at the workload.
-The taps of the resized layout have not yet been through a whole sign-off run, and the table of
-each tap's current at the workload and in shift is taken from that run when it is made. The
-figures of run 16 below are those of the earlier grid.
+``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
+configuration, where ``make check-power-sources`` holds them, and it passes in the release build.
+Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
+square of the strap's width. The taps of the release layout:
 
-The workload is the chained load, vmacc.vx and store, the unit's heaviest draw, at 346.2 mW on the
-typical corner (288.5 mA a rail, of which the lanes take 248 mW). Shift is the scan unload of the
-shift simulation at 91.6 mW. Each tap should be fed as directly as the chip grid allows, because
-the block's analysis takes the taps as ideal sources.
+==== ======= ==================== ====== ===================== =========
+rail tap     share of the edge,   straps strap centres, x um   y um
+             x um
+==== ======= ==================== ====== ===================== =========
+VDD  north 1 0 to 937.12          12     88.83 to 921.53       2156.48
+VDD  north 2 937.12 to 1874.24    12     997.23 to 1829.93     2156.48
+VDD  north 3 1874.24 to 2811.36   12     1905.63 to 2738.33    2156.48
+VDD  south 1 0 to 1405.68         18     88.83 to 1375.73      9.46
+VDD  south 2 1405.68 to 2811.36   18     1451.43 to 2738.33    9.46
+VSS  north 1 0 to 937.12          12     50.98 to 883.68       2156.48
+VSS  north 2 937.12 to 1874.24    13     959.38 to 1867.78     2156.48
+VSS  north 3 1874.24 to 2811.36   12     1943.48 to 2776.18    2156.48
+VSS  south 1 0 to 1405.68         18     50.98 to 1337.88      9.46
+VSS  south 2 1405.68 to 2811.36   19     1413.58 to 2776.18    9.46
+==== ======= ==================== ====== ===================== =========
+
+``make tap-currents`` sums the current that each tap carries, at the workload and in shift, from
+the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. On the release
+build it stops on the missing current file of the whole run, so the current of each tap is not
+available yet, neither at the workload nor in shift.
+
+The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the lane's
+whole sign-off run (run 19, on the release lane) a lane draws 39.52 mW at the workload. The top's
+power at the workload comes from the top's whole run and is not available. Shift is the scan
+unload of the shift simulation, which draws 52.19 mW at the typical corner in the release build,
+20.52 mW of it in the top's own cells and 7.88 to 7.97 mW in each lane (``make ir-shift``). Each
+tap should be fed as directly as the chip grid allows, because the block's analysis takes the
+taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -135,18 +188,23 @@ budgets cover the block from its taps down and use the whole 2%, so the chip gri
 to the taps must be budgeted by the chip on top of it. In scan shift the limit is 2% over both
 levels, and the rest of it is left to the chip grid.
 
-=========== ========================== ============================== ==========================
-workload    limit                      run 16, lane + top             left to the chip grid
-=========== ========================== ============================== ==========================
-workload    0.8% lane, 0.8% top        VDD 0.09% + 1.37%,             none within the 2%
-                                       VSS 0.09% + 1.57% (top open)
-shift       2% over both levels        VDD 0.13% + 0.60% = 0.73%,     1.27% on VDD, 1.29% on
-                                       VSS 0.11% + 0.60% = 0.71%      VSS
-=========== ========================== ============================== ==========================
+========= ===================== ==================== ==================== ====================
+condition limit                 lane                 top                  left to the chip grid
+========= ===================== ==================== ==================== ====================
+workload  0.8% a level          VDD 0.18%,           not available        none within the 2%
+                                VSS 0.18%
+shift     2% over both levels   VDD 0.165%,          VDD 0.214%,          1.621% on VDD,
+                                VSS 0.192%           VSS 0.302%           1.507% on VSS
+========= ===================== ==================== ==================== ====================
 
-The maps of the drop, with the worst place of each rail, are in ``runs/`` (``make ir-maps``, see
-"Layout runs"). At the workload the top's worst drop lies at the west and east ends of the channel
-between lanes 1 and 2, half way between the north and south taps.
+The lane's workload figures are those of its whole sign-off run on run 19 (``make signoff``),
+whose final lane DEF is the release build's. The shift figures are the release build's (``make
+ir-shift``), 0.379% on VDD and 0.493% on VSS over both levels. The lane's shift figure comes from
+the lane bench, which shifts on every pulse and so bounds the lane's drop inside the unit, where
+each lane reads 0.058% to 0.098% on VDD and 0.064% to 0.066% on VSS. The top's worst drop in shift
+lies in the north corners of the west region, at (11.01, 2146.87) um on VDD and at (701.88,
+2150.44) um on VSS. The maps of the drop (``make ir-maps``, see "Layout runs") have not been drawn
+from the release build, since the workload maps need the whole runs.
 
 Resets
 ------
@@ -172,7 +230,7 @@ After ``core_rst_n`` rises, ``disp_ready`` and ``ldr_ready`` first go high at th
 return still pending in the TCM at that point would be taken as the beat of a new request. The
 vector registers are undefined after a core reset in mid-traffic, and the lanes' march tables
 keep their old contents while their read-back copy shows 0, so software must set ``LOAD_LEAD``
-and rewrite the march table after every core reset.
+and rewrite the march table after each core reset.
 
 TCM ports
 ---------
@@ -192,10 +250,11 @@ at any time. Back-pressure on either port freezes the whole unit until it clears
 throughput but never data.
 
 ``LOAD_LEAD`` sets how many beats the block may have requested and not yet taken from its return
-FIFO. With L the TCM's latency, in ``core_clk`` cycles from the cycle in which a request is
-accepted to the cycle in which its beat is accepted, a load runs at one beat a cycle when
-``LOAD_LEAD`` is at least L + 3. L + 3 gives the two cycles of FIFO wait that the 12-cycle chain
-of the specification counts on:
+FIFO, and the first request of a load goes out ``LOAD_LEAD`` cycles before its first pop. With L
+the TCM's latency, in ``core_clk`` cycles from the cycle in which a request is accepted to the
+cycle in which its beat is accepted, a load keeps pace with its rows when ``LOAD_LEAD`` is at
+least L + 3. L + 3 gives the two cycles of FIFO wait that the chain of the specification counts
+on, 13 cycles from a beat to its stored result at 32-bit lanes:
 
 ========= ===========
 L         LOAD_LEAD
@@ -207,9 +266,10 @@ L         LOAD_LEAD
 5         8
 ========= ===========
 
-Each step above L + 3 adds a cycle to the chain latency, and the bound of 15 cycles leaves three
-such steps. Below L + 3 a load runs at ``LOAD_LEAD / (L + 3)`` beats a cycle. A TCM with L above
-5 can't sustain one beat a cycle, because ``LOAD_LEAD`` stops at 8.
+Each step above L + 3 adds a cycle to the chain latency, so the bound of 15 cycles leaves two
+such steps at 32-bit lanes. Below L + 3, or when the TCM stalls requests, the first pops of a load
+wait for their beats and freeze the unit. A TCM with L above 5 causes such freezes on each load,
+because ``LOAD_LEAD`` stops at 8.
 
 AHB-Lite registers
 ------------------
@@ -241,57 +301,85 @@ Test
 
 The block has five scan groups, the top and the four lanes, each with its own group clock muxed
 from ``scan_clk``. ``scan_in`` and ``scan_out`` are 73 bits wide. Chain ``n`` enters at
-``scan_in[n]``: the top's 25 chains on bits 0 to 24, then 12 chains for each lane, lane ``k`` on
-bits 25 + 12k to 36 + 12k. A chain's scan-out bit need not have the same index.
-
-The chain lists in ``chains/`` give every chain's group, shift slot, region, length, scan-in and
-scan-out pins and its flops from scan-in, traced through the final DEF of each level
-(``make chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain
-in ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer
-match the layout (``make check-chains``). In run 16 the top's chains hold 372 to 390 flops
-(9,659 in all) and the lane's 379 to 380 (4,558), and no chain inverts its data.
+``scan_in[n]``. The top's 25 chains take bits 0 to 24, and then each lane has 12 chains, lane
+``k`` on bits 25 + 12k to 36 + 12k. A chain's scan-out bit need not have the same index.
 
 =========== ============= ============ =====================================================
 mode        ``test_mode`` ``scan_en``  clocks
 =========== ============= ============ =====================================================
 func, bist  0             0            ``core_clk`` and ``fabric_clk``, ``scan_clk`` low
-shift       1             1            two ``scan_clk`` pulses a bit, in two slots
+shift       1             1            three ``scan_clk`` pulses a bit, one a slot
 capture     1             0            one ``scan_clk`` pulse to all five groups, aligned
 =========== ============= ============ =====================================================
 
 The tester must follow this protocol:
 
-* ``test_mode`` stays high through shift and capture.
+* ``test_mode`` stays high through shift and capture, and both resets stay high.
 * ``scan_en`` changes only after ``scan_clk`` has been low for a full period.
-* A shift bit takes three ``scan_clk`` pulses. The first pulse after
-  ``scan_en`` rises shifts slot A (lane 0 and lane 2), the second slot B
-  (lane 1 and lane 3) and the third slot C (the top). A chain of n flops takes
-  3n pulses to load.
-* ``scan_clk`` is high for half of its 20 ns period. A longer or shorter high
-  time moves the falling edges of the groups onto each other's rising edges.
+* A shift bit takes three ``scan_clk`` pulses. The first pulse after ``scan_en`` rises shifts
+  slot A (lane 0 and lane 2), the second slot B (lane 1 and lane 3) and the third slot C (the
+  top). A chain of n flops takes 3n pulses to load.
+* ``scan_clk`` is high for half of its 20 ns period. A longer or shorter high time moves the
+  falling edges of the groups onto each other's rising edges.
 * Capture is one pulse with ``scan_en`` low, with one idle period on each side.
 
-Each group samples ``scan_in`` and changes ``scan_out`` only on its own slot's
-pulse, at its own time after that pulse's pad edge, because the second lane
-of slots A and B takes its clock through a delay line. The chains of lane 1,
-for example, sample on the second pulse of each shift bit, so their
-``scan_in`` bits may move on to the next bit right after that pulse, while
-the top's chains still wait for the third.
+Each group samples ``scan_in`` and changes ``scan_out`` only on the pulse of its slot, at its own
+time after that pulse's pad edge, because the second lane of slots A and B takes its clock
+through a delay line of 11 cells. The chains of lane 1, for example, sample on the second pulse of
+each shift bit, so their ``scan_in`` bits may move on to the next bit right after that pulse,
+while the top's chains still wait for the third.
 
-The stagger check (``make check-stagger``) gives each group's windows at
-every corner, in ns from the pad edge of the group's own pulse. ``scan_in``
-may change anywhere in the drive window, which runs from a little after the
-group's previous sampling pulse (three periods, or 60 ns, earlier) to a
-little after the pad edge of the pulse that samples it, because the group
-clock arrives late. ``scan_out`` may be strobed anywhere in the strobe window
-after the pulse that launches it, which ends a little after the group's next
-pulse. The windows follow the layout, so the tester program takes them from
-the check on the final layout.
+The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
+fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
+common to the three corners in the release 1.0 build. ``scan_in`` may change anywhere in the
+drive window, which runs from just after the group's previous sampling pulse (three periods, or
+60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may be strobed
+anywhere in the strobe window after the pulse that launches it, which ends a little after the
+group's next pulse. The second lane of each slot takes its clock 2.5 ns (fast) to 6 ns (slow)
+later than the first, so its windows lie later too.
+
+===== ==== ============= ============== ================ ================
+group slot pulse of a    ``scan_in``    drive window     strobe window
+           bit           bits           ns               ns
+===== ==== ============= ============== ================ ================
+lane0 A    first         25 to 36       -59.23 to -1.00  5.06 to 61.78
+lane2 A    first         49 to 60       -52.59 to 2.26   11.51 to 64.15
+lane1 B    second        37 to 48       -59.32 to -0.76  5.17 to 61.63
+lane3 B    second        61 to 72       -52.73 to 2.16   11.26 to 64.12
+top   C    third         0 to 24        -57.64 to -0.80  4.82 to 61.40
+===== ==== ============= ============== ================ ================
+
+For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
+0.77 ns after the first pulse of the previous bit until 1.00 ns before the pulse that samples it,
+and the bit that this pulse launches may be strobed from 5.06 ns after it until 1.78 ns after the
+first pulse of the next bit. The windows follow the layout, so the tester program must take them
+again from the check whenever the layout changes.
+
+The same report gives the stagger itself. Edges of different groups lie at least 2.56 ns apart at
+the slow corner, 3.48 ns at typical and 2.38 ns at fast (2 ns required), and the latest group
+clock, lane 3's, has fallen 9.96 ns after the pad's falling edge at slow, well before ``scan_en``
+may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
-groups lie within 0.13 ns of each other at the slow corner in run 16 (0.5 ns allowed). In test
-mode the SRAMs are disabled and their capture flops take the write data, so shift and capture
-never touch the arrays, which the memory BIST tests.
+groups lie within 0.10 ns of each other at the slow corner, 0.07 ns at typical and 0.06 ns at
+fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.52,
+0.33 and 0.23 ns (release 1.0, ``make check-stagger``). In test mode the SRAMs are disabled and
+their capture flops take the write data, so shift and capture never touch the arrays, which the
+memory BIST tests.
+
+The chain lists in ``chains/`` give each chain's group, region, length, scan-in and scan-out
+pins and its flops from scan-in, traced through the final DEF of each level (``make
+chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
+``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match
+the layout (``make check-chains``), and the committed lists match run 21. The top's 25 chains hold
+372 to 431 flops (10,522 in all), 21 chains of 430 to 431 in the west region and 4 of 372 to 373
+in the east strip. The lane's 12 chains hold 310 to 311 flops (3,721), which makes 25,406 flops
+in the unit, and no chain inverts its data. The longest chain takes 1,293 pulses to load.
+
+Note that the lists' shift slot column still gives the slots of the old two-slot stagger, with
+the top and lanes 0 and 1 in slot A and lanes 2 and 3 in slot B. The slots are those of the table
+above, which the stagger check reads from the layout, and the scan shift simulation of the
+release build passes with them (``make sims``).
 
 Hand-off views
 --------------
@@ -299,7 +387,8 @@ Hand-off views
 ``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/`` from the
 routed layouts. The lane's views are written first, and the top's timing model is built on the
 lane's model of the same corner. ``make check-views`` checks that each view is there and that
-the LEF and Liberty of a level name the same pins.
+the LEF and Liberty of a level name the same pins. In the release build it passes with 13 views
+a level, 330 signal pins at the lane and 978 at the top.
 
 ============== ====================================== =============================================
 view           file                                   contents
@@ -316,31 +405,38 @@ SPEF           ``LEVEL_slow.spef``, ``_typ``,         extracted from the routed 
                                                       carry the same wires)
 SDC            ``LEVEL_func.sdc``, ``_bist``,         each mode's clocks, mode and port files in
                ``_shift``, ``_capture``               one file
-chain lists    ``chains/LEVEL.txt``                   the scan chains of the final layout
+chain lists    ``chains/LEVEL.txt``                   the scan chains of the final layout, in the
+                                                      repository
 ============== ====================================== =============================================
 
-The port constraints take the clock arrival for their port delays from a helper of the sign-off
-installation, so the chip's timing needs that helper or a copy of these files with the arrivals
-written in.
+The port constraints take the clock arrival for their port delays from a Tcl procedure of the
+sign-off installation (``/opt/signoff/sdc.tcl``), so the chip's timing needs that file or a copy
+of the SDC files with the arrivals written in.
 
 Known weaknesses
 ----------------
 
-* The top is not signed off. Its static IR drop at the workload is 1.37% on VDD and 1.57% on VSS
-  in run 16, against 0.8%, because the lanes' TopMetal1 stripes stop inside each lane and the
-  lanes' 248 mW reaches the die's middle only along the top's TopMetal2 stripes. The fix widens
-  the lane's stripes and bridges the channels, and moves the taps and their currents.
-* The die of run 16 is 7.17 mm2, above the die plan's 7 mm2. The outline is being derived again
-  from the new synthesis.
-* The top's setup slack at sign-off is +0.009 ns (func, slow corner), on the store rotator's
-  paths from the lanes' store data. Flat timing across the hierarchy once read -0.036 ns on
-  ``st_ready``, where the top's own timing had +0.169 ns, because it takes the port budgets from
-  the mean clock arrival of all registers, the lanes' included.
-* In shift the taps' currents add up to 65.5 mA on VDD and 64.2 mA on VSS, where the shift run's
-  91.6 mW draws 76.3 mA. The shares of the taps are therefore an estimate until the solver's
-  current file is explained.
-* Chains at LMUL 1 run at about 53% of a row a cycle, and a ``LANE_WIDTH`` other than 64 bits is
-  not implemented.
-* The shift stagger in three slots came after run 16, and no layout with it has been built yet.
-  The drive and strobe windows of each group are given once the stagger check has run on that
-  layout.
+* The top is not signed off. Its whole sign-off run on the release layout did not run, so its
+  DRC, LVS and antenna checks, its sign-off timing, its IR drop and power at the workload and the
+  current of each tap are not available. The lane is signed off on the same lane layout (run 19,
+  SIGNOFF PASS with 28 checks).
+* The top's west region is 74.8% full after placement, against 68% with 5 points allowed for the
+  repairs (``make check-floorplan``, release 1.0). This is open. Run 20 tried a region 1.10 times
+  wider together with 34 chains, and global route overflowed in every build ("Run 20: 34 chains
+  at the top and a wider west region").
+* The top's 25 chains hold up to 431 flops against 400, and are not balanced within 10% with the
+  lanes' chains of 310 to 311. This is open as well. With 34 chains, which would balance them,
+  the new stitching drew all the wires across the lanes into the channel between lanes 2 and 3,
+  and global route overflowed there (same record). Until it is closed, a load takes 1,293 pulses
+  where chains of 311 flops would take 933.
+* Flat timing across the hierarchy runs in func and bist only, because the lanes' test-port
+  reference is a module pin, which the flat run refuses. Shift and capture are timed only at each
+  level, against the constraints of that level.
+* The start unit takes 5 cycles an operation, so a chain of load, vmacc.vx and store at LMUL 1
+  gets at most 8 rows every 15 cycles on each channel, about 53% of a row a cycle (specification,
+  section Starting operations). At 32-bit lanes, where a row takes two cycles, that limit lies
+  just above the row rate. No bench measures the rate at LMUL 1.
+* The top's own logic has no clock gates. Its registers are clocked through the test controller's
+  clock multiplexers, and synthesis gates nothing behind them, so the only clock gates at the top
+  are the three slot gates of the shift stagger.
+* The chain lists' shift slot column is that of the two-slot stagger (section Test).
