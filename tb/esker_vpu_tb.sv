@@ -1719,7 +1719,43 @@ module esker_vpu_tb #(
     return_gap_percent = 0;
     store_stall_percent = 0;
     ahb_write(REG_LOAD_LEAD, 5);
+    check_alu_boundaries();
     finish_test();
+  endtask
+
+  // ALU operations of three rows that alternate AND and SLL with other kinds, so that every boundary between
+  // them changes the ALU's decode, while a slow load or a stalled store freezes the unit for runs of every
+  // length. A freeze begins at a fixed point of the row that causes it, so the operations are dispatched zero to
+  // three cycles after the load or store, which puts that point on both sides of every boundary.
+  localparam int BOUNDARY_ROUNDS = 8;
+
+  task automatic check_alu_boundaries();
+    bit [5:0] functions [6] = '{F_AND, F_SLL, F_AND, F_ADD, F_SLL, F_XOR};
+    int unsigned accepted_before;
+    tcm_latency = 3;
+    return_gap_percent = 70;
+    store_stall_percent = 70;
+    for (int round = 0; round < BOUNDARY_ROUNDS; round++) begin
+      set_vl(SEW8, M8, 2048);
+      wait_idle();
+      accepted_before = accepted;
+      if (round < BOUNDARY_ROUNDS / 2)
+        load(16, 32'h0800 * (round % 4));
+      else
+        store(24, 32'h4000 + 32'h0800 * (round % 2));
+      while (accepted == accepted_before)
+        @(posedge port_clk);
+      wait_core(round % 4);
+      set_vl(SEW8, M1, 96);
+      for (int k = 0; k < 18; k++)
+        arith(functions[k % 6], IVV, 9 + k % 7, k % 8, (k + 3) % 8);
+      for (int register = 9; register < 16; register++)
+        store(register, 32'h6000 + 32'h0800 * (round % 2) + 32'h0100 * (register - 8));
+      wait_idle();
+    end
+    tcm_latency = 2;
+    return_gap_percent = 0;
+    store_stall_percent = 0;
   endtask
 
   // Shift windows of one, three and 200 pulses. One pulse reaches slot A alone (lanes 0 and 2), and three reach
