@@ -1930,6 +1930,48 @@ module esker_vpu_tb #(
     wait_march_done();
     check_bist_length(cycle - started, BIST_CYCLES - 2 * LONG_WINDOWS);
     check_state();
+    check_top_shift_slot();
+  endtask
+
+  // Shift window on a unit whose flops keep their state in shift, with a capture pulse after it
+  task automatic shift_pulses(input int pulses);
+    enter_shift();
+    repeat (pulses) @(posedge scan_clk);
+    @(negedge scan_clk);
+    leave_shift();
+    scan_clock_run = 1;
+  endtask
+
+  // The top group shifts only in slot C, on the third pulse of a window. Between the dispatch of a load and its
+  // first request only the top works, so a window of three pulses brings the request one capture cycle earlier
+  // and a window of one pulse leaves it. The windows end before the request, since a request or a dispatch in
+  // a shift pulse would pass the bench's port logic by. Called only on a unit without chains.
+  localparam int SLOT_C_WINDOWS = 4;
+
+  task automatic check_top_shift_slot();
+    int reference;
+    int latency;
+    int unsigned accepted_before;
+    set_vl(SEW8, M1, 256);
+    idle_load_latency(1, 32'h0600, reference);
+    request_cycles.delete();
+    accepted_before = accepted;
+    load(1, 32'h0700);
+    while (accepted == accepted_before)
+      @(posedge port_clk);
+    wait_core(2);
+    for (int window = 0; window < SLOT_C_WINDOWS; window++)
+      shift_pulses(window % 2 == 0 ? 3 : 1);
+    wait_idle();
+    if (!request_cycles.exists(32'h0700))
+      stop_run("the load over shift windows made no request");
+    latency = int'(request_cycles[32'h0700] - accept_cycle);
+    $display("# a load is requested %0d capture cycles after its dispatch, and %0d with %0d shift windows of three pulses",
+             reference, latency, SLOT_C_WINDOWS / 2);
+    if (latency != reference - SLOT_C_WINDOWS / 2)
+      report_error($sformatf("a load over %0d windows of three shift pulses is requested %0d capture cycles after its dispatch, not %0d",
+                             SLOT_C_WINDOWS / 2, latency, reference - SLOT_C_WINDOWS / 2));
+    check_state();
   endtask
 
   // Watchdog
