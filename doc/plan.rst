@@ -1076,8 +1076,23 @@ register. Mutant 102 changes ``unit_done`` in the load unit
 because ``cons_left`` is 0 whenever no load is consumed, and ``make
 prove-mutants`` proves the load unit with and without it equal from reset
 (its bad case, a mutant that ends a load without its last pop, is refuted).
-Both findings were made on the RTL before the lane width and must be checked
-again by sign-off's mutants step on the frozen RTL.
+Both findings were made on the RTL before the lane width.
+
+On the frozen RTL, with the slot C check of the scan run and the ALU boundary
+check of the hazards run, sign-off's mutants step catches 29 of 30 mutants and
+19 of 20 in control logic at the top, and 30 of 30 and 19 of 20 in the lane.
+Two survivors have no test:
+
+* Top, mutant 10: ``cycle_odd`` stuck at 0 in ``odd_bits`` of the calendar. A
+  retry in an odd cycle then moves the wrong half of each mask to the next
+  phase row, which can let a plan start that the calendar refuses. The start
+  time reaches the ports, so this needs a check of the exact start cycle of an
+  operation whose retries cross an odd cycle.
+* Lane, mutant 96: ``bist_hold`` stuck at 0 in the ``GUARD_RELEASE`` branch of
+  ``lane_mbist``, which ends the hold in the cycle after the start. The top
+  never sends a lane a micro-op or a table write while a march runs, so no run
+  of the testbench sees it, but a table write at the lane's ports would, so it
+  cannot be proved on the lane alone.
 
 Open items
 ----------
