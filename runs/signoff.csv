@@ -1,22 +1,23 @@
 name,figure,value
-esker_vpu,bench_chain_latency_cycles,12
-esker_vpu,bench_cycles,2024
-esker_vpu,bench_lane_width,64
-esker_vpu,bench_macs_per_cycle,32
-esker_vpu,cell_area_um2,1.19012e+06
-esker_vpu,core_area_um2,7.05739e+06
-esker_vpu,die_area_um2,7.17387e+06
-esker_vpu,excepted_endpoints,8756
+esker_vpu,bench_chain_latency_cycles,13
+esker_vpu,bench_cycles,3564
+esker_vpu,bench_lane_width,32
+esker_vpu,bench_macs_per_cycle,16
+esker_vpu,bench_macs_per_cycle_per_64_bits,32
+esker_vpu,cell_area_um2,1.30046e+06
+esker_vpu,core_area_um2,5.98227e+06
+esker_vpu,die_area_um2,6.08924e+06
+esker_vpu,excepted_endpoints,8560
 esker_vpu,exceptions,19
-esker_vpu,hold_slack_ns,0.056676
+esker_vpu,hold_slack_ns,0.039116
 esker_vpu,macs_per_cycle_at_64_bit_lanes,32
 esker_vpu,max_delays_ns,6.45
 esker_vpu,period_ns,6.45
-esker_vpu,power_mw,346.211
-esker_vpu,setup_slack_ns,0.009348
-esker_vpu,synth_cells,59674
-esker_vpu,timed_endpoints,88691
-esker_vpu,wire_length_um,5.54401e+06
+esker_vpu,power_mw,262.882
+esker_vpu,setup_slack_ns,0.183666
+esker_vpu,synth_cells,68078
+esker_vpu,timed_endpoints,97277
+esker_vpu,wire_length_um,5.00818e+06
 vpu_lane,bench_chain_latency_cycles,13
 vpu_lane,bench_cycles,3564
 vpu_lane,bench_lane_width,32
