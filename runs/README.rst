@@ -102,9 +102,15 @@ recorded in ``clock_gating.rst``, and the top has not been built on it yet.
 
 The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
 for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
-workload, reports and layout, and the commit: ``COMMIT=`` on the command line or a ``commit`` file
-in the build folder gives it, and otherwise the picture names the commits whose design inputs the
-sign-off run read. ``IR_MAP_RUN`` names the run in the file names. The maps of run 16 are a trial
-and will be redrawn from the final runs:
+workload, reports, layout and commit. The maps below are those of the release build (``make
+signoff`` on commit 8c5c058, ``release_1.0.rst``), drawn with ``IR_MAP_RUN=release_1.0
+COMMIT=8c5c058``:
 
-=================================== ============================================ ====================
+====================================== ======================= ==========================
+picture                                worst drop              place of the worst pin
+====================================== ======================= ==========================
+``ir_release_1.0_vpu_lane_workload``   VDD 0.178%, VSS 0.177%  lane clock leaf, control
+``ir_release_1.0_vpu_lane_shift``      VDD 0.165%, VSS 0.191%  lane's west and east ends
+``ir_release_1.0_esker_vpu_workload``  VDD 0.337%, VSS 0.221%  west region
+``ir_release_1.0_esker_vpu_shift``     VDD 0.214%, VSS 0.302%  north edge, west region
+====================================== ======================= ==========================
