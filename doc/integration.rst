@@ -11,11 +11,9 @@ described in "Esker-VPU checks and benches" (``tests/README.rst``).
 The figures are those of the release 1.0 build, commit 8c5c058, made by ``make signoff`` in a
 fresh clone. Its final DEFs at both levels are the same files as those of run 21, the last build
 of ``make ci`` ("Layout runs"), so a figure that only run 21 has also holds for the release
-layout, and the text then names run 21. Each table names the target that regenerates it. Sign-off
-stopped both whole runs of the release build at the start, because a release run compares its
-figures with the record and may not write it. The top's figures that only its whole run gives
-(its IR drop and power at the workload and the current of each tap) are therefore not available,
-and the sections below say where each is missing.
+layout, and the text then names run 21. Each table names the target that regenerates it. The
+whole sign-off runs of the release build (``make signoff`` with ``--record``) end in SIGNOFF PASS
+at both levels, and "Release 1.0" (``runs/release_1.0.rst``) records them with the release runs.
 
 Outline
 -------
@@ -125,10 +123,10 @@ timing                                     setup         hold          from
 top after detailed routing, func and bist  +0.18 ns      +0.06 ns      ``make gds``, release 1.0
 top and lanes flattened, func and bist     +0.454 ns     +0.182 ns     ``make flat-timing``,
                                                                        release 1.0
-lane, whole sign-off run, all modes        +0.481 ns     +0.064 ns     ``make signoff``, run 19,
-                                                                       whose lane is the release
-                                                                       lane
-top, whole sign-off run                    not available not available ``make signoff``
+lane, whole sign-off run, all modes        +0.481 ns     +0.064 ns     ``make signoff``,
+                                                                       release 1.0
+top, whole sign-off run, all modes         +0.184 ns     +0.039 ns     ``make signoff``,
+                                                                       release 1.0
 ========================================== ============= ============= =============================
 
 The router left no violation and no open net at either level (``make gds``, release 1.0).
@@ -170,13 +168,33 @@ VSS  south 2 1405.68 to 2811.36   19     1413.58 to 2776.18    9.46
 ==== ======= ==================== ====== ===================== =========
 
 ``make tap-currents`` sums the current that each tap carries, at the workload and in shift, from
-the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. On the release
-build it stops on the missing current file of the whole run, so the current of each tap is not
-available yet, neither at the workload nor in shift.
+the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. In the release
+build (lanes counted at the workload):
 
-The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the lane's
-whole sign-off run (run 19, on the release lane) a lane draws 39.52 mW at the workload. The top's
-power at the workload comes from the top's whole run and is not available. Shift is the scan
+==== ======= ====== ============ ==========
+rail tap     straps workload, mA shift, mA
+==== ======= ====== ============ ==========
+VDD  north 1 12     42.4         0.3
+VDD  north 2 12     31.2         0.0
+VDD  north 3 12     33.2         0.0
+VDD  south 1 18     62.2         11.5
+VDD  south 2 18     50.3         9.3
+VSS  north 1 12     42.3         0.1
+VSS  north 2 13     33.8         0.0
+VSS  north 3 12     30.9         0.0
+VSS  south 1 18     62.0         11.3
+VSS  south 2 19     50.4         9.3
+==== ======= ====== ============ ==========
+
+The taps feed 219.1 mA a rail at the workload, which is what the top's whole run draws (219.2 mA).
+In shift they feed 22.0 mA a rail, almost all through the south taps, where the shift power of
+52.19 mW draws 43.5 mA. We have not found where the other half goes in the shift analysis, so
+the shift column is a lower bound; see the known weaknesses. The strap-by-strap figures are in
+``build/tap_currents.rst``.
+
+The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
+sign-off runs of the release build the block draws 262.9 mW at the typical corner, of which each
+lane draws 39.52 mW. Shift is the scan
 unload of the shift simulation, which draws 52.19 mW at the typical corner in the release build,
 20.52 mW of it in the top's own cells and 7.88 to 7.97 mW in each lane (``make ir-shift``). Each
 tap should be fed as directly as the chip grid allows, because the block's analysis takes the
@@ -191,20 +209,22 @@ levels, and the rest of it is left to the chip grid.
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.18%,           not available        none within the 2%
-                                VSS 0.18%
+workload  0.8% a level          VDD 0.18%,           VDD 0.34%,           none within the
+                                VSS 0.18%            VSS 0.22%            budget
 shift     2% over both levels   VDD 0.165%,          VDD 0.214%,          1.621% on VDD,
                                 VSS 0.192%           VSS 0.302%           1.507% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The lane's workload figures are those of its whole sign-off run on run 19 (``make signoff``),
-whose final lane DEF is the release build's. The shift figures are the release build's (``make
+The workload figures are those of the whole sign-off runs of the release build. The budget of
+0.8% a level leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25
+times the workload's power they come to about 0.64% on VDD and 0.50% on VSS over both levels. The shift figures are the release build's (``make
 ir-shift``), 0.379% on VDD and 0.493% on VSS over both levels. The lane's shift figure comes from
 the lane bench, which shifts on every pulse and so bounds the lane's drop inside the unit, where
 each lane reads 0.058% to 0.098% on VDD and 0.064% to 0.066% on VSS. The top's worst drop in shift
 lies in the north corners of the west region, at (11.01, 2146.87) um on VDD and at (701.88,
-2150.44) um on VSS. The maps of the drop (``make ir-maps``, see "Layout runs") have not been drawn
-from the release build, since the workload maps need the whole runs.
+2150.44) um on VSS. At the workload the top's worst pin is at (11.0, 891.9) um on VDD, by the
+west edge, and at (530.9, 1274.1) um on VSS. The maps of the drop at both levels and in both
+conditions are drawn from the release build by ``make ir-maps`` ("Layout runs").
 
 Resets
 ------
@@ -416,10 +436,9 @@ of the SDC files with the arrivals written in.
 Known weaknesses
 ----------------
 
-* The top is not signed off. Its whole sign-off run on the release layout did not run, so its
-  DRC, LVS and antenna checks, its sign-off timing, its IR drop and power at the workload and the
-  current of each tap are not available. The lane is signed off on the same lane layout (run 19,
-  SIGNOFF PASS with 28 checks).
+* In the shift analysis the top's taps feed 22.0 mA a rail where the shift power draws 43.5 mA,
+  and the cause is not known. The shift drop over both levels (0.38% and 0.49%) is far inside its
+  2%, but the tap currents in shift should be read as a lower bound.
 * The top's west region is 74.8% full after placement, against 68% with 5 points allowed for the
   repairs (``make check-floorplan``, release 1.0). This is open. Run 20 tried a region 1.10 times
   wider together with 34 chains, and global route overflowed in every build ("Run 20: 34 chains
