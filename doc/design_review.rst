@@ -320,7 +320,7 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode`` are not
        registered (interface document, section Lane ports).
      - Scan shift simulation of the lane and top netlists (``sims``)
-     - passing on run 19
+     - passing on run 19 and on the release build
    * - T7
      - The shift IR drop limit of 2% is not split between the levels, so 2% at each would
        pass.
@@ -328,4 +328,4 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: the project's shift IR check adds the two levels' drops and holds the sum
        to 2%.
      - ``ir-shift`` and its bad case ``ir-shift-bad``
-     - run 19: 0.36% on VDD and 0.40% on VSS over both levels
+     - release build: 0.38% on VDD and 0.49% on VSS over both levels (run 19: 0.36% and 0.40%)
