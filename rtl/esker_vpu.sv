@@ -128,11 +128,7 @@ module esker_vpu #(
 
   // Store descriptors, credits and status
   logic st_desc_valid;
-  logic [31:0] st_desc_addr;
-  logic [31:0] st_desc_stride;
-  logic st_desc_strided;
-  logic [1:0] st_desc_sew;
-  logic [11:0] st_desc_bytes;
+  logic [26:0] st_desc_beat;
   logic st_credit_return;
   logic st_op_done;
   logic busy;
@@ -195,11 +191,7 @@ module esker_vpu #(
     .iss_st_sel       (iss_st_sel),
     .iss_st_row_bytes (iss_st_row_bytes),
     .st_desc_valid    (st_desc_valid),
-    .st_desc_addr     (st_desc_addr),
-    .st_desc_stride   (st_desc_stride),
-    .st_desc_strided  (st_desc_strided),
-    .st_desc_sew      (st_desc_sew),
-    .st_desc_bytes    (st_desc_bytes),
+    .st_desc_beat     (st_desc_beat),
     .st_credit_return (st_credit_return),
     .st_op_done       (st_op_done),
     .busy             (busy),
@@ -276,11 +268,7 @@ module esker_vpu #(
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .st_desc_valid    (st_desc_valid),
-    .st_desc_addr     (st_desc_addr),
-    .st_desc_stride   (st_desc_stride),
-    .st_desc_strided  (st_desc_strided),
-    .st_desc_sew      (st_desc_sew),
-    .st_desc_bytes    (st_desc_bytes),
+    .st_desc_beat     (st_desc_beat),
     .lane_st_valid    (lane_st_valid),
     .lane_st_data     (lane_st_data),
     .lane_st_strb     (lane_st_strb),

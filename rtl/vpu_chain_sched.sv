@@ -49,11 +49,7 @@ module vpu_chain_sched #(
 
   // Store unit
   output logic        st_desc_valid,
-  output logic [31:0] st_desc_addr,
-  output logic [31:0] st_desc_stride,
-  output logic        st_desc_strided,
-  output logic [1:0]  st_desc_sew,
-  output logic [11:0] st_desc_bytes,
+  output logic [26:0] st_desc_beat,
   input  logic        st_credit_return,
   input  logic        st_op_done,
 
@@ -1149,27 +1145,41 @@ module vpu_chain_sched #(
   end
 
   // Store descriptor
-  // The descriptor leaves from a register, because it crosses the lane column to the store
-  // unit. The store unit has room for every store counted in store_count, so it needs no ready.
-  logic st_desc_send;
+  // The descriptor crosses the lane column to the store unit in three beats of 27 bits on
+  // consecutive cycles, highest bits first, so that the crossing takes 28 wires where it took 80,
+  // and any one channel can carry it. The beats leave from registers. The store counts as handed
+  // over, and may start, once its last beat is out. The store unit has room for every store
+  // counted in store_count, so it needs no ready.
+  logic        st_desc_send;
+  logic [78:0] desc_bits;
+  logic [53:0] desc_rest;
+  logic [1:0]  desc_beats_left;
 
-  assign st_desc_send = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (r_load_wait == 3'd0);
+  assign st_desc_send = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (desc_beats_left == 2'd0) &&
+                        (r_load_wait == 3'd0);
+  assign desc_bits = {r_op.addr, r_op.stride, r_op.strided, r_op.sew, r_op.bytes};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_desc_valid <= 1'b0;
+      desc_beats_left <= 2'd0;
     end else begin
-      st_desc_valid <= st_desc_send;
+      st_desc_valid <= st_desc_send || (desc_beats_left != 2'd0);
+      if (st_desc_send) begin
+        desc_beats_left <= 2'd2;
+      end else if (desc_beats_left != 2'd0) begin
+        desc_beats_left <= desc_beats_left - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (st_desc_send) begin
-      st_desc_addr <= r_op.addr;
-      st_desc_stride <= r_op.stride;
-      st_desc_strided <= r_op.strided;
-      st_desc_sew <= r_op.sew;
-      st_desc_bytes <= r_op.bytes;
+      st_desc_beat <= {2'd0, desc_bits[78:54]};
+      desc_rest <= desc_bits[53:0];
+    end else if (desc_beats_left != 2'd0) begin
+      st_desc_beat <= desc_rest[53:27];
+      desc_rest <= {desc_rest[26:0], 27'd0};
     end
   end
 
@@ -1180,7 +1190,7 @@ module vpu_chain_sched #(
       r_load_wait <= 3'd0;
       tick <= '0;
     end else begin
-      if (st_desc_send) begin
+      if (desc_beats_left == 2'd1) begin
         r_desc_sent <= 1'b1;
       end
       if (ldu_req_done && (r_load_wait != 3'd0)) begin

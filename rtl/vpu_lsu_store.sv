@@ -11,11 +11,7 @@ module vpu_lsu_store (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         st_desc_valid,
-  input  logic [31:0]  st_desc_addr,
-  input  logic [31:0]  st_desc_stride,
-  input  logic         st_desc_strided,
-  input  logic [1:0]   st_desc_sew,
-  input  logic [11:0]  st_desc_bytes,
+  input  logic [26:0]  st_desc_beat,
   input  logic [3:0]   lane_st_valid,
   input  logic [255:0] lane_st_data,
   input  logic [31:0]  lane_st_strb,
@@ -73,25 +69,30 @@ module vpu_lsu_store (
   descriptor_t fifo_head;
 
   // Entry register
+  // A descriptor arrives in three beats on consecutive cycles, highest bits first, and is shifted
+  // in. The two top bits of the first beat carry nothing and leave the register again.
+  logic [78:0] entry_bits;
+  logic [1:0]  entry_beat;
+
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       entry_valid <= 1'b0;
+      entry_beat <= 2'd0;
     end else begin
-      entry_valid <= st_desc_valid;
+      entry_valid <= st_desc_valid && (entry_beat == 2'd2);
+      if (st_desc_valid) begin
+        entry_beat <= (entry_beat == 2'd2) ? 2'd0 : entry_beat + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (st_desc_valid) begin
-      entry <= '{
-        addr:    st_desc_addr,
-        stride:  st_desc_stride,
-        strided: st_desc_strided,
-        sew:     st_desc_sew,
-        bytes:   st_desc_bytes
-      };
+      entry_bits <= {entry_bits[51:0], st_desc_beat};
     end
   end
+
+  assign entry = descriptor_t'(entry_bits);
 
   assign fifo_push = entry_valid;
   assign fifo_head = fifo[fifo_read_pointer];
@@ -405,8 +406,9 @@ module vpu_lsu_store (
 
   // Descriptor checks
   // The scheduler sends no store of zero bytes, a strided store has an
-  // element-aligned address and stride, and no descriptor arrives while the
-  // FIFO is full and keeps its head.
+  // element-aligned address and stride, no descriptor arrives while the
+  // FIFO is full and keeps its head, and the beats of a descriptor come
+  // without a gap.
   logic [1:0] element_align;
 
   assign element_align = 2'((1 << entry.sew) - 1);
@@ -418,5 +420,7 @@ module vpu_lsu_store (
     else $error("strided store descriptor not element aligned");
   assert property (@(posedge clk) disable iff (!local_rst_n) fifo_push |-> (fifo_count != 2'(FIFO_DEPTH)) || fifo_pop)
     else $error("store descriptor FIFO overflow, more than four stores open");
+  assert property (@(posedge clk) disable iff (!local_rst_n) entry_beat != 2'd0 |-> st_desc_valid)
+    else $error("store descriptor beats not on consecutive cycles");
 
 endmodule
