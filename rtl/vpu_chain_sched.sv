@@ -1105,7 +1105,7 @@ module vpu_chain_sched #(
     end else if (r_is_exe) begin
       start_live_ok = start_live_ok && !chan_pend[CH_EX].valid;
     end else if (r_is_store) begin
-      start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent;
+      start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent && (r_load_wait == 3'd0);
     end
     if (r_is_load || r_is_strided_load) begin
       start_live_ok = start_live_ok && !strided_active;
@@ -1147,16 +1147,17 @@ module vpu_chain_sched #(
   // Store descriptor
   // The descriptor crosses the lane column to the store unit in three beats of 27 bits on
   // consecutive cycles, highest bits first, so that the crossing takes 28 wires where it took 80,
-  // and any one channel can carry it. The beats leave from registers. The store counts as handed
-  // over, and may start, once its last beat is out. The store unit has room for every store
+  // and any one channel can carry it. The beats leave from registers as soon as the store is in
+  // the start unit, also while it waits for earlier loads, because the store unit writes nothing
+  // before the store's rows arrive, and they follow the start. The store may start once its last
+  // beat is out and the memory-order wait has cleared. The store unit has room for every store
   // counted in store_count, so it needs no ready.
   logic        st_desc_send;
   logic [78:0] desc_bits;
   logic [53:0] desc_rest;
   logic [1:0]  desc_beats_left;
 
-  assign st_desc_send = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (desc_beats_left == 2'd0) &&
-                        (r_load_wait == 3'd0);
+  assign st_desc_send = (step != STEP_IDLE) && r_is_store && !r_desc_sent && (desc_beats_left == 2'd0);
   assign desc_bits = {r_op.addr, r_op.stride, r_op.strided, r_op.sew, r_op.bytes};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,10 +1,10 @@
 // Store half of the aligner, in the east strip. Store descriptors from the
-// scheduler are registered on entry, wait in a small FIFO and are decoded one
-// ahead of use. Rows are taken from the four lane store queues and rotated to
-// their memory offset, and a unit-stride store keeps the bytes that spill into
-// the next line in a merge register. A strided store writes one beat per
-// element and holds the row at the queue heads until its last element has
-// gone.
+// scheduler arrive in three beats, are shifted into the entry register, wait
+// in a small FIFO and are decoded one ahead of use. Rows are taken from the
+// four lane store queues and rotated to their memory offset, and a unit-stride
+// store keeps the bytes that spill into the next line in a merge register. A
+// strided store writes one beat per element and holds the row at the queue
+// heads until its last element has gone.
 
 module vpu_lsu_store (
   input  logic         clk,
