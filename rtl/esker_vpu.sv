@@ -5,8 +5,8 @@
 // pins.
 
 module esker_vpu #(
-  parameter int SCAN_CHAINS_TOP = 25,
-  parameter int SCAN_CHAINS_LANE = 12,
+  parameter int SCAN_CHAINS_TOP = 27,
+  parameter int SCAN_CHAINS_LANE = 10,
   // The lanes are hardened at their own LANE_WIDTH, which must equal this one
   parameter int LANE_WIDTH = 32
 ) (

@@ -6,8 +6,8 @@ SIMS ?= $(BUILD)/sims
 SEED ?= 1
 LANE ?= vpu_lane
 TOP ?= esker_vpu
-SCAN_CHAINS_TOP := 25
-SCAN_CHAINS_LANE := 12
+SCAN_CHAINS_TOP := 27
+SCAN_CHAINS_LANE := 10
 
 # Pulse of a shift bit on which each group shifts at the top: lanes 0 and 2 in slot A, lanes 1 and 3
 # in slot B, the top in slot C

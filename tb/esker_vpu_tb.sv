@@ -50,7 +50,7 @@ module esker_vpu_tb #(
   end
 
   // Test pins
-  localparam int SCAN_CHAINS = 25 + 4 * 12;
+  localparam int SCAN_CHAINS = 27 + 4 * 10;
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;

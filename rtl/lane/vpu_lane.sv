@@ -4,7 +4,7 @@
 // of the store-queue head, and the static test pins.
 module vpu_lane #(
   parameter int LANE_WIDTH = 32,
-  parameter int SCAN_CHAINS = 12
+  parameter int SCAN_CHAINS = 10
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -50,8 +50,8 @@ module bist_tb;
   logic         scan_clk = 1'b0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [72:0]  scan_in = '0;
-  wire  [72:0]  scan_out;
+  logic [66:0]  scan_in = '0;
+  wire  [66:0]  scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 

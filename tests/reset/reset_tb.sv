@@ -44,8 +44,8 @@ module reset_tb;
   logic         scan_clk = 1'b0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [72:0]  scan_in = 'x;
-  wire  [72:0]  scan_out;
+  logic [66:0]  scan_in = 'x;
+  wire  [66:0]  scan_out;
 
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
