@@ -32,3 +32,8 @@ uncertainty_ns = [0.05, 0.2]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# The lane's outline as frozen with the RTL: 1902.24 x 514.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 978000
