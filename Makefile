@@ -66,7 +66,7 @@ tree_env = $(call pnr_env,$1,$(call level_libs,$1,slow),$2) FAST_LIB_FILES="$(ca
 tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS) $(call sdc_files,$1,func) \
     $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
-.PHONY: all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad \
+.PHONY: channels all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad \
     flat-timing flat-timing-bad gds equiv ci clean
 all: gds
 
@@ -208,6 +208,12 @@ congestion-%: $(BUILD)/%/reports/grt_congestion.rpt scripts/congestion_map.py
 	python3 scripts/congestion_map.py $< $(BUILD)/$*/3_place.def \
 	    $(if $(filter $(TOP),$*),$(LANE_LEF),$(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef) -o $(BUILD)/$*/reports/grt_congestion.svg
 	convert $(BUILD)/$*/reports/grt_congestion.svg -colors 32 $(BUILD)/$*/reports/grt_congestion.png
+
+# Nets in each channel of the lane column, from the global route
+channels: $(BUILD)/$(TOP)/5_1_grt.odb scripts/write_guides.tcl scripts/channel_nets.py
+	env DB=$(BUILD)/$(TOP)/5_1_grt.odb GUIDES=$(BUILD)/$(TOP)/reports/5_1_grt.guide $(PNR) scripts/write_guides.tcl > $(BUILD)/$(TOP)/logs/guides.log 2>&1
+	python3 scripts/channel_nets.py $(BUILD)/$(TOP)/reports/5_1_grt.guide $(BUILD)/$(TOP)/3_place.def $(LANE_LEF) \
+	    --report $(BUILD)/$(TOP)/reports/channels.rpt --nets $(BUILD)/$(TOP)/reports/channel_nets.txt
 
 # Reference model
 model:
