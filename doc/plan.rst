@@ -336,8 +336,8 @@ sequencer only after the rows of the previous load have left the load channel.
 Each channel carries one row a cycle. It holds the operation that is running
 on it and at most one more that has started and waits for its first row. An
 operation starts only when its channel has no such waiting operation. A store
-also starts only after its descriptor has been handed to the store unit, and
-no load starts while a strided load is running.
+also starts only after the last beat of its descriptor has left for the store
+unit, and no load starts while a strided load is running.
 
 Bank-port calendar
 ------------------
@@ -394,7 +394,8 @@ aligner all stop with it, so the halves resume in step.
 
 These parts keep running during a freeze: the request side of the load unit,
 the write of the return FIFO, the outputs of the lane store queues (``st_pop``
-acts in a frozen cycle too) and the whole store unit. If they froze, a freeze
+acts in a frozen cycle too), the store descriptor's beats and the whole store
+unit. If they froze, a freeze
 that waits for a beat or a credit would never end.
 
 Store credits equal the lane store queue depth of 14 entries. A credit is
@@ -453,14 +454,30 @@ runs at a time, and unit-stride loads wait until it has finished, because the
 return FIFO is in order and the strided beats are taken from its head.
 
 The store unit in the east strip decodes store descriptors one ahead of use.
-A descriptor leaves the scheduler from flops and is registered again on entry
-to the store unit, because it crosses the lane column, and then waits in a
-FIFO of 2 entries. There is no ready. The scheduler keeps at most 4 stores
-open, and the entry register, the FIFO, the decoded descriptor and the active
-one always have room for them. An assertion in the store unit catches a
-descriptor that arrives at a full FIFO. The descriptor is handed over once the
-memory-order wait has cleared, which can be a few cycles before the store
-starts. Store rows still issue only after the start.
+A descriptor holds 79 bits (address, stride, strided, SEW and byte count). It
+crosses the lane column in three beats of 27 bits on consecutive cycles,
+highest bits first, with ``st_desc_valid`` high on each beat. The beats leave
+the scheduler from flops, and the store unit shifts them into its entry
+register and pushes the descriptor into a FIFO of 2 entries in the cycle after
+the last beat. The two top bits of the first beat carry nothing. Sent in one
+cycle, the descriptor took 80 of the roughly 100 wires between the west region
+and the east strip, more than one channel can carry (section Floorplan), and
+which channel they took was left to placement. There is no ready. The
+scheduler keeps at most 4 stores open, and the entry register, the FIFO, the
+decoded descriptor and the active one always have room for them. An assertion
+in the store unit catches a descriptor that arrives at a full FIFO, and one
+catches a gap between the beats of a descriptor.
+
+The beats leave as soon as the store enters the start unit, and the scheduler
+sends no descriptor while one is in flight. Operations pass through the start
+unit at least four cycles apart, so this never holds a store back. The store unit writes
+nothing before the store's first row reaches it, and rows issue only after the
+start, so the descriptor may arrive before the memory-order wait below has
+cleared. The store starts once its last beat has left and the wait has
+cleared. In the isolated chain the last beat leaves several cycles before the
+start is due. The beats have no framing of their own. Both ends are reset by
+``core_rst_n`` and are idle when it is released, and every descriptor is sent
+whole, so the store unit counts the beats from reset.
 
 A unit-stride store of ``n`` bytes to address ``a`` takes rows from the four
 lane store queues in order and writes the lines from ``a div 32`` to
@@ -497,9 +514,9 @@ to the memory-order table only when no open store touches one of its lines.
 That test is registered, so a load is posted one cycle after its decode at the
 earliest. The table holds the load's descriptor until it is handed to the load
 unit, in program order.
-A store's descriptor is handed to the store unit, and so the store can start,
-only when every earlier load that touches one of its lines has made all its
-requests. A load has made a request when the TCM has accepted it
+A store can start only when every earlier load that touches one of its lines
+has made all its requests. Its descriptor may reach the store unit before
+that. A load has made a request when the TCM has accepted it
 (``ldq_valid`` and ``ldq_ready`` both high), not when it is presented. A
 unit-stride access touches the lines from its first byte to its last. A
 strided access is taken to touch every line. That is stricter than its element
@@ -598,14 +615,17 @@ released on the second edge of its clock. Each end of the AHB handshake is
 reset by the AND of its own domain's reset and the other reset as seen on its
 clock.
 
-The synchronized core reset reaches the lanes and the store unit in the east
-strip across the lane column, so each of them releases it again on its own
-clock. A ``vpu_reset_sync`` at the lane's ``rst_n`` pin and one at the store
-unit's reset input release on the second clock edge and are bypassed in
-``test_mode``. The flops of the lanes and of the store unit therefore leave
-reset two cycles after the rest of the core domain. Dispatch opens one cycle
-before that, but no micro-op or store descriptor can reach them in time,
-because the start unit needs several cycles for the first operation.
+The synchronized core reset reaches the lanes across the lane column, so each
+lane releases it again on its own clock. A ``vpu_reset_sync`` at the lane's
+``rst_n`` pin releases on the second clock edge and is bypassed in
+``test_mode``. The flops of the lanes therefore leave reset two cycles after
+the rest of the core domain. Dispatch opens one cycle before that, but no
+micro-op can reach them in time, because the start unit needs several cycles
+for the first operation. The store unit in the east strip synchronizes the
+``core_rst_n`` pin itself with its own ``vpu_reset_sync``, so that the release
+reaches its flops from two flops nearby. It leaves reset on the same edge as
+the core domain's synchronizer, give or take one edge, and the first descriptor
+beat comes several cycles later.
 
 What each reset does on its own:
 
@@ -790,6 +810,17 @@ lanes are at most 30 um wide. They carry the store descriptors and credits
 between the west region and the east strip, and the scan routing. Utilization
 is set to 62% in the lanes, and to 68% for the top, counted over its west
 region and east strip only, never over the channels.
+
+The lanes take every signal layer, so a wire between the west region and the
+east strip must run through a channel (or along the die's north or south edge,
+where only a few scan wires go). A channel of 28 um has about 82 tracks east
+to west after the global router's adjustments (half of Metal3 and 0.85 of
+Metal5 are counted, and the router reported 164 tracks across two channels).
+Which channel a wire takes is left to placement, and every build so far put
+most of them into the channel between lanes 2 and 3. With the descriptor sent
+in one cycle about 60 to 80 wires ran side by side there, which overflowed or
+nearly did. With its three beats the crossing is 42 to 43 wires, so any one
+channel can carry all of it (run 22 in "Layout runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
 flop counted as its scan twin. The figures below are those of run 19 in
@@ -992,6 +1023,8 @@ The memory ports model leaves out:
 * execute operations, except as a fixed delay in a chain
 * the skid register and the two-cycle credit return
 * resets, and changes of ``LOAD_LEAD`` while loads run
+* the store descriptor and its beats, since a store's start stands for its
+  hand-over
 * the limits of 4 open stores and 4 posted loads, which 3 operations never
   reach
 
