@@ -72,6 +72,11 @@ proc repair_setup {} {
     trial_end $better
 }
 
+proc inst_module {inst} {
+    set path [split [$inst getName] /]
+    expr {[llength $path] > 1 ? [lindex $path 0] : ""}
+}
+
 # Region members
 # Repair buffers join no group. Those placed inside a region join its group, so that
 # legalization keeps them next to the logic they serve.
@@ -93,6 +98,24 @@ proc join_regions {} {
         }
         puts "repair: $joined cells joined [$region getName]"
     }
+
+    # Logic that repair wrote anew between two regions stands outside both, and legalization
+    # would leave it in a channel. It joins the group of its module's other cells.
+    set module_groups {}
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [inst_module $inst] ne ""} { dict set module_groups [inst_module $inst] $group }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        set module [inst_module $inst]
+        if {![dict exists $module_groups $module]} continue
+        [dict get $module_groups $module] addInst $inst
+        incr moved
+    }
+    if {[dict size $module_groups]} { puts "repair: $moved cells outside the regions joined their module's group" }
 }
 
 # Port buffers
