@@ -77,7 +77,8 @@
       "+test=illegal",
       "+test=models",
       "+test=hazards",
-      "+test=scan"
+      "+test=scan",
+      "+test=shared_lines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1974,6 +1974,106 @@ module esker_vpu_tb #(
     check_state();
   endtask
 
+  // Chains whose store writes lines of its own load. Such a store may start only after the load has made all its
+  // requests, and the specification sets no latency bound for these chains. The run checks the data and the order
+  // at the ports, and prints the latency.
+  localparam int SHARED_CHAINS = 6;
+
+  // In place, the store's first line on the load's last line, and the store's last line on the load's first line
+  int shared_lmul [SHARED_CHAINS] = '{M1, M1, M1, M8, M8, M8};
+  bit [31:0] shared_source [SHARED_CHAINS] = '{32'h0100, 32'h0400, 32'h0900, 32'h2000, 32'h3000, 32'h5000};
+  bit [31:0] shared_destination [SHARED_CHAINS] = '{32'h0100, 32'h04E0, 32'h0820, 32'h2000, 32'h37E0, 32'h4820};
+
+  // With the bench's TCM latency of 2 cycles, a LOAD_LEAD of 5 or more leaves the first pops unfrozen
+  localparam int UNFROZEN_LEAD = 5;
+
+  // Returns the worst row's latency, from its load beat taken at ldr to the first cycle of its store beat on st_valid
+  task automatic shared_line_chain(input int index, output int worst);
+    int rows;
+    int latency;
+    longint last_request;
+    rows = (VLEN_BYTES << shared_lmul[index]) / 32;
+    set_vl(SEW8, shared_lmul[index], 32 * rows);
+    wait_idle();
+    load_beat_cycles.delete();
+    store_first_valid_cycles.delete();
+    request_cycles.delete();
+    chain(shared_lmul[index] == M8 ? 0 : 1, shared_lmul[index] == M8 ? 8 : 2, shared_source[index], shared_destination[index],
+          32'(3 + index));
+    wait_idle();
+    worst = 0;
+    if (load_beat_cycles.size() != rows || store_first_valid_cycles.size() != rows) begin
+      report_error($sformatf("chain %0d: %0d load beats and %0d store beats, expected %0d of each", index, load_beat_cycles.size(),
+                             store_first_valid_cycles.size(), rows));
+      return;
+    end
+
+    // The store's first beat comes after the last request of the load
+    last_request = 0;
+    foreach (request_cycles[line])
+      if (request_cycles[line] > last_request)
+        last_request = request_cycles[line];
+    if (store_first_valid_cycles[0] <= last_request)
+      report_error($sformatf("chain %0d from %h to %h: the store's first beat is valid in cycle %0d, before the last request of its load in cycle %0d",
+                             index, shared_source[index], shared_destination[index], store_first_valid_cycles[0], last_request));
+
+    for (int row = 0; row < rows; row++) begin
+      latency = int'(store_first_valid_cycles[row] - load_beat_cycles[row]);
+      if (latency > worst)
+        worst = latency;
+    end
+  endtask
+
+  // In-place chains at LMUL 8 over two register sets, in the workload's steady-state window
+  task automatic in_place_loop(output real cycles_per_chain);
+    localparam int ITERATIONS = 16;
+    localparam int ITERATION_BEATS = 8 * VLEN_BYTES / 32;
+    bit [31:0] base;
+    longint window_cycles;
+    set_vl(SEW8, M8, 2048);
+    wait_idle();
+    store_accept_cycles.delete();
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      base = DATA_BASE + (iteration % 4) * 2048;
+      if (iteration % 2 == 0)
+        chain(0, 8, base, base, 3 + iteration);
+      else
+        chain(16, 24, base, base, 3 + iteration);
+    end
+    wait_idle();
+    window_cycles = store_accept_cycles[12 * ITERATION_BEATS] - store_accept_cycles[4 * ITERATION_BEATS];
+    cycles_per_chain = real'(window_cycles) / 8.0;
+    $display("# in-place loop at LMUL 8: %0d store beats in %0d cycles", 8 * ITERATION_BEATS, window_cycles);
+  endtask
+
+  task automatic test_shared_lines();
+    int worst [SHARED_CHAINS];
+    int in_place_worst;
+    real loop_cycles;
+    start_run();
+    initialize_registers();
+    wait_idle();
+
+    // Every chain at every LOAD_LEAD
+    in_place_worst = 0;
+    $display("# worst row latency in cycles: LMUL 1 in place, first line on last, last on first, then the same at LMUL 8");
+    for (int lead = 1; lead <= 8; lead++) begin
+      ahb_write(REG_LOAD_LEAD, 32'(lead));
+      for (int index = 0; index < SHARED_CHAINS; index++)
+        shared_line_chain(index, worst[index]);
+      $display("# LOAD_LEAD %0d: %0d %0d %0d, %0d %0d %0d", lead, worst[0], worst[1], worst[2], worst[3], worst[4], worst[5]);
+      if (lead >= UNFROZEN_LEAD && worst[0] > in_place_worst)
+        in_place_worst = worst[0];
+      check_memory();
+    end
+    ahb_write(REG_LOAD_LEAD, 5);
+
+    in_place_loop(loop_cycles);
+    finish_test();
+    $display("FIGURE in_place_chain_latency_cycles %0d", in_place_worst);
+    $display("FIGURE in_place_loop_cycles %0.1f", loop_cycles);
+  endtask
+
   // Watchdog
   localparam longint WATCHDOG_CYCLES = 400000;
 
@@ -2014,6 +2114,8 @@ module esker_vpu_tb #(
       test_hazards();
     else if (test_name == "scan")
       test_scan();
+    else if (test_name == "shared_lines")
+      test_shared_lines();
     else
       stop_run($sformatf("no run named %s", test_name));
 
