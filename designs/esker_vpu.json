@@ -78,7 +78,8 @@
       "+test=models",
       "+test=hazards",
       "+test=scan",
-      "+test=shared_lines"
+      "+test=shared_lines",
+      "+test=store_reset"
     ]
   },
   "spec": "doc/plan.rst",

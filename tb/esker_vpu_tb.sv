@@ -2074,6 +2074,77 @@ module esker_vpu_tb #(
     $display("FIGURE in_place_loop_cycles %0.1f", loop_cycles);
   endtask
 
+  // Core resets while store descriptors cross to the store unit. A descriptor has crossed before its store sends
+  // a beat, so resets in every cycle from the dispatch of a program's first store to the first beat of its last
+  // store meet every descriptor of the program at each of its beats and in the cycle after.
+
+  // Instructions of the program ahead of its first store
+  localparam int CROSSING_FIRST_STORE = 2;
+
+  // Four stores open at once, each of another kind. The program loads what it stores, since a reset leaves the
+  // registers undefined, and its first store shares a line with the load, so that it waits for the load's
+  // requests with its descriptor across. Returns the index of the last store's first beat.
+  task automatic crossing_program(input bit [31:0] base, output int last_store_beat);
+    set_vl(SEW8, M2, 512);
+    load(8, base);
+    set_vl(SEW8, M1, 96);
+    store(8, base + 32'h0120);
+    store(9, base + 32'h0203);
+    set_vl(SEW16, M1, 40);
+    store_strided(8, base + 32'h0300, 6);
+    set_vl(SEW8, M2, 320);
+    arith(F_ADD, IVX, 10, 8, X_SCALAR, base + 32'h0000_0035);
+    last_store_beat = model.expected_beats.size();
+    store(10, base + 32'h0411);
+  endtask
+
+  function automatic bit [31:0] crossing_base(input int index);
+    return DATA_BASE + 32'h0800 * (index % 16);
+  endfunction
+
+  task automatic test_store_reset();
+    int last_store_beat;
+    int unsigned first_store;
+    longint dispatched;
+    int span;
+    start_run();
+
+    // The program without a reset sets the span. The waits are on the falling edge, after the port logic has
+    // counted the dispatch.
+    store_first_valid_cycles.delete();
+    first_store = accepted + CROSSING_FIRST_STORE + 1;
+    crossing_program(crossing_base(0), last_store_beat);
+    while (accepted < first_store)
+      @(negedge port_clk);
+    dispatched = accept_cycle;
+    wait_idle();
+    span = int'(store_first_valid_cycles[last_store_beat] - dispatched);
+    check_memory();
+    $display("# %0d cycles from the dispatch of the first store to the first beat of the last", span);
+
+    // The reset falls in the middle of a cycle, one cycle later for each offset
+    for (int offset = 0; offset <= span; offset++) begin
+      first_store = accepted + CROSSING_FIRST_STORE + 1;
+      crossing_program(crossing_base(2 * offset + 1), last_store_beat);
+      while (accepted < first_store)
+        @(negedge port_clk);
+      repeat (offset)
+        @(negedge port_clk);
+      core_rst_n = 1'b0;
+      forget_core_state();
+      #(RESET_NS);
+      core_rst_n = 1'b1;
+      settle_after_reset();
+
+      crossing_program(crossing_base(2 * offset + 2), last_store_beat);
+      wait_idle();
+      check_memory();
+      check_state();
+    end
+    initialize_registers();
+    finish_test();
+  endtask
+
   // Watchdog
   localparam longint WATCHDOG_CYCLES = 400000;
 
@@ -2116,6 +2187,8 @@ module esker_vpu_tb #(
       test_scan();
     else if (test_name == "shared_lines")
       test_shared_lines();
+    else if (test_name == "store_reset")
+      test_store_reset();
     else
       stop_run($sformatf("no run named %s", test_name));
 
