@@ -77,7 +77,9 @@
       "+test=illegal",
       "+test=models",
       "+test=hazards",
-      "+test=scan"
+      "+test=scan",
+      "+test=shared_lines",
+      "+test=store_reset"
     ]
   },
   "spec": "doc/plan.rst",
