@@ -329,3 +329,88 @@ T7. The state column gives what was run on the RTL and flow of this change.
        to 2%.
      - ``ir-shift`` and its bad case ``ir-shift-bad``
      - release build: 0.38% on VDD and 0.49% on VSS over both levels (run 19: 0.36% and 0.40%)
+
+Fourth review: store descriptor in three beats
+----------------------------------------------
+
+The change that sends the store descriptor across the lane column in three beats of 27 bits
+(section Store unit of the specification) was reviewed as an architecture change on its first
+RTL, commit 16164e0, against the requirements and the specification. The review read the RTL and
+the specification and ran the testbench with probe programs of its own at both lane widths. It
+found no serious fault and seven smaller ones, U1 to U7. Its reason came from the global routes of
+run 22 ("Layout runs"), in which the 80 wires of the descriptor sent in one cycle ran mostly
+through one channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - U1
+     - The beats left only once the memory-order wait had cleared, and the store could start
+       only after the last beat, so a store that shares a line with an earlier load started
+       two cycles later than before. An in-place ``vle8``, ``vmacc.vx``, ``vse8`` chain took
+       20, 21 and 20 cycles at ``LOAD_LEAD`` 5, 7 and 8 on 64-bit lanes, against 19, 18 and 19,
+       and a sustained in-place loop at LMUL 1 lost 4% to 6%.
+     - moderate
+     - The beats leave as soon as the store is in the start unit, and the start waits for the
+       last beat and for the memory-order wait. The store unit writes nothing before the
+       store's rows, which follow the start (commit 093b74a).
+     - Testbench run ``shared_lines`` at both widths, which also fails a start that skips the
+       wait
+     - 17, 18 and 19 cycles at 64 bits and 25, 24 and 24 at 32 bits on 093b74a, no worse than
+       before the beats at any ``LOAD_LEAD``. 13 of 13 runs pass at both widths
+   * - U2
+     - The bound of 15 cycles from a load to the store of its chained result holds for the
+       chain through the result bypass. A chain whose store writes the load's own lines waits
+       for the memory-order rule and took 19 cycles at 64 bits and 25 at 32 before this change.
+     - minor
+     - None in the design. The specification gives no bound for such chains, and the
+       ``shared_lines`` run prints their latency.
+     - ``shared_lines`` figure ``in_place_chain_latency_cycles``
+     - 19 at 64 bits and 25 at 32 (LMUL 1)
+   * - U3
+     - The beats have no framing. A lost or extra beat, from a reset that reaches only one end
+       or an upset, would shift every later descriptor.
+     - minor
+     - Not fixed. Both ends are reset by ``core_rst_n``, no descriptor is in flight for several
+       cycles after its release, and every descriptor is sent whole. Logic that realigns the
+       beats would act in no case that the specification allows, so no test could reach it.
+     - Testbench run ``store_reset``, with a core reset at every beat of four descriptors
+     - passing at both widths
+   * - U4
+     - The specification said that the store unit takes the synchronized core reset. It
+       synchronizes the ``core_rst_n`` pin itself.
+     - minor
+     - Section Resets corrected.
+     - Reading
+     - done (2ccfb87)
+   * - U5
+     - The specification still described the descriptor as one registered transfer, handed over
+       once the memory-order wait had cleared, and left the beats out of the parts that run
+       through a freeze.
+     - minor
+     - Sections Channels, Store unit, Memory order, Freeze and Protocol models corrected.
+     - Reading
+     - done (2ccfb87)
+   * - U6
+     - With the beats sent after the wait, the last beat came exactly in the cycle of the start
+       check in the isolated chain, with no cycle to spare.
+     - minor
+     - Resolved by the fix of U1, which sends the beats from the store's first cycle in the
+       start unit.
+     - Workload run, ``chain_latency_cycles``
+     - 12 at 64 bits and 13 at 32, unchanged
+   * - U7
+     - The routing gain was argued, not built. The crossing is the descriptor's 28 wires plus
+       the others between the regions, not 28 in all.
+     - minor
+     - Built to global route with 27 and with 34 top chains (run 22).
+     - ``make channels``
+     - 42 to 44 wires side by side at the column's centre, in any one channel at most 43,
+       against about 82 tracks a channel; no overflow
