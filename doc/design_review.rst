@@ -412,5 +412,5 @@ through one channel.
      - minor
      - Built to global route with 27 and with 34 top chains (run 22).
      - ``make channels``
-     - 42 to 44 wires side by side at the column's centre, in any one channel at most 43,
+     - 44 to 53 wires across the column's centre line, at most 43 of them in one channel,
        against about 82 tracks a channel; no overflow

@@ -818,9 +818,10 @@ to west after the global router's adjustments (half of Metal3 and 0.85 of
 Metal5 are counted, and the router reported 164 tracks across two channels).
 Which channel a wire takes is left to placement, and every build so far put
 most of them into the channel between lanes 2 and 3. With the descriptor sent
-in one cycle about 60 to 80 wires ran side by side there, which overflowed or
-nearly did. With its three beats the crossing is 42 to 43 wires, so any one
-channel can carry all of it (run 22 in "Layout runs").
+in one cycle, 82 to 91 wires crossed the column's centre line, 58 to 80 of them
+in that channel, which overflowed or nearly did. With its three beats 44 to 53
+wires cross, so any one channel can carry all of them (run 22 in "Layout
+runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
 flop counted as its scan twin. The figures below are those of run 19 in
