@@ -44,6 +44,20 @@ foreach inst [$block getInsts] {
         set store_area [expr {$store_area + $area}]
     }
 }
+
+# Synthesis buffers
+# They were chosen before the cells had places, and repair on the placed cells buffers better. They
+# count in the regions' sizes above, and are taken out before placement. The names are listed,
+# because remove_buffers with no names strips every buffer.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend synthesis_buffers [$inst getName] }
+}
+if {[llength $synthesis_buffers]} {
+    remove_buffers {*}$synthesis_buffers
+}
+puts "floorplan: [llength $synthesis_buffers] synthesis buffers taken out"
+
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
 set lane [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane getWidth]) / $dbu}]
