@@ -2,14 +2,16 @@
 
 set build $::env(BUILD)
 set stage $::env(STAGE)
+set lane_stage $::env(LANE_STAGE)
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set limit $::env(SLACK_LIMIT)
 set_thread_count $::env(THREADS)
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_verilog $build/vpu_lane/$stage.v
+read_verilog $build/vpu_lane/$lane_stage.v
 read_verilog $build/esker_vpu/$stage.v
 link_design esker_vpu
 
@@ -61,12 +63,12 @@ proc top_reference {clock lanes} {
 
 # Port delays against the references
 # The delays as read carry no reference pin, so they can be removed and set again.
+set reports $build/flat_timing
+file mkdir $reports
+set prefix $reports/${stage}_${mode}_$corner
 if {$trees} {
-    set reports $build/flat_timing
-    file mkdir $reports
-    set written $reports/${stage}_${mode}.ports.sdc
-    write_sdc $written
-    set file [open $written]
+    write_sdc $prefix.ports.sdc
+    set file [open $prefix.ports.sdc]
     set lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_(input|output)_delay }]
     close $file
     foreach line $lines {
@@ -82,16 +84,16 @@ if {$trees} {
     }
 }
 
-# Parasitics of the top and of each lane copy
-read_spef $build/esker_vpu/$stage.spef
+# Parasitics of the top and of each lane copy, at the corner where a level has them
+proc corner_wires {folder stage corner} {
+    expr {[file exists $folder/${stage}_$corner.spef] ? "$folder/${stage}_$corner.spef" : "$folder/$stage.spef"}
+}
+read_spef [corner_wires $build/esker_vpu $stage $corner]
 foreach lane $lanes {
-    read_spef -path $lane $build/vpu_lane/$stage.spef
+    read_spef -path $lane [corner_wires $build/vpu_lane $lane_stage $corner]
 }
 
 # Reports
-set reports $build/flat_timing
-file mkdir $reports
-set prefix $reports/${stage}_$mode
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $prefix.setup.rpt
 set setup_wns [sta::worst_slack_cmd max]
 set setup_tns [sta::total_negative_slack_cmd max]
@@ -109,7 +111,7 @@ foreach {check wns tns} $results {
     set tns [expr {$tns * 1e9}]
     set verdict [expr {$wns < -$limit ? "FAIL" : "PASS"}]
     if {$verdict eq "FAIL"} { incr failed }
-    puts [format "flat_timing %s %s %s: WNS %.3f ns, TNS %.2f ns, limit -%.3f ns: %s" \
-        $stage $mode $check $wns $tns $limit $verdict]
+    puts [format "flat_timing %s %s %s %s: WNS %.3f ns, TNS %.2f ns, limit -%.3f ns: %s" \
+        $stage $mode $corner $check $wns $tns $limit $verdict]
 }
 exit [expr {$failed > 0}]
