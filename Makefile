@@ -172,9 +172,10 @@ gds: gds-$(LANE) gds-$(TOP)
 
 # Flat timing across the hierarchy
 # Both levels' netlists and parasitics of one stage, by default the latest that both have reached,
-# in func and bist at the slow and fast corners. The top's capture stage goes with the lane's
-# routed one. A worst slack below minus SLACK_LIMIT (ns) fails.
+# in every mode at the slow and fast corners. The top's capture stage goes with the lane's routed
+# one. A worst slack below minus SLACK_LIMIT (ns), or an endpoint that no clock times, fails.
 FLAT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_capture
+FLAT_MODES := func bist shift capture
 FLAT_CORNERS ?= slow fast
 flat_lane_stage = $(if $(filter 5_3_capture,$1),$(routed_$(LANE)),$1)
 flat_reached = $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(BUILD)/$(LANE)/$(call flat_lane_stage,$(stage)).spef),$(wildcard $(BUILD)/$(TOP)/$(stage).spef)),$(stage)))
@@ -185,16 +186,23 @@ flat_timing = mkdir -p $(BUILD)/flat_timing; \
     LIB_FILES="$(CELL_LIB_$3) $(SRAM_LIB_$3)" SDC_FILES="$4" \
     $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$1_$2_$3.log 2>&1 || status=1; \
     grep -h -e "^flat_timing" -e "^Error" $(BUILD)/flat_timing/$1_$2_$3.log
-flat-timing:
-	@test -n "$(FLAT_STAGE)" || { echo "flat-timing: no stage that both levels have reached"; exit 1; }
+flat_stage_reached = @test -n "$(FLAT_STAGE)" || { echo "$@: no stage that both levels have reached"; exit 1; }
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_MODES))
+$(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%:
+	$(flat_stage_reached)
 	@status=0; \
-	$(foreach mode,func bist,$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_STAGE),$(mode),$(corner),$(call sdc_files,$(TOP),$(mode)));)) \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_STAGE),$*,$(corner),$(call sdc_files,$(TOP),$*));) \
+	exit $$status
+flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; \
 	exit $$status
 
 # The same on a core clock that no layout meets, which must fail
 TIGHT_SDC := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
 flat-timing-bad:
-	@test -n "$(FLAT_STAGE)" || { echo "flat-timing-bad: no stage that both levels have reached"; exit 1; }
+	$(flat_stage_reached)
 	@status=0; $(call flat_timing,$(FLAT_STAGE),tight,slow,$(TIGHT_SDC)); \
 	if [ $$status -ne 0 ] && grep -q "^flat_timing .* FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_tight_slow.log; then \
 	    echo "flat-timing-bad: the tight clock failed the check, as it must"; \

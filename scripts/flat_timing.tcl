@@ -15,6 +15,24 @@ read_verilog $build/vpu_lane/$lane_stage.v
 read_verilog $build/esker_vpu/$stage.v
 link_design esker_vpu
 
+# Lane clock pins as references
+# The test constraints count each lane's scan ports from the lane's clock pin. Here that pin is a
+# pin of a module, at which no arrival is timed, so the reference moves to the one cell that it
+# drives inside the lane, the root buffer of the lane's tree, a few picoseconds further on.
+proc inner_reference {words} {
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0 || ![get_property [lindex $words $at+1] is_hierarchical]} { return $words }
+    set loads [get_pins -of_objects [get_nets [get_full_name [lindex $words $at+1]]]]
+    if {[llength $loads] != 1} { error "flat_timing: [get_full_name [lindex $words $at+1]] drives [llength $loads] pins" }
+    lset words $at+1 $loads
+    return $words
+}
+
+foreach command {set_input_delay set_output_delay} {
+    rename $command sdc_$command
+    proc $command {args} "sdc_$command {*}\[inner_reference \$args\]"
+}
+
 # Constraints
 # Port budgets count from the mean clock arrival of the level's own registers, where the lanes' are
 # inside their blocks. Here the lanes' registers are leaf cells of the top, and the helper that the
@@ -25,6 +43,10 @@ set trees [expr {$stage ne "3_place"}]
 set ::clock_tree_built 0
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
+}
+foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename sdc_$command $command
 }
 source flow/repair.tcl
 signoff_aim_off
@@ -62,7 +84,8 @@ proc top_reference {clock lanes} {
 }
 
 # Port delays against the references
-# The delays as read carry no reference pin, so they can be removed and set again.
+# Delays that were read without a reference pin can be removed and set again. The lanes' scan
+# ports already have theirs.
 set reports $build/flat_timing
 file mkdir $reports
 set prefix $reports/${stage}_${mode}_$corner
@@ -72,6 +95,7 @@ if {$trees} {
     set lines [lsearch -all -inline -regexp [split [read $file] \n] {^set_(input|output)_delay }]
     close $file
     foreach line $lines {
+        if {[string match "* -reference_pin *" $line]} continue
         regexp {^(set_\S+) .*-clock \[get_clocks \{(\S+)\}\].* (\[get_\S+ \{.*\}\])$} $line -> command clock target
         if {![info exists reference($clock)]} { set reference($clock) [top_reference $clock $lanes] }
         set fall [expr {[string match "* -clock_fall *" $line] ? "-clock_fall" : ""}]
@@ -95,23 +119,60 @@ foreach lane $lanes {
 
 # Reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $prefix.setup.rpt
-set setup_wns [sta::worst_slack_cmd max]
-set setup_tns [sta::total_negative_slack_cmd max]
-set results [list setup $setup_wns $setup_tns]
+set checks {setup max}
 if {$trees} {
     report_checks -path_delay min -group_path_count 10 -digits 3 > $prefix.hold.rpt
-    lappend results hold [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]
+    lappend checks hold min
 }
 
+# Untimed endpoints
+# An endpoint that no clock reaches, or a register with no clock, leaves a path untimed. Two kinds
+# carry no path and are left out: registers whose clock pin the mode holds constant (the slot
+# counter and slot gates while scan_clk is held low in func and bist), and input ports that drive
+# nothing (the AHB address bits above 7, hburst, hprot and htrans[0]), which the timer lists in
+# func and bist.
+proc carries_no_path {name} {
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        return [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0}]
+    }
+    foreach pin [get_pins -of_objects [[get_pins $name] instance]] {
+        if {[get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] in {0 1}} { return 1 }
+    }
+    return 0
+}
+
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+set untimed {}
+set left_out 0
+foreach line [split $text \n] {
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    if {[carries_no_path $name]} {
+        incr left_out
+    } else {
+        lappend untimed $name
+    }
+}
+set file [open $prefix.untimed.rpt w]
+puts $file $text
+close $file
+
 # Verdict
-# Each check fails on a worst slack below minus the limit, in ns.
+# Each check fails on a worst slack below minus the limit, in ns, and the whole run fails on any
+# untimed endpoint or register.
 set failed 0
-foreach {check wns tns} $results {
-    set wns [expr {$wns * 1e9}]
-    set tns [expr {$tns * 1e9}]
+foreach {check side} $checks {
+    set wns [expr {[sta::worst_slack_cmd $side] * 1e9}]
+    set tns [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
+    set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
     set verdict [expr {$wns < -$limit ? "FAIL" : "PASS"}]
     if {$verdict eq "FAIL"} { incr failed }
-    puts [format "flat_timing %s %s %s %s: WNS %.3f ns, TNS %.2f ns, limit -%.3f ns: %s" \
-        $stage $mode $corner $check $wns $tns $limit $verdict]
+    puts [format "flat_timing %s %s %s %s: WNS %.3f ns, TNS %.2f ns, limit -%.3f ns: %s, from %s to %s" \
+        $stage $mode $corner $check $wns $tns $limit $verdict \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
+set verdict [expr {[llength $untimed] ? "FAIL" : "PASS"}]
+if {$verdict eq "FAIL"} { incr failed }
+puts [format "flat_timing %s %s %s untimed: %d endpoints or registers%s, %d without a path left out: %s" \
+    $stage $mode $corner [llength $untimed] [expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}] $left_out $verdict]
 exit [expr {$failed > 0}]
