@@ -199,14 +199,23 @@ flat-timing:
 	for mode in $(FLAT_MODES); do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; \
 	exit $$status
 
-# The same on a core clock that no layout meets, which must fail
-TIGHT_SDC := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
+# The same on inputs that must fail, at the slow corner: a core clock that no layout meets in func,
+# a scan clock shorter than the tester's port budgets in shift, and test_mode held low in capture,
+# which leaves every register behind the group clock muxes without a clock
+bad_flat_sdc_tight_clock := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
+bad_flat_sdc_tight_scan_clock := tests/cases/tight_scan_clock/test_clocks.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/test_ports.sdc
+bad_flat_sdc_test_mode_low := constraints/$(TOP)/test_clocks.sdc tests/cases/test_mode_low/capture.sdc constraints/$(TOP)/test_ports.sdc
+bad_flat_case = status=0; $(call flat_timing,$(FLAT_STAGE),$1,slow,$(bad_flat_sdc_$1)); \
+    if [ $$status -ne 0 ] && grep -q "^flat_timing .* $3: .*FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_$1_slow.log; then \
+        echo "flat-timing-bad: $1 failed $3 in $2, as it must"; \
+    else echo "flat-timing-bad: $1 did not fail $3 in $2"; failed=1; fi
 flat-timing-bad:
 	$(flat_stage_reached)
-	@status=0; $(call flat_timing,$(FLAT_STAGE),tight,slow,$(TIGHT_SDC)); \
-	if [ $$status -ne 0 ] && grep -q "^flat_timing .* FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_tight_slow.log; then \
-	    echo "flat-timing-bad: the tight clock failed the check, as it must"; \
-	else echo "flat-timing-bad: the check did not fail the tight clock"; exit 1; fi
+	@failed=0; \
+	$(call bad_flat_case,tight_clock,func,setup); \
+	$(call bad_flat_case,tight_scan_clock,shift,setup); \
+	$(call bad_flat_case,test_mode_low,capture,untimed); \
+	exit $$failed
 
 # Pictures of the final layouts, small enough for the README
 pictures: runs/final_$(LANE).png runs/final_$(TOP).png
