@@ -301,7 +301,7 @@ check-floorplan-bad:
 CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
     early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
-    flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
+    $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
     sims sim-cases ir-shift ir-shift-bad check-chains check-chains-bad \
     bench-width prove-mutants prove-mutants-bad
