@@ -88,7 +88,10 @@ global route    0.179        0.017
 Flat timing of run 13 after detailed routing gives setup -0.059 ns (``scan_in[35]`` into lane 0)
 and hold 0.007 ns.
 
-Flat hold is read at the slow corner only. The records of the runs that decided something are
+Up to run 21 flat timing read func and bist at the slow corner, after routing on the wires as
+extracted, without the slow corner's scaling. It now reads every mode at slow and fast on each
+corner's wires, and on the release build func gives +0.179 ns of setup in place of +0.454 ns
+(``flat_test_modes.rst``). The records of the runs that decided something are
 ``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.
 The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
