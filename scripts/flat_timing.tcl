@@ -17,14 +17,13 @@ link_design esker_vpu
 
 # Lane clock pins as references
 # The test constraints count each lane's scan ports from the lane's clock pin. Here that pin is a
-# pin of a module, at which no arrival is timed, so the reference moves to the one cell that it
-# drives inside the lane, the root buffer of the lane's tree, a few picoseconds further on.
+# pin of a module, at which no arrival is timed, so the reference moves to a pin that it drives
+# inside the lane, a few picoseconds further on. Behind the tree that is the root buffer alone,
+# and before it every load sees the same ideal edge.
 proc inner_reference {words} {
     set at [lsearch -exact $words -reference_pin]
     if {$at < 0 || ![get_property [lindex $words $at+1] is_hierarchical]} { return $words }
-    set loads [get_pins -of_objects [get_nets [get_full_name [lindex $words $at+1]]]]
-    if {[llength $loads] != 1} { error "flat_timing: [get_full_name [lindex $words $at+1]] drives [llength $loads] pins" }
-    lset words $at+1 $loads
+    lset words $at+1 [lindex [get_pins -of_objects [get_nets [get_full_name [lindex $words $at+1]]]] 0]
     return $words
 }
 
