@@ -171,31 +171,51 @@ gds-%: fill-%
 gds: gds-$(LANE) gds-$(TOP)
 
 # Flat timing across the hierarchy
-# Both levels' netlists and parasitics of one stage, by default the latest that both have reached, at
-# the slow corner in func and bist. A worst slack below minus SLACK_LIMIT (ns) fails.
-FLAT_STAGES := 3_place 4_cts 5_1_grt 5_2_route
-flat_reached = $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(BUILD)/$(LANE)/$(stage).spef),$(wildcard $(BUILD)/$(TOP)/$(stage).spef)),$(stage)))
+# Both levels' netlists and parasitics of one stage, by default the latest that both have reached,
+# in every mode at the slow and fast corners. The top's capture stage goes with the lane's routed
+# one. A worst slack below minus SLACK_LIMIT (ns), or an endpoint that no clock times, fails.
+FLAT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_capture
+FLAT_MODES := func bist shift capture
+FLAT_CORNERS ?= slow fast
+flat_lane_stage = $(if $(filter 5_3_capture,$1),$(routed_$(LANE)),$1)
+flat_reached = $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(BUILD)/$(LANE)/$(call flat_lane_stage,$(stage)).spef),$(wildcard $(BUILD)/$(TOP)/$(stage).spef)),$(stage)))
 FLAT_STAGE ?= $(lastword $(flat_reached))
 SLACK_LIMIT ?= 0
 flat_timing = mkdir -p $(BUILD)/flat_timing; \
-    env BUILD=$(BUILD) STAGE=$1 MODE=$2 SLACK_LIMIT=$(SLACK_LIMIT) LIB_FILES="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SDC_FILES="$3" \
-    $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$1_$2.log 2>&1 || status=1; \
-    grep -h -e "^flat_timing" -e "^Error" $(BUILD)/flat_timing/$1_$2.log
-flat-timing:
-	@test -n "$(FLAT_STAGE)" || { echo "flat-timing: no stage that both levels have reached"; exit 1; }
+    env BUILD=$(BUILD) STAGE=$1 LANE_STAGE=$(call flat_lane_stage,$1) MODE=$2 CORNER=$3 SLACK_LIMIT=$(SLACK_LIMIT) \
+    LIB_FILES="$(CELL_LIB_$3) $(SRAM_LIB_$3)" SDC_FILES="$4" \
+    $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$1_$2_$3.log 2>&1 || status=1; \
+    grep -h -e "^flat_timing" -e "^Error" $(BUILD)/flat_timing/$1_$2_$3.log
+flat_stage_reached = @test -n "$(FLAT_STAGE)" || { echo "$@: no stage that both levels have reached"; exit 1; }
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_MODES))
+$(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%:
+	$(flat_stage_reached)
 	@status=0; \
-	$(call flat_timing,$(FLAT_STAGE),func,$(call sdc_files,$(TOP),func)); \
-	$(call flat_timing,$(FLAT_STAGE),bist,$(call sdc_files,$(TOP),bist)); \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_STAGE),$*,$(corner),$(call sdc_files,$(TOP),$*));) \
+	exit $$status
+flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; \
 	exit $$status
 
-# The same on a core clock that no layout meets, which must fail
-TIGHT_SDC := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
+# The same on inputs that must fail, at the slow corner: a core clock that no layout meets in func,
+# a scan clock shorter than the tester's port budgets in shift, and test_mode held low in capture,
+# which leaves every register behind the group clock muxes without a clock
+bad_flat_sdc_tight_clock := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
+bad_flat_sdc_tight_scan_clock := tests/cases/tight_scan_clock/test_clocks.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/test_ports.sdc
+bad_flat_sdc_test_mode_low := constraints/$(TOP)/test_clocks.sdc tests/cases/test_mode_low/capture.sdc constraints/$(TOP)/test_ports.sdc
+bad_flat_case = status=0; $(call flat_timing,$(FLAT_STAGE),$1,slow,$(bad_flat_sdc_$1)); \
+    if [ $$status -ne 0 ] && grep -q "^flat_timing .* $3: .*FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_$1_slow.log; then \
+        echo "flat-timing-bad: $1 failed $3 in $2, as it must"; \
+    else echo "flat-timing-bad: $1 did not fail $3 in $2"; failed=1; fi
 flat-timing-bad:
-	@test -n "$(FLAT_STAGE)" || { echo "flat-timing-bad: no stage that both levels have reached"; exit 1; }
-	@status=0; $(call flat_timing,$(FLAT_STAGE),tight,$(TIGHT_SDC)); \
-	if [ $$status -ne 0 ] && grep -q "^flat_timing .* FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_tight.log; then \
-	    echo "flat-timing-bad: the tight clock failed the check, as it must"; \
-	else echo "flat-timing-bad: the check did not fail the tight clock"; exit 1; fi
+	$(flat_stage_reached)
+	@failed=0; \
+	$(call bad_flat_case,tight_clock,func,setup); \
+	$(call bad_flat_case,tight_scan_clock,shift,setup); \
+	$(call bad_flat_case,test_mode_low,capture,untimed); \
+	exit $$failed
 
 # Pictures of the final layouts, small enough for the README
 pictures: runs/final_$(LANE).png runs/final_$(TOP).png
@@ -287,7 +307,7 @@ check-floorplan-bad:
 CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
     early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
-    flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
+    $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
     sims sim-cases ir-shift ir-shift-bad check-chains check-chains-bad \
     bench-width prove-mutants prove-mutants-bad
