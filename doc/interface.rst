@@ -51,15 +51,15 @@ The AHB-Lite slave has ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
 ================== ======= =============================================================
 parameter          default meaning
 ================== ======= =============================================================
-SCAN_CHAINS_TOP    25      scan chains of the top, on ``scan_in[SCAN_CHAINS_TOP-1:0]``
-SCAN_CHAINS_LANE   12      scan chains of each lane, lane ``k`` on the ``SCAN_CHAINS_LANE``
+SCAN_CHAINS_TOP    27      scan chains of the top, on ``scan_in[SCAN_CHAINS_TOP-1:0]``
+SCAN_CHAINS_LANE   10      scan chains of each lane, lane ``k`` on the ``SCAN_CHAINS_LANE``
                            bits from ``SCAN_CHAINS_TOP + k x SCAN_CHAINS_LANE``
-LANE_WIDTH         64      datapath width of each lane in bits, 64 or 32, passed to every lane,
+LANE_WIDTH         32      datapath width of each lane in bits, 64 or 32, passed to every lane,
                            the scheduler and the load unit
 ================== ======= =============================================================
 
-With the default parameters the block has N = 25 + 4 x 12 = 73 scan inputs and
-73 scan outputs.
+With the default parameters the block has N = 27 + 4 x 10 = 67 scan inputs and
+67 scan outputs.
 
 Dispatch
 --------
@@ -205,7 +205,7 @@ bist_fail            out    1     a mismatch was found
 bist_fail_info       out    24    {bank[1:0], address[5:0], element[3:0], background[2:0], 9'b0}
 scan_en              in     1     shift enable
 test_mode            in     1     test mode
-scan_in              in     L     chain inputs, L = SCAN_CHAINS_LANE = 12
+scan_in              in     L     chain inputs, L = SCAN_CHAINS_LANE = 10
 scan_out             out    L     chain outputs
 ==================== ====== ===== ==========================================================
 
