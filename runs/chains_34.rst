@@ -32,10 +32,12 @@ The router's warning in the second build reads::
     [WARNING GRT-1285] 379 nets must cross the edge of the area from (792.0, 1101.6) to
     (2678.4, 1641.6) um, but at these settings the router counts 164 tracks across it
 
-The third build, which changes only the chain count, shows that the new stitching moved every
-crossing wire into the channel between lanes 2 and 3. The chains are stitched by location, so
-the timing-driven placement that follows pulls the flops along new chain nets, and with them the
-descriptor's registers.
+The third build changes only the chain count, and every crossing wire moved into the channel
+between lanes 2 and 3. This record first put that down to the timing-driven placement pulling the
+flops along the new chain nets, which cannot be: the chains are stitched after the last global
+placement, and only repair and legalization follow. The builds differ before stitching in their
+netlist (18 more scan ports and their port buffers) and in the order of the north pins, and
+global placement then chose another channel. Run 22 (``crossing.rst``) takes the causes apart.
 
 Channel assignment
 ------------------
