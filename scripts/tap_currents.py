@@ -33,10 +33,13 @@ def tap_currents(path, squares, layer):
     """Current out of the solver's nodes inside each tap square, in mA.
 
     A wire piece with one node in a square and the other outside carries the tap's current away,
-    so the pieces across each square's edge add up to what that tap feeds."""
+    so the pieces across each square's edge add up to what that tap feeds. The shift solver holds
+    the nodes on the edge at the supply as well, so a node counts as inside within a database unit,
+    as in ir_shift.tcl."""
     def inside(node_layer, x, y, square):
         tap_x, tap_y, width = square
-        return node_layer == layer and abs(x - tap_x) <= width / 2 and abs(y - tap_y) <= width / 2
+        reach = width / 2 + 0.001
+        return node_layer == layer and abs(x - tap_x) <= reach and abs(y - tap_y) <= reach
 
     sums = [0.0] * len(squares)
     with open(need(path)) as file:
