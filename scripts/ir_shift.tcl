@@ -103,9 +103,14 @@ foreach inst [$design getInsts] {
     if {$block_mw eq ""} {
         error "ir_shift: no power_mw in [dict get $block_reports $name]"
     }
-    set_pdnsim_inst_power -inst $name -power [expr {$block_mw / 1000.0}]
+
+    # The timer gives each copy the switching power of this level's nets that the block drives,
+    # and set_pdnsim_inst_power replaces that figure in place of adding to it. Both are set, or
+    # the solver draws less than total_mw.
+    set outputs_mw [expr {1000.0 * [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]}]
+    set_pdnsim_inst_power -inst $name -power [expr {($block_mw + $outputs_mw) / 1000.0}]
     set total_mw [expr {$total_mw + $block_mw}]
-    lappend lines [format "block %s %.3f" $name $block_mw]
+    lappend lines [format "block %s %.3f outputs %.3f" $name $block_mw $outputs_mw]
     dict unset block_reports $name
 }
 if {[dict size $block_reports]} {
