@@ -283,7 +283,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
     flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
-    sims sim-cases ir-shift ir-shift-bad check-chains check-chains-bad \
+    sims sim-cases ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad \
     bench-width prove-mutants prove-mutants-bad
 PENDING := signoff/pending
 ci:

@@ -3,7 +3,7 @@
 IR_SHIFT ?= $(BUILD)/ir_shift
 SIMS ?= $(BUILD)/sims
 
-.PHONY: ir-shift ir-shift-bad
+.PHONY: ir-shift ir-shift-bad ir-shift-short-taps
 
 # Corner
 # The typical corner, as in sign-off's own IR check, so that the two figures compare. Its
@@ -66,13 +66,26 @@ ir_shift_check = python3 scripts/check_ir_shift.py --lane $1 --top $2 --limit $(
 ir-shift: $(IR_SHIFT)/$(LANE).rpt $(IR_SHIFT)/$(TOP).rpt
 	@$(call ir_shift_check,$(IR_SHIFT)/$(LANE).rpt,$(IR_SHIFT)/$(TOP).rpt)
 
-# Two typed reports, each level under the limit, whose VDD drops add up to more
+# Two typed reports, each level under the limit, whose VDD drops add up to more, with the taps
+# feeding what the top draws
 IR_SHIFT_HEAVY := tests/cases/ir_shift_heavy
 ir-shift-bad:
 	@mkdir -p $(IR_SHIFT); \
 	$(call ir_shift_check,$(IR_SHIFT_HEAVY)/$(LANE).rpt,$(IR_SHIFT_HEAVY)/$(TOP).rpt) > $(IR_SHIFT)/heavy.log; \
 	status=$$?; cat $(IR_SHIFT)/heavy.log; \
 	if [ $$status -eq 1 ] && grep -q "^check_ir_shift VDD: .* FAIL$$" $(IR_SHIFT)/heavy.log && \
-	    grep -q "^check_ir_shift VSS: .* pass$$" $(IR_SHIFT)/heavy.log; then \
+	    grep -q "^check_ir_shift VSS: .* pass$$" $(IR_SHIFT)/heavy.log && \
+	    [ $$(grep -c "^check_ir_shift V[DS][DS] taps: .* pass$$" $(IR_SHIFT)/heavy.log) -eq 2 ]; then \
 	    echo "ir-shift-bad: the heavy reports failed the check on VDD, as they must"; \
 	else echo "ir-shift-bad: the check did not fail the heavy reports on VDD alone"; exit 1; fi
+
+# A top whose taps feed half of what its power draws, with both drops passing
+IR_SHIFT_SHORT_TAPS := tests/cases/ir_shift_short_taps
+ir-shift-short-taps:
+	@mkdir -p $(IR_SHIFT); \
+	$(call ir_shift_check,$(IR_SHIFT_SHORT_TAPS)/$(LANE).rpt,$(IR_SHIFT_SHORT_TAPS)/$(TOP).rpt) > $(IR_SHIFT)/short_taps.log; \
+	status=$$?; cat $(IR_SHIFT)/short_taps.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^check_ir_shift V[DS][DS] taps: .* FAIL$$" $(IR_SHIFT)/short_taps.log) -eq 2 ] && \
+	    [ $$(grep -c "^check_ir_shift V[DS][DS]: .* pass$$" $(IR_SHIFT)/short_taps.log) -eq 2 ]; then \
+	    echo "ir-shift-short-taps: the short tap currents failed the check on both rails, as they must"; \
+	else echo "ir-shift-short-taps: the check did not fail the tap currents alone"; exit 1; fi

@@ -191,21 +191,29 @@ foreach net {VDD VSS} {
         error "ir_shift: no worst drop for $net"
     }
 
-    # Tap nodes
+    # Tap nodes and currents
     # A tap whose square holds no node of the solver's network feeds nothing, and the solver does
-    # not say so. The wire pieces of the current file show where the nodes are.
+    # not say so. The solver holds every node in a square at the tap's voltage, so what a tap feeds
+    # is the current of the wire pieces that cross its square's edge. Nodes on the edge are inside
+    # too, so the test allows a database unit for the rounding of the file's coordinates.
     if {[llength $boxes]} {
         set fed {}
+        set feed_ma 0.0
         set input [open $work.$net.current.csv]
         gets $input
         while {[gets $input line] >= 0} {
-            set fields [split $line ,]
-            foreach {layer x y} [concat [lrange $fields 0 2] [lrange $fields 3 5]] {
-                foreach box $boxes {
-                    lassign $box box_layer x0 y0 x1 y1
-                    if {$layer eq $box_layer && $x >= $x0 - 0.001 && $x <= $x1 + 0.001 && $y >= $y0 - 0.001 && $y <= $y1 + 0.001} {
-                        dict set fed $box 1
-                    }
+            lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+            foreach box $boxes {
+                lassign $box box_layer left bottom right top
+                set inside0 [expr {$layer0 eq $box_layer && $x0 >= $left - 0.001 && $x0 <= $right + 0.001 \
+                    && $y0 >= $bottom - 0.001 && $y0 <= $top + 0.001}]
+                set inside1 [expr {$layer1 eq $box_layer && $x1 >= $left - 0.001 && $x1 <= $right + 0.001 \
+                    && $y1 >= $bottom - 0.001 && $y1 <= $top + 0.001}]
+                if {$inside0 || $inside1} {
+                    dict set fed $box 1
+                }
+                if {$inside0 != $inside1} {
+                    set feed_ma [expr {$feed_ma + 1000.0 * abs($current)}]
                 }
             }
         }
@@ -215,6 +223,7 @@ foreach net {VDD VSS} {
                 error "ir_shift: the tap at $source holds no node of the $net network"
             }
         }
+        lappend lines [format "feed %s %.3f mA from %d taps" $net $feed_ma [llength $boxes]]
     }
 
     # Worst pin
