@@ -168,37 +168,38 @@ VSS  south 2 1405.68 to 2811.36   19     1413.58 to 2776.18    9.46
 ==== ======= ==================== ====== ===================== =========
 
 ``make tap-currents`` sums the current that each tap carries, at the workload and in shift, from
-the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. In the release
-build (lanes counted at the workload):
+the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. The workload
+column is the release build's (lanes counted at the workload). The shift column comes from
+``ir-shift`` run again on the release build's layouts with the analysis of commit 89c41ee, which
+corrected the sums ("Tap currents in scan shift", ``runs/ir_shift_currents.rst``):
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
 ==== ======= ====== ============ ==========
-VDD  north 1 12     42.4         0.3
-VDD  north 2 12     31.2         0.0
-VDD  north 3 12     33.2         0.0
-VDD  south 1 18     62.2         11.5
-VDD  south 2 18     50.3         9.3
-VSS  north 1 12     42.3         0.1
-VSS  north 2 13     33.8         0.0
-VSS  north 3 12     30.9         0.0
-VSS  south 1 18     62.0         11.3
-VSS  south 2 19     50.4         9.3
+VDD  north 1 12     42.4         8.8
+VDD  north 2 12     31.2         6.4
+VDD  north 3 12     33.2         6.7
+VDD  south 1 18     62.2         11.7
+VDD  south 2 18     50.3         9.9
+VSS  north 1 12     42.3         8.8
+VSS  north 2 13     33.8         7.0
+VSS  north 3 12     30.9         6.2
+VSS  south 1 18     62.0         11.7
+VSS  south 2 19     50.4         9.9
 ==== ======= ====== ============ ==========
 
 The taps feed 219.1 mA a rail at the workload, which is what the top's whole run draws (219.2 mA).
-In shift they feed 22.0 mA a rail, almost all through the south taps, where the shift power of
-52.19 mW draws 43.5 mA. We have not found where the other half goes in the shift analysis, so
-the shift column is a lower bound; see the known weaknesses. The strap-by-strap figures are in
-``build/tap_currents.rst``.
+In shift they feed 43.49 mA a rail, which is what the shift power of 52.19 mW draws, with 21.9 mA
+through the north taps and 21.6 mA through the south taps. ``make ir-shift`` fails when the two
+do not agree. The strap-by-strap figures are in ``build/tap_currents.rst``.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
 sign-off runs of the release build the block draws 262.9 mW at the typical corner, of which each
-lane draws 39.52 mW. Shift is the scan
-unload of the shift simulation, which draws 52.19 mW at the typical corner in the release build,
-20.52 mW of it in the top's own cells and 7.88 to 7.97 mW in each lane (``make ir-shift``). Each
-tap should be fed as directly as the chip grid allows, because the block's analysis takes the
-taps as ideal sources.
+lane draws 39.52 mW. Shift is the scan unload of the shift simulation, which draws 52.19 mW at
+the typical corner in the release build, 20.52 mW of it at the top's own level and 7.88 to
+7.97 mW in each lane (``make ir-shift``). The lanes also supply 0.17 mW of the top's figure, the
+switching of the top's nets that their outputs drive. Each tap should be fed as directly as the
+chip grid allows, because the block's analysis takes the taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -436,9 +437,6 @@ of the SDC files with the arrivals written in.
 Known weaknesses
 ----------------
 
-* In the shift analysis the top's taps feed 22.0 mA a rail where the shift power draws 43.5 mA,
-  and the cause is not known. The shift drop over both levels (0.38% and 0.49%) is far inside its
-  2%, but the tap currents in shift should be read as a lower bound.
 * The top's west region is 74.8% full after placement, against 68% with 5 points allowed for the
   repairs (``make check-floorplan``, release 1.0). This is open. Run 20 tried a region 1.10 times
   wider together with 34 chains, and global route overflowed in every build ("Run 20: 34 chains

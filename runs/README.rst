@@ -114,3 +114,6 @@ picture                                worst drop              place of the wors
 ``ir_release_1.0_esker_vpu_workload``  VDD 0.337%, VSS 0.221%  west region
 ``ir_release_1.0_esker_vpu_shift``     VDD 0.214%, VSS 0.302%  north edge, west region
 ====================================== ======================= ==========================
+
+The shift analysis's tap currents were corrected afterwards (``ir_shift_currents.rst``). The
+correction moves no pin by more than 1 uV, so the shift maps above still hold.
