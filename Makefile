@@ -243,8 +243,9 @@ model:
 # The configurations find the layouts and the lane's views under the build folder given to them.
 # The project's own checks of the layouts and netlists follow, and every part runs before the
 # verdict, so that one miss does not hide the others.
-# A release runs with SIGNOFF_FLAGS="--release --record", which applies the release bars and writes
-# the figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Sign-off refuses --release in the
+# same run, so a release is judged by a second run with SIGNOFF_FLAGS=--release on the recorded
+# commit.
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 PROJECT_CHECKS := check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
 signoff: gds views
