@@ -78,8 +78,7 @@
       "+test=models",
       "+test=hazards",
       "+test=scan",
-      "+test=shared_lines",
-      "+test=store_reset"
+      "+test=shared_lines"
     ]
   },
   "spec": "doc/plan.rst",

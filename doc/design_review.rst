@@ -381,7 +381,7 @@ through one channel.
      - Not fixed. Both ends are reset by ``core_rst_n``, no descriptor is in flight for several
        cycles after its release, and every descriptor is sent whole. Logic that realigns the
        beats would act in no case that the specification allows, so no test could reach it.
-     - Testbench run ``store_reset``, with a core reset at every beat of four descriptors
+     - Testbench run the store reset part of ``resets``, with a core reset at every beat of four descriptors
      - passing at both widths
    * - U4
      - The specification said that the store unit takes the synchronized core reset. It

@@ -2171,8 +2171,10 @@ module esker_vpu_tb #(
       test_random();
     else if (test_name == "review")
       test_review();
-    else if (test_name == "resets")
+    else if (test_name == "resets") begin
       test_resets();
+      test_store_reset();
+    end
     else if (test_name == "ahb_reset")
       test_ahb_reset();
     else if (test_name == "bist")
@@ -2187,8 +2189,6 @@ module esker_vpu_tb #(
       test_scan();
     else if (test_name == "shared_lines")
       test_shared_lines();
-    else if (test_name == "store_reset")
-      test_store_reset();
     else
       stop_run($sformatf("no run named %s", test_name));
 
