@@ -325,9 +325,9 @@ Test
 ----
 
 The block has five scan groups, the top and the four lanes, each with its own group clock muxed
-from ``scan_clk``. ``scan_in`` and ``scan_out`` are 73 bits wide. Chain ``n`` enters at
-``scan_in[n]``. The top's 25 chains take bits 0 to 24, and then each lane has 12 chains, lane
-``k`` on bits 25 + 12k to 36 + 12k. A chain's scan-out bit need not have the same index.
+from ``scan_clk``. ``scan_in`` and ``scan_out`` are 67 bits wide. Chain ``n`` enters at
+``scan_in[n]``. The top's 27 chains take bits 0 to 26, and then each lane has 10 chains, lane
+``k`` on bits 27 + 10k to 36 + 10k. A chain's scan-out bit need not have the same index.
 
 =========== ============= ============ =====================================================
 mode        ``test_mode`` ``scan_en``  clocks
@@ -396,10 +396,11 @@ The chain lists in ``chains/`` give each chain's group, region, length, scan-in 
 pins and its flops from scan-in, traced through the final DEF of each level (``make
 chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match
-the layout (``make check-chains``), and the committed lists match run 21. The top's 25 chains hold
-372 to 431 flops (10,522 in all), 21 chains of 430 to 431 in the west region and 4 of 372 to 373
-in the east strip. The lane's 12 chains hold 310 to 311 flops (3,721), which makes 25,406 flops
-in the unit, and no chain inverts its data. The longest chain takes 1,293 pulses to load.
+the layout (``make check-chains``), and the committed lists match run 23, the build of release
+1.1. The top's 27 chains hold 372 to 393 flops (10,527 in all), 23 chains of 392 to 393 in the
+west region and 4 of 372 to 373 in the east strip. The lane's 10 chains hold 372 to 373 flops
+(3,721), which makes 25,411 flops in the unit, and no chain inverts its data. The longest chain
+takes 1,179 pulses to load.
 
 Note that the lists' shift slot column still gives the slots of the old two-slot stagger, with
 the top and lanes 0 and 1 in slot A and lanes 2 and 3 in slot B. The slots are those of the table
@@ -441,15 +442,12 @@ of the SDC files with the arrivals written in.
 Known weaknesses
 ----------------
 
-* The top's west region is 74.8% full after placement, against 68% with 5 points allowed for the
-  repairs (``make check-floorplan``, release 1.0). This is open. Run 20 tried a region 1.10 times
-  wider together with 34 chains, and global route overflowed in every build ("Run 20: 34 chains
-  at the top and a wider west region").
-* The top's 25 chains hold up to 431 flops against 400, and are not balanced within 10% with the
-  lanes' chains of 310 to 311. This is open as well. With 34 chains, which would balance them,
-  the new stitching drew all the wires across the lanes into the channel between lanes 2 and 3,
-  and global route overflowed there (same record). Until it is closed, a load takes 1,293 pulses
-  where chains of 311 flops would take 933.
+* The top's west region is 73.6% full after placement, against 68% with 5 points allowed for
+  the repairs (``make check-floorplan``, run 23). This is open. Placement buffers every net for
+  the cell library's fanout limit of 8 and upsizes cells for setup, which adds 6.6 points to a
+  region sized at 68% on its synthesized cells. Taking the synthesis buffers out before placement
+  gained one point, and area recovery in setup repair and synthesis at high effort gained less or
+  lost ("Run 22: the crossing between the west region and the east strip").
 * Flat timing in shift reads hold at the fast corner 0.124 ns short on the scan inputs of lanes 2
   and 3, whose port budgets refer to a clock pin behind the slot delay line. The router's timer
   gives such a budget no reconvergence credit for the line, and sign-off's timer, which does,
@@ -463,4 +461,3 @@ Known weaknesses
 * The top's own logic has no clock gates. Its registers are clocked through the test controller's
   clock multiplexers, and synthesis gates nothing behind them, so the only clock gates at the top
   are the three slot gates of the shift stagger.
-* The chain lists' shift slot column is that of the two-slot stagger (section Test).

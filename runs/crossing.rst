@@ -79,3 +79,38 @@ With 27 chains at the top and 10 in each lane every chain holds 372 to 393 flops
 of 392 to 393 in the west region and 4 of 372 to 373 in the east strip, lanes 372 to 373), at
 most 400 and within 10% of each other. The floorplan check's chain items pass in E2 and in every
 build with the beats. The design has 67 scan ports where it had 73.
+
+West region
+-----------
+
+The west region is sized at 68% on its synthesized cells, each flop counted as its scan twin, and
+the floorplan check allows 5 points of growth to placement. Every build read more:
+
+=========================================================== ==================
+build                                                       west region after
+                                                            placement
+=========================================================== ==================
+run 21 (release 1.0)                                        74.8%
+E2: new chain counts                                        75.0%
+beats, 27 chains                                            74.6%
+beats, 27 chains, synthesis buffers out before placement    73.6%
+the same, setup margin of placement's repair 0 / 0.05 ns    73.5% / 73.6%
+the same, area recovery in placement's setup repair         73.4%
+the same, area priced higher in placement's setup repair    73.7%
+beats, 27 chains, synthesis at high effort                  74.3%
+E1: region 1.10 times wider (not sized at 68%)              68.4%
+=========================================================== ==================
+
+In the build with the synthesis buffers out, placement's design repair added 10,544 buffers in
+2,807 nets (1.7% of the design area): 625 nets over the cell library's fanout limit of 8, 980
+long wires, 325 slew and 187 load limits. The largest trees are those of ``scan_en`` (1,727
+buffers), the second freeze stage (950) and the core reset (743). Setup repair then upsized 15,405
+cells for another 1.4%, from a worst slack of -1.76 ns after global placement. Synthesis does not
+buffer for the fanout limit: given ``set_max_fanout 8`` on the design, it raised the limit and
+wrote the same netlist.
+
+The synthesis buffers, 4,484 of them, were chosen before the cells had places. They still count
+when the regions are sized, and are taken out before placement, which gained a point and left
+global route 0.2 ns better. The other settings gained 0.2 points at most or lost, and they were
+not kept. The region therefore stays open at 73.6%, listed in ``signoff/pending``, and the
+release goes on with it.
