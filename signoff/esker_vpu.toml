@@ -63,163 +63,163 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1, 12 points
-    ["TopMetal2", 88.830, 2156.480],
-    ["TopMetal2", 164.530, 2156.480],
-    ["TopMetal2", 240.230, 2156.480],
-    ["TopMetal2", 315.930, 2156.480],
-    ["TopMetal2", 391.630, 2156.480],
-    ["TopMetal2", 467.330, 2156.480],
-    ["TopMetal2", 543.030, 2156.480],
-    ["TopMetal2", 618.730, 2156.480],
-    ["TopMetal2", 694.430, 2156.480],
-    ["TopMetal2", 770.130, 2156.480],
-    ["TopMetal2", 845.830, 2156.480],
-    ["TopMetal2", 921.530, 2156.480],
+    ["TopMetal2", 93.150, 2156.480],
+    ["TopMetal2", 168.850, 2156.480],
+    ["TopMetal2", 244.550, 2156.480],
+    ["TopMetal2", 320.250, 2156.480],
+    ["TopMetal2", 395.950, 2156.480],
+    ["TopMetal2", 471.650, 2156.480],
+    ["TopMetal2", 547.350, 2156.480],
+    ["TopMetal2", 623.050, 2156.480],
+    ["TopMetal2", 698.750, 2156.480],
+    ["TopMetal2", 774.450, 2156.480],
+    ["TopMetal2", 850.150, 2156.480],
+    ["TopMetal2", 925.850, 2156.480],
     # north-2, 12 points
-    ["TopMetal2", 997.230, 2156.480],
-    ["TopMetal2", 1072.930, 2156.480],
-    ["TopMetal2", 1148.630, 2156.480],
-    ["TopMetal2", 1224.330, 2156.480],
-    ["TopMetal2", 1300.030, 2156.480],
-    ["TopMetal2", 1375.730, 2156.480],
-    ["TopMetal2", 1451.430, 2156.480],
-    ["TopMetal2", 1527.130, 2156.480],
-    ["TopMetal2", 1602.830, 2156.480],
-    ["TopMetal2", 1678.530, 2156.480],
-    ["TopMetal2", 1754.230, 2156.480],
-    ["TopMetal2", 1829.930, 2156.480],
+    ["TopMetal2", 1001.550, 2156.480],
+    ["TopMetal2", 1077.250, 2156.480],
+    ["TopMetal2", 1152.950, 2156.480],
+    ["TopMetal2", 1228.650, 2156.480],
+    ["TopMetal2", 1304.350, 2156.480],
+    ["TopMetal2", 1380.050, 2156.480],
+    ["TopMetal2", 1455.750, 2156.480],
+    ["TopMetal2", 1531.450, 2156.480],
+    ["TopMetal2", 1607.150, 2156.480],
+    ["TopMetal2", 1682.850, 2156.480],
+    ["TopMetal2", 1758.550, 2156.480],
+    ["TopMetal2", 1834.250, 2156.480],
     # north-3, 12 points
-    ["TopMetal2", 1905.630, 2156.480],
-    ["TopMetal2", 1981.330, 2156.480],
-    ["TopMetal2", 2057.030, 2156.480],
-    ["TopMetal2", 2132.730, 2156.480],
-    ["TopMetal2", 2208.430, 2156.480],
-    ["TopMetal2", 2284.130, 2156.480],
-    ["TopMetal2", 2359.830, 2156.480],
-    ["TopMetal2", 2435.530, 2156.480],
-    ["TopMetal2", 2511.230, 2156.480],
-    ["TopMetal2", 2586.930, 2156.480],
-    ["TopMetal2", 2662.630, 2156.480],
-    ["TopMetal2", 2738.330, 2156.480],
+    ["TopMetal2", 1909.950, 2156.480],
+    ["TopMetal2", 1985.650, 2156.480],
+    ["TopMetal2", 2061.350, 2156.480],
+    ["TopMetal2", 2137.050, 2156.480],
+    ["TopMetal2", 2212.750, 2156.480],
+    ["TopMetal2", 2288.450, 2156.480],
+    ["TopMetal2", 2364.150, 2156.480],
+    ["TopMetal2", 2439.850, 2156.480],
+    ["TopMetal2", 2515.550, 2156.480],
+    ["TopMetal2", 2591.250, 2156.480],
+    ["TopMetal2", 2666.950, 2156.480],
+    ["TopMetal2", 2742.650, 2156.480],
     # south-1, 18 points
-    ["TopMetal2", 88.830, 9.460],
-    ["TopMetal2", 164.530, 9.460],
-    ["TopMetal2", 240.230, 9.460],
-    ["TopMetal2", 315.930, 9.460],
-    ["TopMetal2", 391.630, 9.460],
-    ["TopMetal2", 467.330, 9.460],
-    ["TopMetal2", 543.030, 9.460],
-    ["TopMetal2", 618.730, 9.460],
-    ["TopMetal2", 694.430, 9.460],
-    ["TopMetal2", 770.130, 9.460],
-    ["TopMetal2", 845.830, 9.460],
-    ["TopMetal2", 921.530, 9.460],
-    ["TopMetal2", 997.230, 9.460],
-    ["TopMetal2", 1072.930, 9.460],
-    ["TopMetal2", 1148.630, 9.460],
-    ["TopMetal2", 1224.330, 9.460],
-    ["TopMetal2", 1300.030, 9.460],
-    ["TopMetal2", 1375.730, 9.460],
+    ["TopMetal2", 93.150, 9.460],
+    ["TopMetal2", 168.850, 9.460],
+    ["TopMetal2", 244.550, 9.460],
+    ["TopMetal2", 320.250, 9.460],
+    ["TopMetal2", 395.950, 9.460],
+    ["TopMetal2", 471.650, 9.460],
+    ["TopMetal2", 547.350, 9.460],
+    ["TopMetal2", 623.050, 9.460],
+    ["TopMetal2", 698.750, 9.460],
+    ["TopMetal2", 774.450, 9.460],
+    ["TopMetal2", 850.150, 9.460],
+    ["TopMetal2", 925.850, 9.460],
+    ["TopMetal2", 1001.550, 9.460],
+    ["TopMetal2", 1077.250, 9.460],
+    ["TopMetal2", 1152.950, 9.460],
+    ["TopMetal2", 1228.650, 9.460],
+    ["TopMetal2", 1304.350, 9.460],
+    ["TopMetal2", 1380.050, 9.460],
     # south-2, 18 points
-    ["TopMetal2", 1451.430, 9.460],
-    ["TopMetal2", 1527.130, 9.460],
-    ["TopMetal2", 1602.830, 9.460],
-    ["TopMetal2", 1678.530, 9.460],
-    ["TopMetal2", 1754.230, 9.460],
-    ["TopMetal2", 1829.930, 9.460],
-    ["TopMetal2", 1905.630, 9.460],
-    ["TopMetal2", 1981.330, 9.460],
-    ["TopMetal2", 2057.030, 9.460],
-    ["TopMetal2", 2132.730, 9.460],
-    ["TopMetal2", 2208.430, 9.460],
-    ["TopMetal2", 2284.130, 9.460],
-    ["TopMetal2", 2359.830, 9.460],
-    ["TopMetal2", 2435.530, 9.460],
-    ["TopMetal2", 2511.230, 9.460],
-    ["TopMetal2", 2586.930, 9.460],
-    ["TopMetal2", 2662.630, 9.460],
-    ["TopMetal2", 2738.330, 9.460],
+    ["TopMetal2", 1455.750, 9.460],
+    ["TopMetal2", 1531.450, 9.460],
+    ["TopMetal2", 1607.150, 9.460],
+    ["TopMetal2", 1682.850, 9.460],
+    ["TopMetal2", 1758.550, 9.460],
+    ["TopMetal2", 1834.250, 9.460],
+    ["TopMetal2", 1909.950, 9.460],
+    ["TopMetal2", 1985.650, 9.460],
+    ["TopMetal2", 2061.350, 9.460],
+    ["TopMetal2", 2137.050, 9.460],
+    ["TopMetal2", 2212.750, 9.460],
+    ["TopMetal2", 2288.450, 9.460],
+    ["TopMetal2", 2364.150, 9.460],
+    ["TopMetal2", 2439.850, 9.460],
+    ["TopMetal2", 2515.550, 9.460],
+    ["TopMetal2", 2591.250, 9.460],
+    ["TopMetal2", 2666.950, 9.460],
+    ["TopMetal2", 2742.650, 9.460],
 ]
 sources.VSS = [
     # north-1, 12 points
-    ["TopMetal2", 50.980, 2156.480],
-    ["TopMetal2", 126.680, 2156.480],
-    ["TopMetal2", 202.380, 2156.480],
-    ["TopMetal2", 278.080, 2156.480],
-    ["TopMetal2", 353.780, 2156.480],
-    ["TopMetal2", 429.480, 2156.480],
-    ["TopMetal2", 505.180, 2156.480],
-    ["TopMetal2", 580.880, 2156.480],
-    ["TopMetal2", 656.580, 2156.480],
-    ["TopMetal2", 732.280, 2156.480],
-    ["TopMetal2", 807.980, 2156.480],
-    ["TopMetal2", 883.680, 2156.480],
+    ["TopMetal2", 55.300, 2156.480],
+    ["TopMetal2", 131.000, 2156.480],
+    ["TopMetal2", 206.700, 2156.480],
+    ["TopMetal2", 282.400, 2156.480],
+    ["TopMetal2", 358.100, 2156.480],
+    ["TopMetal2", 433.800, 2156.480],
+    ["TopMetal2", 509.500, 2156.480],
+    ["TopMetal2", 585.200, 2156.480],
+    ["TopMetal2", 660.900, 2156.480],
+    ["TopMetal2", 736.600, 2156.480],
+    ["TopMetal2", 812.300, 2156.480],
+    ["TopMetal2", 888.000, 2156.480],
     # north-2, 13 points
-    ["TopMetal2", 959.380, 2156.480],
-    ["TopMetal2", 1035.080, 2156.480],
-    ["TopMetal2", 1110.780, 2156.480],
-    ["TopMetal2", 1186.480, 2156.480],
-    ["TopMetal2", 1262.180, 2156.480],
-    ["TopMetal2", 1337.880, 2156.480],
-    ["TopMetal2", 1413.580, 2156.480],
-    ["TopMetal2", 1489.280, 2156.480],
-    ["TopMetal2", 1564.980, 2156.480],
-    ["TopMetal2", 1640.680, 2156.480],
-    ["TopMetal2", 1716.380, 2156.480],
-    ["TopMetal2", 1792.080, 2156.480],
-    ["TopMetal2", 1867.780, 2156.480],
+    ["TopMetal2", 963.700, 2156.480],
+    ["TopMetal2", 1039.400, 2156.480],
+    ["TopMetal2", 1115.100, 2156.480],
+    ["TopMetal2", 1190.800, 2156.480],
+    ["TopMetal2", 1266.500, 2156.480],
+    ["TopMetal2", 1342.200, 2156.480],
+    ["TopMetal2", 1417.900, 2156.480],
+    ["TopMetal2", 1493.600, 2156.480],
+    ["TopMetal2", 1569.300, 2156.480],
+    ["TopMetal2", 1645.000, 2156.480],
+    ["TopMetal2", 1720.700, 2156.480],
+    ["TopMetal2", 1796.400, 2156.480],
+    ["TopMetal2", 1872.100, 2156.480],
     # north-3, 12 points
-    ["TopMetal2", 1943.480, 2156.480],
-    ["TopMetal2", 2019.180, 2156.480],
-    ["TopMetal2", 2094.880, 2156.480],
-    ["TopMetal2", 2170.580, 2156.480],
-    ["TopMetal2", 2246.280, 2156.480],
-    ["TopMetal2", 2321.980, 2156.480],
-    ["TopMetal2", 2397.680, 2156.480],
-    ["TopMetal2", 2473.380, 2156.480],
-    ["TopMetal2", 2549.080, 2156.480],
-    ["TopMetal2", 2624.780, 2156.480],
-    ["TopMetal2", 2700.480, 2156.480],
-    ["TopMetal2", 2776.180, 2156.480],
+    ["TopMetal2", 1947.800, 2156.480],
+    ["TopMetal2", 2023.500, 2156.480],
+    ["TopMetal2", 2099.200, 2156.480],
+    ["TopMetal2", 2174.900, 2156.480],
+    ["TopMetal2", 2250.600, 2156.480],
+    ["TopMetal2", 2326.300, 2156.480],
+    ["TopMetal2", 2402.000, 2156.480],
+    ["TopMetal2", 2477.700, 2156.480],
+    ["TopMetal2", 2553.400, 2156.480],
+    ["TopMetal2", 2629.100, 2156.480],
+    ["TopMetal2", 2704.800, 2156.480],
+    ["TopMetal2", 2780.500, 2156.480],
     # south-1, 18 points
-    ["TopMetal2", 50.980, 9.460],
-    ["TopMetal2", 126.680, 9.460],
-    ["TopMetal2", 202.380, 9.460],
-    ["TopMetal2", 278.080, 9.460],
-    ["TopMetal2", 353.780, 9.460],
-    ["TopMetal2", 429.480, 9.460],
-    ["TopMetal2", 505.180, 9.460],
-    ["TopMetal2", 580.880, 9.460],
-    ["TopMetal2", 656.580, 9.460],
-    ["TopMetal2", 732.280, 9.460],
-    ["TopMetal2", 807.980, 9.460],
-    ["TopMetal2", 883.680, 9.460],
-    ["TopMetal2", 959.380, 9.460],
-    ["TopMetal2", 1035.080, 9.460],
-    ["TopMetal2", 1110.780, 9.460],
-    ["TopMetal2", 1186.480, 9.460],
-    ["TopMetal2", 1262.180, 9.460],
-    ["TopMetal2", 1337.880, 9.460],
+    ["TopMetal2", 55.300, 9.460],
+    ["TopMetal2", 131.000, 9.460],
+    ["TopMetal2", 206.700, 9.460],
+    ["TopMetal2", 282.400, 9.460],
+    ["TopMetal2", 358.100, 9.460],
+    ["TopMetal2", 433.800, 9.460],
+    ["TopMetal2", 509.500, 9.460],
+    ["TopMetal2", 585.200, 9.460],
+    ["TopMetal2", 660.900, 9.460],
+    ["TopMetal2", 736.600, 9.460],
+    ["TopMetal2", 812.300, 9.460],
+    ["TopMetal2", 888.000, 9.460],
+    ["TopMetal2", 963.700, 9.460],
+    ["TopMetal2", 1039.400, 9.460],
+    ["TopMetal2", 1115.100, 9.460],
+    ["TopMetal2", 1190.800, 9.460],
+    ["TopMetal2", 1266.500, 9.460],
+    ["TopMetal2", 1342.200, 9.460],
     # south-2, 19 points
-    ["TopMetal2", 1413.580, 9.460],
-    ["TopMetal2", 1489.280, 9.460],
-    ["TopMetal2", 1564.980, 9.460],
-    ["TopMetal2", 1640.680, 9.460],
-    ["TopMetal2", 1716.380, 9.460],
-    ["TopMetal2", 1792.080, 9.460],
-    ["TopMetal2", 1867.780, 9.460],
-    ["TopMetal2", 1943.480, 9.460],
-    ["TopMetal2", 2019.180, 9.460],
-    ["TopMetal2", 2094.880, 9.460],
-    ["TopMetal2", 2170.580, 9.460],
-    ["TopMetal2", 2246.280, 9.460],
-    ["TopMetal2", 2321.980, 9.460],
-    ["TopMetal2", 2397.680, 9.460],
-    ["TopMetal2", 2473.380, 9.460],
-    ["TopMetal2", 2549.080, 9.460],
-    ["TopMetal2", 2624.780, 9.460],
-    ["TopMetal2", 2700.480, 9.460],
-    ["TopMetal2", 2776.180, 9.460],
+    ["TopMetal2", 1417.900, 9.460],
+    ["TopMetal2", 1493.600, 9.460],
+    ["TopMetal2", 1569.300, 9.460],
+    ["TopMetal2", 1645.000, 9.460],
+    ["TopMetal2", 1720.700, 9.460],
+    ["TopMetal2", 1796.400, 9.460],
+    ["TopMetal2", 1872.100, 9.460],
+    ["TopMetal2", 1947.800, 9.460],
+    ["TopMetal2", 2023.500, 9.460],
+    ["TopMetal2", 2099.200, 9.460],
+    ["TopMetal2", 2174.900, 9.460],
+    ["TopMetal2", 2250.600, 9.460],
+    ["TopMetal2", 2326.300, 9.460],
+    ["TopMetal2", 2402.000, 9.460],
+    ["TopMetal2", 2477.700, 9.460],
+    ["TopMetal2", 2553.400, 9.460],
+    ["TopMetal2", 2629.100, 9.460],
+    ["TopMetal2", 2704.800, 9.460],
+    ["TopMetal2", 2780.500, 9.460],
 ]
 
 # Resets
