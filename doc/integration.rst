@@ -356,7 +356,7 @@ while the top's chains still wait for the third.
 
 The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
 fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
-common to the three corners in the release 1.0 build. ``scan_in`` may change anywhere in the
+common to the three corners in run 23, the build of release 1.1. ``scan_in`` may change anywhere in the
 drive window, which runs from just after the group's previous sampling pulse (three periods, or
 60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may be strobed
 anywhere in the strobe window after the pulse that launches it, which ends a little after the
@@ -367,28 +367,28 @@ later than the first, so its windows lie later too.
 group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
-lane0 A    first         25 to 36       -59.23 to -1.00  5.06 to 61.78
-lane2 A    first         49 to 60       -52.59 to 2.26   11.51 to 64.15
-lane1 B    second        37 to 48       -59.32 to -0.76  5.17 to 61.63
-lane3 B    second        61 to 72       -52.73 to 2.16   11.26 to 64.12
-top   C    third         0 to 24        -57.64 to -0.80  4.82 to 61.40
+lane0 A    first         27 to 36       -58.45 to -0.08  5.32 to 61.99
+lane2 A    first         47 to 56       -52.20 to 2.43   11.94 to 64.28
+lane1 B    second        37 to 46       -58.92 to -0.49  5.20 to 61.70
+lane3 B    second        57 to 66       -52.21 to 2.42   11.48 to 64.21
+top   C    third         0 to 26        -57.06 to 0.31   5.49 to 61.54
 ===== ==== ============= ============== ================ ================
 
 For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
-0.77 ns after the first pulse of the previous bit until 1.00 ns before the pulse that samples it,
-and the bit that this pulse launches may be strobed from 5.06 ns after it until 1.78 ns after the
+1.55 ns after the first pulse of the previous bit until 0.08 ns before the pulse that samples it,
+and the bit that this pulse launches may be strobed from 5.32 ns after it until 1.99 ns after the
 first pulse of the next bit. The windows follow the layout, so the tester program must take them
 again from the check whenever the layout changes.
 
-The same report gives the stagger itself. Edges of different groups lie at least 2.56 ns apart at
-the slow corner, 3.48 ns at typical and 2.38 ns at fast (2 ns required), and the latest group
-clock, lane 3's, has fallen 9.96 ns after the pad's falling edge at slow, well before ``scan_en``
+The same report gives the stagger itself. Edges of different groups lie at least 2.73 ns apart at
+the slow corner, 3.29 ns at typical and 2.23 ns at fast (2 ns required), and the latest group
+clock, lane 2's, has fallen 10.26 ns after the pad's falling edge at slow, well before ``scan_en``
 may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
-groups lie within 0.10 ns of each other at the slow corner, 0.07 ns at typical and 0.06 ns at
-fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.52,
-0.33 and 0.23 ns (release 1.0, ``make check-stagger``). In test mode the SRAMs are disabled and
+groups lie within 0.07 ns of each other at the slow corner, 0.04 ns at typical and 0.07 ns at
+fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.63,
+0.34 and 0.26 ns (run 23, ``make check-stagger``). In test mode the SRAMs are disabled and
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
