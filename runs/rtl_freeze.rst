@@ -2,9 +2,35 @@ RTL freeze
 ==========
 
 The RTL was frozen first at commit 5384cbf, for the first full pass. The freeze was reopened for
-the sizing of the design, and the RTL is frozen again at commit 99671e1. No file in ``rtl/`` or
-``rtl/lane/`` has changed since, and the design descriptions (``designs/*.json``) list the same
-files. Every change between the two freezes, with the report that called for it:
+the sizing of the design and closed again at commit 99671e1, and reopened once more for release
+1.1, for the crossing between the west region and the east strip and the chain counts. The RTL is
+now frozen at commit 6fbf855. No file in ``rtl/`` or ``rtl/lane/`` has changed since, and the
+design descriptions (``designs/*.json``) list the same files.
+
+Changes for release 1.1
+-----------------------
+
+============ ================================================ =========================================
+commit       change                                           reason
+============ ================================================ =========================================
+16164e0      store descriptor across the lane column in       run 22 (``crossing.rst``): the 80 wires of
+             three beats of 27 bits, shifted into the store   the one-cycle descriptor went through one
+             unit's entry register                            channel of about 82 tracks, 58 to 80 side
+                                                              by side, and overflowed or nearly did
+093b74a      beats sent as soon as the store is in the start  design review U1: a store behind the
+             unit, the start waits for the last beat and the  memory-order wait started two cycles later
+             memory-order wait                                with the beats sent after the wait
+6fbf855      27 scan chains at the top and 10 a lane          floorplan check: chains of up to 431 flops
+                                                              against 400, not within 10% of the lanes'
+============ ================================================ =========================================
+
+The change was reviewed before its freeze ("Fourth review" in the design review record), and the
+testbench gained the ``shared_lines`` run and resets across the beats in the ``resets`` run.
+
+Changes for the sizing
+----------------------
+
+Every change between the first two freezes, with the report that called for it:
 
 ============ ================================================ =========================================
 commit       change                                           reason
@@ -41,15 +67,18 @@ Outlines
 
 The outlines follow from the utilization targets (62% in the lanes, 68% in each of the top's
 west region and east strip) and the synthesis of the frozen RTL, as in the specification's
-floorplan. They are read from the floorplan logs of run 19 (``make ci`` on commit 72eb774).
+floorplan. They are read from the floorplan logs of run 23, the build of release 1.1. The lane's
+outline is that of the freeze at 99671e1, which the lane's limits now hold as a goal (die area at
+most 978,000 um2).
 
 =========== ============================ ============================
 level       die (width x height, um)     core (width x height, um)
 =========== ============================ ============================
 vpu_lane    1902.24 x 514.08             1892.64 x 498.96
-esker_vpu   2811.36 x 2165.94            2791.20 x 2143.26
+esker_vpu   2815.68 x 2165.94            2795.52 x 2143.26
 =========== ============================ ============================
 
-The top's west region is 693.60 um wide and its east strip 175.68 um, with channels of 28.0 um
-between the lanes. The die is 6.09 mm2 at 1.30:1, within the die plan's 7 mm2. The outlines of
-the first freeze were 2379.36 x 551.88 um for the lane and 3096.00 x 2317.14 um for the top.
+The top's west region is 697.92 um wide and its east strip 175.68 um, with channels of 28.0 um
+between the lanes. The die is 6.10 mm2 at 1.30:1, within the die plan's 7 mm2. At the freeze of
+99671e1 the top was 2811.36 x 2165.94 um with a west region of 693.60 um, and the outlines of the
+first freeze were 2379.36 x 551.88 um for the lane and 3096.00 x 2317.14 um for the top.
