@@ -13,6 +13,8 @@ clocks = os.environ["CLOCKS"].split()
 reset_name, reset_level = os.environ["RESET"].split("=")
 threads = os.environ.get("THREADS", "4")
 budget = os.environ.get("BUDGET_S", "600")
+# Files read with the module, such as a harness around it that is then the top
+sources = os.environ.get("SOURCES", "").split()
 
 # Work folder
 # eqcheck refuses paths through a symbolic link and inputs beside its job, so it runs in the real
@@ -39,10 +41,10 @@ with open(patch) as text, open(mutant, "w") as out:
 # mutant's netlist. Both comparisons passing makes the two RTL versions equal from reset.
 for side, source in (("original", original), ("mutant", mutant)):
     subprocess.run(["gatesyn", "ref", "--top", module, "--ignore-assertions", "-o", "%s/%s/ref.v" % (inputs, side),
-                    "--findings", "%s/%s/findings.txt" % (inputs, side), source], check=True)
+                    "--findings", "%s/%s/findings.txt" % (inputs, side)] + sources + [source], check=True)
 command = ["gatesyn", "--top", module, "--threads", threads, "--same-polarity", "-o", inputs + "/netlist/net.v"]
 command += [arg for lib in libs for arg in ("--lib", lib)]
-subprocess.run(command + [mutant], check=True, stdout=subprocess.DEVNULL)
+subprocess.run(command + sources + [mutant], check=True, stdout=subprocess.DEVNULL)
 
 # Jobs
 # Registers are free, because synthesis may merge or recode them, and both sides start from the
