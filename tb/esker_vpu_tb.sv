@@ -1625,6 +1625,142 @@ module esker_vpu_tb #(
              reference, SHORT_HISTORIES + 32);
   endtask
 
+  // Start model
+  // The lane cycle of row 0 of each operation of a program that reaches the idle unit back to back, from
+  // the specification (Starting operations, Bank-port calendar). Checks come 5 cycles apart, each operation
+  // takes the earliest lane cycle of its kind that its channel allows, and each calendar collision moves it
+  // one cycle later in the next check. The calendar is kept as the banks that the streams use in each lane
+  // cycle, and every cycle counts from the check of the first operation.
+  typedef enum int {CHANNEL_LOAD, CHANNEL_EXECUTE, CHANNEL_STORE} channel_t;
+
+  typedef struct {
+    channel_t channel;
+    int rows;
+    bit [15:0] offsets;  // a bit for each stream, at its offset from the lane cycle of a row
+  } planned_t;
+
+  localparam int HORIZON = 64 * GROUP_CYCLES + 32;
+
+  function automatic void plan_starts(input planned_t steps [], output int first_row []);
+    bit [3:0] booked [int];
+    int channel_free [3];
+    int channel_first [3];
+    int check;
+    int candidate;
+    int cycle_of;
+    bit collide;
+    channel_t channel;
+    first_row = new[steps.size()];
+    channel_free = '{0, 0, 0};
+    channel_first = '{-100, -100, -100};
+    check = 0;
+    foreach (steps[k]) begin
+      channel = steps[k].channel;
+      candidate = check + (channel == CHANNEL_LOAD ? 15 : 6);
+      if (candidate < channel_free[channel])
+        candidate = channel_free[channel];
+      do begin
+        collide = 0;
+        for (int row = 0; row < steps[k].rows; row++)
+          for (int offset = 0; offset < 16; offset++) begin
+            cycle_of = candidate + GROUP_CYCLES * row + offset;
+            if (steps[k].offsets[offset] && booked.exists(cycle_of) && booked[cycle_of][row % 4])
+              collide = 1;
+          end
+        if (collide) begin
+          check++;
+          candidate++;
+        end
+      end while (collide);
+
+      // The program must stay clear of the rules that the model leaves out: the horizon, and a channel that
+      // still holds a started operation waiting for its first row, which leaves the channel in U - 4
+      if (candidate + GROUP_CYCLES * (steps[k].rows - 1) + 12 > check + HORIZON - 4)
+        stop_run($sformatf("start model: operation %0d runs near the end of the horizon", k));
+      if (check + 1 < channel_first[channel] - 4 + 2)
+        stop_run($sformatf("start model: operation %0d starts while its channel holds a waiting operation", k));
+
+      for (int row = 0; row < steps[k].rows; row++)
+        for (int offset = 0; offset < 16; offset++)
+          if (steps[k].offsets[offset]) begin
+            cycle_of = candidate + GROUP_CYCLES * row + offset;
+            if (!booked.exists(cycle_of))
+              booked[cycle_of] = '0;
+            booked[cycle_of][row % 4] = 1'b1;
+          end
+      channel_free[channel] = candidate + GROUP_CYCLES * steps[k].rows;
+      channel_first[channel] = candidate;
+      first_row[k] = candidate;
+      check += 5;
+    end
+  endfunction
+
+  // A load and a store of one row give the references. Behind them a long vmacc.vv holds four consecutive
+  // bank phases, a vadd.vi waits on the execute channel behind it, and another store and load of one row
+  // each collide with the vmacc's streams and retry twice, which takes each through a check of either
+  // parity. The first request of a load and the first beat of a store follow the lane cycle of row 0 by a
+  // fixed number of cycles, so each is measured from the reference of its own kind. The second trial is
+  // dispatched an odd number of cycles after the first, which swaps the parity of every check.
+  localparam int RETRY_TRIALS = 2;
+  localparam int RETRY_SPACING = 301;
+
+  task automatic check_retry_starts();
+    planned_t steps [];
+    int first_row [];
+    bit [15:0] exe_write;
+    bit [31:0] first_load;
+    bit [31:0] last_load;
+    bit [31:0] first_store;
+    bit [31:0] last_store;
+    longint dispatched;
+    longint expected;
+    longint measured;
+
+    // vmacc.vv reads vs2, vs1 and vd and writes late, and at 64-bit lanes a vadd.vi writes at U + 10
+    exe_write = GROUP_CYCLES == 1 ? 16'h0400 : 16'h1000;
+    steps = '{'{CHANNEL_LOAD, 1, 16'h0002}, '{CHANNEL_STORE, 1, 16'h0002}, '{CHANNEL_EXECUTE, 64, 16'h100E},
+              '{CHANNEL_EXECUTE, 1, exe_write | 16'h0002}, '{CHANNEL_STORE, 1, 16'h0002}, '{CHANNEL_LOAD, 1, 16'h0002}};
+    plan_starts(steps, first_row);
+    $display("# start model: lane cycles of row 0 at %0d, %0d, %0d, %0d, %0d and %0d from the first check", first_row[0],
+             first_row[1], first_row[2], first_row[3], first_row[4], first_row[5]);
+
+    wait_idle();
+    @(negedge port_clk);
+    dispatched = cycle;
+    for (int trial = 0; trial < RETRY_TRIALS; trial++) begin
+      while (cycle < dispatched + trial * RETRY_SPACING)
+        @(negedge port_clk);
+      first_load = 32'h0300 + 32'h0080 * trial;
+      last_load = first_load + 32'h0040;
+      first_store = 32'h4A00 + 32'h0080 * trial;
+      last_store = first_store + 32'h0040;
+      request_cycles.delete();
+      beat_cycles.delete();
+      set_vl(SEW8, M1, 32);
+      load(26, first_load);
+      store(29, first_store);
+      set_vl(SEW8, M8, 2048);
+      arith(F_MACC, MVV, 0, 16, 8);
+      set_vl(SEW8, M1, 32);
+      arith(F_ADD, IVI, 24, 25, 1);
+      store(28, last_store);
+      load(27, last_load);
+      wait_traffic(2000);
+
+      expected = longint'(first_row[4] - first_row[1]);
+      measured = beat_cycles[last_store] - beat_cycles[first_store];
+      if (measured != expected)
+        report_error($sformatf("trial %0d: the second store's beat comes %0d cycles after the first store's, not %0d", trial,
+                               measured, expected));
+      expected = longint'(first_row[5] - first_row[0]);
+      measured = request_cycles[last_load] - request_cycles[first_load];
+      if (measured != expected)
+        report_error($sformatf("trial %0d: the second load is requested %0d cycles after the first, not %0d", trial, measured,
+                               expected));
+    end
+    wait_idle();
+  endtask
+
   // Memory order at the boundary lines, write after read across LMUL, and freezes inside chains
   task automatic test_hazards();
     start_run();
@@ -1660,6 +1796,7 @@ module esker_vpu_tb #(
     check_state();
 
     check_idle_starts();
+    check_retry_starts();
     check_state();
 
     // Later writers of registers that earlier operations still read in their last rows
