@@ -284,7 +284,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
     views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
     sims sim-cases ir-shift ir-shift-bad check-chains check-chains-bad \
-    bench-width prove-mutants prove-mutants-bad
+    bench-width prove-mutants prove-mutants-bad check-march-guard-bad
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \

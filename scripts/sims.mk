@@ -128,3 +128,51 @@ sim-case-bist-stuck-cell:
 	@mkdir -p $(SIMS)/case_stuck_cell
 	$(call sim_fail,bist_tb,$(SIMS)/case_stuck_cell/sim.log,bist_tb stuck_cell,$(BIST_BENCH) $(STUCK_CELL) \
 	    $(TOP_NETLIST) $(LANE_NETLIST) $(SIM_MODELS),sim-case-bist-stuck-cell,BIST_FAIL2 8)
+
+# The top's guarantee to its lanes during a march, which the proof of the march controller's mutant
+# takes, checked in every run of the testbench at the default width. The guard is bound into each
+# lane, which sign-off's bench step does not allow, so it runs here.
+GUARD_DESIGN := designs/$(TOP).json
+GUARD_CHECKER := tb/lane_march_guard.sv
+guard_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); v = $1; print(*v if type(v) is list else [v])' \
+    $(GUARD_DESIGN) 2> /dev/null)
+
+.PHONY: check-march-guard
+check-march-guard:
+	@mkdir -p $(SIMS)/march_guard
+	@passed=0; failed=0; \
+	runs=$$(python3 -c 'import json, sys; print("\n".join(a.replace(" ", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(GUARD_DESIGN)) || runs=; \
+	for args in $$runs; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/+/,/g'); \
+	    log=$(SIMS)/march_guard/$$name.log; \
+	    status=0; \
+	    $(call run_sim,$$log,$(call guard_field,d["bench"]["top"]),$(SIM_MODELS) $(call guard_field,d["files"] + d["bench"]["files"]) \
+	        $(GUARD_CHECKER) $$(echo "$$args" | sed 's/+/ +/g') $(call sim_plusarg,period_ns=$(call guard_field,d["clocks"][0]["period_ns"]))) \
+	        || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "march guard:" $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "check-march-guard: $$name FAILED, log in $$log"; \
+	        grep -m 3 -e "march guard:" -e "rror" $$log; tail -n 1 $$log; \
+	    fi; \
+	done; \
+	echo "check-march-guard: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+# The AHB registers taking writes of the march table while a BIST runs, in the bist run
+GUARD_CASE_PATCH := tests/cases/march_write_accepted/march_write.patch
+GUARD_CASE_FILE := rtl/vpu_ahb_regs.sv
+.PHONY: check-march-guard-bad
+check-march-guard-bad:
+	@mkdir -p $(SIMS)/case_march_write
+	@patch -s -p1 -o - $(GUARD_CASE_FILE) < $(GUARD_CASE_PATCH) > $(SIMS)/case_march_write/$(notdir $(GUARD_CASE_FILE))
+	@log=$(SIMS)/case_march_write/test=bist.log; \
+	$(call run_sim,$$log,$(call guard_field,d["bench"]["top"]),$(SIM_MODELS) \
+	    $(patsubst $(GUARD_CASE_FILE),$(SIMS)/case_march_write/$(notdir $(GUARD_CASE_FILE)),$(call guard_field,d["files"])) \
+	    $(call guard_field,d["bench"]["files"]) $(GUARD_CHECKER) +test=bist \
+	    $(call sim_plusarg,period_ns=$(call guard_field,d["clocks"][0]["period_ns"]))); \
+	grep -m 3 "march guard:" $$log; \
+	if grep -q "march guard: a table write reaches the lane while its march runs" $$log; then \
+	    echo "check-march-guard-bad: the guard failed the table write during the march, as it must"; \
+	else echo "check-march-guard-bad: the guard did not fail the table write during the march, log in $$log"; exit 1; fi
