@@ -79,19 +79,32 @@ check-hold-buffers-bad:
 
 # Surviving mutants that no port can see
 # Each case holds a mutant of sign-off's draw as a patch, and the target proves the mutated module
-# equal to the RTL from reset, with every input of the module free.
+# equal to the RTL from reset. The load unit is proved with every input free. The lane's march
+# controller is proved inside a harness that holds the top's guarantee (no table write and no
+# micro-op while a march runs), which check-march-guard checks on every run of the testbench.
 mutant_proof = mkdir -p $(CHECKS)/mutants; \
-    env MODULE=$1 RTL=$2 PATCH=$3 LIB_FILES=$(CELL_LIB_slow) CLOCKS=clk RESET=rst_n=0 OUT=$(CHECKS)/mutants/$4 \
+    env MODULE=$1 RTL=$2 PATCH=$3 SOURCES="$5" LIB_FILES=$(CELL_LIB_slow) CLOCKS=clk RESET=rst_n=0 OUT=$(CHECKS)/mutants/$4 \
     $(MUTANT_EQUIV) > $(CHECKS)/mutants/$4.log 2>&1; status=$$?; grep "^mutant_equiv" $(CHECKS)/mutants/$4.log
+BIST_HOLD_CASE := tests/cases/mutant_bist_hold
 .PHONY: prove-mutants prove-mutants-bad
-prove-mutants:
+prove-mutants: check-march-guard
 	@$(call mutant_proof,vpu_lsu_load,rtl/vpu_lsu_load.sv,tests/cases/mutant_load_done/cons_active_stuck.patch,load_done); \
 	if [ $$status -eq 0 ]; then echo "prove-mutants: load_done proved"; \
 	else echo "prove-mutants: load_done not proved, log in $(CHECKS)/mutants/load_done.log"; exit 1; fi
+	@$(call mutant_proof,guarded_mbist,rtl/lane/lane_mbist.sv,$(BIST_HOLD_CASE)/hold_released.patch,bist_hold,\
+	    $(BIST_HOLD_CASE)/guarded_mbist.sv); \
+	if [ $$status -eq 0 ]; then echo "prove-mutants: bist_hold proved under the top's guarantee"; \
+	else echo "prove-mutants: bist_hold not proved, log in $(CHECKS)/mutants/bist_hold.log"; exit 1; fi
 
-# A mutant of the same term that ends a load without its last pop, which the proof must refute
+# A mutant of the same term that ends a load without its last pop, and the march controller's
+# mutant in a lane with no guarantee from the top, which the proof must both refute
 prove-mutants-bad:
 	@$(call mutant_proof,vpu_lsu_load,rtl/vpu_lsu_load.sv,tests/cases/mutant_load_no_pop/pop_stuck.patch,load_no_pop); \
 	if [ $$status -eq 1 ] && grep -q "^mutant_equiv .* changes an output" $(CHECKS)/mutants/load_no_pop.log; then \
-	    echo "prove-mutants-bad: the proof refuted the mutant, as it must"; \
-	else echo "prove-mutants-bad: the proof did not refute the mutant"; exit 1; fi
+	    echo "prove-mutants-bad: the proof refuted the load mutant, as it must"; \
+	else echo "prove-mutants-bad: the proof did not refute the load mutant"; exit 1; fi
+	@$(call mutant_proof,unguarded_mbist,rtl/lane/lane_mbist.sv,$(BIST_HOLD_CASE)/hold_released.patch,bist_hold_unguarded,\
+	    $(BIST_HOLD_CASE)/guarded_mbist.sv tests/cases/mutant_bist_hold_unguarded/unguarded_mbist.sv); \
+	if [ $$status -eq 1 ] && grep -q "^mutant_equiv .* changes an output" $(CHECKS)/mutants/bist_hold_unguarded.log; then \
+	    echo "prove-mutants-bad: the proof refuted the hold mutant in the lane alone, as it must"; \
+	else echo "prove-mutants-bad: the proof did not refute the hold mutant in the lane alone"; exit 1; fi
