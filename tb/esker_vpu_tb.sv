@@ -1695,34 +1695,84 @@ module esker_vpu_tb #(
     end
   endfunction
 
-  // A load and a store of one row give the references. Behind them a long vmacc.vv holds four consecutive
-  // bank phases, a vadd.vi waits on the execute channel behind it, and another store and load of one row
-  // each collide with the vmacc's streams and retry twice, which takes each through a check of either
-  // parity. The first request of a load and the first beat of a store follow the lane cycle of row 0 by a
-  // fixed number of cycles, so each is measured from the reference of its own kind. The second trial is
-  // dispatched an odd number of cycles after the first, which swaps the parity of every check.
+  // An operation of a timed program, at SEW 8. vd is vs3 for a store, and loads and stores move on by
+  // TRIAL_STRIDE bytes in each trial.
+  typedef struct {
+    channel_t channel;
+    int lmul;
+    int vl;
+    bit [5:0] funct6;
+    bit [2:0] funct3;
+    int vd;
+    int vs2;
+    int source1;
+    bit [31:0] base;
+  } timed_t;
+
+  localparam bit [31:0] TRIAL_STRIDE = 32'h2000;
+
+  // Streams of an operation after the specification (Pipeline, Bank-port calendar)
+  function automatic planned_t planned_of(timed_t operation);
+    planned_t step;
+    bit vector_vs1;
+    bit reads_vd;
+    step.channel = operation.channel;
+    step.rows = (operation.vl + 31) / 32;
+    step.offsets = '0;
+    if (operation.channel != CHANNEL_EXECUTE) begin
+      step.offsets[1] = 1'b1;
+    end else begin
+      vector_vs1 = operation.funct3 == IVV || operation.funct3 == MVV;
+      reads_vd = (operation.funct3 == MVV || operation.funct3 == MVX) &&
+                 (operation.funct6 == F_MACC || operation.funct6 == F_NMSAC || operation.funct6 == F_MADD ||
+                  operation.funct6 == F_NMSUB);
+      step.offsets[1] = !(operation.funct6 == F_MV && operation.funct3 inside {IVV, IVX, IVI});
+      step.offsets[2] = vector_vs1;
+      step.offsets[3] = reads_vd;
+      step.offsets[(vector_vs1 || GROUP_CYCLES == 2) ? 12 : 10] = 1'b1;
+    end
+    return step;
+  endfunction
+
+  task automatic push_timed(timed_t operation, int trial);
+    set_vl(SEW8, operation.lmul == 8 ? M8 : M1, operation.vl);
+    case (operation.channel)
+      CHANNEL_LOAD: load(operation.vd, operation.base + TRIAL_STRIDE * trial);
+      CHANNEL_STORE: store(operation.vd, operation.base + TRIAL_STRIDE * trial);
+      default: arith(operation.funct6, operation.funct3, operation.vd, operation.vs2, operation.source1, 32'h0000_0003);
+    endcase
+  endtask
+
+  // A program reaches the idle unit back to back in two trials, the second dispatched an odd number of
+  // cycles after the first, which swaps the parity of every check. The first request of a load and the
+  // first beat of a store follow the lane cycle of row 0 by a fixed number of cycles, so each load is
+  // measured from the program's first load and each store from its first store.
   localparam int RETRY_TRIALS = 2;
   localparam int RETRY_SPACING = 301;
 
-  task automatic check_retry_starts();
+  task automatic check_timed_program(input string name, input timed_t operations []);
     planned_t steps [];
     int first_row [];
-    bit [15:0] exe_write;
-    bit [31:0] first_load;
-    bit [31:0] last_load;
-    bit [31:0] first_store;
-    bit [31:0] last_store;
+    int first_load;
+    int first_store;
     longint dispatched;
     longint expected;
     longint measured;
+    bit [31:0] line;
+    string text;
 
-    // vmacc.vv reads vs2, vs1 and vd and writes late, and at 64-bit lanes a vadd.vi writes at U + 10
-    exe_write = GROUP_CYCLES == 1 ? 16'h0400 : 16'h1000;
-    steps = '{'{CHANNEL_LOAD, 1, 16'h0002}, '{CHANNEL_STORE, 1, 16'h0002}, '{CHANNEL_EXECUTE, 64, 16'h100E},
-              '{CHANNEL_EXECUTE, 1, exe_write | 16'h0002}, '{CHANNEL_STORE, 1, 16'h0002}, '{CHANNEL_LOAD, 1, 16'h0002}};
+    steps = new[operations.size()];
+    foreach (operations[k])
+      steps[k] = planned_of(operations[k]);
     plan_starts(steps, first_row);
-    $display("# start model: lane cycles of row 0 at %0d, %0d, %0d, %0d, %0d and %0d from the first check", first_row[0],
-             first_row[1], first_row[2], first_row[3], first_row[4], first_row[5]);
+    first_load = -1;
+    first_store = -1;
+    foreach (operations[k]) begin
+      if (operations[k].channel == CHANNEL_LOAD && first_load < 0)
+        first_load = k;
+      if (operations[k].channel == CHANNEL_STORE && first_store < 0)
+        first_store = k;
+    end
 
     wait_idle();
     @(negedge port_clk);
@@ -1730,35 +1780,58 @@ module esker_vpu_tb #(
     for (int trial = 0; trial < RETRY_TRIALS; trial++) begin
       while (cycle < dispatched + trial * RETRY_SPACING)
         @(negedge port_clk);
-      first_load = 32'h0300 + 32'h0080 * trial;
-      last_load = first_load + 32'h0040;
-      first_store = 32'h4A00 + 32'h0080 * trial;
-      last_store = first_store + 32'h0040;
       request_cycles.delete();
       beat_cycles.delete();
-      set_vl(SEW8, M1, 32);
-      load(26, first_load);
-      store(29, first_store);
-      set_vl(SEW8, M8, 2048);
-      arith(F_MACC, MVV, 0, 16, 8);
-      set_vl(SEW8, M1, 32);
-      arith(F_ADD, IVI, 24, 25, 1);
-      store(28, last_store);
-      load(27, last_load);
+      foreach (operations[k])
+        push_timed(operations[k], trial);
       wait_traffic(2000);
 
-      expected = longint'(first_row[4] - first_row[1]);
-      measured = beat_cycles[last_store] - beat_cycles[first_store];
-      if (measured != expected)
-        report_error($sformatf("trial %0d: the second store's beat comes %0d cycles after the first store's, not %0d", trial,
-                               measured, expected));
-      expected = longint'(first_row[5] - first_row[0]);
-      measured = request_cycles[last_load] - request_cycles[first_load];
-      if (measured != expected)
-        report_error($sformatf("trial %0d: the second load is requested %0d cycles after the first, not %0d", trial, measured,
-                               expected));
+      foreach (operations[k]) begin
+        line = operations[k].base + TRIAL_STRIDE * trial;
+        if (operations[k].channel == CHANNEL_LOAD && k != first_load) begin
+          expected = longint'(first_row[k] - first_row[first_load]);
+          measured = request_cycles[line] - request_cycles[operations[first_load].base + TRIAL_STRIDE * trial];
+          if (measured != expected)
+            report_error($sformatf("%s, trial %0d: operation %0d, a load, is requested %0d cycles after the first load, not %0d",
+                                   name, trial, k, measured, expected));
+        end
+        if (operations[k].channel == CHANNEL_STORE && k != first_store) begin
+          expected = longint'(first_row[k] - first_row[first_store]);
+          measured = beat_cycles[line] - beat_cycles[operations[first_store].base + TRIAL_STRIDE * trial];
+          if (measured != expected)
+            report_error($sformatf("%s, trial %0d: operation %0d, a store, has its first beat %0d cycles after the first store's, not %0d",
+                                   name, trial, k, measured, expected));
+        end
+      end
     end
+    text = "";
+    foreach (first_row[k])
+      text = {text, $sformatf(" %0d", first_row[k])};
+    $display("# %s: lane cycles of row 0 from the first check:%s", name, text);
     wait_idle();
+  endtask
+
+  // Starts after calendar collisions, at the near and the far end of the horizon. In the first program a
+  // vmacc.vv of 64 rows holds four consecutive bank phases, a vadd.vi waits on the execute channel behind it,
+  // and a store and a load of one row collide with the vmacc's streams and retry twice. In the second, three
+  // short operations ahead on the execute channel put a vadd.vv of 64 rows 7 cycles after its check, so its
+  // last write lies 145 cycles after each check, and it retries twice. A load of 64 rows then starts against
+  // its bookings.
+  task automatic check_retry_starts();
+    check_timed_program("retries near", '{
+      '{CHANNEL_LOAD, 1, 32, 0, 0, 26, 0, 0, 32'h0300},
+      '{CHANNEL_STORE, 1, 32, 0, 0, 29, 0, 0, 32'h4A00},
+      '{CHANNEL_EXECUTE, 8, 2048, F_MACC, MVV, 0, 16, 8, 0},
+      '{CHANNEL_EXECUTE, 1, 32, F_ADD, IVI, 24, 25, 1, 0},
+      '{CHANNEL_STORE, 1, 32, 0, 0, 28, 0, 0, 32'h4A40},
+      '{CHANNEL_LOAD, 1, 32, 0, 0, 27, 0, 0, 32'h0340}});
+    check_timed_program("retries far", '{
+      '{CHANNEL_LOAD, 1, 32, 0, 0, 26, 0, 0, 32'h0400},
+      '{CHANNEL_EXECUTE, 1, 96, F_MACC, MVX, 24, 25, X_SCALAR, 0},
+      '{CHANNEL_EXECUTE, 1, 32, F_ADD, IVI, 27, 28, 1, 0},
+      '{CHANNEL_EXECUTE, 1, 96, F_MACC, MVX, 29, 30, X_SCALAR, 0},
+      '{CHANNEL_EXECUTE, 8, 2048, F_ADD, IVV, 0, 8, 8, 0},
+      '{CHANNEL_LOAD, 8, 2048, 0, 0, 16, 0, 0, 32'h1000}});
   endtask
 
   // Memory order at the boundary lines, write after read across LMUL, and freezes inside chains
