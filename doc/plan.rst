@@ -1081,18 +1081,25 @@ Both findings were made on the RTL before the lane width.
 On the frozen RTL, with the slot C check of the scan run and the ALU boundary
 check of the hazards run, sign-off's mutants step catches 29 of 30 mutants and
 19 of 20 in control logic at the top, and 30 of 30 and 19 of 20 in the lane.
-Two survivors have no test:
+The two survivors without a test are now answered:
 
-* Top, mutant 10: ``cycle_odd`` stuck at 0 in ``odd_bits`` of the calendar. A
-  retry in an odd cycle then moves the wrong half of each mask to the next
-  phase row, which can let a plan start that the calendar refuses. The start
-  time reaches the ports, so this needs a check of the exact start cycle of an
-  operation whose retries cross an odd cycle.
+* Top, mutant 10: ``cycle_odd`` stuck at 0 in the comparison that makes bit 144
+  of ``odd_bits`` in the calendar. A retry in an odd cycle then moves the bit of
+  the lane cycle 145 cycles ahead to the next phase row, so an operation that
+  retries there books one stream cycle on the wrong phase. The hazards run now
+  checks the exact start of operations after calendar collisions against a
+  start model of this specification, and a load of 64 rows behind such an
+  operation is requested a cycle late. Sign-off catches 30 of 30 at the top.
 * Lane, mutant 96: ``bist_hold`` stuck at 0 in the ``GUARD_RELEASE`` branch of
-  ``lane_mbist``, which ends the hold in the cycle after the start. The top
-  never sends a lane a micro-op or a table write while a march runs, so no run
-  of the testbench sees it, but a table write at the lane's ports would, so it
-  cannot be proved on the lane alone.
+  ``lane_mbist``, which ends the hold a cycle after the start. This
+  specification leaves what reaches a lane during a march to the top (section
+  Memory BIST, and the refused writes of the march table), and says nothing of
+  a table write or a micro-op at the lane's own pins. ``make prove-mutants``
+  proves the mutated controller equal to the RTL under the top's guarantee that
+  no micro-op and no table write reaches a lane while a march runs, and
+  ``check-march-guard`` checks that guarantee at the pins of every lane in every
+  run of the testbench. Sign-off still counts it, 19 of 20 in control logic in
+  the lane.
 
 Open items
 ----------

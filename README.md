@@ -49,9 +49,10 @@ release build, and the commits after it change only documents.
 Open:
 
 - the top's west region and chain lengths, above;
-- surviving mutants without a test: the calendar's `cycle_odd` (top 10) and the BIST guard
-  release (lane 96), both described in tests/README.rst; the load unit's `unit_done` (top 103) is
-  proved invisible by `make prove-mutants`;
+- surviving mutants that sign-off still counts: the BIST guard release (lane 96), proved invisible
+  under the top's guarantee, and the load unit's `unit_done` (top 103), proved invisible, both by
+  `make prove-mutants` (tests/README.rst); the calendar's `cycle_odd` (top 10) is now caught by
+  the hazards run;
 - the top's own logic has no clock gates, behind the test controller's clock multiplexers.
 
 Known weaknesses: flat timing runs in func and bist only, since the lanes' test-port reference is
