@@ -173,7 +173,9 @@ gds: gds-$(LANE) gds-$(TOP)
 # Flat timing across the hierarchy
 # Both levels' netlists and parasitics of one stage, by default the latest that both have reached,
 # in every mode at the slow and fast corners. The top's capture stage goes with the lane's routed
-# one. A worst slack below minus SLACK_LIMIT (ns), or an endpoint that no clock times, fails.
+# one. A worst slack below minus SLACK_LIMIT (ns), or an endpoint that no clock times, fails. The
+# runs of a target go side by side and share THREADS, because each spends half its time reading
+# SPEF on one thread.
 FLAT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_capture
 FLAT_MODES := func bist shift capture
 FLAT_CORNERS ?= slow fast
@@ -181,18 +183,29 @@ flat_lane_stage = $(if $(filter 5_3_capture,$1),$(routed_$(LANE)),$1)
 flat_reached = $(foreach stage,$(FLAT_STAGES),$(if $(and $(wildcard $(BUILD)/$(LANE)/$(call flat_lane_stage,$(stage)).spef),$(wildcard $(BUILD)/$(TOP)/$(stage).spef)),$(stage)))
 FLAT_STAGE ?= $(lastword $(flat_reached))
 SLACK_LIMIT ?= 0
-flat_timing = mkdir -p $(BUILD)/flat_timing; \
-    env BUILD=$(BUILD) STAGE=$1 LANE_STAGE=$(call flat_lane_stage,$1) MODE=$2 CORNER=$3 SLACK_LIMIT=$(SLACK_LIMIT) \
-    LIB_FILES="$(CELL_LIB_$3) $(SRAM_LIB_$3)" SDC_FILES="$4" \
-    $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$1_$2_$3.log 2>&1 || status=1; \
-    grep -h -e "^flat_timing" -e "^Error" $(BUILD)/flat_timing/$1_$2_$3.log
+FLAT_THREADS ?= $(THREADS)
+flat_log = $(BUILD)/flat_timing/$(FLAT_STAGE)_$1_$2.log
+flat_runs = $(MAKE) --no-print-directory -j$(words $1) FLAT_THREADS=$(shell expr $(THREADS) / $(words $1) \| 1) $(addprefix flat-run-,$1)
+flat_lines = grep -h -e "^flat_timing" -e "^Error" $(flat_log)
+flat_report = $(flat_lines); grep -qx "exit status 0" $(flat_log) || status=1
 flat_stage_reached = @test -n "$(FLAT_STAGE)" || { echo "$@: no stage that both levels have reached"; exit 1; }
+
+# One run, named MODE-CORNER or CASE-CORNER, which writes its exit status into its log
+flat-run-%: flat_mode = $(firstword $(subst -, ,$*))
+flat-run-%: flat_corner = $(lastword $(subst -, ,$*))
+flat-run-%:
+	@mkdir -p $(BUILD)/flat_timing; \
+	{ env BUILD=$(BUILD) STAGE=$(FLAT_STAGE) LANE_STAGE=$(call flat_lane_stage,$(FLAT_STAGE)) MODE=$(flat_mode) \
+	    CORNER=$(flat_corner) SLACK_LIMIT=$(SLACK_LIMIT) LIB_FILES="$(CELL_LIB_$(flat_corner)) $(SRAM_LIB_$(flat_corner))" \
+	    SDC_FILES="$(or $(bad_flat_sdc_$(flat_mode)),$(call sdc_files,$(TOP),$(flat_mode)))" \
+	    $(FLAT_STA) scripts/flat_timing.tcl; echo "exit status $$?"; } > $(call flat_log,$(flat_mode),$(flat_corner)) 2>&1
 
 .PHONY: $(addprefix flat-timing-,$(FLAT_MODES))
 $(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%:
 	$(flat_stage_reached)
 	@status=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_STAGE),$*,$(corner),$(call sdc_files,$(TOP),$*));) \
+	$(call flat_runs,$(addprefix $*-,$(FLAT_CORNERS))); \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_report,$*,$(corner));) \
 	exit $$status
 flat-timing:
 	@status=0; \
@@ -205,13 +218,16 @@ flat-timing:
 bad_flat_sdc_tight_clock := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
 bad_flat_sdc_tight_scan_clock := tests/cases/tight_scan_clock/test_clocks.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/test_ports.sdc
 bad_flat_sdc_test_mode_low := constraints/$(TOP)/test_clocks.sdc tests/cases/test_mode_low/capture.sdc constraints/$(TOP)/test_ports.sdc
-bad_flat_case = status=0; $(call flat_timing,$(FLAT_STAGE),$1,slow,$(bad_flat_sdc_$1)); \
-    if [ $$status -ne 0 ] && grep -q "^flat_timing .* $3: .*FAIL" $(BUILD)/flat_timing/$(FLAT_STAGE)_$1_slow.log; then \
+BAD_FLAT_CASES := tight_clock tight_scan_clock test_mode_low
+bad_flat_case = log=$(call flat_log,$1,slow); \
+    if ! grep -qx "exit status 0" $$log && grep -q "^flat_timing .* untimed: " $$log && grep -q "^flat_timing .* $3: .*FAIL" $$log; then \
         echo "flat-timing-bad: $1 failed $3 in $2, as it must"; \
     else echo "flat-timing-bad: $1 did not fail $3 in $2"; failed=1; fi
 flat-timing-bad:
 	$(flat_stage_reached)
 	@failed=0; \
+	$(call flat_runs,$(addsuffix -slow,$(BAD_FLAT_CASES))); \
+	$(foreach case,$(BAD_FLAT_CASES),$(call flat_lines,$(case),slow);) \
 	$(call bad_flat_case,tight_clock,func,setup); \
 	$(call bad_flat_case,tight_scan_clock,shift,setup); \
 	$(call bad_flat_case,test_mode_low,capture,untimed); \
