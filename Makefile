@@ -213,12 +213,15 @@ flat-timing:
 	exit $$status
 
 # The same on inputs that must fail, at the slow corner: a core clock that no layout meets in func,
-# a scan clock shorter than the tester's port budgets in shift, and test_mode held low in capture,
-# which leaves every register behind the group clock muxes without a clock
+# a scan clock shorter than the tester's port budgets in shift, test_mode held low in capture,
+# which leaves every register behind the group clock muxes without a clock, and the lanes' scan
+# ports counted in shift from the scan clock ahead of the slot gates, which the lanes' flops share
+# only up to the clock trunk
 bad_flat_sdc_tight_clock := tests/cases/tight_clock/mission_clocks.sdc constraints/$(TOP)/func.sdc constraints/$(TOP)/mission_ports.sdc
 bad_flat_sdc_tight_scan_clock := tests/cases/tight_scan_clock/test_clocks.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/test_ports.sdc
 bad_flat_sdc_test_mode_low := constraints/$(TOP)/test_clocks.sdc tests/cases/test_mode_low/capture.sdc constraints/$(TOP)/test_ports.sdc
-BAD_FLAT_CASES := tight_clock tight_scan_clock test_mode_low
+bad_flat_sdc_unshared_reference := constraints/$(TOP)/test_clocks.sdc constraints/$(TOP)/shift.sdc tests/cases/unshared_reference/test_ports.sdc
+BAD_FLAT_CASES := tight_clock tight_scan_clock test_mode_low unshared_reference
 bad_flat_case = log=$(call flat_log,$1,slow); \
     if ! grep -qx "exit status 0" $$log && grep -q "^flat_timing .* untimed: " $$log && grep -q "^flat_timing .* $3: .*FAIL" $$log; then \
         echo "flat-timing-bad: $1 failed $3 in $2, as it must"; \
@@ -231,6 +234,7 @@ flat-timing-bad:
 	$(call bad_flat_case,tight_clock,func,setup); \
 	$(call bad_flat_case,tight_scan_clock,shift,setup); \
 	$(call bad_flat_case,test_mode_low,capture,untimed); \
+	$(call bad_flat_case,unshared_reference,shift,hold); \
 	exit $$failed
 
 # Pictures of the final layouts, small enough for the README
