@@ -121,11 +121,11 @@ three corners in sign-off.
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
 top after detailed routing, func and bist  +0.18 ns      +0.06 ns      ``make gds``, release 1.0
-top and lanes flattened, func and bist     +0.179 ns     +0.062 ns     ``make flat-timing``,
+top and lanes flattened, func and bist     +0.180 ns     +0.062 ns     ``make flat-timing``,
                                                                        release 1.0 build
-top and lanes flattened, capture           +6.014 ns     +0.060 ns     ``make flat-timing``,
+top and lanes flattened, capture           +6.024 ns     +0.079 ns     ``make flat-timing``,
                                                                        release 1.0 build
-top and lanes flattened, shift             +6.014 ns     -0.124 ns     ``make flat-timing``,
+top and lanes flattened, shift             +6.024 ns     +0.079 ns     ``make flat-timing``,
                                                                        release 1.0 build
 lane, whole sign-off run, all modes        +0.481 ns     +0.064 ns     ``make signoff``,
                                                                        release 1.0
@@ -134,6 +134,14 @@ top, whole sign-off run, all modes         +0.184 ns     +0.039 ns     ``make si
 ========================================== ============= ============= =============================
 
 The router left no violation and no open net at either level (``make gds``, release 1.0).
+
+Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
+lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
+clock path as the capturing flops. OpenSTA credits the early and late spread on the shared path up
+to the stagger mux, 0.309 ns at fast, and reads the worst of them at +0.182 ns, as sign-off does
+(+0.181 ns). The
+router's timer credited none and read the same path at -0.124 ns ("Flat timing of the test modes",
+``runs/flat_test_modes.rst``).
 
 Supply
 ------
@@ -452,12 +460,6 @@ Known weaknesses
   the new stitching drew all the wires across the lanes into the channel between lanes 2 and 3,
   and global route overflowed there (same record). Until it is closed, a load takes 1,293 pulses
   where chains of 311 flops would take 933.
-* Flat timing in shift reads hold at the fast corner 0.124 ns short on the scan inputs of lanes 2
-  and 3, whose port budgets refer to a clock pin behind the slot delay line. The router's timer
-  gives such a budget no reconvergence credit for the line, and sign-off's timer, which does,
-  reads the same path at +0.181 ns. The tester's drive windows of section Test count from the pad
-  edge and do not depend on the credit ("Flat timing of the test modes",
-  ``runs/flat_test_modes.rst``).
 * The start unit takes 5 cycles an operation, so a chain of load, vmacc.vx and store at LMUL 1
   gets at most 8 rows every 15 cycles on each channel, about 53% of a row a cycle (specification,
   section Starting operations). At 32-bit lanes, where a row takes two cycles, that limit lies

@@ -91,7 +91,8 @@ and hold 0.007 ns.
 Up to run 21 flat timing read func and bist at the slow corner, after routing on the wires as
 extracted, without the slow corner's scaling. It now reads every mode at slow and fast on each
 corner's wires, and on the release build func gives +0.179 ns of setup in place of +0.454 ns
-(``flat_test_modes.rst``). The records of the runs that decided something are
+(``flat_test_modes.rst``). Flat timing now runs in OpenSTA, whose clock reconvergence credit on the
+slot delay lines closes the shift hold at fast (+0.079 ns, same record). The records of the runs that decided something are
 ``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.
 The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.

@@ -52,10 +52,7 @@ Open:
 - surviving mutants without a test: the calendar's `cycle_odd` (top 10) and the BIST guard
   release (lane 96), both described in tests/README.rst; the load unit's `unit_done` (top 103) is
   proved invisible by `make prove-mutants`;
-- the top's own logic has no clock gates, behind the test controller's clock multiplexers;
-- flat timing in shift misses hold at fast by 0.124 ns on the scan inputs of lanes 2 and 3,
-  because the router's timer credits no clock reconvergence to their port budgets, where
-  sign-off reads +0.181 ns (runs/flat_test_modes.rst).
+- the top's own logic has no clock gates, behind the test controller's clock multiplexers.
 
 Known weaknesses: chains at LMUL 1 run at about 53% of a row a cycle; in the shift analysis the
 top's taps feed 22.0 mA a rail where the shift power draws 43.5 mA, for a reason not yet found
@@ -76,7 +73,7 @@ slow, typical and fast corners.
 | load element group to its stored vmacc.vx result | 15 cycles at most | 13 at 32-bit lanes (12 at 64) | bench `+test=workload` |
 | setup and hold, lane, every mode and corner | 0 ns or better | setup +0.481 ns, hold +0.064 ns | lane's whole run, release build |
 | setup and hold, top, every mode and corner | 0 ns or better | setup +0.184 ns, hold +0.039 ns | top's whole run, release build |
-| setup and hold, flat across the hierarchy | 0 ns or better | setup +0.179 ns, hold +0.060 ns in func, bist and capture; shift hold -0.124 ns at fast (open) | `make flat-timing`, release build |
+| setup and hold, flat across the hierarchy | 0 ns or better | setup +0.180 ns, hold +0.062 ns in every mode | `make flat-timing` in OpenSTA, release build |
 | sign-off DRC, LVS and antennas | clean | clean at both levels | whole runs, release build |
 | static IR drop, workload | 0.8% a level | lane 0.18%, top 0.34% (VDD) and 0.22% (VSS) | whole runs, release build |
 | static IR drop, scan shift | 2% over both levels | VDD 0.38%, VSS 0.49% | `make ir-shift`, release build |
