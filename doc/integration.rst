@@ -23,22 +23,22 @@ all in R0. The floorplan script derives the sizes from the synthesized areas, as
 specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.0, um                            from
+item                   release 1.1, um                            from
 ====================== ========================================== ===============================
-die                    2811.36 x 2165.94 (6.09 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
-core                   2791.20 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
+die                    2815.68 x 2165.94 (6.10 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
+core                   2795.52 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
                        and east edges, 11.34 from the south and
                        north edges
-west region            x 10.08 to 703.68 (693.60 wide)            ``REGIONS`` of the DEF
-east strip             x 2625.60 to 2801.28 (175.68 wide), fence  ``REGIONS`` of the DEF
+west region            x 10.08 to 708.00 (697.92 wide)            ``REGIONS`` of the DEF
+east strip             x 2629.92 to 2805.60 (175.68 wide), fence  ``REGIONS`` of the DEF
 lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
-lane origins           x 713.28, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
+lane origins           x 717.60, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
                        1637.58
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
 ====================== ========================================== ===============================
 
-After placement the lanes are 65.4% full, the west region 74.8% and the east strip 47.6%, whose
-width is set by the store rotator's wires (``make check-floorplan``, release 1.0).
+After placement the lanes are 65.5% full, the west region 73.6% and the east strip 45.7%, whose
+width is set by the store rotator's wires (``make check-floorplan``, run 23).
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
 supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no

@@ -694,10 +694,11 @@ west region or the east strip. A chain that joined the last flops of the west
 region to the first of the east strip crossed the lane column and missed
 setup by 0.95 ns (run 8 in "Layout runs"), so the top's chains are now shared
 out between the two groups in proportion to their flops. Chains hold at most 400 flops and are balanced within 10%. The top has
-``SCAN_CHAINS_TOP`` = 25 chains and each lane ``SCAN_CHAINS_LANE`` = 12,
-which gives 25 + 4 x 12 = 73 scan-in and 73 scan-out pins, on the slices of
-``scan_in`` and ``scan_out`` given in the interface. In the layout of run 13
-the top's chains hold 372 to 390 flops and the lane's 379 to 380. The slot
+``SCAN_CHAINS_TOP`` = 27 chains and each lane ``SCAN_CHAINS_LANE`` = 10,
+which gives 27 + 4 x 10 = 67 scan-in and 67 scan-out pins, on the slices of
+``scan_in`` and ``scan_out`` given in the interface. The top's 10,527 flops
+make 23 chains of 392 to 393 in the west region and 4 of 372 to 373 in the
+east strip, and the lane's 3,721 make 10 chains of 372 to 373 (run 23). The slot
 counter below runs on the pad clock and is on no chain.
 
 Shift stagger. The five groups shift in three slots on successive
@@ -824,11 +825,10 @@ wires cross, so any one channel can carry all of them (run 22 in "Layout
 runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
-flop counted as its scan twin. The figures below are those of run 19 in
-"Layout runs", the first build of the RTL frozen with 32-bit lanes and clock
-gating.
+flop counted as its scan twin. The figures below are those of run 23 in
+"Layout runs", the build of release 1.1.
 
-Lane slab. The lane's cells and SRAMs take 585,350 um2, which at 62% and an
+Lane slab. The lane's cells and SRAMs take 585,432 um2, which at 62% and an
 aspect of 3.8 gives a core of 1892.64 x 498.96 um and a slab of
 1902.24 x 514.08 um. The aspect is chosen for the die's 1.3:1, because the
 top's west region keeps its width while the lanes shrink. At the 4.4 of the
@@ -838,7 +838,7 @@ their gap. The four SRAMs sit in two rows centred along the slab, two on its
 north edge in R0 and two on its south edge in MX, so that their pins face the
 datapath band between them. That leaves about 0.16 mm at each end, for the
 lane input stage and decode at the west end and the store queue at the east
-end. After placement the lane is 65.4% full.
+end. After placement the lane is 65.5% full.
 
 East strip. The store rotator runs 256 wires along the strip, on the vertical
 layers Metal2 and Metal4 at a pitch of 0.48 um. We first gave them half of the
@@ -846,15 +846,17 @@ strip's tracks, which made the strip 122.88 um wide, and global route then
 crowded the strip's vertical edges up to 179% of their adjusted capacity
 (run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
 strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
-Its own cells (165,038 um2) would need only 113 um at 68%, so the wires set
-the strip, and it is 47.6% full after placement.
+Its own cells (164,889 um2) would need only 113 um at 68%, so the wires set
+the strip, and it is 45.7% full after placement.
 
 West region. Each region is sized on its own cells. The height comes from the
 four lanes and three channels of 28 um, rounded up to whole rows:
 4 x 514.08 + 3 x 28 = 2140.32 um, or 2143.26 um. The west region's cells take
-1,010,824 um2, which at 68% and that height needs 693.60 um. Placement and its
-repair add cells, and the floorplan check finds the west region 74.8% full,
-above the 73% that the check accepts. That is open.
+1,016,612 um2, which at 68% and that height needs 697.92 um. The synthesis
+buffers among them (4,484) are taken out before placement. Placement and its
+repair add buffers for the fanout limit of 8 and upsize cells for setup, and
+the floorplan check finds the west region 73.6% full, above the 73% that the
+check accepts. That is open ("Run 22" in "Layout runs").
 
 Channels. The lanes stand on the row grid, so the three channels come out
 at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
@@ -863,8 +865,8 @@ the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
 Die. The lane column is the slab plus a 9.6 um halo on each side. The core is
-2791.20 x 2143.26 um, and with the margins the die is 2811.36 x 2165.94 um
-(1.30:1, 6.09 mm2, within the die plan's 7 mm2).
+2795.52 x 2143.26 um, and with the margins the die is 2815.68 x 2165.94 um
+(1.30:1, 6.10 mm2, within the die plan's 7 mm2).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
