@@ -53,6 +53,10 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 21   esker_vpu lane latency read whole in     GDS             0.18     0.00      0.06     none              0      5,212,042
                capture alignment, port
                buffers kept in capture repair
+22   esker_vpu descriptor in three beats, 27  global route    -0.01 to --        0.03 to  none (E1: first   --     --
+               and 10 chains, synthesis                         0.40               0.08     route congested)
+               buffers out (eight builds,
+               crossing.rst)
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
 The flow as it stands is run 21: run 19's RTL (frozen at commit 99671e1), floorplan and
