@@ -1,37 +1,39 @@
 name,figure,value
 esker_vpu,bench_chain_latency_cycles,13
 esker_vpu,bench_cycles,3564
+esker_vpu,bench_in_place_chain_latency_cycles,25
+esker_vpu,bench_in_place_loop_cycles,142
 esker_vpu,bench_lane_width,32
 esker_vpu,bench_macs_per_cycle,16
 esker_vpu,bench_macs_per_cycle_per_64_bits,32
-esker_vpu,cell_area_um2,1.30046e+06
-esker_vpu,core_area_um2,5.98227e+06
-esker_vpu,die_area_um2,6.08924e+06
+esker_vpu,cell_area_um2,1.29187e+06
+esker_vpu,core_area_um2,5.99153e+06
+esker_vpu,die_area_um2,6.09859e+06
 esker_vpu,excepted_endpoints,8560
 esker_vpu,exceptions,19
-esker_vpu,hold_slack_ns,0.039116
+esker_vpu,hold_slack_ns,0.053603
 esker_vpu,macs_per_cycle_at_64_bit_lanes,32
 esker_vpu,max_delays_ns,6.45
 esker_vpu,period_ns,6.45
-esker_vpu,power_mw,262.882
-esker_vpu,setup_slack_ns,0.183666
-esker_vpu,synth_cells,68078
-esker_vpu,timed_endpoints,97277
-esker_vpu,wire_length_um,5.00818e+06
+esker_vpu,power_mw,265.088
+esker_vpu,setup_slack_ns,0.256245
+esker_vpu,synth_cells,68639
+esker_vpu,timed_endpoints,97269
+esker_vpu,wire_length_um,4.40035e+06
 vpu_lane,bench_chain_latency_cycles,13
 vpu_lane,bench_cycles,3564
 vpu_lane,bench_lane_width,32
 vpu_lane,bench_macs_per_cycle,16
 vpu_lane,bench_macs_per_cycle_per_64_bits,32
-vpu_lane,cell_area_um2,433888
+vpu_lane,cell_area_um2,437278
 vpu_lane,core_area_um2,944352
 vpu_lane,die_area_um2,977904
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,8
-vpu_lane,hold_slack_ns,0.064331
+vpu_lane,hold_slack_ns,0.092507
 vpu_lane,period_ns,6.45
-vpu_lane,power_mw,39.5196
-vpu_lane,setup_slack_ns,0.481168
-vpu_lane,synth_cells,17849
-vpu_lane,timed_endpoints,33912
-vpu_lane,wire_length_um,1.5693e+06
+vpu_lane,power_mw,40.2456
+vpu_lane,setup_slack_ns,0.564722
+vpu_lane,synth_cells,17810
+vpu_lane,timed_endpoints,33904
+vpu_lane,wire_length_um,1.63763e+06
