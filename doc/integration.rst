@@ -8,12 +8,12 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-The figures are those of the release 1.0 build, commit 8c5c058, made by ``make signoff`` in a
-fresh clone. Its final DEFs at both levels are the same files as those of run 21, the last build
-of ``make ci`` ("Layout runs"), so a figure that only run 21 has also holds for the release
-layout, and the text then names run 21. Each table names the target that regenerates it. The
-whole sign-off runs of the release build (``make signoff`` with ``--record``) end in SIGNOFF PASS
-at both levels, and "Release 1.0" (``runs/release_1.0.rst``) records them with the release runs.
+The figures are those of run 23, the release 1.1 build of commit b912307, made by ``make
+signoff`` in a fresh clone. Its final DEFs at both levels are the same files as those of the
+crossing branch's last build, on which the chain lists and tester windows were first taken. Each
+table names the target that regenerates it. The whole sign-off runs of the release build (``make
+signoff`` with ``--record``) end in SIGNOFF PASS at both levels, and "Release 1.1"
+(``runs/release_1.1.rst``) records them with the release runs.
 
 Outline
 -------
@@ -48,26 +48,27 @@ Pins
 ----
 
 The pins of each group sit together on one edge of the block. The spans below are the pin centres
-along the edge, in um from the die's lower left corner, in the release 1.0 build. The west and
+along the edge, in um from the die's lower left corner, in run 23. The west and
 east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um,
 with their centres 0.36 um inside the edge.
 
 ====== ====== ============================================== ==================== ============
 edge   layer  pins                                           span                 clock
 ====== ====== ============================================== ==================== ============
-west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 456.96 to 1109.64  core_clk
-west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 1643.04 to 2121.84 core_clk
+west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 895.44 to 1540.56  core_clk
+west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 1459.92 to 2120.16 core_clk
               ``core_rst_n``
-east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 430.08 to 1661.52  core_clk
+east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 428.40 to 1701.00  core_clk
               ``st_data``, ``st_strb``
-north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 25.92 to 662.40    fabric_clk
-north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 702.72     scan groups
+north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 27.84 to 675.84    fabric_clk
+north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 707.52     scan groups
               ``scan_in``, ``scan_out``
 ====== ====== ============================================== ==================== ============
 
-The clock pins are ``core_clk`` at y 1722.00 on the west edge, and ``fabric_clk`` at x 662.40
-and ``scan_clk`` at x 693.12 on the north edge. The AHB and test pins share the north edge above
-the west region and are interleaved. ``make check-floorplan`` finds no pin off its edge or layer.
+The clock pins are ``core_clk`` at y 1459.92 on the west edge, and ``fabric_clk`` at x 675.84
+and ``scan_clk`` at x 681.60 on the north edge. The load return and dispatch pins overlap a little
+on the west edge, and the AHB and test pins share the north edge above the west region and are
+interleaved. ``make check-floorplan`` finds no pin off its edge or layer.
 The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 straps, and the
 chip grid joins them only at the taps below.
 
@@ -113,27 +114,27 @@ much of the period to the logic outside. The constraints drive the inputs from a
 ``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
 
-The release layout meets these budgets with the following margins. Setup is read at the slow
+The layout of release 1.1 meets these budgets with the following margins. Setup is read at the slow
 corner. Hold is read at the slow and fast corners after routing and in flat timing, and at all
 three corners in sign-off.
 
 ========================================== ============= ============= =============================
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
-top after detailed routing, func and bist  +0.18 ns      +0.06 ns      ``make gds``, release 1.0
-top and lanes flattened, func and bist     +0.180 ns     +0.062 ns     ``make flat-timing``,
-                                                                       release 1.0 build
-top and lanes flattened, capture           +6.024 ns     +0.079 ns     ``make flat-timing``,
-                                                                       release 1.0 build
-top and lanes flattened, shift             +6.024 ns     +0.079 ns     ``make flat-timing``,
-                                                                       release 1.0 build
-lane, whole sign-off run, all modes        +0.481 ns     +0.064 ns     ``make signoff``,
-                                                                       release 1.0
-top, whole sign-off run, all modes         +0.184 ns     +0.039 ns     ``make signoff``,
-                                                                       release 1.0
+top after detailed routing, func and bist  +0.26 ns      +0.06 ns      ``make gds``, run 23
+top and lanes flattened, func and bist     +0.256 ns     +0.075 ns     ``make flat-timing``,
+                                                                       run 23
+top and lanes flattened, capture           +6.335 ns     +0.037 ns     ``make flat-timing``,
+                                                                       run 23
+top and lanes flattened, shift             +6.335 ns     +0.037 ns     ``make flat-timing``,
+                                                                       run 23
+lane, whole sign-off run, all modes        +0.565 ns     +0.093 ns     ``make signoff``,
+                                                                       release 1.1
+top, whole sign-off run, all modes         +0.256 ns     +0.054 ns     ``make signoff``,
+                                                                       release 1.1
 ========================================== ============= ============= =============================
 
-The router left no violation and no open net at either level (``make gds``, release 1.0).
+The router left no violation and no open net at either level (``make gds``, run 23).
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
@@ -150,7 +151,7 @@ The chip grid feeds the block through five taps per rail on TopMetal2, three alo
 edge and two along the south edge. The block's TopMetal2 straps run from the north edge to the
 south edge with VDD and VSS alternating. Each rail has one strap every 75.70 um, the pitch of the
 lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the 9.46 um lane strap
-under it by a TopVia2 array along the lane (power grid step of ``make gds``, release 1.0). Each
+under it by a TopVia2 array along the lane (power grid step of ``make gds``). Each
 tap spans its share of its edge. The north taps each take a third of the north edge and the south
 taps each half of the south edge. A tap feeds the end of every strap of its rail within its
 share, so the chip grid must bring each tap's current along that whole width, for example on a
@@ -159,7 +160,7 @@ that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in the release build.
+configuration, where ``make check-power-sources`` holds them, and it passes in run 23.
 Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
 square of the strap's width. The taps of the release layout:
 
@@ -167,50 +168,48 @@ square of the strap's width. The taps of the release layout:
 rail tap     share of the edge,   straps strap centres, x um   y um
              x um
 ==== ======= ==================== ====== ===================== =========
-VDD  north 1 0 to 937.12          12     88.83 to 921.53       2156.48
-VDD  north 2 937.12 to 1874.24    12     997.23 to 1829.93     2156.48
-VDD  north 3 1874.24 to 2811.36   12     1905.63 to 2738.33    2156.48
-VDD  south 1 0 to 1405.68         18     88.83 to 1375.73      9.46
-VDD  south 2 1405.68 to 2811.36   18     1451.43 to 2738.33    9.46
-VSS  north 1 0 to 937.12          12     50.98 to 883.68       2156.48
-VSS  north 2 937.12 to 1874.24    13     959.38 to 1867.78     2156.48
-VSS  north 3 1874.24 to 2811.36   12     1943.48 to 2776.18    2156.48
-VSS  south 1 0 to 1405.68         18     50.98 to 1337.88      9.46
-VSS  south 2 1405.68 to 2811.36   19     1413.58 to 2776.18    9.46
+VDD  north 1 0 to 938.56          12     93.15 to 925.85       2156.48
+VDD  north 2 938.56 to 1877.12    12     1001.55 to 1834.25    2156.48
+VDD  north 3 1877.12 to 2815.68   12     1909.95 to 2742.65    2156.48
+VDD  south 1 0 to 1407.84         18     93.15 to 1380.05      9.46
+VDD  south 2 1407.84 to 2815.68   18     1455.75 to 2742.65    9.46
+VSS  north 1 0 to 938.56          12     55.30 to 888.00       2156.48
+VSS  north 2 938.56 to 1877.12    13     963.70 to 1872.10     2156.48
+VSS  north 3 1877.12 to 2815.68   12     1947.80 to 2780.50    2156.48
+VSS  south 1 0 to 1407.84         18     55.30 to 1342.20      9.46
+VSS  south 2 1407.84 to 2815.68   19     1417.90 to 2780.50    9.46
 ==== ======= ==================== ====== ===================== =========
 
 ``make tap-currents`` sums the current that each tap carries, at the workload and in shift, from
-the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. The workload
-column is the release build's (lanes counted at the workload). The shift column comes from
-``ir-shift`` run again on the release build's layouts with the analysis of commit 89c41ee, which
-corrected the sums ("Tap currents in scan shift", ``runs/ir_shift_currents.rst``):
+the IR solver's current files of the top's whole sign-off run and of ``ir-shift``, both on run 23,
+the build of release 1.1:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
 ==== ======= ====== ============ ==========
-VDD  north 1 12     42.4         8.8
-VDD  north 2 12     31.2         6.4
-VDD  north 3 12     33.2         6.7
-VDD  south 1 18     62.2         11.7
-VDD  south 2 18     50.3         9.9
-VSS  north 1 12     42.3         8.8
-VSS  north 2 13     33.8         7.0
-VSS  north 3 12     30.9         6.2
-VSS  south 1 18     62.0         11.7
-VSS  south 2 19     50.4         9.9
+VDD  north 1 12     44.1         8.8
+VDD  north 2 12     32.4         6.0
+VDD  north 3 12     33.6         6.3
+VDD  south 1 18     60.2         10.9
+VDD  south 2 18     50.5         9.3
+VSS  north 1 12     44.2         8.7
+VSS  north 2 13     35.1         6.5
+VSS  north 3 12     31.3         5.8
+VSS  south 1 18     60.2         11.1
+VSS  south 2 19     50.6         9.3
 ==== ======= ====== ============ ==========
 
-The taps feed 219.1 mA a rail at the workload, which is what the top's whole run draws (219.2 mA).
-In shift they feed 43.49 mA a rail, which is what the shift power of 52.19 mW draws, with 21.9 mA
-through the north taps and 21.6 mA through the south taps. ``make ir-shift`` fails when the two
-do not agree. The strap-by-strap figures are in ``build/tap_currents.rst``.
+The taps feed 220.9 mA a rail at the workload, which is what the top's whole run draws (220.8 mA).
+In shift they feed 43.31 mA a rail, which is what the shift power of 51.97 mW draws. ``make
+ir-shift`` fails when the two do not agree. The strap-by-strap figures are in
+``build/tap_currents.rst``.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
-sign-off runs of the release build the block draws 262.9 mW at the typical corner, of which each
-lane draws 39.52 mW. Shift is the scan unload of the shift simulation, which draws 52.19 mW at
-the typical corner in the release build, 20.52 mW of it at the top's own level and 7.88 to
-7.97 mW in each lane (``make ir-shift``). The lanes also supply 0.17 mW of the top's figure, the
-switching of the top's nets that their outputs drive. Each tap should be fed as directly as the
+sign-off runs of release 1.1 the block draws 265.1 mW at the typical corner, of which each lane
+draws 40.25 mW. Shift is the scan unload of the shift simulation, which draws 51.97 mW at the
+typical corner in run 23, 19.60 mW of it at the top's own level and 8.00 to 8.20 mW in each lane
+(``make ir-shift``). The lanes also supply a small part of the top's figure, the switching of the
+top's nets that their outputs drive. Each tap should be fed as directly as the
 chip grid allows, because the block's analysis takes the taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
@@ -222,22 +221,22 @@ levels, and the rest of it is left to the chip grid.
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.18%,           VDD 0.34%,           none within the
-                                VSS 0.18%            VSS 0.22%            budget
-shift     2% over both levels   VDD 0.165%,          VDD 0.214%,          1.621% on VDD,
-                                VSS 0.192%           VSS 0.302%           1.507% on VSS
+workload  0.8% a level          VDD 0.20%,           VDD 0.31%,           none within the
+                                VSS 0.20%            VSS 0.23%            budget
+shift     2% over both levels   VDD 0.241%,          VDD 0.245%,          1.514% on VDD,
+                                VSS 0.133%           VSS 0.223%           1.644% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs of the release build. The budget of
-0.8% a level leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25
-times the workload's power they come to about 0.64% on VDD and 0.50% on VSS over both levels. The shift figures are the release build's (``make
-ir-shift``), 0.379% on VDD and 0.493% on VSS over both levels. The lane's shift figure comes from
-the lane bench, which shifts on every pulse and so bounds the lane's drop inside the unit, where
-each lane reads 0.058% to 0.098% on VDD and 0.064% to 0.066% on VSS. The top's worst drop in shift
-lies in the north corners of the west region, at (11.01, 2146.87) um on VDD and at (701.88,
-2150.44) um on VSS. At the workload the top's worst pin is at (11.0, 891.9) um on VDD, by the
-west edge, and at (530.9, 1274.1) um on VSS. The maps of the drop at both levels and in both
-conditions are drawn from the release build by ``make ir-maps`` ("Layout runs").
+The workload figures are those of the whole sign-off runs of release 1.1. The budget of 0.8% a
+level leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times
+the workload's power they come to about 0.63% on VDD and 0.54% on VSS over both levels. The shift
+figures are run 23's (``make ir-shift``), 0.486% on VDD and 0.356% on VSS over both levels. The
+lane's shift figure comes from the lane bench, which shifts on every pulse and so bounds the
+lane's drop inside the unit. The top's worst drop in shift lies in the north corners of the west
+region, at (11.01, 2146.87) um on VDD and at (705.96, 2150.44) um on VSS. At the workload the
+top's worst pin is at (2801.7, 1050.7) um on VDD, at the east edge, and at (222.0, 1069.3) um on
+VSS. The maps of the drop at both levels and in both conditions are drawn from run 23 by ``make
+ir-maps`` ("Layout runs").
 
 Resets
 ------

@@ -110,18 +110,15 @@ recorded in ``clock_gating.rst``, and the top has not been built on it yet.
 
 The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
 for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
-workload, reports, layout and commit. The maps below are those of the release build (``make
-signoff`` on commit 8c5c058, ``release_1.0.rst``), drawn with ``IR_MAP_RUN=release_1.0
-COMMIT=8c5c058``:
+workload, reports, layout and commit. The maps below are those of run 23, the release 1.1 build
+(``make signoff`` on commit b912307, ``release_1.1.rst``), drawn with ``IR_MAP_RUN=release_1.1
+COMMIT=b912307``. The maps of release 1.0 (``ir_release_1.0_*``) stay with its record.
 
 ====================================== ======================= ==========================
 picture                                worst drop              place of the worst pin
 ====================================== ======================= ==========================
-``ir_release_1.0_vpu_lane_workload``   VDD 0.178%, VSS 0.177%  lane clock leaf, control
-``ir_release_1.0_vpu_lane_shift``      VDD 0.165%, VSS 0.191%  lane's west and east ends
-``ir_release_1.0_esker_vpu_workload``  VDD 0.337%, VSS 0.221%  west region
-``ir_release_1.0_esker_vpu_shift``     VDD 0.214%, VSS 0.302%  north edge, west region
+``ir_release_1.1_vpu_lane_workload``   VDD 0.199%, VSS 0.201%  lane clock root, control
+``ir_release_1.1_vpu_lane_shift``      VDD 0.241%, VSS 0.133%  lane clock root, west end
+``ir_release_1.1_esker_vpu_workload``  VDD 0.306%, VSS 0.234%  east edge, west region
+``ir_release_1.1_esker_vpu_shift``     VDD 0.245%, VSS 0.223%  north edge, west region
 ====================================== ======================= ==========================
-
-The shift analysis's tap currents were corrected afterwards (``ir_shift_currents.rst``). The
-correction moves no pin by more than 1 uV, so the shift maps above still hold.
