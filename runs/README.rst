@@ -57,19 +57,18 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                and 10 chains, synthesis                         0.40               0.08     route congested)
                buffers out (eight builds,
                crossing.rst)
+23   vpu_lane  10 chains, release 1.1         GDS             0.07     0.00      0.06     none              0      639,234
+23   esker_vpu descriptor in three beats,     GDS             0.26     0.00      0.06     none              0      5,203,041
+               27 chains, release 1.1
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 21: run 19's RTL (frozen at commit 99671e1), floorplan and
-placement (the placed DEF is the same file), with two changes at the top. The capture alignment
-now reads the lane's clock latency from its view as the whole number (1.453 ns, where the lazy
-match of run 19 had read 1 ns and left the lanes 0.4 to 0.5 ns late), and the routed capture
-repair keeps the port buffers' sizes (in run 19 it had downsized the buffer of ``scan_in[30]``,
-whose wire then read 303.5 fF against 300 at sign-off). Run 21 is the build of the release
-(``runs/release_1.0.rst``). Its project checks: capture skew 0.10 ns at slow (0.52 ns in run 19),
-flat timing +0.454 ns setup and +0.182 ns hold, hold buffers 0.87% and 0.30%, chain lists equal to
-the committed ones. The floorplan check still misses on the top's west region (74.8%) and chain
-lengths (310 to 431 flops); run 20 (``chains_34.rst``) tried 34 top chains and a wider west
-region, and global route overflowed in every build.
+The flow as it stands is run 23, the build of release 1.1 (``release_1.1.rst``): the RTL frozen
+at commit 6fbf855, with the store descriptor in three beats and 27 and 10 scan chains, and the
+synthesis buffers taken out before the top's placement. Its project checks all pass but the top's
+floorplan check, which reads the west region 73.6% full (run 22, ``crossing.rst``). Run 21 was
+the build of release 1.0 (``release_1.0.rst``): run 19's RTL and placement, with the lane's clock
+latency read whole in the capture alignment (capture skew 0.52 to 0.10 ns) and the port buffers'
+sizes kept in the routed capture repair.
 
 Run 14 is recorded in ``port_buffers.rst``; the rest of this paragraph
 is about run 13. From run 7 on the rows give the figures of the
