@@ -282,7 +282,7 @@ T7. The state column gives what was run on the RTL and flow of this change.
        bus. The chip grid brings each tap's current along that share (integration notes).
      - Top's static IR drop at the workload, per rail
      - 0.39% on VDD and 0.34% on VSS on the evaluation layout of run 18 with the lanes
-       counted; not yet run on the resized layout
+       counted; 0.31% and 0.23% in the whole run of release 1.1 (run 23)
    * - T3
      - The south taps each carry about 1.5 times the current of a north tap over 1.5 times
        the length, so the drop along the south edge is about 2.25 times the north's. A 30 um
@@ -312,7 +312,7 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - ``check-stagger`` at the slow, typical and fast corners, and its bad case with a long
        high time
      - implemented (86418bf). Run 19: every rising and falling edge at least 2.37 ns (fast)
-       and 2.62 ns (slow) from any other group's
+       and 2.62 ns (slow) from any other group's; run 23: 2.23 ns (fast) and 2.73 ns (slow)
    * - T6
      - If ``scan_en`` were registered at the lane's pins like the other inputs, the capture
        pulse would still see it high, and the lane would shift instead of capturing.
@@ -320,7 +320,7 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode`` are not
        registered (interface document, section Lane ports).
      - Scan shift simulation of the lane and top netlists (``sims``)
-     - passing on run 19 and on the release build
+     - passing on run 19 and on the builds of releases 1.0 and 1.1
    * - T7
      - The shift IR drop limit of 2% is not split between the levels, so 2% at each would
        pass.
@@ -328,7 +328,8 @@ T7. The state column gives what was run on the RTL and flow of this change.
      - None needed: the project's shift IR check adds the two levels' drops and holds the sum
        to 2%.
      - ``ir-shift`` and its bad case ``ir-shift-bad``
-     - release build: 0.38% on VDD and 0.49% on VSS over both levels (run 19: 0.36% and 0.40%)
+     - release 1.0: 0.38% on VDD and 0.49% on VSS over both levels (run 19: 0.36% and 0.40%);
+       release 1.1 (run 23): 0.49% and 0.36%
 
 Fourth review: store descriptor in three beats
 ----------------------------------------------
