@@ -1140,12 +1140,10 @@ The two survivors without a test are now answered:
 Open items
 ----------
 
-No whole sign-off run has been made on the frozen RTL of commit 99671e1, with
-32-bit lanes, clock gating, three shift slots and the north-south TopMetal2
-grid. The flow builds both levels of it to GDS in ``make ci`` and the
-project's checks run on that build, as recorded in "Layout runs". The top's
-static IR drop at the workload with the lanes' power counted, its DRC, LVS and
-antenna checks, and the lane's whole run come from the next whole runs.
+Both levels of the RTL frozen at commit 6fbf855 give SIGNOFF PASS in their
+whole runs (release 1.1, ``runs/release_1.1.rst``). The top's west region is
+73.6% full after placement, above the 73% that the floorplan check accepts,
+which is open (section Floorplan).
 
 The top gets no clock gates. Its registers are clocked through the test
 controller's clock multiplexers, and synthesis gates nothing behind a clock
