@@ -33,8 +33,8 @@ Sign-off
 =========== ======================================= =======================================
 level       whole run with ``--record`` (step 1)     release run (step 2)
 =========== ======================================= =======================================
-vpu_lane    SIGNOFF PASS, 29 checks, 25 minutes      RELEASE_LANE
-esker_vpu   SIGNOFF PASS, 30 checks, 41 minutes      RELEASE_TOP
+vpu_lane    SIGNOFF PASS, 29 checks, 25 minutes      SIGNOFF PASS, 30 checks, 8 minutes
+esker_vpu   SIGNOFF PASS, 30 checks, 41 minutes      SIGNOFF PASS, 31 checks, 28 minutes
 =========== ======================================= =======================================
 
 From the top's run with ``--record``::
@@ -60,7 +60,26 @@ From the lane's::
 
 From the release runs::
 
-RELEASE_LINES
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 460 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 481 s
+   PASS  drc          3 of 3 items passed, 1093 s
+   PASS  ir           2 of 2 items passed, 1130 s
+   PASS  mutants      2 of 2 items passed, 1344 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS esker_vpu: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record checks find every figure of step 1 again. The release runs' survivors are top 103 and
+lane 96, both in control logic; top mutant 10, which survived release 1.0, is caught by the
+hazards run.
 
 Project checks
 --------------
