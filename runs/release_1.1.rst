@@ -22,7 +22,7 @@ What was run
    63d228d on the same build folder. That commit adds to b912307 the recorded figures, the
    layout pictures and documents. No design, constraint or flow file differs, so the layouts are
    those of step 1.
-3. ``bash .ci/run`` in a fresh clone of commit b912307 with an empty HOME.
+3. ``bash .ci/run`` in fresh clones of commits b912307 and 248afa8 with an empty HOME.
 
 The clean-checkout build gives the same final DEFs as the last build of the crossing branch, from
 which the chain lists were written (sha256 004cca72 for the lane, 05fdb6ea for the top).
@@ -137,8 +137,8 @@ where they were 5.01 m, mostly because the descriptor's wires no longer cross th
 CI
 --
 
-``bash .ci/run`` (``make ci THREADS=8``) in a fresh clone of commit b912307 with an empty HOME
-passed in 35 minutes: 37 steps passed, one open as ``signoff/pending`` lists
+``bash .ci/run`` (``make ci THREADS=8``) in fresh clones of commit b912307 and of commit 248afa8
+(the record, pictures and documents added) with an empty HOME passed in 35 minutes each: 37 steps passed, one open as ``signoff/pending`` lists
 (``check-floorplan-esker_vpu``), none failed. The flat timing steps now take about four minutes
 of it.
 

@@ -44,10 +44,11 @@ for setup, which adds 6.6 points to a region sized at 68% on its synthesized cel
 attempts (runs/crossing.rst), taking the synthesis buffers out before placement gained a point
 and is kept.
 
-CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit b912307 with an
-empty HOME in 35 minutes: 37 steps passed, 1 open as `signoff/pending` lists (the top's
-floorplan check), none failed. Its layouts are built from scratch by the same flow as the
-release build, and give the same final DEFs.
+CI (`bash .ci/run`, which runs `make ci`) passed on fresh clones of commit b912307 and of commit
+248afa8 with an empty HOME in 35 minutes each: 37 steps passed, 1 open as `signoff/pending` lists
+(the top's floorplan check), none failed. Its layouts are built from scratch by the same flow as
+the release build, and give the same final DEFs. The commits after 248afa8 change only
+documents.
 
 Open:
 
