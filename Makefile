@@ -81,10 +81,23 @@ synth-$(LANE):
 	    env DESIGN_TOP=$(LANE) SYNTH_DIR=$(BUILD)/$(LANE)/synth RTL_FILES="$(call rtl_files,$(LANE))" \
 	    SDC_FILES="$(call sdc_files,$(LANE),func)" BLACKBOXES= EXTRA_LIBS= $(SYNTH))
 
-synth-$(TOP): views-$(LANE)
-	$(call stage,$(TOP),synth,$(call rtl_files,$(TOP)) $(call sdc_files,$(TOP),func) tools/synth.tcl $(call lane_lib,slow),\
-	    env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/$(TOP)/synth RTL_FILES="$(call rtl_files,$(TOP))" \
-	    SDC_FILES="$(call sdc_files,$(TOP),func)" BLACKBOXES=$(LANE) EXTRA_LIBS=$(call lane_lib,slow) $(SYNTH))
+# The top's own logic, vpu_core, is synthesized first and apart, with its clock ports as clocks,
+# so that its enables become clock gates. The top follows with vpu_core and the lanes as boxes,
+# and the two netlists are joined into the top's synthesized netlist.
+CORE := vpu_core
+core_files = $(filter-out rtl/$(TOP).sv rtl/lane/%,$(call rtl_files,$(TOP)))
+CORE_SDC := constraints/$(TOP)/core_synthesis.sdc
+synth-$(CORE):
+	$(call stage,$(TOP),synth_core,$(core_files) $(CORE_SDC) tools/synth.tcl,\
+	    env DESIGN_TOP=$(CORE) SYNTH_DIR=$(BUILD)/$(TOP)/synth_core RTL_FILES="$(core_files)" \
+	    SDC_FILES=$(CORE_SDC) BLACKBOXES= EXTRA_LIBS= $(SYNTH))
+synth-$(TOP): views-$(LANE) synth-$(CORE)
+	$(call stage,$(TOP),synth_shell,$(call rtl_files,$(TOP)) $(call sdc_files,$(TOP),func) tools/synth.tcl $(call lane_lib,slow),\
+	    env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/$(TOP)/synth_shell RTL_FILES="$(call rtl_files,$(TOP))" \
+	    SDC_FILES="$(call sdc_files,$(TOP),func)" BLACKBOXES="$(LANE) $(CORE)" EXTRA_LIBS=$(call lane_lib,slow) $(SYNTH))
+	$(call stage,$(TOP),synth,$(BUILD)/$(TOP)/synth_shell/synth.v $(BUILD)/$(TOP)/synth_core/synth.v rtl/$(CORE).sv scripts/join_netlists.py,\
+	    python3 scripts/join_netlists.py $(BUILD)/$(TOP)/synth_shell/synth.v $(BUILD)/$(TOP)/synth_core/synth.v \
+	    $(CORE) rtl/$(CORE).sv $(BUILD)/$(TOP)/synth/synth.v)
 
 # Floorplan and power grid
 floorplan-%: synth-%
@@ -288,11 +301,13 @@ EQUIV_CLOCKS_$(LANE) := clk
 EQUIV_CLOCKS_$(TOP) := core_clk fabric_clk scan_clk
 LAYOUT_NETLISTS := 3_place 4_cts 5_1_grt 5_2_route 6_final
 last_netlist = $(lastword $(wildcard $(foreach stage,$(LAYOUT_NETLISTS),$(BUILD)/$1/$(stage).v)))
+synth_dirs_$(LANE) := $(BUILD)/$(LANE)/synth
+synth_dirs_$(TOP) := $(BUILD)/$(TOP)/synth_shell $(BUILD)/$(TOP)/synth_core
 equiv: equiv-$(LANE) equiv-$(TOP)
 equiv-%:
 	@test -n "$(call last_netlist,$*)" || { echo "$*: no netlist from the layout yet"; exit 1; }
 	$(call stage,$*,equiv,$(call last_netlist,$*) $(BUILD)/$*/synth/synth.v $(call rtl_files,$*) $(EQUIV_SCRIPT),\
-	    env LEVEL=$* NETLIST=$(call last_netlist,$*) SYNTH_DIR=$(BUILD)/$*/synth OUT=$(BUILD)/$*/equiv \
+	    env LEVEL=$* NETLIST=$(call last_netlist,$*) SYNTH_DIR="$(synth_dirs_$*)" OUT=$(BUILD)/$*/equiv \
 	    RTL_FILES="$(call rtl_files,$*)" LIB_FILES="$(CELL_LIB_slow) $(if $(filter $(LANE),$*),$(SRAM_LIB_slow))" \
 	    BLACKBOXES="$(if $(filter $(TOP),$*),$(LANE))" CLOCKS="$(EQUIV_CLOCKS_$*)" CONSTANTS=scan_en REMOVED_PORTS=scan_out \
 	    $(EQUIV))

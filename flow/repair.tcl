@@ -73,8 +73,11 @@ proc repair_setup {} {
 }
 
 proc inst_module {inst} {
+    # The unit of a cell: the first level of its path, or the first two inside the top's own
+    # logic (u_core), whose units lie in different regions.
     set path [split [$inst getName] /]
-    expr {[llength $path] > 1 ? [lindex $path 0] : ""}
+    set depth [expr {[lindex $path 0] eq "u_core" ? 2 : 1}]
+    expr {[llength $path] > $depth ? [join [lrange $path 0 [expr {$depth - 1}]] /] : ""}
 }
 
 # Region members

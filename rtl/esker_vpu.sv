@@ -83,25 +83,7 @@ module esker_vpu #(
   assign top_scan_in = scan_in[SCAN_CHAINS_TOP-1:0];
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
-  // Dispatch queue
-  logic        dispatch_enable;
-  logic        q_valid;
-  logic        q_ready;
-  logic [95:0] q_data;
-
-  vpu_dispatch_queue u_dispatch (
-    .clk             (top_core_clk),
-    .rst_n           (core_rst_sync_n),
-    .dispatch_enable (dispatch_enable),
-    .disp_valid      (disp_valid),
-    .disp_ready      (disp_ready),
-    .disp_data       (disp_data),
-    .q_valid         (q_valid),
-    .q_ready         (q_ready),
-    .q_data          (q_data)
-  );
-
-  // Lane issue, one copy for all four lanes
+  // The top's own logic, with its wires to and from the lanes
   logic freeze;
   logic iss_ex_valid;
   logic [4:0] iss_ex_op;
@@ -125,178 +107,46 @@ module esker_vpu #(
   logic [5:0] iss_st_word;
   logic iss_st_sel;
   logic [5:0] iss_st_row_bytes;
-
-  // Store descriptors, credits and status
-  logic st_desc_valid;
-  logic [26:0] st_desc_beat;
-  logic st_credit_return;
-  logic st_op_done;
-  logic busy;
-  logic illegal;
-  logic misaligned;
-  logic [11:0] vl;
-  logic [7:0] vtype;
-  logic [31:0] retired;
-  logic clear_illegal;
-  logic clear_misaligned;
-
-  // Scheduler to load unit
-  logic ldu_desc_valid;
-  logic ldu_desc_ready;
-  logic [31:0] ldu_desc_addr;
-  logic [31:0] ldu_desc_stride;
-  logic ldu_desc_strided;
-  logic [1:0] ldu_desc_sew;
-  logic [11:0] ldu_desc_bytes;
-  logic ldu_req_done;
-  logic [3:0] ldu_fifo_count;
-  logic ldu_beat_arrive;
-  logic ldu_pop;
-  logic ldu_row_load;
-  logic [4:0] ldu_offset;
-  logic ldu_srow_valid;
-  logic [5:0] ldu_srow_index;
-  logic ldu_srow_last;
-  logic ldu_srow_take;
-
-  vpu_chain_sched #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_sched (
-    .clk              (top_core_clk),
-    .rst_n            (core_rst_sync_n),
-    .q_valid          (q_valid),
-    .q_ready          (q_ready),
-    .q_data           (q_data),
-    .freeze           (freeze),
-    .iss_ex_valid     (iss_ex_valid),
-    .iss_ex_op        (iss_ex_op),
-    .iss_ex_sew       (iss_ex_sew),
-    .iss_ex_bank      (iss_ex_bank),
-    .iss_ex_vs2_word  (iss_ex_vs2_word),
-    .iss_ex_vs1_word  (iss_ex_vs1_word),
-    .iss_ex_vd_word   (iss_ex_vd_word),
-    .iss_ex_vs2_sel   (iss_ex_vs2_sel),
-    .iss_ex_vs1_sel   (iss_ex_vs1_sel),
-    .iss_ex_vd_sel    (iss_ex_vd_sel),
-    .iss_ex_scalar    (iss_ex_scalar),
-    .iss_ex_row_bytes (iss_ex_row_bytes),
-    .iss_ex_wr_late   (iss_ex_wr_late),
-    .iss_ld_valid     (iss_ld_valid),
-    .iss_ld_bank      (iss_ld_bank),
-    .iss_ld_word      (iss_ld_word),
-    .iss_ld_row_bytes (iss_ld_row_bytes),
-    .iss_st_valid     (iss_st_valid),
-    .iss_st_bank      (iss_st_bank),
-    .iss_st_word      (iss_st_word),
-    .iss_st_sel       (iss_st_sel),
-    .iss_st_row_bytes (iss_st_row_bytes),
-    .st_desc_valid    (st_desc_valid),
-    .st_desc_beat     (st_desc_beat),
-    .st_credit_return (st_credit_return),
-    .st_op_done       (st_op_done),
-    .busy             (busy),
-    .illegal          (illegal),
-    .misaligned       (misaligned),
-    .vl               (vl),
-    .vtype            (vtype),
-    .retired          (retired),
-    .clear_illegal    (clear_illegal),
-    .clear_misaligned (clear_misaligned),
-    .ldu_desc_valid   (ldu_desc_valid),
-    .ldu_desc_ready   (ldu_desc_ready),
-    .ldu_desc_addr    (ldu_desc_addr),
-    .ldu_desc_stride  (ldu_desc_stride),
-    .ldu_desc_strided (ldu_desc_strided),
-    .ldu_desc_sew     (ldu_desc_sew),
-    .ldu_desc_bytes   (ldu_desc_bytes),
-    .ldu_req_done     (ldu_req_done),
-    .ldu_fifo_count   (ldu_fifo_count),
-    .ldu_beat_arrive  (ldu_beat_arrive),
-    .ldu_pop          (ldu_pop),
-    .ldu_row_load     (ldu_row_load),
-    .ldu_offset       (ldu_offset),
-    .ldu_srow_valid   (ldu_srow_valid),
-    .ldu_srow_index   (ldu_srow_index),
-    .ldu_srow_last    (ldu_srow_last),
-    .ldu_srow_take    (ldu_srow_take)
-  );
-
-  // Load unit
-  logic [3:0]   load_lead;
   logic [255:0] ld_data;
-
-  vpu_lsu_load #(
-    .LANE_WIDTH (LANE_WIDTH)
-  ) u_load (
-    .clk              (top_core_clk),
-    .rst_n            (core_rst_sync_n),
-    .load_lead        (load_lead),
-    .ldq_valid        (ldq_valid),
-    .ldq_ready        (ldq_ready),
-    .ldq_addr         (ldq_addr),
-    .ldr_valid        (ldr_valid),
-    .ldr_ready        (ldr_ready),
-    .ldr_data         (ldr_data),
-    .ld_data          (ld_data),
-    .ldu_desc_valid   (ldu_desc_valid),
-    .ldu_desc_ready   (ldu_desc_ready),
-    .ldu_desc_addr    (ldu_desc_addr),
-    .ldu_desc_stride  (ldu_desc_stride),
-    .ldu_desc_strided (ldu_desc_strided),
-    .ldu_desc_sew     (ldu_desc_sew),
-    .ldu_desc_bytes   (ldu_desc_bytes),
-    .ldu_req_done     (ldu_req_done),
-    .ldu_fifo_count   (ldu_fifo_count),
-    .ldu_beat_arrive  (ldu_beat_arrive),
-    .ldu_pop          (ldu_pop),
-    .ldu_row_load     (ldu_row_load),
-    .ldu_offset       (ldu_offset),
-    .ldu_srow_valid   (ldu_srow_valid),
-    .ldu_srow_index   (ldu_srow_index),
-    .ldu_srow_last    (ldu_srow_last),
-    .ldu_srow_take    (ldu_srow_take)
-  );
-
-  // Store unit
-  logic [3:0]   lane_st_valid;
-  logic [255:0] lane_st_data;
-  logic [31:0]  lane_st_strb;
-  logic         st_pop;
-
-  vpu_lsu_store u_store (
-    .clk              (top_core_clk),
-    .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
-    .st_desc_valid    (st_desc_valid),
-    .st_desc_beat     (st_desc_beat),
-    .lane_st_valid    (lane_st_valid),
-    .lane_st_data     (lane_st_data),
-    .lane_st_strb     (lane_st_strb),
-    .st_pop           (st_pop),
-    .st_valid         (st_valid),
-    .st_ready         (st_ready),
-    .st_addr          (st_addr),
-    .st_data          (st_data),
-    .st_strb          (st_strb),
-    .st_credit_return (st_credit_return),
-    .st_op_done       (st_op_done)
-  );
-
-  // Registers
-  logic        cfg_table_we;
-  logic [3:0]  cfg_table_addr;
+  logic st_pop;
+  logic cfg_table_we;
+  logic [3:0] cfg_table_addr;
   logic [15:0] cfg_table_data;
-  logic        cfg_bist_start;
-  logic [6:0]  cfg_bist_backgrounds;
-  logic [3:0]  bist_busy;
-  logic [3:0]  bist_done;
-  logic [3:0]  bist_fail;
+  logic cfg_bist_start;
+  logic [6:0] cfg_bist_backgrounds;
+  logic [3:0] lane_st_valid;
+  logic [255:0] lane_st_data;
+  logic [31:0] lane_st_strb;
+  logic [3:0] bist_busy;
+  logic [3:0] bist_done;
+  logic [3:0] bist_fail;
   logic [95:0] bist_fail_info;
 
-  vpu_ahb_regs u_regs (
+  vpu_core #(
+    .LANE_WIDTH (LANE_WIDTH)
+  ) u_core (
+    .core_clk             (top_core_clk),
     .fabric_clk           (top_fabric_clk),
-    .fabric_rst_n         (fabric_rst_sync_n),
+    .core_rst_n           (core_rst_n),
+    .core_rst_sync_n      (core_rst_sync_n),
+    .fabric_rst_sync_n    (fabric_rst_sync_n),
     .core_rst_fabric_n    (core_rst_fabric_n),
+    .fabric_rst_core_n    (fabric_rst_core_n),
+    .test_mode            (test_mode),
+    .disp_valid           (disp_valid),
+    .disp_ready           (disp_ready),
+    .disp_data            (disp_data),
+    .ldq_valid            (ldq_valid),
+    .ldq_ready            (ldq_ready),
+    .ldq_addr             (ldq_addr),
+    .ldr_valid            (ldr_valid),
+    .ldr_ready            (ldr_ready),
+    .ldr_data             (ldr_data),
+    .st_valid             (st_valid),
+    .st_ready             (st_ready),
+    .st_addr              (st_addr),
+    .st_data              (st_data),
+    .st_strb              (st_strb),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),
@@ -309,24 +159,39 @@ module esker_vpu #(
     .ahb_hrdata           (ahb_hrdata),
     .ahb_hreadyout        (ahb_hreadyout),
     .ahb_hresp            (ahb_hresp),
-    .core_clk             (top_core_clk),
-    .core_rst_n           (core_rst_sync_n),
-    .fabric_rst_core_n    (fabric_rst_core_n),
-    .busy                 (busy),
-    .illegal              (illegal),
-    .misaligned           (misaligned),
-    .vl                   (vl),
-    .vtype                (vtype),
-    .retired              (retired),
-    .clear_illegal        (clear_illegal),
-    .clear_misaligned     (clear_misaligned),
-    .load_lead            (load_lead),
-    .dispatch_enable      (dispatch_enable),
+    .freeze               (freeze),
+    .iss_ex_valid         (iss_ex_valid),
+    .iss_ex_op            (iss_ex_op),
+    .iss_ex_sew           (iss_ex_sew),
+    .iss_ex_bank          (iss_ex_bank),
+    .iss_ex_vs2_word      (iss_ex_vs2_word),
+    .iss_ex_vs1_word      (iss_ex_vs1_word),
+    .iss_ex_vd_word       (iss_ex_vd_word),
+    .iss_ex_vs2_sel       (iss_ex_vs2_sel),
+    .iss_ex_vs1_sel       (iss_ex_vs1_sel),
+    .iss_ex_vd_sel        (iss_ex_vd_sel),
+    .iss_ex_scalar        (iss_ex_scalar),
+    .iss_ex_row_bytes     (iss_ex_row_bytes),
+    .iss_ex_wr_late       (iss_ex_wr_late),
+    .iss_ld_valid         (iss_ld_valid),
+    .iss_ld_bank          (iss_ld_bank),
+    .iss_ld_word          (iss_ld_word),
+    .iss_ld_row_bytes     (iss_ld_row_bytes),
+    .iss_st_valid         (iss_st_valid),
+    .iss_st_bank          (iss_st_bank),
+    .iss_st_word          (iss_st_word),
+    .iss_st_sel           (iss_st_sel),
+    .iss_st_row_bytes     (iss_st_row_bytes),
+    .ld_data              (ld_data),
+    .st_pop               (st_pop),
     .cfg_table_we         (cfg_table_we),
     .cfg_table_addr       (cfg_table_addr),
     .cfg_table_data       (cfg_table_data),
     .cfg_bist_start       (cfg_bist_start),
     .cfg_bist_backgrounds (cfg_bist_backgrounds),
+    .lane_st_valid        (lane_st_valid),
+    .lane_st_data         (lane_st_data),
+    .lane_st_strb         (lane_st_strb),
     .bist_busy            (bist_busy),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),

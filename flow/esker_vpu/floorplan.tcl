@@ -19,10 +19,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Store half
-# Its cells go to the east strip. The instance is found by its module in the netlist.
+# Its cells go to the east strip. The instance is found by its module in the netlist, inside the
+# top's own logic, whose instance is found by its module too.
 set file [open $results/synth/synth.v]
-regexp {\mvpu_lsu_store\S*\s+(\S+)\s*\(} [read $file] -> store
+set text [read $file]
 close $file
+if {![regexp -line {^\s*vpu_core\s+(\w+)\s*\(} $text -> core] ||
+    ![regexp -line {^\s*vpu_lsu_store\S*\s+(\w+)\s*\(} $text -> store]} {
+    error "floorplan: the top's own logic or its store half is not in the netlist"
+}
+set store $core/$store
+puts "floorplan: store half $store"
 
 # Area to place
 # Each flop counts with its scan twin, which is swapped in below.
