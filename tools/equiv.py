@@ -8,10 +8,11 @@ import sys
 
 level = os.environ["LEVEL"]
 netlist = os.environ["NETLIST"]
-# Hints of the synthesis run, written by write_hints where clock gates were inferred
-hints = os.environ["SYNTH_DIR"] + "/hints"
-if not os.path.isdir(hints):
-    hints = os.environ["SYNTH_DIR"] + "/stages"
+# Hints of the synthesis runs, written by write_hints where clock gates were inferred. The top
+# has two runs, its own logic's and its own, and SYNTH_DIR names both folders.
+hint_folders = []
+for folder in os.environ["SYNTH_DIR"].split():
+    hint_folders.append(folder + "/hints" if os.path.isdir(folder + "/hints") else folder + "/stages")
 libs = os.environ["LIB_FILES"].split()
 rtl = os.environ["RTL_FILES"].split()
 blackboxes = os.environ.get("BLACKBOXES", "").split()
@@ -48,15 +49,20 @@ for port in removed:
                   lambda match: "\n wire %s%s;" % (match.group(1) or "", port), body, count=1)
     body = re.sub(r"\n\s*assign\s+%s(\[\d+\])?\s*=[^;]*;" % re.escape(port), "", body)
 open(inputs + "/net.v", "w").write(header + body)
-shutil.copytree(hints, inputs + "/hints")
+hint_copies = []
+for number, folder in enumerate(hint_folders):
+    copy = "in/hints" + (str(number) if number else "")
+    shutil.copytree(folder, work + "/" + copy)
+    hint_copies.append(copy)
 
 # Keys that the hints ask of the job, such as how clock gates are read
 needed = []
-with open(inputs + "/hints/hints.lec") as file:
-    for line in file:
-        match = re.match(r"#\s*the job needs (\S+):\s*(.+)$", line.strip())
-        if match:
-            needed.append("%s: %s" % match.groups())
+for copy in hint_copies:
+    with open(work + "/" + copy + "/hints.lec") as file:
+        for line in file:
+            match = re.match(r"#\s*the job needs (\S+):\s*(.+)$", line.strip())
+            if match and "%s: %s" % match.groups() not in needed:
+                needed.append("%s: %s" % match.groups())
 
 # Job
 # Several clocks, and the test-mode bypass of the reset synchronizers, make eqcheck refuse pulses
@@ -77,7 +83,7 @@ job = [
     "clock: " + quoted(clocks),
     "control_rule: off",
     "constants: {%s}" % ", ".join("%s: 0" % name for name in constants),
-    "hints: ['in/hints']",
+    "hints: " + quoted(hint_copies),
     "budget_wall_s: " + budget,
     "threads: " + threads,
     "report_json: 'report.json'",
