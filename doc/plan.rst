@@ -607,6 +607,44 @@ registers, at two-flop synchronizers and at handshake registers that are read
 once a synchronized toggle has been seen. ``scan_clk`` is held low in func and
 bist.
 
+Clock gating
+~~~~~~~~~~~~
+
+Both levels gate their registers' clocks with the kit's integrated clock gate
+``sg13g2_slgcp_1``. Synthesis turns every enable of eight registers or more
+into a gate, because the kit's fanout limit of 8 binds the clock tree's leaves:
+a gate of eight registers takes the place of a leaf buffer, while a smaller set
+would only add a sink to the level above and keeps its hold multiplexers. The
+scan step ties each gate's test enable to ``scan_en``, so every flop shifts,
+and in capture a flop behind a closed gate keeps its bit.
+
+Synthesis only gates registers whose clock comes straight from a clock port of
+the design that it builds. A lane is built on its own with ``clk`` as its port.
+At the top the group clock multiplexers of ``vpu_test_ctrl`` sit between the
+pads and the registers, so the top's own logic is one module, ``vpu_core``
+(instance ``u_core``), which holds the dispatch queue, the scheduler, both
+halves of the aligner and the AHB registers. It takes ``core_clk`` and
+``fabric_clk`` through ports from the multiplexers' outputs, and its resets
+and ``test_mode`` through ports as well. The flow synthesizes ``vpu_core``
+apart, with those ports as clocks and every input timed, then synthesizes the
+top with ``vpu_core`` and the lanes as boxes, and joins the two netlists. The
+place and route and every timing check see the whole top flat, as before.
+
+We chose this over writing gates into the RTL because it keeps the units'
+plain enables, so the gates follow the logic, and because it is how the lanes
+are gated already. The cost is that the top's own logic is timed in synthesis
+against budgets at its ports, which the layout then repairs with the lanes'
+real views. The multiplexers, slot gates and delay lines of the stagger stay
+outside ``vpu_core``, so shift and capture clocking are unchanged. A gate adds
+a level to the top's clock tree, which the capture alignment absorbs, because
+it lines up the group means after the tree is built.
+
+With the group multiplexers in the design the top had no gate at all, and
+about 17,800 cells of hold multiplexers (``runs/clock_gating.rst``). Synthesis
+of ``vpu_core`` gives 1,075 gates for 8,416 of its 10,520 register bits. Of
+the rest, 2,040 bits have enables in sets under eight and the others have no
+enable.
+
 Both reset pins are asynchronous and active low. ``vpu_test_ctrl`` holds the
 reset synchronizers next to the reset bypass: ``core_rst_n`` and
 ``fabric_rst_n`` are each synchronized on their own clock with two stages, and
