@@ -108,3 +108,14 @@ prove-mutants-bad:
 	if [ $$status -eq 1 ] && grep -q "^mutant_equiv .* changes an output" $(CHECKS)/mutants/bist_hold_unguarded.log; then \
 	    echo "prove-mutants-bad: the proof refuted the hold mutant in the lane alone, as it must"; \
 	else echo "prove-mutants-bad: the proof did not refute the hold mutant in the lane alone"; exit 1; fi
+
+# Area that placement adds to the top's regions, by repair and by buffer tree (a report)
+.PHONY: placement-growth
+placement-growth: place-$(TOP)
+	@mkdir -p $(BUILD)/$(TOP)/reports
+	@for stage in 2_pdn 3_place; do \
+	    env ODB=$(BUILD)/$(TOP)/$$stage.odb OUT=$(BUILD)/$(TOP)/reports/$$stage.cells $(PNR) scripts/placement_dump.tcl \
+	        > $(BUILD)/$(TOP)/reports/$$stage.cells.log 2>&1 || { tail -5 $(BUILD)/$(TOP)/reports/$$stage.cells.log; exit 1; }; \
+	done
+	@python3 scripts/placement_growth.py $(BUILD)/$(TOP)/reports/2_pdn.cells $(BUILD)/$(TOP)/reports/3_place.cells \
+	    | tee $(BUILD)/$(TOP)/reports/placement_growth.rpt

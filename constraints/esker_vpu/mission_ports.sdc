@@ -43,6 +43,9 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through two-stage synchronizers on each
-# clock, so only the path to the synchronizers is bounded, and hold is not checked.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# clock, and the store unit has one of its own on the core clock. The bound and the hold
+# exception cover only the paths into these synchronizers' flops. Past them every reset is timed
+# from its synchronizer's clock, and the bypass for test mode is off here.
+set reset_synchronizers [get_pins {u_test_ctrl/u_*reset*_sync/u_sync/*/RESET_B u_core/u_store/u_reset_sync/u_sync/*/RESET_B}]
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_synchronizers
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_synchronizers

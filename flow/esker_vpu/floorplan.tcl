@@ -71,9 +71,10 @@ set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 
 # Core size
-# Each region is sized on its own cells. East strip = max(256 rotator wires x 0.48 um / 2 vertical
-# layers / track share, store cells / 0.68 / height). West region = the other cells / 0.68 / height.
-# Sizing the west region from all cells less the strip had it at 82% in run 16.
+# Each region is sized on its own cells, with the area that placement adds to them. East strip =
+# max(256 rotator wires x 0.48 um / 2 vertical layers / track share, store cells x growth / 0.68 /
+# height). West region = the other cells x growth / 0.68 / height. Sizing the west region from all
+# cells less the strip had it at 82% in run 16.
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
 }
@@ -84,9 +85,10 @@ set channel $::env(LANE_CHANNEL)
 set halo $::env(LANE_HALO)
 set core_height [expr {ceil((4 * $lane_height + 3 * $channel) / $row_height) * $row_height}]
 set wire_width [expr {$::env(EAST_STRIP_WIRES) * 0.48 / 2 / $::env(EAST_STRIP_TRACK_SHARE)}]
-set east_width [expr {max($store_area / $utilization / $core_height, $wire_width)}]
+set growth $::env(PLACEMENT_GROWTH)
+set east_width [expr {max($store_area * $growth / $utilization / $core_height, $wire_width)}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
-set west_width [expr {ceil(($cell_area - $store_area) / $utilization / $core_height / $site_width) * $site_width}]
+set west_width [expr {ceil(($cell_area - $store_area) * $growth / $utilization / $core_height / $site_width) * $site_width}]
 set column_width [expr {ceil(($lane_width + 2 * $halo) / $site_width) * $site_width}]
 set core_width [expr {$west_width + $column_width + $east_width}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

@@ -11,6 +11,11 @@ set ::env(LANE_ROW_GAP) 1.0
 set ::env(EAST_STRIP_WIRES) 256
 set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
+# Placement adds buffers for the kit's fanout limit of 8, for slew and for setup, and upsizes for
+# setup. In run 24 the west region's cells grew from 923,314 um2 as sized (scan twins and the
+# synthesis buffers counted) to 1,025,170 um2 after placement, by 11.0%, so the regions are
+# sized on their cells times 1.11.
+set ::env(PLACEMENT_GROWTH) 1.11
 
 # Scan
 # The top's own flops are those behind its two group clock muxes. The slot counter runs on the pad
