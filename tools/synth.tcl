@@ -33,7 +33,15 @@ set blackboxes {}
 foreach module $::env(BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $top -ignore_assertions {*}$blackboxes {*}$::env(RTL_FILES)
+
+# Parameters of the top, as NAME=VALUE words, when a run must differ from the RTL defaults
+set parameters {}
+if {[info exists ::env(RTL_PARAMETERS)]} {
+    foreach parameter $::env(RTL_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top -ignore_assertions {*}$blackboxes {*}$parameters {*}$::env(RTL_FILES)
 
 # Constant outputs
 # Each gets a tie cell of its own, which the scan stitching replaces on the chain outputs.
