@@ -373,3 +373,4 @@ include scripts/views.mk
 include scripts/ir_shift.mk
 include scripts/handoff.mk
 include scripts/bench_width.mk
+include scripts/count_width.mk
