@@ -11,6 +11,9 @@ COUNT_OUT = $(BUILD)/count_width
 count_synth = $(call stage,count_width/$1,synth_$2,$3 $4 tools/synth.tcl,\
     env DESIGN_TOP=$2 SYNTH_DIR=$(COUNT_OUT)/$1/$2 RTL_FILES="$3" SDC_FILES="$4" BLACKBOXES="$5" EXTRA_LIBS= \
     RTL_PARAMETERS=LANE_WIDTH=$1 $(SYNTH))
+
+# The blank line before endef keeps the last command of one width apart from the first of the
+# next when foreach joins them.
 define count_width_synth
 	$(call count_synth,$1,$(LANE),$(call rtl_files,$(LANE)),$(call sdc_files,$(LANE),func),)
 	$(call count_synth,$1,$(CORE),$(core_files),$(CORE_SDC),)
