@@ -415,3 +415,164 @@ through one channel.
      - ``make channels``
      - 44 to 53 wires across the column's centre line, at most 43 of them in one channel,
        against about 82 tracks a channel; no overflow
+
+Fifth review: clock gates for the top's own logic
+-------------------------------------------------
+
+The change that moves the top's own logic into ``vpu_core`` and synthesizes it apart, so that its
+enables become clock gates (commits c662442 and 5db98bd, section Clock gating of the
+specification), was reviewed as an architecture change against the requirements and the
+specification. The review read the RTL, the core synthesis constraints, the join, the scan and
+capture alignment steps, the test constraints and the sign-off configuration. It ran ``make
+synth-vpu_core`` in its own build folder (52,600 cells, 10,520 registers, 1,075 gates, worst
+slack -2.546 ns, total -384.0 ns, in 7 s) and the testbench through sign-off's bench step (``PASS
+bench 17 of 17 items passed``, lane width 32, chain latency 13 cycles). It counted the gates and
+their flops in that netlist with a short script (8,413 of the 10,516 flops that it parsed sit
+behind a gate, no synchronizer stage does, and the bank calendar's 1,916 flops have no gate). It
+ran the join on copies of the netlists as well. The lane's views were missing in the review's
+build folder, so ``make synth-esker_vpu`` and everything after it were not run. The placed,
+clock-tree and routed netlists of the project's main build folder, which contain ``u_core`` and
+1,078 gates, were only read, with their clock reports and logs, and the review did not check which
+commit they were built from. Not run: the top's layout, sign-off beyond the bench step, the
+stagger check, the scan shift, BIST and reset simulations on netlists, equivalence and the shift
+IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - V1
+     - The sign-off configuration lists the AHB handshake crossings by their old paths
+       (``u_regs/request_toggle``, ``u_regs/ack_toggle``, ``u_regs/request_word`` and the
+       others). In the release 1.1 crossing table these registers appear as
+       ``u_regs.ack_toggle`` and so on, and they are now ``u_core.u_regs.*``. Unless sign-off
+       matches a trailing path, which the review did not test, every handshake crossing of the
+       gated top comes out unlisted. Both toggle flops are now behind gates (``ack_toggle``
+       behind ``clockgate$_41`` on ``core_clk``, ``request_toggle`` behind ``clockgate$_44`` on
+       ``fabric_clk``), and the payload registers on both sides are gated too.
+     - moderate
+     - Rename the four entries to ``u_core/u_regs/...``, and check that the qualified scheme
+       takes the gates whose enables follow from ``u_request_sync`` and ``u_ack_sync``.
+     - ``signoff run --only crossings`` on the gated top
+     - open
+   * - V2
+     - ``scan_en`` is held by case analysis in every mode, so no timing report shows its tree.
+       That tree now reaches the test enables of 1,075 gates on top of the top's flops. If its
+       fall reaches a gate's latch after the capture pulse rises there, the gate passes the pulse
+       whatever its functional enable says, and a flop that must keep its bit captures instead.
+       The tester's idle period is the only margin, and nothing measures it.
+     - moderate
+     - Measure the latest ``scan_en`` arrival at every ``SCE`` pin of flops and gates at each
+       corner, and fail where it does not fit within the idle period before the capture pulse.
+     - ``check-stagger``, extended with the ``scan_en`` arrivals, and its bad case
+     - open
+   * - V3
+     - The store unit's port-side registers load on ``st_ready``, which now reaches the enables
+       of the store's gates through two cells (fan-out 43, then 41). In the core synthesis all 20 reported paths run from
+       ``st_ready`` (3.2 ns input delay) to ``u_store/clockgate$_63`` to ``$_82``, at
+       -2.546 ns. A gate's enable is checked at its own clock pin, a tree level ahead of its
+       registers (the clock-tree log of the main build: ``core_clk reaches a clock gate 906.2
+       ps before its last register``), so an input path loses that much against the same path to
+       a flop. The routed netlist of the main build reads +0.237 ns setup in func, but sign-off's
+       port budgets were not applied to it.
+     - moderate
+     - Keep the store's port and skid registers out of gating, or load them from the skid's own
+       state, so that ``st_ready`` ends on flop inputs as before.
+     - Sign-off ``slack`` and ``clocks`` on the gated top, func and bist at slow with OCV
+     - open
+   * - V4
+     - Hold in shift at the fast corner now crosses gate subtrees. Chains are stitched by
+       location without regard to gates. By the timer, the main build's tree places the
+       registers of ``core_clk`` 1.471 ns apart, and its routed clock report gives
+       ``fabric_clk`` registers from 0.41 to 1.15 ns with a gate at 0.56 ns. The flow reports
+       hold only in func and bist (+0.044 ns after routing), so hold in shift and capture is
+       unknown.
+     - moderate
+     - Run sign-off on the gated top, and repair hold in shift at the fast corner in the flow if
+       it misses. Keep hold buffers under the limit.
+     - Sign-off ``slack`` in shift and capture at fast, and the hold-buffer check
+     - open
+   * - V5
+     - The specification says that the capture alignment absorbs the gates' extra tree level.
+       That holds for the group means only. The shift gaps were last measured on an ungated top
+       (run 17 checked them only in a mixed form), and with the gated lanes the capture skew was
+       0.47 ns against the bound of 0.5 ns. The top's slot C rise against slot B's last fall,
+       2.7 ns at slow in section Scan test, depends on the top's earliest register, which a
+       deeper tree can move.
+     - moderate
+     - Build the top on the gated lane's views and rerun the alignment and the stagger check.
+     - ``check-stagger`` at slow, typical and fast on the gated top
+     - open
+   * - V6
+     - Equivalence of the joined top is not shown. In the main build folder the top's job reads
+       ``INCONCLUSIVE`` (the run had not ended by itself). Its log leaves out the hint ladder at
+       every stage of the shell run's hints, because there ``vpu_lane is defined nowhere``
+       (instance ``u_lane0`` in module ``esker_vpu``), so the 1,075 gates get no hints from that
+       run.
+     - moderate
+     - Give the shell run's hint stages the lane box, or leave its hints out (it holds 91
+       cells), then prove the top.
+     - ``make equiv-esker_vpu``, and CI's proof of the last netlist
+     - open
+   * - V7
+     - The join decides which modules both netlists hold unchanged before it renames anything. On a copy
+       of the shell netlist with one extra wire in ``vpu_sync``, the join printed ``1 shared and
+       equal, 1 renamed: vpu_sync``. It kept ``vpu_sync_core`` with no instance and dropped the
+       core's ``vpu_reset_sync``, so the store unit's reset synchronizer was bound to the shell's
+       ``vpu_sync``. Today both texts are equal and nothing is renamed.
+     - minor
+     - Compare the modules after renaming, or rename every core module that instantiates a
+       renamed one, and fail on a module that is defined but never instantiated.
+     - A bad case for the join, with one common module changed
+     - open
+   * - V8
+     - Synchronizer outputs now drive gate enables. ``u_core_up_sync/q`` ends on
+       ``clockgate$_46`` with 0.65 ns of setup skew, because the gate's clock pin is early, and
+       this shortens the resolution time. Of 13.33 ns that is small, and no synchronizer stage
+       itself is behind a gate.
+     - minor
+     - None needed in the design. The crossing entries of V1 must name the gates' enables as
+       qualified by these synchronizers.
+     - Netlist count above (no stage behind a gate), and ``signoff run --only crossings``
+     - stage count done on the core synthesis; crossings open
+   * - V9
+     - The lane budgets in the core synthesis constraints rest on figures the lane's views do not
+       give. The constraints cite up to 1.2 ns of setup and 2.2 ns from the clock pin to an
+       output, but the gated lane's slow view gives up to 0.985 ns (``st_pop``) and 3.77 ns
+       (``st_data``, ``bist_fail_info``), with 1.435 to 1.967 ns of internal tree. The 2.6 ns
+       input budget holds only because the top's tree reaches the lanes' clock pins about 1.2 ns
+       before its own registers, and no document states that offset.
+     - minor
+     - Derive the lane pin budgets from the views less the lane's insertion delay, and state the
+       offset in section Clock gating.
+     - Reading, and ``make flat-timing`` on the gated top
+     - open
+   * - V10
+     - The specification contradicts itself. Open items still says that the top gets no clock
+       gates and keeps about 17,800 cells of hold multiplexers. Section Scan test still gives the
+       top 9,659 flops, against 10,520 registers in ``vpu_core`` alone. Section Clock gating cites
+       the run record by file name. The core synthesis constraints say that no path of
+       ``vpu_core`` carries an exception other than the two crossings, but the top's
+       constraints bound the reset pins and take hold off them, while the core constraints time
+       ``core_rst_n`` as a plain input at 1.0 ns.
+     - minor
+     - Correct Open items and the flop count, cite the run record by its title, and say in the
+       constraints that the reset exceptions of the top do not apply in this synthesis.
+     - Reading
+     - open
+   * - V11
+     - ``vpu_core`` is synthesized at its own default ``LANE_WIDTH``, so the sizing parameter
+       now has two defaults (``esker_vpu`` and ``vpu_core``) that must agree.
+     - minor
+     - None needed while the join refuses a mismatch.
+     - The join's parameter check
+     - covered. With ``vpu_core`` set to 64 on a copy, the join stopped with ``vpu_core is
+       instantiated with LANE_WIDTH = 32'sh00000020, but synthesized at 64`` and exit 1. With the
+       committed RTL it printed ``7 modules of the top and 8 of vpu_core (2 shared and equal, 0
+       renamed: none)``
