@@ -37,6 +37,7 @@
       "rtl/vpu_clock_delay.sv",
       "rtl/vpu_clock_gate.sv",
       "rtl/vpu_clock_mux.sv",
+      "rtl/vpu_core.sv",
       "rtl/vpu_dispatch_queue.sv",
       "rtl/vpu_lsu_load.sv",
       "rtl/vpu_lsu_store.sv",

@@ -640,7 +640,7 @@ a level to the top's clock tree, which the capture alignment absorbs, because
 it lines up the group means after the tree is built.
 
 With the group multiplexers in the design the top had no gate at all, and
-about 17,800 cells of hold multiplexers (``runs/clock_gating.rst``). Synthesis
+about 17,800 cells of hold multiplexers (run 17 in "Layout runs"). Synthesis
 of ``vpu_core`` gives 1,075 gates for 8,416 of its 10,520 register bits. Of
 the rest, 2,040 bits have enables in sets under eight and the others have no
 enable.

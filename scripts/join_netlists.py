@@ -63,23 +63,32 @@ def main():
         top_modules[name] = body[:match.start()] + match.group(1) + " " + match.group(3) + body[match.end():]
 
     # Modules that both define
-    renamed = {}
-    dropped = []
-    for name in core_modules:
-        if name in top_modules:
-            if top_modules[name] == core_modules[name]:
-                dropped.append(name)
-            else:
-                renamed[name] = name + "_core"
-    for name, new in sorted(renamed.items(), key=lambda item: len(item[0]), reverse=True):
-        if new in top_modules or new in core_modules:
-            print(f"join_netlists: {new} is already defined", file=sys.stderr)
+    # A module of vpu_core's netlist is renamed where its text differs from the top's module of
+    # that name, and then so is every module whose text differs only once its children are
+    # renamed, until none is left. The others are equal and kept once.
+    def renamed_bodies(renamed):
+        bodies = {}
+        for key, body in core_modules.items():
+            for name in sorted(renamed, key=len, reverse=True):
+                body = re.sub(r"(?<![\w$\\])" + re.escape(name) + r"(?![\w$])", name + "_core", body)
+            bodies[key] = body
+        return bodies
+
+    renamed = set()
+    while True:
+        bodies = renamed_bodies(renamed)
+        differing = {name for name in core_modules
+                     if name in top_modules and name not in renamed and bodies[name] != top_modules[name]}
+        if not differing:
+            break
+        renamed |= differing
+    for name in renamed:
+        if name + "_core" in top_modules or name + "_core" in core_modules:
+            print(f"join_netlists: {name}_core is already defined", file=sys.stderr)
             return 1
-        core_modules = {
-            (new if key == name else key): re.sub(r"(?<![\w$\\])" + re.escape(name) + r"(?![\w$])", new, body)
-            for key, body in core_modules.items()}
-    for name in dropped:
-        del core_modules[name]
+    dropped = [name for name in core_modules if name in top_modules and name not in renamed]
+    core_modules = {(key + "_core" if key in renamed else key): body
+                    for key, body in bodies.items() if key not in dropped}
 
     os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
     with open(out, "w") as target:

@@ -232,22 +232,22 @@ reason = "both resets assert asynchronously and are released through two-stage s
 # AHB to core handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/request_toggle"]
+from = ["u_core/u_regs/request_toggle"]
 reason = "fabric side request toggle, synchronized on core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs/request_word", "u_regs/request_write", "u_regs/request_data"]
+from = ["u_core/u_regs/request_word", "u_core/u_regs/request_write", "u_core/u_regs/request_data"]
 reason = "request payload, held by the fabric side from before the toggle until the acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/ack_toggle"]
+from = ["u_core/u_regs/ack_toggle"]
 reason = "core side acknowledge toggle, synchronized on fabric_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs/response_data", "u_regs/response_error"]
+from = ["u_core/u_regs/response_data", "u_core/u_regs/response_error"]
 reason = "response payload, written with the acknowledge toggle and held until the next request"
 
 # AHB inputs that the slave does not read

@@ -6,8 +6,8 @@
 # constraints; this file only sets the budgets at the edge of vpu_core.
 #
 # Every input is timed, the reset and test inputs too, so that the enable logic behind them is
-# timed and synthesis may gate it. No path of vpu_core carries an exception but the two clock
-# domain crossings of the AHB registers, which the top's constraints bound the same way.
+# timed and synthesis may gate it. The only exceptions here are the two clock domain crossings of
+# the AHB registers, which the top's constraints bound the same way.
 
 # Clocks, as at the top
 create_clock -name core_clk -period 6.45 [get_ports core_clk]
@@ -40,10 +40,10 @@ set_input_delay -clock fabric_clk 6.0 $ahb_inputs
 set_output_delay -clock fabric_clk 6.0 $ahb_outputs
 
 # Lane pins
-# The lanes register every input at their pins and drive their outputs from registers: the
-# lanes' slow views give up to 1.2 ns of setup and 2.2 ns from the clock pin to an output, with
-# their own clock tree inside. The budgets leave about 0.4 ns more for the wires across the
-# column.
+# The lanes register every input at their pins and drive every output from a register. Synthesis
+# takes clocks as ideal, so these budgets are allowances of about 40% of the period for an
+# input and 25% for an output, which leave room for the lanes' own setup and clock-to-output and
+# for the wires across the column. The layout times the lane pins on the lanes' own views.
 set lane_inputs [get_ports {lane_st_valid* lane_st_data* lane_st_strb* bist_busy* bist_done* bist_fail*}]
 set lane_outputs [get_ports {freeze iss_* ld_data* st_pop cfg_*}]
 set_input_delay -clock core_clk 2.6 $lane_inputs

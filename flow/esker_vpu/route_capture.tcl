@@ -24,29 +24,36 @@ foreach port [all_inputs -no_clocks] {
 }
 set_false_path -hold -from $others
 
-# Port buffers keep their size
+# Cells keep their size
 # The repair times the fast corner's wires, whose capacitance sign-off takes at 0.88 of the
-# extracted value, against 1.12 at the slow corner. In the run that sign-off read first, it
-# downsized the port buffer of scan_in[30] from sg13g2_buf_4 to sg13g2_buf_1 to add delay, and
-# that buffer's long wire then read 303.5 fF at the slow corner against its limit of 300. Hold
-# delay is added by cells of its own.
-set kept_buffers 0
+# extracted value, against 1.12 at the slow corner. It downsized the port buffer of scan_in[30]
+# from sg13g2_buf_4 to sg13g2_buf_1 to add delay in one run, and a buffer on the long wire from
+# scan_in[40] to lane 1 from sg13g2_buf_4 to sg13g2_buf_1 in run 24, and each long wire then read
+# over its limit of 300 fF at the slow corner. Hold delay is added by cells of its own, so every
+# cell keeps its size here, and only the port buffers stay kept after the stage.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+}
+set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr kept_buffers
-        }
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { dict set port_buffers [$inst getName] 1 }
     }
 }
-puts "capture: $kept_buffers port buffers keep their size"
+puts "capture: [llength $kept_cells] cells keep their size, [dict size $port_buffers] of them port buffers"
 set before [expr {[sta::worst_slack_cmd min] * 1e9}]
 # The repair extracts from the fast corner's rules, where hold is closest.
 if {$before < $::env(CAPTURE_HOLD_MARGIN)} {
     routed_repair [corner_rules fast] $results/reports/drt_capture.rpt \
         [list -skip_design -hold_margin $::env(CAPTURE_HOLD_MARGIN)]
+}
+foreach inst $kept_cells {
+    if {![dict exists $port_buffers [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 extract_corners 5_3_capture
 set after [expr {[sta::worst_slack_cmd min] * 1e9}]
