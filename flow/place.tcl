@@ -31,6 +31,9 @@ foreach bterm [bare_ports] {
 }
 place_port_buffers
 report_bare_ports place
+if {[info exists ::env(BLOCK_PIN_BUFFERS)]} {
+    buffer_block_pins $::env(BLOCK_PIN_BUFFERS) $::env(BLOCK_PIN_BUFFER)
+}
 
 # Electrical and setup repair
 # Hold waits for the clock tree.

@@ -242,3 +242,29 @@ proc upsize_long_wire_drivers {} {
     puts "repair: $sized buffers on nets over $::env(LONG_WIRE_UM) um sized up to $::env(LONG_WIRE_BUFFER)"
 }
 
+# Buffers at block pins
+# Each block input that matches a pattern gets a buffer of its own next to the pin, kept through
+# the repairs, so that the long wire to it is driven from the other end and the hold delay that
+# capture needs goes after that buffer, on the short net into the pin.
+proc buffer_block_pins {patterns cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![llength [lmap pattern $patterns { if {[string match $pattern $pin]} { set pattern } else continue }]]} continue
+            set box [$iterm getBBox]
+            set x [expr {double([$box xMin]) / $dbu - 4.0}]
+            set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name pin_buffer -net_name pin_net]
+            $buffer setDoNotTouch 1
+            incr added
+        }
+    }
+    puts "ports: $added block pins got a buffer of their own"
+}
+

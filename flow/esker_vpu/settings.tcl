@@ -37,6 +37,12 @@ set ::env(SETUP_MARGIN) 0.15
 # lanes' outputs into 0.6 pF wires and missed by 6 ns at global route.
 set ::env(SIGNOFF_AIM) 0
 set ::env(PORT_BUFFER) sg13g2_buf_2
+# The lanes' scan inputs come from pins on the north edge, up to 2 mm away, and need about 1 ns
+# of delay cells for hold in capture. In run 24 the repair put them at the far end of the long
+# wires, where a delay cell driving 220 fF took 1.9 ns at the slow corner, and func setup from
+# scan_in missed by 0.30 ns. A buffer at each lane pin keeps the delay cells on its short net.
+set ::env(BLOCK_PIN_BUFFERS) {u_lane*/scan_in*}
+set ::env(BLOCK_PIN_BUFFER) sg13g2_buf_2
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # Clock tree
