@@ -19,7 +19,7 @@ def netlist_instances(path):
 
 
 def clock_gates(path):
-    """The clock gate in front of each flop's clock pin, through clock buffers, by flop name."""
+    """The clock gate in front of each flop's clock pin, through clock buffers and inverters, by flop name."""
     drivers = {}
     clocks = {}
     with open(path) as netlist:
@@ -28,6 +28,8 @@ def clock_gates(path):
             pins = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(body)}
             if re.match(r"sg13g2_(buf|dlygate)", cell) and "X" in pins:
                 drivers[pins["X"]] = ("buffer", pins.get("A"))
+            elif re.match(r"sg13g2_inv_", cell) and "Y" in pins:
+                drivers[pins["Y"]] = ("buffer", pins.get("A"))
             elif cell == "sg13g2_slgcp_1" and "GCLK" in pins:
                 drivers[pins["GCLK"]] = ("gate", name)
             elif cell.startswith("sg13g2_sdf") and "CLK" in pins:
