@@ -63,7 +63,11 @@ $(IR_SHIFT)/$(TOP).rpt: $(IR_TOP_VCD) $(call ir_shift_inputs,$(TOP)) $(BUILD)/$(
 
 ir_shift_check = python3 scripts/check_ir_shift.py --lane $1 --top $2 --limit $(IR_SHIFT_LIMIT)
 
-ir-shift: $(IR_SHIFT)/$(LANE).rpt $(IR_SHIFT)/$(TOP).rpt
+# Each analysis spends most of its time reading its dump on one thread, so the lane's five go side
+# by side.
+ir-shift: $(IR_LANE_VCD) $(IR_TOP_VCD)
+	@$(MAKE) --no-print-directory -j 5 $(IR_SHIFT)/$(LANE).rpt $(IR_LANES:%=$(IR_SHIFT)/%.rpt)
+	@$(MAKE) --no-print-directory $(IR_SHIFT)/$(TOP).rpt
 	@$(call ir_shift_check,$(IR_SHIFT)/$(LANE).rpt,$(IR_SHIFT)/$(TOP).rpt)
 
 # Two typed reports, each level under the limit, whose VDD drops add up to more, with the taps

@@ -50,6 +50,9 @@ define sim_fail
 	else echo "$5: the bench did not fail the bad input on its miss, log in $2"; exit 1; fi
 endef
 
+# The scan runs of sims also write the shift dumps, which ir-shift then reads instead of running
+# both benches again.
+sims: ACTIVITY := 1
 sims: sim-scan sim-reset sim-bist
 sim-cases: sim-case-scan-broken-chain sim-case-reset-unknown-valid sim-case-bist-stuck-cell
 
