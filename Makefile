@@ -344,9 +344,9 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
     early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
     $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
-    views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad \
-    sims sim-cases ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad \
-    bench-width prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants
+    views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-stagger-scan-en-bad \
+    check-hold-buffers check-hold-buffers-bad sims sim-cases ir-shift ir-shift-bad ir-shift-short-taps \
+    check-chains check-chains-bad bench-width prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \

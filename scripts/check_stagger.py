@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift stagger of rising and falling edges, clock fall, tester windows and capture alignment of the five scan groups."""
+"""Shift stagger of rising and falling edges, clock fall, tester windows, capture alignment and scan_en arrivals of the
+five scan groups."""
 
 import argparse
 import re
@@ -31,6 +32,11 @@ LINE_FORMS = {
     "from_lane": re.compile(rf"from_lane (\S+) (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER})$"),
     "input": re.compile(rf"input (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
     "output": re.compile(rf"output (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "gate": re.compile(rf"gate (\S+) (\S+) (\d+) ({NUMBER}) ({NUMBER}) (\S+)$"),
+    "enable": re.compile(rf"enable (\S+) (flop|gate) (\d+) ({NUMBER}) ({NUMBER}) (\S+) (\S+)$"),
+    "enable_pin": re.compile(rf"enable_pin (\S+) (\S+) ({NUMBER}) ({NUMBER})$"),
+    "enable_tied": re.compile(r"enable_tied (\d+)$"),
+    "enable_unreached": re.compile(r"enable_unreached (\S+) (\d+)$"),
     "period": re.compile(rf"period ({NUMBER})$"),
     "level": re.compile(r"level (\S+) mode (\S+) database (\S+) parasitics (\S+)$"),
 }
@@ -110,6 +116,72 @@ def group_arrivals(top, lane):
         for group in GROUPS:
             if (corner, group) not in arrivals:
                 raise CannotRun(f"no clock arrivals of group {group} at the {corner} corner")
+    return arrivals
+
+
+def gate_clocks(top, lane):
+    """Per corner and group: earliest early rise at the clock pins of the clock gates, from the pad's rising edge"""
+    lane_gates = {}
+    for corner, clock, _, early, _, _ in lane["gate"]:
+        if clock != "clk":
+            raise CannotRun(f"lane clock gates on a clock other than clk ({clock})")
+        lane_gates[corner] = float(early)
+    gates = {}
+    for corner, clock, _, early, _, _ in top["gate"]:
+        group = group_of_clock(clock)
+        if group is None:
+            raise CannotRun(f"top clock gates on clock {clock}, which belongs to no scan group")
+        gates[corner, group] = float(early)
+    for corner, instance, _, rise_early, _, _, _ in top["pin"]:
+        if corner not in lane_gates:
+            raise CannotRun(f"no lane clock gate arrivals at the {corner} corner")
+        gates[corner, instance.removeprefix("u_")] = float(rise_early) + lane_gates[corner]
+    for corner in CORNERS:
+        for group in GROUPS:
+            if (corner, group) not in gates:
+                raise CannotRun(f"no clock gate arrivals of group {group} at the {corner} corner")
+    return gates
+
+
+def enable_arrivals(top, lane):
+    """Per corner and group: SCE pins and the earliest early and latest late arrival of a scan_en change there,
+    from the change at the top's port. A lane's pins add the lane's own arrivals to those at its scan_en pin."""
+    def level_arrivals(figures, name):
+        if len(figures["enable_tied"]) != 1:
+            raise CannotRun(f"no count of the tied scan enables of {name}")
+        unreached = {corner: int(count) for corner, count in figures["enable_unreached"]}
+        if sorted(unreached) != sorted(CORNERS):
+            raise CannotRun(f"scan_en arrivals of {name} missing for some corners")
+        for corner, count in unreached.items():
+            if count:
+                raise CannotRun(f"scan_en does not reach {count} SCE pins of {name} at the {corner} corner")
+        arrivals = {}
+        for corner, kind, count, early, late, _, _ in figures["enable"]:
+            arrivals[corner, kind] = (int(count), float(early), float(late))
+        for corner in CORNERS:
+            for kind in ("flop", "gate"):
+                if (corner, kind) not in arrivals:
+                    raise CannotRun(f"no scan_en arrivals at the {kind} SCE pins of {name} at the {corner} corner")
+        inside = {}
+        for corner in CORNERS:
+            flop, gate = arrivals[corner, "flop"], arrivals[corner, "gate"]
+            inside[corner] = (flop[0] + gate[0], min(flop[1], gate[1]), max(flop[2], gate[2]))
+        if len({pins for pins, _, _ in inside.values()}) != 1:
+            raise CannotRun(f"scan_en reaches a different number of SCE pins of {name} at each corner")
+        return inside
+
+    own = level_arrivals(top, "the top")
+    inner = level_arrivals(lane, "the lane")
+    arrivals = {(corner, "top"): own[corner] for corner in CORNERS}
+    for corner, instance, early, late in top["enable_pin"]:
+        if instance.removeprefix("u_") not in GROUPS[1:]:
+            raise CannotRun(f"scan_en arrival at {instance}, which is no lane")
+        pins, inner_early, inner_late = inner[corner]
+        arrivals[corner, instance.removeprefix("u_")] = (pins, float(early) + inner_early, float(late) + inner_late)
+    for corner in CORNERS:
+        for group in GROUPS:
+            if (corner, group) not in arrivals:
+                raise CannotRun(f"no scan_en arrival at the pins of group {group} at the {corner} corner")
     return arrivals
 
 
@@ -255,6 +327,9 @@ def main():
         slots, order = read_slots(top_shift)
         high = pad_high(top_shift)
         drive, strobe = windows(top_shift, lane_shift, len(order) * period)
+        enables = enable_arrivals(top_capture, lane_capture)
+        shift_gates = gate_clocks(top_shift, lane_shift)
+        capture_gates = gate_clocks(top_capture, lane_capture)
     except CannotRun as error:
         print(f"check_stagger: cannot run: {error}")
         return 2
@@ -361,6 +436,43 @@ def main():
     out += ["", f"Capture: mean rising arrival of each group, ns after the pad edge, the skew of the means "
             f"(at most {ALIGN_LIMIT}) and the spread from earliest early to latest late flop", "",
             table(["corner"] + list(GROUPS) + ["skew", "spread"], rows)]
+
+    # scan_en around the capture pulse
+    # scan_en falls one capture period ahead of the capture pulse, and rises one shift period ahead of the first
+    # shift pulse, which is slot A's but counted for every group. Each change must reach every SCE pin of a group
+    # before that pulse reaches the group's earliest flop or gate, and none may reach a pin before the group's
+    # clock of the pulse ahead of the change has fallen, a full period after the pad's fall.
+    idle = top_capture["period"]
+    rows = []
+    for group in GROUPS:
+        for corner in CORNERS:
+            pins, early, late = enables[corner, group]
+            capture_clock = min(capture[corner, group][1], capture_gates[corner, group])
+            shift_clock = min(shift[corner, group][1], shift_gates[corner, group])
+            before_capture = idle + capture_clock - late
+            before_shift = period + shift_clock - late
+            after_fall = min(period + early - shift[corner, group][5], idle + early - capture[corner, group][5])
+            rows.append([group, corner, pins, span(early, late), f"{capture_clock:.2f}", f"{before_capture:.2f}",
+                         f"{shift_clock:.2f}", f"{before_shift:.2f}", f"{after_fall:.2f}"])
+            if before_capture < 0:
+                misses.append(f"scan_en before capture: {group} takes up to {late:.2f} ns at the {corner} corner, "
+                              f"{-before_capture:.2f} ns beyond the {idle:g} ns idle period and the group's earliest "
+                              f"capture clock at {capture_clock:.2f} ns")
+            if before_shift < 0:
+                misses.append(f"scan_en before shift: {group} takes up to {late:.2f} ns at the {corner} corner, "
+                              f"{-before_shift:.2f} ns beyond the {period:g} ns idle period and the group's earliest "
+                              f"shift clock at {shift_clock:.2f} ns")
+            if after_fall < 0:
+                misses.append(f"scan_en after clock fall: {group} takes as little as {early:.2f} ns at the {corner} "
+                              f"corner, {-after_fall:.2f} ns before the group's clock has fallen")
+    tied = sum(int(figures["enable_tied"][0][0]) for figures in (top_capture, lane_capture))
+    out += ["", f"scan_en: a change at the SCE pins of each group's flops and clock gates, early to late in ns after the "
+            f"change at the top's port, the group's earliest flop or gate clock in capture and in shift, ns after the "
+            f"pad edge, and the margins (at least 0) before the capture pulse {idle:g} ns after the fall, before the "
+            f"first shift pulse {period:g} ns after the rise, and after the clock of the pulse ahead has fallen. "
+            f"{tied} tied SCE pins are left out.", "",
+            table(["group", "corner", "SCE pins", "scan_en", "capture clock", "before capture", "shift clock",
+                   "before shift", "after fall"], rows)]
 
     out.append("")
     out += [f"check_stagger: MISS {miss}" for miss in misses]

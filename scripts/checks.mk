@@ -2,7 +2,8 @@
 
 CHECKS ?= $(BUILD)/checks
 
-.PHONY: stagger-arrivals check-stagger check-stagger-bad check-stagger-long-high check-hold-buffers check-hold-buffers-bad
+.PHONY: stagger-arrivals check-stagger check-stagger-bad check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers \
+    check-hold-buffers-bad
 
 # Latest layout of a level
 # Parasitics are extracted from detailed route on, and estimated from the global route or the
@@ -24,8 +25,8 @@ stagger_arrivals = mkdir -p $(CHECKS)/stagger; \
     $(PNR) scripts/stagger_arrivals.tcl > $(CHECKS)/stagger/$4.log 2>&1 || \
     { tail -5 $(CHECKS)/stagger/$4.log; exit 2; }
 stagger_check = python3 scripts/check_stagger.py --top-shift $(CHECKS)/stagger/$1.txt \
-    --top-capture $(CHECKS)/stagger/$(TOP)_capture.txt --lane-shift $(CHECKS)/stagger/$(LANE)_shift.txt \
-    --lane-capture $(CHECKS)/stagger/$(LANE)_capture.txt --report $(CHECKS)/stagger/$1.rpt
+    --top-capture $(CHECKS)/stagger/$(or $2,$(TOP)_capture).txt --lane-shift $(CHECKS)/stagger/$(LANE)_shift.txt \
+    --lane-capture $(CHECKS)/stagger/$(LANE)_capture.txt --report $(CHECKS)/stagger/$(or $2,$1).rpt
 
 stagger-arrivals:
 	@$(call stagger_arrivals,$(LANE),shift,$(call sdc_files,$(LANE),shift),$(LANE)_shift)
@@ -58,6 +59,19 @@ check-stagger-long-high: stagger-arrivals
 	    && ! grep -q "^check_stagger: MISS gap \S* rise of pulse \S* to \S* rise " $(CHECKS)/stagger/long_high.log; then \
 	    echo "check-stagger-long-high: the long high time failed the gaps on a falling edge, as it must"; \
 	else echo "check-stagger-long-high: the check did not fail the long high time on a falling edge alone"; exit 1; fi
+
+# The top in capture with a scan_clk period of 5 ns, which shortens the idle period before the capture
+# pulse below the lanes' scan_en arrivals at the slow corner, so scan_en must miss there and nothing else
+STAGGER_SHORT_IDLE_SDC := constraints/$(TOP)/test_clocks.sdc tests/cases/scan_en_short_idle/period.sdc \
+    constraints/$(TOP)/capture.sdc constraints/$(TOP)/test_ports.sdc
+check-stagger-scan-en-bad: stagger-arrivals
+	@$(call stagger_arrivals,$(TOP),capture,$(STAGGER_SHORT_IDLE_SDC),$(TOP)_short_idle)
+	@$(call stagger_check,$(TOP)_shift,$(TOP)_short_idle) > $(CHECKS)/stagger/short_idle.log; status=$$?; \
+	grep "^check_stagger" $(CHECKS)/stagger/short_idle.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_stagger: MISS scan_en before capture: .* at the slow corner" $(CHECKS)/stagger/short_idle.log \
+	    && ! grep "^check_stagger: MISS" $(CHECKS)/stagger/short_idle.log | grep -qv "^check_stagger: MISS scan_en "; then \
+	    echo "check-stagger-scan-en-bad: the short idle period failed the scan_en arrivals before capture, as it must"; \
+	else echo "check-stagger-scan-en-bad: the check did not fail the short idle period on the scan_en arrivals alone"; exit 1; fi
 
 # Hold buffers of each level's latest netlist, by the repair's name prefix
 latest_netlist = $(firstword $(wildcard $(addprefix $(BUILD)/$1/,6_final.v 5_2_route.v 5_1_grt.v 4_cts.v 3_place.v)))

@@ -1,4 +1,4 @@
-# Scan clock arrivals and scan port timing of one level in one test mode, for check_stagger.py
+# Scan clock arrivals, scan port timing and scan_en arrivals of one level in one test mode, for check_stagger.py
 
 set mode $::env(MODE)
 set clock_port $::env(CLOCK_PORT)
@@ -93,6 +93,33 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set lanes [get_cells -quiet -filter "ref_name == vpu_lane" *]
 
+# Scan enable pins
+# SCE of every scan flop and clock gate. An enable tied off by a tie cell (the slot gates' own
+# test enable) takes no scan_en change and is only counted.
+set enable_pins {}
+set gate_clock_pins {}
+set tied 0
+foreach {kind pattern} {flop sg13g2_sdf* gate sg13g2_slgcp*} {
+    foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+        set name [get_full_name $cell]
+        set net [[[$block findInst $name] findITerm SCE] getNet]
+        set tie 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    set tie 1
+                }
+            }
+        }
+        if {$tie} {
+            incr tied
+            continue
+        }
+        lappend enable_pins $kind [get_pins $name/SCE]
+        if {$kind eq "gate"} { lappend gate_clock_pins [get_pins $name/CLK] }
+    }
+}
+
 foreach corner $corners {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_ports $clock_port] }
     if {![regexp {\(\S+ \^\) r (-?[0-9.]+):} $text -> pad_rise]} {
@@ -132,6 +159,28 @@ foreach corner $corners {
             [expr {$sum / $count}] $fall_first $fall_last $first $last]
     }
     puts $out "unclocked $corner $missing"
+
+    # Clock gates by clock
+    # A gate's latch closes at its own clock pin, a tree level ahead of its registers.
+    set gates {}
+    foreach pin $gate_clock_pins {
+        set times [clock_times $pin $corner $pad_fall]
+        if {![llength $times]} {
+            error "stagger: no scan clock at [get_full_name $pin]"
+        }
+        lassign $times clock rise_early rise_late
+        set name [get_full_name $pin]
+        if {![dict exists $gates $clock]} {
+            dict set gates $clock [list 0 $rise_early $rise_late $name]
+        }
+        lassign [dict get $gates $clock] count early late first
+        if {$rise_early < $early} { lassign [list $rise_early $name] early first }
+        dict set gates $clock [list [incr count] $early [expr {max($late, $rise_late)}] $first]
+    }
+    dict for {clock figures} $gates {
+        lassign $figures count early late first
+        puts $out [format "gate %s %s %d %.4f %.4f %s" $corner $clock $count $early $late $first]
+    }
 
     # Lane clock pins
     foreach lane $lanes {
@@ -223,6 +272,57 @@ if {$mode eq "shift"} {
             set setup [path_figures max $corner $way $port]
             set hold [path_figures min $corner $way $port]
             puts $out "$kind $corner $name [join $setup] [join [lrange $hold 1 end]]"
+        }
+    }
+}
+
+# Scan enable arrivals
+# The mode holds scan_en by case analysis, which blocks every path from it. Here, after all clock
+# figures above are taken, that case analysis alone is lifted and scan_en is launched at the pad
+# clock's rising edge with no input delay, so a change times as data from the port to the SCE
+# pins, with the derates of the test constraints. The other constants of the mode stay, and so does
+# the top port's budget on scan_clk_top, which the arrivals below do not read.
+if {$mode eq "capture"} {
+    set_input_delay 0 -clock $clock_port [get_ports scan_en]
+    unset_case_analysis [get_ports scan_en]
+    puts $out "enable_tied $tied"
+    foreach corner $corners {
+        set launch [data_times [get_ports scan_en] $corner $clock_port]
+        if {[llength $launch] != 2 || [lindex $launch 0] != 0 || [lindex $launch 1] != 0} {
+            error "stagger: scan_en is not launched at the pad edge at the $corner corner"
+        }
+
+        set kinds {}
+        set unreached 0
+        foreach {kind pin} $enable_pins {
+            set times [data_times $pin $corner $clock_port]
+            set name [get_full_name $pin]
+            if {![llength $times]} {
+                if {!$unreached} { puts "stagger: scan_en does not reach $name" }
+                incr unreached
+                continue
+            }
+            lassign $times early late
+            if {![dict exists $kinds $kind]} {
+                dict set kinds $kind [list 0 $early $name $late $name]
+            }
+            lassign [dict get $kinds $kind] count first first_name last last_name
+            if {$early < $first} { lassign [list $early $name] first first_name }
+            if {$late > $last} { lassign [list $late $name] last last_name }
+            dict set kinds $kind [list [incr count] $first $first_name $last $last_name]
+        }
+        dict for {kind figures} $kinds {
+            lassign $figures count first first_name last last_name
+            puts $out [format "enable %s %s %d %.4f %.4f %s %s" $corner $kind $count $first $last $first_name $last_name]
+        }
+        puts $out "enable_unreached $corner $unreached"
+
+        # Lane enable pins
+        foreach lane $lanes {
+            set times [data_times [get_pins [get_full_name $lane]/scan_en] $corner $clock_port]
+            if {[llength $times]} {
+                puts $out [format "enable_pin %s %s %.4f %.4f" $corner [get_full_name $lane] {*}$times]
+            }
         }
     }
 }
