@@ -2,10 +2,29 @@ RTL freeze
 ==========
 
 The RTL was frozen first at commit 5384cbf, for the first full pass. The freeze was reopened for
-the sizing of the design and closed again at commit 99671e1, and reopened once more for release
-1.1, for the crossing between the west region and the east strip and the chain counts. The RTL is
-now frozen at commit 6fbf855. No file in ``rtl/`` or ``rtl/lane/`` has changed since, and the
-design descriptions (``designs/*.json``) list the same files.
+the sizing of the design and closed again at commit 99671e1, reopened for release 1.1 and closed
+at commit 6fbf855, and reopened once more for release 1.2, for the clock gates of the top's own
+logic. The RTL is now frozen at commit c662442. No file in ``rtl/`` or ``rtl/lane/`` has changed
+since, and the design descriptions (``designs/*.json``) list the same files.
+
+Changes for release 1.2
+-----------------------
+
+============ ================================================ =========================================
+commit       change                                           reason
+============ ================================================ =========================================
+c662442      the top's own logic (dispatch queue, scheduler,  "Run 17: clock gating": synthesis gates
+             load and store units, AHB registers) moves       no register whose clock leaves a cell,
+             into a new module ``vpu_core``, which takes its  so the top had no gate and about 17,800
+             clocks and resets through ports from the test    cells of hold multiplexers, and the
+             controller's group clock multiplexers            floorplan check failed on the west
+                                                              region at 73.6% after placement
+============ ================================================ =========================================
+
+No unit's logic changed. The flow synthesizes ``vpu_core`` apart, with its clock ports as clocks,
+and joins its netlist with the top's. The change was reviewed before its layout ("Fifth review" in
+the design review record). The testbench and the reference model were held unchanged for this
+release.
 
 Changes for release 1.1
 -----------------------

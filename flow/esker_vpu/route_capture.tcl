@@ -18,8 +18,14 @@ read_corner_wires 5_2_route
 # include the crossings between the fabric and core trees. So are the other inputs: delay added
 # to them here, with no setup repair in func after it, took 0.9 ns from the load return path.
 # The AHB inputs have 6 ns or more of setup slack on the fabric clock in func, and in run 24
-# their hold into the gated fabric registers came out at +0.001 ns in shift and capture.
-set_false_path -hold -from [all_registers -clock_pins]
+# their hold into the gated fabric registers came out at +0.001 ns in shift and capture. So did
+# the AHB registers' own handshake paths between the two trees (-0.006 ns in flat timing), whose
+# func timing is a crossing bound of a whole core period, so they are repaired here too.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match u_core/u_regs/* [get_full_name $pin]]} { lappend register_clocks $pin }
+}
+set_false_path -hold -from $register_clocks
 set others {}
 foreach port [all_inputs -no_clocks] {
     if {![string match scan_in* [get_full_name $port]] && ![string match ahb_* [get_full_name $port]]} { lappend others $port }
@@ -72,7 +78,7 @@ if {[file exists $results/reports/drt_capture.rpt]} {
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-puts [format "capture: hold on scan and AHB input paths %.3f ns before and %.3f ns after the repair, %d violations" \
+puts [format "capture: hold on scan, AHB input and AHB register paths %.3f ns before and %.3f ns after the repair, %d violations" \
     $before $after $violations]
 if {$violations || $after < 0} {
     error "capture: the routed top misses hold in capture or has router violations"
