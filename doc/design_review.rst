@@ -435,7 +435,8 @@ clock-tree and routed netlists of the project's main build folder, which contain
 1,078 gates, were only read, with their clock reports and logs, and the review did not check which
 commit they were built from. Not run: the top's layout, sign-off beyond the bench step, the
 stagger check, the scan shift, BIST and reset simulations on netlists, equivalence and the shift
-IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
+IR drop. The review found no serious fault and eleven smaller ones, V1 to V11. The state column
+gives what was run afterwards on the layout of the gated top (run 24 in "Layout runs").
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +461,8 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Rename the four entries to ``u_core/u_regs/...``, and check that the qualified scheme
        takes the gates whose enables follow from ``u_request_sync`` and ``u_ack_sync``.
      - ``signoff run --only crossings`` on the gated top
-     - open
+     - fixed (437a213): the entries name ``u_core/u_regs/...``; ``signoff run --only crossings``
+       on the gated top passed, 11 of 11 items
    * - V2
      - ``scan_en`` is held by case analysis in every mode, so no timing report shows its tree.
        That tree now reaches the test enables of 1,075 gates on top of the top's flops. If its
@@ -471,7 +473,9 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Measure the latest ``scan_en`` arrival at every ``SCE`` pin of flops and gates at each
        corner, and fail where it does not fit within the idle period before the capture pulse.
      - ``check-stagger``, extended with the ``scan_en`` arrivals, and its bad case
-     - open
+     - fixed (c8f4747): ``check-stagger`` measures the latest ``scan_en`` change at every ``SCE``
+       pin of flops and gates against the capture pulse and the first shift pulse, with the bad
+       case ``check-stagger-scan-en-bad``. Smallest margin 12.66 ns (lane 2, slow)
    * - V3
      - The store unit's port-side registers load on ``st_ready``, which now reaches the enables
        of the store's gates through two cells (fan-out 43, then 41). In the core synthesis all 20 reported paths run from
@@ -485,7 +489,8 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Keep the store's port and skid registers out of gating, or load them from the skid's own
        state, so that ``st_ready`` ends on flop inputs as before.
      - Sign-off ``slack`` and ``clocks`` on the gated top, func and bist at slow with OCV
-     - open
+     - Not changed in the design: sign-off's ``slack`` on the routed top passed 84 of 84 items,
+       setup +0.144 ns at slow in func, and ``clocks`` passed 26 of 26
    * - V4
      - Hold in shift at the fast corner now crosses gate subtrees. Chains are stitched by
        location without regard to gates. By the timer, the main build's tree places the
@@ -497,7 +502,9 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Run sign-off on the gated top, and repair hold in shift at the fast corner in the flow if
        it misses. Keep hold buffers under the limit.
      - Sign-off ``slack`` in shift and capture at fast, and the hold-buffer check
-     - open
+     - Sign-off ``slack`` passed in shift and capture, hold +0.023 ns at fast, and +0.071 ns
+       once the capture stage also repairs the AHB inputs and registers (04f56ee, b58e34e). Hold
+       buffers 0.72% of the top's cell area
    * - V5
      - The specification says that the capture alignment absorbs the gates' extra tree level.
        That holds for the group means only. The shift gaps were last measured on an ungated top
@@ -508,7 +515,8 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - moderate
      - Build the top on the gated lane's views and rerun the alignment and the stagger check.
      - ``check-stagger`` at slow, typical and fast on the gated top
-     - open
+     - ``check-stagger`` on the gated top passed: smallest gap 2.30 ns (fast), capture skew of
+       the group means 0.15 ns (slow)
    * - V6
      - Equivalence of the joined top is not shown. In the main build folder the top's job reads
        ``INCONCLUSIVE`` (the run had not ended by itself). Its log leaves out the hint ladder at
@@ -519,7 +527,9 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Give the shell run's hint stages the lane box, or leave its hints out (it holds 91
        cells), then prove the top.
      - ``make equiv-esker_vpu``, and CI's proof of the last netlist
-     - open
+     - ``make equiv-esker_vpu`` on the routed netlist of the gated top: equivalent (exit 0). The
+       shell run's hints cannot be read with the lane box, as the review says, and the proof did
+       not need them
    * - V7
      - The join decides which modules both netlists hold unchanged before it renames anything. On a copy
        of the shell netlist with one extra wire in ``vpu_sync``, the join printed ``1 shared and
@@ -530,7 +540,8 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Compare the modules after renaming, or rename every core module that instantiates a
        renamed one, and fail on a module that is defined but never instantiated.
      - A bad case for the join, with one common module changed
-     - open
+     - fixed (437a213): modules are compared after their children are renamed. On the review's
+       bad copy the join now renames ``vpu_sync`` and ``vpu_reset_sync`` and keeps both
    * - V8
      - Synchronizer outputs now drive gate enables. ``u_core_up_sync/q`` ends on
        ``clockgate$_46`` with 0.65 ns of setup skew, because the gate's clock pin is early, and
@@ -540,7 +551,7 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - None needed in the design. The crossing entries of V1 must name the gates' enables as
        qualified by these synchronizers.
      - Netlist count above (no stage behind a gate), and ``signoff run --only crossings``
-     - stage count done on the core synthesis; crossings open
+     - stage count done on the core synthesis; ``signoff run --only crossings`` passed, 11 of 11
    * - V9
      - The lane budgets in the core synthesis constraints rest on figures the lane's views do not
        give. The constraints cite up to 1.2 ns of setup and 2.2 ns from the clock pin to an
@@ -552,7 +563,9 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Derive the lane pin budgets from the views less the lane's insertion delay, and state the
        offset in section Clock gating.
      - Reading, and ``make flat-timing`` on the gated top
-     - open
+     - fixed in the constraints' comment (437a213), which now gives the budgets as allowances and
+       leaves the lane pins to the layout's timing on the lanes' views. Flat timing passes in every
+       mode
    * - V10
      - The specification contradicts itself. Open items still says that the top gets no clock
        gates and keeps about 17,800 cells of hold multiplexers. Section Scan test still gives the
@@ -565,7 +578,7 @@ IR drop. The review found no serious fault and eleven smaller ones, V1 to V11.
      - Correct Open items and the flop count, cite the run record by its title, and say in the
        constraints that the reset exceptions of the top do not apply in this synthesis.
      - Reading
-     - open
+     - fixed in the specification for release 1.2
    * - V11
      - ``vpu_core`` is synthesized at its own default ``LANE_WIDTH``, so the sizing parameter
        now has two defaults (``esker_vpu`` and ``vpu_core``) that must agree.

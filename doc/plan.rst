@@ -138,7 +138,10 @@ it in ``W + 4``, and the top's store port register in ``W + 5``.
 
 32-bit lanes. ``LANE_WIDTH`` is set to 32 at both levels, the width whose
 whole design comes nearest 132,000 cells ("Trial synthesis and the lane
-width"), and 64 still builds and passes the testbench. It sets the width of
+width"), and 64 still builds and passes the testbench. With clock gates at
+both levels the design synthesizes to 123,942 cells at 32 bits (four lanes of
+17,814, ``vpu_core`` 52,600 and the top shell 86) against 152,317 at 64, and
+that count is the planned size. It sets the width of
 the operand register, the ALU, the MAC and the result register. The banks, their 64-bit word, the
 element-group mapping, the load data and the store queue stay as they are,
 so every bank access still moves a whole word, once a row. An execute
@@ -734,9 +737,9 @@ setup by 0.95 ns (run 8 in "Layout runs"), so the top's chains are now shared
 out between the two groups in proportion to their flops. Chains hold at most 400 flops and are balanced within 10%. The top has
 ``SCAN_CHAINS_TOP`` = 27 chains and each lane ``SCAN_CHAINS_LANE`` = 10,
 which gives 27 + 4 x 10 = 67 scan-in and 67 scan-out pins, on the slices of
-``scan_in`` and ``scan_out`` given in the interface. The top's 10,527 flops
+``scan_in`` and ``scan_out`` given in the interface. The top's 10,528 flops
 make 23 chains of 392 to 393 in the west region and 4 of 372 to 373 in the
-east strip, and the lane's 3,721 make 10 chains of 372 to 373 (run 23). The slot
+east strip, and the lane's 3,721 make 10 chains of 372 to 373 (run 25). The slot
 counter below runs on the pad clock and is on no chain.
 
 Shift stagger. The five groups shift in three slots on successive
@@ -795,7 +798,7 @@ clock, the second lane's, falls about 10.2 ns after the pad's falling edge at
 the slow corner, well before ``scan_en`` may change at 20 ns. These are
 estimates until the stagger check has run on a layout with three slots.
 
-The top shifts alone. It holds 9,659 flops against a lane's 4,558, its tree
+The top shifts alone. It holds 10,528 flops against a lane's 3,721, its tree
 reaches from the test control at the north end of the west region across the
 lane column to the store unit in the east strip, and its late flops are what
 cut the first stagger to 1.90 ns (run 6). On its own pulse only the previous
@@ -1174,6 +1177,22 @@ The two survivors without a test are now answered:
   ``check-march-guard`` checks that guarantee at the pins of every lane in every
   run of the testbench. Sign-off still counts it, 19 of 20 in control logic in
   the lane.
+
+Moving the top's logic into ``vpu_core`` changed sign-off's draw at the top.
+On the RTL of commit c662442 it catches 29 of 30 mutants and 17 of 20 in
+control logic, which passes the bars of 85% and 70%. The testbench was held
+unchanged for release 1.2, so the four survivors are killed by a directed
+bench of the project's own (``make sim-mutants``) that passes on the RTL and
+fails on each mutant, while sign-off still counts them. Each can change an
+output under the rules of this specification:
+
+* Mutant 29: a bit of the lane's BIST fail address stuck at 1, seen only after
+  a failing march, which the testbench's fault-free memories never give.
+* Mutant 95: a store waits for every earlier load that starts at or below its
+  last line. Data stay right and the store starts later.
+* Mutant 97: the load's countdown in the scheduler drops from 128 to 63, so an
+  operation planned after the drop takes the load bypass 64 cycles early.
+* Mutant 105: dispatch closes on reads of ``BIST_CTRL`` instead of on writes.
 
 Open items
 ----------
