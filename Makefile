@@ -352,11 +352,14 @@ ci:
 	@passed=0; open=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    listed=0; grep -q "^$$step[[:space:]]" $(PENDING) 2> /dev/null && listed=1; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); echo "ci: $$step passed, but $(PENDING) still lists it"; \
-	        else passed=$$((passed + 1)); echo "ci: $$step passed"; fi; \
-	    elif [ $$listed -eq 1 ]; then open=$$((open + 1)); echo "ci: $$step open, as $(PENDING) lists"; \
-	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=0; else result=1; fi; \
+	    took="($$(($$(date +%s) - start)) s)"; \
+	    if [ $$result -eq 0 ]; then \
+	        if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); echo "ci: $$step passed, but $(PENDING) still lists it $$took"; \
+	        else passed=$$((passed + 1)); echo "ci: $$step passed $$took"; fi; \
+	    elif [ $$listed -eq 1 ]; then open=$$((open + 1)); echo "ci: $$step open, as $(PENDING) lists $$took"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED $$took"; fi; \
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
