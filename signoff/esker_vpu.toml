@@ -63,163 +63,163 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1, 12 points
-    ["TopMetal2", 93.150, 2156.480],
-    ["TopMetal2", 168.850, 2156.480],
-    ["TopMetal2", 244.550, 2156.480],
-    ["TopMetal2", 320.250, 2156.480],
-    ["TopMetal2", 395.950, 2156.480],
-    ["TopMetal2", 471.650, 2156.480],
-    ["TopMetal2", 547.350, 2156.480],
-    ["TopMetal2", 623.050, 2156.480],
-    ["TopMetal2", 698.750, 2156.480],
-    ["TopMetal2", 774.450, 2156.480],
-    ["TopMetal2", 850.150, 2156.480],
-    ["TopMetal2", 925.850, 2156.480],
+    ["TopMetal2", 98.910, 2156.480],
+    ["TopMetal2", 174.610, 2156.480],
+    ["TopMetal2", 250.310, 2156.480],
+    ["TopMetal2", 326.010, 2156.480],
+    ["TopMetal2", 401.710, 2156.480],
+    ["TopMetal2", 477.410, 2156.480],
+    ["TopMetal2", 553.110, 2156.480],
+    ["TopMetal2", 628.810, 2156.480],
+    ["TopMetal2", 704.510, 2156.480],
+    ["TopMetal2", 780.210, 2156.480],
+    ["TopMetal2", 855.910, 2156.480],
+    ["TopMetal2", 931.610, 2156.480],
     # north-2, 12 points
-    ["TopMetal2", 1001.550, 2156.480],
-    ["TopMetal2", 1077.250, 2156.480],
-    ["TopMetal2", 1152.950, 2156.480],
-    ["TopMetal2", 1228.650, 2156.480],
-    ["TopMetal2", 1304.350, 2156.480],
-    ["TopMetal2", 1380.050, 2156.480],
-    ["TopMetal2", 1455.750, 2156.480],
-    ["TopMetal2", 1531.450, 2156.480],
-    ["TopMetal2", 1607.150, 2156.480],
-    ["TopMetal2", 1682.850, 2156.480],
-    ["TopMetal2", 1758.550, 2156.480],
-    ["TopMetal2", 1834.250, 2156.480],
+    ["TopMetal2", 1007.310, 2156.480],
+    ["TopMetal2", 1083.010, 2156.480],
+    ["TopMetal2", 1158.710, 2156.480],
+    ["TopMetal2", 1234.410, 2156.480],
+    ["TopMetal2", 1310.110, 2156.480],
+    ["TopMetal2", 1385.810, 2156.480],
+    ["TopMetal2", 1461.510, 2156.480],
+    ["TopMetal2", 1537.210, 2156.480],
+    ["TopMetal2", 1612.910, 2156.480],
+    ["TopMetal2", 1688.610, 2156.480],
+    ["TopMetal2", 1764.310, 2156.480],
+    ["TopMetal2", 1840.010, 2156.480],
     # north-3, 12 points
-    ["TopMetal2", 1909.950, 2156.480],
-    ["TopMetal2", 1985.650, 2156.480],
-    ["TopMetal2", 2061.350, 2156.480],
-    ["TopMetal2", 2137.050, 2156.480],
-    ["TopMetal2", 2212.750, 2156.480],
-    ["TopMetal2", 2288.450, 2156.480],
-    ["TopMetal2", 2364.150, 2156.480],
-    ["TopMetal2", 2439.850, 2156.480],
-    ["TopMetal2", 2515.550, 2156.480],
-    ["TopMetal2", 2591.250, 2156.480],
-    ["TopMetal2", 2666.950, 2156.480],
-    ["TopMetal2", 2742.650, 2156.480],
+    ["TopMetal2", 1915.710, 2156.480],
+    ["TopMetal2", 1991.410, 2156.480],
+    ["TopMetal2", 2067.110, 2156.480],
+    ["TopMetal2", 2142.810, 2156.480],
+    ["TopMetal2", 2218.510, 2156.480],
+    ["TopMetal2", 2294.210, 2156.480],
+    ["TopMetal2", 2369.910, 2156.480],
+    ["TopMetal2", 2445.610, 2156.480],
+    ["TopMetal2", 2521.310, 2156.480],
+    ["TopMetal2", 2597.010, 2156.480],
+    ["TopMetal2", 2672.710, 2156.480],
+    ["TopMetal2", 2748.410, 2156.480],
     # south-1, 18 points
-    ["TopMetal2", 93.150, 9.460],
-    ["TopMetal2", 168.850, 9.460],
-    ["TopMetal2", 244.550, 9.460],
-    ["TopMetal2", 320.250, 9.460],
-    ["TopMetal2", 395.950, 9.460],
-    ["TopMetal2", 471.650, 9.460],
-    ["TopMetal2", 547.350, 9.460],
-    ["TopMetal2", 623.050, 9.460],
-    ["TopMetal2", 698.750, 9.460],
-    ["TopMetal2", 774.450, 9.460],
-    ["TopMetal2", 850.150, 9.460],
-    ["TopMetal2", 925.850, 9.460],
-    ["TopMetal2", 1001.550, 9.460],
-    ["TopMetal2", 1077.250, 9.460],
-    ["TopMetal2", 1152.950, 9.460],
-    ["TopMetal2", 1228.650, 9.460],
-    ["TopMetal2", 1304.350, 9.460],
-    ["TopMetal2", 1380.050, 9.460],
+    ["TopMetal2", 98.910, 9.460],
+    ["TopMetal2", 174.610, 9.460],
+    ["TopMetal2", 250.310, 9.460],
+    ["TopMetal2", 326.010, 9.460],
+    ["TopMetal2", 401.710, 9.460],
+    ["TopMetal2", 477.410, 9.460],
+    ["TopMetal2", 553.110, 9.460],
+    ["TopMetal2", 628.810, 9.460],
+    ["TopMetal2", 704.510, 9.460],
+    ["TopMetal2", 780.210, 9.460],
+    ["TopMetal2", 855.910, 9.460],
+    ["TopMetal2", 931.610, 9.460],
+    ["TopMetal2", 1007.310, 9.460],
+    ["TopMetal2", 1083.010, 9.460],
+    ["TopMetal2", 1158.710, 9.460],
+    ["TopMetal2", 1234.410, 9.460],
+    ["TopMetal2", 1310.110, 9.460],
+    ["TopMetal2", 1385.810, 9.460],
     # south-2, 18 points
-    ["TopMetal2", 1455.750, 9.460],
-    ["TopMetal2", 1531.450, 9.460],
-    ["TopMetal2", 1607.150, 9.460],
-    ["TopMetal2", 1682.850, 9.460],
-    ["TopMetal2", 1758.550, 9.460],
-    ["TopMetal2", 1834.250, 9.460],
-    ["TopMetal2", 1909.950, 9.460],
-    ["TopMetal2", 1985.650, 9.460],
-    ["TopMetal2", 2061.350, 9.460],
-    ["TopMetal2", 2137.050, 9.460],
-    ["TopMetal2", 2212.750, 9.460],
-    ["TopMetal2", 2288.450, 9.460],
-    ["TopMetal2", 2364.150, 9.460],
-    ["TopMetal2", 2439.850, 9.460],
-    ["TopMetal2", 2515.550, 9.460],
-    ["TopMetal2", 2591.250, 9.460],
-    ["TopMetal2", 2666.950, 9.460],
-    ["TopMetal2", 2742.650, 9.460],
+    ["TopMetal2", 1461.510, 9.460],
+    ["TopMetal2", 1537.210, 9.460],
+    ["TopMetal2", 1612.910, 9.460],
+    ["TopMetal2", 1688.610, 9.460],
+    ["TopMetal2", 1764.310, 9.460],
+    ["TopMetal2", 1840.010, 9.460],
+    ["TopMetal2", 1915.710, 9.460],
+    ["TopMetal2", 1991.410, 9.460],
+    ["TopMetal2", 2067.110, 9.460],
+    ["TopMetal2", 2142.810, 9.460],
+    ["TopMetal2", 2218.510, 9.460],
+    ["TopMetal2", 2294.210, 9.460],
+    ["TopMetal2", 2369.910, 9.460],
+    ["TopMetal2", 2445.610, 9.460],
+    ["TopMetal2", 2521.310, 9.460],
+    ["TopMetal2", 2597.010, 9.460],
+    ["TopMetal2", 2672.710, 9.460],
+    ["TopMetal2", 2748.410, 9.460],
 ]
 sources.VSS = [
     # north-1, 12 points
-    ["TopMetal2", 55.300, 2156.480],
-    ["TopMetal2", 131.000, 2156.480],
-    ["TopMetal2", 206.700, 2156.480],
-    ["TopMetal2", 282.400, 2156.480],
-    ["TopMetal2", 358.100, 2156.480],
-    ["TopMetal2", 433.800, 2156.480],
-    ["TopMetal2", 509.500, 2156.480],
-    ["TopMetal2", 585.200, 2156.480],
-    ["TopMetal2", 660.900, 2156.480],
-    ["TopMetal2", 736.600, 2156.480],
-    ["TopMetal2", 812.300, 2156.480],
-    ["TopMetal2", 888.000, 2156.480],
+    ["TopMetal2", 61.060, 2156.480],
+    ["TopMetal2", 136.760, 2156.480],
+    ["TopMetal2", 212.460, 2156.480],
+    ["TopMetal2", 288.160, 2156.480],
+    ["TopMetal2", 363.860, 2156.480],
+    ["TopMetal2", 439.560, 2156.480],
+    ["TopMetal2", 515.260, 2156.480],
+    ["TopMetal2", 590.960, 2156.480],
+    ["TopMetal2", 666.660, 2156.480],
+    ["TopMetal2", 742.360, 2156.480],
+    ["TopMetal2", 818.060, 2156.480],
+    ["TopMetal2", 893.760, 2156.480],
     # north-2, 13 points
-    ["TopMetal2", 963.700, 2156.480],
-    ["TopMetal2", 1039.400, 2156.480],
-    ["TopMetal2", 1115.100, 2156.480],
-    ["TopMetal2", 1190.800, 2156.480],
-    ["TopMetal2", 1266.500, 2156.480],
-    ["TopMetal2", 1342.200, 2156.480],
-    ["TopMetal2", 1417.900, 2156.480],
-    ["TopMetal2", 1493.600, 2156.480],
-    ["TopMetal2", 1569.300, 2156.480],
-    ["TopMetal2", 1645.000, 2156.480],
-    ["TopMetal2", 1720.700, 2156.480],
-    ["TopMetal2", 1796.400, 2156.480],
-    ["TopMetal2", 1872.100, 2156.480],
+    ["TopMetal2", 969.460, 2156.480],
+    ["TopMetal2", 1045.160, 2156.480],
+    ["TopMetal2", 1120.860, 2156.480],
+    ["TopMetal2", 1196.560, 2156.480],
+    ["TopMetal2", 1272.260, 2156.480],
+    ["TopMetal2", 1347.960, 2156.480],
+    ["TopMetal2", 1423.660, 2156.480],
+    ["TopMetal2", 1499.360, 2156.480],
+    ["TopMetal2", 1575.060, 2156.480],
+    ["TopMetal2", 1650.760, 2156.480],
+    ["TopMetal2", 1726.460, 2156.480],
+    ["TopMetal2", 1802.160, 2156.480],
+    ["TopMetal2", 1877.860, 2156.480],
     # north-3, 12 points
-    ["TopMetal2", 1947.800, 2156.480],
-    ["TopMetal2", 2023.500, 2156.480],
-    ["TopMetal2", 2099.200, 2156.480],
-    ["TopMetal2", 2174.900, 2156.480],
-    ["TopMetal2", 2250.600, 2156.480],
-    ["TopMetal2", 2326.300, 2156.480],
-    ["TopMetal2", 2402.000, 2156.480],
-    ["TopMetal2", 2477.700, 2156.480],
-    ["TopMetal2", 2553.400, 2156.480],
-    ["TopMetal2", 2629.100, 2156.480],
-    ["TopMetal2", 2704.800, 2156.480],
-    ["TopMetal2", 2780.500, 2156.480],
+    ["TopMetal2", 1953.560, 2156.480],
+    ["TopMetal2", 2029.260, 2156.480],
+    ["TopMetal2", 2104.960, 2156.480],
+    ["TopMetal2", 2180.660, 2156.480],
+    ["TopMetal2", 2256.360, 2156.480],
+    ["TopMetal2", 2332.060, 2156.480],
+    ["TopMetal2", 2407.760, 2156.480],
+    ["TopMetal2", 2483.460, 2156.480],
+    ["TopMetal2", 2559.160, 2156.480],
+    ["TopMetal2", 2634.860, 2156.480],
+    ["TopMetal2", 2710.560, 2156.480],
+    ["TopMetal2", 2786.260, 2156.480],
     # south-1, 18 points
-    ["TopMetal2", 55.300, 9.460],
-    ["TopMetal2", 131.000, 9.460],
-    ["TopMetal2", 206.700, 9.460],
-    ["TopMetal2", 282.400, 9.460],
-    ["TopMetal2", 358.100, 9.460],
-    ["TopMetal2", 433.800, 9.460],
-    ["TopMetal2", 509.500, 9.460],
-    ["TopMetal2", 585.200, 9.460],
-    ["TopMetal2", 660.900, 9.460],
-    ["TopMetal2", 736.600, 9.460],
-    ["TopMetal2", 812.300, 9.460],
-    ["TopMetal2", 888.000, 9.460],
-    ["TopMetal2", 963.700, 9.460],
-    ["TopMetal2", 1039.400, 9.460],
-    ["TopMetal2", 1115.100, 9.460],
-    ["TopMetal2", 1190.800, 9.460],
-    ["TopMetal2", 1266.500, 9.460],
-    ["TopMetal2", 1342.200, 9.460],
+    ["TopMetal2", 61.060, 9.460],
+    ["TopMetal2", 136.760, 9.460],
+    ["TopMetal2", 212.460, 9.460],
+    ["TopMetal2", 288.160, 9.460],
+    ["TopMetal2", 363.860, 9.460],
+    ["TopMetal2", 439.560, 9.460],
+    ["TopMetal2", 515.260, 9.460],
+    ["TopMetal2", 590.960, 9.460],
+    ["TopMetal2", 666.660, 9.460],
+    ["TopMetal2", 742.360, 9.460],
+    ["TopMetal2", 818.060, 9.460],
+    ["TopMetal2", 893.760, 9.460],
+    ["TopMetal2", 969.460, 9.460],
+    ["TopMetal2", 1045.160, 9.460],
+    ["TopMetal2", 1120.860, 9.460],
+    ["TopMetal2", 1196.560, 9.460],
+    ["TopMetal2", 1272.260, 9.460],
+    ["TopMetal2", 1347.960, 9.460],
     # south-2, 19 points
-    ["TopMetal2", 1417.900, 9.460],
-    ["TopMetal2", 1493.600, 9.460],
-    ["TopMetal2", 1569.300, 9.460],
-    ["TopMetal2", 1645.000, 9.460],
-    ["TopMetal2", 1720.700, 9.460],
-    ["TopMetal2", 1796.400, 9.460],
-    ["TopMetal2", 1872.100, 9.460],
-    ["TopMetal2", 1947.800, 9.460],
-    ["TopMetal2", 2023.500, 9.460],
-    ["TopMetal2", 2099.200, 9.460],
-    ["TopMetal2", 2174.900, 9.460],
-    ["TopMetal2", 2250.600, 9.460],
-    ["TopMetal2", 2326.300, 9.460],
-    ["TopMetal2", 2402.000, 9.460],
-    ["TopMetal2", 2477.700, 9.460],
-    ["TopMetal2", 2553.400, 9.460],
-    ["TopMetal2", 2629.100, 9.460],
-    ["TopMetal2", 2704.800, 9.460],
-    ["TopMetal2", 2780.500, 9.460],
+    ["TopMetal2", 1423.660, 9.460],
+    ["TopMetal2", 1499.360, 9.460],
+    ["TopMetal2", 1575.060, 9.460],
+    ["TopMetal2", 1650.760, 9.460],
+    ["TopMetal2", 1726.460, 9.460],
+    ["TopMetal2", 1802.160, 9.460],
+    ["TopMetal2", 1877.860, 9.460],
+    ["TopMetal2", 1953.560, 9.460],
+    ["TopMetal2", 2029.260, 9.460],
+    ["TopMetal2", 2104.960, 9.460],
+    ["TopMetal2", 2180.660, 9.460],
+    ["TopMetal2", 2256.360, 9.460],
+    ["TopMetal2", 2332.060, 9.460],
+    ["TopMetal2", 2407.760, 9.460],
+    ["TopMetal2", 2483.460, 9.460],
+    ["TopMetal2", 2559.160, 9.460],
+    ["TopMetal2", 2634.860, 9.460],
+    ["TopMetal2", 2710.560, 9.460],
+    ["TopMetal2", 2786.260, 9.460],
 ]
 
 # Resets
