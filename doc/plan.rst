@@ -866,8 +866,9 @@ wires cross, so any one channel can carry all of them (run 22 in "Layout
 runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
-flop counted as its scan twin. The figures below are those of run 23 in
-"Layout runs", the build of release 1.1.
+flop counted as its scan twin. The figures below are those of run 25 in
+"Layout runs", the build of release 1.2, except the lane's, which has not
+changed since release 1.1.
 
 Lane slab. The lane's cells and SRAMs take 585,432 um2, which at 62% and an
 aspect of 3.8 gives a core of 1892.64 x 498.96 um and a slab of
@@ -887,17 +888,21 @@ strip's tracks, which made the strip 122.88 um wide, and global route then
 crowded the strip's vertical edges up to 179% of their adjusted capacity
 (run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
 strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
-Its own cells (164,889 um2) would need only 113 um at 68%, so the wires set
-the strip, and it is 45.7% full after placement.
+Its own cells (146,257 um2 as synthesized) would need about 111 um at 68%
+even with the growth below, so the wires set the strip, and it is 41.4% full
+after placement.
 
 West region. Each region is sized on its own cells. The height comes from the
 four lanes and three channels of 28 um, rounded up to whole rows:
 4 x 514.08 + 3 x 28 = 2140.32 um, or 2143.26 um. The west region's cells take
-1,016,612 um2, which at 68% and that height needs 697.92 um. The synthesis
-buffers among them (4,484) are taken out before placement. Placement and its
-repair add buffers for the fanout limit of 8 and upsize cells for setup, and
-the floorplan check finds the west region 73.6% full, above the 73% that the
-check accepts. That is open ("Run 22" in "Layout runs").
+923,314 um2 as synthesized. Placement and its repair add buffers for the
+fanout limit of 8 and for slew, and upsize cells for setup. On the first build
+of the gated top they grew by 11.0% (run 24 in "Layout runs"), and no single
+tree was behind it: ``scan_en``, the core reset and the second freeze stage
+together took 26,000 um2 of 121,400. So each region is sized on its cells
+times 1.11 (``PLACEMENT_GROWTH``), and 923,314 x 1.11 at 68% and that height
+needs 703.68 um. The synthesis buffers (3,603) are taken out before
+placement. After placement the west region is 66.9% full.
 
 Channels. The lanes stand on the row grid, so the three channels come out
 at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
@@ -906,8 +911,8 @@ the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
 Die. The lane column is the slab plus a 9.6 um halo on each side. The core is
-2795.52 x 2143.26 um, and with the margins the die is 2815.68 x 2165.94 um
-(1.30:1, 6.10 mm2, within the die plan's 7 mm2).
+2801.28 x 2143.26 um, and with the margins the die is 2821.44 x 2165.94 um
+(1.30:1, 6.11 mm2, within the die plan's 7 mm2).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
@@ -1197,12 +1202,7 @@ output under the rules of this specification:
 Open items
 ----------
 
-Both levels of the RTL frozen at commit 6fbf855 give SIGNOFF PASS in their
-whole runs (release 1.1, ``runs/release_1.1.rst``). The top's west region is
-73.6% full after placement, above the 73% that the floorplan check accepts,
-which is open (section Floorplan).
-
-The top gets no clock gates. Its registers are clocked through the test
-controller's clock multiplexers, and synthesis gates nothing behind a clock
-that leaves a cell, so about 17,800 cells of hold multiplexers stay in the top
-(``clock_gating.rst``).
+Both levels of the RTL frozen at commit c662442 give SIGNOFF PASS in their
+whole runs, and every project check passes on the same layouts (release 1.2,
+run 25 in "Layout runs"). No item of the floorplan check is open. The weaknesses
+above and the four mutants that sign-off still counts at the top remain.

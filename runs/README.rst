@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each row is one run of the flow at full size, with all four lanes and 16 SRAMs. The cell count
-of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19). Timing is at the slow
+of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19, 123,942 from run 24). Timing is at the slow
 corner with the 5% derates and the 200 ps setup uncertainty, in func (bist gave the same figures
 in every run). Hold is taken at the slow corner with ideal clocks up to placement, and over the
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
@@ -60,12 +60,21 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 23   vpu_lane  10 chains, release 1.1         GDS             0.07     0.00      0.06     none              0      639,234
 23   esker_vpu descriptor in three beats,     GDS             0.26     0.00      0.06     none              0      5,203,041
                27 chains, release 1.1
+24   esker_vpu top's own logic in vpu_core,   GDS             0.15     0.00      0.06     none              0      5,104,399
+               gated; regions sized on
+               placement's growth; lane scan
+               pin buffers; capture repair
+               (top_clock_gates.rst)
+25   vpu_lane  release 1.2, as run 23         GDS             0.07     0.00      0.06     none              0      639,234
+25   esker_vpu release 1.2, as run 24         GDS             0.15     0.00      0.06     none              0      5,104,399
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-The flow as it stands is run 23, the build of release 1.1 (``release_1.1.rst``): the RTL frozen
-at commit 6fbf855, with the store descriptor in three beats and 27 and 10 scan chains, and the
-synthesis buffers taken out before the top's placement. Its project checks all pass but the top's
-floorplan check, which reads the west region 73.6% full (run 22, ``crossing.rst``). Run 21 was
+The flow as it stands is run 25, the build of release 1.2 (``release_1.2.rst``): the RTL frozen
+at commit c662442, with the top's own logic in ``vpu_core``, synthesized apart so that its
+enables become clock gates, and the top's regions sized on their cells and the area that
+placement adds to them. Run 24 (``top_clock_gates.rst``) records how it came about, and its
+final DEFs are those of run 25. Every project check passes. Run 23 was the build of release 1.1
+(``release_1.1.rst``), whose floorplan check read the west region 73.6% full. Run 21 was
 the build of release 1.0 (``release_1.0.rst``): run 19's RTL and placement, with the lane's clock
 latency read whole in the capture alignment (capture skew 0.52 to 0.10 ns) and the port buffers'
 sizes kept in the routed capture repair.
@@ -105,19 +114,19 @@ routed timing with sign-off's in ``correlation.rst``, the power grid of run 18 i
 ``top_grid.rst``, and the RTL freeze with the
 outlines of both levels in ``rtl_freeze.rst``. ``signoff.csv`` holds the figures that the whole
 runs recorded, against which later runs are compared. The lane of run 17, with clock gates, is
-recorded in ``clock_gating.rst``, and the top has not been built on it yet.
+recorded in ``clock_gating.rst``, and the top's own clock gates in ``top_clock_gates.rst``.
 
 The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
 for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
-workload, reports, layout and commit. The maps below are those of run 23, the release 1.1 build
-(``make signoff`` on commit b912307, ``release_1.1.rst``), drawn with ``IR_MAP_RUN=release_1.1
-COMMIT=b912307``. The maps of release 1.0 (``ir_release_1.0_*``) stay with its record.
+workload, reports, layout and commit. The maps below are those of run 25, the release 1.2 build
+(``make signoff`` on commit 2174ea7, ``release_1.2.rst``), drawn with ``IR_MAP_RUN=release_1.2
+COMMIT=2174ea7``. The maps of releases 1.0 and 1.1 stay with their records.
 
 ====================================== ======================= ==========================
 picture                                worst drop              place of the worst pin
 ====================================== ======================= ==========================
-``ir_release_1.1_vpu_lane_workload``   VDD 0.199%, VSS 0.201%  lane clock root, control
-``ir_release_1.1_vpu_lane_shift``      VDD 0.241%, VSS 0.133%  lane clock root, west end
-``ir_release_1.1_esker_vpu_workload``  VDD 0.306%, VSS 0.234%  east edge, west region
-``ir_release_1.1_esker_vpu_shift``     VDD 0.245%, VSS 0.223%  north edge, west region
+``ir_release_1.2_vpu_lane_workload``   VDD 0.199%, VSS 0.201%  lane clock root, control
+``ir_release_1.2_vpu_lane_shift``      VDD 0.241%, VSS 0.133%  lane clock root, west end
+``ir_release_1.2_esker_vpu_workload``  VDD 0.286%, VSS 0.200%  east edge, west region
+``ir_release_1.2_esker_vpu_shift``     VDD 0.245%, VSS 0.535%  north edge, west region
 ====================================== ======================= ==========================

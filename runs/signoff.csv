@@ -6,20 +6,20 @@ esker_vpu,bench_in_place_loop_cycles,142
 esker_vpu,bench_lane_width,32
 esker_vpu,bench_macs_per_cycle,16
 esker_vpu,bench_macs_per_cycle_per_64_bits,32
-esker_vpu,cell_area_um2,1.29187e+06
-esker_vpu,core_area_um2,5.99153e+06
-esker_vpu,die_area_um2,6.09859e+06
-esker_vpu,excepted_endpoints,8560
+esker_vpu,cell_area_um2,1.19477e+06
+esker_vpu,core_area_um2,6.00387e+06
+esker_vpu,die_area_um2,6.11107e+06
+esker_vpu,excepted_endpoints,8064
 esker_vpu,exceptions,19
-esker_vpu,hold_slack_ns,0.053603
+esker_vpu,hold_slack_ns,0.071487
 esker_vpu,macs_per_cycle_at_64_bit_lanes,32
 esker_vpu,max_delays_ns,6.45
 esker_vpu,period_ns,6.45
-esker_vpu,power_mw,265.088
-esker_vpu,setup_slack_ns,0.256245
-esker_vpu,synth_cells,68639
-esker_vpu,timed_endpoints,97269
-esker_vpu,wire_length_um,4.40035e+06
+esker_vpu,power_mw,227.239
+esker_vpu,setup_slack_ns,0.143651
+esker_vpu,synth_cells,52686
+esker_vpu,timed_endpoints,101435
+esker_vpu,wire_length_um,4.33863e+06
 vpu_lane,bench_chain_latency_cycles,13
 vpu_lane,bench_cycles,3564
 vpu_lane,bench_lane_width,32

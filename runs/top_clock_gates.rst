@@ -65,7 +65,55 @@ Three misses came up on the routed top and were fixed in the capture stage and a
 Results
 -------
 
-FIGURES
+Before is release 1.1 (run 23), after is release 1.2 (run 25), both from ``make signoff`` in a
+fresh clone. Sign-off's figures are from the whole runs, the rest from the project's checks.
+Cells by unit are those of synthesis (scan flops not yet swapped in).
+
+======================================== ======================== ========================
+figure                                   before (run 23)          after (run 25)
+======================================== ======================== ========================
+``vpu_chain_sched`` cells                22,631                   17,594
+``vpu_bank_calendar`` cells              15,034                   14,812
+``vpu_lsu_load`` cells                   17,716                   10,688
+``vpu_lsu_store`` cells                  9,383                    6,786
+``vpu_ahb_regs`` cells                   2,048                    1,864
+``vpu_dispatch_queue`` cells             1,694                    829
+top's own logic, sign-off's count        68,639                   52,686
+whole design, sign-off's logic cells     129,996                  114,922
+top gates and gated bits                 none                     1,075 and 8,416 bits
+lane gates and gated bits                426 and 3,382 bits       426 and 3,382 bits
+top standard-cell area, final            1,291,866 um2            1,194,770 um2
+west region after placement              73.6%                    66.9%
+east strip after placement               45.7%                    41.4%
+placed west cells, all new buffers       131,433 um2              125,025 um2
+``scan_en`` tree, west                   1,441 cells, 11,091 um2  1,615 cells, 11,906 um2
+second freeze stage tree, west           1,035 cells, 9,335 um2   759 cells, 6,666 um2
+core reset tree, west                    741 cells, 6,675 um2     899 cells, 7,620 um2
+top setup, hold (every mode and corner)  +0.256, +0.054 ns        +0.144, +0.071 ns
+lane setup, hold                         +0.565, +0.093 ns        +0.565, +0.093 ns
+flat setup, hold                         +0.256, +0.037 ns        +0.149, +0.035 ns
+top clock latency, skew (sign-off)       3.67, 0.21 ns            3.19, 0.32 ns
+smallest stagger gap                     2.23 ns (fast)           2.33 ns (fast)
+capture skew of the group means          0.07 ns                  0.16 ns
+hold buffers, lane and top               1.09%, 0.42%             1.09%, 0.83%
+power at the workload                    265.1 mW                 227.2 mW
+  of it sequential                       69.9 mW                  34.5 mW
+  clock network                          21.4 mW                  20.2 mW
+  combinational                          12.8 mW                  11.5 mW
+  the four lanes                         161.0 mW                 161.0 mW
+power in scan shift                      52.0 mW                  52.3 mW
+IR drop at the workload, top             VDD 0.31%, VSS 0.23%     VDD 0.29%, VSS 0.20%
+IR drop in shift, both levels            VDD 0.49%, VSS 0.36%     VDD 0.49%, VSS 0.67%
+die                                      2815.68 x 2165.94 um     2821.44 x 2165.94 um
+                                         (6.10 mm2, 1.30:1)       (6.11 mm2, 1.30:1)
+======================================== ======================== ========================
+
+The unit's power at the workload falls by 37.9 mW (14%), all of it in the top's own logic, which
+goes from 104.1 to 66.3 mW (36%). Most of that is the sequential cells' internal power: a gated
+register is no longer clocked in the cycles that it holds. In scan shift every gate is open, so
+the shift power stays as it was. The top's clock tree is shallower before the gates and deeper
+behind them, so its latency falls and its skew at the registers grows. The setup margin of the
+top falls from +0.256 to +0.144 ns, on a path of the load unit's return buffer.
 
 Not run
 -------
