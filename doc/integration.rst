@@ -8,12 +8,15 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-The figures are those of run 23, the release 1.1 build of commit b912307, made by ``make
-signoff`` in a fresh clone. Its final DEFs at both levels are the same files as those of the
-crossing branch's last build, on which the chain lists and tester windows were first taken. Each
-table names the target that regenerates it. The whole sign-off runs of the release build (``make
-signoff`` with ``--record``) end in SIGNOFF PASS at both levels, and "Release 1.1"
-(``runs/release_1.1.rst``) records them with the release runs.
+The figures are those of run 25, the release 1.2 build of commit 2174ea7, made by ``make signoff``
+with ``--record`` in a fresh clone. Its whole sign-off runs end in SIGNOFF PASS at both levels, with
+29 checks passed at the lane and 30 at the top, and every project check that follows them passes.
+Release 1.2 gates the clocks of the top's own logic, which is now the module ``vpu_core`` (instance
+``u_core``), and the top was laid out again around it ("Run 24: clock gates for the top's own
+logic", ``runs/top_clock_gates.rst``). The lane's layout is unchanged, and its final DEF is the same
+file as in release 1.1. Run 25 took the top's stages from placement to fill unchanged from an
+interrupted start of the same build on commit b58e34e, which differs from 2174ea7 in no design,
+constraint or flow file. Each table names the target that regenerates it.
 
 Outline
 -------
@@ -23,22 +26,24 @@ all in R0. The floorplan script derives the sizes from the synthesized areas, as
 specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.1, um                            from
+item                   release 1.2, um                            from
 ====================== ========================================== ===============================
-die                    2815.68 x 2165.94 (6.10 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
-core                   2795.52 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
+die                    2821.44 x 2165.94 (6.11 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
+core                   2801.28 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
                        and east edges, 11.34 from the south and
                        north edges
-west region            x 10.08 to 708.00 (697.92 wide)            ``REGIONS`` of the DEF
-east strip             x 2629.92 to 2805.60 (175.68 wide), fence  ``REGIONS`` of the DEF
+west region            x 10.08 to 713.76 (703.68 wide)            ``REGIONS`` of the DEF
+east strip             x 2635.68 to 2811.36 (175.68 wide), fence  ``REGIONS`` of the DEF
 lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
-lane origins           x 717.60, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
+lane origins           x 723.36, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
                        1637.58
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
 ====================== ========================================== ===============================
 
-After placement the lanes are 65.5% full, the west region 73.6% and the east strip 45.7%, whose
-width is set by the store rotator's wires (``make check-floorplan``, run 23).
+After placement the lanes are 65.5% full, the west region 66.9% and the east strip 41.4%, whose
+width is set by the store rotator's wires (``make check-floorplan``, run 25). The west region now
+passes the check, because the regions are sized on their synthesized cells times the growth that
+placement was measured to add.
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
 supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no
@@ -48,27 +53,30 @@ Pins
 ----
 
 The pins of each group sit together on one edge of the block. The spans below are the pin centres
-along the edge, in um from the die's lower left corner, in run 23. The west and
+along the edge, in um from the die's lower left corner, in run 25. The west and
 east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um,
 with their centres 0.36 um inside the edge.
 
 ====== ====== ============================================== ==================== ============
 edge   layer  pins                                           span                 clock
 ====== ====== ============================================== ==================== ============
-west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 895.44 to 1540.56  core_clk
-west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 1459.92 to 2120.16 core_clk
+west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 99.96 to 990.36    core_clk
+west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 688.80 to 1631.28  core_clk
               ``core_rst_n``
-east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 428.40 to 1701.00  core_clk
+east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 442.68 to 1606.08  core_clk
               ``st_data``, ``st_strb``
-north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 27.84 to 675.84    fabric_clk
-north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 707.52     scan groups
+north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 520.32 to 665.28   fabric_clk
+north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 712.32     scan groups
               ``scan_in``, ``scan_out``
 ====== ====== ============================================== ==================== ============
 
-The clock pins are ``core_clk`` at y 1459.92 on the west edge, and ``fabric_clk`` at x 675.84
-and ``scan_clk`` at x 681.60 on the north edge. The load return and dispatch pins overlap a little
-on the west edge, and the AHB and test pins share the north edge above the west region and are
-interleaved. ``make check-floorplan`` finds no pin off its edge or layer.
+The clock pins are ``core_clk`` at y 1627.08 on the west edge, and ``fabric_clk`` at x 665.28
+and ``scan_clk`` at x 685.44 on the north edge. On the west edge the load data pins lie below the
+dispatch and load request pins, which run up to ``core_clk`` and ``core_rst_n`` at the top of
+their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 987.84 and
+990.36. The AHB and test pins share the north edge above the west region, where the AHB pins
+take the span from x 520.32 to 665.28, interleaved with test pins.
+``make check-floorplan`` finds no pin off its edge or layer.
 The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 straps, and the
 chip grid joins them only at the taps below.
 
@@ -88,6 +96,16 @@ variation. Dispatch, load and store are synchronous to ``core_clk``, so the core
 run on the same clock as the block, with no crossing at these ports. The block handles the
 crossing between ``fabric_clk`` and ``core_clk`` itself. ``scan_clk`` must be held low whenever
 ``test_mode`` is low.
+
+The top's own registers are now clocked through integrated clock gates (``sg13g2_slgcp_1``), as
+the lanes' registers already were. In run 25 synthesis of ``vpu_core`` gives 1,075 gates for
+8,416 of its 10,520 register bits, and the scan step ties the test enable of each such gate at
+both levels to ``scan_en``. In shift every gate is open, so every flop shifts. In capture a gate
+passes the pulse only when its functional enable is set, and a flop behind a closed gate keeps
+its bit. A chip-level ATPG model or test program must take this into account when it predicts
+the captured values. The stagger check now also bounds the arrival of a ``scan_en`` change at the
+``SCE`` pins of the scan flops and clock gates of both levels, against the capture pulse and the
+first shift pulse ("Esker-VPU checks and benches", sections Layout checks and Last results).
 
 The block's constraints leave this much of each period to the chip outside it, as input and
 output delay against the block's mean clock arrival, with 0 ns as the minimum:
@@ -114,35 +132,37 @@ much of the period to the logic outside. The constraints drive the inputs from a
 ``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
 
-The layout of release 1.1 meets these budgets with the following margins. Setup is read at the slow
+The layout of release 1.2 meets these budgets with the following margins. Setup is read at the slow
 corner. Hold is read at the slow and fast corners after routing and in flat timing, and at all
 three corners in sign-off.
 
 ========================================== ============= ============= =============================
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
-top after detailed routing, func and bist  +0.26 ns      +0.06 ns      ``make gds``, run 23
-top and lanes flattened, func and bist     +0.256 ns     +0.075 ns     ``make flat-timing``,
-                                                                       run 23
-top and lanes flattened, capture           +6.335 ns     +0.037 ns     ``make flat-timing``,
-                                                                       run 23
-top and lanes flattened, shift             +6.335 ns     +0.037 ns     ``make flat-timing``,
-                                                                       run 23
+top after detailed routing, func and bist  +0.15 ns      +0.06 ns      ``make gds``, run 25
+top and lanes flattened, func and bist     +0.149 ns     +0.060 ns     ``make flat-timing``,
+                                                                       run 25
+top and lanes flattened, capture           +5.952 ns     +0.035 ns     ``make flat-timing``,
+                                                                       run 25
+top and lanes flattened, shift             +5.952 ns     +0.035 ns     ``make flat-timing``,
+                                                                       run 25
 lane, whole sign-off run, all modes        +0.565 ns     +0.093 ns     ``make signoff``,
-                                                                       release 1.1
-top, whole sign-off run, all modes         +0.256 ns     +0.054 ns     ``make signoff``,
-                                                                       release 1.1
+                                                                       run 25
+top, whole sign-off run, all modes         +0.144 ns     +0.071 ns     ``make signoff``,
+                                                                       run 25
 ========================================== ============= ============= =============================
 
-The router left no violation and no open net at either level (``make gds``, run 23).
+The router left no violation and no open net at either level (``make gds``, run 25).
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
-clock path as the capturing flops. OpenSTA credits the early and late spread on the shared path up
-to the stagger mux, 0.309 ns at fast, and reads the worst of them at +0.182 ns, as sign-off does
-(+0.181 ns). The
-router's timer credited none and read the same path at -0.124 ns ("Flat timing of the test modes",
-``runs/flat_test_modes.rst``).
+clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on
+the shared path. In run 25 sign-off reads the worst of these inputs at fast at +0.229 ns
+(``scan_in[64]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
+paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.113 ns. Run 25
+therefore gives no flat figure for these inputs, only that they hold by at least +0.131 ns. The
+router's timer credits none of the spread, and in run 21 it read the worst of these paths at
+-0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
 
 Supply
 ------
@@ -160,7 +180,7 @@ that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in run 23.
+configuration, where ``make check-power-sources`` holds them, and it passes in run 25.
 Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
 square of the strap's width. The taps of the release layout:
 
@@ -168,49 +188,51 @@ square of the strap's width. The taps of the release layout:
 rail tap     share of the edge,   straps strap centres, x um   y um
              x um
 ==== ======= ==================== ====== ===================== =========
-VDD  north 1 0 to 938.56          12     93.15 to 925.85       2156.48
-VDD  north 2 938.56 to 1877.12    12     1001.55 to 1834.25    2156.48
-VDD  north 3 1877.12 to 2815.68   12     1909.95 to 2742.65    2156.48
-VDD  south 1 0 to 1407.84         18     93.15 to 1380.05      9.46
-VDD  south 2 1407.84 to 2815.68   18     1455.75 to 2742.65    9.46
-VSS  north 1 0 to 938.56          12     55.30 to 888.00       2156.48
-VSS  north 2 938.56 to 1877.12    13     963.70 to 1872.10     2156.48
-VSS  north 3 1877.12 to 2815.68   12     1947.80 to 2780.50    2156.48
-VSS  south 1 0 to 1407.84         18     55.30 to 1342.20      9.46
-VSS  south 2 1407.84 to 2815.68   19     1417.90 to 2780.50    9.46
+VDD  north 1 0 to 940.48          12     98.91 to 931.61       2156.48
+VDD  north 2 940.48 to 1880.96    12     1007.31 to 1840.01    2156.48
+VDD  north 3 1880.96 to 2821.44   12     1915.71 to 2748.41    2156.48
+VDD  south 1 0 to 1410.72         18     98.91 to 1385.81      9.46
+VDD  south 2 1410.72 to 2821.44   18     1461.51 to 2748.41    9.46
+VSS  north 1 0 to 940.48          12     61.06 to 893.76       2156.48
+VSS  north 2 940.48 to 1880.96    13     969.46 to 1877.86     2156.48
+VSS  north 3 1880.96 to 2821.44   12     1953.56 to 2786.26    2156.48
+VSS  south 1 0 to 1410.72         18     61.06 to 1347.96      9.46
+VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
 ==== ======= ==================== ====== ===================== =========
 
-``make tap-currents`` sums the current that each tap carries, at the workload and in shift, from
-the IR solver's current files of the top's whole sign-off run and of ``ir-shift``, both on run 23,
-the build of release 1.1:
+``make tap-currents`` gives the current that each strap end carries, at the workload and in
+shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
+The table sums them by tap for run 25, the build of release 1.2, before rounding:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
 ==== ======= ====== ============ ==========
-VDD  north 1 12     44.1         8.8
-VDD  north 2 12     32.4         6.0
-VDD  north 3 12     33.6         6.3
-VDD  south 1 18     60.2         10.9
-VDD  south 2 18     50.5         9.3
-VSS  north 1 12     44.2         8.7
-VSS  north 2 13     35.1         6.5
-VSS  north 3 12     31.3         5.8
-VSS  south 1 18     60.2         11.1
-VSS  south 2 19     50.6         9.3
+VDD  north 1 12     34.4         8.5
+VDD  north 2 12     32.1         6.5
+VDD  north 3 12     30.4         6.6
+VDD  south 1 18     43.9         11.8
+VDD  south 2 18     48.6         10.1
+VSS  north 1 12     34.5         8.5
+VSS  north 2 13     34.6         7.1
+VSS  north 3 12     27.9         6.1
+VSS  south 1 18     43.8         11.8
+VSS  south 2 19     48.6         10.1
 ==== ======= ====== ============ ==========
 
-The taps feed 220.9 mA a rail at the workload, which is what the top's whole run draws (220.8 mA).
-In shift they feed 43.31 mA a rail, which is what the shift power of 51.97 mW draws. ``make
+The taps feed 189.4 mA a rail at the workload, which is what the top's 227.2 mW draws at 1.2 V.
+In shift they feed 43.59 mA a rail, which is what the shift power of 52.31 mW draws. ``make
 ir-shift`` fails when the two do not agree. The strap-by-strap figures are in
 ``build/tap_currents.rst``.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
-sign-off runs of release 1.1 the block draws 265.1 mW at the typical corner, of which each lane
-draws 40.25 mW. Shift is the scan unload of the shift simulation, which draws 51.97 mW at the
-typical corner in run 23, 19.60 mW of it at the top's own level and 8.00 to 8.20 mW in each lane
+sign-off runs of run 25 the block draws 227.2 mW at the typical corner, of which each lane draws
+40.25 mW. In release 1.1 it drew 265.1 mW. The lanes are unchanged, so the drop of 37.9 mW lies at
+the top's own level, mostly in its sequential power (34.5 mW against 69.9 mW), which is where the
+clock gates act. Shift is the scan unload of the shift simulation, which draws 52.31 mW at the
+typical corner in run 25, 19.97 mW of it at the top's own level and 7.99 to 8.19 mW in each lane
 (``make ir-shift``). The lanes also supply a small part of the top's figure, the switching of the
-top's nets that their outputs drive. Each tap should be fed as directly as the
-chip grid allows, because the block's analysis takes the taps as ideal sources.
+top's nets that their outputs drive. Each tap should be fed as directly as the chip grid allows,
+because the block's analysis takes the taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -221,22 +243,23 @@ levels, and the rest of it is left to the chip grid.
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.20%,           VDD 0.31%,           none within the
-                                VSS 0.20%            VSS 0.23%            budget
+workload  0.8% a level          VDD 0.20%,           VDD 0.29%,           none within the
+                                VSS 0.20%            VSS 0.20%            budget
 shift     2% over both levels   VDD 0.241%,          VDD 0.245%,          1.514% on VDD,
-                                VSS 0.133%           VSS 0.223%           1.644% on VSS
+                                VSS 0.133%           VSS 0.535%           1.332% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs of release 1.1. The budget of 0.8% a
-level leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times
-the workload's power they come to about 0.63% on VDD and 0.54% on VSS over both levels. The shift
-figures are run 23's (``make ir-shift``), 0.486% on VDD and 0.356% on VSS over both levels. The
+The workload figures are those of the whole sign-off runs of run 25. The budget of 0.8% a level
+leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times the
+workload's power they come to about 0.61% on VDD and 0.50% on VSS over both levels. The shift
+figures are run 25's (``make ir-shift``), 0.486% on VDD and 0.668% on VSS over both levels. The
 lane's shift figure comes from the lane bench, which shifts on every pulse and so bounds the
-lane's drop inside the unit. The top's worst drop in shift lies in the north corners of the west
-region, at (11.01, 2146.87) um on VDD and at (705.96, 2150.44) um on VSS. At the workload the
-top's worst pin is at (2801.7, 1050.7) um on VDD, at the east edge, and at (222.0, 1069.3) um on
-VSS. The maps of the drop at both levels and in both conditions are drawn from run 23 by ``make
-ir-maps`` ("Layout runs").
+lane's drop inside the unit. The top's worst drop in shift lies in the north-west corner of the
+west region at (11.01, 2146.87) um on VDD, and on VSS at a north-edge input buffer next to the
+lane column, at (711.72, 2127.76) um. At the workload the top's worst pin is at (2809.9, 536.9) um
+on VDD, an output buffer at the east edge, and at (720.0, 1070.1) um on VSS, a clock buffer at
+the west end of the channel between lanes 1 and 2. The maps of the drop in "Layout runs" are
+still those of run 23, the build of release 1.1, because ``make ir-maps`` was not run on run 25.
 
 Resets
 ------
@@ -363,39 +386,39 @@ while the top's chains still wait for the third.
 
 The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
 fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
-common to the three corners in run 23, the build of release 1.1. ``scan_in`` may change anywhere in the
-drive window, which runs from just after the group's previous sampling pulse (three periods, or
-60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may be strobed
-anywhere in the strobe window after the pulse that launches it, which ends a little after the
-group's next pulse. The second lane of each slot takes its clock 2.5 ns (fast) to 6 ns (slow)
-later than the first, so its windows lie later too.
+common to the three corners in run 25, the build of release 1.2. ``scan_in`` may change anywhere
+in the drive window, which runs from just after the group's previous sampling pulse (three
+periods, or 60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may
+be strobed anywhere in the strobe window after the pulse that launches it, which ends a little
+after the group's next pulse. The second lane of each slot takes its clock 2.5 ns (fast) to 6 ns
+(slow) later than the first, so its windows lie later too.
 
 ===== ==== ============= ============== ================ ================
 group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
-lane0 A    first         27 to 36       -58.45 to -0.08  5.32 to 61.99
-lane2 A    first         47 to 56       -52.20 to 2.43   11.94 to 64.28
-lane1 B    second        37 to 46       -58.92 to -0.49  5.20 to 61.70
-lane3 B    second        57 to 66       -52.21 to 2.42   11.48 to 64.21
-top   C    third         0 to 26        -57.06 to 0.31   5.49 to 61.54
+lane0 A    first         27 to 36       -58.79 to -0.56  5.42 to 61.85
+lane2 A    first         47 to 56       -52.09 to 2.19   11.41 to 64.19
+lane1 B    second        37 to 46       -59.08 to -0.34  5.28 to 61.64
+lane3 B    second        57 to 66       -52.75 to 2.35   10.88 to 64.01
+top   C    third         0 to 26        -57.76 to -0.35  4.65 to 61.30
 ===== ==== ============= ============== ================ ================
 
 For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
-1.55 ns after the first pulse of the previous bit until 0.08 ns before the pulse that samples it,
-and the bit that this pulse launches may be strobed from 5.32 ns after it until 1.99 ns after the
+1.21 ns after the first pulse of the previous bit until 0.56 ns before the pulse that samples it,
+and the bit that this pulse launches may be strobed from 5.42 ns after it until 1.85 ns after the
 first pulse of the next bit. The windows follow the layout, so the tester program must take them
 again from the check whenever the layout changes.
 
-The same report gives the stagger itself. Edges of different groups lie at least 2.73 ns apart at
-the slow corner, 3.29 ns at typical and 2.23 ns at fast (2 ns required), and the latest group
-clock, lane 2's, has fallen 10.26 ns after the pad's falling edge at slow, well before ``scan_en``
+The same report gives the stagger itself. Edges of different groups lie at least 2.63 ns apart at
+the slow corner, 3.41 ns at typical and 2.33 ns at fast (2 ns required), and the latest group
+clock, lane 2's, has fallen 10.11 ns after the pad's falling edge at slow, well before ``scan_en``
 may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
-groups lie within 0.07 ns of each other at the slow corner, 0.04 ns at typical and 0.07 ns at
-fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.63,
-0.34 and 0.26 ns (run 23, ``make check-stagger``). In test mode the SRAMs are disabled and
+groups lie within 0.16 ns of each other at the slow corner, 0.14 ns at typical and 0.13 ns at
+fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.69,
+0.46 and 0.33 ns (run 25, ``make check-stagger``). In test mode the SRAMs are disabled and
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
@@ -403,16 +426,16 @@ The chain lists in ``chains/`` give each chain's group, region, length, scan-in 
 pins and its flops from scan-in, traced through the final DEF of each level (``make
 chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match
-the layout (``make check-chains``), and the committed lists match run 23, the build of release
-1.1. The top's 27 chains hold 372 to 393 flops (10,527 in all), 23 chains of 392 to 393 in the
-west region and 4 of 372 to 373 in the east strip. The lane's 10 chains hold 372 to 373 flops
-(3,721), which makes 25,411 flops in the unit, and no chain inverts its data. The longest chain
-takes 1,179 pulses to load.
+the layout (``make check-chains``). The committed lists were traced from a build whose final
+DEFs are the same files as those of run 25, and ``make check-chains`` passes in CI on layouts
+with the same final DEFs. The top's 27 chains hold 372 to 393 flops (10,528 in all), 23 chains of
+392 to 393 in the west region and 4 of 372 to 373 in the east strip. The lane's 10 chains hold
+372 to 373 flops (3,721), which makes 25,412 flops in the unit, and no chain inverts its data.
+The longest chain takes 1,179 pulses to load.
 
-Note that the lists' shift slot column still gives the slots of the old two-slot stagger, with
-the top and lanes 0 and 1 in slot A and lanes 2 and 3 in slot B. The slots are those of the table
-above, which the stagger check reads from the layout, and the scan shift simulation of the
-release build passes with them (``make sims``).
+The lists' shift slot column gives the slots of the table above, which the stagger check reads
+from the layout, and the scan shift simulation of the release build passes with them (``make
+sims``, run 25).
 
 Hand-off views
 --------------
@@ -420,8 +443,8 @@ Hand-off views
 ``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/`` from the
 routed layouts. The lane's views are written first, and the top's timing model is built on the
 lane's model of the same corner. ``make check-views`` checks that each view is there and that
-the LEF and Liberty of a level name the same pins. In the release build it passes with 13 views
-a level, 330 signal pins at the lane and 978 at the top.
+the LEF and Liberty of a level name the same pins. In run 25 it passes with 13 views a level, 326
+signal pins at the lane and 966 at the top.
 
 ============== ====================================== =============================================
 view           file                                   contents
@@ -449,16 +472,10 @@ of the SDC files with the arrivals written in.
 Known weaknesses
 ----------------
 
-* The top's west region is 73.6% full after placement, against 68% with 5 points allowed for
-  the repairs (``make check-floorplan``, run 23). This is open. Placement buffers every net for
-  the cell library's fanout limit of 8 and upsizes cells for setup, which adds 6.6 points to a
-  region sized at 68% on its synthesized cells. Taking the synthesis buffers out before placement
-  gained one point, and area recovery in setup repair and synthesis at high effort gained less or
-  lost ("Run 22: the crossing between the west region and the east strip").
 * The start unit takes 5 cycles an operation, so a chain of load, vmacc.vx and store at LMUL 1
   gets at most 8 rows every 15 cycles on each channel, about 53% of a row a cycle (specification,
   section Starting operations). At 32-bit lanes, where a row takes two cycles, that limit lies
   just above the row rate. No bench measures the rate at LMUL 1.
-* The top's own logic has no clock gates. Its registers are clocked through the test controller's
-  clock multiplexers, and synthesis gates nothing behind them, so the only clock gates at the top
-  are the three slot gates of the shift stagger.
+* The top's drop in scan shift on VSS rose from 0.223% in release 1.1 to 0.535% in run 25, with
+  its worst point at an input buffer on the north edge next to the lane column. The cause was not
+  examined. The sum over both levels, 0.668%, is a third of the limit.
