@@ -259,7 +259,7 @@ west region at (11.01, 2146.87) um on VDD, and on VSS at a north-edge input buff
 lane column, at (711.72, 2127.76) um. At the workload the top's worst pin is at (2809.9, 536.9) um
 on VDD, an output buffer at the east edge, and at (720.0, 1070.1) um on VSS, a clock buffer at
 the west end of the channel between lanes 1 and 2. The maps of the drop in "Layout runs" are
-still those of run 23, the build of release 1.1, because ``make ir-maps`` was not run on run 25.
+those of run 25 (``make ir-maps`` on its build folder).
 
 Resets
 ------

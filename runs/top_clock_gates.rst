@@ -8,7 +8,7 @@ clocked from the test controller's group clock multiplexers. This run moves the 
 ``vpu_core``, which takes its clocks through ports from those multiplexers, and synthesizes it
 apart with its clock ports as clocks (section Clock gating of the specification). The builds were
 made in the working build folder on commits c662442 to b58e34e, and the figures of the table come
-from the release 1.2 build of commit b58e34e (run 25), whose final DEFs equal the working build's.
+from the release 1.2 build of commit 2174ea7 (run 25), whose final DEFs equal the working build's.
 
 Gates
 -----
