@@ -127,6 +127,6 @@ picture                                worst drop              place of the wors
 ====================================== ======================= ==========================
 ``ir_release_1.2_vpu_lane_workload``   VDD 0.199%, VSS 0.201%  lane clock root, control
 ``ir_release_1.2_vpu_lane_shift``      VDD 0.241%, VSS 0.133%  lane clock root, west end
-``ir_release_1.2_esker_vpu_workload``  VDD 0.286%, VSS 0.200%  east edge, west region
+``ir_release_1.2_esker_vpu_workload``  VDD 0.286%, VSS 0.200%  east edge, channel west end
 ``ir_release_1.2_esker_vpu_shift``     VDD 0.245%, VSS 0.535%  north edge, west region
 ====================================== ======================= ==========================
