@@ -23,9 +23,11 @@ What was run
    inputs, so the top's layout stages found their inputs unchanged from placement on, and the
    lane was built again from synthesis (its keys had been written by a run with another build
    path). Both whole runs end in SIGNOFF PASS, and every project check passes, so make exits 0.
-   Their figures are in ``signoff.csv`` (commit RECORD).
+   Their figures are in ``signoff.csv`` (commit a49b0c3).
 3. ``signoff run -j 8 --release`` at the lane and then at the top, in a fresh clone of commit
-   RECORD on the same build folder.
+   a49b0c3 on the same build folder. That commit adds to 2174ea7 the recorded figures, the layout
+   pictures, the IR maps and documents. No design, constraint or flow file differs, so the
+   layouts are those of step 2.
 4. ``bash .ci/run`` in fresh clones with an empty HOME.
 
 The final DEFs of step 2 are those of step 1 and of the working build of run 24 (sha256 004cca72
@@ -37,8 +39,8 @@ Sign-off
 =========== ======================================= =======================================
 level       whole run with ``--record`` (step 2)     release run (step 3)
 =========== ======================================= =======================================
-vpu_lane    SIGNOFF PASS, 29 checks, 25 minutes      RELEASE_LANE
-esker_vpu   SIGNOFF PASS, 30 checks, 44 minutes      RELEASE_TOP
+vpu_lane    SIGNOFF PASS, 29 checks, 25 minutes      SIGNOFF PASS, 30 checks, 8 minutes 
+esker_vpu   SIGNOFF PASS, 30 checks, 44 minutes      SIGNOFF PASS, 31 checks, 26 minutes
 =========== ======================================= =======================================
 
 From the top's run with ``--record``::
@@ -65,7 +67,26 @@ From the lane's::
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-RELEASE_LINES
+From the release runs::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 391 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 833 s
+   PASS  drc          3 of 3 items passed, 1030 s
+   PASS  ir           2 of 2 items passed, 1305 s
+   PASS  mutants      2 of 2 items passed, 1517 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS esker_vpu: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record checks find every figure of step 2 again.
 
 At the top the mutants step catches 29 of 30 mutants and 17 of 20 in control logic. Moving the
 top's logic into ``vpu_core`` changed the draw, and its survivors 29, 95, 97 and 105 can each
@@ -134,7 +155,13 @@ which every gate is open, draws 52.3 mW (52.0 mW in release 1.1). The top's wire
 CI
 --
 
-CI_TEXT
+``bash .ci/run`` (``make ci THREADS=8``) in a fresh clone of commit a49b0c3 with an empty HOME
+passed: 40 steps passed, none open, none failed, in 33 minutes while the release runs of step 3
+shared the machine. CI prints the time of each step now. Two steps were changed to take repeated
+work out: ``sims`` writes the shift dumps that ``ir-shift`` used to make by running both scan
+benches again, and the shift IR analyses of the lane alone and of the four lanes in the unit run
+side by side. Three steps are new: ``check-stagger-scan-en-bad``, ``sim-mutants`` and the
+check of ``scan_en`` inside ``check-stagger``. CI_ALONE
 
 Open items
 ----------
