@@ -161,7 +161,13 @@ shared the machine. CI prints the time of each step now. Two steps were changed 
 work out: ``sims`` writes the shift dumps that ``ir-shift`` used to make by running both scan
 benches again, and the shift IR analyses of the lane alone and of the four lanes in the unit run
 side by side. Three steps are new: ``check-stagger-scan-en-bad``, ``sim-mutants`` and the
-check of ``scan_en`` inside ``check-stagger``. CI_ALONE
+check of ``scan_en`` inside ``check-stagger``. The same run in a fresh clone of commit a86dba5 (the record and
+documents added), with the machine to itself, passed again, 40 of 40, in 32 minutes. A run of
+commit a55ba19, which already held these changes, took 23 minutes while the release build's
+sign-off shared the machine, so the host's speed moves CI by more than the steps that were taken
+out. CI is near its aim of 30 minutes but not within it every time. The longest steps are
+sign-off's own function checks of the top (7.8 minutes in the last run) and of the lane (3.5),
+the early sign-off of the top (2.6), the top's layout (2.5) and the shift IR drop (3.1).
 
 Open items
 ----------

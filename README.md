@@ -39,8 +39,10 @@ gates at both levels the design synthesizes to 123,942 cells at 32 bits and 152,
 is frozen at commit c662442 (runs/rtl_freeze.rst), and the testbench and reference model are
 those of release 1.1.
 
-CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone with an empty HOME: see
-[runs/release_1.2.rst](runs/release_1.2.rst) for the commit, the steps and the time.
+CI (`bash .ci/run`, which runs `make ci`) passed on fresh clones of commits a49b0c3 and a86dba5
+with an empty HOME: 40 steps passed, none open, none failed, in 33 and 32 minutes, against an aim
+of 30 (runs/release_1.2.rst). Its layouts are built from scratch by the same flow as the release
+build and give the same final DEFs. The commits after a86dba5 change only documents.
 
 Open:
 
@@ -98,7 +100,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks with their bad cases, in about 25 minutes on 8 threads |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks with their bad cases, in about 25 to 33 minutes on 8 threads |
 | `make synth`, `make place`, `make gds` | the flow by stage, lane first; each stage reruns only when the contents of its inputs change |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | builds both levels to GDS and their views, runs the whole sign-off at both levels, then every project check (outside CI, about 80 minutes on 8 threads); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and a release then runs again with `SIGNOFF_FLAGS=--release` |
