@@ -377,3 +377,4 @@ include scripts/ir_shift.mk
 include scripts/handoff.mk
 include scripts/bench_width.mk
 include scripts/count_width.mk
+include scripts/eco.mk
