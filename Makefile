@@ -378,3 +378,4 @@ include scripts/handoff.mk
 include scripts/bench_width.mk
 include scripts/count_width.mk
 include scripts/eco.mk
+-include scripts/eco_bench.mk scripts/eco_checks.mk
