@@ -276,16 +276,18 @@ A power-on sequence is:
 #. Release both resets after at least 16 ``fabric_clk`` cycles.
 #. Leave the AHB slave unaddressed for two ``fabric_clk`` cycles, then poll ``STATUS`` until it
    answers OKAY (about the fourth ``fabric_clk`` edge after the later release).
-#. Write ``LOAD_LEAD`` if the TCM's latency needs another value than 5, and write the march table
-   before the first BIST.
+#. Write ``LOAD_LEAD`` if the TCM's latency needs another value than 5. The march table holds
+   March C- after the reset, so a BIST can start at once; write the table only for another
+   algorithm.
 
 After ``core_rst_n`` rises, ``disp_ready`` and ``ldr_ready`` first go high at the third
 ``core_clk`` edge. A core reset clears vl, ``vtype``, the status flags, ``RETIRED`` and
 ``LOAD_LEAD`` (back to 5), and the block then owes no store beats and expects no load returns. A
 return still pending in the TCM at that point would be taken as the beat of a new request. The
-vector registers are undefined after a core reset in mid-traffic, and the lanes' march tables
-keep their old contents while their read-back copy shows 0, so software must set ``LOAD_LEAD``
-and rewrite the march table after each core reset.
+vector registers are undefined after a core reset in mid-traffic. The march table is March C-
+again after a core reset, in the registers and in the lanes, so software must set ``LOAD_LEAD``
+again and rewrite the table only where it used another algorithm. The first core-domain access
+after a core reset may wait up to 32 ``core_clk`` cycles while the table reaches the lanes.
 
 TCM ports
 ---------

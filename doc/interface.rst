@@ -274,12 +274,19 @@ offset name        access domain contents
 0x24   BIST_FAIL1  RO     core   lane 1
 0x28   BIST_FAIL2  RO     core   lane 2
 0x2C   BIST_FAIL3  RO     core   lane 3
-0x40   MARCH0..15  RW     core   march table entries at 0x40 + 4k, [15:0]
+0x40   MARCH0..15  RW     core   march table entries at 0x40 + 4k, [15:0], March C- after
+                                 a core reset
 0x80   SCRATCH     RW     fabric free for software, reset by fabric_rst_n
 ====== =========== ====== ====== ========================================================
 
 Every other offset is unmapped. The core-domain registers reset with
-``core_rst_n`` to 0, except ``LOAD_LEAD``.
+``core_rst_n`` to 0, except ``LOAD_LEAD`` and the march table. A core reset
+sets the table to March C- (0x0002, 0x1018, 0x1011, 0x5018, 0x5011, 0x8000 in
+entries 0 to 5, 0 in the rest) in the registers and in the four lanes, which
+the core side writes in the 32 ``core_clk`` cycles after the release. A
+core-domain access that arrives in those cycles is held with wait states until
+the lanes have the table, so a read of the table always returns what the lanes
+will run.
 
 ``STATUS``. Writing 1 to bit 1, 2 or 4 clears that flag, and other bits of a
 write do nothing. The illegal and misaligned flags are set by the decode of an

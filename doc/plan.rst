@@ -586,10 +586,38 @@ with all seven backgrounds takes 4486 cycles from the start at the lane to
 start and guard states.
 
 A BIST is started only when the unit is idle, and
-``disp_ready`` is low while one runs. Each lane's table has no reset, while the
-table's read-back copy in the AHB registers resets to 0 with the core domain.
-After a core reset the table must therefore be written again before the next
-start.
+``disp_ready`` is low while one runs.
+
+Each lane's table has no reset. The AHB registers keep a copy of the table,
+which is what a read of ``MARCH0..15`` returns, and a core reset sets that copy
+to March C- (entries 0 to 5 below, 0 in entries 6 to 15). Once the core domain
+leaves reset, its side of the AHB registers waits 16 ``core_clk`` cycles, since
+the lanes leave reset two cycles later, and then writes the copy's reset table
+to the four lanes, one entry a cycle. The core side takes no AHB request until
+this push has ended, 32 cycles after the release, so an access that arrives
+during the push waits and then completes. A table word read over AHB therefore
+always equals the word that the lanes will run at the next start, after
+power-up and after either reset, and a BIST can be started after a core reset
+without writing the table.
+
+====== ======== =================================
+entry  value    element
+====== ======== =================================
+0      0x0002   any order (w0)
+1      0x1018   up (r0, w1)
+2      0x1011   up (r1, w0)
+3      0x5018   down (r0, w1)
+4      0x5011   down (r1, w0)
+5      0x8000   any order (r0), last element
+====== ======== =================================
+
+The copy and the lanes' tables change together. A table write is made in the
+copy in the cycle in which it leaves for the lanes, a write that is in flight when
+either reset asserts takes effect completely or not at all, and a core reset
+that cuts a write short is followed by the push. A fabric reset alone changes
+neither. The lanes' tables have no reset because the push costs 16 cycles once
+per core reset, where a reset on 256 flops in each lane would cost area in a
+block that is already signed off, so only the top's registers change.
 
 Clocks, resets and modes
 ------------------------
@@ -679,9 +707,11 @@ clears            dispatch queue, scheduler, calendar,    AHB bus state machine,
                   registers, the four lanes' pipelines,   AHB handshake
                   store queues and BIST state, both ends
                   of the AHB handshake
-keeps             ``SCRATCH``, the lanes' march tables,   the whole core domain: operations
-                  the register bank contents              in flight go on, registers keep
-                                                          their values
+keeps             ``SCRATCH``, the register bank          the whole core domain: operations
+                  contents                                in flight go on, registers keep
+                                                          their values, the march table
+sets              the march table's copy and, by the      nothing
+                  push, the lanes' tables to March C-
 during reset      ``disp_ready`` and ``ldr_ready`` low,   the slave takes no transfer
                   ``ldq_valid`` and ``st_valid`` low,
                   core-domain AHB accesses answer ERROR
@@ -690,7 +720,9 @@ after release     core domain runs from the second        slave runs from the se
                   ``ldr_ready`` stay low one cycle        accesses answer ERROR up to the
                   more, core-domain accesses answer       fourth
                   ERROR until about the fourth
-                  ``fabric_clk`` edge
+                  ``fabric_clk`` edge and then wait for
+                  the table push, up to 32 ``core_clk``
+                  cycles after the release
 ================= ======================================= ==================================
 
 Both resets together do what each does alone. The register banks are not
