@@ -318,10 +318,10 @@ dispatch count the start as running for 4 cycles, after which the lanes'
 applies from the next request.
 
 ``MARCH0..15``. Writes are refused while a BIST runs. A write goes to the
-table in all four lanes and to a read-back copy in the AHB registers. The copy
-resets to 0 with the core domain, but the lanes' tables have no reset, so
-after a core reset the read-back no longer shows what the lanes hold until
-each entry has been written again.
+table in all four lanes and to a read-back copy in the AHB registers, which a
+read returns. A core reset sets the copy to March C-, and the core side then
+writes the same table to the lanes before it takes a request, so the read-back
+always shows what the lanes hold.
 
 ``BIST_FAILn``. Bit 31 is set by the lane's first mismatch since the last
 start, and bits 23:0 give where it was found, as ``bist_fail_info`` above.
