@@ -33,3 +33,45 @@ eco-synth: eco-sources views-$(LANE)
 	$(call stage,eco,synth,$(ECO)/synth_shell/synth.v $(ECO)/synth_core/synth.v $(ECO_SRC)/rtl/$(CORE).sv scripts/join_netlists.py,\
 	    python3 scripts/join_netlists.py $(ECO)/synth_shell/synth.v $(ECO)/synth_core/synth.v \
 	    $(CORE) $(ECO_SRC)/rtl/$(CORE).sv $(ECO)/synth/synth.v)
+
+# The ECO's layout
+# eco_cones.py writes the edit script from the two syntheses and the start's netlist, and the ECO
+# stage applies it to the routed top of the release. Fill, the final DEF and the GDS follow as in
+# the flow.
+ECO_TOP := $(ECO)/$(TOP)
+ECO_REGISTERS := eco/march_readback.registers
+ECO_MODULE := vpu_ahb_regs
+ECO_PATH := u_core/u_regs
+eco_env = $(call tree_env,$(TOP)) RESULTS=$(ECO_TOP)
+
+.PHONY: eco eco-route
+eco-route: eco-synth fill-$(TOP)
+	$(call stage,eco/$(TOP),cones,$(BUILD)/$(TOP)/synth/synth.v $(ECO)/synth/synth.v $(BUILD)/$(TOP)/6_final.v \
+	    $(ECO_REGISTERS) scripts/eco_cones.py,\
+	    python3 scripts/eco_cones.py --old $(BUILD)/$(TOP)/synth/synth.v --new $(ECO)/synth/synth.v \
+	    --layout $(BUILD)/$(TOP)/6_final.v --module $(ECO_MODULE) --path $(ECO_PATH) --registers $(ECO_REGISTERS) \
+	    -o $(ECO_TOP)/eco_edits.tcl)
+	$(call stage,eco/$(TOP),route,$(BUILD)/$(TOP)/6_1_fill.odb $(ECO_TOP)/eco_edits.tcl flow/eco.tcl flow/extraction.tcl \
+	    flow/repair.tcl $(call tree_inputs,$(TOP)),\
+	    $(eco_env) START_DB=$(BUILD)/$(TOP)/6_1_fill.odb EDITS=$(ECO_TOP)/eco_edits.tcl $(PNR) flow/eco.tcl)
+
+# Fill, the final DEF and the GDS, and the files that the checks read beside them
+eco: eco-route gds-$(LANE)
+	$(call stage,eco/$(TOP),fill,$(ECO_TOP)/5_3_capture.odb flow/fill.tcl flow/$(TOP)/settings.tcl,\
+	    $(call pnr_env,$(TOP),) RESULTS=$(ECO_TOP) ROUTED=5_3_capture $(PNR) flow/fill.tcl)
+	$(call stage,eco/$(TOP),gds,$(ECO_TOP)/6_final.def flow/gds.py $(LANE_GDS) $(LANE_LEF),\
+	    env LEVEL=$(TOP) RESULTS=$(ECO_TOP) LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/gds.py)
+	$(call stage,eco/$(TOP),files,$(BUILD)/$(TOP)/scan_chains.txt $(ECO_TOP)/eco_chain.txt $(BUILD)/$(TOP)/supply_taps.txt \
+	    $(ECO)/synth/synth.v $(ECO_TOP)/5_3_capture.spef scripts/eco_chains.py,\
+	    sh -c "python3 scripts/eco_chains.py $(BUILD)/$(TOP)/scan_chains.txt $(ECO_TOP)/eco_chain.txt $(ECO_TOP)/scan_chains.txt && \
+	    cp $(BUILD)/$(TOP)/supply_taps.txt $(ECO_TOP)/ && mkdir -p $(ECO_TOP)/synth && cp $(ECO)/synth/synth.v $(ECO_TOP)/synth/ && \
+	    cp $(ECO_TOP)/5_3_capture.spef $(ECO_TOP)/5_2_route.spef")
+
+# Equivalence of the ECO's final netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: eco
+	$(call stage,eco/$(TOP),equiv,$(ECO_TOP)/6_final.v $(ECO)/synth/synth.v $(eco_rtl_files) $(EQUIV_SCRIPT),\
+	    env LEVEL=$(TOP) NETLIST=$(ECO_TOP)/6_final.v SYNTH_DIR="$(ECO)/synth_shell $(ECO)/synth_core" OUT=$(ECO_TOP)/equiv \
+	    RTL_FILES="$(eco_rtl_files)" LIB_FILES="$(CELL_LIB_slow)" BLACKBOXES="$(LANE)" CLOCKS="$(EQUIV_CLOCKS_$(TOP))" \
+	    CONSTANTS=scan_en REMOVED_PORTS=scan_out $(EQUIV))
+	@tail -1 $(ECO_TOP)/logs/equiv.log

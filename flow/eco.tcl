@@ -1,0 +1,314 @@
+# Functional ECO on the routed top: the changed registers' cones from the patched synthesis
+#
+# Start cells keep their places. New cells are placed next to what they connect to and legalized
+# with every start cell locked, and only the nets whose pins changed are routed again.
+
+source flow/$::env(LEVEL)/settings.tcl
+set results $::env(RESULTS)
+read_db $::env(START_DB)
+source flow/libraries.tcl
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+source flow/extraction.tcl
+file mkdir $results/reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+
+# Edit helpers
+# Each returns or takes net names. Every net whose pins change is kept, so that its wires can be
+# taken up and routed again.
+set ::eco_touched {}
+set ::eco_new {}
+set ::eco_count 0
+
+proc eco_touch {net} {
+    if {$net ne "NULL"} { dict set ::eco_touched [$net getName] 1 }
+}
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    return $inst
+}
+
+proc eco_net {name} {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} { error "eco: no net $name" }
+    return $name
+}
+
+proc eco_new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} { error "eco: net $name exists already" }
+    eco_touch $net
+    return $name
+}
+
+proc eco_add_cell {name master} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no cell $master" }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    if {$inst eq "NULL"} { error "eco: instance $name exists already" }
+    lappend ::eco_new $inst
+    return $inst
+}
+
+proc eco_connect {name pin net_name} {
+    set iterm [[eco_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+    set net [[ord::get_db_block] findNet $net_name]
+    $iterm connect $net
+    eco_touch $net
+}
+
+proc eco_register_q {name} {
+    set net [[[eco_inst $name] findITerm Q] getNet]
+    if {$net eq "NULL"} { error "eco: $name drives no net" }
+    return [$net getName]
+}
+
+proc eco_constant {value} {
+    set name u_core/u_regs/eco_tie_[incr ::eco_count]
+    set inst [eco_add_cell $name [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+    set net [eco_new_net ${name}_net]
+    eco_connect $name [expr {$value ? "L_HI" : "L_LO"}] $net
+    return $net
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc eco_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A tree's leaf with room
+# A pin of a new or moved register joins the nearest net that the same parent drives through a
+# cell like the sibling's driver, with fewer loads than the kit's fanout limit. Where every such
+# net is full, a copy of that driver is added on the parent.
+proc eco_attach {name pin sibling_name} {
+    set sibling [eco_inst $sibling_name]
+    set net [[$sibling findITerm $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set origin [eco_center $sibling]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        if {[llength [$net getITerms]] >= 9} { error "eco: $sibling_name $pin has no buffer and no room" }
+        eco_connect $name $pin [$net getName]
+        return
+    }
+    set parent [[$driver findITerm A] getNet]
+    set best ""
+    set best_distance 1e12
+    foreach load [$parent getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] getName] ne [[$driver getMaster] getName]} continue
+        set leaf [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+        if {$leaf eq "NULL" || [llength [$leaf getITerms]] >= 9} continue
+        set distance [eco_distance $origin [eco_center $cell]]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set copy [eco_add_cell [$driver getName]_eco[incr ::eco_count] [[$driver getMaster] getName]]
+        $copy setLocation {*}[$driver getLocation]
+        set output [expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "Y" : "X"}]
+        eco_connect [$copy getName] A [$parent getName]
+        set best [[ord::get_db_block] findNet [eco_new_net [$copy getName]_net]]
+        eco_connect [$copy getName] $output [$best getName]
+    }
+    eco_connect $name $pin [$best getName]
+}
+
+proc eco_add_register {name master sibling_name} {
+    eco_add_cell $name $master
+    set q [eco_new_net [string map {$_DFF_PN0_ "" $_DFFE_PN0P_ ""} $name]]
+    eco_connect $name Q $q
+    foreach pin {CLK RESET_B SCE} {
+        eco_attach $name $pin $sibling_name
+    }
+}
+
+proc eco_ungated_clock {name sibling_name} {
+    eco_attach $name CLK $sibling_name
+}
+
+# Scan: the added registers follow the sibling in its chain.
+proc eco_stitch {after_name args} {
+    set q [[[eco_inst $after_name] findITerm Q] getNet]
+    set next {}
+    foreach iterm [$q getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next $iterm }
+    }
+    if {[llength $next] != 1} { error "eco: $after_name feeds [llength $next] scan inputs" }
+    set previous [$q getName]
+    foreach name $args {
+        eco_connect $name SCD $previous
+        set previous [eco_register_q $name]
+    }
+    set iterm [lindex $next 0]
+    eco_connect [[$iterm getInst] getName] SCD $previous
+    set file [open $::env(RESULTS)/eco_chain.txt w]
+    puts $file "$after_name $args"
+    close $file
+}
+
+# Complement: inverters at D and Q, and the scan path onto the flop's own output
+proc eco_complement {name} {
+    set inst [eco_inst $name]
+    set q [[$inst findITerm Q] getNet]
+    set d [[$inst findITerm D] getNet]
+    set base u_core/u_regs/eco_complement_[incr ::eco_count]
+    set raw [eco_new_net ${base}_q]
+    set scan {}
+    foreach iterm [$q getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend scan [[$iterm getInst] getName] }
+    }
+    eco_connect $name Q $raw
+    eco_add_cell ${base}_qinv sg13g2_inv_1
+    eco_connect ${base}_qinv A $raw
+    eco_connect ${base}_qinv Y [$q getName]
+    foreach load $scan {
+        eco_connect $load SCD $raw
+    }
+    eco_add_cell ${base}_dinv sg13g2_inv_1
+    eco_connect ${base}_dinv A [$d getName]
+    eco_connect ${base}_dinv Y [eco_new_net ${base}_d]
+    eco_connect $name D ${base}_d
+}
+
+# Cells that drive nothing
+proc dangling_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]]} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { incr used }
+        }
+        if {$outputs > 0 && $used == 0} { lappend found $inst }
+    }
+    return $found
+}
+
+# Edits
+set dangling_before [lmap inst [dangling_cells] { $inst getName }]
+remove_fillers
+global_route -start_incremental -allow_congestion
+source $::env(EDITS)
+
+# Dead logic
+# The old cones of the changed registers, and clock gates and tree cells left without sinks, are
+# removed until nothing new drives nothing.
+set removed {}
+while {1} {
+    set dead {}
+    foreach inst [dangling_cells] {
+        if {[$inst getName] ni $dangling_before} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            eco_touch [$iterm getNet]
+        }
+        lappend removed [$inst getName]
+        if {[lsearch -exact $::eco_new $inst] >= 0} { error "eco: the new cell [$inst getName] drives nothing" }
+        odb::dbInst_destroy $inst
+    }
+}
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset ::eco_touched $name
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $::eco_new] cells added, [llength $removed] removed, [dict size $::eco_touched] nets touched"
+set file [open $results/reports/eco_cells.txt w]
+foreach inst $::eco_new { puts $file "added [$inst getName] [[$inst getMaster] getName]" }
+foreach name $removed { puts $file "removed $name" }
+close $file
+
+# Placement of the new cells
+# Each goes to the middle of the placed cells that it connects to, in two passes so that cells
+# that meet only new cells follow them, and legalization moves only new cells.
+foreach pass {1 2} {
+    foreach inst $::eco_new {
+        if {$pass == 2 && [$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
+                lassign [eco_center $cell] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} continue
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $::eco_new {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { error "eco: no place found for [$inst getName]" }
+}
+join_regions
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::eco_new $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Routing of the touched nets
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/eco_congestion.rpt
+detailed_route -output_drc $results/reports/eco_drt.rpt -top_routing_layer Metal5 -verbose 1
+write_db $results/5_3_eco_route.odb
+set file [open $results/reports/eco_nets.txt w]
+foreach name [lsort [dict keys $::eco_touched]] { puts $file $name }
+close $file
+
+# Repair on the routed wires where timing fails
+extract_corners 5_3_capture
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    routed_repair [corner_rules slow] $results/reports/eco_drt_repair.rpt
+    extract_corners 5_3_capture
+}
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d cells at the start, %d now" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] $start_cells [llength [$block getInsts]]]
+write_db $results/5_3_capture.odb
+write_verilog $results/5_3_capture.v
+write_def $results/5_3_capture.def
