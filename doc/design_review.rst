@@ -589,3 +589,212 @@ gives what was run afterwards on the layout of the gated top (run 24 in "Layout 
        instantiated with LANE_WIDTH = 32'sh00000020, but synthesized at 64`` and exit 1. With the
        committed RTL it printed ``7 modules of the top and 8 of vpu_core (2 shared and equal, 0
        renamed: none)``
+
+Sixth review: march table push after a core reset
+-------------------------------------------------
+
+The ECO that sets the march table's read-back copy to March C- on a core reset and then writes the
+same table to the four lanes (``eco/march_readback_rtl.patch``, sections Memory BIST and Clocks,
+resets and modes of the specification, and the interface and integration notes of commits 6bf3aba
+and af44736) was reviewed against the specification. The review read the patch, the AHB
+registers, the lane's table path in ``lane_ctrl`` and ``lane_mbist``, the reset synchronizers and
+the top, and worked resets, writes and BIST starts through the push cycle by cycle. On the patched
+sources of ``make eco-sources`` it ran the testbench's 12 runs, each with the march guard bound
+into the lanes, the four-state reset bench, and a probe bench of its own that compares the copy
+with the tables of all four lanes after each case. Four mutants of the patch went through the same
+12 runs. It also synthesized the patched ``vpu_core`` with the release's script and constraints in
+its own build folder (52,575 cells, 10,526 registers, 1,072 gates, in 9 s) and read the release's
+core synthesis and routed netlist. No ECO of the routed database existed yet, so equivalence,
+layout, timing, scan and netlist simulations of the ECO were not run.
+
+The patched RTL held in every case below (``core_clk`` 6.45 ns, ``fabric_clk`` 13.33 ns). Core
+edges are counted from the rise of the ``core_rst_n`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - result
+   * - power-up from both resets, four-state
+     - The core domain leaves reset at edge 2 and the lanes at edge 4. The lanes take the push at
+       their pins from edge 20 to 35 and hold March C- in all 16 entries from edge 36.
+       ``push_done`` rises at edge 34. ``cfg_table_we`` is never unknown after the reset, and the
+       lanes' tables are unknown only until the push. The reset bench passes.
+   * - clocks running from an unknown state, then both resets
+     - March C- in the copy and the lanes after the push
+   * - a second core reset at each edge from 0 to 40 after the release, on a table of other
+       words, 214 ns and 3 ns long
+     - March C- in the copy and all four lanes in all 82 cases
+   * - a write of ``MARCH0``, ``MARCH5`` or ``MARCH15`` started at each of 30 fabric edges after a
+       core reset
+     - The first three answer ERROR and change nothing. The others are held until the push has
+       ended, and the copy and the lanes then hold the written word and March C- elsewhere.
+   * - a BIST start on one background at each of 26 fabric edges after a core reset, on a table of
+       one element
+     - Three answer ERROR and 23 are held. Each of these runs March C- (done 661 or 662 cycles
+       after its OKAY, 646 at the lanes) without a fail bit.
+   * - a core, a fabric or both resets at each of 40 core cycles of a ``MARCH3`` write
+     - The copy and the lanes agree in all 120 cases. After a fabric reset alone the entry holds
+       the old or the new word.
+   * - a second reset of each kind at each of 44 core cycles of a write that the push holds
+     - A core reset ends it in ERROR and a fabric reset aborts it. The copy and the lanes agree
+       and read back alike in all 132 cases.
+   * - a fabric reset at 21 points of the push, and a fabric reset alone
+     - The next write takes the usual 5 wait states and lands in the copy and the lanes.
+   * - a core reset at 12 points of a running BIST
+     - March C- everywhere after the push
+   * - capture clocking (``test_mode`` high, ``scan_en`` low) with the resets at the pins
+     - The push completes on ``scan_clk``.
+   * - the testbench's 12 runs with the march guard
+     - All pass and the guard never fires. The resets, AHB reset and scan runs take 21, 496 and
+       80 cycles more than on the release RTL.
+
+By reading, the reset table decodes as March C- in the controller's format. An AHB write and a
+push write never meet, because the last push write leaves at edge 34 and an AHB write at edge 36
+at the earliest. The new update of ``request_seen`` equals the old one whenever ``push_done`` is
+high, and a fabric reset alone leaves the push running. The push keeps the top's guarantee that no
+table write reaches a lane during a march, since the core reset ahead of it clears every march. The
+review found no fault in the patched RTL, but one serious gap in its verification and seven
+smaller findings, W1 to W8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - W1
+     - No run of the testbench sees the change. Four mutants of the patched file pass all 12 runs:
+       the push without its wait (its first write reaches the lanes while they are still in reset,
+       so every lane keeps its old entry 0), no push at all, the copy reset to 0 as in release
+       1.2, and AHB requests let through during the push. With the last one a ``MARCH`` write lands
+       in the copy only, and a BIST start runs the old table or a half-written one, which failed
+       in all four lanes in the probe. No run reads ``MARCH`` after a reset, every BIST run writes
+       March C- first, and the lanes hold March C- whenever a run resets them.
+     - serious
+     - The new tests write a table of other words into all 16 entries before each core reset,
+       read all 16 words back after power-up and after each reset, start a BIST after a core reset
+       without writing the table and check its length and result, and start ``MARCH`` writes and
+       BIST starts at every fabric edge of the push. Entries 6 to 15 never run while entry 5 ends
+       the algorithm, so one case clears bit 15 of ``MARCH5`` after a reset and checks the run's
+       length against the read-back. The four mutants become directed bad cases, as in
+       ``sim-mutants``.
+     - new runs of the testbench with the march guard, the four mutants as bad cases, sign-off's
+       mutant draw on the patched RTL
+     - open
+   * - W2
+     - The documents give the end of the push and the delay of the first access in five places, with
+       no common starting point, and none gives what the patched RTL does. The push ends at edge 34
+       (32 after the synchronized release) and the lanes hold the table from edge 36. No core-domain
+       access answers OKAY before edge 42, and one started between the end of the ERROR window and
+       edge 28 completes at edge 42 or 43. A ``STATUS`` poll started once the ERROR window has
+       passed takes 12 to 14 wait states, and a write started at edge 6 takes 15, against 5 on the
+       release RTL. At a fabric period of 9.7 ns the poll takes 20 (6 before), and at 24.3 ns 7. The
+       plan says that the push ends 32 cycles after the release, the interface that the table is
+       written in the 32 cycles after the release, and the integration notes that the first access
+       may wait up to 32 core cycles, that core-domain registers answer with 5 wait states in
+       simulation and up to 7 in silicon, and that ``STATUS`` answers OKAY about the fourth fabric
+       edge after the later release. It now completes near the twentieth. A master, an interconnect
+       timeout or a boot loop set from these figures fails the first access after every core reset.
+     - moderate
+     - Give the delay once in the plan, counted from the pin's rise, and derive from it the worst
+       wait in fabric cycles for the integration notes (about 277 ns from the rise of
+       ``core_rst_n`` to the end of the first access, 15 wait states at 75 MHz). Correct the
+       sentence on wait states and step 4 of the power-on sequence.
+     - a run that starts a ``STATUS`` read at every fabric edge after a core reset and checks its
+       end and wait states against the documented bound, at fabric periods of 9.7, 13.33 and
+       24.3 ns
+     - open
+   * - W3
+     - The patch adds six flops (``push_count[4:0]`` and ``push_done``) and gives 16 bits of the
+       copy a reset value of 1 (``march_table[0][1]``, ``[1][3]``, ``[1][4]``, ``[1][12]`` and
+       twelve more). The kit's only scan flop with a set, ``sg13g2_sdfbbp_1``, is dont_use, and the
+       synthesis of the patch makes those 16 bits inverted registers. On the routed database that
+       means six new scan flops to stitch and an inverter on D and on Q of 16 placed
+       ``sg13g2_sdfrbpq_1``. Nothing says which chain takes the new flops. Left off, they are
+       unknown in capture, because the tester holds the resets high, and ``push_done`` gates every
+       core-domain request and ``cfg_table_we``. The specification's counts change as well (10,520
+       register bits and 1,075 gates of ``vpu_core``, and the top's 10,528 flops in 27 chains).
+     - moderate
+     - Make the six flops scan flops on a chain of the west region next to ``u_regs`` (a chain of
+       393 becomes 399, under the limit of 400 and within the 10% balance), keep the copy's chain
+       order, and update the counts in sections Clock gating and Scan test and the chain lists.
+     - ``chain-lists`` and ``check-chains`` on the ECO's final DEF, the floorplan check's chain
+       limits, ``sim-scan-top`` on the ECO netlist
+     - open
+   * - W4
+     - The push must also open the clock gates of ``cfg_table_addr`` and ``cfg_table_data``. In the
+       routed release these are ``u_core/u_regs/clockgate$_33``, ``$_34`` and ``$_35``, and
+       ``$_35`` also gates ``load_lead[2:0]`` behind hold multiplexers. An ECO that only changes
+       the input of ``cfg_table_we`` sends 16 writes of address 0 and data 0 (their reset values),
+       so entry 0 of every lane becomes 0 and the others keep old words, which only the tests of W1
+       would see. A new synthesis of the patch is no guide for the ECO. It drops these gates
+       (1,072 gates for 8,396 bits against 1,075 for 8,416) and keeps other copies of the load
+       unit's duplicated ``merge`` registers (bits 1 and 5 instead of 3 and 7), in a module that
+       the patch does not touch. The request qualifier also changes from the synchronizer's XOR to
+       its AND with ``push_done``, which the crossing check must still accept.
+     - moderate
+     - Add ``push_write`` to the enables of the three gates and to their hold multiplexers, leave
+       ``load_lead`` as it is, and prove the ECO netlist against the patched RTL instead of
+       comparing it with a new synthesis.
+     - ``make equiv-esker_vpu`` of the ECO netlist against the patched RTL, sign-off's register
+       match, ``signoff run --only crossings``, ``slack`` in func, bist, shift and capture on the
+       ECO layout
+     - open
+   * - W5
+     - The plan says that the copy and the lanes' tables change together and that a write is made in
+       the copy in the cycle in which it leaves for the lanes. The lanes take each write two edges
+       after the copy, and after a core reset the copy holds March C- at once while the lanes hold
+       it only from edge 36. The read-back rests on the hold of requests, which the text gives only
+       as a consequence. The plan also gives the push's cost as 16 cycles, while requests are held
+       for 32 cycles after the synchronized release, and the reason it gives for the wait, the
+       lanes' release two cycles later, does not explain 16 cycles. One cycle of wait is the least
+       that works in the RTL, since the mutant without a wait loses entry 0 in every lane.
+     - minor
+     - Say that the lanes take a write two cycles after the copy, that after a core reset they
+       take the table by edge 36, and that every core-domain access waits until then, so that a
+       read returns what the lanes will run. Give the cost as 32 cycles of held requests, and the
+       wait of 16 as margin over one cycle behind the lanes' later release.
+     - reading
+     - open
+   * - W6
+     - Section Memory BIST over AHB of the integration notes still makes writing the march
+       elements a step of every BIST, while the power-on notes say that the table holds March C-
+       after a reset. The March C- words are now written out five times, twice in the plan, once in
+       the interface and twice in the integration notes.
+     - minor
+     - Make step 2 apply only to another algorithm, and give the words once, in the plan's table,
+       with the other documents pointing to it.
+     - reading
+     - open
+   * - W7
+     - After a scan test the copy and the lanes' tables hold scan data, and only a core reset
+       brings back the push. The plan promises the read-back after power-up and after either
+       reset, but the integration notes do not say that mission use after a test needs a core
+       reset with ``test_mode`` low. The scan run of the testbench resets after each window
+       (``reset_after_shift``) but reads no ``MARCH`` word afterwards.
+     - minor
+     - Add the core reset after test to section Test of the integration notes, and read the table
+       back after the scan run's reset in the new tests.
+     - scan run with a read-back of ``MARCH0..15`` after its reset
+     - open
+   * - W8
+     - The plan repeats for the table that a write in flight when either reset asserts takes
+       effect completely or not at all. For a fabric reset the request payload (fabric side,
+       ``fabric_handshake_rst_n``) and ``access_go`` (core side, through ``fabric_rst_core_n``)
+       clear asynchronously from the same pin through two reset trees. A core edge between the two
+       clears takes a partly cleared ``request_data`` into the copy and, at the same edge, into
+       ``cfg_table_data``. The copy and the lanes still agree, but the entry may hold neither word.
+       The RTL has no skew between the trees, and no simulation of it can show this. The same
+       holds for ``LOAD_LEAD`` in the release RTL.
+     - minor
+     - Keep the claim that the copy and the lanes agree, and state the all-or-nothing rule as
+       holding only when both trees clear between the same two core edges, or drop it for a fabric
+       reset alone.
+     - reading
+     - open
