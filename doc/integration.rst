@@ -275,7 +275,8 @@ A power-on sequence is:
 #. Assert both resets and start ``core_clk`` and ``fabric_clk``.
 #. Release both resets after at least 16 ``fabric_clk`` cycles.
 #. Leave the AHB slave unaddressed for two ``fabric_clk`` cycles, then poll ``STATUS`` until it
-   answers OKAY (about the fourth ``fabric_clk`` edge after the later release).
+   answers OKAY. Up to about the fourth ``fabric_clk`` edge after the later release it answers
+   ERROR, and the first access after that waits for the table push (about 15 wait states).
 #. Write ``LOAD_LEAD`` if the TCM's latency needs another value than 5. The march table holds
    March C- after the reset, so a BIST can start at once; write the table only for another
    algorithm.
@@ -286,8 +287,10 @@ After ``core_rst_n`` rises, ``disp_ready`` and ``ldr_ready`` first go high at th
 return still pending in the TCM at that point would be taken as the beat of a new request. The
 vector registers are undefined after a core reset in mid-traffic. The march table is March C-
 again after a core reset, in the registers and in the lanes, so software must set ``LOAD_LEAD``
-again and rewrite the table only where it used another algorithm. The first core-domain access
-after a core reset may wait up to 32 ``core_clk`` cycles while the table reaches the lanes.
+again and rewrite the table only where it used another algorithm. Every core-domain access
+after a core reset waits until the table has reached the lanes, at ``core_clk`` edge 34 after
+the pin rises, so the first one takes about 15 wait states at 75 MHz (about 20 with a 9.7 ns
+``fabric_clk``), where later ones take 5. A bus timeout must allow for that.
 
 TCM ports
 ---------
@@ -344,8 +347,9 @@ The BIST tests the 16 register bank SRAMs through their BIST ports while the uni
 takes 4486 ``core_clk`` cycles (29 us) for March C- with all seven backgrounds.
 
 #. Wait until ``STATUS[0]`` (busy) and ``STATUS[3]`` (bist_busy) are 0.
-#. Write the march elements to ``MARCH0`` onwards (0x40 + 4k), the last with bit 15 set. March C-
-   is 0x0002, 0x1018, 0x1011, 0x5018, 0x5011, 0x8000.
+#. For another algorithm than March C-, which the table holds after every core reset, write the
+   march elements to ``MARCH0`` onwards (0x40 + 4k), the last with bit 15 set (specification,
+   section Memory BIST, for the encoding).
 #. Write ``BIST_CTRL`` (0x10) with bit 0 set and the backgrounds in bits 7:1 (0xFF runs all
    seven). The write answers ERROR, and nothing starts, if the unit was busy.
 #. Poll ``STATUS`` until bit 4 (bist_done) is set. Dispatch stays closed until then.
@@ -379,6 +383,8 @@ The tester must follow this protocol:
 * ``scan_clk`` is high for half of its 20 ns period. A longer or shorter high time moves the
   falling edges of the groups onto each other's rising edges.
 * Capture is one pulse with ``scan_en`` low, with one idle period on each side.
+* After the test, mission use starts with a core reset while ``test_mode`` is low, which also
+  writes March C- into the march table again.
 
 Each group samples ``scan_in`` and changes ``scan_out`` only on the pulse of its slot, at its own
 time after that pulse's pad edge, because the second lane of slots A and B takes its clock

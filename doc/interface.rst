@@ -281,12 +281,12 @@ offset name        access domain contents
 
 Every other offset is unmapped. The core-domain registers reset with
 ``core_rst_n`` to 0, except ``LOAD_LEAD`` and the march table. A core reset
-sets the table to March C- (0x0002, 0x1018, 0x1011, 0x5018, 0x5011, 0x8000 in
-entries 0 to 5, 0 in the rest) in the registers and in the four lanes, which
-the core side writes in the 32 ``core_clk`` cycles after the release. A
-core-domain access that arrives in those cycles is held with wait states until
-the lanes have the table, so a read of the table always returns what the lanes
-will run.
+sets the table to March C- (specification, section Memory BIST) in the
+registers and in the four lanes, which the core side writes until ``core_clk``
+edge 34 after the ``core_rst_n`` pin rises. A core-domain access that arrives
+before then is held with wait states until the push has ended, so a read of
+the table always returns what the lanes will run. The first access after a
+core reset takes about 15 wait states at 75 MHz.
 
 ``STATUS``. Writing 1 to bit 1, 2 or 4 clears that flag, and other bits of a
 write do nothing. The illegal and misaligned flags are set by the decode of an

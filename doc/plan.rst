@@ -591,14 +591,20 @@ A BIST is started only when the unit is idle, and
 Each lane's table has no reset. The AHB registers keep a copy of the table,
 which is what a read of ``MARCH0..15`` returns, and a core reset sets that copy
 to March C- (entries 0 to 5 below, 0 in entries 6 to 15). Once the core domain
-leaves reset, its side of the AHB registers waits 16 ``core_clk`` cycles, since
-the lanes leave reset two cycles later, and then writes the copy's reset table
-to the four lanes, one entry a cycle. The core side takes no AHB request until
-this push has ended, 32 cycles after the release, so an access that arrives
-during the push waits and then completes. A table word read over AHB therefore
-always equals the word that the lanes will run at the next start, after
-power-up and after either reset, and a BIST can be started after a core reset
-without writing the table.
+leaves reset, its side of the AHB registers waits 16 ``core_clk`` cycles and
+then writes the copy's reset table to the four lanes, one entry a cycle. The
+lanes leave reset two cycles after the AHB registers, so one cycle of wait
+would be the least that works; 16 leaves a margin and lets the top bit of a
+5-bit counter mark the writes. The core side takes no AHB request until this
+push has ended, so every core-domain access after a core reset waits for it.
+Counted in ``core_clk`` edges after the ``core_rst_n`` pin rises, the core
+domain leaves reset at edge 2, the push ends at edge 34, and the lanes hold the
+whole table from edge 36, two edges later, since each write reaches a lane's
+table two cycles after the copy. A request that arrives after edge 34 is made
+at the earliest one edge later and a BIST start reaches the lanes two more
+edges after that, so a table word read over AHB always equals the word that the
+lanes will run at the next start, after power-up and after either reset, and a
+BIST can be started after a core reset without writing the table.
 
 ====== ======== =================================
 entry  value    element
@@ -611,13 +617,21 @@ entry  value    element
 5      0x8000   any order (r0), last element
 ====== ======== =================================
 
-The copy and the lanes' tables change together. A table write is made in the
-copy in the cycle in which it leaves for the lanes, a write that is in flight when
-either reset asserts takes effect completely or not at all, and a core reset
-that cuts a write short is followed by the push. A fabric reset alone changes
-neither. The lanes' tables have no reset because the push costs 16 cycles once
-per core reset, where a reset on 256 flops in each lane would cost area in a
-block that is already signed off, so only the top's registers change.
+A table write is made in the copy in the cycle in which it leaves for the
+lanes, and reaches their tables two cycles later, and a core reset that cuts a
+write short is followed by the push. A fabric reset alone changes neither the
+copy nor the lanes' tables. A write in flight when a fabric reset asserts takes
+effect in the copy and the lanes alike, or in neither, but because the two
+ends of the handshake clear through two reset trees, an entry written at the
+edge between the two clears may take a word that is partly cleared (the same
+holds for ``LOAD_LEAD``), so software rewrites an entry whose write was cut by
+a fabric reset. The lanes' tables have no reset because the push costs 32
+cycles of held requests once per core reset, where a reset on 256 flops in each
+lane would change a partition that is already signed off.
+
+Scan shift writes the copy and the lanes' tables with scan data, and the
+push comes only with a core reset, so mission use after a scan test starts
+with a core reset while ``test_mode`` is low.
 
 Clocks, resets and modes
 ------------------------
@@ -721,8 +735,8 @@ after release     core domain runs from the second        slave runs from the se
                   more, core-domain accesses answer       fourth
                   ERROR until about the fourth
                   ``fabric_clk`` edge and then wait for
-                  the table push, up to 32 ``core_clk``
-                  cycles after the release
+                  the table push, until ``core_clk``
+                  edge 34 after the release
 ================= ======================================= ==================================
 
 Both resets together do what each does alone. The register banks are not
