@@ -1,0 +1,88 @@
+# Testbench of the ECO, on the patched RTL and on the release's RTL
+
+ifndef run_sim
+include tools/sims.mk
+endif
+
+ECO_BENCH_OUT = $(ECO)/bench
+
+# Fields of the ECO's design description, read when a recipe runs, after eco-sources has written it
+eco_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); v = $1; print(*v if type(v) is list else [v])' \
+    $(ECO_DESIGN) 2> /dev/null)
+eco_runs = python3 -c 'import json, sys; print("\n".join(a.replace(" ", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    $(ECO_DESIGN)
+
+.PHONY: eco-bench eco-bench-bad eco-bench-signoff eco-sim-reset eco-sim-bist
+
+# Every run of the patched bench on the patched RTL. A run passes on a clean exit whose last line is
+# the bench's PASS line, and a list with no run fails the target.
+eco-bench: eco-sources
+	@mkdir -p $(ECO_BENCH_OUT)/eco
+	@test -n "$(call eco_field,d["bench"]["files"])" || { echo "eco-bench: no bench in $(ECO_DESIGN)"; exit 1; }
+	@passed=0; failed=0; \
+	runs=$$($(eco_runs)) || runs=; \
+	for args in $$runs; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/+/,/g'); \
+	    log=$(ECO_BENCH_OUT)/eco/$$name.log; \
+	    status=0; \
+	    $(call run_sim,$$log,$(call eco_field,d["bench"]["top"]),$(SIM_MODELS) $(call eco_field,d["files"] + d["bench"]["files"]) \
+	        $$(echo "$$args" | sed 's/+/ +/g') $(call sim_plusarg,period_ns=$(call eco_field,d["clocks"][0]["period_ns"]))) \
+	        || status=$$?; \
+	    grep -h "^# first access\|^# writes of MARCH" $$log | sed "s/^# /$$name: /"; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); echo "eco-bench: $$name passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "eco-bench: $$name FAILED, log in $$log"; \
+	        grep -m 3 "^ERROR" $$log; tail -n 1 $$log; \
+	    fi; \
+	done; \
+	echo "eco-bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+# The runs that hold the march table checks, on the RTL of release 1.2, whose read-back copy resets
+# to 0 while the lanes keep their table. Each must run to its end and fail on a read-back miss. The
+# bench exits cleanly when it fails, so its last line tells a failed run from one that never ran.
+ECO_BAD_RUNS := bist ahb_reset
+ECO_BAD_MESSAGE := march table read-back miss
+eco-bench-bad: eco-sources
+	@mkdir -p $(ECO_BENCH_OUT)/release_rtl
+	@test -n "$(call eco_field,d["bench"]["files"])" || { echo "eco-bench-bad: no bench in $(ECO_DESIGN)"; exit 1; }
+	@failed=0; \
+	for run in $(ECO_BAD_RUNS); do \
+	    log=$(ECO_BENCH_OUT)/release_rtl/test=$$run.log; \
+	    $(call run_sim,$$log,$(call eco_field,d["bench"]["top"]),$(SIM_MODELS) $(call rtl_files,$(TOP)) \
+	        $(call eco_field,d["bench"]["files"]) $(call sim_plusarg,test=$$run) \
+	        $(call sim_plusarg,period_ns=$(call eco_field,d["clocks"][0]["period_ns"]))); \
+	    grep -m 2 "$(ECO_BAD_MESSAGE)" $$log | cut -c 1-240; tail -n 1 $$log; \
+	    if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "$(ECO_BAD_MESSAGE)" $$log; then \
+	        echo "eco-bench-bad: $$run failed on the release's RTL on a read-back miss, as it must"; \
+	    else \
+	        failed=1; echo "eco-bench-bad: $$run did not fail on the release's RTL on a read-back miss, log in $$log"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# Sign-off's design and bench checks on the ECO's description, which run the bench in its own
+# simulator and give the time of all runs together
+ECO_SIGNOFF := $(ECO)/signoff
+eco-bench-signoff: eco-sources
+	@mkdir -p $(ECO_SIGNOFF)
+	@printf '%s\n' 'include = "signoff/$(TOP).limits.toml"' 'design = "$(abspath $(ECO_DESIGN))"' '' \
+	    '[vars]' 'build = "build"' '' '[[macro]]' 'name = "RM_IHPSG13_1P_64x64_c2_bm_bist"' > $(ECO_SIGNOFF)/$(TOP)_eco.toml
+	$(SIGNOFF) --out $(ECO_SIGNOFF)/report --only design,bench $(ECO_SIGNOFF)/$(TOP)_eco.toml
+	@python3 -c 'import json, sys; seconds = json.load(open(sys.argv[1]))["figures"]["rtl_simulation_s"]; limit = float(sys.argv[2]); \
+	    print("eco-bench-signoff: all runs took %.1f s together, against %g s" % (seconds, limit)); sys.exit(seconds > limit)' \
+	    $(ECO_SIGNOFF)/report/report.json $(call eco_field,d["bench"]["seconds"])
+
+# The four-state reset check and the BIST simulation on the patched RTL. The BIST bench watches the
+# macros by their names in a netlist, so its copy here takes their names in the RTL instead.
+eco-sim-reset: eco-sources
+	@mkdir -p $(ECO)/sims/reset
+	$(call sim_pass,reset_tb,$(ECO)/sims/reset/sim.log,reset_tb,$(ECO_SRC)/tests/reset/reset_tb.sv \
+	    $(call eco_field,d["files"]) $(SIM_MODELS),eco-sim-reset)
+
+eco-sim-bist: eco-sources
+	@mkdir -p $(ECO)/sims/bist
+	sed -E 's#\\(u_bank[0-3])/u_sram/u_macro #\1.u_sram.u_macro#g' $(ECO_SRC)/tests/bist/bist_tb.sv > $(ECO)/sims/bist/bist_tb.sv
+	$(call sim_pass,bist_tb,$(ECO)/sims/bist/sim.log,bist_tb,$(ECO)/sims/bist/bist_tb.sv \
+	    $(ECO_SRC)/tests/bist/bist_macro_monitor.sv $(call eco_field,d["files"]) $(SIM_MODELS),eco-sim-bist)
