@@ -1,6 +1,6 @@
 --- a/tb/esker_vpu_tb.sv
 +++ b/tb/esker_vpu_tb.sv
-@@ -1363,6 +1363,370 @@
+@@ -1363,6 +1363,382 @@
      finish_test();
    endtask
  
@@ -16,7 +16,7 @@
 +  localparam int LAST_PUSH_EDGE = 24;
 +  localparam int WRITE_OFFSETS = 24;
 +  localparam int MARCH_RESET_CYCLE = 200;
-+  localparam int FIRST_ACCESS_EDGES = 10;
++  localparam int FIRST_ACCESS_EDGES = 5;
 +
 +  // Release 1.2 answers ERROR to an address phase up to the fourth fabric edge after the core reset, while the
 +  // release reaches the fabric side. The ECO keeps that, so ERROR from the fifth edge on is a fault.
@@ -25,8 +25,9 @@
 +  localparam march_table_t MARCH_C_MINUS = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000, 16'h0000,
 +      16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
 +
-+  // w0, up (r0, w1), down (r1, w0, r0), then words that no run reads
-+  localparam march_table_t SHORT_MARCH = '{16'h0002, 16'h1018, 16'hE011, 16'h3C03, 16'h3C04, 16'h3C05, 16'h3C06,
++  // w1, down (r1, w0), up (r0, w1, r1), then words that no run reads. Every word differs from March C-'s, and a
++  // march that mixes the two fails.
++  localparam march_table_t SHORT_MARCH = '{16'h0003, 16'h5011, 16'hA058, 16'h3C03, 16'h3C04, 16'h3C05, 16'h3C06,
 +      16'h3C07, 16'h3C08, 16'h3C09, 16'h3C0A, 16'h3C0B, 16'h3C0C, 16'h3C0D, 16'h3C0E, 16'h3C0F};
 +
 +  // Sixteen elements of a write and a read, in both orders and polarities
@@ -211,12 +212,20 @@
 +      report_error($sformatf("march table read-back miss: the %s gives %h, expected %h", what, data, left[WRITTEN_ELEMENT]));
 +  endtask
 +
-+  function automatic march_table_t with_element(march_table_t words, bit [15:0] value);
++  function automatic march_table_t with_element(march_table_t words, bit [15:0] value, int element = WRITTEN_ELEMENT);
 +    march_table_t changed;
 +    changed = words;
-+    changed[WRITTEN_ELEMENT] = value;
++    changed[element] = value;
 +    return changed;
 +  endfunction
++
++  // March C- with its last element turned into a plain r0 runs on through words 6 to 15, which the push has
++  // cleared to r0 elements as well. That takes 20 operations and passes, where a stale word of the lanes
++  // would change the length or fail.
++  task automatic check_pushed_tail(input string after);
++    ahb_write(REG_MARCH0 + 8'd20, 32'h0000);
++    check_left_table({after, ", with MARCH5 cleared"}, with_element(MARCH_C_MINUS, 16'h0000, 5));
++  endtask
 +
 +  // Resets in mid-traffic, with the first access in the push
 +  task automatic reset_in_traffic(input reset_kind_t kind, input march_table_t written);
@@ -236,6 +245,8 @@
 +      check_state();
 +    end
 +    check_left_table(after, left);
++    if (kind != RESET_FABRIC)
++      check_pushed_tail(after);
 +  endtask
 +
 +  // Resets in a march. The fabric reset alone leaves the march running, and a table write is still refused.
@@ -318,6 +329,7 @@
 +    march_table_t written;
 +    start_run();
 +    check_left_table("power-up", MARCH_C_MINUS);
++    check_pushed_tail("power-up");
 +    for (int kind = RESET_CORE; kind <= RESET_FABRIC; kind++) begin
 +      written = kind == RESET_FABRIC ? LONG_MARCH : SHORT_MARCH;
 +      reset_in_traffic(reset_kind_t'(kind), written);
@@ -371,7 +383,7 @@
    // Dropped instructions set a sticky flag and change nothing else
    task automatic expect_dropped(input bit [31:0] instruction, input bit [31:0] rs1_value, input bit [31:0] rs2_value,
                                  input int flag, input string what);
-@@ -2385,10 +2749,15 @@
+@@ -2385,10 +2761,15 @@
        test_resets();
        test_store_reset();
      end
