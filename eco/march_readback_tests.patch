@@ -14,7 +14,7 @@
  illegal         dropped encodings, misaligned strided accesses, refused AHB accesses
  models          programs and counterexamples of the two protocol models
  hazards         hazards under freeze, memory order at line boundaries, loads started on the idle
-@@ -221,6 +224,41 @@
+@@ -221,6 +224,49 @@
  ``3120`` is due) and never finishes, and the store unit's assertion on consecutive beats fires as
  well. Every other run passes with that fault.
  
@@ -30,14 +30,22 @@
 +must take its length, within the window of the other BIST checks (4 cycles short to 40 long), and
 +pass if each of its reads follows a write of the same polarity.
 +
-+The bist run starts with this check at power-up. It then writes the short table and asserts the
++March C- itself ends at element 5, so words 6 to 15 of the lanes never run in it. After power-up
++and after each core reset in mid-traffic the bench therefore also clears ``MARCH5``, which turns the
++last element into a plain r0 and lets the march run on through the pushed words, ten more r0
++elements. That march has 20 operations (1286 cycles) and passes, while a stale word would change
++its length or fail it. The short table differs from March C- in every word up to element 5, and a
++mix of the two fails.
++
++The bist run starts with these checks at power-up. It then writes the short table and asserts the
 +core reset alone and then both resets, each at the shortest length, in mid-traffic, 200 cycles
 +into a march, and in each of 24 core cycles of a write of ``MARCH2``. The fabric reset alone
 +follows with the long table, which must survive it and still be what runs. A march that is running
 +at a fabric reset ends at the long table's length, and a table write during it is still refused.
 +A write of ``MARCH2`` that a reset meets may take effect or not, but the words read back and the
 +lanes' march must agree. A write answered ERROR must not show, and under the fabric reset alone a
-+write answered OKAY must.
++write answered OKAY must. After the resets in mid-traffic and in a march, the first access is a
++read of ``MARCH2`` at the sixth fabric edge, early in the push, and is checked as below.
 +
 +The ahb_reset run makes the first access after a core reset, alone and with the fabric reset, a
 +read or a write of ``MARCH2`` whose address phase falls on each fabric edge from the first after
