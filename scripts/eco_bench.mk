@@ -86,3 +86,31 @@ eco-sim-bist: eco-sources
 	sed -E 's#\\(u_bank[0-3])/u_sram/u_macro #\1.u_sram.u_macro#g' $(ECO_SRC)/tests/bist/bist_tb.sv > $(ECO)/sims/bist/bist_tb.sv
 	$(call sim_pass,bist_tb,$(ECO)/sims/bist/sim.log,bist_tb,$(ECO)/sims/bist/bist_tb.sv \
 	    $(ECO_SRC)/tests/bist/bist_macro_monitor.sv $(call eco_field,d["files"]) $(SIM_MODELS),eco-sim-bist)
+
+# Faults of the push, each a patch of the patched AHB registers in tests/cases/eco_push_faults. The
+# bist and ahb_reset runs together must fail on each, so that the read-back checks are seen to catch
+# a copy that resets to 0, a push made while the lanes are still in reset, no push at all, and
+# requests taken during the push.
+ECO_FAULT_CASES := $(sort $(wildcard tests/cases/eco_push_faults/*.patch))
+ECO_FAULT_FILE := rtl/vpu_ahb_regs.sv
+.PHONY: eco-bench-faults
+eco-bench-faults: eco-sources
+	@test -n "$(ECO_FAULT_CASES)" || { echo "eco-bench-faults: no case in tests/cases/eco_push_faults"; exit 1; }
+	@missed=0; \
+	for case in $(ECO_FAULT_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    out=$(ECO_BENCH_OUT)/faults/$$name; mkdir -p $$out; \
+	    patch -s -p1 -o - $(ECO_SRC)/$(ECO_FAULT_FILE) < $$case > $$out/$(notdir $(ECO_FAULT_FILE)) || { missed=1; continue; }; \
+	    failed=0; \
+	    for run in $(ECO_BAD_RUNS); do \
+	        log=$$out/test=$$run.log; \
+	        $(call run_sim,$$log,$(call eco_field,d["bench"]["top"]),$(SIM_MODELS) \
+	            $$(echo $(call eco_field,d["files"]) | sed "s|$(ECO_SRC)/$(ECO_FAULT_FILE)|$$out/$(notdir $(ECO_FAULT_FILE))|") \
+	            $(call eco_field,d["bench"]["files"]) $(call sim_plusarg,test=$$run) \
+	            $(call sim_plusarg,period_ns=$(call eco_field,d["clocks"][0]["period_ns"]))); \
+	        if tail -n 1 $$log | grep -q "^BENCH FAIL"; then failed=1; grep -m 1 "^ERROR" $$log | cut -c 1-200; fi; \
+	    done; \
+	    if [ $$failed -eq 1 ]; then echo "eco-bench-faults: $$name failed the bench, as it must"; \
+	    else missed=1; echo "eco-bench-faults: $$name passed the bench, logs in $$out"; fi; \
+	done; \
+	test $$missed -eq 0
