@@ -686,7 +686,10 @@ smaller findings, W1 to W8.
        ``sim-mutants``.
      - new runs of the testbench with the march guard, the four mutants as bad cases, sign-off's
        mutant draw on the patched RTL
-     - open
+     - fixed: the bist and ahb_reset runs of the ECO's testbench read the table back after power-up
+       and each reset, run it without a rewrite and race writes against the push; the four mutants
+       are the cases of ``make eco-bench-faults``, and ``make eco-bench-bad`` fails on release
+       1.2's RTL
    * - W2
      - The documents give the end of the push and the delay of the first access in five places, with
        no common starting point, and none gives what the patched RTL does. The push ends at edge 34
@@ -709,7 +712,7 @@ smaller findings, W1 to W8.
      - a run that starts a ``STATUS`` read at every fabric edge after a core reset and checks its
        end and wait states against the documented bound, at fabric periods of 9.7, 13.33 and
        24.3 ns
-     - open
+     - fixed in the specification, the interface and the integration notes (0dfee82)
    * - W3
      - The patch adds six flops (``push_count[4:0]`` and ``push_done``) and gives 16 bits of the
        copy a reset value of 1 (``march_table[0][1]``, ``[1][3]``, ``[1][4]``, ``[1][12]`` and
@@ -726,7 +729,8 @@ smaller findings, W1 to W8.
        order, and update the counts in sections Clock gating and Scan test and the chain lists.
      - ``chain-lists`` and ``check-chains`` on the ECO's final DEF, the floorplan check's chain
        limits, ``sim-scan-top`` on the ECO netlist
-     - open
+     - fixed: the ECO puts the six flops on a top chain after ``all_done_last``, and ``make
+       sim-scan-top`` passes on the ECO's netlist
    * - W4
      - The push must also open the clock gates of ``cfg_table_addr`` and ``cfg_table_data``. In the
        routed release these are ``u_core/u_regs/clockgate$_33``, ``$_34`` and ``$_35``, and
@@ -745,7 +749,9 @@ smaller findings, W1 to W8.
      - ``make equiv-esker_vpu`` of the ECO netlist against the patched RTL, sign-off's register
        match, ``signoff run --only crossings``, ``slack`` in func, bist, shift and capture on the
        ECO layout
-     - open
+     - fixed otherwise: the ECO puts the 20 ``cfg_table`` registers on the ungated core clock as
+       the synthesis of the patched RTL does and removes ``clockgate$_33`` and ``$_34``, while
+       ``$_35`` keeps ``load_lead``; eqcheck proves the ECO's netlist equal to the patched RTL
    * - W5
      - The plan says that the copy and the lanes' tables change together and that a write is made in
        the copy in the cycle in which it leaves for the lanes. The lanes take each write two edges
@@ -761,7 +767,7 @@ smaller findings, W1 to W8.
        read returns what the lanes will run. Give the cost as 32 cycles of held requests, and the
        wait of 16 as margin over one cycle behind the lanes' later release.
      - reading
-     - open
+     - fixed in the specification (0dfee82)
    * - W6
      - Section Memory BIST over AHB of the integration notes still makes writing the march
        elements a step of every BIST, while the power-on notes say that the table holds March C-
@@ -771,7 +777,7 @@ smaller findings, W1 to W8.
      - Make step 2 apply only to another algorithm, and give the words once, in the plan's table,
        with the other documents pointing to it.
      - reading
-     - open
+     - fixed in the integration notes and the interface (0dfee82)
    * - W7
      - After a scan test the copy and the lanes' tables hold scan data, and only a core reset
        brings back the push. The plan promises the read-back after power-up and after either
@@ -782,7 +788,7 @@ smaller findings, W1 to W8.
      - Add the core reset after test to section Test of the integration notes, and read the table
        back after the scan run's reset in the new tests.
      - scan run with a read-back of ``MARCH0..15`` after its reset
-     - open
+     - documents fixed (0dfee82); the scan run still reads no ``MARCH`` word after its reset, open
    * - W8
      - The plan repeats for the table that a write in flight when either reset asserts takes
        effect completely or not at all. For a fabric reset the request payload (fabric side,
@@ -797,4 +803,4 @@ smaller findings, W1 to W8.
        holding only when both trees clear between the same two core edges, or drop it for a fabric
        reset alone.
      - reading
-     - open
+     - fixed in the specification (0dfee82), which now states the partly cleared word
