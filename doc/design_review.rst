@@ -788,7 +788,9 @@ smaller findings, W1 to W8.
      - Add the core reset after test to section Test of the integration notes, and read the table
        back after the scan run's reset in the new tests.
      - scan run with a read-back of ``MARCH0..15`` after its reset
-     - documents fixed (0dfee82); the scan run still reads no ``MARCH`` word after its reset, open
+     - fixed: the integration notes (0dfee82), and the scan run of the ECO's testbench reads the
+       table back after the reset that follows each shift window (the copy only, since a march in
+       test mode reads the SRAM's write bypass)
    * - W8
      - The plan repeats for the table that a write in flight when either reset asserts takes
        effect completely or not at all. For a fabric reset the request payload (fabric side,

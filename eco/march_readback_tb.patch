@@ -383,7 +383,29 @@
    // Dropped instructions set a sticky flag and change nothing else
    task automatic expect_dropped(input bit [31:0] instruction, input bit [31:0] rs1_value, input bit [31:0] rs2_value,
                                  input int flag, input string what);
-@@ -2385,10 +2761,15 @@
+@@ -2092,6 +2468,7 @@
+   task automatic test_scan();
+     longint started;
+     bit chained;
++    march_table_t words;
+     test_mode = 1'b1;
+     mission_clocks = 0;
+     start_run();
+@@ -2110,6 +2487,13 @@
+       shift_window(SHIFT_PULSES[round]);
+       start_run();
+       ahb_check(REG_SCRATCH, 0);
++
++      // The reset after the window pushes March C- over the scan data in the copy and the lanes' tables. A
++      // march in test mode reads the SRAM's write bypass, so the lanes' side is left to the bist run.
++      read_march_table(words);
++      if (!same_table(words, MARCH_C_MINUS))
++        report_error($sformatf("march table read-back miss after the reset that follows shift window %0d: MARCH0..15 read%s",
++                               round, table_text(words)));
+       scan_program(round + 1);
+     end
+ 
+@@ -2385,10 +2769,15 @@
        test_resets();
        test_store_reset();
      end
