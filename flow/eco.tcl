@@ -213,6 +213,37 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 source $::env(EDITS)
 
+# Fanout
+# A leaf of a new cone may already drive the kit's limit of 8. The new loads of such a net move
+# behind a buffer of their own, so that no start cell's connection changes.
+set split 0
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= 8} continue
+    set moved {}
+    foreach iterm $loads {
+        if {[lsearch -exact $::eco_new [$iterm getInst]] >= 0} { lappend moved $iterm }
+    }
+    if {[llength $loads] - [llength $moved] + 1 > 8 || [llength $moved] > 8} {
+        error "eco: $name drives [llength $loads] pins, [llength $moved] of them new, which one buffer cannot mend"
+    }
+    set buffer u_core/u_regs/eco_fanout_[incr ::eco_count]
+    eco_add_cell $buffer sg13g2_buf_2
+    eco_connect $buffer A $name
+    set output [eco_new_net ${buffer}_net]
+    eco_connect $buffer X $output
+    foreach iterm $moved {
+        eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $output
+    }
+    incr split
+}
+puts "eco: $split nets over the fanout limit split"
+
 # Dead logic
 # The old cones of the changed registers, and clock gates and tree cells left without sinks, are
 # removed until nothing new drives nothing.
@@ -296,7 +327,6 @@ foreach name [dict keys $::eco_touched] {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/eco_congestion.rpt
 detailed_route -output_drc $results/reports/eco_drt.rpt -top_routing_layer Metal5 -verbose 1
-write_db $results/5_3_eco_route.odb
 set file [open $results/reports/eco_nets.txt w]
 foreach name [lsort [dict keys $::eco_touched]] { puts $file $name }
 close $file
@@ -307,8 +337,36 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     routed_repair [corner_rules slow] $results/reports/eco_drt_repair.rpt
     extract_corners 5_3_capture
 }
-puts [format "eco: setup %.3f ns, hold %.3f ns, %d cells at the start, %d now" [expr {[sta::worst_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] $start_cells [llength [$block getInsts]]]
 write_db $results/5_3_capture.odb
 write_verilog $results/5_3_capture.v
 write_def $results/5_3_capture.def
+
+# Judgement of the routed ECO, as of the flow's routed layouts
+set violations 0
+foreach report [glob -nocomplain $results/reports/eco_drt*.rpt] {
+    set file [open $report]
+    incr violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+set faults [wiring_faults]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+}
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set verdict [expr {$violations + $unrouted == 0 && $faults == 0 && $setup >= 0 && $hold >= 0 ? "pass" : "fail"}]
+set file [open $results/reports/eco_judge.rpt w]
+puts $file "cells added [llength $::eco_new]"
+puts $file "cells removed [llength $removed]"
+puts $file "nets rerouted [dict size $::eco_touched]"
+puts $file "violations $violations"
+puts $file "wiring faults $faults"
+puts $file "unrouted nets $unrouted"
+puts $file [format "setup %.3f ns" $setup]
+puts $file [format "hold %.3f ns" $hold]
+puts $file "judge: $verdict"
+close $file
+puts [format "eco: %d violations, %d wiring faults, %d unrouted, setup %.3f ns, hold %.3f ns, judged %s" \
+    $violations $faults $unrouted $setup $hold $verdict]

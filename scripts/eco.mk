@@ -54,6 +54,9 @@ eco-route: eco-synth fill-$(TOP)
 	$(call stage,eco/$(TOP),route,$(BUILD)/$(TOP)/6_1_fill.odb $(ECO_TOP)/eco_edits.tcl flow/eco.tcl flow/extraction.tcl \
 	    flow/repair.tcl $(call tree_inputs,$(TOP)),\
 	    $(eco_env) START_DB=$(BUILD)/$(TOP)/6_1_fill.odb EDITS=$(ECO_TOP)/eco_edits.tcl $(PNR) flow/eco.tcl)
+	@cat $(ECO_TOP)/reports/eco_judge.rpt
+	@grep -q "^judge: pass" $(ECO_TOP)/reports/eco_judge.rpt || \
+	    { echo "eco: the routed ECO has violations, open or unrouted nets, or negative slack"; exit 1; }
 
 # Fill, the final DEF and the GDS, and the files that the checks read beside them
 eco: eco-route gds-$(LANE)

@@ -19,8 +19,8 @@ def main():
         words = file.read().split()
     after, added = words[0], words[1:]
     # Tcl lists brace names with special characters
-    after = after.strip("{}")
-    added = [name.strip("{}") for name in added]
+    after = after.strip("{}").replace("\\", "")
+    added = [name.strip("{}").replace("\\", "") for name in added]
 
     with open(args.start) as file:
         lines = file.read().splitlines()

@@ -110,6 +110,11 @@ def tcl(text):
     return "{" + text + "}"
 
 
+def odb_name(name):
+    """A new object's name as the layout keeps names from Verilog, with brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the start")
@@ -257,7 +262,7 @@ def main():
         kind = leaf(net) if is_leaf(net) else ("cone", net)
         if kind[0] == "register":
             if kind[1] in added:
-                return f"[eco_register_q {tcl(prefix + new.register(kind[1]))}]"
+                return f"[eco_register_q {tcl(odb_name(prefix + new.register(kind[1])))}]"
             return f"[eco_register_q {tcl(layout.register(kind[1]))}]"
         if kind[0] == "net":
             return f"[eco_net {tcl(kind[1])}]"
@@ -278,10 +283,10 @@ def main():
         name = new.register(base)
         master, pins = new.cells[name]
         scan_master = master.replace("sg13g2_df", "sg13g2_sdf")
-        lines.append(f"eco_add_register {tcl(prefix + name)} {scan_master} {tcl(layout_sibling(new, layout, prefix, name))}")
+        lines.append(f"eco_add_register {tcl(odb_name(prefix + name))} {scan_master} {tcl(layout_sibling(new, layout, prefix, name))}")
     if added:
         lines.append(f"eco_stitch {tcl(layout_sibling(new, layout, prefix, new.register(added[0])))} "
-                     + " ".join(tcl(prefix + new.register(base)) for base in added))
+                     + " ".join(tcl(odb_name(prefix + new.register(base))) for base in added))
 
     lines.append("")
     lines.append("# Cone cells")
@@ -297,7 +302,7 @@ def main():
     lines.append("")
     lines.append("# Registers onto their new cones, and onto the ungated clock where synthesis has no gate")
     for base, pin, net in targets:
-        name = prefix + new.register(base) if base in added else layout.register(base)
+        name = odb_name(prefix + new.register(base)) if base in added else layout.register(base)
         lines.append(f"eco_connect {tcl(name)} {pin} {net_ref(net)}")
     for base in changed:
         if base in added:
