@@ -63,6 +63,12 @@ proc overlaps {box xmin ymin xmax ymax} {
     expr {[$box xMin] < $xmax && [$box xMax] > $xmin && [$box yMin] < $ymax && [$box yMax] > $ymin}
 }
 
+# Repeaters
+# Hold repair adds delay cells from the clock tree on, and the router adds antenna diodes, so a
+# routed layout has both in the channels and delay cells on scan paths.
+proc repeater {inst} { regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName] }
+proc antenna {inst} { expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} }
+
 # Keep-outs: no cell on a macro
 set covered 0
 foreach inst $cells {
@@ -111,7 +117,7 @@ if {$level eq "vpu_lane"} {
             set west_used [expr {$west_used + [area $box]}]
         } elseif {[$box xMin] >= $column_east} {
             set east_used [expr {$east_used + [area $box]}]
-        } elseif {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        } elseif {![repeater $inst] && ![antenna $inst]} {
             lappend column_logic [$inst getName]
         }
     }
@@ -135,7 +141,7 @@ if {$level eq "vpu_lane"} {
 
     # Only repeaters in the channels between the lanes
     result channel_keepout [expr {![llength $column_logic]}] \
-        "[llength $column_logic] cells other than buffers and inverters in the channels [lrange $column_logic 0 4]"
+        "[llength $column_logic] cells other than repeaters and antenna diodes in the channels [lrange $column_logic 0 4]"
 
     # Lanes: R0, stacked from u_lane0 at the south, channels at most 30 um
     set wrong {}
@@ -183,7 +189,7 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 4]"
 
-# The flop output or port that drives a net, through the buffers and inverters that repair added
+# The flop output or port that drives a net, through the repeaters that repair added
 proc chain_source {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -195,7 +201,7 @@ proc chain_source {net} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+        if {![repeater $inst]} { return [$inst getName] }
         set net [[$inst findITerm A] getNet]
     }
     return ""
