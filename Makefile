@@ -272,20 +272,22 @@ channels: $(BUILD)/$(TOP)/5_1_grt.odb scripts/write_guides.tcl scripts/channel_n
 model:
 	bash model/run.sh
 
-# Sign-off, every level in order
+# Sign-off, every level in order, then the ECO's top
 # The configurations find the layouts and the lane's views under the build folder given to them.
-# The project's own checks of the layouts and netlists follow, and every part runs before the
-# verdict, so that one miss does not hide the others.
+# The ECO's top is judged against the release's top of the same build, its frozen start. The
+# project's own checks of the layouts and netlists follow, the ECO's last, and every part runs
+# before the verdict, so that one miss does not hide the others.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Sign-off refuses --release in the
 # same run, so a release is judged by a second run with SIGNOFF_FLAGS=--release on the recorded
 # commit.
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 PROJECT_CHECKS := check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
-signoff: gds views
+signoff: gds views eco
 	@status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml || status=1; \
-	for check in $(PROJECT_CHECKS); do \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco signoff/$(TOP)_eco.toml || status=1; \
+	for check in $(PROJECT_CHECKS) eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
