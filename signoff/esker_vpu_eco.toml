@@ -260,7 +260,9 @@ reason = "the slave decodes only haddr[7:0] of its 256-byte window, serves every
 
 # Release 1.2 as the ECO's start
 # The ECO may add, remove and resize cells and reroute nets, but pins, outline, the clock tree and
-# every cell that it does not name must stay where release 1.2 has them.
+# every cell that it does not name must stay where release 1.2 has them. Names in except are
+# written as sign-off prints them, with dots between levels (u_core.u_regs._1400_), and each must
+# match a change.
 [frozen]
 start = "$build/esker_vpu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
