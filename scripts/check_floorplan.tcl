@@ -69,6 +69,20 @@ proc overlaps {box xmin ymin xmax ymax} {
 proc repeater {inst} { regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName] }
 proc antenna {inst} { expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} }
 
+# A tie cell whose loads are all pins of the lanes, such as the lanes' identities, may stand next to
+# those pins in a channel. The repair after placement put one there in release 1.2's routed top.
+proc lane_tie {inst} {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            if {![[[$load getInst] getMaster] isBlock]} { return 0 }
+        }
+    }
+    return 1
+}
+
 # Keep-outs: no cell on a macro
 set covered 0
 foreach inst $cells {
@@ -117,7 +131,7 @@ if {$level eq "vpu_lane"} {
             set west_used [expr {$west_used + [area $box]}]
         } elseif {[$box xMin] >= $column_east} {
             set east_used [expr {$east_used + [area $box]}]
-        } elseif {![repeater $inst] && ![antenna $inst]} {
+        } elseif {![repeater $inst] && ![antenna $inst] && ![lane_tie $inst]} {
             lappend column_logic [$inst getName]
         }
     }
@@ -141,7 +155,7 @@ if {$level eq "vpu_lane"} {
 
     # Only repeaters in the channels between the lanes
     result channel_keepout [expr {![llength $column_logic]}] \
-        "[llength $column_logic] cells other than repeaters and antenna diodes in the channels [lrange $column_logic 0 4]"
+        "[llength $column_logic] cells other than repeaters, antenna diodes and the lanes' tie cells in the channels [lrange $column_logic 0 4]"
 
     # Lanes: R0, stacked from u_lane0 at the south, channels at most 30 um
     set wrong {}
