@@ -287,7 +287,7 @@ signoff: gds views eco
 	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco signoff/$(TOP)_eco.toml || status=1; \
-	for check in $(PROJECT_CHECKS) eco-checks; do \
+	for check in $(PROJECT_CHECKS) eco-check-start eco-equiv eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
@@ -342,13 +342,17 @@ check-floorplan-bad:
 # Continuous integration
 # Every step runs, and the last line counts them. A step that fails is open, not failed, where
 # signoff/pending has a row under its name, and such a row fails once its step passes.
-CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
-    gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) \
-    early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad \
-    $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
-    views check-views check-views-bad check-stagger check-stagger-bad check-stagger-long-high check-stagger-scan-en-bad \
-    check-hold-buffers check-hold-buffers-bad sims sim-cases ir-shift ir-shift-bad ir-shift-short-taps \
-    check-chains check-chains-bad bench-width prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants
+# The top of release 1.2 is the ECO's start and must be rebuilt bit for bit (eco-check-start), so
+# its function checks run without mutants and coverage, which the ECO's configuration runs on the
+# patched RTL, and the layout checks that read a top run on the ECO's layout.
+CI_STEPS := signoff-quick-$(LANE) signoff-function-$(TOP) signoff-quick-$(TOP)_eco \
+    gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) eco-check-start eco eco-equiv \
+    early-$(LANE) early-$(TOP) check-power-sources eco-check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) \
+    eco-check-floorplan check-floorplan-bad eco-flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
+    views check-views check-views-bad eco-views eco-check-views eco-check-stagger check-stagger-bad \
+    check-stagger-long-high check-stagger-scan-en-bad eco-check-hold-buffers check-hold-buffers-bad eco-sims sim-cases \
+    eco-ir-shift ir-shift-bad ir-shift-short-taps check-chains eco-check-chains check-chains-bad bench-width \
+    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants eco-bench-bad eco-bench-faults
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
@@ -368,6 +372,8 @@ ci:
 
 signoff-quick-%:
 	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants,coverage signoff/$*.toml
+signoff-function-%:
+	$(SIGNOFF) --out $(BUILD)/signoff/$*.function --only lock,design,bench signoff/$*.toml
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)

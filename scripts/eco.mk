@@ -78,3 +78,11 @@ eco-equiv: eco
 	    RTL_FILES="$(eco_rtl_files)" LIB_FILES="$(CELL_LIB_slow)" BLACKBOXES="$(LANE)" CLOCKS="$(EQUIV_CLOCKS_$(TOP))" \
 	    CONSTANTS=scan_en REMOVED_PORTS=scan_out $(EQUIV))
 	@tail -1 $(ECO_TOP)/logs/equiv.log
+
+# The ECO's start
+# The release's RTL, tests and scripts are unchanged, so the build must give release 1.2's final
+# DEFs, on which the ECO and its frozen check stand.
+.PHONY: eco-check-start
+eco-check-start: gds-$(LANE) gds-$(TOP)
+	@cd $(BUILD) && grep -v "^#" $(CURDIR)/eco/start.sha256 | sha256sum --check --strict - || \
+	    { echo "eco-check-start: the build's final DEFs differ from release 1.2's"; exit 1; }

@@ -12,7 +12,7 @@ eco_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1]
 eco_runs = python3 -c 'import json, sys; print("\n".join(a.replace(" ", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
     $(ECO_DESIGN)
 
-.PHONY: eco-bench eco-bench-bad eco-bench-signoff eco-sim-reset eco-sim-bist
+.PHONY: eco-bench eco-bench-bad eco-sim-reset eco-sim-bist
 
 # Every run of the patched bench on the patched RTL. A run passes on a clean exit whose last line is
 # the bench's PASS line, and a list with no run fails the target.
@@ -61,18 +61,6 @@ eco-bench-bad: eco-sources
 	    fi; \
 	done; \
 	test $$failed -eq 0
-
-# Sign-off's design and bench checks on the ECO's description, which run the bench in its own
-# simulator and give the time of all runs together
-ECO_SIGNOFF := $(ECO)/signoff
-eco-bench-signoff: eco-sources
-	@mkdir -p $(ECO_SIGNOFF)
-	@printf '%s\n' 'include = "signoff/$(TOP).limits.toml"' 'design = "$(abspath $(ECO_DESIGN))"' '' \
-	    '[vars]' 'build = "build"' '' '[[macro]]' 'name = "RM_IHPSG13_1P_64x64_c2_bm_bist"' > $(ECO_SIGNOFF)/$(TOP)_eco.toml
-	$(SIGNOFF) --out $(ECO_SIGNOFF)/report --only design,bench $(ECO_SIGNOFF)/$(TOP)_eco.toml
-	@python3 -c 'import json, sys; seconds = json.load(open(sys.argv[1]))["figures"]["rtl_simulation_s"]; limit = float(sys.argv[2]); \
-	    print("eco-bench-signoff: all runs took %.1f s together, against %g s" % (seconds, limit)); sys.exit(seconds > limit)' \
-	    $(ECO_SIGNOFF)/report/report.json $(call eco_field,d["bench"]["seconds"])
 
 # The four-state reset check and the BIST simulation on the patched RTL. The BIST bench watches the
 # macros by their names in a netlist, so its copy here takes their names in the RTL instead.
