@@ -107,13 +107,29 @@ proc eco_attach {name pin sibling_name} {
         return
     }
     set parent [[$driver findITerm A] getNet]
-    set best ""
-    set best_distance 1e12
+    set leaves {}
+    set room 8
     foreach load [$parent getITerms] {
         set cell [$load getInst]
         if {![$load isInputSignal] || [[$cell getMaster] getName] ne [[$driver getMaster] getName]} continue
         set leaf [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
-        if {$leaf eq "NULL" || [llength [$leaf getITerms]] >= 9} continue
+        if {$leaf ne "NULL"} { lappend leaves [list $cell $leaf] }
+    }
+    # A clock leaf takes at most one sink more than the fullest leaf of its parent in the start, which
+    # keeps its slew near the tree's own. In the first build eight sinks on a leaf of sg13g2_buf_2
+    # read 191 ps at the typical corner, against sign-off's limit of 150 ps.
+    if {[$net getSigType] eq "CLOCK" || $pin eq "CLK"} {
+        if {![info exists ::eco_leaf_room([$parent getName])]} {
+            set ::eco_leaf_room([$parent getName]) [expr {1 + [tcl::mathfunc::max 0 {*}[lmap pair $leaves {
+                expr {[llength [[lindex $pair 1] getITerms]] - 1} }]]}]
+        }
+        set room $::eco_leaf_room([$parent getName])
+    }
+    set best ""
+    set best_distance 1e12
+    foreach pair $leaves {
+        lassign $pair cell leaf
+        if {[llength [$leaf getITerms]] - 1 >= $room} continue
         set distance [eco_distance $origin [eco_center $cell]]
         if {$distance < $best_distance} {
             set best $leaf
@@ -121,7 +137,9 @@ proc eco_attach {name pin sibling_name} {
         }
     }
     if {$best eq ""} {
-        set copy [eco_add_cell [$driver getName]_eco[incr ::eco_count] [[$driver getMaster] getName]]
+        set fanout [llength [lsearch -all -inline -not [lmap iterm [$parent getITerms] { $iterm isInputSignal }] 0]]
+        if {$fanout >= 8} { error "eco: [$parent getName] has no room for another copy of [$driver getName]" }
+        set copy [eco_add_cell u_core/u_regs/eco_tree_[incr ::eco_count] [[$driver getMaster] getName]]
         $copy setLocation {*}[$driver getLocation]
         set output [expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "Y" : "X"}]
         eco_connect [$copy getName] A [$parent getName]
@@ -140,8 +158,60 @@ proc eco_add_register {name master sibling_name} {
     }
 }
 
-proc eco_ungated_clock {name sibling_name} {
-    eco_attach $name CLK $sibling_name
+# Registers that the patched synthesis clocks without a gate
+# A gate whose every register is among them stays, with its enable tied high, so that its tree and
+# sinks stay as they are. The others move to the ungated clock's leaves.
+proc eco_tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            lappend sinks {*}[eco_tree_sinks [$output getNet]]
+        } else {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+proc eco_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} { return $driver }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc eco_ungated_clocks {sibling_name args} {
+    set gates {}
+    foreach name $args {
+        set gate [eco_clock_gate [eco_inst $name]]
+        if {$gate eq ""} { error "eco: $name is behind no clock gate" }
+        dict lappend gates [$gate getName] $name
+    }
+    foreach gate_name [dict keys $gates] {
+        set gate [eco_inst $gate_name]
+        set sinks [eco_tree_sinks [[$gate findITerm GCLK] getNet]]
+        set moving [dict get $gates $gate_name]
+        if {[llength $sinks] == [llength $moving]} {
+            eco_connect $gate_name GATE [eco_constant 1]
+            puts "eco: $gate_name stays, enabled, for its [llength $sinks] registers"
+        } else {
+            foreach name $moving {
+                eco_attach $name CLK $sibling_name
+            }
+            puts "eco: [llength $moving] of the [llength $sinks] registers behind $gate_name move to the ungated clock"
+        }
+    }
 }
 
 # Scan: the added registers follow the sibling in its chain.

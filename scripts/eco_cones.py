@@ -304,13 +304,10 @@ def main():
     for base, pin, net in targets:
         name = odb_name(prefix + new.register(base)) if base in added else layout.register(base)
         lines.append(f"eco_connect {tcl(name)} {pin} {net_ref(net)}")
-    for base in changed:
-        if base in added:
-            continue
-        old_kind = clock_kind(old, base)
-        if old_kind == "gated":
-            sibling = layout_sibling(new, layout, prefix, new.register(base))
-            lines.append(f"eco_ungated_clock {tcl(layout.register(base))} {tcl(sibling)}")
+    ungated = [base for base in changed if base not in added and clock_kind(old, base) == "gated"]
+    if ungated:
+        sibling = layout_sibling(new, layout, prefix, new.register(ungated[0]))
+        lines.append(f"eco_ungated_clocks {tcl(sibling)} " + " ".join(tcl(layout.register(base)) for base in ungated))
 
     lines.append("")
     lines.append(f"# {len(changed)} registers with new cones ({len(added)} added), {len(complemented)} held in complement, "
