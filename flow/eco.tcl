@@ -89,6 +89,21 @@ proc eco_distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc eco_nearest_leaf {leaves origin room} {
+    set best ""
+    set best_distance 1e12
+    foreach pair $leaves {
+        lassign $pair cell leaf
+        if {[llength [$leaf getITerms]] - 1 >= $room} continue
+        set distance [eco_distance $origin [eco_center $cell]]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # A tree's leaf with room
 # A pin of a new or moved register joins the nearest net that the same parent drives through a
 # cell like the sibling's driver, with fewer loads than the kit's fanout limit. Where every such
@@ -100,7 +115,8 @@ proc eco_attach {name pin sibling_name} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    set origin [eco_center $sibling]
+    set inst [eco_inst $name]
+    set origin [expr {[$inst getPlacementStatus] in {NONE UNPLACED} ? [eco_center $sibling] : [eco_center $inst]}]
     if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
         if {[llength [$net getITerms]] >= 9} { error "eco: $sibling_name $pin has no buffer and no room" }
         eco_connect $name $pin [$net getName]
@@ -115,37 +131,32 @@ proc eco_attach {name pin sibling_name} {
         set leaf [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
         if {$leaf ne "NULL"} { lappend leaves [list $cell $leaf] }
     }
-    # A clock leaf takes at most one sink more than the fullest leaf of its parent in the start, which
-    # keeps its slew near the tree's own. In the first build eight sinks on a leaf of sg13g2_buf_2
-    # read 191 ps at the typical corner, against sign-off's limit of 150 ps.
+    # A clock leaf takes no more sinks than the fullest leaf of its parent in the start, which keeps
+    # its slew near the tree's own. Eight sinks on a leaf of sg13g2_buf_2 read 191 ps at the typical
+    # corner, and five 159 ps, against sign-off's limit of 150 ps.
     if {[$net getSigType] eq "CLOCK" || $pin eq "CLK"} {
         if {![info exists ::eco_leaf_room([$parent getName])]} {
-            set ::eco_leaf_room([$parent getName]) [expr {1 + [tcl::mathfunc::max 0 {*}[lmap pair $leaves {
+            set ::eco_leaf_room([$parent getName]) [expr {[tcl::mathfunc::max 1 {*}[lmap pair $leaves {
                 expr {[llength [[lindex $pair 1] getITerms]] - 1} }]]}]
         }
         set room $::eco_leaf_room([$parent getName])
     }
-    set best ""
-    set best_distance 1e12
-    foreach pair $leaves {
-        lassign $pair cell leaf
-        if {[llength [$leaf getITerms]] - 1 >= $room} continue
-        set distance [eco_distance $origin [eco_center $cell]]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        set fanout [llength [lsearch -all -inline -not [lmap iterm [$parent getITerms] { $iterm isInputSignal }] 0]]
-        if {$fanout >= 8} { error "eco: [$parent getName] has no room for another copy of [$driver getName]" }
+    set best [eco_nearest_leaf $leaves $origin $room]
+    set fanout [llength [lsearch -all -inline -not [lmap iterm [$parent getITerms] { $iterm isInputSignal }] 0]]
+    if {$best eq "" && $fanout < 8} {
         set copy [eco_add_cell u_core/u_regs/eco_tree_[incr ::eco_count] [[$driver getMaster] getName]]
-        $copy setLocation {*}[$driver getLocation]
+        $copy setLocation {*}$origin
+        $copy setPlacementStatus PLACED
         set output [expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "Y" : "X"}]
         eco_connect [$copy getName] A [$parent getName]
         set best [[ord::get_db_block] findNet [eco_new_net [$copy getName]_net]]
         eco_connect [$copy getName] $output [$best getName]
     }
+    if {$best eq ""} {
+        # The parent is full too, so the nearest leaf takes one sink over the fullest.
+        set best [eco_nearest_leaf $leaves $origin [expr {$room + 1}]]
+    }
+    if {$best eq ""} { error "eco: no leaf of [$parent getName] has room for $name $pin" }
     eco_connect $name $pin [$best getName]
 }
 
@@ -159,8 +170,11 @@ proc eco_add_register {name master sibling_name} {
 }
 
 # Registers that the patched synthesis clocks without a gate
-# A gate whose every register is among them stays, with its enable tied high, so that its tree and
-# sinks stay as they are. The others move to the ungated clock's leaves.
+# Their new cones hold their values themselves. A gate whose every register is among them stays,
+# with its enable tied high, so that its tree and sinks stay as they are. The changed registers of
+# a gate that also clocks registers that keep their cones move to the ungated clock's leaves: that
+# gate's other registers rely on it for their hold, as an attempt to widen its enable showed
+# (load_lead lost its value in eqcheck).
 proc eco_tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -205,12 +219,12 @@ proc eco_ungated_clocks {sibling_name args} {
         if {[llength $sinks] == [llength $moving]} {
             eco_connect $gate_name GATE [eco_constant 1]
             puts "eco: $gate_name stays, enabled, for its [llength $sinks] registers"
-        } else {
-            foreach name $moving {
-                eco_attach $name CLK $sibling_name
-            }
-            puts "eco: [llength $moving] of the [llength $sinks] registers behind $gate_name move to the ungated clock"
+            continue
         }
+        foreach name $moving {
+            eco_attach $name CLK $sibling_name
+        }
+        puts "eco: [llength $moving] of the [llength $sinks] registers behind $gate_name move to the ungated clock"
     }
 }
 
@@ -366,6 +380,16 @@ foreach pass {1 2} {
             }
         }
         if {![llength $xs]} continue
+        # A new flop goes next to its clock leaf, as the tree builder would have placed it.
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            foreach other [[$clock getNet] getITerms] {
+                if {![$other isOutputSignal]} continue
+                lassign [eco_center [$other getInst]] x y
+                set xs [concat $xs [lrepeat [expr {2 * [llength $xs]}] $x]]
+                set ys [concat $ys [lrepeat [expr {2 * [llength $ys]}] $y]]
+            }
+        }
         $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
         $inst setPlacementStatus PLACED
     }

@@ -266,24 +266,24 @@ reason = "the slave decodes only haddr[7:0] of its 256-byte window, serves every
 [frozen]
 start = "$build/esker_vpu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_regs.*", "clkbuf_*_u_core_u_regs__0038_", "clkbuf_*_u_core_u_regs__0039_"]
-reason = "the AHB registers are the one module that the patch changes: the ECO removes the old cones of their changed registers (47 cells), moves the 20 cfg_table registers from clockgate$_33, $_34 and $_35 to the ungated core clock as the patched synthesis has them, removes the two gates that only cfg_table_data used with their four tree cells, and adds the six push registers on the ungated core clock"
+except = ["u_core.u_regs.*"]
+reason = "the AHB registers are the one module that the patch changes: the ECO removes the cells of their changed registers' old cones, moves the 4 cfg_table_addr registers from clockgate$_35 to the ungated core clock, as the patched synthesis clocks them, and adds the six push registers on the ungated core clock"
 
 # Size of the ECO
 # From the patch (runs/eco_march_readback.rst): the patched synthesis gives the 30 changed and
 # added registers' cones 109 cells, with 6 added flops and two inverters for each of the 16 bits
 # now held in complement, 147 cells, and at most one cell for each tree that a new flop joins
-# (clock, reset, scan enable) and one fanout buffer for each of the 8 leaf nets of the cones that
-# already drive 6 pins in the release and so may go over the limit of 8.
-# The release's synthesis gives the 24 changed registers' old cones 116 cells, and the two gates
-# that only the moved registers use have 4 tree cells. No cell is resized.
+# (clock, reset, scan enable), a tie cell for each of the 2 clock gates whose registers all change,
+# and one fanout buffer for each of the 8 leaf nets of the cones that already drive 6 pins in the
+# release and so may go over the limit of 8. The release's synthesis gives the 24 changed
+# registers' old cones 116 cells. No cell is resized.
 [[goal]]
 figure = "cells_added"
-max = 158
+max = 160
 
 [[goal]]
 figure = "cells_removed"
-max = 122
+max = 116
 
 [[goal]]
 figure = "cells_resized"
