@@ -276,7 +276,10 @@ reason = "the AHB registers are the one module that the patch changes: the ECO r
 # (clock, reset, scan enable), a tie cell for each of the 2 clock gates whose registers all change,
 # and one fanout buffer for each of the 8 leaf nets of the cones that already drive 6 pins in the
 # release and so may go over the limit of 8. The release's synthesis gives the 24 changed
-# registers' old cones 116 cells. No cell is resized.
+# registers' old cones 116 cells. No cell is resized. A net is rerouted where a pin of an added or
+# removed cell lies on it (625 pins in this ECO) or where a start cell's pin changes net without
+# one (the 16 scan inputs after the complement bits and the clock pins of the 4 moved registers),
+# so at most 645 nets, the router's disturbed neighbours among them.
 [[goal]]
 figure = "cells_added"
 max = 160
@@ -291,4 +294,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 645
