@@ -374,6 +374,8 @@ signoff-quick-%:
 	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants,coverage signoff/$*.toml
 signoff-function-%:
 	$(SIGNOFF) --out $(BUILD)/signoff/$*.function --only lock,design,bench signoff/$*.toml
+# The ECO's configuration reads the patched sources and their design description.
+signoff-quick-$(TOP)_eco signoff-function-$(TOP)_eco: eco-sources
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
