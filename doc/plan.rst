@@ -1250,5 +1250,10 @@ Open items
 
 Both levels of the RTL frozen at commit c662442 give SIGNOFF PASS in their
 whole runs, and every project check passes on the same layouts (release 1.2,
-run 25 in "Layout runs"). No item of the floorplan check is open. The weaknesses
-above and the four mutants that sign-off still counts at the top remain.
+run 25 in "Layout runs"). Release 1.3 changes the AHB registers' march table
+reset and push (section Memory BIST) as an ECO on that routed top: the RTL
+stays frozen, the change is a patch of it, and the ECO's layout has its own
+sign-off configuration with a frozen table against run 25 (run 26, "Run 26: the
+march table's read-back, as an ECO on release 1.2"). No item of the floorplan
+check is open. The weaknesses above and the four mutants that sign-off still
+counts at the top remain.

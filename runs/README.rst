@@ -67,7 +67,15 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                (top_clock_gates.rst)
 25   vpu_lane  release 1.2, as run 23         GDS             0.07     0.00      0.06     none              0      639,234
 25   esker_vpu release 1.2, as run 24         GDS             0.15     0.00      0.06     none              0      5,104,399
+26   esker_vpu ECO of run 25: the march        GDS             0.15     0.00      0.06     incremental,      0      5,107,554
+               table's read-back                                                          none
+               (eco_march_readback.rst)
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+Release 1.3 is run 26 (``release_1.3.rst``): the layouts of run 25, rebuilt bit for bit, and an
+ECO on the routed top that makes the march table read back what the lanes run
+(``eco_march_readback.rst``). Its RTL and test changes are patches in ``eco/`` on the frozen
+sources, and the ECO stage edits the routed top of run 25 in place.
 
 The flow as it stands is run 25, the build of release 1.2 (``release_1.2.rst``): the RTL frozen
 at commit c662442, with the top's own logic in ``vpu_core``, synthesized apart so that its
