@@ -8,7 +8,7 @@ in every run). Hold is taken at the slow corner with ideal clocks up to placemen
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
 with the SRAMs and, at the top, the four lanes.
 
-.. image:: final_esker_vpu.png
+.. image:: final_esker_vpu_eco.png
    :width: 60%
 
 .. image:: final_vpu_lane.png

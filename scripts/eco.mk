@@ -86,3 +86,8 @@ eco-equiv: eco
 eco-check-start: gds-$(LANE) gds-$(TOP)
 	@cd $(BUILD) && grep -v "^#" $(CURDIR)/eco/start.sha256 | sha256sum --check --strict - || \
 	    { echo "eco-check-start: the build's final DEFs differ from release 1.2's"; exit 1; }
+
+# Picture of the ECO's layout, as make pictures draws the levels
+runs/final_$(TOP)_eco.png: $(ECO_TOP)/6_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) RESULTS=$(ECO_TOP) STAGE=6_final LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
+	convert $(ECO_TOP)/6_final.png -colors 64 $@
