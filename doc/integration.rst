@@ -8,6 +8,14 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
+Release 1.3 hands off the top as the ECO's database of run 26 ("Run 26: the march table's
+read-back, as an ECO on release 1.2", ``runs/eco_march_readback.rst``), which changes only the AHB
+registers' march table reset and push, and the lane as in release 1.2. Its views come from
+``make eco-views``. The ECO moved the figures below by less than 0.2 mW of power and 0.002 points
+of IR drop, and left pins, outline, timing at the ports and the stagger windows as they were, so
+the tables keep run 25's figures unless they say otherwise. The first core-domain access after a
+core reset now waits for the table push (section AHB-Lite registers below).
+
 The figures are those of run 25, the release 1.2 build of commit 2174ea7, made by ``make signoff``
 with ``--record`` in a fresh clone. Its whole sign-off runs end in SIGNOFF PASS at both levels, with
 29 checks passed at the lane and 30 at the top, and every project check that follows them passes.
@@ -338,7 +346,8 @@ The slave decodes ``haddr[7:0]`` only, so the fabric selects the block's 256-byt
 ``ahb_hsel``. Accesses are single 32-bit transfers. The register map, the access rules and the
 ERROR cases are in "Esker-VPU interface", sections AHB-Lite slave and Registers. ``ID`` (0x00)
 and ``SCRATCH`` (0x80) answer with no wait states, and the core-domain registers with 5 wait
-states in simulation and up to 7 in silicon.
+states in simulation and up to 7 in silicon. The first core-domain access after a core reset waits
+for the march table push as well, about 15 wait states at 75 MHz.
 
 Memory BIST over AHB
 --------------------
