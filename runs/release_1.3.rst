@@ -128,8 +128,9 @@ patched RTL, and the layout checks that read a top (flat timing, stagger, hold b
 IR drop in shift, chains) run on the ECO's layout. The slowest steps::
 
    ci: signoff-quick-esker_vpu_eco passed (451 s)
-   ci: signoff-quick-vpu_lane passed (131 s)
+   ci: eco-flat-timing passed (181 s)
    ci: early-esker_vpu passed (134 s)
+   ci: signoff-quick-vpu_lane passed (131 s)
    ci: eco-ir-shift passed (128 s)
    ci: gds-esker_vpu passed (114 s)
    48 passed, 0 open, 0 failed
