@@ -66,7 +66,7 @@ tree_env = $(call pnr_env,$1,$(call level_libs,$1,slow),$2) FAST_LIB_FILES="$(ca
 tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS) $(call sdc_files,$1,func) \
     $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
-.PHONY: channels all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad \
+.PHONY: channels all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad compare-floorplan-bad \
     flat-timing flat-timing-bad gds equiv ci clean
 all: gds
 
@@ -272,22 +272,21 @@ channels: $(BUILD)/$(TOP)/5_1_grt.odb scripts/write_guides.tcl scripts/channel_n
 model:
 	bash model/run.sh
 
-# Sign-off, every level in order, then the ECO's top
+# Sign-off, every level in order
 # The configurations find the layouts and the lane's views under the build folder given to them.
-# The ECO's top is judged against the release's top of the same build, its frozen start. The
-# project's own checks of the layouts and netlists follow, the ECO's last, and every part runs
-# before the verdict, so that one miss does not hide the others.
+# The project's own checks of the layouts and netlists follow, and every part runs before the
+# verdict, so that one miss does not hide the others.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Sign-off refuses --release in the
 # same run, so a release is judged by a second run with SIGNOFF_FLAGS=--release on the recorded
 # commit.
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
-PROJECT_CHECKS := check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift check-views
-signoff: gds views eco
+PROJECT_CHECKS := equiv check-power-sources check-floorplan flat-timing check-stagger check-hold-buffers sims ir-shift \
+    check-views check-chains
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(LANE) signoff/$(LANE).toml || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) signoff/$(TOP).toml || status=1; \
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco signoff/$(TOP)_eco.toml || status=1; \
-	for check in $(PROJECT_CHECKS) eco-check-start eco-equiv eco-checks; do \
+	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
@@ -339,20 +338,34 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: the bad floorplan failed the check, as it must"; \
 	else echo "check-floorplan-bad: the check did not fail the bad floorplan on its own items"; exit 1; fi
 
+# Floorplan of the final layouts against a release's final DEFs (RELEASE_DEFS="LANE_DEF TOP_DEF"),
+# and a pair that must differ on a moved pin and a flipped macro
+.PHONY: compare-floorplan compare-floorplan-bad
+compare-floorplan: gds
+	@test $(words $(RELEASE_DEFS)) -eq 2 || { echo "compare-floorplan: give RELEASE_DEFS=\"LANE_DEF TOP_DEF\""; exit 1; }
+	@status=0; \
+	python3 scripts/compare_floorplan.py --level $(LANE) $(word 1,$(RELEASE_DEFS)) $(BUILD)/$(LANE)/6_final.def || status=1; \
+	python3 scripts/compare_floorplan.py --level $(TOP) $(word 2,$(RELEASE_DEFS)) $(BUILD)/$(TOP)/6_final.def || status=1; \
+	exit $$status
+MOVED_PIN := tests/cases/floorplan_moved_pin
+compare-floorplan-bad:
+	@python3 scripts/compare_floorplan.py --level $(LANE) $(MOVED_PIN)/release.def $(MOVED_PIN)/new.def \
+	    > $(BUILD)/compare_floorplan_bad.log 2>&1; status=$$?; cat $(BUILD)/compare_floorplan_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "macros DIFFER" $(BUILD)/compare_floorplan_bad.log && \
+	    grep -q "pins DIFFER" $(BUILD)/compare_floorplan_bad.log; then \
+	    echo "compare-floorplan-bad: the moved pin and the flipped macro failed the comparison, as they must"; \
+	else echo "compare-floorplan-bad: the comparison did not fail the moved pin and the flipped macro"; exit 1; fi
+
 # Continuous integration
 # Every step runs, and the last line counts them. A step that fails is open, not failed, where
 # signoff/pending has a row under its name, and such a row fails once its step passes.
-# The top of release 1.2 is the ECO's start and must be rebuilt bit for bit (eco-check-start), so
-# its function checks run without mutants and coverage, which the ECO's configuration runs on the
-# patched RTL, and the layout checks that read a top run on the ECO's layout.
-CI_STEPS := signoff-quick-$(LANE) signoff-function-$(TOP) signoff-quick-$(TOP)_eco \
-    gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) eco-check-start eco eco-equiv \
-    early-$(LANE) early-$(TOP) check-power-sources eco-check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) \
-    eco-check-floorplan check-floorplan-bad eco-flat-timing flat-timing-bad equiv-$(LANE) equiv-$(TOP) \
-    views check-views check-views-bad eco-views eco-check-views eco-check-stagger check-stagger-bad \
-    check-stagger-long-high check-stagger-scan-en-bad eco-check-hold-buffers check-hold-buffers-bad eco-sims sim-cases \
-    eco-ir-shift ir-shift-bad ir-shift-short-taps check-chains eco-check-chains check-chains-bad bench-width \
-    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants eco-bench-bad eco-bench-faults
+CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
+    gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) equiv-$(LANE) equiv-$(TOP) \
+    early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad compare-floorplan-bad \
+    flat-timing flat-timing-bad views check-views check-views-bad check-stagger check-stagger-bad \
+    check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers check-hold-buffers-bad sims sim-cases \
+    ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
+    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
@@ -374,8 +387,6 @@ signoff-quick-%:
 	$(SIGNOFF) --out $(BUILD)/signoff/$*.quick --only lock,design,bench,mutants,coverage signoff/$*.toml
 signoff-function-%:
 	$(SIGNOFF) --out $(BUILD)/signoff/$*.function --only lock,design,bench signoff/$*.toml
-# The ECO's configuration reads the patched sources and their design description.
-signoff-quick-$(TOP)_eco signoff-function-$(TOP)_eco: eco-sources
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)

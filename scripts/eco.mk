@@ -1,8 +1,10 @@
-# Functional ECO on the routed top of release 1.2: the march table's read-back
+# Functional ECO on the routed top of a release
 #
 # The release's RTL, tests and scripts stay as they are, so that the build above makes the ECO's
 # start. The ECO's changes are patches in eco/, applied in name order to a copy of the sources in
-# the build folder, and everything after that reads the copy.
+# the build folder, and everything after that reads the copy. eco/change.mk names the changed
+# module and lists the registers whose next state the patch changes. With no patch in eco/ there is
+# no ECO, and its targets stop.
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
@@ -10,11 +12,14 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREES := rtl tb model tests
 ECO_DESIGN := $(ECO)/$(TOP)_eco.json
 eco_tree_files = $(shell find $(ECO_TREES) -type f | sort)
+-include eco/change.mk
+eco_pending = @test -n "$(ECO_PATCHES)" || { echo "$@: eco/ holds no pending change"; exit 1; }
 
 .PHONY: eco-sources eco-synth
 
 # Patched sources, and a design description that names them
 eco-sources:
+	$(eco_pending)
 	$(call stage,eco,sources,$(eco_tree_files) $(ECO_PATCHES) designs/$(TOP).json scripts/eco_design.py,\
 	    sh -c "rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_TREES) $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do echo \$$patch; patch -p1 -d $(ECO_SRC) < \$$patch || exit 1; done && \
@@ -39,9 +44,7 @@ eco-synth: eco-sources views-$(LANE)
 # stage applies it to the routed top of the release. Fill, the final DEF and the GDS follow as in
 # the flow.
 ECO_TOP := $(ECO)/$(TOP)
-ECO_REGISTERS := eco/march_readback.registers
-ECO_MODULE := vpu_ahb_regs
-ECO_PATH := u_core/u_regs
+ECO_REGISTERS ?= eco/change.registers
 eco_env = $(call tree_env,$(TOP)) RESULTS=$(ECO_TOP)
 
 .PHONY: eco eco-route
@@ -80,12 +83,13 @@ eco-equiv: eco
 	@tail -1 $(ECO_TOP)/logs/equiv.log
 
 # The ECO's start
-# The release's RTL, tests and scripts are unchanged, so the build must give release 1.2's final
-# DEFs, on which the ECO and its frozen check stand.
+# The release's RTL, tests and scripts are unchanged, so the build must give the release's final
+# DEFs (eco/start.sha256), on which the ECO and its frozen check stand.
 .PHONY: eco-check-start
 eco-check-start: gds-$(LANE) gds-$(TOP)
+	@test -s eco/start.sha256 || { echo "eco-check-start: eco/ holds no start"; exit 1; }
 	@cd $(BUILD) && grep -v "^#" $(CURDIR)/eco/start.sha256 | sha256sum --check --strict - || \
-	    { echo "eco-check-start: the build's final DEFs differ from release 1.2's"; exit 1; }
+	    { echo "eco-check-start: the build's final DEFs differ from the release's"; exit 1; }
 
 # Picture of the ECO's layout, as make pictures draws the levels
 runs/final_$(TOP)_eco.png: $(ECO_TOP)/6_final.def flow/picture.tcl

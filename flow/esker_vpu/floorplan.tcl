@@ -89,6 +89,14 @@ set growth $::env(PLACEMENT_GROWTH)
 set east_width [expr {max($store_area * $growth / $utilization / $core_height, $wire_width)}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
 set west_width [expr {ceil(($cell_area - $store_area) * $growth / $utilization / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: top cells %.0f um2 (store half %.0f um2) size the west region at %.2f um and the east strip at %.2f um" \
+    $cell_area $store_area $west_width $east_width]
+
+# Frozen widths
+# The outline, pins and lane places of a signed-off release stay put, so the regions keep the
+# widths that the release was built with wherever the settings give them.
+if {[info exists ::env(WEST_WIDTH)]} { set west_width $::env(WEST_WIDTH) }
+if {[info exists ::env(EAST_WIDTH)]} { set east_width $::env(EAST_WIDTH) }
 set column_width [expr {ceil(($lane_width + 2 * $halo) / $site_width) * $site_width}]
 set core_width [expr {$west_width + $column_width + $east_width}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

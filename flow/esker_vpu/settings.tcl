@@ -16,6 +16,10 @@ set ::env(CORE_MARGIN) 10.0
 # synthesis buffers counted) to 1,025,170 um2 after placement, by 11.0%, so the regions are
 # sized on their cells times 1.11.
 set ::env(PLACEMENT_GROWTH) 1.11
+# Release 1.3's region widths, which its outline, pin places and lane places follow. The sizing
+# above is still printed, and the floorplan check judges the regions' utilization.
+set ::env(WEST_WIDTH) 703.68
+set ::env(EAST_WIDTH) 175.68
 
 # Scan
 # The top's own flops are those behind its two group clock muxes. The slot counter runs on the pad
