@@ -486,6 +486,25 @@ The port constraints take the clock arrival for their port delays from a Tcl pro
 sign-off installation (``/opt/signoff/sdc.tcl``), so the chip's timing needs that file or a copy
 of the SDC files with the arrivals written in.
 
+Engineering changes
+-------------------
+
+Both levels carry spare cells for a change in metal alone (specification, section Floorplan,
+Spare cells). ``make views`` lists them in ``LEVEL_spares.csv`` beside the other views, with each
+instance's cell, place and orientation, and the lane's list holds for each of its four copies.
+A spare's inputs are tied to its cluster's tie cells and its outputs are open, so it does
+nothing until a change connects it.
+
+A metal-only change runs the ECO stage (``make eco``) on the routed database of the release, as
+release 1.3's change did, with one difference: it adds and moves no cell. Its edit script
+connects the chosen spares in place of new cells, taking their inputs off the tie nets, and the
+stage then runs as before: fillers stay, the touched nets are rerouted after an incremental
+global route, the rest keeps its wires, and the GDS and views are written again. A spare flop
+joins the nearest leaf of the clock tree and the nearest chain, and the chain lists are written
+again. The change's sign-off configuration then freezes the base layers (``base_layers`` under
+``[frozen]``) along with ports, pins and outline. The stage's mapping of a change onto spares
+has not been written yet, and it will be written with the first change that needs it.
+
 Known weaknesses
 ----------------
 

@@ -967,6 +967,91 @@ west region. In each lane, the store queue pins (``st_valid``, ``st_data``,
 ``st_strb`` and ``st_pop``) are on the east edge and every other pin on the
 west edge.
 
+Frozen outline. From release 1.4 on, the top keeps the outline, pin places
+and lane places of release 1.3, so that the chip's integration does not
+change. The regions' widths are therefore set in the flow's settings
+(``WEST_WIDTH`` 703.68 um, ``EAST_WIDTH`` 175.68 um) and no longer follow the
+synthesized area. With the march table push in the RTL the sizing would have
+given the west region 702.72 um. The lane's outline is fixed by its own area,
+which has not changed since release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a later change can be made
+in metal alone. The layout flow places them before the first global placement,
+as fixed cells with ``dont_touch`` set, so placement flows around them and
+repair, the clock tree and fill leave them as they are.
+
+Mix. A cluster holds one third, rounded up, of each cell type that release
+1.3's march table change added to the routed top (154 cells in its cell list,
+two tie cells included), so three clusters hold a change of that size.
+
+=========================  ===============  ===========
+Cell                       change of 1.3    cluster
+=========================  ===============  ===========
+``sg13g2_inv_1``           59               20
+``sg13g2_a22oi_1``         18               6
+``sg13g2_nand2_1``         17               6
+``sg13g2_o21ai_1``         11               4
+``sg13g2_nor2_1``          7                3
+``sg13g2_sdfrbpq_1``       6                2
+``sg13g2_nor2b_1``         6                2
+``sg13g2_a21oi_1``         5                2
+xor2, nor3, nand3, buf_2   3 each           1 each
+nor4, buf_1, a221oi        2 each           1 each
+xnor2, or2, nand3b, and3,  1 each           1 each
+and2
+=========================  ===============  ===========
+
+That is 57 cells of 565 um2. Every input is tied through the cluster's own tie
+cells, at most eight pins to a tie cell because of the library's fanout limit
+(16 ``sg13g2_tielo`` for 123 pins and one ``sg13g2_tiehi`` for the flops'
+resets), and every output is left open. A cluster takes about 690 um2.
+
+Flops. The spare flops are the design's scan flop, so a change that needs a
+register gets one that can join the nearest chain by metal. They sit on no
+chain, and their clock pins are tied low with their data, scan input and scan
+enable, and their resets tied high. Off the chains and the tree they change
+no chain length, shift test or clock tree, and they draw no clock power. A
+change that uses one reconnects its clock pin to the nearest leaf of the
+tree, within the leaf's fanout of 8, and stitches it into the chain that
+passes nearest.
+
+Reach. A net of a change is driven by a spare of drive strength 1, whose
+delay grows by 5.1 ns/pF at the slow corner, and a signal wire carries
+0.173 fF/um. The core period of 6.45 ns, less 0.2 ns of uncertainty, about
+0.4 ns of setup and the 5% derate, leaves 5.57 ns for a path, and 5.13 ns after
+the flop's clock-to-output delay. The deepest new cone of release 1.3's
+change is 15 gates in series, at 0.23 ns each on short wires (the mix's mean
+at the slow corner with 0.3 ns input slew and 10 fF load), which leaves
+1.69 ns for the long nets. A path through spare cells has at most three long
+nets (into the first cluster, from one cluster to the next, and out to a
+register), so each may take 0.56 ns, or about 0.11 pF. With the wire's own
+resistance that is a net of about 560 um. A spare within 560 um (Manhattan)
+of the logic that it joins can therefore carry any net of such a change.
+
+Pitch. In each area the outer clusters sit 50 um inside its edges, and the
+grid is the coarsest for which every point of the area has three clusters,
+one change's worth, within 560 um. The corner of an area is the case that
+binds. At the west region's north-west corner the three nearest clusters are
+100, 402 and 509 um away.
+
+=====================================  ==========  =================  ========
+Area                                   clusters    pitch (um)         spares
+=====================================  ==========  =================  ========
+Top, west region (703.68 x 2143.26)    3 x 6       301.8 x 408.7      18
+Top, east strip (175.68 x 2143.26)     1 x 11      204.3              11
+Lane, band between the SRAM rows       6 x 2       358.5 x 260.6      12
+=====================================  ==========  =================  ========
+
+The lane holds the same clusters in each of its four placements, since it is
+one master. The budget is 2% of each level's standard-cell area: 29 clusters
+take about 1.7% of the top's 1.19 mm2 and 12 about 1.9% of the lane's
+0.44 mm2. Spares are reported apart from the design's cells, never counted in
+its cell estimate or as hold buffers, and the utilization is given with and
+without them.
+
 Power grid
 ----------
 
