@@ -101,7 +101,7 @@ synth-$(TOP): views-$(LANE) synth-$(CORE)
 
 # Floorplan and power grid
 floorplan-%: synth-%
-	$(call stage,$*,floorplan,$(BUILD)/$*/synth/synth.v flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/settings.tcl \
+	$(call stage,$*,floorplan,$(BUILD)/$*/synth/synth.v flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/pin_places.tcl flow/$*/settings.tcl \
 	    flow/scan.tcl flow/load.tcl flow/libraries.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(LANE_LEF) $(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/$*/floorplan.tcl)
 	$(call stage,$*,pdn,$(BUILD)/$*/1_floorplan.odb flow/$*/pdn.tcl flow/$*/settings.tcl,\
@@ -109,7 +109,7 @@ floorplan-%: synth-%
 
 # Placement
 place-%: floorplan-%
-	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
+	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl flow/$*/pin_places.tcl \
 	    flow/$*/settings.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/place.tcl)
 	$(call stage_reports,$*,3_place)

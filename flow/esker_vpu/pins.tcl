@@ -1,4 +1,12 @@
 # Top pins, with dispatch and load on the west edge, store on the east edge, and AHB and test
+
+# Released places
+# Pins stay where the chip's integration has them, so the places of the last release, written by
+# scripts/pin_places.py, stand in for the pin placer's.
+if {[file exists flow/esker_vpu/pin_places.tcl]} {
+    source flow/esker_vpu/pin_places.tcl
+    return
+}
 # on the north edge above the west region
 
 set block [ord::get_db_block]

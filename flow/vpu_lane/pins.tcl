@@ -1,5 +1,13 @@
 # Lane pins, with the store ports on the east edge and all others on the west edge
 
+# Released places
+# Pins stay where the chip's integration has them, so the places of the last release, written by
+# scripts/pin_places.py, stand in for the pin placer's.
+if {[file exists flow/vpu_lane/pin_places.tcl]} {
+    source flow/vpu_lane/pin_places.tcl
+    return
+}
+
 set east {}
 set west {}
 foreach bterm [[ord::get_db_block] getBTerms] {
