@@ -1004,38 +1004,55 @@ xnor2, or2, nand3b, and3,  1 each           1 each
 and2
 =========================  ===============  ===========
 
-That is 57 cells of 565 um2. Every input is tied through the cluster's own tie
-cells, at most eight pins to a tie cell because of the library's fanout limit
-(16 ``sg13g2_tielo`` for 123 pins and one ``sg13g2_tiehi`` for the flops'
-resets), and every output is left open. A cluster takes about 690 um2.
+That is 57 cells of 571.5 um2. Every input is tied through the cluster's own
+tie cells, at most eight pins to a tie cell because of the library's fanout
+limit (16 ``sg13g2_tielo`` for 123 pins and one ``sg13g2_tiehi`` for the flops'
+resets), and every output is left open. A cluster takes 694.9 um2.
 
 Flops. The spare flops are the design's scan flop, so a change that needs a
 register gets one that can join the nearest chain by metal. They sit on no
 chain, and their clock pins are tied low with their data, scan input and scan
 enable, and their resets tied high. Off the chains and the tree they change
 no chain length, shift test or clock tree, and they draw no clock power. A
-change that uses one reconnects its clock pin to the nearest leaf of the
-tree, within the leaf's fanout of 8, and stitches it into the chain that
-passes nearest.
+change that uses one moves its clock pin to a leaf of the tree only while the
+leaf keeps no more sinks than its fullest sibling, because the leaves of the
+routed top carry 3 to 5 sinks and a buffer of drive 2 with 8 sinks breaks the
+clock slew limit (191 ps against 150 ps in the 1.3 change's first build).
+Otherwise the change builds a new leaf from the cluster's spare ``buf_2``, one
+for about four flops. The reset and scan enable pins join their own trees in
+the same way. The flop then joins the chain that passes nearest, and no chain
+takes more than six spares, since the top's chains hold up to 394 flops
+against the limit of 400.
 
-Reach. A net of a change is driven by a spare of drive strength 1, whose
-delay grows by 5.1 ns/pF at the slow corner, and a signal wire carries
-0.173 fF/um. The core period of 6.45 ns, less 0.2 ns of uncertainty, about
+Reach. A long net of a change, one that leaves its cluster, is driven by a
+spare inverter or buffer. An ``inv_1`` delay grows by 5.1 ns/pF at the slow
+corner, and a signal wire carries 0.173 fF/um. The complex gates are weaker
+(``nand2_1`` 6.9, ``a22oi_1`` 9.1, ``o21ai_1`` 10.6 and ``nor4_1`` 18.5 ns/pF),
+and a ``nor4_1`` driving 545 um would break the library's 2.5 ns transition
+limit, so they drive only nets inside their cluster. The core period of 6.45 ns, less 0.2 ns of uncertainty, about
 0.4 ns of setup and the 5% derate, leaves 5.57 ns for a path, and 5.13 ns after
 the flop's clock-to-output delay. The deepest new cone of release 1.3's
 change is 15 gates in series, at 0.23 ns each on short wires (the mix's mean
 at the slow corner with 0.3 ns input slew and 10 fF load), which leaves
-1.69 ns for the long nets. A path through spare cells has at most three long
-nets (into the first cluster, from one cluster to the next, and out to a
-register), so each may take 0.56 ns, or about 0.11 pF. With the wire's own
-resistance that is a net of about 560 um. A spare within 560 um (Manhattan)
-of the logic that it joins can therefore carry any net of such a change.
+1.69 ns for the long nets. A path through spare cells enters a cluster, may hop to a
+neighbouring cluster and leaves to a register. With three long nets each may
+take 0.56 ns, or about 0.11 pF, and with the wire's own resistance that is a
+net of about 560 um. So a spare within 560 um (Manhattan) of the logic that
+it joins can carry a net of such a change. A path that needs a cell type
+held once a cluster (such as ``nor3_1``) in three clusters hops twice, and
+then its clusters are taken in the order of their places, so that no hop is
+longer than the pitch (409 um at most). Worked through at the west region's
+north-west corner with nets of 402, 710 and 509 um, the 1.3 change's deepest
+cone arrives at 4.72 ns against the 5.57 ns allowed, because real gate delays
+on short nets are nearer 0.14 ns than the 0.23 ns assumed.
 
-Pitch. In each area the outer clusters sit 50 um inside its edges, and the
-grid is the coarsest for which every point of the area has three clusters,
-one change's worth, within 560 um. The corner of an area is the case that
-binds. At the west region's north-west corner the three nearest clusters are
-100, 402 and 509 um away.
+Pitch. In each area the outer clusters sit 50 um inside its edges (a single
+column on the area's centre line), and the grid is the coarsest for which
+every point of the area has three clusters, one change's worth, within
+560 um. At the west region's north-west corner the three nearest clusters are
+100, 402 and 509 um away. The point that binds lies on the region's north and
+south edges at x = 556 um, whose third cluster is 556 um away. In the east
+strip it is 546.5 um and in the lane 538.5 um.
 
 =====================================  ==========  =================  ========
 Area                                   clusters    pitch (um)         spares
@@ -1046,9 +1063,11 @@ Lane, band between the SRAM rows       6 x 2       358.5 x 260.6      12
 =====================================  ==========  =================  ========
 
 The lane holds the same clusters in each of its four placements, since it is
-one master. The budget is 2% of each level's standard-cell area: 29 clusters
-take about 1.7% of the top's 1.19 mm2 and 12 about 1.9% of the lane's
-0.44 mm2. Spares are reported apart from the design's cells, never counted in
+one master. The budget is 2% of each level's standard-cell area in the final
+layout, spares and fillers left out. The 29 clusters take 20,152 um2, 1.7% of
+the top's 1.19 mm2, and the 12 of the lane 8,339 um2, 1.9% of its 0.44 mm2.
+Against the lane's placed area, before the tree and hold repair, they would
+take 2.003%. Spares are reported apart from the design's cells, never counted in
 its cell estimate or as hold buffers, and the utilization is given with and
 without them.
 
