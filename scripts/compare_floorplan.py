@@ -56,6 +56,9 @@ def items(text, path):
                       ("power grid", "SPECIALNETS")):
         body = section(text, key, path)
         found[name] = body.splitlines() if body is not None else None
+    # A pin placed from a release's list is FIXED, where the pin placer leaves it PLACED.
+    if found["pins"] is not None:
+        found["pins"] = [re.sub(r"\+ (PLACED|FIXED) \(", "+ PLACED-OR-FIXED (", line) for line in found["pins"]]
     return found
 
 
