@@ -13,7 +13,25 @@ touched. The hand-off views of the top come from the ECO's database.
 What was run
 ------------
 
-1. ``make signoff THREADS=8 =============== ================================================ ==========
+1. ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+   65817db with an empty build folder, in 128 minutes. It built both levels of release 1.2 to GDS
+   and their views, synthesized the patched RTL and built the ECO on the routed top, then ran the
+   whole sign-off at the lane, at release 1.2's top and at the ECO's top, the project's checks on
+   release 1.2's layouts, the check that those are release 1.2's (``eco-check-start``),
+   eqcheck of the ECO's netlist against the patched RTL (``eco-equiv``) and the project's checks
+   on the ECO's layout (``eco-checks``). Every part passed and make exited 0. The figures are in
+   ``signoff.csv`` (rows ``esker_vpu_eco``; the rows of the lane and the top did not change).
+2. ``bash .ci/run`` in a fresh clone with an empty HOME (below).
+
+The rebuilt final DEFs are release 1.2's: sha256 004cca72 for the lane and cdaca5de for the top.
+The ECO's final DEF is 4dcd7df6 in this build and in the working build. Commits after 65817db
+change the documents, the run records and CI's first step, which now makes the patched sources
+before the ECO's quick sign-off run.
+
+Sign-off
+--------
+
+=============== ================================================ ==========
 configuration   whole run with ``--record`` (step 1)              time
 =============== ================================================ ==========
 vpu_lane        SIGNOFF PASS, 29 checks                          25 minutes
@@ -47,25 +65,7 @@ clock tree, with the AHB registers (``u_core.u_regs``) as its one exception, and
 cells added (154, at most 160), removed (47, at most 116) and resized (0) and the nets rerouted
 (488, at most 645). No ``--release`` run was made for this release. The lane's and release 1.2's
 top's layouts are those of release 1.2 bit for bit, whose release runs passed, and the ECO's
-configuration has its figures recorded in ``signoff.csv`` for the next one._JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-   65817db with an empty build folder, in 128 minutes. It built both levels of release 1.2 to GDS
-   and their views, synthesized the patched RTL and built the ECO on the routed top, then ran the
-   whole sign-off at the lane, at release 1.2's top and at the ECO's top, the project's checks on
-   release 1.2's layouts, the check that those are release 1.2's (``eco-check-start``),
-   eqcheck of the ECO's netlist against the patched RTL (``eco-equiv``) and the project's checks
-   on the ECO's layout (``eco-checks``). Every part passed and make exited 0. The figures are in
-   ``signoff.csv`` (rows ``esker_vpu_eco``; the rows of the lane and the top did not change).
-2. ``bash .ci/run`` in a fresh clone with an empty HOME (below).
-
-The rebuilt final DEFs are release 1.2's: sha256 004cca72 for the lane and cdaca5de for the top.
-The ECO's final DEF is 4dcd7df6 in this build and in the working build. Commits after 65817db
-change the documents, the run records and CI's first step, which now makes the patched sources
-before the ECO's quick sign-off run.
-
-Sign-off
---------
-
-SIGNOFF
+configuration has its figures recorded in ``signoff.csv`` for the next one.
 
 Project checks
 --------------
