@@ -751,7 +751,8 @@ smaller findings, W1 to W8.
        ECO layout
      - fixed otherwise: the ECO puts the 20 ``cfg_table`` registers on the ungated core clock as
        the synthesis of the patched RTL does and removes ``clockgate$_33`` and ``$_34``, while
-       ``$_35`` keeps ``load_lead``; eqcheck proves the ECO's netlist equal to the patched RTL
+       ``$_35`` keeps ``load_lead``; the equivalence checker proves the ECO's netlist equal to the
+       patched RTL
    * - W5
      - The plan says that the copy and the lanes' tables change together and that a write is made in
        the copy in the cycle in which it leaves for the lanes. The lanes take each write two edges

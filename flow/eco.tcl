@@ -174,7 +174,7 @@ proc eco_add_register {name master sibling_name} {
 # with its enable tied high, so that its tree and sinks stay as they are. The changed registers of
 # a gate that also clocks registers that keep their cones move to the ungated clock's leaves: that
 # gate's other registers rely on it for their hold, as an attempt to widen its enable showed
-# (load_lead lost its value in eqcheck).
+# (load_lead lost its value in the equivalence check).
 proc eco_tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {

@@ -62,7 +62,8 @@ about 145 gates.
 Five builds
 -----------
 
-The first build routed clean and eqcheck proved it, but a sign-off run on it found two faults.
+The first build routed clean and the equivalence checker proved it, but a sign-off run on it
+found two faults.
 Fifteen nets had partial parasitics, because the new flops were named ``push_count[0]...`` where
 the layout keeps names from Verilog as ``push_count\[0\]...``, so sign-off could not match
 their nets. And ``request_word[1]`` drove 9 pins after the cones took it as a leaf. New names are
@@ -79,8 +80,8 @@ and the new flops placed by their data, read 159 ps. The new flops now sit next 
 leaf.
 
 A fourth build kept the 4 ``cfg_table_addr`` registers on ``clockgate$_35`` and opened the gate
-also when one of them changes. eqcheck refuted it: ``load_lead`` on the same gate relies on the
-gate for its hold, so it took the stale request's data. That build is not kept.
+also when one of them changes. The equivalence checker refuted it: ``load_lead`` on the same gate
+relies on the gate for its hold, so it took the stale request's data. That build is not kept.
 
 The fifth build is the one below. The floorplan check, which now runs on the ECO's routed layout
 as well as on the placed layouts, failed once on it, on ``u_lane1_111827``: the tie cell of lane
@@ -147,7 +148,7 @@ coverage, lines and branches                    99.79%, 99.13%           99.79%,
 =============================================== ======================== ========================
 
 The mutant draw at the top is the same (survivors 29, 95, 97 and 105), and ``make sim-mutants``
-run by hand in the ECO's tree of patched sources kills all four there too. Equivalence: eqcheck
+run by hand in the ECO's tree of patched sources kills all four there too. The equivalence checker
 proves the ECO's final netlist equal to the patched RTL (``make eco-equiv``), and sign-off's
 ``equiv`` and ``rtl`` checks pass against the patched synthesis and RTL. The testbench with the
 new read-back checks passes on the patched RTL and in sign-off's gate simulation of both the

@@ -18,9 +18,10 @@ What was run
    and their views, synthesized the patched RTL and built the ECO on the routed top, then ran the
    whole sign-off at the lane, at release 1.2's top and at the ECO's top, the project's checks on
    release 1.2's layouts, the check that those are release 1.2's (``eco-check-start``),
-   eqcheck of the ECO's netlist against the patched RTL (``eco-equiv``) and the project's checks
-   on the ECO's layout (``eco-checks``). Every part passed and make exited 0. The figures are in
-   ``signoff.csv`` (rows ``esker_vpu_eco``; the rows of the lane and the top did not change).
+   the equivalence check of the ECO's netlist against the patched RTL (``eco-equiv``) and the
+   project's checks on the ECO's layout (``eco-checks``). Every part passed and make exited 0. The
+   figures are in ``signoff.csv`` (rows ``esker_vpu_eco``; the rows of the lane and the top did
+   not change).
 2. ``bash .ci/run`` in a fresh clone with an empty HOME (below).
 
 The rebuilt final DEFs are release 1.2's: sha256 004cca72 for the lane and cdaca5de for the top.
@@ -74,7 +75,7 @@ Project checks
 check                    result on the ECO's layout (release 1.2's alike)       state
 ======================== ===================================================== ========
 eco-check-start          release 1.2's final DEFs rebuilt bit for bit           pass
-eco-equiv                eqcheck: the ECO's netlist equals the patched RTL      pass
+eco-equiv                the ECO's netlist proved equal to the patched RTL     pass
 eco-check-power-sources  the configuration's sources equal the grid's taps     pass
 eco-check-floorplan      15 of 15: west region 67.5% after routing, east 40.3%, pass
                          chains 372 to 399 flops within 10%

@@ -37,11 +37,11 @@ top of release 1.2 (runs/eco_march_readback.rst): the RTL, testbench, model and 
 release 1.2 are unchanged and rebuild its layouts bit for bit, the RTL and test changes are patches
 in `eco/` that make applies to a copy, and a scripted stage copies the changed registers' cones
 from the synthesis of the patched RTL into the routed top: 154 cells added, 47 removed, none
-resized, 488 nets rerouted, no start cell moved. eqcheck proves the ECO's netlist equal to the
-patched RTL. The ECO has its own sign-off configuration, `signoff/esker_vpu_eco.toml`, with the
-top's limits and a `[frozen]` table against release 1.2's final DEF. Timing, power and IR drop moved
-by less than 0.2 mW and 0.002 points (table in the ECO's record). A fresh review of the change
-found no fault in the RTL and eight findings, W1 to W8, each fixed (doc/design_review.rst).
+resized, 488 nets rerouted, no start cell moved. The equivalence checker proves the ECO's netlist
+equal to the patched RTL. The ECO has its own sign-off configuration, `signoff/esker_vpu_eco.toml`,
+with the top's limits and a `[frozen]` table against release 1.2's final DEF. Timing, power and IR
+drop moved by less than 0.2 mW and 0.002 points (table in the ECO's record). A fresh review of the
+change found no fault in the RTL and eight findings, W1 to W8, each fixed (doc/design_review.rst).
 
 CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 983a7c9 with an empty
 HOME: 48 steps passed, none open, none failed, in 28 minutes against an aim of 30. It builds both
@@ -114,7 +114,7 @@ signed off.
 | `make synth`, `make place`, `make gds` | the flow by stage, lane first; each stage reruns only when the contents of its inputs change |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | builds both levels of release 1.2 to GDS and their views, then the ECO, runs the whole sign-off at the lane, at release 1.2's top and at the ECO's top, then every project check on release 1.2's layouts and on the ECO's (outside CI, about 130 minutes on 8 threads); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and a release then runs again with `SIGNOFF_FLAGS=--release` |
-| `make eco`, `make eco-equiv` | the ECO: the patches of `eco/` applied to a copy, its synthesis, the cones into the routed top, fill and GDS in `build/eco/esker_vpu`, and eqcheck against the patched RTL |
+| `make eco`, `make eco-equiv` | the ECO: the patches of `eco/` applied to a copy, its synthesis, the cones into the routed top, fill and GDS in `build/eco/esker_vpu`, and the equivalence check against the patched RTL |
 | `make eco-checks`, `make eco-views` | every project check on the ECO's layout and netlists, and the hand-off views from the ECO's database |
 | `make eco-bench`, `make eco-bench-bad`, `make eco-bench-faults` | the patched testbench on the patched RTL, its read-back runs on release 1.2's RTL and on four faults of the push, each of which must fail |
 | `make views` | the hand-off views of both levels in `build/views/` |
