@@ -352,7 +352,8 @@ CI_STEPS := signoff-quick-$(LANE) signoff-function-$(TOP) signoff-quick-$(TOP)_e
     views check-views check-views-bad eco-views eco-check-views eco-check-stagger check-stagger-bad \
     check-stagger-long-high check-stagger-scan-en-bad eco-check-hold-buffers check-hold-buffers-bad eco-sims sim-cases \
     eco-ir-shift ir-shift-bad ir-shift-short-taps check-chains eco-check-chains check-chains-bad bench-width \
-    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants eco-bench-bad eco-bench-faults
+    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants bench-readback-bad bench-push-faults \
+    sim-bist-rtl sim-case-bist-stuck-cell-rtl
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
@@ -387,5 +388,6 @@ include scripts/ir_shift.mk
 include scripts/handoff.mk
 include scripts/bench_width.mk
 include scripts/count_width.mk
+include scripts/bench_cases.mk
 include scripts/eco.mk
--include scripts/eco_bench.mk scripts/eco_checks.mk
+-include scripts/eco_checks.mk

@@ -1,0 +1,99 @@
+# Testbench runs on copies of the RTL with a case applied, and the BIST simulation of the RTL
+
+ifndef run_sim
+include tools/sims.mk
+endif
+
+TOP ?= esker_vpu
+SEED ?= 1
+SIMS ?= $(BUILD)/sims
+CASES_DESIGN := designs/$(TOP).json
+CASES_OUT = $(BUILD)/bench_cases
+
+# Sources, bench and core period as sign-off's bench step takes them from the design description
+cases_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); v = $1; print(*v if type(v) is list else [v])' \
+    $(CASES_DESIGN) 2> /dev/null)
+CASES_RTL = $(call cases_field,d["files"])
+CASES_BENCH = $(call cases_field,d["bench"]["files"])
+CASES_BENCH_TOP = $(call cases_field,d["bench"]["top"])
+CASES_PERIOD = $(call cases_field,d["clocks"][0]["period_ns"])
+
+# case_copy DIR, PATCHES: rtl/ copied to DIR/rtl with the patches applied, in a recipe's shell
+case_copy = rm -rf $1/rtl && mkdir -p $1 && cp -r rtl $1/ && \
+    for patch in $2; do patch -s -p1 -d $1 < $$patch || { echo "$$patch does not apply to rtl/"; exit 1; }; done
+
+# case_run LOG, DIR, RUN: one run of the testbench on the copy in DIR. The bench exits cleanly when it
+# fails, so a failed run is told by its last line, and a run that never ended has neither line.
+case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$2/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
+    $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
+case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
+
+.PHONY: bench-readback-bad bench-push-faults sim-bist-rtl sim-case-bist-stuck-cell-rtl
+
+# March table read-back
+# The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
+# resets to 0 while the lanes keep their table. Each must run to its end and fail on a read-back miss.
+READBACK_RUNS := bist ahb_reset
+READBACK_MISS := march table read-back miss
+RELEASE_1_2 := tests/cases/march_readback_release_1_2/rtl_release_1_2.patch
+
+bench-readback-bad:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/release_1_2; \
+	$(call case_copy,$$out,$(RELEASE_1_2)); \
+	missed=0; \
+	for run in $(READBACK_RUNS); do \
+	    log=$$out/test=$$run.log; \
+	    $(call case_run,$$log,$$out,$$run) || true; \
+	    grep -m 2 "$(READBACK_MISS)" $$log | cut -c 1-240; tail -n 1 $$log; \
+	    if $(call case_failed,$$log) && grep -q "$(READBACK_MISS)" $$log; then \
+	        echo "$@: $$run failed on release 1.2's registers on a read-back miss, as it must"; \
+	    else \
+	        missed=1; echo "$@: $$run did not fail on release 1.2's registers on a read-back miss, log in $$log"; \
+	    fi; \
+	done; \
+	test $$missed -eq 0
+
+# Faults of the table push, each a patch of the AHB registers. The bist and ahb_reset runs together
+# must fail on each: a copy that resets to 0, a push made while the lanes are still in reset, no push
+# at all, and requests taken during the push.
+PUSH_FAULTS := $(sort $(wildcard tests/cases/push_faults/*.patch))
+
+bench-push-faults:
+	@test -n "$(PUSH_FAULTS)" || { echo "$@: no case in tests/cases/push_faults"; exit 1; }
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@missed=0; \
+	for case in $(PUSH_FAULTS); do \
+	    name=$$(basename $$case .patch); \
+	    out=$(CASES_OUT)/push_faults/$$name; \
+	    $(call case_copy,$$out,$$case); \
+	    failed=0; \
+	    for run in $(READBACK_RUNS); do \
+	        log=$$out/test=$$run.log; \
+	        $(call case_run,$$log,$$out,$$run) || true; \
+	        if $(call case_failed,$$log); then failed=1; echo "$$name, $$run: $$(grep -m 1 "^ERROR" $$log | cut -c 1-200)"; fi; \
+	    done; \
+	    if [ $$failed -eq 1 ]; then echo "$@: $$name failed the bench, as it must"; \
+	    else missed=1; echo "$@: $$name passed the bench, logs in $$out"; fi; \
+	done; \
+	test $$missed -eq 0
+
+# March C- BIST on the RTL
+# The bench watches the macros by their names in a netlist, so its copy here takes their names in
+# the RTL. The bad case is the stuck cell of the netlist case, renamed the same way.
+BIST_RTL_OUT = $(SIMS)/bist_rtl
+rtl_macro_names = sed -E 's\#\\(u_bank[0-3])/u_sram/u_macro \#\1.u_sram.u_macro\#g' $1 > $2
+
+sim-bist-rtl:
+	@mkdir -p $(BIST_RTL_OUT)
+	@$(call rtl_macro_names,tests/bist/bist_tb.sv,$(BIST_RTL_OUT)/bist_tb.sv)
+	$(call sim_pass,bist_tb,$(BIST_RTL_OUT)/sim.log,bist_tb,$(BIST_RTL_OUT)/bist_tb.sv tests/bist/bist_macro_monitor.sv \
+	    $(call rtl_files,$(TOP)) $(SIM_MODELS),$@)
+
+sim-case-bist-stuck-cell-rtl:
+	@mkdir -p $(BIST_RTL_OUT)/stuck_cell
+	@$(call rtl_macro_names,tests/bist/bist_tb.sv,$(BIST_RTL_OUT)/stuck_cell/bist_tb.sv)
+	@$(call rtl_macro_names,tests/cases/bist_stuck_cell/stuck_cell.sv,$(BIST_RTL_OUT)/stuck_cell/stuck_cell.sv)
+	$(call sim_fail,bist_tb,$(BIST_RTL_OUT)/stuck_cell/sim.log,bist_tb stuck_cell,$(BIST_RTL_OUT)/stuck_cell/bist_tb.sv \
+	    tests/bist/bist_macro_monitor.sv $(BIST_RTL_OUT)/stuck_cell/stuck_cell.sv $(call rtl_files,$(TOP)) $(SIM_MODELS),$@,\
+	    BIST_FAIL2 8)
