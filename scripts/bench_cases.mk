@@ -28,7 +28,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults sim-bist-rtl sim-case-bist-stuck-cell-rtl
+.PHONY: bench-readback-bad bench-push-faults sim-mutants sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
 # The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
@@ -77,6 +77,30 @@ bench-push-faults:
 	    else missed=1; echo "$@: $$name passed the bench, logs in $$out"; fi; \
 	done; \
 	test $$missed -eq 0
+
+# Mutants of sign-off's draw at the top
+# Each is a patch of one RTL file, and the run of the testbench that holds its check must fail on it
+# with the check's message. The same runs pass on the RTL in sign-off's bench step.
+define mutant_case
+	@out=$(CASES_OUT)/mutants/$1; \
+	$(call case_copy,$$out,$2); \
+	log=$$out/test=$3.log; \
+	$(call case_run,$$log,$$out,$3) || true; \
+	grep -m 2 "$4" $$log | cut -c 1-200; \
+	if $(call case_failed,$$log) && grep -q "$4" $$log; then echo "$@: $1 failed the $3 run, as it must"; \
+	else echo "$@: the $3 run did not fail $1 on its check, log in $$log"; exit 1; fi
+endef
+
+sim-mutants:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	$(call mutant_case,fail_address,tests/cases/mutant_fail_address/address_bit_stuck.patch,bist,\
+	    BIST_FAIL3 reads 80021000)
+	$(call mutant_case,bist_ctrl_read,tests/cases/mutant_bist_ctrl_read/read_closes.patch,bist,\
+	    over four reads of BIST_CTRL)
+	$(call mutant_case,store_below_load,tests/cases/mutant_store_below_load/below_stuck.patch,hazards,\
+	    the store above the load waited)
+	$(call mutant_case,load_time_left,tests/cases/mutant_load_time_left/time_bit_stuck.patch,hazards,\
+	    store beat to 00002000 byte)
 
 # March C- BIST on the RTL
 # The bench watches the macros by their names in a netlist, so its copy here takes their names in

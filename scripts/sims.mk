@@ -179,22 +179,3 @@ check-march-guard-bad:
 	if grep -q "march guard: a table write reaches the lane while its march runs" $$log; then \
 	    echo "check-march-guard-bad: the guard failed the table write during the march, as it must"; \
 	else echo "check-march-guard-bad: the guard did not fail the table write during the march, log in $$log"; exit 1; fi
-
-# Directed runs for the visible survivors of the top's mutant draw
-# Each run must pass on the RTL and fail on its mutant, which is applied to a copy of its file.
-MUTANT_BENCH := tests/mutants/mutant_tb.sv
-define mutant_run
-	@mkdir -p $(SIMS)/mutants/$1
-	$(call sim_pass,mutant_tb,$(SIMS)/mutants/$1/rtl.log,mutant_tb,$(call sim_plusarg,test=$1) $(MUTANT_BENCH) \
-	    $(call rtl_files,$(TOP)) $(SIM_MODELS),sim-mutants $1 on the RTL)
-	@patch -s -p1 -o - $2 < $3 > $(SIMS)/mutants/$1/$(notdir $2)
-	$(call sim_fail,mutant_tb,$(SIMS)/mutants/$1/mutant.log,mutant_tb,$(call sim_plusarg,test=$1) $(MUTANT_BENCH) \
-	    $(patsubst $2,$(SIMS)/mutants/$1/$(notdir $2),$(call rtl_files,$(TOP))) $(SIM_MODELS),sim-mutants $1 on its mutant,$4)
-endef
-
-.PHONY: sim-mutants
-sim-mutants:
-	$(call mutant_run,fail_address,rtl/lane/lane_mbist.sv,tests/cases/mutant_fail_address/address_bit_stuck.patch,BIST_FAIL3 reads 80021000)
-	$(call mutant_run,bist_ctrl_read,rtl/vpu_ahb_regs.sv,tests/cases/mutant_bist_ctrl_read/read_closes.patch,over four reads of BIST_CTRL)
-	$(call mutant_run,store_below_load,rtl/vpu_chain_sched.sv,tests/cases/mutant_store_below_load/below_stuck.patch,the store above the load waited)
-	$(call mutant_run,load_time_left,rtl/vpu_chain_sched.sv,tests/cases/mutant_load_time_left/time_bit_stuck.patch,of the vadd's result are wrong)

@@ -223,6 +223,7 @@ module esker_vpu_tb #(
   bit [255:0] previous_st_data;
   bit [31:0] previous_st_strb;
   int cycles_since_reset = 0;
+  int disp_ready_low = 0;
 
   function automatic void check_store_beat();
     store_beat_t expected;
@@ -274,6 +275,8 @@ module esker_vpu_tb #(
 
     if (core_rst_n && cycles_since_reset > 4 && $isunknown({disp_ready, ldq_valid, ldr_ready, st_valid}))
       report_error("a handshake output is unknown after reset");
+    if (core_rst_n && disp_ready !== 1'b1)
+      disp_ready_low++;
 
     // Valid, once high, holds its payload until taken
     if (core_rst_n && previous_live) begin
@@ -1361,6 +1364,56 @@ module esker_vpu_tb #(
     initialize_registers();
     chain(3, 5, 32'h0200, 32'h4000, 9);
     finish_test();
+    check_bist_ctrl_dispatch();
+    check_fail_records();
+  endtask
+
+  // Dispatch on the idle unit closes for exactly the cycle in which a write of BIST_CTRL is checked, and never
+  // for a read of it
+  task automatic check_bist_ctrl_dispatch();
+    bit [31:0] unused;
+    wait_idle();
+    wait_core(10);
+    disp_ready_low = 0;
+    for (int k = 0; k < 4; k++)
+      ahb_read(REG_BIST_CTRL, unused);
+    wait_core(10);
+    if (disp_ready_low != 0)
+      report_error($sformatf("disp_ready low for %0d cycles over four reads of BIST_CTRL on the idle unit, 0 expected",
+                             disp_ready_low));
+    disp_ready_low = 0;
+    ahb_write(REG_BIST_CTRL, 32'hFE);
+    wait_core(10);
+    if (disp_ready_low != 1)
+      report_error($sformatf("disp_ready low for %0d cycles over a write of BIST_CTRL without start, 1 expected",
+                             disp_ready_low));
+  endtask
+
+  // A march that writes background 0 and then reads its inverse fails every bank at its first read, so each
+  // lane records address 0 of element 1 on background 0. The banks are left holding the background, and the
+  // run ends here.
+  task automatic check_fail_records();
+    bit [31:0] status;
+    bit [31:0] record;
+    int polls;
+    ahb_write(REG_MARCH0, 32'h0002);
+    ahb_write(REG_MARCH0 + 8'd4, 32'h8001);
+    ahb_write(REG_BIST_CTRL, 32'h03);
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200)
+        stop_run("the failing march never finishes");
+    end while (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]);
+    if (status[11:8] !== 4'hF)
+      report_error($sformatf("STATUS reads %h after a march that fails in every lane", status));
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_read(REG_BIST_FAIL0 + 8'(4 * lane), record);
+      if (record !== 32'h8000_1000)
+        report_error($sformatf("BIST_FAIL%0d reads %h after a march that fails at its first read, 80001000 expected",
+                               lane, record));
+    end
   endtask
 
   // March table across resets
@@ -1953,6 +2006,55 @@ module esker_vpu_tb #(
                                lines[k], request_cycles[lines[k]], last_beat));
   endtask
 
+  // A store behind a load of 64 lines waits for the load's last request only when it shares a line with the
+  // load. The stores just above and just below the load start while the load is still requesting, and one
+  // inside it starts after.
+  task automatic check_stores_beside_load();
+    localparam bit [31:0] LOAD_BASE = 32'h1000;
+    localparam bit [31:0] LAST_LINE = LOAD_BASE + 32'h07E0;
+    bit [31:0] store_bases [3] = '{LOAD_BASE + 32'h0800, LOAD_BASE - 32'h0800, LOAD_BASE + 32'h0400};
+    string places [3] = '{"above", "below", "inside"};
+    longint first_beat;
+    longint last_request;
+    set_vl(SEW8, M8, 2048);
+    foreach (store_bases[k]) begin
+      wait_idle();
+      request_cycles.delete();
+      beat_cycles.delete();
+      load(0, LOAD_BASE);
+      store(8, store_bases[k]);
+      wait_idle();
+      if (!request_cycles.exists(LAST_LINE) || !beat_cycles.exists(store_bases[k]))
+        stop_run($sformatf("the load from %h or the store %s it made no request or beat", LOAD_BASE, places[k]));
+      first_beat = beat_cycles[store_bases[k]];
+      last_request = request_cycles[LAST_LINE];
+      $display("# store %s a load of 64 lines: first beat in cycle %0d, last load request in cycle %0d", places[k],
+               first_beat, last_request);
+      if (k < 2 && first_beat > last_request)
+        report_error($sformatf("the store %s the load waited for its last request (first beat in cycle %0d, request in %0d)",
+                               places[k], first_beat, last_request));
+      if (k == 2 && first_beat <= last_request)
+        report_error($sformatf("the store inside the load sent its first beat in cycle %0d, before the load's last request in %0d",
+                               first_beat, last_request));
+    end
+  endtask
+
+  // An operation planned on a load whose row 0 lies more than 128 cycles ahead. The second load waits behind 64
+  // rows on the load channel, two unrelated vadds hold the start unit until its countdown has passed 128, and
+  // the vadd behind them takes the load's data from the load bypass in the cycle that the countdown gives.
+  task automatic check_late_load_bypass();
+    wait_idle();
+    set_vl(SEW8, M8, 2048);
+    load(0, 32'h0000);
+    set_vl(SEW8, M1, 256);
+    load(8, 32'h1000);
+    arith(F_ADD, IVI, 16, 17, 1);
+    arith(F_ADD, IVI, 18, 19, 1);
+    arith(F_ADD, IVI, 9, 8, 1);
+    store(9, 32'h2000);
+    wait_idle();
+  endtask
+
   // Cycles from the dispatch of a load on the idle unit to its first request
   task automatic idle_load_latency(input int vd, input bit [31:0] base, output int latency);
     wait_idle();
@@ -2242,6 +2344,10 @@ module esker_vpu_tb #(
       wait_idle();
       check_order_timing(store_base(target, target));
     end
+    check_state();
+
+    check_stores_beside_load();
+    check_late_load_bypass();
     check_state();
 
     check_idle_starts();
