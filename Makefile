@@ -352,8 +352,8 @@ CI_STEPS := signoff-quick-$(LANE) signoff-function-$(TOP) signoff-quick-$(TOP)_e
     views check-views check-views-bad eco-views eco-check-views eco-check-stagger check-stagger-bad \
     check-stagger-long-high check-stagger-scan-en-bad eco-check-hold-buffers check-hold-buffers-bad eco-sims sim-cases \
     eco-ir-shift ir-shift-bad ir-shift-short-taps check-chains eco-check-chains check-chains-bad bench-width \
-    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants bench-readback-bad bench-push-faults \
-    sim-bist-rtl sim-case-bist-stuck-cell-rtl
+    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
+    bench-readback-bad bench-push-faults sim-bist-rtl sim-case-bist-stuck-cell-rtl
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \

@@ -28,7 +28,8 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults sim-mutants sim-bist-rtl sim-case-bist-stuck-cell-rtl
+.PHONY: bench-readback-bad bench-push-faults sim-mutants check-store-wait check-store-wait-bad sim-bist-rtl \
+    sim-case-bist-stuck-cell-rtl
 
 # March table read-back
 # The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
@@ -97,10 +98,49 @@ sim-mutants:
 	    BIST_FAIL3 reads 80021000)
 	$(call mutant_case,bist_ctrl_read,tests/cases/mutant_bist_ctrl_read/read_closes.patch,bist,\
 	    over four reads of BIST_CTRL)
-	$(call mutant_case,store_below_load,tests/cases/mutant_store_below_load/below_stuck.patch,hazards,\
-	    the store above the load waited)
+	$(call mutant_case,store_below_place1,tests/cases/mutant_store_below_place1/place1_stuck.patch,hazards,\
+	    the store above 2 loads sent its first beat)
 	$(call mutant_case,load_time_left,tests/cases/mutant_load_time_left/time_bit_stuck.patch,hazards,\
 	    store beat to 00002000 byte)
+
+# Open loads that a store meets in the scheduler
+# The guard is bound into the scheduler in every run of the testbench and must stay silent. Its bad
+# case binds a second copy that watches from the second place on, which the hazards run reaches.
+STORE_WAIT_GUARD := tb/store_wait_guard.sv
+STORE_WAIT_BAD := tests/cases/store_wait_place1/guard_place1.sv
+STORE_WAIT_MISS := store wait guard: a store moves with a unit-stride load open in place 1
+guard_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(CASES_RTL) $(CASES_BENCH) $2 \
+    $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
+
+check-store-wait:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@mkdir -p $(CASES_OUT)/store_wait
+	@passed=0; failed=0; \
+	runs=$$(python3 -c 'import json, sys; print("\n".join(a.replace(" ", "") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(CASES_DESIGN)) || runs=; \
+	for args in $$runs; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/+/,/g'); \
+	    log=$(CASES_OUT)/store_wait/$$name.log; \
+	    status=0; \
+	    $(call run_sim,$$log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(CASES_RTL) $(CASES_BENCH) $(STORE_WAIT_GUARD) \
+	        $$(echo "$$args" | sed 's/+/ +/g') $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "store wait guard:" $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "$@: $$name FAILED, log in $$log"; \
+	        grep -m 3 -e "store wait guard:" -e "rror" $$log; tail -n 1 $$log; \
+	    fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+check-store-wait-bad:
+	@mkdir -p $(CASES_OUT)/store_wait_place1
+	@log=$(CASES_OUT)/store_wait_place1/test=hazards.log; \
+	$(call guard_run,$$log,$(STORE_WAIT_GUARD) $(STORE_WAIT_BAD),hazards) || true; \
+	grep -m 2 "store wait guard:" $$log; \
+	if grep -q "$(STORE_WAIT_MISS)" $$log; then echo "$@: the guard from place 1 fired in the hazards run, as it must"; \
+	else echo "$@: the guard from place 1 did not fire in the hazards run, log in $$log"; exit 1; fi
 
 # March C- BIST on the RTL
 # The bench watches the macros by their names in a netlist, so its copy here takes their names in

@@ -2006,36 +2006,46 @@ module esker_vpu_tb #(
                                lines[k], request_cycles[lines[k]], last_beat));
   endtask
 
-  // A store behind a load of 64 lines waits for the load's last request only when it shares a line with the
-  // load. The stores just above and just below the load start while the load is still requesting, and one
-  // inside it starts after.
-  task automatic check_stores_beside_load();
+  // A store behind loads of 64 lines waits for their last requests only when it shares a line with one of them.
+  // A store just above the loads, just below them or inside the first one follows one or two loads, and with two
+  // both places of its memory-order check that a store can meet hold a load below it. A store that shares no
+  // line sends its first beat before the last load has made its last request.
+  typedef struct {
+    int loads;
+    int store_offset;
+    string place;
+  } store_case_t;
+
+  task automatic check_stores_beside_loads();
     localparam bit [31:0] LOAD_BASE = 32'h1000;
-    localparam bit [31:0] LAST_LINE = LOAD_BASE + 32'h07E0;
-    bit [31:0] store_bases [3] = '{LOAD_BASE + 32'h0800, LOAD_BASE - 32'h0800, LOAD_BASE + 32'h0400};
-    string places [3] = '{"above", "below", "inside"};
+    localparam bit [31:0] LOAD_BYTES = 32'h0800;
+    store_case_t cases [4] = '{'{1, 32'h0800, "above"}, '{1, -32'sh0800, "below"}, '{1, 32'h0400, "inside"},
+                               '{2, 32'h1000, "above"}};
+    bit [31:0] store_address;
+    bit [31:0] last_line;
     longint first_beat;
     longint last_request;
     set_vl(SEW8, M8, 2048);
-    foreach (store_bases[k]) begin
+    foreach (cases[k]) begin
       wait_idle();
       request_cycles.delete();
       beat_cycles.delete();
-      load(0, LOAD_BASE);
-      store(8, store_bases[k]);
+      for (int index = 0; index < cases[k].loads; index++)
+        load(8 * index, LOAD_BASE + LOAD_BYTES * index);
+      store_address = LOAD_BASE + 32'(cases[k].store_offset);
+      store(16, store_address);
       wait_idle();
-      if (!request_cycles.exists(LAST_LINE) || !beat_cycles.exists(store_bases[k]))
-        stop_run($sformatf("the load from %h or the store %s it made no request or beat", LOAD_BASE, places[k]));
-      first_beat = beat_cycles[store_bases[k]];
-      last_request = request_cycles[LAST_LINE];
-      $display("# store %s a load of 64 lines: first beat in cycle %0d, last load request in cycle %0d", places[k],
-               first_beat, last_request);
-      if (k < 2 && first_beat > last_request)
-        report_error($sformatf("the store %s the load waited for its last request (first beat in cycle %0d, request in %0d)",
-                               places[k], first_beat, last_request));
-      if (k == 2 && first_beat <= last_request)
-        report_error($sformatf("the store inside the load sent its first beat in cycle %0d, before the load's last request in %0d",
-                               first_beat, last_request));
+      last_line = LOAD_BASE + LOAD_BYTES * cases[k].loads - 32'h20;
+      if (!request_cycles.exists(last_line) || !beat_cycles.exists(store_address))
+        stop_run($sformatf("a load or the store %s %0d loads made no request or beat", cases[k].place, cases[k].loads));
+      first_beat = beat_cycles[store_address];
+      last_request = request_cycles[last_line];
+      $display("# store %s %0d loads of 64 lines: first beat in cycle %0d, last load request in cycle %0d",
+               cases[k].place, cases[k].loads, first_beat, last_request);
+      if (cases[k].place == "inside" ? first_beat <= last_request : first_beat > last_request)
+        report_error($sformatf("the store %s %0d loads sent its first beat in cycle %0d, %s their last request in %0d",
+                               cases[k].place, cases[k].loads, first_beat, cases[k].place == "inside" ? "before" : "after",
+                               last_request));
     end
   endtask
 
@@ -2346,7 +2356,7 @@ module esker_vpu_tb #(
     end
     check_state();
 
-    check_stores_beside_load();
+    check_stores_beside_loads();
     check_late_load_bypass();
     check_state();
 
