@@ -1431,7 +1431,7 @@ module esker_vpu_tb #(
   localparam int FIRST_ACCESS_EDGES = 5;
 
   // Release 1.2 answers ERROR to an address phase up to the fourth fabric edge after the core reset, while the
-  // release reaches the fabric side. The ECO keeps that, so ERROR from the fifth edge on is a fault.
+  // release reaches the fabric side. The table push keeps that, so ERROR from the fifth edge on is a fault.
   localparam int ERROR_EDGES = 4;
 
   localparam march_table_t MARCH_C_MINUS = '{16'h0002, 16'h1018, 16'h1011, 16'h5018, 16'h5011, 16'h8000, 16'h0000,

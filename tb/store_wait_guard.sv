@@ -2,11 +2,10 @@
 //
 // A unit-stride load starts only when its channel holds no load that waits for its first row, and that load
 // takes its first row only after the last row of the load ahead of it, whose requests have all been taken by
-// then. A store therefore meets at most two open unit-stride loads, and a third or fourth open load is a
-// strided one, which the memory-order wait counts as touching every line anyway. Sign-off's top mutant 95
-// changes the compare of the third place alone, so this guard in every run of the testbench is what shows it
-// out of reach. Sign-off's bench step cannot bind into the design, so this file is read only by
-// check-store-wait.
+// then. A strided load keeps every later load from starting until its last row. So no unit-stride load is open
+// in the third or fourth place when a store moves, and the wait counts a strided load there as touching every
+// line anyway. Top mutant 95 changes the compare of the third place alone. Sign-off's bench step cannot bind
+// into the design, so this file is read only by check-store-wait.
 `timescale 1ns/1ps
 
 module store_wait_guard #(
