@@ -365,7 +365,8 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     flat-timing flat-timing-bad views check-views check-views-bad check-stagger check-stagger-bad \
     check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers check-hold-buffers-bad sims sim-cases \
     ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
-    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants
+    prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
+    bench-readback-bad bench-push-faults sim-bist-rtl sim-case-bist-stuck-cell-rtl
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
@@ -398,5 +399,6 @@ include scripts/ir_shift.mk
 include scripts/handoff.mk
 include scripts/bench_width.mk
 include scripts/count_width.mk
+include scripts/bench_cases.mk
 include scripts/eco.mk
--include scripts/eco_bench.mk scripts/eco_checks.mk
+-include scripts/eco_checks.mk
