@@ -109,7 +109,7 @@ floorplan-%: synth-%
 
 # Placement
 place-%: floorplan-%
-	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
+	$(call stage,$*,place,$(BUILD)/$*/2_pdn.odb flow/place.tcl flow/repair.tcl $(PNR_HOOKS) flow/scan.tcl flow/spares.tcl flow/load.tcl flow/libraries.tcl flow/$*/pins.tcl \
 	    flow/$*/settings.tcl $(call sdc_files,$*,func) $(if $(filter $(TOP),$*),$(call lane_lib,slow)),\
 	    $(call pnr_env,$*,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(if $(filter $(TOP),$*),$(call lane_lib,slow))) $(PNR) flow/place.tcl)
 	$(call stage_reports,$*,3_place)
@@ -172,7 +172,7 @@ capture-$(TOP): route-$(TOP)
 
 # Fillers and the final DEF
 fill-%: capture-%
-	$(call stage,$*,fill,$(BUILD)/$*/$(routed_$*).odb flow/fill.tcl flow/$*/settings.tcl,\
+	$(call stage,$*,fill,$(BUILD)/$*/$(routed_$*).odb flow/fill.tcl flow/spares.tcl flow/$*/settings.tcl,\
 	    $(call pnr_env,$*,) ROUTED=$(routed_$*) $(PNR) flow/fill.tcl)
 
 # GDS, with the lane's own at the top

@@ -7,8 +7,12 @@ source flow/libraries.tcl
 source flow/load.tcl
 source flow/scan.tcl
 source flow/repair.tcl
+source flow/spares.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# Spare cells, fixed ahead of placement
+spare_insert
 
 # Global placement, then pin order, then again
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -52,6 +56,7 @@ join_regions
 detailed_placement
 check_placement -verbose
 report_design_area
+spare_report 3_place $results/reports/spares_3_place.rpt
 
 write_db $results/3_place.odb
 write_def $results/3_place.def

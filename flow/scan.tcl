@@ -258,12 +258,13 @@ proc scan_order_by_group {flops chains side} {
 }
 
 # Stitch the scan flops into as many chains as the netlist has free scan ports and write the
-# chain list. Chains over the length limit are stitched all the same and reported, and the
+# chain list. Spare flops stay off the chains. Chains over the length limit are stitched all the same and reported, and the
 # floorplan check fails on them.
 proc scan_stitch {list_file max_length} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[$inst findITerm SCD] ne "NULL" && [regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
             lappend flops $inst
         }

@@ -60,7 +60,7 @@ eco-route: eco-synth fill-$(TOP)
 
 # Fill, the final DEF and the GDS, and the files that the checks read beside them
 eco: eco-route gds-$(LANE)
-	$(call stage,eco/$(TOP),fill,$(ECO_TOP)/5_3_capture.odb flow/fill.tcl flow/$(TOP)/settings.tcl,\
+	$(call stage,eco/$(TOP),fill,$(ECO_TOP)/5_3_capture.odb flow/fill.tcl flow/spares.tcl flow/$(TOP)/settings.tcl,\
 	    $(call pnr_env,$(TOP),) RESULTS=$(ECO_TOP) ROUTED=5_3_capture $(PNR) flow/fill.tcl)
 	$(call stage,eco/$(TOP),gds,$(ECO_TOP)/6_final.def flow/gds.py $(LANE_GDS) $(LANE_LEF),\
 	    env LEVEL=$(TOP) RESULTS=$(ECO_TOP) LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/gds.py)

@@ -52,3 +52,18 @@ set ::env(ABSTRACT_SOURCE) 4_cts
 
 # Fill
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2}
+
+# Spare cells
+# One cluster's cells, by count, each a third of its count in release 1.3's ECO cell list, rounded
+# up. Every cell within SPARE_REACH um (Manhattan) of a cluster's centre can reach it by metal.
+set ::env(SPARE_CELLS) {
+    sg13g2_inv_1 20 sg13g2_a22oi_1 6 sg13g2_nand2_1 6 sg13g2_o21ai_1 4 sg13g2_nor2_1 3
+    sg13g2_sdfrbpq_1 2 sg13g2_nor2b_1 2 sg13g2_a21oi_1 2 sg13g2_xor2_1 1 sg13g2_nor3_1 1
+    sg13g2_nand3_1 1 sg13g2_buf_2 1 sg13g2_nor4_1 1 sg13g2_buf_1 1 sg13g2_a221oi_1 1
+    sg13g2_xnor2_1 1 sg13g2_or2_1 1 sg13g2_nand3b_1 1 sg13g2_and3_1 1 sg13g2_and2_1 1
+}
+set ::env(SPARE_TIE_FANOUT) 8
+set ::env(SPARE_REACH) 560
+set ::env(SPARE_EDGE) 50
+# Clusters in the band between the SRAM rows, which runs the whole width of the core
+set ::env(SPARE_AREAS) {sram_band 6 2}
