@@ -8,6 +8,7 @@ import sys
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PASS_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
+TIE_CELL = re.compile(r"^sg13g2_tie")
 SHIFT_SLOTS = {"lane0": "A", "lane2": "A", "lane1": "B", "lane3": "B", "top": "C"}
 
 
@@ -171,6 +172,9 @@ def trace(netlist, level, block_lists):
             origin, inversions = netlist.source(instance, "SCD")
             if origin is None:
                 raise Fault(f"scan input of {instance} has no driver")
+            # A spare flop waits off the chains with its scan input tied, until a change takes it.
+            if instance.startswith("spare_") and TIE_CELL.match(netlist.master(origin[0]) or ""):
+                continue
             successor.setdefault(origin, []).append((instance, inversions))
         elif master in block_lists:
             for pin, direction in netlist.directions[master].items():

@@ -34,6 +34,7 @@ set max_channel 30.0
 set max_chain 400
 set max_imbalance 0.10
 set top_signal_layer Metal5
+set max_spare_share 0.02
 
 # Settings
 result utilization_setting [expr {abs($::env(CORE_UTILIZATION) - $utilization_target) < 1e-6}] \
@@ -48,13 +49,16 @@ if {$level eq "esker_vpu"} {
 }
 
 # Cells and macros
+# Spare cells and their ties count as cells, and the utilization is also given without them.
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     } else {
         lappend cells $inst
+        if {[string match spare_* [$inst getName]]} { lappend spares $inst }
     }
 }
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
@@ -99,9 +103,11 @@ if {$level eq "vpu_lane"} {
     # Scan twins are counted when the core is sized, while placement repair adds some buffers, so
     # up to 5 points over the target are accepted.
     set used [tcl::mathop::+ {*}[lmap inst [concat $cells $macros] { area [$inst getBBox] }]]
+    set spare_used [tcl::mathop::+ 0.0 {*}[lmap inst $spares { area [$inst getBBox] }]]
     set utilization [expr {$used / [area $core]}]
     result utilization [expr {$utilization >= $utilization_target - 0.02 && $utilization <= $utilization_target + 0.05}] \
-        [format "%.1f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+        [format "%.1f%% of the core with spares (%.1f%% without), target %.0f%%" [expr {100 * $utilization}] \
+            [expr {100 * ($used - $spare_used) / [area $core]}] [expr {100 * $utilization_target}]]
 
     # SRAM rows: R0 in the north row, MX in the south row
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -124,13 +130,18 @@ if {$level eq "vpu_lane"} {
     set east_area [expr {([$core xMax] - $column_east) / $dbu * $height}]
     set west_used 0.0
     set east_used 0.0
+    set west_spares 0.0
+    set east_spares 0.0
     set column_logic {}
     foreach inst $cells {
         set box [$inst getBBox]
+        set spare [string match spare_* [$inst getName]]
         if {[$box xMax] <= $column_west} {
             set west_used [expr {$west_used + [area $box]}]
+            if {$spare} { set west_spares [expr {$west_spares + [area $box]}] }
         } elseif {[$box xMin] >= $column_east} {
             set east_used [expr {$east_used + [area $box]}]
+            if {$spare} { set east_spares [expr {$east_spares + [area $box]}] }
         } elseif {![repeater $inst] && ![antenna $inst] && ![lane_tie $inst]} {
             lappend column_logic [$inst getName]
         }
@@ -147,11 +158,13 @@ if {$level eq "vpu_lane"} {
     set wire_bound [expr {$east_width - $wire_width < 0.48 + 2 * $::env(LANE_HALO)}]
     result west_utilization \
         [expr {$west_utilization >= $utilization_target - 0.02 && $west_utilization <= $utilization_target + 0.05}] \
-        [format "%.1f%% of the west region, target %.0f%%" [expr {100 * $west_utilization}] [expr {100 * $utilization_target}]]
+        [format "%.1f%% of the west region with spares (%.1f%% without), target %.0f%%" [expr {100 * $west_utilization}] \
+            [expr {100 * ($west_used - $west_spares) / $west_area}] [expr {100 * $utilization_target}]]
     result east_utilization \
         [expr {$east_utilization <= $utilization_target + 0.05 && ($east_utilization >= $utilization_target - 0.02 || $wire_bound)}] \
-        [format "%.1f%% of the east strip, target %.0f%%, strip %.2f um, rotator wires %.2f um" \
-            [expr {100 * $east_utilization}] [expr {100 * $utilization_target}] $east_width $wire_width]
+        [format "%.1f%% of the east strip with spares (%.1f%% without), target %.0f%%, strip %.2f um, rotator wires %.2f um" \
+            [expr {100 * $east_utilization}] [expr {100 * ($east_used - $east_spares) / $east_area}] \
+            [expr {100 * $utilization_target}] $east_width $wire_width]
 
     # Only repeaters in the channels between the lanes
     result channel_keepout [expr {![llength $column_logic]}] \
@@ -226,6 +239,7 @@ proc chain_source {net} {
 set lengths {}
 set broken {}
 set foreign {}
+set chained_spares {}
 foreach list $::env(CHAINS) {
     set file [open $list]
     set text [read $file]
@@ -249,6 +263,7 @@ foreach list $::env(CHAINS) {
         lassign [lindex $chains $index] head tail
         set previous $head
         foreach name $flops($index) {
+            if {[string match spare_* $name]} { lappend chained_spares $name }
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 lappend foreign $name
@@ -272,6 +287,87 @@ result chain_balance [expr {$longest > 0 && ($longest - $shortest) <= $max_imbal
     "chains of $shortest to $longest flops, within [expr {int(100 * $max_imbalance)}]%"
 result chain_group [expr {![llength $foreign]}] "[llength $foreign] chained flops outside this level [lrange $foreign 0 4]"
 result chain_order [expr {![llength $broken]}] "[llength $broken] chains not stitched as listed [lrange $broken 0 4]"
+
+# Spare cells
+# The settings give each cluster's cells and the clusters' areas. Every input of a spare is held by
+# a tie cell of its own cluster with at most SPARE_TIE_FANOUT loads, high on RESET_B and low
+# elsewhere, and no spare flop stands in a chain.
+if {[info exists ::env(SPARE_CELLS)] && [info exists ::env(SPARE_AREAS)]} {
+    set clusters 0
+    foreach {area columns rows} $::env(SPARE_AREAS) { incr clusters [expr {$columns * $rows}] }
+    set planned [expr {$clusters * [tcl::mathop::+ {*}[lmap {cell count} $::env(SPARE_CELLS) { set count }]]}]
+    set found 0
+    set loose {}
+    set centres {}
+    set spare_area 0.0
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set spare_area [expr {$spare_area + [area [$inst getBBox]]}]
+        regexp {^spare_([^_]+)_} $name -> cluster
+        set box [$inst getBBox]
+        dict lappend centres $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {![$inst isFixed]} { lappend loose "$name not fixed" }
+        if {[string match sg13g2_tie* $master]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] - 1 > $::env(SPARE_TIE_FANOUT)} {
+                    lappend loose "$name over $::env(SPARE_TIE_FANOUT) loads"
+                }
+            }
+            continue
+        }
+        incr found
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set driver ""
+            if {[$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] getName] ne $tie || ![string match spare_${cluster}_* [$driver getName]]} {
+                lappend loose "$name/$pin not on a $tie of its cluster"
+            }
+        }
+    }
+    result spare_cells [expr {$found == $planned && ![llength $loose] && ![llength $chained_spares]}] \
+        "$found spare cells of $planned planned in $clusters clusters, [llength $loose] loose [lrange $loose 0 2], [llength $chained_spares] in the chains [lrange $chained_spares 0 2]"
+
+    set cell_area [tcl::mathop::+ 0.0 {*}[lmap inst $cells { area [$inst getBBox] }]]
+    set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 1.0}]
+    result spare_share [expr {$spare_area > 0 && $share <= $max_spare_share}] \
+        [format "spares and their ties %.0f um2, %.2f%% of %.0f um2 of standard cells, at most %.0f%%" \
+            $spare_area [expr {100 * $share}] $cell_area [expr {100 * $max_spare_share}]]
+
+    # Reach: Manhattan distance from each cell to the centre of the nearest cluster. At the top the
+    # repeaters in the lane column are left out, being up to half a lane's width from either region.
+    set points [dict values [dict map {cluster members} $centres {
+        list [expr {[tcl::mathop::+ {*}[lmap point $members { lindex $point 0 }]] / [llength $members]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $members { lindex $point 1 }]] / [llength $members]}]
+    }]]
+    set farthest -1
+    set column 0
+    if {[llength $points]} {
+        foreach inst $cells {
+            if {[string match spare_* [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            if {$level eq "esker_vpu" && $x >= $column_west && $x < $column_east} {
+                incr column
+                continue
+            }
+            set nearest [tcl::mathfunc::min {*}[lmap point $points { expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])} }]]
+            set farthest [expr {max($farthest, $nearest)}]
+        }
+    }
+    set detail [format "farthest cell %.0f um from the nearest of %d clusters, at most %s um" [expr {$farthest / $dbu}] \
+        [llength $points] $::env(SPARE_REACH)]
+    if {$level eq "esker_vpu"} { append detail ", $column cells in the lane column left out" }
+    result spare_reach [expr {$farthest >= 0 && $farthest / $dbu <= $::env(SPARE_REACH)}] $detail
+} else {
+    result spare_cells 0 "the settings plan no spare cells (SPARE_CELLS, SPARE_AREAS)"
+}
 
 puts "check_floorplan $level: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -91,11 +91,16 @@ def main():
         print(f"check_hold_buffers {options.level}: cannot run: {error}")
         return 2
 
+    # Spare cells and their ties are not the design's logic, so they count on neither side.
     total = 0.0
     hold = 0.0
     count = 0
+    spares = 0
     for name, cell in instances:
         if cell in macros or cells[cell][1]:
+            continue
+        if name.startswith("spare_"):
+            spares += 1
             continue
         total += cells[cell][0]
         if hold_name.search(name):
@@ -104,7 +109,8 @@ def main():
     share = 100 * hold / total
     verdict = "pass" if share < options.limit else "FAIL"
     print(f"check_hold_buffers {options.level}: {count} hold buffers, {hold:.1f} um2 of {total:.1f} um2 "
-          f"standard cell area in {options.netlist}, {share:.2f}% against a limit of {options.limit:g}%, {verdict}")
+          f"standard cell area in {options.netlist} ({spares} spare cells left out), {share:.2f}% against a limit of "
+          f"{options.limit:g}%, {verdict}")
     return 0 if verdict == "pass" else 1
 
 
