@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func bist shift capture
 view_files = $(addprefix $(VIEWS)/$1/$1,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+    $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _spares.csv)
 
 .PHONY: views check-views check-views-bad
 views: views-$(LANE) views-$(TOP)
@@ -15,6 +15,11 @@ view_sdc = $(call stage,views/$1,sdc_$2,$(call sdc_files,$1,$2),\
 
 # Layout
 view_gds = $(call stage,views/$1,gds,$(BUILD)/$1/6_final.gds,cp $(BUILD)/$1/6_final.gds $(VIEWS)/$1/$1.gds)
+
+# Spare cells and their places
+view_spares = $(call stage,views/$1,spares,$(BUILD)/$1/6_final.def scripts/spare_list.py,\
+    python3 scripts/spare_list.py --level $1 --def $(BUILD)/$1/6_final.def --source $1/6_final.def --target views-$1 \
+    -o $(VIEWS)/$1/$1_spares.csv)
 
 # Timing model in func and parasitics, one corner a session
 # The slow session also writes the abstract and the netlist. The top's model takes the lane's
@@ -32,21 +37,30 @@ views-%: gds-%
 	$(call view_sdc,$*,shift)
 	$(call view_sdc,$*,capture)
 	$(call view_gds,$*)
+	$(call view_spares,$*)
 	$(call view_corner,$*,slow)
 	$(call view_corner,$*,typ)
 	$(call view_corner,$*,fast)
 
-# Check of the views that are there, and a pair whose Liberty lacks a pin of the LEF
+# Check of the views that are there, with the spare list against the final DEF, and two cases that
+# must fail: a pair whose Liberty lacks a pin of the LEF, and a spare list older than its DEF
 check-views:
 	@status=0; \
-	python3 scripts/check_views.py --level $(LANE) $(call view_files,$(LANE)) || status=1; \
-	python3 scripts/check_views.py --level $(TOP) $(call view_files,$(TOP)) || status=1; \
+	python3 scripts/check_views.py --level $(LANE) --def $(BUILD)/$(LANE)/6_final.def $(call view_files,$(LANE)) || status=1; \
+	python3 scripts/check_views.py --level $(TOP) --def $(BUILD)/$(TOP)/6_final.def $(call view_files,$(TOP)) || status=1; \
 	exit $$status
 
 VIEWS_BAD := tests/cases/views_missing_pin
+SPARES_BAD := tests/cases/spare_list_stale
 check-views-bad:
 	@mkdir -p $(VIEWS); python3 scripts/check_views.py --level vpu_lane $(VIEWS_BAD)/vpu_lane.lef $(VIEWS_BAD)/vpu_lane_fast.lib \
 	    > $(VIEWS)/views_missing_pin.log 2>&1; status=$$?; cat $(VIEWS)/views_missing_pin.log; \
 	if [ $$status -eq 1 ] && grep -q "^check_views vpu_lane: pins in the LEF .* but not in .*vpu_lane_fast.lib (1): scan_en" $(VIEWS)/views_missing_pin.log; then \
 	    echo "check-views-bad: the missing pin failed the check, as it must"; \
 	else echo "check-views-bad: the check did not fail the views on their pin lists"; exit 1; fi
+	@python3 scripts/check_views.py --level vpu_lane --def $(SPARES_BAD)/vpu_lane.def $(SPARES_BAD)/vpu_lane_spares.csv \
+	    > $(VIEWS)/spare_list_stale.log 2>&1; status=$$?; cat $(VIEWS)/spare_list_stale.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_views vpu_lane: spares of .* not at their place in .* (1): spare_c00_2 " $(VIEWS)/spare_list_stale.log \
+	    && grep -q "^check_views vpu_lane: spares of .*vpu_lane.def not in .* (1): spare_c00_tie0$$" $(VIEWS)/spare_list_stale.log; then \
+	    echo "check-views-bad: the stale spare list failed the check, as it must"; \
+	else echo "check-views-bad: the check did not fail the stale spare list on the moved and the unlisted spare"; exit 1; fi
