@@ -94,9 +94,9 @@ proc spare_rows {area x y width} {
 }
 
 # One cluster as a compact block
-# The block takes as many rows as a square of its area holds whole, so it comes out a little wider
-# than tall. The cells go to rows of about equal width, the widest first into the row with the
-# least so far, and each row's part is centred on the site and snapped to the row's sites.
+# The block takes about as many rows as a square of its area. The cells go to rows of about equal
+# width, the widest first into the row with the least so far, and each row's part is centred on the
+# site and snapped to the row's sites.
 proc spare_place {insts x y area} {
     set total 0
     set widest 0
@@ -106,7 +106,7 @@ proc spare_place {insts x y area} {
         set widest [expr {max($widest, $width)}]
     }
     set height [[[lindex $insts 0] getMaster] getHeight]
-    set count [expr {max(1, int($total / sqrt(double($total) * $height)))}]
+    set count [expr {max(1, round($total / sqrt(double($total) * $height)))}]
     set shares [lrepeat $count {}]
     set widths [lrepeat $count 0]
     foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $insts] {
