@@ -11,12 +11,12 @@ source flow/spares.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# Spare cells, fixed ahead of placement
-spare_insert
-
 # Global placement, then pin order, then again
+# The spare cells go in after the pin order, so that they leave the pins where the design alone
+# puts them, and the second placement flows around them.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/$::env(LEVEL)/pins.tcl
+spare_insert
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE) -density $::env(PLACE_DENSITY)
 
 # Scan chains by location
