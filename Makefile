@@ -66,8 +66,8 @@ tree_env = $(call pnr_env,$1,$(call level_libs,$1,slow),$2) FAST_LIB_FILES="$(ca
 tree_inputs = flow/$1/settings.tcl flow/load.tcl flow/libraries.tcl $(PNR_HOOKS) $(call sdc_files,$1,func) \
     $(if $(filter $(TOP),$1),$(call lane_lib,slow) $(call lane_lib,fast))
 
-.PHONY: channels all synth floorplan place reports pictures model signoff early check-floorplan check-floorplan-bad \
-    flat-timing flat-timing-bad gds equiv ci clean
+.PHONY: channels all synth floorplan place reports pictures spare-pictures model signoff early check-floorplan \
+    check-floorplan-bad flat-timing flat-timing-bad gds equiv ci clean
 all: gds
 
 synth: synth-$(LANE) synth-$(TOP)
@@ -255,6 +255,12 @@ pictures: runs/final_$(LANE).png runs/final_$(TOP).png
 runs/final_%.png: $(BUILD)/%/6_final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=$(BUILD)/$* STAGE=6_final LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/picture.tcl
 	convert $(BUILD)/$*/6_final.png -colors 64 $@
+
+# Placement of each level with its spare clusters framed
+spare-pictures: runs/spare_cells_$(LANE).png runs/spare_cells_$(TOP).png
+runs/spare_cells_%.png: $(BUILD)/%/3_place.def flow/spare_picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS=$(BUILD)/$* LANE_LEF=$(LANE_LEF) openroad -no_splash -exit flow/spare_picture.tcl
+	convert $(BUILD)/$*/spare_cells.png -colors 64 $@
 
 # Map of the crowded places of a level's last global route, over its blocks
 congestion-%: $(BUILD)/%/reports/grt_congestion.rpt scripts/congestion_map.py
