@@ -79,12 +79,14 @@ proc path_figures {side corner args} {
 }
 
 # Register clock pins
-# Blocks (the SRAMs and the lanes) and clock gates are no flops of a scan group.
+# Blocks (the SRAMs and the lanes), clock gates and spare flops, whose clock is tied low, are no
+# flops of a scan group.
 set block [ord::get_db_block]
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    if {[string match spare_* [get_full_name $cell]]} continue
     set drives_clock 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} { set drives_clock 1 }
@@ -94,14 +96,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set lanes [get_cells -quiet -filter "ref_name == vpu_lane" *]
 
 # Scan enable pins
-# SCE of every scan flop and clock gate. An enable tied off by a tie cell (the slot gates' own
-# test enable) takes no scan_en change and is only counted.
+# SCE of every scan flop and clock gate but the spare flops. An enable tied off by a tie cell (the
+# slot gates' own test enable) takes no scan_en change and is only counted.
 set enable_pins {}
 set gate_clock_pins {}
 set tied 0
 foreach {kind pattern} {flop sg13g2_sdf* gate sg13g2_slgcp*} {
     foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
         set name [get_full_name $cell]
+        if {[string match spare_* $name]} continue
         set net [[[$block findInst $name] findITerm SCE] getNet]
         set tie 0
         if {$net ne "NULL"} {
