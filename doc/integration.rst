@@ -480,11 +480,57 @@ SDC            ``LEVEL_func.sdc``, ``_bist``,         each mode's clocks, mode a
                ``_shift``, ``_capture``               one file
 chain lists    ``chains/LEVEL.txt``                   the scan chains of the final layout, in the
                                                       repository
+spare cells    ``LEVEL_spares.csv``                   every spare cell and tie cell with its cell,
+                                                      place in um, orientation and level
 ============== ====================================== =============================================
 
 The port constraints take the clock arrival for their port delays from a Tcl procedure of the
 sign-off installation (``/opt/signoff/sdc.tcl``), so the chip's timing needs that file or a copy
 of the SDC files with the arrivals written in.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes. The placement stage puts them
+in after the pin order and before the timing-driven global placement, fixed and dont_touch, so the
+pins stay where the design alone puts them, the placer flows around the spares and no repair or
+stitching takes them. Each cluster holds the same 57 cells, each type at a third of its count
+in release 1.3's ECO cell list, rounded up, and 17 tie cells:
+
+============================================================ ======
+cells (all ``sg13g2_``)                                      count
+============================================================ ======
+``inv_1``                                                    20
+``a22oi_1``, ``nand2_1``                                     6 each
+``o21ai_1``                                                  4
+``nor2_1``                                                   3
+``sdfrbpq_1``, ``nor2b_1``, ``a21oi_1``                      2 each
+``xor2_1``, ``nor3_1``, ``nand3_1``, ``buf_2``, ``nor4_1``   1 each
+``buf_1``, ``a221oi_1``, ``xnor2_1``, ``or2_1``              1 each
+``nand3b_1``, ``and3_1``, ``and2_1``                         1 each
+``tielo``                                                    16
+``tiehi``                                                    1
+============================================================ ======
+
+Every input is tied by tie cells of the cluster's own, at most eight pins a tie cell: low, but
+high on the flops' ``RESET_B``. Outputs are left open. The spare flops are the design's scan flop
+with ``D``, ``SCD``, ``SCE`` and ``CLK`` low, so they are on no chain and no clock tree. A change
+that needs a register takes one and joins it to the nearest chain by metal.
+
+The cluster centres form a grid in each area, the outer columns and rows 50 um inside the area's
+edges and the others evenly spaced between. The lane has 6 columns by 2 rows over the band
+between its SRAM rows, and the top 3 by 6 in the west region and 1 by 11 in the east strip, none
+in the lane column. Every cell of a level lies within 560 um (Manhattan) of a cluster centre, the
+channel repeaters at the top aside. Each cluster is packed into seven rows around its centre, a
+block of about 27 by 26 um. The spares take 1.86% of the lane's final standard-cell area and
+1.66% of the top's (run 27, ``runs/spare_cells.rst``).
+
+Instances are named ``spare_CLUSTER_N``, tie cells ``spare_CLUSTER_tieN`` and their nets
+``spare_CLUSTER_lowN`` or ``spare_CLUSTER_highN``, with clusters ``c00`` upwards, so every project
+check leaves them out by the prefix ``spare_``. ``make views`` lists them with their places in
+``LEVEL_spares.csv``, and ``make check-views`` checks the list against the final DEF. ``make
+spare-pictures`` draws each level's placement with the clusters framed
+(``runs/spare_cells_LEVEL.png``).
 
 Known weaknesses
 ----------------

@@ -70,9 +70,12 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 26   esker_vpu ECO of run 25: the march        GDS             0.15     0.00      0.06     incremental,      0      5,107,554
                table's read-back                                                          none
                (eco_march_readback.rst)
+27   vpu_lane  spare cells (spare_cells.rst)  GDS             0.02     0.00      0.05     none              0      650,692
+27   esker_vpu spare cells (spare_cells.rst)  GDS             0.19     0.00      0.08     none              0      5,126,204
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
 
-Release 1.3 is run 26 (``release_1.3.rst``): the layouts of run 25, rebuilt bit for bit, and an
+Run 27 (``spare_cells.rst``) adds clusters of spare cells at both levels, on the RTL of release
+1.3's patched copy. Release 1.3 is run 26 (``release_1.3.rst``): the layouts of run 25, rebuilt bit for bit, and an
 ECO on the routed top that makes the march table read back what the lanes run
 (``eco_march_readback.rst``). Its RTL and test changes are patches in ``eco/`` on the frozen
 sources, and the ECO stage edits the routed top of run 25 in place.

@@ -58,8 +58,9 @@ Open:
 - no `--release` run of the ECO's configuration was made; its figures are recorded in
   runs/signoff.csv.
 
-Known weaknesses: the ECO is not metal-only, since the layout has no spare cells; the table push
-waits a fixed 16 cycles for the lanes' reset, with no handshake; the frozen check's exception names
+Known weaknesses: the ECO is not metal-only, since release 1.2's layout had no spare cells (the
+flow now puts them in, runs/spare_cells.rst); the table push waits a fixed 16 cycles for the
+lanes' reset, with no handshake; the frozen check's exception names
 the whole AHB register module; chains at LMUL 1 run at about 53% of a row a cycle; with disjoint
 buffers the chain takes 16 cycles at `LOAD_LEAD` 8 on 32-bit lanes, over the bound of 15 that holds
 at the reset value of 5; chains whose store writes the load's own lines take 25 cycles at 32-bit
