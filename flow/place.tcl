@@ -7,12 +7,16 @@ source flow/libraries.tcl
 source flow/load.tcl
 source flow/scan.tcl
 source flow/repair.tcl
+source flow/spares.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Global placement, then pin order, then again
+# The spare cells go in after the pin order, so that they leave the pins where the design alone
+# puts them, and the second placement flows around them.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/$::env(LEVEL)/pins.tcl
+spare_insert
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE) -density $::env(PLACE_DENSITY)
 
 # Scan chains by location
@@ -52,6 +56,7 @@ join_regions
 detailed_placement
 check_placement -verbose
 report_design_area
+spare_report 3_place $results/reports/spares_3_place.rpt
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
