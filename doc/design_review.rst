@@ -807,3 +807,111 @@ smaller findings, W1 to W8.
        reset alone.
      - reading
      - fixed in the specification (0dfee82), which now states the partly cleared word
+
+Seventh review: spare cells and the frozen floorplan
+----------------------------------------------------
+
+Release 1.4 puts the march table push into the RTL and spare cells into both levels, and keeps the
+outline, pins, lane places and power grid of release 1.3. A fresh review got the specification's
+section Floorplan with its parts Frozen outline and Spare cells, and worked cases through them:
+a change the size of release 1.3's at the north-west corner of the west region, a spare flop in
+shift and in capture, tie-cell fanout, the hold-buffer count, the lane's utilization in its frozen
+outline, and what sign-off's structure, equivalence and clock checks make of spares. It read the
+slow corner's Liberty, release 1.3's routed layouts and its change's cell list and edit script, the
+flow's scan stitching and the hold-buffer check, and timed one spare flop with a tied clock on a
+small netlist. It ran no layout or sign-off. These cases held: three clusters hold the whole
+change type by type (inverters 60 of 59 needed, ``a22oi`` 18 of 18, flops 6 of 6); the corner's
+three nearest clusters are 100, 402 and 509 um away; the change's deepest cone, with nets of 402,
+710 and 509 um at that corner, arrives at 4.72 ns against 5.57 ns; 16 tie-low cells serve 123 pins
+at up to 8 each; the lane rises from 65.5% to 66.4% after placement, inside the floorplan check's
+60 to 67%; the chains stay within 400 and their 10% balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - The scan stitcher takes every flop with a scan input, so spares placed before it would
+       join chains with their clocks tied low, and every such chain stops shifting.
+     - serious
+     - The stitcher and the chain lists leave out every instance named ``spare_``.
+     - ``make check-chains`` (chain lists traced from the final DEFs), scan shift simulations of
+       ``make sims``
+     - fixed
+   * - S2
+     - ``dont_touch`` on a flop that sits on a clock net stops the tree builder.
+     - serious
+     - The spare flops' clocks are tied, so they are on no clock net, and the tree builder sees
+       the same sink counts as without spares (lane 3,721, top 10,428 and 110).
+     - the flow's clock-tree stage at both levels
+     - fixed
+   * - S3
+     - A spare flop hung on a leaf of the tree up to the fanout of 8 breaks the clock slew limit:
+       a ``buf_2`` leaf read 191 ps with 8 sinks and 159 ps with 5, against 150 ps, and the
+       routed top's leaves near the north-west corner already carry 3 to 5.
+     - serious
+     - A leaf takes a spare flop only up to its fullest sibling's sink count, and otherwise the
+       change builds a new leaf from the cluster's ``buf_2`` (specification, Spare cells).
+     - the rule, for the first change that uses a spare flop; no test yet
+     - fixed in the specification
+   * - S4
+     - The reach assumed the inverter's 5.1 ns/pF for every spare. The complex gates are weaker
+       (``nand2_1`` 6.9, ``a22oi_1`` 9.1, ``o21ai_1`` 10.6, ``nor4_1`` 18.5 ns/pF), and a
+       ``nor4_1`` driving 560 um breaks the 2.5 ns transition limit (2.59 ns).
+     - moderate
+     - Long nets, those that leave a cluster, are driven by spare inverters and buffers only.
+     - the rule, for the first change; no test yet
+     - fixed in the specification
+   * - S5
+     - A path that needs a cell type held once a cluster in three clusters hops twice, and the
+       three clusters nearest a point can lie 710 um apart. With the hops driven by the wrong
+       cells the change's ``nor3`` path arrives at 5.77 or 6.56 ns against 5.57 ns.
+     - moderate
+     - The clusters of a path are taken in the order of their places, so that no hop is longer
+       than the pitch (409 um at most), and long nets are driven by inverters and buffers (S4).
+     - the rule, for the first change; no test yet
+     - fixed in the specification
+   * - S6
+     - A flop with a tied clock pin reads as an unclocked register in the timer's own setup check,
+       and the help does not say that sign-off's constrained check passes it.
+     - moderate
+     - Run sign-off with the spares in before keeping the form.
+     - sign-off's constrained, clocks and slack checks at both levels with the spares in
+     - no fault: constrained and clocks pass at the lane and the top
+   * - S7
+     - The budget named no area. The 12 lane clusters (8,339 um2, 571.5 um2 of spares and 123.4 of
+       ties each) are 1.91% of the routed lane, 2.003% of its placed area and 2.17% of its
+       synthesized area.
+     - minor
+     - The specification takes the final layout's standard-cell area without spares and fillers,
+       and states the placed-area figure.
+     - the spare report of the flow at placement and after fill
+     - fixed in the specification
+   * - S8
+     - The corner was named as the point that binds the pitch, but the west region's north and
+       south edges at x = 556 um have their third cluster 556 um away, and a single column 50 um
+       from the east strip's west edge leaves a point 582.7 um from its third cluster.
+     - minor
+     - Name the true binding points and put a single column on the area's centre line.
+     - the floorplan check's ``spare_reach`` item
+     - fixed in the specification and the flow
+   * - S9
+     - The top's chains hold up to 394 flops, so seven spare flops in one chain break the limit
+       of 400.
+     - minor
+     - No chain takes more than six spares.
+     - the rule, for the first change; ``make check-chains`` then
+     - fixed in the specification
+   * - S10
+     - The hold-buffer check counts by name, so spares are never hold buffers, but its total area
+       took the spares in and understated the share by about 1.7% of itself.
+     - minor
+     - The check leaves spares out of the total too.
+     - ``make check-hold-buffers`` and its bad case
+     - fixed
