@@ -1334,30 +1334,31 @@ The two survivors without a test are now answered:
   the lane.
 
 Moving the top's logic into ``vpu_core`` changed sign-off's draw at the top.
-On the RTL of commit c662442 it catches 29 of 30 mutants and 17 of 20 in
-control logic, which passes the bars of 85% and 70%. The testbench was held
-unchanged for release 1.2, so the four survivors are killed by a directed
-bench of the project's own (``make sim-mutants``) that passes on the RTL and
-fails on each mutant, while sign-off still counts them. Each can change an
-output under the rules of this specification:
+On the RTL of release 1.4 it catches 30 of 30 mutants and 19 of 20 in control
+logic. The testbench's bist and hazards runs kill mutants 29, 97 and 105, each
+of which can change an output under the rules of this specification:
 
 * Mutant 29: a bit of the lane's BIST fail address stuck at 1, seen only after
-  a failing march, which the testbench's fault-free memories never give.
-* Mutant 95: a store waits for every earlier load that starts at or below its
-  last line. Data stay right and the store starts later.
+  a failing march. The bist run makes every bank fail and reads the fail
+  records.
 * Mutant 97: the load's countdown in the scheduler drops from 128 to 63, so an
   operation planned after the drop takes the load bypass 64 cycles early.
 * Mutant 105: dispatch closes on reads of ``BIST_CTRL`` instead of on writes.
 
+Mutant 95 survives. It stops the memory-order compare of the third open load
+from seeing a load below the store, and no store meets an open unit-stride
+load there: a unit-stride load starts only when its channel holds no load
+waiting for its first row, so a third or fourth open load is always strided,
+and a strided load counts as touching every line. ``make check-store-wait``
+checks that in every run of the testbench, with a bad case that watches the
+second place, which the hazards run reaches. It is shown out of reach by that
+argument and the check, not by a proof.
+
 Open items
 ----------
 
-Both levels of the RTL frozen at commit c662442 give SIGNOFF PASS in their
-whole runs, and every project check passes on the same layouts (release 1.2,
-run 25 in "Layout runs"). Release 1.3 changes the AHB registers' march table
-reset and push (section Memory BIST) as an ECO on that routed top: the RTL
-stays frozen, the change is a patch of it, and the ECO's layout has its own
-sign-off configuration with a frozen table against run 25 (run 26, "Run 26: the
-march table's read-back, as an ECO on release 1.2"). No item of the floorplan
-check is open. The weaknesses above and the four mutants that sign-off still
-counts at the top remain.
+Release 1.4 puts the march table push of release 1.3 into the RTL and adds
+spare cells at both levels, and both levels are rebuilt from the RTL with the
+outline, pins, lane places and power grid of release 1.3 (run 28 in "Layout
+runs"). The weaknesses above and mutant 95, which sign-off still counts at
+the top, remain.
