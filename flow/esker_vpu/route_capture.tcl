@@ -25,7 +25,21 @@ set register_clocks {}
 foreach pin [all_registers -clock_pins] {
     if {![string match u_core/u_regs/* [get_full_name $pin]]} { lappend register_clocks $pin }
 }
-set_false_path -hold -from $register_clocks
+# Scan hops into the AHB registers and the test control join flops of different trees in
+# test mode, which the repairs in func never see. With the push registers of release 1.4 the
+# chains changed, and such a hop (u_calendar fire_mask to u_regs core_read_data) came out of
+# flat timing at +0.002 ns in shift and capture at the fast corner, so those endpoints are
+# repaired here as well.
+set repaired_modules {u_core/u_regs/* u_test_ctrl/*}
+set other_data {}
+foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![string match [lindex $repaired_modules 0] $name] && ![string match [lindex $repaired_modules 1] $name]} {
+        lappend other_data $pin
+    }
+}
+set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+set_false_path -hold -from $register_clocks -to [concat $other_data [all_outputs] $lane_inputs]
 set others {}
 foreach port [all_inputs -no_clocks] {
     if {![string match scan_in* [get_full_name $port]] && ![string match ahb_* [get_full_name $port]]} { lappend others $port }
