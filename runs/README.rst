@@ -54,7 +54,7 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                capture alignment, port
                buffers kept in capture repair
 22   esker_vpu descriptor in three beats, 27  global route    -0.01 to --        0.03 to  none (E1: first   --     --
-               and 10 chains, synthesis                         0.40               0.08     route congested)
+               and 10 chains, synthesis                         0.40               0.08   route congested)
                buffers out (eight builds,
                crossing.rst)
 23   vpu_lane  10 chains, release 1.1         GDS             0.07     0.00      0.06     none              0      639,234
@@ -67,12 +67,23 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                (top_clock_gates.rst)
 25   vpu_lane  release 1.2, as run 23         GDS             0.07     0.00      0.06     none              0      639,234
 25   esker_vpu release 1.2, as run 24         GDS             0.15     0.00      0.06     none              0      5,104,399
-26   esker_vpu ECO of run 25: the march        GDS             0.15     0.00      0.06     incremental,      0      5,107,554
+26   esker_vpu ECO of run 25: the march       GDS             0.15     0.00      0.06     incremental,      0      5,107,554
                table's read-back                                                          none
                (eco_march_readback.rst)
 27   vpu_lane  spare cells (spare_cells.rst)  GDS             0.02     0.00      0.05     none              0      650,692
 27   esker_vpu spare cells (spare_cells.rst)  GDS             0.19     0.00      0.08     none              0      5,126,204
+28   vpu_lane  release 1.4: the table push in GDS             0.01     0.00      0.07     none              0      651,256
+               the RTL, spare cells, release
+               1.3's floorplan
+               (release_1.4.rst)
+28   esker_vpu release 1.4, as the lane       GDS             0.16     0.00      0.08     none              0      5,133,948
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+Run 28 (``release_1.4.rst``) is the build of release 1.4 and the flow as it stands. Both levels
+are rebuilt from the RTL, which now holds release 1.3's march table push, with the spare cells of
+run 27 and with the outline, pin places, lane places and power grid of release 1.3, which
+``scripts/compare_floorplan.py`` finds equal at both levels (8 of 8 items). Its final DEFs are
+sha256 ff9cb766 for the lane and 9efe3310 for the top.
 
 Run 27 (``spare_cells.rst``) adds clusters of spare cells at both levels, on the RTL of release
 1.3's patched copy. Release 1.3 is run 26 (``release_1.3.rst``): the layouts of run 25, rebuilt bit for bit, and an
@@ -80,7 +91,7 @@ ECO on the routed top that makes the march table read back what the lanes run
 (``eco_march_readback.rst``). Its RTL and test changes are patches in ``eco/`` on the frozen
 sources, and the ECO stage edits the routed top of run 25 in place.
 
-The flow as it stands is run 25, the build of release 1.2 (``release_1.2.rst``): the RTL frozen
+Run 25 was the build of release 1.2 (``release_1.2.rst``): the RTL frozen
 at commit c662442, with the top's own logic in ``vpu_core``, synthesized apart so that its
 enables become clock gates, and the top's regions sized on their cells and the area that
 placement adds to them. Run 24 (``top_clock_gates.rst``) records how it came about, and its
