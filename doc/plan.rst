@@ -912,9 +912,12 @@ wires cross, so any one channel can carry all of them (run 22 in "Layout
 runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
-flop counted as its scan twin. The figures below are those of run 25 in
-"Layout runs", the build of release 1.2, except the lane's, which has not
-changed since release 1.1.
+flop counted as its scan twin. The sizes below were derived on run 25 in
+"Layout runs", the build of release 1.2, and the lane's has not changed
+since release 1.1. Release 1.4 keeps them (Frozen outline below), and the
+areas and utilizations of its build, run 28, are given with them. The
+utilizations after placement are those of the floorplan check, with the
+spare cells and without them.
 
 Lane slab. The lane's cells and SRAMs take 585,432 um2, which at 62% and an
 aspect of 3.8 gives a core of 1892.64 x 498.96 um and a slab of
@@ -926,7 +929,8 @@ their gap. The four SRAMs sit in two rows centred along the slab, two on its
 north edge in R0 and two on its south edge in MX, so that their pins face the
 datapath band between them. That leaves about 0.16 mm at each end, for the
 lane input stage and decode at the west end and the store queue at the east
-end. After placement the lane is 65.5% full.
+end. After placement in run 28 the lane is 66.4% full, or 65.5% without its
+spares.
 
 East strip. The store rotator runs 256 wires along the strip, on the vertical
 layers Metal2 and Metal4 at a pitch of 0.48 um. We first gave them half of the
@@ -934,9 +938,9 @@ strip's tracks, which made the strip 122.88 um wide, and global route then
 crowded the strip's vertical edges up to 179% of their adjusted capacity
 (run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
 strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
-Its own cells (146,257 um2 as synthesized) would need about 111 um at 68%
-even with the growth below, so the wires set the strip, and it is 41.4% full
-after placement.
+Its own cells (146,257 um2 as synthesized, 146,310 um2 in run 28) would need
+about 111 um at 68% even with the growth below, so the wires set the strip.
+After placement in run 28 it is 43.4% full, or 41.5% without its spares.
 
 West region. Each region is sized on its own cells. The height comes from the
 four lanes and three channels of 28 um, rounded up to whole rows:
@@ -948,7 +952,9 @@ tree was behind it: ``scan_en``, the core reset and the second freeze stage
 together took 26,000 um2 of 121,400. So each region is sized on its cells
 times 1.11 (``PLACEMENT_GROWTH``), and 923,314 x 1.11 at 68% and that height
 needs 703.68 um. The synthesis buffers (3,603) are taken out before
-placement. After placement the west region is 66.9% full.
+placement. In run 28 the region's cells take 922,279 um2 and 3,375 synthesis
+buffers are taken out. After placement the region is 68.0% full, or 67.2%
+without its spares.
 
 Channels. The lanes stand on the row grid, so the three channels come out
 at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
@@ -1064,10 +1070,10 @@ Lane, band between the SRAM rows       6 x 2       358.5 x 260.6      12
 
 The lane holds the same clusters in each of its four placements, since it is
 one master. The budget is 2% of each level's standard-cell area in the final
-layout, spares and fillers left out. The 29 clusters take 20,152 um2, 1.7% of
-the top's 1.19 mm2, and the 12 of the lane 8,339 um2, 1.9% of its 0.44 mm2.
-Against the lane's placed area, before the tree and hold repair, they would
-take 2.003%. Spares are reported apart from the design's cells, never counted in
+layout, spares and fillers left out. In run 28 the 29 clusters take
+20,153 um2, 1.65% of the top's 1.22 mm2, and the 12 of the lane 8,339 um2,
+1.86% of its 0.45 mm2. Against the lane's placed area, before the tree and
+hold repair, they take 1.96%. Spares are reported apart from the design's cells, never counted in
 its cell estimate or as hold buffers, and the utilization is given with and
 without them.
 
