@@ -8,23 +8,22 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-Release 1.3 hands off the top as the ECO's database of run 26 ("Run 26: the march table's
-read-back, as an ECO on release 1.2", ``runs/eco_march_readback.rst``), which changes only the AHB
-registers' march table reset and push, and the lane as in release 1.2. Its views come from
-``make eco-views``. The ECO moved the figures below by less than 0.2 mW of power and 0.002 points
-of IR drop, and left pins, outline, timing at the ports and the stagger windows as they were, so
-the tables keep run 25's figures unless they say otherwise. The first core-domain access after a
-core reset now waits for the table push (section AHB-Lite registers below).
+Release 1.4 hands off both levels as rebuilt from the RTL, which now holds the march table push
+that release 1.3 added to the routed top as an ECO. Both levels carry spare cells for metal-only
+changes (section Spare cells below). The outline, pin places, lane places and power grid of both
+levels are those of release 1.3, so nothing changes for the chip at the ports. As before, the
+first core-domain access after a core reset waits for the table push (section AHB-Lite registers
+below).
 
-The figures are those of run 25, the release 1.2 build of commit 2174ea7, made by ``make signoff``
-with ``--record`` in a fresh clone. Its whole sign-off runs end in SIGNOFF PASS at both levels, with
-29 checks passed at the lane and 30 at the top, and every project check that follows them passes.
-Release 1.2 gates the clocks of the top's own logic, which is now the module ``vpu_core`` (instance
-``u_core``), and the top was laid out again around it ("Run 24: clock gates for the top's own
-logic", ``runs/top_clock_gates.rst``). The lane's layout is unchanged, and its final DEF is the same
-file as in release 1.1. Run 25 took the top's stages from placement to fill unchanged from an
-interrupted start of the same build on commit b58e34e, which differs from 2174ea7 in no design,
-constraint or flow file. Each table names the target that regenerates it.
+The figures are those of run 28, the release 1.4 build of commit a40d55b, made by ``make signoff``
+with ``--record`` in a fresh clone ("Release 1.4", ``runs/release_1.4.rst``). The lane's whole
+sign-off run ends in SIGNOFF PASS with 29 checks passed. The top's whole run was ended by a
+termination signal after 14 of its checks had passed, slack among them, and wrote no report, so
+the top's sign-off figures below (timing, power, IR drop and tap currents at the workload) are
+still those of run 25, the build of release 1.2, and say so. The project's checks ran in a build
+folder whose final DEFs were the same files as run 28's (sha256 ff9cb766 for the lane and 9efe3310
+for the top), and every one of them passes. Where run 28 gives no such figure, the table keeps an
+older one and names its run. Each table names the target that regenerates it.
 
 Outline
 -------
@@ -34,7 +33,7 @@ all in R0. The floorplan script derives the sizes from the synthesized areas, as
 specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.2, um                            from
+item                   release 1.4, um                            from
 ====================== ========================================== ===============================
 die                    2821.44 x 2165.94 (6.11 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
 core                   2801.28 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
@@ -48,10 +47,10 @@ lane origins           x 723.36, y 11.34, 553.56, 1095.78,        ``COMPONENTS``
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
 ====================== ========================================== ===============================
 
-After placement the lanes are 65.5% full, the west region 66.9% and the east strip 41.4%, whose
-width is set by the store rotator's wires (``make check-floorplan``, run 25). The west region now
-passes the check, because the regions are sized on their synthesized cells times the growth that
-placement was measured to add.
+After placement the lanes are 66.4% full, the west region 68.0% and the east strip 43.4%, whose
+width is set by the store rotator's wires (``make check-floorplan``, run 28). Without the spare
+cells the figures are 65.5%, 67.2% and 41.5%. The regions keep release 1.3's widths, which were
+sized on their synthesized cells times the growth that placement was measured to add.
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
 supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no
@@ -61,9 +60,9 @@ Pins
 ----
 
 The pins of each group sit together on one edge of the block. The spans below are the pin centres
-along the edge, in um from the die's lower left corner, in run 25. The west and
-east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um,
-with their centres 0.36 um inside the edge.
+along the edge, in um from the die's lower left corner, in run 28, where they are release 1.3's.
+The west and east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of
+0.20 x 0.72 um, with their centres 0.36 um inside the edge.
 
 ====== ====== ============================================== ==================== ============
 edge   layer  pins                                           span                 clock
@@ -106,8 +105,8 @@ crossing between ``fabric_clk`` and ``core_clk`` itself. ``scan_clk`` must be he
 ``test_mode`` is low.
 
 The top's own registers are now clocked through integrated clock gates (``sg13g2_slgcp_1``), as
-the lanes' registers already were. In run 25 synthesis of ``vpu_core`` gives 1,075 gates for
-8,416 of its 10,520 register bits, and the scan step ties the test enable of each such gate at
+the lanes' registers already were. In run 28 synthesis of ``vpu_core`` gives 1,072 gates for
+8,396 of its 10,526 register bits, and the scan step ties the test enable of each such gate at
 both levels to ``scan_en``. In shift every gate is open, so every flop shifts. In capture a gate
 passes the pulse only when its functional enable is set, and a flop behind a closed gate keeps
 its bit. A chip-level ATPG model or test program must take this into account when it predicts
@@ -140,37 +139,37 @@ much of the period to the logic outside. The constraints drive the inputs from a
 ``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
 
-The layout of release 1.2 meets these budgets with the following margins. Setup is read at the slow
+The layout of release 1.4 meets these budgets with the following margins. Setup is read at the slow
 corner. Hold is read at the slow and fast corners after routing and in flat timing, and at all
 three corners in sign-off.
 
 ========================================== ============= ============= =============================
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
-top after detailed routing, func and bist  +0.15 ns      +0.06 ns      ``make gds``, run 25
-top and lanes flattened, func and bist     +0.149 ns     +0.060 ns     ``make flat-timing``,
-                                                                       run 25
-top and lanes flattened, capture           +5.952 ns     +0.035 ns     ``make flat-timing``,
-                                                                       run 25
-top and lanes flattened, shift             +5.952 ns     +0.035 ns     ``make flat-timing``,
-                                                                       run 25
-lane, whole sign-off run, all modes        +0.565 ns     +0.093 ns     ``make signoff``,
-                                                                       run 25
+top after detailed routing, func and bist  +0.16 ns      +0.08 ns      ``make gds``, run 28
+top and lanes flattened, func and bist     +0.164 ns     +0.081 ns     ``make flat-timing``,
+                                                                       run 28
+top and lanes flattened, capture           +6.097 ns     +0.002 ns     ``make flat-timing``,
+                                                                       run 28
+top and lanes flattened, shift             +6.097 ns     +0.002 ns     ``make flat-timing``,
+                                                                       run 28
+lane, whole sign-off run, all modes        +0.535 ns     +0.112 ns     ``make signoff``,
+                                                                       run 28
 top, whole sign-off run, all modes         +0.144 ns     +0.071 ns     ``make signoff``,
                                                                        run 25
 ========================================== ============= ============= =============================
 
-The router left no violation and no open net at either level (``make gds``, run 25).
+The router left no violation and no open net at either level (``make gds``, run 28).
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
 clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on
 the shared path. In run 25 sign-off reads the worst of these inputs at fast at +0.229 ns
 (``scan_in[64]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
-paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.113 ns. Run 25
-therefore gives no flat figure for these inputs, only that they hold by at least +0.131 ns. The
-router's timer credits none of the spread, and in run 21 it read the worst of these paths at
--0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
+paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.112 ns in run 28.
+Flat timing therefore gives no figure for these inputs, only that they hold by at least
++0.123 ns. The router's timer credits none of the spread, and in run 21 it read the worst of these
+paths at -0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
 
 Supply
 ------
@@ -188,7 +187,7 @@ that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in run 25.
+configuration, where ``make check-power-sources`` holds them, and it passes in run 28.
 Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
 square of the strap's width. The taps of the release layout:
 
@@ -210,34 +209,38 @@ VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
 
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
 shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
-The table sums them by tap for run 25, the build of release 1.2, before rounding:
+The table sums them by tap before rounding, at the workload for run 25, the build of release 1.2,
+and in shift for run 28:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
 ==== ======= ====== ============ ==========
 VDD  north 1 12     34.4         8.5
 VDD  north 2 12     32.1         6.5
-VDD  north 3 12     30.4         6.6
+VDD  north 3 12     30.4         6.7
 VDD  south 1 18     43.9         11.8
-VDD  south 2 18     48.6         10.1
+VDD  south 2 18     48.6         10.2
 VSS  north 1 12     34.5         8.5
 VSS  north 2 13     34.6         7.1
 VSS  north 3 12     27.9         6.1
 VSS  south 1 18     43.8         11.8
-VSS  south 2 19     48.6         10.1
+VSS  south 2 19     48.6         10.2
 ==== ======= ====== ============ ==========
 
-The taps feed 189.4 mA a rail at the workload, which is what the top's 227.2 mW draws at 1.2 V.
-In shift they feed 43.59 mA a rail, which is what the shift power of 52.31 mW draws. ``make
-ir-shift`` fails when the two do not agree. The strap-by-strap figures are in
-``build/tap_currents.rst``.
+The taps feed 189.4 mA a rail at the workload in run 25, which is what the top's 227.2 mW draws at
+1.2 V. In shift they feed 43.69 mA a rail in run 28, which is what the shift power of 52.43 mW
+draws, and ``make ir-shift`` fails when the two do not agree. The strap-by-strap figures are in
+``build/tap_currents.rst``. The shift column was summed from run 28's current files with the
+script behind ``make tap-currents``, because the target itself also needs the top's whole
+sign-off run.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
 sign-off runs of run 25 the block draws 227.2 mW at the typical corner, of which each lane draws
-40.25 mW. In release 1.1 it drew 265.1 mW. The lanes are unchanged, so the drop of 37.9 mW lies at
-the top's own level, mostly in its sequential power (34.5 mW against 69.9 mW), which is where the
-clock gates act. Shift is the scan unload of the shift simulation, which draws 52.31 mW at the
-typical corner in run 25, 19.97 mW of it at the top's own level and 7.99 to 8.19 mW in each lane
+40.25 mW, and in run 28 the lane's own whole run gives 40.47 mW. In release 1.1 the block drew
+265.1 mW, and the lanes did not change in release 1.2, so the drop of 37.9 mW lies at the top's
+own level, mostly in its sequential power (34.5 mW against 69.9 mW), which is where the
+clock gates act. Shift is the scan unload of the shift simulation, which draws 52.43 mW at the
+typical corner in run 28, 19.97 mW of it at the top's own level and 8.06 to 8.22 mW in each lane
 (``make ir-shift``). The lanes also supply a small part of the top's figure, the switching of the
 top's nets that their outputs drive. Each tap should be fed as directly as the chip grid allows,
 because the block's analysis takes the taps as ideal sources.
@@ -252,22 +255,26 @@ levels, and the rest of it is left to the chip grid.
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
 workload  0.8% a level          VDD 0.20%,           VDD 0.29%,           none within the
-                                VSS 0.20%            VSS 0.20%            budget
-shift     2% over both levels   VDD 0.241%,          VDD 0.245%,          1.514% on VDD,
-                                VSS 0.133%           VSS 0.535%           1.332% on VSS
+                                VSS 0.17% (run 28)   VSS 0.20% (run 25)   budget
+shift     2% over both levels   VDD 0.371%,          VDD 0.205%,          1.424% on VDD,
+                                VSS 0.149% (run 28)  VSS 0.275% (run 28)  1.576% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs of run 25. The budget of 0.8% a level
-leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times the
-workload's power they come to about 0.61% on VDD and 0.50% on VSS over both levels. The shift
-figures are run 25's (``make ir-shift``), 0.486% on VDD and 0.668% on VSS over both levels. The
-lane's shift figure comes from the lane bench, which shifts on every pulse and so bounds the
-lane's drop inside the unit. The top's worst drop in shift lies in the north-west corner of the
-west region at (11.01, 2146.87) um on VDD, and on VSS at a north-edge input buffer next to the
-lane column, at (711.72, 2127.76) um. At the workload the top's worst pin is at (2809.9, 536.9) um
-on VDD, an output buffer at the east edge, and at (720.0, 1070.1) um on VSS, a clock buffer at
-the west end of the channel between lanes 1 and 2. The maps of the drop in "Layout runs" are
-those of run 25 (``make ir-maps`` on its build folder).
+The workload figures are those of the whole sign-off runs, the lane's of run 28 and the top's of
+run 25. The budget of 0.8% a level leaves the chip grid nothing within the 2%, but the measured
+drops use less: at 1.25 times the workload's power they come to about 0.61% on VDD and 0.47% on
+VSS over both levels. The shift figures are run 28's (``make ir-shift``), 0.576% on VDD and
+0.424% on VSS over both levels. The lane's shift figure comes from the lane bench, which shifts on
+every pulse and so bounds the lane's drop inside the unit. Its worst pins are an input buffer at
+the lane's west edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge on VSS.
+Its VDD drop rose from 0.241% in run 25, when the worst pin was the lane's clock root, and the
+cause was not examined. The top's worst drop in shift lies in the north-west corner of the west
+region at (11.01, 2147.21) um on VDD, and on VSS at the port buffer of a lane scan input near the
+lane column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst
+pin in run 25 is at (2809.9, 536.9) um on VDD, an output buffer at the east edge, and at
+(720.0, 1070.1) um on VSS, a clock buffer at the west end of the channel between lanes 1 and 2.
+The maps of the drop in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder),
+and none were drawn for run 28.
 
 Resets
 ------
@@ -403,7 +410,7 @@ while the top's chains still wait for the third.
 
 The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
 fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
-common to the three corners in run 25, the build of release 1.2. ``scan_in`` may change anywhere
+common to the three corners in run 28, the build of release 1.4. ``scan_in`` may change anywhere
 in the drive window, which runs from just after the group's previous sampling pulse (three
 periods, or 60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may
 be strobed anywhere in the strobe window after the pulse that launches it, which ends a little
@@ -414,28 +421,28 @@ after the group's next pulse. The second lane of each slot takes its clock 2.5 n
 group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
-lane0 A    first         27 to 36       -58.79 to -0.56  5.42 to 61.85
-lane2 A    first         47 to 56       -52.09 to 2.19   11.41 to 64.19
-lane1 B    second        37 to 46       -59.08 to -0.34  5.28 to 61.64
-lane3 B    second        57 to 66       -52.75 to 2.35   10.88 to 64.01
-top   C    third         0 to 26        -57.76 to -0.35  4.65 to 61.30
+lane0 A    first         27 to 36       -58.72 to -0.19  5.73 to 61.89
+lane2 A    first         47 to 56       -52.44 to 2.44   11.58 to 64.20
+lane1 B    second        37 to 46       -58.94 to -0.14  5.36 to 61.72
+lane3 B    second        57 to 66       -52.46 to 2.46   11.14 to 64.14
+top   C    third         0 to 26        -57.02 to 0.20   5.26 to 61.53
 ===== ==== ============= ============== ================ ================
 
 For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
-1.21 ns after the first pulse of the previous bit until 0.56 ns before the pulse that samples it,
-and the bit that this pulse launches may be strobed from 5.42 ns after it until 1.85 ns after the
+1.28 ns after the first pulse of the previous bit until 0.19 ns before the pulse that samples it,
+and the bit that this pulse launches may be strobed from 5.73 ns after it until 1.89 ns after the
 first pulse of the next bit. The windows follow the layout, so the tester program must take them
 again from the check whenever the layout changes.
 
-The same report gives the stagger itself. Edges of different groups lie at least 2.63 ns apart at
-the slow corner, 3.41 ns at typical and 2.33 ns at fast (2 ns required), and the latest group
-clock, lane 2's, has fallen 10.11 ns after the pad's falling edge at slow, well before ``scan_en``
+The same report gives the stagger itself. Edges of different groups lie at least 2.70 ns apart at
+the slow corner, 3.30 ns at typical and 2.27 ns at fast (2 ns required), and the latest group
+clock, lane 2's, has fallen 10.10 ns after the pad's falling edge at slow, well before ``scan_en``
 may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
 groups lie within 0.16 ns of each other at the slow corner, 0.14 ns at typical and 0.13 ns at
-fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.69,
-0.46 and 0.33 ns (run 25, ``make check-stagger``). In test mode the SRAMs are disabled and
+fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.73,
+0.48 and 0.35 ns (run 28, ``make check-stagger``). In test mode the SRAMs are disabled and
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
@@ -444,15 +451,15 @@ pins and its flops from scan-in, traced through the final DEF of each level (``m
 chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match
 the layout (``make check-chains``). The committed lists were traced from a build whose final
-DEFs are the same files as those of run 25, and ``make check-chains`` passes in CI on layouts
-with the same final DEFs. The top's 27 chains hold 372 to 393 flops (10,528 in all), 23 chains of
-392 to 393 in the west region and 4 of 372 to 373 in the east strip. The lane's 10 chains hold
-372 to 373 flops (3,721), which makes 25,412 flops in the unit, and no chain inverts its data.
-The longest chain takes 1,179 pulses to load.
+DEFs are the same files as those of run 28, and ``make check-chains`` passes on them. The top's 27
+chains hold 372 to 394 flops (10,534 in all), 23 chains of 393 to 394 in the west region and 4 of
+372 to 373 in the east strip. The lane's 10 chains hold 372 to 373 flops (3,721), which makes
+25,418 flops in the unit, and no chain inverts its data. The longest chain takes 1,182 pulses to
+load.
 
 The lists' shift slot column gives the slots of the table above, which the stagger check reads
 from the layout, and the scan shift simulation of the release build passes with them (``make
-sims``, run 25).
+sims``, run 28).
 
 Hand-off views
 --------------
@@ -460,8 +467,9 @@ Hand-off views
 ``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/`` from the
 routed layouts. The lane's views are written first, and the top's timing model is built on the
 lane's model of the same corner. ``make check-views`` checks that each view is there and that
-the LEF and Liberty of a level name the same pins. In run 25 it passes with 13 views a level, 326
-signal pins at the lane and 966 at the top.
+the LEF and Liberty of a level name the same pins, and that the spare list matches the final DEF.
+In run 28 it passes with 14 views a level, 326 signal pins at the lane and 966 at the top, and 888
+spare and tie cells listed at the lane and 2,146 at the top.
 
 ============== ====================================== =============================================
 view           file                                   contents
@@ -522,7 +530,8 @@ between its SRAM rows, and the top 3 by 6 in the west region and 1 by 11 in the 
 in the lane column. Every cell of a level lies within 560 um (Manhattan) of a cluster centre, the
 channel repeaters at the top aside. Each cluster is packed into seven rows around its centre, a
 block of about 27 by 26 um. The spares take 1.86% of the lane's final standard-cell area and
-1.66% of the top's (run 27, ``runs/spare_cells.rst``).
+1.65% of the top's, and no cell lies farther than 314 um from a cluster at the lane and 354 um at
+the top (spare reports of the final layouts, run 28).
 
 Instances are named ``spare_CLUSTER_N``, tie cells ``spare_CLUSTER_tieN`` and their nets
 ``spare_CLUSTER_lowN`` or ``spare_CLUSTER_highN``, with clusters ``c00`` upwards, so every project
@@ -557,6 +566,10 @@ Known weaknesses
   gets at most 8 rows every 15 cycles on each channel, about 53% of a row a cycle (specification,
   section Starting operations). At 32-bit lanes, where a row takes two cycles, that limit lies
   just above the row rate. No bench measures the rate at LMUL 1.
-* The top's drop in scan shift on VSS rose from 0.223% in release 1.1 to 0.535% in run 25, with
-  its worst point at an input buffer on the north edge next to the lane column. The cause was not
-  examined. The sum over both levels, 0.668%, is a third of the limit.
+* The top's drop in scan shift on VSS lies at the port buffers of the 40 lane scan inputs, in the
+  north-east corner of the west region. The region's Metal1 rails end there 47 um past their last
+  VSS strap, so those buffers are fed from one end of their rails only ("Shift IR drop on VSS from
+  release 1.1 to release 1.2", ``runs/shift_ir_vss.rst``). It rose from 0.223% in release 1.1 to
+  0.535% in run 25, when the port buffers were upsized to drive the whole wire to the lane pin. In
+  run 28 it is 0.275%, with its worst pin at an input buffer at (703.6, 2121.0) um, and the sum
+  over both levels is 0.424%, about a fifth of the limit (``make ir-shift``).
