@@ -82,8 +82,11 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 Run 28 (``release_1.4.rst``) is the build of release 1.4 and the flow as it stands. Both levels
 are rebuilt from the RTL, which now holds release 1.3's march table push, with the spare cells of
 run 27 and with the outline, pin places, lane places and power grid of release 1.3, which
-``scripts/compare_floorplan.py`` finds equal at both levels (8 of 8 items). Its final DEFs are
-sha256 ff9cb766 for the lane and 9efe3310 for the top.
+``scripts/compare_floorplan.py`` finds equal at both levels (8 of 8 items). It was built twice,
+first on commit a40d55b and then on 9e89482, whose capture stage also repairs hold into the AHB
+registers and the test control (five more hold buffers at the top). The rows give the figures of
+the route stage, which both builds share. The final DEFs are sha256 ff9cb766 for the lane in both
+builds, and 9efe3310 and then 6a0be29c for the top.
 
 Run 27 (``spare_cells.rst``) adds clusters of spare cells at both levels, on the RTL of release
 1.3's patched copy. Release 1.3 is run 26 (``release_1.3.rst``): the layouts of run 25, rebuilt bit for bit, and an
