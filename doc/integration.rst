@@ -15,15 +15,23 @@ levels are those of release 1.3, so nothing changes for the chip at the ports. A
 first core-domain access after a core reset waits for the table push (section AHB-Lite registers
 below).
 
-The figures are those of run 28, the release 1.4 build of commit a40d55b, made by ``make signoff``
-with ``--record`` in a fresh clone ("Release 1.4", ``runs/release_1.4.rst``). The lane's whole
-sign-off run ends in SIGNOFF PASS with 29 checks passed. The top's whole run was ended by a
-termination signal after 14 of its checks had passed, slack among them, and wrote no report, so
-the top's sign-off figures below (timing, power, IR drop and tap currents at the workload) are
-still those of run 25, the build of release 1.2, and say so. The project's checks ran in a build
-folder whose final DEFs were the same files as run 28's (sha256 ff9cb766 for the lane and 9efe3310
-for the top), and every one of them passes. Where run 28 gives no such figure, the table keeps an
-older one and names its run. Each table names the target that regenerates it.
+The figures are those of run 28, the release 1.4 build of commit 9e89482, made by ``make signoff``
+with ``--record`` in a fresh clone ("Release 1.4", ``runs/release_1.4.rst``). Run 28 was built
+twice, first on commit a40d55b and then on 9e89482, whose capture stage adds five hold buffers at
+the top to raise the flat hold in shift and capture at fast from +0.002 to +0.080 ns. The lane's
+final DEF is the same file in both (sha256 ff9cb766), and the top's is 9efe3310 in the first and
+6a0be29c in the second.
+
+The lane's whole sign-off run ends in SIGNOFF PASS with 29 checks passed in both builds. No whole
+sign-off run of the top has reported yet, and that of the first build was ended by a termination
+signal after 14 of its checks had passed. The top's sign-off figures below (timing, power, IR drop
+and tap currents at the workload) are therefore still those of run 25, the build of release 1.2,
+and say so. The project's checks ran in a build folder with the same final DEFs, and every one of
+them passes. The floorplan, stagger, hold-buffer, chain and view checks and flat timing ran on the
+second build. The scan, reset and BIST simulations, the shift IR drop, the equivalence check and
+the power-source check ran on the first only, and their figures say so. Where run 28 gives no such
+figure, the table keeps an older one and names its run. Each table names the target that
+regenerates it.
 
 Outline
 -------
@@ -149,9 +157,9 @@ timing                                     setup         hold          from
 top after detailed routing, func and bist  +0.16 ns      +0.08 ns      ``make gds``, run 28
 top and lanes flattened, func and bist     +0.164 ns     +0.081 ns     ``make flat-timing``,
                                                                        run 28
-top and lanes flattened, capture           +6.097 ns     +0.002 ns     ``make flat-timing``,
+top and lanes flattened, capture           +6.097 ns     +0.080 ns     ``make flat-timing``,
                                                                        run 28
-top and lanes flattened, shift             +6.097 ns     +0.002 ns     ``make flat-timing``,
+top and lanes flattened, shift             +6.097 ns     +0.080 ns     ``make flat-timing``,
                                                                        run 28
 lane, whole sign-off run, all modes        +0.535 ns     +0.112 ns     ``make signoff``,
                                                                        run 28
@@ -163,13 +171,13 @@ The router left no violation and no open net at either level (``make gds``, run 
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
-clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on
-the shared path. In run 25 sign-off reads the worst of these inputs at fast at +0.229 ns
+clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on the
+shared path. In run 25 sign-off reads the worst of these inputs at fast at +0.229 ns
 (``scan_in[64]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
 paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.112 ns in run 28.
-Flat timing therefore gives no figure for these inputs, only that they hold by at least
-+0.123 ns. The router's timer credits none of the spread, and in run 21 it read the worst of these
-paths at -0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
+Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.123 ns.
+The router's timer credits none of the spread, and in run 21 it read the worst of these paths at
+-0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
 
 Supply
 ------
@@ -187,9 +195,9 @@ that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in run 28.
-Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
-square of the strap's width. The taps of the release layout:
+configuration, where ``make check-power-sources`` holds them, and it passes in the first build of
+run 28. Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as
+a square of the strap's width. The taps of the release layout:
 
 ==== ======= ==================== ====== ===================== =========
 rail tap     share of the edge,   straps strap centres, x um   y um
@@ -210,7 +218,7 @@ VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
 shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
 The table sums them by tap before rounding, at the workload for run 25, the build of release 1.2,
-and in shift for run 28:
+and in shift for the first build of run 28:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
@@ -228,22 +236,22 @@ VSS  south 2 19     48.6         10.2
 ==== ======= ====== ============ ==========
 
 The taps feed 189.4 mA a rail at the workload in run 25, which is what the top's 227.2 mW draws at
-1.2 V. In shift they feed 43.69 mA a rail in run 28, which is what the shift power of 52.43 mW
-draws, and ``make ir-shift`` fails when the two do not agree. The strap-by-strap figures are in
-``build/tap_currents.rst``. The shift column was summed from run 28's current files with the
-script behind ``make tap-currents``, because the target itself also needs the top's whole
+1.2 V. In shift they feed 43.69 mA a rail in the first build of run 28, which is what the shift
+power of 52.43 mW draws, and ``make ir-shift`` fails when the two do not agree. The strap-by-strap
+figures are in ``build/tap_currents.rst``. The shift column was summed from those current files with
+the script behind ``make tap-currents``, because the target itself also needs the top's whole
 sign-off run.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
 sign-off runs of run 25 the block draws 227.2 mW at the typical corner, of which each lane draws
-40.25 mW, and in run 28 the lane's own whole run gives 40.47 mW. In release 1.1 the block drew
-265.1 mW, and the lanes did not change in release 1.2, so the drop of 37.9 mW lies at the top's
-own level, mostly in its sequential power (34.5 mW against 69.9 mW), which is where the
-clock gates act. Shift is the scan unload of the shift simulation, which draws 52.43 mW at the
-typical corner in run 28, 19.97 mW of it at the top's own level and 8.06 to 8.22 mW in each lane
-(``make ir-shift``). The lanes also supply a small part of the top's figure, the switching of the
-top's nets that their outputs drive. Each tap should be fed as directly as the chip grid allows,
-because the block's analysis takes the taps as ideal sources.
+40.25 mW, and in run 28 the lane's own whole run gives 40.47 mW. In release 1.1 the block drew 265.1
+mW, and the lanes did not change in release 1.2, so the drop of 37.9 mW lies at the top's own level,
+mostly in its sequential power (34.5 mW against 69.9 mW), which is where the clock gates act. Shift
+is the scan unload of the shift simulation, which draws 52.43 mW at the typical corner in the first
+build of run 28, 19.97 mW of it at the top's own level and 8.06 to 8.22 mW in each lane (``make
+ir-shift``). The lanes also supply a small part of the top's figure, the switching of the top's nets
+that their outputs drive. Each tap should be fed as directly as the chip grid allows, because the
+block's analysis takes the taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -257,24 +265,25 @@ condition limit                 lane                 top                  left t
 workload  0.8% a level          VDD 0.20%,           VDD 0.29%,           none within the
                                 VSS 0.17% (run 28)   VSS 0.20% (run 25)   budget
 shift     2% over both levels   VDD 0.371%,          VDD 0.205%,          1.424% on VDD,
-                                VSS 0.149% (run 28)  VSS 0.275% (run 28)  1.576% on VSS
+                                VSS 0.149% (run 28,  VSS 0.275% (run 28,  1.576% on VSS
+                                first build)         first build)
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs, the lane's of run 28 and the top's of
-run 25. The budget of 0.8% a level leaves the chip grid nothing within the 2%, but the measured
-drops use less: at 1.25 times the workload's power they come to about 0.61% on VDD and 0.47% on
-VSS over both levels. The shift figures are run 28's (``make ir-shift``), 0.576% on VDD and
-0.424% on VSS over both levels. The lane's shift figure comes from the lane bench, which shifts on
-every pulse and so bounds the lane's drop inside the unit. Its worst pins are an input buffer at
-the lane's west edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge on VSS.
-Its VDD drop rose from 0.241% in run 25, when the worst pin was the lane's clock root, and the
-cause was not examined. The top's worst drop in shift lies in the north-west corner of the west
+The workload figures are those of the whole sign-off runs, the lane's of run 28 and the top's of run
+25. The budget of 0.8% a level leaves the chip grid nothing within the 2%, but the measured drops
+use less: at 1.25 times the workload's power they come to about 0.61% on VDD and 0.47% on VSS over
+both levels. The shift figures are those of the first build of run 28 (``make ir-shift``), 0.576% on
+VDD and 0.424% on VSS over both levels. The lane's shift figure comes from the lane bench, which
+shifts on every pulse and so bounds the lane's drop inside the unit. Its worst pins are an input
+buffer at the lane's west edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge
+on VSS. Its VDD drop rose from 0.241% in run 25, when the worst pin was the lane's clock root, and
+the cause was not examined. The top's worst drop in shift lies in the north-west corner of the west
 region at (11.01, 2147.21) um on VDD, and on VSS at the port buffer of a lane scan input near the
-lane column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst
-pin in run 25 is at (2809.9, 536.9) um on VDD, an output buffer at the east edge, and at
-(720.0, 1070.1) um on VSS, a clock buffer at the west end of the channel between lanes 1 and 2.
-The maps of the drop in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder),
-and none were drawn for run 28.
+lane column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst pin
+in run 25 is at (2809.9, 536.9) um on VDD, an output buffer at the east edge, and at (720.0, 1070.1)
+um on VSS, a clock buffer at the west end of the channel between lanes 1 and 2. The maps of the drop
+in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder), and none were drawn for
+run 28.
 
 Resets
 ------
@@ -422,9 +431,9 @@ group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
 lane0 A    first         27 to 36       -58.72 to -0.19  5.73 to 61.89
-lane2 A    first         47 to 56       -52.44 to 2.44   11.58 to 64.20
+lane2 A    first         47 to 56       -52.33 to 2.44   11.58 to 64.20
 lane1 B    second        37 to 46       -58.94 to -0.14  5.36 to 61.72
-lane3 B    second        57 to 66       -52.46 to 2.46   11.14 to 64.14
+lane3 B    second        57 to 66       -52.47 to 2.46   11.14 to 64.14
 top   C    third         0 to 26        -57.02 to 0.20   5.26 to 61.53
 ===== ==== ============= ============== ================ ================
 
@@ -446,20 +455,18 @@ fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges s
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
-The chain lists in ``chains/`` give each chain's group, region, length, scan-in and scan-out
-pins and its flops from scan-in, traced through the final DEF of each level (``make
-chain-lists``). ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
-``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match
-the layout (``make check-chains``). The committed lists were traced from a build whose final
-DEFs are the same files as those of run 28, and ``make check-chains`` passes on them. The top's 27
-chains hold 372 to 394 flops (10,534 in all), 23 chains of 393 to 394 in the west region and 4 of
-372 to 373 in the east strip. The lane's 10 chains hold 372 to 373 flops (3,721), which makes
-25,418 flops in the unit, and no chain inverts its data. The longest chain takes 1,182 pulses to
-load.
+The chain lists in ``chains/`` give each chain's group, region, length, scan-in and scan-out pins
+and its flops from scan-in, traced through the final DEF of each level (``make chain-lists``).
+``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
+``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match the
+layout (``make check-chains``). The committed lists were traced from the first build of run 28, and
+``make check-chains`` passes on both builds. The top's 27 chains hold 372 to 394 flops (10,534 in
+all), 23 chains of 393 to 394 in the west region and 4 of 372 to 373 in the east strip. The lane's
+10 chains hold 372 to 373 flops (3,721), which makes 25,418 flops in the unit, and no chain inverts
+its data. The longest chain takes 1,182 pulses to load.
 
-The lists' shift slot column gives the slots of the table above, which the stagger check reads
-from the layout, and the scan shift simulation of the release build passes with them (``make
-sims``, run 28).
+The lists' shift slot column gives the slots of the table above, which the stagger check reads from
+the layout, and the scan shift simulation passes with them (``make sims``, first build of run 28).
 
 Hand-off views
 --------------
@@ -571,5 +578,6 @@ Known weaknesses
   VSS strap, so those buffers are fed from one end of their rails only ("Shift IR drop on VSS from
   release 1.1 to release 1.2", ``runs/shift_ir_vss.rst``). It rose from 0.223% in release 1.1 to
   0.535% in run 25, when the port buffers were upsized to drive the whole wire to the lane pin. In
-  run 28 it is 0.275%, with its worst pin at an input buffer at (703.6, 2121.0) um, and the sum
-  over both levels is 0.424%, about a fifth of the limit (``make ir-shift``).
+  the first build of run 28 it is 0.275%, with its worst pin at an input buffer at
+  (703.6, 2121.0) um, and the sum over both levels is 0.424%, about a fifth of the limit (``make
+  ir-shift``).
