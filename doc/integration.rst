@@ -22,16 +22,14 @@ the top to raise the flat hold in shift and capture at fast from +0.002 to +0.08
 final DEF is the same file in both (sha256 ff9cb766), and the top's is 9efe3310 in the first and
 6a0be29c in the second.
 
-The lane's whole sign-off run ends in SIGNOFF PASS with 29 checks passed in both builds. No whole
-sign-off run of the top has reported yet, and that of the first build was ended by a termination
-signal after 14 of its checks had passed. The top's sign-off figures below (timing, power, IR drop
-and tap currents at the workload) are therefore still those of run 25, the build of release 1.2,
-and say so. The project's checks ran in a build folder with the same final DEFs, and every one of
-them passes. The floorplan, stagger, hold-buffer, chain and view checks and flat timing ran on the
-second build. The scan, reset and BIST simulations, the shift IR drop, the equivalence check and
-the power-source check ran on the first only, and their figures say so. Where run 28 gives no such
-figure, the table keeps an older one and names its run. Each table names the target that
-regenerates it.
+The whole sign-off runs of the second build end in SIGNOFF PASS at both levels, with 29 checks
+passed at the lane and 30 at the top. On the first build the lane's passed as well, and the top's
+was ended by a termination signal after 14 of its checks had passed. The project's checks ran in a
+build folder with the same final DEFs, and every one of them passes. The floorplan, stagger,
+hold-buffer, chain and view checks and flat timing ran on the second build. The scan, reset and BIST
+simulations, the shift IR drop, the equivalence check and the power-source check ran on the first
+only, and their figures say so. Where run 28 gives no such figure, the table keeps an older one and
+names its run. Each table names the target that regenerates it.
 
 Outline
 -------
@@ -163,8 +161,8 @@ top and lanes flattened, shift             +6.097 ns     +0.080 ns     ``make fl
                                                                        run 28
 lane, whole sign-off run, all modes        +0.535 ns     +0.112 ns     ``make signoff``,
                                                                        run 28
-top, whole sign-off run, all modes         +0.144 ns     +0.071 ns     ``make signoff``,
-                                                                       run 25
+top, whole sign-off run, all modes         +0.152 ns     +0.058 ns     ``make signoff``,
+                                                                       run 28
 ========================================== ============= ============= =============================
 
 The router left no violation and no open net at either level (``make gds``, run 28).
@@ -172,8 +170,8 @@ The router left no violation and no open net at either level (``make gds``, run 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
 clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on the
-shared path. In run 25 sign-off reads the worst of these inputs at fast at +0.229 ns
-(``scan_in[64]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
+shared path. In run 28 sign-off reads the worst of these inputs at fast at +0.212 ns
+(``scan_in[62]`` into lane 3), with 0.323 ns of credit. The flat reports list only the ten worst
 paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.112 ns in run 28.
 Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.123 ns.
 The router's timer credits none of the spread, and in run 21 it read the worst of these paths at
@@ -217,41 +215,40 @@ VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
 
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
 shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
-The table sums them by tap before rounding, at the workload for run 25, the build of release 1.2,
-and in shift for the first build of run 28:
+The table sums them by tap before rounding for run 28, in shift on its first build:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
 ==== ======= ====== ============ ==========
-VDD  north 1 12     34.4         8.5
-VDD  north 2 12     32.1         6.5
-VDD  north 3 12     30.4         6.7
-VDD  south 1 18     43.9         11.8
-VDD  south 2 18     48.6         10.2
-VSS  north 1 12     34.5         8.5
-VSS  north 2 13     34.6         7.1
-VSS  north 3 12     27.9         6.1
-VSS  south 1 18     43.8         11.8
-VSS  south 2 19     48.6         10.2
+VDD  north 1 12     34.6         8.5
+VDD  north 2 12     32.3         6.5
+VDD  north 3 12     30.6         6.7
+VDD  south 1 18     44.1         11.8
+VDD  south 2 18     48.9         10.2
+VSS  north 1 12     34.7         8.5
+VSS  north 2 13     34.7         7.1
+VSS  north 3 12     28.1         6.1
+VSS  south 1 18     44.0         11.8
+VSS  south 2 19     49.0         10.2
 ==== ======= ====== ============ ==========
 
-The taps feed 189.4 mA a rail at the workload in run 25, which is what the top's 227.2 mW draws at
-1.2 V. In shift they feed 43.69 mA a rail in the first build of run 28, which is what the shift
-power of 52.43 mW draws, and ``make ir-shift`` fails when the two do not agree. The strap-by-strap
-figures are in ``build/tap_currents.rst``. The shift column was summed from those current files with
-the script behind ``make tap-currents``, because the target itself also needs the top's whole
-sign-off run.
+The taps feed 190.5 mA a rail at the workload, which is what the top's 228.6 mW draws at 1.2 V. In
+shift they feed 43.69 mA a rail, which is what the shift power of 52.43 mW draws, and ``make
+ir-shift`` fails when the two do not agree. The table was summed with the script behind ``make
+tap-currents``, which writes the strap-by-strap figures to ``build/tap_currents.rst``, from run 28's
+whole sign-off run and from ``ir-shift`` on its first build, whose files lie in different build
+folders.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
-sign-off runs of run 25 the block draws 227.2 mW at the typical corner, of which each lane draws
-40.25 mW, and in run 28 the lane's own whole run gives 40.47 mW. In release 1.1 the block drew 265.1
-mW, and the lanes did not change in release 1.2, so the drop of 37.9 mW lies at the top's own level,
-mostly in its sequential power (34.5 mW against 69.9 mW), which is where the clock gates act. Shift
-is the scan unload of the shift simulation, which draws 52.43 mW at the typical corner in the first
-build of run 28, 19.97 mW of it at the top's own level and 8.06 to 8.22 mW in each lane (``make
-ir-shift``). The lanes also supply a small part of the top's figure, the switching of the top's nets
-that their outputs drive. Each tap should be fed as directly as the chip grid allows, because the
-block's analysis takes the taps as ideal sources.
+sign-off runs of run 28 the block draws 228.6 mW at the typical corner, of which each lane draws
+40.47 mW, against 227.2 mW and 40.25 mW in run 25. In release 1.1 the block drew 265.1 mW, and the
+clock gates of release 1.2 took most of the difference out of the top's own sequential power (69.9
+mW in release 1.1, 34.5 mW in run 25 and 34.7 mW in run 28). Shift is the scan unload of the shift
+simulation, which draws 52.43 mW at the typical corner in the first build of run 28, 19.97 mW of it
+at the top's own level and 8.06 to 8.22 mW in each lane (``make ir-shift``). The lanes also supply a
+small part of the top's figure, the switching of the top's nets that their outputs drive. Each tap
+should be fed as directly as the chip grid allows, because the block's analysis takes the taps as
+ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -262,28 +259,28 @@ levels, and the rest of it is left to the chip grid.
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.20%,           VDD 0.29%,           none within the
-                                VSS 0.17% (run 28)   VSS 0.20% (run 25)   budget
+workload  0.8% a level          VDD 0.20%,           VDD 0.25%,           none within the
+                                VSS 0.17% (run 28)   VSS 0.17% (run 28)   budget
 shift     2% over both levels   VDD 0.371%,          VDD 0.205%,          1.424% on VDD,
                                 VSS 0.149% (run 28,  VSS 0.275% (run 28,  1.576% on VSS
                                 first build)         first build)
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs, the lane's of run 28 and the top's of run
-25. The budget of 0.8% a level leaves the chip grid nothing within the 2%, but the measured drops
-use less: at 1.25 times the workload's power they come to about 0.61% on VDD and 0.47% on VSS over
-both levels. The shift figures are those of the first build of run 28 (``make ir-shift``), 0.576% on
-VDD and 0.424% on VSS over both levels. The lane's shift figure comes from the lane bench, which
-shifts on every pulse and so bounds the lane's drop inside the unit. Its worst pins are an input
-buffer at the lane's west edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge
-on VSS. Its VDD drop rose from 0.241% in run 25, when the worst pin was the lane's clock root, and
-the cause was not examined. The top's worst drop in shift lies in the north-west corner of the west
-region at (11.01, 2147.21) um on VDD, and on VSS at the port buffer of a lane scan input near the
-lane column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst pin
-in run 25 is at (2809.9, 536.9) um on VDD, an output buffer at the east edge, and at (720.0, 1070.1)
-um on VSS, a clock buffer at the west end of the channel between lanes 1 and 2. The maps of the drop
-in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder), and none were drawn for
-run 28.
+The workload figures are those of the whole sign-off runs of run 28. The budget of 0.8% a level
+leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times the
+workload's power they come to about 0.56% on VDD and 0.43% on VSS over both levels. The shift
+figures are those of the first build of run 28 (``make ir-shift``), 0.576% on VDD and 0.424% on VSS
+over both levels. The lane's shift figure comes from the lane bench, which shifts on every pulse and
+so bounds the lane's drop inside the unit. Its worst pins are an input buffer at the lane's west
+edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge on VSS. Its VDD drop rose
+from 0.241% in run 25, when the worst pin was the lane's clock root, and the cause was not
+examined. The top's worst drop in shift lies in the north-west corner of the west region at
+(11.01, 2147.21) um on VDD, and on VSS at the port buffer of a lane scan input near the lane
+column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst pin is
+at (2799.9, 1104.3) um on VDD, a store data register in the east strip, and at (692.1, 1130.5) um
+on VSS, a clock leaf buffer of the scheduler at the east edge of the west region. The maps of the
+drop in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder), and none were
+drawn for run 28.
 
 Resets
 ------
