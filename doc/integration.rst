@@ -26,10 +26,10 @@ The whole sign-off runs of the second build end in SIGNOFF PASS at both levels, 
 passed at the lane and 30 at the top. On the first build the lane's passed as well, and the top's
 was ended by a termination signal after 14 of its checks had passed. The project's checks ran in a
 build folder with the same final DEFs, and every one of them passes. The floorplan, stagger,
-hold-buffer, chain and view checks and flat timing ran on the second build. The scan, reset and BIST
-simulations, the shift IR drop, the equivalence check and the power-source check ran on the first
-only, and their figures say so. Where run 28 gives no such figure, the table keeps an older one and
-names its run. Each table names the target that regenerates it.
+hold-buffer, chain and view checks and flat timing ran on the second build, and the equivalence and
+power-source checks on both. The scan, reset and BIST simulations and the shift IR drop ran on the
+first build only, and their figures say so. Where run 28 gives no such figure, the table keeps an
+older one and names its run. Each table names the target that regenerates it.
 
 Outline
 -------
@@ -193,9 +193,9 @@ that is fed from one edge alone has four times the drop.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in the first build of
-run 28. Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as
-a square of the strap's width. The taps of the release layout:
+configuration, where ``make check-power-sources`` holds them, and it passes in both builds of run
+28. Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
+square of the strap's width. The taps of the release layout:
 
 ==== ======= ==================== ====== ===================== =========
 rail tap     share of the edge,   straps strap centres, x um   y um
