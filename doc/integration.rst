@@ -27,8 +27,8 @@ passed at the lane and 30 at the top. On the first build the lane's passed as we
 was ended by a termination signal after 14 of its checks had passed. The project's checks ran in a
 build folder with the same final DEFs, and every one of them passes. The floorplan, stagger,
 hold-buffer, chain and view checks and flat timing ran on the second build, and the equivalence and
-power-source checks on both. The scan, reset and BIST simulations and the shift IR drop ran on the
-first build only, and their figures say so. Where run 28 gives no such figure, the table keeps an
+power-source checks on both. The scan, reset and BIST simulations and the shift IR drop ran on both
+builds, with the same figures, and ``make signoff`` ran every project check again on the second. Where run 28 gives no such figure, the table keeps an
 older one and names its run. Each table names the target that regenerates it.
 
 Outline
@@ -215,7 +215,7 @@ VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
 
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
 shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
-The table sums them by tap before rounding for run 28, in shift on its first build:
+The table sums them by tap before rounding for run 28, in shift:
 
 ==== ======= ====== ============ ==========
 rail tap     straps workload, mA shift, mA
@@ -236,7 +236,7 @@ The taps feed 190.5 mA a rail at the workload, which is what the top's 228.6 mW 
 shift they feed 43.69 mA a rail, which is what the shift power of 52.43 mW draws, and ``make
 ir-shift`` fails when the two do not agree. The table was summed with the script behind ``make
 tap-currents``, which writes the strap-by-strap figures to ``build/tap_currents.rst``, from run 28's
-whole sign-off run and from ``ir-shift`` on its first build, whose files lie in different build
+whole sign-off run and from ``ir-shift``, whose files lie in different build
 folders.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
@@ -244,7 +244,7 @@ sign-off runs of run 28 the block draws 228.6 mW at the typical corner, of which
 40.47 mW, against 227.2 mW and 40.25 mW in run 25. In release 1.1 the block drew 265.1 mW, and the
 clock gates of release 1.2 took most of the difference out of the top's own sequential power (69.9
 mW in release 1.1, 34.5 mW in run 25 and 34.7 mW in run 28). Shift is the scan unload of the shift
-simulation, which draws 52.43 mW at the typical corner in the first build of run 28, 19.97 mW of it
+simulation, which draws 52.43 mW at the typical corner in run 28, 19.97 mW of it
 at the top's own level and 8.06 to 8.22 mW in each lane (``make ir-shift``). The lanes also supply a
 small part of the top's figure, the switching of the top's nets that their outputs drive. Each tap
 should be fed as directly as the chip grid allows, because the block's analysis takes the taps as
@@ -262,14 +262,13 @@ condition limit                 lane                 top                  left t
 workload  0.8% a level          VDD 0.20%,           VDD 0.25%,           none within the
                                 VSS 0.17% (run 28)   VSS 0.17% (run 28)   budget
 shift     2% over both levels   VDD 0.371%,          VDD 0.205%,          1.424% on VDD,
-                                VSS 0.149% (run 28,  VSS 0.275% (run 28,  1.576% on VSS
-                                first build)         first build)
+                                VSS 0.149% (run 28)  VSS 0.275% (run 28)  1.576% on VSS
 ========= ===================== ==================== ==================== ====================
 
 The workload figures are those of the whole sign-off runs of run 28. The budget of 0.8% a level
 leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times the
 workload's power they come to about 0.56% on VDD and 0.43% on VSS over both levels. The shift
-figures are those of the first build of run 28 (``make ir-shift``), 0.576% on VDD and 0.424% on VSS
+figures are those of run 28 (``make ir-shift``), 0.576% on VDD and 0.424% on VSS
 over both levels. The lane's shift figure comes from the lane bench, which shifts on every pulse and
 so bounds the lane's drop inside the unit. Its worst pins are an input buffer at the lane's west
 edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge on VSS. Its VDD drop rose
@@ -456,14 +455,14 @@ The chain lists in ``chains/`` give each chain's group, region, length, scan-in 
 and its flops from scan-in, traced through the final DEF of each level (``make chain-lists``).
 ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match the
-layout (``make check-chains``). The committed lists were traced from the first build of run 28, and
+layout (``make check-chains``). The committed lists were traced from run 28, and
 ``make check-chains`` passes on both builds. The top's 27 chains hold 372 to 394 flops (10,534 in
 all), 23 chains of 393 to 394 in the west region and 4 of 372 to 373 in the east strip. The lane's
 10 chains hold 372 to 373 flops (3,721), which makes 25,418 flops in the unit, and no chain inverts
 its data. The longest chain takes 1,182 pulses to load.
 
 The lists' shift slot column gives the slots of the table above, which the stagger check reads from
-the layout, and the scan shift simulation passes with them (``make sims``, first build of run 28).
+the layout, and the scan shift simulation passes with them (``make sims``, run 28).
 
 Hand-off views
 --------------
@@ -575,6 +574,6 @@ Known weaknesses
   VSS strap, so those buffers are fed from one end of their rails only ("Shift IR drop on VSS from
   release 1.1 to release 1.2", ``runs/shift_ir_vss.rst``). It rose from 0.223% in release 1.1 to
   0.535% in run 25, when the port buffers were upsized to drive the whole wire to the lane pin. In
-  the first build of run 28 it is 0.275%, with its worst pin at an input buffer at
+  run 28 it is 0.275%, with its worst pin at an input buffer at
   (703.6, 2121.0) um, and the sum over both levels is 0.424%, about a fifth of the limit (``make
   ir-shift``).

@@ -2,13 +2,13 @@ Layout runs
 ===========
 
 Each row is one run of the flow at full size, with all four lanes and 16 SRAMs. The cell count
-of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19, 123,942 from run 24). Timing is at the slow
+of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19, 123,942 from run 24, 123,901 in run 28). Timing is at the slow
 corner with the 5% derates and the 200 ps setup uncertainty, in func (bist gave the same figures
 in every run). Hold is taken at the slow corner with ideal clocks up to placement, and over the
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
 with the SRAMs and, at the top, the four lanes.
 
-.. image:: final_esker_vpu_eco.png
+.. image:: final_esker_vpu.png
    :width: 60%
 
 .. image:: final_vpu_lane.png
