@@ -1,9 +1,9 @@
 # Esker-VPU
 
-This README describes release 1.3, whose top is the ECO's database of run 26. The design is
-signed off as a whole: a `make signoff` from a fresh clone of commit 65817db, in an empty build
-folder, rebuilt release 1.2's layouts bit for bit, built the ECO on its top, gave SIGNOFF PASS at
-the lane, at release 1.2's top and at the ECO's top, passed every project check and exited 0.
+This README describes release 1.4, built by run 28 from commit 9e89482. The design is signed off
+as a whole: a `make signoff` from a fresh clone of that commit, in an empty build folder, gave
+SIGNOFF PASS at the lane and the top, passed every project check and exited 0, and `signoff run --release` then passed at both levels
+on the recorded commit dfc51c1.
 
 Esker-VPU is a four-lane RISC-V vector unit with a VLEN of 2048 bits, built in IHP SG13G2 for a
 155 MHz core clock. It executes RVV integer operations on 8, 16 and 32-bit elements for the
@@ -14,7 +14,7 @@ and the test clock control, and four copies of one hardened lane partition, `vpu
 lane has four 64x64 SRAM register banks, an ALU, a three-stage multiply-accumulate pipe, a store
 queue and a march BIST controller.
 
-![The routed top after the ECO of release 1.3, lanes stacked north to south](runs/final_esker_vpu_eco.png)
+![The routed top of release 1.4, lanes stacked north to south](runs/final_esker_vpu.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), chip integration is in
@@ -23,80 +23,93 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-Version 1.3 (run 26). The hand-off database of the top is the ECO's (`build/eco/esker_vpu`, views
-by `make eco-views`); the lane's is release 1.2's, which the ECO leaves alone. A `make signoff`
-from a fresh clone of commit 65817db with an empty build folder gave SIGNOFF PASS at the lane (29
-checks), at release 1.2's top (30) and at the ECO's top (31, with its frozen table), passed every
-project check on both tops and exited 0, in 128 minutes (runs/release_1.3.rst).
+Version 1.4 (run 28, runs/release_1.4.rst). Both levels are rebuilt, closed and signed off from the
+RTL, and the hand-off databases and views are those of `make signoff` (`build/LEVEL`, views by
+`make views`). A `make signoff` from a fresh clone of commit 9e89482 with an empty build folder
+gave SIGNOFF PASS at the lane (29 checks) and the top (30), passed every project check and exited
+0 in 79 minutes. `signoff run --release` in a fresh clone of the recorded commit dfc51c1, on the
+same build, passed at the top (31 checks, lock, levels and record among them) and the lane (30).
 
-Release 1.3 makes the march table read back what the lanes run. A core reset sets the AHB
-registers' copy of the table to March C-, and the core side writes the same table to the four lanes
-before it takes an AHB request, so a BIST can also start after any core reset without a table write
-(doc/plan.rst, section Memory BIST). The block was signed off, so the change is an ECO on the routed
-top of release 1.2 (runs/eco_march_readback.rst): the RTL, testbench, model and build scripts of
-release 1.2 are unchanged and rebuild its layouts bit for bit, the RTL and test changes are patches
-in `eco/` that make applies to a copy, and a scripted stage copies the changed registers' cones
-from the synthesis of the patched RTL into the routed top: 154 cells added, 47 removed, none
-resized, 488 nets rerouted, no start cell moved. The equivalence checker proves the ECO's netlist
-equal to the patched RTL. The ECO has its own sign-off configuration, `signoff/esker_vpu_eco.toml`,
-with the top's limits and a `[frozen]` table against release 1.2's final DEF. Timing, power and IR
-drop moved by less than 0.2 mW and 0.002 points (table in the ECO's record). A fresh review of the
-change found no fault in the RTL and eight findings, W1 to W8, each fixed (doc/design_review.rst).
+Release 1.4 is the base-layer respin after release 1.3. The march table push, which release 1.3
+made as an ECO on the routed top, is now in the RTL (rtl/ equals release 1.3's patched copy), and
+its tests are the testbench's own. Both levels carry spare cells for metal-only changes: clusters
+of 57 cells in the mix of release 1.3's change, 12 in the lane and 29 at the top, 1.9% and 1.7% of
+the levels' standard-cell area, with tied inputs and open outputs (doc/plan.rst, section Floorplan;
+runs/spare_cells.rst; the list is a hand-off view). The chip's integration does not change: the
+outline, pin places and order, lane and SRAM places, channels and power grid equal release 1.3's
+(`scripts/compare_floorplan.py`, 8 of 8 items at both levels). The equivalence checker proves both
+levels' final netlists equal to the RTL, in CI and in `make signoff`. The testbench now kills top
+mutants 29, 97 and 105 in its own runs. A fresh review of the spare-cell plan found ten faults, S1
+to S10, each fixed or covered (doc/design_review.rst).
 
-CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 983a7c9 with an empty
-HOME: 48 steps passed, none open, none failed, in 28 minutes against an aim of 30. It builds both
-levels from an empty folder, checks that they are release 1.2's, takes the ECO through its detailed
-route and equivalence, and runs the layout checks on the ECO's layout. The commits after 983a7c9
-change documents, the recorded figures and a make rule for the ECO's picture.
+CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit ee22c08 with an empty
+HOME: 44 steps passed, none open, none failed, in 27 minutes against an aim of 30. It no longer
+builds release 1.2 or the ECO: it builds both levels of release 1.4 from an empty folder and runs
+sign-off's quick set at both levels, equivalence, the early runs and every project check with its
+bad cases. The commits after ee22c08 change the README and the release record only.
 
 Open:
 
-- surviving mutants that sign-off still counts: at the top 29, 95, 97 and 105, which a directed
-  bench of the project's own kills (`make sim-mutants`, also run by hand on the patched sources),
-  and in the lane 96, proved invisible under the top's guarantee (`make prove-mutants`,
-  tests/README.rst).
-- no `--release` run of the ECO's configuration was made; its figures are recorded in
-  runs/signoff.csv.
+- mutant 95 at the top survives sign-off's draw. It is shown out of reach by an argument and a
+  check bound into the testbench (`make check-store-wait`), but a proof was not reached
+  (tests/cases/mutant_store_below_load). In the lane, survivor 96 is proved invisible under the
+  top's guarantee (`make prove-mutants`).
+- margins below release 1.3's figures, each with its cause in runs/release_1.4.rst: lane setup
+  +0.535 ns (+0.565), top hold +0.058 ns (+0.071), stagger 2.27 ns (2.33), shift IR drop on VDD
+  0.58% (0.49%), lane hold buffers 1.82% (1.09%). Each still meets its limit. No fix was tried for
+  the lane's setup or the top's hold, since each needs a new build and sign-off of both levels.
+- the testbench fails on four random seeds in the simulator (8, 12, 14, 18), where unstrobed store
+  bytes are unknown; the seeds that sign-off and CI run pass.
+- the ECO stage's mapping of a change onto spare cells has not been written or run yet.
 
-Known weaknesses: the ECO is not metal-only, since release 1.2's layout had no spare cells (the
-flow now puts them in, runs/spare_cells.rst); the table push waits a fixed 16 cycles for the
-lanes' reset, with no handshake; the frozen check's exception names
-the whole AHB register module; chains at LMUL 1 run at about 53% of a row a cycle; with disjoint
-buffers the chain takes 16 cycles at `LOAD_LEAD` 8 on 32-bit lanes, over the bound of 15 that holds
-at the reset value of 5; chains whose store writes the load's own lines take 25 cycles at 32-bit
-lanes, for which the specification gives no bound; the scan shift IR drop on VSS is 0.67% of the
-supply, a third of its limit (doc/integration.rst, runs/release_1.2.rst).
+Known weaknesses: the table push waits a fixed 16 cycles for the lanes' reset, with no handshake;
+chains at LMUL 1 run at about 53% of a row a cycle; with disjoint buffers the chain takes 16 cycles
+at `LOAD_LEAD` 8 on 32-bit lanes, over the bound of 15 that holds at the reset value of 5; chains
+whose store writes the load's own lines take 25 cycles at 32-bit lanes, for which the
+specification gives no bound (doc/integration.rst).
 
 The sign-off tool itself served every check; no item is open for a fault of the tool.
+
+Releases and the commits that build them:
+
+| release | commit | what it is |
+|---|---|---|
+| 1.4 | 9e89482 (record in later commits) | both levels from the RTL with the push and spare cells, run 28 |
+| 1.3 | c84f9be | release 1.2's layouts and the ECO of the march table push on its top, run 26 |
+| 1.2 | 2174ea7 | clock gates in the top's own logic, run 25 |
+| 1.1 | 059da4a | store descriptor in three beats, 27 top chains, run 23 |
+| 1.0 | 8c5c058 | first release, run 21 |
 
 ## Targets
 
 Bench figures are from sign-off's bench step at 32 bits and from `make bench-width` at 64 bits.
-Layout and sign-off figures are from the release 1.3 build (runs 25 and 26, runs/release_1.3.rst): the lane's from its run 25 layout, the top's from the ECO's layout of run 26. Timing
-is at the slow corner, 1.08 V and 125 C, with 5% OCV and 200 ps of setup uncertainty, and hold
-over the slow, typical and fast corners.
+Layout and sign-off figures are from run 28, the release 1.4 build of commit 9e89482
+(runs/release_1.4.rst). Timing is at the slow corner, 1.08 V and 125 C, with 5% OCV and 200 ps of
+setup uncertainty, and hold over the slow, typical and fast corners.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| march table read-back | every word read equals what the lanes run, after power-up and after either reset | holds in the bist, ahb_reset and scan runs on the patched RTL and the ECO's netlist; fails on release 1.2's RTL | bench, sign-off gatesim, `make eco-bench-bad`, run 26 |
-| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width | 32.0 (16.0 at 32-bit lanes; 32.0 at 64) | bench `+test=workload`, sign-off bench step and `make bench-width` |
+| march table read-back | every word read equals what the lanes run, after power-up and after either reset | holds in the bist, ahb_reset and scan runs on the RTL and the netlists; fails on release 1.2's AHB registers and on four faults of the push | bench, sign-off gatesim, `make bench-readback-bad`, `make bench-push-faults` |
+| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width | 32.0 (16.0 at 32-bit lanes; 32.0 at 64, run 25) | bench `+test=workload`, sign-off bench step and `make bench-width` |
 | load element group to its stored vmacc.vx result | 15 cycles at most | 13 at 32-bit lanes (12 at 64) | bench `+test=workload` |
-| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.565 ns, hold +0.093 ns | lane's whole run, run 25 |
-| setup and hold, top, every mode and corner | 0 ns or better | setup +0.144 ns, hold +0.071 ns | the ECO's whole run, run 26 |
-| setup and hold, flat across the hierarchy | 0 ns or better | setup +0.149 ns, hold +0.035 ns, every mode at slow and fast | `make eco-flat-timing` in OpenSTA, run 26 |
-| sign-off DRC, LVS and antennas | clean | clean at both levels | whole runs, runs 25 and 26 |
-| static IR drop, workload | 0.8% a level | lane 0.20%, top 0.29% (VDD) and 0.20% (VSS) | whole runs, runs 25 and 26 |
-| static IR drop, scan shift | 2% over both levels | VDD 0.49%, VSS 0.67% | `make eco-ir-shift`, run 26 |
-| shift stagger | 2 ns between any edges of different groups at every corner | 2.33 ns at fast | `make eco-check-stagger`, run 26 |
-| capture alignment of the five groups | within 0.5 ns | 0.16 ns | `make eco-check-stagger`, run 26 |
-| hold buffers | under 2% of cell area | lane 1.09%, top 0.83% | `make eco-check-hold-buffers`, run 26 |
-| scan chains | 400 flops at most, one group each, within 10% | top 27 of 372 to 399, lanes 10 of 372 to 373 | floorplan check, run 26 |
-| utilization | 62% in lanes, 68% in each top region | lane 65.5%, west region 66.9%, east strip 41.4% (set by the rotator's wires) | floorplan check, run 25 |
-| channels between lanes | 30 um at most | 28.1 um | floorplan check, run 25 |
-| die | 7 mm2 at most, about 1.3:1 | 6.11 mm2, 1.30:1 | top's whole run, run 25 |
-| coverage, RTL | 90% of lines and branches | top 99.8% and 99.1% (patched RTL), lane 99.7% and 98.1% | whole runs, runs 25 and 26 |
-| mutants, RTL | 85% of 30, 70% of 20 in control | top 96.7% and 85% (patched RTL), lane 100% and 95% | whole runs, runs 25 and 26 |
-| cells | about 132,000 | 123,942 at synthesis of release 1.2 (`make count-width`); 115,125 logic cells by sign-off's count after the ECO | `make count-width`, the ECO's whole run, run 26 |
+| setup and hold, lane, every mode and corner | 0 ns or better | setup +0.535 ns, hold +0.112 ns | lane's whole run, run 28 |
+| setup and hold, top, every mode and corner | 0 ns or better | setup +0.152 ns, hold +0.058 ns | top's whole run, run 28 |
+| setup and hold, flat across the hierarchy | 0 ns or better | setup +0.164 ns, hold +0.080 ns, every mode at slow and fast | `make flat-timing` in OpenSTA, run 28 |
+| sign-off DRC, LVS and antennas | clean | clean at both levels | whole runs, run 28 |
+| static IR drop, workload | 0.8% a level | lane 0.20% (VDD) and 0.17% (VSS), top 0.25% and 0.17% | whole runs, run 28 |
+| static IR drop, scan shift | 2% over both levels | VDD 0.58%, VSS 0.42% | `make ir-shift`, run 28 |
+| shift stagger | 2 ns between any edges of different groups at every corner | 2.27 ns at fast | `make check-stagger`, run 28 |
+| capture alignment of the five groups | within 0.5 ns | 0.16 ns | `make check-stagger`, run 28 |
+| hold buffers | under 2% of cell area | lane 1.82%, top 0.98%, spares left out | `make check-hold-buffers`, run 28 |
+| scan chains | 400 flops at most, one group each, within 10% | top 27 of 372 to 394, lanes 10 of 372 to 373; spare flops on none | floorplan check, run 28 |
+| utilization | 62% in lanes, 68% in each top region | lane 66.4% with spares (65.5% without), west region 68.0% (67.2%), east strip set by the rotator's wires | floorplan check, run 28 |
+| spare cells | at most 2% of each level's standard-cell area | lane 1.86%, top 1.65% of the final layout (lane 1.96% of its placed cells) | flow's spare reports and floorplan check, run 28 |
+| outline, pins, macros, grid | equal to release 1.3's | equal at both levels, 8 of 8 items | `scripts/compare_floorplan.py`, run 28 |
+| channels between lanes | 30 um at most | 28.1 um | floorplan check, run 28 |
+| die | 7 mm2 at most, about 1.3:1 | 6.11 mm2, 1.30:1 | top's whole run, run 28 |
+| coverage, RTL | 90% of lines and branches | top 99.8% and 99.1%, lane 99.7% and 98.1% | whole runs, run 28 |
+| mutants, RTL | 85% of 30, 70% of 20 in control | top 100% and 95%, lane 100% and 95% | whole runs, run 28 |
+| cells | about 132,000 | 123,901 at synthesis (lanes 4 x 17,810, top 52,661), spares not counted; 115,125 logic cells by sign-off's count | sign-off's size figures, run 28 |
 
 ## Building
 
@@ -111,15 +124,16 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at the lane and on the ECO's patched RTL (lock, design and bench at release 1.2's top), the flow at full size to GDS at both levels, the check that they are release 1.2's, the ECO through its detailed route and equivalence, the hand-off views, the early sign-off runs, equivalence, and the project's layout and netlist checks on the ECO's layout with their bad cases, on 8 threads |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size to GDS at both levels, equivalence of both levels' final netlists with the RTL, the hand-off views, the early sign-off runs, and the project's layout, netlist and bench checks with their bad cases, on 8 threads |
 | `make synth`, `make place`, `make gds` | the flow by stage, lane first; each stage reruns only when the contents of its inputs change |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | builds both levels of release 1.2 to GDS and their views, then the ECO, runs the whole sign-off at the lane, at release 1.2's top and at the ECO's top, then every project check on release 1.2's layouts and on the ECO's (outside CI, about 130 minutes on 8 threads); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and a release then runs again with `SIGNOFF_FLAGS=--release` |
-| `make eco`, `make eco-equiv` | the ECO: the patches of `eco/` applied to a copy, its synthesis, the cones into the routed top, fill and GDS in `build/eco/esker_vpu`, and the equivalence check against the patched RTL |
-| `make eco-checks`, `make eco-views` | every project check on the ECO's layout and netlists, and the hand-off views from the ECO's database |
-| `make eco-bench`, `make eco-bench-bad`, `make eco-bench-faults` | the patched testbench on the patched RTL, its read-back runs on release 1.2's RTL and on four faults of the push, each of which must fail |
-| `make views` | the hand-off views of both levels in `build/views/` |
+| `make signoff` | builds both levels to GDS and their views, runs the whole sign-off at the lane and the top, then every project check, equivalence among them (outside CI, about 80 minutes on 8 threads); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and a release then runs again with `SIGNOFF_FLAGS=--release` |
+| `make views` | the hand-off views of both levels in `build/views/`, the list of spare cells among them |
+| `make compare-floorplan RELEASE_DEFS="LANE TOP"` | the final DEFs' outline, rows, tracks, macros, regions, blockages, pins and power grid against a release's |
 | `make chain-lists`, `make check-chains` | the scan chain lists in `chains/` from the final DEF of both levels, and the check that they still match it |
+| `make bench-readback-bad`, `make bench-push-faults`, `make sim-mutants`, `make check-store-wait` | testbench runs that must fail: on release 1.2's AHB registers, on four faults of the push, on each mutant that the bench kills; and the guard behind mutant 95 |
+| `make spare-pictures` | each level's placement with its spare clusters framed, in `runs/` |
+| `make eco`, `make eco-equiv`, `make eco-checks` | the ECO stage for the next change to a routed top, from patches in `eco/` (empty now; eco/README.rst) |
 | `make count-width` | cells, registers and clock gates of each level at both lane widths, and the width nearer 132,000 cells |
 | `make placement-growth` | the area that placement adds to the top's regions, by kind of repair and by buffer tree |
 | `make ir-maps`, `make tap-currents` | maps of the static IR drop of both levels at the workload and in shift in `runs/`, and the current of each supply tap, for the integration notes |
