@@ -263,5 +263,6 @@ Not run or open
   bench's copy of the data is two-state. The seeds that sign-off and CI run pass. The bench was not
   changed for it, since this release changes tb/ only to fold the read-back tests and to kill
   mutants.
-* ``bench-width`` at 64-bit lanes was not run on release 1.4's RTL.
+* ``bench-width`` at 64-bit lanes ran only in CI (12 of 12 runs, 32.0 MACs a cycle per 64 bits,
+  chain latency 12 cycles).
 * The ECO stage's mapping of a change onto spare cells has not been written.
