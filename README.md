@@ -46,7 +46,7 @@ CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit ee22
 HOME: 44 steps passed, none open, none failed, in 27 minutes against an aim of 30. It no longer
 builds release 1.2 or the ECO: it builds both levels of release 1.4 from an empty folder and runs
 sign-off's quick set at both levels, equivalence, the early runs and every project check with its
-bad cases. The commits after ee22c08 change the README and the release record only.
+bad cases. The commits after ee22c08 change documents only.
 
 Open:
 
