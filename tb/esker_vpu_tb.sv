@@ -217,11 +217,14 @@ module esker_vpu_tb #(
   bit core_reset_held = 0;
   bit previous_live = 0;
   bit previous_ldq_wait = 0;
-  bit [31:0] previous_ldq_addr;
   bit previous_st_wait = 0;
-  bit [31:0] previous_st_addr;
-  bit [255:0] previous_st_data;
-  bit [31:0] previous_st_strb;
+
+  // Copies of the payloads for the hold checks. They are four-state, because a byte that the design leaves
+  // unknown must compare equal to itself in the next cycle, and a byte that turns unknown must not.
+  logic [31:0] previous_ldq_addr;
+  logic [31:0] previous_st_addr;
+  logic [255:0] previous_st_data;
+  logic [31:0] previous_st_strb;
   int cycles_since_reset = 0;
   int disp_ready_low = 0;
 
@@ -565,7 +568,7 @@ module esker_vpu_tb #(
     int mismatches;
     mismatches = 0;
     for (int addr = 0; addr < MEMORY_BYTES; addr++)
-      if (tcm_memory[addr] != model.memory[addr]) begin
+      if (tcm_memory[addr] !== model.memory[addr]) begin
         mismatches++;
         if (mismatches <= 8)
           report_error($sformatf("memory at %h is %h, expected %h", addr, tcm_memory[addr], model.memory[addr]));

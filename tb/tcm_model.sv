@@ -25,7 +25,7 @@ module tcm_model (
   import vpu_tb_pkg::*;
 
   typedef struct {
-    bit [255:0] data;
+    logic [255:0] data;
     longint due;
   } load_return_t;
 

@@ -17,8 +17,9 @@ package vpu_tb_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h4556_5055;
 
-  // TCM contents, shared by the memory model and the checks
-  byte unsigned tcm_memory [vpu_ref_model::MEMORY_BYTES];
+  // TCM contents, shared by the memory model and the checks. Four-state, so that an unknown byte that a
+  // store writes stays unknown for the loads and the memory compare.
+  logic [7:0] tcm_memory [vpu_ref_model::MEMORY_BYTES];
 
   // STATUS bits
   localparam int STATUS_BUSY = 0;
