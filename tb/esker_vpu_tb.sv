@@ -16,13 +16,20 @@ module esker_vpu_tb #(
   localparam bit [31:0] IMAGE_BASE = 32'h8000;
   localparam bit [31:0] DUMP_BASE = 32'hA000;
 
+  localparam int AHB_WAIT_LIMIT = 400;
+
+  // Clocks and reset length
+  // The periods default to those of the design description, and +period_ns, +fabric_period_ns and
+  // +scan_period_ns set them. Every reset pulse is the specification's shortest, 16 fabric_clk cycles
+  // (214 ns), which follows +fabric_period_ns, and +reset_ns sets it outright.
   localparam real FABRIC_PERIOD_NS = 13.33;
   localparam real SCAN_PERIOD_NS = 20.0;
   localparam real RESET_NS = 214.0;
-  localparam int AHB_WAIT_LIMIT = 400;
 
-  // Clocks
   real core_period_ns = 6.45;
+  real fabric_nominal_ns = FABRIC_PERIOD_NS;
+  real scan_period_ns = SCAN_PERIOD_NS;
+  real reset_ns = RESET_NS;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -37,16 +44,20 @@ module esker_vpu_tb #(
     forever #(core_period_ns / 2.0) core_clk = mission_clocks && !core_clk;
   end
 
-  real fabric_period_ns = FABRIC_PERIOD_NS;
+  // The register access check runs the bus at other periods for a while
+  real fabric_period_ns;
 
   initial begin
+    void'($value$plusargs("fabric_period_ns=%f", fabric_nominal_ns));
+    fabric_period_ns = fabric_nominal_ns;
     #1.7;
     forever #(fabric_period_ns / 2.0) fabric_clk = mission_clocks && !fabric_clk;
   end
 
   initial begin
+    void'($value$plusargs("scan_period_ns=%f", scan_period_ns));
     #3.1;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = scan_clock_run && !scan_clk;
+    forever #(scan_period_ns / 2.0) scan_clk = scan_clock_run && !scan_clk;
   end
 
   // Test pins
@@ -611,7 +622,7 @@ module esker_vpu_tb #(
   task automatic start_run();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    #(RESET_NS + 40.0);
+    #(reset_ns + 40.0);
     @(negedge bus_clk);
     fabric_rst_n = 1'b1;
     @(negedge port_clk);
@@ -1013,8 +1024,9 @@ module esker_vpu_tb #(
       chain(iteration % 2 == 0 ? 0 : 16, iteration % 2 == 0 ? 8 : 24, 32'h0800 * iteration, 32'h4000 + 32'h0800 * iteration, iteration);
   endtask
 
-  // Resets held for 214 ns. The AHB access is driven before release, so that its address phase falls in the
-  // first fabric cycle after it, and a core reset leaves a vsetvli waiting at dispatch for the first core cycle.
+  // Resets held for the shortest length. The AHB access is driven before release, so that its address phase falls
+  // in the first fabric cycle after it, and a core reset leaves a vsetvli waiting at dispatch for the first core
+  // cycle.
   task automatic pulse_resets(input bit core, input bit fabric, input bit write, input bit [7:0] offset, input bit [31:0] write_data,
                               output bit [31:0] data, output bit error_response, output bit aborted);
     @(ahb_edge);
@@ -1029,7 +1041,7 @@ module esker_vpu_tb #(
     end
     fork
       begin
-        #(RESET_NS);
+        #(reset_ns);
         core_rst_n = 1'b1;
         fabric_rst_n = 1'b1;
       end
@@ -1165,7 +1177,7 @@ module esker_vpu_tb #(
               fabric_rst_n = 1'b0;
             if (core_hit)
               forget_core_state();
-            #(RESET_NS);
+            #(reset_ns);
             core_rst_n = 1'b1;
             fabric_rst_n = 1'b1;
           end
@@ -1199,7 +1211,7 @@ module esker_vpu_tb #(
   // Read after write of every writable core register, with each value read twice. The handshake must not depend
   // on the ratio of the two clocks, so the later rounds run the bus at other periods.
   task automatic check_register_access();
-    real bus_periods [4] = '{FABRIC_PERIOD_NS, 9.7, 24.3, 11.5};
+    real bus_periods [4] = '{fabric_nominal_ns, 9.7, 24.3, 11.5};
     bit [31:0] value;
     bit [31:0] status;
     for (int round = 0; round < 4; round++) begin
@@ -1236,7 +1248,7 @@ module esker_vpu_tb #(
         report_error($sformatf("STATUS reads %h after the illegal flag was cleared", status));
       model.illegal = 0;
     end
-    fabric_period_ns = FABRIC_PERIOD_NS;
+    fabric_period_ns = fabric_nominal_ns;
     ahb_write(REG_LOAD_LEAD, 5);
     ahb_check(REG_LOAD_LEAD, 5);
   endtask
@@ -1360,7 +1372,7 @@ module esker_vpu_tb #(
     wait_core(1000);
     core_rst_n = 1'b0;
     forget_core_state();
-    #(RESET_NS);
+    #(reset_ns);
     core_rst_n = 1'b1;
     settle_after_reset();
     check_reset_values();
@@ -1598,7 +1610,7 @@ module esker_vpu_tb #(
     assert_resets(kind);
     fork
       begin
-        #(RESET_NS);
+        #(reset_ns);
         core_rst_n = 1'b1;
         fabric_rst_n = 1'b1;
         released = cycle;
@@ -1714,7 +1726,7 @@ module esker_vpu_tb #(
           @(ahb_edge);
           #(offset * core_period_ns + 0.9);
           assert_resets(kind);
-          #(RESET_NS);
+          #(reset_ns);
           core_rst_n = 1'b1;
           fabric_rst_n = 1'b1;
         end
@@ -1780,12 +1792,12 @@ module esker_vpu_tb #(
       write_march_table(SHORT_MARCH);
       core_rst_n = 1'b0;
       forget_core_state();
-      #(RESET_NS);
+      #(reset_ns);
       core_rst_n = 1'b1;
       wait_core(delay);
       core_rst_n = 1'b0;
       forget_core_state();
-      #(RESET_NS);
+      #(reset_ns);
       core_rst_n = 1'b1;
       settle_after_reset();
       check_left_table($sformatf("a core reset %0d cycles into the push of another", delay), MARCH_C_MINUS);
@@ -2473,18 +2485,18 @@ module esker_vpu_tb #(
   task automatic enter_shift();
     @(negedge scan_clk);
     scan_clock_run = 0;
-    #(SCAN_PERIOD_NS + 5.0);
+    #(scan_period_ns + 5.0);
     scan_en = 1'b1;
-    #(SCAN_PERIOD_NS);
+    #(scan_period_ns);
     scan_clock_run = 1;
   endtask
 
   // Called at the falling edge of the last shift pulse
   task automatic leave_shift();
     scan_clock_run = 0;
-    #(SCAN_PERIOD_NS + 5.0);
+    #(scan_period_ns + 5.0);
     scan_en = 1'b0;
-    #(SCAN_PERIOD_NS);
+    #(scan_period_ns);
   endtask
 
   task automatic reset_after_shift();
@@ -2845,7 +2857,7 @@ module esker_vpu_tb #(
         @(negedge port_clk);
       core_rst_n = 1'b0;
       forget_core_state();
-      #(RESET_NS);
+      #(reset_ns);
       core_rst_n = 1'b1;
       settle_after_reset();
 
@@ -2868,15 +2880,19 @@ module esker_vpu_tb #(
 
   // Run selection
   initial begin
+    real fabric_run_ns;
     model = new();
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("reset_ns=%f", reset_ns) && $value$plusargs("fabric_period_ns=%f", fabric_run_ns))
+      reset_ns = RESET_NS * fabric_run_ns / FABRIC_PERIOD_NS;
     program_random = new(seed);
     port_random = new(seed + 17);
     bus_random = new(seed + 31);
     fill_memory();
-    $display("# run %s, seed %0d, core clock %0.3f ns, %0d-bit lanes", test_name, seed, core_period_ns, LANE_WIDTH);
+    $display("# run %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns, scan clock %0.3f ns, resets %0.1f ns, %0d-bit lanes",
+             test_name, seed, core_period_ns, fabric_nominal_ns, scan_period_ns, reset_ns, LANE_WIDTH);
 
     if (test_name == "workload")
       test_workload();
