@@ -372,7 +372,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers check-hold-buffers-bad sims sim-cases \
     ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
     prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
-    bench-readback-bad bench-push-faults sim-bist-rtl sim-case-bist-stuck-cell-rtl
+    bench-readback-bad bench-push-faults bench-store-hold-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \

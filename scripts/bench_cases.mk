@@ -28,8 +28,8 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults sim-mutants check-store-wait check-store-wait-bad sim-bist-rtl \
-    sim-case-bist-stuck-cell-rtl
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad sim-mutants check-store-wait check-store-wait-bad \
+    sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
 # The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
@@ -76,6 +76,33 @@ bench-push-faults:
 	    done; \
 	    if [ $$failed -eq 1 ]; then echo "$@: $$name failed the bench, as it must"; \
 	    else missed=1; echo "$@: $$name passed the bench, logs in $$out"; fi; \
+	done; \
+	test $$missed -eq 0
+
+# Store beats that change while stalled
+# Each patch changes the unstrobed bytes of a stalled beat at the store port, one to other values and
+# one to X. The random run at seed 1 must fail on each, and its first miss must be the hold check's.
+STORE_HOLD_CASES := $(sort $(wildcard tests/cases/store_hold_unstrobed/*.patch))
+STORE_HOLD_MISS := a store beat changed before it was taken
+STORE_HOLD_SEED := 1
+
+bench-store-hold-bad:
+	@test -n "$(STORE_HOLD_CASES)" || { echo "$@: no case in tests/cases/store_hold_unstrobed"; exit 1; }
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@missed=0; \
+	for case in $(STORE_HOLD_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    out=$(CASES_OUT)/store_hold/$$name; \
+	    $(call case_copy,$$out,$$case); \
+	    log=$$out/test=random,seed=$(STORE_HOLD_SEED).log; \
+	    $(call case_run,$$log,$$out,random $(call sim_plusarg,seed=$(STORE_HOLD_SEED))) || true; \
+	    first=$$(grep -m 1 "^ERROR" $$log | cut -c 1-200); \
+	    echo "$$name: $${first:-no error}"; tail -n 1 $$log; \
+	    if $(call case_failed,$$log) && echo "$$first" | grep -q "$(STORE_HOLD_MISS)"; then \
+	        echo "$@: $$name failed the random run on the store hold check, as it must"; \
+	    else \
+	        missed=1; echo "$@: $$name did not fail the random run on the store hold check, log in $$log"; \
+	    fi; \
 	done; \
 	test $$missed -eq 0
 
