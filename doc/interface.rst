@@ -99,6 +99,28 @@ element, in element order, with the strobes of that element's bytes. Two
 elements that fall on the same bytes are two beats, and the later one must
 win.
 
+The bytes whose strobe is low carry no data for the memory, and the TCM must
+not write them. They hold whatever the store unit's beat path has in those
+places:
+
+* in a beat made from a row of the lanes (a register row, or a result row on
+  the bypass), the other bytes of that row, which are the elements past ``vl``
+  in the last row of a unit-stride store and the row's other elements in each
+  beat of a strided store
+* below the first byte of an unaligned unit-stride store, in its first beat,
+  the merge register, which keeps the last row taken for an earlier store and
+  has no reset, so these bytes are unknown until a store has passed after
+  power-up (a core reset does not clear them)
+* in the extra beat at the end of an unaligned unit-stride store, above the
+  spilled bytes, the rows at the heads of the lane store queues in that cycle
+
+While ``st_valid`` is high and ``st_ready`` low, the whole beat holds:
+``st_addr``, ``st_strb`` and all 32 bytes of ``st_data``, the unstrobed ones
+included. The port register loads only when the port takes a beat or has none.
+In four-state simulation an unstrobed byte can be X and then stays X until the
+beat is taken, so a check of the hold compares the beat with case equality
+(``!==``), in which X equals X.
+
 Memory order. The unit keeps loads and stores to a common line in program
 order at the ports. A load after a store to one of its lines is requested only
 after every beat of that store has been accepted. A store after a load from
