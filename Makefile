@@ -372,7 +372,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers check-hold-buffers-bad sims sim-cases \
     ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
     prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
-    bench-readback-bad bench-push-faults bench-store-hold-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
+    bench-readback-bad bench-push-faults bench-store-hold-bad bench-seeds-ci sim-bist-rtl sim-case-bist-stuck-cell-rtl
 PENDING := signoff/pending
 ci:
 	@passed=0; open=0; failed=0; \
@@ -406,5 +406,6 @@ include scripts/handoff.mk
 include scripts/bench_width.mk
 include scripts/count_width.mk
 include scripts/bench_cases.mk
+include scripts/bench_seeds.mk
 include scripts/eco.mk
 -include scripts/eco_checks.mk
