@@ -131,7 +131,9 @@ corner's wires, and on the release build func gives +0.179 ns of setup in place 
 (``flat_test_modes.rst``). Flat timing now runs in OpenSTA, whose clock reconvergence credit on the
 slot delay lines closes the shift hold at fast (+0.079 ns, same record). The records of the runs that decided something are
 ``second_repair.rst``, ``sram_clock.rst``, ``top_global_route.rst`` and ``top_route.rst``.
-The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
+The testbench's payload checks in four states, its clock plusargs and the sweeps of the random
+run over seeds on the RTL and the final netlists of run 28 are recorded in the run record
+"Testbench in four states". The first whole sign-off of the lane is recorded in ``lane_signoff_1.rst``, and the first
 synthesis of the whole design, with the choice of the lane width, in ``trial_synthesis.rst``.
 The timing closure of the top in every mode is in ``timing_closure.rst`` (run 15), the whole
 sign-off runs of run 16 at both levels in ``top_signoff_2.rst``, the correlation of the flow's
