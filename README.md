@@ -58,8 +58,12 @@ Open:
   +0.535 ns (+0.565), top hold +0.058 ns (+0.071), stagger 2.27 ns (2.33), shift IR drop on VDD
   0.58% (0.49%), lane hold buffers 1.82% (1.09%). Each still meets its limit. No fix was tried for
   the lane's setup or the top's hold, since each needs a new build and sign-off of both levels.
-- the testbench fails on four random seeds in the simulator (8, 12, 14, 18), where unstrobed store
-  bytes are unknown; the seeds that sign-off and CI run pass.
+- the testbench failed four random seeds in the simulator (8, 12, 14, 18), where unstrobed store
+  bytes are unknown and its copies of them were two-state. The copies are now four-state, and the
+  random run passes seeds 1 to 200 on the RTL at 32-bit lanes, 1 to 50 at 64, and 1 to 10 on the
+  final netlists (run record "Testbench in four states"). CI now runs seeds 3 to 50 and a bad case
+  of the hold check, and the bench's clock periods and reset length are plusargs (test notes,
+  section Clock periods and reset length).
 - the ECO stage's mapping of a change onto spare cells has not been written or run yet.
 
 Known weaknesses: the table push waits a fixed 16 cycles for the lanes' reset, with no handshake;
@@ -132,6 +136,8 @@ signed off.
 | `make compare-floorplan RELEASE_DEFS="LANE TOP"` | the final DEFs' outline, rows, tracks, macros, regions, blockages, pins and power grid against a release's |
 | `make chain-lists`, `make check-chains` | the scan chain lists in `chains/` from the final DEF of both levels, and the check that they still match it |
 | `make bench-readback-bad`, `make bench-push-faults`, `make sim-mutants`, `make check-store-wait` | testbench runs that must fail: on release 1.2's AHB registers, on four faults of the push, on each mutant that the bench kills; and the guard behind mutant 95 |
+| `make bench-store-hold-bad` | the random run on two faults of the store port that change unstrobed bytes of a stalled beat, which must fail the hold check |
+| `make bench-seeds SEED_FIRST=1 SEED_LAST=200 BENCH_WIDTH=32`, `make bench-seeds-netlist`, `make bench-seeds-lane-netlist` | the random run over a range of seeds on the RTL, on the final netlists of both levels, or on the lane's final netlist in the RTL top, in parallel; fails on any failed seed and lists it |
 | `make spare-pictures` | each level's placement with its spare clusters framed, in `runs/` |
 | `make eco`, `make eco-equiv`, `make eco-checks` | the ECO stage for the next change to a routed top, from patches in `eco/` (empty now; eco/README.rst) |
 | `make count-width` | cells, registers and clock gates of each level at both lane widths, and the width nearer 132,000 cells |
