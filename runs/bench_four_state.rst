@@ -13,6 +13,9 @@ which the bench does not keep, printed the beat and the store unit's mask of tho
     PROBE cycle 1273 ready 0 addr 00006d20 strb 0f000000 low_mask 00ffffff skid 0 data 70233cef1b99b480xxxx
     ERROR at 8215.7 ns, cycle 1274: a store beat changed before it was taken
 
+Seeds 12, 14 and 18 fail the same way, each at the first store after power-up, which is unaligned
+(lines ``3320``, ``01c0`` and ``6ae0``, with the bytes below bytes 28, 3 and 23 unknown).
+
 The RTL holds the whole beat while stalled (the port register of ``vpu_lsu_store.sv`` loads only
 when the port takes a beat or has none), so the fault was the bench's. The copies are now
 four-state and compared with ``!==``, as the checks of the port values themselves already were.
@@ -79,7 +82,8 @@ as the first of 20 errors::
     unstrobed_inverted: ERROR at 9834.6 ns, cycle 1525: a store beat changed before it was taken
     unstrobed_unknown: ERROR at 9834.6 ns, cycle 1525: a store beat changed before it was taken
 
-The review, models and hazards runs pass with either patch, because their stalled beats have every
+On a patch that only changes a comment of the same file the random run passes, and the target
+fails as it must. The review, models and hazards runs pass with either patch, because their stalled beats have every
 byte strobed or their unstrobed bytes at X. The random run is the one that stalls beats whose
 unstrobed bytes are known.
 
