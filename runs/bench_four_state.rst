@@ -145,8 +145,8 @@ target                     result
 
 Sign-off's bench step in Verilator, ``signoff run signoff/LEVEL.toml --only lock,design,bench -j
 4``, ended SIGNOFF PARTIAL with design and bench passing at both levels (17 of 17 bench items at
-the top, 14 of 14 at the lane) and lock not applicable, as the work tree has no lock folder beside
-it. Its clock items read 6.45 ns for ``core_clk``, 13.3 and 13.33 ns for ``fabric_clk`` and 20.0 ns
+the top, 14 of 14 at the lane). The lock was not judged in those runs; it is judged in the release
+build's whole runs (release 1.4.1). Its clock items read 6.45 ns for ``core_clk``, 13.3 and 13.33 ns for ``fabric_clk`` and 20.0 ns
 for ``scan_clk``, as before. The 12 runs took 11.5 s together at the top and 8.0 s at the lane,
 against the budget of 40 s.
 

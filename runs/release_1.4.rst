@@ -215,7 +215,10 @@ fault, and no fix was made.
 Hold buffers. The lane's hold cells rose from 625 to 1,068, most of them on the D pins of
 ``u_ctrl``'s input registers at the lane's west end (x from 40 to 190 um), the paths from the lane's
 west pins, whose hold is budgeted at 0 ns against the top's registers. We did not trace why the
-spare build needs more of them there. The share stays under the 2% limit.
+spare build needs more of them there. The share stays under the 2% limit. (Corrected by the
+trace in "Hold cells of the lane from run 25 to run 28": the largest group stays on those
+registers, but 369 of the 443 added cells sit on the data inputs of the east SRAMs, whose clock
+lead came out about 0.05 ns shorter at the fast corner.)
 
 Power. 228.6 mW against 227.4 mW: the lanes draw 0.22 mW more each (spares' leakage and the added
 hold cells) and the top 0.35 mW more.
