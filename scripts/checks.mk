@@ -133,3 +133,38 @@ placement-growth: place-$(TOP)
 	done
 	@python3 scripts/placement_growth.py $(BUILD)/$(TOP)/reports/2_pdn.cells $(BUILD)/$(TOP)/reports/3_place.cells \
 	    | tee $(BUILD)/$(TOP)/reports/placement_growth.rpt
+
+# Store-wait invariant behind top mutant 95
+# The first four cycles from reset are checked with every assertion, then the induction step of
+# each assertion goes to its own solver call, three at a time. An assertion whose call times out
+# counts as not proved.
+STORE_WAIT_SBY := tests/formal/store_wait/store_wait.sby
+STORE_WAIT_OUT = $(CHECKS)/store_wait
+STORE_WAIT_PROPERTY := store_wait_proof\.v:33\.
+.PHONY: prove-store-wait prove-store-wait-bad
+prove-store-wait:
+	@mkdir -p $(STORE_WAIT_OUT)
+	@sby -f $(STORE_WAIT_SBY) proof -d $(STORE_WAIT_OUT)/proof > $(STORE_WAIT_OUT)/proof.log 2>&1; status=$$?; \
+	tail -n 1 $(STORE_WAIT_OUT)/proof.log; \
+	if [ $$status -ne 0 ]; then echo "prove-store-wait: the first cycles from reset fail, log in $(STORE_WAIT_OUT)/proof.log"; exit 1; fi
+	@python3 scripts/induct_each.py $(STORE_WAIT_OUT)/proof/model/design_smt2.smt2 --jobs 3 --timeout 900 \
+	    --wire harness.lemma > $(STORE_WAIT_OUT)/step.log 2>&1; status=$$?; \
+	grep -v " inductive, " $(STORE_WAIT_OUT)/step.log | cut -c 1-240; \
+	if [ $$status -eq 0 ]; then echo "prove-store-wait: proved, no store meets an open unit-stride load in the third or fourth place"; \
+	else echo "prove-store-wait: not proved, log in $(STORE_WAIT_OUT)/step.log"; exit 1; fi
+
+# The same proof from the second place must fail in both halves: a trace from reset reaches a store
+# behind two open unit-stride loads, and the step of the property fails.
+prove-store-wait-bad:
+	@mkdir -p $(STORE_WAIT_OUT)
+	@sby -f $(STORE_WAIT_SBY) place1 -d $(STORE_WAIT_OUT)/place1 > $(STORE_WAIT_OUT)/place1.log 2>&1; \
+	grep "failed assertion" $(STORE_WAIT_OUT)/place1.log | cut -c 1-240; \
+	if grep -q "failed assertion .*$(STORE_WAIT_PROPERTY)" $(STORE_WAIT_OUT)/place1.log && grep -q "DONE (FAIL" $(STORE_WAIT_OUT)/place1.log; \
+	then echo "prove-store-wait-bad: a store meets an open unit-stride load in the second place from reset, as it must"; \
+	else echo "prove-store-wait-bad: no trace from reset reached the second place, log in $(STORE_WAIT_OUT)/place1.log"; exit 1; fi
+	@python3 scripts/induct_each.py $(STORE_WAIT_OUT)/place1/model/design_smt2.smt2 --match '$(STORE_WAIT_PROPERTY)' \
+	    --timeout 900 > $(STORE_WAIT_OUT)/place1_step.log 2>&1; status=$$?; \
+	head -n 1 $(STORE_WAIT_OUT)/place1_step.log | cut -c 1-240; \
+	if [ $$status -eq 1 ] && grep -q "FAILS the step" $(STORE_WAIT_OUT)/place1_step.log; then \
+	    echo "prove-store-wait-bad: the step of the second-place property fails, as it must"; \
+	else echo "prove-store-wait-bad: the step of the second-place property did not fail, log in $(STORE_WAIT_OUT)/place1_step.log"; exit 1; fi
