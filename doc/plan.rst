@@ -1357,8 +1357,9 @@ load there: a unit-stride load starts only when its channel holds no load
 waiting for its first row, so a third or fourth open load is always strided,
 and a strided load counts as touching every line. ``make check-store-wait``
 checks that in every run of the testbench, with a bad case that watches the
-second place, which the hazards run reaches. It is shown out of reach by that
-argument and the check, not by a proof.
+second place, which the hazards run reaches. ``make prove-store-wait`` proves
+the invariant for the scheduler and its load unit at 32-bit lanes, so the
+mutant is out of reach.
 
 Open items
 ----------
