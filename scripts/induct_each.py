@@ -21,7 +21,8 @@ def step_query(model, module, depth, index, wires):
         lines.append(f"(assert (|{module}_t| {before} {after}))")
     for state in states[:-1]:
         lines.append(f"(assert (|{module}_a| {state}))")
-    lines.append(f"(assert (not (|{module}_a {index}| {states[-1]})))")
+    if index is not None:
+        lines.append(f"(assert (not (|{module}_a {index}| {states[-1]})))")
     lines.append("(check-sat)")
     if wires:
         terms = " ".join(f"(|{module}_n {wire}| {state})" for wire in wires for state in states)
@@ -61,6 +62,12 @@ def main():
         numbers = [index for index in numbers if re.search(args.match, asserts[index])]
     if not numbers:
         print("induct_each: no assertion to check")
+        sys.exit(1)
+
+    # Steps that no state can take would prove every assertion
+    index, verdict, seconds, out = check(args, model, module, None)
+    if verdict != "sat":
+        print(f"induct_each: no step satisfies the assumptions and assertions ({verdict}), nothing is proved")
         sys.exit(1)
 
     proved = 0
