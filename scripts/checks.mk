@@ -137,21 +137,24 @@ placement-growth: place-$(TOP)
 # Store-wait invariant behind top mutant 95
 # The first four cycles from reset are checked with every assertion, then the induction step of
 # each assertion goes to its own solver call, three at a time. An assertion whose call times out
-# counts as not proved.
+# counts as not proved. The release's 32-bit lanes are the default, and STORE_WAIT_WIDTH=64 proves
+# the other width.
 STORE_WAIT_SBY := tests/formal/store_wait/store_wait.sby
 STORE_WAIT_OUT = $(CHECKS)/store_wait
+STORE_WAIT_WIDTH ?= 32
+STORE_WAIT_PROOF = $(STORE_WAIT_OUT)/proof$(STORE_WAIT_WIDTH)
 STORE_WAIT_PROPERTY := store_wait_proof\.v:33\.
 .PHONY: prove-store-wait prove-store-wait-bad
 prove-store-wait:
 	@mkdir -p $(STORE_WAIT_OUT)
-	@sby -f $(STORE_WAIT_SBY) proof -d $(STORE_WAIT_OUT)/proof > $(STORE_WAIT_OUT)/proof.log 2>&1; status=$$?; \
-	tail -n 1 $(STORE_WAIT_OUT)/proof.log; \
-	if [ $$status -ne 0 ]; then echo "prove-store-wait: the first cycles from reset fail, log in $(STORE_WAIT_OUT)/proof.log"; exit 1; fi
-	@python3 scripts/induct_each.py $(STORE_WAIT_OUT)/proof/model/design_smt2.smt2 --jobs 3 --timeout 900 \
-	    --wire harness.lemma > $(STORE_WAIT_OUT)/step.log 2>&1; status=$$?; \
-	grep -v " inductive, " $(STORE_WAIT_OUT)/step.log | cut -c 1-240; \
-	if [ $$status -eq 0 ]; then echo "prove-store-wait: proved, no store meets an open unit-stride load in the third or fourth place"; \
-	else echo "prove-store-wait: not proved, log in $(STORE_WAIT_OUT)/step.log"; exit 1; fi
+	@sby -f $(STORE_WAIT_SBY) proof$(STORE_WAIT_WIDTH) -d $(STORE_WAIT_PROOF) > $(STORE_WAIT_PROOF).log 2>&1; status=$$?; \
+	tail -n 1 $(STORE_WAIT_PROOF).log; \
+	if [ $$status -ne 0 ]; then echo "prove-store-wait: the first cycles from reset fail, log in $(STORE_WAIT_PROOF).log"; exit 1; fi
+	@python3 scripts/induct_each.py $(STORE_WAIT_PROOF)/model/design_smt2.smt2 --jobs 3 --timeout 900 \
+	    --wire harness.lemma > $(STORE_WAIT_PROOF)_step.log 2>&1; status=$$?; \
+	grep -v " inductive, " $(STORE_WAIT_PROOF)_step.log | cut -c 1-240; \
+	if [ $$status -eq 0 ]; then echo "prove-store-wait: proved at $(STORE_WAIT_WIDTH)-bit lanes, no store meets an open unit-stride load in the third or fourth place"; \
+	else echo "prove-store-wait: not proved at $(STORE_WAIT_WIDTH)-bit lanes, log in $(STORE_WAIT_PROOF)_step.log"; exit 1; fi
 
 # The same proof from the second place must fail in both halves: a trace from reset reaches a store
 # behind two open unit-stride loads, and the step of the property fails.

@@ -16,7 +16,7 @@ module store_wait_harness #(
   input  logic        ldr_valid,
   output logic        memory_ok,
   output logic        store_meets_unit_stride,
-  output logic [52:0] lemma
+  output logic [53:0] lemma
 );
 
   localparam int ROW_CYCLES = 64 / LANE_WIDTH;
@@ -383,6 +383,10 @@ module store_wait_harness #(
         end else begin
           lemma[26] &= !(started && is_waiting(id)) ||
                        (cur_valid && cur_number == id) || (pend_valid && pend_number == id);
+          lemma[53] &= !(started && is_waiting(id)) || u_sched.handover_ready[e] ||
+                       (cur_valid && cur_number == id && u_sched.chan_cur[0].slot == '0 &&
+                        u_sched.chan_cur[0].delay >= 8'd9) ||
+                       (pend_valid && pend_number == id && u_sched.chan_pend[0].delay >= 8'd9);
         end
         if (in_d || in_su) begin
           lemma[27] &= pops_owed(id) == '0;

@@ -15,7 +15,7 @@ module store_wait_proof (
   always @(posedge clk) init <= 1'b0;
   wire rst_n = !init;
   wire memory_ok, store_meets_unit_stride;
-  wire [52:0] lemma;
+  wire [53:0] lemma;
 
   store_wait_harness harness (
     .clk(clk), .rst_n(rst_n), .q_valid(q_valid), .q_data(q_data), .st_credit_return(st_credit_return),
@@ -26,7 +26,7 @@ module store_wait_proof (
   always @* if (!init) assume (memory_ok);
 
   genvar n;
-  generate for (n = 0; n < 53; n = n + 1) begin : lemmas
+  generate for (n = 0; n < 54; n = n + 1) begin : lemmas
     always @* if (!init) assert (lemma[n]);
   end endgenerate
 
