@@ -1358,7 +1358,7 @@ waiting for its first row, so a third or fourth open load is always strided,
 and a strided load counts as touching every line. ``make check-store-wait``
 checks that in every run of the testbench, with a bad case that watches the
 second place, which the hazards run reaches. ``make prove-store-wait`` proves
-the invariant for the scheduler and its load unit at 32-bit lanes, so the
+the invariant for the scheduler and its load unit at both lane widths, so the
 mutant is out of reach.
 
 Open items

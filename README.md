@@ -51,9 +51,9 @@ bad cases. The commits after ee22c08 change documents only.
 Open:
 
 - mutant 95 at the top survives sign-off's draw. The invariant that puts it out of reach is now
-  proved for the scheduler and its load unit at 32-bit lanes (`make prove-store-wait`, under
-  3 minutes, with its bad case `make prove-store-wait-bad`), but neither target is in `make ci`
-  yet (tests/cases/mutant_store_below_load). In the lane, survivor 96 is proved invisible under the
+  proved for the scheduler and its load unit at both lane widths (`make prove-store-wait`, about
+  3 minutes at 32-bit lanes, with its bad case `make prove-store-wait-bad`), but neither target is
+  in `make ci` yet (tests/cases/mutant_store_below_load). In the lane, survivor 96 is proved invisible under the
   top's guarantee (`make prove-mutants`).
 - margins below release 1.3's figures, each with its cause in runs/release_1.4.rst: lane setup
   +0.535 ns (+0.565), top hold +0.058 ns (+0.071), stagger 2.27 ns (2.33), shift IR drop on VDD
