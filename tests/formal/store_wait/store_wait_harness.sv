@@ -307,9 +307,15 @@ module store_wait_harness #(
                (!last_request_waiting || request_number == head_number);
     lemma[4] = 6'(u_load.outstanding) == 6'(u_load.ldq_valid) + 6'(owed) + 6'(u_load.fifo_count) &&
                u_load.outstanding <= 4'd8 && u_load.fifo_count <= 4'd8;
+
+    // Requested beats by the number of begun loads
+    // The sum is split so that each induction step stays small, as the step of the whole sum had
+    // not finished after 300 s.
     for (int j = 0; j < 5; j++) begin
       if (u_load.posted - u_load.unrequested == 3'(j)) lemma[5 + j] = 13'(u_load.outstanding) == requested_beats;
     end
+
+    // Consumption and requests
     lemma[10] = !u_load.cons_active || (u_load.posted != 3'd0 && u_load.cons_strided == u_load.load_strided[cons] &&
                u_load.cons_sew == u_load.load_sew[cons] && 13'(u_load.cons_left) <= unit_total(cons) &&
                (u_load.cons_strided || u_load.cons_left != '0));
