@@ -364,7 +364,9 @@ compare-floorplan-bad:
 
 # Continuous integration
 # Every step runs, and the last line counts them. A step that fails is open, not failed, where
-# signoff/pending has a row under its name, and such a row fails once its step passes.
+# signoff/pending has a row under its name, and such a row fails once its step passes. The proofs
+# of CI_BESIDE_STEPS read only the RTL and take three cores, so they run one after the other beside
+# the main list from its start, and are counted after it.
 CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     gds-$(LANE) check-route-$(LANE) gds-$(TOP) check-route-$(TOP) equiv-$(LANE) equiv-$(TOP) \
     early-$(LANE) early-$(TOP) check-power-sources check-floorplan-$(LANE) check-floorplan-$(TOP) check-floorplan-bad compare-floorplan-bad \
@@ -373,19 +375,36 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
     prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
     bench-readback-bad bench-push-faults bench-store-hold-bad bench-seeds-ci sim-bist-rtl sim-case-bist-stuck-cell-rtl
+CI_BESIDE_STEPS := prove-store-wait prove-store-wait-bad
+CI_BESIDE := $(BUILD)/ci_beside
 PENDING := signoff/pending
 ci:
-	@passed=0; open=0; failed=0; \
+	@rm -rf $(CI_BESIDE); mkdir -p $(CI_BESIDE); \
+	( for step in $(CI_BESIDE_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_BESIDE)/$$step.log 2>&1; then result=0; else result=1; fi; \
+	    echo "$$result $$(($$(date +%s) - start))" > $(CI_BESIDE)/$$step.result; \
+	done ) & beside=$$!; \
+	passed=0; open=0; failed=0; \
+	tally() { \
+	    listed=0; grep -q "^$$1[[:space:]]" $(PENDING) 2> /dev/null && listed=1; \
+	    if [ $$2 -eq 0 ]; then \
+	        if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); echo "ci: $$1 passed, but $(PENDING) still lists it $$3"; \
+	        else passed=$$((passed + 1)); echo "ci: $$1 passed $$3"; fi; \
+	    elif [ $$listed -eq 1 ]; then open=$$((open + 1)); echo "ci: $$1 open, as $(PENDING) lists $$3"; \
+	    else failed=$$((failed + 1)); echo "ci: $$1 FAILED $$3"; fi; \
+	}; \
 	for step in $(CI_STEPS); do \
-	    listed=0; grep -q "^$$step[[:space:]]" $(PENDING) 2> /dev/null && listed=1; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=0; else result=1; fi; \
-	    took="($$(($$(date +%s) - start)) s)"; \
-	    if [ $$result -eq 0 ]; then \
-	        if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); echo "ci: $$step passed, but $(PENDING) still lists it $$took"; \
-	        else passed=$$((passed + 1)); echo "ci: $$step passed $$took"; fi; \
-	    elif [ $$listed -eq 1 ]; then open=$$((open + 1)); echo "ci: $$step open, as $(PENDING) lists $$took"; \
-	    else failed=$$((failed + 1)); echo "ci: $$step FAILED $$took"; fi; \
+	    tally $$step $$result "($$(($$(date +%s) - start)) s)"; \
+	done; \
+	wait $$beside; \
+	for step in $(CI_BESIDE_STEPS); do \
+	    cat $(CI_BESIDE)/$$step.log 2> /dev/null; \
+	    if read result took < $(CI_BESIDE)/$$step.result 2> /dev/null; then \
+	        tally $$step $$result "($$took s, beside the main list)"; \
+	    else tally $$step 1 "(no result)"; fi; \
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
