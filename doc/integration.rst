@@ -15,6 +15,12 @@ levels are those of release 1.3, so nothing changes for the chip at the ports. A
 first core-domain access after a core reset waits for the table push (section AHB-Lite registers
 below).
 
+Release 1.4.1 hands off the same layouts and views. Its build from a clean checkout (run 29,
+"Release 1.4.1", ``runs/release_1.4.1.rst``) gave final DEFs equal to run 28's and the same
+figures. Only the testbench and its tests changed, and the interface notes (section Store port)
+now say what the unstrobed bytes of a store beat carry and that the whole beat holds while it
+waits.
+
 The figures are those of run 28, the release 1.4 build of commit 9e89482, made by ``make signoff``
 with ``--record`` in a fresh clone ("Release 1.4", ``runs/release_1.4.rst``). Run 28 was built
 twice, first on commit a40d55b and then on 9e89482, whose capture stage adds five hold buffers at

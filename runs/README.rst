@@ -77,7 +77,17 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                1.3's floorplan
                (release_1.4.rst)
 28   esker_vpu release 1.4, as the lane       GDS             0.16     0.00      0.08     none              0      5,133,948
+29   vpu_lane  release 1.4.1: run 28 again    GDS             0.01     0.00      0.07     none              0      651,256
+               from a clean checkout, the
+               testbench in four states
+               (release_1.4.1.rst)
+29   esker_vpu release 1.4.1, as the lane     GDS             0.16     0.00      0.08     none              0      5,133,948
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+Run 29 (``release_1.4.1.rst``) is the build of release 1.4.1 from a clean checkout with an empty
+build folder. rtl/, the constraints and the flow are those of run 28, and only the testbench and
+its tests changed, so the final DEFs equal run 28's (lane ff9cb766, top 6a0be29c) and every figure
+of the record is the same.
 
 Run 28 (``release_1.4.rst``) is the build of release 1.4 and the flow as it stands. Both levels
 are rebuilt from the RTL, which now holds release 1.3's march table push, with the spare cells of
