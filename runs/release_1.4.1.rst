@@ -151,7 +151,14 @@ From the top's run::
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF PASS esker_vpu: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-RELEASE_RESULT
+``signoff run -j 8 --release`` in a fresh clone of commit d415db8, on the same build folder (own
+``--out`` folders): SIGNOFF PASS at the top, 31 checks with lock, levels and record (23 of 23
+figures within 2% of ``signoff.csv``), in 25 minutes, and at the lane, 30 checks with lock and record (19 of 19), in 10 minutes.
+The top's run ended::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS esker_vpu: 31 passed; not applicable: frozen, rebuilt, faults
 
 Project checks
 --------------

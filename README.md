@@ -1,9 +1,10 @@
 # Esker-VPU
 
-This README describes release 1.4, built by run 28 from commit 9e89482. The design is signed off
-as a whole: a `make signoff` from a fresh clone of that commit, in an empty build folder, gave
-SIGNOFF PASS at the lane and the top, passed every project check and exited 0, and `signoff run --release` then passed at both levels
-on the recorded commit dfc51c1.
+This README describes release 1.4.1, built by run 29 from commit 4b202eb. The design is signed
+off as a whole: a `make signoff` from a fresh clone of that commit, in an empty build folder, gave
+SIGNOFF PASS at the lane and the top, passed every project check and exited 0, and `signoff run
+--release` then passed at both levels on commit d415db8. Release 1.4.1 has release 1.4's layouts
+(the same final DEFs) and a testbench that checks the ports in four states.
 
 Esker-VPU is a four-lane RISC-V vector unit with a VLEN of 2048 bits, built in IHP SG13G2 for a
 155 MHz core clock. It executes RVV integer operations on 8, 16 and 32-bit elements for the
@@ -23,14 +24,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## State
 
-Version 1.4 (run 28, runs/release_1.4.rst). Both levels are rebuilt, closed and signed off from the
+Version 1.4.1 (run 29, runs/release_1.4.1.rst). Both levels are closed and signed off from the
 RTL, and the hand-off databases and views are those of `make signoff` (`build/LEVEL`, views by
-`make views`). A `make signoff` from a fresh clone of commit 9e89482 with an empty build folder
+`make views`). A `make signoff` from a fresh clone of commit 4b202eb with an empty build folder
 gave SIGNOFF PASS at the lane (29 checks) and the top (30), passed every project check and exited
-0 in 79 minutes. `signoff run --release` in a fresh clone of the recorded commit dfc51c1, on the
-same build, passed at the top (31 checks, lock, levels and record among them) and the lane (30).
+0 in 73 minutes. Its final DEFs equal release 1.4's (sha256 ff9cb766 for the lane, 6a0be29c for
+the top), and its record left every figure of `runs/signoff.csv` unchanged.
+`signoff run --release` in a fresh clone of commit d415db8, which adds the store-wait proof and its
+CI steps, on the same build, passed at the top (31 checks, lock, levels and record among them) and
+the lane (30).
 
-Release 1.4 is the base-layer respin after release 1.3. The march table push, which release 1.3
+Release 1.4.1 changes the testbench, its tests and documents only. The bench's copies of the
+store and load port payloads, the TCM contents and the load return data are four-state, so that a
+byte that the store unit leaves unknown no longer reads as changed (release 1.4's bench failed the
+random run at seeds 8, 12, 14 and 18 in the simulator for that reason). The random run passes
+seeds 1 to 200 on the RTL at 32-bit lanes, 1 to 50 at 64-bit lanes and 1 to 10 on each level's
+final netlist (`make bench-seeds`, runs/bench_four_state.rst). The bench's clock periods and reset
+length are plusargs. `make prove-store-wait` proves the invariant that puts the top's surviving
+mutant 95 out of reach, and runs/lane_hold_buffers.rst traces the rise of the lane's hold cells
+from release 1.3 to 1.4, with the fix for the next layout build.
+
+Release 1.4 was the base-layer respin after release 1.3. The march table push, which release 1.3
 made as an ECO on the routed top, is now in the RTL (rtl/ equals release 1.3's patched copy), and
 its tests are the testbench's own. Both levels carry spare cells for metal-only changes: clusters
 of 57 cells in the mix of release 1.3's change, 12 in the lane and 29 at the top, 1.9% and 1.7% of
@@ -42,29 +56,29 @@ levels' final netlists equal to the RTL, in CI and in `make signoff`. The testbe
 mutants 29, 97 and 105 in its own runs. A fresh review of the spare-cell plan found ten faults, S1
 to S10, each fixed or covered (doc/design_review.rst).
 
-CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit ee22c08 with an empty
-HOME: 44 steps passed, none open, none failed, in 27 minutes against an aim of 30. It no longer
-builds release 1.2 or the ECO: it builds both levels of release 1.4 from an empty folder and runs
-sign-off's quick set at both levels, equivalence, the early runs and every project check with its
-bad cases. The commits after ee22c08 change documents only.
+CI (`bash .ci/run`, which runs `make ci`) CI_LINE It builds both levels from an empty folder and
+runs sign-off's quick set at both levels, equivalence, the early runs, every project check with
+its bad cases, the random run at seeds 3 to 50, and the store-wait proof with its bad case beside
+the main list.
 
 Open:
 
-- mutant 95 at the top survives sign-off's draw. The invariant that puts it out of reach is now
-  proved for the scheduler and its load unit at both lane widths (`make prove-store-wait`, about
-  3 minutes at 32-bit lanes, with its bad case `make prove-store-wait-bad`), but neither target is
-  in `make ci` yet (tests/cases/mutant_store_below_load). In the lane, survivor 96 is proved invisible under the
-  top's guarantee (`make prove-mutants`).
 - margins below release 1.3's figures, each with its cause in runs/release_1.4.rst: lane setup
   +0.535 ns (+0.565), top hold +0.058 ns (+0.071), stagger 2.27 ns (2.33), shift IR drop on VDD
-  0.58% (0.49%), lane hold buffers 1.82% (1.09%). Each still meets its limit. No fix was tried for
-  the lane's setup or the top's hold, since each needs a new build and sign-off of both levels.
-- the testbench failed four random seeds in the simulator (8, 12, 14, 18), where unstrobed store
-  bytes are unknown and its copies of them were two-state. The copies are now four-state, and the
-  random run passes seeds 1 to 200 on the RTL at 32-bit lanes, 1 to 50 at 64, and 1 to 10 on the
-  final netlists (run record "Testbench in four states"). CI now runs seeds 3 to 50 and a bad case
-  of the hold check, and the bench's clock periods and reset length are plusargs (test notes,
-  section Clock periods and reset length).
+  0.58% (0.49%), lane hold buffers 1.82% (1.09%). Each still meets its limit. The hold cells are
+  traced in runs/lane_hold_buffers.rst: most of the rise is on the east SRAMs' data inputs, whose
+  clock tap landed just under its 0.8 ns target, and the lane's input registers need cells only
+  because every lane input is budgeted at 0 ns of hold. Its fixes (an input hold budget by port
+  group, an SRAM clock tap never under its target) wait for the next layout build, as does any
+  fix for the lane's setup or the top's hold.
+- sign-off's mutants check still counts top mutant 95 as a survivor (19 of 20 in control, above
+  its bar). The invariant that puts it out of reach is proved for the RTL of the scheduler and its
+  load unit at both lane widths (`make prove-store-wait`, tests/cases/mutant_store_below_load), not
+  for the mutant on the whole design. In the lane, survivor 96 is proved invisible under the top's
+  guarantee (`make prove-mutants`).
+- sign-off's bench step runs in Verilator, which has no unknown values; the four-state checks of
+  the ports run in the simulator's targets only (`bench-width`, the bench cases, `bench-seeds-ci`).
+  The netlist sweeps ran at 32-bit lanes only.
 - the ECO stage's mapping of a change onto spare cells has not been written or run yet.
 
 Known weaknesses: the table push waits a fixed 16 cycles for the lanes' reset, with no handshake;
@@ -79,6 +93,7 @@ Releases and the commits that build them:
 
 | release | commit | what it is |
 |---|---|---|
+| 1.4.1 | 4b202eb (d415db8 adds the store-wait proof and its CI steps; records in later commits) | release 1.4's layouts, the testbench in four states, run 29 |
 | 1.4 | 9e89482 (record in later commits) | both levels from the RTL with the push and spare cells, run 28 |
 | 1.3 | c84f9be | release 1.2's layouts and the ECO of the march table push on its top, run 26 |
 | 1.2 | 2174ea7 | clock gates in the top's own logic, run 25 |
@@ -89,7 +104,8 @@ Releases and the commits that build them:
 
 Bench figures are from sign-off's bench step at 32 bits and from `make bench-width` at 64 bits.
 Layout and sign-off figures are from run 28, the release 1.4 build of commit 9e89482
-(runs/release_1.4.rst). Timing is at the slow corner, 1.08 V and 125 C, with 5% OCV and 200 ps of
+(runs/release_1.4.rst), which run 29 (release 1.4.1, commit 4b202eb) reproduced with the same final
+DEFs and the same figures. Timing is at the slow corner, 1.08 V and 125 C, with 5% OCV and 200 ps of
 setup uncertainty, and hold over the slow, typical and fast corners.
 
 | target | specification | measured | from |
@@ -139,6 +155,7 @@ signed off.
 | `make bench-readback-bad`, `make bench-push-faults`, `make sim-mutants`, `make check-store-wait` | testbench runs that must fail: on release 1.2's AHB registers, on four faults of the push, on each mutant that the bench kills; and the guard behind mutant 95 |
 | `make bench-store-hold-bad` | the random run on two faults of the store port that change unstrobed bytes of a stalled beat, which must fail the hold check |
 | `make bench-seeds SEED_FIRST=1 SEED_LAST=200 BENCH_WIDTH=32`, `make bench-seeds-netlist`, `make bench-seeds-lane-netlist` | the random run over a range of seeds on the RTL, on the final netlists of both levels, or on the lane's final netlist in the RTL top, in parallel; fails on any failed seed and lists it |
+| `make prove-store-wait`, `make prove-store-wait-bad` | the proof of the store-wait invariant behind the top's mutant 95 (about 3 minutes; `STORE_WAIT_WIDTH=64` for the other width), and the same proof from the second place, which must fail |
 | `make spare-pictures` | each level's placement with its spare clusters framed, in `runs/` |
 | `make eco`, `make eco-equiv`, `make eco-checks` | the ECO stage for the next change to a routed top, from patches in `eco/` (empty now; eco/README.rst) |
 | `make count-width` | cells, registers and clock gates of each level at both lane widths, and the width nearer 132,000 cells |
