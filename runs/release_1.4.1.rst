@@ -35,11 +35,32 @@ reset length
 
 No run was added, removed or made weaker, the bench keeps its 12 runs and their defaults, and
 sign-off's runs (random seeds 1 and 2 among them) are those of release 1.4. Every place where a
-two-state variable of the bench or the reference model takes a design output is listed, with what
-was done, in the test notes (section Payload checks in four states). The AHB read data stays
-two-state, because every read is checked for unknown bits when it is sampled. The reference model
-keeps its two-state memory, since an unknown byte fails the bench's own store checks first and the
-memory compare now uses ``!==``.
+two-state variable of the bench, its package, the TCM model or the reference model takes a design
+output or another four-state value was read, and is listed with its line numbers in the test notes
+(section Payload checks in four states):
+
+=============================================== =================================================
+variable, and what it takes                     done
+=============================================== =================================================
+copies of ``ldq_addr``, ``st_addr``,            four-state, compared with ``!==``
+``st_data``, ``st_strb`` for the hold checks
+``tcm_memory``, the strobed bytes of            four-state, memory compare with ``!==``
+``st_data``
+data of a load return, driven on ``ldr_data``   four-state
+``previous_ldq_wait``, ``previous_st_wait``,    left: each takes a case equality, never X
+``disp_ready_low``, ``error_first``,
+``error_response``, ``chained``
+``core_reset_held``, ``previous_live``,         left: they follow the bench's own reset, 0 or 1
+``cycles_since_reset``
+keys of ``request_cycles``, ``beat_cycles``     left: the address was compared with ``!==`` in
+(``ldq_addr``, ``st_addr``)                     the same cycle, and the arrays only time lines
+``read_data`` of the AHB tasks and its copies   left: a read with any unknown bit is an error
+(``ahb_hrdata``)                                at the edge that samples it
+the reference model's ``memory`` (from          left, since the model does not change: an
+``tcm_memory``)                                 unknown byte fails its store beat check first
+the model's ``expected_lines``,                 left: the model's own results
+``expected_beats``
+=============================================== =================================================
 
 Interface. The section Store port of the interface notes now says what the unstrobed bytes of a
 beat carry and that the whole beat, unstrobed bytes included, holds while ``st_valid`` is high and
@@ -153,7 +174,8 @@ From the top's run::
 
 ``signoff run -j 8 --release`` in a fresh clone of commit d415db8, on the same build folder (own
 ``--out`` folders): SIGNOFF PASS at the top, 31 checks with lock, levels and record (23 of 23
-figures within 2% of ``signoff.csv``), in 25 minutes, and at the lane, 30 checks with lock and record (19 of 19), in 10 minutes.
+figures within 2% of ``signoff.csv``), in 25 minutes, and at the lane, 30 checks with lock and
+record (19 of 19), in 10 minutes.
 The top's run ended::
 
    PASS  levels       1 of 1 items passed, 0 s
