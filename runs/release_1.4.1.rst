@@ -139,8 +139,9 @@ What was run
 2. ``signoff run -j 8 --release`` at both levels in a fresh clone of commit d415db8, on the same
    build folder (own ``--out`` folders).
 3. ``bash .ci/run`` in a fresh clone with an empty HOME.
-4. The seed sweeps, the bad case, the proof and the hold trace above, each on its own commit
-   before the merge.
+4. The seed sweeps, the bad case, the proof and the hold trace above, each on the commit that
+   added it, before it joined main. The netlist sweeps ran on run 28's netlists, which run 29
+   reproduced, and CI ran the bad case, seeds 3 to 50 and the proof again on commit 5ebf02a.
 
 The final DEFs of run 29 equal run 28's::
 
@@ -181,6 +182,21 @@ The top's run ended::
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS esker_vpu: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 5ebf02a with an empty HOME: 48 steps passed, none
+open, none failed, in 28 minutes against the aim of 30. Its final DEFs are run 28's (ff9cb766 and
+6a0be29c). The new steps and the slowest::
+
+   ci: signoff-quick-esker_vpu passed (382 s)
+   ci: flat-timing passed (184 s)
+   ci: bench-store-hold-bad passed (2 s)
+   ci: bench-seeds-ci passed (24 s)
+   ci: prove-store-wait passed (179 s, beside the main list)
+   ci: prove-store-wait-bad passed (70 s, beside the main list)
+   48 passed, 0 open, 0 failed
 
 Project checks
 --------------

@@ -56,7 +56,9 @@ levels' final netlists equal to the RTL, in CI and in `make signoff`. The testbe
 mutants 29, 97 and 105 in its own runs. A fresh review of the spare-cell plan found ten faults, S1
 to S10, each fixed or covered (doc/design_review.rst).
 
-CI (`bash .ci/run`, which runs `make ci`) CI_LINE It builds both levels from an empty folder and
+CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 5ebf02a with an empty
+HOME: 48 steps passed, none open, none failed, in 28 minutes against an aim of 30, and its final
+DEFs equal run 28's. The commits after 5ebf02a change documents only. It builds both levels from an empty folder and
 runs sign-off's quick set at both levels, equivalence, the early runs, every project check with
 its bad cases, the random run at seeds 3 to 50, and the store-wait proof with its bad case beside
 the main list.
