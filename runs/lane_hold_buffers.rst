@@ -18,8 +18,8 @@ What was run
 ------------
 
 Nothing was rebuilt, and no flow, constraint or RTL file was changed. Every session read copies or
-the release builds' files (run 25 in ``rel13``, final DEF sha256 004cca72, and run 28 in
-``rel14``, lane ff9cb766 and top 6a0be29c) and wrote only to its own build folder.
+the release builds' files (run 25 as release 1.3 kept it, final DEF sha256 004cca72, and run 28,
+lane ff9cb766 and top 6a0be29c) and wrote only to a build folder of its own.
 
 1. OpenSTA on each lane's final netlist with the route stage's slow and fast parasitics and the
    lane's func constraints, read as the flow reads them after the tree. For every cell whose name
