@@ -142,11 +142,13 @@ selected by ``ahb_hsel`` alone.
 
 The fabric-domain registers (``ID`` and ``SCRATCH``) answer with no wait
 states. The core-domain registers are reached through a request and
-acknowledge handshake across the clock domains. An access to one takes 5
-wait states in simulation. In silicon each of the two synchronizers on the way
-can resolve a cycle late, so an access can take up to 7. An ERROR response is the usual two cycles, with ``ahb_hresp`` high in
-both and ``ahb_hreadyout`` low in the first. These accesses answer ERROR and
-change nothing:
+acknowledge handshake across the clock domains. An access to one takes 3
+``fabric_clk`` cycles and at most 4 ``core_clk`` cycles of wait states,
+rounded up to whole ``fabric_clk`` cycles, which is 5 at the rated clocks in
+simulation. In silicon each of the two synchronizers on the way can resolve a
+cycle late, so an access can take up to 7. An ERROR response is the usual two
+cycles, with ``ahb_hresp`` high in both and ``ahb_hreadyout`` low in the
+first. These accesses answer ERROR and change nothing:
 
 * an ``hsize`` other than 2 (32 bits), or an address that is not a multiple
   of 4
@@ -154,7 +156,8 @@ change nothing:
 * a write to a read-only register
 * a write that the register refuses (below)
 * any access to a core-domain register while the core domain is in reset, and
-  up to about the fourth ``fabric_clk`` edge after it leaves reset
+  up to the fourth ``fabric_clk`` edge after it leaves reset (two edges later
+  in silicon, where the synchronizers can resolve late)
 
 While the AHB side is in reset, and in the first two ``fabric_clk`` cycles
 after ``fabric_rst_n`` rises, the slave takes no transfer and shows
@@ -174,6 +177,9 @@ exceptions:
 * ``test_mode`` is not registered, because it gates the SRAM enables and must
   not pass through a scanned flop.
 * ``scan_en``, ``scan_in`` and ``scan_out`` are connected at scan insertion.
+
+The micro-op pin registers load only in cycles that the registered freeze
+leaves free, so the top's issue register holds a micro-op through a freeze.
 
 The store outputs come from the queue's head register and the BIST outputs
 from flops of ``lane_mbist``. Micro-ops are held for one cycle in the top's
@@ -318,8 +324,10 @@ operation waits to start or is being sequenced, a load has requests left to
 make, a store has beats not yet accepted or store credits out, and for 16
 cycles after the last micro-op went to the lanes. Bit 3 is high from an
 accepted start until the lanes report idle. Bit 4 is set when all four lanes
-report done, and cleared by writing 1 or by a start. A clear in the same core
-cycle as the lanes finishing wins. Bits 11:8 are the lanes' ``bist_fail``.
+report done, and cleared by writing 1 or by a start. It is set one
+``core_clk`` cycle after bit 3 falls, so a read in that cycle shows neither,
+and software polls bit 4 for the end of a run. A clear in the same core cycle
+as the lanes finishing wins. Bits 11:8 are the lanes' ``bist_fail``.
 
 ``VL`` and ``VTYPE`` show the state after the last ``vset*`` taken from the
 dispatch queue. ``RETIRED`` counts every instruction taken from the queue,
@@ -331,10 +339,11 @@ domain, dispatch is closed for that one cycle and busy is checked. An
 instruction that entered the dispatch queue as the write arrived therefore
 shows as busy, and the write is refused. An accepted write sets the
 backgrounds, and with bit 0 set it starts the BIST on all four lanes with
-those backgrounds, clears ``STATUS[4]`` and the lanes' fail records. Because
-the lanes see the start a few cycles late, ``STATUS[3]`` and the closed
-dispatch count the start as running for 4 cycles, after which the lanes'
-``bist_busy`` takes over. Dispatch reopens when every lane is idle.
+those backgrounds, clears ``STATUS[4]`` and the lanes' fail records. A start
+with no background enabled runs no march and sets ``STATUS[4]`` without a
+fail. Because the lanes see the start a few cycles late, ``STATUS[3]`` and the
+closed dispatch count the start as running for 4 cycles, after which the
+lanes' ``bist_busy`` takes over. Dispatch reopens when every lane is idle.
 
 ``LOAD_LEAD``. Writes of values outside 1 to 8 are refused. A new value
 applies from the next request.
