@@ -38,19 +38,22 @@ register number that is not a multiple of LMUL, a ``vmv.v`` whose vs2 field
 is not 0, and a ``vtype`` that is not supported set the sticky ``illegal``
 flag in ``STATUS`` and are dropped without any other effect. A strided access
 whose base address or stride is not a multiple of the element size sets the
-sticky ``misaligned`` flag and is dropped. Unit-stride accesses may start at
-any byte address.
+sticky ``misaligned`` flag and is dropped. An illegal encoding sets only the
+illegal flag, even when its address or stride is also misaligned. Unit-stride
+accesses may start at any byte address.
 
 ``vsetvl*`` follows RVV. With rs1 = x0 and rd not x0, vl becomes VLMAX
 (LMUL x 2048 / SEW). With any other rs1, or the immediate of ``vsetivli``, vl
 becomes min(AVL, VLMAX). With rs1 = x0 and rd = x0 the unit keeps vl but
 clamps it to the new VLMAX. The ISA leaves that case reserved when VLMAX
 changes, and the clamp keeps vl legal. The unit has no port to return vl to
-the core, so the core computes it itself. ``VL`` and ``VTYPE`` can be read
-over AHB. The ``vta`` and ``vma`` bits of ``vtype`` are kept and read back,
-but change nothing. After reset vl is 0 and ``vtype`` is SEW 8, LMUL 1.
-vstart is always 0. An operation with vl = 0 is not executed, but an illegal
-or misaligned encoding still sets its flag.
+the core, so the core computes it itself. An unsupported ``vtype`` is dropped
+like any other illegal encoding, so vl and ``vtype`` keep their values, and
+the core keeps vill itself. ``VL`` and ``VTYPE`` can be read over AHB. The
+``vta`` and ``vma`` bits of ``vtype`` are kept and read back, but change
+nothing. After reset vl is 0 and ``vtype`` is SEW 8, LMUL 1. vstart is
+always 0. An operation with vl = 0 is not executed, but an illegal or
+misaligned encoding still sets its flag.
 
 Tails are undisturbed: bytes of a destination register group beyond vl x
 SEW/8 keep their values. Element-group rows past the last active row are not
@@ -213,12 +216,13 @@ cycle stage
 12    store port register, ``st_valid`` high
 ===== ==========================================================================
 
-That is 12 cycles against the bound of 15. At 32-bit lanes the same chain
-runs to cycle 10 unchanged, the result register holds the high half in 11,
-where the store micro-op (``W = 8``) pushes the word, and ``st_valid`` rises
-in 13. The streams of the steady state are then at phases 3 (vd read), 4 (vd
-write) and 5 (load write) relative to the vmacc's ``U0``, each busy every
-second cycle.
+That is 12 cycles against the bound of 15. For unaligned buffers the latency
+is counted for each store beat, from the last load beat that holds one of its
+bytes. At 32-bit lanes the same chain runs to cycle 10 unchanged, the result
+register holds the high half in 11, where the store micro-op (``W = 8``)
+pushes the word, and ``st_valid`` rises in 13. The streams of the steady state
+are then at phases 3 (vd read), 4 (vd write) and 5 (load write) relative to
+the vmacc's ``U0``, each busy every second cycle.
 
 In the 64-bit steady state each lane makes three bank accesses a cycle, at
 phases 3 (vd read), 1 (load write) and 2 (vd write), and the fourth bank is
@@ -570,7 +574,8 @@ For each background enabled in ``BIST_CTRL``, in index order, the controller
 runs every element from 0 to the last (element 15 at most), and each element
 runs its operations at every address in its order. A read compares all four
 banks' words with the expected value, and the first mismatch is recorded in
-the lane's ``BIST_FAIL`` register. March C- is, for example, 0x0002, 0x1018,
+the lane's ``BIST_FAIL`` register. When several banks mismatch at one read,
+the lowest bank is recorded. March C- is, for example, 0x0002, 0x1018,
 0x1011, 0x5018, 0x5011, 0x8000: w0, then (r0, w1) and (r1, w0) ascending and
 descending, and a final r0.
 
@@ -583,7 +588,9 @@ read is compared from the bank capture flop, in the cycle after its data
 leaves the SRAM, against an expected word that is registered as well. March C-
 with all seven backgrounds takes 4486 cycles from the start at the lane to
 ``bist_done``: 7 x 10 x 64 = 4480 cycles of march operations and 6 for the
-start and guard states.
+start and guard states. A no-operation takes its cycle like a read or a
+write, so a run takes 64 cycles for each operation of each element of each
+enabled background, and 6 more.
 
 A BIST is started only when the unit is idle, and
 ``disp_ready`` is low while one runs.
@@ -731,12 +738,13 @@ during reset      ``disp_ready`` and ``ldr_ready`` low,   the slave takes no tra
                   core-domain AHB accesses answer ERROR
 after release     core domain runs from the second        slave runs from the second
                   ``core_clk`` edge, ``disp_ready`` and   ``fabric_clk`` edge, core-domain
-                  ``ldr_ready`` stay low one cycle        accesses answer ERROR up to the
-                  more, core-domain accesses answer       fourth
-                  ERROR until about the fourth
-                  ``fabric_clk`` edge and then wait for
-                  the table push, until ``core_clk``
-                  edge 34 after the release
+                  ``ldr_ready`` stay low one cycle more,  accesses answer ERROR up to the
+                  core-domain accesses answer ERROR up to fourth (two edges later in
+                  the fourth ``fabric_clk`` edge (two     silicon, where the synchronizers
+                  edges later in silicon, where the       can resolve late)
+                  synchronizers can resolve late) and
+                  then wait for the table push, until
+                  ``core_clk`` edge 34 after the release
 ================= ======================================= ==================================
 
 Both resets together do what each does alone. The register banks are not
@@ -747,11 +755,9 @@ after release lasts one synchronizer stage longer than the reset itself,
 because the bus state machine sees the core domain's state through one more
 synchronizer.
 
-The resets assert asynchronously, so no clock has to run and nothing has to
-drain while one is low. The length only has to let the other clock's
-synchronizer see the reset, which takes two of its cycles. We specify 16
-``fabric_clk`` cycles (214 ns) for either reset, alone or together, which
-leaves a wide margin.
+A reset asserts asynchronously, so its own domain's clock may stop while it is low, but the other domain's clock must run for at least two of its cycles, so that its synchronizer sees the reset.
+We specify 16 ``fabric_clk`` cycles (214 ns) for either reset, alone or
+together, which leaves a wide margin.
 
 Modes:
 
@@ -1182,7 +1188,7 @@ the rule for the taps stand.
 Clock tree and routing
 ----------------------
 
-The 16 SRAM clock pins get a tree target about 0.6 ns early at the slow
+The 16 SRAM clock pins get a tree target about 0.8 ns early at the slow
 corner. The SRAM inputs need up to 1 ns of hold there, more than a flop next
 to the pin gives, and the early clock covers it without delay cells and adds
 the same margin to DOUT capture. Signals are routed on Metal2 to Metal5 at
