@@ -113,8 +113,8 @@ clock                    period    relation
 Every clock is timed with 200 ps of setup uncertainty, 50 ps of hold uncertainty and 5% on-chip
 variation. Dispatch, load and store are synchronous to ``core_clk``, so the core and the TCM must
 run on the same clock as the block, with no crossing at these ports. The block handles the
-crossing between ``fabric_clk`` and ``core_clk`` itself. ``scan_clk`` must be held low whenever
-``test_mode`` is low.
+crossing between ``fabric_clk`` and ``core_clk`` itself. ``fabric_clk`` may stop while no AHB
+access is in flight. ``scan_clk`` must be held low whenever ``test_mode`` is low.
 
 The top's own registers are now clocked through integrated clock gates (``sg13g2_slgcp_1``), as
 the lanes' registers already were. In run 28 synthesis of ``vpu_core`` gives 1,072 gates for
@@ -301,8 +301,9 @@ A power-on sequence is:
 #. Assert both resets and start ``core_clk`` and ``fabric_clk``.
 #. Release both resets after at least 16 ``fabric_clk`` cycles.
 #. Leave the AHB slave unaddressed for two ``fabric_clk`` cycles, then poll ``STATUS`` until it
-   answers OKAY. Up to about the fourth ``fabric_clk`` edge after the later release it answers
-   ERROR, and the first access after that waits for the table push (about 15 wait states).
+   answers OKAY. Up to the fourth ``fabric_clk`` edge after the later release (two edges later
+   in silicon, where the synchronizers can resolve late) it answers ERROR, and the first access
+   after that waits for the table push (about 15 wait states).
 #. Write ``LOAD_LEAD`` if the TCM's latency needs another value than 5. The march table holds
    March C- after the reset, so a BIST can start at once; write the table only for another
    algorithm.
