@@ -113,7 +113,7 @@ setup uncertainty, and hold over the slow, typical and fast corners.
 | target | specification | measured | from |
 |---|---|---|---|
 | march table read-back | every word read equals what the lanes run, after power-up and after either reset | holds in the bist, ahb_reset and scan runs on the RTL and the netlists; fails on release 1.2's AHB registers and on four faults of the push | bench, sign-off gatesim, `make bench-readback-bad`, `make bench-push-faults` |
-| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width | 32.0 (16.0 at 32-bit lanes; 32.0 at 64, `make bench-width` in CI on ee22c08) | bench `+test=workload`, sign-off bench step and `make bench-width` |
+| throughput of the chained load, vmacc.vx and store | 31.9 int8 MACs a cycle per 64 bits of lane width, aligned buffers | 32.0 (16.0 at 32-bit lanes; 32.0 at 64, `make bench-width` in CI on ee22c08), an unaligned load costs one row slot an operation | bench `+test=workload`, sign-off bench step and `make bench-width` |
 | load element group to its stored vmacc.vx result | 15 cycles at most | 13 at 32-bit lanes (12 at 64) | bench `+test=workload` |
 | setup and hold, lane, every mode and corner | 0 ns or better | setup +0.535 ns, hold +0.112 ns | lane's whole run, run 28 |
 | setup and hold, top, every mode and corner | 0 ns or better | setup +0.152 ns, hold +0.058 ns | top's whole run, run 28 |
