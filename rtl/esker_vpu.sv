@@ -53,8 +53,6 @@ module esker_vpu #(
   logic [3:0] lane_clk;
   logic       core_rst_sync_n;
   logic       fabric_rst_sync_n;
-  logic       core_rst_fabric_n;
-  logic       fabric_rst_core_n;
 
   vpu_test_ctrl u_test_ctrl (
     .core_clk          (core_clk),
@@ -68,9 +66,7 @@ module esker_vpu #(
     .top_fabric_clk    (top_fabric_clk),
     .lane_clk          (lane_clk),
     .core_rst_sync_n   (core_rst_sync_n),
-    .fabric_rst_sync_n (fabric_rst_sync_n),
-    .core_rst_fabric_n (core_rst_fabric_n),
-    .fabric_rst_core_n (fabric_rst_core_n)
+    .fabric_rst_sync_n (fabric_rst_sync_n)
   );
 
   // Top scan chains
@@ -130,8 +126,6 @@ module esker_vpu #(
     .core_rst_n           (core_rst_n),
     .core_rst_sync_n      (core_rst_sync_n),
     .fabric_rst_sync_n    (fabric_rst_sync_n),
-    .core_rst_fabric_n    (core_rst_fabric_n),
-    .fabric_rst_core_n    (fabric_rst_core_n),
     .test_mode            (test_mode),
     .disp_valid           (disp_valid),
     .disp_ready           (disp_ready),

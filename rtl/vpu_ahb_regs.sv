@@ -10,7 +10,6 @@
 module vpu_ahb_regs (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
-  input  logic         core_rst_fabric_n,
   input  logic         ahb_hsel,
   input  logic [31:0]  ahb_haddr,
   input  logic [1:0]   ahb_htrans,
@@ -25,7 +24,6 @@ module vpu_ahb_regs (
   output logic         ahb_hresp,
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  logic         fabric_rst_core_n,
   input  logic         busy,
   input  logic         illegal,
   input  logic         misaligned,
@@ -75,6 +73,7 @@ module vpu_ahb_regs (
     BUS_IDLE,
     BUS_START,
     BUS_WAIT,
+    BUS_ANSWER,
     BUS_ERROR_FIRST,
     BUS_ERROR_LAST
   } bus_state_t;
@@ -93,22 +92,17 @@ module vpu_ahb_regs (
   logic         access_write;
   logic [31:0]  core_read_data;
 
-  // Handshake ends are reset by either domain
-  logic fabric_handshake_rst_n;
-  logic core_handshake_rst_n;
-
-  assign fabric_handshake_rst_n = fabric_rst_n & core_rst_fabric_n;
-  assign core_handshake_rst_n = core_rst_n & fabric_rst_core_n;
-
   // Core domain state as seen on fabric_clk
-  // core_rst_fabric_n asserts asynchronously, so it is synchronized once
-  // more before the bus state machine looks at it.
+  // Each end of the handshake is cleared at once only by its own domain's
+  // reset. It sees the other reset through this synchronizer, and its mirror
+  // on the core side, as a synchronous clear, so that one clock edge decides
+  // every part of an access.
   logic core_up;
 
   vpu_sync u_core_up_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
-    .d     (core_rst_fabric_n),
+    .d     (core_rst_n),
     .q     (core_up)
   );
 
@@ -188,35 +182,44 @@ module vpu_ahb_regs (
 
   vpu_sync u_ack_sync (
     .clk   (fabric_clk),
-    .rst_n (fabric_handshake_rst_n),
+    .rst_n (fabric_rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
   assign ack_arrived = ack_sync ^ ack_seen;
 
-  always_ff @(posedge fabric_clk or negedge fabric_handshake_rst_n) begin
-    if (!fabric_handshake_rst_n) begin
+  // The toggle follows a core reset back to 0 as a synchronous clear, once
+  // core_up has fallen.
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
       request_toggle <= 1'b0;
-      request_word <= '0;
-      request_write <= 1'b0;
-      request_data <= '0;
       ack_seen <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
-      if (bus_state == BUS_START) begin
+      if (!core_up) begin
+        request_toggle <= 1'b0;
+      end else if (bus_state == BUS_START) begin
         request_toggle <= ~request_toggle;
-        request_word <= access_word;
-        request_write <= access_write;
-        request_data <= ahb_hwdata[15:0];
       end
+    end
+  end
+
+  // Request payload
+  // No reset, so that a fabric reset cannot change it while the core side
+  // takes it. It changes only at the next request.
+  always_ff @(posedge fabric_clk) begin
+    if (bus_state == BUS_START) begin
+      request_word <= access_word;
+      request_write <= access_write;
+      request_data <= ahb_hwdata[15:0];
     end
   end
 
   // Bus state machine
   logic bus_ready;
 
-  assign bus_ready = (bus_state == BUS_IDLE) | (bus_state == BUS_ERROR_LAST);
+  assign bus_ready = (bus_state == BUS_IDLE) | (bus_state == BUS_ERROR_LAST) | ((bus_state == BUS_ANSWER) & core_up);
 
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -238,15 +241,21 @@ module vpu_ahb_regs (
           end else if (ack_arrived) begin
             core_read_data <= response_data;
             read_select <= READ_CORE;
-            bus_state <= response_error ? BUS_ERROR_FIRST : BUS_IDLE;
+            bus_state <= response_error ? BUS_ERROR_FIRST : BUS_ANSWER;
           end
         end
         BUS_ERROR_FIRST: begin
           bus_state <= BUS_ERROR_LAST;
         end
+        // A core reset clears ack_toggle, which can look like an answer for
+        // one edge before core_up falls. An answer is therefore checked
+        // against core_up once more in BUS_ANSWER, which otherwise acts as
+        // BUS_IDLE, and turns into ERROR if the core domain went down.
         default: begin
           bus_state <= BUS_IDLE;
-          if (transfer) begin
+          if ((bus_state == BUS_ANSWER) & !core_up) begin
+            bus_state <= BUS_ERROR_LAST;
+          end else if (transfer) begin
             if (refused_now) begin
               bus_state <= BUS_ERROR_FIRST;
             end else if (is_core) begin
@@ -276,7 +285,7 @@ module vpu_ahb_regs (
 
   // Bus outputs
   assign ahb_hreadyout = bus_ready;
-  assign ahb_hresp = (bus_state == BUS_ERROR_FIRST) | (bus_state == BUS_ERROR_LAST);
+  assign ahb_hresp = (bus_state == BUS_ERROR_FIRST) | (bus_state == BUS_ERROR_LAST) | ((bus_state == BUS_ANSWER) & !core_up);
 
   always_comb begin
     case (read_select)
@@ -288,6 +297,16 @@ module vpu_ahb_regs (
 
   // Core side
 
+  // Fabric domain state as seen on core_clk
+  logic fabric_up;
+
+  vpu_sync u_fabric_up_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (fabric_rst_n),
+    .q     (fabric_up)
+  );
+
   // Handshake, core end
   logic request_sync;
   logic request_seen;
@@ -295,7 +314,7 @@ module vpu_ahb_regs (
 
   vpu_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_handshake_rst_n),
+    .rst_n (core_rst_n),
     .d     (request_toggle),
     .q     (request_sync)
   );
@@ -303,13 +322,36 @@ module vpu_ahb_regs (
   // No request is taken until the table push has ended.
   logic push_done;
 
-  assign request_arrived = (request_sync ^ request_seen) & push_done;
+  assign request_arrived = (request_sync ^ request_seen) & push_done & fabric_up;
 
   // Each access is made one cycle after its request arrives. A write of
   // BIST_CTRL closes dispatch in that cycle, so that an instruction that
   // entered the dispatch queue just before shows up in busy when the start
   // is checked.
+  // A fabric reset clears request_toggle, which can look like a request for
+  // one edge before fabric_up falls. fabric_up has fallen by the cycle after
+  // such a request arrives, so access_take checks it once more.
   logic access_go;
+  logic access_take;
+
+  assign access_take = access_go & fabric_up;
+
+  // Payload taken on arrival
+  logic [5:0]  core_word;
+  logic        core_write;
+  logic [15:0] core_data;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_word <= '0;
+      core_write <= 1'b0;
+      core_data <= '0;
+    end else if (request_arrived) begin
+      core_word <= request_word;
+      core_write <= request_write;
+      core_data <= request_data;
+    end
+  end
 
   // BIST state
   logic [2:0] start_hold;
@@ -322,8 +364,6 @@ module vpu_ahb_regs (
   assign all_done = &bist_done;
 
   // Access decode
-  // The request payload is held by the fabric side from before the toggle
-  // until the acknowledge returns, so it is stable whenever it is used here.
   logic        access_status;
   logic        access_bist_ctrl;
   logic        access_load_lead;
@@ -336,19 +376,19 @@ module vpu_ahb_regs (
   logic [3:0]  lead_value;
   logic        lead_in_range;
 
-  assign access_status = request_word == WORD_STATUS;
-  assign access_bist_ctrl = request_word == WORD_BIST_CTRL;
-  assign access_load_lead = request_word == WORD_LOAD_LEAD;
-  assign access_march = request_word[5:4] == 2'b01;
+  assign access_status = core_word == WORD_STATUS;
+  assign access_bist_ctrl = core_word == WORD_BIST_CTRL;
+  assign access_load_lead = core_word == WORD_LOAD_LEAD;
+  assign access_march = core_word[5:4] == 2'b01;
 
   // A lead of 0 would stall every load, so LOAD_LEAD refuses values
   // outside 1 to 8.
-  assign lead_value = request_data[3:0];
+  assign lead_value = core_data[3:0];
   assign lead_in_range = (lead_value != 4'd0) & (lead_value <= 4'd8);
 
   always_comb begin
     refused = 1'b0;
-    if (request_write) begin
+    if (core_write) begin
       if (access_bist_ctrl) begin
         refused = bist_running | busy;
       end else if (access_march) begin
@@ -359,10 +399,10 @@ module vpu_ahb_regs (
     end
   end
 
-  assign write_status = access_go & request_write & access_status;
-  assign write_bist_ctrl = access_go & request_write & access_bist_ctrl & !refused;
-  assign write_load_lead = access_go & request_write & access_load_lead & !refused;
-  assign write_march = access_go & request_write & access_march & !refused;
+  assign write_status = access_take & core_write & access_status;
+  assign write_bist_ctrl = access_take & core_write & access_bist_ctrl & !refused;
+  assign write_load_lead = access_take & core_write & access_load_lead & !refused;
+  assign write_march = access_take & core_write & access_march & !refused;
 
   // Table push
   // The lanes leave reset two cycles after this side, so the push waits for
@@ -400,9 +440,9 @@ module vpu_ahb_regs (
       cfg_table_addr <= '0;
       cfg_table_data <= '0;
     end else begin
-      clear_illegal <= write_status & request_data[1];
-      clear_misaligned <= write_status & request_data[2];
-      cfg_bist_start <= write_bist_ctrl & request_data[0];
+      clear_illegal <= write_status & core_data[1];
+      clear_misaligned <= write_status & core_data[2];
+      cfg_bist_start <= write_bist_ctrl & core_data[0];
       cfg_table_we <= write_march | push_write;
       all_done_last <= all_done;
 
@@ -416,7 +456,7 @@ module vpu_ahb_regs (
         bist_done_flag <= 1'b1;
       end
 
-      if (write_status & request_data[4]) begin
+      if (write_status & core_data[4]) begin
         bist_done_flag <= 1'b0;
       end
 
@@ -425,16 +465,16 @@ module vpu_ahb_regs (
       end
 
       if (write_bist_ctrl) begin
-        backgrounds <= request_data[7:1];
-        if (request_data[0]) begin
+        backgrounds <= core_data[7:1];
+        if (core_data[0]) begin
           start_hold <= START_HOLD;
           bist_done_flag <= 1'b0;
         end
       end
 
       if (write_march) begin
-        cfg_table_addr <= request_word[3:0];
-        cfg_table_data <= request_data[15:0];
+        cfg_table_addr <= core_word[3:0];
+        cfg_table_data <= core_data;
       end else if (push_write) begin
         cfg_table_addr <= push_count[3:0];
         cfg_table_data <= RESET_TABLE[push_count[3:0]];
@@ -446,7 +486,7 @@ module vpu_ahb_regs (
     if (!core_rst_n) begin
       march_table <= RESET_TABLE;
     end else if (write_march) begin
-      march_table[request_word[3:0]] <= request_data[15:0];
+      march_table[core_word[3:0]] <= core_data;
     end
   end
 
@@ -454,16 +494,18 @@ module vpu_ahb_regs (
 
   // Dispatch stays closed from the start until every lane is idle. It is
   // also closed in reset, so that disp_ready is low while the core domain is
-  // in reset.
+  // in reset. The closing cycle of a BIST_CTRL write is decoded from the
+  // fabric side's payload as the request arrives, one cycle before the copy
+  // here holds it.
   logic bist_ctrl_request;
 
-  assign bist_ctrl_request = request_arrived & request_write & access_bist_ctrl;
+  assign bist_ctrl_request = request_arrived & request_write & (request_word == WORD_BIST_CTRL);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dispatch_enable <= 1'b0;
     end else begin
-      dispatch_enable <= !(bist_running | bist_ctrl_request | (write_bist_ctrl & request_data[0]));
+      dispatch_enable <= !(bist_running | bist_ctrl_request | (write_bist_ctrl & core_data[0]));
     end
   end
 
@@ -471,14 +513,14 @@ module vpu_ahb_regs (
   logic [31:0] read_value;
   logic [1:0]  fail_lane;
 
-  assign fail_lane = request_word[1:0];
+  assign fail_lane = core_word[1:0];
 
   always_comb begin
     read_value = '0;
     if (access_march) begin
-      read_value[15:0] = march_table[request_word[3:0]];
+      read_value[15:0] = march_table[core_word[3:0]];
     end else begin
-      case (request_word)
+      case (core_word)
         WORD_STATUS: read_value = {20'd0, bist_fail, 3'd0, bist_done_flag, bist_running, misaligned, illegal, busy};
         WORD_VL: read_value = {20'd0, vl};
         WORD_VTYPE: read_value = {24'd0, vtype};
@@ -495,21 +537,34 @@ module vpu_ahb_regs (
   end
 
   // Response
-  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  // The toggles follow a fabric reset back to 0 as a synchronous clear, once
+  // fabric_up has fallen.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       request_seen <= 1'b0;
       access_go <= 1'b0;
       ack_toggle <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else begin
-      request_seen <= request_seen ^ request_arrived;
       access_go <= request_arrived;
-      if (access_go) begin
-        ack_toggle <= ~ack_toggle;
-        response_data <= read_value;
-        response_error <= refused;
+      if (!fabric_up) begin
+        request_seen <= 1'b0;
+        ack_toggle <= 1'b0;
+      end else begin
+        request_seen <= request_seen ^ request_arrived;
+        if (access_take) begin
+          ack_toggle <= ~ack_toggle;
+        end
       end
+    end
+  end
+
+  // Response payload
+  // No reset, so that a core reset cannot change it while the fabric side
+  // takes it. It changes only with the next answer.
+  always_ff @(posedge core_clk) begin
+    if (access_take) begin
+      response_data <= read_value;
+      response_error <= refused;
     end
   end
 

@@ -23,9 +23,7 @@ module vpu_test_ctrl #(
   output logic       top_fabric_clk,
   output logic [3:0] lane_clk,
   output logic       core_rst_sync_n,
-  output logic       fabric_rst_sync_n,
-  output logic       core_rst_fabric_n,
-  output logic       fabric_rst_core_n
+  output logic       fabric_rst_sync_n
 );
 
   // Slot counter
@@ -184,23 +182,6 @@ module vpu_test_ctrl #(
     .rst_n      (fabric_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (fabric_rst_sync_n)
-  );
-
-  // Cross-domain resets
-  // Each end of an AHB to core handshake is also reset by the other domain,
-  // so each reset pin gets a second synchronizer on the other clock.
-  vpu_reset_sync u_core_reset_fabric_sync (
-    .clk        (top_fabric_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_fabric_n)
-  );
-
-  vpu_reset_sync u_fabric_reset_core_sync (
-    .clk        (top_core_clk),
-    .rst_n      (fabric_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_rst_core_n)
   );
 
 endmodule

@@ -51,9 +51,10 @@ set_output_delay -clock core_clk 1.6 $lane_outputs
 
 # Resets and test mode
 # The synchronized resets come from two-stage synchronizers in the test controller, on the clock
-# of the logic that they reset, so they are timed from that clock like any register output. The
-# raw core reset enters only the store unit's own synchronizer. test_mode changes only while the
+# of the logic that they reset, so they are timed from that clock like any register output. Each
+# also reaches the other clock's end of the AHB handshake through a synchronizer there, which the
+# crossing bounds above cover. The raw core reset enters only the store unit's own synchronizer. test_mode changes only while the
 # clocks are stopped; it is timed here as a quasi-static input so that nothing behind it counts as
 # untimed.
-set_input_delay -clock core_clk 1.0 [get_ports {core_rst_sync_n fabric_rst_core_n core_rst_n test_mode}]
-set_input_delay -clock fabric_clk 1.0 [get_ports {fabric_rst_sync_n core_rst_fabric_n}]
+set_input_delay -clock core_clk 1.0 [get_ports {core_rst_sync_n core_rst_n test_mode}]
+set_input_delay -clock fabric_clk 1.0 [get_ports fabric_rst_sync_n]

@@ -42,8 +42,8 @@ set_output_delay {*}$core -max 3.2 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released through two-stage synchronizers on each
-# clock, and the store unit has one of its own on the core clock. The bound and the hold
+# Both resets assert asynchronously and are released through a two-stage synchronizer on their
+# own clock, and the store unit has one of its own on the core clock. The bound and the hold
 # exception cover only the paths into these synchronizers' flops. Past them every reset is timed
 # from its synchronizer's clock, and the bypass for test mode is off here.
 set reset_synchronizers [get_pins {u_test_ctrl/u_*reset*_sync/u_sync/*/RESET_B u_core/u_store/u_reset_sync/u_sync/*/RESET_B}]
