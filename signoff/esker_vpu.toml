@@ -223,11 +223,36 @@ sources.VSS = [
 ]
 
 # Resets
+# A reset pin asserts at once only in its own domain. The other domain sees the synchronized reset
+# through the AHB registers' synchronizers below.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
+from = ["core_rst_n"]
+to = ["u_test_ctrl/u_core_reset_sync/u_sync/metastable", "u_test_ctrl/u_core_reset_sync/u_sync/q", "u_core/u_store/u_reset_sync/u_sync/metastable", "u_core/u_store/u_reset_sync/u_sync/q"]
 modes = ["func", "bist"]
-reason = "both resets assert asynchronously and are released through two-stage synchronizers on each clock"
+reason = "the core reset asserts asynchronously into the core domain alone and is released through two-stage synchronizers on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_test_ctrl/u_fabric_reset_sync/u_sync/metastable", "u_test_ctrl/u_fabric_reset_sync/u_sync/q"]
+modes = ["func", "bist"]
+reason = "the fabric reset asserts asynchronously into the fabric domain alone and is released through a two-stage synchronizer on fabric_clk"
+
+# Each domain's synchronized reset, seen by the other end of the AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_ctrl/u_core_reset_sync/u_sync/q"]
+to = ["u_core/u_regs/u_core_up_sync/metastable"]
+modes = ["func", "bist"]
+reason = "synchronized core reset, taken on fabric_clk by two stages that only the fabric reset clears, so that it asserts and releases on a fabric_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_ctrl/u_fabric_reset_sync/u_sync/q"]
+to = ["u_core/u_regs/u_fabric_up_sync/metastable"]
+modes = ["func", "bist"]
+reason = "synchronized fabric reset, taken on core_clk by two stages that only the core reset clears, so that it asserts and releases on a core_clk edge"
 
 # AHB to core handshake
 [[crossing]]
@@ -238,7 +263,8 @@ reason = "fabric side request toggle, synchronized on core_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core/u_regs/request_word", "u_core/u_regs/request_write", "u_core/u_regs/request_data"]
-reason = "request payload, held by the fabric side from before the toggle until the acknowledge returns"
+to = ["u_core/u_regs/core_word", "u_core/u_regs/core_write", "u_core/u_regs/core_data", "u_core/u_regs/dispatch_enable"]
+reason = "request payload, which has no reset and changes only at the next request, taken into core registers and decoded for the dispatch stop in the cycle in which the toggle arrives"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -248,7 +274,8 @@ reason = "core side acknowledge toggle, synchronized on fabric_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core/u_regs/response_data", "u_core/u_regs/response_error"]
-reason = "response payload, written with the acknowledge toggle and held until the next request"
+to = ["u_core/u_regs/core_read_data", "u_core/u_regs/bus_state"]
+reason = "response payload, which has no reset and changes only with the next answer, taken in the cycle in which the acknowledge toggle arrives"
 
 # AHB inputs that the slave does not read
 [[allow]]
