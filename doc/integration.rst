@@ -291,9 +291,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Either may be asserted at
-any time, alone or together, and the block synchronizes the release on each clock itself, so no
-order between them is needed. Each must be held low for at least 16 ``fabric_clk`` cycles
-(214 ns). The TCM's port logic must be reset by the same ``core_rst_n``.
+any time, alone or together, and the block synchronizes them on each clock itself, so no order
+between them is needed. Each must be held low for at least 16 ``fabric_clk`` cycles (214 ns).
+While one reset is low, the other domain's clock must run for at least two of its cycles, so that
+the other end of the AHB handshake sees the reset. The reset's own clock may stop. The TCM's port
+logic must be reset by the same ``core_rst_n``.
 
 A power-on sequence is:
 

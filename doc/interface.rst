@@ -154,7 +154,7 @@ change nothing:
 * a write to a read-only register
 * a write that the register refuses (below)
 * any access to a core-domain register while the core domain is in reset, and
-  up to about the fourth ``fabric_clk`` edge after it leaves reset
+  up to about the second ``fabric_clk`` edge after it leaves reset
 
 While the AHB side is in reset, and in the first two ``fabric_clk`` cycles
 after ``fabric_rst_n`` rises, the slave takes no transfer and shows

@@ -620,14 +620,9 @@ entry  value    element
 A table write is made in the copy in the cycle in which it leaves for the
 lanes, and reaches their tables two cycles later, and a core reset that cuts a
 write short is followed by the push. A fabric reset alone changes neither the
-copy nor the lanes' tables. A write in flight when a fabric reset asserts takes
-effect in the copy and the lanes alike, or in neither, but because the two
-ends of the handshake clear through two reset trees, an entry written at the
-edge between the two clears may take a word that is partly cleared (the same
-holds for ``LOAD_LEAD``), so software rewrites an entry whose write was cut by
-a fabric reset. The lanes' tables have no reset because the push costs 32
-cycles of held requests once per core reset, where a reset on 256 flops in each
-lane would change a partition that is already signed off.
+copy nor the lanes' tables. The lanes' tables have no reset because the push
+costs 32 cycles of held requests once per core reset, where a reset on 256
+flops in each lane would change a partition that is already signed off.
 
 Scan shift writes the copy and the lanes' tables with scan data, and the
 push comes only with a core reset, so mission use after a scan test starts
@@ -692,11 +687,17 @@ enable.
 
 Both reset pins are asynchronous and active low. ``vpu_test_ctrl`` holds the
 reset synchronizers next to the reset bypass: ``core_rst_n`` and
-``fabric_rst_n`` are each synchronized on their own clock with two stages, and
-each is also synchronized onto the other clock. A reset asserts at once and is
-released on the second edge of its clock. Each end of the AHB handshake is
-reset by the AND of its own domain's reset and the other reset as seen on its
-clock.
+``fabric_rst_n`` are each synchronized on their own clock with two stages. A
+reset asserts at once in its own domain and is released on the second edge of
+its clock. Each end of the AHB handshake is cleared at once only by its own
+domain's reset. It sees the other domain's synchronized reset through a further
+two-stage synchronizer, which only its own reset clears, so the other reset
+asserts and releases there on a clock edge and acts as a synchronous clear.
+The core end takes the request's address and
+data into its own registers in the cycle in which the request toggle arrives,
+and the fabric end takes the response in the cycle in which the acknowledge
+arrives. Neither payload has a reset, so neither changes while the other end
+takes it.
 
 The synchronized core reset reaches the lanes across the lane column, so each
 lane releases it again on its own clock. A ``vpu_reset_sync`` at the lane's
@@ -717,10 +718,12 @@ What each reset does on its own:
 ================= ======================================= ==================================
 minimum length    16 ``fabric_clk`` cycles (214 ns)       16 ``fabric_clk`` cycles (214 ns)
 clears            dispatch queue, scheduler, calendar,    AHB bus state machine,
-                  load and store units, core-domain       ``SCRATCH``, both ends of the
-                  registers, the four lanes' pipelines,   AHB handshake
-                  store queues and BIST state, both ends
-                  of the AHB handshake
+                  load and store units, core-domain       ``SCRATCH``, the fabric end of
+                  registers, the four lanes' pipelines,   the AHB handshake, and the core
+                  store queues and BIST state, the core   end about three ``core_clk``
+                  end of the AHB handshake, and the       edges later
+                  fabric end about three
+                  ``fabric_clk`` edges later
 keeps             ``SCRATCH``, the register bank          the whole core domain: operations
                   contents                                in flight go on, registers keep
                                                           their values, the march table
@@ -733,7 +736,7 @@ after release     core domain runs from the second        slave runs from the se
                   ``core_clk`` edge, ``disp_ready`` and   ``fabric_clk`` edge, core-domain
                   ``ldr_ready`` stay low one cycle        accesses answer ERROR up to the
                   more, core-domain accesses answer       fourth
-                  ERROR until about the fourth
+                  ERROR until about the second
                   ``fabric_clk`` edge and then wait for
                   the table push, until ``core_clk``
                   edge 34 after the release
@@ -742,10 +745,11 @@ after release     core domain runs from the second        slave runs from the se
 Both resets together do what each does alone. The register banks are not
 cleared, and after a core reset in mid-traffic their contents are undefined.
 An AHB access to a core-domain register that is in flight when either reset
-asserts either takes effect completely or not at all. The core-domain ERROR
-after release lasts one synchronizer stage longer than the reset itself,
-because the bus state machine sees the core domain's state through one more
-synchronizer.
+asserts either takes effect completely or not at all. After a core reset the
+core-domain ERROR lasts until the fabric end's synchronizer has seen the
+release, up to about the second ``fabric_clk`` edge after the pin rises.
+After a fabric reset it lasts two ``fabric_clk`` edges longer than the
+slave's own reset, because that synchronizer is cleared as well.
 
 The resets assert asynchronously, so no clock has to run and nothing has to
 drain while one is low. The length only has to let the other clock's
