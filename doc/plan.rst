@@ -689,15 +689,20 @@ Both reset pins are asynchronous and active low. ``vpu_test_ctrl`` holds the
 reset synchronizers next to the reset bypass: ``core_rst_n`` and
 ``fabric_rst_n`` are each synchronized on their own clock with two stages. A
 reset asserts at once in its own domain and is released on the second edge of
-its clock. Each end of the AHB handshake is cleared at once only by its own
-domain's reset. It sees the other domain's synchronized reset through a further
+its clock.
+
+Each end of the AHB handshake is cleared at once only by its own domain's
+reset. It sees the other domain's synchronized reset through a further
 two-stage synchronizer, which only its own reset clears, so the other reset
 asserts and releases there on a clock edge and acts as a synchronous clear.
-The core end takes the request's address and
-data into its own registers in the cycle in which the request toggle arrives,
-and the fabric end takes the response in the cycle in which the acknowledge
-arrives. Neither payload has a reset, so neither changes while the other end
-takes it.
+The core end takes the request's address and data into its own registers in
+the cycle in which the request toggle arrives, and the fabric end takes the
+response in the cycle in which the acknowledge arrives. Neither payload has a
+reset, so neither changes while the other end takes it. A toggle that the
+other reset clears can pass its synchronizer one edge before the reset does,
+so each end checks the other domain's state once more before it acts: the
+core end when it makes the access, the fabric end in the cycle after it takes
+the response, where a core reset turns the answer into ERROR.
 
 The synchronized core reset reaches the lanes across the lane column, so each
 lane releases it again on its own clock. A ``vpu_reset_sync`` at the lane's
