@@ -156,7 +156,7 @@ first. These accesses answer ERROR and change nothing:
 * a write to a read-only register
 * a write that the register refuses (below)
 * any access to a core-domain register while the core domain is in reset, and
-  up to the fourth ``fabric_clk`` edge after it leaves reset (two edges later
+  up to the second ``fabric_clk`` edge after it leaves reset (two edges later
   in silicon, where the synchronizers can resolve late)
 
 While the AHB side is in reset, and in the first two ``fabric_clk`` cycles
