@@ -160,9 +160,9 @@ module vpu_chain_sched #(
   // x + ROW_CYCLES x (n - 1)
   localparam logic [COUNT_BITS-1:0] HORIZON_END = COUNT_BITS'(HORIZON + 1);
 
-  // A store takes the result register two cycles after an execute consumer would, or three
-  // at 32-bit lanes, where the row's word is whole with its high half.
-  localparam logic signed [9:0] STORE_RESULT_LAG = 10'(6 + ROW_CYCLES);
+  // A store takes the result register two cycles after an execute consumer would. At 32-bit
+  // lanes the lane joins the high half from the register's input, so the lag is the same.
+  localparam logic signed [9:0] STORE_RESULT_LAG = 10'sd7;
 
   // Lane cycles between row 0 of two registers of a group
   localparam int REGISTER_CYCLES = 8 * ROW_CYCLES;

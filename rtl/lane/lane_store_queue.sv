@@ -1,5 +1,5 @@
 // Lane store queue of 14 rows, whose output register is the head entry.
-// Rows are pushed in W+3 from the bank capture flop or the result register,
+// Rows are pushed in W+3 from the bank capture flop or the result word,
 // and only while the lane is not frozen. The top takes the head with st_pop
 // in the same cycle, also during a freeze, and the next row moves into the
 // output register from the 13-entry ring behind it or straight from a push.

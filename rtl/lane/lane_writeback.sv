@@ -1,7 +1,7 @@
 // Result register, late-write delay and the write data of the four banks.
 // At 32-bit lanes the result register holds the low half of a row in U+10
-// and the high half in U+11, where the two make up the row's word for a
-// store. The word is registered for the bank write at U+12.
+// and the high half in U+11, where the two make up the row's word. The word
+// is registered for the bank write at U+12.
 module lane_writeback #(
   parameter int LANE_WIDTH = 64
 ) (
@@ -17,6 +17,7 @@ module lane_writeback #(
   input  logic [3:0][7:0]       bank_byte_en,
   output logic [LANE_WIDTH-1:0] result,
   output logic [63:0]           result_word,
+  output logic [63:0]           store_word,
   output logic [63:0]           load_bypass,
   output logic [3:0][63:0]      bank_din,
   output logic [3:0][63:0]      bank_bm
@@ -24,17 +25,19 @@ module lane_writeback #(
 
   localparam logic [4:0] OP_MUL = 5'd14;
 
-  logic        from_mac;
-  logic [63:0] late_result;
+  logic                  from_mac;
+  logic [LANE_WIDTH-1:0] result_next;
+  logic [63:0]           late_result;
 
   assign from_mac = op_u9 >= OP_MUL;
+  assign result_next = from_mac ? mac_result : alu_result;
 
   // Result register U+10, load data V+1
   // The load bypass register loads only for a load micro-op, so that at
   // 32-bit lanes it still holds the word for the consumer's high half.
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      result <= from_mac ? mac_result : alu_result;
+      result <= result_next;
     end
     if (!freeze && load_take) begin
       load_bypass <= load_data;
@@ -46,6 +49,7 @@ module lane_writeback #(
     logic [63:0] late_first;
 
     assign result_word = result;
+    assign store_word = result;
 
     always_ff @(posedge clk) begin
       if (!freeze) begin
@@ -57,6 +61,11 @@ module lane_writeback #(
     logic [31:0] result_low;
 
     assign result_word = {result, result_low};
+
+    // The store queue takes the word in U+10 with the high half from the
+    // register's input, so that a stored result leaves the lane in the same
+    // cycle as at 64-bit lanes. The input is a select between two flops.
+    assign store_word = {result_next, result};
 
     always_ff @(posedge clk) begin
       if (!freeze) begin

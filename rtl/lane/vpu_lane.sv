@@ -92,6 +92,7 @@ module vpu_lane #(
   logic [63:0]      load_bypass;
   logic [LANE_WIDTH-1:0] result;
   logic [63:0]      result_word;
+  logic [63:0]      store_word;
 
   logic [3:0]       bank_men;
   logic [3:0]       bank_wen;
@@ -368,6 +369,7 @@ module vpu_lane #(
     .bank_byte_en   (bank_byte_en),
     .result         (result),
     .result_word    (result_word),
+    .store_word     (store_word),
     .load_bypass    (load_bypass),
     .bank_din       (bank_din),
     .bank_bm        (bank_bm)
@@ -377,7 +379,7 @@ module vpu_lane #(
     .clk               (clk),
     .rst_n             (lane_rst_n),
     .bank_data         (bank_data),
-    .result            (result_word),
+    .result            (store_word),
     .store_push        (store_push),
     .store_bank        (store_bank),
     .store_from_result (store_from_result),
