@@ -159,8 +159,9 @@ cycle    action at 32-bit lanes
 U + 5    operand select of the low half, with vd straight from the capture
          flop, whose high half is held for the next cycle
 U + 6    operand select of the high half
-U + 10   result register with the low half
-U + 11   result register with the high half, whole result word for a store
+U + 10   result register with the low half, whose high half at the
+         register's input makes up the word for a store
+U + 11   result register with the high half
 U + 12   bank write of vd, for every form
 ======== =====================================================================
 
@@ -169,9 +170,12 @@ so a 32-bit load path would only move the word's assembly register from the
 aligner into the lane, and add a cycle to the chain. The load bypass
 register loads only for a load micro-op, so that it holds the word through
 ``V + 2`` for the consumer's high half. The store queue keeps whole words,
-and the store data comes from the bank's capture flop as before or from the
-result word in ``W + 3 = U + 11``, so a store takes the result bypass at
-``W = U + 8``.
+and the store data comes from the bank's capture flop as before or, in
+``W + 3 = U + 10``, from the low half in the result register and the high
+half at its input. A store therefore takes the result bypass at ``W = U + 7``
+at both widths. The high half comes from the MAC or ALU output register
+through the result register's select, so the path into the queue is only one
+mux longer than from the result register.
 
 Bank phases. Row ``i`` of a stream whose request is at ``U + d`` uses bank
 ``i mod 4`` in cycle ``U0 + i + d``, where ``U0`` is the lane cycle of row 0.
@@ -213,12 +217,11 @@ cycle stage
 12    store port register, ``st_valid`` high
 ===== ==========================================================================
 
-That is 12 cycles against the bound of 15. At 32-bit lanes the same chain
-runs to cycle 10 unchanged, the result register holds the high half in 11,
-where the store micro-op (``W = 8``) pushes the word, and ``st_valid`` rises
-in 13. The streams of the steady state are then at phases 3 (vd read), 4 (vd
-write) and 5 (load write) relative to the vmacc's ``U0``, each busy every
-second cycle.
+That is 12 cycles against the bound of 15, and the same at 32-bit lanes,
+where the store micro-op (``W = 7``) pushes the word in cycle 10 with its
+high half from the result register's input. The streams of the steady state
+are then at phases 3 (vd read), 4 (vd write) and 5 (load write) relative to
+the vmacc's ``U0``, each busy every second cycle.
 
 In the 64-bit steady state each lane makes three bank accesses a cycle, at
 phases 3 (vd read), 1 (load write) and 2 (vd write), and the fourth bank is
