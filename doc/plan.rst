@@ -1273,19 +1273,19 @@ ports model counts store rows, not cycles, so its sizes cover both widths. The l
 ================================================= ========== ====== ======================================
 run                                               states     time   result
 ================================================= ========== ====== ======================================
-memory ports                                      181,955    2 s    pass
-sequencer                                         1,557,524  73 s   pass
-sequencer, 32-bit lanes                           4,408,656  240 s  pass
+memory ports                                      181,955    1 s    pass
+sequencer                                         1,557,524  72 s   pass
+sequencer, 32-bit lanes                           4,394,888  225 s  pass
 memory ports, first-review line rule, load first  489        0 s    deadlock, as required
 memory ports, first-review line rule, store first 154        0 s    deadlock, as required
-memory ports, credits equal to frozen stages      143,755    4 s    deadlock, as required
-sequencer, .vv write at ``U + 10``                209        0 s    two requests to one bank in a cycle,
+memory ports, credits equal to frozen stages      143,755    5 s    deadlock, as required
+sequencer, .vv write at ``U + 10``                213        0 s    two requests to one bank in a cycle,
                                                                     as required
-sequencer, 32-bit lanes, vd write at ``U + 11``   311        0 s    two requests to one bank in a cycle,
+sequencer, 32-bit lanes, vd write at ``U + 11``   308        0 s    two requests to one bank in a cycle,
                                                                     as required
-sequencer, bypass on any register of the group    550        0 s    bypass of a row that the producer
+sequencer, bypass on any register of the group    416        0 s    bypass of a row that the producer
                                                                     does not offer, as required
-sequencer, strided busy for readers only          7,782      0 s    write lands out of order, as
+sequencer, strided busy for readers only          2,684      0 s    write lands out of order, as
                                                                     required
 ================================================= ========== ====== ======================================
 

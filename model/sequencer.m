@@ -23,9 +23,9 @@ const
   LOAD_WRITE: 1;
   STORE_READ: 1;
   STORE_DATA: 3;
-  -- A store takes the whole word of a result, which at 32-bit lanes is there one cycle after
-  -- the low half. This is the store's offset at the producer's low half.
-  STORE_CAPTURE: STORE_DATA - ROW_CYCLES + 1;
+  -- A store takes the word of a result with its low half, at 32-bit lanes with the high half
+  -- from the result register's input
+  STORE_CAPTURE: STORE_DATA;
 
   -- start unit and channels, in cycles
   START_STEPS: 3;
@@ -286,8 +286,6 @@ begin
   end;
   if program[p].kind = LOAD then
     due := progress[p].delay + ROW_CYCLES * j + LOAD_WRITE;
-  elsif program[o].kind = STORE then
-    due := progress[p].delay + ROW_CYCLES * j + RESULT + ROW_CYCLES - 1;
   else
     due := progress[p].delay + ROW_CYCLES * j + RESULT;
   end;
