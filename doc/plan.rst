@@ -162,8 +162,9 @@ cycle    action at 32-bit lanes
 U + 5    operand select of the low half, with vd straight from the capture
          flop, whose high half is held for the next cycle
 U + 6    operand select of the high half
-U + 10   result register with the low half
-U + 11   result register with the high half, whole result word for a store
+U + 10   result register with the low half, whose high half at the
+         register's input makes up the word for a store
+U + 11   result register with the high half
 U + 12   bank write of vd, for every form
 ======== =====================================================================
 
@@ -172,9 +173,12 @@ so a 32-bit load path would only move the word's assembly register from the
 aligner into the lane, and add a cycle to the chain. The load bypass
 register loads only for a load micro-op, so that it holds the word through
 ``V + 2`` for the consumer's high half. The store queue keeps whole words,
-and the store data comes from the bank's capture flop as before or from the
-result word in ``W + 3 = U + 11``, so a store takes the result bypass at
-``W = U + 8``.
+and the store data comes from the bank's capture flop as before or, in
+``W + 3 = U + 10``, from the low half in the result register and the high
+half at its input. A store therefore takes the result bypass at ``W = U + 7``
+at both widths. The high half comes from the MAC or ALU output register
+through the result register's select, so the path into the queue is only one
+mux longer than from the result register.
 
 Bank phases. Row ``i`` of a stream whose request is at ``U + d`` uses bank
 ``i mod 4`` in cycle ``U0 + i + d``, where ``U0`` is the lane cycle of row 0.
@@ -216,11 +220,11 @@ cycle stage
 12    store port register, ``st_valid`` high
 ===== ==========================================================================
 
-That is 12 cycles against the bound of 15. For unaligned buffers the latency
-is counted for each store beat, from the last load beat that holds one of its
-bytes. At 32-bit lanes the same chain runs to cycle 10 unchanged, the result
-register holds the high half in 11, where the store micro-op (``W = 8``)
-pushes the word, and ``st_valid`` rises in 13. The streams of the steady state
+That is 12 cycles against the bound of 15, and the same at 32-bit lanes,
+where the store micro-op (``W = 7``) pushes the word in cycle 10 with its
+high half from the result register's input. For unaligned buffers the
+latency is counted for each store beat, from the last load beat that holds
+one of its bytes. The streams of the steady state
 are then at phases 3 (vd read), 4 (vd write) and 5 (load write) relative to
 the vmacc's ``U0``, each busy every second cycle.
 
@@ -1285,19 +1289,19 @@ ports model counts store rows, not cycles, so its sizes cover both widths. The l
 ================================================= ========== ====== ======================================
 run                                               states     time   result
 ================================================= ========== ====== ======================================
-memory ports                                      181,955    2 s    pass
-sequencer                                         1,557,524  73 s   pass
-sequencer, 32-bit lanes                           4,408,656  240 s  pass
+memory ports                                      181,955    1 s    pass
+sequencer                                         1,557,524  72 s   pass
+sequencer, 32-bit lanes                           4,394,888  225 s  pass
 memory ports, first-review line rule, load first  489        0 s    deadlock, as required
 memory ports, first-review line rule, store first 154        0 s    deadlock, as required
-memory ports, credits equal to frozen stages      143,755    4 s    deadlock, as required
-sequencer, .vv write at ``U + 10``                209        0 s    two requests to one bank in a cycle,
+memory ports, credits equal to frozen stages      143,755    5 s    deadlock, as required
+sequencer, .vv write at ``U + 10``                213        0 s    two requests to one bank in a cycle,
                                                                     as required
-sequencer, 32-bit lanes, vd write at ``U + 11``   311        0 s    two requests to one bank in a cycle,
+sequencer, 32-bit lanes, vd write at ``U + 11``   308        0 s    two requests to one bank in a cycle,
                                                                     as required
-sequencer, bypass on any register of the group    550        0 s    bypass of a row that the producer
+sequencer, bypass on any register of the group    416        0 s    bypass of a row that the producer
                                                                     does not offer, as required
-sequencer, strided busy for readers only          7,782      0 s    write lands out of order, as
+sequencer, strided busy for readers only          2,684      0 s    write lands out of order, as
                                                                     required
 ================================================= ========== ====== ======================================
 
