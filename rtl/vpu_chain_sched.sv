@@ -193,6 +193,7 @@ module vpu_chain_sched #(
     logic [31:0] stride;
     logic [26:0] line_low;
     logic [26:0] line_high;
+    logic        every_line;
     logic        prime;
     logic        last_pop;
   } op_t;
@@ -555,6 +556,7 @@ module vpu_chain_sched #(
   logic [6:0]  op_rows;
   logic [5:0]  op_last_bytes;
   logic [26:0] op_end_line;
+  logic        op_wraps;
   logic [7:0]  op_beats_less;
   logic        op_prime;
   logic        op_last_pop;
@@ -564,6 +566,7 @@ module vpu_chain_sched #(
   assign op_rows = op_bytes_less[11:5] + 7'd1;
   assign op_last_bytes = {1'b0, op_bytes_less[4:0]} + 6'd1;
   assign op_end_line = 27'((rs1_value + {20'd0, op_bytes_less}) >> 5);
+  assign op_wraps = op_end_line < rs1_value[31:5];
   assign op_beats_less = 8'(({8'd0, rs1_value[4:0]} + {1'b0, op_bytes_less}) >> 5);
   assign op_prime = rs1_value[4:0] != 5'd0;
   assign op_last_pop = !op_prime || (op_beats_less == {1'b0, op_rows});
@@ -612,8 +615,10 @@ module vpu_chain_sched #(
       dec_op.strided = mem_strided;
       dec_op.prime = is_load && !mem_strided && op_prime;
       dec_op.last_pop = op_last_pop;
-      if (mem_strided) begin
-        // Strided accesses are ordered against every line
+      if (mem_strided || op_wraps) begin
+        // Strided accesses, and unit-stride ones that wrap past the top of the address space, are
+        // ordered against every line
+        dec_op.every_line = 1'b1;
         dec_op.line_low = '0;
         dec_op.line_high = '1;
       end else begin
@@ -714,7 +719,9 @@ module vpu_chain_sched #(
 
   // Loads posted and not yet fully requested, with their descriptors until the hand-over
   logic [31:0] load_addr [4];
+  logic [26:0] load_low [4];
   logic [26:0] load_high [4];
+  logic        load_every [4];
   logic [31:0] load_stride [4];
   logic        load_strided [4];
   logic [1:0]  load_sew [4];
@@ -724,6 +731,8 @@ module vpu_chain_sched #(
   logic [2:0]  load_count;
   logic        load_post;
   logic [2:0]  load_wait;
+  logic [2:0]  time_wait;
+  logic [3:0]  time_mask;
   logic [1:0]  d_entry;
 
   always_comb begin
@@ -737,21 +746,32 @@ module vpu_chain_sched #(
     end
   end
 
-  // Position of the youngest earlier load that shares a line with this store. A strided load
-  // touches every line.
+  // Earlier loads that share a line with this store
+  // When both are unit-stride and stay below the top of the address space, the store need only
+  // trail the load's pops on the calendar (time_wait and time_mask). Against any other load it
+  // waits for the load's last request, so load_wait is the position of the youngest such load.
   always_comb begin
     load_wait = 3'd0;
+    time_wait = 3'd0;
+    time_mask = 4'd0;
     for (int e = 0; e < 4; e++) begin
       logic [1:0] place;
       place = load_head + e[1:0];
       if ((3'(e) < load_count) &&
-          (load_strided[place] ||
-           !((d_op.line_high < load_addr[place][31:5]) || (load_high[place] < d_op.line_low)))) begin
-        load_wait = 3'(e + 1);
+          !((d_op.line_high < load_low[place]) || (load_high[place] < d_op.line_low))) begin
+        if (load_every[place] || d_op.every_line) begin
+          load_wait = 3'(e + 1);
+        end else begin
+          time_wait = 3'(e + 1);
+          time_mask[place] = 1'b1;
+        end
       end
     end
     if (ldu_req_done && (load_wait != 3'd0)) begin
       load_wait = load_wait - 3'd1;
+    end
+    if (ldu_req_done && (time_wait != 3'd0)) begin
+      time_wait = time_wait - 3'd1;
     end
   end
 
@@ -836,7 +856,9 @@ module vpu_chain_sched #(
     end
     if (load_post) begin
       load_addr[load_tail] <= d_op.addr;
+      load_low[load_tail] <= d_op.line_low;
       load_high[load_tail] <= d_op.line_high;
+      load_every[load_tail] <= d_op.every_line;
       load_stride[load_tail] <= d_op.stride;
       load_strided[load_tail] <= d_op.strided;
       load_sew[load_tail] <= d_op.sew;
@@ -911,11 +933,13 @@ module vpu_chain_sched #(
   localparam logic [2:0] STEP_START = 3'd4;
 
   logic [2:0] step;
-  // The line range is used only before the start unit
+  // Parts of the descriptor are used only before the start unit
   /* verilator lint_off UNUSEDSIGNAL */
   op_t        r_op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] r_load_wait;
+  logic [2:0] r_time_wait;
+  logic [3:0] r_time_mask;
   logic [1:0] r_entry;
   logic       r_desc_sent;
   logic       start_fire;
@@ -1098,6 +1122,38 @@ module vpu_chain_sched #(
   end
 
 
+  // Store order against loads that are still requesting
+  // A load row pops its line from the return FIFO, and the lanes freeze until the line's request
+  // has been accepted. A store's beat for a line leaves only after the last of its rows that
+  // holds bytes of the line has been read. So the store keeps order if each of its rows trails
+  // the pop of every line it writes. Line X of a load is popped at t_l + R (X - l_lo), with t_l
+  // the lane cycle of its first pop (the priming pop of an unaligned load), and a store beat for
+  // line X needs row X - s_lo of an aligned store, or at least row X - s_lo - 1 of an unaligned
+  // one, at t_s + R (X - s_lo - u). Both hold for every X when t_s - t_l >= R (s_lo - l_lo + u).
+  // load_pop_left is t_l from now, and order_need the lowest lane cycle for the store's row 0.
+  localparam logic signed [9:0] POP_FLOOR = -10'sd160;
+
+  logic signed [9:0] load_pop_left [4];
+  logic signed [9:0] order_need;
+  logic signed [9:0] order_need_entry;
+  logic signed [9:0] gather_need;
+  logic              order_ok;
+
+  always_comb begin
+    gather_need = POP_FLOOR;
+    order_need_entry = POP_FLOOR;
+    for (int e = 0; e < 4; e++) begin
+      logic signed [8:0] lines_ahead;
+      lines_ahead = $signed(9'(r_op.line_low - load_low[e])) + ((r_op.addr[4:0] != 5'd0) ? 9'sd1 : 9'sd0);
+      order_need_entry = load_pop_left[e] + 10'(ROW_CYCLES) * 10'(lines_ahead);
+      if (r_time_mask[e] && (order_need_entry > gather_need)) begin
+        gather_need = order_need_entry;
+      end
+    end
+  end
+
+  assign order_ok = (r_time_wait == 3'd0) || (lane_time(plan_time) >= order_need);
+
   always_comb begin
     start_live_ok = !(|(strided_busy & r_touch_mask));
     if (r_is_load) begin
@@ -1105,7 +1161,7 @@ module vpu_chain_sched #(
     end else if (r_is_exe) begin
       start_live_ok = start_live_ok && !chan_pend[CH_EX].valid;
     end else if (r_is_store) begin
-      start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent && (r_load_wait == 3'd0);
+      start_live_ok = start_live_ok && !chan_pend[CH_ST].valid && r_desc_sent && (r_load_wait == 3'd0) && order_ok;
     end
     if (r_is_load || r_is_strided_load) begin
       start_live_ok = start_live_ok && !strided_active;
@@ -1141,6 +1197,30 @@ module vpu_chain_sched #(
       fire_sel_a <= plan_sel_a;
       fire_sel_b <= plan_sel_b;
       fire_sel_c <= plan_sel_c;
+    end
+  end
+
+  // First pops of started loads, and the store's need counted down with them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        load_pop_left[e] <= POP_FLOOR;
+      end
+      order_need <= POP_FLOOR;
+    end else if (advance) begin
+      for (int e = 0; e < 4; e++) begin
+        if (load_pop_left[e] > POP_FLOOR) begin
+          load_pop_left[e] <= load_pop_left[e] - 10'sd1;
+        end
+      end
+      if (start_fire && r_is_load) begin
+        load_pop_left[r_entry] <= lane_time(fire_time) - 10'sd1 - (r_op.prime ? 10'(ROW_CYCLES) : 10'sd0);
+      end
+      if (step == STEP_GATHER) begin
+        order_need <= gather_need - 10'sd1;
+      end else if (order_need > POP_FLOOR) begin
+        order_need <= order_need - 10'sd1;
+      end
     end
   end
 
@@ -1189,6 +1269,8 @@ module vpu_chain_sched #(
       step <= STEP_IDLE;
       r_desc_sent <= 1'b0;
       r_load_wait <= 3'd0;
+      r_time_wait <= 3'd0;
+      r_time_mask <= 4'd0;
       tick <= '0;
     end else begin
       if (desc_beats_left == 2'd1) begin
@@ -1196,6 +1278,12 @@ module vpu_chain_sched #(
       end
       if (ldu_req_done && (r_load_wait != 3'd0)) begin
         r_load_wait <= r_load_wait - 3'd1;
+      end
+      if (ldu_req_done && (r_time_wait != 3'd0)) begin
+        r_time_wait <= r_time_wait - 3'd1;
+      end
+      if (ldu_req_done) begin
+        r_time_mask[load_head] <= 1'b0;
       end
       if (advance) begin
         tick <= tick + 1'b1;
@@ -1213,6 +1301,8 @@ module vpu_chain_sched #(
           step <= STEP_GATHER;
           r_desc_sent <= 1'b0;
           r_load_wait <= (d_op.kind == KIND_STORE) ? load_wait : 3'd0;
+          r_time_wait <= (d_op.kind == KIND_STORE) ? time_wait : 3'd0;
+          r_time_mask <= (d_op.kind == KIND_STORE) ? time_mask : 4'd0;
         end
       end
     end
