@@ -121,15 +121,18 @@ In four-state simulation an unstrobed byte can be X and then stays X until the
 beat is taken, so a check of the hold compares the beat with case equality
 (``!==``), in which X equals X.
 
-Memory order. The unit keeps loads and stores to a common line in program
-order at the ports. A load after a store to one of its lines is requested only
-after every beat of that store has been accepted. A store after a load from
-one of its lines sends its first beat only after every request of that load
-has been accepted. Strided accesses count as touching every line. The TCM
-must therefore keep order across its two ports and give each read request the
-memory as it stands at the request's acceptance. A load request accepted after
-a store beat returns that beat's data, and a beat accepted after a load request
-does not change that request's data.
+Memory order. The unit keeps loads and stores to a common line in program order
+at the ports. A load after a store to one of its lines is requested only after
+every beat of that store has been accepted. A store after a load from one of
+its lines sends its beat for a line only after that load's request for the line
+has been accepted. Strided accesses, and unit-stride accesses whose last byte
+wraps past the top of the address space, count as touching every line. A store
+after such a load, and such a store after any load, sends its first beat only
+after every request of that load has been accepted. The TCM must therefore keep
+order across its two ports and give each read request the memory as it stands
+at the request's acceptance. A load request accepted after a store beat returns
+that beat's data, and a beat accepted after a load request does not change that
+request's data.
 
 AHB-Lite slave
 --------------

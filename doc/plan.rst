@@ -517,15 +517,49 @@ to the memory-order table only when no open store touches one of its lines.
 That test is registered, so a load is posted one cycle after its decode at the
 earliest. The table holds the load's descriptor until it is handed to the load
 unit, in program order.
-A store can start only when every earlier load that touches one of its lines
-has made all its requests. Its descriptor may reach the store unit before
-that. A load has made a request when the TCM has accepted it
-(``ldq_valid`` and ``ldq_ready`` both high), not when it is presented. A
-unit-stride access touches the lines from its first byte to its last. A
-strided access is taken to touch every line. That is stricter than its element
-range but still correct, and it removes any overlap of loads and stores around
-a strided access. These rules avoid both deadlocks of the design review,
-because no operation ever waits for a later one.
+
+A store after a load from one of its lines trails that load's pops on the
+calendar. A load row pops its line from the return FIFO, and the lanes freeze
+until the line's request has been accepted (``ldq_valid`` and ``ldq_ready``
+both high, not only presented). A store beat for a line leaves only after the
+store rows that hold its bytes have been read. Each posted load keeps its
+first line, and once it has started, the lane cycle ``t_l`` of its first pop
+(the priming pop of an unaligned load). With ``R`` lane cycles between the
+rows of a channel (2 at 32-bit lanes, 1 at 64-bit lanes), line ``X`` of the
+load is popped at ``t_l + R (X - l_lo)``, where ``l_lo`` is its first line. A
+store whose row 0 is at ``t_s`` and whose first line is ``s_lo`` reads the
+last row that its beat for line ``X`` needs no earlier than
+``t_s + R (X - s_lo - u)``, where ``u`` is 1 for a store that does not start on
+a line boundary and 0 otherwise. Both hold for every line at once when
+
+``t_s - t_l >= R (s_lo - l_lo + u)``
+
+so the check step of a store passes only when its candidate ``U0`` meets this
+bound for every earlier load that is still requesting and shares one of its
+lines. A load that has made all its requests no longer holds a store back. The
+last row of an unaligned load pops no new line, and the bound does
+not depend on it. The bound has margin, because a store row is read at least
+one cycle after a load row of the same lane cycle pops, and the request was
+accepted at least the TCM latency before the pop.
+
+For example, in the in-place chain ``vle8.v v8, (a)``, ``vmacc.vx v16, x, v8``,
+``vse8.v v16, (a)`` both accesses start at line ``a``, so the store only needs
+``t_s >= t_l``. Its row 0 follows the result bypass of the multiply, well after
+the load's first pop, and it starts as it would with disjoint buffers.
+
+A store after a strided load, or after a unit-stride load that wraps, can
+start only when that load has made all its requests, and so can a strided or
+wrapping store after any load from one of its lines. Its descriptor may reach
+the store unit before that. A unit-stride access touches the lines from its
+first byte to its last, with addresses modulo 2^32. One whose last line wraps
+below its first is taken to touch every line, as a strided access is. That is
+stricter than its element range but still correct, and it removes any overlap
+of loads and stores around a strided access.
+
+These rules avoid both deadlocks of the design review, because no operation
+ever waits for a later one. The lane cycle that a store waits for comes
+nearer with every unfrozen cycle, and a freeze ends when the load's beats
+arrive, which needs nothing from the store.
 
 The TCM keeps order across its two ports. A load request accepted after a
 store beat returns that beat's data, and a beat accepted after a load request
