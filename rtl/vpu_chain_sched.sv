@@ -1200,30 +1200,6 @@ module vpu_chain_sched #(
     end
   end
 
-  // First pops of started loads, and the store's need counted down with them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 4; e++) begin
-        load_pop_left[e] <= POP_FLOOR;
-      end
-      order_need <= POP_FLOOR;
-    end else if (advance) begin
-      for (int e = 0; e < 4; e++) begin
-        if (load_pop_left[e] > POP_FLOOR) begin
-          load_pop_left[e] <= load_pop_left[e] - 10'sd1;
-        end
-      end
-      if (start_fire && r_is_load) begin
-        load_pop_left[r_entry] <= lane_time(fire_time) - 10'sd1 - (r_op.prime ? 10'(ROW_CYCLES) : 10'sd0);
-      end
-      if (step == STEP_GATHER) begin
-        order_need <= gather_need - 10'sd1;
-      end else if (order_need > POP_FLOOR) begin
-        order_need <= order_need - 10'sd1;
-      end
-    end
-  end
-
   // Store descriptor
   // The descriptor crosses the lane column to the store unit in three beats of 27 bits on
   // consecutive cycles, highest bits first, so that the crossing takes 28 wires where it took 80,
@@ -1558,6 +1534,32 @@ module vpu_chain_sched #(
     start_slot.op.offset = r_op.addr[4:0];
     start_slot.op.st_sel = fire_sel_a == SRC_RESULT_BYPASS;
     start_slot.op.entry = r_entry;
+  end
+
+  // First pops of started loads, and the store's need counted down with them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        load_pop_left[e] <= POP_FLOOR;
+      end
+      order_need <= POP_FLOOR;
+    end else if (advance) begin
+      for (int e = 0; e < 4; e++) begin
+        if (load_pop_left[e] > POP_FLOOR) begin
+          load_pop_left[e] <= load_pop_left[e] - 10'sd1;
+        end
+      end
+      // Counted as plan_time is: a store's row 0 leaves its slot plan_time - 4 cycles after its
+      // check, and the load's first pop leaves when this count reads 4
+      if (start_fire && r_is_load) begin
+        load_pop_left[r_entry] <= $signed(10'(start_slot.delay)) + 10'sd4;
+      end
+      if (step == STEP_GATHER) begin
+        order_need <= gather_need - 10'sd1;
+      end else if (order_need > POP_FLOOR) begin
+        order_need <= order_need - 10'sd1;
+      end
+    end
   end
 
   assign chan_start[CH_LD] = start_fire && r_is_load;
@@ -1927,6 +1929,11 @@ module vpu_chain_sched #(
     else $error("scheduler: load marked twice for its hand-over");
   assert property (@(posedge clk) disable iff (!rst_n) credits <= STORE_CREDITS)
     else $error("scheduler: more store credits than queue entries");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   advance && chan_emit[CH_LD] && (chan_cur[CH_LD].slot == 7'd0) &&
+                   ({1'b0, 2'(chan_cur[CH_LD].op.entry - load_head)} < load_count)
+                   |-> load_pop_left[chan_cur[CH_LD].op.entry] == 10'sd4)
+    else $error("scheduler: first pop of a load away from the lane cycle that the store order uses");
   assert property (@(posedge clk) disable iff (!rst_n) ldu_pop |-> (ldu_fifo_count != 4'd0))
     else $error("scheduler: load row popped an empty return FIFO");
   assert property (@(posedge clk) disable iff (!rst_n) credit_take |-> (credits != 4'd0) || credit_arrive)
