@@ -212,11 +212,16 @@ package vpu_ref_model;
         vl = vlmax;
     endfunction
 
+    // Lines of a unit-stride access. Addresses wrap modulo 2^32, so the lines past the top follow from line 0.
+    function int line_count(bit [31:0] base, int bytes);
+      return (int'(base[4:0]) + bytes + 31) / 32;
+    endfunction
+
     function void unit_load(int vd, bit [31:0] base);
       int bytes;
       bytes = vl * sew_bits() / 8;
-      for (bit [31:0] line = base >> 5; line <= (base + bytes - 1) >> 5; line++)
-        expected_lines.push_back(line << 5);
+      for (int k = 0; k < line_count(base, bytes); k++)
+        expected_lines.push_back((base & ~32'd31) + 32'(32 * k));
       for (int b = 0; b < bytes; b++)
         vreg[vd + b / VLEN_BYTES][b % VLEN_BYTES] = read_byte(base + b);
     endfunction
@@ -226,8 +231,8 @@ package vpu_ref_model;
       store_beat_t beat;
       bit [31:0] addr;
       bytes = vl * sew_bits() / 8;
-      for (bit [31:0] line = base >> 5; line <= (base + bytes - 1) >> 5; line++) begin
-        beat.addr = line << 5;
+      for (int k = 0; k < line_count(base, bytes); k++) begin
+        beat.addr = (base & ~32'd31) + 32'(32 * k);
         beat.data = '0;
         beat.strb = '0;
         for (int offset = 0; offset < 32; offset++) begin
