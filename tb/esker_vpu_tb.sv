@@ -153,6 +153,7 @@ module esker_vpu_tb #(
   // TCM
   int tcm_latency = 2;
   int request_stall_percent = 0;
+  int request_period = 0;
   int return_gap_percent = 0;
   int store_stall_percent = 0;
   int unsigned seed = 1;
@@ -173,6 +174,7 @@ module esker_vpu_tb #(
     .st_strb               (st_strb),
     .latency               (tcm_latency),
     .request_stall_percent (request_stall_percent),
+    .request_period        (request_period),
     .return_gap_percent    (return_gap_percent),
     .store_stall_percent   (store_stall_percent),
     .seed                  (seed)
@@ -209,10 +211,13 @@ module esker_vpu_tb #(
   int unsigned requests_taken = 0;
   int unsigned returns_taken = 0;
 
+  // +error_limit raises the count at which a run stops, so that every case of a failing run can be seen
+  int error_limit = 20;
+
   function automatic void report_error(string text);
     errors++;
     $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -239,13 +244,96 @@ module esker_vpu_tb #(
   int cycles_since_reset = 0;
   int disp_ready_low = 0;
 
+  // Memory order at the ports, line by line. Every load and store of the program gets its place in program
+  // order when it is queued, and keeps its lines while it has requests or beats left. A load request for a line
+  // must come after every beat of each earlier store that writes the line, and a store beat for a line after
+  // every request of each earlier load for the line.
+  int unsigned program_index = 0;
+  int unsigned line_owners [$];
+  int unsigned beat_owners [$];
+  int unsigned transfers_left [int unsigned];
+  bit access_is_store [int unsigned];
+  bit [31:0] access_lines [int unsigned][$];
+  int unsigned line_transfers_left [bit [63:0]];
+  int unsigned order_errors = 0;
+
+  function automatic void record_access(int unsigned index, bit is_store, int first);
+    int last;
+    bit [31:0] line;
+    last = is_store ? model.expected_beats.size() : model.expected_lines.size();
+    if (last == first)
+      return;
+    transfers_left[index] = last - first;
+    access_is_store[index] = is_store;
+    access_lines[index] = {};
+    for (int k = first; k < last; k++) begin
+      line = is_store ? model.expected_beats[k].addr : model.expected_lines[k];
+      if (is_store)
+        beat_owners.push_back(index);
+      else
+        line_owners.push_back(index);
+      if (!line_transfers_left.exists({index, line})) begin
+        line_transfers_left[{index, line}] = 0;
+        access_lines[index].push_back(line);
+      end
+      line_transfers_left[{index, line}] = line_transfers_left[{index, line}] + 1;
+    end
+  endfunction
+
+  function automatic void forget_accesses();
+    line_owners.delete();
+    beat_owners.delete();
+    transfers_left.delete();
+    access_is_store.delete();
+    access_lines.delete();
+    line_transfers_left.delete();
+  endfunction
+
+  // Checks one transfer of access index at line against every earlier open access of the other kind
+  function automatic void check_order(int unsigned index, bit is_store, bit [31:0] line);
+    foreach (transfers_left[earlier]) begin
+      if (earlier >= index)
+        break;
+      if (access_is_store[earlier] == is_store || !line_transfers_left.exists({earlier, line}))
+        continue;
+      if (is_store && line_transfers_left[{earlier, line}] != 0) begin
+        order_errors++;
+        report_error($sformatf("memory order: store beat to line %h accepted before the request for it of the earlier load %0d",
+                               line, earlier));
+      end
+      if (!is_store) begin
+        order_errors++;
+        report_error($sformatf("memory order: load request to line %h accepted with %0d beats of the earlier store %0d to it left",
+                               line, transfers_left[earlier], earlier));
+      end
+    end
+  endfunction
+
+  function automatic void count_transfer(int unsigned index, bit [31:0] line);
+    if (!transfers_left.exists(index) || !line_transfers_left.exists({index, line}))
+      return;
+    line_transfers_left[{index, line}] = line_transfers_left[{index, line}] - 1;
+    transfers_left[index] = transfers_left[index] - 1;
+    if (transfers_left[index] == 0) begin
+      foreach (access_lines[index][k])
+        line_transfers_left.delete({index, access_lines[index][k]});
+      transfers_left.delete(index);
+      access_is_store.delete(index);
+      access_lines.delete(index);
+    end
+  endfunction
+
   function automatic void check_store_beat();
     store_beat_t expected;
+    int unsigned owner;
     if (model.expected_beats.size() == 0) begin
       report_error($sformatf("store beat to %h strb %h with none expected", st_addr, st_strb));
       return;
     end
     expected = model.expected_beats.pop_front();
+    owner = beat_owners.pop_front();
+    check_order(owner, 1, st_addr);
+    count_transfer(owner, st_addr);
     beats_checked++;
     if (st_addr !== expected.addr || st_strb !== expected.strb) begin
       report_error($sformatf("store beat to %h strb %h, expected %h strb %h", st_addr, st_strb, expected.addr, expected.strb));
@@ -260,6 +348,7 @@ module esker_vpu_tb #(
 
   function automatic void check_load_request();
     bit [31:0] expected;
+    int unsigned owner;
     if (ldq_addr[4:0] !== 5'd0)
       report_error($sformatf("load request to %h is not a line address", ldq_addr));
     if (model.expected_lines.size() == 0) begin
@@ -267,6 +356,9 @@ module esker_vpu_tb #(
       return;
     end
     expected = model.expected_lines.pop_front();
+    owner = line_owners.pop_front();
+    check_order(owner, 0, ldq_addr);
+    count_transfer(owner, ldq_addr);
     lines_checked++;
     if (ldq_addr !== expected)
       report_error($sformatf("load request to %h, expected %h", ldq_addr, expected));
@@ -474,8 +566,15 @@ module esker_vpu_tb #(
   // Program builder: the model executes each instruction as it is queued
   task automatic push(input bit [31:0] instruction, input bit [31:0] rs1_value = 0, input bit [31:0] rs2_value = 0);
     bit [95:0] word;
+    int first_line;
+    int first_beat;
     word = {rs2_value, rs1_value, instruction};
+    first_line = model.expected_lines.size();
+    first_beat = model.expected_beats.size();
     model.execute(word);
+    record_access(program_index, 0, first_line);
+    record_access(program_index, 1, first_beat);
+    program_index++;
     dispatch_queue.push_back(word);
   endtask
 
@@ -609,6 +708,7 @@ module esker_vpu_tb #(
     flush_dispatch = 1;
     load_lead_limit = 5;
     model.reset();
+    forget_accesses();
     accepted = 0;
     for (int addr = 0; addr < MEMORY_BYTES; addr++)
       model.memory[addr] = tcm_memory[addr];
@@ -678,6 +778,10 @@ module esker_vpu_tb #(
     bit [31:0] base;
     bytes = model.vl * model.sew_bits() / 8;
     base = DATA_BASE + program_random.range(0, DATA_BYTES - bytes);
+
+    // Some accesses wrap past the top of the address space into the low lines, so that they meet the others
+    if (bytes > 1 && program_random.chance(8))
+      base = 32'h0 - 32'(program_random.range(1, bytes - 1));
     register = (is_store && last_written % model.lmul() == 0 && program_random.chance(50)) ? last_written : random_group(model.lmul());
     if (is_store)
       store(register, base);
@@ -2021,10 +2125,56 @@ module esker_vpu_tb #(
                                lines[k], request_cycles[lines[k]], last_beat));
   endtask
 
-  // A store behind loads of 64 lines waits for their last requests only when it shares a line with one of them.
-  // A store just above the loads, just below them or inside the first one follows one or two loads, and with two
-  // both places of its memory-order check that a store can meet hold a load below it. A store that shares no
-  // line sends its first beat before the last load has made its last request.
+  // Memory order for unit-stride accesses that wrap past the top of the address space, dispatched back to back at
+  // TCM latency 2 and LOAD_LEAD 5. The port monitor flags a transfer out of order, and the memory compare after
+  // each case flags the data that such a transfer moved. A load after a wrapping store, and a store after a
+  // wrapping load.
+  task automatic check_wrapping_order();
+    int errors_before;
+    wait_idle();
+    errors_before = order_errors;
+    set_vl(SEW8, M1, 64);
+    store(8, 32'hFFFF_FFF0);
+    load(16, 32'h0000_0010);
+    store(16, 32'h0000_2000);
+    wait_idle();
+    check_memory();
+    $display("# wrap case A: %0d memory order errors", order_errors - errors_before);
+
+    errors_before = order_errors;
+    set_vl(SEW8, M4, 1024);
+    load(8, 32'hFFFF_FE00);
+    store(16, 32'h0000_01C0);
+    store(8, 32'h0000_3000);
+    wait_idle();
+    check_memory();
+    $display("# wrap case B: %0d memory order errors", order_errors - errors_before);
+
+    // The short form, with the load's requests taken one cycle in six to thirteen. Each loaded register is
+    // stored apart, so that a request that read the store's bytes shows in memory.
+    for (int period = 6; period <= 13; period++)
+      for (int shift = 0; shift < 3; shift++) begin
+        errors_before = order_errors;
+        request_period = period;
+        set_vl(SEW8, M1, 64);
+        load(4, 32'hFFFF_FFF0 - 32'h10 * shift);
+        store(5, 32'h0000_0010);
+        wait_idle();
+        request_period = 0;
+        store(4, 32'h3400 + 32'h0040 * (3 * (period - 6) + shift));
+        wait_idle();
+        check_memory();
+        if (order_errors != errors_before)
+          $display("# wrap short form from %h, one request in %0d cycles: %0d memory order errors",
+                   32'hFFFF_FFF0 - 32'h10 * shift, period, order_errors - errors_before);
+      end
+  endtask
+
+  // A store behind loads of 64 lines waits for a load only when it shares a line with it. A store just above
+  // the loads, just below them or inside the first one follows one or two loads, and with two both places of its
+  // memory-order check that a store can meet hold a load below it. A store that shares no line sends its first
+  // beat before the last load has made its last request. A store inside the load sends its first beat after the
+  // load's request for that line.
   typedef struct {
     int loads;
     int store_offset;
@@ -2057,10 +2207,13 @@ module esker_vpu_tb #(
       last_request = request_cycles[last_line];
       $display("# store %s %0d loads of 64 lines: first beat in cycle %0d, last load request in cycle %0d",
                cases[k].place, cases[k].loads, first_beat, last_request);
-      if (cases[k].place == "inside" ? first_beat <= last_request : first_beat > last_request)
-        report_error($sformatf("the store %s %0d loads sent its first beat in cycle %0d, %s their last request in %0d",
-                               cases[k].place, cases[k].loads, first_beat, cases[k].place == "inside" ? "before" : "after",
-                               last_request));
+      if (cases[k].place == "inside") begin
+        if (!request_cycles.exists(store_address) || first_beat <= request_cycles[store_address])
+          report_error($sformatf("the store inside the load sent its first beat in cycle %0d, before the load's request for line %h",
+                                 first_beat, store_address));
+      end else if (first_beat > last_request)
+        report_error($sformatf("the store %s %0d loads sent its first beat in cycle %0d, after their last request in %0d",
+                               cases[k].place, cases[k].loads, first_beat, last_request));
     end
   endtask
 
@@ -2371,6 +2524,7 @@ module esker_vpu_tb #(
     end
     check_state();
 
+    check_wrapping_order();
     check_stores_beside_loads();
     check_late_load_bypass();
     check_state();
@@ -2885,6 +3039,7 @@ module esker_vpu_tb #(
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("reset_ns=%f", reset_ns) && $value$plusargs("fabric_period_ns=%f", fabric_run_ns))
       reset_ns = RESET_NS * fabric_run_ns / FABRIC_PERIOD_NS;
     program_random = new(seed);

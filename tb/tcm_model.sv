@@ -17,6 +17,7 @@ module tcm_model (
   input  logic [31:0]  st_strb,
   input  int           latency,
   input  int           request_stall_percent,
+  input  int           request_period,
   input  int           return_gap_percent,
   input  int           store_stall_percent,
   input  int unsigned  seed
@@ -80,7 +81,11 @@ module tcm_model (
         ldr_valid <= 1'b0;
       end
 
-      ldq_ready <= !stall_random.chance(request_stall_percent);
+      // A request period above 0 takes one request in that many cycles, in place of the random stalls
+      if (request_period > 0)
+        ldq_ready <= cycle % request_period == 0;
+      else
+        ldq_ready <= !stall_random.chance(request_stall_percent);
       st_ready <= !stall_random.chance(store_stall_percent);
     end
   end
