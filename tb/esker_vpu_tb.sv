@@ -968,7 +968,7 @@ module esker_vpu_tb #(
     $display("FIGURE lane_width %0d", LANE_WIDTH);
     $display("FIGURE macs_per_cycle %0.3f", macs_per_cycle);
     $display("FIGURE macs_per_cycle_per_64_bits %0.3f", macs_per_64_bits);
-    $display("FIGURE chain_latency_cycles %0d", chain_latency);
+    $display("FIGURE chain_latency_aligned_cycles %0d", chain_latency);
   endtask
 
   task automatic test_random();
@@ -2853,9 +2853,8 @@ module esker_vpu_tb #(
     check_state();
   endtask
 
-  // Chains whose store writes lines of its own load. Such a store may start only after the load has made all its
-  // requests, and the specification sets no latency bound for these chains. The run checks the data and the order
-  // at the ports, and prints the latency.
+  // Chains whose store writes lines of its own load. The run checks the data and the order at the ports, and
+  // prints the latency of each at every LOAD_LEAD.
   localparam int SHARED_CHAINS = 6;
 
   // In place, the store's first line on the load's last line, and the store's last line on the load's first line
@@ -2866,76 +2865,149 @@ module esker_vpu_tb #(
   // With the bench's TCM latency of 2 cycles, a LOAD_LEAD of 5 or more leaves the first pops unfrozen
   localparam int UNFROZEN_LEAD = 5;
 
-  // Returns the worst row's latency, from its load beat taken at ldr to the first cycle of its store beat on st_valid
-  task automatic shared_line_chain(input int index, output int worst);
-    int rows;
+  // Returns the worst store beat's latency of an isolated chain. A store beat counts from the last load beat
+  // taken at ldr that holds one of its bytes to the first cycle that st_valid carries it. The chain is queued
+  // behind its vsetvli, and the unit is idle before and after it.
+  task automatic isolated_chain(input int load_register, input int accumulator, input int lmul, input int length,
+                                input bit [31:0] source, input bit [31:0] destination, output int worst);
+    int load_beats;
+    int store_beats;
+    int last_byte;
     int latency;
-    longint last_request;
-    rows = (VLEN_BYTES << shared_lmul[index]) / 32;
-    set_vl(SEW8, shared_lmul[index], 32 * rows);
+    int load_offset;
+    int store_offset;
+    load_offset = int'(source[4:0]);
+    store_offset = int'(destination[4:0]);
+    load_beats = (load_offset + length + 31) / 32;
+    store_beats = (store_offset + length + 31) / 32;
     wait_idle();
     load_beat_cycles.delete();
     store_first_valid_cycles.delete();
-    request_cycles.delete();
-    chain(shared_lmul[index] == M8 ? 0 : 1, shared_lmul[index] == M8 ? 8 : 2, shared_source[index], shared_destination[index],
-          32'(3 + index));
+    set_vl(SEW8, lmul, length);
+    chain(load_register, accumulator, source, destination, 32'(length + 3));
     wait_idle();
     worst = 0;
-    if (load_beat_cycles.size() != rows || store_first_valid_cycles.size() != rows) begin
-      report_error($sformatf("chain %0d: %0d load beats and %0d store beats, expected %0d of each", index, load_beat_cycles.size(),
-                             store_first_valid_cycles.size(), rows));
+    if (load_beat_cycles.size() != load_beats || store_first_valid_cycles.size() != store_beats) begin
+      report_error($sformatf("chain from %h to %h: %0d load beats and %0d store beats, expected %0d and %0d", source, destination,
+                             load_beat_cycles.size(), store_first_valid_cycles.size(), load_beats, store_beats));
       return;
     end
-
-    // The store's first beat comes after the last request of the load
-    last_request = 0;
-    foreach (request_cycles[line])
-      if (request_cycles[line] > last_request)
-        last_request = request_cycles[line];
-    if (store_first_valid_cycles[0] <= last_request)
-      report_error($sformatf("chain %0d from %h to %h: the store's first beat is valid in cycle %0d, before the last request of its load in cycle %0d",
-                             index, shared_source[index], shared_destination[index], store_first_valid_cycles[0], last_request));
-
-    for (int row = 0; row < rows; row++) begin
-      latency = int'(store_first_valid_cycles[row] - load_beat_cycles[row]);
+    for (int beat = 0; beat < store_beats; beat++) begin
+      last_byte = 32 * beat + 31 - store_offset;
+      if (last_byte > length - 1)
+        last_byte = length - 1;
+      latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[(load_offset + last_byte) / 32]);
       if (latency > worst)
         worst = latency;
     end
   endtask
 
-  // In-place chains at LMUL 8 over two register sets, in the workload's steady-state window
-  task automatic in_place_loop(output real cycles_per_chain);
-    localparam int ITERATIONS = 16;
-    localparam int ITERATION_BEATS = 8 * VLEN_BYTES / 32;
-    bit [31:0] base;
-    longint window_cycles;
-    set_vl(SEW8, M8, 2048);
-    wait_idle();
-    store_accept_cycles.delete();
-    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
-      base = DATA_BASE + (iteration % 4) * 2048;
-      if (iteration % 2 == 0)
-        chain(0, 8, base, base, 3 + iteration);
-      else
-        chain(16, 24, base, base, 3 + iteration);
+  task automatic shared_line_chain(input int index, output int worst);
+    int lmul;
+    lmul = shared_lmul[index];
+    isolated_chain(lmul == M8 ? 0 : 1, lmul == M8 ? 8 : 2, lmul, VLEN_BYTES << lmul, shared_source[index],
+                   shared_destination[index], worst);
+  endtask
+
+  // The chain-latency figure, at LOAD_LEAD = L + 3: the worst chain over every load offset and store offset within a
+  // line at LMUL 2, and over in-place chains at every LMUL. The length of an offset chain makes its store spill a
+  // beat past its rows wherever the store offset allows it. Where the store offset is above the load offset, the
+  // load's last row also takes no beat of its own (vl 408 for load offset 8).
+  task automatic chain_latency_sweep(output int figure);
+    localparam bit [31:0] SOURCE = DATA_BASE + 32'h1000;
+    localparam bit [31:0] DESTINATION = DATA_BASE + 32'h5000;
+    localparam bit [31:0] IN_PLACE = DATA_BASE + 32'h2000;
+    int length;
+    int latency;
+    int offset_worst;
+    int row_worst;
+    int over_bound;
+    string worst_case;
+    string offset_case;
+    ahb_write(REG_LOAD_LEAD, 32'(tcm_latency + 3));
+    figure = 0;
+    offset_worst = 0;
+    over_bound = 0;
+    for (int load_offset = 0; load_offset < 32; load_offset++) begin
+      row_worst = 0;
+      for (int store_offset = 0; store_offset < 32; store_offset++) begin
+        length = store_offset > load_offset ? 416 - load_offset : 416;
+        isolated_chain(8, 16, M2, length, SOURCE + 32'(load_offset), DESTINATION + 32'(store_offset), latency);
+        over_bound += latency > CHAIN_LATENCY_MAX ? 1 : 0;
+        if (latency > row_worst)
+          row_worst = latency;
+        if (latency > offset_worst) begin
+          offset_worst = latency;
+          offset_case = $sformatf("load offset %0d, store offset %0d, vl %0d, LMUL 2", load_offset, store_offset, length);
+        end
+      end
+      $display("# chains from load offset %0d at LMUL 2: worst %0d cycles over the store offsets", load_offset, row_worst);
+    end
+    $display("# offset chains: worst %0d cycles (%s), %0d of 1024 above %0d", offset_worst, offset_case, over_bound,
+             CHAIN_LATENCY_MAX);
+    figure = offset_worst;
+    worst_case = offset_case;
+    for (int lmul = M1; lmul <= M8; lmul++) begin
+      isolated_chain(8, 16, lmul, VLEN_BYTES << lmul, IN_PLACE, IN_PLACE, latency);
+      $display("# in-place chain at LMUL %0d: worst %0d cycles", 1 << lmul, latency);
+      if (latency > figure) begin
+        figure = latency;
+        worst_case = $sformatf("in place, LMUL %0d", 1 << lmul);
+      end
     end
     wait_idle();
-    window_cycles = store_accept_cycles[12 * ITERATION_BEATS] - store_accept_cycles[4 * ITERATION_BEATS];
-    cycles_per_chain = real'(window_cycles) / 8.0;
-    $display("# in-place loop at LMUL 8: %0d store beats in %0d cycles", 8 * ITERATION_BEATS, window_cycles);
+    check_memory();
+    $display("# chain latency: worst %0d cycles (%s)", figure, worst_case);
+    if (figure > CHAIN_LATENCY_MAX)
+      report_error($sformatf("chain latency of %0d cycles (%s), above %0d", figure, worst_case, CHAIN_LATENCY_MAX));
+    ahb_write(REG_LOAD_LEAD, 5);
+  endtask
+
+  // Sixteen in-place chains on consecutive chunks over two register sets, measured over the workload's window
+  task automatic in_place_rate(input int lmul, output real macs_per_64_bits);
+    localparam int ITERATIONS = 16;
+    int length;
+    int beats;
+    longint window_cycles;
+    real macs_per_cycle;
+    length = VLEN_BYTES << lmul;
+    beats = length / 32;
+    wait_idle();
+    store_accept_cycles.delete();
+    set_vl(SEW8, lmul, length);
+    for (int iteration = 0; iteration < ITERATIONS; iteration++)
+      chain(iteration % 2 == 0 ? 0 : 8, iteration % 2 == 0 ? 16 : 24, DATA_BASE + 32'(iteration * length),
+            DATA_BASE + 32'(iteration * length), 32'(3 + iteration));
+    wait_idle();
+    if (store_accept_cycles.size() != ITERATIONS * beats) begin
+      report_error($sformatf("in-place chains at LMUL %0d: %0d store beats, expected %0d", 1 << lmul, store_accept_cycles.size(),
+                             ITERATIONS * beats));
+      macs_per_64_bits = 0.0;
+      return;
+    end
+    window_cycles = store_accept_cycles[12 * beats] - store_accept_cycles[4 * beats];
+    macs_per_cycle = 32.0 * real'(8 * beats) / real'(window_cycles);
+    macs_per_64_bits = macs_per_cycle * 64.0 / real'(LANE_WIDTH);
+    $display("# in-place chains at LMUL %0d: %0d store beats in %0d cycles, %0.3f int8 MACs a cycle", 1 << lmul, 8 * beats,
+             window_cycles, macs_per_cycle);
+    if (macs_per_64_bits < MACS_PER_64_BITS_MIN)
+      report_error($sformatf("in-place chains at LMUL %0d: %0.3f MACs a cycle at %0d-bit lanes are %0.3f for each 64 bits, below %0.1f",
+                             1 << lmul, macs_per_cycle, LANE_WIDTH, macs_per_64_bits, MACS_PER_64_BITS_MIN));
   endtask
 
   task automatic test_shared_lines();
     int worst [SHARED_CHAINS];
     int in_place_worst;
-    real loop_cycles;
+    int figure;
+    real rate_m2;
+    real rate_m8;
     start_run();
     initialize_registers();
     wait_idle();
 
     // Every chain at every LOAD_LEAD
     in_place_worst = 0;
-    $display("# worst row latency in cycles: LMUL 1 in place, first line on last, last on first, then the same at LMUL 8");
+    $display("# worst store beat latency in cycles: LMUL 1 in place, first line on last, last on first, then the same at LMUL 8");
     for (int lead = 1; lead <= 8; lead++) begin
       ahb_write(REG_LOAD_LEAD, 32'(lead));
       for (int index = 0; index < SHARED_CHAINS; index++)
@@ -2947,10 +3019,14 @@ module esker_vpu_tb #(
     end
     ahb_write(REG_LOAD_LEAD, 5);
 
-    in_place_loop(loop_cycles);
+    chain_latency_sweep(figure);
+    in_place_rate(M2, rate_m2);
+    in_place_rate(M8, rate_m8);
     finish_test();
+    $display("FIGURE chain_latency_cycles %0d", figure);
     $display("FIGURE in_place_chain_latency_cycles %0d", in_place_worst);
-    $display("FIGURE in_place_loop_cycles %0.1f", loop_cycles);
+    $display("FIGURE in_place_macs_per_cycle_per_64_bits_m2 %0.3f", rate_m2);
+    $display("FIGURE in_place_macs_per_cycle_per_64_bits_m8 %0.3f", rate_m8);
   endtask
 
   // Core resets while store descriptors cross to the store unit. A descriptor has crossed before its store sends
