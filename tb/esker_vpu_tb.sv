@@ -2524,7 +2524,6 @@ module esker_vpu_tb #(
     end
     check_state();
 
-    check_wrapping_order();
     check_stores_beside_loads();
     check_late_load_bypass();
     check_state();
@@ -2591,6 +2590,7 @@ module esker_vpu_tb #(
     store_stall_percent = 0;
     ahb_write(REG_LOAD_LEAD, 5);
     check_alu_boundaries();
+    check_wrapping_order();
     finish_test();
   endtask
 
