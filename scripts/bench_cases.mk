@@ -28,8 +28,8 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad sim-mutants check-store-wait check-store-wait-bad \
-    sim-bist-rtl sim-case-bist-stuck-cell-rtl
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad sim-mutants check-store-wait \
+    check-store-wait-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
 # The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
@@ -104,6 +104,35 @@ bench-store-hold-bad:
 	        missed=1; echo "$@: $$name did not fail the random run on the store hold check, log in $$log"; \
 	    fi; \
 	done; \
+	test $$missed -eq 0
+
+# Memory order and chain latency on release 1.4.1's scheduler
+# That scheduler orders no unit-stride access that wraps past the top of the address space, and starts a
+# store only after every request of an earlier load of its lines. The copy of the RTL takes it in place of
+# the scheduler, and each run must end failed with its check's message among the errors.
+ORDER_CASE := tests/cases/order_release_1_4_1
+ORDER_LIMIT := 1000
+
+define order_miss
+	if $(call case_failed,$1) && grep -q "$2" $1; then echo "$@: $3 failed on \"$2\", as it must"; \
+	else missed=1; echo "$@: $3 did not fail on \"$2\", log in $1"; fi
+endef
+
+bench-order-bad:
+	@test -f $(ORDER_CASE)/vpu_chain_sched.sv || { echo "$@: no scheduler in $(ORDER_CASE)"; exit 1; }
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/order_release_1_4_1; \
+	$(call case_copy,$$out,); \
+	cp $(ORDER_CASE)/vpu_chain_sched.sv $$out/rtl/vpu_chain_sched.sv; \
+	for run in hazards shared_lines; do \
+	    $(call case_run,$$out/test=$$run.log,$$out,$$run $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
+	    grep -m 1 -e "memory order:" -e "chain latency of" $$out/test=$$run.log | cut -c 1-200; \
+	done; \
+	missed=0; \
+	$(call order_miss,$$out/test=hazards.log,memory order: load request to line,the hazards run); \
+	$(call order_miss,$$out/test=hazards.log,memory order: store beat to line,the hazards run); \
+	$(call order_miss,$$out/test=shared_lines.log,chain latency of,the shared_lines run); \
+	$(call order_miss,$$out/test=shared_lines.log,in-place chains at LMUL 8: .* below,the shared_lines run); \
 	test $$missed -eq 0
 
 # Mutants of sign-off's draw at the top
