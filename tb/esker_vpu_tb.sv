@@ -2945,11 +2945,17 @@ module esker_vpu_tb #(
     end
     $display("# offset chains: worst %0d cycles (%s), %0d of 1024 above %0d", offset_worst, offset_case, over_bound,
              CHAIN_LATENCY_MAX);
+    if (offset_worst > CHAIN_LATENCY_MAX)
+      report_error($sformatf("chain latency of %0d cycles over the offsets (%s), %0d of 1024 chains above %0d", offset_worst,
+                             offset_case, over_bound, CHAIN_LATENCY_MAX));
     figure = offset_worst;
     worst_case = offset_case;
     for (int lmul = M1; lmul <= M8; lmul++) begin
       isolated_chain(8, 16, lmul, VLEN_BYTES << lmul, IN_PLACE, IN_PLACE, latency);
       $display("# in-place chain at LMUL %0d: worst %0d cycles", 1 << lmul, latency);
+      if (latency > CHAIN_LATENCY_MAX)
+        report_error($sformatf("chain latency of %0d cycles in place at LMUL %0d, above %0d", latency, 1 << lmul,
+                               CHAIN_LATENCY_MAX));
       if (latency > figure) begin
         figure = latency;
         worst_case = $sformatf("in place, LMUL %0d", 1 << lmul);
@@ -2958,8 +2964,6 @@ module esker_vpu_tb #(
     wait_idle();
     check_memory();
     $display("# chain latency: worst %0d cycles (%s)", figure, worst_case);
-    if (figure > CHAIN_LATENCY_MAX)
-      report_error($sformatf("chain latency of %0d cycles (%s), above %0d", figure, worst_case, CHAIN_LATENCY_MAX));
     ahb_write(REG_LOAD_LEAD, 5);
   endtask
 
