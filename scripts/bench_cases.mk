@@ -106,10 +106,11 @@ bench-store-hold-bad:
 	done; \
 	test $$missed -eq 0
 
-# Memory order and chain latency on release 1.4.1's scheduler
-# That scheduler orders no unit-stride access that wraps past the top of the address space, and starts a
-# store only after every request of an earlier load of its lines. The copy of the RTL takes it in place of
-# the scheduler, and each run must end failed with its check's message among the errors.
+# Memory order and chain latency on release 1.4.1's RTL
+# Its scheduler orders no unit-stride access that wraps past the top of the address space, and starts a
+# store only after every request of an earlier load of its lines. The case keeps that release's whole RTL,
+# because the scheduler's row timing must match its lanes and units, and each run on it must end failed
+# with its check's message among the errors.
 ORDER_CASE := tests/cases/order_release_1_4_1
 ORDER_LIMIT := 1000
 
@@ -119,11 +120,10 @@ define order_miss
 endef
 
 bench-order-bad:
-	@test -f $(ORDER_CASE)/vpu_chain_sched.sv || { echo "$@: no scheduler in $(ORDER_CASE)"; exit 1; }
+	@test -f $(ORDER_CASE)/rtl/vpu_chain_sched.sv || { echo "$@: no RTL in $(ORDER_CASE)"; exit 1; }
 	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
 	@out=$(CASES_OUT)/order_release_1_4_1; \
-	$(call case_copy,$$out,); \
-	cp $(ORDER_CASE)/vpu_chain_sched.sv $$out/rtl/vpu_chain_sched.sv; \
+	rm -rf $$out && mkdir -p $$out && cp -r $(ORDER_CASE)/rtl $$out/; \
 	for run in hazards shared_lines; do \
 	    $(call case_run,$$out/test=$$run.log,$$out,$$run $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
 	    grep -m 1 -e "memory order:" -e "chain latency of" $$out/test=$$run.log | cut -c 1-200; \
@@ -131,7 +131,8 @@ bench-order-bad:
 	missed=0; \
 	$(call order_miss,$$out/test=hazards.log,memory order: load request to line,the hazards run); \
 	$(call order_miss,$$out/test=hazards.log,memory order: store beat to line,the hazards run); \
-	$(call order_miss,$$out/test=shared_lines.log,chain latency of,the shared_lines run); \
+	$(call order_miss,$$out/test=shared_lines.log,chain latency of 16 cycles over the offsets,the shared_lines run); \
+	$(call order_miss,$$out/test=shared_lines.log,chain latency of 137 cycles in place at LMUL 8,the shared_lines run); \
 	$(call order_miss,$$out/test=shared_lines.log,in-place chains at LMUL 8: .* below,the shared_lines run); \
 	test $$missed -eq 0
 
