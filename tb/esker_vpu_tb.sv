@@ -153,6 +153,7 @@ module esker_vpu_tb #(
   // TCM
   int tcm_latency = 2;
   int request_stall_percent = 0;
+  int request_period = 0;
   int return_gap_percent = 0;
   int store_stall_percent = 0;
   int unsigned seed = 1;
@@ -173,6 +174,7 @@ module esker_vpu_tb #(
     .st_strb               (st_strb),
     .latency               (tcm_latency),
     .request_stall_percent (request_stall_percent),
+    .request_period        (request_period),
     .return_gap_percent    (return_gap_percent),
     .store_stall_percent   (store_stall_percent),
     .seed                  (seed)
@@ -209,10 +211,13 @@ module esker_vpu_tb #(
   int unsigned requests_taken = 0;
   int unsigned returns_taken = 0;
 
+  // +error_limit raises the count at which a run stops, so that every case of a failing run can be seen
+  int error_limit = 20;
+
   function automatic void report_error(string text);
     errors++;
     $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -239,13 +244,96 @@ module esker_vpu_tb #(
   int cycles_since_reset = 0;
   int disp_ready_low = 0;
 
+  // Memory order at the ports, line by line. Every load and store of the program gets its place in program
+  // order when it is queued, and keeps its lines while it has requests or beats left. A load request for a line
+  // must come after every beat of each earlier store that writes the line, and a store beat for a line after
+  // every request of each earlier load for the line.
+  int unsigned program_index = 0;
+  int unsigned line_owners [$];
+  int unsigned beat_owners [$];
+  int unsigned transfers_left [int unsigned];
+  bit access_is_store [int unsigned];
+  bit [31:0] access_lines [int unsigned][$];
+  int unsigned line_transfers_left [bit [63:0]];
+  int unsigned order_errors = 0;
+
+  function automatic void record_access(int unsigned index, bit is_store, int first);
+    int last;
+    bit [31:0] line;
+    last = is_store ? model.expected_beats.size() : model.expected_lines.size();
+    if (last == first)
+      return;
+    transfers_left[index] = last - first;
+    access_is_store[index] = is_store;
+    access_lines[index] = {};
+    for (int k = first; k < last; k++) begin
+      line = is_store ? model.expected_beats[k].addr : model.expected_lines[k];
+      if (is_store)
+        beat_owners.push_back(index);
+      else
+        line_owners.push_back(index);
+      if (!line_transfers_left.exists({index, line})) begin
+        line_transfers_left[{index, line}] = 0;
+        access_lines[index].push_back(line);
+      end
+      line_transfers_left[{index, line}] = line_transfers_left[{index, line}] + 1;
+    end
+  endfunction
+
+  function automatic void forget_accesses();
+    line_owners.delete();
+    beat_owners.delete();
+    transfers_left.delete();
+    access_is_store.delete();
+    access_lines.delete();
+    line_transfers_left.delete();
+  endfunction
+
+  // Checks one transfer of access index at line against every earlier open access of the other kind
+  function automatic void check_order(int unsigned index, bit is_store, bit [31:0] line);
+    foreach (transfers_left[earlier]) begin
+      if (earlier >= index)
+        break;
+      if (access_is_store[earlier] == is_store || !line_transfers_left.exists({earlier, line}))
+        continue;
+      if (is_store && line_transfers_left[{earlier, line}] != 0) begin
+        order_errors++;
+        report_error($sformatf("memory order: store beat to line %h accepted before the request for it of the earlier load %0d",
+                               line, earlier));
+      end
+      if (!is_store) begin
+        order_errors++;
+        report_error($sformatf("memory order: load request to line %h accepted with %0d beats of the earlier store %0d to it left",
+                               line, transfers_left[earlier], earlier));
+      end
+    end
+  endfunction
+
+  function automatic void count_transfer(int unsigned index, bit [31:0] line);
+    if (!transfers_left.exists(index) || !line_transfers_left.exists({index, line}))
+      return;
+    line_transfers_left[{index, line}] = line_transfers_left[{index, line}] - 1;
+    transfers_left[index] = transfers_left[index] - 1;
+    if (transfers_left[index] == 0) begin
+      foreach (access_lines[index][k])
+        line_transfers_left.delete({index, access_lines[index][k]});
+      transfers_left.delete(index);
+      access_is_store.delete(index);
+      access_lines.delete(index);
+    end
+  endfunction
+
   function automatic void check_store_beat();
     store_beat_t expected;
+    int unsigned owner;
     if (model.expected_beats.size() == 0) begin
       report_error($sformatf("store beat to %h strb %h with none expected", st_addr, st_strb));
       return;
     end
     expected = model.expected_beats.pop_front();
+    owner = beat_owners.pop_front();
+    check_order(owner, 1, st_addr);
+    count_transfer(owner, st_addr);
     beats_checked++;
     if (st_addr !== expected.addr || st_strb !== expected.strb) begin
       report_error($sformatf("store beat to %h strb %h, expected %h strb %h", st_addr, st_strb, expected.addr, expected.strb));
@@ -260,6 +348,7 @@ module esker_vpu_tb #(
 
   function automatic void check_load_request();
     bit [31:0] expected;
+    int unsigned owner;
     if (ldq_addr[4:0] !== 5'd0)
       report_error($sformatf("load request to %h is not a line address", ldq_addr));
     if (model.expected_lines.size() == 0) begin
@@ -267,6 +356,9 @@ module esker_vpu_tb #(
       return;
     end
     expected = model.expected_lines.pop_front();
+    owner = line_owners.pop_front();
+    check_order(owner, 0, ldq_addr);
+    count_transfer(owner, ldq_addr);
     lines_checked++;
     if (ldq_addr !== expected)
       report_error($sformatf("load request to %h, expected %h", ldq_addr, expected));
@@ -474,8 +566,15 @@ module esker_vpu_tb #(
   // Program builder: the model executes each instruction as it is queued
   task automatic push(input bit [31:0] instruction, input bit [31:0] rs1_value = 0, input bit [31:0] rs2_value = 0);
     bit [95:0] word;
+    int first_line;
+    int first_beat;
     word = {rs2_value, rs1_value, instruction};
+    first_line = model.expected_lines.size();
+    first_beat = model.expected_beats.size();
     model.execute(word);
+    record_access(program_index, 0, first_line);
+    record_access(program_index, 1, first_beat);
+    program_index++;
     dispatch_queue.push_back(word);
   endtask
 
@@ -609,6 +708,7 @@ module esker_vpu_tb #(
     flush_dispatch = 1;
     load_lead_limit = 5;
     model.reset();
+    forget_accesses();
     accepted = 0;
     for (int addr = 0; addr < MEMORY_BYTES; addr++)
       model.memory[addr] = tcm_memory[addr];
@@ -678,6 +778,10 @@ module esker_vpu_tb #(
     bit [31:0] base;
     bytes = model.vl * model.sew_bits() / 8;
     base = DATA_BASE + program_random.range(0, DATA_BYTES - bytes);
+
+    // Some accesses wrap past the top of the address space into the low lines, so that they meet the others
+    if (bytes > 1 && program_random.chance(8))
+      base = 32'h0 - 32'(program_random.range(1, bytes - 1));
     register = (is_store && last_written % model.lmul() == 0 && program_random.chance(50)) ? last_written : random_group(model.lmul());
     if (is_store)
       store(register, base);
@@ -864,7 +968,7 @@ module esker_vpu_tb #(
     $display("FIGURE lane_width %0d", LANE_WIDTH);
     $display("FIGURE macs_per_cycle %0.3f", macs_per_cycle);
     $display("FIGURE macs_per_cycle_per_64_bits %0.3f", macs_per_64_bits);
-    $display("FIGURE chain_latency_cycles %0d", chain_latency);
+    $display("FIGURE chain_latency_aligned_cycles %0d", chain_latency);
   endtask
 
   task automatic test_random();
@@ -2021,10 +2125,56 @@ module esker_vpu_tb #(
                                lines[k], request_cycles[lines[k]], last_beat));
   endtask
 
-  // A store behind loads of 64 lines waits for their last requests only when it shares a line with one of them.
-  // A store just above the loads, just below them or inside the first one follows one or two loads, and with two
-  // both places of its memory-order check that a store can meet hold a load below it. A store that shares no
-  // line sends its first beat before the last load has made its last request.
+  // Memory order for unit-stride accesses that wrap past the top of the address space, dispatched back to back at
+  // TCM latency 2 and LOAD_LEAD 5. The port monitor flags a transfer out of order, and the memory compare after
+  // each case flags the data that such a transfer moved. A load after a wrapping store, and a store after a
+  // wrapping load.
+  task automatic check_wrapping_order();
+    int errors_before;
+    wait_idle();
+    errors_before = order_errors;
+    set_vl(SEW8, M1, 64);
+    store(8, 32'hFFFF_FFF0);
+    load(16, 32'h0000_0010);
+    store(16, 32'h0000_2000);
+    wait_idle();
+    check_memory();
+    $display("# wrap case A: %0d memory order errors", order_errors - errors_before);
+
+    errors_before = order_errors;
+    set_vl(SEW8, M4, 1024);
+    load(8, 32'hFFFF_FE00);
+    store(16, 32'h0000_01C0);
+    store(8, 32'h0000_3000);
+    wait_idle();
+    check_memory();
+    $display("# wrap case B: %0d memory order errors", order_errors - errors_before);
+
+    // The short form, with the load's requests taken one cycle in six to thirteen. Each loaded register is
+    // stored apart, so that a request that read the store's bytes shows in memory.
+    for (int period = 6; period <= 13; period++)
+      for (int shift = 0; shift < 3; shift++) begin
+        errors_before = order_errors;
+        request_period = period;
+        set_vl(SEW8, M1, 64);
+        load(4, 32'hFFFF_FFF0 - 32'h10 * shift);
+        store(5, 32'h0000_0010);
+        wait_idle();
+        request_period = 0;
+        store(4, 32'h3400 + 32'h0040 * (3 * (period - 6) + shift));
+        wait_idle();
+        check_memory();
+        if (order_errors != errors_before)
+          $display("# wrap short form from %h, one request in %0d cycles: %0d memory order errors",
+                   32'hFFFF_FFF0 - 32'h10 * shift, period, order_errors - errors_before);
+      end
+  endtask
+
+  // A store behind loads of 64 lines waits for a load only when it shares a line with it. A store just above
+  // the loads, just below them or inside the first one follows one or two loads, and with two both places of its
+  // memory-order check that a store can meet hold a load below it. A store that shares no line sends its first
+  // beat before the last load has made its last request. A store inside the load sends its first beat after the
+  // load's request for that line.
   typedef struct {
     int loads;
     int store_offset;
@@ -2057,10 +2207,13 @@ module esker_vpu_tb #(
       last_request = request_cycles[last_line];
       $display("# store %s %0d loads of 64 lines: first beat in cycle %0d, last load request in cycle %0d",
                cases[k].place, cases[k].loads, first_beat, last_request);
-      if (cases[k].place == "inside" ? first_beat <= last_request : first_beat > last_request)
-        report_error($sformatf("the store %s %0d loads sent its first beat in cycle %0d, %s their last request in %0d",
-                               cases[k].place, cases[k].loads, first_beat, cases[k].place == "inside" ? "before" : "after",
-                               last_request));
+      if (cases[k].place == "inside") begin
+        if (!request_cycles.exists(store_address) || first_beat <= request_cycles[store_address])
+          report_error($sformatf("the store inside the load sent its first beat in cycle %0d, before the load's request for line %h",
+                                 first_beat, store_address));
+      end else if (first_beat > last_request)
+        report_error($sformatf("the store %s %0d loads sent its first beat in cycle %0d, after their last request in %0d",
+                               cases[k].place, cases[k].loads, first_beat, last_request));
     end
   endtask
 
@@ -2437,6 +2590,7 @@ module esker_vpu_tb #(
     store_stall_percent = 0;
     ahb_write(REG_LOAD_LEAD, 5);
     check_alu_boundaries();
+    check_wrapping_order();
     finish_test();
   endtask
 
@@ -2699,9 +2853,8 @@ module esker_vpu_tb #(
     check_state();
   endtask
 
-  // Chains whose store writes lines of its own load. Such a store may start only after the load has made all its
-  // requests, and the specification sets no latency bound for these chains. The run checks the data and the order
-  // at the ports, and prints the latency.
+  // Chains whose store writes lines of its own load. The run checks the data and the order at the ports, and
+  // prints the latency of each at every LOAD_LEAD.
   localparam int SHARED_CHAINS = 6;
 
   // In place, the store's first line on the load's last line, and the store's last line on the load's first line
@@ -2712,76 +2865,153 @@ module esker_vpu_tb #(
   // With the bench's TCM latency of 2 cycles, a LOAD_LEAD of 5 or more leaves the first pops unfrozen
   localparam int UNFROZEN_LEAD = 5;
 
-  // Returns the worst row's latency, from its load beat taken at ldr to the first cycle of its store beat on st_valid
-  task automatic shared_line_chain(input int index, output int worst);
-    int rows;
+  // Returns the worst store beat's latency of an isolated chain. A store beat counts from the last load beat
+  // taken at ldr that holds one of its bytes to the first cycle that st_valid carries it. The chain is queued
+  // behind its vsetvli, and the unit is idle before and after it.
+  task automatic isolated_chain(input int load_register, input int accumulator, input int lmul, input int length,
+                                input bit [31:0] source, input bit [31:0] destination, output int worst);
+    int load_beats;
+    int store_beats;
+    int last_byte;
     int latency;
-    longint last_request;
-    rows = (VLEN_BYTES << shared_lmul[index]) / 32;
-    set_vl(SEW8, shared_lmul[index], 32 * rows);
+    int load_offset;
+    int store_offset;
+    load_offset = int'(source[4:0]);
+    store_offset = int'(destination[4:0]);
+    load_beats = (load_offset + length + 31) / 32;
+    store_beats = (store_offset + length + 31) / 32;
     wait_idle();
     load_beat_cycles.delete();
     store_first_valid_cycles.delete();
-    request_cycles.delete();
-    chain(shared_lmul[index] == M8 ? 0 : 1, shared_lmul[index] == M8 ? 8 : 2, shared_source[index], shared_destination[index],
-          32'(3 + index));
+    set_vl(SEW8, lmul, length);
+    chain(load_register, accumulator, source, destination, 32'(length + 3));
     wait_idle();
     worst = 0;
-    if (load_beat_cycles.size() != rows || store_first_valid_cycles.size() != rows) begin
-      report_error($sformatf("chain %0d: %0d load beats and %0d store beats, expected %0d of each", index, load_beat_cycles.size(),
-                             store_first_valid_cycles.size(), rows));
+    if (load_beat_cycles.size() != load_beats || store_first_valid_cycles.size() != store_beats) begin
+      report_error($sformatf("chain from %h to %h: %0d load beats and %0d store beats, expected %0d and %0d", source, destination,
+                             load_beat_cycles.size(), store_first_valid_cycles.size(), load_beats, store_beats));
       return;
     end
-
-    // The store's first beat comes after the last request of the load
-    last_request = 0;
-    foreach (request_cycles[line])
-      if (request_cycles[line] > last_request)
-        last_request = request_cycles[line];
-    if (store_first_valid_cycles[0] <= last_request)
-      report_error($sformatf("chain %0d from %h to %h: the store's first beat is valid in cycle %0d, before the last request of its load in cycle %0d",
-                             index, shared_source[index], shared_destination[index], store_first_valid_cycles[0], last_request));
-
-    for (int row = 0; row < rows; row++) begin
-      latency = int'(store_first_valid_cycles[row] - load_beat_cycles[row]);
+    for (int beat = 0; beat < store_beats; beat++) begin
+      last_byte = 32 * beat + 31 - store_offset;
+      if (last_byte > length - 1)
+        last_byte = length - 1;
+      latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[(load_offset + last_byte) / 32]);
       if (latency > worst)
         worst = latency;
     end
   endtask
 
-  // In-place chains at LMUL 8 over two register sets, in the workload's steady-state window
-  task automatic in_place_loop(output real cycles_per_chain);
-    localparam int ITERATIONS = 16;
-    localparam int ITERATION_BEATS = 8 * VLEN_BYTES / 32;
-    bit [31:0] base;
-    longint window_cycles;
-    set_vl(SEW8, M8, 2048);
-    wait_idle();
-    store_accept_cycles.delete();
-    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
-      base = DATA_BASE + (iteration % 4) * 2048;
-      if (iteration % 2 == 0)
-        chain(0, 8, base, base, 3 + iteration);
-      else
-        chain(16, 24, base, base, 3 + iteration);
+  task automatic shared_line_chain(input int index, output int worst);
+    int lmul;
+    lmul = shared_lmul[index];
+    isolated_chain(lmul == M8 ? 0 : 1, lmul == M8 ? 8 : 2, lmul, VLEN_BYTES << lmul, shared_source[index],
+                   shared_destination[index], worst);
+  endtask
+
+  // The chain-latency figure, at LOAD_LEAD = L + 3: the worst chain over every load offset and store offset within a
+  // line at LMUL 2, and over in-place chains at every LMUL. The length of an offset chain makes its store spill a
+  // beat past its rows wherever the store offset allows it. Where the store offset is above the load offset, the
+  // load's last row also takes no beat of its own (vl 408 for load offset 8).
+  task automatic chain_latency_sweep(output int figure);
+    localparam bit [31:0] SOURCE = DATA_BASE + 32'h1000;
+    localparam bit [31:0] DESTINATION = DATA_BASE + 32'h5000;
+    localparam bit [31:0] IN_PLACE = DATA_BASE + 32'h2000;
+    int length;
+    int latency;
+    int offset_worst;
+    int row_worst;
+    int over_bound;
+    string worst_case;
+    string offset_case;
+    ahb_write(REG_LOAD_LEAD, 32'(tcm_latency + 3));
+    figure = 0;
+    offset_worst = 0;
+    over_bound = 0;
+    for (int load_offset = 0; load_offset < 32; load_offset++) begin
+      row_worst = 0;
+      for (int store_offset = 0; store_offset < 32; store_offset++) begin
+        length = store_offset > load_offset ? 416 - load_offset : 416;
+        isolated_chain(8, 16, M2, length, SOURCE + 32'(load_offset), DESTINATION + 32'(store_offset), latency);
+        over_bound += latency > CHAIN_LATENCY_MAX ? 1 : 0;
+        if (latency > row_worst)
+          row_worst = latency;
+        if (latency > offset_worst) begin
+          offset_worst = latency;
+          offset_case = $sformatf("load offset %0d, store offset %0d, vl %0d, LMUL 2", load_offset, store_offset, length);
+        end
+      end
+      $display("# chains from load offset %0d at LMUL 2: worst %0d cycles over the store offsets", load_offset, row_worst);
+    end
+    $display("# offset chains: worst %0d cycles (%s), %0d of 1024 above %0d", offset_worst, offset_case, over_bound,
+             CHAIN_LATENCY_MAX);
+    if (offset_worst > CHAIN_LATENCY_MAX)
+      report_error($sformatf("chain latency of %0d cycles over the offsets (%s), %0d of 1024 chains above %0d", offset_worst,
+                             offset_case, over_bound, CHAIN_LATENCY_MAX));
+    figure = offset_worst;
+    worst_case = offset_case;
+    for (int lmul = M1; lmul <= M8; lmul++) begin
+      isolated_chain(8, 16, lmul, VLEN_BYTES << lmul, IN_PLACE, IN_PLACE, latency);
+      $display("# in-place chain at LMUL %0d: worst %0d cycles", 1 << lmul, latency);
+      if (latency > CHAIN_LATENCY_MAX)
+        report_error($sformatf("chain latency of %0d cycles in place at LMUL %0d, above %0d", latency, 1 << lmul,
+                               CHAIN_LATENCY_MAX));
+      if (latency > figure) begin
+        figure = latency;
+        worst_case = $sformatf("in place, LMUL %0d", 1 << lmul);
+      end
     end
     wait_idle();
-    window_cycles = store_accept_cycles[12 * ITERATION_BEATS] - store_accept_cycles[4 * ITERATION_BEATS];
-    cycles_per_chain = real'(window_cycles) / 8.0;
-    $display("# in-place loop at LMUL 8: %0d store beats in %0d cycles", 8 * ITERATION_BEATS, window_cycles);
+    check_memory();
+    $display("# chain latency: worst %0d cycles (%s)", figure, worst_case);
+    ahb_write(REG_LOAD_LEAD, 5);
+  endtask
+
+  // Sixteen in-place chains on consecutive chunks over two register sets, measured over the workload's window
+  task automatic in_place_rate(input int lmul, output real macs_per_64_bits);
+    localparam int ITERATIONS = 16;
+    int length;
+    int beats;
+    longint window_cycles;
+    real macs_per_cycle;
+    length = VLEN_BYTES << lmul;
+    beats = length / 32;
+    wait_idle();
+    store_accept_cycles.delete();
+    set_vl(SEW8, lmul, length);
+    for (int iteration = 0; iteration < ITERATIONS; iteration++)
+      chain(iteration % 2 == 0 ? 0 : 8, iteration % 2 == 0 ? 16 : 24, DATA_BASE + 32'(iteration * length),
+            DATA_BASE + 32'(iteration * length), 32'(3 + iteration));
+    wait_idle();
+    if (store_accept_cycles.size() != ITERATIONS * beats) begin
+      report_error($sformatf("in-place chains at LMUL %0d: %0d store beats, expected %0d", 1 << lmul, store_accept_cycles.size(),
+                             ITERATIONS * beats));
+      macs_per_64_bits = 0.0;
+      return;
+    end
+    window_cycles = store_accept_cycles[12 * beats] - store_accept_cycles[4 * beats];
+    macs_per_cycle = 32.0 * real'(8 * beats) / real'(window_cycles);
+    macs_per_64_bits = macs_per_cycle * 64.0 / real'(LANE_WIDTH);
+    $display("# in-place chains at LMUL %0d: %0d store beats in %0d cycles, %0.3f int8 MACs a cycle", 1 << lmul, 8 * beats,
+             window_cycles, macs_per_cycle);
+    if (macs_per_64_bits < MACS_PER_64_BITS_MIN)
+      report_error($sformatf("in-place chains at LMUL %0d: %0.3f MACs a cycle at %0d-bit lanes are %0.3f for each 64 bits, below %0.1f",
+                             1 << lmul, macs_per_cycle, LANE_WIDTH, macs_per_64_bits, MACS_PER_64_BITS_MIN));
   endtask
 
   task automatic test_shared_lines();
     int worst [SHARED_CHAINS];
     int in_place_worst;
-    real loop_cycles;
+    int figure;
+    real rate_m2;
+    real rate_m8;
     start_run();
     initialize_registers();
     wait_idle();
 
     // Every chain at every LOAD_LEAD
     in_place_worst = 0;
-    $display("# worst row latency in cycles: LMUL 1 in place, first line on last, last on first, then the same at LMUL 8");
+    $display("# worst store beat latency in cycles: LMUL 1 in place, first line on last, last on first, then the same at LMUL 8");
     for (int lead = 1; lead <= 8; lead++) begin
       ahb_write(REG_LOAD_LEAD, 32'(lead));
       for (int index = 0; index < SHARED_CHAINS; index++)
@@ -2793,10 +3023,14 @@ module esker_vpu_tb #(
     end
     ahb_write(REG_LOAD_LEAD, 5);
 
-    in_place_loop(loop_cycles);
+    chain_latency_sweep(figure);
+    in_place_rate(M2, rate_m2);
+    in_place_rate(M8, rate_m8);
     finish_test();
+    $display("FIGURE chain_latency_cycles %0d", figure);
     $display("FIGURE in_place_chain_latency_cycles %0d", in_place_worst);
-    $display("FIGURE in_place_loop_cycles %0.1f", loop_cycles);
+    $display("FIGURE in_place_macs_per_cycle_per_64_bits_m2 %0.3f", rate_m2);
+    $display("FIGURE in_place_macs_per_cycle_per_64_bits_m8 %0.3f", rate_m8);
   endtask
 
   // Core resets while store descriptors cross to the store unit. A descriptor has crossed before its store sends
@@ -2885,6 +3119,7 @@ module esker_vpu_tb #(
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("reset_ns=%f", reset_ns) && $value$plusargs("fabric_period_ns=%f", fabric_run_ns))
       reset_ns = RESET_NS * fabric_run_ns / FABRIC_PERIOD_NS;
     program_random = new(seed);
