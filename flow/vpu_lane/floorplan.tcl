@@ -45,6 +45,12 @@ set core_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Frozen outline
+# The lane's outline and pins stay where the chip's integration has them, so the core keeps the
+# size of the released lane wherever the settings give it.
+if {[info exists ::env(CORE_WIDTH)]} { set core_width $::env(CORE_WIDTH) }
+if {[info exists ::env(CORE_HEIGHT)]} { set core_height $::env(CORE_HEIGHT) }
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -7,6 +7,9 @@ set ::env(CORE_UTILIZATION) 0.62
 # the slab still holds two SRAMs side by side with about 0.16 mm at each end.
 set ::env(CORE_ASPECT) 3.8
 set ::env(CORE_MARGIN) 4.8
+# Release 1.3's core, which the lane's outline, pin places and the top's floorplan follow
+set ::env(CORE_WIDTH) 1892.64
+set ::env(CORE_HEIGHT) 498.96
 set ::env(SRAM_GAP) 9.6
 set ::env(MACRO_HALO) 4.8
 
