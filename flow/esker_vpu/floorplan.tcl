@@ -100,9 +100,10 @@ if {[info exists ::env(EAST_WIDTH)]} { set east_width $::env(EAST_WIDTH) }
 set column_width [expr {ceil(($lane_width + 2 * $halo) / $site_width) * $site_width}]
 set core_width [expr {$west_width + $column_width + $east_width}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set margin_y [expr {ceil($::env(SOUTH_MARGIN) / $row_height) * $row_height}]
+set margin_north [expr {ceil($::env(NORTH_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + $margin_y + $margin_north}]
 puts [format "floorplan: top cells %.0f um2 (store half %.0f um2), west %.2f um, east %.2f um, lanes %.2f x %.2f um" \
     $cell_area $store_area $west_width $east_width $lane_width $lane_height]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \

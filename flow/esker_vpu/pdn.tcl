@@ -107,30 +107,161 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 pdngen
 $topmetal2 setDirection $routing_direction
 
-# Supply taps
-# Five taps a rail, three along the north edge and two along the south edge. Each tap spans its
-# share of the edge (a third of the north edge, half of the south edge) and feeds every strap of
-# its rail there at the strap's end. Nothing in the block carries current sideways, so a strap
-# outside every tap of an edge would be fed from the other edge alone. The sign-off configuration
-# takes these points as its power sources (scripts/power_sources.py), each modelled as a square
-# of the strap's width, which always holds nodes of the IR solver.
-set die_west [$die xMin]
-set die_width [$die dx]
-set taps [open $results/supply_taps.txt w]
+# Region straps
+# The TopMetal1 straps of the west region and the east strip come out of the generator as long as
+# the die, with their TopVia2 arrays. They end at the core here, to leave the margins to the edge
+# buses below.
+set topmetal1 [$tech findLayer TopMetal1]
+set core_south [$core yMin]
+set core_north [$core yMax]
 foreach net {VDD VSS} {
-    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] >= $core_south || [$box yMax] <= $core_north} continue
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} continue
+                set params [$via getViaParams]
+                if {[[$params getCutLayer] getName] ne "TopVia2"} continue
+                set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+                set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+                $params setNumCutRows [expr {($core_north - $core_south - 2 * $enclosure + [$params getYCutSpacing]) / $pitch}]
+                set name [format "region_via_%d_%d" [$box getDX] [$params getNumCutRows]]
+                set clipped [$block findVia $name]
+                if {$clipped eq "NULL"} {
+                    set clipped [odb::dbVia_create $block $name]
+                    $clipped setViaGenerateRule [$via getViaGenerateRule]
+                    $clipped setViaParams $params
+                }
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $clipped $x [expr {($core_south + $core_north) / 2}] STRIPE
+            } elseif {[$box getTechLayer] eq $topmetal1} {
+                set west [$box xMin]
+                set east [$box xMax]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $topmetal1 $west $core_south $east $core_north STRIPE
+            }
+        }
+    }
+}
+
+# The generator also made block pins of the region straps' TopMetal1 ends at the die edge. The
+# chip's taps land on TopMetal2 alone, so the supply pins keep only their TopMetal2 shapes.
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                    lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape $kept {
+                odb::dbBox_create $bpin {*}$shape
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+}
+
+# Edge buses
+# The chip feeds each rail at five points only, so the current of a tap has to spread along its
+# share of the edge before it goes down the straps. A TopMetal1 bus for each rail lies in the
+# north and south margins, outside the lanes, whose TopMetal1 carries their own straps. Every
+# TopMetal2 strap crosses both buses and lands on its own rail's bus through a TopVia2 array.
+# The buses stay under the 35 um at which the kit asks for slits.
+set bus_width [expr {round($::env(EDGE_BUS_WIDTH) * $dbu)}]
+set bus_gap [expr {round($::env(EDGE_BUS_GAP) * $dbu)}]
+set strap_via {}
+foreach via [$block getVias] {
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] eq "TopVia2"} { set strap_via $via; break }
+}
+if {$strap_via eq ""} { error "pdn: no TopVia2 array in the grid to take the bus vias from" }
+
+proc rail_straps {net} {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
             if {[$box getDY] <= [$box getDX]} continue
             lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box getDX]]
         }
     }
-    set straps [lsort -integer -index 0 $straps]
-    foreach {edge count} {north 3 south 2} {
+    lsort -integer -index 0 $straps
+}
+
+set via_count 0
+foreach edge {north south} {
+    set place 0
+    foreach net [lrepeat $::env(EDGE_BUSES_[string toupper $edge]) VDD VSS] {
+        set straps [rail_straps $net]
+        set offset [expr {$bus_gap + $place * ($bus_width + $bus_gap)}]
+        incr place
+        if {$edge eq "north"} {
+            set top [expr {[$die yMax] - $offset}]
+            set bottom [expr {$top - $bus_width}]
+        } else {
+            set bottom [expr {[$die yMin] + $offset}]
+            set top [expr {$bottom + $bus_width}]
+        }
+        if {($edge eq "north" && $bottom < [$core yMax]) || ($edge eq "south" && $top > [$core yMin])} {
+            error "pdn: the $edge margin has no room for the $net bus"
+        }
+        lassign [lindex $straps 0] x - - width
+        set west [expr {$x - $width / 2}]
+        lassign [lindex $straps end] x - - width
+        set east [expr {$x + $width / 2}]
+        set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        odb::dbSBox_create $swire $topmetal1 $west $bottom $east $top STRIPE
+
+        # One array for each strap, as wide as the strap and the bus allow
         foreach strap $straps {
-            lassign $strap x south north width
-            set tap [expr {min($count - 1, ($x - $die_west) * $count / $die_width) + 1}]
+            lassign $strap x - - width
+            set name [format "edge_via_%d_%d" $width $bus_width]
+            set via [$block findVia $name]
+            if {$via eq "NULL"} {
+                set params [$strap_via getViaParams]
+                set cut_pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+                set enclosure_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+                set enclosure_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+                $params setNumCutCols [expr {($width - 2 * $enclosure_x + [$params getXCutSpacing]) / $cut_pitch}]
+                $params setNumCutRows [expr {($bus_width - 2 * $enclosure_y + [$params getYCutSpacing]) / $cut_pitch}]
+                set via [odb::dbVia_create $block $name]
+                $via setViaGenerateRule [$strap_via getViaGenerateRule]
+                $via setViaParams $params
+            }
+            odb::dbSBox_create $swire $via $x [expr {($bottom + $top) / 2}] STRIPE
+            incr via_count
+        }
+        puts [format "pdn: %s bus on %s at %.2f to %.2f um, %d strap vias" $net $edge \
+            [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] [llength $straps]]
+    }
+}
+
+# Supply taps
+# Five taps a rail, three along the north edge and two along the south edge, each where a strap
+# of its rail ends at the middle of its share of the edge (a third of the north edge, half of the
+# south edge). The sign-off configuration takes these points as its power sources
+# (scripts/power_sources.py), each modelled as a square of the strap's width, which always holds
+# nodes of the IR solver.
+set die_west [$die xMin]
+set die_width [$die dx]
+set taps [open $results/supply_taps.txt w]
+foreach net {VDD VSS} {
+    set straps [rail_straps $net]
+    foreach {edge count} {north 3 south 2} {
+        for {set tap 1} {$tap <= $count} {incr tap} {
+            set middle [expr {$die_west + ($tap - 0.5) * $die_width / $count}]
+            set best {}
+            foreach strap $straps {
+                if {![llength $best] || abs([lindex $strap 0] - $middle) < abs([lindex $best 0] - $middle)} { set best $strap }
+            }
+            lassign $best x south north width
             set y [expr {$edge eq "north" ? $north - $width / 2 : $south + $width / 2}]
             puts $taps [format "%s TopMetal2 %.3f %.3f %s-%d" $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $edge $tap]
         }

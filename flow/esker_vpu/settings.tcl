@@ -11,6 +11,17 @@ set ::env(LANE_ROW_GAP) 1.0
 set ::env(EAST_STRIP_WIRES) 256
 set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
+# The north and south margins hold TopMetal1 buses, which spread the current of the chip's five
+# taps a rail along the edge (specification, section Power grid). Each edge has two buses a rail,
+# each under the 30 um at which the kit asks for slits.
+set ::env(EDGE_BUS_WIDTH) 29.0
+set ::env(EDGE_BUS_GAP) 4.0
+set ::env(EDGE_BUSES_NORTH) 2
+set ::env(EDGE_BUSES_SOUTH) 2
+set ::env(NORTH_MARGIN) [expr {$::env(EDGE_BUS_GAP) + 2 * $::env(EDGE_BUSES_NORTH) * ($::env(EDGE_BUS_WIDTH) + $::env(EDGE_BUS_GAP))}]
+set ::env(SOUTH_MARGIN) [expr {$::env(EDGE_BUS_GAP) + 2 * $::env(EDGE_BUSES_SOUTH) * ($::env(EDGE_BUS_WIDTH) + $::env(EDGE_BUS_GAP))}]
+# Release 1.3's north and south margins, for which the released pin places were written
+set ::env(RELEASED_EDGE_MARGIN) 11.34
 # Placement adds buffers for the kit's fanout limit of 8, for slew and for setup, and upsizes for
 # setup. In run 24 the west region's cells grew from 923,314 um2 as sized (scan twins and the
 # synthesis buffers counted) to 1,025,170 um2 after placement, by 11.0%, so the regions are
