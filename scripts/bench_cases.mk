@@ -29,7 +29,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
 .PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad sim-mutants check-store-wait \
-    check-store-wait-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
+    check-store-wait-bad check-store-order-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
 # The runs that hold the march table checks, on release 1.2's AHB registers, whose read-back copy
@@ -198,6 +198,25 @@ check-store-wait-bad:
 	grep -m 2 "store wait guard:" $$log; \
 	if grep -q "$(STORE_WAIT_MISS)" $$log; then echo "$@: the guard from place 1 fired in the hazards run, as it must"; \
 	else echo "$@: the guard from place 1 did not fire in the hazards run, log in $$log"; exit 1; fi
+
+# The guard's port check of store order, on a copy of the RTL whose store start ignores the lane
+# cycles of its loads' pops. The hazards and shared_lines runs must both report a store beat taken
+# before an earlier load's request for its line.
+STORE_ORDER_EARLY := tests/cases/store_order_early/order_open.patch
+STORE_ORDER_MISS := store wait guard: store beat to
+check-store-order-bad:
+	@out=$(CASES_OUT)/store_order_early; \
+	$(call case_copy,$$out,$(STORE_ORDER_EARLY)); \
+	missed=0; \
+	for run in hazards shared_lines; do \
+	    log=$$out/test=$$run.log; \
+	    $(call run_sim,$$log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$$out/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
+	        $(STORE_WAIT_GUARD) $(call sim_plusarg,test=$$run) $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || true; \
+	    grep -m 1 "$(STORE_ORDER_MISS)" $$log | cut -c 1-200; \
+	    if grep -q "$(STORE_ORDER_MISS)" $$log; then echo "$@: the store order check fired in the $$run run, as it must"; \
+	    else missed=1; echo "$@: the store order check did not fire in the $$run run, log in $$log"; fi; \
+	done; \
+	test $$missed -eq 0
 
 # March C- BIST on the RTL
 # The bench watches the macros by their names in a netlist, so its copy here takes their names in
