@@ -719,7 +719,6 @@ module vpu_chain_sched #(
 
   // Loads posted and not yet fully requested, with their descriptors until the hand-over
   logic [31:0] load_addr [4];
-  logic [26:0] load_low [4];
   logic [26:0] load_high [4];
   logic        load_every [4];
   logic [31:0] load_stride [4];
@@ -758,7 +757,8 @@ module vpu_chain_sched #(
       logic [1:0] place;
       place = load_head + e[1:0];
       if ((3'(e) < load_count) &&
-          !((d_op.line_high < load_low[place]) || (load_high[place] < d_op.line_low))) begin
+          (load_every[place] ||
+           !((d_op.line_high < load_addr[place][31:5]) || (load_high[place] < d_op.line_low)))) begin
         if (load_every[place] || d_op.every_line) begin
           load_wait = 3'(e + 1);
         end else begin
@@ -856,7 +856,6 @@ module vpu_chain_sched #(
     end
     if (load_post) begin
       load_addr[load_tail] <= d_op.addr;
-      load_low[load_tail] <= d_op.line_low;
       load_high[load_tail] <= d_op.line_high;
       load_every[load_tail] <= d_op.every_line;
       load_stride[load_tail] <= d_op.stride;
@@ -1144,7 +1143,7 @@ module vpu_chain_sched #(
     order_need_entry = POP_FLOOR;
     for (int e = 0; e < 4; e++) begin
       logic signed [8:0] lines_ahead;
-      lines_ahead = $signed(9'(r_op.line_low - load_low[e])) + ((r_op.addr[4:0] != 5'd0) ? 9'sd1 : 9'sd0);
+      lines_ahead = $signed(9'(r_op.line_low - load_addr[e][31:5])) + ((r_op.addr[4:0] != 5'd0) ? 9'sd1 : 9'sd0);
       order_need_entry = load_pop_left[e] + 10'(ROW_CYCLES) * 10'(lines_ahead);
       if (r_time_mask[e] && (order_need_entry > gather_need)) begin
         gather_need = order_need_entry;
