@@ -30,7 +30,7 @@ def power_table(rails):
     for net, taps in rails.items():
         lines.append(f"sources.{net} = [")
         for tap, points in taps.items():
-            lines.append(f"    # {tap}, {len(points)} points")
+            lines.append(f"    # {tap}" if len(points) == 1 else f"    # {tap}, {len(points)} points")
             for layer, x, y in points:
                 lines.append(f'    ["{layer}", {x:.3f}, {y:.3f}],')
         lines.append("]")

@@ -58,168 +58,32 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the netlist of synthesis has none"
 
 # Supply taps from the chip grid on TopMetal2, three along the north edge and two along the south
-# edge for each rail. Each tap feeds the end of every strap of its rail in its share of the edge.
-# The table is written from the power grid's supply_taps.txt by scripts/power_sources.py.
+# edge for each rail, each at the end of one strap. The table is written from the power grid's
+# supply_taps.txt by scripts/power_sources.py.
 [power]
 sources.VDD = [
-    # north-1, 12 points
-    ["TopMetal2", 98.910, 2156.480],
-    ["TopMetal2", 174.610, 2156.480],
-    ["TopMetal2", 250.310, 2156.480],
-    ["TopMetal2", 326.010, 2156.480],
-    ["TopMetal2", 401.710, 2156.480],
-    ["TopMetal2", 477.410, 2156.480],
-    ["TopMetal2", 553.110, 2156.480],
-    ["TopMetal2", 628.810, 2156.480],
-    ["TopMetal2", 704.510, 2156.480],
-    ["TopMetal2", 780.210, 2156.480],
-    ["TopMetal2", 855.910, 2156.480],
-    ["TopMetal2", 931.610, 2156.480],
-    # north-2, 12 points
-    ["TopMetal2", 1007.310, 2156.480],
-    ["TopMetal2", 1083.010, 2156.480],
-    ["TopMetal2", 1158.710, 2156.480],
-    ["TopMetal2", 1234.410, 2156.480],
-    ["TopMetal2", 1310.110, 2156.480],
-    ["TopMetal2", 1385.810, 2156.480],
-    ["TopMetal2", 1461.510, 2156.480],
-    ["TopMetal2", 1537.210, 2156.480],
-    ["TopMetal2", 1612.910, 2156.480],
-    ["TopMetal2", 1688.610, 2156.480],
-    ["TopMetal2", 1764.310, 2156.480],
-    ["TopMetal2", 1840.010, 2156.480],
-    # north-3, 12 points
-    ["TopMetal2", 1915.710, 2156.480],
-    ["TopMetal2", 1991.410, 2156.480],
-    ["TopMetal2", 2067.110, 2156.480],
-    ["TopMetal2", 2142.810, 2156.480],
-    ["TopMetal2", 2218.510, 2156.480],
-    ["TopMetal2", 2294.210, 2156.480],
-    ["TopMetal2", 2369.910, 2156.480],
-    ["TopMetal2", 2445.610, 2156.480],
-    ["TopMetal2", 2521.310, 2156.480],
-    ["TopMetal2", 2597.010, 2156.480],
-    ["TopMetal2", 2672.710, 2156.480],
-    ["TopMetal2", 2748.410, 2156.480],
-    # south-1, 18 points
-    ["TopMetal2", 98.910, 9.460],
-    ["TopMetal2", 174.610, 9.460],
-    ["TopMetal2", 250.310, 9.460],
-    ["TopMetal2", 326.010, 9.460],
-    ["TopMetal2", 401.710, 9.460],
-    ["TopMetal2", 477.410, 9.460],
-    ["TopMetal2", 553.110, 9.460],
-    ["TopMetal2", 628.810, 9.460],
+    # north-1
+    ["TopMetal2", 477.410, 2405.960],
+    # north-2
+    ["TopMetal2", 1385.810, 2405.960],
+    # north-3
+    ["TopMetal2", 2369.910, 2405.960],
+    # south-1
     ["TopMetal2", 704.510, 9.460],
-    ["TopMetal2", 780.210, 9.460],
-    ["TopMetal2", 855.910, 9.460],
-    ["TopMetal2", 931.610, 9.460],
-    ["TopMetal2", 1007.310, 9.460],
-    ["TopMetal2", 1083.010, 9.460],
-    ["TopMetal2", 1158.710, 9.460],
-    ["TopMetal2", 1234.410, 9.460],
-    ["TopMetal2", 1310.110, 9.460],
-    ["TopMetal2", 1385.810, 9.460],
-    # south-2, 18 points
-    ["TopMetal2", 1461.510, 9.460],
-    ["TopMetal2", 1537.210, 9.460],
-    ["TopMetal2", 1612.910, 9.460],
-    ["TopMetal2", 1688.610, 9.460],
-    ["TopMetal2", 1764.310, 9.460],
-    ["TopMetal2", 1840.010, 9.460],
-    ["TopMetal2", 1915.710, 9.460],
-    ["TopMetal2", 1991.410, 9.460],
-    ["TopMetal2", 2067.110, 9.460],
+    # south-2
     ["TopMetal2", 2142.810, 9.460],
-    ["TopMetal2", 2218.510, 9.460],
-    ["TopMetal2", 2294.210, 9.460],
-    ["TopMetal2", 2369.910, 9.460],
-    ["TopMetal2", 2445.610, 9.460],
-    ["TopMetal2", 2521.310, 9.460],
-    ["TopMetal2", 2597.010, 9.460],
-    ["TopMetal2", 2672.710, 9.460],
-    ["TopMetal2", 2748.410, 9.460],
 ]
 sources.VSS = [
-    # north-1, 12 points
-    ["TopMetal2", 61.060, 2156.480],
-    ["TopMetal2", 136.760, 2156.480],
-    ["TopMetal2", 212.460, 2156.480],
-    ["TopMetal2", 288.160, 2156.480],
-    ["TopMetal2", 363.860, 2156.480],
-    ["TopMetal2", 439.560, 2156.480],
-    ["TopMetal2", 515.260, 2156.480],
-    ["TopMetal2", 590.960, 2156.480],
-    ["TopMetal2", 666.660, 2156.480],
-    ["TopMetal2", 742.360, 2156.480],
-    ["TopMetal2", 818.060, 2156.480],
-    ["TopMetal2", 893.760, 2156.480],
-    # north-2, 13 points
-    ["TopMetal2", 969.460, 2156.480],
-    ["TopMetal2", 1045.160, 2156.480],
-    ["TopMetal2", 1120.860, 2156.480],
-    ["TopMetal2", 1196.560, 2156.480],
-    ["TopMetal2", 1272.260, 2156.480],
-    ["TopMetal2", 1347.960, 2156.480],
-    ["TopMetal2", 1423.660, 2156.480],
-    ["TopMetal2", 1499.360, 2156.480],
-    ["TopMetal2", 1575.060, 2156.480],
-    ["TopMetal2", 1650.760, 2156.480],
-    ["TopMetal2", 1726.460, 2156.480],
-    ["TopMetal2", 1802.160, 2156.480],
-    ["TopMetal2", 1877.860, 2156.480],
-    # north-3, 12 points
-    ["TopMetal2", 1953.560, 2156.480],
-    ["TopMetal2", 2029.260, 2156.480],
-    ["TopMetal2", 2104.960, 2156.480],
-    ["TopMetal2", 2180.660, 2156.480],
-    ["TopMetal2", 2256.360, 2156.480],
-    ["TopMetal2", 2332.060, 2156.480],
-    ["TopMetal2", 2407.760, 2156.480],
-    ["TopMetal2", 2483.460, 2156.480],
-    ["TopMetal2", 2559.160, 2156.480],
-    ["TopMetal2", 2634.860, 2156.480],
-    ["TopMetal2", 2710.560, 2156.480],
-    ["TopMetal2", 2786.260, 2156.480],
-    # south-1, 18 points
-    ["TopMetal2", 61.060, 9.460],
-    ["TopMetal2", 136.760, 9.460],
-    ["TopMetal2", 212.460, 9.460],
-    ["TopMetal2", 288.160, 9.460],
-    ["TopMetal2", 363.860, 9.460],
-    ["TopMetal2", 439.560, 9.460],
-    ["TopMetal2", 515.260, 9.460],
-    ["TopMetal2", 590.960, 9.460],
-    ["TopMetal2", 666.660, 9.460],
+    # north-1
+    ["TopMetal2", 439.560, 2405.960],
+    # north-2
+    ["TopMetal2", 1423.660, 2405.960],
+    # north-3
+    ["TopMetal2", 2332.060, 2405.960],
+    # south-1
     ["TopMetal2", 742.360, 9.460],
-    ["TopMetal2", 818.060, 9.460],
-    ["TopMetal2", 893.760, 9.460],
-    ["TopMetal2", 969.460, 9.460],
-    ["TopMetal2", 1045.160, 9.460],
-    ["TopMetal2", 1120.860, 9.460],
-    ["TopMetal2", 1196.560, 9.460],
-    ["TopMetal2", 1272.260, 9.460],
-    ["TopMetal2", 1347.960, 9.460],
-    # south-2, 19 points
-    ["TopMetal2", 1423.660, 9.460],
-    ["TopMetal2", 1499.360, 9.460],
-    ["TopMetal2", 1575.060, 9.460],
-    ["TopMetal2", 1650.760, 9.460],
-    ["TopMetal2", 1726.460, 9.460],
-    ["TopMetal2", 1802.160, 9.460],
-    ["TopMetal2", 1877.860, 9.460],
-    ["TopMetal2", 1953.560, 9.460],
-    ["TopMetal2", 2029.260, 9.460],
+    # south-2
     ["TopMetal2", 2104.960, 9.460],
-    ["TopMetal2", 2180.660, 9.460],
-    ["TopMetal2", 2256.360, 9.460],
-    ["TopMetal2", 2332.060, 9.460],
-    ["TopMetal2", 2407.760, 9.460],
-    ["TopMetal2", 2483.460, 9.460],
-    ["TopMetal2", 2559.160, 9.460],
-    ["TopMetal2", 2634.860, 9.460],
-    ["TopMetal2", 2710.560, 9.460],
-    ["TopMetal2", 2786.260, 9.460],
 ]
 
 # Resets
