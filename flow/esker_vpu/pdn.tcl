@@ -63,7 +63,7 @@ set vss_first [lindex $vss_straps 0 0]
 # TopMetal2 straps
 # One strap a rail each pitch, over each lane strap and on in the same rhythm over the west
 # region and the east strip. A quarter of the pitch gives TopMetal2 a density of 50%, between the
-# kit's 25% and 70%, with no strap near the 35 um at which the kit asks for slits.
+# kit's 25% and 70%, with no strap near the 30 um at which the kit asks for slits.
 set strap_width [expr {round(50.0 * $strap_pitch / 4) / 50.0}]
 set spacing [expr {$strap_pitch / 2 - $strap_width}]
 set starts_with [expr {$vdd_first < $vss_first ? "POWER" : "GROUND"}]
@@ -170,10 +170,10 @@ foreach net {VDD VSS} {
 
 # Edge buses
 # The chip feeds each rail at five points only, so the current of a tap has to spread along its
-# share of the edge before it goes down the straps. A TopMetal1 bus for each rail lies in the
+# share of the edge before it goes down the straps. TopMetal1 buses of both rails lie in the
 # north and south margins, outside the lanes, whose TopMetal1 carries their own straps. Every
-# TopMetal2 strap crosses both buses and lands on its own rail's bus through a TopVia2 array.
-# The buses stay under the 35 um at which the kit asks for slits.
+# TopMetal2 strap crosses the buses and lands on its own rail's buses through TopVia2 arrays.
+# The buses stay under the 30 um at which the kit asks for slits.
 set bus_width [expr {round($::env(EDGE_BUS_WIDTH) * $dbu)}]
 set bus_gap [expr {round($::env(EDGE_BUS_GAP) * $dbu)}]
 set strap_via {}
