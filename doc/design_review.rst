@@ -806,7 +806,10 @@ smaller findings, W1 to W8.
        holding only when both trees clear between the same two core edges, or drop it for a fabric
        reset alone.
      - reading
-     - fixed in the specification (0dfee82), which now states the partly cleared word
+     - fixed in the RTL of release 1.5: each end of the handshake is cleared only by its own
+       reset, the core side copies the payload as the request arrives, and the specification
+       states the all-or-nothing rule without the partly cleared word; the crossings check's
+       narrowed entries fail on the earlier netlist (``runs/release_1.5.rst``)
 
 Seventh review: spare cells and the frozen floorplan
 ----------------------------------------------------

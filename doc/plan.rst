@@ -1016,8 +1016,11 @@ the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
 Die. The lane column is the slab plus a 9.6 um halo on each side. The core is
-2801.28 x 2143.26 um, and with the margins the die is 2821.44 x 2165.94 um
-(1.30:1, 6.11 mm2, within the die plan's 7 mm2).
+2801.28 x 2143.26 um. The west and east margins are 10.08 um, and the north
+and south margins 136.08 um, which hold the supply buses (section Power grid).
+The die is 2821.44 x 2415.42 um (1.17:1, 6.81 mm2, within the die plan's
+7 mm2). The buses cost the outline its planned 1.3:1, which a die of at most
+7 mm2 cannot keep at this height.
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
@@ -1149,11 +1152,18 @@ cuts across at both levels, so that a wide strap closes no more Metal2 and
 Metal4 tracks than a strap of the minimum width.
 
 The chip grid feeds the block through five taps per rail on TopMetal2, three
-along the north edge and two along the south edge. Each tap spans its share
-of the edge, a third of the north edge or half of the south edge, and feeds
-the end of every strap of its rail there. The grid scripts find the lanes by
-their master and take the pitch, the widths and the tap points from the
-outline, so they follow a change of outline without edits.
+along the north edge and two along the south edge. Each tap is the end of one
+strap of its rail, the one nearest the middle of its share of the edge (a
+third of the north edge or half of the south edge), where a chip strap lands.
+The north and south margins hold two TopMetal1 buses a rail, 29 um wide with
+4 um gaps, in the order VDD, VSS, VDD, VSS from the die edge. Every TopMetal2
+strap runs to the die edge across the buses and lands on each bus of its own
+rail through a TopVia2 array as wide as the strap. The buses carry a tap's
+current along its share of the edge, so every strap is fed at both ends. The
+west region's and east strip's TopMetal1 straps end at the core, and the
+supply pins are the TopMetal2 strap ends alone. The grid scripts find the
+lanes by their master and take the pitch, the widths and the tap points from
+the outline, so they follow a change of outline without edits.
 
 The static IR drop limit is 2% of the supply at 1.25 times the power of the
 chained load, vmacc.vx and store workload, the unit's heaviest draw. The
@@ -1184,12 +1194,21 @@ micron of the west region and east strip, which we take as the design value
 J for the whole die.
 
 Each edge carries about half of each strap's current, so a north tap carries
-about 48 mA and a south tap about 72 mA. Nothing in the block carries current
-sideways at this level. The lanes' Metal5 straps (1.6 um every 37.8 um) make a
-sheet of 2.4 Ohm/sq from east to west, so a strap that no tap of an edge
-reached would be fed from the other edge alone. That is why a tap spans the
-whole of its share of the edge. The chip grid must bring each tap's current
-along that width, for example on a TopMetal2 bus at the block's edge.
+about 48 mA and a south tap about 72 mA. Nothing in the block itself carries
+current sideways: the lanes' Metal5 straps (1.6 um every 37.8 um) make a sheet
+of 2.4 Ohm/sq from east to west. So the chip's current enters at five points a
+rail and must reach every strap end along the edge, which the edge buses do.
+A bus of width b that a tap feeds in the middle of a share of length L, with
+the share's current I drawn evenly along it, drops
+
+   dV = I x L x Rs / (8 b)
+
+to the ends of the share. For a south tap (I = 72 mA, L = 1411 um) on
+TopMetal1 (21 mOhm/sq), one 29 um bus drops 9.2 mV, nearly the whole budget
+of 9.6 mV, with nothing left for the straps. The kit asks for slits in
+TopMetal1 wider than 30 um, so the width is doubled with a second bus a rail,
+which halves the drop. Four buses and five gaps make margins of 136.08 um at
+the north and south edges.
 
 The strap pitch P is the lanes' TopMetal1 pitch. It is the lane's core width
 divided into a whole number of pitches near the kit's platform pitch of
@@ -1207,7 +1226,7 @@ vias, the TopMetal1 straps and rails of the west region and east strip, and
 load that is not even) to the case where both edges feed it. With
 J = 0.110 mA/um, H = 2317 um and Rs = 14.5 mOhm/sq, one end needs
 f >= 0.19. We take f = 1/4, which gives 19.10 um straps and a TopMetal2
-density of 50%, inside the kit's 25% to 70%, and well under the 35 um at
+density of 50%, inside the kit's 25% to 70%, and well under the 30 um at
 which the kit asks for slits. Fed at both ends, such a strap drops 1.8 mV
 (0.15%), and fed from one end 7.4 mV (0.62%).
 
@@ -1222,15 +1241,10 @@ TopMetal1 straps as the top's analysis sees them, and the lane's own 9.6 mV
 covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
 sources.
 
-In run 18 ("Power grid with north-south TopMetal2 straps") the top drops
-0.39% on VDD and 0.34% on VSS at the workload with the lanes counted, the lane
-0.19%, and both levels together 0.56% in scan shift. The north taps carry 44
-to 53 mA and the south taps 65 to 71 mA.
-
-The lanes' outlines are being derived again after a resizing of the design.
-A lane of 2.0 x 0.45 mm in a die of at most 7 mm2 has a lower H and a
-somewhat higher J, and keeps dV near the values above, so the fraction f and
-the rule for the taps stand.
+In run 32 (release 1.5), with the five taps a rail as the only sources, the
+top drops 0.59% on VDD and 0.53% on VSS at the workload with the lanes
+counted, the lane 0.20% and 0.24%, and both levels together 0.50% on VDD and
+0.58% on VSS in scan shift.
 
 Clock tree and routing
 ----------------------
