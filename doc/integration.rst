@@ -45,23 +45,32 @@ all in R0. The floorplan script derives the sizes from the synthesized areas, as
 specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.4, um                            from
+item                   release 1.5, um                            from
 ====================== ========================================== ===============================
-die                    2821.44 x 2165.94 (6.11 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
+die                    2821.44 x 2415.42 (6.81 mm2, 1.17:1)       ``build/esker_vpu/6_final.def``
 core                   2801.28 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
-                       and east edges, 11.34 from the south and
+                       and east edges, 136.08 from the south and
                        north edges
 west region            x 10.08 to 713.76 (703.68 wide)            ``REGIONS`` of the DEF
 east strip             x 2635.68 to 2811.36 (175.68 wide), fence  ``REGIONS`` of the DEF
 lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
-lane origins           x 723.36, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
-                       1637.58
+lane origins           x 723.36, y 136.08, 678.16, 1220.24,       ``COMPONENTS`` of the DEF
+                       1762.32
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
+supply buses           two TopMetal1 buses a rail in each of the  ``SPECIALNETS`` of the DEF
+                       north and south margins, 29 wide
 ====================== ========================================== ===============================
 
-After placement the lanes are 66.4% full, the west region 68.0% and the east strip 43.4%, whose
-width is set by the store rotator's wires (``make check-floorplan``, run 28). Without the spare
-cells the figures are 65.5%, 67.2% and 41.5%. The regions keep release 1.3's widths, which were
+The north and south margins grew from 11.34 um to 136.08 um in release 1.5 to hold the supply
+buses (section Supply), so the die is 249.48 um taller than release 1.4's. The core, the regions
+and the lanes keep their sizes and order, and everything inside the core moved 124.74 um north.
+The pins keep their places along their edges: west and east pins moved 124.74 um north with the
+core, and the north pins 249.48 um with the north edge. The outline is 1.17:1 against the planned
+1.3:1, since a die of at most 7 mm2 cannot keep that ratio at this height.
+
+After placement the lanes are 66.3% full, the west region 68.9% and the east strip 43.9%, whose
+width is set by the store rotator's wires (``make check-floorplan``, run 32). Without the spare
+cells the figures are 65.5%, 68.1% and 42.0%. The regions keep release 1.3's widths, which were
 sized on their synthesized cells times the growth that placement was measured to add.
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
@@ -190,34 +199,35 @@ The chip grid feeds the block through five taps per rail on TopMetal2, three alo
 edge and two along the south edge. The block's TopMetal2 straps run from the north edge to the
 south edge with VDD and VSS alternating. Each rail has one strap every 75.70 um, the pitch of the
 lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the 9.46 um lane strap
-under it by a TopVia2 array along the lane (power grid step of ``make gds``). Each
-tap spans its share of its edge. The north taps each take a third of the north edge and the south
-taps each half of the south edge. A tap feeds the end of every strap of its rail within its
-share, so the chip grid must bring each tap's current along that whole width, for example on a
-TopMetal2 bus that abuts the strap ends. The block cannot spread current sideways, and a strap
-that is fed from one edge alone has four times the drop.
+under it by a TopVia2 array along the lane (power grid step of ``make gds``). A tap is the end of
+one strap of its rail at the die edge, the strap nearest the middle of the tap's share of the
+edge (a third of the north edge, half of the south edge), and a chip strap of its rail lands on
+it. The north and south margins, 136.08 um each, hold two TopMetal1 buses a rail, 29 um wide, in
+the order VDD, VSS, VDD, VSS from the die edge. Every strap lands on the buses of its rail through
+TopVia2 arrays, so the buses carry each tap's current along the edge to every strap end of its
+rail. The chip grid needs no bus of its own along the edge.
 
-The power grid script writes the source points, with the tap that each belongs to, to
-``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in both builds of run
-28. Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
-square of the strap's width. The taps of the release layout:
+The power grid script writes the tap points to ``build/esker_vpu/supply_taps.txt``. ``make
+power-sources`` copies them into the top's sign-off configuration, where ``make
+check-power-sources`` holds them. Each point is 9.46 um inside the die edge on the strap's centre
+line, and both IR analyses take it as the only source of its tap, a square of the strap's width.
+The taps of the release layout:
 
-==== ======= ==================== ====== ===================== =========
-rail tap     share of the edge,   straps strap centres, x um   y um
-             x um
-==== ======= ==================== ====== ===================== =========
-VDD  north 1 0 to 940.48          12     98.91 to 931.61       2156.48
-VDD  north 2 940.48 to 1880.96    12     1007.31 to 1840.01    2156.48
-VDD  north 3 1880.96 to 2821.44   12     1915.71 to 2748.41    2156.48
-VDD  south 1 0 to 1410.72         18     98.91 to 1385.81      9.46
-VDD  south 2 1410.72 to 2821.44   18     1461.51 to 2748.41    9.46
-VSS  north 1 0 to 940.48          12     61.06 to 893.76       2156.48
-VSS  north 2 940.48 to 1880.96    13     969.46 to 1877.86     2156.48
-VSS  north 3 1880.96 to 2821.44   12     1953.56 to 2786.26    2156.48
-VSS  south 1 0 to 1410.72         18     61.06 to 1347.96      9.46
-VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
-==== ======= ==================== ====== ===================== =========
+==== ======= ==================== ================ =========
+rail tap     share of the edge,   strap centre,    y um
+             x um                 x um
+==== ======= ==================== ================ =========
+VDD  north 1 0 to 940.48          477.41           2405.96
+VDD  north 2 940.48 to 1880.96    1385.81          2405.96
+VDD  north 3 1880.96 to 2821.44   2369.91          2405.96
+VDD  south 1 0 to 1410.72         704.51           9.46
+VDD  south 2 1410.72 to 2821.44   2142.81          9.46
+VSS  north 1 0 to 940.48          439.56           2405.96
+VSS  north 2 940.48 to 1880.96    1423.66          2405.96
+VSS  north 3 1880.96 to 2821.44   2332.06          2405.96
+VSS  south 1 0 to 1410.72         742.36           9.46
+VSS  south 2 1410.72 to 2821.44   2104.96          9.46
+==== ======= ==================== ================ =========
 
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
 shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
@@ -343,7 +353,8 @@ FIFO, and the first request of a load goes out ``LOAD_LEAD`` cycles before its f
 the TCM's latency, in ``core_clk`` cycles from the cycle in which a request is accepted to the
 cycle in which its beat is accepted, a load keeps pace with its rows when ``LOAD_LEAD`` is at
 least L + 3. L + 3 gives the two cycles of FIFO wait that the chain of the specification counts
-on, 13 cycles from a beat to its stored result at 32-bit lanes:
+on, 12 cycles from a beat to its stored result with aligned buffers, and at most 15 for each
+store beat of an unaligned chain, counted from the last load beat that holds one of its bytes:
 
 ========= ===========
 L         LOAD_LEAD
@@ -355,8 +366,9 @@ L         LOAD_LEAD
 5         8
 ========= ===========
 
-Each step above L + 3 adds a cycle to the chain latency, so the bound of 15 cycles leaves two
-such steps at 32-bit lanes. Below L + 3, or when the TCM stalls requests, the first pops of a load
+Each step above L + 3 adds a cycle to the chain latency. The bound of 15 cycles leaves three such
+steps to aligned chains, and none to unaligned chains whose store spills a beat, which reach 15 at
+L + 3. Below L + 3, or when the TCM stalls requests, the first pops of a load
 wait for their beats and freeze the unit. A TCM with L above 5 causes such freezes on each load,
 because ``LOAD_LEAD`` stops at 8.
 

@@ -1242,7 +1242,7 @@ covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
 sources.
 
 In run 32 (release 1.5), with the five taps a rail as the only sources, the
-top drops 0.59% on VDD and 0.53% on VSS at the workload with the lanes
+top drops 0.76% on VDD and 0.68% on VSS at the workload with the lanes
 counted, the lane 0.20% and 0.24%, and both levels together 0.50% on VDD and
 0.58% on VSS in scan shift.
 

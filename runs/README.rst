@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each row is one run of the flow at full size, with all four lanes and 16 SRAMs. The cell count
-of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19, 123,942 from run 24, 123,901 in run 28). Timing is at the slow
+of each synthesis is in ``trial_synthesis.rst`` (204,782 cells up to run 18, 139,815 from run 19, 123,942 from run 24, 123,901 in run 28, 124,650 in run 32). Timing is at the slow
 corner with the 5% derates and the 200 ps setup uncertainty, in func (bist gave the same figures
 in every run). Hold is taken at the slow corner with ideal clocks up to placement, and over the
 slow and fast corners from the clock tree on. Area is the design area that the router reports,
@@ -82,7 +82,37 @@ run  level     change                         stage reached   WNS ns   TNS ns   
                testbench in four states
                (release_1.4.1.rst)
 29   esker_vpu release 1.4.1, as the lane     GDS             0.16     0.00      0.08     none              0      5,133,948
+30   esker_vpu five taps a rail, one 30 um    GDS             0.11     0.00      0.07     none              0      --
+               TopMetal1 bus a rail at each
+               edge (release 1.4.1's RTL;
+               three builds, the first two
+               with 1,422 and 46 router
+               violations)
+30   esker_vpu one 29 um bus, 22 um from the  GDS             0.17     0.00      0.04     none              0      --
+               edge (RTL of release 1.5
+               without its last scheduler
+               change)
+30   esker_vpu two 29 um buses a rail at      GDS             0.27     0.00      0.08     none              0      --
+               each edge, as above
+30   esker_vpu one bus a rail at the north    GDS             0.12     0.00      0.08     none              0      --
+               edge, two at the south
+31   vpu_lane  release 1.5 RTL, frozen lane   GDS             0.08     0.00      0.05     none              0      643,828
+               outline
+31   esker_vpu release 1.5 RTL, two buses a   GDS             0.17     0.00      0.07     none              0      5,146,725
+               rail (second build; the first
+               had 402-flop chains)
+32   vpu_lane  release 1.5 from a clean       GDS             0.08     0.00      0.05     none              0      643,828
+               checkout (release_1.5.rst)
+32   esker_vpu release 1.5, as the lane       GDS             0.17     0.00      0.07     none              0      5,146,725
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+Runs 30 to 32 are recorded in ``release_1.5.rst``. Run 30 tried edge buses for the five supply
+taps a rail, each build judged with sign-off's power and IR checks on a copy of the configuration
+whose sources were the taps. Run 31 built the RTL of release 1.5 twice: the first build's top put
+10,732 flops on 27 chains, 23 of them over 400, and the scheduler change that followed took 108
+flops out. Run 32 is the build of release 1.5 from a clean checkout of commit
+8d99de8 with an empty build folder, by ``make signoff``. Its final DEFs equal those of run 31's
+second build (lane 72e880de, top d18f3584), and both levels pass sign-off.
 
 Run 29 (``release_1.4.1.rst``) is the build of release 1.4.1 from a clean checkout with an empty
 build folder. rtl/, the constraints and the flow are those of run 28, and only the testbench and
