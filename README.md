@@ -83,9 +83,10 @@ Open:
   third or fourth place when a store moves); the new start condition of a store is checked in
   simulation only (the guard's port check in every run, `make check-store-order-bad`).
 - sign-off's bench step runs in Verilator, which has no unknown values; the four-state checks of
-  the ports run in the simulator's targets only. The netlist sweeps of the random run were not
-  repeated on release 1.5's netlists beyond sign-off's gate simulation and the project's scan,
-  reset and BIST simulations.
+  the ports run in the simulator's targets only. On release 1.5's netlists the random run passed
+  seeds 1 to 10 on each level's final netlist, at 32-bit lanes only.
+- hold margins below release 1.4's: top +0.022 ns (fast corner, shift and capture), lane
+  +0.073 ns; both meet sign-off's 0 ns, and the paths were not traced for this release.
 - the ECO stage's mapping of a change onto spare cells has not been written or run yet.
 
 Known weaknesses: the table push waits a fixed 16 cycles for the lanes' reset, with no handshake;
