@@ -8,34 +8,29 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-Release 1.4 hands off both levels as rebuilt from the RTL, which now holds the march table push
-that release 1.3 added to the routed top as an ECO. Both levels carry spare cells for metal-only
-changes (section Spare cells below). The outline, pin places, lane places and power grid of both
-levels are those of release 1.3, so nothing changes for the chip at the ports. As before, the
-first core-domain access after a core reset waits for the table push (section AHB-Lite registers
-below).
+Release 1.5 hands off both levels rebuilt from the RTL. The lane's outline, pins and grid are
+unchanged, and three things change at the top for the chip:
 
-Release 1.4.1 hands off the same layouts and views. Its build from a clean checkout (run 29,
-"Release 1.4.1", ``runs/release_1.4.1.rst``) gave final DEFs equal to run 28's and the same
-figures. Only the testbench and its tests changed, and the interface notes (section Store port)
-now say what the unstrobed bytes of a store beat carry and that the whole beat holds while it
-waits.
+* The die is 249.48 um taller, 2821.44 x 2415.42 um, because its north and south margins grew
+  from 11.34 to 136.08 um to hold the block's TopMetal1 supply buses (section Outline).
+* Every pin moved with the core. The west and east pins lie 124.74 um higher, and the north pins
+  249.48 um higher at the same x (section Pins).
+* Each of the five supply taps of a rail is the end of one TopMetal2 strap, and the edge buses
+  carry its current along its share of the edge (section Supply).
 
-The figures are those of run 28, the release 1.4 build of commit 9e89482, made by ``make signoff``
-with ``--record`` in a fresh clone ("Release 1.4", ``runs/release_1.4.rst``). Run 28 was built
-twice, first on commit a40d55b and then on 9e89482, whose capture stage adds five hold buffers at
-the top to raise the flat hold in shift and capture at fast from +0.002 to +0.080 ns. The lane's
-final DEF is the same file in both (sha256 ff9cb766), and the top's is 9efe3310 in the first and
-6a0be29c in the second.
+The RTL changes inside the block need nothing from the chip: memory order across the address
+wrap, stores over the lines of their own load, and a store path one cycle shorter at 32-bit lanes,
+which brings the chain to 12 cycles (section TCM ports). The mend of the AHB handshake's reset
+crossing adds one rule: while one reset is low, the other domain's clock must run for at least two
+of its cycles (section Resets).
 
-The whole sign-off runs of the second build end in SIGNOFF PASS at both levels, with 29 checks
-passed at the lane and 30 at the top. On the first build the lane's passed as well, and the top's
-was ended by a termination signal after 14 of its checks had passed. The project's checks ran in a
-build folder with the same final DEFs, and every one of them passes. The floorplan, stagger,
-hold-buffer, chain and view checks and flat timing ran on the second build, and the equivalence and
-power-source checks on both. The scan, reset and BIST simulations and the shift IR drop ran on both
-builds, with the same figures, and ``make signoff`` ran every project check again on the second. Where run 28 gives no such figure, the table keeps an
-older one and names its run. Each table names the target that regenerates it.
+The figures are those of run 32, the release 1.5 build, made by ``make signoff`` with ``--record``
+in a fresh clone of commit 8d99de8 and an empty build folder. Its whole sign-off runs end in SIGNOFF
+PASS at both levels, with 29 checks passed at the lane and 30 at the top, and the equivalence
+checker proves both final netlists equal to the RTL. The figures of the other project checks were
+read from a second build of the same commit, whose final DEFs are the same files (sha256 72e880de
+for the lane and d18f3584 for the top), so they are those of run 32's layout. Each table names the
+target that regenerates it.
 
 Outline
 -------
@@ -45,24 +40,27 @@ all in R0. The floorplan script derives the sizes from the synthesized areas, as
 specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.4, um                            from
+item                   release 1.5, um                            from
 ====================== ========================================== ===============================
-die                    2821.44 x 2165.94 (6.11 mm2, 1.30:1)       ``build/esker_vpu/6_final.def``
+die                    2821.44 x 2415.42 (6.81 mm2, 1.17:1)       ``build/esker_vpu/6_final.def``
 core                   2801.28 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
-                       and east edges, 11.34 from the south and
+                       and east edges, 136.08 from the south and
                        north edges
 west region            x 10.08 to 713.76 (703.68 wide)            ``REGIONS`` of the DEF
 east strip             x 2635.68 to 2811.36 (175.68 wide), fence  ``REGIONS`` of the DEF
 lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
-lane origins           x 723.36, y 11.34, 553.56, 1095.78,        ``COMPONENTS`` of the DEF
-                       1637.58
+lane origins           x 723.36, y 136.08, 678.30, 1220.52,       ``COMPONENTS`` of the DEF
+                       1762.32
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
 ====================== ========================================== ===============================
 
-After placement the lanes are 66.4% full, the west region 68.0% and the east strip 43.4%, whose
-width is set by the store rotator's wires (``make check-floorplan``, run 28). Without the spare
-cells the figures are 65.5%, 67.2% and 41.5%. The regions keep release 1.3's widths, which were
-sized on their synthesized cells times the growth that placement was measured to add.
+The north and south margins each hold the four TopMetal1 supply buses of section Supply.
+
+After placement the lanes are 66.3% full, the west region 68.9% and the east strip 43.9%, whose
+width is set by the store rotator's wires (``make check-floorplan``, run 32). Without the spare
+cells the figures are 65.5%, 68.1% and 42.0%. The regions keep the widths of the earlier
+releases, which were sized on their synthesized cells times the growth that placement was measured
+to add.
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
 supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no
@@ -72,32 +70,34 @@ Pins
 ----
 
 The pins of each group sit together on one edge of the block. The spans below are the pin centres
-along the edge, in um from the die's lower left corner, in run 28, where they are release 1.3's.
-The west and east pins are Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of
-0.20 x 0.72 um, with their centres 0.36 um inside the edge.
+along the edge, in um from the die's lower left corner, in run 32. The west and east pins are
+Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um, with their
+centres 0.36 um inside the edge, so the north pins lie at y 2415.06.
 
 ====== ====== ============================================== ==================== ============
 edge   layer  pins                                           span                 clock
 ====== ====== ============================================== ==================== ============
-west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 99.96 to 990.36    core_clk
-west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 688.80 to 1631.28  core_clk
+west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 224.70 to 1115.10  core_clk
+west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 813.54 to 1756.02  core_clk
               ``core_rst_n``
-east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 442.68 to 1606.08  core_clk
+east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 567.42 to 1730.82  core_clk
               ``st_data``, ``st_strb``
 north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 520.32 to 665.28   fabric_clk
 north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 712.32     scan groups
               ``scan_in``, ``scan_out``
 ====== ====== ============================================== ==================== ============
 
-The clock pins are ``core_clk`` at y 1627.08 on the west edge, and ``fabric_clk`` at x 665.28
-and ``scan_clk`` at x 685.44 on the north edge. On the west edge the load data pins lie below the
-dispatch and load request pins, which run up to ``core_clk`` and ``core_rst_n`` at the top of
-their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 987.84 and
-990.36. The AHB and test pins share the north edge above the west region, where the AHB pins
+Every west and east pin lies 124.74 um higher than in release 1.4, the shift of the core, and
+every north pin 249.48 um higher at the same x, so the order of the pins along each edge is
+unchanged. The clock pins are ``core_clk`` at y 1751.82 on the west edge, and ``fabric_clk`` at
+x 665.28 and ``scan_clk`` at x 685.44 on the north edge. On the west edge the load data pins lie
+below the dispatch and load request pins, which run up to ``core_clk`` and ``core_rst_n`` at the
+top of their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 1112.58 and
+1115.10. The AHB and test pins share the north edge above the west region, where the AHB pins
 take the span from x 520.32 to 665.28, interleaved with test pins.
 ``make check-floorplan`` finds no pin off its edge or layer.
-The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 straps, and the
-chip grid joins them only at the taps below.
+The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 strap ends, and
+the chip grid joins them only at the taps below.
 
 Clocks and port budgets
 -----------------------
@@ -116,13 +116,13 @@ run on the same clock as the block, with no crossing at these ports. The block h
 crossing between ``fabric_clk`` and ``core_clk`` itself. ``fabric_clk`` may stop while no AHB
 access is in flight. ``scan_clk`` must be held low whenever ``test_mode`` is low.
 
-The top's own registers are now clocked through integrated clock gates (``sg13g2_slgcp_1``), as
-the lanes' registers already were. In run 28 synthesis of ``vpu_core`` gives 1,072 gates for
-8,396 of its 10,526 register bits, and the scan step ties the test enable of each such gate at
+The top's own registers are clocked through integrated clock gates (``sg13g2_slgcp_1``), as
+the lanes' registers are. In run 32 synthesis of ``vpu_core`` gives 1,088 gates for 8,490 of its
+10,559 register bits, and the scan step ties the test enable of each such gate at
 both levels to ``scan_en``. In shift every gate is open, so every flop shifts. In capture a gate
 passes the pulse only when its functional enable is set, and a flop behind a closed gate keeps
 its bit. A chip-level ATPG model or test program must take this into account when it predicts
-the captured values. The stagger check now also bounds the arrival of a ``scan_en`` change at the
+the captured values. The stagger check also bounds the arrival of a ``scan_en`` change at the
 ``SCE`` pins of the scan flops and clock gates of both levels, against the capture pulse and the
 first shift pulse ("Esker-VPU checks and benches", sections Layout checks and Last results).
 
@@ -151,110 +151,119 @@ much of the period to the logic outside. The constraints drive the inputs from a
 ``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
 
-The layout of release 1.4 meets these budgets with the following margins. Setup is read at the slow
+The layout of release 1.5 meets these budgets with the following margins. Setup is read at the slow
 corner. Hold is read at the slow and fast corners after routing and in flat timing, and at all
 three corners in sign-off.
 
 ========================================== ============= ============= =============================
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
-top after detailed routing, func and bist  +0.16 ns      +0.08 ns      ``make gds``, run 28
-top and lanes flattened, func and bist     +0.164 ns     +0.081 ns     ``make flat-timing``,
-                                                                       run 28
-top and lanes flattened, capture           +6.097 ns     +0.080 ns     ``make flat-timing``,
-                                                                       run 28
-top and lanes flattened, shift             +6.097 ns     +0.080 ns     ``make flat-timing``,
-                                                                       run 28
-lane, whole sign-off run, all modes        +0.535 ns     +0.112 ns     ``make signoff``,
-                                                                       run 28
-top, whole sign-off run, all modes         +0.152 ns     +0.058 ns     ``make signoff``,
-                                                                       run 28
+top after detailed routing, func and bist  +0.165 ns     +0.074 ns     ``make gds``, run 32
+top and lanes flattened, func and bist     +0.166 ns     +0.049 ns     ``make flat-timing``,
+                                                                       run 32
+top and lanes flattened, capture           +5.800 ns     +0.072 ns     ``make flat-timing``,
+                                                                       run 32
+top and lanes flattened, shift             +5.800 ns     +0.072 ns     ``make flat-timing``,
+                                                                       run 32
+lane, whole sign-off run, all modes        +0.508 ns     +0.073 ns     ``make signoff``,
+                                                                       run 32
+top, whole sign-off run, all modes         +0.141 ns     +0.022 ns     ``make signoff``,
+                                                                       run 32
 ========================================== ============= ============= =============================
 
-The router left no violation and no open net at either level (``make gds``, run 28).
+The router left no violation and no open net at either level (``make gds``, run 32).
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
 clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on the
-shared path. In run 28 sign-off reads the worst of these inputs at fast at +0.212 ns
-(``scan_in[62]`` into lane 3), with 0.323 ns of credit. The flat reports list only the ten worst
-paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.112 ns in run 28.
-Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.123 ns.
+shared path. In run 32 sign-off reads the worst of these inputs at fast at +0.193 ns
+(``scan_in[61]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
+paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.127 to +0.137 ns.
+Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.137 ns.
 The router's timer credits none of the spread, and in run 21 it read the worst of these paths at
--0.124 ns ("Flat timing of the test modes", ``runs/flat_test_modes.rst``).
+-0.124 ns ("Flat timing of the test modes").
 
 Supply
 ------
 
 The chip grid feeds the block through five taps per rail on TopMetal2, three along the north
-edge and two along the south edge. The block's TopMetal2 straps run from the north edge to the
-south edge with VDD and VSS alternating. Each rail has one strap every 75.70 um, the pitch of the
-lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the 9.46 um lane strap
-under it by a TopVia2 array along the lane (power grid step of ``make gds``). Each
-tap spans its share of its edge. The north taps each take a third of the north edge and the south
-taps each half of the south edge. A tap feeds the end of every strap of its rail within its
-share, so the chip grid must bring each tap's current along that whole width, for example on a
-TopMetal2 bus that abuts the strap ends. The block cannot spread current sideways, and a strap
-that is fed from one edge alone has four times the drop.
+edge and two along the south edge. The block's TopMetal2 straps run across the whole die from the
+south edge to the north edge with VDD and VSS alternating. Each rail has one strap every 75.70 um,
+the pitch of the lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the
+9.46 um lane strap under it by a TopVia2 array along the lane (power grid step of ``make gds``).
+
+Each tap is the end of one strap, the strap of its rail nearest the middle of the tap's share of
+the edge. The north taps each take a third of the north edge and the south taps each half of the
+south edge. The chip grid must land on each tap, for example with a TopMetal2 strap of its own
+that abuts the strap end, and must join the block nowhere else. Inside the block, the north and
+south margins each hold two TopMetal1 buses a rail, 29 um wide with 4 um gaps, in the order VDD,
+VSS, VDD, VSS from the die edge. Every TopMetal2 strap crosses the buses to the die edge and lands
+on both buses of its own rail through a TopVia2 array as wide as the strap. The buses carry each
+tap's current along its share of the edge, so every strap is fed at both ends.
+
+At the south edge the buses are centred at y 18.50 (VDD), 51.50 (VSS), 84.50 (VDD) and
+117.50 um (VSS), and at the north edge at 2396.92, 2363.92, 2330.92 and 2297.92 um in the same
+order from the edge. The VDD buses run from x 89.45 to 2757.87 um and the VSS buses from x 51.60
+to 2795.72 um, from the first strap of their rail to the last.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
-configuration, where ``make check-power-sources`` holds them, and it passes in both builds of run
-28. Each point is the end of one strap, 9.46 um inside the edge, and the IR analyses model it as a
-square of the strap's width. The taps of the release layout:
+configuration, where ``make check-power-sources`` holds them, and the configuration takes the taps
+of run 32's layout. Each point is the end of one strap, 9.46 um inside the edge, and the IR
+analyses model it as a square of the strap's width. These five squares a rail are the only
+sources of the top's analyses. The taps of the release layout:
 
-==== ======= ==================== ====== ===================== =========
-rail tap     share of the edge,   straps strap centres, x um   y um
+==== ======= ==================== ===================== =========
+rail tap     share of the edge,   strap centre, x um    y um
              x um
-==== ======= ==================== ====== ===================== =========
-VDD  north 1 0 to 940.48          12     98.91 to 931.61       2156.48
-VDD  north 2 940.48 to 1880.96    12     1007.31 to 1840.01    2156.48
-VDD  north 3 1880.96 to 2821.44   12     1915.71 to 2748.41    2156.48
-VDD  south 1 0 to 1410.72         18     98.91 to 1385.81      9.46
-VDD  south 2 1410.72 to 2821.44   18     1461.51 to 2748.41    9.46
-VSS  north 1 0 to 940.48          12     61.06 to 893.76       2156.48
-VSS  north 2 940.48 to 1880.96    13     969.46 to 1877.86     2156.48
-VSS  north 3 1880.96 to 2821.44   12     1953.56 to 2786.26    2156.48
-VSS  south 1 0 to 1410.72         18     61.06 to 1347.96      9.46
-VSS  south 2 1410.72 to 2821.44   19     1423.66 to 2786.26    9.46
-==== ======= ==================== ====== ===================== =========
+==== ======= ==================== ===================== =========
+VDD  north 1 0 to 940.48          477.41                2405.96
+VDD  north 2 940.48 to 1880.96    1385.81               2405.96
+VDD  north 3 1880.96 to 2821.44   2369.91               2405.96
+VDD  south 1 0 to 1410.72         704.51                9.46
+VDD  south 2 1410.72 to 2821.44   2142.81               9.46
+VSS  north 1 0 to 940.48          439.56                2405.96
+VSS  north 2 940.48 to 1880.96    1423.66               2405.96
+VSS  north 3 1880.96 to 2821.44   2332.06               2405.96
+VSS  south 1 0 to 1410.72         742.36                9.46
+VSS  south 2 1410.72 to 2821.44   2104.96               9.46
+==== ======= ==================== ===================== =========
 
 ``make tap-currents`` gives the current that each strap end carries, at the workload and in
-shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``.
-The table sums them by tap before rounding for run 28, in shift:
+shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. The
+table sums them by tap before rounding for run 32:
 
-==== ======= ====== ============ ==========
-rail tap     straps workload, mA shift, mA
-==== ======= ====== ============ ==========
-VDD  north 1 12     34.6         8.5
-VDD  north 2 12     32.3         6.5
-VDD  north 3 12     30.6         6.7
-VDD  south 1 18     44.1         11.8
-VDD  south 2 18     48.9         10.2
-VSS  north 1 12     34.7         8.5
-VSS  north 2 13     34.7         7.1
-VSS  north 3 12     28.1         6.1
-VSS  south 1 18     44.0         11.8
-VSS  south 2 19     49.0         10.2
-==== ======= ====== ============ ==========
+==== ======= ============ ==========
+rail tap     workload, mA shift, mA
+==== ======= ============ ==========
+VDD  north 1 48.5         9.2
+VDD  north 2 55.3         8.2
+VDD  north 3 55.4         7.4
+VDD  south 1 14.4         10.2
+VDD  south 2 15.2         8.5
+VSS  north 1 45.7         9.6
+VSS  north 2 50.1         8.1
+VSS  north 3 49.8         7.4
+VSS  south 1 21.4         10.2
+VSS  south 2 21.9         8.2
+==== ======= ============ ==========
 
-The taps feed 190.5 mA a rail at the workload, which is what the top's 228.6 mW draws at 1.2 V. In
-shift they feed 43.69 mA a rail, which is what the shift power of 52.43 mW draws, and ``make
-ir-shift`` fails when the two do not agree. The table was summed with the script behind ``make
-tap-currents``, which writes the strap-by-strap figures to ``build/tap_currents.rst``, from run 28's
-whole sign-off run and from ``ir-shift``, whose files lie in different build
-folders.
+The taps feed 188.9 mA a rail at the workload, which is what the block's 226.6 mW draws at
+1.2 V. In shift they feed 43.56 mA a rail, which is what the shift power of 52.27 mW draws, and
+``make ir-shift`` fails when the two do not agree. At the workload the north taps carry about four
+fifths of each rail's current (159.2 mA on VDD and 145.6 mA on VSS), while in shift the two edges
+share it more evenly. The cause of that split was not examined. The table was summed from the
+top's whole sign-off run of run 32 and from ``ir-shift`` on the second build, whose layout is the
+same.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
-sign-off runs of run 28 the block draws 228.6 mW at the typical corner, of which each lane draws
-40.47 mW, against 227.2 mW and 40.25 mW in run 25. In release 1.1 the block drew 265.1 mW, and the
-clock gates of release 1.2 took most of the difference out of the top's own sequential power (69.9
-mW in release 1.1, 34.5 mW in run 25 and 34.7 mW in run 28). Shift is the scan unload of the shift
-simulation, which draws 52.43 mW at the typical corner in run 28, 19.97 mW of it
-at the top's own level and 8.06 to 8.22 mW in each lane (``make ir-shift``). The lanes also supply a
-small part of the top's figure, the switching of the top's nets that their outputs drive. Each tap
-should be fed as directly as the chip grid allows, because the block's analysis takes the taps as
-ideal sources.
+sign-off runs of run 32 the block draws 226.6 mW at the typical corner, of which the top's own
+cells draw 68.0 mW and each lane 39.65 mW. The top's run counts each lane with the power of the
+lane's own run. Shift is the scan unload of the shift simulation, which draws 52.27 mW at the
+typical corner, 20.62 mW of it at the top's own level and 7.87 to 7.95 mW in each lane (``make
+ir-shift``). The lanes also supply a small part of the top's figure, the switching of the top's
+nets that their outputs drive. Each tap should be fed as directly as the chip grid allows, because
+the block's analysis takes the taps as ideal sources.
 
 The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
 shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
@@ -265,27 +274,26 @@ levels, and the rest of it is left to the chip grid.
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.20%,           VDD 0.25%,           none within the
-                                VSS 0.17% (run 28)   VSS 0.17% (run 28)   budget
-shift     2% over both levels   VDD 0.371%,          VDD 0.205%,          1.424% on VDD,
-                                VSS 0.149% (run 28)  VSS 0.275% (run 28)  1.576% on VSS
+workload  0.8% a level          VDD 0.20%,           VDD 0.76%,           none within the
+                                VSS 0.24%            VSS 0.68%            budget
+shift     2% over both levels   VDD 0.175%,          VDD 0.324%,          1.501% on VDD,
+                                VSS 0.193%           VSS 0.386%           1.421% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs of run 28. The budget of 0.8% a level
-leaves the chip grid nothing within the 2%, but the measured drops use less: at 1.25 times the
-workload's power they come to about 0.56% on VDD and 0.43% on VSS over both levels. The shift
-figures are those of run 28 (``make ir-shift``), 0.576% on VDD and 0.424% on VSS
-over both levels. The lane's shift figure comes from the lane bench, which shifts on every pulse and
-so bounds the lane's drop inside the unit. Its worst pins are an input buffer at the lane's west
-edge on VDD, at (5.73, 283.33) um, and an output buffer at its east edge on VSS. Its VDD drop rose
-from 0.241% in run 25, when the worst pin was the lane's clock root, and the cause was not
-examined. The top's worst drop in shift lies in the north-west corner of the west region at
-(11.01, 2147.21) um on VDD, and on VSS at the port buffer of a lane scan input near the lane
-column, at (703.56, 2120.96) um (section Known weaknesses). At the workload the top's worst pin is
-at (2799.9, 1104.3) um on VDD, a store data register in the east strip, and at (692.1, 1130.5) um
-on VSS, a clock leaf buffer of the scheduler at the east edge of the west region. The maps of the
-drop in "Layout runs" are those of run 25 (``make ir-maps`` on its build folder), and none were
-drawn for run 28.
+The workload figures are those of the whole sign-off runs of run 32. The budget of 0.8% a level
+leaves the chip grid nothing within the 2%, and the measured drops use most of it: at 1.25 times the
+workload's power they come to about 1.20% on VDD and 1.16% on VSS over both levels. The top's VDD
+drop is within 0.04% of its budget. The shift figures are those of ``make ir-shift``, 0.499% on VDD
+and 0.579% on VSS over both levels. The lane's shift figure comes from the lane bench, which shifts
+on every pulse and so bounds the lane's drop inside the unit. Its worst pins are a first-level clock
+buffer on VDD, at (1011.60, 246.21) um, and the output buffer of ``st_data[1]`` at the lane's east
+edge on VSS, at (1896.45, 392.91) um. The top's worst drop in shift lies in the north-west corner of
+the west region on VDD, at the input buffer of ``scan_in[7]`` at (11.01, 2271.95) um, and on VSS at
+the port buffer of a lane scan input near the lane column, at (708.84, 2245.70) um (section Known
+weaknesses). At the workload the top's worst pins are in the east strip, at (2807.5, 623.9) um on
+VDD, the output buffer of ``st_data[0]``, and at (2763.4, 612.1) um on VSS, a cell of the store
+unit. The lane's are clock buffers, at (348.4, 260.4) um on VDD and (1011.6, 249.1) um on VSS. No
+maps of the drop were drawn for run 32.
 
 Resets
 ------
@@ -343,7 +351,7 @@ FIFO, and the first request of a load goes out ``LOAD_LEAD`` cycles before its f
 the TCM's latency, in ``core_clk`` cycles from the cycle in which a request is accepted to the
 cycle in which its beat is accepted, a load keeps pace with its rows when ``LOAD_LEAD`` is at
 least L + 3. L + 3 gives the two cycles of FIFO wait that the chain of the specification counts
-on, 13 cycles from a beat to its stored result at 32-bit lanes:
+on, 12 cycles from a beat to its stored result:
 
 ========= ===========
 L         LOAD_LEAD
@@ -355,8 +363,8 @@ L         LOAD_LEAD
 5         8
 ========= ===========
 
-Each step above L + 3 adds a cycle to the chain latency, so the bound of 15 cycles leaves two
-such steps at 32-bit lanes. Below L + 3, or when the TCM stalls requests, the first pops of a load
+Each step above L + 3 adds a cycle to the chain latency, so the bound of 15 cycles leaves three
+such steps. Below L + 3, or when the TCM stalls requests, the first pops of a load
 wait for their beats and freeze the unit. A TCM with L above 5 causes such freezes on each load,
 because ``LOAD_LEAD`` stops at 8.
 
@@ -424,7 +432,7 @@ while the top's chains still wait for the third.
 
 The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
 fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
-common to the three corners in run 28, the build of release 1.4. ``scan_in`` may change anywhere
+common to the three corners in run 32, the build of release 1.5. ``scan_in`` may change anywhere
 in the drive window, which runs from just after the group's previous sampling pulse (three
 periods, or 60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may
 be strobed anywhere in the strobe window after the pulse that launches it, which ends a little
@@ -435,28 +443,29 @@ after the group's next pulse. The second lane of each slot takes its clock 2.5 n
 group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
-lane0 A    first         27 to 36       -58.72 to -0.19  5.73 to 61.89
-lane2 A    first         47 to 56       -52.33 to 2.44   11.58 to 64.20
-lane1 B    second        37 to 46       -58.94 to -0.14  5.36 to 61.72
-lane3 B    second        57 to 66       -52.47 to 2.46   11.14 to 64.14
-top   C    third         0 to 26        -57.02 to 0.20   5.26 to 61.53
+lane0 A    first         27 to 36       -58.11 to 0.01   5.93 to 62.01
+lane2 A    first         47 to 56       -51.94 to 2.51   11.79 to 64.36
+lane1 B    second        37 to 46       -58.83 to -0.14  5.86 to 61.79
+lane3 B    second        57 to 66       -52.51 to 2.36   11.59 to 64.16
+top   C    third         0 to 26        -57.49 to 0.29   4.78 to 61.45
 ===== ==== ============= ============== ================ ================
 
 For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
-1.28 ns after the first pulse of the previous bit until 0.19 ns before the pulse that samples it,
-and the bit that this pulse launches may be strobed from 5.73 ns after it until 1.89 ns after the
-first pulse of the next bit. The windows follow the layout, so the tester program must take them
+1.89 ns after the first pulse of the previous bit until 0.01 ns after the pad edge of the pulse
+that samples it, and the bit that this pulse launches may be strobed from 5.93 ns after it until
+2.01 ns after the first pulse of the next bit. The windows follow the layout, so the tester
+program must take them
 again from the check whenever the layout changes.
 
-The same report gives the stagger itself. Edges of different groups lie at least 2.70 ns apart at
-the slow corner, 3.30 ns at typical and 2.27 ns at fast (2 ns required), and the latest group
-clock, lane 2's, has fallen 10.10 ns after the pad's falling edge at slow, well before ``scan_en``
+The same report gives the stagger itself. Edges of different groups lie at least 2.58 ns apart at
+the slow corner, 3.16 ns at typical and 2.18 ns at fast (2 ns required), and the latest group
+clock, lane 2's, has fallen 10.41 ns after the pad's falling edge at slow, well before ``scan_en``
 may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
-groups lie within 0.16 ns of each other at the slow corner, 0.14 ns at typical and 0.13 ns at
-fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.73,
-0.48 and 0.35 ns (run 28, ``make check-stagger``). In test mode the SRAMs are disabled and
+groups lie within 0.22 ns of each other at the slow corner, 0.15 ns at typical and 0.10 ns at
+fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.80,
+0.50 and 0.32 ns (run 32, ``make check-stagger``). In test mode the SRAMs are disabled and
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
@@ -464,14 +473,14 @@ The chain lists in ``chains/`` give each chain's group, region, length, scan-in 
 and its flops from scan-in, traced through the final DEF of each level (``make chain-lists``).
 ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match the
-layout (``make check-chains``). The committed lists were traced from run 28, and
-``make check-chains`` passes on both builds. The top's 27 chains hold 372 to 394 flops (10,534 in
-all), 23 chains of 393 to 394 in the west region and 4 of 372 to 373 in the east strip. The lane's
-10 chains hold 372 to 373 flops (3,721), which makes 25,418 flops in the unit, and no chain inverts
-its data. The longest chain takes 1,182 pulses to load.
+layout (``make check-chains``). The committed lists were traced from run 32's layout, and
+``make check-chains`` passes on it. The top's 27 chains hold 372 to 398 flops (10,625 in all),
+23 chains of 397 to 398 in the west region and 4 of 372 to 373 in the east strip. The lane's
+10 chains hold 372 to 373 flops (3,721), which makes 25,509 flops in the unit, and no chain inverts
+its data. The longest chain takes 1,194 pulses to load.
 
 The lists' shift slot column gives the slots of the table above, which the stagger check reads from
-the layout, and the scan shift simulation passes with them (``make sims``, run 28).
+the layout, and the scan shift simulation passes with them (``make sims``, run 32).
 
 Hand-off views
 --------------
@@ -480,7 +489,7 @@ Hand-off views
 routed layouts. The lane's views are written first, and the top's timing model is built on the
 lane's model of the same corner. ``make check-views`` checks that each view is there and that
 the LEF and Liberty of a level name the same pins, and that the spare list matches the final DEF.
-In run 28 it passes with 14 views a level, 326 signal pins at the lane and 966 at the top, and 888
+In run 32 it passes with 14 views a level, 326 signal pins at the lane and 966 at the top, and 888
 spare and tie cells listed at the lane and 2,146 at the top.
 
 ============== ====================================== =============================================
@@ -541,9 +550,9 @@ edges and the others evenly spaced between. The lane has 6 columns by 2 rows ove
 between its SRAM rows, and the top 3 by 6 in the west region and 1 by 11 in the east strip, none
 in the lane column. Every cell of a level lies within 560 um (Manhattan) of a cluster centre, the
 channel repeaters at the top aside. Each cluster is packed into seven rows around its centre, a
-block of about 27 by 26 um. The spares take 1.86% of the lane's final standard-cell area and
-1.65% of the top's, and no cell lies farther than 314 um from a cluster at the lane and 354 um at
-the top (spare reports of the final layouts, run 28).
+block of about 27 by 26 um. The spares take 1.89% of the lane's final standard-cell area and
+1.63% of the top's, and no cell lies farther than 314 um from a cluster at the lane and 354 um at
+the top (spare reports of the final layouts, run 32).
 
 Instances are named ``spare_CLUSTER_N``, tie cells ``spare_CLUSTER_tieN`` and their nets
 ``spare_CLUSTER_lowN`` or ``spare_CLUSTER_highN``, with clusters ``c00`` upwards, so every project
@@ -581,8 +590,6 @@ Known weaknesses
 * The top's drop in scan shift on VSS lies at the port buffers of the 40 lane scan inputs, in the
   north-east corner of the west region. The region's Metal1 rails end there 47 um past their last
   VSS strap, so those buffers are fed from one end of their rails only ("Shift IR drop on VSS from
-  release 1.1 to release 1.2", ``runs/shift_ir_vss.rst``). It rose from 0.223% in release 1.1 to
-  0.535% in run 25, when the port buffers were upsized to drive the whole wire to the lane pin. In
-  run 28 it is 0.275%, with its worst pin at an input buffer at
-  (703.6, 2121.0) um, and the sum over both levels is 0.424%, about a fifth of the limit (``make
-  ir-shift``).
+  release 1.1 to release 1.2"). In run 32 it is 0.386%, with its worst pin at the input buffer of
+  ``scan_in[30]`` at (708.8, 2245.7) um, and the sum over both levels is 0.579%, under a third of
+  the limit (``make ir-shift``).
