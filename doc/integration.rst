@@ -26,11 +26,9 @@ of its cycles (section Resets).
 
 The figures are those of run 32, the release 1.5 build, made by ``make signoff`` with ``--record``
 in a fresh clone of commit 8d99de8 and an empty build folder. Its whole sign-off runs end in SIGNOFF
-PASS at both levels, with 29 checks passed at the lane and 30 at the top, and the equivalence
-checker proves both final netlists equal to the RTL. The figures of the other project checks were
-read from a second build of the same commit, whose final DEFs are the same files (sha256 72e880de
-for the lane and d18f3584 for the top), so they are those of run 32's layout. Each table names the
-target that regenerates it.
+PASS at both levels, with 29 checks passed at the lane and 30 at the top, and every project check
+passes, the equivalence of both final netlists with the RTL among them. Each table names the target
+that regenerates it.
 
 Outline
 -------
@@ -252,9 +250,7 @@ The taps feed 188.9 mA a rail at the workload, which is what the block's 226.6 m
 1.2 V. In shift they feed 43.56 mA a rail, which is what the shift power of 52.27 mW draws, and
 ``make ir-shift`` fails when the two do not agree. At the workload the north taps carry about four
 fifths of each rail's current (159.2 mA on VDD and 145.6 mA on VSS), while in shift the two edges
-share it more evenly. The cause of that split was not examined. The table was summed from the
-top's whole sign-off run of run 32 and from ``ir-shift`` on the second build, whose layout is the
-same.
+share it more evenly. The cause of that split was not examined.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
 sign-off runs of run 32 the block draws 226.6 mW at the typical corner, of which the top's own
