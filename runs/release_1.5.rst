@@ -229,8 +229,16 @@ top scan chains                    372 to 394 flops          372 to 398 flops
 die                                2821.44 x 2165.94 um      2821.44 x 2415.42 um
 ================================== ========================= =========================
 
-The top's hold margin fell to +0.022 ns, at the fast corner in shift and capture, and the lane's
-to +0.073 ns. Both still meet sign-off's 0 ns. The paths were not traced further for this release.
+The top's hold margin fell to +0.022 ns, at the fast corner in shift and capture, on a scan hop
+from ``u_core/u_regs/request_data[12]`` into ``u_core/u_regs/core_data[9]``, the new core-side copy
+of the AHB payload, where the capture stage's own repair reads +0.100 ns. The lane's fell to
++0.073 ns. Both still meet sign-off's 0 ns, and neither was traced further.
+
+At the workload the three north taps feed about four fifths of each rail's current (159.2 of
+188.9 mA on VDD), where the two south taps had fed more than half in run 28. In shift the two
+edges share it more evenly. Why the solver sends so little through the south taps was looked into
+(a south tap alone feeds the whole die with a uniform offset, and taller source squares changed
+the drop by 0.1 mV) but not found.
 The random run passed seeds 1 to 10 on the top's final netlist with the lanes' and seeds 1 to 10
 with the lane's final netlist in the RTL top, in the simulator from X (``make bench-seeds-netlist``,
 ``make bench-seeds-lane-netlist``, on the second build of run 31, whose DEFs are run 32's).
