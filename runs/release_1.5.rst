@@ -243,10 +243,18 @@ The random run passed seeds 1 to 10 on the top's final netlist with the lanes' a
 with the lane's final netlist in the RTL top, in the simulator from X (``make bench-seeds-netlist``,
 ``make bench-seeds-lane-netlist``, on the second build of run 31, whose DEFs are run 32's).
 
+CI (``bash .ci/run`` with an empty HOME) on a fresh clone of commit 9c823ef: 50 passed, 0 open,
+0 failed, in 43 minutes, over its aim of 30, while the lane's ``--release`` run used four cores
+beside it. Its slowest steps were sign-off's quick set at the top (558 s) and at the lane (356 s),
+the store-wait proof beside the main list (338 s), flat timing (302 s) and the shift IR drop
+(233 s). The new steps ``check-store-order-bad`` and ``bench-order-bad`` take 1 and 5 s.
+
+``signoff run --release`` in a clone of commit 0887def on run 32's build: the lane gave SIGNOFF
+PASS with 30 checks (the record among them). The top gave SIGNOFF PASS with 31 checks, the record 25 of 25 among them.
+
 Not run or not checked
 ----------------------
 
-* No ``signoff run --release`` was made for this release before the record was written.
 * The response side of the AHB fault is not seen by the crossings check, and the second checks of
   the handshake are not exercised by any simulation (section AHB handshake above).
 * The store-wait proof still proves the old invariant, which holds; the new start condition is

@@ -30,8 +30,9 @@ and the hand-off databases and views are those of `make signoff` (`build/LEVEL`,
 views`). A `make signoff` from a fresh clone of commit 8d99de8 with an empty build folder gave
 SIGNOFF PASS at the lane (29 checks) and the top (30), passed every project check and exited 0 in
 97 minutes. Its final DEFs are sha256 72e880de for the lane and d18f3584 for the top, and its
-record is `runs/signoff.csv`. The commits after 8d99de8 change documents, records and two comments
-of the grid script.
+record is `runs/signoff.csv`. `signoff run --release` on that build, in a clone of commit 0887def,
+passed at the lane (30 checks) and the top (31, the record 25 of 25 among them). The commits after
+8d99de8 change documents, records and two comments of the grid script.
 
 Release 1.5 mends four faults of release 1.4.1's RTL and measures two figures as the requirements
 state them:
@@ -62,7 +63,11 @@ Each fault has a test in the testbench that fails on release 1.4.1 (`make bench-
 them on release 1.4.1's RTL). The lane's outline is frozen at release 1.3's size, and the pins
 keep their places along their edges, moved with the core and the north edge.
 
-CI (`bash .ci/run`, which runs `make ci`) builds both levels from an empty folder and
+CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 9c823ef with an empty
+HOME: 50 steps passed, none open, none failed, in 43 minutes against an aim of 30, beside a
+`--release` run of the lane on the same machine (the slowest steps were sign-off's quick set at
+the top, 9 minutes, and at the lane, 6). The commits after 9c823ef change documents and records
+only. It builds both levels from an empty folder and
 runs sign-off's quick set at both levels, equivalence, the early runs, every project check with
 its bad cases, the random run at seeds 3 to 50, and the store-wait proof with its bad case beside
 the main list.
