@@ -250,7 +250,7 @@ the store-wait proof beside the main list (338 s), flat timing (302 s) and the s
 (233 s). The new steps ``check-store-order-bad`` and ``bench-order-bad`` take 1 and 5 s.
 
 ``signoff run --release`` in a clone of commit 0887def on run 32's build: the lane gave SIGNOFF
-PASS with 30 checks (the record among them). The top gave SIGNOFF PASS with 31 checks, the record 25 of 25 among them.
+PASS with 30 checks, the record 19 of 19 among them. The top gave SIGNOFF PASS with 31 checks, the record 25 of 25 among them.
 
 Not run or not checked
 ----------------------

@@ -31,7 +31,7 @@ views`). A `make signoff` from a fresh clone of commit 8d99de8 with an empty bui
 SIGNOFF PASS at the lane (29 checks) and the top (30), passed every project check and exited 0 in
 97 minutes. Its final DEFs are sha256 72e880de for the lane and d18f3584 for the top, and its
 record is `runs/signoff.csv`. `signoff run --release` on that build, in a clone of commit 0887def,
-passed at the lane (30 checks) and the top (31, the record 25 of 25 among them). The commits after
+passed at the lane (30 checks, the record 19 of 19) and the top (31, the record 25 of 25 among them). The commits after
 8d99de8 change documents, records and two comments of the grid script.
 
 Release 1.5 mends four faults of release 1.4.1's RTL and measures two figures as the requirements
