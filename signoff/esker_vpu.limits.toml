@@ -7,8 +7,8 @@ cells = 56000
 
 [limits]
 # Static drop is 2% per rail at 1.25 times the workload's power, shared
-# between the levels: 0.8% here and 0.8% in each lane, at the workload's power.
-ir_drop_pct = 0.8
+# between the levels: 1.2% here and 0.4% in each lane, at the workload's power.
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "Metal5"

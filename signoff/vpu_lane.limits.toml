@@ -7,8 +7,8 @@ cells = 52000
 
 [limits]
 # Static drop is 2% per rail at 1.25 times the workload's power, shared
-# between the levels: 0.8% here and 0.8% at the top, at the workload's power.
-ir_drop_pct = 0.8
+# between the levels: 0.4% here and 1.2% at the top, at the workload's power.
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "Metal5"
