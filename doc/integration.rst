@@ -21,8 +21,8 @@ unchanged, and three things change at the top for the chip:
 The RTL changes inside the block need nothing from the chip: memory order across the address
 wrap, stores over the lines of their own load, and a store path one cycle shorter at 32-bit lanes,
 which brings the chain to 12 cycles (section TCM ports). The mend of the AHB handshake's reset
-crossing adds one rule: while one reset is low, the other domain's clock must run for at least two
-of its cycles (section Resets).
+crossing adds one rule: while one reset is low, the other domain's clock must run for at least three
+of its cycles (four in silicon, where its synchronizer can resolve late) (section Resets).
 
 The figures are those of run 32, the release 1.5 build, made by ``make signoff`` with ``--record``
 in a fresh clone of commit 8d99de8 and an empty build folder. Its whole sign-off runs end in SIGNOFF
@@ -318,9 +318,10 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Either may be asserted at
 any time, alone or together, and the block synchronizes them on each clock itself, so no order
 between them is needed. Each must be held low for at least 16 ``fabric_clk`` cycles (214 ns).
-While one reset is low, the other domain's clock must run for at least two of its cycles, so that
-the other end of the AHB handshake sees the reset. The reset's own clock may stop. The TCM's port
-logic must be reset by the same ``core_rst_n``.
+While one reset is low, the other domain's clock must run for at least three of its cycles (four in
+silicon, where its synchronizer can resolve late), so that the other end of the AHB handshake sees
+the reset. The reset's own clock may stop. The TCM's port logic must be reset by the same
+``core_rst_n``.
 
 A power-on sequence is:
 

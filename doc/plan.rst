@@ -786,9 +786,9 @@ after release     core domain runs from the second        slave runs from the se
                   ``core_clk`` edge, ``disp_ready`` and   ``fabric_clk`` edge, core-domain
                   ``ldr_ready`` stay low one cycle more,  accesses answer ERROR up to the
                   core-domain accesses answer ERROR up to fourth (two edges later in
-                  the second ``fabric_clk`` edge (two     silicon, where the synchronizers
-                  edges later in silicon, where the       can resolve late)
-                  synchronizers can resolve late) and
+                  the second ``fabric_clk`` edge after    silicon, where the synchronizers
+                  that (two edges later in silicon, where can resolve late)
+                  the synchronizers can resolve late) and
                   then wait for the table push, until
                   ``core_clk`` edge 34 after the release
 ================= ======================================= ==================================
@@ -798,11 +798,15 @@ cleared, and after a core reset in mid-traffic their contents are undefined.
 An AHB access to a core-domain register that is in flight when either reset
 asserts either takes effect completely or not at all. After a core reset the
 core-domain ERROR lasts until the fabric end's synchronizer has seen the
-release, up to the second ``fabric_clk`` edge after the pin rises.
+release, up to the second ``fabric_clk`` edge after the core domain leaves
+reset, at the second ``core_clk`` edge after the pin rises.
 After a fabric reset it lasts two ``fabric_clk`` edges longer than the
 slave's own reset, because that synchronizer is cleared as well.
 
-A reset asserts asynchronously, so its own domain's clock may stop while it is low, but the other domain's clock must run for at least two of its cycles, so that its synchronizer sees the reset.
+A reset asserts asynchronously, so its own domain's clock may stop while it is
+low, but the other domain's clock must run for at least three of its cycles
+(four in silicon, where its synchronizer can resolve late), so that its end
+of the AHB handshake sees the reset and clears its toggle.
 We specify 16 ``fabric_clk`` cycles (214 ns) for either reset, alone or
 together, which leaves a wide margin.
 
