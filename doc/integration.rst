@@ -8,21 +8,18 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-Release 1.5 hands off both levels rebuilt from the RTL. The lane's outline, pins and grid are
-unchanged, and three things change at the top for the chip:
+Release 1.5 hands off both levels built from the RTL. The block's outline and pins are given in
+sections Outline and Pins, and two rules bind the chip beyond them:
 
-* The die is 249.48 um taller, 2821.44 x 2415.42 um, because its north and south margins grew
-  from 11.34 to 136.08 um to hold the block's TopMetal1 supply buses (section Outline).
-* Every pin moved with the core. The west and east pins lie 124.74 um higher, and the north pins
-  249.48 um higher at the same x (section Pins).
-* Each of the five supply taps of a rail is the end of one TopMetal2 strap, and the edge buses
-  carry its current along its share of the edge (section Supply).
+* The chip grid must land on the five supply taps of each rail and join the block nowhere else.
+  Each tap is the end of one TopMetal2 strap, and TopMetal1 buses in the block's north and south
+  margins carry its current along its share of the edge (section Supply).
+* While one reset is low, the other domain's clock must run for at least three of its cycles (four
+  in silicon, where its synchronizer can resolve late), as section Resets explains.
 
-The RTL changes inside the block need nothing from the chip: memory order across the address
-wrap, stores over the lines of their own load, and a store path one cycle shorter at 32-bit lanes,
-which brings the chain to 12 cycles (section TCM ports). The mend of the AHB handshake's reset
-crossing adds one rule: while one reset is low, the other domain's clock must run for at least three
-of its cycles (four in silicon, where its synchronizer can resolve late) (section Resets).
+Memory order holds inside the block for accesses that wrap past the top of the address space and
+for stores over the lines of their own load, and needs nothing from the chip beyond the TCM
+behaviour of section TCM ports.
 
 The figures are those of run 32, the release 1.5 build, made by ``make signoff`` with ``--record``
 in a fresh clone of commit 8d99de8 and an empty build folder. Its whole sign-off runs end in SIGNOFF
@@ -54,12 +51,8 @@ supply buses           two TopMetal1 buses a rail in each of the  ``SPECIALNETS`
                        north and south margins, 29 wide
 ====================== ========================================== ===============================
 
-The north and south margins grew from 11.34 um to 136.08 um in release 1.5 to hold the supply
-buses (section Supply), so the die is 249.48 um taller than release 1.4's. The core, the regions
-and the lanes keep their sizes and order, and everything inside the core moved 124.74 um north.
-The pins keep their places along their edges: west and east pins moved 124.74 um north with the
-core, and the north pins 249.48 um with the north edge. The outline is 1.17:1 against the planned
-1.3:1, since a die of at most 7 mm2 cannot keep that ratio at this height.
+The outline is 1.17:1 against the planned 1.3:1, because a die of at most 7 mm2 cannot keep that
+ratio with the north and south margins that the supply buses need (section Supply).
 
 After placement the lanes are 66.3% full, the west region 68.9% and the east strip 43.9%, whose
 width is set by the store rotator's wires (``make check-floorplan``, run 32). Without the spare
@@ -91,9 +84,7 @@ north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 712.32   
               ``scan_in``, ``scan_out``
 ====== ====== ============================================== ==================== ============
 
-Every west and east pin lies 124.74 um higher than in release 1.4, the shift of the core, and
-every north pin 249.48 um higher at the same x, so the order of the pins along each edge is
-unchanged. The clock pins are ``core_clk`` at y 1751.82 on the west edge, and ``fabric_clk`` at
+The clock pins are ``core_clk`` at y 1751.82 on the west edge, and ``fabric_clk`` at
 x 665.28 and ``scan_clk`` at x 685.44 on the north edge. On the west edge the load data pins lie
 below the dispatch and load request pins, which run up to ``core_clk`` and ``core_rst_n`` at the
 top of their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 1112.58 and

@@ -2,10 +2,7 @@
 
 This README describes release 1.5, built by run 32 from commit 8d99de8. The design is signed
 off as a whole: a `make signoff` from a fresh clone of that commit, in an empty build folder, gave
-SIGNOFF PASS at the lane and the top, passed every project check and exited 0. Release 1.5 mends
-memory order across the top of the address space, in-place and unaligned chains and the reset
-crossing of the AHB handshake, and feeds the top from the chip's five taps a rail alone, through
-supply buses in wider north and south margins.
+SIGNOFF PASS at the lane and the top, passed every project check and exited 0.
 
 Esker-VPU is a four-lane RISC-V vector unit with a VLEN of 2048 bits, built in IHP SG13G2 for a
 155 MHz core clock. It executes RVV integer operations on 8, 16 and 32-bit elements for the
@@ -34,34 +31,30 @@ record is `runs/signoff.csv`. `signoff run --release` on that build, in a clone 
 passed at the lane (30 checks, the record 19 of 19) and the top (31, the record 25 of 25 among them). The commits after
 8d99de8 change documents, records and two comments of the grid script.
 
-Release 1.5 mends four faults of release 1.4.1's RTL and measures two figures as the requirements
-state them:
+Release 1.5 meets and measures these points of the requirements as follows:
 
-- memory order: a unit-stride access that wraps past the top of the address space is ordered
-  against every line, as a strided one is (release 1.4.1 read stale lines or overwrote a load's
-  lines in the cases of the run record);
-- stores over their own load's lines: a store trails the load's pops on the calendar instead of
-  waiting for the load's last request, so the in-place chain (y = y + a x) takes at most 15
-  cycles and runs at 16 int8 MACs a cycle at 32-bit lanes, as disjoint buffers do (25 to 137
-  cycles and 11.1 to 14.4 MACs before);
-- unaligned chains: a stored result leaves the lane one cycle sooner at 32-bit lanes, so a chain
-  whose store spills a beat takes at most 15 cycles (16 before); the aligned chain takes 12;
-- AHB handshake: a reset of one domain can no longer split an access in the other; each end is
+- A unit-stride access that wraps past the top of the address space is ordered against every
+  line, as a strided one is.
+- A store over its own load's lines trails the load's pops on the calendar. The in-place chain
+  (y = y + a x) therefore takes at most 15 cycles and runs at 16 int8 MACs a cycle at 32-bit
+  lanes, as disjoint buffers do.
+- At 32-bit lanes a chain whose store spills a beat takes at most 15 cycles, and the aligned
+  chain takes 12.
+- A reset of one domain cannot split an AHB access in the other. Each end of the handshake is
   cleared only by its own reset and takes the other as a synchronous clear, and the request
-  payload is copied into the core domain as it arrives. Sign-off's crossing entries are narrowed
-  to what their reasons cover, so that the crossings check fails on release 1.4.1's netlist and
-  passes on release 1.5's;
-- supply: both IR analyses of the top take the chip's five taps a rail as their only sources
-  (before, every strap end was a source). The grid needed TopMetal1 buses along the north and
-  south edges for that, which made the die 249.48 um taller (2821.44 x 2415.42 um, 6.81 mm2,
-  1.17:1);
-- the chain latency figure is the worst over every load and store offset within a line, spilled
+  payload is copied into the core domain as it arrives. Sign-off's crossing entries cover only
+  what their reasons state, and the crossings check fails on release 1.4.1's netlist and passes
+  on release 1.5's.
+- Both IR analyses of the top take the chip's five taps a rail as their only sources. Two 29 um
+  TopMetal1 buses a rail in the 136.08 um north and south margins carry the tap current along
+  the edge, and the die is 2821.44 x 2415.42 um (6.81 mm2, 1.17:1).
+- The chain latency figure is the worst over every load and store offset within a line, spilled
   beats included, and over in-place chains, counted for each store beat from the last load beat
   that holds one of its bytes.
 
-Each fault has a test in the testbench that fails on release 1.4.1 (`make bench-order-bad` runs
-them on release 1.4.1's RTL). The lane's outline is frozen at release 1.3's size, and the pins
-keep their places along their edges, moved with the core and the north edge.
+The first four points have tests in the testbench that fail on release 1.4.1
+(`make bench-order-bad` runs them on release 1.4.1's RTL). The lane's core is fixed at
+1892.64 x 498.96 um, so that its outline and pins hold when its cell area changes with the RTL.
 
 CI (`bash .ci/run`, which runs `make ci`) passed on a fresh clone of commit 9c823ef with an empty
 HOME: 50 steps passed, none open, none failed, in 43 minutes against an aim of 30, beside a
