@@ -182,21 +182,6 @@ Supply
 ------
 
 The chip grid feeds the block through five taps per rail on TopMetal2, three along the north
-rail tap     share of the edge,   strap centre,    y um
-             x um                 x um
-==== ======= ==================== ================ =========
-VDD  north 1 0 to 940.48          477.41           2405.96
-VDD  north 2 940.48 to 1880.96    1385.81          2405.96
-VDD  north 3 1880.96 to 2821.44   2369.91          2405.96
-VDD  south 1 0 to 1410.72         704.51           9.46
-VDD  south 2 1410.72 to 2821.44   2142.81          9.46
-VSS  north 1 0 to 940.48          439.56           2405.96
-VSS  north 2 940.48 to 1880.96    1423.66          2405.96
-VSS  north 3 1880.96 to 2821.44   2332.06          2405.96
-VSS  south 1 0 to 1410.72         742.36           9.46
-VSS  south 2 1410.72 to 2821.44   2104.96          9.46
-==== ======= ==================== ================ =========
-=======
 edge and two along the south edge. The block's TopMetal2 straps run across the whole die from the
 south edge to the north edge with VDD and VSS alternating. Each rail has one strap every 75.70 um,
 the pitch of the lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the
