@@ -734,6 +734,41 @@ module vpu_chain_sched #(
   logic [3:0]  time_mask;
   logic [1:0]  d_entry;
 
+  // Request numbers
+  // Every line request of a unit-stride load has a number, in the order in which the load unit
+  // makes them, and the store unit counts the accepted ones. A posted load keeps the number of its
+  // first request. Numbers are compared modulo 1024, well above the 260 requests that four posted
+  // loads can owe.
+  localparam int REQUEST_BITS = 10;
+  typedef logic [REQUEST_BITS-1:0] request_t;
+
+  request_t    posted_requests;
+  request_t    load_first_request [4];
+  logic [6:0]  post_lines_less;
+
+  assign post_lines_less = 7'(({7'd0, d_op.addr[4:0]} + d_op.bytes - 12'd1) >> 5);
+
+  // Store gate
+  // Beat j of a unit-stride store writes line s_lo + j, and it may leave once request
+  // min(first + j, last) has been accepted, where first is the load's request for line s_lo, or a
+  // lower number when the store starts below the load, and last is the load's last request.
+  logic        gate_on;
+  request_t    gate_first;
+  request_t    gate_last;
+
+  always_comb begin
+    gate_on = 1'b0;
+    gate_first = '0;
+    gate_last = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (time_mask[p]) begin
+        gate_on = 1'b1;
+        gate_first = load_first_request[p] + request_t'(d_op.line_low - load_addr[p][31:5]);
+        gate_last = load_first_request[p] + request_t'(({7'd0, load_addr[p][4:0]} + load_bytes[p] - 12'd1) >> 5);
+      end
+    end
+  end
+
   always_comb begin
     store_overlap = 1'b0;
     for (int e = 0; e < 4; e++) begin
@@ -746,9 +781,13 @@ module vpu_chain_sched #(
   end
 
   // Earlier loads that share a line with this store
-  // When both are unit-stride and stay below the top of the address space, the store need only
-  // trail the load's pops on the calendar (time_wait and time_mask). Against any other load it
-  // waits for the load's last request, so load_wait is the position of the youngest such load.
+  // When both are unit-stride and stay below the top of the address space, the youngest such load
+  // is followed line by line: the store unit holds each beat until that load's request for the
+  // beat's line has been accepted, and the start check keeps the store close enough behind the
+  // load's pops (time_wait and time_mask). Against any other load the store waits for the load's
+  // last request, so load_wait is the position of the youngest such load. An older unit-stride
+  // load is waited for in full too, because a gate that followed two loads could hold a beat for
+  // a request that the start check does not bound.
   always_comb begin
     load_wait = 3'd0;
     time_wait = 3'd0;
@@ -762,7 +801,11 @@ module vpu_chain_sched #(
         if (load_every[place] || d_op.every_line) begin
           load_wait = 3'(e + 1);
         end else begin
+          if (time_wait > load_wait) begin
+            load_wait = time_wait;
+          end
           time_wait = 3'(e + 1);
+          time_mask = 4'd0;
           time_mask[place] = 1'b1;
         end
       end
@@ -811,6 +854,7 @@ module vpu_chain_sched #(
       load_tail <= 2'd0;
       load_count <= 3'd0;
       d_entry <= 2'd0;
+      posted_requests <= '0;
     end else begin
       if (take) begin
         d_valid <= dec_vector;
@@ -834,6 +878,9 @@ module vpu_chain_sched #(
       if (load_post) begin
         load_tail <= load_tail + 2'd1;
         d_entry <= load_tail;
+      end
+      if (load_post && !d_op.strided) begin
+        posted_requests <= posted_requests + request_t'(post_lines_less) + 1'b1;
       end
       if (ldu_req_done) begin
         load_head <= load_head + 2'd1;
@@ -862,6 +909,7 @@ module vpu_chain_sched #(
       load_strided[load_tail] <= d_op.strided;
       load_sew[load_tail] <= d_op.sew;
       load_bytes[load_tail] <= d_op.bytes;
+      load_first_request[load_tail] <= posted_requests;
     end
   end
 
@@ -1121,16 +1169,19 @@ module vpu_chain_sched #(
   end
 
 
-  // Store order against loads that are still requesting
-  // A load row pops its line from the return FIFO, and the lanes freeze until the line's request
-  // has been accepted. A store's beat for a line leaves only after the last of its rows that
-  // holds bytes of the line has been read. So the store keeps order if each of its rows trails
-  // the pop of every line it writes. Line X of a load is popped at t_l + R (X - l_lo), with t_l
-  // the lane cycle of its first pop (the priming pop of an unaligned load), and a store beat for
-  // line X needs row X - s_lo of an aligned store, or at least row X - s_lo - 1 of an unaligned
-  // one, at t_s + R (X - s_lo - u). Both hold for every X when t_s - t_l >= R (s_lo - l_lo + u).
+  // Store start behind a load that is still requesting
+  // The store unit holds each beat until the load's request for the beat's line has been
+  // accepted, so this check only has to keep that hold from deadlocking. A held beat lets the
+  // store rows behind it take every credit and freeze the lanes, and the request goes out only
+  // once the lanes have popped the line LOAD_LEAD lines below it. Line X of a load is popped at
+  // t_l + R (X - l_lo), with t_l the lane cycle of its first pop (the priming pop of an unaligned
+  // load), and the store starts at t_s with its first line s_lo (u is 1 when it does not start on
+  // a line boundary). The request always comes first when t_s - t_l >= R (s_lo - l_lo + u - W),
+  // for W up to 16 at the smallest LOAD_LEAD. ORDER_WINDOW keeps 3 lines of that margin and still
+  // lets a chain's store start at its result bypass up to 16 lines above its load at 64-bit lanes.
   // load_pop_left is t_l from now, and order_need the lowest lane cycle for the store's row 0.
   localparam logic signed [9:0] POP_FLOOR = -10'sd160;
+  localparam logic signed [8:0] ORDER_WINDOW = 9'sd13;
 
   logic signed [9:0] load_pop_left [4];
   logic signed [9:0] order_need;
@@ -1143,7 +1194,8 @@ module vpu_chain_sched #(
     order_need_entry = POP_FLOOR;
     for (int e = 0; e < 4; e++) begin
       logic signed [8:0] lines_ahead;
-      lines_ahead = $signed(9'(r_op.line_low - load_addr[e][31:5])) + ((r_op.addr[4:0] != 5'd0) ? 9'sd1 : 9'sd0);
+      lines_ahead = $signed(9'(r_op.line_low - load_addr[e][31:5])) + ((r_op.addr[4:0] != 5'd0) ? 9'sd1 : 9'sd0) -
+                    ORDER_WINDOW;
       order_need_entry = load_pop_left[e] + 10'(ROW_CYCLES) * 10'(lines_ahead);
       if (r_time_mask[e] && (order_need_entry > gather_need)) begin
         gather_need = order_need_entry;
@@ -1287,6 +1339,10 @@ module vpu_chain_sched #(
   always_ff @(posedge clk) begin
     if (d_move) begin
       r_op <= d_op;
+      // A unit-stride store has no use for its stride, so the field carries the gate
+      if ((d_op.kind == KIND_STORE) && !d_op.strided) begin
+        r_op.stride <= {11'd0, gate_on, gate_first, gate_last};
+      end
       r_is_exe <= d_op.kind == KIND_EXE;
       r_is_load <= (d_op.kind == KIND_LOAD) && !d_op.strided;
       r_is_strided_load <= (d_op.kind == KIND_LOAD) && d_op.strided;

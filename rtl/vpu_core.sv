@@ -196,6 +196,7 @@ module vpu_core #(
 
   // Load unit
   logic [3:0]   load_lead;
+  logic         ldq_accept;
 
   vpu_lsu_load #(
     .LANE_WIDTH (LANE_WIDTH)
@@ -209,6 +210,7 @@ module vpu_core #(
     .ldr_valid        (ldr_valid),
     .ldr_ready        (ldr_ready),
     .ldr_data         (ldr_data),
+    .ldq_accept       (ldq_accept),
     .ld_data          (ld_data),
     .ldu_desc_valid   (ldu_desc_valid),
     .ldu_desc_ready   (ldu_desc_ready),
@@ -237,6 +239,7 @@ module vpu_core #(
     .test_mode        (test_mode),
     .st_desc_valid    (st_desc_valid),
     .st_desc_beat     (st_desc_beat),
+    .ldq_accept       (ldq_accept),
     .lane_st_valid    (lane_st_valid),
     .lane_st_data     (lane_st_data),
     .lane_st_strb     (lane_st_strb),

@@ -25,6 +25,9 @@ module vpu_lsu_load #(
   output logic         ldr_ready,
   input  logic [255:0] ldr_data,
 
+  // Accepted unit-stride request, to the store unit
+  output logic         ldq_accept,
+
   // Aligner register to the lanes
   output logic [255:0] ld_data,
 
@@ -93,6 +96,7 @@ module vpu_lsu_load #(
   logic        req_begin;
   logic        req_issue;
   logic        req_last_q;
+  logic        req_strided_q;
   logic [3:0]  lead;
   logic [3:0]  outstanding;
   logic        beat_pop;
@@ -171,6 +175,7 @@ module vpu_lsu_load #(
       ldq_valid <= 1'b0;
       ldq_addr <= 32'd0;
       req_last_q <= 1'b0;
+      req_strided_q <= 1'b0;
       outstanding <= 4'd0;
       req_entry <= 2'd0;
     end else begin
@@ -181,6 +186,7 @@ module vpu_lsu_load #(
         ldq_valid <= 1'b1;
         ldq_addr <= {req_addr[31:5], 5'd0};
         req_last_q <= req_left == 12'd1;
+        req_strided_q <= load_strided[req_entry];
         req_addr <= req_addr + req_step;
         req_left <= req_left - 12'd1;
         if (req_left == 12'd1) begin
@@ -199,6 +205,10 @@ module vpu_lsu_load #(
   end
 
   assign ldu_req_done = ldq_valid && ldq_ready && req_last_q;
+
+  // The store unit's order gate counts these. ldq_ready arrives late, so the accept crosses to the
+  // east strip without a flop and is used there only in the last gates before st_valid.
+  assign ldq_accept = ldq_valid && ldq_ready && !req_strided_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,7 +4,9 @@
 // four lane store queues and rotated to their memory offset, and a unit-stride
 // store keeps the bytes that spill into the next line in a merge register. A
 // strided store writes one beat per element and holds the row at the queue
-// heads until its last element has gone.
+// heads until its last element has gone. A unit-stride store that follows a
+// load from its lines holds each beat at the port until the load unit has had
+// the load's request for the beat's line accepted.
 
 module vpu_lsu_store (
   input  logic         clk,
@@ -12,6 +14,7 @@ module vpu_lsu_store (
   input  logic         test_mode,
   input  logic         st_desc_valid,
   input  logic [26:0]  st_desc_beat,
+  input  logic         ldq_accept,
   input  logic [3:0]   lane_st_valid,
   input  logic [255:0] lane_st_data,
   input  logic [31:0]  lane_st_strb,
@@ -47,6 +50,47 @@ module vpu_lsu_store (
     .test_mode  (test_mode),
     .rst_sync_n (local_rst_n)
   );
+
+  // Order gate
+  // requests_taken counts the accepted unit-stride load requests, one cycle
+  // late: the accept of the cycle before is still in accept_q. A unit-stride
+  // store carries its gate in the stride field: beat j may leave once request
+  // min(first + j, last) has been accepted. Request numbers are compared
+  // modulo 1024, and a gate is dropped as soon as its last request has been
+  // counted, so that a store held up for long never sees its numbers wrap.
+  localparam int REQUEST_BITS = 10;
+  typedef logic [REQUEST_BITS-1:0] request_t;
+
+  typedef struct packed {
+    logic [10:0] unused;
+    logic        on;
+    request_t    first;
+    request_t    last;
+  } gate_t;
+
+  request_t requests_taken;
+  request_t requests_next;
+  logic     accept_q;
+
+  // The accept arrives late from across the die, so it is registered before
+  // it is counted
+  assign requests_next = requests_taken + 1'b1;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      accept_q <= 1'b0;
+      requests_taken <= '0;
+    end else begin
+      accept_q <= ldq_accept;
+      if (accept_q) begin
+        requests_taken <= requests_next;
+      end
+    end
+  end
+
+  function automatic logic taken(input request_t count, input request_t number);
+    return $signed(count - number) > 0;
+  endfunction
 
   // Descriptor FIFO
 
@@ -100,6 +144,36 @@ module vpu_lsu_store (
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       fifo[fifo_write_pointer] <= entry;
+    end
+  end
+
+  // The gate leaves the top of the stride field unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  gate_t                 entry_gate;
+  gate_t                 fifo_gate [FIFO_DEPTH];
+  gate_t                 next_gate;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FIFO_DEPTH-1:0] fifo_gated;
+
+  assign entry_gate = gate_t'(entry.stride);
+
+  always_comb begin
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      fifo_gate[e] = gate_t'(fifo[e].stride);
+    end
+  end
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      fifo_gated <= '0;
+    end else begin
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (fifo_push && (fifo_write_pointer == 1'(e))) begin
+          fifo_gated[e] <= !entry.strided && entry_gate.on;
+        end else if (taken(requests_taken, fifo_gate[e].last)) begin
+          fifo_gated[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -166,16 +240,27 @@ module vpu_lsu_store (
   logic [31:0] next_low_mask;
   logic [31:0] next_element_mask;
   logic        next_take;
+  logic        next_gated;
+
+  assign next_gate = gate_t'(next_step);
 
   assign fifo_pop = (fifo_count != 2'd0) & (!next_valid | next_take);
 
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       next_valid <= 1'b0;
-    end else if (fifo_pop) begin
-      next_valid <= 1'b1;
-    end else if (next_take) begin
-      next_valid <= 1'b0;
+      next_gated <= 1'b0;
+    end else begin
+      if (fifo_pop) begin
+        next_valid <= 1'b1;
+      end else if (next_take) begin
+        next_valid <= 1'b0;
+      end
+      if (fifo_pop) begin
+        next_gated <= fifo_gated[fifo_read_pointer];
+      end else if (taken(requests_taken, next_gate.last)) begin
+        next_gated <= 1'b0;
+      end
     end
   end
 
@@ -184,7 +269,7 @@ module vpu_lsu_store (
       next_strided <= fifo_head.strided;
       next_sew <= fifo_head.sew;
       next_addr <= fifo_head.addr;
-      next_step <= fifo_head.strided ? fifo_head.stride : 32'd32;
+      next_step <= fifo_head.stride;
       next_beats <= decoded_beats;
       next_spill <= decoded_spill;
       next_rotate <= fifo_head.addr[4:0];
@@ -208,6 +293,9 @@ module vpu_lsu_store (
   logic [4:0]  rotate_delta;
   logic [31:0] low_mask;
   logic [31:0] element_mask;
+  logic        active_gated;
+  request_t    beat_need;
+  request_t    gate_last;
 
   // Beat control
   // need_row: this beat takes bytes from the lane queue heads. Only the
@@ -260,10 +348,30 @@ module vpu_lsu_store (
     end
   end
 
+  // Gate of the beat to be made next
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      active_gated <= 1'b0;
+    end else if (next_take) begin
+      active_gated <= next_gated;
+    end else if (taken(requests_taken, gate_last)) begin
+      active_gated <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_take) begin
+      beat_need <= taken(next_gate.first, next_gate.last) ? next_gate.last : next_gate.first;
+      gate_last <= next_gate.last;
+    end else if (beat_fire && (beat_need != gate_last)) begin
+      beat_need <= beat_need + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (next_take) begin
       active_addr <= next_addr;
-      address_step <= next_step;
+      address_step <= next_strided ? next_step : 32'd32;
       low_mask <= next_low_mask;
       element_mask <= next_element_mask;
     end else if (beat_fire) begin
@@ -338,33 +446,95 @@ module vpu_lsu_store (
 
   // A beat made while the port register is stalled waits in the skid
   // register. st_ready then only reaches the port and skid enables, and
-  // never st_pop, which crosses back to the lanes.
+  // never st_pop, which crosses back to the lanes. A beat that the order gate
+  // holds stays in the port register with st_valid low, and the port register
+  // then counts as stalled.
   logic [31:0]      skid_addr;
   logic [255:0]     skid_data;
   logic [31:0]      skid_strb;
   logic             skid_last;
-  logic             port_take;
+  logic             skid_gated;
+  request_t         skid_need;
+  logic             port_valid;
+  logic             port_load;
   logic             port_last;
+  logic             port_gated;
+  request_t         port_need;
   logic [31:0]      beat_addr;
 
   assign beat_addr = {active_addr[31:5], 5'd0};
-  assign port_take = !st_valid | st_ready;
+  assign port_load = !port_valid | (st_valid & st_ready);
+
+  // Release
+  // A beat is open once its request has been accepted, and due when its
+  // request is the next one to be accepted. Both come from registers, and
+  // only ldq_accept of this cycle joins them in the last gates before the
+  // st_valid flop, which rises in the cycle after the acceptance.
+  function automatic logic beat_open(input logic gated, input request_t need);
+    return !gated | taken(requests_taken, need) | (accept_q & (requests_taken == need));
+  endfunction
+
+  function automatic logic beat_due(input request_t need);
+    return accept_q ? (requests_next == need) : (requests_taken == need);
+  endfunction
+
+  logic fresh_open;
+  logic fresh_due;
+  logic skid_open;
+  logic skid_due;
+  logic port_open;
+  logic port_due;
+  logic release_now;
+  logic release_on_accept;
+
+  assign fresh_open = beat_open(active_gated, beat_need);
+  assign fresh_due = beat_due(beat_need);
+  assign skid_open = beat_open(skid_gated, skid_need);
+  assign skid_due = beat_due(skid_need);
+  assign port_open = beat_open(port_gated, port_need);
+  assign port_due = beat_due(port_need);
+
+  always_comb begin
+    if (port_load) begin
+      release_now = skid_valid ? skid_open : beat_fire & fresh_open;
+      release_on_accept = skid_valid ? skid_due : beat_fire & fresh_due;
+    end else begin
+      release_now = st_valid | port_open;
+      release_on_accept = port_due;
+    end
+  end
 
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       st_valid <= 1'b0;
+      port_valid <= 1'b0;
       skid_valid <= 1'b0;
       port_last <= 1'b0;
+      port_gated <= 1'b0;
       skid_last <= 1'b0;
+      skid_gated <= 1'b0;
     end else begin
-      if (port_take) begin
-        st_valid <= skid_valid | beat_fire;
+      st_valid <= release_now | (ldq_accept & release_on_accept);
+      if (port_load) begin
+        port_valid <= skid_valid | beat_fire;
         port_last <= skid_valid ? skid_last : beat_fire & last_beat;
+        port_gated <= skid_valid ? skid_gated : active_gated;
         skid_valid <= 1'b0;
       end else if (beat_fire) begin
         skid_valid <= 1'b1;
         skid_last <= last_beat;
+        skid_gated <= active_gated;
+      end else if (skid_open) begin
+        skid_gated <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_need <= skid_valid ? skid_need : beat_need;
+    end else if (beat_fire) begin
+      skid_need <= beat_need;
     end
   end
 
@@ -374,7 +544,7 @@ module vpu_lsu_store (
       st_strb <= '0;
       skid_addr <= '0;
       skid_strb <= '0;
-    end else if (port_take) begin
+    end else if (port_load) begin
       st_addr <= skid_valid ? skid_addr : beat_addr;
       st_strb <= skid_valid ? skid_strb : beat_strb;
     end else if (beat_fire) begin
@@ -384,7 +554,7 @@ module vpu_lsu_store (
   end
 
   always_ff @(posedge clk) begin
-    if (port_take) begin
+    if (port_load) begin
       st_data <= skid_valid ? skid_data : beat_bytes;
     end else if (beat_fire) begin
       skid_data <= beat_bytes;
@@ -422,5 +592,7 @@ module vpu_lsu_store (
     else $error("store descriptor FIFO overflow, more than four stores open");
   assert property (@(posedge clk) disable iff (!local_rst_n) entry_beat != 2'd0 |-> st_desc_valid)
     else $error("store descriptor beats not on consecutive cycles");
+  assert property (@(posedge clk) disable iff (!local_rst_n) st_valid |-> port_valid)
+    else $error("store port valid without a beat in the port register");
 
 endmodule

@@ -199,9 +199,9 @@ check-store-wait-bad:
 	if grep -q "$(STORE_WAIT_MISS)" $$log; then echo "$@: the guard from place 1 fired in the hazards run, as it must"; \
 	else echo "$@: the guard from place 1 did not fire in the hazards run, log in $$log"; exit 1; fi
 
-# The guard's port check of store order, on a copy of the RTL whose store start ignores the lane
-# cycles of its loads' pops. The hazards and shared_lines runs must both report a store beat taken
-# before an earlier load's request for its line.
+# The guard's port check of store order, on a copy of the RTL whose store unit sends every beat
+# without waiting for its load's requests. The hazards and shared_lines runs must both report a
+# store beat taken before an earlier load's request for its line.
 STORE_ORDER_EARLY := tests/cases/store_order_early/order_open.patch
 STORE_ORDER_MISS := store wait guard: store beat to
 check-store-order-bad:
