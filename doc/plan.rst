@@ -465,7 +465,9 @@ runs at a time, and unit-stride loads wait until it has finished, because the
 return FIFO is in order and the strided beats are taken from its head.
 
 The store unit in the east strip decodes store descriptors one ahead of use.
-A descriptor holds 79 bits (address, stride, strided, SEW and byte count). It
+A descriptor holds 79 bits (address, stride, strided, SEW and byte count),
+and a unit-stride store carries its order gate in the stride field (section
+Memory order). It
 crosses the lane column in three beats of 27 bits on consecutive cycles,
 highest bits first, with ``st_desc_valid`` high on each beat. The beats leave
 the scheduler from flops, and the store unit shifts them into its entry
@@ -504,7 +506,9 @@ Beats go to the store port register through a skid register, so that
 ``st_ready``, which arrives 3.2 ns into the cycle, reaches only the port and
 skid enables and never the pop of the lane queues. The chained path still
 adds only the port register: a row at the lane queue output in ``W + 4`` is
-on ``st_valid`` in ``W + 5``. A store operation is done (``st_op_done``) one
+on ``st_valid`` in ``W + 5``. A beat that the order gate holds (section Memory
+order) waits in the port register with ``st_valid`` low, and the port
+register then takes no other beat. A store operation is done (``st_op_done``) one
 cycle after its last beat is accepted. The scheduler registers ``st_op_done``
 on entry, so memory order sees the completion one cycle later.
 
@@ -526,34 +530,77 @@ That test is registered, so a load is posted one cycle after its decode at the
 earliest. The table holds the load's descriptor until it is handed to the load
 unit, in program order.
 
-A store after a load from one of its lines trails that load's pops on the
-calendar. A load row pops its line from the return FIFO, and the lanes freeze
-until the line's request has been accepted (``ldq_valid`` and ``ldq_ready``
-both high, not only presented). A store beat for a line leaves only after the
-store rows that hold its bytes have been read. Each posted load keeps its
-first line, and once it has started, the lane cycle ``t_l`` of its first pop
-(the priming pop of an unaligned load). With ``R`` lane cycles between the
-rows of a channel (2 at 32-bit lanes, 1 at 64-bit lanes), line ``X`` of the
-load is popped at ``t_l + R (X - l_lo)``, where ``l_lo`` is its first line. A
-store whose row 0 is at ``t_s`` and whose first line is ``s_lo`` reads the
-last row that its beat for line ``X`` needs no earlier than
-``t_s + R (X - s_lo - u)``, where ``u`` is 1 for a store that does not start on
-a line boundary and 0 otherwise. Both hold for every line at once when
+A store after a load from one of its lines follows that load's requests line
+by line at the store port. Every line request of a unit-stride load has a
+number, counted modulo 1024 in the order in which the load unit makes the
+requests (strided requests are not counted). The scheduler keeps the number of
+each posted load's first request, and the store unit counts the accepted
+requests (``ldq_valid`` and ``ldq_ready`` both high, not only presented), from
+a signal of the load unit. When a unit-stride store enters the start unit, the
+youngest earlier unit-stride load that shares one of its lines and is still
+requesting gives it two numbers:
 
-``t_s - t_l >= R (s_lo - l_lo + u)``
+* ``first``, the load's request for the store's first line, ``n_l + s_lo -
+  l_lo``, where ``n_l`` is the number of the load's first request, ``l_lo``
+  the load's first line and ``s_lo`` the store's first line
+* ``last``, the number of the load's last request
 
-so the check step of a store passes only when its candidate ``U0`` meets this
-bound for every earlier load that is still requesting and shares one of its
-lines. A load that has made all its requests no longer holds a store back. The
-last row of an unaligned load pops no new line, and the bound does
-not depend on it. The bound has margin, because a store row is read at least
-one cycle after a load row of the same lane cycle pops, and the request was
-accepted at least the TCM latency before the pop.
+They reach the store unit in the stride field of the store's descriptor,
+which a unit-stride store does not use. Beat ``j`` of the store writes line
+``s_lo + j`` and may leave once request ``min(first + j, last)`` has been
+accepted. In the chain ``vle8.v v8, (a)``, ``vmacc.vx v16, x, v8``,
+``vse8.v v16, (a + 256)`` at LMUL 8 (64 lines), for example, store beat 0
+waits for the load's request of line 8, and beats 56 to 63, which write lines
+past the load, wait for its last request. The rule holds for every line of
+the load with any stall pattern at the TCM, because the requests are taken in
+program order. A store whose first line is below the load's waits for requests
+of earlier loads on its first beats, which is stricter than needed but harmless.
 
-For example, in the in-place chain ``vle8.v v8, (a)``, ``vmacc.vx v16, x, v8``,
-``vse8.v v16, (a)`` both accesses start at line ``a``, so the store only needs
-``t_s >= t_l``. Its row 0 follows the result bypass of the multiply, well after
-the load's first pop, and it starts as it would with disjoint buffers.
+A beat that waits is held in the store port register with ``st_valid`` low.
+The store unit compares the beat's request number with its count from
+registers, and the accept of the current cycle joins the result in the last
+gates before the ``st_valid`` flop, so ``st_valid`` rises in the cycle after
+the acceptance. The beats behind it wait in the skid register and the lane
+store queues as under ``st_ready`` low, and neither ``st_pop`` nor the credits
+depend on ``ldq_ready``. A store's numbers are dropped once its last request
+has been accepted, so that the modulo compare stays in range while the store
+waits behind another one at the port. Four posted loads owe at most 260
+requests.
+
+Any other earlier unit-stride load that shares a line with the store is waited
+for in full: the store starts only when that load has made all its requests,
+as after a strided load. Numbers taken from two loads could hold a beat for a
+request of the younger load that the start check below does not bound.
+
+The start check of a store does not order it, but it keeps the hold from
+deadlocking. A held beat ``j`` lets the store rows behind it take the 14
+credits, rows ``j + 2`` to ``j + 15`` at most, and the row after them freezes
+the lanes. The load unit makes the load's request for line ``X`` once line
+``X - LOAD_LEAD`` has been popped. Each posted load keeps, once it has started,
+the lane cycle ``t_l`` of its first pop (the priming pop of an unaligned load),
+and with ``R`` lane cycles between the rows of a channel (2 at 32-bit lanes, 1
+at 64-bit lanes) line ``X`` of the load is popped at ``t_l + R (X - l_lo)``. A
+store whose row 0 is at ``t_s`` reaches row ``j + 15`` at ``t_s + R (j + 15)``.
+The pop comes first for every beat when
+``t_s - t_l >= R (s_lo - l_lo - LOAD_LEAD - 15)``, so the check step of a store
+passes only when its candidate ``U0`` meets
+
+``t_s - t_l >= R (s_lo - l_lo + u - W)``
+
+for the load that it follows, where ``u`` is 1 for a store that does not start
+on a line boundary and 0 otherwise, and ``W`` is at most ``15 +
+LOAD_LEAD``. The load must also have been handed over, 10 cycles before its
+first pop, and the load unit must have room for it, which it has once the load
+three places ahead has popped its last line. Both come before the freeze for
+``W`` up to 18. ``W`` is 13, which leaves 3 lines at the smallest
+``LOAD_LEAD`` of 1. A larger ``W`` would only let stores start earlier with
+more beats held. In the chain of section Pipeline the store takes the result
+bypass at ``t_s = t_l + 3``, which the check allows up to 14 lines above the
+load at 32-bit lanes and 16 at 64-bit lanes, beyond every chain whose order
+allows 15 cycles. Below that the store would read vd from the banks after
+the bank write, 6 cycles later. With the gate, the chain with its store 8
+lines above its load takes 15 cycles at 32-bit lanes, the cycle after the
+load's request for the beat's line, and 12 cycles up to 6 lines above.
 
 A store after a strided load, or after a unit-stride load that wraps, can
 start only when that load has made all its requests, and so can a strided or
@@ -564,10 +611,16 @@ below its first is taken to touch every line, as a strided access is. That is
 stricter than its element range but still correct, and it removes any overlap
 of loads and stores around a strided access.
 
-These rules avoid both deadlocks of the design review, because no operation
-ever waits for a later one. The lane cycle that a store waits for comes
-nearer with every unfrozen cycle, and a freeze ends when the load's beats
-arrive, which needs nothing from the store.
+These rules avoid both deadlocks of the design review. A load waits only for
+beats of earlier stores, and a store beat only for requests of earlier loads.
+A store that waits in the start unit for an earlier load's last request has
+no rows out. A held beat waits for a request that the load unit can make from
+the pops that the start check puts ahead of the credit freeze, and a freeze on
+a missing beat ends when the beat arrives, which needs nothing from the store.
+In the first program of the review (``vle8.v`` of 64 beats from 0x1000, then
+``vmacc.vx`` and ``vse8.v`` to 0x1500, 40 lines above), the store starts no
+earlier than ``R x 27`` lane cycles after the load's first pop, and its first
+beat is held until the load's request for line 40 has been accepted.
 
 The TCM keeps order across its two ports. A load request accepted after a
 store beat returns that beat's data, and a beat accepted after a load request

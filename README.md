@@ -79,14 +79,15 @@ Open:
   chip's integration changes with it (doc/integration.rst, section Outline).
 - the unaligned chain with a spilled store beat meets the bound of 15 cycles exactly at
   `LOAD_LEAD` = L + 3, with no cycle to spare, and exceeds it at a larger `LOAD_LEAD`. A chain whose
-  store starts on its load's last line waits for the load's last request by the order rule (23 and
-  135 cycles at LMUL 1 and 8); the bench prints it and leaves it out of the figure.
+  store starts on its load's last line waits for the load's last request by the order rule (13 and
+  125 cycles at LMUL 1 and 8 at 32-bit lanes); the bench prints it and leaves it out of the figure.
 - the crossings check does not see the response side of the AHB fault (a core reset clearing the
   response under the fabric side's capture), and the second checks of the handshake (one edge of
   synchronizer skew) rest on an argument, not on a test (runs/release_1.5.rst).
 - the store-wait proof covers the old invariant of the scheduler (no unit-stride load open in the
-  third or fourth place when a store moves); the new start condition of a store is checked in
-  simulation only (the guard's port check in every run, `make check-store-order-bad`).
+  third or fourth place when a store moves); the store unit's order gate and the start bound that
+  keeps it from deadlocking are checked in simulation only (the guard's port check in every run,
+  `make check-store-order-bad`).
 - sign-off's bench step runs in Verilator, which has no unknown values; the four-state checks of
   the ports run in the simulator's targets only. On release 1.5's netlists the random run passed
   seeds 1 to 10 on each level's final netlist, at 32-bit lanes only.
@@ -165,7 +166,7 @@ signed off.
 | `make compare-floorplan RELEASE_DEFS="LANE TOP"` | the final DEFs' outline, rows, tracks, macros, regions, blockages, pins and power grid against a release's |
 | `make chain-lists`, `make check-chains` | the scan chain lists in `chains/` from the final DEF of both levels, and the check that they still match it |
 | `make bench-readback-bad`, `make bench-push-faults`, `make sim-mutants`, `make check-store-wait` | testbench runs that must fail: on release 1.2's AHB registers, on four faults of the push, on each mutant that the bench kills; and the store-wait guard, with its port check of store order, in every run |
-| `make bench-order-bad`, `make check-store-order-bad` | the hazards and shared_lines runs on release 1.4.1's RTL, which must fail on the order and chain checks, and on a store start that ignores its loads' pops, which must fire the guard's order check |
+| `make bench-order-bad`, `make check-store-order-bad` | the hazards and shared_lines runs on release 1.4.1's RTL, which must fail on the order and chain checks, and on a store unit that sends its beats without waiting for its load's requests, which must fire the guard's order check |
 | `make bench-store-hold-bad` | the random run on two faults of the store port that change unstrobed bytes of a stalled beat, which must fail the hold check |
 | `make bench-seeds SEED_FIRST=1 SEED_LAST=200 BENCH_WIDTH=32`, `make bench-seeds-netlist`, `make bench-seeds-lane-netlist` | the random run over a range of seeds on the RTL, on the final netlists of both levels, or on the lane's final netlist in the RTL top, in parallel; fails on any failed seed and lists it |
 | `make prove-store-wait`, `make prove-store-wait-bad` | the proof of the store-wait invariant behind the top's mutant 95 (about 3 minutes; `STORE_WAIT_WIDTH=64` for the other width), and the same proof from the second place, which must fail |
