@@ -63,27 +63,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1
-    ["TopMetal2", 477.410, 2405.960],
+    ["TopMetal2", 477.690, 2277.440],
     # north-2
-    ["TopMetal2", 1385.810, 2405.960],
+    ["TopMetal2", 1461.790, 2277.440],
     # north-3
-    ["TopMetal2", 2369.910, 2405.960],
+    ["TopMetal2", 2445.890, 2277.440],
     # south-1
-    ["TopMetal2", 704.510, 9.460],
+    ["TopMetal2", 780.490, 9.460],
     # south-2
-    ["TopMetal2", 2142.810, 9.460],
+    ["TopMetal2", 2218.790, 9.460],
 ]
 sources.VSS = [
     # north-1
-    ["TopMetal2", 439.560, 2405.960],
+    ["TopMetal2", 515.540, 2277.440],
     # north-2
-    ["TopMetal2", 1423.660, 2405.960],
+    ["TopMetal2", 1499.640, 2277.440],
     # north-3
-    ["TopMetal2", 2332.060, 2405.960],
+    ["TopMetal2", 2483.740, 2277.440],
     # south-1
-    ["TopMetal2", 742.360, 9.460],
+    ["TopMetal2", 742.640, 9.460],
     # south-2
-    ["TopMetal2", 2104.960, 9.460],
+    ["TopMetal2", 2256.640, 9.460],
 ]
 
 # Resets

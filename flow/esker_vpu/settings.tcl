@@ -12,12 +12,12 @@ set ::env(EAST_STRIP_WIRES) 256
 set ::env(EAST_STRIP_TRACK_SHARE) 0.35
 set ::env(CORE_MARGIN) 10.0
 # The north and south margins hold TopMetal1 buses, which spread the current of the chip's five
-# taps a rail along the edge (specification, section Power grid). Each edge has two buses a rail,
-# each under the 30 um at which the kit asks for slits.
+# taps a rail along the edge (specification, section Power grid). Each edge has one bus a rail,
+# under the 30 um at which the kit asks for slits.
 set ::env(EDGE_BUS_WIDTH) 29.0
 set ::env(EDGE_BUS_GAP) 4.0
-set ::env(EDGE_BUSES_NORTH) 2
-set ::env(EDGE_BUSES_SOUTH) 2
+set ::env(EDGE_BUSES_NORTH) 1
+set ::env(EDGE_BUSES_SOUTH) 1
 set ::env(NORTH_MARGIN) [expr {$::env(EDGE_BUS_GAP) + 2 * $::env(EDGE_BUSES_NORTH) * ($::env(EDGE_BUS_WIDTH) + $::env(EDGE_BUS_GAP))}]
 set ::env(SOUTH_MARGIN) [expr {$::env(EDGE_BUS_GAP) + 2 * $::env(EDGE_BUSES_SOUTH) * ($::env(EDGE_BUS_WIDTH) + $::env(EDGE_BUS_GAP))}]
 # Release 1.3's north and south margins, for which the released pin places were written
@@ -27,9 +27,12 @@ set ::env(RELEASED_EDGE_MARGIN) 11.34
 # synthesis buffers counted) to 1,025,170 um2 after placement, by 11.0%, so the regions are
 # sized on their cells times 1.11.
 set ::env(PLACEMENT_GROWTH) 1.11
-# Release 1.3's region widths, which its outline, pin places and lane places follow. The sizing
-# above is still printed, and the floorplan check judges the regions' utilization.
-set ::env(WEST_WIDTH) 703.68
+# Region widths. The east strip keeps release 1.3's width. The west region takes the width that
+# makes the die 1.3 times as wide as it is tall (specification, section Floorplan), 151.68 um more
+# than release 1.3's, which also brings it below its 0.68 utilization. The sizing above is still
+# printed, and the floorplan check judges the regions' utilization.
+set ::env(WEST_WIDTH) 855.36
+set ::env(RELEASED_WEST_WIDTH) 703.68
 set ::env(EAST_WIDTH) 175.68
 
 # Scan
