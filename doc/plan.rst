@@ -1062,9 +1062,8 @@ tree was behind it: ``scan_en``, the core reset and the second freeze stage
 together took 26,000 um2 of 121,400. So each region is sized on its cells
 times 1.11 (``PLACEMENT_GROWTH``), and 923,314 x 1.11 at 68% and that height
 needs 703.68 um. The synthesis buffers (3,603) are taken out before
-placement. In run 28 the region's cells take 922,279 um2 and 3,375 synthesis
-buffers are taken out. After placement the region is 68.0% full, or 67.2%
-without its spares.
+placement. The region is now set wider than its cells need, to give the die
+its outline (Die below).
 
 Channels. The lanes stand on the row grid, so the three channels come out
 at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
@@ -1072,12 +1071,16 @@ edge are cut (``LANE_ROW_GAP``). Their Metal1 rails would otherwise lie on
 the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
-Die. The lane column is the slab plus a 9.6 um halo on each side. The core is
-2801.28 x 2143.26 um. The west and east margins are 10.08 um, and the north
-and south margins 136.08 um, which hold the supply buses (section Power grid).
-The die is 2821.44 x 2415.42 um (1.17:1, 6.81 mm2, within the die plan's
-7 mm2). The buses cost the outline its planned 1.3:1, which a die of at most
-7 mm2 cannot keep at this height.
+Die. The lane column is the slab plus a 9.6 um halo on each side, 1921.92 um
+on the site grid. The north and south margins hold one supply bus a rail
+(section Power grid), 4 + 2 x (29 + 4) = 70 um, or 71.82 um on the row grid,
+so the die is 2143.26 + 2 x 71.82 = 2286.90 um tall. At 1.3:1 it is
+2972.97 um wide, and with west and east margins of 10.08 um and the east
+strip's 175.68 um that leaves 855.24 um for the west region, or 855.36 um on
+the site grid. The die is 2973.12 x 2286.90 um (1.30:1, 6.80 mm2, within the
+die plan's 7 mm2). The extra width goes to the west region because it holds
+most of the top's cells, which its own sizing would place at 68% in about
+720 um.
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
@@ -1086,13 +1089,13 @@ west region. In each lane, the store queue pins (``st_valid``, ``st_data``,
 ``st_strb`` and ``st_pop``) are on the east edge and every other pin on the
 west edge.
 
-Frozen outline. From release 1.4 on, the top keeps the outline, pin places
-and lane places of release 1.3, so that the chip's integration does not
-change. The regions' widths are therefore set in the flow's settings
-(``WEST_WIDTH`` 703.68 um, ``EAST_WIDTH`` 175.68 um) and no longer follow the
-synthesized area. With the march table push in the RTL the sizing would have
-given the west region 702.72 um. The lane's outline is fixed by its own area,
-which has not changed since release 1.1.
+Set widths. The regions' widths are set in the flow's settings
+(``WEST_WIDTH`` 855.36 um, ``EAST_WIDTH`` 175.68 um) and no longer follow the
+synthesized area, which is still printed. The pins keep the order and spacing
+along their edges that release 1.3's lists give them. The flow moves the west
+and east pins with the core, the north pins with the north edge and the east
+pins with the east edge. The lane's core is fixed at 1892.64 x 498.96 um
+(``CORE_WIDTH``, ``CORE_HEIGHT``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1212,8 +1215,8 @@ The chip grid feeds the block through five taps per rail on TopMetal2, three
 along the north edge and two along the south edge. Each tap is the end of one
 strap of its rail, the one nearest the middle of its share of the edge (a
 third of the north edge or half of the south edge), where a chip strap lands.
-The north and south margins hold two TopMetal1 buses a rail, 29 um wide with
-4 um gaps, in the order VDD, VSS, VDD, VSS from the die edge. Every TopMetal2
+The north and south margins hold one TopMetal1 bus a rail, 29 um wide with
+4 um gaps, VDD nearest the die edge. Every TopMetal2
 strap runs to the die edge across the buses and lands on each bus of its own
 rail through a TopVia2 array as wide as the strap. The buses carry a tap's
 current along its share of the edge, so every strap is fed at both ends. The
@@ -1224,8 +1227,10 @@ the outline, so they follow a change of outline without edits.
 
 The static IR drop limit is 2% of the supply at 1.25 times the power of the
 chained load, vmacc.vx and store workload, the unit's heaviest draw. The
-drops of the two levels add, so each level is held to 0.8% at the workload's
-power (0.8 + 0.8 = 1.6 = 2 / 1.25). In scan shift the limit is 2% over both
+drops of the two levels add, and at the workload's power the top is held to
+1.2% and each lane to 0.4% (1.2 + 0.4 = 1.6 = 2 / 1.25). The top takes the
+larger share because its current comes in at five taps a rail and runs along
+the edges and over the whole die height. In scan shift the limit is 2% over both
 levels together, at the activity of the shift simulation. In the lane's
 first whole sign-off its own drop at the workload was 0.10% (1.23 mV).
 
@@ -1260,12 +1265,13 @@ the share's current I drawn evenly along it, drops
 
    dV = I x L x Rs / (8 b)
 
-to the ends of the share. For a south tap (I = 72 mA, L = 1411 um) on
-TopMetal1 (21 mOhm/sq), one 29 um bus drops 9.2 mV, nearly the whole budget
-of 9.6 mV, with nothing left for the straps. The kit asks for slits in
-TopMetal1 wider than 30 um, so the width is doubled with a second bus a rail,
-which halves the drop. Four buses and five gaps make margins of 136.08 um at
-the north and south edges.
+to the ends of the share. The top's 1.2% is 14.4 mV. For a south tap
+(I = 72 mA, L = 1487 um, half the die's width) on TopMetal1 (21 mOhm/sq), one
+29 um bus drops 9.7 mV, which leaves 4.7 mV for the straps, vias and rails.
+The kit asks for slits in TopMetal1 wider than 30 um, so the bus stays at
+29 um. A second bus a rail would halve the bus's part, but its margins of
+136.08 um would leave the die at 1.17:1 within 7 mm2. Two buses and three
+gaps make the margins 71.82 um.
 
 The strap pitch P is the lanes' TopMetal1 pitch. It is the lane's core width
 divided into a whole number of pitches near the kit's platform pitch of
@@ -1277,15 +1283,15 @@ both ends, its worst drop is in the middle:
 
 and fed from one end alone it is four times that, J x H x Rs / (2 f).
 
-The 0.8% at the top is 9.6 mV. We ask that a strap meets it even when fed
-from one edge alone, and leave the rest of the budget (the lanes' pins and
-vias, the TopMetal1 straps and rails of the west region and east strip, and
-load that is not even) to the case where both edges feed it. With
-J = 0.110 mA/um, H = 2317 um and Rs = 14.5 mOhm/sq, one end needs
+We ask that a strap fed from one edge alone drops no more than 9.6 mV
+(0.8%), and leave the rest of the top's budget (the buses, the lanes' pins
+and vias, the TopMetal1 straps and rails of the west region and east strip,
+and load that is not even) to the case where both edges feed it. With
+J = 0.110 mA/um, H = 2287 um and Rs = 14.5 mOhm/sq, one end needs
 f >= 0.19. We take f = 1/4, which gives 19.10 um straps and a TopMetal2
 density of 50%, inside the kit's 25% to 70%, and well under the 30 um at
 which the kit asks for slits. Fed at both ends, such a strap drops 1.8 mV
-(0.15%), and fed from one end 7.4 mV (0.62%).
+(0.15%), and fed from one end 7.3 mV (0.61%).
 
 The lanes' TopMetal1 straps share the TopMetal2 straps' current only over the
 via arrays. The lane takes 1.7 mA a strap (51.6 mA over 31 straps a rail),
@@ -1293,9 +1299,9 @@ which even the minimum width of 1.64 um carries. They are made P/8 wide
 (9.56 um), which puts TopMetal1 at 24% of the lane, near the kit's minimum
 density of 25%, and gives four columns of TopVia2 under each TopMetal2 strap,
 about 1,100 cuts a strap in each lane, or 2 mOhm. The budget is thus split as
-follows: the top's 9.6 mV covers the TopMetal2 straps, the vias and the lanes'
-TopMetal1 straps as the top's analysis sees them, and the lane's own 9.6 mV
-covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
+follows: the top's 14.4 mV covers the buses, the TopMetal2 straps, the vias
+and the lanes' TopMetal1 straps as the top's analysis sees them, and the
+lane's own 4.8 mV covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
 sources.
 
 In run 32 (release 1.5), with the five taps a rail as the only sources, the
