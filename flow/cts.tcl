@@ -28,6 +28,22 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Root buffer
+# Its delay adds to every register's clock, and the SRAM clocks hung on early points of the tree
+# below gain it as lead. In run 36 no point of the lane's tree came 0.75 ns ahead of the registers
+# for the SRAMs farthest from the clock pin.
+if {[info exists ::env(CLOCK_ROOT_BUFFER)]} {
+    set clock_port [$block findBTerm [get_name [get_ports [get_property [lindex [all_clocks] 0] sources]]]]
+    set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_x [expr {double(max([$pin_box xMin], [$core_box xMin])) / $dbu}]
+    set root_y [expr {double(min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - 4000)) / $dbu}]
+    insert_buffer -net [get_nets [[$clock_port getNet] getName]] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+        -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root
+    detailed_placement
+}
+
 # Tree
 # The fanout limit of 8 in the cell library binds the leaves too. The skew bound keeps the port
 # registers near their clock's mean arrival.
@@ -77,7 +93,6 @@ if {[dict size $sram_pins]} {
     set dbu [$block getDbUnitsPerMicron]
 
     # Points of the tree with a rising clock
-    # The root is left out, because a branch on the port's net slows the whole tree.
     set taps {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
@@ -86,9 +101,22 @@ if {[dict size $sram_pins]} {
         if {$arrival ne ""} { lappend taps [list [$input getNet] $arrival {*}[pin_center $input]] }
     }
 
+    # The net ahead of the root buffer is always tried, because the estimate ranks it far down for
+    # an SRAM far from the clock pin, where it can still be the earliest point. The SRAMs farthest
+    # from the pin choose first, since every branch slows that net for the others.
+    set port_net [[$block findBTerm $clock] getNet]
+
     set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
     set index 0
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set order {}
     dict for {sram pins} $sram_pins {
+        lassign [pin_center [lindex $pins 0 0]] x y
+        lappend order [list $sram [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+        set sram [lindex $entry 0]
+        set pins [dict get $sram_pins $sram]
         lassign [pin_center [lindex $pins 0 0]] x y
 
         set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
@@ -99,11 +127,14 @@ if {[dict size $sram_pins]} {
         [$buffer findITerm X] connect $net
         foreach pin $pins { [lindex $pin 0] connect $net }
 
-        # Tap nearest the target
-        # The estimate ranks the points, and the twelve best are tried and measured against the
+        # Tap at or just above the target
+        # The estimate ranks the points, and the best are tried and measured against the
         # registers' mean, which the new branch moves too. Behind clock gates the estimate misses
         # by up to 0.3 ns, and with five tries one SRAM of the 32-bit lane came out only 0.46 ns
-        # early.
+        # early. A tap under the target costs the DOUT capture paths its shortfall, which in run 35
+        # missed by 0.06 ns at 0.64 ns early, while a few tenths more lead only shorten the paths
+        # into the SRAM, which have time to spare. So the tap that comes nearest above the target
+        # is taken, and the earliest one where none reaches it.
         set ranked {}
         foreach tap $taps {
             lassign $tap tap_net arrival tap_x tap_y
@@ -113,16 +144,24 @@ if {[dict size $sram_pins]} {
         }
         set best ""
         set tried {}
-        foreach candidate [lsort -real -index 1 $ranked] {
+        foreach candidate [linsert [lsort -real -index 1 $ranked] 0 [list $port_net 0.0]] {
             set tap_net [lindex $candidate 0]
             if {$tap_net in $tried} continue
-            if {[llength [lappend tried $tap_net]] > 12} break
+            if {[llength [lappend tried $tap_net]] > $::env(SRAM_CLOCK_TRIES)} break
             if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
             [$buffer findITerm A] connect $tap_net
             estimate_parasitics -placement
             set early [expr {[mean_clock_arrival $clock slow] - [rising_arrival [$sram getName]/A_CLK]}]
-            if {$best eq "" || abs($early - $::env(SRAM_CLOCK_EARLY)) < abs([lindex $best 1] - $::env(SRAM_CLOCK_EARLY))} {
-                set best [list $tap_net $early]
+            set reached [expr {$early >= $::env(SRAM_CLOCK_EARLY)}]
+            if {$best eq ""} {
+                set better 1
+            } elseif {$reached} {
+                set better [expr {![lindex $best 2] || $early < [lindex $best 1]}]
+            } else {
+                set better [expr {![lindex $best 2] && $early > [lindex $best 1]}]
+            }
+            if {$better} {
+                set best [list $tap_net $early $reached]
             }
         }
         [$buffer findITerm A] disconnect

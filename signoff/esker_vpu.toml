@@ -63,27 +63,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1
-    ["TopMetal2", 477.690, 2277.440],
+    ["TopMetal2", 517.860, 2217.030],
     # north-2
-    ["TopMetal2", 1461.790, 2277.440],
+    ["TopMetal2", 1493.900, 2217.030],
     # north-3
-    ["TopMetal2", 2445.890, 2277.440],
+    ["TopMetal2", 2394.860, 2217.030],
     # south-1
-    ["TopMetal2", 780.490, 9.460],
+    ["TopMetal2", 743.100, 9.390],
     # south-2
-    ["TopMetal2", 2218.790, 9.460],
+    ["TopMetal2", 2169.620, 9.390],
 ]
 sources.VSS = [
     # north-1
-    ["TopMetal2", 515.540, 2277.440],
+    ["TopMetal2", 480.320, 2217.030],
     # north-2
-    ["TopMetal2", 1499.640, 2277.440],
+    ["TopMetal2", 1456.360, 2217.030],
     # north-3
-    ["TopMetal2", 2483.740, 2277.440],
+    ["TopMetal2", 2432.400, 2217.030],
     # south-1
-    ["TopMetal2", 742.640, 9.460],
+    ["TopMetal2", 705.560, 9.390],
     # south-2
-    ["TopMetal2", 2256.640, 9.460],
+    ["TopMetal2", 2207.160, 9.390],
 ]
 
 # Resets

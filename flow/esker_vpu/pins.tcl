@@ -3,19 +3,18 @@
 # Released places
 # Pins stay where the chip's integration has them, so the places of the last release, written by
 # scripts/pin_places.py, stand in for the pin placer's.
-# The places were written for margins of RELEASED_EDGE_MARGIN um at the north and south edges and
-# a west region RELEASED_WEST_WIDTH um wide. The wider margins of the edge buses move the core up
-# by the growth of the south margin, and the west and east pins with it, and the north edge by the
-# growth of both, and the north pins with it. The wider west region moves the east edge, and the
-# east pins with it. The north pins lie above the west region and keep their x.
+# The places were written for a die of RELEASED_DIE_WIDTH x RELEASED_DIE_HEIGHT um with margins of
+# RELEASED_EDGE_MARGIN um at the north and south edges. The west and east pins move up with the
+# core, by the growth of the south margin, the north pins with the north edge and the east pins with
+# the east edge. The north pins lie above the west region and keep their x.
 if {[file exists flow/esker_vpu/pin_places.tcl]} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set rise [expr {double([[$block getCoreArea] yMin]) / $dbu - $::env(RELEASED_EDGE_MARGIN)}]
-    set released_north [expr {double([[$block getCoreArea] yMax]) / $dbu - $rise + $::env(RELEASED_EDGE_MARGIN)}]
+    set released_north $::env(RELEASED_DIE_HEIGHT)
     set north_rise [expr {double([[$block getDieArea] yMax]) / $dbu - $released_north}]
-    set widening [expr {$::env(WEST_WIDTH) - $::env(RELEASED_WEST_WIDTH)}]
-    set released_east [expr {double([[$block getDieArea] xMax]) / $dbu - $widening}]
+    set widening [expr {double([[$block getDieArea] xMax]) / $dbu - $::env(RELEASED_DIE_WIDTH)}]
+    set released_east $::env(RELEASED_DIE_WIDTH)
     set places [open flow/esker_vpu/pin_places.tcl]
     foreach line [split [read $places] "\n"] {
         if {![regexp {^(place_pin .* -location \{)(\S+) (\S+)(\}.*)$} $line -> head x y tail]} continue

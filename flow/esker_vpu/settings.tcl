@@ -27,12 +27,13 @@ set ::env(RELEASED_EDGE_MARGIN) 11.34
 # synthesis buffers counted) to 1,025,170 um2 after placement, by 11.0%, so the regions are
 # sized on their cells times 1.11.
 set ::env(PLACEMENT_GROWTH) 1.11
-# Region widths. The east strip keeps release 1.3's width. The west region takes the width that
-# makes the die 1.3 times as wide as it is tall (specification, section Floorplan), 151.68 um more
-# than release 1.3's, which also brings it below its 0.68 utilization. The sizing above is still
-# printed, and the floorplan check judges the regions' utilization.
-set ::env(WEST_WIDTH) 855.36
-set ::env(RELEASED_WEST_WIDTH) 703.68
+# Region widths. The east strip keeps release 1.3's width, which the rotator's wires set. The west
+# region has the width that its cells need at 68% (printed above), set here so that the outline and
+# the pin places do not follow small changes of the RTL.
+set ::env(WEST_WIDTH) 742.08
+# Release 1.3's die, for which the released pin places were written
+set ::env(RELEASED_DIE_WIDTH) 2821.44
+set ::env(RELEASED_DIE_HEIGHT) 2165.94
 set ::env(EAST_WIDTH) 175.68
 
 # Scan

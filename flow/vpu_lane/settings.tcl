@@ -2,14 +2,18 @@
 
 # Floorplan
 set ::env(CORE_UTILIZATION) 0.62
-# Width over height of the slab. At 4.4, as planned for 64-bit lanes, the smaller 32-bit lane gave a
-# die of 1.48:1, because the top's west region keeps its width. At 3.8 the die comes to 1.30:1, and
-# the slab still holds two SRAMs side by side with about 0.16 mm at each end.
-set ::env(CORE_ASPECT) 3.8
+# Width over height of the slab. The top's die is 1.3:1 when four slabs, three channels and the
+# supply bus margins stand beside the west region and east strip, which takes a core of about
+# 4.0:1 for the lane's area (specification, section Floorplan). The slab still holds two SRAMs side
+# by side with about 0.19 mm at each end.
+set ::env(CORE_ASPECT) 4.0
 set ::env(CORE_MARGIN) 4.8
-# Release 1.3's core, which the lane's outline, pin places and the top's floorplan follow
-set ::env(CORE_WIDTH) 1892.64
-set ::env(CORE_HEIGHT) 498.96
+# The core in whole rows and sites, at the area of the released core below
+set ::env(CORE_WIDTH) 1952.16
+set ::env(CORE_HEIGHT) 483.84
+# Release 1.3's core, for which the released pin places were written
+set ::env(RELEASED_CORE_WIDTH) 1892.64
+set ::env(RELEASED_CORE_HEIGHT) 498.96
 set ::env(SRAM_GAP) 9.6
 set ::env(MACRO_HALO) 4.8
 
@@ -34,6 +38,8 @@ set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfr
 set ::env(CTS_MAX_SKEW) 0.25
 set ::env(GATE_TREE_BUFFER) sg13g2_buf_4
 set ::env(SRAM_CLOCK_EARLY) 0.8
+set ::env(SRAM_CLOCK_TRIES) 24
+set ::env(CLOCK_ROOT_BUFFER) sg13g2_buf_8
 set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_4
 set ::env(SRAM_CLOCK_BUFFER_DELAY) 0.12
 set ::env(SRAM_CLOCK_WIRE_DELAY) 0.001
