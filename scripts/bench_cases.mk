@@ -28,7 +28,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad sim-mutants check-store-wait \
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-offsets sim-mutants check-store-wait \
     check-store-wait-bad check-store-order-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
@@ -135,6 +135,21 @@ bench-order-bad:
 	$(call order_miss,$$out/test=shared_lines.log,chain latency of 137 cycles in place at LMUL 8,the shared_lines run); \
 	$(call order_miss,$$out/test=shared_lines.log,in-place chains at LMUL 8: .* below,the shared_lines run); \
 	test $$missed -eq 0
+
+# The same part of the chain figure over every load and store offset
+# Sign-off's shared_lines run takes the offsets 0, 1 and 31 for the chains whose store starts whole lines above
+# its load. This run of the RTL takes all 32 at every LMUL and k, about 7 million cycles, so its watchdog is moved.
+CHAIN_OFFSETS_WATCHDOG := 20000000
+
+bench-chain-offsets:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/chain_offsets; log=$$out/test=shared_lines.log; mkdir -p $$out; status=0; \
+	$(call run_sim,$$log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(CASES_RTL) $(CASES_BENCH) $(call sim_plusarg,test=shared_lines) \
+	    $(call sim_plusarg,above_offsets=all) $(call sim_plusarg,watchdog_cycles=$(CHAIN_OFFSETS_WATCHDOG)) \
+	    $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || status=$$?; \
+	grep -e "^# chains with the store above the load" -e "^# chain latency:" -e "^FIGURE chain_latency_cycles" $$log | cut -c 1-200; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$@: passed"; \
+	else echo "$@: FAILED, log in $$log"; grep -m 8 "^ERROR" $$log | cut -c 1-200; tail -n 1 $$log; exit 1; fi
 
 # Mutants of sign-off's draw at the top
 # Each is a patch of one RTL file, and the run of the testbench that holds its check must fail on it

@@ -2868,6 +2868,13 @@ module esker_vpu_tb #(
   // Returns the worst store beat's latency of an isolated chain. A store beat counts from the last load beat
   // taken at ldr that holds one of its bytes to the first cycle that st_valid carries it. The chain is queued
   // behind its vsetvli, and the unit is idle before and after it.
+  // For each store beat the chain also leaves its latency in chain_latencies, and in chain_request_waits the cycles
+  // from the same load beat to the cycle after the load's request for the beat's line was accepted, the earliest
+  // that the order rule allows. A beat whose line the load does not read gets NO_REQUEST_WAIT.
+  localparam int NO_REQUEST_WAIT = -1000;
+  int chain_latencies [$];
+  int chain_request_waits [$];
+
   task automatic isolated_chain(input int load_register, input int accumulator, input int lmul, input int length,
                                 input bit [31:0] source, input bit [31:0] destination, output int worst);
     int load_beats;
@@ -2876,6 +2883,8 @@ module esker_vpu_tb #(
     int latency;
     int load_offset;
     int store_offset;
+    int load_beat;
+    bit [31:0] line;
     load_offset = int'(source[4:0]);
     store_offset = int'(destination[4:0]);
     load_beats = (load_offset + length + 31) / 32;
@@ -2883,6 +2892,9 @@ module esker_vpu_tb #(
     wait_idle();
     load_beat_cycles.delete();
     store_first_valid_cycles.delete();
+    request_cycles.delete();
+    chain_latencies.delete();
+    chain_request_waits.delete();
     set_vl(SEW8, lmul, length);
     chain(load_register, accumulator, source, destination, 32'(length + 3));
     wait_idle();
@@ -2896,7 +2908,12 @@ module esker_vpu_tb #(
       last_byte = 32 * beat + 31 - store_offset;
       if (last_byte > length - 1)
         last_byte = length - 1;
-      latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[(load_offset + last_byte) / 32]);
+      load_beat = (load_offset + last_byte) / 32;
+      latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[load_beat]);
+      line = {destination[31:5], 5'd0} + 32'(32 * beat);
+      chain_latencies.push_back(latency);
+      chain_request_waits.push_back(request_cycles.exists(line) ? int'(request_cycles[line] + 1 - load_beat_cycles[load_beat])
+                                                                : NO_REQUEST_WAIT);
       if (latency > worst)
         worst = latency;
     end
@@ -2909,8 +2926,228 @@ module esker_vpu_tb #(
                    shared_destination[index], worst);
   endtask
 
+  // Chains whose store starts k whole lines above its load, at LOAD_LEAD = L + 3
+  // Store beat j writes the line that the load requests k + j - b lines after the line of load beat b, the beat that
+  // it counts from (j, or j + 1 where the load offset is above the store offset). The order rule lets the beat go in
+  // the cycle after that request was accepted, or as late as the same beat of the chain with its store on disjoint
+  // lines, whichever is later, and a chain counts in the figure when this allowance is at most 15 cycles for every
+  // beat. Requests follow each other GROUP_CYCLES cycles apart and each returns tcm_latency cycles after it, so the
+  // allowance is at least GROUP_CYCLES (k - 1) - tcm_latency + 1 cycles, and no chain above above_k_last() that shares a
+  // line with its load can count.
+  localparam bit [31:0] ABOVE_SOURCE = DATA_BASE + 32'h1000;
+  localparam bit [31:0] ABOVE_DISJOINT = DATA_BASE + 32'h5000;
+  localparam int ABOVE_TABLE_K = 9;
+
+  // Offsets of the sweep. Their pairs cover the load and the store each aligned or not, and the load offset below,
+  // at and above the store offset. +above_offsets=all takes every offset.
+  int above_offsets [$] = '{0, 1, 31};
+
+  function automatic int above_k_last();
+    return (CHAIN_LATENCY_MAX + tcm_latency - 1) / GROUP_CYCLES + 1;
+  endfunction
+
+  // vl at VLMAX, less the load offset where the store offset is above it, so that the store spills a beat and the
+  // load's last row takes no beat of its own
+  function automatic int above_length(int lmul, int load_offset, int store_offset);
+    return store_offset > load_offset ? (VLEN_BYTES << lmul) - load_offset : VLEN_BYTES << lmul;
+  endfunction
+
+  // The order rule's allowance for the last isolated chain, and the beat that sets it
+  function automatic int chain_allowance(input int disjoint [$], output int worst_beat);
+    int allowance;
+    int beat_allowance;
+    allowance = 0;
+    worst_beat = 0;
+    foreach (chain_request_waits[beat]) begin
+      beat_allowance = beat < disjoint.size() ? disjoint[beat] : 0;
+      if (chain_request_waits[beat] > beat_allowance)
+        beat_allowance = chain_request_waits[beat];
+      if (beat_allowance > allowance) begin
+        allowance = beat_allowance;
+        worst_beat = beat;
+      end
+    end
+    return allowance;
+  endfunction
+
+  function automatic bit chain_shares_line();
+    foreach (chain_request_waits[beat])
+      if (chain_request_waits[beat] != NO_REQUEST_WAIT)
+        return 1;
+    return 0;
+  endfunction
+
+  // One chain of the sweep, from SOURCE + load offset to k lines above it. Returns its worst beat and the rule's
+  // allowance.
+  task automatic above_chain(input int lmul, input int load_offset, input int store_offset, input int k, input int disjoint [$],
+                             output int latency, output int allowance, output int worst_beat);
+    isolated_chain(8, 16, lmul, above_length(lmul, load_offset, store_offset), ABOVE_SOURCE + 32'(load_offset),
+                   ABOVE_SOURCE + 32'(32 * k + store_offset), latency);
+    allowance = chain_allowance(disjoint, worst_beat);
+  endtask
+
+  task automatic disjoint_chain(input int lmul, input int load_offset, input int store_offset, output int latency,
+                                output int disjoint [$]);
+    isolated_chain(8, 16, lmul, above_length(lmul, load_offset, store_offset), ABOVE_SOURCE + 32'(load_offset),
+                   ABOVE_DISJOINT + 32'(store_offset), latency);
+    disjoint = chain_latencies;
+  endtask
+
+  // The aligned chain at VLMAX with its store k = 0 to 9 lines above its load, at LMUL 1, 2, 4 and 8. The table
+  // gives the worst beat and the allowance of each, and a chain above 15 cycles that the rule allows at 15 or
+  // fewer is a miss.
+  task automatic lines_above_table();
+    int latency [ABOVE_TABLE_K + 1][4];
+    int allowance [ABOVE_TABLE_K + 1][4];
+    int disjoint [$];
+    int reference;
+    int beat;
+    string text;
+    ahb_write(REG_LOAD_LEAD, 32'(tcm_latency + 3));
+    for (int lmul = M1; lmul <= M8; lmul++) begin
+      disjoint_chain(lmul, 0, 0, reference, disjoint);
+      for (int k = 0; k <= ABOVE_TABLE_K; k++)
+        above_chain(lmul, 0, 0, k, disjoint, latency[k][lmul], allowance[k][lmul], beat);
+    end
+    $display("# aligned chains at VLMAX, store k lines above the load: worst beat in cycles / the order rule's allowance");
+    $display("# k    LMUL 1   LMUL 2   LMUL 4   LMUL 8");
+    for (int k = 0; k <= ABOVE_TABLE_K; k++) begin
+      text = $sformatf("# %-4d", k);
+      for (int lmul = M1; lmul <= M8; lmul++)
+        text = {text, $sformatf(" %3d/%-3d ", latency[k][lmul], allowance[k][lmul])};
+      $display("%s", text);
+    end
+    for (int lmul = M1; lmul <= M8; lmul++) begin
+      text = "";
+      for (int k = 0; k <= ABOVE_TABLE_K; k++)
+        if (allowance[k][lmul] <= CHAIN_LATENCY_MAX && latency[k][lmul] > CHAIN_LATENCY_MAX)
+          text = {text, $sformatf(" %0d at k %0d,", latency[k][lmul], k)};
+      if (text != "")
+        report_error($sformatf("aligned chains at LMUL %0d with the store k lines above the load:%s above %0d where the order rule allows %0d or fewer",
+                               1 << lmul, text.substr(0, text.len() - 2), CHAIN_LATENCY_MAX, CHAIN_LATENCY_MAX));
+    end
+    wait_idle();
+    check_memory();
+    ahb_write(REG_LOAD_LEAD, 5);
+  endtask
+
+  // The chains of the table under random stalls, first of ldq_ready alone, then of ldq_ready, ldr_valid and st_ready.
+  // Their latency is not bounded here. The port monitor checks every store beat against the load requests accepted
+  // before it, and the memory compare checks the data, so a store start that counts on the request timing and
+  // lets a beat leave ahead of its line's request fails the run.
+  localparam int ABOVE_STALL_ROUNDS = 2;
+  int above_request_stalls [ABOVE_STALL_ROUNDS] = '{60, 70};
+  int above_return_gaps [ABOVE_STALL_ROUNDS] = '{0, 30};
+  int above_store_stalls [ABOVE_STALL_ROUNDS] = '{0, 50};
+
+  task automatic lines_above_stalls();
+    int latency;
+    int errors_before;
+    int chains;
+    errors_before = order_errors;
+    chains = 0;
+    ahb_write(REG_LOAD_LEAD, 32'(tcm_latency + 3));
+    for (int round = 0; round < ABOVE_STALL_ROUNDS; round++) begin
+      request_stall_percent = above_request_stalls[round];
+      return_gap_percent = above_return_gaps[round];
+      store_stall_percent = above_store_stalls[round];
+      for (int lmul = M1; lmul <= M8; lmul++)
+        for (int k = 0; k <= ABOVE_TABLE_K; k++) begin
+          isolated_chain(8, 16, lmul, VLEN_BYTES << lmul, ABOVE_SOURCE, ABOVE_SOURCE + 32'(32 * k), latency);
+          chains++;
+        end
+    end
+    request_stall_percent = 0;
+    return_gap_percent = 0;
+    store_stall_percent = 0;
+    wait_idle();
+    check_memory();
+    $display("# aligned chains with the store k lines above the load under TCM stalls: %0d chains, %0d memory order errors", chains,
+             order_errors - errors_before);
+    ahb_write(REG_LOAD_LEAD, 5);
+  endtask
+
+  // The figure's part for stores above their loads: every LMUL, k from 0 to one beyond above_k_last(), and the load
+  // and store offsets of above_offsets, each against its disjoint chain, which counts as well. A chain that the
+  // rule allows only above 15 cycles is left out and listed, and one beyond above_k_last() that shares a line with
+  // its load must be.
+  task automatic lines_above_sweep(output int figure, output string worst_case);
+    int k_last;
+    int load_offset;
+    int store_offset;
+    int length;
+    int latency;
+    int allowance;
+    int beat;
+    int disjoint [$];
+    int counted;
+    int over_bound;
+    int left_out;
+    int lmul_worst;
+    string lmul_case;
+    string left_pairs [int];
+    k_last = above_k_last();
+    if ($test$plusargs("above_offsets=all")) begin
+      above_offsets.delete();
+      for (int offset = 0; offset < 32; offset++)
+        above_offsets.push_back(offset);
+    end
+    figure = 0;
+    for (int lmul = M1; lmul <= M8; lmul++) begin
+      lmul_worst = 0;
+      counted = 0;
+      over_bound = 0;
+      left_out = 0;
+      left_pairs.delete();
+      foreach (above_offsets[l])
+        foreach (above_offsets[s]) begin
+          load_offset = above_offsets[l];
+          store_offset = above_offsets[s];
+          length = above_length(lmul, load_offset, store_offset);
+          disjoint_chain(lmul, load_offset, store_offset, latency, disjoint);
+          counted++;
+          over_bound += latency > CHAIN_LATENCY_MAX ? 1 : 0;
+          if (latency > lmul_worst) begin
+            lmul_worst = latency;
+            lmul_case = $sformatf("disjoint, load offset %0d, store offset %0d, vl %0d", load_offset, store_offset, length);
+          end
+          for (int k = 0; k <= k_last + 1; k++) begin
+            above_chain(lmul, load_offset, store_offset, k, disjoint, latency, allowance, beat);
+            if (allowance > CHAIN_LATENCY_MAX) begin
+              left_out++;
+              left_pairs[k] = {left_pairs.exists(k) ? left_pairs[k] : "", $sformatf(" %0d/%0d (%0d at beat %0d)", load_offset,
+                               store_offset, allowance, beat)};
+              continue;
+            end
+            if (k > k_last && chain_shares_line())
+              report_error($sformatf("the chain at LMUL %0d with the store %0d lines above the load (load offset %0d, store offset %0d) is allowed %0d cycles, so the sweep stops short",
+                                     1 << lmul, k, load_offset, store_offset, allowance));
+            counted++;
+            over_bound += latency > CHAIN_LATENCY_MAX ? 1 : 0;
+            if (latency > lmul_worst) begin
+              lmul_worst = latency;
+              lmul_case = $sformatf("k %0d, load offset %0d, store offset %0d, vl %0d", k, load_offset, store_offset, length);
+            end
+          end
+        end
+      foreach (left_pairs[k])
+        $display("# left out at LMUL %0d, k %0d, load/store offsets and the order rule's allowance in cycles:%s", 1 << lmul, k,
+                 left_pairs[k]);
+      $display("# chains with the store above the load at LMUL %0d: worst %0d cycles (%s), %0d chains counted, %0d above %0d, %0d left out",
+               1 << lmul, lmul_worst, lmul_case, counted, over_bound, CHAIN_LATENCY_MAX, left_out);
+      if (lmul_worst > CHAIN_LATENCY_MAX)
+        report_error($sformatf("chain latency of %0d cycles with the store above the load at LMUL %0d (%s), %0d of %0d chains above %0d",
+                               lmul_worst, 1 << lmul, lmul_case, over_bound, counted, CHAIN_LATENCY_MAX));
+      if (lmul_worst > figure) begin
+        figure = lmul_worst;
+        worst_case = $sformatf("store above the load, LMUL %0d, %s", 1 << lmul, lmul_case);
+      end
+    end
+  endtask
+
   // The chain-latency figure, at LOAD_LEAD = L + 3: the worst chain over every load offset and store offset within a
-  // line at LMUL 2, and over in-place chains at every LMUL. The length of an offset chain makes its store spill a
+  // line at LMUL 2, over in-place chains at every LMUL, and over the chains of lines_above_sweep that the order rule
+  // allows at 15 cycles or fewer. The length of an offset chain makes its store spill a
   // beat past its rows wherever the store offset allows it. Where the store offset is above the load offset, the
   // load's last row also takes no beat of its own (vl 408 for load offset 8).
   task automatic chain_latency_sweep(output int figure);
@@ -2922,8 +3159,10 @@ module esker_vpu_tb #(
     int offset_worst;
     int row_worst;
     int over_bound;
+    int above_worst;
     string worst_case;
     string offset_case;
+    string above_case;
     ahb_write(REG_LOAD_LEAD, 32'(tcm_latency + 3));
     figure = 0;
     offset_worst = 0;
@@ -2960,6 +3199,11 @@ module esker_vpu_tb #(
         figure = latency;
         worst_case = $sformatf("in place, LMUL %0d", 1 << lmul);
       end
+    end
+    lines_above_sweep(above_worst, above_case);
+    if (above_worst > figure) begin
+      figure = above_worst;
+      worst_case = above_case;
     end
     wait_idle();
     check_memory();
@@ -3023,6 +3267,8 @@ module esker_vpu_tb #(
     end
     ahb_write(REG_LOAD_LEAD, 5);
 
+    lines_above_table();
+    lines_above_stalls();
     chain_latency_sweep(figure);
     in_place_rate(M2, rate_m2);
     in_place_rate(M8, rate_m8);
@@ -3104,12 +3350,14 @@ module esker_vpu_tb #(
     finish_test();
   endtask
 
-  // Watchdog
+  // Watchdog, which +watchdog_cycles moves for a run made longer by its plusargs
   localparam longint WATCHDOG_CYCLES = 400000;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
 
   initial begin
-    wait (cycle > WATCHDOG_CYCLES);
-    stop_run($sformatf("watchdog: %s still running after %0d core cycles", test_name, WATCHDOG_CYCLES));
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    wait (cycle > watchdog_cycles);
+    stop_run($sformatf("watchdog: %s still running after %0d core cycles", test_name, watchdog_cycles));
   end
 
   // Run selection
