@@ -28,7 +28,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-offsets sim-mutants check-store-wait \
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-bad bench-chain-offsets sim-mutants check-store-wait \
     check-store-wait-bad check-store-order-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
@@ -134,6 +134,33 @@ bench-order-bad:
 	$(call order_miss,$$out/test=shared_lines.log,chain latency of 16 cycles over the offsets,the shared_lines run); \
 	$(call order_miss,$$out/test=shared_lines.log,chain latency of 137 cycles in place at LMUL 8,the shared_lines run); \
 	$(call order_miss,$$out/test=shared_lines.log,in-place chains at LMUL 8: .* below,the shared_lines run); \
+	test $$missed -eq 0
+
+# Chains whose store starts whole lines above its load, on release 1.5's RTL
+# Its store start trails the load's pops by a bound that loses the result bypass from two lines up, so the
+# aligned chains take 18 to 26 cycles where the order rule allows 12 to 15, and the chain figure fails. The
+# shared_lines run must end failed with the table's miss at every LMUL and the figure's miss at every LMUL.
+CHAIN_CASE := tests/cases/chain_release_1_5
+CHAIN_TABLE_M1 := at LMUL 1 with the store k lines above the load: 18 at k 2, 18 at k 3, 18 at k 4, 19 at k 5, 21 at k 6, 23 at k 7 above
+CHAIN_TABLE_WIDE := with the store k lines above the load: 18 at k 2, 18 at k 3, 18 at k 4, 19 at k 5, 21 at k 6, 26 at k 7, 26 at k 8 above
+CHAIN_ABOVE_MISS := cycles with the store above the load at LMUL
+
+bench-chain-bad:
+	@test -f $(CHAIN_CASE)/rtl/vpu_chain_sched.sv || { echo "$@: no RTL in $(CHAIN_CASE)"; exit 1; }
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/chain_release_1_5; log=$$out/test=shared_lines.log; \
+	rm -rf $$out && mkdir -p $$out && cp -r $(CHAIN_CASE)/rtl $$out/; \
+	$(call case_run,$$log,$$out,shared_lines $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
+	grep -A 11 "^# aligned chains at VLMAX" $$log; \
+	grep -e "^# chains with the store above the load" -e "^# chain latency:" $$log | cut -c 1-200; \
+	missed=0; \
+	$(call order_miss,$$log,$(CHAIN_TABLE_M1),the aligned chains); \
+	for lmul in 2 4 8; do \
+	    $(call order_miss,$$log,at LMUL $$lmul $(CHAIN_TABLE_WIDE),the aligned chains); \
+	done; \
+	for lmul in 1 2 4 8; do \
+	    $(call order_miss,$$log,chain latency of [0-9]* $(CHAIN_ABOVE_MISS) $$lmul ,the chain figure); \
+	done; \
 	test $$missed -eq 0
 
 # The same part of the chain figure over every load and store offset
