@@ -374,7 +374,7 @@ CI_STEPS := signoff-quick-$(LANE) signoff-quick-$(TOP) \
     check-stagger-long-high check-stagger-scan-en-bad check-hold-buffers check-hold-buffers-bad sims sim-cases \
     ir-shift ir-shift-bad ir-shift-short-taps check-chains check-chains-bad bench-width \
     prove-mutants prove-mutants-bad check-march-guard-bad sim-mutants check-store-wait check-store-wait-bad \
-    check-store-order-bad bench-order-bad bench-chain-bad bench-chain-offsets bench-readback-bad bench-push-faults bench-store-hold-bad bench-seeds-ci sim-bist-rtl sim-case-bist-stuck-cell-rtl
+    check-store-order-bad bench-order-bad bench-chain-bad bench-chain-stalls-bad bench-chain-offsets bench-readback-bad bench-push-faults bench-store-hold-bad bench-seeds-ci sim-bist-rtl sim-case-bist-stuck-cell-rtl
 CI_BESIDE_STEPS := prove-store-wait prove-store-wait-bad
 CI_BESIDE := $(BUILD)/ci_beside
 PENDING := signoff/pending

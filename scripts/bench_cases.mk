@@ -28,7 +28,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-bad bench-chain-offsets sim-mutants check-store-wait \
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-bad bench-chain-stalls-bad bench-chain-offsets sim-mutants check-store-wait \
     check-store-wait-bad check-store-order-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
@@ -161,6 +161,30 @@ bench-chain-bad:
 	for lmul in 1 2 4 8; do \
 	    $(call order_miss,$$log,chain latency of [0-9]* $(CHAIN_ABOVE_MISS) $$lmul ,the chain figure); \
 	done; \
+	test $$missed -eq 0
+
+# The stall rounds of those chains, on a copy of the RTL whose load unit tells the store unit's order
+# gate of every request offered at ldq instead of every request accepted. The aligned chains without
+# stalls must come through, and the stall rounds must then take a store beat before its line's
+# request, at the ports and in the guard's port check.
+ORDER_GATE_OFFERED := tests/cases/order_gate_offered/offered.patch
+
+bench-chain-stalls-bad:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/order_gate_offered; log=$$out/test=shared_lines.log; guard_log=$$out/guard.log; \
+	$(call case_copy,$$out,$(ORDER_GATE_OFFERED)); \
+	$(call case_run,$$log,$$out,shared_lines $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
+	$(call run_sim,$$guard_log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$$out/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
+	    $(STORE_WAIT_GUARD) $(call sim_plusarg,test=shared_lines) $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || true; \
+	table=$$(grep -n "^# 9 " $$log | cut -d: -f1); first=$$(grep -n -m 1 "^ERROR" $$log | cut -d: -f1); \
+	grep -m 1 "^ERROR" $$log | cut -c 1-200; grep -m 1 "$(STORE_ORDER_MISS)" $$guard_log | cut -c 1-200; \
+	missed=0; \
+	if [ -n "$$table" ] && [ -n "$$first" ] && [ $$first -gt $$table ] && $(call case_failed,$$log) && \
+	    sed -n "$${first}p" $$log | grep -q "memory order: store beat to line"; then \
+	    echo "$@: the stall rounds failed on a store beat ahead of its line's request, after the chains without stalls, as they must"; \
+	else missed=1; echo "$@: the stall rounds did not fail first on the store order, log in $$log"; fi; \
+	if grep -q "$(STORE_ORDER_MISS)" $$guard_log; then echo "$@: the guard's order check fired in the stall rounds, as it must"; \
+	else missed=1; echo "$@: the guard's order check did not fire, log in $$guard_log"; fi; \
 	test $$missed -eq 0
 
 # The same part of the chain figure over every load and store offset
