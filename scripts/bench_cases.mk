@@ -28,7 +28,7 @@ case_run = $(call run_sim,$1,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$
     $(call sim_plusarg,test=$3) $(call sim_plusarg,period_ns=$(CASES_PERIOD)))
 case_failed = tail -n 1 $1 | grep -q "^BENCH FAIL"
 
-.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad sim-mutants check-store-wait \
+.PHONY: bench-readback-bad bench-push-faults bench-store-hold-bad bench-order-bad bench-chain-bad bench-chain-stalls-bad bench-chain-offsets sim-mutants check-store-wait \
     check-store-wait-bad check-store-order-bad sim-bist-rtl sim-case-bist-stuck-cell-rtl
 
 # March table read-back
@@ -135,6 +135,72 @@ bench-order-bad:
 	$(call order_miss,$$out/test=shared_lines.log,chain latency of 137 cycles in place at LMUL 8,the shared_lines run); \
 	$(call order_miss,$$out/test=shared_lines.log,in-place chains at LMUL 8: .* below,the shared_lines run); \
 	test $$missed -eq 0
+
+# Chains whose store starts whole lines above its load, on release 1.5's RTL
+# Its store start trails the load's pops by a bound that loses the result bypass from two lines up, so the
+# aligned chains take 18 to 26 cycles where the order rule allows 12 to 15, and the chain figure fails. The
+# shared_lines run must end failed with the table's miss at every LMUL and the figure's miss at every LMUL.
+CHAIN_CASE := tests/cases/chain_release_1_5
+CHAIN_TABLE_M1 := at LMUL 1 with the store k lines above the load: 18 at k 2, 18 at k 3, 18 at k 4, 19 at k 5, 21 at k 6, 23 at k 7 above
+CHAIN_TABLE_WIDE := with the store k lines above the load: 18 at k 2, 18 at k 3, 18 at k 4, 19 at k 5, 21 at k 6, 26 at k 7, 26 at k 8 above
+CHAIN_ABOVE_MISS := cycles with the store above the load at LMUL
+
+bench-chain-bad:
+	@test -f $(CHAIN_CASE)/rtl/vpu_chain_sched.sv || { echo "$@: no RTL in $(CHAIN_CASE)"; exit 1; }
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/chain_release_1_5; log=$$out/test=shared_lines.log; \
+	rm -rf $$out && mkdir -p $$out && cp -r $(CHAIN_CASE)/rtl $$out/; \
+	$(call case_run,$$log,$$out,shared_lines $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
+	grep -A 11 "^# aligned chains at VLMAX" $$log; \
+	grep -e "^# chains with the store above the load" -e "^# chain latency:" $$log | cut -c 1-200; \
+	missed=0; \
+	$(call order_miss,$$log,$(CHAIN_TABLE_M1),the aligned chains); \
+	for lmul in 2 4 8; do \
+	    $(call order_miss,$$log,at LMUL $$lmul $(CHAIN_TABLE_WIDE),the aligned chains); \
+	done; \
+	for lmul in 1 2 4 8; do \
+	    $(call order_miss,$$log,chain latency of [0-9]* $(CHAIN_ABOVE_MISS) $$lmul ,the chain figure); \
+	done; \
+	test $$missed -eq 0
+
+# The stall rounds of those chains, on a copy of the RTL whose load unit tells the store unit's order
+# gate of every request offered at ldq instead of every request accepted. The aligned chains without
+# stalls must come through, and the stall rounds must then take a store beat before its line's
+# request, at the ports and in the guard's port check.
+ORDER_GATE_OFFERED := tests/cases/order_gate_offered/offered.patch
+
+bench-chain-stalls-bad:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/order_gate_offered; log=$$out/test=shared_lines.log; guard_log=$$out/guard.log; \
+	$(call case_copy,$$out,$(ORDER_GATE_OFFERED)); \
+	$(call case_run,$$log,$$out,shared_lines $(call sim_plusarg,error_limit=$(ORDER_LIMIT))) || true; \
+	$(call run_sim,$$guard_log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(patsubst rtl/%,$$out/rtl/%,$(CASES_RTL)) $(CASES_BENCH) \
+	    $(STORE_WAIT_GUARD) $(call sim_plusarg,test=shared_lines) $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || true; \
+	table=$$(grep -n "^# 9 " $$log | cut -d: -f1); first=$$(grep -n -m 1 "^ERROR" $$log | cut -d: -f1); \
+	grep -m 1 "^ERROR" $$log | cut -c 1-200; grep -m 1 "$(STORE_ORDER_MISS)" $$guard_log | cut -c 1-200; \
+	missed=0; \
+	if [ -n "$$table" ] && [ -n "$$first" ] && [ $$first -gt $$table ] && $(call case_failed,$$log) && \
+	    sed -n "$${first}p" $$log | grep -q "memory order: store beat to line"; then \
+	    echo "$@: the stall rounds failed on a store beat ahead of its line's request, after the chains without stalls, as they must"; \
+	else missed=1; echo "$@: the stall rounds did not fail first on the store order, log in $$log"; fi; \
+	if grep -q "$(STORE_ORDER_MISS)" $$guard_log; then echo "$@: the guard's order check fired in the stall rounds, as it must"; \
+	else missed=1; echo "$@: the guard's order check did not fire, log in $$guard_log"; fi; \
+	test $$missed -eq 0
+
+# The same part of the chain figure over every load and store offset
+# Sign-off's shared_lines run takes the offsets 0, 1 and 31 for the chains whose store starts whole lines above
+# its load. This run of the RTL takes all 32 at every LMUL and k, about 7 million cycles, so its watchdog is moved.
+CHAIN_OFFSETS_WATCHDOG := 20000000
+
+bench-chain-offsets:
+	@test -n "$(CASES_BENCH)" -a -n "$(CASES_PERIOD)" || { echo "$@: no bench in $(CASES_DESIGN)"; exit 1; }
+	@out=$(CASES_OUT)/chain_offsets; log=$$out/test=shared_lines.log; mkdir -p $$out; status=0; \
+	$(call run_sim,$$log,$(CASES_BENCH_TOP),$(SIM_MODELS) $(CASES_RTL) $(CASES_BENCH) $(call sim_plusarg,test=shared_lines) \
+	    $(call sim_plusarg,above_offsets=all) $(call sim_plusarg,watchdog_cycles=$(CHAIN_OFFSETS_WATCHDOG)) \
+	    $(call sim_plusarg,period_ns=$(CASES_PERIOD))) || status=$$?; \
+	grep -e "^# chains with the store above the load" -e "^# chain latency:" -e "^FIGURE chain_latency_cycles" $$log | cut -c 1-200; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$@: passed"; \
+	else echo "$@: FAILED, log in $$log"; grep -m 8 "^ERROR" $$log | cut -c 1-200; tail -n 1 $$log; exit 1; fi
 
 # Mutants of sign-off's draw at the top
 # Each is a patch of one RTL file, and the run of the testbench that holds its check must fail on it
