@@ -597,8 +597,9 @@ three places ahead has popped its last line. Both come before the freeze for
 more beats held. In the chain of section Pipeline the store takes the result
 bypass at ``t_s = t_l + 3``, which the check allows up to 14 lines above the
 load at 32-bit lanes and 16 at 64-bit lanes, beyond every chain whose order
-allows 15 cycles. Below that the store would read vd from the banks after
-the bank write, 6 cycles later. With the gate, the chain with its store 8
+allows 15 cycles at 32-bit lanes, which reach 8 lines above the load. A
+store that the check holds past the bypass reads vd from the banks after the
+bank write, 6 cycles later. With the gate, the chain with its store 8
 lines above its load takes 15 cycles at 32-bit lanes, the cycle after the
 load's request for the beat's line, and 12 cycles up to 6 lines above.
 
@@ -1022,25 +1023,22 @@ wires cross, so any one channel can carry all of them (run 22 in "Layout
 runs").
 
 The floorplan scripts compute every size from the synthesized areas, with each
-flop counted as its scan twin. The sizes below were derived on run 25 in
-"Layout runs", the build of release 1.2, and the lane's has not changed
-since release 1.1. Release 1.4 keeps them (Frozen outline below), and the
-areas and utilizations of its build, run 28, are given with them. The
-utilizations after placement are those of the floorplan check, with the
+flop counted as its scan twin, and the results are printed with each build.
+The utilizations after placement are those of the floorplan check, with the
 spare cells and without them.
 
-Lane slab. The lane's cells and SRAMs take 585,432 um2, which at 62% and an
-aspect of 3.8 gives a core of 1892.64 x 498.96 um and a slab of
-1902.24 x 514.08 um. The aspect is chosen for the die's 1.3:1, because the
-top's west region keeps its width while the lanes shrink. At the 4.4 of the
-64-bit plan the die came out at 1.48:1. Each SRAM is 784.48 x 64.36 um with
-all its signal pins on one long edge, so two side by side take 1.58 mm with
-their gap. The four SRAMs sit in two rows centred along the slab, two on its
-north edge in R0 and two on its south edge in MX, so that their pins face the
-datapath band between them. That leaves about 0.16 mm at each end, for the
-lane input stage and decode at the west end and the store queue at the east
-end. After placement in run 28 the lane is 66.4% full, or 65.5% without its
-spares.
+Lane slab. The lane's cells and SRAMs take 585,158 um2, which at 62% needs a
+core of 943,800 um2. The slab's aspect is chosen so that the die comes out at
+1.3:1: the die's width is the west region, the slab and the east strip, and
+its height four slabs, three channels and the two supply margins. For the
+lane's area that asks for a core of about 4.0:1. In whole rows and sites the
+core is 1952.16 x 483.84 um (128 rows) and the slab 1961.76 x 498.96 um.
+Each SRAM is 784.48 x 64.36 um with all its signal pins on one long edge, so
+two side by side take 1.58 mm with their gap. The four SRAMs sit in two rows
+centred along the slab, two on its north edge in R0 and two on its south edge
+in MX, so that their pins face the datapath band between them. That leaves
+about 0.19 mm at each end, for the lane input stage and decode at the west end
+and the store queue at the east end.
 
 East strip. The store rotator runs 256 wires along the strip, on the vertical
 layers Metal2 and Metal4 at a pitch of 0.48 um. We first gave them half of the
@@ -1048,39 +1046,33 @@ strip's tracks, which made the strip 122.88 um wide, and global route then
 crowded the strip's vertical edges up to 179% of their adjusted capacity
 (run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
 strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
-Its own cells (146,257 um2 as synthesized, 146,310 um2 in run 28) would need
-about 111 um at 68% even with the growth below, so the wires set the strip.
-After placement in run 28 it is 43.4% full, or 41.5% without its spares.
+Its own cells (155,761 um2 as synthesized) would need about 122 um at 68%
+even with the growth below, so the wires set the strip.
 
 West region. Each region is sized on its own cells. The height comes from the
 four lanes and three channels of 28 um, rounded up to whole rows:
-4 x 514.08 + 3 x 28 = 2140.32 um, or 2143.26 um. The west region's cells take
-923,314 um2 as synthesized. Placement and its repair add buffers for the
+4 x 498.96 + 3 x 28 = 2079.84 um, or 2082.78 um. The west region's cells take
+946,414 um2 as synthesized. Placement and its repair add buffers for the
 fanout limit of 8 and for slew, and upsize cells for setup. On the first build
 of the gated top they grew by 11.0% (run 24 in "Layout runs"), and no single
 tree was behind it: ``scan_en``, the core reset and the second freeze stage
 together took 26,000 um2 of 121,400. So each region is sized on its cells
-times 1.11 (``PLACEMENT_GROWTH``), and 923,314 x 1.11 at 68% and that height
-needs 703.68 um. The synthesis buffers (3,603) are taken out before
-placement. The region is now set wider than its cells need, to give the die
-its outline (Die below).
+times 1.11 (``PLACEMENT_GROWTH``), and 946,414 x 1.11 at 68% and that height
+needs 742.08 um. The synthesis buffers (3,618) are taken out before
+placement.
 
-Channels. The lanes stand on the row grid, so the three channels come out
-at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
+Channels. The lanes stand on the row grid, and the three channels come out
+at 28.00 um each. Rows within 1 um of a lane's north or south
 edge are cut (``LANE_ROW_GAP``). Their Metal1 rails would otherwise lie on
 the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
-Die. The lane column is the slab plus a 9.6 um halo on each side, 1921.92 um
-on the site grid. The north and south margins hold one supply bus a rail
-(section Power grid), 4 + 2 x (29 + 4) = 70 um, or 71.82 um on the row grid,
-so the die is 2143.26 + 2 x 71.82 = 2286.90 um tall. At 1.3:1 it is
-2972.97 um wide, and with west and east margins of 10.08 um and the east
-strip's 175.68 um that leaves 855.24 um for the west region, or 855.36 um on
-the site grid. The die is 2973.12 x 2286.90 um (1.30:1, 6.80 mm2, within the
-die plan's 7 mm2). The extra width goes to the west region because it holds
-most of the top's cells, which its own sizing would place at 68% in about
-720 um.
+Die. The lane column is the slab plus a 9.6 um halo on each side,
+1980.96 um. The west and east margins are 10.08 um. The north and south
+margins hold one supply bus a rail (section Power grid),
+4 + 2 x (29 + 4) = 70 um, or 71.82 um on the row grid. The core is
+2898.72 x 2082.78 um and the die 2918.88 x 2226.42 um (1.31:1, 6.50 mm2,
+within the die plan's 7 mm2).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
 on the west edge, the store port on the east edge, and the AHB-Lite slave,
@@ -1089,13 +1081,15 @@ west region. In each lane, the store queue pins (``st_valid``, ``st_data``,
 ``st_strb`` and ``st_pop``) are on the east edge and every other pin on the
 west edge.
 
-Set widths. The regions' widths are set in the flow's settings
-(``WEST_WIDTH`` 855.36 um, ``EAST_WIDTH`` 175.68 um) and no longer follow the
-synthesized area, which is still printed. The pins keep the order and spacing
-along their edges that release 1.3's lists give them. The flow moves the west
-and east pins with the core, the north pins with the north edge and the east
-pins with the east edge. The lane's core is fixed at 1892.64 x 498.96 um
-(``CORE_WIDTH``, ``CORE_HEIGHT``).
+Set widths. The sizes above are set in the flow's settings (``WEST_WIDTH``,
+``EAST_WIDTH`` and the lane's ``CORE_WIDTH`` and ``CORE_HEIGHT``), so that
+the outline and the pins do not follow small changes of the RTL, and the
+sizing is still printed. The pins keep the order and spacing along their
+edges that release 1.3's lists give them. The flow moves the top's west and
+east pins with the core, the north pins with the north edge and the east pins
+with the east edge. The lane's pins keep their distances from the core's
+south edge scaled to its height, on the Metal3 tracks and at least 0.84 um
+apart.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1266,16 +1260,16 @@ the share's current I drawn evenly along it, drops
    dV = I x L x Rs / (8 b)
 
 to the ends of the share. The top's 1.2% is 14.4 mV. For a south tap
-(I = 72 mA, L = 1487 um, half the die's width) on TopMetal1 (21 mOhm/sq), one
-29 um bus drops 9.7 mV, which leaves 4.7 mV for the straps, vias and rails.
+(I = 72 mA, L = 1459 um, half the die's width) on TopMetal1 (21 mOhm/sq), one
+29 um bus drops 9.5 mV, which leaves 4.9 mV for the straps, vias and rails.
 The kit asks for slits in TopMetal1 wider than 30 um, so the bus stays at
-29 um. A second bus a rail would halve the bus's part, but its margins of
-136.08 um would leave the die at 1.17:1 within 7 mm2. Two buses and three
-gaps make the margins 71.82 um.
+29 um. A second bus a rail would halve the bus's part, but it would need
+margins of 136.08 um and, for 1.3:1, a lane still longer and flatter. Two
+buses and three gaps make the margins 71.82 um.
 
 The strap pitch P is the lanes' TopMetal1 pitch. It is the lane's core width
 divided into a whole number of pitches near the kit's platform pitch of
-75.6 um (76.44 um for the lane core of 2369.76 um). A TopMetal2 strap of
+75.6 um (75.08 um for the lane core of 1952.16 um). A TopMetal2 strap of
 width w at pitch P over the die's height H takes the current J x P. Fed at
 both ends, its worst drop is in the middle:
 
@@ -1287,22 +1281,22 @@ We ask that a strap fed from one edge alone drops no more than 9.6 mV
 (0.8%), and leave the rest of the top's budget (the buses, the lanes' pins
 and vias, the TopMetal1 straps and rails of the west region and east strip,
 and load that is not even) to the case where both edges feed it. With
-J = 0.110 mA/um, H = 2287 um and Rs = 14.5 mOhm/sq, one end needs
-f >= 0.19. We take f = 1/4, which gives 19.10 um straps and a TopMetal2
+J = 0.110 mA/um, H = 2226 um and Rs = 14.5 mOhm/sq, one end needs
+f >= 0.19. We take f = 1/4, which gives 18.78 um straps and a TopMetal2
 density of 50%, inside the kit's 25% to 70%, and well under the 30 um at
 which the kit asks for slits. Fed at both ends, such a strap drops 1.8 mV
-(0.15%), and fed from one end 7.3 mV (0.61%).
+(0.15%), and fed from one end 7.1 mV (0.59%).
 
 The lanes' TopMetal1 straps share the TopMetal2 straps' current only over the
-via arrays. The lane takes 1.7 mA a strap (51.6 mA over 31 straps a rail),
+via arrays. The lane takes 2.0 mA a strap (51.6 mA over 26 straps a rail),
 which even the minimum width of 1.64 um carries. They are made P/8 wide
-(9.56 um), which puts TopMetal1 at 24% of the lane, near the kit's minimum
+(9.38 um), which puts TopMetal1 at 24% of the lane, near the kit's minimum
 density of 25%, and gives four columns of TopVia2 under each TopMetal2 strap,
-about 1,100 cuts a strap in each lane, or 2 mOhm. The budget is thus split as
+about 1,070 cuts a strap in each lane, or 2 mOhm. The budget is thus split as
 follows: the top's 14.4 mV covers the buses, the TopMetal2 straps, the vias
 and the lanes' TopMetal1 straps as the top's analysis sees them, and the
-lane's own 4.8 mV covers all below its TopMetal1 pins, which the lane's analysis takes as ideal
-sources.
+lane's own 4.8 mV covers all below its TopMetal1 pins, which the lane's
+analysis takes as ideal sources.
 
 In run 32 (release 1.5), with the five taps a rail as the only sources, the
 top drops 0.76% on VDD and 0.68% on VSS at the workload with the lanes
@@ -1312,10 +1306,15 @@ counted, the lane 0.20% and 0.24%, and both levels together 0.50% on VDD and
 Clock tree and routing
 ----------------------
 
-The 16 SRAM clock pins get a tree target about 0.8 ns early at the slow
-corner. The SRAM inputs need up to 1 ns of hold there, more than a flop next
-to the pin gives, and the early clock covers it without delay cells and adds
-the same margin to DOUT capture. Signals are routed on Metal2 to Metal5 at
+The 16 SRAM clock pins come at least 0.8 ns ahead of the registers' mean at
+the slow corner. The SRAM inputs need up to 1 ns of hold there, more than a
+flop next to the pin gives, and the early clock covers it without delay cells
+and adds the same margin to DOUT capture, which needs about 0.75 ns of it. Each
+SRAM's clock is a buffer beside its clock pins, hung on the point of the tree
+that brings it nearest above 0.8 ns ahead, and the SRAMs farthest from the
+lane's clock pin choose first. The lane's tree starts at a buffer beside the
+clock pin, whose delay adds to every register's clock, because without it no
+point of the tree came early enough for the east SRAMs of the 4.0:1 lane. Signals are routed on Metal2 to Metal5 at
 both levels. TopMetal1 and TopMetal2 carry only the supply grids.
 
 Protocol models
