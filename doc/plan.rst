@@ -592,14 +592,16 @@ on a line boundary and 0 otherwise, and ``W`` is at most ``15 +
 LOAD_LEAD``. The load must also have been handed over, 10 cycles before its
 first pop, and the load unit must have room for it, which it has once the load
 three places ahead has popped its last line. Both come before the freeze for
-``W`` up to 18. ``W`` is 13, which leaves 3 lines at the smallest
+``W`` up to 18. ``W`` is 14, which leaves 2 lines at the smallest
 ``LOAD_LEAD`` of 1. A larger ``W`` would only let stores start earlier with
 more beats held. In the chain of section Pipeline the store takes the result
-bypass at ``t_s = t_l + 3``, which the check allows up to 14 lines above the
-load at 32-bit lanes and 16 at 64-bit lanes, beyond every chain whose order
-allows 15 cycles at 32-bit lanes, which reach 8 lines above the load. A
-store that the check holds past the bypass reads vd from the banks after the
-bank write, 6 cycles later. With the gate, the chain with its store 8
+bypass at ``t_s = t_l + 3``, which the check allows up to 15 lines above the
+load at 32-bit lanes and 17 at 64-bit lanes, one line less for a store that
+does not start on a line boundary. That covers every chain whose order allows
+15 cycles, which reach 8 lines above the load at 32-bit lanes and 16 at
+64-bit lanes (17 where the load starts further into its line than the store,
+because ``t_l`` is then its priming pop). A store that the check holds past
+the bypass reads vd from the banks after the bank write, 6 cycles later. With the gate, the chain with its store 8
 lines above its load takes 15 cycles at 32-bit lanes, the cycle after the
 load's request for the beat's line, and 12 cycles up to 6 lines above.
 

@@ -1177,11 +1177,12 @@ module vpu_chain_sched #(
   // t_l + R (X - l_lo), with t_l the lane cycle of its first pop (the priming pop of an unaligned
   // load), and the store starts at t_s with its first line s_lo (u is 1 when it does not start on
   // a line boundary). The request always comes first when t_s - t_l >= R (s_lo - l_lo + u - W),
-  // for W up to 16 at the smallest LOAD_LEAD. ORDER_WINDOW keeps 3 lines of that margin and still
-  // lets a chain's store start at its result bypass up to 16 lines above its load at 64-bit lanes.
+  // for W up to 16 at the smallest LOAD_LEAD. ORDER_WINDOW keeps 2 lines of that margin and still
+  // lets a chain's store start at its result bypass up to 16 lines above its load at 64-bit lanes,
+  // also when the store does not start on a line boundary.
   // load_pop_left is t_l from now, and order_need the lowest lane cycle for the store's row 0.
   localparam logic signed [9:0] POP_FLOOR = -10'sd160;
-  localparam logic signed [8:0] ORDER_WINDOW = 9'sd13;
+  localparam logic signed [8:0] ORDER_WINDOW = 9'sd14;
 
   logic signed [9:0] load_pop_left [4];
   logic signed [9:0] order_need;
