@@ -2870,10 +2870,12 @@ module esker_vpu_tb #(
   // behind its vsetvli, and the unit is idle before and after it.
   // For each store beat the chain also leaves its latency in chain_latencies, and in chain_request_waits the cycles
   // from the same load beat to the cycle after the load's request for the beat's line was accepted, the earliest
-  // that the order rule allows. A beat whose line the load does not read gets NO_REQUEST_WAIT.
+  // that the order rule allows. A beat whose line the load does not read gets NO_REQUEST_WAIT. chain_reference_cycles
+  // holds the cycle of the load beat that each store beat counts from.
   localparam int NO_REQUEST_WAIT = -1000;
   int chain_latencies [$];
   int chain_request_waits [$];
+  longint chain_reference_cycles [$];
 
   task automatic isolated_chain(input int load_register, input int accumulator, input int lmul, input int length,
                                 input bit [31:0] source, input bit [31:0] destination, output int worst);
@@ -2895,6 +2897,7 @@ module esker_vpu_tb #(
     request_cycles.delete();
     chain_latencies.delete();
     chain_request_waits.delete();
+    chain_reference_cycles.delete();
     set_vl(SEW8, lmul, length);
     chain(load_register, accumulator, source, destination, 32'(length + 3));
     wait_idle();
@@ -2912,6 +2915,7 @@ module esker_vpu_tb #(
       latency = int'(store_first_valid_cycles[beat] - load_beat_cycles[load_beat]);
       line = {destination[31:5], 5'd0} + 32'(32 * beat);
       chain_latencies.push_back(latency);
+      chain_reference_cycles.push_back(longint'(load_beat_cycles[load_beat]));
       chain_request_waits.push_back(request_cycles.exists(line) ? int'(request_cycles[line] + 1 - load_beat_cycles[load_beat])
                                                                 : NO_REQUEST_WAIT);
       if (latency > worst)
@@ -2953,15 +2957,27 @@ module esker_vpu_tb #(
   endfunction
 
   // The order rule's allowance for the last isolated chain, and the beat that sets it
+  // The store port carries one beat a cycle in order, so a beat is allowed no earlier than the cycle after the beat
+  // before it was allowed. A spilled beat that counts from the same load beat as the one before it is then allowed
+  // one cycle more than that beat.
   function automatic int chain_allowance(input int disjoint [$], output int worst_beat);
     int allowance;
     int beat_allowance;
+    longint allowed_cycle;
+    longint previous_cycle;
     allowance = 0;
     worst_beat = 0;
+    previous_cycle = 0;
     foreach (chain_request_waits[beat]) begin
       beat_allowance = beat < disjoint.size() ? disjoint[beat] : 0;
       if (chain_request_waits[beat] > beat_allowance)
         beat_allowance = chain_request_waits[beat];
+      allowed_cycle = chain_reference_cycles[beat] + longint'(beat_allowance);
+      if (beat > 0 && allowed_cycle <= previous_cycle) begin
+        allowed_cycle = previous_cycle + 1;
+        beat_allowance = int'(allowed_cycle - chain_reference_cycles[beat]);
+      end
+      previous_cycle = allowed_cycle;
       if (beat_allowance > allowance) begin
         allowance = beat_allowance;
         worst_beat = beat;
