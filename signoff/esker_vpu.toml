@@ -63,27 +63,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [
     # north-1
-    ["TopMetal2", 517.860, 2217.030],
+    ["TopMetal2", 518.120, 2217.040],
     # north-2
-    ["TopMetal2", 1493.900, 2217.030],
+    ["TopMetal2", 1493.120, 2217.040],
     # north-3
-    ["TopMetal2", 2394.860, 2217.030],
+    ["TopMetal2", 2468.120, 2217.040],
     # south-1
-    ["TopMetal2", 743.100, 9.390],
+    ["TopMetal2", 743.120, 9.380],
     # south-2
-    ["TopMetal2", 2169.620, 9.390],
+    ["TopMetal2", 2168.120, 9.380],
 ]
 sources.VSS = [
     # north-1
-    ["TopMetal2", 480.320, 2217.030],
+    ["TopMetal2", 480.620, 2217.040],
     # north-2
-    ["TopMetal2", 1456.360, 2217.030],
+    ["TopMetal2", 1455.620, 2217.040],
     # north-3
-    ["TopMetal2", 2432.400, 2217.030],
+    ["TopMetal2", 2430.620, 2217.040],
     # south-1
-    ["TopMetal2", 705.560, 9.390],
+    ["TopMetal2", 705.620, 9.380],
     # south-2
-    ["TopMetal2", 2207.160, 9.390],
+    ["TopMetal2", 2205.620, 9.380],
 ]
 
 # Resets

@@ -8,8 +8,9 @@ set ::env(CORE_UTILIZATION) 0.62
 # by side with about 0.19 mm at each end.
 set ::env(CORE_ASPECT) 4.0
 set ::env(CORE_MARGIN) 4.8
-# The core in whole rows and sites, at the area of the released core below
-set ::env(CORE_WIDTH) 1952.16
+# The core in whole rows and sites, as wide as the specification's 978,000 um2 for the lane's die
+# allows (62.0% full)
+set ::env(CORE_WIDTH) 1950.24
 set ::env(CORE_HEIGHT) 483.84
 # Release 1.3's core, for which the released pin places were written
 set ::env(RELEASED_CORE_WIDTH) 1892.64
