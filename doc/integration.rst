@@ -8,56 +8,49 @@ north side. The behaviour at the ports is specified in "Esker-VPU interface", an
 resets and test modes in "Esker-VPU specification". The checks behind the figures here are
 described in "Esker-VPU checks and benches" (``tests/README.rst``).
 
-Release 1.5 hands off both levels built from the RTL. The block's outline and pins are given in
+Release 1.6 hands off both levels built from the RTL. The block's outline and pins are given in
 sections Outline and Pins, and two rules bind the chip beyond them:
 
 * The chip grid must land on the five supply taps of each rail and join the block nowhere else.
-  Each tap is the end of one TopMetal2 strap, and TopMetal1 buses in the block's north and south
-  margins carry its current along its share of the edge (section Supply).
+  Each tap is the end of one TopMetal2 strap, and a TopMetal1 bus a rail in the block's north and
+  south margins carries its current along its share of the edge (section Supply).
 * While one reset is low, the other domain's clock must run for at least three of its cycles (four
   in silicon, where its synchronizer can resolve late), as section Resets explains.
 
-Memory order holds inside the block for accesses that wrap past the top of the address space and
-for stores over the lines of their own load, and needs nothing from the chip beyond the TCM
-behaviour of section TCM ports.
+Memory order holds inside the block, and needs nothing from the chip beyond the TCM behaviour of
+section TCM ports. A store that follows a load from its lines sends each beat in the cycle after
+the load's request for the beat's line was accepted at the earliest, so the TCM sees no store beat
+to a line ahead of an earlier load's request for it.
 
-The figures are those of run 32, the release 1.5 build, made by ``make signoff`` with ``--record``
-in a fresh clone of commit 8d99de8 and an empty build folder. Its whole sign-off runs end in SIGNOFF
-PASS at both levels, with 29 checks passed at the lane and 30 at the top, and every project check
-passes, the equivalence of both final netlists with the RTL among them. Each table names the target
-that regenerates it.
+RUN PARAGRAPH
 
 Outline
 -------
 
 The four lanes form a column between a west region and an east strip, ``u_lane0`` at the south,
-all in R0. The floorplan script derives the sizes from the synthesized areas, as the
-specification's section Floorplan explains. ``make gds`` writes the final DEF.
+all in R0. The floorplan script derives the sizes from the synthesized areas and the outline, as
+the specification's section Floorplan explains. ``make gds`` writes the final DEF.
 
 ====================== ========================================== ===============================
-item                   release 1.5, um                            from
+item                   um                                         from
 ====================== ========================================== ===============================
-die                    2821.44 x 2415.42 (6.81 mm2, 1.17:1)       ``build/esker_vpu/6_final.def``
-core                   2801.28 x 2143.26, 10.08 in from the west  ``ROW`` of the DEF
-                       and east edges, 136.08 from the south and
+die                    2916.96 x 2226.42 (6.49 mm2, 1.31:1)       ``build/esker_vpu/6_final.def``
+core                   2896.80 x 2082.78, 10.08 in from the west  ``ROW`` of the DEF
+                       and east edges, 71.82 from the south and
                        north edges
-west region            x 10.08 to 713.76 (703.68 wide)            ``REGIONS`` of the DEF
-east strip             x 2635.68 to 2811.36 (175.68 wide), fence  ``REGIONS`` of the DEF
-lane slab              1902.24 x 514.08                           ``vpu_lane.lef``
-lane origins           x 723.36, y 136.08, 678.30, 1220.52,       ``COMPONENTS`` of the DEF
-                       1762.32
+west region            x 10.08 to 752.16 (742.08 wide)            ``REGIONS`` of the DEF
+east strip             x 2731.20 to 2906.88 (175.68 wide), fence  ``REGIONS`` of the DEF
+lane slab              1959.84 x 498.96                           ``vpu_lane.lef``
+lane origins           x 761.76, y 71.82, 598.92, 1126.02,        ``COMPONENTS`` of the DEF
+                       1652.70
 channels between lanes 28.14, 28.14, 27.72                        ``make check-floorplan``
-supply buses           two TopMetal1 buses a rail in each of the  ``SPECIALNETS`` of the DEF
+supply buses           one TopMetal1 bus a rail in each of the    ``SPECIALNETS`` of the DEF
                        north and south margins, 29 wide
 ====================== ========================================== ===============================
 
-The outline is 1.17:1 against the planned 1.3:1, because a die of at most 7 mm2 cannot keep that
-ratio with the north and south margins that the supply buses need (section Supply).
-
-After placement the lanes are 66.3% full, the west region 68.9% and the east strip 43.9%, whose
-width is set by the store rotator's wires (``make check-floorplan``, run 32). Without the spare
-cells the figures are 65.5%, 68.1% and 42.0%. The regions keep release 1.3's widths, which were
-sized on their synthesized cells times the growth that placement was measured to add.
+The outline is 1.31:1, long side west to east. After placement the lanes are 66.4% full, the west
+region 68.7% and the east strip 47.8%, whose width is set by the store rotator's wires (``make
+check-floorplan``, run 39). Without the spare cells the figures are 65.5%, 67.9% and 45.9%.
 
 Signals are routed on Metal2 to Metal5 at both levels, and TopMetal1 and TopMetal2 carry the
 supply grids. The LEF view obstructs the whole die on all layers from Metal1 to TopMetal2, so no
@@ -67,28 +60,29 @@ Pins
 ----
 
 The pins of each group sit together on one edge of the block. The spans below are the pin centres
-along the edge, in um from the die's lower left corner, in run 32. The west and east pins are
+along the edge, in um from the die's lower left corner, in run 39. The west and east pins are
 Metal3 shapes of 0.72 x 0.20 um and the north pins Metal2 shapes of 0.20 x 0.72 um, with their
-centres 0.36 um inside the edge, so the north pins lie at y 2415.06.
+centres 0.36 um inside the edge, so the north pins lie at y 2226.06 and the east pins at
+x 2916.60.
 
 ====== ====== ============================================== ==================== ============
 edge   layer  pins                                           span                 clock
 ====== ====== ============================================== ==================== ============
-west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 224.70 to 1115.10  core_clk
-west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 813.54 to 1756.02  core_clk
+west   Metal3 ``ldr_valid``, ``ldr_ready``, ``ldr_data``     y 160.44 to 1050.84  core_clk
+west   Metal3 ``disp_*``, ``ldq_*``, ``core_clk``,           y 749.28 to 1691.76  core_clk
               ``core_rst_n``
-east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 567.42 to 1730.82  core_clk
+east   Metal3 ``st_valid``, ``st_ready``, ``st_addr``,       y 503.16 to 1666.56  core_clk
               ``st_data``, ``st_strb``
 north  Metal2 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``    x 520.32 to 665.28   fabric_clk
 north  Metal2 ``scan_clk``, ``scan_en``, ``test_mode``,      x 1.92 to 712.32     scan groups
               ``scan_in``, ``scan_out``
 ====== ====== ============================================== ==================== ============
 
-The clock pins are ``core_clk`` at y 1751.82 on the west edge, and ``fabric_clk`` at
+The clock pins are ``core_clk`` at y 1687.56 on the west edge, and ``fabric_clk`` at
 x 665.28 and ``scan_clk`` at x 685.44 on the north edge. On the west edge the load data pins lie
 below the dispatch and load request pins, which run up to ``core_clk`` and ``core_rst_n`` at the
-top of their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 1112.58 and
-1115.10. The AHB and test pins share the north edge above the west region, where the AHB pins
+top of their span, and ``ldr_valid`` and ``ldr_ready`` sit among the request pins at y 1048.32 and
+1050.84. The AHB and test pins share the north edge above the west region, where the AHB pins
 take the span from x 520.32 to 665.28, interleaved with test pins.
 ``make check-floorplan`` finds no pin off its edge or layer.
 The exact shapes are in the LEF view. The supply pins are the block's TopMetal2 strap ends, and
@@ -357,6 +351,10 @@ L         LOAD_LEAD
 4         7
 5         8
 ========= ===========
+
+A store over lines of an earlier load sends each beat no earlier than the cycle after that load's
+request for the beat's line was accepted. At L + 3 and 32-bit lanes that keeps a store up to 8
+lines above its load within 15 cycles, and one further up waits longer by the order rule itself.
 
 Each step above L + 3 adds a cycle to the chain latency. The bound of 15 cycles leaves three such
 steps to aligned chains, and none to unaligned chains whose store spills a beat, which reach 15 at

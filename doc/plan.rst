@@ -1033,8 +1033,10 @@ Lane slab. The lane's cells and SRAMs take 585,158 um2, which at 62% needs a
 core of 943,800 um2. The slab's aspect is chosen so that the die comes out at
 1.3:1: the die's width is the west region, the slab and the east strip, and
 its height four slabs, three channels and the two supply margins. For the
-lane's area that asks for a core of about 4.0:1. In whole rows and sites the
-core is 1952.16 x 483.84 um (128 rows) and the slab 1961.76 x 498.96 um.
+lane's area that asks for a core of about 4.0:1. In whole rows the core is
+483.84 um (128 rows) tall, and 1950.24 um wide, as wide as the
+specification's 978,000 um2 for the lane's die allows (62.0% full). The slab
+is 1959.84 x 498.96 um.
 Each SRAM is 784.48 x 64.36 um with all its signal pins on one long edge, so
 two side by side take 1.58 mm with their gap. The four SRAMs sit in two rows
 centred along the slab, two on its north edge in R0 and two on its south edge
@@ -1048,32 +1050,33 @@ strip's tracks, which made the strip 122.88 um wide, and global route then
 crowded the strip's vertical edges up to 179% of their adjusted capacity
 (run 8, "Top route"). So the rotator's wires get 35% of the tracks, and the
 strip is 256 x 0.48 / 2 / 0.35 = 175.54 um, or 175.68 um on the site grid.
-Its own cells (155,761 um2 as synthesized) would need about 122 um at 68%
+Its own cells (155,648 um2 as synthesized) would need about 122 um at 68%
 even with the growth below, so the wires set the strip.
 
 West region. Each region is sized on its own cells. The height comes from the
 four lanes and three channels of 28 um, rounded up to whole rows:
 4 x 498.96 + 3 x 28 = 2079.84 um, or 2082.78 um. The west region's cells take
-946,414 um2 as synthesized. Placement and its repair add buffers for the
+948,247 um2 as synthesized. Placement and its repair add buffers for the
 fanout limit of 8 and for slew, and upsize cells for setup. On the first build
 of the gated top they grew by 11.0% (run 24 in "Layout runs"), and no single
 tree was behind it: ``scan_en``, the core reset and the second freeze stage
 together took 26,000 um2 of 121,400. So each region is sized on its cells
-times 1.11 (``PLACEMENT_GROWTH``), and 946,414 x 1.11 at 68% and that height
-needs 742.08 um. The synthesis buffers (3,618) are taken out before
-placement.
+times 1.11 (``PLACEMENT_GROWTH``), and 948,247 x 1.11 at 68% and that height
+needs 743.52 um. The region is set at 742.08 um, which the cells of an earlier
+build of this release needed, and is 68.1% full by the same estimate. The
+synthesis buffers (3,497) are taken out before placement.
 
 Channels. The lanes stand on the row grid, and the three channels come out
-at 28.00 um each. Rows within 1 um of a lane's north or south
+at 28.14, 28.14 and 27.72 um. Rows within 1 um of a lane's north or south
 edge are cut (``LANE_ROW_GAP``). Their Metal1 rails would otherwise lie on
 the lane edge and touch the lane's own Metal1, which the router reported as
 two violations in run 8.
 
 Die. The lane column is the slab plus a 9.6 um halo on each side,
-1980.96 um. The west and east margins are 10.08 um. The north and south
+1979.04 um. The west and east margins are 10.08 um. The north and south
 margins hold one supply bus a rail (section Power grid),
 4 + 2 x (29 + 4) = 70 um, or 71.82 um on the row grid. The core is
-2898.72 x 2082.78 um and the die 2918.88 x 2226.42 um (1.31:1, 6.50 mm2,
+2896.80 x 2082.78 um and the die 2916.96 x 2226.42 um (1.31:1, 6.49 mm2,
 within the die plan's 7 mm2).
 
 Pins. Dispatch, load request and return, ``core_clk`` and ``core_rst_n`` are
@@ -1262,7 +1265,7 @@ the share's current I drawn evenly along it, drops
    dV = I x L x Rs / (8 b)
 
 to the ends of the share. The top's 1.2% is 14.4 mV. For a south tap
-(I = 72 mA, L = 1459 um, half the die's width) on TopMetal1 (21 mOhm/sq), one
+(I = 72 mA, L = 1458 um, half the die's width) on TopMetal1 (21 mOhm/sq), one
 29 um bus drops 9.5 mV, which leaves 4.9 mV for the straps, vias and rails.
 The kit asks for slits in TopMetal1 wider than 30 um, so the bus stays at
 29 um. A second bus a rail would halve the bus's part, but it would need
@@ -1271,7 +1274,7 @@ buses and three gaps make the margins 71.82 um.
 
 The strap pitch P is the lanes' TopMetal1 pitch. It is the lane's core width
 divided into a whole number of pitches near the kit's platform pitch of
-75.6 um (75.08 um for the lane core of 1952.16 um). A TopMetal2 strap of
+75.6 um (75.00 um for the lane core of 1950.24 um). A TopMetal2 strap of
 width w at pitch P over the die's height H takes the current J x P. Fed at
 both ends, its worst drop is in the middle:
 
@@ -1284,7 +1287,7 @@ We ask that a strap fed from one edge alone drops no more than 9.6 mV
 and vias, the TopMetal1 straps and rails of the west region and east strip,
 and load that is not even) to the case where both edges feed it. With
 J = 0.110 mA/um, H = 2226 um and Rs = 14.5 mOhm/sq, one end needs
-f >= 0.19. We take f = 1/4, which gives 18.78 um straps and a TopMetal2
+f >= 0.19. We take f = 1/4, which gives 18.76 um straps and a TopMetal2
 density of 50%, inside the kit's 25% to 70%, and well under the 30 um at
 which the kit asks for slits. Fed at both ends, such a strap drops 1.8 mV
 (0.15%), and fed from one end 7.1 mV (0.59%).

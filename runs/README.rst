@@ -104,7 +104,38 @@ run  level     change                         stage reached   WNS ns   TNS ns   
 32   vpu_lane  release 1.5 from a clean       GDS             0.08     0.00      0.05     none              0      643,828
                checkout (release_1.5.rst)
 32   esker_vpu release 1.5, as the lane       GDS             0.17     0.00      0.07     none              0      5,146,725
+33   esker_vpu one bus a rail, 71.82 um       GDS             --       --        --       none              0      --
+               margins, west region 855.36 um
+               (release 1.5 RTL; global route
+               +0.44/+0.07, routed figures
+               not kept)
+34   esker_vpu release 1.6 RTL in run 33's    GDS             0.27     0.00      0.06     none              0      5,175,536
+               outline (west region 57.4%
+               full)
+35   vpu_lane  core 1952.16 x 483.84 um       GDS             -0.06    -2.86     0.04     none              0      649,188
+               (SRAM DOUT capture)
+35   esker_vpu west region 742.08 um, die     global route    --       --        --       --                --     --
+               2918.88 x 2226.42 um (north
+               pins off the die)
+36   vpu_lane  SRAM taps nearest above the    GDS             -0.04    -0.84     0.04     none              0      --
+               target, farthest SRAM first
+37   vpu_lane  clock root buffer (sign-off:   GDS             0.02     0.00      0.06     none              0      --
+               die 978,840 um2 over 978,000)
+37   esker_vpu with run 37's lane             GDS             0.15     0.00      0.07     none              0      --
+38   vpu_lane  core 1950.24 um wide, RTL of   GDS             0.06     0.00      0.04     none              0      651,340
+               release 1.6 (release_1.6.rst)
+38   esker_vpu release 1.6, as the lane       GDS             0.16     0.00      0.07     none              0      5,173,027
+39   vpu_lane  release 1.6 from a clean       GDS             0.06     0.00      0.04     none              0      651,340
+               checkout, as run 38
+39   esker_vpu release 1.6, as the lane       GDS             0.16     0.00      0.07     none              0      5,173,027
 ==== ========= ============================== =============== ======== ========= ======== ================= ====== ============
+
+Runs 33 to 39 are recorded in ``release_1.6.rst``. Runs 33 and 34 gave the top one supply bus a
+rail and a die of 1.30:1 through a wider west region, which the floorplan check then failed at
+57.4% full. Runs 35 to 37 reshaped the lane to 4.0:1 instead and mended the clocks of its east
+SRAMs, whose DOUT capture missed. Run 38 narrowed the lane to the specification's die area, and
+run 39 is the build of release 1.6 from a clean checkout, whose final DEFs equal run 38's (lane
+4b53c009, top 06572de3).
 
 Runs 30 to 32 are recorded in ``release_1.5.rst``. Run 30 tried edge buses for the five supply
 taps a rail, each build judged with sign-off's power and IR checks on a copy of the configuration
