@@ -22,7 +22,13 @@ section TCM ports. A store that follows a load from its lines sends each beat in
 the load's request for the beat's line was accepted at the earliest, so the TCM sees no store beat
 to a line ahead of an earlier load's request for it.
 
-RUN PARAGRAPH
+The figures are those of run 39, the release 1.6 build, made by ``make signoff`` with ``--record``
+in a fresh clone of commit 7aecd94. Its whole sign-off runs end in SIGNOFF PASS at both levels,
+with 29 checks passed at the lane and 30 at the top, and every project check passes, the
+equivalence of both final netlists with the RTL among them. The sign-off checks of frozen layers,
+rebuilt views and listed faults do not apply to this run, nor the level check at the lane, and the
+record check wrote the run's figures without comparing them. Each table names the target that
+regenerates it.
 
 Outline
 -------
@@ -106,9 +112,9 @@ crossing between ``fabric_clk`` and ``core_clk`` itself. ``fabric_clk`` may stop
 access is in flight. ``scan_clk`` must be held low whenever ``test_mode`` is low.
 
 The top's own registers are clocked through integrated clock gates (``sg13g2_slgcp_1``), as
-the lanes' registers are. In run 32 synthesis of ``vpu_core`` gives 1,088 gates for 8,490 of its
-10,559 register bits, and the scan step ties the test enable of each such gate at
-both levels to ``scan_en``. In shift every gate is open, so every flop shifts. In capture a gate
+the lanes' registers are. In run 39 synthesis of ``vpu_core`` gives 1,099 gates for 8,582 of its
+10,662 register bits, and the scan step ties the test enable of each such gate at both levels to
+``scan_en``. In shift every gate is open, so every flop shifts. In capture a gate
 passes the pulse only when its functional enable is set, and a flop behind a closed gate keeps
 its bit. A chip-level ATPG model or test program must take this into account when it predicts
 the captured values. The stagger check also bounds the arrival of a ``scan_en`` change at the
@@ -140,35 +146,37 @@ much of the period to the logic outside. The constraints drive the inputs from a
 ``sg13g2_buf_4`` and load the outputs with 20 fF, and the store outputs with 40 fF because they
 cross a channel to the write side.
 
-The layout of release 1.5 meets these budgets with the following margins. Setup is read at the slow
+The layout of release 1.6 meets these budgets with the following margins. Setup is read at the slow
 corner. Hold is read at the slow and fast corners after routing and in flat timing, and at all
 three corners in sign-off.
 
 ========================================== ============= ============= =============================
 timing                                     setup         hold          from
 ========================================== ============= ============= =============================
-top after detailed routing, func and bist  +0.165 ns     +0.074 ns     ``make gds``, run 32
-top and lanes flattened, func and bist     +0.166 ns     +0.049 ns     ``make flat-timing``,
-                                                                       run 32
-top and lanes flattened, capture           +5.800 ns     +0.072 ns     ``make flat-timing``,
-                                                                       run 32
-top and lanes flattened, shift             +5.800 ns     +0.072 ns     ``make flat-timing``,
-                                                                       run 32
-lane, whole sign-off run, all modes        +0.508 ns     +0.073 ns     ``make signoff``,
-                                                                       run 32
-top, whole sign-off run, all modes         +0.141 ns     +0.022 ns     ``make signoff``,
-                                                                       run 32
+top after detailed routing, func and bist  +0.162 ns     +0.073 ns     ``make gds``, run 39
+top and lanes flattened, func and bist     +0.162 ns     +0.076 ns     ``make flat-timing``,
+                                                                       run 39
+top and lanes flattened, capture           +6.132 ns     +0.068 ns     ``make flat-timing``,
+                                                                       run 39
+top and lanes flattened, shift             +6.132 ns     +0.068 ns     ``make flat-timing``,
+                                                                       run 39
+lane, whole sign-off run, all modes        +0.557 ns     +0.054 ns     ``make signoff``,
+                                                                       run 39
+top, whole sign-off run, all modes         +0.117 ns     +0.032 ns     ``make signoff``,
+                                                                       run 39
 ========================================== ============= ============= =============================
 
-The router left no violation and no open net at either level (``make gds``, run 32).
+The router left no violation and no open net at either level (``make gds``, run 39). The top's
+worst hold in sign-off is in capture at the fast corner, from ``u_core/u_load/ld_data[44]`` to the
+pin ``ld_data[44]`` of ``u_lane0``, which is timed against the lane's Liberty view.
 
 Flat timing runs in OpenSTA with clock reconvergence pessimism removal. In shift the scan inputs of
 lanes 2 and 3 count from the lane's clock pin, which lies behind the slot delay line on the same
 clock path as the capturing flops. OpenSTA and sign-off both credit the early and late spread on the
-shared path. In run 32 sign-off reads the worst of these inputs at fast at +0.193 ns
-(``scan_in[61]`` into lane 3), with 0.312 ns of credit. The flat reports list only the ten worst
-paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.127 to +0.137 ns.
-Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.137 ns.
+shared path. In run 39 sign-off reads the worst of these inputs at fast at +0.184 ns
+(``scan_in[62]`` into lane 3), with 0.324 ns of credit. The flat reports list only the ten worst
+paths of each group, which for lanes 2 and 3 are paths inside the lane from +0.110 to +0.134 ns.
+Flat timing therefore gives no figure for these inputs, only that they hold by at least +0.134 ns.
 The router's timer credits none of the spread, and in run 21 it read the worst of these paths at
 -0.124 ns ("Flat timing of the test modes").
 
@@ -177,28 +185,29 @@ Supply
 
 The chip grid feeds the block through five taps per rail on TopMetal2, three along the north
 edge and two along the south edge. The block's TopMetal2 straps run across the whole die from the
-south edge to the north edge with VDD and VSS alternating. Each rail has one strap every 75.70 um,
-the pitch of the lanes' TopMetal1 straps, and each strap is 18.92 um wide and joined to the
-9.46 um lane strap under it by a TopVia2 array along the lane (power grid step of ``make gds``).
+south edge to the north edge with VDD and VSS alternating. Each rail has one strap every 75.00 um,
+the pitch of the lanes' TopMetal1 straps, which makes 38 straps on VDD and 39 on VSS. Each strap is
+18.76 um wide and joined to the 9.38 um lane strap under it by a TopVia2 array along the lane
+(power grid step of ``make gds``).
 
 Each tap is the end of one strap, the strap of its rail nearest the middle of the tap's share of
 the edge. The north taps each take a third of the north edge and the south taps each half of the
 south edge. The chip grid must land on each tap, for example with a TopMetal2 strap of its own
 that abuts the strap end, and must join the block nowhere else. Inside the block, the north and
-south margins each hold two TopMetal1 buses a rail, 29 um wide with 4 um gaps, in the order VDD,
-VSS, VDD, VSS from the die edge. Every TopMetal2 strap crosses the buses to the die edge and lands
-on both buses of its own rail through a TopVia2 array as wide as the strap. The buses carry each
-tap's current along its share of the edge, so every strap is fed at both ends.
+south margins each hold one TopMetal1 bus a rail, 29 um wide with 4 um gaps, VDD nearest the die
+edge. Every TopMetal2 strap crosses the buses to the die edge and lands on the bus of its own rail
+through a TopVia2 array as wide as the strap. The buses carry each tap's current along its share
+of the edge, so every strap is fed at both ends.
 
-At the south edge the buses are centred at y 18.50 (VDD), 51.50 (VSS), 84.50 (VDD) and
-117.50 um (VSS), and at the north edge at 2396.92, 2363.92, 2330.92 and 2297.92 um in the same
-order from the edge. The VDD buses run from x 89.45 to 2757.87 um and the VSS buses from x 51.60
-to 2795.72 um, from the first strap of their rail to the last.
+At the south edge the buses are centred at y 18.50 (VDD) and 51.50 um (VSS), and at the north
+edge at y 2207.92 (VDD) and 2174.92 um (VSS). The VDD buses run from x 58.74 to 2852.50 um and the
+VSS buses from x 21.24 to 2890.00 um, from the outer edge of the first strap of their rail to that
+of the last.
 
 The power grid script writes the source points, with the tap that each belongs to, to
 ``build/esker_vpu/supply_taps.txt``. ``make power-sources`` copies them into the top's sign-off
 configuration, where ``make check-power-sources`` holds them, and the configuration takes the taps
-of run 32's layout. Each point is the end of one strap, 9.46 um inside the edge, and the IR
+of run 39's layout. Each point is the end of one strap, 9.38 um inside the edge, and the IR
 analyses model it as a square of the strap's width. These five squares a rail are the only
 sources of the top's analyses. The taps of the release layout:
 
@@ -206,81 +215,85 @@ sources of the top's analyses. The taps of the release layout:
 rail tap     share of the edge,   strap centre, x um    y um
              x um
 ==== ======= ==================== ===================== =========
-VDD  north 1 0 to 940.48          477.41                2405.96
-VDD  north 2 940.48 to 1880.96    1385.81               2405.96
-VDD  north 3 1880.96 to 2821.44   2369.91               2405.96
-VDD  south 1 0 to 1410.72         704.51                9.46
-VDD  south 2 1410.72 to 2821.44   2142.81               9.46
-VSS  north 1 0 to 940.48          439.56                2405.96
-VSS  north 2 940.48 to 1880.96    1423.66               2405.96
-VSS  north 3 1880.96 to 2821.44   2332.06               2405.96
-VSS  south 1 0 to 1410.72         742.36                9.46
-VSS  south 2 1410.72 to 2821.44   2104.96               9.46
+VDD  north 1 0 to 972.32          518.12                2217.04
+VDD  north 2 972.32 to 1944.64    1493.12               2217.04
+VDD  north 3 1944.64 to 2916.96   2468.12               2217.04
+VDD  south 1 0 to 1458.48         743.12                9.38
+VDD  south 2 1458.48 to 2916.96   2168.12               9.38
+VSS  north 1 0 to 972.32          480.62                2217.04
+VSS  north 2 972.32 to 1944.64    1455.62               2217.04
+VSS  north 3 1944.64 to 2916.96   2430.62               2217.04
+VSS  south 1 0 to 1458.48         705.62                9.38
+VSS  south 2 1458.48 to 2916.96   2205.62               9.38
 ==== ======= ==================== ===================== =========
 
-``make tap-currents`` gives the current that each strap end carries, at the workload and in
-shift, from the IR solver's current files of the top's whole sign-off run and of ``ir-shift``. The
-table sums them by tap before rounding for run 32:
+``make tap-currents`` gives the current that each tap carries, at the workload and in shift, from
+the IR solver's current files of the top's whole sign-off run and of ``ir-shift``, here for
+run 39:
 
 ==== ======= ============ ==========
 rail tap     workload, mA shift, mA
 ==== ======= ============ ==========
-VDD  north 1 48.5         9.2
-VDD  north 2 55.3         8.2
-VDD  north 3 55.4         7.4
-VDD  south 1 14.4         10.2
-VDD  south 2 15.2         8.5
-VSS  north 1 45.7         9.6
-VSS  north 2 50.1         8.1
-VSS  north 3 49.8         7.4
-VSS  south 1 21.4         10.2
-VSS  south 2 21.9         8.2
+VDD  north 1 45.0         9.9
+VDD  north 2 57.8         8.7
+VDD  north 3 58.0         8.0
+VDD  south 1 14.7         9.4
+VDD  south 2 15.6         8.1
+VSS  north 1 43.1         9.7
+VSS  north 2 53.7         9.1
+VSS  north 3 53.5         7.8
+VSS  south 1 19.6         9.6
+VSS  south 2 21.1         8.0
 ==== ======= ============ ==========
 
-The taps feed 188.9 mA a rail at the workload, which is what the block's 226.6 mW draws at
-1.2 V. In shift they feed 43.56 mA a rail, which is what the shift power of 52.27 mW draws, and
+The taps feed 191.0 mA a rail at the workload, which is what the block's 229.2 mW draws at
+1.2 V. In shift they feed 44.26 mA a rail, which is what the shift power of 53.11 mW draws, and
 ``make ir-shift`` fails when the two do not agree. At the workload the north taps carry about four
-fifths of each rail's current (159.2 mA on VDD and 145.6 mA on VSS), while in shift the two edges
-share it more evenly. The cause of that split was not examined.
+fifths of each rail's current (160.8 mA on VDD and 150.3 mA on VSS), and in shift about three
+fifths (26.7 mA on VDD and 26.6 mA on VSS). The cause of that split was not examined.
 
 The workload is the chained load, vmacc.vx and store, the unit's heaviest draw. In the whole
-sign-off runs of run 32 the block draws 226.6 mW at the typical corner, of which the top's own
-cells draw 68.0 mW and each lane 39.65 mW. The top's run counts each lane with the power of the
-lane's own run. Shift is the scan unload of the shift simulation, which draws 52.27 mW at the
-typical corner, 20.62 mW of it at the top's own level and 7.87 to 7.95 mW in each lane (``make
+sign-off runs of run 39 the block draws 229.2 mW at the typical corner, of which the top's own
+cells draw 67.9 mW and each lane 40.34 mW. The top's run counts each lane with the power of the
+lane's own run. Shift is the scan unload of the shift simulation, which draws 53.11 mW at the
+typical corner, 20.57 mW of it at the top's own level and 8.11 to 8.19 mW in each lane (``make
 ir-shift``). The lanes also supply a small part of the top's figure, the switching of the top's
 nets that their outputs drive. Each tap should be fed as directly as the chip grid allows, because
 the block's analysis takes the taps as ideal sources.
 
-The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power,
-shared by the levels as 0.8% each at the workload's power (0.8 + 0.8 = 1.6 = 2 / 1.25). Those
-budgets cover the block from its taps down and use the whole 2%, so the chip grid's own drop up
-to the taps must be budgeted by the chip on top of it. In scan shift the limit is 2% over both
-levels, and the rest of it is left to the chip grid.
+The specification's IR drop limit is 2% of the 1.2 V supply at 1.25 times the workload's power.
+At the workload's power it is shared as 1.2% for the top and 0.4% for each lane
+(1.2 + 0.4 = 1.6 = 2 / 1.25). Those shares cover the block from its taps down and use the whole
+2%, so the chip grid's own drop up to the taps must be budgeted by the chip on top of it. In scan
+shift the limit is 2% over both levels, and the rest of it is left to the chip grid.
 
 ========= ===================== ==================== ==================== ====================
 condition limit                 lane                 top                  left to the chip grid
 ========= ===================== ==================== ==================== ====================
-workload  0.8% a level          VDD 0.20%,           VDD 0.76%,           none within the
-                                VSS 0.24%            VSS 0.68%            budget
-shift     2% over both levels   VDD 0.175%,          VDD 0.324%,          1.501% on VDD,
-                                VSS 0.193%           VSS 0.386%           1.421% on VSS
+workload  1.2% at the top,      VDD 0.28%,           VDD 0.81%,           none within the
+          0.4% in each lane     VSS 0.21%            VSS 0.77%            budget
+shift     2% over both levels   VDD 0.219%,          VDD 0.260%,          1.521% on VDD,
+                                VSS 0.238%           VSS 0.273%           1.489% on VSS
 ========= ===================== ==================== ==================== ====================
 
-The workload figures are those of the whole sign-off runs of run 32. The budget of 0.8% a level
-leaves the chip grid nothing within the 2%, and the measured drops use most of it: at 1.25 times the
-workload's power they come to about 1.20% on VDD and 1.16% on VSS over both levels. The top's VDD
-drop is within 0.04% of its budget. The shift figures are those of ``make ir-shift``, 0.499% on VDD
-and 0.579% on VSS over both levels. The lane's shift figure comes from the lane bench, which shifts
-on every pulse and so bounds the lane's drop inside the unit. Its worst pins are a first-level clock
-buffer on VDD, at (1011.60, 246.21) um, and the output buffer of ``st_data[1]`` at the lane's east
-edge on VSS, at (1896.45, 392.91) um. The top's worst drop in shift lies in the north-west corner of
-the west region on VDD, at the input buffer of ``scan_in[7]`` at (11.01, 2271.95) um, and on VSS at
-the port buffer of a lane scan input near the lane column, at (708.84, 2245.70) um (section Known
-weaknesses). At the workload the top's worst pins are in the east strip, at (2807.5, 623.9) um on
-VDD, the output buffer of ``st_data[0]``, and at (2763.4, 612.1) um on VSS, a cell of the store
-unit. The lane's are clock buffers, at (348.4, 260.4) um on VDD and (1011.6, 249.1) um on VSS. No
-maps of the drop were drawn for run 32.
+The workload figures are those of the whole sign-off runs of run 39. The top's drop uses 68% of
+its share on VDD and 64% on VSS, and the lane's 70% and 53%. At 1.25 times the workload's power
+the two levels come to about 1.37% on VDD and 1.22% on VSS. The shift figures are those of ``make
+ir-shift``, 0.479% on VDD and 0.511% on VSS over both levels. The lane's shift figure comes from
+the lane bench, which shifts on every pulse and so bounds the lane's drop inside the unit. Its
+worst pins are the input buffer of ``iss_ex_vd_word[1]`` at the lane's west edge on VDD, at
+(5.73, 275.77) um, and a clock gate of the store queue at its east edge on VSS, at
+(1946.38, 392.78) um. The top's worst drop in shift lies on VDD at the output buffer of
+``st_data[161]`` in the east strip, at (2905.41, 672.67) um, and on VSS at a hold buffer on
+``scan_in[50]``, which enters lane 2, at the west end of the channel between lanes 1 and 2, at
+(793.51, 1100.20) um. At the workload the top's worst pins are in the east strip, the same output
+buffer of ``st_data[161]`` on VDD and a clock buffer of the store unit at (2899.2, 676.3) um on
+VSS. The lane's are clock buffers, at (1302.5, 252.8) um on VDD and (745.7, 196.9) um on VSS.
+
+``make ir-maps`` draws the drop of each level at the workload and in shift from the same reports.
+The maps of run 39 are kept with the run records as ``runs/ir_release_1.6_LEVEL_WORKLOAD.png``,
+where ``WORKLOAD`` is ``workload`` or ``shift``. Each map names its reports, layout and commit,
+and frames the worst pin.
 
 Resets
 ------
@@ -426,7 +439,7 @@ while the top's chains still wait for the third.
 
 The stagger check (``make check-stagger``) gives each group's windows at the slow, typical and
 fast corners, in ns from the pad's rising edge of the group's pulse. The table gives the windows
-common to the three corners in run 32, the build of release 1.5. ``scan_in`` may change anywhere
+common to the three corners in run 39. ``scan_in`` may change anywhere
 in the drive window, which runs from just after the group's previous sampling pulse (three
 periods, or 60 ns, earlier) to about the pad edge of the pulse that samples it. ``scan_out`` may
 be strobed anywhere in the strobe window after the pulse that launches it, which ends a little
@@ -437,29 +450,29 @@ after the group's next pulse. The second lane of each slot takes its clock 2.5 n
 group slot pulse of a    ``scan_in``    drive window     strobe window
            bit           bits           ns               ns
 ===== ==== ============= ============== ================ ================
-lane0 A    first         27 to 36       -58.11 to 0.01   5.93 to 62.01
-lane2 A    first         47 to 56       -51.94 to 2.51   11.79 to 64.36
-lane1 B    second        37 to 46       -58.83 to -0.14  5.86 to 61.79
-lane3 B    second        57 to 66       -52.51 to 2.36   11.59 to 64.16
-top   C    third         0 to 26        -57.49 to 0.29   4.78 to 61.45
+lane0 A    first         27 to 36       -58.02 to 0.08   5.98 to 62.03
+lane2 A    first         47 to 56       -51.89 to 2.62   11.83 to 64.26
+lane1 B    second        37 to 46       -58.35 to 0.06   5.72 to 61.85
+lane3 B    second        57 to 66       -51.85 to 2.64   11.61 to 64.22
+top   C    third         0 to 26        -57.14 to 0.05   5.22 to 61.50
 ===== ==== ============= ============== ================ ================
 
 For lane 0, for example, the bit that the first pulse of a shift bit samples may be driven from
-1.89 ns after the first pulse of the previous bit until 0.01 ns after the pad edge of the pulse
-that samples it, and the bit that this pulse launches may be strobed from 5.93 ns after it until
-2.01 ns after the first pulse of the next bit. The windows follow the layout, so the tester
-program must take them
-again from the check whenever the layout changes.
+1.98 ns after the first pulse of the previous bit until 0.08 ns after the pad edge of the pulse
+that samples it, and the bit that this pulse launches may be strobed from 5.98 ns after it until
+2.03 ns after the first pulse of the next bit. The windows follow the layout, so the tester
+program must take them again from the check whenever the layout changes.
 
-The same report gives the stagger itself. Edges of different groups lie at least 2.58 ns apart at
-the slow corner, 3.16 ns at typical and 2.18 ns at fast (2 ns required), and the latest group
-clock, lane 2's, has fallen 10.41 ns after the pad's falling edge at slow, well before ``scan_en``
+The same report gives the stagger itself. Edges of different groups lie at least 2.59 ns apart at
+the slow corner, 3.23 ns at typical and 2.21 ns at fast (2 ns required), and the latest group
+clock, lane 2's, has fallen 10.44 ns after the pad's falling edge at slow, well before ``scan_en``
 may change.
 
 In capture the delay lines and slot gates are bypassed. The mean capture arrivals of the five
-groups lie within 0.22 ns of each other at the slow corner, 0.15 ns at typical and 0.10 ns at
-fast (0.5 ns allowed). From the earliest flop to the latest, the capture edges spread over 0.80,
-0.50 and 0.32 ns (run 32, ``make check-stagger``). In test mode the SRAMs are disabled and
+groups lie within 0.47 ns of each other at the slow corner, 0.31 ns at typical and 0.22 ns at
+fast (0.5 ns allowed), with the top's own flops earliest at every corner. From the earliest flop
+to the latest, the capture edges spread over 1.06, 0.64 and 0.43 ns (run 39, ``make
+check-stagger``). In test mode the SRAMs are disabled and
 their capture flops take the write data, so shift and capture never touch the arrays, which the
 memory BIST tests.
 
@@ -467,14 +480,14 @@ The chain lists in ``chains/`` give each chain's group, region, length, scan-in 
 and its flops from scan-in, traced through the final DEF of each level (``make chain-lists``).
 ``chains/esker_vpu.txt`` names, for each lane chain, the lane's own chain in
 ``chains/vpu_lane.txt``, which holds for all four lanes. CI fails when the lists no longer match the
-layout (``make check-chains``). The committed lists were traced from run 32's layout, and
-``make check-chains`` passes on it. The top's 27 chains hold 372 to 398 flops (10,625 in all),
-23 chains of 397 to 398 in the west region and 4 of 372 to 373 in the east strip. The lane's
-10 chains hold 372 to 373 flops (3,721), which makes 25,509 flops in the unit, and no chain inverts
-its data. The longest chain takes 1,194 pulses to load.
+layout (``make check-chains``). The committed lists were traced from run 39's layout, and
+``make check-chains`` passes on it. The top's 27 chains hold 387 to 400 flops (10,734 in all),
+23 chains of 399 to 400 in the west region and 4 of 387 to 388 in the east strip. The lane's
+10 chains hold 372 to 373 flops (3,721), which makes 25,618 flops in the unit, and no chain inverts
+its data. The longest chain takes 1,200 pulses to load.
 
 The lists' shift slot column gives the slots of the table above, which the stagger check reads from
-the layout, and the scan shift simulation passes with them (``make sims``, run 32).
+the layout, and the scan shift simulation passes with them (``make sims``, run 39).
 
 Hand-off views
 --------------
@@ -483,7 +496,7 @@ Hand-off views
 routed layouts. The lane's views are written first, and the top's timing model is built on the
 lane's model of the same corner. ``make check-views`` checks that each view is there and that
 the LEF and Liberty of a level name the same pins, and that the spare list matches the final DEF.
-In run 32 it passes with 14 views a level, 326 signal pins at the lane and 966 at the top, and 888
+In run 39 it passes with 14 views a level, 326 signal pins at the lane and 966 at the top, and 888
 spare and tie cells listed at the lane and 2,146 at the top.
 
 ============== ====================================== =============================================
@@ -544,9 +557,9 @@ edges and the others evenly spaced between. The lane has 6 columns by 2 rows ove
 between its SRAM rows, and the top 3 by 6 in the west region and 1 by 11 in the east strip, none
 in the lane column. Every cell of a level lies within 560 um (Manhattan) of a cluster centre, the
 channel repeaters at the top aside. Each cluster is packed into seven rows around its centre, a
-block of about 27 by 26 um. The spares take 1.89% of the lane's final standard-cell area and
-1.63% of the top's, and no cell lies farther than 314 um from a cluster at the lane and 354 um at
-the top (spare reports of the final layouts, run 32).
+block of about 27 by 26 um. The spares take 1.86% of the lane's final standard-cell area and
+1.59% of the top's, and no cell lies farther than 311 um from a cluster at the lane and 357 um at
+the top (spare reports of the final layouts, run 39).
 
 Instances are named ``spare_CLUSTER_N``, tie cells ``spare_CLUSTER_tieN`` and their nets
 ``spare_CLUSTER_lowN`` or ``spare_CLUSTER_highN``, with clusters ``c00`` upwards, so every project
@@ -581,9 +594,9 @@ Known weaknesses
   gets at most 8 rows every 15 cycles on each channel, about 53% of a row a cycle (specification,
   section Starting operations). At 32-bit lanes, where a row takes two cycles, that limit lies
   just above the row rate. No bench measures the rate at LMUL 1.
-* The top's drop in scan shift on VSS lies at the port buffers of the 40 lane scan inputs, in the
-  north-east corner of the west region. The region's Metal1 rails end there 47 um past their last
-  VSS strap, so those buffers are fed from one end of their rails only ("Shift IR drop on VSS from
-  release 1.1 to release 1.2"). In run 32 it is 0.386%, with its worst pin at the input buffer of
-  ``scan_in[30]`` at (708.8, 2245.7) um, and the sum over both levels is 0.579%, under a third of
-  the limit (``make ir-shift``).
+* The mean capture arrivals of the five scan groups lie 0.47 ns apart at the slow corner, 0.03 ns
+  inside the 0.5 ns that the stagger check allows, because the lanes' flops take the capture pulse
+  0.42 to 0.48 ns later than the top's own (section Test, ``make check-stagger``, run 39). A change
+  to either level's clock tree can push it over.
+* The lane's hold buffers take 1.89% of its standard-cell area, against the 2% that ``make
+  check-hold-buffers`` allows, so little room is left for more hold repair in the lane (run 39).
