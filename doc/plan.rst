@@ -1303,10 +1303,10 @@ and the lanes' TopMetal1 straps as the top's analysis sees them, and the
 lane's own 4.8 mV covers all below its TopMetal1 pins, which the lane's
 analysis takes as ideal sources.
 
-In run 32 (release 1.5), with the five taps a rail as the only sources, the
-top drops 0.76% on VDD and 0.68% on VSS at the workload with the lanes
-counted, the lane 0.20% and 0.24%, and both levels together 0.50% on VDD and
-0.58% on VSS in scan shift.
+In run 39 (release 1.6), with the five taps a rail as the only sources, the
+top drops 0.81% on VDD and 0.77% on VSS at the workload with the lanes
+counted, the lane 0.28% and 0.21%, and both levels together 0.48% on VDD and
+0.51% on VSS in scan shift.
 
 Clock tree and routing
 ----------------------

@@ -216,15 +216,17 @@ recorded in ``clock_gating.rst``, and the top's own clock gates in ``top_clock_g
 
 The static IR drop maps (``make ir-maps``) are drawn from a build folder's whole sign-off runs,
 for the workload, and from its ``ir-shift`` reports, for scan shift. Each picture names its level,
-workload, reports, layout and commit. The maps below are those of run 25, the release 1.2 build
-(``make signoff`` on commit 2174ea7, ``release_1.2.rst``), drawn with ``IR_MAP_RUN=release_1.2
-COMMIT=2174ea7``. The maps of releases 1.0 and 1.1 stay with their records.
+workload, reports, layout and commit. The maps below are those of run 39, the release 1.6 build
+(``make signoff`` on commit 7aecd94, ``release_1.6.rst``), drawn with ``IR_MAP_RUN=release_1.6
+COMMIT=7aecd94``. The maps of earlier releases stay with their records.
 
 ====================================== ======================= ==========================
 picture                                worst drop              place of the worst pin
 ====================================== ======================= ==========================
-``ir_release_1.2_vpu_lane_workload``   VDD 0.199%, VSS 0.201%  lane clock root, control
-``ir_release_1.2_vpu_lane_shift``      VDD 0.241%, VSS 0.133%  lane clock root, west end
-``ir_release_1.2_esker_vpu_workload``  VDD 0.286%, VSS 0.200%  east edge, channel west end
-``ir_release_1.2_esker_vpu_shift``     VDD 0.245%, VSS 0.535%  north edge, west region
+``ir_release_1.6_vpu_lane_workload``   VDD 0.279%, VSS 0.213%  lane clock tree
+``ir_release_1.6_vpu_lane_shift``      VDD 0.219%, VSS 0.238%  west edge input buffer,
+                                                               east end clock gate
+``ir_release_1.6_esker_vpu_workload``  VDD 0.815%, VSS 0.767%  east strip
+``ir_release_1.6_esker_vpu_shift``     VDD 0.260%, VSS 0.273%  east strip, channel between
+                                                               lanes 1 and 2
 ====================================== ======================= ==========================
