@@ -162,7 +162,10 @@ Release build
 
 Run 39 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
 commit 7aecd94 with an empty build folder. It exited 0 in 109 minutes. Its final DEFs equal run
-38's (lane 4b53c009, top 06572de3).
+38's (lane 4b53c009, top 06572de3). ``signoff run --release`` on that build, from a clone of commit
+34052c0 that holds the run's record, passed at the lane (30 checks, the record 19 of 19) and the top
+(31 checks, the record 25 of 25). CI (``bash .ci/run``, empty HOME) on a fresh clone of 34052c0
+passed 53 steps, none open and none failed, in 49 minutes beside those runs.
 
 ::
 

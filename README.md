@@ -29,7 +29,7 @@ SIGNOFF PASS at the lane (29 checks) and the top (30), passed every project chec
 109 minutes. Its final DEFs are sha256 4b53c009 for the lane and 06572de3 for the top, and its
 record is `runs/signoff.csv`. The commits after 7aecd94 change documents and records only.
 `signoff run --release` on that build, in a clone of commit 34052c0, passed at the lane (30 checks,
-the record 19 of 19); the same run at the top had not finished when this README was written.
+the record 19 of 19) and the top (31, the record 25 of 25 among them).
 
 Release 1.6 meets and measures these points of the requirements as follows:
 
