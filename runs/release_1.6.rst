@@ -97,8 +97,8 @@ beat a cycle in the
 allowance
 ==================== =============== ===============
 
-The last step is a change of the bench's measure, not of the RTL. At 64-bit lanes four chains of
-sign-off's offset pairs at LMUL 4 and 8 (k = 16, load and store offsets 0/1, 0/31, 1/31) send
+The last step is a change of the bench's measure, not of the RTL. At 64-bit lanes three chains of
+sign-off's offset pairs at each of LMUL 4 and 8 (k = 16, load and store offsets 0/1, 0/31, 1/31) send
 every beat up to the load's last line 15 cycles after its load beat, the cycle after its line's
 request, and the spilled beat, which counts from the same load beat as the beat before it, one
 cycle later. The port cannot send it sooner, so the rule with the port's order allows it 16, and

@@ -65,8 +65,9 @@ Open:
 - the unaligned chain with a spilled store beat meets the bound of 15 cycles exactly at
   `LOAD_LEAD` = L + 3, with no cycle to spare, and exceeds it at a larger `LOAD_LEAD`. A chain
   whose store starts more than 8 lines above its load (32-bit lanes) waits longer than 15 cycles
-  by the order rule itself, and is left out of the figure, as are four chains at 64-bit lanes
-  whose spilled beat follows a beat held to 15 cycles by its request.
+  by the order rule itself, and is left out of the figure, as are six chains at 64-bit lanes
+  (k = 16, three offset pairs at LMUL 4 and 8) whose spilled beat follows a beat held to 15 cycles
+  by its request.
 - the crossings check does not see the response side of the AHB fault (a core reset clearing the
   response under the fabric side's capture), and the second checks of the handshake (one edge of
   synchronizer skew) rest on an argument, not on a test (runs/release_1.5.rst).
